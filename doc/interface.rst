@@ -1,0 +1,523 @@
+.. ==========================================================================
+.. interface.rst  Coua-SDI ports, registers and stream formats
+.. ==========================================================================
+
+=====================================
+Coua-SDI Interface Specification
+=====================================
+
+1 Design
+========
+
+Coua-SDI receives four 3G-SDI Level A streams from the I/O ring, extracts
+filtered ancillary packets into an audio stream, passes the aligned video on
+to the crosspoint, and on transmit deletes filtered packets, inserts packets
+from a packet library and rebuilds line CRCs before scrambling. It is built
+from four identical port partitions (``sdi_port``, instances ``u_port0`` to
+``u_port3`` from west to east) and the hub (``u_hub``) in the top
+``coua_sdi``. Every figure and rule that verification needs is given here
+once.
+
+All logic except the AHB-Lite slave and its half of the clock-domain bridge
+runs on ``clk_video`` (148.5 MHz, period 6.734 ns). Port numbers run 0 to 3
+from west to east.
+
+2 Top-level ports
+=================
+
+The top-level ports of ``coua_sdi`` are listed below. Directions are seen
+from the subsystem.
+
+.. table:: Top-level ports
+
+   ========================= ===== ======= ============ ==================================================
+   Port                      Dir   Width   Clock        Function
+   ========================= ===== ======= ============ ==================================================
+   ``clk_video``             in    1                    Video core clock, 148.5 MHz
+   ``clk_ahb``               in    1                    AHB-Lite clock, 100 MHz, asynchronous to video
+   ``rst_video_n``           in    1       async        Video reset, active low
+   ``ahb_hresetn``           in    1       ``clk_ahb``  AHB HRESETn, released synchronously to ``clk_ahb``
+   ``io_rx{p}_data``         in    20      video        Port p receive stream from the I/O ring, bit 0 first
+   ``io_tx{p}_data``         out   20      video        Port p transmit stream to the I/O ring, bit 0 first
+   ``xp_rx{p}_data``         out   20      video        Port p aligned receive video to the crosspoint
+   ``xp_tx{p}_data``         in    20      video        Port p aligned transmit video from the crosspoint
+   ``xb_in``                 in    168     video        Crosspoint expansion bus, west
+   ``xb_out``                out   168     video        Expansion bus, east, four cycles after ``xb_in``
+   ``aud_data``              out   64      video        Audio stream beat
+   ``aud_valid``             out   1       video        Beat valid
+   ``aud_last``              out   1       video        Last beat of a packet
+   ``aud_ready``             in    1       video        Beat accepted when high with ``aud_valid``
+   ``house_line``            in    1       video        House line strobe, one cycle high
+   ``house_frame``           in    1       video        House frame strobe, high with ``house_line``
+   ``ahb_hsel`` ...          in            ``clk_ahb``  AHB-Lite slave inputs (table 10)
+   ``ahb_hrdata``            out   32      ``clk_ahb``  Read data
+   ``ahb_hreadyout``         out   1       ``clk_ahb``  Transfer done
+   ``ahb_hresp``             out   1       ``clk_ahb``  0 OKAY, 1 ERROR
+   ``scan_en``               in    1       shift        Scan shift enable
+   ``test_mode``             in    1       static       Test mode: resets inactive, clock gates open
+   ``scan_in``               in    20      shift        Scan chain inputs
+   ``scan_out``              out   20      shift        Scan chain outputs
+   ========================= ===== ======= ============ ==================================================
+
+The AHB-Lite inputs are ``ahb_hsel``, ``ahb_haddr[15:0]``,
+``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``,
+``ahb_hprot[3:0]``, ``ahb_hmastlock``, ``ahb_hready`` and
+``ahb_hwdata[31:0]``. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock``
+are accepted and have no effect.
+
+Scan chains are assigned as follows: ``scan_in[4p+3:4p]`` and
+``scan_out[4p+3:4p]`` belong to port p, ``scan_in[18:16]`` to the hub's
+``clk_video`` chains and ``scan_in[19]`` to the hub's ``clk_ahb`` chain.
+Scan outputs are low until the chains are stitched.
+
+3 Video stream format
+=====================
+
+3.1 Word order
+--------------
+
+A stream carries two 10-bit data streams, Y (data stream one) and C (data
+stream two), one word of each per cycle. An aligned 20-bit word is
+``{Y, C}``: bits 19 to 10 hold Y and bits 9 to 0 hold C. On the serial
+ports ``io_rx{p}_data`` and ``io_tx{p}_data`` bit 0 is first in time, so an
+aligned word in serial order is C bit 0 to bit 9 followed by Y bit 0 to
+bit 9.
+
+3.2 Channel coding
+------------------
+
+The serial stream is scrambled by the self-synchronizing polynomial
+x^9 + x^4 + 1 and then NRZI coded (x + 1), across word boundaries in serial
+order. With d the data bit, s the scrambled bit and t the line bit:
+
+* s[n] = d[n] XOR s[n-4] XOR s[n-9]
+* t[n] = s[n] XOR t[n-1]
+
+The receiver needs no initial state. After reset, the transmitter starts
+with s and t at zero.
+
+3.3 Timing reference sequences and line words
+---------------------------------------------
+
+Each stream carries its own TRS: ``3FF 000 000 XYZ``. The XYZ word has
+bit 9 set, F in bit 8, V in bit 7, H in bit 6 (1 for EAV, 0 for SAV), the
+protection bits P3 to P0 in bits 5 to 2, and bits 1 and 0 clear, with
+P3 = V^H, P2 = F^H, P1 = F^V and P0 = F^V^H. Y and C carry their TRS in the
+same cycles. The four words after EAV in each stream are LN0, LN1, CR0 and
+CR1.
+
+* LN0 = {~L6, L6..L0, 0, 0} and LN1 = {1, 0, 0, 0, L10..L7, 0, 0}, with L
+  the 11-bit line number.
+* CRC-18, polynomial x^18 + x^5 + x^4 + 1, initial value zero, computed per
+  stream over 10-bit words, bit 0 first, from the first word after SAV to
+  LN1 inclusive. CR0 = {~C8, C8..C0} and CR1 = {~C17, C17..C9}.
+
+The line length and the EAV to SAV distance are taken from the TRS
+positions. No format is built in, so the design accepts any line from 64 to
+4095 words per stream with a blanking interval of at least 16 words. The
+bench uses shortened lines for speed.
+
+3.4 Ancillary packets
+---------------------
+
+A packet in one stream is ``000 3FF 3FF DID SDID DC UDW... CS``. DID, SDID
+(or DBN) and DC carry an 8-bit value with even parity in bit 8 and bit 9 as
+the inverse of bit 8. CS is the 9-bit sum of bits 8 to 0 of DID through the
+last UDW, with bit 9 the inverse of bit 8. A packet holds DC + 7 words.
+Packets in the horizontal ancillary space (HANC, EAV+8 to SAV) and in the
+active region of vertical blanking lines (VANC, V = 1) are parsed. Packets
+stand back to back from the start of a space, and the first word that is not
+an ADF ends the packets of that space.
+
+A packet with DID 80h or above is type 1, and its second word is a data
+block number. Audio data packets (DID E7h to E4h) are type 1. A deleted
+packet has DID 180h (80h with its parity bits) and a recomputed checksum.
+
+4 Receive path
+==============
+
+The receive path decodes NRZI, descrambles, and searches the 20 bit offsets
+for the serial pattern of ``3FF 3FF 000 000 000 000`` (the interleaved
+start of a TRS). After reset the offset is 0 and unlocked. The first TRS
+found locks its offset. A locked aligner moves to another offset only after
+TRS has been found at that same new offset twice in a row with none at the
+locked one in between, and counts each move. Output words are always the
+descrambled stream shifted by the current offset.
+
+The line checker decodes each TRS, compares each line number with the
+previous one plus one (a line number of 1 is always accepted), and checks
+CRC of Y and of C. Each miss increments its counter (table 12).
+
+The ancillary parser walks HANC and VANC of both streams, checks each
+packet's checksum and passes DID, SDID, DC, the line number and every word
+to the filter and the extractor.
+
+4.1 Filter
+----------
+
+The filter table has ``FILTER_ENTRIES`` entries (16 in this build). Entry i
+matches a packet in stream S when it is enabled for S, its DID equals the
+packet's DID, and either the packet is type 1 or
+``((SDID XOR entry.SDID) AND entry.MASK) == 0``. Mask bits of 1 compare. The
+lowest matching entry decides. Its action bits give extraction to the audio
+FIFO (``EXT_AUD``), extraction to the metadata FIFO (``EXT_META``) and
+deletion on transmit (``DEL``). With both extraction bits set, the packet
+goes to the audio FIFO only. The same table and rule serve receive and
+transmit.
+
+4.2 Receive FIFO format
+-----------------------
+
+An extracted packet occupies a span of ``2 + ceil((DC + 1) / 3)`` FIFO words
+of 32 bits: two header words, then data words holding UDW0 to UDW(DC-1)
+followed by CS, three 10-bit words each.
+
+.. table:: Receive FIFO and audio stream packet words
+
+   ========== ========= ======================================================
+   Word       Bits      Content
+   ========== ========= ======================================================
+   Header 0   31        Bad: the packet was cut short by a TRS (data invalid)
+   Header 0   30        Checksum error
+   Header 0   29:28     Source port
+   Header 0   27        Stream, 1 for Y and 0 for C
+   Header 0   26:16     Line number from LN0 and LN1 of the packet's line
+   Header 0   15:8      DID, bits 7 to 0
+   Header 0   7:0       DC, bits 7 to 0
+   Header 1   31:24     SDID or DBN, bits 7 to 0
+   Header 1   23:12     House timer word count at the packet's first ADF word
+   Header 1   11:0      House timer line count at the packet's first ADF word
+   Data k     31        Last word of the packet
+   Data k     30        0
+   Data k     29:0      Words 3k+2, 3k+1 and 3k (bits 29:20, 19:10, 9:0);
+                        unused positions of the last word are zero
+   ========== ========= ======================================================
+
+The extractor reserves the whole span at the packet's DC word. When the FIFO
+has fewer free words than the span, the whole packet is dropped and
+``RX_DROP_AUD`` or ``RX_DROP_META`` counts it. Data words are written as
+they fill, and both header words are written last, after CS or after a TRS
+cuts the packet short. A span is complete when its header words are
+written, and the link node reads only complete spans, in the order in which
+they were reserved. A span marked bad is discarded whole by the link node
+and counted in ``RX_CUT``, and the packets behind it follow normally.
+
+5 Transmit path
+===============
+
+The transmit path registers ``xp_tx{p}_data``, keeps a look-ahead window of
+three words per stream, and tracks TRS, line words and packets in each
+stream. A packet that the filter marks ``DEL`` gets DID 180h and a new
+checksum, and is counted in ``TX_DELETED``.
+
+Queued packets from the insertion FIFO go into free ancillary space. Free
+space in HANC starts at the first word after EAV+8 that does not start an
+ADF, and in VANC at the first such word after SAV, and ends at the next SAV
+(HANC) or EAV (VANC) that the previous line's TRS spacing predicts. The
+inserter inserts only after two lines with the same EAV-to-EAV and
+EAV-to-SAV spacing, and stops inserting on any change. A head packet is
+inserted into the first free space of its permitted region (header bits
+30:29) that holds all DC + 7 of its words, in the stream that its header
+names. The replace stage never overwrites a TRS. An inserted packet that a
+TRS arrives in early is cut there and counted in ``TX_CUT``. A head packet
+is dropped and counted in ``TX_DROPPED`` when it is longer than the
+space that its region offers on an empty line, or when a second house frame
+strobe arrives while it waits at the head, so that it cannot block the
+packets behind it.
+
+Both line CRCs of every line are recomputed over the transmitted words. The
+scrambler and NRZI encoder follow, then the output register.
+
+.. table:: Insertion FIFO packet words
+
+   ========== ========= ======================================================
+   Word       Bits      Content
+   ========== ========= ======================================================
+   Header     31        Stream, 1 for Y and 0 for C
+   Header     30:29     Region: 0 HANC, 1 VANC, 2 either, 3 never (dropped)
+   Header     28:24     0
+   Header     23:16     DID, bits 7 to 0
+   Header     15:8      SDID or DBN, bits 7 to 0
+   Header     7:0       DC
+   Data k     31        Last word of the packet
+   Data k     30        0
+   Data k     29:0      UDW 3k+2, 3k+1 and 3k, each 10 bits as transmitted
+   ========== ========= ======================================================
+
+A packet is ``1 + ceil(DC / 3)`` words. The inserter adds ADF, the parity
+bits of DID, SDID and DC, and CS.
+
+6 Fixed latencies
+=================
+
+Latency is counted in ``clk_video`` cycles from the input word that holds
+the last bit of an aligned word to the output word that holds it, at the
+subsystem's pins, so that it does not depend on the bit offset. Both are
+identical in every port.
+
+.. table:: Fixed latencies
+
+   ================================== ======= ===========================================
+   Path                               Cycles  Stages
+   ================================== ======= ===========================================
+   ``io_rx{p}_data`` to ``xp_rx{p}``  5       input register, NRZI and descramble, TRS
+                                              search, barrel shift, output register
+   ``xp_tx{p}_data`` to ``io_tx{p}``  9       input register, three-word window (3),
+                                              decide, replace, CRC, scramble and NRZI,
+                                              output register
+   ``xb_in`` to ``xb_out``            4       one station in each partition
+   ``house_*`` to every port's timer  4       hub capture (1), hub link register (2),
+                                              near capture (3), far capture or near
+                                              delay (4)
+   ================================== ======= ===========================================
+
+A strobe seen at the west pin in cycle 0 restarts every port's house timer
+in cycle 4, so a packet whose first ADF word is in the same input cycle at
+every port carries the same timer value from every port.
+
+7 Audio stream
+==============
+
+The hub sends one packet at a time, in packet-level round robin over the
+ports (0, 1, 2, 3), as beats of two words: ``aud_data[31:0]`` holds word 2k
+and ``aud_data[63:32]`` word 2k+1 of the packet, with zero in the upper half
+of an odd last beat. ``aud_last`` marks the last beat. A beat is accepted in
+a cycle where ``aud_valid`` and ``aud_ready`` are both high. ``aud_valid``
+falls in the cycle after an accepted beat and the next beat follows one
+cycle later, so the stream carries at most one beat every two cycles.
+``aud_valid``, ``aud_data`` and ``aud_last`` never change while a beat
+waits for ``aud_ready``.
+
+8 Packet library and schedule
+=============================
+
+The packet library holds 512 words of 64 bits in two single-port banks;
+64-bit word address bit 8 selects the bank. The AHB sees it as 1024 words of
+32 bits, and the scheduler reads it as insertion FIFO words, the lower half
+of a 64-bit word first. The schedule table has 16 entries (table 11). On
+every house line strobe the scheduler advances its line count (cleared by
+the frame strobe), and for each enabled entry whose line matches, or that is
+marked for every line, sends the packet of ``LENGTH`` 32-bit words from
+``START`` to each port in its mask, in port order. A destination port that
+lacks credits for the whole packet is skipped and counted in
+``SCHED_SKIPPED``, and never waited for.
+
+9 Hub link
+==========
+
+Each partition has a link on its west edge (``lk_w_*``) and its east edge
+(``lk_e_*``) of identical width. Ports 0 and 1 face the hub on their east
+edge and ports 2 and 3 on their west edge (``port_id[1]``). Each edge has an
+up bundle (toward the hub) and a down bundle (away from the hub), each in
+both directions, so that every instance has the same pins. Only the
+bundles on the proper side are used. Every field is registered at every hop
+and has its own wires, so that no kind of traffic can block another.
+
+.. table:: Up bundle (72 bits, toward the hub)
+
+   ========= ============== ====================================================
+   Bits      Field          Function
+   ========= ============== ====================================================
+   0         ``ext_valid``  Extract word valid
+   32:1      ``ext_data``   Extract word (table 4.2)
+   33        ``ext_last``   Last word of a packet
+   35:34     ``ext_port``   Source port
+   36        ``rsp_valid``  Register response
+   68:37     ``rsp_data``   Read data, zero for a write
+   69        ``icr_valid``  One insertion FIFO word freed
+   71:70     ``icr_port``   Port whose FIFO freed it
+   ========= ============== ====================================================
+
+.. table:: Down bundle (90 bits, away from the hub)
+
+   ========= ============== ====================================================
+   Bits      Field          Function
+   ========= ============== ====================================================
+   0         ``ins_valid``  Insert word valid
+   32:1      ``ins_data``   Insertion FIFO word
+   33        ``ins_last``   Last word of a packet
+   35:34     ``ins_port``   Destination port
+   36        ``req_valid``  Register request
+   37        ``req_write``  1 write, 0 read
+   39:38     ``req_port``   Destination port
+   49:40     ``req_addr``   Register word address
+   81:50     ``req_data``   Write data
+   82        ``ecr_valid``  Extract credits returned
+   84:83     ``ecr_port``   Port that gets them
+   86:85     ``ecr_count``  Credits returned, 1 to 3
+   87        ``sb_line``    House line strobe
+   88        ``sb_frame``   House frame strobe
+   89        ``sb_reset``   Video reset, active high
+   ========= ============== ====================================================
+
+Every extract word that enters the link holds a credit at the hub, which
+keeps a reassembly buffer of 16 words for each port. Each port starts with
+16 extract credits after reset. A near node interleaves its own and its far
+neighbour's extract words word by word, queues far words in a buffer of 16
+words, and gives the whole link to one port while the other has no words.
+Each insertion FIFO holds 256 words, and the hub starts with 256 insertion
+credits for each port. One register request is in flight at a time.
+
+10 AHB-Lite slave
+=================
+
+The slave accepts 32-bit transfers (``ahb_hsize`` = 2) with NONSEQ or SEQ in
+``ahb_htrans``. Every accepted transfer is passed through the clock-domain
+bridge, and ``ahb_hreadyout`` stays low until its response returns. A
+transfer of another size, to an unmapped address, or to a video-domain
+address while the video side is in reset, ends with the two-cycle ERROR
+response and has no effect. IDLE and BUSY transfers get a zero-wait OKAY.
+
+.. table:: AHB address map
+
+   ================= ========================================================
+   Address           Contents
+   ================= ========================================================
+   0000h to 0FFFh    Hub registers (table 11)
+   1000h to 1FFFh    Packet library, 1024 words of 32 bits
+   4000h to 7FFFh    Port registers, port = haddr[13:12], word = haddr[11:2]
+   other             ERROR response
+   ================= ========================================================
+
+11 Hub registers
+================
+
+Hub registers are listed below by byte offset. Unlisted offsets below 1000h
+read zero and ignore writes.
+
+.. table:: Hub registers
+
+   ============ ====== =========================================================
+   Offset       Access Content
+   ============ ====== =========================================================
+   000h         RO     ID: 5D1C_0001h
+   004h         RW     CONTROL: bit 0 merge enable, bit 1 scheduler enable
+   008h         RO     STATUS: bit 0 video side out of reset
+   00Ch         RC     SCHED_SKIPPED: destinations skipped for lack of credits
+   010h         RC     SCHED_SENT: packets sent
+   014h         RO     HOUSE: bits 23:12 word count, bits 11:0 line count
+   100h + 8n    RW     SCHED n A: bit 31 enable, bit 30 every line,
+                       bits 19:16 port mask, bits 11:0 line
+   104h + 8n    RW     SCHED n B: bits 25:16 length in 32-bit words (1 to 512),
+                       bits 9:0 start 32-bit word address
+   ============ ====== =========================================================
+
+RC counters saturate at FFFF_FFFFh and are cleared by any write.
+
+12 Port registers
+=================
+
+Port registers are listed below by word address (``req_addr``). Unlisted
+addresses read zero and ignore writes.
+
+.. table:: Port registers
+
+   ============ ====== =========================================================
+   Word         Access Content
+   ============ ====== =========================================================
+   000h         RO     ID: bits 31:16 5D10h, bits 15:8 ``FILTER_ENTRIES``,
+                       bits 1:0 port number
+   001h         RW     CONTROL: bit 0 extract enable, bit 1 delete enable,
+                       bit 2 insert enable
+   002h         RO     STATUS: bit 0 aligned, bits 5:1 offset, bit 6 transmit
+                       spacing locked, bit 7 insertion FIFO empty
+   010h         RC     CRC_Y: Y CRC errors
+   011h         RC     CRC_C: C CRC errors
+   012h         RC     LINE: line number errors
+   013h         RC     CHECKSUM: receive checksum errors
+   014h         RC     RX_AUD: packets written to the audio FIFO
+   015h         RC     RX_META: packets written to the metadata FIFO
+   016h         RC     RX_DROP_AUD: packets dropped, audio FIFO full
+   017h         RC     RX_DROP_META: packets dropped, metadata FIFO full
+   018h         RC     RX_CUT: received packets cut short by a TRS
+   019h         RC     OFFSET_MOVES: aligner offset changes
+   01Ah         RC     TX_DELETED: packets marked deleted
+   01Bh         RC     TX_INSERTED: packets inserted
+   01Ch         RC     TX_DROPPED: queued packets dropped
+   01Dh         RC     TX_CUT: inserted packets cut by an early TRS
+   100h + i     RW     FILTER i: bits 7:0 DID, 15:8 SDID, 23:16 MASK,
+                       bit 24 EXT_AUD, 25 EXT_META, 26 DEL, 28 match Y,
+                       29 match C
+   ============ ====== =========================================================
+
+13 Clocks and resets
+====================
+
+``rst_video_n`` is asynchronous and active low, and must stay low for at
+least 16 ``clk_video`` cycles and 4 ``clk_ahb`` cycles. ``ahb_hresetn`` must
+stay low for at least 4 ``clk_ahb`` cycles and 8 ``clk_video`` cycles.
+These cover the two-stage synchronizers into either clock and the three
+link hops.
+
+A video reset alone clears every video-domain register but the expansion
+bus stations, drives ``io_tx``, ``xp_rx`` and ``aud_valid`` low, and reaches
+all four partitions so that they leave reset in the same cycle. The AHB
+slave stays out of reset. Every AHB access to a video-domain address (hub
+registers, library or ports) that meets a video reset ends with ERROR and
+has no effect. The packet library and the FIFOs keep their SRAM contents,
+but every FIFO is empty after the reset.
+
+An AHB reset alone clears the AHB slave and both halves of the bridge, and
+leaves the video paths running. An access already passed to the video side
+when ``ahb_hresetn`` falls may still take effect, and only its response is
+dropped. A transfer in the first cycle after either reset ends is served
+normally.
+
+Test mode holds every internal reset inactive and every clock gate open.
+
+14 Ordering and collisions
+==========================
+
+.. table:: Requests that meet on one resource
+
+   ============================== ===========================================
+   Case                           Outcome
+   ============================== ===========================================
+   FIFO read and write, one word  Never happens: a FIFO reads only words
+                                  written in an earlier cycle
+   Y and C packets to one FIFO,   Y is reserved first; each fills its own
+   same DC cycle                  span, so both arrive whole
+   Library bank, bridge and       The bridge wins and the scheduler waits
+   scheduler in one cycle         one cycle; an AHB write to a packet being
+                                  sent may or may not reach that copy
+   Register write from AHB and    The counter takes the clear; the event of
+   counter event in one cycle     that cycle is lost
+   Two extract words on one link  Word-by-word alternation; order within a
+                                  port is kept
+   Schedule entries on one line   Entry order, then port order
+   AHB access during video reset  ERROR, no effect
+   AHB reset during an access     Response dropped; the access may complete
+   ============================== ===========================================
+
+15 Extraction load and aud_ready duty
+=====================================
+
+A filtered packet of DC words takes ``2 + ceil((DC + 1) / 3)`` FIFO words,
+so the shortest packets (DC = 0, 7 stream words) give 3 FIFO words. Such a
+packet leaves the hub as two beats, so with ``aud_ready`` held high the
+audio stream carries 0.75 FIFO words per cycle, shared by the four ports.
+With every port's HANC full of such packets in both streams, each port
+writes ``6 * floor(H / 7)`` FIFO words during the H cycles of HANC and
+drains about ``0.75 * H / 4`` of them, and the backlog must fit in the
+256-word FIFO and drain within the line.
+
+.. table:: Lossless extraction load, four genlocked ports, aud_ready high
+
+   ============== ======= ====== ============== ============ ==================
+   Format         Words   HANC   Written per    Lossless     Full HANC of
+                  a line  words  port, full     limit per    DC = 0 packets
+                                 HANC           port a line  on four ports
+   ============== ======= ====== ============== ============ ==================
+   1080p 59.94/60 2200    268    228            306          lossless
+   1080p 50       2640    708    606            389          overflows
+   ============== ======= ====== ============== ============ ==================
+
+The lossless limit is the smaller of ``256 + 0.75 * H / 4`` and
+``0.75 * L / 4`` FIFO words per port and line, with L the line length. At
+1080p 50 a full HANC of the shortest packets on all four ports therefore
+loses packets whatever the duty of ``aud_ready``, and the extractor drops
+whole packets and counts them. With ``aud_ready`` high for a fraction d of
+the cycles, both limits scale by d. VANC lines full of filtered packets
+exceed these rates too. Audio of four groups per port (one DC = 24 packet
+per group and line) needs 44 FIFO words a line per port, well within both
+formats.
