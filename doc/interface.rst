@@ -521,3 +521,71 @@ the cycles, both limits scale by d. VANC lines full of filtered packets
 exceed these rates too. Audio of four groups per port (one DC = 24 packet
 per group and line) needs 44 FIFO words a line per port, well within both
 formats.
+
+16 Partition ports
+==================
+
+The ports of ``sdi_port`` are listed below. The four instances are
+identical, and the top ties ``port_id`` to the instance number.
+
+.. table:: Partition ports
+
+   ================== ===== ======= ======= ==============================================
+   Port               Dir   Width   Edge    Function
+   ================== ===== ======= ======= ==============================================
+   ``clk_video``      in    1       south   Video clock
+   ``port_id``        in    2       south   Strap, 0 to 3 from west to east
+   ``scan_en``        in    1       south   Scan shift enable
+   ``test_mode``      in    1       south   Test mode
+   ``scan_in``        in    4       south   Scan chain inputs
+   ``scan_out``       out   4       south   Scan chain outputs
+   ``io_rx_data``     in    20      south   Receive stream, bit 0 first
+   ``io_tx_data``     out   20      south   Transmit stream, bit 0 first
+   ``xp_rx_data``     out   20      north   Aligned receive video
+   ``xp_tx_data``     in    20      north   Aligned transmit video
+   ``xb_in``          in    168     west    Expansion bus in
+   ``xb_out``         out   168     east    Expansion bus out, one stage
+   ``lk_w_up_i``      in    72      west    Up bundle from the west neighbour
+   ``lk_w_up_o``      out   72      west    Up bundle to the west (ports 2 and 3)
+   ``lk_w_dn_i``      in    90      west    Down bundle from the west (ports 2 and 3)
+   ``lk_w_dn_o``      out   90      west    Down bundle to the west neighbour
+   ``lk_e_up_i``      in    72      east    Up bundle from the east neighbour
+   ``lk_e_up_o``      out   72      east    Up bundle to the east (ports 0 and 1)
+   ``lk_e_dn_i``      in    90      east    Down bundle from the east (ports 0 and 1)
+   ``lk_e_dn_o``      out   90      east    Down bundle to the east neighbour
+   ``ft_w_i``         in    66      west    Feedthrough, west to east
+   ``ft_e_o``         out   66      east    Feedthrough, west to east
+   ``ft_e_i``         in    34      east    Feedthrough, east to west
+   ``ft_w_o``         out   34      west    Feedthrough, east to west
+   ================== ===== ======= ======= ==============================================
+
+An unused link output is driven low. A feedthrough is buffered and holds no
+register. In ports 0 and 1 the west-to-east feedthrough carries the AHB
+inputs and house strobes and the east-to-west one the AHB outputs. In ports
+2 and 3 the west-to-east feedthrough carries the audio stream and the
+east-to-west one ``aud_ready``.
+
+.. table:: Feedthrough bit assignment
+
+   ============ ======== ===================== ==========================
+   Feedthrough  Bits     Ports 0 and 1         Ports 2 and 3
+   ============ ======== ===================== ==========================
+   ``ft_*_w2e`` 31:0     ``ahb_hwdata``        ``aud_data[31:0]``
+   ``ft_*_w2e`` 47:32    ``ahb_haddr``         ``aud_data[47:32]``
+   ``ft_*_w2e`` 49:48    ``ahb_htrans``        ``aud_data[49:48]``
+   ``ft_*_w2e`` 52:50    ``ahb_hsize``         ``aud_data[52:50]``
+   ``ft_*_w2e`` 55:53    ``ahb_hburst``        ``aud_data[55:53]``
+   ``ft_*_w2e`` 59:56    ``ahb_hprot``         ``aud_data[59:56]``
+   ``ft_*_w2e`` 60       ``ahb_hsel``          ``aud_data[60]``
+   ``ft_*_w2e`` 61       ``ahb_hwrite``        ``aud_data[61]``
+   ``ft_*_w2e`` 62       ``ahb_hmastlock``     ``aud_data[62]``
+   ``ft_*_w2e`` 63       ``ahb_hready``        ``aud_data[63]``
+   ``ft_*_w2e`` 64       ``house_line``        ``aud_valid``
+   ``ft_*_w2e`` 65       ``house_frame``       ``aud_last``
+   ``ft_*_e2w`` 31:0     ``ahb_hrdata``        tied low
+   ``ft_*_e2w`` 32       ``ahb_hreadyout``     ``aud_ready``
+   ``ft_*_e2w`` 33       ``ahb_hresp``         tied low
+   ============ ======== ===================== ==========================
+
+Here ``ft_*_w2e`` stands for ``ft_w_i`` and ``ft_e_o``, and ``ft_*_e2w`` for
+``ft_e_i`` and ``ft_w_o``.
