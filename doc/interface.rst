@@ -185,8 +185,8 @@ followed by CS, three 10-bit words each.
    Header 0   15:8      DID, bits 7 to 0
    Header 0   7:0       DC, bits 7 to 0
    Header 1   31:24     SDID or DBN, bits 7 to 0
-   Header 1   23:12     House timer word count at the packet's first ADF word
-   Header 1   11:0      House timer line count at the packet's first ADF word
+   Header 1   23:12     House timer word count (section 6)
+   Header 1   11:0      House timer line count (section 6)
    Data k     31        Last word of the packet
    Data k     30        0
    Data k     29:0      Words 3k+2, 3k+1 and 3k (bits 29:20, 19:10, 9:0);
@@ -250,10 +250,11 @@ bits of DID, SDID and DC, and CS.
 6 Fixed latencies
 =================
 
-Latency is counted in ``clk_video`` cycles from the input word that holds
-the last bit of an aligned word to the output word that holds it, at the
-subsystem's pins, so that it does not depend on the bit offset. Both are
-identical in every port.
+Latency is counted in ``clk_video`` cycles at the subsystem's pins. A value
+on an input in cycle 0 is on the output in cycle N, so one register gives a
+latency of one. For the video paths the input word is the one that holds the
+last bit of an aligned word, so the latency does not depend on the bit
+offset. Every latency below is identical in every port.
 
 .. table:: Fixed latencies
 
@@ -266,14 +267,17 @@ identical in every port.
                                               decide, replace, CRC, scramble and NRZI,
                                               output register
    ``xb_in`` to ``xb_out``            4       one station in each partition
-   ``house_*`` to every port's timer  4       hub capture (1), hub link register (2),
+   ``house_*`` to every port's strobe 4       hub capture (1), hub link register (2),
                                               near capture (3), far capture or near
                                               delay (4)
    ================================== ======= ===========================================
 
-A strobe seen at the west pin in cycle 0 restarts every port's house timer
-in cycle 4, so a packet whose first ADF word is in the same input cycle at
-every port carries the same timer value from every port.
+The house timer of every port restarts from the strobe registers of cycle 4,
+so after ``house_line`` is high in cycle 0 each timer holds word count 0 in
+cycle 5 and n - 5 in cycle n. The house timer value in a packet header is
+the one that the timer holds in the cycle in which the packet's first ADF
+word is on ``xp_rx{p}_data``. A packet whose ADF leaves every port in the
+same cycle therefore carries the same timer value from every port.
 
 7 Audio stream
 ==============
