@@ -1,0 +1,95 @@
+{
+  "top": "coua_sdi",
+  "files": [
+    "rtl/sdi_pkg.sv",
+    "rtl/sdi_clock_gate.sv",
+    "rtl/sdi_sram_2p_256x32.sv",
+    "rtl/sdi_fifo.sv",
+    "rtl/sdi_rx_descramble.sv",
+    "rtl/sdi_rx_align.sv",
+    "rtl/sdi_rx_check.sv",
+    "rtl/sdi_anc_parse.sv",
+    "rtl/sdi_filter.sv",
+    "rtl/sdi_extract.sv",
+    "rtl/sdi_tx_insert.sv",
+    "rtl/sdi_tx_crc.sv",
+    "rtl/sdi_tx_scramble.sv",
+    "rtl/sdi_house_timer.sv",
+    "rtl/sdi_port_regs.sv",
+    "rtl/sdi_link_node.sv",
+    "rtl/sdi_xb_station.sv",
+    "rtl/sdi_port.sv",
+    "rtl/sdi_sram_1p_256x64.sv",
+    "rtl/sdi_sync.sv",
+    "rtl/sdi_reset_sync.sv",
+    "rtl/sdi_ahb_slave.sv",
+    "rtl/sdi_cdc_bridge.sv",
+    "rtl/sdi_hub_regs.sv",
+    "rtl/sdi_library.sv",
+    "rtl/sdi_scheduler.sv",
+    "rtl/sdi_merge.sv",
+    "rtl/sdi_hub_link.sv",
+    "rtl/sdi_strobe.sv",
+    "rtl/sdi_hub.sv",
+    "rtl/coua_sdi.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_video",
+      "period_ns": 6.734,
+      "target_ns": 6.734
+    },
+    {
+      "port": "clk_ahb",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_video_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "coua_sdi_tb",
+    "files": [
+      "model/sdi_model_pkg.sv",
+      "tb/coua_sdi_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/sdi_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/coua_sdi.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_port_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
