@@ -1,0 +1,178 @@
+// ============================================================================
+// sdi_port_regs.sv  Port control, status, counters and filter table
+// ============================================================================
+
+module sdi_port_regs #(
+  parameter int FILTER_ENTRIES = 16
+) (
+  input  logic                         clk_video,
+  input  logic                         reset,
+  input  logic                         test_mode,
+  input  logic [1:0]                   port_id,
+
+  input  logic                         req_valid,
+  input  logic                         req_write,
+  input  logic [9:0]                   req_addr,
+  // Bits 31, 30 and 27 of a filter entry are not stored.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]                  req_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                         rsp_valid,
+  output logic [31:0]                  rsp_data,
+
+  input  logic [27:0]                  events,
+  input  logic                         status_aligned,
+  input  logic [4:0]                   status_offset,
+  input  logic                         status_tx_locked,
+  input  logic                         status_ins_empty,
+
+  output logic [FILTER_ENTRIES*32-1:0] filter_table,
+  output logic                         ctrl_extract_enable,
+  output logic                         ctrl_delete_enable,
+  output logic                         ctrl_insert_enable
+);
+
+  localparam int COUNTERS = 14;
+
+  // ---- Address decode ------------------------------------------------------
+  logic                      write;
+  logic                      control_write;
+  logic                      counter_select;
+  logic [3:0]                counter_index;
+  logic                      filter_select;
+  logic [4:0]                filter_index;
+  logic [COUNTERS-1:0]       counter_clear;
+  logic [FILTER_ENTRIES-1:0] filter_write;
+
+  assign write          = req_valid & req_write;
+  assign control_write  = write & (req_addr == 10'h001);
+  assign counter_index  = req_addr[3:0];
+  assign counter_select = (req_addr[9:4] == 6'h01) & (counter_index < 4'(COUNTERS));
+  assign filter_index   = req_addr[4:0];
+  assign filter_select  = (req_addr[9:8] == 2'b01) & (req_addr[7:0] < 8'(FILTER_ENTRIES));
+
+  always_comb begin
+    for (int k = 0; k < COUNTERS; k++) begin
+      counter_clear[k] = write & counter_select & (counter_index == 4'(k));
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < FILTER_ENTRIES; i++) begin
+      filter_write[i] = write & filter_select & (filter_index == 5'(i));
+    end
+  end
+
+  // ---- Control -------------------------------------------------------------
+  logic       control_clk;
+  logic [2:0] control_q;
+
+  sdi_clock_gate u_control_gate (
+    .clk         (clk_video),
+    .enable      (control_write),
+    .test_enable (test_mode),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or posedge reset) begin
+    if (reset) begin
+      control_q <= '0;
+    end else begin
+      control_q <= req_data[2:0];
+    end
+  end
+
+  assign ctrl_extract_enable = control_q[0];
+  assign ctrl_delete_enable  = control_q[1];
+  assign ctrl_insert_enable  = control_q[2];
+
+  // ---- Filter table --------------------------------------------------------
+  logic [FILTER_ENTRIES-1:0]       filter_clk;
+  logic [FILTER_ENTRIES-1:0][26:0] filter_fields;
+  logic [FILTER_ENTRIES-1:0][1:0]  filter_streams;
+  logic [FILTER_ENTRIES-1:0][31:0] filter_words;
+
+  for (genvar i = 0; i < FILTER_ENTRIES; i++) begin : g_filter
+    sdi_clock_gate u_filter_gate (
+      .clk         (clk_video),
+      .enable      (filter_write[i]),
+      .test_enable (test_mode),
+      .gated_clk   (filter_clk[i])
+    );
+
+    always_ff @(posedge filter_clk[i] or posedge reset) begin
+      if (reset) begin
+        filter_fields[i]  <= '0;
+        filter_streams[i] <= '0;
+      end else begin
+        filter_fields[i]  <= req_data[26:0];
+        filter_streams[i] <= req_data[29:28];
+      end
+    end
+
+    assign filter_words[i] = {2'b00, filter_streams[i], 1'b0, filter_fields[i]};
+  end
+
+  assign filter_table = filter_words;
+
+  // ---- Error and traffic counters ------------------------------------------
+  // A clear by write wins over an event of the same cycle.
+  logic [COUNTERS-1:0][31:0] counter_q;
+
+  for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
+    logic [32:0] sum;
+
+    assign sum = {1'b0, counter_q[k]} + 33'(events[2*k+1:2*k]);
+
+    always_ff @(posedge clk_video or posedge reset) begin
+      if (reset) begin
+        counter_q[k] <= '0;
+      end else if (counter_clear[k]) begin
+        counter_q[k] <= '0;
+      end else if (sum[32]) begin
+        counter_q[k] <= '1;
+      end else begin
+        counter_q[k] <= sum[31:0];
+      end
+    end
+  end
+
+  // ---- Read data -----------------------------------------------------------
+  logic [31:0] read_data;
+
+  always_comb begin
+    read_data = '0;
+    if (counter_select) begin
+      read_data = counter_q[counter_index];
+    end else if (filter_select) begin
+      read_data = filter_words[filter_index];
+    end else begin
+      case (req_addr)
+        10'h000: read_data = {16'h5D10, 8'(FILTER_ENTRIES), 6'd0, port_id};
+        10'h001: read_data = {29'd0, control_q};
+        10'h002: read_data = {24'd0, status_ins_empty, status_tx_locked, status_offset, status_aligned};
+        default: read_data = '0;
+      endcase
+    end
+  end
+
+  // ---- Response ------------------------------------------------------------
+  always_ff @(posedge clk_video or posedge reset) begin
+    if (reset) begin
+      rsp_valid <= 1'b0;
+    end else begin
+      rsp_valid <= req_valid;
+    end
+  end
+
+  always_ff @(posedge clk_video) begin
+    if (req_valid) begin
+      if (req_write) begin
+        rsp_data <= '0;
+      end else begin
+        rsp_data <= read_data;
+      end
+    end
+  end
+
+endmodule
