@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh  Landing checks: lock, bench, mutants, early flow, floorplan
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  echo "==== $name"
+  local start=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "---- $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "---- $name FAILED in $((SECONDS - start)) s"
+  fi
+  tail -n 15 "build/ci/$name.log"
+}
+
+mkdir -p build/ci
+
+# ---- Specification and bench -----------------------------------------------
+step lock           signoff lock
+step bench_top      signoff run signoff/coua_sdi.toml --only lock,design,bench,mutants --out build/ci/so_coua_sdi_bench
+step bench_port     signoff run signoff/sdi_port.toml --only lock,design,bench --out build/ci/so_sdi_port_bench
+
+# ---- Flow through global placement of the partition ------------------------
+step place_port     make place-sdi_port
+step floorplan_port make check-floorplan-sdi_port
+step early_port     signoff run signoff/sdi_port.toml --early build/sdi_port/3_place.odb --out build/ci/so_sdi_port_early
+
+# ---- Top level from its synthesized netlist --------------------------------
+step synth_top      make synth-coua_sdi
+step early_top      signoff run signoff/coua_sdi.toml --early build/coua_sdi/1_synth.v --out build/ci/so_coua_sdi_early
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
