@@ -20,51 +20,51 @@ specification, and the test or run that covers it. Run names are bench runs
    ==== ======== ============================================== ============================================== ===================================
    No.  Severity Failing case                                   Fix                                            Covered by
    ==== ======== ============================================== ============================================== ===================================
-   R1   serious  The audio stream is on the east edge but the   ``ft_*`` of ``u_port2`` and ``u_port3`` carry  @R1@
+   R1   serious  The audio stream is on the east edge but the   ``ft_*`` of ``u_port2`` and ``u_port3`` carry  Bench, aud_ready toggling and low; flat timing of aud_* (after routing)
                  hub ends 1,640 um away, with no top signal     the audio stream east and ``aud_ready`` west;
                  layer over a partition                         ``aud_ready`` enters a register at the hub
-   R2   serious  Y and C packets to one FIFO in the same cycle  Span reserved at the DC word, each stream      @R2@
+   R2   serious  Y and C packets to one FIFO in the same cycle  Span reserved at the DC word, each stream      Bench, coincident Y and C packets, word by word
                  interleave their words and corrupt both        fills its own span, reads stop at the oldest
                                                                 open span
-   R3   serious  Bridge halves cleared only by their own reset  Each half cleared by either reset in its own   @R3@
+   R3   serious  Bridge halves cleared only by their own reset  Each half cleared by either reset in its own   Bench, each reset in each cycle of a bridge transfer
                  replay a write or launch one from reset values clock; an access in flight may complete, only
                                                                 its response is dropped
-   R4   serious  A two-stage synchronized AHB reset ignores a   ``ahb_hresetn`` resets the slave directly and  @R4@
+   R4   serious  A two-stage synchronized AHB reset ignores a   ``ahb_hresetn`` resets the slave directly and  Bench, access in the first cycle after each reset
                  NONSEQ in the first cycle after reset while    is synchronized only into ``clk_video``
                  reporting OKAY
-   R5   serious  A queued packet that no line can hold blocks   Head packet dropped after one frame or when    @R5@
+   R5   serious  A queued packet that no line can hold blocks   Head packet dropped after one frame or when    Bench, oversized packet ahead of normal ones
                  its FIFO, and a scheduler that waits for       longer than its region; the scheduler skips a
                  credits stops every port                       destination without credits and counts it
-   R6   serious  At 800 x 960 um the partition needs 57%        Partition core 850 x 960 um, hub 820 um wide,  @R6@
+   R6   serious  At 800 x 960 um the partition needs 57%        Partition core 850 x 960 um, hub 820 um wide,  scripts/check_floorplan.tcl on the placed partition
                  utilization, not 52%                           outline 4300 x 1010 um, set again from
                                                                 synthesis
-   R7   serious  Current runs north on the partitions'          Partition drop fed only at the south ends of   @R7@
+   R7   serious  Current runs north on the partitions'          Partition drop fed only at the south ends of   signoff ir at both levels with south feed points
                  TopMetal1 straps, whose drop neither level     its TopMetal1 straps; limit shared as 2.0% and
                  counts                                         1.0%
-   R8   minor    Shortest packets give 3 FIFO words per 7       Load figures corrected, least ``aud_ready``    @R8@
+   R8   minor    Shortest packets give 3 FIFO words per 7       Load figures corrected, least ``aud_ready``    Bench, workload at the stated aud_ready duty
                  stream words; the audio margin is smaller      duty given in the interface specification
-   R9   minor    Credits reserve hub room, not link slots, so   Far words queue in a 16-word buffer at the     @R9@
+   R9   minor    Credits reserve hub room, not link slots, so   Far words queue in a 16-word buffer at the     Bench, both ports of a pair at the peak rate
                  near and far words meet                        near node
-   R10  minor    Type 1 audio packets carry a DBN, so an exact  SDID mask, and type 1 packets matched on DID   @R10@
+   R10  minor    Type 1 audio packets carry a DBN, so an exact  SDID mask, and type 1 packets matched on DID   Bench, audio groups with DBN 1 to 255
                  DID and SDID entry matches one in 255          alone
-   R11  minor    A shorter line after a format change makes     TRS never overwritten, cut packets counted,    @R11@
+   R11  minor    A shorter line after a format change makes     TRS never overwritten, cut packets counted,    Bench, format change on xp_tx
                  predicted free space overrun the real SAV      insertion only after two equal lines
-   R12  minor    Reset and reset-state flags also cross clocks, Every crossing bounded with its reason in both  @R12@
+   R12  minor    Reset and reset-state flags also cross clocks, Every crossing bounded with its reason in both  signoff constrained, exceptions, crossings
                  and the shift constraints time the bridge as   modes' constraints
                  synchronous
-   R13  minor    The hub SRAMs' Metal4 supply pins run parallel Metal5 stripes over the hub SRAMs alone        @R13@
+   R13  minor    The hub SRAMs' Metal4 supply pins run parallel Metal5 stripes over the hub SRAMs alone        signoff grid and macros at the top
                  to TopMetal1, so the top grid cannot reach
                  them
-   S1   serious  A received packet cut short by a TRS leaves    The span is closed, marked bad in header 0,    @S1@
+   S1   serious  A received packet cut short by a TRS leaves    The span is closed, marked bad in header 0,    Bench, DC = 200 packet cut after 50 words
                  its span open (FIFO blocked) or closes it with discarded whole by the link node and counted
                  stale words under a header that claims DC
-   S2   serious  ``aud_ready`` entering only a flip-flop cannot ``aud_ready`` also clears the ``aud_valid``     @S2@
+   S2   serious  ``aud_ready`` entering only a flip-flop cannot ``aud_ready`` also clears the ``aud_valid``     Bench, aud_ready toggling every cycle
                  follow valid/ready: a beat is taken twice or   register through one gate; the next beat is
                  lost                                           loaded from the registered ready a cycle later
-   S3   serious  Insertion only into HANC drops packets while   The inserter also uses the active region of    @S3@
+   S3   serious  Insertion only into HANC drops packets while   The inserter also uses the active region of    Bench, VANC insertion with HANC full
                  vertical blanking lines are empty              vertical blanking lines; each queued packet
                                                                 names its permitted region
-   S4   serious  The FIFO budget assumed 2200-word lines, but   Budget recomputed for both formats, with the   @S4@
+   S4   serious  The FIFO budget assumed 2200-word lines, but   Budget recomputed for both formats, with the   Bench, 1080p50 with four aligned ports
                  1080p50 (2640 words, 708 HANC words) overflows lossless load in the interface specification
                  at the plan's load
    ==== ======== ============================================== ============================================== ===================================
