@@ -1,0 +1,118 @@
+# ============================================================================
+# Makefile  Coua-SDI synthesis, layout and hand-off views
+# ============================================================================
+
+SHELL    := /bin/bash
+BUILD    := build
+THREADS  := 6
+OPENROAD := openroad -exit -no_splash -threads $(THREADS)
+YOSYS    := yosys
+
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: all FORCE
+all: sdi_port
+
+# ----------------------------------------------------------------------------
+# Stages by content
+# ----------------------------------------------------------------------------
+# A stage runs again only when the content of its inputs has changed. Each
+# output keeps the hash of the inputs it was made from in OUTPUT.inputs.
+inputs_hash = cat $(2) | sha256sum | cut -c1-32
+unchanged   = [ -f $(1) ] && [ "$$($(call inputs_hash,$(1),$(2)))" = "$$(cat $(1).inputs 2>/dev/null)" ]
+record      = $(call inputs_hash,$(1),$(2)) > $(1).inputs
+
+# $(call run_stage,OUTPUT,INPUTS,COMMAND)
+define run_stage
+	@mkdir -p $(dir $(1))
+	@if $(call unchanged,$(1),$(2)); then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  echo "$(1): running"; \
+	  $(3) && $(call record,$(1),$(2)); \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
+# Partition sdi_port
+# ----------------------------------------------------------------------------
+PORT_DIR   := $(BUILD)/sdi_port
+PORT_RTL   := $(sort $(wildcard rtl/*.sv))
+PORT_TOP   ?= rtl/sdi_pkg.sv rtl/sdi_port.sv
+PORT_LIB   := $(sort $(wildcard flow/lib/*.tcl)) flow/sdi_port/setup.tcl constraints/sdi_port.func.sdc
+PORT_ENV   := BUILD_DIR=$(PORT_DIR) QT_QPA_PLATFORM=offscreen
+PORT_STAGE  = $(PORT_ENV) $(OPENROAD) $(1) > $(PORT_DIR)/$(2).log 2>&1 || { tail -20 $(PORT_DIR)/$(2).log; exit 1; }
+
+.PHONY: sdi_port sdi_port-synth sdi_port-floorplan sdi_port-place sdi_port-clock \
+        sdi_port-route sdi_port-eco sdi_port-abstract sdi_port-check sdi_port-image
+
+sdi_port: sdi_port-place sdi_port-check sdi_port-abstract
+
+sdi_port-synth: $(PORT_DIR)/1_synth.v
+$(PORT_DIR)/1_synth.v: FORCE
+	$(call run_stage,$@,$(PORT_RTL) $(PORT_TOP) flow/synth.tcl,\
+	  DESIGN=sdi_port OUT_DIR=$(PORT_DIR) PERIOD_PS=6734 \
+	  MACROS=RM_IHPSG13_2P_256x32_c2_bm_bist RTL_DIR=rtl RTL_FILES="$(PORT_TOP)" \
+	  $(YOSYS) -q -c flow/synth.tcl -l $(PORT_DIR)/1_synth.log > /dev/null)
+
+sdi_port-floorplan: $(PORT_DIR)/2_floorplan.odb
+$(PORT_DIR)/2_floorplan.odb: $(PORT_DIR)/1_synth.v FORCE
+	$(call run_stage,$@,$< $(PORT_LIB) flow/sdi_port/floorplan.tcl flow/sdi_port/pdn.tcl,\
+	  $(call PORT_STAGE,flow/sdi_port/floorplan.tcl,2_floorplan))
+
+sdi_port-place: $(PORT_DIR)/3_place.odb
+$(PORT_DIR)/3_place.odb: $(PORT_DIR)/2_floorplan.odb FORCE
+	$(call run_stage,$@,$< $(PORT_LIB) flow/sdi_port/place.tcl,\
+	  $(call PORT_STAGE,flow/sdi_port/place.tcl,3_place))
+
+sdi_port-clock: $(PORT_DIR)/4_clock.odb
+$(PORT_DIR)/4_clock.odb: $(PORT_DIR)/3_place.odb FORCE
+	$(call run_stage,$@,$< $(PORT_LIB) flow/sdi_port/clock.tcl,\
+	  $(call PORT_STAGE,flow/sdi_port/clock.tcl,4_clock))
+
+sdi_port-route: $(PORT_DIR)/5_route.odb
+$(PORT_DIR)/5_route.odb: $(PORT_DIR)/4_clock.odb FORCE
+	$(call run_stage,$@,$< $(PORT_LIB) flow/sdi_port/route.tcl,\
+	  $(call PORT_STAGE,flow/sdi_port/route.tcl,5_route))
+
+sdi_port-eco: $(PORT_DIR)/6_eco.odb
+$(PORT_DIR)/6_eco.odb: $(PORT_DIR)/5_route.odb FORCE
+	$(call run_stage,$@,$< $(PORT_LIB) flow/sdi_port/eco.tcl,\
+	  $(call PORT_STAGE,flow/sdi_port/eco.tcl,6_eco))
+
+# Timing views are written one corner to a session, since with several
+# corners loaded every view gets the slow corner's clock to output.
+PORT_ABSTRACT_SOURCE := $(PORT_DIR)/3_place.odb
+PORT_VIEWS := $(PORT_DIR)/abstract/sdi_port.lef \
+              $(foreach corner,slow typ fast,$(PORT_DIR)/abstract/sdi_port_$(corner).lib)
+
+sdi_port-abstract: $(PORT_VIEWS)
+$(PORT_DIR)/abstract/sdi_port.lef: $(PORT_ABSTRACT_SOURCE) FORCE
+	$(call run_stage,$@,$< $(PORT_LIB) flow/sdi_port/abstract.tcl,\
+	  VIEW=lef SOURCE=$< $(call PORT_STAGE,flow/sdi_port/abstract.tcl,abstract_lef))
+$(PORT_DIR)/abstract/sdi_port_%.lib: $(PORT_ABSTRACT_SOURCE) FORCE
+	$(call run_stage,$@,$< $(PORT_LIB) flow/sdi_port/abstract.tcl,\
+	  VIEW=$* SOURCE=$< $(call PORT_STAGE,flow/sdi_port/abstract.tcl,abstract_$*))
+
+sdi_port-check: $(PORT_DIR)/3_place.odb
+	$(PORT_ENV) STAGE=3_place $(OPENROAD) scripts/check_floorplan.tcl
+
+# The committed layout picture is the one that the placement stage writes.
+sdi_port-image: $(PORT_DIR)/3_place.odb
+	cp $(PORT_DIR)/3_place.png doc/images/sdi_port_place.png
+
+# ----------------------------------------------------------------------------
+# Top coua_sdi
+# ----------------------------------------------------------------------------
+-include flow/coua_sdi/coua_sdi.mk
+
+# ----------------------------------------------------------------------------
+# Bench, sign-off and CI
+# ----------------------------------------------------------------------------
+.PHONY: bench signoff ci
+bench signoff ci:
+	@echo "make $@ is not set up yet" >&2
+	@exit 1
+
+FORCE:

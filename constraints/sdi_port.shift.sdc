@@ -1,0 +1,72 @@
+# ============================================================================
+# sdi_port.shift.sdc  Port partition constraints, scan shift mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+create_clock -name clk_video -period 40.0 [get_ports clk_video]
+set_clock_uncertainty -setup 0.20 [get_clocks clk_video]
+set_clock_uncertainty -hold  0.05 [get_clocks clk_video]
+
+# ----------------------------------------------------------------------------
+# Mode pins
+# ----------------------------------------------------------------------------
+# Shift mode: every scan flop takes its scan input and every clock gate is
+# open.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Drivers, loads and derates
+# ----------------------------------------------------------------------------
+set data_inputs [lsearch -all -inline -not [all_inputs] [get_ports clk_video]]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
+set_load 0.010 [all_outputs]
+set_max_fanout 8 [current_design]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ----------------------------------------------------------------------------
+# Port budgets, from the mean clock arrival at the registers
+# ----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_video]
+
+# South edge: I/O ring and the test pins
+set south_inputs  [get_ports {io_rx_data[*] scan_in[*] scan_en}]
+set south_outputs [get_ports {io_tx_data[*] scan_out[*]}]
+set_input_delay  {*}$outside -max 3.0 $south_inputs
+set_input_delay  {*}$outside -min 0.0 $south_inputs
+set_output_delay {*}$outside -max 3.0 $south_outputs
+set_output_delay {*}$outside -min 0.0 $south_outputs
+
+# North edge: crosspoint
+set_input_delay  {*}$outside -max 4.0 [get_ports {xp_tx_data[*]}]
+set_input_delay  {*}$outside -min 0.0 [get_ports {xp_tx_data[*]}]
+set_output_delay {*}$outside -max 4.0 [get_ports {xp_rx_data[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {xp_rx_data[*]}]
+
+# Side edges: expansion bus station and hub link, registered on both sides
+set side_inputs  [get_ports {xb_in[*] lk_w_up_i[*] lk_w_dn_i[*] lk_e_up_i[*] lk_e_dn_i[*]}]
+set side_outputs [get_ports {xb_out[*] lk_w_up_o[*] lk_w_dn_o[*] lk_e_up_o[*] lk_e_dn_o[*]}]
+set_input_delay  {*}$outside -max 4.0 $side_inputs
+set_input_delay  {*}$outside -min 0.0 $side_inputs
+set_output_delay {*}$outside -max 4.0 $side_outputs
+set_output_delay {*}$outside -min 0.0 $side_outputs
+
+# ----------------------------------------------------------------------------
+# Exceptions
+# ----------------------------------------------------------------------------
+# The feedthroughs carry the hub's AHB and audio signals across the partition
+# without a register. Each bit gets 1.0 ns from pin to pin, its share of the
+# path between the hub and the subsystem's west or east pins.
+set_max_delay 1.0 -from [get_ports {ft_w_i[*]}] -to [get_ports {ft_e_o[*]}]
+set_max_delay 1.0 -from [get_ports {ft_e_i[*]}] -to [get_ports {ft_w_o[*]}]
+
+# port_id is tied at the top, to a different value in each instance, so case
+# analysis can't hold it here. It never changes while the clock runs.
+set_false_path -from [get_ports {port_id[*]}]

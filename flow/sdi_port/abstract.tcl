@@ -1,0 +1,39 @@
+# ============================================================================
+# abstract.tcl  sdi_port LEF abstract and one corner's timing view
+# ============================================================================
+
+source flow/sdi_port/setup.tcl
+set view   $::env(VIEW)
+set source $::env(SOURCE)
+file mkdir $build_dir/abstract
+
+# ----------------------------------------------------------------------------
+# LEF
+# ----------------------------------------------------------------------------
+if {$view eq "lef"} {
+  read_db $source
+  write_abstract_lef -bloat_occupied_layers $build_dir/abstract/$design.lef
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Timing view of one corner
+# ----------------------------------------------------------------------------
+# The view is written in function mode as sign-off reads it, so scan_en is
+# held low here.
+read_kit_liberty [list $view] $macros
+read_db $source
+read_sdc $func_sdc
+set_kit_rc
+estimate_parasitics -placement
+
+# The clock stage marks its database, and from then on the tree's delay counts.
+if {[odb::dbBoolProperty_find [ord::get_db_block] clock_tree_built] ne "NULL"} {
+  set_propagated_clock [all_clocks]
+}
+
+# The model counts the clock's source latency in, so it is zero here and the
+# top adds its own.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -scene $view -library_name ${design}_$view -cell_name $design \
+  $build_dir/abstract/${design}_$view.lib
