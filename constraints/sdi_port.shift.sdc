@@ -3,11 +3,17 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Clock
+# Clocks
 # ----------------------------------------------------------------------------
 create_clock -name clk_video -period 40.0 [get_ports clk_video]
-set_clock_uncertainty -setup 0.20 [get_clocks clk_video]
-set_clock_uncertainty -hold  0.05 [get_clocks clk_video]
+
+# The feedthroughs carry the hub's AHB signals in ports 0 and 1 and have no
+# clock of their own here. A virtual clock anchors their port delays, so that
+# every port is constrained and the tree's latency stays out of their bound.
+create_clock -name clk_ahb -period 40.0
+
+set_clock_uncertainty -setup 0.20 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Mode pins
@@ -36,8 +42,8 @@ set_timing_derate -late  -net_delay  1.05
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_video]
 
-# South edge: I/O ring and the test pins
-set south_inputs  [get_ports {io_rx_data[*] scan_in[*] scan_en}]
+# South edge: I/O ring, the test pins and the strap
+set south_inputs  [get_ports {io_rx_data[*] scan_in[*] scan_en port_id[*]}]
 set south_outputs [get_ports {io_tx_data[*] scan_out[*]}]
 set_input_delay  {*}$outside -max 3.0 $south_inputs
 set_input_delay  {*}$outside -min 0.0 $south_inputs
@@ -57,6 +63,10 @@ set_input_delay  {*}$outside -max 4.0 $side_inputs
 set_input_delay  {*}$outside -min 0.0 $side_inputs
 set_output_delay {*}$outside -max 4.0 $side_outputs
 set_output_delay {*}$outside -min 0.0 $side_outputs
+
+# Feedthroughs: zero outside, so that the bound below counts pin to pin
+set_input_delay  0.0 -clock clk_ahb [get_ports {ft_w_i[*] ft_e_i[*]}]
+set_output_delay 0.0 -clock clk_ahb [get_ports {ft_e_o[*] ft_w_o[*]}]
 
 # ----------------------------------------------------------------------------
 # Exceptions

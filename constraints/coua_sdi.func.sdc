@@ -1,0 +1,103 @@
+# ============================================================================
+# coua_sdi.func.sdc  Functional mode constraints for the subsystem top
+# ============================================================================
+
+# ---- Clocks ----------------------------------------------------------------
+create_clock -name clk_video -period 6.734 [get_ports clk_video]
+create_clock -name clk_ahb   -period 10.0  [get_ports clk_ahb]
+
+set_clock_uncertainty -setup 0.20 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ---- Mode ------------------------------------------------------------------
+# Scan shift is off in functional mode. The flow's own session sets
+# flow_scan_free and leaves scan_en toggling, so that shift paths get hold repair.
+if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+# Test mode is a static pin, held low by the chip outside test.
+set_case_analysis 0 [get_ports test_mode]
+
+# ---- Derates ---------------------------------------------------------------
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# ---- Drivers and loads -----------------------------------------------------
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set video_outside [at_mean_arrival clk_video]
+set ahb_outside   [at_mean_arrival clk_ahb]
+
+# ---- clk_video: I/O ring ---------------------------------------------------
+set io_in  [get_ports {io_rx0_data* io_rx1_data* io_rx2_data* io_rx3_data*}]
+set io_out [get_ports {io_tx0_data* io_tx1_data* io_tx2_data* io_tx3_data*}]
+set_input_delay  {*}$video_outside -max 2.7 $io_in
+set_input_delay  {*}$video_outside -min 0.0 $io_in
+set_output_delay {*}$video_outside -max 2.7 $io_out
+set_output_delay {*}$video_outside -min 0.0 $io_out
+
+# ---- clk_video: crosspoint and expansion bus -------------------------------
+set xp_in  [get_ports {xp_tx0_data* xp_tx1_data* xp_tx2_data* xp_tx3_data* xb_in*}]
+set xp_out [get_ports {xp_rx0_data* xp_rx1_data* xp_rx2_data* xp_rx3_data* xb_out*}]
+set_input_delay  {*}$video_outside -max 3.7 $xp_in
+set_input_delay  {*}$video_outside -min 0.0 $xp_in
+set_output_delay {*}$video_outside -max 3.7 $xp_out
+set_output_delay {*}$video_outside -min 0.0 $xp_out
+
+# ---- clk_video: audio stream and house strobes -----------------------------
+set aud_in  [get_ports {aud_ready house_line house_frame}]
+set aud_out [get_ports {aud_data* aud_valid aud_last}]
+set_input_delay  {*}$video_outside -max 3.4 $aud_in
+set_input_delay  {*}$video_outside -min 0.0 $aud_in
+set_output_delay {*}$video_outside -max 3.4 $aud_out
+set_output_delay {*}$video_outside -min 0.0 $aud_out
+
+# ---- clk_video: scan -------------------------------------------------------
+# The chains' pins face the I/O ring, so they get its budget.
+set scan_video_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                               scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+                               scan_in[8] scan_in[9] scan_in[10] scan_in[11]
+                               scan_in[12] scan_in[13] scan_in[14] scan_in[15]
+                               scan_in[16] scan_in[17] scan_in[18]}]
+set scan_video_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+                               scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+                               scan_out[8] scan_out[9] scan_out[10] scan_out[11]
+                               scan_out[12] scan_out[13] scan_out[14] scan_out[15]
+                               scan_out[16] scan_out[17] scan_out[18]}]
+set_input_delay  {*}$video_outside -max 2.7 $scan_video_in
+set_input_delay  {*}$video_outside -min 0.0 $scan_video_in
+set_output_delay {*}$video_outside -max 2.7 $scan_video_out
+set_output_delay {*}$video_outside -min 0.0 $scan_video_out
+if {[info exists ::flow_scan_free] && $::flow_scan_free} {
+  set_input_delay {*}$video_outside -max 2.7 [get_ports scan_en]
+  set_input_delay {*}$video_outside -min 0.0 [get_ports scan_en]
+}
+
+# ---- clk_ahb: AHB-Lite -----------------------------------------------------
+set ahb_in  [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize*
+                        ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hready
+                        ahb_hwdata* ahb_hresetn}]
+set ahb_out [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+set_input_delay  {*}$ahb_outside -max 4.5 $ahb_in
+set_input_delay  {*}$ahb_outside -min 0.0 $ahb_in
+set_output_delay {*}$ahb_outside -max 4.5 $ahb_out
+set_output_delay {*}$ahb_outside -min 0.0 $ahb_out
+
+# ---- clk_ahb: scan ---------------------------------------------------------
+set_input_delay  {*}$ahb_outside -max 2.7 [get_ports {scan_in[19]}]
+set_input_delay  {*}$ahb_outside -min 0.0 [get_ports {scan_in[19]}]
+set_output_delay {*}$ahb_outside -max 2.7 [get_ports {scan_out[19]}]
+set_output_delay {*}$ahb_outside -min 0.0 [get_ports {scan_out[19]}]
+
+# ---- Crossings -------------------------------------------------------------
+# rst_video_n is asynchronous and reaches only the first stages of the hub's
+# video reset synchronizer. Its assertion gets one video period, and its hold
+# check is dropped because release is retimed by the synchronizer.
+set_max_delay 6.734 -ignore_clock_latency -from [get_ports rst_video_n]
+set_false_path -hold -from [get_ports rst_video_n]
