@@ -1,0 +1,32 @@
+// ============================================================================
+// sdi_hub_counter.sv  Saturating event counter, cleared by a write
+// ============================================================================
+
+module sdi_hub_counter (
+  input  logic        clk_video,
+  input  logic        reset_n,
+  input  logic        test_mode,
+  input  logic        clear,
+  input  logic        increment,
+  output logic [31:0] count
+);
+
+  logic gated_clk;
+
+  // A clear in the same cycle as an event wins, and the event is lost
+  sdi_clock_gate u_gate (
+    .clk         (clk_video),
+    .enable      (clear | (increment & ~(&count))),
+    .test_enable (test_mode),
+    .gated_clk   (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      count <= 32'd0;
+    end else begin
+      count <= clear ? 32'd0 : count + 32'd1;
+    end
+  end
+
+endmodule
