@@ -169,7 +169,14 @@ module sdi_merge (
 
   always_ff @(posedge beat_gated_clk) begin
     aud_data <= {pack_odd ? 32'd0 : pack_upper, pack_lower};
-    aud_last <= pack_last;
+  end
+
+  always_ff @(posedge beat_gated_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      aud_last <= 1'b0;
+    end else begin
+      aud_last <= pack_last;
+    end
   end
 
 endmodule
