@@ -1,0 +1,1337 @@
+// ============================================================================
+// coua_sdi_tb.sv  Self-checking top-level testbench of coua_sdi
+// ============================================================================
+
+module coua_sdi_tb;
+
+  import sdi_model_pkg::*;
+  import sdi_scoreboard_pkg::*;
+  import sdi_pkg::XB_WIDTH;
+
+  // ==========================================================================
+  // Clocks and run selection
+  // ==========================================================================
+
+  real   period_ns;
+  real   ahb_period_ns;
+  string test_name;
+  int    seed;
+
+  logic clk_video;
+  logic clk_ahb;
+  logic rst_video_n;
+  logic ahb_hresetn;
+
+  initial begin
+    period_ns     = 6.734;
+    ahb_period_ns = 10.0;
+    test_name     = "workload";
+    seed          = 1;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+  end
+
+  initial begin
+    clk_video = 1'b0;
+    #(1ns);
+    forever begin
+      #(period_ns * 0.5 * 1ns);
+      clk_video = ~clk_video;
+    end
+  end
+
+  // The AHB clock starts at an unrelated phase
+  initial begin
+    clk_ahb = 1'b0;
+    #(2.9ns);
+    forever begin
+      #(ahb_period_ns * 0.5 * 1ns);
+      clk_ahb = ~clk_ahb;
+    end
+  end
+
+  // ==========================================================================
+  // Design and bench components
+  // ==========================================================================
+
+  logic [19:0]         io_rx[PORTS];
+  logic [19:0]         io_tx[PORTS];
+  logic [19:0]         xp_rx[PORTS];
+  logic [19:0]         xp_tx[PORTS];
+  logic [19:0]         tx_decoded[PORTS];
+  logic                rx_expect_valid[PORTS];
+  logic [19:0]         rx_expect_word[PORTS];
+  logic                tx_plain_valid[PORTS];
+  logic [XB_WIDTH-1:0] xb_in;
+  logic [XB_WIDTH-1:0] xb_out;
+  logic [63:0]         aud_data;
+  logic                aud_valid;
+  logic                aud_last;
+  logic                aud_ready;
+  logic                house_line;
+  logic                house_frame;
+  logic                ahb_hsel;
+  logic [15:0]         ahb_haddr;
+  logic [1:0]          ahb_htrans;
+  logic                ahb_hwrite;
+  logic [2:0]          ahb_hsize;
+  logic [2:0]          ahb_hburst;
+  logic [3:0]          ahb_hprot;
+  logic                ahb_hmastlock;
+  logic [31:0]         ahb_hwdata;
+  logic [31:0]         ahb_hrdata;
+  logic                ahb_hreadyout;
+  logic                ahb_hresp;
+  logic [19:0]         scan_out;
+  logic                video_quiet;
+
+  coua_sdi dut (
+    .clk_video     (clk_video),
+    .clk_ahb       (clk_ahb),
+    .rst_video_n   (rst_video_n),
+    .ahb_hresetn   (ahb_hresetn),
+    .io_rx0_data   (io_rx[0]),
+    .io_rx1_data   (io_rx[1]),
+    .io_rx2_data   (io_rx[2]),
+    .io_rx3_data   (io_rx[3]),
+    .io_tx0_data   (io_tx[0]),
+    .io_tx1_data   (io_tx[1]),
+    .io_tx2_data   (io_tx[2]),
+    .io_tx3_data   (io_tx[3]),
+    .xp_rx0_data   (xp_rx[0]),
+    .xp_rx1_data   (xp_rx[1]),
+    .xp_rx2_data   (xp_rx[2]),
+    .xp_rx3_data   (xp_rx[3]),
+    .xp_tx0_data   (xp_tx[0]),
+    .xp_tx1_data   (xp_tx[1]),
+    .xp_tx2_data   (xp_tx[2]),
+    .xp_tx3_data   (xp_tx[3]),
+    .xb_in         (xb_in),
+    .xb_out        (xb_out),
+    .aud_data      (aud_data),
+    .aud_valid     (aud_valid),
+    .aud_last      (aud_last),
+    .aud_ready     (aud_ready),
+    .house_line    (house_line),
+    .house_frame   (house_frame),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hmastlock (ahb_hmastlock),
+    .ahb_hready    (ahb_hreadyout),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (20'd0),
+    .scan_out      (scan_out)
+  );
+
+  for (genvar p = 0; p < PORTS; p++) begin : gen_port
+    sdi_source u_source (
+      .clk_video       (clk_video),
+      .port            (p),
+      .io_rx_data      (io_rx[p]),
+      .xp_tx_data      (xp_tx[p]),
+      .rx_expect_valid (rx_expect_valid[p]),
+      .rx_expect_word  (rx_expect_word[p]),
+      .tx_plain_valid  (tx_plain_valid[p])
+    );
+
+    sdi_tx_monitor u_tx_monitor (
+      .clk_video  (clk_video),
+      .port       (p),
+      .xp_tx_data (xp_tx[p]),
+      .io_tx_data (io_tx[p]),
+      .tx_decoded (tx_decoded[p])
+    );
+
+    // ---- Fixed latencies of the video paths --------------------------------
+    assert property (@(posedge clk_video) disable iff (video_quiet)
+                     $past(rx_expect_valid[p], 5) |-> (xp_rx[p] == $past(rx_expect_word[p], 5)))
+      else fail($sformatf("port %0d receive word %05h, expected %05h five cycles after io_rx", p, xp_rx[p],
+                          $past(rx_expect_word[p], 5)));
+
+    assert property (@(posedge clk_video) disable iff (video_quiet)
+                     $past(tx_plain_valid[p], 9) |-> (tx_decoded[p] == $past(xp_tx[p], 9)))
+      else fail($sformatf("port %0d transmit word %05h, expected %05h nine cycles after xp_tx", p,
+                          tx_decoded[p], $past(xp_tx[p], 9)));
+
+    // ---- Outputs held low in a video reset -----------------------------------
+    assert property (@(posedge clk_video) (reset_cycles >= 10 && !rst_video_n) |-> (xp_rx[p] == 20'd0 && io_tx[p] == 20'd0))
+      else fail($sformatf("port %0d video outputs not low in the video reset", p));
+  end
+
+  sdi_audio_monitor u_audio (
+    .clk_video (clk_video),
+    .quiet     (video_quiet),
+    .aud_data  (aud_data),
+    .aud_valid (aud_valid),
+    .aud_last  (aud_last),
+    .aud_ready (aud_ready)
+  );
+
+  sdi_ahb_master u_ahb (
+    .clk_ahb   (clk_ahb),
+    .hresetn   (ahb_hresetn),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hburst    (ahb_hburst),
+    .hprot     (ahb_hprot),
+    .hmastlock (ahb_hmastlock),
+    .hwdata    (ahb_hwdata),
+    .hrdata    (ahb_hrdata),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp)
+  );
+
+  // ==========================================================================
+  // Expansion bus, strobes and the video reset count
+  // ==========================================================================
+
+  int     reset_cycles;
+  int     xb_cycles;
+  bit     strobe_on;
+  int     strobe_period;
+  int     strobe_frame_lines;
+  int     strobe_count;
+  int     strobe_line;
+
+  initial begin
+    reset_cycles       = 0;
+    xb_cycles          = 0;
+    strobe_on          = 1'b0;
+    strobe_period      = 256;
+    strobe_frame_lines = 8;
+    strobe_count       = 0;
+    strobe_line        = 0;
+    xb_in              = '0;
+    house_line         = 1'b0;
+    house_frame        = 1'b0;
+    video_quiet        = 1'b1;
+  end
+
+  always @(posedge clk_video) begin
+    video_cycle <= video_cycle + 1;
+    reset_cycles <= rst_video_n ? 0 : reset_cycles + 1;
+    for (int w = 0; w < XB_WIDTH; w += 32) begin
+      xb_in[w +: 32] <= $urandom;
+    end
+    if (xb_cycles < 8) begin
+      xb_cycles <= xb_cycles + 1;
+    end
+
+    // House strobes at a fixed period, the frame strobe on the first line
+    house_line  <= 1'b0;
+    house_frame <= 1'b0;
+    if (strobe_on) begin
+      if (strobe_count == 0) begin
+        house_line  <= 1'b1;
+        house_frame <= (strobe_line == 0);
+        strobe_cycle.push_back(video_cycle + 1);
+        strobe_frame.push_back(strobe_line == 0);
+        schedule_strobe(strobe_line == 0);
+        strobe_line = (strobe_line + 1 >= strobe_frame_lines) ? 0 : strobe_line + 1;
+      end
+      strobe_count = (strobe_count + 1 >= strobe_period) ? 0 : strobe_count + 1;
+    end else begin
+      strobe_count = 0;
+      strobe_line  = 0;
+    end
+  end
+
+  // The stations have no reset, so the bus is checked in every cycle
+  assert property (@(posedge clk_video) (xb_cycles >= 6) |-> (xb_out == $past(xb_in, 4)))
+    else fail("xb_out is not xb_in of four cycles old_word");
+
+  assert property (@(posedge clk_video) (reset_cycles >= 10 && !rst_video_n) |-> !aud_valid)
+    else fail("aud_valid high in the video reset");
+
+  // ==========================================================================
+  // Receive word tally for the sustained rate
+  // ==========================================================================
+
+  logic        rx_valid_delay[PORTS][6];
+  logic [19:0] rx_word_delay[PORTS][6];
+
+  always @(posedge clk_video) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (!video_quiet && rate_window && rx_valid_delay[p][4] && xp_rx[p] == rx_word_delay[p][4]) begin
+        rx_good_words[p]++;
+      end
+      for (int k = 5; k > 0; k--) begin
+        rx_valid_delay[p][k] = rx_valid_delay[p][k - 1];
+        rx_word_delay[p][k]  = rx_word_delay[p][k - 1];
+      end
+      rx_valid_delay[p][0] = rx_expect_valid[p];
+      rx_word_delay[p][0]  = rx_expect_word[p];
+    end
+    if (rate_window) begin
+      rate_cycles++;
+    end
+  end
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  localparam logic [15:0] HUB_ID            = 16'h0000;
+  localparam logic [15:0] HUB_CONTROL       = 16'h0004;
+  localparam logic [15:0] HUB_STATUS        = 16'h0008;
+  localparam logic [15:0] HUB_SCHED_SKIPPED = 16'h000C;
+  localparam logic [15:0] HUB_SCHED_SENT    = 16'h0010;
+  localparam logic [15:0] HUB_HOUSE         = 16'h0014;
+  localparam logic [15:0] LIBRARY_BASE      = 16'h1000;
+
+  localparam int PORT_ID           = 'h000;
+  localparam int PORT_CONTROL      = 'h001;
+  localparam int PORT_STATUS       = 'h002;
+  localparam int PORT_CRC_Y        = 'h010;
+  localparam int PORT_CRC_C        = 'h011;
+  localparam int PORT_LINE         = 'h012;
+  localparam int PORT_CHECKSUM     = 'h013;
+  localparam int PORT_RX_AUD       = 'h014;
+  localparam int PORT_RX_META      = 'h015;
+  localparam int PORT_RX_DROP_AUD  = 'h016;
+  localparam int PORT_RX_DROP_META = 'h017;
+  localparam int PORT_RX_CUT       = 'h018;
+  localparam int PORT_OFFSET_MOVES = 'h019;
+  localparam int PORT_TX_DELETED   = 'h01A;
+  localparam int PORT_TX_INSERTED  = 'h01B;
+  localparam int PORT_TX_DROPPED   = 'h01C;
+  localparam int PORT_TX_CUT       = 'h01D;
+  localparam int PORT_FILTER       = 'h100;
+
+  function automatic logic [15:0] port_address(input int port, input int word);
+    return 16'h4000 | 16'(port << 12) | 16'(word << 2);
+  endfunction
+
+  task automatic ahb_write(input logic [15:0] addr, input logic [31:0] data);
+    result_t result;
+    u_ahb.write(addr, data, result);
+    if (result != RESULT_OKAY) begin
+      fail($sformatf("AHB write %04h = %08h ended %s", addr, data, result.name()));
+    end
+  endtask
+
+  task automatic ahb_read(input logic [15:0] addr, output logic [31:0] data);
+    result_t result;
+    u_ahb.read(addr, data, result);
+    if (result != RESULT_OKAY) begin
+      fail($sformatf("AHB read %04h ended %s", addr, result.name()));
+    end
+  endtask
+
+  task automatic expect_read(input logic [15:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    ahb_read(addr, data);
+    if (data !== expected) begin
+      fail($sformatf("%s: register %04h reads %08h, expected %08h", what, addr, data, expected));
+    end
+  endtask
+
+  task automatic write_filter(input int port, input int index, input filter_entry_t entry);
+    filters[port][index] = entry;
+    ahb_write(port_address(port, PORT_FILTER + index), filter_register(entry));
+  endtask
+
+  task automatic write_port_control(input int port, input logic [2:0] value);
+    port_control[port] = value;
+    ahb_write(port_address(port, PORT_CONTROL), {29'd0, value});
+  endtask
+
+  task automatic clear_port_counters(input int port);
+    for (int w = PORT_CRC_Y; w <= PORT_TX_CUT; w++) begin
+      ahb_write(port_address(port, w), 32'd0);
+    end
+  endtask
+
+  function automatic filter_entry_t entry(input logic [7:0] did, input logic [7:0] sdid, input logic [7:0] mask,
+                                          input bit aud, input bit meta, input bit del, input bit y, input bit c);
+    filter_entry_t value;
+    value.did      = did;
+    value.sdid     = sdid;
+    value.mask     = mask;
+    value.ext_aud  = aud;
+    value.ext_meta = meta;
+    value.del      = del;
+    value.match_y  = y;
+    value.match_c  = c;
+    return value;
+  endfunction
+
+  // Library packet at a 32-bit word address, written back to back
+  task automatic write_library_packet(input int start, input anc_packet packet);
+    logic [31:0] words[$];
+    int          id;
+    packet.insert_words(words);
+    foreach (words[i]) begin
+      library_image[start + i] = words[i];
+      id = u_ahb.queue_op(1'b1, LIBRARY_BASE + 16'((start + i) * 4), words[i]);
+    end
+    u_ahb.wait_op(id);
+  endtask
+
+  task automatic write_schedule(input int n, input bit every_line, input int line, input logic [3:0] mask,
+                                input int start, input anc_packet packet);
+    schedule[n].enable     = 1'b1;
+    schedule[n].every_line = every_line;
+    schedule[n].port_mask  = mask;
+    schedule[n].line       = line;
+    schedule[n].start      = start;
+    schedule[n].length     = packet.insert_length();
+    schedule[n].packet     = packet;
+    write_library_packet(start, packet);
+    ahb_write(16'h0104 + 16'(8 * n), {6'd0, 10'(schedule[n].length), 6'd0, 10'(start)});
+    ahb_write(16'h0100 + 16'(8 * n), {1'b1, every_line, 10'd0, mask, 4'd0, 12'(line)});
+  endtask
+
+  function automatic anc_packet library_packet(input int stream, input logic [7:0] did, input logic [7:0] sdid,
+                                               input int dc, input int region);
+    anc_packet packet;
+    packet = new(stream, did, sdid);
+    for (int i = 0; i < dc; i++) begin
+      packet.add_word(10'(4 + $urandom_range(0, 1015)));
+    end
+    packet.region = region;
+    return packet;
+  endfunction
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic disarm();
+    video_quiet = 1'b1;
+    rate_window = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      rx_arm_request[p] = 1'b0;
+      tx_arm_request[p] = 1'b0;
+    end
+  endtask
+
+  // Everything that a video reset clears, in the bench's images
+  function automatic void forget_video_state();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < FILTER_ENTRIES; i++) begin
+        filters[p][i] = '0;
+      end
+      port_control[p] = '0;
+    end
+    for (int n = 0; n < 16; n++) begin
+      schedule[n].enable = 1'b0;
+    end
+    scheduler_on = 1'b0;
+    clear_strobes();
+    clear_tallies();
+  endfunction
+
+  // Asserted at a random phase for exactly `cycles` rising edges
+  task automatic video_reset(input int cycles);
+    real phase;
+    disarm();
+    strobe_on = 1'b0;
+    phase = real'($urandom_range(50, 950)) / 1000.0;
+    @(posedge clk_video);
+    #(phase * period_ns * 1ns);
+    rst_video_n = 1'b0;
+    forget_video_state();
+    #(cycles * period_ns * 1ns);
+    rst_video_n = 1'b1;
+  endtask
+
+  // Released synchronously to clk_ahb, as the fabric does
+  task automatic ahb_reset(input int cycles);
+    @(posedge clk_ahb);
+    ahb_hresetn <= 1'b0;
+    repeat (cycles) @(posedge clk_ahb);
+    ahb_hresetn <= 1'b1;
+  endtask
+
+  // Minimum lengths of the specification in each reset's own clock
+  localparam int VIDEO_RESET_CYCLES = 16;
+  localparam int AHB_RESET_CYCLES   = 6;
+
+  task automatic both_resets();
+    fork
+      video_reset(VIDEO_RESET_CYCLES);
+      ahb_reset(AHB_RESET_CYCLES);
+    join
+  endtask
+
+  // Checks start once every partition has left reset and seen a TRS
+  task automatic arm();
+    repeat (24) @(posedge clk_video);
+    video_quiet = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      rx_arm_request[p] = 1'b1;
+      tx_arm_request[p] = 1'b1;
+    end
+  endtask
+
+  task automatic start_strobes(input int period, input int frame_lines);
+    @(posedge clk_video);
+    strobe_period      = period;
+    strobe_frame_lines = frame_lines;
+    strobe_on          = 1'b1;
+  endtask
+
+  task automatic wait_lines(input int port, input int lines);
+    int target;
+    target = rx_lines_sent[port] + lines;
+    while (rx_lines_sent[port] < target) begin
+      @(posedge clk_video);
+    end
+  endtask
+
+  task automatic wait_tx_lines(input int port, input int lines);
+    int target;
+    target = tx_lines_sent[port] + lines;
+    while (tx_lines_sent[port] < target) begin
+      @(posedge clk_video);
+    end
+  endtask
+
+  // ==========================================================================
+  // Common set-up
+  // ==========================================================================
+
+  function automatic format_t make_format(input int words, input int hanc, input int lines, input int vanc_first,
+                                          input int vanc_last);
+    format_t format;
+    format.line_words  = words;
+    format.hanc_words  = hanc;
+    format.frame_lines = lines;
+    format.vanc_first  = vanc_first;
+    format.vanc_last   = vanc_last;
+    return format;
+  endfunction
+
+  task automatic set_streams(input format_t rx, input format_t tx);
+    for (int p = 0; p < PORTS; p++) begin
+      rx_format[p] = rx;
+      tx_format[p] = tx;
+      rx_plan[p]   = PLAN_QUIET;
+      tx_plan[p]   = PLAN_QUIET;
+    end
+  endtask
+
+  task automatic restart_streams();
+    for (int p = 0; p < PORTS; p++) begin
+      rx_restart[p] = 1'b1;
+      tx_restart[p] = 1'b1;
+    end
+  endtask
+
+  // Random start, both resets at their minimum length, then quiet lines
+  task automatic bring_up(input format_t rx, input format_t tx);
+    rst_video_n = 1'b1;
+    ahb_hresetn = 1'b1;
+    set_streams(rx, tx);
+    restart_streams();
+    repeat (3) @(posedge clk_video);
+    both_resets();
+    arm();
+    wait_lines(0, 3);
+  endtask
+
+  task automatic standard_filters(input int port);
+    write_filter(port, 0, entry(8'hE7, 8'h00, 8'hFF, 1, 0, 0, 1, 1));
+    write_filter(port, 1, entry(8'hE6, 8'h01, 8'hFF, 1, 0, 0, 1, 1));
+    write_filter(port, 2, entry(8'hE5, 8'h00, 8'h00, 1, 0, 0, 1, 0));
+    write_filter(port, 3, entry(8'hE4, 8'h00, 8'h00, 1, 1, 0, 1, 0));
+    write_filter(port, 4, entry(8'h60, 8'h60, 8'hFF, 0, 1, 0, 0, 1));
+    write_filter(port, 5, entry(8'h41, 8'h01, 8'hFF, 0, 1, 0, 1, 1));
+    write_filter(port, 6, entry(8'h51, 8'h05, 8'hFF, 0, 1, 0, 1, 0));
+    write_filter(port, 7, entry(8'h52, 8'h00, 8'hF0, 0, 1, 0, 0, 1));
+    write_filter(port, 8, entry(8'h61, 8'h01, 8'hFF, 0, 0, 1, 1, 1));
+    write_filter(port, 9, entry(8'h62, 8'h02, 8'hFF, 0, 0, 1, 0, 1));
+    write_filter(port, 10, entry(8'h50, 8'h00, 8'h00, 1, 0, 0, 1, 1));
+    write_filter(port, 11, entry(8'h53, 8'h10, 8'hFF, 0, 1, 0, 0, 1));
+  endtask
+
+  // Quiet lines, then the checked traffic from the next line on
+  task automatic start_traffic(input plan_t rx, input plan_t tx, input logic [3:0] ports);
+    for (int p = 0; p < PORTS; p++) begin
+      clear_port_counters(p);
+    end
+    ahb_write(HUB_SCHED_SKIPPED, 32'd0);
+    ahb_write(HUB_SCHED_SENT, 32'd0);
+    clear_tallies();
+    rx_expect_enable = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p]) begin
+        rx_plan[p] = rx;
+        tx_plan[p] = tx;
+      end
+    end
+  endtask
+
+  // Quiet lines until the audio stream and the insertion FIFOs are empty
+  task automatic drain();
+    int waited;
+    strobe_on = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      rx_plan[p] = PLAN_QUIET;
+      tx_plan[p] = PLAN_QUIET;
+    end
+    wait_lines(0, 2);
+    waited = 0;
+    while (u_audio.idle_cycles < 1500 && waited < 200000) begin
+      @(posedge clk_video);
+      waited++;
+    end
+    wait_tx_lines(0, 3);
+    rate_window = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Counter checks
+  // ==========================================================================
+
+  task automatic expect_counter(input int port, input int word, input int expected, input string what);
+    expect_read(port_address(port, word), 32'(expected), $sformatf("port %0d %s", port, what));
+  endtask
+
+  task automatic check_receive(input int port, input bit allow_cut_in_count);
+    logic [31:0] value;
+    int          remaining;
+    for (int f = 0; f < 2; f++) begin
+      remaining = expected_rx[port * 2 + f].size();
+      if (remaining > 0 && rx_lossless) begin
+        fail($sformatf("port %0d: %0d extracted packets never arrived, first %s line %0d", port, remaining,
+                       expected_rx[port * 2 + f][0].packet.describe(), expected_rx[port * 2 + f][0].line));
+      end
+      rx_dropped[port * 2 + f] += remaining;
+      expected_rx[port * 2 + f].delete();
+    end
+    ahb_read(port_address(port, PORT_RX_AUD), value);
+    if (value != rx_delivered[port * 2] && !(allow_cut_in_count && value > rx_delivered[port * 2]
+                                             && value <= rx_delivered[port * 2] + rx_cut_expected[port])) begin
+      fail($sformatf("port %0d RX_AUD %0d, %0d packets arrived", port, value, rx_delivered[port * 2]));
+    end
+    ahb_read(port_address(port, PORT_RX_META), value);
+    if (value != rx_delivered[port * 2 + 1] && !(allow_cut_in_count && value > rx_delivered[port * 2 + 1]
+                                                 && value <= rx_delivered[port * 2 + 1] + rx_cut_expected[port])) begin
+      fail($sformatf("port %0d RX_META %0d, %0d packets arrived", port, value, rx_delivered[port * 2 + 1]));
+    end
+    expect_counter(port, PORT_RX_DROP_AUD, rx_dropped[port * 2], "RX_DROP_AUD");
+    expect_counter(port, PORT_RX_DROP_META, rx_dropped[port * 2 + 1], "RX_DROP_META");
+    expect_counter(port, PORT_RX_CUT, rx_cut_expected[port], "RX_CUT");
+    expect_counter(port, PORT_CHECKSUM, rx_checksum_expected[port], "CHECKSUM");
+    expect_counter(port, PORT_CRC_Y, rx_crc_expected_y[port], "CRC_Y");
+    expect_counter(port, PORT_CRC_C, rx_crc_expected_c[port], "CRC_C");
+    expect_counter(port, PORT_LINE, rx_line_expected[port], "LINE");
+    $display("port %0d receive: %0d audio and %0d metadata packets, %0d and %0d dropped, %0d cut", port,
+             rx_delivered[port * 2], rx_delivered[port * 2 + 1], rx_dropped[port * 2], rx_dropped[port * 2 + 1],
+             rx_cut_expected[port]);
+  endtask
+
+  // Inserted plus dropped and skipped packets account for every scheduled one
+  task automatic check_transmit();
+    logic [31:0] value;
+    logic [31:0] skipped;
+    logic [31:0] sent;
+    int          missing;
+    int          dropped;
+    missing = 0;
+    dropped = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      tx_missing[p] += expected_tx[p].size();
+      expected_tx[p].delete();
+      missing += tx_missing[p];
+      ahb_read(port_address(p, PORT_STATUS), value);
+      if (!value[7]) begin
+        fail($sformatf("port %0d insertion FIFO not empty after the drain", p));
+      end
+      expect_counter(p, PORT_TX_INSERTED, tx_inserted_seen[p], "TX_INSERTED");
+      expect_counter(p, PORT_TX_DELETED, tx_deleted_seen[p], "TX_DELETED");
+      expect_counter(p, PORT_TX_CUT, tx_cut_seen[p], "TX_CUT");
+      ahb_read(port_address(p, PORT_TX_DROPPED), value);
+      dropped += value;
+      if (tx_lossless && (tx_missing[p] != 0 || value != 0)) begin
+        fail($sformatf("port %0d: %0d scheduled packets not inserted, TX_DROPPED %0d", p, tx_missing[p], value));
+      end
+      $display("port %0d transmit: %0d inserted (%0d HANC, %0d VANC), %0d deleted, %0d cut, %0d not inserted",
+               p, tx_inserted_seen[p], tx_region_hits[p][0], tx_region_hits[p][1], tx_deleted_seen[p],
+               tx_cut_seen[p], tx_missing[p]);
+    end
+    ahb_read(HUB_SCHED_SKIPPED, skipped);
+    ahb_read(HUB_SCHED_SENT, sent);
+    if (sent + skipped != scheduled_total) begin
+      fail($sformatf("SCHED_SENT %0d and SCHED_SKIPPED %0d, %0d packets were due", sent, skipped, scheduled_total));
+    end
+    if (missing != dropped + skipped) begin
+      fail($sformatf("%0d scheduled packets not inserted, but TX_DROPPED totals %0d and SCHED_SKIPPED %0d",
+                     missing, dropped, skipped));
+    end
+  endtask
+
+  // ==========================================================================
+  // Result
+  // ==========================================================================
+
+  task automatic report_rate();
+    real rate;
+    real lowest;
+    lowest = 1.0e9;
+    for (int p = 0; p < PORTS; p++) begin
+      rate = (rate_cycles > 0) ? real'(rx_good_words[p]) * 20.0 / (real'(rate_cycles) * period_ns) : 0.0;
+      lowest = (rate < lowest) ? rate : lowest;
+      rate = (rate_cycles > 0) ? real'(tx_good_words[p]) * 20.0 / (real'(rate_cycles) * period_ns) : 0.0;
+      lowest = (rate < lowest) ? rate : lowest;
+      $display("port %0d: %0d receive and %0d transmit words good in %0d cycles", p, rx_good_words[p],
+               tx_good_words[p], rate_cycles);
+    end
+    $display("FIGURE port_gbps %0.4f", lowest);
+  endtask
+
+  task automatic finish();
+    $display("FIGURE cycles %0d", video_cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #(4ms);
+    fail("watchdog");
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // ---- Helpers shared by the runs --------------------------------------------
+
+  task automatic configure_ports(input logic [3:0] ports, input logic [2:0] control);
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p]) begin
+        standard_filters(p);
+        write_port_control(p, control);
+      end
+    end
+  endtask
+
+  task automatic enable_hub(input bit scheduler);
+    ahb_write(HUB_CONTROL, {30'd0, scheduler, 1'b1});
+    scheduler_on = scheduler;
+  endtask
+
+  task automatic check_all(input bit allow_cut_in_count);
+    for (int p = 0; p < PORTS; p++) begin
+      check_receive(p, allow_cut_in_count);
+    end
+    check_transmit();
+  endtask
+
+  // Insertion FIFOs empty, or the drain gives up after `lines` lines
+  task automatic wait_insert_empty(input int lines);
+    logic [31:0] value;
+    bit          empty;
+    for (int n = 0; n < lines; n++) begin
+      empty = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        ahb_read(port_address(p, PORT_STATUS), value);
+        empty = empty && value[7];
+      end
+      if (empty) begin
+        return;
+      end
+      wait_tx_lines(0, 1);
+    end
+  endtask
+
+  task automatic background_reads(input int count);
+    logic [31:0] value;
+    for (int i = 0; i < count; i++) begin
+      ahb_read(HUB_STATUS, value);
+      if (!value[0]) begin
+        fail("hub STATUS shows the video side in reset");
+      end
+      ahb_read(port_address(i % PORTS, PORT_STATUS), value);
+      if (!value[0]) begin
+        fail($sformatf("port %0d STATUS not aligned", i % PORTS));
+      end
+      ahb_read(HUB_HOUSE, value);
+      repeat (40) @(posedge clk_ahb);
+    end
+  endtask
+
+  // ---- Sustained workload of all four ports -----------------------------------
+
+  task automatic run_workload();
+    format_t format;
+    format = make_format(512, 200, 8, 1, 2);
+    rx_offset[0] = 3;
+    rx_offset[1] = 7;
+    rx_offset[2] = 13;
+    rx_offset[3] = 19;
+    bring_up(format, format);
+    configure_ports(4'hF, 3'b111);
+    write_schedule(0, 1'b1, 0, 4'hF, 0, library_packet(STREAM_Y, 8'h45, 8'h01, 12, 0));
+    write_schedule(1, 1'b1, 0, 4'hF, 16, library_packet(STREAM_C, 8'h46, 8'h02, 5, 2));
+    write_schedule(2, 1'b0, 3, 4'h5, 32, library_packet(STREAM_Y, 8'h47, 8'h03, 30, 2));
+    enable_hub(1'b1);
+    start_traffic(PLAN_WORKLOAD, PLAN_TX_WORKLOAD, 4'hF);
+    start_strobes(512, 8);
+    wait_lines(0, 2);
+    rate_window = 1'b1;
+    fork
+      wait_lines(0, 20);
+      background_reads(12);
+    join
+    rate_window = 1'b0;
+    drain();
+    wait_insert_empty(8);
+    check_all(1'b0);
+    report_rate();
+  endtask
+
+  // ---- Each reset alone, both together, in mid-traffic -------------------------
+
+  task automatic traffic_phase(input int lines);
+    format_t format;
+    configure_ports(4'hF, 3'b111);
+    write_schedule(0, 1'b1, 0, 4'hF, 0, library_packet(STREAM_Y, 8'h45, 8'h01, 12, 0));
+    enable_hub(1'b1);
+    start_traffic(PLAN_WORKLOAD, PLAN_TX_WORKLOAD, 4'hF);
+    start_strobes(400, 8);
+    wait_lines(0, lines);
+  endtask
+
+  task automatic run_resets();
+    format_t                 format;
+    logic [31:0]             value;
+    result_t result;
+    int                      id;
+    format = make_format(400, 160, 8, 1, 2);
+    bring_up(format, format);
+    ahb_write(LIBRARY_BASE + 16'(1000 * 4), 32'h1111_0000);
+    ahb_write(LIBRARY_BASE + 16'(1001 * 4), 32'h2222_0000);
+    traffic_phase(4);
+
+    // AHB reset alone: the video paths and their checks run on
+    ahb_reset(AHB_RESET_CYCLES);
+    write_filter(1, 15, entry(8'h33, 8'h44, 8'h0F, 0, 0, 0, 1, 0));
+    expect_read(port_address(1, PORT_FILTER + 15), filter_register(filters[1][15]), "first access after AHB reset");
+    expect_read(port_address(2, PORT_CONTROL), 32'h7, "port CONTROL across an AHB reset");
+    expect_read(HUB_CONTROL, 32'h3, "hub CONTROL across an AHB reset");
+    wait_lines(0, 3);
+    rx_lossless = 1'b1;
+
+    // Video reset alone: accesses meeting it end with ERROR and no effect
+    fork
+      video_reset(VIDEO_RESET_CYCLES);
+      begin
+        repeat (3) @(posedge clk_ahb);
+        u_ahb.write(LIBRARY_BASE + 16'(1000 * 4), 32'h1111_FFFF, result);
+        if (result != RESULT_ERROR) begin
+          fail($sformatf("library write in the video reset ended %s", result.name()));
+        end
+        u_ahb.write(port_address(3, PORT_CONTROL), 32'h7, result);
+        if (result != RESULT_ERROR) begin
+          fail($sformatf("port write in the video reset ended %s", result.name()));
+        end
+      end
+    join
+    @(posedge clk_ahb);
+    ahb_write(LIBRARY_BASE + 16'(1001 * 4), 32'h2222_5555);
+    expect_read(LIBRARY_BASE + 16'(1001 * 4), 32'h2222_5555, "first access after the video reset");
+    expect_read(LIBRARY_BASE + 16'(1000 * 4), 32'h1111_0000, "library write that met the video reset");
+    expect_read(port_address(3, PORT_CONTROL), 32'h0, "port CONTROL after the video reset");
+    expect_read(port_address(1, PORT_FILTER + 15), 32'h0, "filter after the video reset");
+    expect_read(HUB_CONTROL, 32'h0, "hub CONTROL after the video reset");
+    arm();
+    wait_lines(0, 2);
+    traffic_phase(4);
+    strobe_on = 1'b0;
+    drain();
+    wait_insert_empty(8);
+    check_all(1'b0);
+
+    // Both resets together in mid-traffic, then an access in the first cycle after
+    traffic_phase(3);
+    both_resets();
+    ahb_write(port_address(0, PORT_FILTER + 3), 32'h0000_1234);
+    expect_read(port_address(0, PORT_FILTER + 3), 32'h0000_1234, "first access after both resets");
+    expect_read(port_address(2, PORT_CONTROL), 32'h0, "port CONTROL after both resets");
+    arm();
+    wait_lines(0, 2);
+    traffic_phase(4);
+    drain();
+    wait_insert_empty(8);
+    check_all(1'b0);
+  endtask
+
+  // ---- A reset in each cycle of a bridge transfer -------------------------------
+
+  task automatic run_bridge();
+    format_t                 format;
+    logic [31:0]             value;
+    logic [31:0]             sentinel[8];
+    logic [31:0]             old_word;
+    result_t result;
+    int                      id;
+    longint                  started;
+    int                      span;
+    int                      word;
+    format = make_format(256, 64, 8, 1, 0);
+    bring_up(format, format);
+
+    // Sentinels that no access in the sweep touches
+    for (int i = 0; i < 8; i++) begin
+      sentinel[i] = $urandom;
+      ahb_write(LIBRARY_BASE + 16'((960 + i) * 4), sentinel[i]);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      write_filter(p, 14, entry(8'(p + 1), 8'h5A, 8'hA5, 1, 0, 1, 1, 0));
+    end
+
+    // Length of one library write, in clk_ahb cycles from its address phase
+    id = u_ahb.queue_op(1'b1, LIBRARY_BASE + 16'(900 * 4), 32'h0);
+    u_ahb.wait_op(id);
+    span = int'(u_ahb.ahb_cycle - u_ahb.accepted_at[id]) + 2;
+    $display("a library write takes %0d clk_ahb cycles", span - 2);
+
+    // AHB reset k cycles into a write: old or new value, never a replay
+    for (int k = 0; k <= span; k++) begin
+      word = 900 + k;
+      ahb_read(LIBRARY_BASE + 16'(word * 4), old_word);
+      id = u_ahb.queue_op(1'b1, LIBRARY_BASE + 16'(word * 4), ~old_word);
+      while (!u_ahb.accepted_at.exists(id)) begin
+        @(posedge clk_ahb);
+      end
+      repeat (k) @(posedge clk_ahb);
+      ahb_reset(AHB_RESET_CYCLES);
+      u_ahb.wait_op(id);
+      ahb_read(LIBRARY_BASE + 16'(word * 4), value);
+      if (value != old_word && value != ~old_word) begin
+        fail($sformatf("AHB reset %0d cycles into a write leaves %08h", k, value));
+      end
+      repeat (30) @(posedge clk_ahb);
+      expect_read(LIBRARY_BASE + 16'(word * 4), value, $sformatf("replay after AHB reset at cycle %0d", k));
+      for (int p = 0; p < PORTS; p++) begin
+        expect_read(port_address(p, PORT_FILTER + 14), filter_register(filters[p][14]),
+                    $sformatf("filter across AHB reset at cycle %0d", k));
+      end
+    end
+
+    // Video reset k cycles into a write: ERROR means no effect, and nothing replays
+    for (int k = 0; k <= span; k++) begin
+      word = 930 + k;
+      ahb_read(LIBRARY_BASE + 16'(word * 4), old_word);
+      id = u_ahb.queue_op(1'b1, LIBRARY_BASE + 16'(word * 4), ~old_word);
+      while (!u_ahb.accepted_at.exists(id)) begin
+        @(posedge clk_ahb);
+      end
+      repeat (k) @(posedge clk_ahb);
+      video_reset(VIDEO_RESET_CYCLES);
+      u_ahb.wait_op(id);
+      ahb_read(LIBRARY_BASE + 16'(word * 4), value);
+      if (u_ahb.result_kind[id] == RESULT_ERROR ? value != old_word : value != ~old_word) begin
+        fail($sformatf("video reset %0d cycles into a write: response %s, word %08h, old_word %08h", k,
+                       u_ahb.result_kind[id].name(), value, old_word));
+      end
+      repeat (30) @(posedge clk_ahb);
+      expect_read(LIBRARY_BASE + 16'(word * 4), value, $sformatf("replay after video reset at cycle %0d", k));
+      expect_read(port_address(k % PORTS, PORT_FILTER + 14), 32'h0, "filter after a video reset");
+      expect_read(port_address(k % PORTS, PORT_CONTROL), 32'h0, "control after a video reset");
+    end
+
+    for (int i = 0; i < 8; i++) begin
+      expect_read(LIBRARY_BASE + 16'((960 + i) * 4), sentinel[i], "library word that no access touched");
+    end
+    arm();
+    wait_lines(0, 2);
+  endtask
+
+  // ---- aud_ready toggling, held low and at the least duty -----------------------
+
+  task automatic run_ready();
+    format_t format;
+    format = make_format(800, 140, 8, 1, 0);
+    bring_up(format, format);
+    configure_ports(4'hF, 3'b001);
+    enable_hub(1'b0);
+
+    // Toggling every cycle still carries a beat every two cycles
+    ready_mode = READY_TOGGLE;
+    start_traffic(PLAN_FULL_HANC, PLAN_QUIET, 4'hF);
+    start_strobes(800, 8);
+    wait_lines(0, 6);
+    drain();
+    check_all(1'b0);
+
+    // Least duty of the specification with margin, lossless
+    ready_mode = READY_DUTY;
+    ready_duty = 85;
+    start_traffic(PLAN_FULL_HANC, PLAN_QUIET, 4'hF);
+    start_strobes(800, 8);
+    wait_lines(0, 6);
+    drain();
+    check_all(1'b0);
+
+    // Held low: the FIFOs overflow and drop whole packets
+    ready_mode = READY_LOW;
+    rx_lossless = 1'b0;
+    start_traffic(PLAN_FULL_HANC, PLAN_QUIET, 4'hF);
+    start_strobes(800, 8);
+    wait_lines(0, 5);
+    ready_mode = READY_HIGH;
+    wait_lines(0, 2);
+    drain();
+    check_all(1'b0);
+    for (int p = 0; p < PORTS; p++) begin
+      if (rx_dropped[p * 2] == 0) begin
+        fail($sformatf("port %0d dropped nothing with aud_ready held low", p));
+      end
+    end
+    rx_lossless = 1'b1;
+  endtask
+
+  // ---- Receive cases: coincident packets, block numbers, errors, cut packets ----
+
+  task automatic run_receive();
+    format_t format;
+    format = make_format(400, 120, 8, 1, 0);
+    bring_up(format, format);
+    configure_ports(4'hF, 3'b001);
+    enable_hub(1'b0);
+    start_traffic(PLAN_COINCIDENT, PLAN_QUIET, 4'hF);
+    start_strobes(400, 8);
+    wait_lines(0, 4);
+    for (int p = 0; p < PORTS; p++) begin
+      rx_plan[p] = PLAN_AUDIO_DBN;
+    end
+    wait_lines(0, 23);
+    for (int p = 0; p < PORTS; p++) begin
+      rx_plan[p] = PLAN_ERRORS;
+    end
+    wait_lines(0, 1);
+    rx_crc_error_y[0] = 1'b1;
+    rx_crc_error_c[1] = 1'b1;
+    wait_lines(0, 2);
+    rx_line_skip[2]   = 1'b1;
+    rx_crc_error_y[3] = 1'b1;
+    rx_crc_error_c[3] = 1'b1;
+    wait_lines(0, 3);
+
+    // SAV arrives after 50 data words of a DC = 200 packet
+    for (int p = 0; p < PORTS; p++) begin
+      rx_format[p] = make_format(400, 56, 8, 1, 0);
+      rx_plan[p]   = PLAN_CUT;
+    end
+    wait_lines(0, 9);
+    drain();
+    check_all(1'b1);
+    for (int p = 0; p < PORTS; p++) begin
+      if (rx_cut_expected[p] == 0) begin
+        fail("no cut packet was sent");
+      end
+    end
+  endtask
+
+  // ---- Bit offset changes -------------------------------------------------------
+
+  task automatic run_align();
+    format_t     format;
+    logic [31:0] value;
+    int          offsets[5];
+    format = make_format(256, 64, 8, 1, 0);
+    offsets = '{0, 5, 12, 19, 1};
+    for (int p = 0; p < PORTS; p++) begin
+      rx_offset[p] = p * 4;
+    end
+    bring_up(format, format);
+    for (int n = 0; n < 5; n++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        rx_offset[p] = (offsets[n] + p) % 20;
+      end
+      wait_lines(0, 4);
+      for (int p = 0; p < PORTS; p++) begin
+        ahb_read(port_address(p, PORT_STATUS), value);
+        if (!value[0] || value[5:1] != 5'(rx_offset[p])) begin
+          fail($sformatf("port %0d STATUS %08h, expected offset %0d aligned", p, value, rx_offset[p]));
+        end
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      ahb_read(port_address(p, PORT_OFFSET_MOVES), value);
+      if (value != ((p == 0) ? 4 : 5)) begin
+        fail($sformatf("port %0d OFFSET_MOVES %0d", p, value));
+      end
+    end
+  endtask
+
+  // ---- Oversized, never and VANC-only packets; HANC full ------------------------
+
+  task automatic run_insert();
+    format_t     format;
+    logic [31:0] value;
+    format = make_format(400, 100, 8, 1, 2);
+    bring_up(format, format);
+    configure_ports(4'hF, 3'b110);
+    tx_lossless = 1'b0;
+
+    // An oversized packet ahead of normal ones, a region 3 packet, VANC-only packets
+    write_schedule(0, 1'b0, 1, 4'h2, 0, library_packet(STREAM_Y, 8'h48, 8'h01, 120, 0));
+    write_schedule(1, 1'b1, 0, 4'hA, 64, library_packet(STREAM_Y, 8'h49, 8'h02, 10, 0));
+    write_schedule(2, 1'b0, 2, 4'h8, 80, library_packet(STREAM_C, 8'h4A, 8'h03, 4, 3));
+    write_schedule(3, 1'b0, 4, 4'h4, 96, library_packet(STREAM_C, 8'h4B, 8'h04, 20, 1));
+    enable_hub(1'b1);
+    start_traffic(PLAN_QUIET, PLAN_TX_WORKLOAD, 4'hF);
+    start_strobes(400, 8);
+    wait_lines(0, 20);
+    drain();
+    wait_insert_empty(10);
+    check_all(1'b0);
+    expect_counter(1, PORT_TX_DROPPED, 1, "TX_DROPPED for the oversized packet");
+    expect_counter(3, PORT_TX_DROPPED, 2, "TX_DROPPED for region 3 packets");
+    if (tx_inserted_seen[1] < 15 || tx_region_hits[2][1] == 0 || tx_region_hits[2][0] != 0) begin
+      fail("normal packets behind the oversized one, or VANC-only packets, were not inserted");
+    end
+
+    // Full HANC: region 2 goes to VANC, region 0 waits two frame strobes and is dropped
+    write_schedule(0, 1'b0, 1, 4'h1, 0, library_packet(STREAM_Y, 8'h4C, 8'h05, 10, 2));
+    write_schedule(1, 1'b0, 3, 4'h2, 64, library_packet(STREAM_C, 8'h4D, 8'h06, 10, 0));
+    schedule[2].enable = 1'b0;
+    schedule[3].enable = 1'b0;
+    ahb_write(16'h0110, 32'h0);
+    ahb_write(16'h0118, 32'h0);
+    start_traffic(PLAN_QUIET, PLAN_TX_HANC_FULL, 4'hF);
+    wait_tx_lines(0, 2);
+    start_strobes(400, 8);
+    wait_lines(0, 26);
+    strobe_on = 1'b0;
+    drain();
+    check_all(1'b0);
+    expect_counter(1, PORT_TX_DROPPED, 3, "TX_DROPPED for packets that never found HANC space");
+    if (tx_inserted_seen[0] != 3 || tx_region_hits[0][1] != 3) begin
+      fail("region 2 packets did not move to VANC with the HANC full");
+    end
+  endtask
+
+  // ---- Format change on xp_tx ----------------------------------------------------
+
+  task automatic run_format();
+    format_t     format;
+    logic [31:0] value;
+    format = make_format(512, 120, 8, 1, 0);
+    bring_up(format, format);
+    configure_ports(4'hF, 3'b110);
+    tx_lossless = 1'b0;
+    write_schedule(0, 1'b1, 0, 4'hF, 0, library_packet(STREAM_Y, 8'h4E, 8'h07, 40, 0));
+    enable_hub(1'b1);
+    start_traffic(PLAN_QUIET, PLAN_TX_FORMAT, 4'hF);
+    start_strobes(512, 8);
+    wait_tx_lines(0, 6);
+
+    // 1080p50 to 1080p59.94 in shortened form: the line and the EAV-to-SAV distance shrink
+    for (int p = 0; p < PORTS; p++) begin
+      tx_format[p] = make_format(480, 88, 8, 1, 0);
+    end
+    wait_tx_lines(0, 6);
+    for (int p = 0; p < PORTS; p++) begin
+      ahb_read(port_address(p, PORT_STATUS), value);
+      if (!value[6]) begin
+        fail($sformatf("port %0d transmit spacing not locked on the new format", p));
+      end
+    end
+    drain();
+    wait_insert_empty(20);
+    check_all(1'b0);
+    for (int p = 0; p < PORTS; p++) begin
+      if (tx_cut_seen[p] == 0) begin
+        fail($sformatf("port %0d: no inserted packet was cut by the early SAV", p));
+      end
+    end
+  endtask
+
+  // ---- Both ports of a pair at the peak rate --------------------------------------
+
+  task automatic run_pair();
+    format_t format;
+    format = make_format(600, 140, 8, 1, 0);
+    bring_up(format, format);
+    configure_ports(4'h3, 3'b001);
+    enable_hub(1'b0);
+    start_traffic(PLAN_FULL_HANC, PLAN_QUIET, 4'h3);
+    start_strobes(600, 8);
+    wait_lines(0, 8);
+    drain();
+    check_all(1'b0);
+  endtask
+
+  // ---- 1080p50 on four aligned ports at the load of the specification ------------
+
+  task automatic run_hd1080p50();
+    format_t format;
+    format = make_format(2640, 708, 8, 1, 0);
+    bring_up(format, format);
+    configure_ports(4'hF, 3'b001);
+    enable_hub(1'b0);
+    start_traffic(PLAN_AUDIO_GROUPS, PLAN_QUIET, 4'hF);
+    start_strobes(2640, 8);
+    wait_lines(0, 3);
+    drain();
+    check_all(1'b0);
+
+    // Full HANC of the shortest packets overflows whatever the duty
+    rx_lossless = 1'b0;
+    start_traffic(PLAN_FULL_HANC, PLAN_QUIET, 4'hF);
+    start_strobes(2640, 8);
+    wait_lines(0, 3);
+    drain();
+    check_all(1'b0);
+    for (int p = 0; p < PORTS; p++) begin
+      if (rx_dropped[p * 2] == 0) begin
+        fail($sformatf("port %0d dropped nothing at 1080p50 with a full HANC", p));
+      end
+    end
+  endtask
+
+  // ---- AHB-Lite: wait states, back-to-back, ERROR and idle transfers ---------------
+
+  task automatic run_ahb();
+    format_t                 format;
+    logic [31:0]             value;
+    int                      ids[$];
+    int                      id;
+    result_t result;
+    format = make_format(256, 64, 8, 1, 0);
+    bring_up(format, format);
+
+    // Identification and status
+    expect_read(HUB_ID, 32'h5D1C_0001, "hub ID");
+    expect_read(HUB_STATUS, 32'h1, "hub STATUS");
+    for (int p = 0; p < PORTS; p++) begin
+      expect_read(port_address(p, PORT_ID), {16'h5D10, 8'(FILTER_ENTRIES), 6'd0, 2'(p)}, "port ID");
+    end
+
+    // Register accesses wait for the bridge
+    id = u_ahb.queue_op(1'b0, HUB_ID, 32'd0);
+    u_ahb.wait_op(id);
+    if (u_ahb.result_waits[id] == 0) begin
+      fail("a bridged register read took no wait state");
+    end
+
+    // Back-to-back writes and reads across hub, library and ports
+    for (int i = 0; i < 8; i++) begin
+      ids.push_back(u_ahb.queue_op(1'b1, LIBRARY_BASE + 16'((508 + i) * 4), 32'hA000_0000 + i));
+      ids.push_back(u_ahb.queue_op(1'b1, port_address(i % PORTS, PORT_FILTER + i), 32'h0100_0000 + i));
+    end
+    for (int i = 0; i < 8; i++) begin
+      ids.push_back(u_ahb.queue_op(1'b0, LIBRARY_BASE + 16'((508 + i) * 4), 32'd0));
+      ids.push_back(u_ahb.queue_op(1'b0, port_address(i % PORTS, PORT_FILTER + i), 32'd0));
+    end
+    u_ahb.wait_op(ids[$]);
+    for (int i = 0; i < 16; i++) begin
+      if (u_ahb.result_kind[ids[i]] != RESULT_OKAY) begin
+        fail($sformatf("back-to-back write %0d ended %s", i, u_ahb.result_kind[ids[i]].name()));
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      if (u_ahb.result_data[ids[16 + 2 * i]] != 32'hA000_0000 + i) begin
+        fail($sformatf("library word %0d reads %08h", 508 + i, u_ahb.result_data[ids[16 + 2 * i]]));
+      end
+      if (u_ahb.result_data[ids[17 + 2 * i]] != 32'h0100_0000 + i) begin
+        fail($sformatf("filter %0d of port %0d reads %08h", i, i % PORTS, u_ahb.result_data[ids[17 + 2 * i]]));
+      end
+    end
+
+    // ERROR: byte size, unmapped addresses; IDLE and BUSY get a zero-wait OKAY
+    ids.delete();
+    ids.push_back(u_ahb.queue_op(1'b1, port_address(0, PORT_CONTROL), 32'h7, 3'd0));
+    ids.push_back(u_ahb.queue_op(1'b0, 16'h2000, 32'd0));
+    ids.push_back(u_ahb.queue_op(1'b1, 16'h3FFC, 32'd0));
+    ids.push_back(u_ahb.queue_op(1'b1, 16'h8000, 32'd0));
+    ids.push_back(u_ahb.queue_op(1'b0, 16'hFFFC, 32'd0));
+    ids.push_back(u_ahb.queue_op(1'b1, HUB_CONTROL, 32'h3, 3'd1));
+    ids.push_back(u_ahb.queue_op(1'b1, HUB_CONTROL, 32'h3, 3'd2, 2'b00));
+    ids.push_back(u_ahb.queue_op(1'b1, HUB_CONTROL, 32'h3, 3'd2, 2'b01));
+    ids.push_back(u_ahb.queue_op(1'b0, HUB_ID, 32'd0, 3'd2, 2'b11));
+    u_ahb.wait_op(ids[$]);
+    for (int i = 0; i < 6; i++) begin
+      if (u_ahb.result_kind[ids[i]] != RESULT_ERROR) begin
+        fail($sformatf("transfer %0d should end with ERROR, ended %s", i, u_ahb.result_kind[ids[i]].name()));
+      end
+    end
+    for (int i = 6; i < 8; i++) begin
+      if (u_ahb.result_kind[ids[i]] != RESULT_OKAY || u_ahb.result_waits[ids[i]] != 0) begin
+        fail($sformatf("idle transfer %0d ended %s after %0d waits", i, u_ahb.result_kind[ids[i]].name(),
+                       u_ahb.result_waits[ids[i]]));
+      end
+    end
+    if (u_ahb.result_data[ids[8]] != 32'h5D1C_0001) begin
+      fail("SEQ read of the hub ID");
+    end
+    expect_read(port_address(0, PORT_CONTROL), 32'h0, "port CONTROL after a byte write");
+    expect_read(HUB_CONTROL, 32'h0, "hub CONTROL after ERROR and idle writes");
+
+    // Unlisted offsets read zero and ignore writes; counters clear on a write
+    ahb_write(16'h0018, 32'hFFFF_FFFF);
+    expect_read(16'h0018, 32'h0, "unlisted hub offset");
+    ahb_write(port_address(1, 'h003), 32'hFFFF_FFFF);
+    expect_read(port_address(1, 'h003), 32'h0, "unlisted port word");
+    ahb_write(port_address(1, PORT_ID), 32'hFFFF_FFFF);
+    expect_read(port_address(1, PORT_ID), {16'h5D10, 8'(FILTER_ENTRIES), 8'd1}, "port ID after a write");
+    expect_read(16'h0104, 32'h0, "schedule entry after reset");
+    ahb_write(16'h0104, 32'hFFFF_FFFF);
+    expect_read(16'h0104, 32'h03FF_03FF, "schedule B writable bits");
+    ahb_write(16'h0100, 32'hFFFF_FFFF);
+    expect_read(16'h0100, 32'hC00F_0FFF, "schedule A writable bits");
+    ahb_write(16'h0100, 32'h0);
+    ahb_write(port_address(2, PORT_FILTER), 32'hFFFF_FFFF);
+    expect_read(port_address(2, PORT_FILTER), 32'h37FF_FFFF, "filter writable bits");
+    ahb_write(port_address(2, PORT_CONTROL), 32'hFFFF_FFFF);
+    expect_read(port_address(2, PORT_CONTROL), 32'h7, "port CONTROL writable bits");
+
+    // Library banks on both sides of the bank boundary
+    for (int i = 0; i < 16; i++) begin
+      ahb_write(LIBRARY_BASE + 16'((i * 67) % 1024 * 4), 32'hC0DE_0000 + i);
+    end
+    for (int i = 0; i < 16; i++) begin
+      expect_read(LIBRARY_BASE + 16'((i * 67) % 1024 * 4), 32'hC0DE_0000 + i, "library word");
+    end
+  endtask
+
+  initial begin
+    rst_video_n = 1'b1;
+    ahb_hresetn = 1'b1;
+    #(5ns);
+    case (test_name)
+      "workload":  run_workload();
+      "resets":    run_resets();
+      "bridge":    run_bridge();
+      "ready":     run_ready();
+      "receive":   run_receive();
+      "align":     run_align();
+      "insert":    run_insert();
+      "format":    run_format();
+      "pair":      run_pair();
+      "hd1080p50": run_hd1080p50();
+      "ahb":       run_ahb();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish();
+  end
+
+endmodule

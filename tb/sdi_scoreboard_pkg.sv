@@ -1,0 +1,200 @@
+// ============================================================================
+// sdi_scoreboard_pkg.sv  Bench configuration, expected traffic and tallies
+// ============================================================================
+
+package sdi_scoreboard_pkg;
+
+  import sdi_model_pkg::*;
+
+  localparam int PORTS = 4;
+  localparam int FIFO_AUD  = 0;
+  localparam int FIFO_META = 1;
+
+  // ==========================================================================
+  // Shared time base and result
+  // ==========================================================================
+
+  longint video_cycle = 0;
+  int     errors      = 0;
+  bit     verbose     = 1'b0;
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR [%0d] %s", video_cycle, message);
+    if (errors > 40) begin
+      $display("BENCH FAIL too many errors");
+      $finish;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Stimulus settings, read by the sources at each line start
+  // ==========================================================================
+
+  typedef struct {
+    int line_words;
+    int hanc_words;
+    int frame_lines;
+    int vanc_first;
+    int vanc_last;
+  } format_t;
+
+  typedef enum int {
+    PLAN_QUIET,
+    PLAN_WORKLOAD,
+    PLAN_AUDIO_DBN,
+    PLAN_FULL_HANC,
+    PLAN_COINCIDENT,
+    PLAN_CUT,
+    PLAN_ERRORS,
+    PLAN_AUDIO_GROUPS,
+    PLAN_TX_WORKLOAD,
+    PLAN_TX_HANC_FULL,
+    PLAN_TX_FORMAT
+  } plan_t;
+
+  format_t rx_format[PORTS];
+  format_t tx_format[PORTS];
+  int      rx_offset[PORTS];
+  plan_t   rx_plan[PORTS];
+  plan_t   tx_plan[PORTS];
+  bit      rx_arm_request[PORTS];
+  bit      tx_arm_request[PORTS];
+  bit      rx_crc_error_y[PORTS];
+  bit      rx_crc_error_c[PORTS];
+  bit      rx_line_skip[PORTS];
+  int      rx_lines_sent[PORTS];
+  int      tx_lines_sent[PORTS];
+  bit      rx_restart[PORTS];
+  bit      tx_restart[PORTS];
+
+  typedef enum int {RESULT_OKAY, RESULT_ERROR, RESULT_ABORTED} result_t;
+
+  typedef enum int {READY_HIGH, READY_TOGGLE, READY_LOW, READY_DUTY} ready_t;
+
+  ready_t  ready_mode = READY_HIGH;
+  int      ready_duty = 100;
+
+  // ==========================================================================
+  // Register images
+  // ==========================================================================
+
+  filter_entry_t filters[PORTS][FILTER_ENTRIES];
+  logic [2:0]    port_control[PORTS];
+
+  // ==========================================================================
+  // Expected extracted packets, kept per port and FIFO
+  // ==========================================================================
+
+  class rx_expect;
+    anc_packet packet;
+    int        port;
+    int        fifo;
+    int        line;
+    longint    adf_cycle;
+  endclass
+
+  rx_expect expected_rx[PORTS * 2][$];
+  int       rx_delivered[PORTS * 2];
+  int       rx_dropped[PORTS * 2];
+  int       rx_cut_expected[PORTS];
+  int       rx_checksum_expected[PORTS];
+  int       rx_crc_expected_y[PORTS];
+  int       rx_crc_expected_c[PORTS];
+  int       rx_line_expected[PORTS];
+  bit       rx_expect_enable = 1'b0;
+  bit       rx_lossless = 1'b1;
+
+  // House strobes as the partitions' timers see them
+  longint strobe_cycle[$];
+  bit     strobe_frame[$];
+
+  function automatic void clear_strobes();
+    strobe_cycle.delete();
+    strobe_frame.delete();
+  endfunction
+
+  // ==========================================================================
+  // Expected inserted packets, kept per port
+  // ==========================================================================
+
+  anc_packet expected_tx[PORTS][$];
+  int        tx_inserted_seen[PORTS];
+  int        tx_missing[PORTS];
+  int        tx_cut_seen[PORTS];
+  int        tx_deleted_seen[PORTS];
+  int        tx_region_hits[PORTS][2];
+  bit        tx_lossless = 1'b1;
+  int        scheduled_total = 0;
+
+  // Packet library image, 32-bit words
+  logic [31:0] library_image[1024];
+
+  typedef struct {
+    bit         enable;
+    bit         every_line;
+    logic [3:0] port_mask;
+    int         line;
+    int         length;
+    int         start;
+    anc_packet  packet;
+  } schedule_t;
+
+  schedule_t schedule[16];
+  bit        scheduler_on = 1'b0;
+  int        schedule_line = 0;
+
+  // Packets that one house line strobe sends, in entry and then port order
+  function automatic void schedule_strobe(input bit frame);
+    schedule_line = frame ? 0 : schedule_line + 1;
+    if (!scheduler_on) begin
+      return;
+    end
+    for (int n = 0; n < 16; n++) begin
+      if (schedule[n].enable && (schedule[n].every_line || schedule[n].line == schedule_line)) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (schedule[n].port_mask[p]) begin
+            expected_tx[p].push_back(schedule[n].packet);
+            scheduled_total++;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Throughput tally for the eight video paths
+  // ==========================================================================
+
+  bit     rate_window = 1'b0;
+  longint rate_cycles = 0;
+  longint rx_good_words[PORTS];
+  longint tx_good_words[PORTS];
+
+  function automatic void clear_tallies();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int f = 0; f < 2; f++) begin
+        expected_rx[p * 2 + f].delete();
+        rx_delivered[p * 2 + f] = 0;
+        rx_dropped[p * 2 + f]   = 0;
+      end
+      rx_cut_expected[p]      = 0;
+      rx_checksum_expected[p] = 0;
+      rx_crc_expected_y[p]    = 0;
+      rx_crc_expected_c[p]    = 0;
+      rx_line_expected[p]     = 0;
+      expected_tx[p].delete();
+      tx_inserted_seen[p]     = 0;
+      tx_missing[p]           = 0;
+      tx_cut_seen[p]          = 0;
+      tx_deleted_seen[p]      = 0;
+      tx_region_hits[p][0]    = 0;
+      tx_region_hits[p][1]    = 0;
+      rx_good_words[p]        = 0;
+      tx_good_words[p]        = 0;
+    end
+    scheduled_total = 0;
+    rate_cycles     = 0;
+  endfunction
+
+endpackage
