@@ -73,13 +73,11 @@ module sdi_tx_stream #(
   logic [7:0] words_left;
   logic       marked;
   logic       chain;
-  logic       result_valid;
-  logic       result_match;
   logic       result_del;
 
   // Looked up while the second ADF word is current, so the result is ready
-  // when the DID reaches the decide stage. The extraction results serve the
-  // receive side only and are left open.
+  // when the DID reaches the decide stage. Only the delete result is used,
+  // since a DID in the decide stage always follows a lookup.
   /* verilator lint_off PINCONNECTEMPTY */
   sdi_filter #(
     .ENTRIES (ENTRIES)
@@ -90,8 +88,8 @@ module sdi_tx_stream #(
     .lookup_stream (STREAM_Y),
     .lookup_did    (window2[7:0]),
     .lookup_sdid   (window1[7:0]),
-    .result_valid  (result_valid),
-    .result_match  (result_match),
+    .result_valid  (),
+    .result_match  (),
     .result_aud    (),
     .result_meta   (),
     .result_del    (result_del)
@@ -100,7 +98,6 @@ module sdi_tx_stream #(
 
   // ---- Decide ----------------------------------------------------------------
   logic boundary;
-  logic idle;
   logic did_here;
   logic cs_here;
   logic delete_now;
@@ -111,12 +108,13 @@ module sdi_tx_stream #(
   logic [9:0] substitute;
 
   assign boundary   = chain | space_open;
-  assign idle       = ~header & ~payload & ~emit_here;
   assign did_here   = header & (header_pos == 3'd3);
   assign cs_here    = payload & (words_left == 8'd0);
-  assign delete_now = did_here & ctrl_delete_enable & result_valid & result_match & result_del;
+  assign delete_now = did_here & ctrl_delete_enable & result_del;
 
-  assign insert_go = boundary & idle & ~adf_here & ~trs_here & offer;
+  // A boundary is never inside a packet, and the queue offers nothing while
+  // it sends.
+  assign insert_go = boundary & ~adf_here & ~trs_here & offer;
   assign cut       = emit_here & trs_here;
   assign deleted   = delete_now & ~trs_here;
 

@@ -23,11 +23,10 @@ module sdi_tx_timing (
 
   // ---- Line position ---------------------------------------------------------
   // The position counts from the first word of EAV and is held at FFFh when
-  // no EAV comes.
+  // no EAV comes, which is also its value until the first EAV.
   logic        eav_here;
   logic        sav_here;
   logic [11:0] position;
-  logic        line_valid;
   logic [3:0]  sav_delay;
   logic        vanc_line;
 
@@ -36,14 +35,12 @@ module sdi_tx_timing (
 
   always_ff @(posedge clk_video or posedge reset) begin
     if (reset) begin
-      position   <= 12'hFFF;
-      line_valid <= 1'b0;
-      sav_delay  <= 4'd0;
-      vanc_line  <= 1'b0;
+      position  <= 12'hFFF;
+      sav_delay <= 4'd0;
+      vanc_line <= 1'b0;
     end else begin
       if (eav_here) begin
-        position   <= 12'd1;
-        line_valid <= 1'b1;
+        position <= 12'd1;
       end else if (position != 12'hFFF) begin
         position <= position + 12'd1;
       end
@@ -85,7 +82,7 @@ module sdi_tx_timing (
       end
       if (sav_here) begin
         sav_now   <= position;
-        sav_match <= (lines == 2'd2) & (position == sav_span);
+        sav_match <= position == sav_span;
         if (position != sav_span) begin
           locked <= 1'b0;
         end
@@ -121,7 +118,7 @@ module sdi_tx_timing (
   logic        vanc_open_next;
   logic [11:0] room;
 
-  assign hanc_open_next = line_valid & ~eav_here & (position == 12'd7);
+  assign hanc_open_next = ~eav_here & (position == 12'd7);
   assign vanc_open_next = sav_delay[2] & vanc_line;
 
   always_comb begin
@@ -156,11 +153,11 @@ module sdi_tx_timing (
   logic crc_run;
   logic ln1_here;
 
-  assign ln1_here   = line_valid & ~eav_here & (position == 12'd5);
+  assign ln1_here   = ~eav_here & (position == 12'd5);
   assign crc_start  = sav_delay[3];
   assign crc_enable = sav_delay[3] | crc_run;
-  assign crc_word0  = line_valid & ~eav_here & (position == 12'd6);
-  assign crc_word1  = line_valid & ~eav_here & (position == 12'd7);
+  assign crc_word0  = ~eav_here & (position == 12'd6);
+  assign crc_word1  = ~eav_here & (position == 12'd7);
 
   always_ff @(posedge clk_video or posedge reset) begin
     if (reset) begin
