@@ -152,13 +152,11 @@ module sdi_extract (
       defer_meta         <= 1'b0;
       event_rx_drop_aud  <= 2'd0;
       event_rx_drop_meta <= 2'd0;
-      event_rx_cut       <= 2'd0;
     end else begin
       defer_valid        <= conflict;
       defer_meta         <= want_meta[0];
       event_rx_drop_aud  <= {1'b0, fifo_request[0] & ~fifo_fit[0]};
       event_rx_drop_meta <= {1'b0, fifo_request[1] & ~fifo_fit[1]};
-      event_rx_cut       <= {1'b0, anc_cut[1]} + {1'b0, anc_cut[0]};
     end
   end
 
@@ -231,6 +229,7 @@ module sdi_extract (
   logic [1:0][41:0] head;
   logic [1:0]       head_valid;
   logic [1:0][1:0]  rx_counted;
+  logic [1:0]       cut_counted;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -246,14 +245,16 @@ module sdi_extract (
       endcase
       push[s]       = 1'b0;
       push_entry[s] = {span_meta[s], 1'b0, data_addr[s], data};
-      rx_counted[s] = 2'b00;
+      rx_counted[s]  = 2'b00;
+      cut_counted[s] = 1'b0;
       if (filling[s] & data_valid[s] & (data_last[s] | (pack_count[s] == 2'd2))) begin
         push[s] = 1'b1;
       end
       if (close_phase[s] == 2'd1) begin
         push[s]       = 1'b1;
         push_entry[s] = {span_meta[s], 1'b0, span_base[s], header0};
-        rx_counted[s] = {span_meta[s] & ~head_bad[s], ~span_meta[s] & ~head_bad[s]};
+        rx_counted[s]  = {span_meta[s] & ~head_bad[s], ~span_meta[s] & ~head_bad[s]};
+        cut_counted[s] = head_bad[s];
       end
       if (close_phase[s] == 2'd2) begin
         push[s]       = 1'b1;
@@ -276,6 +277,7 @@ module sdi_extract (
       queue_count   <= '0;
       event_rx_aud  <= 2'd0;
       event_rx_meta <= 2'd0;
+      event_rx_cut  <= 2'd0;
     end else begin
       for (int s = 0; s < 2; s++) begin
         if (granted[s]) begin
@@ -303,6 +305,7 @@ module sdi_extract (
       end
       event_rx_aud  <= {1'b0, rx_counted[1][0]} + {1'b0, rx_counted[0][0]};
       event_rx_meta <= {1'b0, rx_counted[1][1]} + {1'b0, rx_counted[0][1]};
+      event_rx_cut  <= {1'b0, cut_counted[1]} + {1'b0, cut_counted[0]};
     end
   end
 
