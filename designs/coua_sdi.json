@@ -12,6 +12,9 @@
     "rtl/sdi_filter.sv",
     "rtl/sdi_extract.sv",
     "rtl/sdi_tx_insert.sv",
+    "rtl/sdi_tx_stream.sv",
+    "rtl/sdi_tx_timing.sv",
+    "rtl/sdi_tx_queue.sv",
     "rtl/sdi_tx_crc.sv",
     "rtl/sdi_tx_scramble.sv",
     "rtl/sdi_house_timer.sv",
@@ -19,18 +22,20 @@
     "rtl/sdi_link_node.sv",
     "rtl/sdi_xb_station.sv",
     "rtl/sdi_port.sv",
-    "rtl/sdi_sram_1p_256x64.sv",
-    "rtl/sdi_sync.sv",
-    "rtl/sdi_reset_sync.sv",
     "rtl/sdi_ahb_slave.sv",
     "rtl/sdi_cdc_bridge.sv",
+    "rtl/sdi_hub.sv",
+    "rtl/sdi_hub_buffer.sv",
+    "rtl/sdi_hub_counter.sv",
+    "rtl/sdi_hub_link.sv",
     "rtl/sdi_hub_regs.sv",
     "rtl/sdi_library.sv",
-    "rtl/sdi_scheduler.sv",
     "rtl/sdi_merge.sv",
-    "rtl/sdi_hub_link.sv",
+    "rtl/sdi_reset_sync.sv",
+    "rtl/sdi_scheduler.sv",
+    "rtl/sdi_sram_1p_256x64.sv",
     "rtl/sdi_strobe.sv",
-    "rtl/sdi_hub.sv",
+    "rtl/sdi_sync.sv",
     "rtl/coua_sdi.sv"
   ],
   "inc": [],
@@ -62,20 +67,37 @@
     "top": "coua_sdi_tb",
     "files": [
       "model/sdi_model_pkg.sv",
+      "model/sdi_line_builder.sv",
+      "tb/sdi_scoreboard_pkg.sv",
+      "tb/sdi_ahb_master.sv",
+      "tb/sdi_source.sv",
+      "tb/sdi_tx_monitor.sv",
+      "tb/sdi_audio_monitor.sv",
       "tb/coua_sdi_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets",
+      "+test=bridge",
+      "+test=ready",
+      "+test=receive",
+      "+test=align",
+      "+test=insert",
+      "+test=format",
+      "+test=pair",
+      "+test=hd1080p50",
+      "+test=ahb"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/sdi_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "sdi_port"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
