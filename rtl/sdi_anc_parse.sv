@@ -50,7 +50,6 @@ module sdi_anc_parse (
   logic [1:0]      in_packet;
   logic [1:0]      checksum_bad;
   logic [1:0]      checksum_error;
-  logic [1:0][8:0] span_product;
 
   // ---- Input register --------------------------------------------------------
   // trs_start comes with the first TRS word, so trs_here marks that word and
@@ -146,14 +145,20 @@ module sdi_anc_parse (
     end
   end
 
-  // ---- Span length -----------------------------------------------------------
-  // 2 + ceil((DC + 1) / 3) FIFO words. floor(x / 3) is (x * 171) >> 9 for
-  // every x below 512, which avoids a divider.
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      span_product[s] = 9'((({10'd0, word[s][7:0]} + 18'd3) * 18'd171) >> 9);
+  // ---- Span length ---------------------------------------------------------
+  // 2 + ceil((DC + 1) / 3) FIFO words, looked up in a constant table, which
+  // maps to fewer cells than a divider or a multiply by the reciprocal.
+  typedef logic [6:0] span_table_t [256];
+
+  function automatic span_table_t span_table();
+    span_table_t spans;
+    for (int dc = 0; dc < 256; dc++) begin
+      spans[dc] = 7'(2 + (dc + 3) / 3);
     end
-  end
+    return spans;
+  endfunction
+
+  localparam span_table_t SPAN = span_table();
 
   // ---- Output register -------------------------------------------------------
   always_ff @(posedge clk_video or posedge reset) begin
@@ -187,7 +192,7 @@ module sdi_anc_parse (
       anc_data[s] <= word[s];
       if (state[s] == DC) begin
         anc_dc[s]   <= word[s][7:0];
-        anc_span[s] <= 7'(span_product[s] + 9'd2);
+        anc_span[s] <= SPAN[word[s][7:0]];
       end
     end
   end
