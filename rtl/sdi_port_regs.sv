@@ -116,23 +116,46 @@ module sdi_port_regs #(
   assign filter_table = filter_words;
 
   // ---- Error and traffic counters ------------------------------------------
-  // A clear by write wins over an event of the same cycle.
+  // An event adds 0, 1 or 2. The carry into bit 1 and above is the AND of
+  // the bits below it, formed by a prefix tree over bits 31 to 1, so that a
+  // counter is a few gate levels deep instead of a 32-bit ripple.
   logic [COUNTERS-1:0][31:0] counter_q;
 
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
-    logic [32:0] sum;
+    logic        plus_one;
+    logic        plus_two;
+    logic        carry_in;
+    logic [31:1] ones;
+    logic [31:0] carry;
+    logic        saturate;
 
-    assign sum = {1'b0, counter_q[k]} + 33'(events[2*k+1:2*k]);
+    assign plus_one = events[2*k+1:2*k] == 2'd1;
+    assign plus_two = events[2*k+1];
+    assign carry_in = plus_two | (plus_one & counter_q[k][0]);
+
+    always_comb begin
+      ones = counter_q[k][31:1];
+      for (int level = 0; level < 5; level++) begin
+        for (int bit_index = 1; bit_index < 32; bit_index++) begin
+          if (((bit_index - 1) & (1 << level)) != 0) begin
+            ones[bit_index] = ones[bit_index] & ones[(((bit_index - 1) >> level) << level)];
+          end
+        end
+      end
+    end
+
+    assign carry    = {ones[30:1] & {30{carry_in}}, carry_in, plus_one};
+    assign saturate = carry_in & ones[31];
 
     always_ff @(posedge clk_video or posedge reset) begin
       if (reset) begin
         counter_q[k] <= '0;
       end else if (counter_clear[k]) begin
         counter_q[k] <= '0;
-      end else if (sum[32]) begin
+      end else if (saturate) begin
         counter_q[k] <= '1;
       end else begin
-        counter_q[k] <= sum[31:0];
+        counter_q[k] <= counter_q[k] ^ carry;
       end
     end
   end
