@@ -161,25 +161,26 @@ module sdi_extract (
   end
 
   // ---- Header fields ---------------------------------------------------------
+  // DID, SDID and DC are read from the parser, and the line number from the
+  // line checker, when the header words are queued. Both hold them for at
+  // least two cycles after the last header word: the next packet's DID comes
+  // four words after CS, and the next line number five words after EAV. The
+  // timer value is copied at the reservation, because the next packet's
+  // first ADF word may follow CS at once.
   logic [1:0]       span_meta;
   logic [1:0][7:0]  span_base;
-  logic [1:0][7:0]  head_did;
-  logic [1:0][7:0]  head_sdid;
-  logic [1:0][7:0]  head_dc;
-  logic [1:0][10:0] head_line;
   logic [1:0][23:0] head_time;
   logic [1:0]       head_bad;
   logic [1:0]       head_checksum;
+  logic [1:0][10:0] head_line;
+
+  assign head_line = {line_y, line_c};
 
   always_ff @(posedge clk_video) begin
     for (int s = 0; s < 2; s++) begin
       if (granted[s]) begin
         span_meta[s] <= request_meta[s];
         span_base[s] <= granted_base[s];
-        head_did[s]  <= anc_did[s];
-        head_sdid[s] <= anc_sdid[s];
-        head_dc[s]   <= anc_dc[s];
-        head_line[s] <= (s == 1) ? line_y : line_c;
         head_time[s] <= start_time[s];
       end
     end
@@ -236,8 +237,8 @@ module sdi_extract (
       logic [31:0] header0;
       logic [31:0] header1;
       logic [31:0] data;
-      header0 = {head_bad[s], head_checksum[s], port_id, s[0], head_line[s], head_did[s], head_dc[s]};
-      header1 = {head_sdid[s], head_time[s]};
+      header0 = {head_bad[s], head_checksum[s], port_id, s[0], head_line[s], anc_did[s], anc_dc[s]};
+      header1 = {anc_sdid[s], head_time[s]};
       case (pack_count[s])
         2'd0:    data = {1'b1, 1'b0, 20'd0, data_word[s]};
         2'd1:    data = {1'b1, 1'b0, 10'd0, data_word[s], pack_words[s][9:0]};
