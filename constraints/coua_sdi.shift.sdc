@@ -90,8 +90,42 @@ set_output_delay {*}$ahb_outside -max 2.7 [get_ports {scan_out[19]}]
 set_output_delay {*}$ahb_outside -min 0.0 [get_ports {scan_out[19]}]
 
 # ---- Crossings -------------------------------------------------------------
+# The two clocks are asynchronous. Each crossing keeps a bound on its data
+# path alone, one video period, and gets no hold check, since only the
+# receiving synchronizer or the held bundle decides when it is sampled.
+set crossing_bound 6.734
+
 # rst_video_n is asynchronous and reaches only the first stages of the hub's
-# video reset synchronizer. Its assertion gets one video period, and its hold
-# check is dropped because release is retimed by the synchronizer.
-set_max_delay 6.734 -ignore_clock_latency -from [get_ports rst_video_n]
+# reset synchronizers, which retime its release.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_video_n]
 set_false_path -hold -from [get_ports rst_video_n]
+
+# ahb_hresetn also clears the video half of the bridge through a synchronizer
+# into clk_video, which retimes its release.
+set ahb_reset_sync [get_pins u_hub.u_ahb_reset_video.u_sync.*/RESET_B]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports ahb_hresetn] -to $ahb_reset_sync
+set_false_path -hold -from [get_ports ahb_hresetn] -to $ahb_reset_sync
+
+# The request toggle enters clk_video through a two-flop synchronizer.
+set request_sync [get_pins u_hub.u_bridge.u_request_sync.sync_stage1*/D]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_ahb] -to $request_sync
+set_false_path -hold -from [get_clocks clk_ahb] -to $request_sync
+
+# The request bundle holds from before the toggle flips until the next
+# transfer, so the video half copies it stable once the toggle is through.
+set request_copy [get_pins {u_hub.u_bridge.local_write*/D u_hub.u_bridge.local_target*/D
+                            u_hub.u_bridge.local_port*/D u_hub.u_bridge.local_word*/D
+                            u_hub.u_bridge.local_wdata*/D}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_ahb] -to $request_copy
+set_false_path -hold -from [get_clocks clk_ahb] -to $request_copy
+
+# The acknowledge toggle enters clk_ahb through a two-flop synchronizer.
+set ack_sync [get_pins u_hub.u_bridge.u_ack_sync.sync_stage1*/D]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_video] -to $ack_sync
+set_false_path -hold -from [get_clocks clk_video] -to $ack_sync
+
+# The response word holds from before the acknowledge toggle flips, so the
+# AHB slave loads it stable once the toggle is through.
+set response_load [get_pins u_hub.u_ahb_slave.hrdata*/D]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_video] -to $response_load
+set_false_path -hold -from [get_clocks clk_video] -to $response_load
