@@ -29,15 +29,16 @@ module sdi_ahb_slave (
   input  logic [31:0] access_rdata
 );
 
-  // Data-phase cycles spent waiting for the video side before ERROR
-  localparam logic [1:0] READY_WAIT_LAST = 2'd2;
+  // clk_ahb cycles that an acknowledge sent just before a video reset needs
+  // to cross, so that a transfer ends with ERROR only when nothing was done
+  localparam logic [1:0] ACK_FLIGHT_LAST = 2'd3;
 
   logic       transfer;
   logic       mapped;
   logic       refused;
   logic       check_q;
   logic       wait_q;
-  logic [1:0] ready_wait_q;
+  logic [1:0] reset_wait_q;
   logic       error_first;
   logic       rdata_gated_clk;
 
@@ -51,24 +52,24 @@ module sdi_ahb_slave (
   assign address_capture = transfer & ~refused;
 
   // ---- Data phase ----------------------------------------------------------
-  // The video side is checked in the data phase and given two more cycles to
-  // leave reset, so that a transfer right after rst_video_n rises is served
-  // although its synchronized flag lags the pin.
+  // The first data-phase cycle decides whether the video side takes the
+  // transfer. Once it has been passed on, a video reset ends it with ERROR
+  // only if no acknowledge arrives within the crossing time.
   assign access_start = check_q & video_ready;
 
-  assign error_first = (check_q & ~video_ready & (ready_wait_q == READY_WAIT_LAST))
-                     | (wait_q & ~video_ready)
+  assign error_first = (check_q & ~video_ready)
+                     | (wait_q & ~video_ready & ~access_done & (reset_wait_q == ACK_FLIGHT_LAST))
                      | (transfer & refused);
 
   always_ff @(posedge clk_ahb or negedge reset_n) begin
     if (!reset_n) begin
       check_q      <= 1'b0;
       wait_q       <= 1'b0;
-      ready_wait_q <= 2'd0;
+      reset_wait_q <= 2'd0;
     end else begin
-      check_q      <= address_capture | (check_q & ~video_ready & (ready_wait_q != READY_WAIT_LAST));
-      wait_q       <= access_start | (wait_q & video_ready & ~access_done);
-      ready_wait_q <= check_q ? ready_wait_q + 2'd1 : 2'd0;
+      check_q      <= address_capture;
+      wait_q       <= access_start | (wait_q & ~access_done & ~error_first);
+      reset_wait_q <= (wait_q & ~video_ready) ? reset_wait_q + 2'd1 : 2'd0;
     end
   end
 
@@ -79,7 +80,7 @@ module sdi_ahb_slave (
       hreadyout <= 1'b1;
       hresp     <= 1'b0;
     end else begin
-      hreadyout <= ~(address_capture | error_first | check_q | (wait_q & ~access_done));
+      hreadyout <= ~(address_capture | error_first | access_start | (wait_q & ~access_done));
       hresp     <= error_first | (hresp & ~hreadyout);
     end
   end

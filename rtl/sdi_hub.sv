@@ -55,12 +55,14 @@ module sdi_hub
 );
 
   // ---- Resets --------------------------------------------------------------
+  // The bridge also reads the synchronized video reset as a level, to absorb
+  // requests that arrive while it lasts.
+  /* verilator lint_off SYNCASYNCNET */
   logic video_reset_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic video_ready_ahb;
   logic ahb_reset_video_n;
   logic ahb_reset_n;
-  logic ahb_side_reset_n;
-  logic video_side_reset_n;
 
   // ---- AHB side ------------------------------------------------------------
   logic        address_capture;
@@ -150,10 +152,8 @@ module sdi_hub
   );
 
   // HRESETn is released synchronously by the fabric, so it resets the slave
-  // directly. Each half of the bridge is also cleared by the other reset.
-  assign ahb_reset_n        = ahb_hresetn | test_mode;
-  assign ahb_side_reset_n   = ahb_reset_n & video_ready_ahb;
-  assign video_side_reset_n = video_reset_n & ahb_reset_video_n;
+  // and the AHB half of the bridge directly.
+  assign ahb_reset_n = ahb_hresetn | test_mode;
 
   // ==========================================================================
   // AHB slave and bridge
@@ -181,7 +181,7 @@ module sdi_hub
   sdi_cdc_bridge u_bridge (
     .test_mode          (test_mode),
     .clk_ahb            (clk_ahb),
-    .ahb_side_reset_n   (ahb_side_reset_n),
+    .ahb_reset_n        (ahb_reset_n),
     .address_capture    (address_capture),
     .haddr              (ahb_haddr),
     .hwrite             (ahb_hwrite),
@@ -190,7 +190,8 @@ module sdi_hub
     .access_done        (access_done),
     .access_rdata       (access_rdata),
     .clk_video          (clk_video),
-    .video_side_reset_n (video_side_reset_n),
+    .video_reset_n      (video_reset_n),
+    .ahb_reset_video_n  (ahb_reset_video_n),
     .reg_valid          (reg_valid),
     .lib_valid          (lib_valid),
     .port_valid         (port_valid),

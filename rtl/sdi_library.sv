@@ -6,7 +6,7 @@ module sdi_library (
   input  logic        clk_video,
   input  logic        reset_n,
 
-  // Bridge, 32-bit words
+  // Bridge, 32-bit words. Only reads answer, two cycles later.
   input  logic        bridge_valid,
   input  logic        bridge_write,
   input  logic [9:0]  bridge_word,
@@ -27,7 +27,6 @@ module sdi_library (
   logic [63:0] bank_mask;
   logic [63:0] bank_rd_data [2];
   logic [1:0]  bridge_pending;
-  logic [1:0]  bridge_read_pending;
   logic [1:0]  bridge_half_pending;
   logic [1:0]  bridge_bank_pending;
   logic [1:0]  sched_pending;
@@ -73,13 +72,12 @@ module sdi_library (
       bridge_pending <= 2'd0;
       sched_pending  <= 2'd0;
     end else begin
-      bridge_pending <= {bridge_pending[0], bridge_valid};
+      bridge_pending <= {bridge_pending[0], bridge_valid & ~bridge_write};
       sched_pending  <= {sched_pending[0], sched_grant};
     end
   end
 
   always_ff @(posedge clk_video) begin
-    bridge_read_pending <= {bridge_read_pending[0], ~bridge_write};
     bridge_half_pending <= {bridge_half_pending[0], bridge_word[0]};
     bridge_bank_pending <= {bridge_bank_pending[0], bridge_word[9]};
     sched_bank_pending  <= {sched_bank_pending[0], sched_addr[8]};
@@ -88,9 +86,7 @@ module sdi_library (
   assign bridge_word_data = bank_rd_data[bridge_bank_pending[1]];
 
   assign bridge_rsp_valid = bridge_pending[1];
-  assign bridge_rsp_data  = ~bridge_read_pending[1] ? 32'd0
-                          : bridge_half_pending[1]  ? bridge_word_data[63:32]
-                          :                           bridge_word_data[31:0];
+  assign bridge_rsp_data  = bridge_half_pending[1] ? bridge_word_data[63:32] : bridge_word_data[31:0];
 
   assign sched_rd_valid = sched_pending[1];
   assign sched_rd_data  = bank_rd_data[sched_bank_pending[1]];
