@@ -1,0 +1,64 @@
+# ============================================================================
+# coua_sdi.mk  Stages of the subsystem top
+# ============================================================================
+
+TOP_DIR      := $(BUILD)/coua_sdi
+TOP_THREADS  := 4
+TOP_OPENROAD := openroad -exit -no_splash -threads $(TOP_THREADS)
+TOP_VIEWS    := $(BUILD)/sdi_port/abstract
+TOP_PORT     := $(TOP_VIEWS)/sdi_port.lef \
+                $(foreach corner,slow fast,$(TOP_VIEWS)/sdi_port_$(corner).lib)
+TOP_SETUP    := flow/coua_sdi/setup.tcl constraints/coua_sdi.func.sdc
+TOP_ENV      := BUILD_DIR=$(TOP_DIR) PORT_VIEWS=$(TOP_VIEWS) QT_QPA_PLATFORM=offscreen
+TOP_STAGE     = $(TOP_ENV) $(TOP_OPENROAD) $(1) > $(TOP_DIR)/$(2).log 2>&1 || { tail -20 $(TOP_DIR)/$(2).log; exit 1; }
+
+# The partitions stay black boxes with their RTL ports. The hub and the
+# top-level wiring are synthesized flat.
+TOP_RTL      := $(sort $(wildcard rtl/*.sv))
+TOP_FILES    := --blackboxed-module sdi_port rtl/sdi_pkg.sv rtl/coua_sdi.sv
+
+.PHONY: coua_sdi coua_sdi-synth coua_sdi-floorplan coua_sdi-place coua_sdi-clock \
+        coua_sdi-eco coua_sdi-check coua_sdi-flat coua_sdi-image
+
+coua_sdi: coua_sdi-place coua_sdi-check
+
+coua_sdi-synth: $(TOP_DIR)/1_synth.v
+$(TOP_DIR)/1_synth.v: FORCE
+	$(call run_stage,$@,$(TOP_RTL) flow/synth.tcl,\
+	  DESIGN=coua_sdi OUT_DIR=$(TOP_DIR) PERIOD_PS=6734 \
+	  MACROS=RM_IHPSG13_1P_256x64_c2_bm_bist RTL_DIR=rtl RTL_FILES="$(TOP_FILES)" \
+	  $(YOSYS) -q -c flow/synth.tcl -l $(TOP_DIR)/1_synth.log > /dev/null)
+
+coua_sdi-floorplan: $(TOP_DIR)/2_floorplan.odb
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v FORCE
+	$(call run_stage,$@,$< $(TOP_PORT) $(TOP_SETUP) flow/coua_sdi/floorplan.tcl flow/coua_sdi/pdn.tcl,\
+	  $(call TOP_STAGE,flow/coua_sdi/floorplan.tcl,2_1_floorplan) && \
+	  $(call TOP_STAGE,flow/coua_sdi/pdn.tcl,2_2_pdn))
+
+coua_sdi-place: $(TOP_DIR)/3_place.odb
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb FORCE
+	$(call run_stage,$@,$< $(TOP_PORT) $(TOP_SETUP) flow/coua_sdi/place.tcl,\
+	  $(call TOP_STAGE,flow/coua_sdi/place.tcl,3_place))
+
+coua_sdi-clock: $(TOP_DIR)/4_clock.odb
+$(TOP_DIR)/4_clock.odb: $(TOP_DIR)/3_place.odb FORCE
+	$(call run_stage,$@,$< $(TOP_PORT) $(TOP_SETUP) flow/coua_sdi/clock.tcl,\
+	  $(call TOP_STAGE,flow/coua_sdi/clock.tcl,4_clock))
+
+coua_sdi-eco: $(TOP_DIR)/6_eco.odb
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/5_route.odb FORCE
+	$(call run_stage,$@,$< $(TOP_PORT) $(TOP_SETUP) flow/coua_sdi/eco.tcl,\
+	  $(call TOP_STAGE,flow/coua_sdi/eco.tcl,6_eco))
+
+# The floorplan targets, held on the placed database
+coua_sdi-check: $(TOP_DIR)/3_place.odb
+	TOP_DB=$< $(TOP_OPENROAD) -no_init scripts/check_top_floorplan.tcl
+
+# Flat timing across both levels: each level's netlist and SPEF, the
+# partitions by instance, both modes at the slow and fast corners.
+coua_sdi-flat:
+	sta -exit -no_splash scripts/flat_timing.tcl
+
+# The committed layout picture is the one that the placement stage writes.
+coua_sdi-image: $(TOP_DIR)/3_place.odb
+	cp $(TOP_DIR)/3_place.png doc/images/coua_sdi_place.png
