@@ -49,6 +49,7 @@ module sdi_tx_queue (
   logic        head_fits;
   logic        head_oversize;
   logic        frame_seen;
+  logic        frame_carry;
   logic [1:0]  header_pipe;
   logic [7:0]  words_unread;
   logic        emit_header;
@@ -110,20 +111,24 @@ module sdi_tx_queue (
   // ---- Head packet -----------------------------------------------------------
   logic start;
   logic drop;
+  logic frame_drop;
+  logic queued_behind;
   logic region_ok;
   logic offer;
   logic [9:0] ready_words;
   logic too_long;
 
   assign start = insert_go_y | insert_go_c;
-  assign drop  = head_valid & ~start & ((head_region == 2'd3) | head_oversize | (frame_strobe & frame_seen));
+  assign frame_drop = head_valid & ~start & frame_strobe & frame_seen;
+  assign drop       = frame_drop | (head_valid & ~start & ((head_region == 2'd3) | head_oversize));
 
   assign region_ok = space_vanc ? (head_region[0] ^ head_region[1]) : ~head_region[0];
   assign offer     = head_valid & head_ready & head_fits & locked & ctrl_insert_enable & ~emit_active & region_ok;
   assign offer_y   = offer & head_stream;
   assign offer_c   = offer & ~head_stream;
 
-  assign ready_words = {fifo_rd_count, 1'b0} + {1'b0, fifo_rd_count};
+  assign ready_words   = {fifo_rd_count, 1'b0} + {1'b0, fifo_rd_count};
+  assign queued_behind = ready_words >= {2'd0, words_unread} + 10'd3;
 
   always_comb begin
     too_long = 1'b0;
@@ -136,6 +141,11 @@ module sdi_tx_queue (
 
   // The ready, fit and size flags are computed from the head one cycle
   // earlier, so they stay low in the first cycle of a new head.
+  //
+  // A head is dropped at the second frame strobe that it waits through. When
+  // the strobe that drops it finds the next packet already queued, that
+  // packet counts the strobe as its first, so that packets which never fit
+  // leave at one per frame and each has had one whole frame at the head.
   always_ff @(posedge clk_video or posedge reset) begin
     if (reset) begin
       head_valid    <= 1'b0;
@@ -143,15 +153,18 @@ module sdi_tx_queue (
       head_fits     <= 1'b0;
       head_oversize <= 1'b0;
       frame_seen    <= 1'b0;
+      frame_carry   <= 1'b0;
     end else begin
       head_ready    <= head_valid & (ready_words >= {2'd0, head_dc});
       head_fits     <= head_valid & (room_next >= {3'd0, head_length});
       head_oversize <= head_valid & locked & too_long;
       if (header_arrives) begin
-        head_valid <= 1'b1;
-        frame_seen <= 1'b0;
+        head_valid  <= 1'b1;
+        frame_seen  <= frame_carry;
+        frame_carry <= 1'b0;
       end else if (start | drop) begin
-        head_valid <= 1'b0;
+        head_valid  <= 1'b0;
+        frame_carry <= frame_drop & queued_behind;
       end else if (head_valid & frame_strobe) begin
         frame_seen <= 1'b1;
       end
