@@ -246,6 +246,10 @@ module sdi_link_node
 
   assign far_busy = (far_count != 5'd0) | far_ext_valid_q;
 
+  logic [32:0] far_head;
+
+  assign far_head = far_words[far_rd_ptr];
+
   // ==========================================================================
   // Up direction, own extraction
   // ==========================================================================
@@ -421,8 +425,8 @@ module sdi_link_node
 
   always_comb begin
     ext_valid_d = own_word | far_pop;
-    ext_data_d  = far_words[far_rd_ptr][31:0];
-    ext_last_d  = far_words[far_rd_ptr][32];
+    ext_data_d  = far_head[31:0];
+    ext_last_d  = far_head[32];
     ext_port_d  = far_port;
     if (own_word) begin
       ext_data_d = arrive_data;
