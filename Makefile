@@ -42,7 +42,7 @@ PORT_RTL   := $(sort $(wildcard rtl/*.sv))
 PORT_TOP   ?= rtl/sdi_pkg.sv rtl/sdi_port.sv
 PORT_LIB   := $(sort $(wildcard flow/lib/*.tcl)) flow/sdi_port/setup.tcl constraints/sdi_port.func.sdc
 PORT_ENV   := BUILD_DIR=$(PORT_DIR) QT_QPA_PLATFORM=offscreen
-PORT_STAGE  = $(PORT_ENV) $(OPENROAD) $(1) > $(PORT_DIR)/$(2).log 2>&1 || { tail -20 $(PORT_DIR)/$(2).log; exit 1; }
+PORT_STAGE  = $(PORT_ENV) $(OPENROAD) -log $(PORT_DIR)/$(2).log $(1) > /dev/null 2>&1 || { tail -20 $(PORT_DIR)/$(2).log; exit 1; }
 
 .PHONY: sdi_port sdi_port-synth sdi_port-floorplan sdi_port-place sdi_port-clock \
         sdi_port-route sdi_port-eco sdi_port-abstract sdi_port-check sdi_port-image

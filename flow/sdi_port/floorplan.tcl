@@ -15,13 +15,15 @@ set_kit_rc
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The partition is 850 um wide, so that four of them, the hub and the 20 um
-# channels fill the top's outline. The core keeps one site column pair and
-# one row clear of the die edge for pin access.
-set die_width  850.0
-set die_height 960.0
+# The core holds the SRAMs and the placed cells at 52%, from the first
+# synthesis. Width and height grow alike, so that four partitions and the hub
+# keep the subsystem's strip near 4:1. The core keeps one site pair and one
+# row clear of the die edge for pin access.
+set die_width  1030.0
+set die_height 1160.0
 set core_x     3.36
 set core_y     3.78
+set row        3.78
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $core_x $core_y [expr {$die_width - $core_x}] [expr {$die_height - $core_y}]]
@@ -30,16 +32,22 @@ make_kit_tracks
 # ----------------------------------------------------------------------------
 # SRAM stack
 # ----------------------------------------------------------------------------
-# The three FIFOs stand against the west edge between y 230 and y 720. The
-# receive audio FIFO (MX) and metadata FIFO (R0) face each other across a
-# 60 um pin channel, and the insertion FIFO (MX) faces the north band. Each
-# bottom edge sits on a row boundary.
-set sram_stack {
-  u_fifo_aud   MX 230.58
-  u_fifo_meta  R0 427.14
-  u_fifo_ins   MX 582.12
+# The three FIFOs stand against the west edge. The receive audio FIFO (MX)
+# and metadata FIFO (R0) face each other across a 60 um pin channel, and the
+# insertion FIFO (MX) faces the north band, which holds the larger half of
+# the logic. Each bottom edge sits on a row boundary.
+proc on_row {y} {
+  return [expr {$::core_y + round(($y - $::core_y) / $::row) * $::row}]
 }
-foreach {unit orientation y} $sram_stack {
+set sram_width  702.83
+set sram_height 136.97
+set aud_y  [on_row 262.0]
+set meta_y [on_row [expr {$aud_y + $sram_height + 60.0}]]
+set ins_y  [on_row [expr {$meta_y + $sram_height + 18.0}]]
+set stack_bottom $aud_y
+set stack_top    [expr {$ins_y + $sram_height}]
+
+foreach {unit orientation y} [list u_fifo_aud MX $aud_y u_fifo_meta R0 $meta_y u_fifo_ins MX $ins_y] {
   set sram [get_cells -filter "ref_name == [lindex $macros 0]" $unit.*]
   if {[llength $sram] != 1} {
     error "expected one SRAM in $unit, found [llength $sram]"
@@ -53,12 +61,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Keep-out of 4 um round each SRAM, and no cells in the 18 um gap between the
+# Keep-out of 4 um round each SRAM, and no cells in the gap between the
 # metadata and insertion FIFOs, where nothing connects.
 set keepout 4.0
 cut_rows -halo_width_x $keepout -halo_width_y $keepout
-set gap_bottom [expr {427.14 + 136.97}]
-create_blockage -region [list $core_x $gap_bottom [expr {$core_x + 702.83 + $keepout}] 582.12]
+create_blockage -region [list $core_x [expr {$meta_y + $sram_height}] \
+  [expr {$core_x + $sram_width + $keepout}] $ins_y]
 
 # ----------------------------------------------------------------------------
 # Tie cells and scan cells
@@ -99,18 +107,23 @@ proc place_edge_pin {name layer x y} {
 }
 
 # ---- South edge: test pins, clock, I/O ring
-set pitch 4.80
-set x 340.32
+# The clock enters at the middle. The I/O ring's words sit east of it, in
+# front of the column that joins the two bands.
+set pitch  4.80
+set middle [expr {round($die_width / 2 / 0.48) * 0.48}]
+set x [expr {$middle - 18 * $pitch}]
 foreach name [concat [port_bits port_id*] [port_bits test_mode] [port_bits scan_en] \
                 [port_bits scan_in*] [port_bits scan_out*]] {
   place_edge_pin $name Metal4 $x 0.0
   set x [expr {$x + $pitch}]
 }
-place_edge_pin clk_video Metal4 424.80 0.0
+place_edge_pin clk_video Metal4 $middle 0.0
 
 # The north edge repeats the south edge's order, so that the receive and
 # transmit words line up across the partition.
-foreach {south north start} {io_rx_data xp_rx_data 520.32 io_tx_data xp_tx_data 660.48} {
+set rx_start [expr {$middle + 20 * $pitch}]
+set tx_start [expr {$middle + 50 * $pitch}]
+foreach {south north start} [list io_rx_data xp_rx_data $rx_start io_tx_data xp_tx_data $tx_start] {
   set x $start
   foreach bit [port_bits $south*] other [port_bits $north*] {
     place_edge_pin $bit   Metal4 $x 0.0
@@ -138,10 +151,9 @@ foreach net {VDD VSS} {
   }
 }
 
-set stack_bottom [expr {230.58 + 2.0}]
-set stack_top    [expr {582.12 + 136.97 - 2.0}]
 set free_tracks {}
-for {set track [expr {int(ceil($stack_bottom / 0.42))}]} {$track * 0.42 <= $stack_top} {incr track} {
+for {set track [expr {int(ceil(($stack_bottom + 2.0) / 0.42))}]} \
+    {$track * 0.42 <= $stack_top - 2.0} {incr track} {
   set y [expr {$track * 0.42}]
   set clear 1
   foreach span $blocked {
@@ -175,8 +187,8 @@ set west_pins [concat [port_bits lk_w_up_i*] [port_bits lk_w_up_o*] \
                       [port_bits lk_w_dn_i*] [port_bits lk_w_dn_o*]]
 set east_pins [concat [port_bits lk_e_up_o*] [port_bits lk_e_up_i*] \
                       [port_bits lk_e_dn_o*] [port_bits lk_e_dn_i*]]
-set band_bottom 726.18
-set band_top    953.22
+set band_bottom [expr {ceil(($stack_top + $keepout + 2.0) / 0.42) * 0.42}]
+set band_top    [expr {floor(($die_height - 6.0) / 0.42) * 0.42}]
 set count [llength $west_pins]
 set step [expr {floor(($band_top - $band_bottom) / ($count - 1) / 0.42) * 0.42}]
 for {set index 0} {$index < $count} {incr index} {
