@@ -15,6 +15,7 @@ class sdi_line_builder;
 
   // ---- Line state --------------------------------------------------------------
   int         line;
+  int         sent_line;
   logic [17:0] crc_y;
   logic [17:0] crc_c;
   bit         vanc;
@@ -48,6 +49,7 @@ class sdi_line_builder;
     vanc_first    = 1;
     vanc_last     = 0;
     line          = 0;
+    sent_line     = 0;
     crc_y         = '0;
     crc_c         = '0;
     vanc          = 1'b0;
@@ -105,6 +107,7 @@ class sdi_line_builder;
     line   = (line >= frame_lines) ? 1 : line + 1;
     vanc   = (line >= vanc_first) && (line <= vanc_last);
     number = (line_override != 0) ? line_override : line;
+    sent_line     = number;
     line_override = 0;
     words_y.delete();
     words_c.delete();

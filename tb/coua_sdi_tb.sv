@@ -30,6 +30,7 @@ module coua_sdi_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
     void'($urandom(seed));
   end
 
@@ -561,8 +562,24 @@ module coua_sdi_tb;
     write_filter(port, 11, entry(8'h53, 8'h10, 8'hFF, 0, 1, 0, 0, 1));
   endtask
 
+  // Quiet lines until nothing is in flight
+  task automatic quiet_streams();
+    int waited;
+    for (int p = 0; p < PORTS; p++) begin
+      rx_plan[p] = PLAN_QUIET;
+      tx_plan[p] = PLAN_QUIET;
+    end
+    wait_lines(0, 2);
+    waited = 0;
+    while (u_audio.idle_cycles < 1000 && waited < 100000) begin
+      @(posedge clk_video);
+      waited++;
+    end
+  endtask
+
   // Quiet lines, then the checked traffic from the next line on
   task automatic start_traffic(input plan_t rx, input plan_t tx, input logic [3:0] ports);
+    quiet_streams();
     for (int p = 0; p < PORTS; p++) begin
       clear_port_counters(p);
     end
@@ -809,6 +826,7 @@ module coua_sdi_tb;
 
   task automatic traffic_phase(input int lines);
     format_t format;
+    quiet_streams();
     configure_ports(4'hF, 3'b111);
     write_schedule(0, 1'b1, 0, 4'hF, 0, library_packet(STREAM_Y, 8'h45, 8'h01, 12, 0));
     enable_hub(1'b1);
@@ -1083,6 +1101,17 @@ module coua_sdi_tb;
 
   // ---- Oversized, never and VANC-only packets; HANC full ------------------------
 
+  // Entries are switched off right after a strobe, well before the next one
+  task automatic stop_schedule();
+    @(posedge clk_video iff house_line);
+    for (int n = 0; n < 16; n++) begin
+      if (schedule[n].enable) begin
+        schedule[n].enable = 1'b0;
+        ahb_write(16'h0100 + 16'(8 * n), 32'h0);
+      end
+    end
+  endtask
+
   task automatic run_insert();
     format_t     format;
     logic [31:0] value;
@@ -1100,31 +1129,35 @@ module coua_sdi_tb;
     start_traffic(PLAN_QUIET, PLAN_TX_WORKLOAD, 4'hF);
     start_strobes(400, 8);
     wait_lines(0, 20);
+    stop_schedule();
+    wait_lines(0, 17);
     drain();
     wait_insert_empty(10);
     check_all(1'b0);
-    expect_counter(1, PORT_TX_DROPPED, 1, "TX_DROPPED for the oversized packet");
-    expect_counter(3, PORT_TX_DROPPED, 2, "TX_DROPPED for region 3 packets");
-    if (tx_inserted_seen[1] < 15 || tx_region_hits[2][1] == 0 || tx_region_hits[2][0] != 0) begin
-      fail("normal packets behind the oversized one, or VANC-only packets, were not inserted");
+    expect_counter(1, PORT_TX_DROPPED, schedule_sent[0][1], "TX_DROPPED for the oversized packets");
+    expect_counter(3, PORT_TX_DROPPED, schedule_sent[2][3], "TX_DROPPED for region 3 packets");
+    if (tx_inserted_seen[1] != schedule_sent[1][1] || tx_region_hits[2][1] != schedule_sent[3][2]
+        || tx_region_hits[2][0] != 0) begin
+      fail("normal packets behind the oversized one, or VANC-only packets, were not all inserted");
     end
 
     // Full HANC: region 2 goes to VANC, region 0 waits two frame strobes and is dropped
     write_schedule(0, 1'b0, 1, 4'h1, 0, library_packet(STREAM_Y, 8'h4C, 8'h05, 10, 2));
     write_schedule(1, 1'b0, 3, 4'h2, 64, library_packet(STREAM_C, 8'h4D, 8'h06, 10, 0));
-    schedule[2].enable = 1'b0;
-    schedule[3].enable = 1'b0;
-    ahb_write(16'h0110, 32'h0);
-    ahb_write(16'h0118, 32'h0);
     start_traffic(PLAN_QUIET, PLAN_TX_HANC_FULL, 4'hF);
     wait_tx_lines(0, 2);
     start_strobes(400, 8);
-    wait_lines(0, 26);
-    strobe_on = 1'b0;
+    // Each waiting packet stays at the head for two frame strobes
+    while (schedule_sent[1][1] < 2) begin
+      @(posedge clk_video);
+    end
+    stop_schedule();
+    wait_lines(0, 5 * 8);
     drain();
+    wait_insert_empty(10);
     check_all(1'b0);
-    expect_counter(1, PORT_TX_DROPPED, 3, "TX_DROPPED for packets that never found HANC space");
-    if (tx_inserted_seen[0] != 3 || tx_region_hits[0][1] != 3) begin
+    expect_counter(1, PORT_TX_DROPPED, schedule_sent[1][1], "TX_DROPPED for packets that never found HANC space");
+    if (tx_inserted_seen[0] != schedule_sent[0][0] || tx_region_hits[0][1] != schedule_sent[0][0]) begin
       fail("region 2 packets did not move to VANC with the HANC full");
     end
   endtask

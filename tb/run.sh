@@ -29,7 +29,7 @@ grep -e "${1:-.}" tb/plusargs.txt | while read -r args; do
   start=$(date +%s.%N)
   $out/obj/coua_sdi_tb $args +period_ns=6.734 > $out/$name.log 2>&1 || true
   end=$(date +%s.%N)
-  verdict=$(tail -1 $out/$name.log)
+  verdict=$(grep -v '^- ' $out/$name.log | tail -1)
   printf '%-24s %-12s %6.1f s  %s\n' "$name" "$verdict" "$(echo "$end - $start" | bc)" \
     "$(grep -h '^FIGURE port_gbps' $out/$name.log)"
 done

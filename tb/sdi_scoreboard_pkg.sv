@@ -92,6 +92,7 @@ package sdi_scoreboard_pkg;
     int        fifo;
     int        line;
     longint    adf_cycle;
+    int        reserve;
   endclass
 
   rx_expect expected_rx[PORTS * 2][$];
@@ -141,6 +142,7 @@ package sdi_scoreboard_pkg;
   } schedule_t;
 
   schedule_t schedule[16];
+  int        schedule_sent[16][PORTS];
   bit        scheduler_on = 1'b0;
   int        schedule_line = 0;
 
@@ -156,6 +158,7 @@ package sdi_scoreboard_pkg;
           if (schedule[n].port_mask[p]) begin
             expected_tx[p].push_back(schedule[n].packet);
             scheduled_total++;
+            schedule_sent[n][p]++;
           end
         end
       end
@@ -192,6 +195,11 @@ package sdi_scoreboard_pkg;
       tx_region_hits[p][1]    = 0;
       rx_good_words[p]        = 0;
       tx_good_words[p]        = 0;
+    end
+    for (int n = 0; n < 16; n++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        schedule_sent[n][p] = 0;
+      end
     end
     scheduled_total = 0;
     rate_cycles     = 0;

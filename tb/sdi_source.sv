@@ -190,6 +190,7 @@ module sdi_source
 
   function automatic void expect_line(input sdi_line_builder b, input longint first_cycle);
     rx_expect        item;
+    rx_expect        line_items[$];
     extract_action_t action;
     for (int i = 0; i < b.placed_packet.size(); i++) begin
       if (b.placed_packet[i].bad_checksum && !b.placed_cut[i]) begin
@@ -208,9 +209,16 @@ module sdi_source
       item.packet    = b.placed_packet[i];
       item.port      = port;
       item.fifo      = (action == ACTION_AUD) ? FIFO_AUD : FIFO_META;
-      item.line      = b.line;
+      item.line      = b.sent_line;
       item.adf_cycle = first_cycle + b.placed_start[i] + ((offset > 0) ? 1 : 0) + 6;
-      expected_rx[port * 2 + item.fifo].push_back(item);
+      item.reserve   = 2 * b.placed_start[i] + ((b.placed_stream[i] == STREAM_Y) ? 0 : 1);
+      line_items.push_back(item);
+    end
+
+    // A FIFO holds spans in the order of their DC words, Y first in a tie
+    line_items.sort(x) with (x.reserve);
+    foreach (line_items[i]) begin
+      expected_rx[port * 2 + line_items[i].fifo].push_back(line_items[i]);
     end
   endfunction
 
@@ -244,17 +252,17 @@ module sdi_source
         rearm_hold = 1'b1;
       end
       plan_rx(rx_line);
-      // A skipped number fails twice, unless the line after it is line 1
+      // A skipped number fails twice in each stream, unless the next line is line 1
       if (skip_followup) begin
         skip_followup = 1'b0;
         if (rx_line.line + 1 <= rx_line.frame_lines) begin
-          rx_line_expected[port]++;
+          rx_line_expected[port] += 2;
         end
       end
       if (rx_line_skip[port]) begin
         rx_line_skip[port]    = 1'b0;
         rx_line.line_override = rx_line.line + 101;
-        rx_line_expected[port]++;
+        rx_line_expected[port] += 2;
         skip_followup = 1'b1;
       end
       if (rx_crc_error_y[port]) begin

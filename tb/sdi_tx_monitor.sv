@@ -253,6 +253,11 @@ module sdi_tx_monitor
               insert_left[stream] = insert_words[stream].size() - 5;
               length = insert_words[stream].size();
               tx_region_hits[port][(space[stream] == SPACE_VANC) ? 1 : 0]++;
+              if (verbose) begin
+                $display("[%0d] port %0d inserted %s at word %0d after EAV in %s, region %0d", video_cycle, port,
+                         insert_packet[stream].describe(), insert_start[stream] - eav_at[stream],
+                         (space[stream] == SPACE_VANC) ? "VANC" : "HANC", insert_packet[stream].region);
+              end
               if (space[stream] == SPACE_HANC ? insert_packet[stream].region == 1
                                                : insert_packet[stream].region == 0) begin
                 miss(stream, "packet inserted outside its region", 10'(insert_packet[stream].region), 10'h000);

@@ -1,0 +1,183 @@
+.. ==========================================================================
+.. verification.rst  Coua-SDI top-level test plan
+.. ==========================================================================
+
+===============================
+Coua-SDI Verification Plan
+===============================
+
+1 Bench
+=======
+
+The top-level testbench ``coua_sdi_tb`` drives the subsystem at its pins
+only. It is written from the interface specification, the architecture plan
+and its design review, and it holds a reference model of the stream rules
+in ``model/``. The design stands once, as ``dut``. The bench reads no file,
+uses no DPI and overrides no parameter, so the same runs serve the RTL and
+the gate-level netlists.
+
+Each port has a source (``tb/sdi_source.sv``) that builds lines with
+ancillary packets, codes them with the scrambler and NRZI, and shifts them
+by a bit offset on ``io_rx``. The same source drives aligned lines on
+``xp_tx``. A transmit monitor (``tb/sdi_tx_monitor.sv``) decodes ``io_tx``
+and checks every word against the input of nine cycles before. The audio
+monitor (``tb/sdi_audio_monitor.sv``) drives ``aud_ready`` and checks every
+packet on the audio stream word by word. The AHB-Lite master
+(``tb/sdi_ahb_master.sv``) issues pipelined transfers. The expected
+traffic, the register images and the tallies live in
+``tb/sdi_scoreboard_pkg.sv``.
+
+Every run starts from the simulator's random state, applies both resets at
+their minimum length (16 ``clk_video`` cycles for ``rst_video_n``, 6
+``clk_ahb`` cycles for ``ahb_hresetn``), and judges no output before the
+resets have acted. ``clk_video`` runs at ``+period_ns`` and ``clk_ahb`` at
+10.0 ns in every run. A watchdog ends a run after 4 ms of simulated time.
+
+``tb/run.sh`` builds the bench with Verilator and runs each line of
+``tb/plusargs.txt`` with ``+period_ns=6.734`` appended, as the sign-off
+does. The bench files, in compile order after the RTL, are listed in
+``tb/bench_files.txt``.
+
+2 Reference model
+=================
+
+The model package ``sdi_model_pkg`` and the class ``sdi_line_builder``
+hold the rules below. They are taken from the interface specification and
+not from the RTL.
+
+.. table:: Model contents
+
+   ============================ ==============================================
+   Rule                         Model
+   ============================ ==============================================
+   Channel coding               ``sdi_encoder`` and the monitor's decoder,
+                                x^9 + x^4 + 1 then NRZI, bit 0 first
+   Line words                   TRS protection bits, LN0 and LN1, CRC-18 per
+                                stream from the word after SAV to LN1
+   Packets                      ADF, parity words, checksum, type 1 rule
+   Filter                       lowest matching entry, SDID mask, stream bits
+   Receive FIFO packet          two header words, data words with CS
+   FIFO order                   spans in the order of their DC words, Y first
+   Audio beats                  word 2k low, zero upper half on an odd end
+   House timer                  word count n - 5 after a strobe in cycle 0,
+                                line count from the last frame strobe
+   Insertion packet             header, UDW packing, length 1 + ceil(DC / 3)
+   Scheduler                    entry order then port order on each strobe
+   ============================ ==============================================
+
+3 Checks held in every run
+==========================
+
+The latencies below are concurrent assertions, active in every run from the
+moment the checked path has left reset and, for the receive path, locked
+on its first TRS.
+
+.. table:: Latency assertions
+
+   ================================= ======= ===================================
+   Path                              Cycles  Assertion
+   ================================= ======= ===================================
+   ``io_rx{p}`` to ``xp_rx{p}``      5       ``xp_rx`` equals the aligned word
+                                             whose last bit was on ``io_rx``
+   ``xp_tx{p}`` to ``io_tx{p}``      9       decoded ``io_tx`` equals
+                                             ``xp_tx`` for TRS and active words
+   ``xb_in`` to ``xb_out``           4       in every cycle, reset or not
+   ``house_*`` to every port         4       each header's timer equals the
+                                             model value at its ADF cycle
+   ================================= ======= ===================================
+
+The strobe path is seen through the house timer in the packet headers. A
+port whose strobe came a cycle early or late, or a port that saw it in
+another cycle than the others, gives a header timer that differs from the
+model, since all four ports carry the same line timing.
+
+Further rules are checked in every run. The transmit monitor checks that
+TRS and line-number words pass unchanged, that CR0 and CR1 match a CRC over
+the transmitted words, that deleted packets carry DID 180h and a correct
+checksum, and that each inserted packet is the next queued packet of its
+stream, starts at the end of the packet chain of its space, lies in its
+region, follows two lines of equal spacing and ends before the TRS that the
+previous line predicts. The audio monitor checks that ``aud_valid`` falls
+after every accepted beat and that a waiting beat holds. ``xp_rx``,
+``io_tx`` and ``aud_valid`` must be low from the tenth cycle of a video
+reset. AHB ERROR responses must take two cycles.
+
+At the end of each phase the counters are read and compared with the
+model: RX_AUD, RX_META, RX_DROP_AUD, RX_DROP_META, RX_CUT, CHECKSUM, CRC_Y,
+CRC_C, LINE, TX_INSERTED, TX_DELETED, TX_CUT, TX_DROPPED, SCHED_SENT and
+SCHED_SKIPPED. Packets missing from the audio stream are counted as drops
+and must equal RX_DROP_AUD and RX_DROP_META. Scheduled packets that were
+never inserted must equal TX_DROPPED plus SCHED_SKIPPED.
+
+4 Runs
+======
+
+The runs are listed below with the rule or review finding that each one
+covers. Lines are shortened for speed except in ``hd1080p50``.
+
+.. table:: Runs
+
+   ============== ============================================== ====================
+   Run            Drives and checks                              Covers
+   ============== ============================================== ====================
+   workload       Four ports, 512-word lines, offsets 3, 7, 13   Sustained rate,
+                  and 19: audio groups, timecode, payload ID and power activity,
+                  user packets to both FIFOs, deletion and       section 6
+                  insertion on transmit from three schedule
+                  entries, background register reads, random
+                  expansion bus. Prints ``FIGURE port_gbps``
+   resets         AHB reset alone in mid-traffic with the video  Section 13, R3, R4
+                  checks running; video reset alone with
+                  accesses that meet it; both resets together;
+                  an access in the first cycle after each
+   bridge         AHB reset and video reset in each cycle of a   R3
+                  library write; no replay, sentinel words and
+                  registers unchanged
+   ready          ``aud_ready`` toggling, at 85% random duty and R1, R8, section 7,
+                  held low, with every HANC full of DC = 0      section 15
+                  packets; whole-packet drops counted
+   receive        Coincident Y and C packets to one FIFO; data   R2, R10, section 4
+                  block numbers 1 to 255; bad checksums, CRC
+                  and line number errors; a DC = 200 packet cut
+                  by SAV after 50 data words
+   align          Bit offset changed five times on every port;   Section 4
+                  STATUS offset and OFFSET_MOVES
+   insert         Oversized packet ahead of normal ones, region  R5, section 5
+                  3 packets, VANC-only packets; then a full
+                  HANC, where region 2 goes to VANC and region
+                  0 waits two frame strobes and is dropped
+   format         Transmit line and EAV-to-SAV spacing shrink    R11
+                  with a packet queued; the cut is counted and
+                  insertion resumes after two equal lines
+   pair           Ports 0 and 1 with full HANC at the peak rate  R9
+   hd1080p50      2640-word lines and 708-word HANC on four      Section 15
+                  aligned ports: four audio groups lossless,
+                  then a full HANC with drops counted
+   ahb            Wait states, back-to-back transfers, ERROR     Section 10, 11, 12
+                  for byte size and unmapped addresses, IDLE
+                  and BUSY, writable bits, library banks
+   ============== ============================================== ====================
+
+5 Readings of the specification
+===============================
+
+Where the specification leaves a choice, the bench takes the reading below.
+
+* The house timer line count is 0 after a frame strobe and counts each
+  line strobe after it. The scheduler's line count is read the same way.
+* LINE counts a wrong line number once in each stream, since each stream
+  carries its own LN words.
+* The order between a port's audio and metadata FIFOs on the audio stream
+  is free. Within each FIFO the order is the order of the DC words.
+
+6 Not checked
+=============
+
+The following is not checked by the bench.
+
+* The exact round-robin order between ports, and the exact cycle in which a
+  queued packet becomes ready for insertion. Whether a head packet took the
+  first free space that could hold it is therefore not checked.
+* Scan chains and test mode.
+* A TRS seen once at a new offset between two at the locked offset.
+* The HOUSE hub register, which is read but not compared.

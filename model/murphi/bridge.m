@@ -1,0 +1,517 @@
+-- ============================================================================
+-- bridge.m  Clock-domain bridge, resets and far-port register path
+-- ============================================================================
+
+-- ---- Sizes and variants ----------------------------------------------------
+
+const
+  VIDEO_RESET_VIDEO : 16;   -- rst_video_n low, clk_video cycles
+  VIDEO_RESET_AHB   : 4;    -- rst_video_n low, clk_ahb cycles
+  AHB_RESET_AHB     : 4;    -- ahb_hresetn low, clk_ahb cycles
+  AHB_RESET_VIDEO   : 8;    -- ahb_hresetn low, clk_video cycles
+  PULSES            : 2;    -- reset pulses in one run
+
+  -- Each half of the bridge is cleared by either reset. With false each half
+  -- takes only its own reset.
+  CROSS_RESET       : true;
+
+  -- An access that meets a video reset ends with ERROR, and a library write
+  -- may already have taken effect. With false ERROR must mean no effect.
+  ERROR_MAY_WRITE_LIBRARY : true;
+
+-- ---- Types -----------------------------------------------------------------
+
+type
+  tag_t      : 0..1;
+  kind_t     : enum { HUB, LIBRARY, PORT };
+  slave_t    : enum { SLAVE_IDLE, SLAVE_WAIT, SLAVE_ERROR1, SLAVE_ERROR2 };
+  video_t    : enum { VIDEO_IDLE, VIDEO_LINK };
+
+  -- Reset synchronizer, asserted at once and released by two stages
+  sync_t : record
+    first    : boolean;
+    second   : boolean;
+  end;
+
+  message_t : record
+    valid    : boolean;
+    tag      : tag_t;
+  end;
+
+  access_t : record
+    issued   : boolean;
+    executed : boolean;
+    library  : boolean;
+    dead     : boolean;
+    launched : boolean;
+  end;
+
+var
+  -- Pins and their lengths in each clock
+  video_pin_low   : boolean;
+  ahb_pin_low     : boolean;
+  video_low_video : 0..VIDEO_RESET_VIDEO;
+  video_low_ahb   : 0..VIDEO_RESET_AHB;
+  ahb_low_ahb     : 0..AHB_RESET_AHB;
+  ahb_low_video   : 0..AHB_RESET_VIDEO;
+  pulses_left     : 0..PULSES;
+  video_since_ahb : 0..2;
+
+  -- Assertions still travelling to a domain
+  video_to_video  : boolean;
+  video_to_ahb    : boolean;
+  ahb_to_video    : boolean;
+
+  -- Reset synchronizers
+  hub_sync        : sync_t;      -- rst_video_n into clk_video
+  video_in_ahb    : sync_t;      -- rst_video_n into clk_ahb
+  ahb_in_video    : sync_t;      -- ahb_hresetn into clk_video
+
+  -- AHB slave and AHB half
+  slave           : slave_t;
+  slave_tag       : tag_t;
+  slave_met_reset : boolean;
+  request         : boolean;
+  ack_first       : boolean;
+  ack_second      : boolean;
+  bundle_kind     : kind_t;
+  bundle_tag      : tag_t;
+  next_tag        : tag_t;
+
+  -- Video half
+  video           : video_t;
+  video_tag       : tag_t;
+  request_first   : boolean;
+  request_second  : boolean;
+  acknowledge     : boolean;
+  response_tag    : tag_t;
+
+  -- Request and response path to the far port
+  sideband        : array [0..2] of boolean;   -- hub, near, far
+  hub_request     : message_t;
+  near_request    : message_t;
+  far_response    : message_t;
+  near_response   : message_t;
+
+  -- Checker state per access tag
+  access          : array [tag_t] of access_t;
+
+-- ---- Helpers ---------------------------------------------------------------
+
+function in_reset(x : sync_t) : boolean;
+begin
+  return x.second;
+end;
+
+procedure hold_sync(var x : sync_t);
+begin
+  x.first := true;
+  x.second := true;
+end;
+
+procedure step_sync(var x : sync_t; pin_low : boolean);
+begin
+  if pin_low then
+    hold_sync(x);
+  else
+    x.second := x.first;
+    x.first := false;
+  end;
+end;
+
+procedure clear_message(var x : message_t);
+begin
+  x.valid := false;
+  undefine x.tag;
+end;
+
+function ahb_half_reset() : boolean;
+begin
+  return ahb_pin_low | (CROSS_RESET & in_reset(video_in_ahb));
+end;
+
+function video_half_reset() : boolean;
+begin
+  return in_reset(hub_sync) | (CROSS_RESET & in_reset(ahb_in_video));
+end;
+
+function port_reset() : boolean;
+begin
+  return sideband[2];
+end;
+
+procedure clear_ahb_half();
+begin
+  request := false;
+  ack_first := false;
+  ack_second := false;
+end;
+
+procedure clear_video_half();
+begin
+  video := VIDEO_IDLE;
+  undefine video_tag;
+  request_first := false;
+  request_second := false;
+  acknowledge := false;
+  undefine response_tag;
+end;
+
+procedure clear_slave();
+begin
+  slave := SLAVE_IDLE;
+  undefine slave_tag;
+  slave_met_reset := false;
+end;
+
+-- An access that the video side has not taken into the link is void once
+-- the AHB side is reset, and may never take effect afterwards.
+procedure void_waiting_access();
+begin
+  for t : tag_t do
+    if access[t].issued & !access[t].executed & !access[t].launched then
+      access[t].dead := true;
+    end;
+  end;
+end;
+
+procedure execute(t : tag_t; library : boolean);
+begin
+  assert access[t].issued "access executed that was never issued";
+  assert !access[t].executed "access replayed";
+  assert !access[t].dead "access executed after its master was reset";
+  access[t].executed := true;
+  access[t].library := library;
+end;
+
+procedure respond_error();
+begin
+  if !ERROR_MAY_WRITE_LIBRARY then
+    assert !access[slave_tag].library "ERROR response to a library write that took effect";
+  end;
+  slave := SLAVE_ERROR1;
+end;
+
+-- ---- Power-up --------------------------------------------------------------
+
+-- Both pins start low, so power-up is the first pulse of each. The bundle
+-- registers have no reset and start undefined.
+
+startstate "power-up"
+begin
+  video_pin_low := true;
+  ahb_pin_low := true;
+  video_low_video := 0;
+  video_low_ahb := 0;
+  ahb_low_ahb := 0;
+  ahb_low_video := 0;
+  pulses_left := PULSES;
+  video_since_ahb := 1;
+  video_to_video := false;
+  video_to_ahb := false;
+  ahb_to_video := false;
+  hold_sync(hub_sync);
+  hold_sync(video_in_ahb);
+  hold_sync(ahb_in_video);
+  clear_slave();
+  clear_ahb_half();
+  undefine bundle_kind;
+  undefine bundle_tag;
+  next_tag := 0;
+  clear_video_half();
+  for i := 0 to 2 do
+    sideband[i] := true;
+  end;
+  clear_message(hub_request);
+  clear_message(near_request);
+  clear_message(far_response);
+  clear_message(near_response);
+  for t : tag_t do
+    access[t].issued := false;
+    access[t].executed := false;
+    access[t].library := false;
+    access[t].dead := false;
+    access[t].launched := false;
+  end;
+end;
+
+-- ---- Reset pins ------------------------------------------------------------
+
+rule "rst_video_n falls"
+  !video_pin_low & pulses_left > 0
+==>
+begin
+  video_pin_low := true;
+  video_low_video := 0;
+  video_low_ahb := 0;
+  pulses_left := pulses_left - 1;
+  video_to_video := true;
+  video_to_ahb := true;
+end;
+
+rule "rst_video_n rises"
+  video_pin_low & !video_to_video & !video_to_ahb
+  & video_low_video = VIDEO_RESET_VIDEO & video_low_ahb = VIDEO_RESET_AHB
+==>
+begin
+  video_pin_low := false;
+  undefine video_low_video;
+  undefine video_low_ahb;
+end;
+
+rule "ahb_hresetn falls"
+  !ahb_pin_low & pulses_left > 0
+==>
+begin
+  ahb_pin_low := true;
+  ahb_low_ahb := 0;
+  ahb_low_video := 0;
+  pulses_left := pulses_left - 1;
+  ahb_to_video := true;
+  clear_slave();
+  clear_ahb_half();
+  void_waiting_access();
+end;
+
+rule "ahb_hresetn rises"
+  ahb_pin_low & !ahb_to_video
+  & ahb_low_ahb = AHB_RESET_AHB & ahb_low_video = AHB_RESET_VIDEO
+==>
+begin
+  ahb_pin_low := false;
+  undefine ahb_low_ahb;
+  undefine ahb_low_video;
+end;
+
+-- The asynchronous assertion reaches each domain at its own time, but
+-- before that domain's next clock edge.
+
+rule "video reset reaches clk_video"
+  video_to_video
+==>
+begin
+  video_to_video := false;
+  hold_sync(hub_sync);
+  sideband[0] := true;
+  clear_message(hub_request);
+  clear_video_half();
+end;
+
+rule "video reset reaches clk_ahb"
+  video_to_ahb
+==>
+begin
+  video_to_ahb := false;
+  hold_sync(video_in_ahb);
+  if CROSS_RESET then
+    clear_ahb_half();
+  end;
+  if slave = SLAVE_WAIT then
+    slave_met_reset := true;
+  end;
+end;
+
+rule "ahb reset reaches clk_video"
+  ahb_to_video
+==>
+begin
+  ahb_to_video := false;
+  hold_sync(ahb_in_video);
+  if CROSS_RESET then
+    clear_video_half();
+  end;
+end;
+
+-- ---- clk_ahb edge ----------------------------------------------------------
+
+-- Between two clk_ahb edges there are one or two clk_video edges
+-- (10 ns against 6.734 ns). Each rule instance is one edge with the master's
+-- choice of a new transfer.
+
+ruleset start : boolean; kind : kind_t do
+rule "clk_ahb"
+  video_since_ahb >= 1 & !video_to_ahb & (start | kind = HUB)
+==>
+var
+  ack_seen      : boolean;
+  was_reset     : boolean;
+begin
+  video_since_ahb := 0;
+  was_reset := ahb_half_reset();
+
+  if video_pin_low & video_low_ahb < VIDEO_RESET_AHB then
+    video_low_ahb := video_low_ahb + 1;
+  end;
+  if ahb_pin_low & ahb_low_ahb < AHB_RESET_AHB then
+    ahb_low_ahb := ahb_low_ahb + 1;
+  end;
+
+  -- Acknowledge synchronizer, and what the slave makes of it
+  ack_seen := ack_second;
+  if !was_reset then
+    if ack_first != ack_second then
+      assert slave = SLAVE_WAIT & request != ack_second "acknowledge that no access waits for";
+    end;
+    ack_second := ack_first;
+    ack_first := acknowledge;
+  end;
+
+  -- Slave
+  if !ahb_pin_low then
+    switch slave
+    case SLAVE_IDLE:
+      if start then
+        slave_tag := next_tag;
+        slave_met_reset := false;
+        next_tag := 1 - next_tag;
+        access[slave_tag].issued := true;
+        access[slave_tag].executed := false;
+        access[slave_tag].library := false;
+        access[slave_tag].dead := false;
+        access[slave_tag].launched := false;
+        if in_reset(video_in_ahb) then
+          respond_error();
+        else
+          assert request = ack_seen "bridge launched with an access in flight";
+          assert (request_first = request & request_second = request & video = VIDEO_IDLE)
+                 | video_half_reset()
+            "bundle rewritten while the video side may sample it";
+          bundle_kind := kind;
+          bundle_tag := slave_tag;
+          request := !request;
+          slave := SLAVE_WAIT;
+        end;
+      end;
+    case SLAVE_WAIT:
+      if in_reset(video_in_ahb) then
+        respond_error();
+      elsif ack_seen = request then
+        assert !slave_met_reset "access that met a video reset ends with OKAY";
+        assert response_tag = slave_tag "response of another access";
+        clear_slave();
+      end;
+    case SLAVE_ERROR1:
+      slave := SLAVE_ERROR2;
+    case SLAVE_ERROR2:
+      clear_slave();
+    end;
+  end;
+
+  step_sync(video_in_ahb, video_pin_low);
+  if CROSS_RESET & in_reset(video_in_ahb) then
+    clear_ahb_half();
+  end;
+end;
+end;
+
+-- ---- clk_video edge --------------------------------------------------------
+
+rule "clk_video"
+  video_since_ahb < 2 & !video_to_video & !ahb_to_video
+==>
+var
+  was_reset     : boolean;
+  ports_reset   : boolean;
+  hub_response  : message_t;
+begin
+  video_since_ahb := video_since_ahb + 1;
+  was_reset := video_half_reset();
+  ports_reset := port_reset();
+  hub_response := near_response;
+
+  if video_pin_low & video_low_video < VIDEO_RESET_VIDEO then
+    video_low_video := video_low_video + 1;
+  end;
+  if ahb_pin_low & ahb_low_video < AHB_RESET_VIDEO then
+    ahb_low_video := ahb_low_video + 1;
+  end;
+
+  -- Far port and the near node's forwarding registers
+  if ports_reset then
+    clear_message(near_request);
+    clear_message(far_response);
+    clear_message(near_response);
+  else
+    near_response := far_response;
+    clear_message(far_response);
+    if near_request.valid then
+      execute(near_request.tag, false);
+      far_response := near_request;
+    end;
+    near_request := hub_request;
+  end;
+  if hub_request.valid then
+    assert !ports_reset "register request sent into a partition in reset";
+  end;
+
+  -- Video half
+  clear_message(hub_request);
+  if !was_reset then
+    if hub_response.valid then
+      assert video = VIDEO_LINK "register response that no access waits for";
+      assert hub_response.tag = video_tag "register response of another access";
+      response_tag := video_tag;
+      acknowledge := !acknowledge;
+      video := VIDEO_IDLE;
+      undefine video_tag;
+    elsif video = VIDEO_IDLE & request_second != acknowledge then
+      assert !isundefined(bundle_tag) "request launched from reset values";
+      switch bundle_kind
+      case HUB:
+        execute(bundle_tag, false);
+        response_tag := bundle_tag;
+        acknowledge := !acknowledge;
+      case LIBRARY:
+        execute(bundle_tag, true);
+        response_tag := bundle_tag;
+        acknowledge := !acknowledge;
+      case PORT:
+        assert access[bundle_tag].issued & !access[bundle_tag].dead "stale access sent to a port";
+        access[bundle_tag].launched := true;
+        hub_request.valid := true;
+        hub_request.tag := bundle_tag;
+        video := VIDEO_LINK;
+        video_tag := bundle_tag;
+      end;
+    end;
+    request_second := request_first;
+    request_first := request;
+  end;
+
+  -- Sideband reset toward the partitions, one register per hop
+  sideband[2] := sideband[1];
+  sideband[1] := sideband[0];
+  sideband[0] := in_reset(hub_sync);
+
+  step_sync(hub_sync, video_pin_low);
+  step_sync(ahb_in_video, ahb_pin_low);
+  if video_half_reset() then
+    clear_video_half();
+  end;
+  if in_reset(hub_sync) then
+    clear_message(hub_request);
+  end;
+end;
+
+-- ---- Deadlock --------------------------------------------------------------
+
+-- Once the reset pulses are spent, every transfer must end.
+liveness "every transfer ends"
+  slave = SLAVE_IDLE | pulses_left > 0;
+
+-- ---- Coverage --------------------------------------------------------------
+
+cover "far-port access on the link"
+  video = VIDEO_LINK & far_response.valid;
+
+cover "transfer launched while the video half is still in reset"
+  slave = SLAVE_WAIT & video_half_reset() & !video_pin_low & !ahb_pin_low;
+
+cover "ERROR after the video side executed the access"
+  slave = SLAVE_ERROR1 & access[slave_tag].executed;
+
+cover "request on its way to the far port during an AHB reset"
+  ahb_pin_low & near_request.valid;
+
+cover "response dropped in an AHB reset"
+  near_response.valid & video_half_reset() & !in_reset(hub_sync);
