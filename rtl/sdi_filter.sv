@@ -70,12 +70,14 @@ module sdi_filter #(
   assign winner = hit & ~lower_hit;
 
   // ---- Result register -------------------------------------------------------
+  // Results are forced low between lookups, so they are never unknown while
+  // the lookup fields still are after reset.
   always_ff @(posedge clk_video) begin
     result_valid <= lookup_valid;
-    result_match <= |hit;
-    result_aud   <= |(winner & aud_bits);
-    result_meta  <= |(winner & meta_bits & ~aud_bits);
-    result_del   <= |(winner & del_bits);
+    result_match <= lookup_valid & (|hit);
+    result_aud   <= lookup_valid & (|(winner & aud_bits));
+    result_meta  <= lookup_valid & (|(winner & meta_bits & ~aud_bits));
+    result_del   <= lookup_valid & (|(winner & del_bits));
   end
 
 endmodule
