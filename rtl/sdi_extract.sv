@@ -89,16 +89,20 @@ module sdi_extract (
   assign meta_commit_len  = commit_len[1];
 
   // ---- Timer at the first ADF word -------------------------------------------
-  // The parser reports the first ADF word two cycles after it was on
-  // xp_rx_data, so the timer is delayed to match.
-  logic [1:0][23:0] timer_delay;
-  logic [1:0][23:0] start_time;
+  // The first ADF word reaches this unit three cycles after it was on
+  // xp_rx_data (parser and data delay), so the timer is delayed to match.
+  // Header 1 is queued first, in the same cycle in which the next packet's
+  // first ADF word may overwrite the captured value, so it still reads the
+  // old one.
+  logic [2:0][23:0] timer_delay;
+  logic [1:0]       start_delayed;
+  logic [1:0][23:0] head_time;
 
   always_ff @(posedge clk_video) begin
-    timer_delay <= {timer_delay[0], word_count, line_count};
+    timer_delay <= {timer_delay[1:0], word_count, line_count};
     for (int s = 0; s < 2; s++) begin
-      if (anc_start[s]) begin
-        start_time[s] <= timer_delay[1];
+      if (start_delayed[s]) begin
+        head_time[s] <= timer_delay[2];
       end
     end
   end
@@ -164,12 +168,9 @@ module sdi_extract (
   // DID, SDID and DC are read from the parser, and the line number from the
   // line checker, when the header words are queued. Both hold them for at
   // least two cycles after the last header word: the next packet's DID comes
-  // four words after CS, and the next line number five words after EAV. The
-  // timer value is copied at the reservation, because the next packet's
-  // first ADF word may follow CS at once.
+  // four words after CS, and the next line number five words after EAV.
   logic [1:0]       span_meta;
   logic [1:0][7:0]  span_base;
-  logic [1:0][23:0] head_time;
   logic [1:0]       head_bad;
   logic [1:0]       head_checksum;
   logic [1:0][10:0] head_line;
@@ -181,7 +182,6 @@ module sdi_extract (
       if (granted[s]) begin
         span_meta[s] <= request_meta[s];
         span_base[s] <= granted_base[s];
-        head_time[s] <= start_time[s];
       end
     end
   end
@@ -202,11 +202,13 @@ module sdi_extract (
 
   always_ff @(posedge clk_video or posedge reset) begin
     if (reset) begin
+      start_delayed <= 2'd0;
       data_valid    <= 2'd0;
       data_last     <= 2'd0;
       data_checksum <= 2'd0;
       data_cut      <= 2'd0;
     end else begin
+      start_delayed <= anc_start;
       data_valid    <= anc_data_valid;
       data_last     <= anc_data_last;
       data_checksum <= anc_checksum_error;
@@ -253,13 +255,13 @@ module sdi_extract (
       end
       if (close_phase[s] == 2'd1) begin
         push[s]       = 1'b1;
-        push_entry[s] = {span_meta[s], 1'b0, span_base[s], header0};
-        rx_counted[s]  = {span_meta[s] & ~head_bad[s], ~span_meta[s] & ~head_bad[s]};
-        cut_counted[s] = head_bad[s];
+        push_entry[s] = {span_meta[s], 1'b0, span_base[s] + 8'd1, header1};
       end
       if (close_phase[s] == 2'd2) begin
-        push[s]       = 1'b1;
-        push_entry[s] = {span_meta[s], 1'b1, span_base[s] + 8'd1, header1};
+        push[s]        = 1'b1;
+        push_entry[s]  = {span_meta[s], 1'b1, span_base[s], header0};
+        rx_counted[s]  = {span_meta[s] & ~head_bad[s], ~span_meta[s] & ~head_bad[s]};
+        cut_counted[s] = head_bad[s];
       end
       head[s]       = queue[s][queue_read[s]];
       head_valid[s] = queue_count[s] != 3'd0;
