@@ -1,5 +1,5 @@
 -- ============================================================================
--- hub_link.m  Extract link pipeline of one port pair and the merger
+-- hub_link.m  Hub link of one port pair, cycle by cycle
 -- ============================================================================
 
 -- ---- Sizes and variants ----------------------------------------------------
@@ -17,6 +17,16 @@ const
   -- The near arbiter counts far slots already granted against the far
   -- buffer. With false it sees only the buffer count.
   COUNT_GRANTED_FAR : true;
+
+  -- Check the insert channel and its credit return instead of the extract
+  -- channel. The two share no state, so each is checked alone.
+  INSERT_CHANNEL : false;
+  INSERTS      : 2;       -- insertion credits per port
+
+  -- The near node holds freed-word returns of both ports in counters and
+  -- sends one a cycle. With false it forwards the far port's return and
+  -- sends its own only in a cycle without one.
+  MERGE_RETURNS : true;
 
   FAR          : 0;
   NEAR         : 1;
@@ -91,8 +101,27 @@ type
     open_port  : port_t;
   end;
 
+  insert_count_t : 0..INSERTS;
+
+  ins_word_t : record
+    valid      : boolean;
+    port       : port_t;
+  end;
+
+  insert_t : record
+    credit     : array [port_t] of insert_count_t;
+    hub_word   : ins_word_t;
+    near_word  : ins_word_t;
+    fifo       : array [port_t] of insert_count_t;
+    far_return : boolean;
+    pending    : array [port_t] of insert_count_t;
+    near_last  : port_t;
+    up_return  : ins_word_t;
+  end;
+
 var
   s : system_t;
+  t : insert_t;
 
 -- ---- Helpers ---------------------------------------------------------------
 
@@ -189,6 +218,20 @@ end;
 startstate "reset"
 begin
   for p : port_t do
+    t.credit[p] := INSERTS;
+    t.fifo[p] := 0;
+    t.pending[p] := 0;
+  end;
+  t.hub_word.valid := false;
+  undefine t.hub_word.port;
+  t.near_word.valid := false;
+  undefine t.near_word.port;
+  t.far_return := false;
+  t.near_last := FAR;
+  t.up_return.valid := false;
+  undefine t.up_return.port;
+
+  for p : port_t do
     s.node[p].credit := CREDITS;
     s.node[p].remaining := 0;
     s.node[p].next_seq := 0;
@@ -218,7 +261,8 @@ end;
 
 ruleset span_far : length_t; span_near : length_t; ready : boolean do
 rule "clk_video"
-  (span_far = 0 | (span_far >= SHORTEST & s.node[FAR].remaining = 0))
+  !INSERT_CHANNEL
+  & (span_far = 0 | (span_far >= SHORTEST & s.node[FAR].remaining = 0))
   & (span_near = 0 | (span_near >= SHORTEST & s.node[NEAR].remaining = 0))
 ==>
 var
@@ -406,6 +450,100 @@ begin
 end;
 end;
 
+-- ---- One clk_video cycle, insert channel -----------------------------------
+
+-- Inputs are the port that the scheduler sends a word to (2 for none) and
+-- whether each port's inserter frees a FIFO word in this cycle.
+
+ruleset send : 0..2; free_far : boolean; free_near : boolean do
+rule "clk_video insert"
+  INSERT_CHANNEL
+  & (send = 2 | t.credit[send] > 0)
+  & (!free_far | t.fifo[FAR] > 0)
+  & (!free_near | t.fifo[NEAR] > 0)
+==>
+var
+  n      : insert_t;
+  freed  : array [port_t] of boolean;
+begin
+  n := t;
+  freed[FAR] := free_far;
+  freed[NEAR] := free_near;
+
+  -- Scheduler word into the down bundle
+  n.hub_word.valid := send != 2;
+  undefine n.hub_word.port;
+  if send != 2 then
+    n.hub_word.port := send;
+    n.credit[send] := n.credit[send] - 1;
+  end;
+
+  -- Near node, own word or forward
+  n.near_word.valid := false;
+  undefine n.near_word.port;
+  if t.hub_word.valid then
+    if t.hub_word.port = NEAR then
+      assert t.fifo[NEAR] + 1 - (freed[NEAR] ? 1 : 0) <= INSERTS "insertion FIFO overflow";
+      n.fifo[NEAR] := n.fifo[NEAR] + 1;
+    else
+      n.near_word := t.hub_word;
+    end;
+  end;
+  if t.near_word.valid then
+    assert t.fifo[FAR] + 1 - (freed[FAR] ? 1 : 0) <= INSERTS "insertion FIFO overflow";
+    n.fifo[FAR] := n.fifo[FAR] + 1;
+  end;
+
+  -- Inserters free words
+  for p : port_t do
+    if freed[p] then
+      n.fifo[p] := n.fifo[p] - 1;
+    end;
+  end;
+  n.far_return := freed[FAR];
+
+  -- Near node returns one freed word a cycle
+  n.up_return.valid := false;
+  undefine n.up_return.port;
+  if MERGE_RETURNS then
+    if t.pending[FAR] > 0 & t.pending[NEAR] > 0 then
+      n.up_return.port := t.near_last = FAR ? NEAR : FAR;
+    elsif t.pending[FAR] > 0 then
+      n.up_return.port := FAR;
+    elsif t.pending[NEAR] > 0 then
+      n.up_return.port := NEAR;
+    end;
+    if !isundefined(n.up_return.port) then
+      n.up_return.valid := true;
+      n.near_last := n.up_return.port;
+      n.pending[n.up_return.port] := n.pending[n.up_return.port] - 1;
+    end;
+    if t.far_return then
+      n.pending[FAR] := n.pending[FAR] + 1;
+    end;
+    if freed[NEAR] then
+      n.pending[NEAR] := n.pending[NEAR] + 1;
+    end;
+  else
+    if t.far_return then
+      n.up_return.valid := true;
+      n.up_return.port := FAR;
+    elsif freed[NEAR] then
+      n.up_return.valid := true;
+      n.up_return.port := NEAR;
+    end;
+  end;
+
+  -- Hub takes the return
+  if t.up_return.valid then
+    assert t.credit[t.up_return.port] < INSERTS "insertion credit over its limit";
+    n.credit[t.up_return.port] := n.credit[t.up_return.port] + 1;
+  end;
+
+  t := n;
+end;
+end;
+
 -- ---- Ownership, data and order ---------------------------------------------
 
 -- Walk every place that holds a word of port p, oldest first. Each word must
@@ -495,28 +633,72 @@ invariant "near port words held once and in order"
 invariant "far buffer within the far credit limit"
   s.far_buffer.count <= CREDITS;
 
+-- Every insertion credit is at the hub, on a word in flight or in a FIFO, or
+-- on a return in flight.
+function insert_holds(x : insert_t; p : port_t) : boolean;
+var
+  held : 0..3*INSERTS+4;
+begin
+  held := x.credit[p] + x.fifo[p] + x.pending[p];
+  if x.hub_word.valid then
+    if x.hub_word.port = p then held := held + 1; end;
+  end;
+  if p = FAR & x.near_word.valid then
+    held := held + 1;
+  end;
+  if p = FAR & x.far_return then
+    held := held + 1;
+  end;
+  if x.up_return.valid then
+    if x.up_return.port = p then held := held + 1; end;
+  end;
+  return held = INSERTS;
+end;
+
+invariant "far insertion credits conserved"
+  insert_holds(t, FAR);
+
+invariant "near insertion credits conserved"
+  insert_holds(t, NEAR);
+
 -- ---- Deadlock --------------------------------------------------------------
 
 -- From every state the link must be able to drain: no new spans, aud_ready
 -- high, and every credit back at its port. A word stuck anywhere fails this.
 liveness "link drains"
-  s.node[FAR].credit = CREDITS & s.node[NEAR].credit = CREDITS
+  INSERT_CHANNEL
+  | s.node[FAR].credit = CREDITS & s.node[NEAR].credit = CREDITS
   & s.node[FAR].remaining = 0 & s.node[NEAR].remaining = 0 & !s.beat.valid;
+
+liveness "insertion credits return"
+  !INSERT_CHANNEL | (t.credit[FAR] = INSERTS & t.credit[NEAR] = INSERTS);
 
 -- ---- Coverage --------------------------------------------------------------
 
+-- Each cover belongs to one channel and holds at reset in the other run.
+
 cover "far buffer full"
-  s.far_buffer.count = CREDITS;
+  INSERT_CHANNEL | (s.far_buffer.count = CREDITS);
 
 cover "far packet on the audio stream, near port out of credits"
-  s.busy & s.serving = FAR & s.node[NEAR].credit = 0 & s.node[NEAR].remaining > 0;
+  INSERT_CHANNEL
+  | (s.busy & s.serving = FAR & s.node[NEAR].credit = 0 & s.node[NEAR].remaining > 0);
 
 cover "near packet on the audio stream, far port out of credits"
-  s.busy & s.serving = NEAR & s.node[FAR].credit = 0 & s.node[FAR].remaining > 0;
+  INSERT_CHANNEL
+  | (s.busy & s.serving = NEAR & s.node[FAR].credit = 0 & s.node[FAR].remaining > 0);
 
 cover "packet longer than the reassembly buffer in flight"
-  s.busy & s.hub_buffer[s.serving].count = CREDITS
-  & !s.hub_buffer[s.serving].entry[CREDITS-1].last & s.beat.valid;
+  INSERT_CHANNEL
+  | (s.busy & s.hub_buffer[s.serving].count = CREDITS
+     & !s.hub_buffer[s.serving].entry[CREDITS-1].last & s.beat.valid);
 
 cover "both ports granted in turn"
-  s.node[NEAR].read.kind = SLOT_FAR & s.node[NEAR].data.kind = SLOT_OWN;
+  INSERT_CHANNEL
+  | (s.node[NEAR].read.kind = SLOT_FAR & s.node[NEAR].data.kind = SLOT_OWN);
+
+cover "far return arrives while a near return waits"
+  !INSERT_CHANNEL | (t.far_return & t.pending[NEAR] > 0);
+
+cover "insertion FIFO full"
+  !INSERT_CHANNEL | (t.fifo[FAR] = INSERTS);

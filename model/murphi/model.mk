@@ -17,6 +17,7 @@ MODEL_LIMIT   := 300
 # leaves its model unchanged fails, so a renamed constant cannot pass quietly.
 
 MODEL_RUNS := hub_link hub_link_whole_packet hub_link_ungranted_far \
+              hub_link_insert hub_link_single_return \
               bridge bridge_own_reset_only bridge_error_no_effect \
               bridge_short_ahb_reset
 
@@ -31,6 +32,14 @@ hub_link_whole_packet_EXPECT  := deadlock
 hub_link_ungranted_far_MODEL  := hub_link
 hub_link_ungranted_far_SET    := COUNT_GRANTED_FAR=false
 hub_link_ungranted_far_EXPECT := far slot granted with an empty far buffer
+
+hub_link_insert_MODEL         := hub_link
+hub_link_insert_SET           := INSERT_CHANNEL=true
+hub_link_insert_EXPECT        := pass
+
+hub_link_single_return_MODEL  := hub_link
+hub_link_single_return_SET    := INSERT_CHANNEL=true MERGE_RETURNS=false
+hub_link_single_return_EXPECT := near insertion credits conserved
 
 bridge_MODEL                  := bridge
 bridge_SET                    :=
