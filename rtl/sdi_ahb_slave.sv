@@ -54,11 +54,12 @@ module sdi_ahb_slave (
   // ---- Data phase ----------------------------------------------------------
   // The first data-phase cycle decides whether the video side takes the
   // transfer. Once it has been passed on, a video reset ends it with ERROR
-  // only if no acknowledge arrives within the crossing time.
+  // only if no acknowledge arrives within the crossing time, counted from
+  // the first sight of the reset.
   assign access_start = check_q & video_ready;
 
   assign error_first = (check_q & ~video_ready)
-                     | (wait_q & ~video_ready & ~access_done & (reset_wait_q == ACK_FLIGHT_LAST))
+                     | (wait_q & ~access_done & (reset_wait_q == ACK_FLIGHT_LAST))
                      | (transfer & refused);
 
   always_ff @(posedge clk_ahb or negedge reset_n) begin
@@ -69,7 +70,7 @@ module sdi_ahb_slave (
     end else begin
       check_q      <= address_capture;
       wait_q       <= access_start | (wait_q & ~access_done & ~error_first);
-      reset_wait_q <= (wait_q & ~video_ready) ? reset_wait_q + 2'd1 : 2'd0;
+      reset_wait_q <= (wait_q & (~video_ready | (reset_wait_q != 2'd0))) ? reset_wait_q + 2'd1 : 2'd0;
     end
   end
 

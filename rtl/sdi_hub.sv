@@ -60,7 +60,7 @@ module sdi_hub
   /* verilator lint_off SYNCASYNCNET */
   logic video_reset_n;
   /* verilator lint_on SYNCASYNCNET */
-  logic video_ready_ahb;
+  logic video_in_reset_ahb;
   logic ahb_reset_video_n;
   logic ahb_reset_n;
 
@@ -137,11 +137,13 @@ module sdi_hub
     .reset_out_n (video_reset_n)
   );
 
-  sdi_reset_sync u_video_reset_ahb (
-    .clk         (clk_ahb),
-    .test_mode   (test_mode),
-    .reset_in_n  (rst_video_n),
-    .reset_out_n (video_ready_ahb)
+  // The AHB side reads the video reset state as a synchronized level, in
+  // both directions, because its decisions are ordinary clk_ahb logic.
+  sdi_sync u_video_flag_ahb (
+    .clk      (clk_ahb),
+    .reset_n  (ahb_reset_n),
+    .async_in (~rst_video_n),
+    .sync_out (video_in_reset_ahb)
   );
 
   sdi_reset_sync u_ahb_reset_video (
@@ -171,7 +173,7 @@ module sdi_hub
     .hrdata          (ahb_hrdata),
     .hreadyout       (ahb_hreadyout),
     .hresp           (ahb_hresp),
-    .video_ready     (video_ready_ahb),
+    .video_ready     (~video_in_reset_ahb),
     .address_capture (address_capture),
     .access_start    (access_start),
     .access_done     (access_done),
