@@ -96,7 +96,9 @@ set_output_delay {*}$ahb_outside -min 0.0 [get_ports {scan_out[19]}]
 set crossing_bound 6.734
 
 # rst_video_n is asynchronous and reaches only the first stages of the hub's
-# reset synchronizers, which retime its release.
+# reset synchronizers, which retime its release. Its input delay of zero only
+# marks the port as constrained, and the bound decides.
+set_input_delay 0.0 -clock clk_video [get_ports rst_video_n]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_video_n]
 set_false_path -hold -from [get_ports rst_video_n]
 
