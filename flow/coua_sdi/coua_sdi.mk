@@ -13,9 +13,11 @@ TOP_ENV      := BUILD_DIR=$(TOP_DIR) PORT_VIEWS=$(TOP_VIEWS) QT_QPA_PLATFORM=off
 TOP_STAGE     = $(TOP_ENV) $(TOP_OPENROAD) $(1) > $(TOP_DIR)/$(2).log 2>&1 || { tail -20 $(TOP_DIR)/$(2).log; exit 1; }
 
 # The partitions stay black boxes with their RTL ports. The hub and the
-# top-level wiring are synthesized flat.
+# top-level wiring are synthesized flat. The partition's SRAM view is read
+# too, since the elaborator still resolves the black box's own instances.
 TOP_RTL      := $(sort $(wildcard rtl/*.sv))
 TOP_FILES    := --blackboxed-module sdi_port rtl/sdi_pkg.sv rtl/coua_sdi.sv
+TOP_MACROS   := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
 .PHONY: coua_sdi coua_sdi-synth coua_sdi-floorplan coua_sdi-place coua_sdi-clock \
         coua_sdi-eco coua_sdi-check coua_sdi-flat coua_sdi-image
@@ -26,7 +28,7 @@ coua_sdi-synth: $(TOP_DIR)/1_synth.v
 $(TOP_DIR)/1_synth.v: FORCE
 	$(call run_stage,$@,$(TOP_RTL) flow/synth.tcl,\
 	  DESIGN=coua_sdi OUT_DIR=$(TOP_DIR) PERIOD_PS=6734 \
-	  MACROS=RM_IHPSG13_1P_256x64_c2_bm_bist RTL_DIR=rtl RTL_FILES="$(TOP_FILES)" \
+	  MACROS="$(TOP_MACROS)" RTL_DIR=rtl RTL_FILES="$(TOP_FILES)" \
 	  $(YOSYS) -q -c flow/synth.tcl -l $(TOP_DIR)/1_synth.log > /dev/null)
 
 coua_sdi-floorplan: $(TOP_DIR)/2_floorplan.odb
@@ -59,6 +61,6 @@ coua_sdi-check: $(TOP_DIR)/3_place.odb
 coua_sdi-flat:
 	sta -exit -no_splash scripts/flat_timing.tcl
 
-# The committed layout picture is the one that the placement stage writes.
+# The committed layout picture, drawn from the placed database
 coua_sdi-image: $(TOP_DIR)/3_place.odb
-	cp $(TOP_DIR)/3_place.png doc/images/coua_sdi_place.png
+	BUILD_DIR=$(TOP_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/coua_sdi/image.tcl

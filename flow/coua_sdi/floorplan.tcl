@@ -29,14 +29,15 @@ proc microns {value} {
 # ---- Outline ---------------------------------------------------------------
 # From west to east: margin, u_port0, channel, u_port1, hub, u_port2, channel,
 # u_port3, margin. The south channel carries the clock trunk, scan enable and
-# test mode to every partition.
+# test mode to every partition. The hub region is 880 um wide, since at 820
+# the placed hub overflowed into the channels at the target density.
 set port_master [[ord::get_db] findMaster $port_cell]
 set port_w [microns [$port_master getWidth]]
 set port_h [microns [$port_master getHeight]]
 
 set margin_w  [snap 20.0 $site_w]
 set channel_w [snap 20.0 $site_w]
-set hub_w     [snap 820.0 $site_w]
+set hub_w     [snap 880.0 $site_w]
 set south_h   [snap_down 30.0 0.42]
 set north_h   20.0
 
@@ -111,6 +112,28 @@ foreach row [$block getRows] {
   if {$in_west || $in_east} {
     odb::dbRow_destroy $row
   }
+}
+
+# The margins, the channels between partitions and the strips in front of
+# the partitions keep the hub's logic out during global placement, which
+# otherwise spills into them. The blockages are soft, so the port buffers and
+# repair buffers that come later may still use those rows.
+set south_top [expr {round($port_y * $dbu)}]
+set north_bottom [expr {round(($port_y + $port_h) * $dbu)}]
+set die_top [[$block getDieArea] yMax]
+set strips [list \
+  0 0 [expr {round($port_x(0) * $dbu)}] $die_top \
+  [expr {round(($port_x(0) + $port_w) * $dbu)}] 0 [expr {round($port_x(1) * $dbu)}] $die_top \
+  [expr {round(($port_x(2) + $port_w) * $dbu)}] 0 [expr {round($port_x(3) * $dbu)}] $die_top \
+  [expr {round(($port_x(3) + $port_w) * $dbu)}] 0 [expr {round($die_w * $dbu)}] $die_top]
+foreach index {0 1 2 3} {
+  set west [expr {round($port_x($index) * $dbu)}]
+  set east [expr {round(($port_x($index) + $port_w) * $dbu)}]
+  lappend strips $west 0 $east $south_top $west $north_bottom $east $die_top
+}
+foreach {x0 y0 x1 y1} $strips {
+  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  $blockage setSoft
 }
 
 # ---- Pins ------------------------------------------------------------------

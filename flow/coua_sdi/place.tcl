@@ -157,6 +157,3 @@ estimate_parasitics -placement
 write_db $build_dir/3_place.odb
 write_verilog $build_dir/3_place.v
 report_stage 3_place
-
-source flow/lib/image.tcl
-save_layout_image $build_dir/3_place.png 1600

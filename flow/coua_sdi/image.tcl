@@ -1,0 +1,25 @@
+# ============================================================================
+# image.tcl  Layout picture of the placed top
+# ============================================================================
+
+# Run as: openroad -no_init -gui flow/coua_sdi/image.tcl, under
+# QT_QPA_PLATFORM=offscreen. The display settings take effect only in the GUI.
+set build_dir build/coua_sdi
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+}
+set picture doc/images/coua_sdi_place.png
+if {[info exists ::env(PICTURE)]} {
+  set picture $::env(PICTURE)
+}
+read_db $build_dir/3_place.odb
+
+# Cell and macro outlines only: the grid and the pins would hide the cells.
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+
+set die [[ord::get_db_block] getDieArea]
+set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+save_image -area $area -width 1600 $picture
+exit
