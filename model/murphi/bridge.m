@@ -10,10 +10,16 @@ const
   AHB_RESET_AHB     : 4;    -- ahb_hresetn low, clk_ahb cycles
   AHB_RESET_VIDEO   : 8;    -- ahb_hresetn low, clk_video cycles
   PULSES            : 2;    -- reset pulses in one run
+  SIDEBAND_HOPS     : 3;    -- sb_reset registers from the hub to a far port
 
   -- Each half of the bridge is cleared by either reset. With false each half
   -- takes only its own reset.
   CROSS_RESET       : true;
+
+  -- The video half stays in reset until the far ports leave reset, through
+  -- a copy of the sideband delay in the hub. With false it leaves reset with
+  -- the hub.
+  BRIDGE_WAITS_FOR_PORTS : true;
 
   -- An access that meets a video reset ends with ERROR, and a library write
   -- may already have taken effect. With false ERROR must mean no effect.
@@ -87,7 +93,7 @@ var
   response_tag    : tag_t;
 
   -- Request and response path to the far port
-  sideband        : array [0..2] of boolean;   -- hub, near, far
+  sideband        : array [1..SIDEBAND_HOPS] of boolean;   -- hub first
   hub_request     : message_t;
   near_request    : message_t;
   far_response    : message_t;
@@ -130,14 +136,16 @@ begin
   return ahb_pin_low | (CROSS_RESET & in_reset(video_in_ahb));
 end;
 
-function video_half_reset() : boolean;
-begin
-  return in_reset(hub_sync) | (CROSS_RESET & in_reset(ahb_in_video));
-end;
-
 function port_reset() : boolean;
 begin
-  return sideband[2];
+  return sideband[SIDEBAND_HOPS];
+end;
+
+function video_half_reset() : boolean;
+begin
+  return in_reset(hub_sync)
+         | (BRIDGE_WAITS_FOR_PORTS & port_reset())
+         | (CROSS_RESET & in_reset(ahb_in_video));
 end;
 
 procedure clear_ahb_half();
@@ -219,7 +227,7 @@ begin
   undefine bundle_tag;
   next_tag := 0;
   clear_video_half();
-  for i := 0 to 2 do
+  for i := 1 to SIDEBAND_HOPS do
     sideband[i] := true;
   end;
   clear_message(hub_request);
@@ -292,7 +300,7 @@ rule "video reset reaches clk_video"
 begin
   video_to_video := false;
   hold_sync(hub_sync);
-  sideband[0] := true;
+  sideband[1] := true;
   clear_message(hub_request);
   clear_video_half();
 end;
@@ -479,9 +487,10 @@ begin
   end;
 
   -- Sideband reset toward the partitions, one register per hop
-  sideband[2] := sideband[1];
-  sideband[1] := sideband[0];
-  sideband[0] := in_reset(hub_sync);
+  for i := SIDEBAND_HOPS to 2 by -1 do
+    sideband[i] := sideband[i-1];
+  end;
+  sideband[1] := in_reset(hub_sync);
 
   step_sync(hub_sync, video_pin_low);
   step_sync(ahb_in_video, ahb_pin_low);

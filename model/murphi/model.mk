@@ -18,8 +18,8 @@ MODEL_LIMIT   := 300
 
 MODEL_RUNS := hub_link hub_link_whole_packet hub_link_ungranted_far \
               hub_link_insert hub_link_single_return \
-              bridge bridge_own_reset_only bridge_error_no_effect \
-              bridge_short_ahb_reset
+              bridge bridge_extra_hop bridge_hub_release bridge_late_ports \
+              bridge_own_reset_only bridge_error_no_effect bridge_short_ahb_reset
 
 hub_link_MODEL                := hub_link
 hub_link_SET                  :=
@@ -44,6 +44,18 @@ hub_link_single_return_EXPECT := near insertion credits conserved
 bridge_MODEL                  := bridge
 bridge_SET                    :=
 bridge_EXPECT                 := pass
+
+bridge_extra_hop_MODEL        := bridge
+bridge_extra_hop_SET          := SIDEBAND_HOPS=4
+bridge_extra_hop_EXPECT       := pass
+
+bridge_hub_release_MODEL      := bridge
+bridge_hub_release_SET        := BRIDGE_WAITS_FOR_PORTS=false
+bridge_hub_release_EXPECT     := pass
+
+bridge_late_ports_MODEL       := bridge
+bridge_late_ports_SET         := BRIDGE_WAITS_FOR_PORTS=false SIDEBAND_HOPS=4
+bridge_late_ports_EXPECT      := register request sent into a partition in reset
 
 bridge_own_reset_only_MODEL   := bridge
 bridge_own_reset_only_SET     := CROSS_RESET=false
