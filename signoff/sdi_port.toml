@@ -23,23 +23,25 @@ name = "shift"
 sdc  = ["constraints/sdi_port.shift.sdc"]
 
 # ---- Partition budgets, one set for all four contexts ---------------------
+# The loosest budget comes first and every named entry after it tightens it.
 [[timing.port]]
-name      = ["xb_*", "lk_*"]
-modes     = ["func"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name      = ["io_*"]
-modes     = ["func"]
+name      = "*"
 input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
 
 [[timing.port]]
-name      = ["xp_*"]
+name      = ["xb_*", "lk_*", "xp_*"]
 modes     = ["func"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# ---- Static inputs ---------------------------------------------------------
+[[crossing]]
+scheme = "static"
+from   = ["port_id"]
+reason = "strap tied at the top to the instance number; it never changes while the clock runs"
 
 # ---- Scan ------------------------------------------------------------------
 [[inserted]]
