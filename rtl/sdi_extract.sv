@@ -54,10 +54,14 @@ module sdi_extract (
 );
 
   // Streams are indexed 1 for Y and 0 for C, FIFOs 0 for audio and 1 for
-  // metadata. Each stream fills its own span through a four-entry write
+  // metadata. Each stream fills its own span through a three-entry write
   // queue, and the two queues share each FIFO's write port.
 
-  localparam int QUEUE_DEPTH = 4;
+  // A stream queues at most four words in four cycles (two data words, then
+  // both headers) and then none for at least four cycles, while round robin
+  // gives it at least every other write slot. Three entries are the most it
+  // can hold, for every mix of packet lengths and both arbitration phases.
+  localparam int QUEUE_DEPTH = 3;
 
   // ---- FIFO ports as arrays --------------------------------------------------
   logic [1:0][7:0]  fifo_tail;
@@ -228,7 +232,7 @@ module sdi_extract (
   logic [41:0]      queue [2][QUEUE_DEPTH];
   logic [1:0][1:0]  queue_read;
   logic [1:0][1:0]  queue_write;
-  logic [1:0][2:0]  queue_count;
+  logic [1:0][1:0]  queue_count;
   logic [1:0][41:0] head;
   logic [1:0]       head_valid;
   logic [1:0][1:0]  rx_counted;
@@ -264,7 +268,7 @@ module sdi_extract (
         cut_counted[s] = head_bad[s];
       end
       head[s]       = queue[s][queue_read[s]];
-      head_valid[s] = queue_count[s] != 3'd0;
+      head_valid[s] = queue_count[s] != 2'd0;
     end
   end
 
@@ -299,12 +303,12 @@ module sdi_extract (
         end
 
         if (push[s]) begin
-          queue_write[s] <= queue_write[s] + 2'd1;
+          queue_write[s] <= (queue_write[s] == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_write[s] + 2'd1;
         end
         if (pop[s]) begin
-          queue_read[s] <= queue_read[s] + 2'd1;
+          queue_read[s] <= (queue_read[s] == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_read[s] + 2'd1;
         end
-        queue_count[s] <= queue_count[s] + {2'd0, push[s]} - {2'd0, pop[s]};
+        queue_count[s] <= queue_count[s] + {1'b0, push[s]} - {1'b0, pop[s]};
       end
       event_rx_aud  <= {1'b0, rx_counted[1][0]} + {1'b0, rx_counted[0][0]};
       event_rx_meta <= {1'b0, rx_counted[1][1]} + {1'b0, rx_counted[0][1]};
