@@ -23,6 +23,7 @@ module coua_sdi_tb;
   logic ahb_hresetn;
 
   initial begin
+    clear_all();
     period_ns     = 6.734;
     ahb_period_ns = 10.0;
     test_name     = "workload";
@@ -87,6 +88,7 @@ module coua_sdi_tb;
   logic                ahb_hresp;
   logic [19:0]         scan_out;
   logic                video_quiet;
+  logic                ahb_judged;
 
   coua_sdi dut (
     .clk_video     (clk_video),
@@ -183,6 +185,7 @@ module coua_sdi_tb;
   sdi_ahb_master u_ahb (
     .clk_ahb   (clk_ahb),
     .hresetn   (ahb_hresetn),
+    .judged    (ahb_judged),
     .hsel      (ahb_hsel),
     .haddr     (ahb_haddr),
     .htrans    (ahb_htrans),
@@ -221,6 +224,7 @@ module coua_sdi_tb;
     house_line         = 1'b0;
     house_frame        = 1'b0;
     video_quiet        = 1'b1;
+    ahb_judged         = 1'b0;
   end
 
   always @(posedge clk_video) begin
@@ -268,6 +272,9 @@ module coua_sdi_tb;
 
   always @(posedge clk_video) begin
     for (int p = 0; p < PORTS; p++) begin
+      if (!video_quiet && rx_valid_delay[p][4]) begin
+        rx_checked_cycles[p]++;
+      end
       if (!video_quiet && rate_window && rx_valid_delay[p][4] && xp_rx[p] == rx_word_delay[p][4]) begin
         rx_good_words[p]++;
       end
@@ -413,6 +420,8 @@ module coua_sdi_tb;
   // Resets
   // ==========================================================================
 
+  longint release_cycle;
+
   task automatic disarm();
     video_quiet = 1'b1;
     rate_window = 1'b0;
@@ -438,8 +447,12 @@ module coua_sdi_tb;
     clear_tallies();
   endfunction
 
-  // Asserted at a random phase for exactly `cycles` rising edges
-  task automatic video_reset(input int cycles);
+  // Asserted at a random phase for exactly `cycles` rising edges. With
+  // `first_write`, a write is on the bus from the last clk_ahb edge of the
+  // reset, which is then released 1 ns later, so the slave samples it in
+  // the first clk_ahb cycle after the reset.
+  task automatic video_reset(input int cycles, input bit first_write = 1'b0, input logic [15:0] addr = '0,
+                             input logic [31:0] data = '0, output int id);
     real phase;
     disarm();
     strobe_on = 1'b0;
@@ -449,25 +462,58 @@ module coua_sdi_tb;
     rst_video_n = 1'b0;
     forget_video_state();
     #(cycles * period_ns * 1ns);
-    rst_video_n = 1'b1;
+    id = -1;
+    if (first_write) begin
+      @(negedge clk_ahb);
+      id = u_ahb.queue_op(1'b1, addr, data);
+      @(posedge clk_ahb);
+      #(1ns);
+    end
+    rst_video_n   = 1'b1;
+    release_cycle = u_ahb.ahb_cycle;
   endtask
 
-  // Released synchronously to clk_ahb, as the fabric does
-  task automatic ahb_reset(input int cycles);
-    @(posedge clk_ahb);
-    ahb_hresetn <= 1'b0;
-    repeat (cycles) @(posedge clk_ahb);
-    ahb_hresetn <= 1'b1;
+  // Released synchronously to clk_ahb, as the fabric does. With
+  // `first_write`, the write is on the bus in the first cycle after it.
+  // It changes on the falling edge, so the slave sees it from the next
+  // rising edge on. `cycles` of 0 holds it until rst_video_n rises.
+  task automatic ahb_reset(input int cycles, input bit first_write = 1'b0, input logic [15:0] addr = '0,
+                           input logic [31:0] data = '0, output int id);
+    @(negedge clk_ahb);
+    ahb_hresetn = 1'b0;
+    id = first_write ? u_ahb.queue_op(1'b1, addr, data) : -1;
+    if (cycles > 0) begin
+      repeat (cycles) @(negedge clk_ahb);
+    end else begin
+      @(posedge rst_video_n);
+      @(negedge clk_ahb);
+    end
+    ahb_hresetn   = 1'b1;
+    ahb_judged    = 1'b1;
+    release_cycle = u_ahb.ahb_cycle;
+  endtask
+
+  // The write must be sampled in the first clk_ahb cycle after the release
+  task automatic expect_first(input int id, input string what);
+    u_ahb.wait_op(id);
+    if (u_ahb.result_kind[id] != RESULT_OKAY) begin
+      fail($sformatf("%s ended %s", what, u_ahb.result_kind[id].name()));
+    end
+    if (u_ahb.accepted_at[id] != release_cycle + 1) begin
+      fail($sformatf("%s was sampled %0d cycles after the release", what, u_ahb.accepted_at[id] - release_cycle));
+    end
   endtask
 
   // Minimum lengths of the specification in each reset's own clock
   localparam int VIDEO_RESET_CYCLES = 16;
   localparam int AHB_RESET_CYCLES   = 6;
 
-  task automatic both_resets();
+  task automatic both_resets(input bit first_write = 1'b0, input logic [15:0] addr = '0,
+                             input logic [31:0] data = '0, output int id);
+    int unused;
     fork
-      video_reset(VIDEO_RESET_CYCLES);
-      ahb_reset(AHB_RESET_CYCLES);
+      video_reset(VIDEO_RESET_CYCLES, 1'b0, '0, '0, unused);
+      ahb_reset(0, first_write, addr, data, id);
     join
   endtask
 
@@ -537,12 +583,13 @@ module coua_sdi_tb;
 
   // Random start, both resets at their minimum length, then quiet lines
   task automatic bring_up(input format_t rx, input format_t tx);
+    int id;
     rst_video_n = 1'b1;
     ahb_hresetn = 1'b1;
     set_streams(rx, tx);
     restart_streams();
     repeat (3) @(posedge clk_video);
-    both_resets();
+    both_resets(1'b0, '0, '0, id);
     arm();
     wait_lines(0, 3);
   endtask
@@ -715,6 +762,16 @@ module coua_sdi_tb;
   endtask
 
   task automatic finish();
+    for (int p = 0; p < PORTS; p++) begin
+      if (rx_checked_cycles[p] == 0 || tx_checked_cycles[p] == 0) begin
+        fail($sformatf("port %0d: the video path checks never ran", p));
+      end
+    end
+    if (timer_checks == 0 && test_name != "ahb" && test_name != "bridge" && test_name != "align"
+        && test_name != "insert" && test_name != "format") begin
+      fail("no header timer was checked");
+    end
+    $display("%0d header timers checked", timer_checks);
     $display("FIGURE cycles %0d", video_cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -847,8 +904,9 @@ module coua_sdi_tb;
     traffic_phase(4);
 
     // AHB reset alone: the video paths and their checks run on
-    ahb_reset(AHB_RESET_CYCLES);
-    write_filter(1, 15, entry(8'h33, 8'h44, 8'h0F, 0, 0, 0, 1, 0));
+    filters[1][15] = entry(8'h33, 8'h44, 8'h0F, 0, 0, 0, 1, 0);
+    ahb_reset(AHB_RESET_CYCLES, 1'b1, port_address(1, PORT_FILTER + 15), filter_register(filters[1][15]), id);
+    expect_first(id, "write in the first cycle after the AHB reset");
     expect_read(port_address(1, PORT_FILTER + 15), filter_register(filters[1][15]), "first access after AHB reset");
     expect_read(port_address(2, PORT_CONTROL), 32'h7, "port CONTROL across an AHB reset");
     expect_read(HUB_CONTROL, 32'h3, "hub CONTROL across an AHB reset");
@@ -857,21 +915,16 @@ module coua_sdi_tb;
 
     // Video reset alone: accesses meeting it end with ERROR and no effect
     fork
-      video_reset(VIDEO_RESET_CYCLES);
+      video_reset(VIDEO_RESET_CYCLES, 1'b1, LIBRARY_BASE + 16'(1001 * 4), 32'h2222_5555, id);
       begin
         repeat (3) @(posedge clk_ahb);
         u_ahb.write(LIBRARY_BASE + 16'(1000 * 4), 32'h1111_FFFF, result);
         if (result != RESULT_ERROR) begin
           fail($sformatf("library write in the video reset ended %s", result.name()));
         end
-        u_ahb.write(port_address(3, PORT_CONTROL), 32'h7, result);
-        if (result != RESULT_ERROR) begin
-          fail($sformatf("port write in the video reset ended %s", result.name()));
-        end
       end
     join
-    @(posedge clk_ahb);
-    ahb_write(LIBRARY_BASE + 16'(1001 * 4), 32'h2222_5555);
+    expect_first(id, "write in the first cycle after the video reset");
     expect_read(LIBRARY_BASE + 16'(1001 * 4), 32'h2222_5555, "first access after the video reset");
     expect_read(LIBRARY_BASE + 16'(1000 * 4), 32'h1111_0000, "library write that met the video reset");
     expect_read(port_address(3, PORT_CONTROL), 32'h0, "port CONTROL after the video reset");
@@ -887,8 +940,8 @@ module coua_sdi_tb;
 
     // Both resets together in mid-traffic, then an access in the first cycle after
     traffic_phase(3);
-    both_resets();
-    ahb_write(port_address(0, PORT_FILTER + 3), 32'h0000_1234);
+    both_resets(1'b1, port_address(0, PORT_FILTER + 3), 32'h0000_1234, id);
+    expect_first(id, "write in the first cycle after both resets");
     expect_read(port_address(0, PORT_FILTER + 3), 32'h0000_1234, "first access after both resets");
     expect_read(port_address(2, PORT_CONTROL), 32'h0, "port CONTROL after both resets");
     arm();
@@ -897,6 +950,21 @@ module coua_sdi_tb;
     drain();
     wait_insert_empty(8);
     check_all(1'b0);
+
+    // A port register write that meets a video reset
+    fork
+      video_reset(VIDEO_RESET_CYCLES, 1'b0, '0, '0, id);
+      begin
+        repeat (2) @(posedge clk_ahb);
+        u_ahb.write(port_address(2, PORT_CONTROL), 32'h7, result);
+        if (result != RESULT_ERROR) begin
+          fail($sformatf("port write in the video reset ended %s", result.name()));
+        end
+      end
+    join
+    arm();
+    expect_read(port_address(2, PORT_CONTROL), 32'h0, "port CONTROL after a write in the video reset");
+    wait_lines(0, 2);
   endtask
 
   // ---- A reset in each cycle of a bridge transfer -------------------------------
@@ -911,6 +979,7 @@ module coua_sdi_tb;
     longint                  started;
     int                      span;
     int                      word;
+    int                      unused;
     format = make_format(256, 64, 8, 1, 0);
     bring_up(format, format);
 
@@ -938,7 +1007,7 @@ module coua_sdi_tb;
         @(posedge clk_ahb);
       end
       repeat (k) @(posedge clk_ahb);
-      ahb_reset(AHB_RESET_CYCLES);
+      ahb_reset(AHB_RESET_CYCLES, 1'b0, '0, '0, unused);
       u_ahb.wait_op(id);
       ahb_read(LIBRARY_BASE + 16'(word * 4), value);
       if (value != old_word && value != ~old_word) begin
@@ -961,7 +1030,7 @@ module coua_sdi_tb;
         @(posedge clk_ahb);
       end
       repeat (k) @(posedge clk_ahb);
-      video_reset(VIDEO_RESET_CYCLES);
+      video_reset(VIDEO_RESET_CYCLES, 1'b0, '0, '0, unused);
       u_ahb.wait_op(id);
       ahb_read(LIBRARY_BASE + 16'(word * 4), value);
       if (u_ahb.result_kind[id] == RESULT_ERROR ? value != old_word : value != ~old_word) begin
@@ -1013,7 +1082,22 @@ module coua_sdi_tb;
     start_traffic(PLAN_FULL_HANC, PLAN_QUIET, 4'hF);
     start_strobes(800, 8);
     wait_lines(0, 5);
+
+    // Every port is backlogged now, so packets must rotate over the ports
+    audio_ports.delete();
+    rotation_window = 1'b1;
     ready_mode = READY_HIGH;
+    while (audio_ports.size() < 64) begin
+      @(posedge clk_video);
+    end
+    rotation_window = 1'b0;
+    for (int i = 1; i < audio_ports.size(); i++) begin
+      if (audio_ports[i] != (audio_ports[i - 1] + 1) % PORTS) begin
+        fail($sformatf("packet %0d after the backlog came from port %0d, after port %0d", i, audio_ports[i],
+                       audio_ports[i - 1]));
+        break;
+      end
+    end
     wait_lines(0, 2);
     drain();
     check_all(1'b0);

@@ -7,6 +7,7 @@ module sdi_ahb_master
 (
   input  logic        clk_ahb,
   input  logic        hresetn,
+  input  logic        judged,
   output logic        hsel,
   output logic [15:0] haddr,
   output logic [1:0]  htrans,
@@ -82,14 +83,24 @@ module sdi_ahb_master
         done_count++;
       end
       if (address_active) begin
-        result_kind[address_op.id] = RESULT_ABORTED;
-        result_data[address_op.id] = '0;
-        done_count++;
+        pending.push_front(address_op);
       end
       data_active    = 1'b0;
       address_active = 1'b0;
       hsel   <= 1'b0;
       htrans <= TRANS_IDLE;
+
+      // A transfer queued in the reset is on the bus in the first cycle after it
+      if (pending.size() > 0) begin
+        op             = pending.pop_front();
+        address_op     = op;
+        address_active = 1'b1;
+        hsel   <= 1'b1;
+        haddr  <= op.addr;
+        htrans <= op.trans;
+        hwrite <= op.write;
+        hsize  <= op.size;
+      end
     end else if (hreadyout) begin
       // Data phase done
       if (data_active) begin
@@ -176,11 +187,11 @@ module sdi_ahb_master
   // Response rules
   // ==========================================================================
 
-  assert property (@(posedge clk_ahb) disable iff (!hresetn)
+  assert property (@(posedge clk_ahb) disable iff (!hresetn || !judged)
                    (hreadyout && hresp) |-> ($past(hresp) && !$past(hreadyout)))
     else fail("ERROR response without its first cycle");
 
-  assert property (@(posedge clk_ahb) disable iff (!hresetn)
+  assert property (@(posedge clk_ahb) disable iff (!hresetn || !judged)
                    (!hreadyout && hresp) |=> hresp)
     else fail("ERROR response shorter than two cycles");
 

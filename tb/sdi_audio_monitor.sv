@@ -109,6 +109,12 @@ module sdi_audio_monitor
       void'(expected_rx[port * 2 + hit_fifo].pop_front());
     end
     timer = timer_value(strobe_cycle, strobe_frame, item.adf_cycle, known);
+    if (known) begin
+      timer_checks++;
+    end
+    if (rotation_window) begin
+      audio_ports.push_back(port);
+    end
     timer_check    <= known;
     timer_seen     <= beats[0][55:32];
     timer_expected <= timer;

@@ -169,6 +169,13 @@ package sdi_scoreboard_pkg;
   // Throughput tally for the eight video paths
   // ==========================================================================
 
+  // Activity of each check, so that a check that never ran fails the run
+  longint rx_checked_cycles[PORTS];
+  longint tx_checked_cycles[PORTS];
+  int     timer_checks = 0;
+  int     audio_ports[$];
+  bit     rotation_window = 1'b0;
+
   bit     rate_window = 1'b0;
   longint rate_cycles = 0;
   longint rx_good_words[PORTS];
@@ -203,6 +210,60 @@ package sdi_scoreboard_pkg;
     end
     scheduled_total = 0;
     rate_cycles     = 0;
+  endfunction
+
+  // Every bench variable starts known, whatever the simulator fills in
+  function automatic void clear_all();
+    format_t idle;
+    idle.line_words  = 256;
+    idle.hanc_words  = 64;
+    idle.frame_lines = 8;
+    idle.vanc_first  = 1;
+    idle.vanc_last   = 0;
+    video_cycle      = 0;
+    errors           = 0;
+    verbose          = 1'b0;
+    ready_mode       = READY_HIGH;
+    ready_duty       = 100;
+    rx_expect_enable = 1'b0;
+    rx_lossless      = 1'b1;
+    tx_lossless      = 1'b1;
+    scheduler_on     = 1'b0;
+    schedule_line    = 0;
+    timer_checks     = 0;
+    rotation_window  = 1'b0;
+    rate_window      = 1'b0;
+    audio_ports.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      rx_format[p]         = idle;
+      tx_format[p]         = idle;
+      rx_offset[p]         = 0;
+      rx_plan[p]           = PLAN_QUIET;
+      tx_plan[p]           = PLAN_QUIET;
+      rx_arm_request[p]    = 1'b0;
+      tx_arm_request[p]    = 1'b0;
+      rx_crc_error_y[p]    = 1'b0;
+      rx_crc_error_c[p]    = 1'b0;
+      rx_line_skip[p]      = 1'b0;
+      rx_lines_sent[p]     = 0;
+      tx_lines_sent[p]     = 0;
+      rx_restart[p]        = 1'b0;
+      tx_restart[p]        = 1'b0;
+      port_control[p]      = '0;
+      rx_checked_cycles[p] = 0;
+      tx_checked_cycles[p] = 0;
+      for (int i = 0; i < FILTER_ENTRIES; i++) begin
+        filters[p][i] = '0;
+      end
+    end
+    for (int n = 0; n < 16; n++) begin
+      schedule[n].enable = 1'b0;
+    end
+    for (int i = 0; i < 1024; i++) begin
+      library_image[i] = '0;
+    end
+    clear_strobes();
+    clear_tallies();
   endfunction
 
 endpackage

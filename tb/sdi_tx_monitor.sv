@@ -340,6 +340,9 @@ module sdi_tx_monitor
       end
       good_y = check_word(STREAM_Y, decoded[19:10]);
       good_c = check_word(STREAM_C, decoded[9:0]);
+      if (armed) begin
+        tx_checked_cycles[port]++;
+      end
       if (armed && rate_window && good_y && good_c) begin
         tx_good_words[port]++;
       end
