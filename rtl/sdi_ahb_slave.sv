@@ -29,8 +29,10 @@ module sdi_ahb_slave (
   input  logic [31:0] access_rdata
 );
 
-  // clk_ahb cycles that an acknowledge sent just before a video reset needs
-  // to cross, so that a transfer ends with ERROR only when nothing was done
+  // Data-phase cycles that a transfer waits for the video side to leave
+  // reset, and that an acknowledge sent just before a video reset needs to
+  // cross. Both cover the two synchronizer stages and one cycle of doubt.
+  localparam logic [1:0] READY_WAIT_LAST = 2'd2;
   localparam logic [1:0] ACK_FLIGHT_LAST = 2'd3;
 
   logic       transfer;
@@ -38,7 +40,9 @@ module sdi_ahb_slave (
   logic       refused;
   logic       check_q;
   logic       wait_q;
-  logic [1:0] reset_wait_q;
+  logic [1:0] count_q;
+  logic       check_give_up;
+  logic       wait_give_up;
   logic       error_first;
   logic       rdata_gated_clk;
 
@@ -52,25 +56,30 @@ module sdi_ahb_slave (
   assign address_capture = transfer & ~refused;
 
   // ---- Data phase ----------------------------------------------------------
-  // The first data-phase cycle decides whether the video side takes the
-  // transfer. Once it has been passed on, a video reset ends it with ERROR
-  // only if no acknowledge arrives within the crossing time, counted from
-  // the first sight of the reset.
+  // A transfer sampled just after rst_video_n rises waits until the
+  // synchronized flag agrees. Once a transfer has been passed on, a video
+  // reset ends it with ERROR only if no acknowledge arrives within the
+  // crossing time, counted from the first sight of the reset.
   assign access_start = check_q & video_ready;
 
-  assign error_first = (check_q & ~video_ready)
-                     | (wait_q & ~access_done & (reset_wait_q == ACK_FLIGHT_LAST))
-                     | (transfer & refused);
+  assign check_give_up = check_q & ~video_ready & (count_q == READY_WAIT_LAST);
+  assign wait_give_up  = wait_q & ~access_done & (count_q == ACK_FLIGHT_LAST);
+
+  assign error_first = check_give_up | wait_give_up | (transfer & refused);
 
   always_ff @(posedge clk_ahb or negedge reset_n) begin
     if (!reset_n) begin
-      check_q      <= 1'b0;
-      wait_q       <= 1'b0;
-      reset_wait_q <= 2'd0;
+      check_q <= 1'b0;
+      wait_q  <= 1'b0;
+      count_q <= 2'd0;
     end else begin
-      check_q      <= address_capture;
-      wait_q       <= access_start | (wait_q & ~access_done & ~error_first);
-      reset_wait_q <= (wait_q & (~video_ready | (reset_wait_q != 2'd0))) ? reset_wait_q + 2'd1 : 2'd0;
+      check_q <= address_capture | (check_q & ~video_ready & ~check_give_up);
+      wait_q  <= access_start | (wait_q & ~access_done & ~wait_give_up);
+      if ((check_q & ~video_ready) | (wait_q & (~video_ready | (count_q != 2'd0)))) begin
+        count_q <= count_q + 2'd1;
+      end else begin
+        count_q <= 2'd0;
+      end
     end
   end
 
@@ -81,7 +90,7 @@ module sdi_ahb_slave (
       hreadyout <= 1'b1;
       hresp     <= 1'b0;
     end else begin
-      hreadyout <= ~(address_capture | error_first | access_start | (wait_q & ~access_done));
+      hreadyout <= ~(address_capture | error_first | check_q | (wait_q & ~access_done));
       hresp     <= error_first | (hresp & ~hreadyout);
     end
   end
