@@ -26,10 +26,10 @@ coua_sdi: coua_sdi-place coua_sdi-check
 
 coua_sdi-synth: $(TOP_DIR)/1_synth.v
 $(TOP_DIR)/1_synth.v: FORCE
-	$(call run_stage,$@,$(TOP_RTL) flow/synth.tcl,\
+	$(call run_stage,$@,$(TOP_RTL) flow/synth.tcl flow/coua_sdi/synth.tcl,\
 	  DESIGN=coua_sdi OUT_DIR=$(TOP_DIR) PERIOD_PS=6734 \
 	  MACROS="$(TOP_MACROS)" RTL_DIR=rtl RTL_FILES="$(TOP_FILES)" \
-	  $(YOSYS) -q -c flow/synth.tcl -l $(TOP_DIR)/1_synth.log > /dev/null)
+	  $(YOSYS) -q -c flow/coua_sdi/synth.tcl -l $(TOP_DIR)/1_synth.log > /dev/null)
 
 coua_sdi-floorplan: $(TOP_DIR)/2_floorplan.odb
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v FORCE

@@ -79,10 +79,11 @@ set north_start [expr {($port_top + $core_top) / 2.0 - $tm2_width - 1.0}]
 add_pdn_stripe -grid top -layer TopMetal2 -width $tm2_width -spacing 2.0 \
   -pitch [expr {2 * ($tm2_width + 2.0)}] -offset [expr {$north_start - $core_y}] -number_of_straps 1
 
-# TopMetal1 runs south to north on a 75.6-um pitch in the hub region, and as
-# one pair in each margin and channel. Over the partitions TopMetal1 is
-# theirs: the top's straps there are cut back to stubs in the south and north
-# channels, which tie those channels' rows to TopMetal2.
+# TopMetal1 runs south to north on a 75.6-um pitch in the hub region. Over
+# the partitions TopMetal1 is theirs: the top's straps there are cut back to
+# stubs in the south and north channels, which tie those channels' rows to
+# TopMetal2. The margins and the channels between partitions get no strap of
+# the pattern, so the grid generator's channel repair puts one pair in each.
 set tm1_width 4.0
 set tm1_pitch 75.6
 set regions [list $port_west(0) $port_east(0) $port_west(1) $port_east(1) \
@@ -94,17 +95,6 @@ foreach {west east} $regions {
   add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch \
     -spacing [expr {$tm1_pitch / 2.0 - $tm1_width}] \
     -offset [expr {$start - $core_x}] -number_of_straps $count
-}
-
-set gaps [list $core_x $port_west(0) $port_east(0) $port_west(1) \
-                $port_east(2) $port_west(3) $port_east(3) [expr {$die_w - $core_x}]]
-set gap_spacing 2.0
-foreach {west east} $gaps {
-  set gap_width [expr {min($tm1_width, ($east - $west - 2.0 * 2.0 - $gap_spacing) / 2.0)}]
-  set gap_start [expr {($west + $east) / 2.0 - $gap_width - $gap_spacing / 2.0}]
-  add_pdn_stripe -grid top -layer TopMetal1 -width $gap_width -spacing $gap_spacing \
-    -pitch [expr {2 * ($gap_width + $gap_spacing)}] \
-    -offset [expr {$gap_start - $core_x}] -number_of_straps 1
 }
 
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
