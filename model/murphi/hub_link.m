@@ -630,9 +630,6 @@ invariant "far port words held once and in order"
 invariant "near port words held once and in order"
   chain_holds(s, NEAR);
 
-invariant "far buffer within the far credit limit"
-  s.far_buffer.count <= CREDITS;
-
 -- Every insertion credit is at the hub, on a word in flight or in a FIFO, or
 -- on a return in flight.
 function insert_holds(x : insert_t; p : port_t) : boolean;

@@ -1,0 +1,471 @@
+.. ==========================================================================
+.. protocol_models.rst  Murphi models of the hub link and bridge
+.. ==========================================================================
+
+=====================================
+Coua-SDI Protocol Models
+=====================================
+
+1 Design
+========
+
+Two parts of Coua-SDI depend on ordering and replay rules more than on
+their datapath: the hub link, with end-to-end credits, word-by-word
+interleaving of a near and a far port and packet reassembly in the hub, and
+the clock-domain bridge between ``clk_ahb`` and ``clk_video``. Each is
+checked by a Murphi model in ``model/murphi``, run with Rumur at the
+smallest size at which requests collide.
+
+``hub_link.m`` is a cycle-by-cycle model of one port pair (port 0 far,
+port 1 near), the near node's arbiter and credit counters, and the hub
+merger. It checks the extract channel or, with ``INSERT_CHANNEL``, the
+insert channel and its credit return, because the two channels share no
+state. ``bridge.m`` is a model of the bridge's messages in both clocks, with
+both reset pins, their synchronizers, the sideband reset and the register
+path to a far port. In both models a message that the receiving state does
+not expect is an error.
+
+Each model has constants that switch off one part of the design. A variant
+built that way must fail with a named property, so ``make model`` shows
+that every check can fail. A run with a cover that is never reached also
+fails. The models are run outside CI by the command below, which builds
+every verifier under ``build/model`` with ``-O2 -mcx16`` and two verifier
+threads.
+
+.. code-block:: sh
+
+   make -f model/murphi/model.mk model
+
+2 Hub link model
+================
+
+2.1 Contents
+------------
+
+The model contains the parts below. Every register of the link is a state
+variable, and each rule firing is one ``clk_video`` cycle whose inputs are a
+span that has become complete at each port and ``aud_ready``.
+
+.. table:: Hub link model contents
+
+   ======================= ===================================================
+   Part                    Contents
+   ======================= ===================================================
+   Link node, each port    Credit counter, head span length, read slot,
+                           SRAM data slot, ``lk_*_up_o`` register
+   Near node               Far buffer, alternation flag, credit forwarding
+                           register
+   Hub                     Reassembly buffer per port, ``ecr`` register,
+                           merger state, beat register
+   Insert channel          Hub insertion credits, ``ins`` registers, FIFO
+                           counts, far return register, near return counters
+   Checker                 Next expected word tag per port, open packet
+   ======================= ===================================================
+
+2.2 Size
+--------
+
+The model is cut to the sizes below. Two credits are the least at which a
+two-word beat can form, and a three-word packet is the least that does not
+fit in the reassembly buffer.
+
+.. table:: Hub link model sizes
+
+   ============================ ========= ===========
+   Parameter                    Model     Design
+   ============================ ========= ===========
+   Extract credits per port     2         16
+   Far buffer depth             2         16
+   Reassembly buffer per port   2         16
+   Packet length, FIFO words    2 and 3   3 to 88
+   Word tags per port           4         none
+   Insertion credits per port   2         256
+   Ports                        2         4
+   ============================ ========= ===========
+
+2.3 Pipeline
+------------
+
+A link node issues an SRAM read in cycle t, so the word is valid in cycle
+t + 2 and stands on ``lk_*_up_o`` in cycle t + 3. The near node grants a
+far word in cycle t as well and takes it from the far buffer in cycle
+t + 2, so that its own words and far words reach the output register in the
+order granted and never in the same cycle. The arbiter therefore counts far
+slots already granted against the far buffer. The credit counter is
+decremented when a read is issued. The grant of the near node follows the
+table below. The far node grants its own word whenever it has one.
+
+.. table:: Near node grant in cycle t
+
+   ============== ============== ============ ==========
+   Own word ready Far word ready Last grant   Grant
+   ============== ============== ============ ==========
+   yes            yes            far          own
+   yes            yes            own          far
+   yes            no             any          own
+   no             yes            any          far
+   no             no             any          none
+   ============== ============== ============ ==========
+
+An own word is ready when a complete span is at the head of the FIFO and
+the credit counter is above zero. A far word is ready when the far buffer
+holds more words than far slots already granted. A word from the link is
+written into the far buffer or the reassembly buffer first and is taken out
+one cycle later at the earliest, because the specification states no
+bypass.
+
+The merger follows the table below in every cycle. It serves one packet at
+a time and starts a packet as soon as its first word is in the buffer.
+
+.. table:: Merger actions
+
+   ================ ================ ============================ =================================
+   Beat register    Serving          Buffer of the served port    Action
+   ================ ================ ============================ =================================
+   full             any              any                          Accepted when ``aud_ready`` is
+                                                                  high, and the packet ends after
+                                                                  its last word
+   empty            none             any                          Next port in round-robin order
+                                                                  with a word is served
+   empty            port p           head word is last            One-word beat, one credit returned
+   empty            port p           two words or more            Two-word beat, two credits
+                                                                  returned
+   empty            port p           one word, not last           Wait
+   ================ ================ ============================ =================================
+
+Credits are returned when words leave the reassembly buffer for the beat
+register, in the ``ecr`` field of the next cycle. The near node takes its
+own returns in the cycle after that and forwards the far port's returns one
+cycle later. A return therefore never counts more than two words.
+
+On the insert channel the near node keeps a count of freed insertion words
+for each port and sends one return a cycle on ``icr``, alternating when both
+counts are above zero. A return from the far port is counted in the cycle
+in which it arrives.
+
+2.4 Checks
+----------
+
+The properties below are checked in every reachable state or transition.
+
+.. table:: Hub link properties
+
+   =============================================== ============ ==============================================
+   Property                                        Kind         Meaning
+   =============================================== ============ ==============================================
+   far port words held once and in order           invariant    Walking the beat, reassembly buffer, link
+                                                                registers, far buffer and read pipeline finds
+                                                                each word once, in tag order, ending at the
+                                                                source, and words plus returns plus the credit
+                                                                counter equal the credit limit
+   near port words held once and in order          invariant    Same for the near port
+   word out of order, lost or repeated             assertion    Checked on every accepted beat
+   two packets interleaved on the audio stream     assertion    Checked on every accepted beat
+   beat runs past the end of a packet              assertion    Checked on every accepted beat
+   push into a full buffer, pop from an empty one  assertion    Far buffer and reassembly buffers
+   far slot granted with an empty far buffer       assertion    Near node pipeline
+   credit counter over its limit                   assertion    Extract credit return
+   far link carries a near word                    assertion    Unexpected message
+   near node forwarded its own credits             assertion    Unexpected message
+   insertion FIFO overflow                         assertion    Insert channel
+   insertion credit over its limit                 assertion    Insert channel
+   far or near insertion credits conserved         invariant    Every insertion credit is in exactly one place
+   link drains                                     liveness     From every state the extract channel can
+                                                                return every credit, so no word is stuck
+   insertion credits return                        liveness     Same for the insert channel
+   deadlock                                        Rumur        No state in which every cycle leaves the
+                                                                state unchanged
+   =============================================== ============ ==============================================
+
+The covers of the model show that the far buffer fills, that a packet
+longer than the reassembly buffer is in flight, that either port's packet
+is on the audio stream while the other port has no credits, that both
+ports are granted in turn, and that a far return meets a waiting near
+return.
+
+2.5 Left out
+------------
+
+The second link (ports 2 and 3) is the same as the first and is left out,
+so the round robin runs over two ports. The metadata FIFO is a second
+source of whole packets per port and is folded into the one source, so the
+model does not check the choice between the two FIFOs. Spans marked bad are
+discarded by the link node before the link and do not appear. The register
+request and response fields and the sideband are in the bridge model. The
+beat protocol is modelled at the pins with ``aud_ready`` acting in the
+same cycle, so the skid buffer at the hub's east edge is not modelled.
+Word data is reduced to a tag and the last flag.
+
+3 Bridge model
+==============
+
+3.1 Contents
+------------
+
+The model contains the AHB slave and the AHB half of the bridge on
+``clk_ahb``, the video half, the hub's link request register, the near
+node's forwarding registers and one far port on ``clk_video``, and the
+three reset synchronizers listed below. The access bundle has no reset and
+starts undefined. The master starts a hub register, library or far-port
+write whenever the slave is idle.
+
+.. table:: Bridge model reset synchronizers
+
+   ================ ================ =================== =========================
+   Synchronizer     From             Into                Clears
+   ================ ================ =================== =========================
+   ``hub_sync``     ``rst_video_n``  ``clk_video``       Hub, video half, sideband
+   ``video_in_ahb`` ``rst_video_n``  ``clk_ahb``         AHB half, ERROR decision
+   ``ahb_in_video`` ``ahb_hresetn``  ``clk_video``       Video half
+   ================ ================ =================== =========================
+
+Each synchronizer is asserted at once and released by two stages. An
+assertion reaches the two clocks in either order, but before the next edge
+of each. ``ahb_hresetn`` clears the slave and the AHB half directly. The
+video half stays in reset until the far ports leave reset, through a copy
+of the sideband delay in the hub (section 5.4).
+
+3.2 Clocks, resets and size
+---------------------------
+
+Between two ``clk_ahb`` edges there are one or two ``clk_video`` edges, which
+covers every ratio from 1 to 2 and so the ratio of 1.485. Edges of the two
+clocks that fall together are taken in either order, which covers both
+outcomes of a first synchronizer stage. Each reset pin is low for at least
+the specified minimum, counted in both clocks, and a run holds power-up and
+two more pulses of either pin, in any order and overlap. A register request
+reaches the far port two cycles after it enters the hub's link register,
+and its response reaches the video half two cycles later.
+
+3.3 Checks
+----------
+
+The properties below are checked in every reachable transition.
+
+.. table:: Bridge properties
+
+   ======================================================= ==========================================
+   Property                                                Meaning
+   ======================================================= ==========================================
+   access replayed                                         An access is executed twice
+   access executed after its master was reset              An access not yet sent to a port when
+                                                           ``ahb_hresetn`` fell is executed
+   request launched from reset values                      The video half starts on the unreset
+                                                           bundle
+   stale access sent to a port                             As above, on the link
+   acknowledge that no access waits for                    Unexpected acknowledge at the AHB half
+   response of another access                              OKAY with another access's response
+   register response that no access waits for              Unexpected response at the video half
+   register response of another access                     Response tag differs from the request
+   register request sent into a partition in reset         The request would be lost
+   access that met a video reset ends with OKAY            It must end with ERROR
+   bundle rewritten while the video side may sample it     Bundle stability
+   bridge launched with an access in flight                One access in flight
+   every transfer ends                                     Liveness, once the reset pulses are spent
+   ======================================================= ==========================================
+
+The covers show a far-port access on the link, a transfer started while the
+video half is still in reset, an ERROR after the video side executed the
+access, a request on its way to the far port during an AHB reset, and a
+response dropped in an AHB reset.
+
+3.4 Left out
+------------
+
+Reads and writes are not told apart, because every access carries a tag and
+gets a response. Hub register and library accesses take one cycle, the near
+port and ports 2 and 3 are left out since the far port's path is the
+longest, and AHB pipelining, bursts and wait states of other slaves are not
+modelled. Metastability appears only as the order of edges that fall
+together. The bundle's path delay, the collision of the bridge and the
+scheduler on a library bank and the STATUS register are not modelled.
+
+4 Decisions
+===========
+
+The specification leaves the points below open. The models use these
+choices, and the RTL should follow them.
+
+.. table:: Decisions made in the models
+
+   ================================================= ==========================================================
+   Point                                             Choice and reason
+   ================================================= ==========================================================
+   When the merger starts a packet                   On its first word, because a packet can be longer than
+                                                     the reassembly buffer (section 5.1)
+   When extract credits return                       When words leave the reassembly buffer for the beat
+                                                     register, so the beat register is outside the 16 words
+   Near node grant timing                            Own and far grants share one slot pipeline, so both
+                                                     reach ``lk_*_up_o`` three cycles after the grant and
+                                                     never collide
+   Credit counter update                             Decremented at read issue, so reads in flight hold
+                                                     credits
+   Bypasses                                          None. Link words pass through the far buffer and the
+                                                     reassembly buffer
+   ``ecr_count``                                     1 or 2, since the merger frees at most one beat per
+                                                     return. The value 3 is never sent
+   Two ``icr`` returns in one cycle                  Counted per port in the near node and sent one a cycle
+                                                     (section 5.2)
+   Reset into the other clock                        Asserted at once, released by two stages
+   ERROR decision                                    Taken from ``video_in_ahb`` for new and waiting transfers
+   Video half release                                With the far ports, not with the hub (section 5.4)
+   Response while the video half is in reset         Dropped
+   Link request register                             Cleared by the video reset only, so a request already on
+                                                     the link when ``ahb_hresetn`` falls still reaches its port
+   ================================================= ==========================================================
+
+5 Findings
+==========
+
+5.1 Merger deadlock on long packets
+-----------------------------------
+
+Section 7 of the interface specification has the next beat follow one cycle
+after ``aud_valid`` falls, which a merger can only promise for a packet that
+is whole in its reassembly buffer. A packet of DC 43 or more takes 17 FIFO
+words or more (up to 88), and the buffer holds 16. The run
+``hub_link_whole_packet`` finds a deadlock in these steps:
+
+#. A 3-word span is complete at port 0 and at port 1.
+#. Port 0 sends two words and port 1 sends two words, so both have no
+   credits.
+#. The hub holds two words of each packet, and neither packet is whole.
+#. The merger waits for a whole packet and returns no credits, so nothing
+   moves again.
+
+One port alone deadlocks by the same steps with a single packet longer
+than 16 words. The proposed fix is the cut-through merger of section 2.3, with the
+rule in section 7 changed to "the next beat follows one cycle later at the
+earliest, and ``aud_valid`` stays low within a packet while its next words
+are still on the link". The bench case extracts a packet of DC 255 on
+port 0 alone, then packets of DC 60 on ports 0 and 1 together with
+``aud_ready`` held high, and checks every packet whole and in order.
+
+5.2 Two insertion returns in one cycle
+--------------------------------------
+
+The up bundle has one ``icr`` field, and a near port's inserter can free a
+word in the cycle in which the far port's return arrives. A near node that
+forwards the far return and drops or delays its own without a count loses
+credits. The run ``hub_link_single_return`` finds it in these steps:
+
+#. The hub sends insertion words to port 0 and to port 1.
+#. Port 0 frees a word, and its return reaches the near node.
+#. Port 1 frees a word in that cycle.
+#. The near node sends the far return only, and port 1's credit never
+   returns.
+
+The proposed fix is the per-port count of section 2.3, to be added to
+section 9 of the interface specification. The bench case schedules one
+packet to ports 0 and 1 on every line for more than 256 words each, with
+both inserting in the same cycles, and checks that ``SCHED_SKIPPED`` stays
+zero and every packet is inserted.
+
+5.3 ERROR after a library write took effect
+-------------------------------------------
+
+Sections 13 and 14 of the interface specification say that an access that
+meets a video reset ends with ERROR and has no effect. Registers are cleared
+by the reset, but the packet library keeps its contents. The run
+``bridge_error_no_effect`` finds it in these steps:
+
+#. After both resets, a library write is accepted and the request toggle
+   flips.
+#. Two ``clk_video`` edges later the video half writes the library word and
+   flips the acknowledge toggle.
+#. ``rst_video_n`` falls before the acknowledge has passed the two
+   ``clk_ahb`` stages.
+#. The slave ends the transfer with ERROR, and the library holds the new
+   word.
+
+No bridge can tell these cases apart, so the proposed fix is in the text:
+an access that meets a video reset ends with ERROR, and a library write may
+have taken effect. The bench case writes a library word and drops
+``rst_video_n`` in each ``clk_video`` cycle from the write's arrival to its
+response, expects ERROR, and after the reset accepts either the old or the
+new word on read-back.
+
+5.4 Far-port request lost after a video reset
+---------------------------------------------
+
+The far ports leave reset three cycles after the hub, through the
+sideband. As written, the bridge's video half leaves reset with the hub,
+and a far-port request can enter the link as soon as the AHB side sees the
+video reset released. The model passes with three sideband registers but
+has no cycle to spare. The run ``bridge_late_ports`` adds one register and
+finds these steps:
+
+#. ``rst_video_n`` rises. Two ``clk_ahb`` edges later the AHB side accepts
+   transfers, and two ``clk_video`` edges later the hub leaves reset.
+#. A port register write is accepted in the next ``clk_ahb`` cycle, and the
+   video half sees its request two ``clk_video`` edges later.
+#. The video half puts the request into the hub's link register while the
+   far port is still in reset.
+#. The near node drops the request, and the transfer never ends.
+
+The model allows ``clk_ahb`` edges as close as one ``clk_video`` cycle, so the
+real margin is about one cycle, and any extra reset register in a
+partition removes it. The proposed fix keeps the video half, and with it
+STATUS bit 0, in reset until a copy of the sideband delay in the hub has
+passed, so that the far ports are out of reset first. The run
+``bridge_extra_hop`` passes with the fix and one extra register. The bench
+case writes port 0 and port 3 registers in the first ``clk_ahb`` cycle in
+which a video-domain access is accepted after ``rst_video_n`` rises, sweeps
+the ``clk_ahb`` phase over one ``clk_video`` period, and expects OKAY and the
+written value on read-back.
+
+5.5 AHB reset against the far-port round trip
+---------------------------------------------
+
+After ``ahb_hresetn`` falls, the video half must stay in reset until a
+response already on the link has returned, or that response completes the
+next access. With the model's round trip of four cycles, the run
+``bridge_short_ahb_reset`` (one cycle low in each clock) fails with
+"register response that no access waits for", and two ``clk_video`` cycles
+low pass. The round trip of a far-port register request must therefore not
+exceed the length of ``ahb_hresetn`` in ``clk_video`` cycles plus the two
+release stages, which is 10 cycles for the specified 8. This bound should
+be stated in section 13 of the interface specification. The bench case
+drops ``ahb_hresetn`` for the minimum length in each cycle of a port 0 read
+and checks that the first read after the reset returns its own data.
+
+6 Runs
+======
+
+The runs below were made by the command in section 1 with Rumur 2025.02.02
+and two verifier threads. State counts of failing runs vary with the order
+in which the threads meet the error.
+
+.. table:: Model runs
+
+   ============================ ================================== ==================== ========= =======
+   Run                          Constants                          Outcome              States    Time, s
+   ============================ ================================== ==================== ========= =======
+   ``hub_link``                 none                               pass                 254,080   26.6
+   ``hub_link_whole_packet``    ``CUT_THROUGH=false``              deadlock             2,252     0.1
+   ``hub_link_ungranted_far``   ``COUNT_GRANTED_FAR=false``        far slot granted     130       0.0
+                                                                   with an empty
+                                                                   far buffer
+   ``hub_link_insert``          ``INSERT_CHANNEL=true``            pass                 360       0.0
+   ``hub_link_single_return``   ``INSERT_CHANNEL=true``            near insertion       77        0.0
+                                ``MERGE_RETURNS=false``            credits conserved
+   ``bridge``                   none                               pass                 283,774   0.7
+   ``bridge_extra_hop``         ``SIDEBAND_HOPS=4``                pass                 301,912   0.8
+   ``bridge_hub_release``       ``BRIDGE_WAITS_FOR_PORTS=false``   pass                 285,076   0.8
+   ``bridge_late_ports``        ``BRIDGE_WAITS_FOR_PORTS=false``   request sent into    4,158     0.0
+                                ``SIDEBAND_HOPS=4``                a partition in
+                                                                   reset
+   ``bridge_own_reset_only``    ``CROSS_RESET=false``              access executed      8,242     0.0
+                                                                   after its master
+                                                                   was reset
+   ``bridge_error_no_effect``   ``ERROR_MAY_WRITE_LIBRARY=false``  ERROR response to    6,458     0.0
+                                                                   a library write
+                                                                   that took effect
+   ``bridge_short_ahb_reset``   ``AHB_RESET_AHB=1``                register response    10,722    0.0
+                                ``AHB_RESET_VIDEO=1``              that no access
+                                                                   waits for
+   ============================ ================================== ==================== ========= =======
+
+Compiling each verifier takes up to 30 s more. The liveness checks of
+``hub_link`` take most of its time. No model was cut down for run time
+beyond the sizes of section 2.2.
