@@ -102,11 +102,8 @@ set_input_delay 0.0 -clock clk_video [get_ports rst_video_n]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_video_n]
 set_false_path -hold -from [get_ports rst_video_n]
 
-# ahb_hresetn also clears the video half of the bridge through a synchronizer
-# into clk_video, which retimes its release.
-set ahb_reset_sync [get_pins u_hub.u_ahb_reset_video.u_sync.*/RESET_B]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports ahb_hresetn] -to $ahb_reset_sync
-set_false_path -hold -from [get_ports ahb_hresetn] -to $ahb_reset_sync
+# Test mode holds ahb_hresetn's synchronizer into clk_video out of reset, so
+# that crossing has no path in shift mode and no exception here.
 
 # The request toggle enters clk_video through a two-flop synchronizer.
 set request_sync [get_pins u_hub.u_bridge.u_request_sync.sync_stage1*/D]
