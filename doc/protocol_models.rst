@@ -194,7 +194,11 @@ discarded by the link node before the link and do not appear. The register
 request and response fields and the sideband are in the bridge model. The
 beat protocol is modelled at the pins with ``aud_ready`` acting in the
 same cycle, so the skid buffer at the hub's east edge is not modelled.
-Word data is reduced to a tag and the last flag.
+Word data is reduced to a tag and the last flag. Resets are left out. A
+video reset clears every link register, buffer and credit counter, and the
+ports leave reset after the hub, so the words and returns that ports send
+in the cycles before their own reset arrive at a hub in reset and are
+dropped.
 
 3 Bridge model
 ==============
@@ -467,5 +471,7 @@ in which the threads meet the error.
    ============================ ================================== ==================== ========= =======
 
 Compiling each verifier takes up to 30 s more. The liveness checks of
-``hub_link`` take most of its time. No model was cut down for run time
-beyond the sizes of section 2.2.
+``hub_link`` take most of its time. A first build of ``hub_link`` with
+packets of one to three words had reached about 3 million states after
+346 s and was stopped, so packets of one word were left out. They add no
+case, because a three-word packet ends with a one-word beat.

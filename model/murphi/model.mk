@@ -75,6 +75,7 @@ model_edit = $(foreach c,$(1),-e 's/^\(  $(word 1,$(subst =, ,$(c))) *: *\)[^;]*
 
 define model_run
 $(MODEL_BUILD)/$(1).result: $(MODEL_SOURCE)/$($(1)_MODEL).m $(MODEL_SOURCE)/model.mk
+	@command -v $(MODEL_RUMUR) > /dev/null || { echo "$(MODEL_RUMUR) not found, install the rumur package"; exit 1; }
 	@mkdir -p $(MODEL_BUILD)
 	@rm -f $$@
 	cp $$< $(MODEL_BUILD)/$(1).m
@@ -82,9 +83,10 @@ $(MODEL_BUILD)/$(1).result: $(MODEL_SOURCE)/$($(1)_MODEL).m $(MODEL_SOURCE)/mode
 	$(if $($(1)_SET),@! cmp -s $$< $(MODEL_BUILD)/$(1).m || { echo "$(1): variant leaves the model unchanged"; exit 1; })
 	cd $(MODEL_BUILD) && $(MODEL_RUMUR) --threads $(MODEL_THREADS) --quiet $(1).m --output $(1).c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
-	@start=$$$$(date +%s.%N); \
+	@start=$$$$(date +%s%N); \
 	 timeout $(MODEL_LIMIT) $(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1; status=$$$$?; \
-	 seconds=$$$$(echo "$$$$(date +%s.%N) - $$$$start" | bc); \
+	 tenths=$$$$(( ($$$$(date +%s%N) - start) / 100000000 )); \
+	 seconds=$$$$(( tenths / 10 )).$$$$(( tenths % 10 )); \
 	 states=$$$$(grep -a -o '^[[:space:]]*[0-9]* states' $(MODEL_BUILD)/$(1).log | tail -1 | tr -dc 0-9); \
 	 if [ $$$$status -eq 124 ]; then verdict="FAIL over $(MODEL_LIMIT) s"; \
 	 elif [ "$($(1)_EXPECT)" = pass ]; then \
@@ -92,7 +94,7 @@ $(MODEL_BUILD)/$(1).result: $(MODEL_SOURCE)/$($(1)_MODEL).m $(MODEL_SOURCE)/mode
 	 else \
 	   if [ $$$$status -ne 0 ] && grep -a -A3 'error trace for' $(MODEL_BUILD)/$(1).log | grep -a -q -F '$($(1)_EXPECT)'; then verdict="PASS fails as expected"; else verdict="FAIL expected: $($(1)_EXPECT)"; fi; \
 	 fi; \
-	 printf '%-26s %-30s %10s states %7.1f s\n' $(1) "$$$$verdict" "$$$$states" "$$$$seconds" | tee $$@; \
+	 printf '%-26s %-30s %10s states %7s s\n' $(1) "$$$$verdict" "$$$$states" "$$$$seconds" | tee $$@; \
 	 case "$$$$verdict" in PASS*) ;; *) exit 1;; esac
 endef
 
