@@ -126,10 +126,12 @@ a time and starts a packet as soon as its first word is in the buffer.
                                                                   high, and the packet ends after
                                                                   its last word
    empty            none             any                          Next port in round-robin order
-                                                                  with a word is served
+                                                                  with a word is served, and its
+                                                                  first beat is loaded at once
+                                                                  when the rows below allow
    empty            port p           head word is last            One-word beat, one credit returned
-   empty            port p           two words or more            Two-word beat, two credits
-                                                                  returned
+   empty            port p           head word not last, two      Two-word beat, two credits
+                                     words or more                returned
    empty            port p           one word, not last           Wait
    ================ ================ ============================ =================================
 
@@ -407,9 +409,9 @@ finds these steps:
    far port is still in reset.
 #. The near node drops the request, and the transfer never ends.
 
-The model allows ``clk_ahb`` edges as close as one ``clk_video`` cycle, so the
-real margin is about one cycle, and any extra reset register in a
-partition removes it. The proposed fix keeps the video half, and with it
+The model allows ``clk_ahb`` edges as close as one ``clk_video`` cycle, which
+is faster than 100 MHz, so the real margin is estimated at one cycle, and
+any extra reset register in a partition removes it. The proposed fix keeps the video half, and with it
 STATUS bit 0, in reset until a copy of the sideband delay in the hub has
 passed, so that the far ports are out of reset first. The run
 ``bridge_extra_hop`` passes with the fix and one extra register. The bench
@@ -473,5 +475,5 @@ in which the threads meet the error.
 Compiling each verifier takes up to 30 s more. The liveness checks of
 ``hub_link`` take most of its time. A first build of ``hub_link`` with
 packets of one to three words had reached about 3 million states after
-346 s and was stopped, so packets of one word were left out. They add no
-case, because a three-word packet ends with a one-word beat.
+346 s and was stopped, so packets of one word were left out. The one-word
+beat is still reached as the end of a three-word packet.
