@@ -86,9 +86,7 @@ module sdi_anc_parse (
                       | (state[s] == UDW) | (state[s] == CS);
       checksum_bad[s]   = (word[s][8:0] != sum[s]) | (word[s][9] == word[s][8]);
       checksum_error[s] = ~trs_here & (state[s] == CS) & checksum_bad[s];
-      state_next[s]   = state[s];
       case (state[s])
-        IDLE: state_next[s] = IDLE;
         ADF0: state_next[s] = (word[s] == 10'h000) ? ADF1 : IDLE;
         ADF1: state_next[s] = (word[s] == 10'h3FF) ? ADF2 : IDLE;
         ADF2: state_next[s] = (word[s] == 10'h3FF) ? DID : IDLE;
