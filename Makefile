@@ -76,10 +76,10 @@ $(PORT_DIR)/5_route.odb: $(PORT_DIR)/4_clock.odb FORCE
 	$(call run_stage,$@,$< $(PORT_LIB) flow/sdi_port/route.tcl,\
 	  $(call PORT_STAGE,flow/sdi_port/route.tcl,5_route))
 
-sdi_port-eco: $(PORT_DIR)/6_eco.odb
-$(PORT_DIR)/6_eco.odb: $(PORT_DIR)/5_route.odb FORCE
+sdi_port-eco: $(PORT_DIR)/6_final.odb
+$(PORT_DIR)/6_final.odb: $(PORT_DIR)/5_route.odb FORCE
 	$(call run_stage,$@,$< $(PORT_LIB) flow/sdi_port/eco.tcl,\
-	  $(call PORT_STAGE,flow/sdi_port/eco.tcl,6_eco))
+	  $(call PORT_STAGE,flow/sdi_port/eco.tcl,6_final))
 
 # Timing views are written one corner to a session, since with several
 # corners loaded every view gets the slow corner's clock to output.

@@ -287,8 +287,11 @@ ports (0, 1, 2, 3), as beats of two words: ``aud_data[31:0]`` holds word 2k
 and ``aud_data[63:32]`` word 2k+1 of the packet, with zero in the upper half
 of an odd last beat. ``aud_last`` marks the last beat. A beat is accepted in
 a cycle where ``aud_valid`` and ``aud_ready`` are both high. ``aud_valid``
-falls in the cycle after an accepted beat and the next beat follows one
-cycle later, so the stream carries at most one beat every two cycles.
+falls in the cycle after an accepted beat, and the next beat follows one
+cycle later at the earliest, so the stream carries at most one beat every
+two cycles. The merger starts a packet before all of it has arrived, since
+a packet can be longer than its reassembly buffer, and ``aud_valid`` stays
+low within a packet while its next words are still on the link.
 ``aud_valid``, ``aud_data`` and ``aud_last`` never change while a beat
 waits for ``aud_ready``.
 
@@ -360,7 +363,10 @@ keeps a reassembly buffer of 16 words for each port. Each port starts with
 neighbour's extract words word by word, queues far words in a buffer of 16
 words, and gives the whole link to one port while the other has no words.
 Each insertion FIFO holds 256 words, and the hub starts with 256 insertion
-credits for each port. One register request is in flight at a time.
+credits for each port. A near node counts the insertion credits of each
+port separately, so a return of its own and one from the far port in the
+same cycle are both delivered, one after the other. One register request is
+in flight at a time.
 
 10 AHB-Lite slave
 =================
@@ -457,15 +463,20 @@ A video reset alone clears every video-domain register but the expansion
 bus stations, drives ``io_tx``, ``xp_rx`` and ``aud_valid`` low, and reaches
 all four partitions so that they leave reset in the same cycle. The AHB
 slave stays out of reset. Every AHB access to a video-domain address (hub
-registers, library or ports) that meets a video reset ends with ERROR and
-has no effect. The packet library and the FIFOs keep their SRAM contents,
-but every FIFO is empty after the reset.
+registers, library or ports) that meets a video reset ends with ERROR. It
+has no effect on registers, which the reset clears, but a library write may
+already have reached its SRAM, which keeps its contents. Every FIFO is
+empty after the reset. The video half of the bridge leaves reset only after
+the far ports have, so the first access after the reset reaches every port.
 
 An AHB reset alone clears the AHB slave and both halves of the bridge, and
 leaves the video paths running. An access already passed to the video side
 when ``ahb_hresetn`` falls may still take effect, and only its response is
-dropped. A transfer in the first cycle after either reset ends is served
-normally.
+dropped. The video half stays in reset until any register response already
+on the link has returned, which holds because the round trip of a far-port
+request (10 cycles at most) is shorter than the minimum length of
+``ahb_hresetn`` in ``clk_video`` cycles plus its two release stages. A
+transfer in the first cycle after either reset ends is served normally.
 
 Test mode holds every internal reset inactive and every clock gate open.
 
@@ -489,7 +500,8 @@ Test mode holds every internal reset inactive and every clock gate open.
    Two extract words on one link  Word-by-word alternation; order within a
                                   port is kept
    Schedule entries on one line   Entry order, then port order
-   AHB access during video reset  ERROR, no effect
+   AHB access during video reset  ERROR; a library write may have taken
+                                  effect, registers are cleared
    AHB reset during an access     Response dropped; the access may complete
    ============================== ===========================================
 

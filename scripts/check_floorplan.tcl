@@ -27,8 +27,8 @@ set chains             4
 set scan_clock         clk_video
 set top_signal_layer   Metal5
 set supply_pin_layer   TopMetal1
-set stack_bottom       260.0
-set stack_top          750.0
+set stack_bottom       120.0
+set stack_top          610.0
 set sram_orientation   {u_fifo_aud MX u_fifo_meta R0 u_fifo_ins MX}
 
 set die       [$block getDieArea]

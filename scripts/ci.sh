@@ -33,12 +33,12 @@ step bench_top      signoff run signoff/coua_sdi.toml --only lock,design,bench,m
 step bench_port     signoff run signoff/sdi_port.toml --only lock,design,bench --out build/ci/so_sdi_port_bench
 
 # ---- Flow through global placement of the partition ------------------------
-step place_port     make place-sdi_port
-step floorplan_port make check-floorplan-sdi_port
+step place_port     make sdi_port-place
+step floorplan_port make sdi_port-check
 step early_port     signoff run signoff/sdi_port.toml --early build/sdi_port/3_place.odb --out build/ci/so_sdi_port_early
 
 # ---- Top level from its synthesized netlist --------------------------------
-step synth_top      make synth-coua_sdi
+step synth_top      make coua_sdi-synth
 step early_top      signoff run signoff/coua_sdi.toml --early build/coua_sdi/1_synth.v --out build/ci/so_coua_sdi_early
 
 echo

@@ -258,7 +258,7 @@ module coua_sdi_tb;
 
   // The stations have no reset, so the bus is checked in every cycle
   assert property (@(posedge clk_video) (xb_cycles >= 6) |-> (xb_out == $past(xb_in, 4)))
-    else fail("xb_out is not xb_in of four cycles old_word");
+    else fail("xb_out is not xb_in of four cycles earlier");
 
   assert property (@(posedge clk_video) (reset_cycles >= 10 && !rst_video_n) |-> !aud_valid)
     else fail("aud_valid high in the video reset");
@@ -767,8 +767,7 @@ module coua_sdi_tb;
         fail($sformatf("port %0d: the video path checks never ran", p));
       end
     end
-    if (timer_checks == 0 && test_name != "ahb" && test_name != "bridge" && test_name != "align"
-        && test_name != "insert" && test_name != "format") begin
+    if (timer_checks == 0 && test_name != "ahb" && test_name != "bridge" && test_name != "align") begin
       fail("no header timer was checked");
     end
     $display("%0d header timers checked", timer_checks);
@@ -860,6 +859,7 @@ module coua_sdi_tb;
     rx_offset[3] = 19;
     bring_up(format, format);
     configure_ports(4'hF, 3'b111);
+    write_port_control(3, 3'b101);
     write_schedule(0, 1'b1, 0, 4'hF, 0, library_packet(STREAM_Y, 8'h45, 8'h01, 12, 0));
     write_schedule(1, 1'b1, 0, 4'hF, 16, library_packet(STREAM_C, 8'h46, 8'h02, 5, 2));
     write_schedule(2, 1'b0, 3, 4'h5, 32, library_packet(STREAM_Y, 8'h47, 8'h03, 30, 2));
@@ -1201,7 +1201,7 @@ module coua_sdi_tb;
     logic [31:0] value;
     format = make_format(400, 100, 8, 1, 2);
     bring_up(format, format);
-    configure_ports(4'hF, 3'b110);
+    configure_ports(4'hF, 3'b111);
     tx_lossless = 1'b0;
 
     // An oversized packet ahead of normal ones, a region 3 packet, VANC-only packets
@@ -1210,7 +1210,7 @@ module coua_sdi_tb;
     write_schedule(2, 1'b0, 2, 4'h8, 80, library_packet(STREAM_C, 8'h4A, 8'h03, 4, 3));
     write_schedule(3, 1'b0, 4, 4'h4, 96, library_packet(STREAM_C, 8'h4B, 8'h04, 20, 1));
     enable_hub(1'b1);
-    start_traffic(PLAN_QUIET, PLAN_TX_WORKLOAD, 4'hF);
+    start_traffic(PLAN_AUDIO_ONE, PLAN_TX_WORKLOAD, 4'hF);
     start_strobes(400, 8);
     wait_lines(0, 20);
     stop_schedule();
@@ -1225,10 +1225,12 @@ module coua_sdi_tb;
       fail("normal packets behind the oversized one, or VANC-only packets, were not all inserted");
     end
 
-    // Full HANC: region 2 goes to VANC, region 0 waits two frame strobes and is dropped
+    // Full HANC: region 2 goes to VANC, region 0 waits two frame strobes and
+    // is dropped, and VANC-only packets on every line fill port 3's FIFO
     write_schedule(0, 1'b0, 1, 4'h1, 0, library_packet(STREAM_Y, 8'h4C, 8'h05, 10, 2));
     write_schedule(1, 1'b0, 3, 4'h2, 64, library_packet(STREAM_C, 8'h4D, 8'h06, 10, 0));
-    start_traffic(PLAN_QUIET, PLAN_TX_HANC_FULL, 4'hF);
+    write_schedule(2, 1'b1, 0, 4'h8, 128, library_packet(STREAM_Y, 8'h4F, 8'h08, 90, 1));
+    start_traffic(PLAN_AUDIO_ONE, PLAN_TX_HANC_FULL, 4'hF);
     wait_tx_lines(0, 2);
     start_strobes(400, 8);
     // Each waiting packet stays at the head for two frame strobes
@@ -1241,6 +1243,10 @@ module coua_sdi_tb;
     wait_insert_empty(10);
     check_all(1'b0);
     expect_counter(1, PORT_TX_DROPPED, schedule_sent[1][1], "TX_DROPPED for packets that never found HANC space");
+    ahb_read(HUB_SCHED_SKIPPED, value);
+    if (value == 0) begin
+      fail("no destination was skipped with port 3's insertion FIFO full");
+    end
     if (tx_inserted_seen[0] != schedule_sent[0][0] || tx_region_hits[0][1] != schedule_sent[0][0]) begin
       fail("region 2 packets did not move to VANC with the HANC full");
     end
@@ -1253,11 +1259,11 @@ module coua_sdi_tb;
     logic [31:0] value;
     format = make_format(512, 120, 8, 1, 0);
     bring_up(format, format);
-    configure_ports(4'hF, 3'b110);
+    configure_ports(4'hF, 3'b111);
     tx_lossless = 1'b0;
     write_schedule(0, 1'b1, 0, 4'hF, 0, library_packet(STREAM_Y, 8'h4E, 8'h07, 40, 0));
     enable_hub(1'b1);
-    start_traffic(PLAN_QUIET, PLAN_TX_FORMAT, 4'hF);
+    start_traffic(PLAN_AUDIO_ONE, PLAN_TX_FORMAT, 4'hF);
     start_strobes(512, 8);
     wait_tx_lines(0, 6);
 
@@ -1288,9 +1294,11 @@ module coua_sdi_tb;
     format_t format;
     format = make_format(600, 140, 8, 1, 0);
     bring_up(format, format);
-    configure_ports(4'h3, 3'b001);
+    configure_ports(4'hF, 3'b001);
+    write_port_control(2, 3'b000);
+    write_port_control(3, 3'b000);
     enable_hub(1'b0);
-    start_traffic(PLAN_FULL_HANC, PLAN_QUIET, 4'h3);
+    start_traffic(PLAN_FULL_HANC, PLAN_QUIET, 4'hF);
     start_strobes(600, 8);
     wait_lines(0, 8);
     drain();

@@ -48,6 +48,7 @@ package sdi_scoreboard_pkg;
     PLAN_CUT,
     PLAN_ERRORS,
     PLAN_AUDIO_GROUPS,
+    PLAN_AUDIO_ONE,
     PLAN_TX_WORKLOAD,
     PLAN_TX_HANC_FULL,
     PLAN_TX_FORMAT
@@ -120,6 +121,7 @@ package sdi_scoreboard_pkg;
   // ==========================================================================
 
   anc_packet expected_tx[PORTS][$];
+  longint    expected_tx_time[PORTS][$];
   int        tx_inserted_seen[PORTS];
   int        tx_missing[PORTS];
   int        tx_cut_seen[PORTS];
@@ -157,6 +159,7 @@ package sdi_scoreboard_pkg;
         for (int p = 0; p < PORTS; p++) begin
           if (schedule[n].port_mask[p]) begin
             expected_tx[p].push_back(schedule[n].packet);
+            expected_tx_time[p].push_back(video_cycle);
             scheduled_total++;
             schedule_sent[n][p]++;
           end
@@ -194,6 +197,7 @@ package sdi_scoreboard_pkg;
       rx_crc_expected_c[p]    = 0;
       rx_line_expected[p]     = 0;
       expected_tx[p].delete();
+      expected_tx_time[p].delete();
       tx_inserted_seen[p]     = 0;
       tx_missing[p]           = 0;
       tx_cut_seen[p]          = 0;

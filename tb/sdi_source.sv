@@ -149,6 +149,9 @@ module sdi_source
         b.hanc_c.push_back(packet);
         b.hanc_c.push_back(make_packet(STREAM_C, 8'h60, 8'h60, 16));
       end
+      PLAN_AUDIO_ONE: begin
+        b.hanc_y.push_back(make_packet(STREAM_Y, 8'hE7, next_dbn(0), 24));
+      end
       PLAN_AUDIO_GROUPS: begin
         for (int g = 0; g < 4; g++) begin
           b.hanc_y.push_back(make_packet(STREAM_Y, 8'hE7 - 8'(g), next_dbn(g), 24));

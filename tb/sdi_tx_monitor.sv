@@ -116,6 +116,26 @@ module sdi_tx_monitor
            && sav_spacing[stream][0] > 0 && sav_spacing[stream][0] == sav_spacing[stream][1];
   endfunction
 
+  // A head packet that has long been queued must take free space that holds it
+  localparam int READY_MARGIN = 400;
+
+  function automatic void check_missed(input int stream);
+    anc_packet head;
+    longint    limit;
+    if (!armed || !tx_lossless || !port_control[port][2] || !spacing_locked(stream)
+        || expected_tx[port].size() == 0) begin
+      return;
+    end
+    head  = expected_tx[port][0];
+    limit = eav_at[stream] + ((space[stream] == SPACE_HANC) ? sav_spacing[stream][0] : eav_spacing[stream][0]);
+    if (head.stream == stream && head.region != 3 && expected_tx_time[port][0] + READY_MARGIN < sample - LATENCY
+        && (space[stream] == SPACE_HANC ? head.region != 1 : head.region != 0)
+        && sample + head.length() <= limit) begin
+      miss(stream, $sformatf("%s not inserted into free space at word %0d that holds it", head.describe(),
+                             sample - eav_at[stream]), 10'h000, 10'h000);
+    end
+  endfunction
+
   // ==========================================================================
   // One word of one stream
   // ==========================================================================
@@ -244,6 +264,7 @@ module sdi_tx_monitor
               for (int i = found; i >= 0; i--) begin
                 if (expected_tx[port][i].stream == stream) begin
                   expected_tx[port].delete(i);
+                  expected_tx_time[port].delete(i);
                 end
               end
               tx_missing[port] += dropped;
@@ -261,6 +282,9 @@ module sdi_tx_monitor
               if (space[stream] == SPACE_HANC ? insert_packet[stream].region == 1
                                                : insert_packet[stream].region == 0) begin
                 miss(stream, "packet inserted outside its region", 10'(insert_packet[stream].region), 10'h000);
+              end
+              if (!port_control[port][2]) begin
+                miss(stream, "insertion with insert enable off", insert_head[stream][3], 10'h000);
               end
               if (!spacing_locked(stream)) begin
                 miss(stream, "insertion before two lines of equal spacing", insert_head[stream][3], 10'h000);
@@ -298,6 +322,9 @@ module sdi_tx_monitor
         insert_start[stream]     = sample;
         expected                 = seen;
       end else begin
+        if (chain_open[stream]) begin
+          check_missed(stream);
+        end
         chain_open[stream] = 1'b0;
       end
     end

@@ -5,4 +5,4 @@
 # No change is open, so the routed database passes through unchanged.
 source flow/sdi_port/setup.tcl
 read_db $build_dir/5_route.odb
-write_db $build_dir/6_eco.odb
+write_db $build_dir/6_final.odb

@@ -34,14 +34,16 @@ make_kit_tracks
 # ----------------------------------------------------------------------------
 # The three FIFOs stand against the west edge. The receive audio FIFO (MX)
 # and metadata FIFO (R0) face each other across a 60 um pin channel, and the
-# insertion FIFO (MX) faces the north band, which holds the larger half of
-# the logic. Each bottom edge sits on a row boundary.
+# insertion FIFO (MX) faces the north band. The stack sits low, since the
+# south band holds only the receive front end and the transmit back end and
+# the north band about two thirds of the logic. Each bottom edge sits on a
+# row boundary.
 proc on_row {y} {
   return [expr {$::core_y + round(($y - $::core_y) / $::row) * $::row}]
 }
 set sram_width  702.83
 set sram_height 136.97
-set aud_y  [on_row 262.0]
+set aud_y  [on_row 120.0]
 set meta_y [on_row [expr {$aud_y + $sram_height + 60.0}]]
 set ins_y  [on_row [expr {$meta_y + $sram_height + 18.0}]]
 set stack_bottom $aud_y
@@ -67,6 +69,88 @@ set keepout 4.0
 cut_rows -halo_width_x $keepout -halo_width_y $keepout
 create_blockage -region [list $core_x [expr {$meta_y + $sram_height}] \
   [expr {$core_x + $sram_width + $keepout}] $ins_y]
+
+# ----------------------------------------------------------------------------
+# Unit regions
+# ----------------------------------------------------------------------------
+# Only Metal5 crosses the stack, and only along it, so a net between the
+# bands must run round the stack's east end. Units of the receive and
+# transmit paths are therefore held to their band, and the parser, filters,
+# extractor and receive FIFOs to the pin channel and the column. The
+# register bank, the expansion bus station and the glue stay free in the
+# north-east and south-west corners, which the regions leave open.
+set core_right [expr {$die_width - $core_x}]
+set core_top   [expr {$die_height - $core_y}]
+set sram_right [expr {$core_x + $sram_width + $keepout}]
+set unit_regions [list \
+  south  [list [list 300.0 $core_y $core_right [expr {$stack_bottom - $keepout}]]] \
+         {u_rx_descramble u_rx_align u_rx_check u_tx_crc u_tx_scramble} \
+  middle [list [list $core_x [expr {$aud_y + $sram_height + $keepout}] $sram_right [expr {$meta_y - $keepout}]] \
+               [list $sram_right $stack_bottom $core_right $stack_top]] \
+         {u_anc_parse g_rx_filter u_extract u_fifo_aud u_fifo_meta} \
+  north  [list [list $core_x [expr {$stack_top + $keepout}] 500.0 $core_top]] \
+         {u_link_node u_tx_insert u_fifo_ins} \
+]
+
+# Synthesis names registers after the RTL, while gates have no name of
+# their own. Each gate joins the unit that most of its loads belong to.
+set block [ord::get_db_block]
+set member [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string first . $name] > 0 && ![[$inst getMaster] isBlock]} {
+    dict set member $name [lindex [split $name {.[}] 0]
+  }
+}
+for {set pass 0} {$pass < 40} {incr pass} {
+  set joined 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $member $name] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set votes [dict create]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set load_name [[$load getInst] getName]
+        if {[dict exists $member $load_name]} {
+          dict incr votes [dict get $member $load_name]
+        }
+      }
+    }
+    if {[dict size $votes]} {
+      set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+      dict set member $name $best
+      incr joined
+    }
+  }
+  if {$joined == 0} {
+    break
+  }
+}
+
+foreach {name boxes units} $unit_regions {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+  }
+  set group [odb::dbGroup_create $region $name]
+  set area 0.0
+  dict for {inst_name unit} $member {
+    if {$unit in $units} {
+      set inst [$block findInst $inst_name]
+      $group addInst $inst
+      set master [$inst getMaster]
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+  puts [format "region %s: %d cells, %.0f um2" $name [llength [$group getInsts]] $area]
+}
 
 # ----------------------------------------------------------------------------
 # Tie cells and scan cells

@@ -23,7 +23,17 @@ set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+# The unit regions shape this step only. The resizer stops inside
+# timing-driven placement with regions (RSZ-2008), so placement is by wire
+# length here, and the regions go before buffering and repair, which then
+# work on the placement that they left.
+global_placement -density 0.62 -pad_left 1 -pad_right 1
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains
