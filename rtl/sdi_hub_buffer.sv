@@ -21,12 +21,15 @@ module sdi_hub_buffer (
   // ---- Storage -------------------------------------------------------------
   // Credits bound the writes, so the buffer is never written when full.
   for (genvar slot = 0; slot < 16; slot++) begin : g_slot
+    logic        slot_write;
     logic        slot_gated_clk;
     logic [32:0] slot_word;
 
+    assign slot_write = wr_en & (wr_ptr == slot);
+
     sdi_clock_gate u_slot_gate (
       .clk         (clk_video),
-      .enable      (wr_en & (wr_ptr == slot)),
+      .enable      (slot_write),
       .test_enable (test_mode),
       .gated_clk   (slot_gated_clk)
     );

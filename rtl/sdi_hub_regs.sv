@@ -80,19 +80,22 @@ module sdi_hub_regs (
 
   // ---- Schedule table ------------------------------------------------------
   for (genvar entry = 0; entry < 16; entry++) begin : g_entry
+    logic entry_write;
     logic entry_a_gated_clk;
     logic entry_b_gated_clk;
 
+    assign entry_write = write & sched_hit & (sched_index == entry);
+
     sdi_clock_gate u_entry_a_gate (
       .clk         (clk_video),
-      .enable      (write & sched_hit & (sched_index == entry) & ~req_word[0]),
+      .enable      (entry_write & ~req_word[0]),
       .test_enable (test_mode),
       .gated_clk   (entry_a_gated_clk)
     );
 
     sdi_clock_gate u_entry_b_gate (
       .clk         (clk_video),
-      .enable      (write & sched_hit & (sched_index == entry) & req_word[0]),
+      .enable      (entry_write & req_word[0]),
       .test_enable (test_mode),
       .gated_clk   (entry_b_gated_clk)
     );

@@ -54,13 +54,21 @@ module sdi_merge (
   for (genvar port = 0; port < 4; port++) begin : g_port
     localparam int SIDE = port / 2;
 
+    logic        buffer_write;
+    logic [32:0] buffer_word;
+    logic        buffer_read;
+
+    assign buffer_write = ext_valid[SIDE] & (ext_port[SIDE] == port);
+    assign buffer_word  = {ext_last[SIDE], ext_data[SIDE]};
+    assign buffer_read  = read & (lock_port == port);
+
     sdi_hub_buffer u_buffer (
       .clk_video (clk_video),
       .reset_n   (reset_n),
       .test_mode (test_mode),
-      .wr_en     (ext_valid[SIDE] & (ext_port[SIDE] == port)),
-      .wr_word   ({ext_last[SIDE], ext_data[SIDE]}),
-      .rd_en     (read & (lock_port == port)),
+      .wr_en     (buffer_write),
+      .wr_word   (buffer_word),
+      .rd_en     (buffer_read),
       .head_word (buffer_head[port]),
       .not_empty (buffer_not_empty[port])
     );

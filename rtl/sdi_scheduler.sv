@@ -153,19 +153,31 @@ module sdi_scheduler
         end
         PASS_CHECK: begin
           port_index <= 2'd0;
-          state      <= entry_match ? PASS_PORT : PASS_NEXT;
+          if (entry_match) begin
+            state <= PASS_PORT;
+          end else begin
+            state <= PASS_NEXT;
+          end
         end
         PASS_PORT, PASS_SEND: begin
           if (packet_start) begin
             state <= PASS_SEND;
           end else if (port_done) begin
             port_index <= port_index + 2'd1;
-            state      <= (port_index == 2'd3) ? PASS_NEXT : PASS_PORT;
+            if (port_index == 2'd3) begin
+              state <= PASS_NEXT;
+            end else begin
+              state <= PASS_PORT;
+            end
           end
         end
         default: begin
           entry <= entry + 4'd1;
-          state <= ((entry == 4'd15) | ~enable) ? PASS_IDLE : PASS_LOAD;
+          if ((entry == 4'd15) | ~enable) begin
+            state <= PASS_IDLE;
+          end else begin
+            state <= PASS_LOAD;
+          end
         end
       endcase
     end
