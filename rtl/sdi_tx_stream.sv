@@ -37,30 +37,18 @@ module sdi_tx_stream #(
   logic       zero3;
   logic       adf_here;
 
+  // Word flags are kept beside the window so that the decide stage sees a
+  // TRS or an ADF as an AND of three flops.
   always_ff @(posedge clk_video) begin
     window1 <= in_word;
     window2 <= window1;
     window3 <= window2;
-  end
-
-  // Word flags are kept beside the window so that the decide stage sees a
-  // TRS or an ADF as an AND of three flops.
-  always_ff @(posedge clk_video or posedge reset) begin
-    if (reset) begin
-      ones1 <= 1'b0;
-      ones2 <= 1'b0;
-      ones3 <= 1'b0;
-      zero1 <= 1'b0;
-      zero2 <= 1'b0;
-      zero3 <= 1'b0;
-    end else begin
-      ones1 <= &in_word;
-      ones2 <= ones1;
-      ones3 <= ones2;
-      zero1 <= ~|in_word;
-      zero2 <= zero1;
-      zero3 <= zero2;
-    end
+    ones1   <= &in_word;
+    ones2   <= ones1;
+    ones3   <= ones2;
+    zero1   <= ~|in_word;
+    zero2   <= zero1;
+    zero3   <= zero2;
   end
 
   assign trs_here = ones3 & zero2 & zero1;
