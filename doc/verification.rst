@@ -165,6 +165,7 @@ Where the specification leaves a choice, the bench takes the reading below.
 
 * The house timer line count is 0 after a frame strobe and counts each
   line strobe after it. The scheduler's line count is read the same way.
+* The house timer word count holds at FFFh when no strobe restarts it.
 * LINE counts a wrong line number once in each stream, since each stream
   carries its own LN words.
 * The order between a port's audio and metadata FIFOs on the audio stream

@@ -351,7 +351,11 @@ package sdi_model_pkg;
     if (!known) begin
       return '0;
     end
+    // The word count holds at FFFh when no strobe restarts it
     words = at - line_cycle[last] - STROBE_CYCLES - 1;
+    if (words > 4095) begin
+      words = 4095;
+    end
     return {12'(words), 12'(last - frame)};
   endfunction
 

@@ -21,6 +21,17 @@ const
   -- the hub.
   BRIDGE_WAITS_FOR_PORTS : true;
 
+  -- The scheme of the hub RTL instead: only the AHB reset clears the
+  -- toggles, a video reset absorbs requests, and the slave waits a fixed
+  -- number of clk_ahb cycles for an acknowledge in flight before ERROR.
+  ACK_WINDOW        : false;
+  READY_WAIT        : 2;      -- cycles a new transfer waits for the flag
+  ACK_FLIGHT        : 3;      -- cycles a waiting transfer waits for an ack
+
+  -- The AHB side's copy of the video reset level restarts as "in reset"
+  -- after an AHB reset. With false it restarts as "out of reset".
+  FLAG_RESTARTS_IN_RESET : false;
+
   -- An access that meets a video reset ends with ERROR, and a library write
   -- may already have taken effect. With false ERROR must mean no effect.
   ERROR_MAY_WRITE_LIBRARY : true;
@@ -30,8 +41,8 @@ const
 type
   tag_t      : 0..1;
   kind_t     : enum { HUB, LIBRARY, PORT };
-  slave_t    : enum { SLAVE_IDLE, SLAVE_WAIT, SLAVE_ERROR1, SLAVE_ERROR2 };
-  video_t    : enum { VIDEO_IDLE, VIDEO_LINK };
+  slave_t    : enum { SLAVE_IDLE, SLAVE_CHECK, SLAVE_WAIT, SLAVE_ERROR1, SLAVE_ERROR2 };
+  video_t    : enum { VIDEO_IDLE, VIDEO_HOLD, VIDEO_LINK };
 
   -- Reset synchronizer, asserted at once and released by two stages
   sync_t : record
@@ -50,6 +61,7 @@ type
     library  : boolean;
     dead     : boolean;
     launched : boolean;
+    erased   : boolean;
   end;
 
 var
@@ -76,6 +88,7 @@ var
   -- AHB slave and AHB half
   slave           : slave_t;
   slave_tag       : tag_t;
+  slave_kind      : kind_t;
   slave_met_reset : boolean;
   request         : boolean;
   ack_first       : boolean;
@@ -99,8 +112,18 @@ var
   far_response    : message_t;
   near_response   : message_t;
 
-  -- Checker state per access tag
+  -- Acknowledge window scheme
+  ack_seen        : boolean;
+  request_seen    : boolean;
+  slave_count     : 0..7;
+  flag_first      : boolean;     -- rst_video_n level into clk_ahb
+  flag_second     : boolean;
+  link_busy       : boolean;
+
+  -- Checker state per access tag, and a video reset that has not yet
+  -- reached the far port
   access          : array [tag_t] of access_t;
+  erase_due       : boolean;
 
 -- ---- Helpers ---------------------------------------------------------------
 
@@ -153,14 +176,23 @@ begin
   request := false;
   ack_first := false;
   ack_second := false;
+  ack_seen := false;
+  flag_first := FLAG_RESTARTS_IN_RESET;
+  flag_second := FLAG_RESTARTS_IN_RESET;
+end;
+
+procedure clear_video_state();
+begin
+  video := VIDEO_IDLE;
+  undefine video_tag;
 end;
 
 procedure clear_video_half();
 begin
-  video := VIDEO_IDLE;
-  undefine video_tag;
+  clear_video_state();
   request_first := false;
   request_second := false;
+  request_seen := false;
   acknowledge := false;
   undefine response_tag;
 end;
@@ -169,7 +201,9 @@ procedure clear_slave();
 begin
   slave := SLAVE_IDLE;
   undefine slave_tag;
+  undefine slave_kind;
   slave_met_reset := false;
+  slave_count := 0;
 end;
 
 -- An access that the video side has not taken into the link is void once
@@ -183,6 +217,17 @@ begin
   end;
 end;
 
+-- Registers written so far are cleared by a video reset, the hub's at the
+-- pin and a far port's while its sideband reset is asserted.
+procedure erase_executed();
+begin
+  for t : tag_t do
+    if access[t].executed then
+      access[t].erased := true;
+    end;
+  end;
+end;
+
 procedure execute(t : tag_t; library : boolean);
 begin
   assert access[t].issued "access executed that was never issued";
@@ -192,11 +237,16 @@ begin
   access[t].library := library;
 end;
 
+-- A video reset clears every register that an access can write, but not the
+-- packet library.
 procedure respond_error();
 begin
   if !ERROR_MAY_WRITE_LIBRARY then
     assert !access[slave_tag].library "ERROR response to a library write that took effect";
   end;
+  assert !access[slave_tag].executed | access[slave_tag].library
+         | access[slave_tag].erased | erase_due
+    "ERROR response to a register write that took effect";
   slave := SLAVE_ERROR1;
 end;
 
@@ -227,6 +277,8 @@ begin
   undefine bundle_tag;
   next_tag := 0;
   clear_video_half();
+  link_busy := false;
+  erase_due := false;
   for i := 1 to SIDEBAND_HOPS do
     sideband[i] := true;
   end;
@@ -240,6 +292,7 @@ begin
     access[t].library := false;
     access[t].dead := false;
     access[t].launched := false;
+    access[t].erased := false;
   end;
 end;
 
@@ -255,6 +308,8 @@ begin
   pulses_left := pulses_left - 1;
   video_to_video := true;
   video_to_ahb := true;
+  erase_executed();
+  erase_due := true;
 end;
 
 rule "rst_video_n rises"
@@ -302,7 +357,12 @@ begin
   hold_sync(hub_sync);
   sideband[1] := true;
   clear_message(hub_request);
-  clear_video_half();
+  link_busy := false;
+  if ACK_WINDOW then
+    clear_video_state();
+  else
+    clear_video_half();
+  end;
 end;
 
 rule "video reset reaches clk_ahb"
@@ -311,7 +371,7 @@ rule "video reset reaches clk_ahb"
 begin
   video_to_ahb := false;
   hold_sync(video_in_ahb);
-  if CROSS_RESET then
+  if CROSS_RESET & !ACK_WINDOW then
     clear_ahb_half();
   end;
   if slave = SLAVE_WAIT then
@@ -338,7 +398,7 @@ end;
 
 ruleset start : boolean; kind : kind_t do
 rule "clk_ahb"
-  video_since_ahb >= 1 & !video_to_ahb & (start | kind = HUB)
+  !ACK_WINDOW & video_since_ahb >= 1 & !video_to_ahb & (start | kind = HUB)
 ==>
 var
   ack_seen      : boolean;
@@ -377,6 +437,7 @@ begin
         access[slave_tag].library := false;
         access[slave_tag].dead := false;
         access[slave_tag].launched := false;
+        access[slave_tag].erased := false;
         if in_reset(video_in_ahb) then
           respond_error();
         else
@@ -415,7 +476,7 @@ end;
 -- ---- clk_video edge --------------------------------------------------------
 
 rule "clk_video"
-  video_since_ahb < 2 & !video_to_video & !ahb_to_video
+  !ACK_WINDOW & video_since_ahb < 2 & !video_to_video & !ahb_to_video
 ==>
 var
   was_reset     : boolean;
@@ -491,6 +552,10 @@ begin
     sideband[i] := sideband[i-1];
   end;
   sideband[1] := in_reset(hub_sync);
+  if port_reset() then
+    erase_executed();
+    erase_due := false;
+  end;
 
   step_sync(hub_sync, video_pin_low);
   step_sync(ahb_in_video, ahb_pin_low);
@@ -499,6 +564,188 @@ begin
   end;
   if in_reset(hub_sync) then
     clear_message(hub_request);
+  end;
+end;
+
+-- ---- Acknowledge window scheme ---------------------------------------------
+
+ruleset start : boolean; kind : kind_t do
+rule "clk_ahb window"
+  ACK_WINDOW & video_since_ahb >= 1 & !video_to_ahb & (start | kind = HUB)
+==>
+var
+  done          : boolean;
+  ready         : boolean;
+begin
+  video_since_ahb := 0;
+  if video_pin_low & video_low_ahb < VIDEO_RESET_AHB then
+    video_low_ahb := video_low_ahb + 1;
+  end;
+  if ahb_pin_low & ahb_low_ahb < AHB_RESET_AHB then
+    ahb_low_ahb := ahb_low_ahb + 1;
+  end;
+
+  if !ahb_pin_low then
+    done := ack_second != ack_seen;
+    ready := !flag_second;
+    -- The slave takes an acknowledge only while it waits, as the RTL does
+
+    switch slave
+    case SLAVE_IDLE:
+      if start then
+        slave_tag := next_tag;
+        next_tag := 1 - next_tag;
+        access[slave_tag].issued := true;
+        access[slave_tag].executed := false;
+        access[slave_tag].library := false;
+        access[slave_tag].dead := false;
+        access[slave_tag].launched := false;
+        access[slave_tag].erased := false;
+        slave_kind := kind;
+        slave := SLAVE_CHECK;
+        slave_count := 0;
+      end;
+    case SLAVE_CHECK:
+      if ready then
+        bundle_kind := slave_kind;
+        bundle_tag := slave_tag;
+        request := !request;
+        slave := SLAVE_WAIT;
+        slave_count := 0;
+      elsif slave_count = READY_WAIT then
+        respond_error();
+      else
+        slave_count := slave_count + 1;
+      end;
+    case SLAVE_WAIT:
+      if done then
+        assert response_tag = slave_tag "response of another access";
+        clear_slave();
+      elsif slave_count = ACK_FLIGHT then
+        respond_error();
+      elsif !ready | slave_count != 0 then
+        slave_count := slave_count + 1;
+      end;
+    case SLAVE_ERROR1:
+      slave := SLAVE_ERROR2;
+    case SLAVE_ERROR2:
+      clear_slave();
+    end;
+
+    ack_seen := ack_second;
+    ack_second := ack_first;
+    ack_first := acknowledge;
+    flag_second := flag_first;
+    flag_first := video_pin_low;
+  end;
+
+  step_sync(video_in_ahb, video_pin_low);
+end;
+end;
+
+rule "clk_video window"
+  ACK_WINDOW & video_since_ahb < 2 & !video_to_video & !ahb_to_video
+==>
+var
+  state_reset   : boolean;
+  ports_reset   : boolean;
+  hub_response  : message_t;
+begin
+  video_since_ahb := video_since_ahb + 1;
+  state_reset := in_reset(hub_sync) | in_reset(ahb_in_video);
+  ports_reset := port_reset();
+  hub_response := near_response;
+
+  if video_pin_low & video_low_video < VIDEO_RESET_VIDEO then
+    video_low_video := video_low_video + 1;
+  end;
+  if ahb_pin_low & ahb_low_video < AHB_RESET_VIDEO then
+    ahb_low_video := ahb_low_video + 1;
+  end;
+
+  -- Far port and the near node's forwarding registers
+  if ports_reset then
+    clear_message(near_request);
+    clear_message(far_response);
+    clear_message(near_response);
+  else
+    near_response := far_response;
+    clear_message(far_response);
+    if near_request.valid then
+      execute(near_request.tag, false);
+      far_response := near_request;
+    end;
+    near_request := hub_request;
+  end;
+  if hub_request.valid then
+    assert !ports_reset "register request sent into a partition in reset";
+  end;
+
+  -- Request in flight on the link, cleared by the video reset only
+  clear_message(hub_request);
+  if !in_reset(hub_sync) & hub_response.valid then
+    link_busy := false;
+  end;
+
+  -- Video half
+  if in_reset(ahb_in_video) then
+    clear_video_half();
+  elsif in_reset(hub_sync) then
+    clear_video_state();
+    request_seen := request_second;
+  else
+    if video = VIDEO_LINK & hub_response.valid then
+      assert hub_response.tag = video_tag "register response of another access";
+      response_tag := video_tag;
+      acknowledge := !acknowledge;
+      clear_video_state();
+    elsif video = VIDEO_IDLE & request_second != request_seen then
+      request_seen := request_second;
+      assert !isundefined(bundle_tag) "request launched from reset values";
+      switch bundle_kind
+      case HUB:
+        execute(bundle_tag, false);
+        response_tag := bundle_tag;
+        acknowledge := !acknowledge;
+      case LIBRARY:
+        execute(bundle_tag, true);
+        response_tag := bundle_tag;
+        acknowledge := !acknowledge;
+      case PORT:
+        assert access[bundle_tag].issued & !access[bundle_tag].dead "stale access sent to a port";
+        video := VIDEO_HOLD;
+        video_tag := bundle_tag;
+      end;
+    elsif video = VIDEO_HOLD & !link_busy & !ports_reset then
+      access[video_tag].launched := true;
+      hub_request.valid := true;
+      hub_request.tag := video_tag;
+      link_busy := true;
+      video := VIDEO_LINK;
+    end;
+  end;
+  if !in_reset(ahb_in_video) then
+    request_second := request_first;
+    request_first := request;
+  end;
+
+  for i := SIDEBAND_HOPS to 2 by -1 do
+    sideband[i] := sideband[i-1];
+  end;
+  sideband[1] := in_reset(hub_sync);
+  if port_reset() then
+    erase_executed();
+    erase_due := false;
+  end;
+
+  step_sync(hub_sync, video_pin_low);
+  step_sync(ahb_in_video, ahb_pin_low);
+  if in_reset(ahb_in_video) then
+    clear_video_half();
+  end;
+  if in_reset(hub_sync) then
+    clear_message(hub_request);
+    link_busy := false;
   end;
 end;
 

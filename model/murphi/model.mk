@@ -19,7 +19,8 @@ MODEL_LIMIT   := 300
 MODEL_RUNS := hub_link hub_link_whole_packet hub_link_ungranted_far \
               hub_link_insert hub_link_single_return \
               bridge bridge_extra_hop bridge_hub_release bridge_late_ports \
-              bridge_own_reset_only bridge_error_no_effect bridge_short_ahb_reset
+              bridge_own_reset_only bridge_error_no_effect bridge_short_ahb_reset \
+              bridge_ack_window bridge_ack_window_flag
 
 hub_link_MODEL                := hub_link
 hub_link_SET                  :=
@@ -68,6 +69,14 @@ bridge_error_no_effect_EXPECT := ERROR response to a library write that took eff
 bridge_short_ahb_reset_MODEL  := bridge
 bridge_short_ahb_reset_SET    := AHB_RESET_AHB=1 AHB_RESET_VIDEO=1
 bridge_short_ahb_reset_EXPECT := register response that no access waits for
+
+bridge_ack_window_MODEL       := bridge
+bridge_ack_window_SET         := ACK_WINDOW=true FLAG_RESTARTS_IN_RESET=true ERROR_MAY_WRITE_LIBRARY=false
+bridge_ack_window_EXPECT      := pass
+
+bridge_ack_window_flag_MODEL  := bridge
+bridge_ack_window_flag_SET    := ACK_WINDOW=true
+bridge_ack_window_flag_EXPECT := ERROR response to a register write that took effect
 
 # ---- Rules -----------------------------------------------------------------
 
