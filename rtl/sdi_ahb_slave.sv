@@ -30,19 +30,17 @@ module sdi_ahb_slave (
 );
 
   // Data-phase cycles that a transfer waits for the video side to leave
-  // reset, and that an acknowledge sent just before a video reset needs to
-  // cross. Both cover the two synchronizer stages and one cycle of doubt.
-  localparam logic [1:0] READY_WAIT_LAST = 2'd2;
-  localparam logic [1:0] ACK_FLIGHT_LAST = 2'd3;
+  // reset. The flag lags the pin by four clk_ahb edges, and a transfer
+  // sampled in the first cycle after rst_video_n rises must be served.
+  localparam logic [1:0] READY_WAIT_LAST = 2'd3;
 
   logic       transfer;
   logic       mapped;
   logic       refused;
   logic       check_q;
   logic       wait_q;
-  logic [1:0] count_q;
+  logic [1:0] ready_wait_q;
   logic       check_give_up;
-  logic       wait_give_up;
   logic       error_first;
   logic       rdata_gated_clk;
 
@@ -56,30 +54,24 @@ module sdi_ahb_slave (
   assign address_capture = transfer & ~refused;
 
   // ---- Data phase ----------------------------------------------------------
-  // A transfer sampled just after rst_video_n rises waits until the
-  // synchronized flag agrees. Once a transfer has been passed on, a video
-  // reset ends it with ERROR only if no acknowledge arrives within the
-  // crossing time, counted from the first sight of the reset.
+  // A transfer already passed on ends with ERROR as soon as the flag shows a
+  // video reset. The reset has by then cleared the AHB half of the bridge,
+  // so no acknowledge can complete it.
   assign access_start = check_q & video_ready;
 
-  assign check_give_up = check_q & ~video_ready & (count_q == READY_WAIT_LAST);
-  assign wait_give_up  = wait_q & ~access_done & (count_q == ACK_FLIGHT_LAST);
+  assign check_give_up = check_q & ~video_ready & (ready_wait_q == READY_WAIT_LAST);
 
-  assign error_first = check_give_up | wait_give_up | (transfer & refused);
+  assign error_first = check_give_up | (wait_q & ~video_ready) | (transfer & refused);
 
   always_ff @(posedge clk_ahb or negedge reset_n) begin
     if (!reset_n) begin
-      check_q <= 1'b0;
-      wait_q  <= 1'b0;
-      count_q <= 2'd0;
+      check_q      <= 1'b0;
+      wait_q       <= 1'b0;
+      ready_wait_q <= 2'd0;
     end else begin
-      check_q <= address_capture | (check_q & ~video_ready & ~check_give_up);
-      wait_q  <= access_start | (wait_q & ~access_done & ~wait_give_up);
-      if ((check_q & ~video_ready) | (wait_q & (~video_ready | (count_q != 2'd0)))) begin
-        count_q <= count_q + 2'd1;
-      end else begin
-        count_q <= 2'd0;
-      end
+      check_q      <= address_capture | (check_q & ~video_ready & ~check_give_up);
+      wait_q       <= access_start | (wait_q & video_ready & ~access_done);
+      ready_wait_q <= check_q ? ready_wait_q + 2'd1 : 2'd0;
     end
   end
 

@@ -7,7 +7,7 @@ module sdi_cdc_bridge (
 
   // ---- AHB half ------------------------------------------------------------
   input  logic        clk_ahb,
-  input  logic        ahb_reset_n,
+  input  logic        ahb_side_reset_n,
   input  logic        address_capture,
   // The slave has decoded bit 15, and bits 1:0 address bytes of a word
   /* verilator lint_off UNUSEDSIGNAL */
@@ -21,8 +21,7 @@ module sdi_cdc_bridge (
 
   // ---- Video half ----------------------------------------------------------
   input  logic        clk_video,
-  input  logic        video_reset_n,
-  input  logic        ahb_reset_video_n,
+  input  logic        video_side_reset_n,
   output logic        reg_valid,
   output logic        lib_valid,
   output logic        port_valid,
@@ -71,7 +70,6 @@ module sdi_cdc_bridge (
   logic [31:0]  ack_rdata;
   logic         local_gated_clk;
   logic         ack_gated_clk;
-  logic         state_reset_n;
   logic         ack_event;
 
   // ==========================================================================
@@ -109,13 +107,13 @@ module sdi_cdc_bridge (
   // ---- Toggles -------------------------------------------------------------
   sdi_sync u_ack_sync (
     .clk      (clk_ahb),
-    .reset_n  (ahb_reset_n),
+    .reset_n  (ahb_side_reset_n),
     .async_in (ack_toggle),
     .sync_out (ack_synced)
   );
 
-  always_ff @(posedge clk_ahb or negedge ahb_reset_n) begin
-    if (!ahb_reset_n) begin
+  always_ff @(posedge clk_ahb or negedge ahb_side_reset_n) begin
+    if (!ahb_side_reset_n) begin
       request_toggle <= 1'b0;
       ack_seen       <= 1'b0;
     end else begin
@@ -131,29 +129,16 @@ module sdi_cdc_bridge (
   // Video half
   // ==========================================================================
 
-  // Only an AHB reset clears the toggles. A video reset clears the sequencer
-  // and absorbs any request that arrives while it lasts, so a transfer is
-  // either done and acknowledged or never done, and nothing replays.
-  assign state_reset_n = video_reset_n & ahb_reset_video_n;
-
+  // Each half is cleared by both resets, each taken into its own clock, so
+  // the toggles of the two halves never drift apart.
   sdi_sync u_request_sync (
     .clk      (clk_video),
-    .reset_n  (ahb_reset_video_n),
+    .reset_n  (video_side_reset_n),
     .async_in (request_toggle),
     .sync_out (request_synced)
   );
 
   assign request_new = (video_state == VIDEO_IDLE) & (request_synced ^ request_seen);
-
-  always_ff @(posedge clk_video or negedge ahb_reset_video_n) begin
-    if (!ahb_reset_video_n) begin
-      request_seen <= 1'b0;
-      ack_toggle   <= 1'b0;
-    end else begin
-      request_seen <= video_reset_n ? request_seen ^ request_new : request_synced;
-      ack_toggle   <= ack_toggle ^ ack_event;
-    end
-  end
 
   // ---- Local copy of the bundle --------------------------------------------
   sdi_clock_gate u_local_gate (
@@ -198,14 +183,15 @@ module sdi_cdc_bridge (
     endcase
   end
 
-  // A library write is acknowledged at the edge that writes the SRAM, since
-  // the library keeps its contents through a video reset.
+  // A library write is acknowledged at the edge that writes the SRAM
   assign ack_event = ((video_state == VIDEO_WAIT) & response_valid)
                    | (lib_valid & local_write);
 
-  always_ff @(posedge clk_video or negedge state_reset_n) begin
-    if (!state_reset_n) begin
-      video_state <= VIDEO_IDLE;
+  always_ff @(posedge clk_video or negedge video_side_reset_n) begin
+    if (!video_side_reset_n) begin
+      video_state  <= VIDEO_IDLE;
+      request_seen <= 1'b0;
+      ack_toggle   <= 1'b0;
     end else begin
       case (video_state)
         VIDEO_IDLE: begin
@@ -226,6 +212,8 @@ module sdi_cdc_bridge (
           end
         end
       endcase
+      request_seen <= request_seen ^ request_new;
+      ack_toggle   <= ack_toggle ^ ack_event;
     end
   end
 

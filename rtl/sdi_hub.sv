@@ -55,14 +55,13 @@ module sdi_hub
 );
 
   // ---- Resets --------------------------------------------------------------
-  // The bridge also reads the synchronized video reset as a level, to absorb
-  // requests that arrive while it lasts.
-  /* verilator lint_off SYNCASYNCNET */
   logic video_reset_n;
-  /* verilator lint_on SYNCASYNCNET */
-  logic video_in_reset_ahb;
+  logic video_reset_ahb_n;
+  logic video_ready_ahb;
   logic ahb_reset_video_n;
   logic ahb_reset_n;
+  logic ahb_side_reset_n;
+  logic video_side_reset_n;
 
   // ---- AHB side ------------------------------------------------------------
   logic        address_capture;
@@ -137,13 +136,20 @@ module sdi_hub
     .reset_out_n (video_reset_n)
   );
 
-  // The AHB side reads the video reset state as a synchronized level, in
-  // both directions, because its decisions are ordinary clk_ahb logic.
+  sdi_reset_sync u_video_reset_ahb (
+    .clk         (clk_ahb),
+    .test_mode   (test_mode),
+    .reset_in_n  (rst_video_n),
+    .reset_out_n (video_reset_ahb_n)
+  );
+
+  // The slave decides on a copy of the video reset that is synchronous in
+  // both directions and leaves reset after the AHB half of the bridge.
   sdi_sync u_video_flag_ahb (
     .clk      (clk_ahb),
     .reset_n  (ahb_reset_n),
-    .async_in (~rst_video_n),
-    .sync_out (video_in_reset_ahb)
+    .async_in (video_reset_ahb_n),
+    .sync_out (video_ready_ahb)
   );
 
   sdi_reset_sync u_ahb_reset_video (
@@ -154,8 +160,10 @@ module sdi_hub
   );
 
   // HRESETn is released synchronously by the fabric, so it resets the slave
-  // and the AHB half of the bridge directly.
-  assign ahb_reset_n = ahb_hresetn | test_mode;
+  // directly. Each half of the bridge is also cleared by the other reset.
+  assign ahb_reset_n        = ahb_hresetn | test_mode;
+  assign ahb_side_reset_n   = ahb_reset_n & video_reset_ahb_n;
+  assign video_side_reset_n = video_reset_n & ahb_reset_video_n;
 
   // ==========================================================================
   // AHB slave and bridge
@@ -173,7 +181,7 @@ module sdi_hub
     .hrdata          (ahb_hrdata),
     .hreadyout       (ahb_hreadyout),
     .hresp           (ahb_hresp),
-    .video_ready     (~video_in_reset_ahb),
+    .video_ready     (video_ready_ahb),
     .address_capture (address_capture),
     .access_start    (access_start),
     .access_done     (access_done),
@@ -183,7 +191,7 @@ module sdi_hub
   sdi_cdc_bridge u_bridge (
     .test_mode          (test_mode),
     .clk_ahb            (clk_ahb),
-    .ahb_reset_n        (ahb_reset_n),
+    .ahb_side_reset_n   (ahb_side_reset_n),
     .address_capture    (address_capture),
     .haddr              (ahb_haddr),
     .hwrite             (ahb_hwrite),
@@ -192,8 +200,7 @@ module sdi_hub
     .access_done        (access_done),
     .access_rdata       (access_rdata),
     .clk_video          (clk_video),
-    .video_reset_n      (video_reset_n),
-    .ahb_reset_video_n  (ahb_reset_video_n),
+    .video_side_reset_n (video_side_reset_n),
     .reg_valid          (reg_valid),
     .lib_valid          (lib_valid),
     .port_valid         (port_valid),
