@@ -170,9 +170,12 @@ module sdi_extract (
 
   // ---- Header fields ---------------------------------------------------------
   // DID, SDID and DC are read from the parser, and the line number from the
-  // line checker, when the header words are queued. Both hold them for at
-  // least two cycles after the last header word: the next packet's DID comes
-  // four words after CS, and the next line number five words after EAV.
+  // line checker, when the header words are queued, so they are not copied.
+  // Every step from CS or from a cutting TRS to header 0 takes a fixed number
+  // of cycles, and header 0 is queued one cycle before the next packet's DID
+  // reaches the parser's output and, for a VANC packet cut by EAV, one cycle
+  // before the new line number reaches the checker's output. Any added stage
+  // on this path must keep that order.
   logic [1:0]       span_meta;
   logic [1:0][7:0]  span_base;
   logic [1:0]       head_bad;
