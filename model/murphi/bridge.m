@@ -21,16 +21,11 @@ const
   -- the hub.
   BRIDGE_WAITS_FOR_PORTS : true;
 
-  -- The scheme of the hub RTL instead: only the AHB reset clears the
-  -- toggles, a video reset absorbs requests, and the slave waits a fixed
-  -- number of clk_ahb cycles for an acknowledge in flight before ERROR.
-  ACK_WINDOW        : false;
+  -- The slave decides on a copy of the AHB half's video reset, two clk_ahb
+  -- stages later, which restarts as in reset after an AHB reset. With false
+  -- it restarts as out of reset.
+  FLAG_RESTARTS_IN_RESET : true;
   READY_WAIT        : 2;      -- cycles a new transfer waits for the flag
-  ACK_FLIGHT        : 3;      -- cycles a waiting transfer waits for an ack
-
-  -- The AHB side's copy of the video reset level restarts as "in reset"
-  -- after an AHB reset. With false it restarts as "out of reset".
-  FLAG_RESTARTS_IN_RESET : false;
 
   -- An access that meets a video reset ends with ERROR, and a library write
   -- may already have taken effect. With false ERROR must mean no effect.
@@ -42,7 +37,7 @@ type
   tag_t      : 0..1;
   kind_t     : enum { HUB, LIBRARY, PORT };
   slave_t    : enum { SLAVE_IDLE, SLAVE_CHECK, SLAVE_WAIT, SLAVE_ERROR1, SLAVE_ERROR2 };
-  video_t    : enum { VIDEO_IDLE, VIDEO_HOLD, VIDEO_LINK };
+  video_t    : enum { VIDEO_IDLE, VIDEO_LINK };
 
   -- Reset synchronizer, asserted at once and released by two stages
   sync_t : record
@@ -93,6 +88,7 @@ var
   request         : boolean;
   ack_first       : boolean;
   ack_second      : boolean;
+  ack_seen        : boolean;
   bundle_kind     : kind_t;
   bundle_tag      : tag_t;
   next_tag        : tag_t;
@@ -112,13 +108,10 @@ var
   far_response    : message_t;
   near_response   : message_t;
 
-  -- Acknowledge window scheme
-  ack_seen        : boolean;
-  request_seen    : boolean;
-  slave_count     : 0..7;
-  flag_first      : boolean;     -- rst_video_n level into clk_ahb
+  -- Video reset flag of the slave
+  slave_count     : 0..READY_WAIT;
+  flag_first      : boolean;
   flag_second     : boolean;
-  link_busy       : boolean;
 
   -- Checker state per access tag, and a video reset that has not yet
   -- reached the far port
@@ -177,22 +170,14 @@ begin
   ack_first := false;
   ack_second := false;
   ack_seen := false;
-  flag_first := FLAG_RESTARTS_IN_RESET;
-  flag_second := FLAG_RESTARTS_IN_RESET;
-end;
-
-procedure clear_video_state();
-begin
-  video := VIDEO_IDLE;
-  undefine video_tag;
 end;
 
 procedure clear_video_half();
 begin
-  clear_video_state();
+  video := VIDEO_IDLE;
+  undefine video_tag;
   request_first := false;
   request_second := false;
-  request_seen := false;
   acknowledge := false;
   undefine response_tag;
 end;
@@ -204,6 +189,12 @@ begin
   undefine slave_kind;
   slave_met_reset := false;
   slave_count := 0;
+end;
+
+procedure restart_flag();
+begin
+  flag_first := FLAG_RESTARTS_IN_RESET;
+  flag_second := FLAG_RESTARTS_IN_RESET;
 end;
 
 -- An access that the video side has not taken into the link is void once
@@ -277,7 +268,7 @@ begin
   undefine bundle_tag;
   next_tag := 0;
   clear_video_half();
-  link_busy := false;
+  restart_flag();
   erase_due := false;
   for i := 1 to SIDEBAND_HOPS do
     sideband[i] := true;
@@ -333,6 +324,7 @@ begin
   ahb_to_video := true;
   clear_slave();
   clear_ahb_half();
+  restart_flag();
   void_waiting_access();
 end;
 
@@ -357,12 +349,7 @@ begin
   hold_sync(hub_sync);
   sideband[1] := true;
   clear_message(hub_request);
-  link_busy := false;
-  if ACK_WINDOW then
-    clear_video_state();
-  else
-    clear_video_half();
-  end;
+  clear_video_half();
 end;
 
 rule "video reset reaches clk_ahb"
@@ -371,10 +358,10 @@ rule "video reset reaches clk_ahb"
 begin
   video_to_ahb := false;
   hold_sync(video_in_ahb);
-  if CROSS_RESET & !ACK_WINDOW then
+  if CROSS_RESET then
     clear_ahb_half();
   end;
-  if slave = SLAVE_WAIT then
+  if slave = SLAVE_WAIT | slave = SLAVE_CHECK then
     slave_met_reset := true;
   end;
 end;
@@ -398,11 +385,12 @@ end;
 
 ruleset start : boolean; kind : kind_t do
 rule "clk_ahb"
-  !ACK_WINDOW & video_since_ahb >= 1 & !video_to_ahb & (start | kind = HUB)
+  video_since_ahb >= 1 & !video_to_ahb & (start | kind = HUB)
 ==>
 var
-  ack_seen      : boolean;
+  done          : boolean;
   was_reset     : boolean;
+  ready         : boolean;
 begin
   video_since_ahb := 0;
   was_reset := ahb_half_reset();
@@ -414,23 +402,27 @@ begin
     ahb_low_ahb := ahb_low_ahb + 1;
   end;
 
-  -- Acknowledge synchronizer, and what the slave makes of it
-  ack_seen := ack_second;
+  -- Acknowledge synchronizer and edge detector
+  done := ack_second != ack_seen;
   if !was_reset then
-    if ack_first != ack_second then
-      assert slave = SLAVE_WAIT & request != ack_second "acknowledge that no access waits for";
+    if done then
+      assert slave = SLAVE_WAIT "acknowledge that no access waits for";
     end;
+    ack_seen := ack_second;
     ack_second := ack_first;
     ack_first := acknowledge;
   end;
 
   -- Slave
   if !ahb_pin_low then
+    ready := !flag_second;
     switch slave
     case SLAVE_IDLE:
       if start then
         slave_tag := next_tag;
+        slave_kind := kind;
         slave_met_reset := false;
+        slave_count := 0;
         next_tag := 1 - next_tag;
         access[slave_tag].issued := true;
         access[slave_tag].executed := false;
@@ -438,23 +430,27 @@ begin
         access[slave_tag].dead := false;
         access[slave_tag].launched := false;
         access[slave_tag].erased := false;
-        if in_reset(video_in_ahb) then
-          respond_error();
-        else
-          assert request = ack_seen "bridge launched with an access in flight";
-          assert (request_first = request & request_second = request & video = VIDEO_IDLE)
-                 | video_half_reset()
-            "bundle rewritten while the video side may sample it";
-          bundle_kind := kind;
-          bundle_tag := slave_tag;
-          request := !request;
-          slave := SLAVE_WAIT;
-        end;
+        slave := SLAVE_CHECK;
+      end;
+    case SLAVE_CHECK:
+      if ready then
+        assert request = ack_second "bridge launched with an access in flight";
+        assert (request_first = request & request_second = request & video = VIDEO_IDLE)
+               | video_half_reset() | video_to_video
+          "bundle rewritten while the video side may sample it";
+        bundle_kind := slave_kind;
+        bundle_tag := slave_tag;
+        request := !request;
+        slave := SLAVE_WAIT;
+      elsif slave_count = READY_WAIT then
+        respond_error();
+      else
+        slave_count := slave_count + 1;
       end;
     case SLAVE_WAIT:
-      if in_reset(video_in_ahb) then
+      if !ready then
         respond_error();
-      elsif ack_seen = request then
+      elsif done then
         assert !slave_met_reset "access that met a video reset ends with OKAY";
         assert response_tag = slave_tag "response of another access";
         clear_slave();
@@ -464,6 +460,8 @@ begin
     case SLAVE_ERROR2:
       clear_slave();
     end;
+    flag_second := flag_first;
+    flag_first := in_reset(video_in_ahb);
   end;
 
   step_sync(video_in_ahb, video_pin_low);
@@ -476,7 +474,7 @@ end;
 -- ---- clk_video edge --------------------------------------------------------
 
 rule "clk_video"
-  !ACK_WINDOW & video_since_ahb < 2 & !video_to_video & !ahb_to_video
+  video_since_ahb < 2 & !video_to_video & !ahb_to_video
 ==>
 var
   was_reset     : boolean;
@@ -567,188 +565,6 @@ begin
   end;
 end;
 
--- ---- Acknowledge window scheme ---------------------------------------------
-
-ruleset start : boolean; kind : kind_t do
-rule "clk_ahb window"
-  ACK_WINDOW & video_since_ahb >= 1 & !video_to_ahb & (start | kind = HUB)
-==>
-var
-  done          : boolean;
-  ready         : boolean;
-begin
-  video_since_ahb := 0;
-  if video_pin_low & video_low_ahb < VIDEO_RESET_AHB then
-    video_low_ahb := video_low_ahb + 1;
-  end;
-  if ahb_pin_low & ahb_low_ahb < AHB_RESET_AHB then
-    ahb_low_ahb := ahb_low_ahb + 1;
-  end;
-
-  if !ahb_pin_low then
-    done := ack_second != ack_seen;
-    ready := !flag_second;
-    -- The slave takes an acknowledge only while it waits, as the RTL does
-
-    switch slave
-    case SLAVE_IDLE:
-      if start then
-        slave_tag := next_tag;
-        next_tag := 1 - next_tag;
-        access[slave_tag].issued := true;
-        access[slave_tag].executed := false;
-        access[slave_tag].library := false;
-        access[slave_tag].dead := false;
-        access[slave_tag].launched := false;
-        access[slave_tag].erased := false;
-        slave_kind := kind;
-        slave := SLAVE_CHECK;
-        slave_count := 0;
-      end;
-    case SLAVE_CHECK:
-      if ready then
-        bundle_kind := slave_kind;
-        bundle_tag := slave_tag;
-        request := !request;
-        slave := SLAVE_WAIT;
-        slave_count := 0;
-      elsif slave_count = READY_WAIT then
-        respond_error();
-      else
-        slave_count := slave_count + 1;
-      end;
-    case SLAVE_WAIT:
-      if done then
-        assert response_tag = slave_tag "response of another access";
-        clear_slave();
-      elsif slave_count = ACK_FLIGHT then
-        respond_error();
-      elsif !ready | slave_count != 0 then
-        slave_count := slave_count + 1;
-      end;
-    case SLAVE_ERROR1:
-      slave := SLAVE_ERROR2;
-    case SLAVE_ERROR2:
-      clear_slave();
-    end;
-
-    ack_seen := ack_second;
-    ack_second := ack_first;
-    ack_first := acknowledge;
-    flag_second := flag_first;
-    flag_first := video_pin_low;
-  end;
-
-  step_sync(video_in_ahb, video_pin_low);
-end;
-end;
-
-rule "clk_video window"
-  ACK_WINDOW & video_since_ahb < 2 & !video_to_video & !ahb_to_video
-==>
-var
-  state_reset   : boolean;
-  ports_reset   : boolean;
-  hub_response  : message_t;
-begin
-  video_since_ahb := video_since_ahb + 1;
-  state_reset := in_reset(hub_sync) | in_reset(ahb_in_video);
-  ports_reset := port_reset();
-  hub_response := near_response;
-
-  if video_pin_low & video_low_video < VIDEO_RESET_VIDEO then
-    video_low_video := video_low_video + 1;
-  end;
-  if ahb_pin_low & ahb_low_video < AHB_RESET_VIDEO then
-    ahb_low_video := ahb_low_video + 1;
-  end;
-
-  -- Far port and the near node's forwarding registers
-  if ports_reset then
-    clear_message(near_request);
-    clear_message(far_response);
-    clear_message(near_response);
-  else
-    near_response := far_response;
-    clear_message(far_response);
-    if near_request.valid then
-      execute(near_request.tag, false);
-      far_response := near_request;
-    end;
-    near_request := hub_request;
-  end;
-  if hub_request.valid then
-    assert !ports_reset "register request sent into a partition in reset";
-  end;
-
-  -- Request in flight on the link, cleared by the video reset only
-  clear_message(hub_request);
-  if !in_reset(hub_sync) & hub_response.valid then
-    link_busy := false;
-  end;
-
-  -- Video half
-  if in_reset(ahb_in_video) then
-    clear_video_half();
-  elsif in_reset(hub_sync) then
-    clear_video_state();
-    request_seen := request_second;
-  else
-    if video = VIDEO_LINK & hub_response.valid then
-      assert hub_response.tag = video_tag "register response of another access";
-      response_tag := video_tag;
-      acknowledge := !acknowledge;
-      clear_video_state();
-    elsif video = VIDEO_IDLE & request_second != request_seen then
-      request_seen := request_second;
-      assert !isundefined(bundle_tag) "request launched from reset values";
-      switch bundle_kind
-      case HUB:
-        execute(bundle_tag, false);
-        response_tag := bundle_tag;
-        acknowledge := !acknowledge;
-      case LIBRARY:
-        execute(bundle_tag, true);
-        response_tag := bundle_tag;
-        acknowledge := !acknowledge;
-      case PORT:
-        assert access[bundle_tag].issued & !access[bundle_tag].dead "stale access sent to a port";
-        video := VIDEO_HOLD;
-        video_tag := bundle_tag;
-      end;
-    elsif video = VIDEO_HOLD & !link_busy & !ports_reset then
-      access[video_tag].launched := true;
-      hub_request.valid := true;
-      hub_request.tag := video_tag;
-      link_busy := true;
-      video := VIDEO_LINK;
-    end;
-  end;
-  if !in_reset(ahb_in_video) then
-    request_second := request_first;
-    request_first := request;
-  end;
-
-  for i := SIDEBAND_HOPS to 2 by -1 do
-    sideband[i] := sideband[i-1];
-  end;
-  sideband[1] := in_reset(hub_sync);
-  if port_reset() then
-    erase_executed();
-    erase_due := false;
-  end;
-
-  step_sync(hub_sync, video_pin_low);
-  step_sync(ahb_in_video, ahb_pin_low);
-  if in_reset(ahb_in_video) then
-    clear_video_half();
-  end;
-  if in_reset(hub_sync) then
-    clear_message(hub_request);
-    link_busy := false;
-  end;
-end;
-
 -- ---- Deadlock --------------------------------------------------------------
 
 -- Once the reset pulses are spent, every transfer must end.
@@ -760,8 +576,9 @@ liveness "every transfer ends"
 cover "far-port access on the link"
   video = VIDEO_LINK & far_response.valid;
 
-cover "transfer launched while the video half is still in reset"
-  slave = SLAVE_WAIT & video_half_reset() & !video_pin_low & !ahb_pin_low;
+cover "transfer waits while the video half is still in reset"
+  (slave = SLAVE_CHECK | slave = SLAVE_WAIT) & video_half_reset()
+  & !video_pin_low & !ahb_pin_low;
 
 cover "ERROR after the video side executed the access"
   slave = SLAVE_ERROR1 & access[slave_tag].executed;

@@ -20,7 +20,7 @@ MODEL_RUNS := hub_link hub_link_whole_packet hub_link_ungranted_far \
               hub_link_insert hub_link_single_return \
               bridge bridge_extra_hop bridge_hub_release bridge_late_ports \
               bridge_own_reset_only bridge_error_no_effect bridge_short_ahb_reset \
-              bridge_ack_window bridge_ack_window_flag
+              bridge_flag_restart
 
 hub_link_MODEL                := hub_link
 hub_link_SET                  :=
@@ -47,7 +47,7 @@ bridge_SET                    :=
 bridge_EXPECT                 := pass
 
 bridge_extra_hop_MODEL        := bridge
-bridge_extra_hop_SET          := SIDEBAND_HOPS=4
+bridge_extra_hop_SET          := SIDEBAND_HOPS=6
 bridge_extra_hop_EXPECT       := pass
 
 bridge_hub_release_MODEL      := bridge
@@ -55,7 +55,7 @@ bridge_hub_release_SET        := BRIDGE_WAITS_FOR_PORTS=false
 bridge_hub_release_EXPECT     := pass
 
 bridge_late_ports_MODEL       := bridge
-bridge_late_ports_SET         := BRIDGE_WAITS_FOR_PORTS=false SIDEBAND_HOPS=4
+bridge_late_ports_SET         := BRIDGE_WAITS_FOR_PORTS=false SIDEBAND_HOPS=6
 bridge_late_ports_EXPECT      := register request sent into a partition in reset
 
 bridge_own_reset_only_MODEL   := bridge
@@ -70,13 +70,9 @@ bridge_short_ahb_reset_MODEL  := bridge
 bridge_short_ahb_reset_SET    := AHB_RESET_AHB=1 AHB_RESET_VIDEO=1
 bridge_short_ahb_reset_EXPECT := register response that no access waits for
 
-bridge_ack_window_MODEL       := bridge
-bridge_ack_window_SET         := ACK_WINDOW=true FLAG_RESTARTS_IN_RESET=true ERROR_MAY_WRITE_LIBRARY=false
-bridge_ack_window_EXPECT      := pass
-
-bridge_ack_window_flag_MODEL  := bridge
-bridge_ack_window_flag_SET    := ACK_WINDOW=true
-bridge_ack_window_flag_EXPECT := ERROR response to a register write that took effect
+bridge_flag_restart_MODEL     := bridge
+bridge_flag_restart_SET       := FLAG_RESTARTS_IN_RESET=false
+bridge_flag_restart_EXPECT    := bridge launched with an access in flight
 
 # ---- Rules -----------------------------------------------------------------
 
