@@ -192,15 +192,23 @@ module sdi_link_node
 
   assign up_in = hub_west ? lk_e_up_i : lk_w_up_i;
 
+  // Words and credits are taken only from the far port, whose number the
+  // output then restores, so the port fields need no register.
+  logic up_ext_far;
+  logic up_icr_far;
+
+  assign up_ext_far = near & (up_in[UP_EXT_PORT+:2] == far_port);
+  assign up_icr_far = near & (up_in[UP_ICR_PORT+:2] == far_port);
+
   always_ff @(posedge clk_video or posedge reset) begin
     if (reset) begin
       far_ext_valid_q <= 1'b0;
       far_rsp_valid_q <= 1'b0;
       far_icr_valid_q <= 1'b0;
     end else begin
-      far_ext_valid_q <= up_in[UP_EXT_VALID] & near;
+      far_ext_valid_q <= up_in[UP_EXT_VALID] & up_ext_far;
       far_rsp_valid_q <= up_in[UP_RSP_VALID] & near;
-      far_icr_valid_q <= up_in[UP_ICR_VALID] & near;
+      far_icr_valid_q <= up_in[UP_ICR_VALID] & up_icr_far;
     end
   end
 
