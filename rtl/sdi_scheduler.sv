@@ -73,6 +73,8 @@ module sdi_scheduler
 
   // Credits
   logic [3:0][8:0] credit;
+  logic [3:0]      enough;
+  logic [3:0]      deduct;
   logic            credit_enough;
   logic            packet_start;
   logic            port_done;
@@ -130,7 +132,7 @@ module sdi_scheduler
   assign entry_fetches = 10'(({1'b0, entry_length} + {10'd0, entry_start[0]} + 11'd1) >> 1);
 
   // ---- Pass sequence -------------------------------------------------------
-  assign credit_enough = {1'b0, credit[port_index]} >= entry_length;
+  assign credit_enough = enough[port_index];
   assign packet_start  = (state == PASS_PORT) & entry_mask[port_index] & credit_enough;
   assign port_done     = ((state == PASS_PORT) & ~packet_start)
                        | (emit & (word_left == 10'd1));
@@ -187,6 +189,10 @@ module sdi_scheduler
   assign sent_event = emit & (word_left == 10'd1);
 
   // ---- Credits -------------------------------------------------------------
+  // The comparison and the deduction each take a register stage to keep the
+  // port selection out of the credit adders. A port is checked again only
+  // after its packet has been sent and the next entry loaded, by when both
+  // are current. A return in the cycle of a check can only cause a skip.
   for (genvar port = 0; port < 4; port++) begin : g_credit
     logic returned;
     logic taken;
@@ -198,8 +204,12 @@ module sdi_scheduler
     always_ff @(posedge clk_video or negedge reset_n) begin
       if (!reset_n) begin
         credit[port] <= 9'(INS_CREDITS);
+        enough[port] <= 1'b0;
+        deduct[port] <= 1'b0;
       end else begin
-        credit[port] <= credit[port] + {8'd0, returned} - (taken ? entry_length[8:0] : 9'd0);
+        credit[port] <= credit[port] + {8'd0, returned} - (deduct[port] ? entry_length[8:0] : 9'd0);
+        enough[port] <= {1'b0, credit[port]} >= entry_length;
+        deduct[port] <= taken;
       end
     end
   end
