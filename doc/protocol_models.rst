@@ -221,7 +221,7 @@ write whenever the slave is idle.
    Synchronizer     From             Into                Clears
    ================ ================ =================== =========================
    ``hub_sync``     ``rst_video_n``  ``clk_video``       Hub, video half, sideband
-   ``video_in_ahb`` ``rst_video_n``  ``clk_ahb``         AHB half, ERROR decision
+   ``video_in_ahb`` ``rst_video_n``  ``clk_ahb``         AHB half
    ``ahb_in_video`` ``ahb_hresetn``  ``clk_video``       Video half
    ================ ================ =================== =========================
 
@@ -230,6 +230,13 @@ assertion reaches the two clocks in either order, but before the next edge
 of each. ``ahb_hresetn`` clears the slave and the AHB half directly. The
 video half stays in reset until the far ports leave reset, through a copy
 of the sideband delay in the hub (section 5.4).
+
+The slave decides on a flag that follows the output of ``video_in_ahb`` by
+two ``clk_ahb`` stages and restarts as in reset after an AHB reset, as the
+hub RTL does. A transfer waits in a check state until the flag shows the
+video side ready, for at most two cycles before it ends with ERROR. A
+waiting transfer ends with ERROR as soon as the flag shows a video reset,
+and with OKAY on an edge of the synchronized acknowledge.
 
 3.2 Clocks, resets and size
 ---------------------------
@@ -265,13 +272,15 @@ The properties below are checked in every reachable transition.
    register response of another access                     Response tag differs from the request
    register request sent into a partition in reset         The request would be lost
    access that met a video reset ends with OKAY            It must end with ERROR
+   ERROR response to a register write that took effect     Only a video reset that clears the
+                                                           register after the write allows it
    bundle rewritten while the video side may sample it     Bundle stability
    bridge launched with an access in flight                One access in flight
    every transfer ends                                     Liveness, once the reset pulses are spent
    ======================================================= ==========================================
 
-The covers show a far-port access on the link, a transfer started while the
-video half is still in reset, an ERROR after the video side executed the
+The covers show a far-port access on the link, a transfer that waits while
+the video half is still in reset, an ERROR after the video side executed the
 access, a request on its way to the far port during an AHB reset, and a
 response dropped in an AHB reset.
 
@@ -313,7 +322,8 @@ choices, and the RTL should follow them.
    Two ``icr`` returns in one cycle                  Counted per port in the near node and sent one a cycle
                                                      (section 5.2)
    Reset into the other clock                        Asserted at once, released by two stages
-   ERROR decision                                    Taken from ``video_in_ahb`` for new and waiting transfers
+   ERROR decision                                    Taken from a flag two ``clk_ahb`` stages behind the AHB
+                                                     half's reset, restarting as in reset (section 5.6)
    Video half release                                With the far ports, not with the hub (section 5.4)
    Response while the video half is in reset         Dropped
    Link request register                             Cleared by the video reset only, so a request already on
@@ -343,9 +353,10 @@ One port alone deadlocks by the same steps with a single packet longer
 than 16 words. The proposed fix is the cut-through merger of section 2.3, with the
 rule in section 7 changed to "the next beat follows one cycle later at the
 earliest, and ``aud_valid`` stays low within a packet while its next words
-are still on the link". The bench case extracts a packet of DC 255 on
-port 0 alone, then packets of DC 60 on ports 0 and 1 together with
-``aud_ready`` held high, and checks every packet whole and in order.
+are still on the link". The interface specification now states this. The
+bench case extracts a packet of DC 255 on port 0 alone, then packets of
+DC 60 on ports 0 and 1 together with ``aud_ready`` held high, and checks
+every packet whole and in order.
 
 5.2 Two insertion returns in one cycle
 --------------------------------------
@@ -361,8 +372,8 @@ credits. The run ``hub_link_single_return`` finds it in these steps:
 #. The near node sends the far return only, and port 1's credit never
    returns.
 
-The proposed fix is the per-port count of section 2.3, to be added to
-section 9 of the interface specification. The bench case schedules one
+The proposed fix is the per-port count of section 2.3, which section 9 of
+the interface specification now states. The bench case schedules one
 packet to ports 0 and 1 on every line for more than 256 words each, with
 both inserting in the same cycles, and checks that ``SCHED_SKIPPED`` stays
 zero and every packet is inserted.
@@ -380,45 +391,47 @@ by the reset, but the packet library keeps its contents. The run
 #. Two ``clk_video`` edges later the video half writes the library word and
    flips the acknowledge toggle.
 #. ``rst_video_n`` falls before the acknowledge has passed the two
-   ``clk_ahb`` stages.
-#. The slave ends the transfer with ERROR, and the library holds the new
-   word.
+   ``clk_ahb`` stages, and the reset clears the AHB half with the
+   acknowledge in it.
+#. Two ``clk_ahb`` edges later the slave's flag shows the reset, the slave
+   ends the transfer with ERROR, and the library holds the new word.
 
 No bridge can tell these cases apart, so the proposed fix is in the text:
 an access that meets a video reset ends with ERROR, and a library write may
 have taken effect. The bench case writes a library word and drops
 ``rst_video_n`` in each ``clk_video`` cycle from the write's arrival to its
 response, expects ERROR, and after the reset accepts either the old or the
-new word on read-back.
+new word on read-back. The interface specification now states that a
+library write may survive the ERROR.
 
 5.4 Far-port request lost after a video reset
 ---------------------------------------------
 
 The far ports leave reset three cycles after the hub, through the
-sideband. As written, the bridge's video half leaves reset with the hub,
-and a far-port request can enter the link as soon as the AHB side sees the
-video reset released. The model passes with three sideband registers but
-has no cycle to spare. The run ``bridge_late_ports`` adds one register and
-finds these steps:
+sideband. When the bridge's video half leaves reset with the hub, a
+far-port request can enter the link as soon as the slave's flag shows the
+video side ready. The model then holds with up to five sideband registers,
+so its margin is two registers, and it depends on the clock ratio and on
+every reset register in a partition. The run ``bridge_late_ports`` uses six
+and finds these steps:
 
-#. ``rst_video_n`` rises. Two ``clk_ahb`` edges later the AHB side accepts
-   transfers, and two ``clk_video`` edges later the hub leaves reset.
-#. A port register write is accepted in the next ``clk_ahb`` cycle, and the
-   video half sees its request two ``clk_video`` edges later.
+#. ``rst_video_n`` rises. Two ``clk_video`` edges later the hub leaves
+   reset, and four ``clk_ahb`` edges later the slave's flag shows the video
+   side ready.
+#. A port register write is accepted in that cycle and passed on in the
+   next, and the video half sees its request two ``clk_video`` edges later.
 #. The video half puts the request into the hub's link register while the
    far port is still in reset.
 #. The near node drops the request, and the transfer never ends.
 
-The model allows ``clk_ahb`` edges as close as one ``clk_video`` cycle, which
-is faster than 100 MHz, so the real margin is estimated at one cycle, and
-any extra reset register in a partition removes it. The proposed fix keeps the video half, and with it
-STATUS bit 0, in reset until a copy of the sideband delay in the hub has
-passed, so that the far ports are out of reset first. The run
-``bridge_extra_hop`` passes with the fix and one extra register. The bench
-case writes port 0 and port 3 registers in the first ``clk_ahb`` cycle in
-which a video-domain access is accepted after ``rst_video_n`` rises, sweeps
-the ``clk_ahb`` phase over one ``clk_video`` period, and expects OKAY and the
-written value on read-back.
+The proposed fix keeps the video half, and with it STATUS bit 0, in reset
+until a copy of the sideband delay in the hub has passed, so that the far
+ports are out of reset first. The run ``bridge_extra_hop`` passes with the
+fix and six registers. The bench case writes port 0 and port 3 registers in
+the first ``clk_ahb`` cycle in which a video-domain access is accepted after
+``rst_video_n`` rises, sweeps the ``clk_ahb`` phase over one ``clk_video``
+period, and expects OKAY and the written value on read-back. The interface
+specification now states the release order.
 
 5.5 AHB reset against the far-port round trip
 ---------------------------------------------
@@ -430,10 +443,38 @@ next access. With the model's round trip of four cycles, the run
 "register response that no access waits for", and two ``clk_video`` cycles
 low pass. The round trip of a far-port register request must therefore not
 exceed the length of ``ahb_hresetn`` in ``clk_video`` cycles plus the two
-release stages, which is 10 cycles for the specified 8. This bound should
-be stated in section 13 of the interface specification. The bench case
+release stages, which is 10 cycles for the specified 8. The interface
+specification now states this bound. The bench case
 drops ``ahb_hresetn`` for the minimum length in each cycle of a port 0 read
 and checks that the first read after the reset returns its own data.
+
+5.6 Video reset flag after an AHB reset
+---------------------------------------
+
+The slave's copy of the video reset is cleared by ``ahb_hresetn``. If it
+restarts as out of reset, a transfer in the first cycle after an AHB reset
+is passed on while the video side is still in reset. The run
+``bridge_flag_restart`` finds these steps:
+
+#. Both resets are low. ``ahb_hresetn`` rises, then ``rst_video_n``
+   rises, and a hub register write is accepted in the next ``clk_ahb``
+   cycle.
+#. At the next edge the slave passes the write on, because its flag still
+   shows its restart value, and the AHB half, released at that edge, flips
+   the request toggle.
+#. The flag then shows the reset that has just ended, and the slave ends
+   the transfer with ERROR.
+#. The video half leaves reset and sees the flipped toggle, so the write
+   that ended with ERROR is still in flight when the next transfer starts,
+   and it takes effect.
+
+The flag must restart as in reset, so that a transfer waits in the check
+state until the flag has seen the video side. The hub RTL does so. The
+bench case holds ``rst_video_n`` low, releases ``ahb_hresetn``, starts a hub
+register write in the first ``clk_ahb`` cycle, releases ``rst_video_n`` in
+each of the next four ``clk_ahb`` cycles in turn, and checks that the write
+either ends with OKAY and reads back or ends with ERROR and leaves the
+register at its reset value.
 
 6 Runs
 ======
@@ -447,29 +488,32 @@ in which the threads meet the error.
    ============================ ================================== ==================== ========= =======
    Run                          Constants                          Outcome              States    Time, s
    ============================ ================================== ==================== ========= =======
-   ``hub_link``                 none                               pass                 254,080   26.6
-   ``hub_link_whole_packet``    ``CUT_THROUGH=false``              deadlock             2,252     0.1
+   ``hub_link``                 none                               pass                 254,080   27.7
+   ``hub_link_whole_packet``    ``CUT_THROUGH=false``              deadlock             2,158     0.0
    ``hub_link_ungranted_far``   ``COUNT_GRANTED_FAR=false``        far slot granted     130       0.0
                                                                    with an empty
                                                                    far buffer
    ``hub_link_insert``          ``INSERT_CHANNEL=true``            pass                 360       0.0
-   ``hub_link_single_return``   ``INSERT_CHANNEL=true``            near insertion       77        0.0
+   ``hub_link_single_return``   ``INSERT_CHANNEL=true``            near insertion       81        0.0
                                 ``MERGE_RETURNS=false``            credits conserved
-   ``bridge``                   none                               pass                 283,774   0.7
-   ``bridge_extra_hop``         ``SIDEBAND_HOPS=4``                pass                 301,912   0.8
-   ``bridge_hub_release``       ``BRIDGE_WAITS_FOR_PORTS=false``   pass                 285,076   0.8
-   ``bridge_late_ports``        ``BRIDGE_WAITS_FOR_PORTS=false``   request sent into    4,158     0.0
-                                ``SIDEBAND_HOPS=4``                a partition in
+   ``bridge``                   none                               pass                 509,849   2.1
+   ``bridge_extra_hop``         ``SIDEBAND_HOPS=6``                pass                 699,429   3.3
+   ``bridge_hub_release``       ``BRIDGE_WAITS_FOR_PORTS=false``   pass                 508,616   2.3
+   ``bridge_late_ports``        ``BRIDGE_WAITS_FOR_PORTS=false``   request sent into    26,351    0.0
+                                ``SIDEBAND_HOPS=6``                a partition in
                                                                    reset
-   ``bridge_own_reset_only``    ``CROSS_RESET=false``              access executed      8,242     0.0
+   ``bridge_own_reset_only``    ``CROSS_RESET=false``              access executed      36,170    0.0
                                                                    after its master
                                                                    was reset
-   ``bridge_error_no_effect``   ``ERROR_MAY_WRITE_LIBRARY=false``  ERROR response to    6,458     0.0
+   ``bridge_error_no_effect``   ``ERROR_MAY_WRITE_LIBRARY=false``  ERROR response to    44,465    0.1
                                                                    a library write
                                                                    that took effect
-   ``bridge_short_ahb_reset``   ``AHB_RESET_AHB=1``                register response    10,722    0.0
+   ``bridge_short_ahb_reset``   ``AHB_RESET_AHB=1``                register response    37,254    0.1
                                 ``AHB_RESET_VIDEO=1``              that no access
                                                                    waits for
+   ``bridge_flag_restart``      ``FLAG_RESTARTS_IN_RESET=false``   bridge launched      26,023    0.0
+                                                                   with an access in
+                                                                   flight
    ============================ ================================== ==================== ========= =======
 
 Compiling each verifier takes up to 30 s more. The liveness checks of
