@@ -20,7 +20,7 @@ TOP_FILES    := --blackboxed-module sdi_port rtl/sdi_pkg.sv rtl/coua_sdi.sv
 TOP_MACROS   := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
 .PHONY: coua_sdi coua_sdi-synth coua_sdi-floorplan coua_sdi-place coua_sdi-clock \
-        coua_sdi-eco coua_sdi-check coua_sdi-flat coua_sdi-image
+        coua_sdi-eco coua_sdi-check coua_sdi-flat coua_sdi-flat-placed coua_sdi-image
 
 coua_sdi: coua_sdi-place coua_sdi-check
 
@@ -57,9 +57,19 @@ coua_sdi-check: $(TOP_DIR)/3_place.odb
 	TOP_DB=$< $(TOP_OPENROAD) -no_init scripts/check_top_floorplan.tcl
 
 # Flat timing across both levels: each level's netlist and SPEF, the
-# partitions by instance, both modes at the slow and fast corners.
+# partitions by instance, both modes at the slow and fast corners, one
+# session each. coua_sdi-flat-placed times the placed netlists without
+# parasitics, for an early figure.
+TOP_FLAT = status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(1) sta -exit -no_splash scripts/flat_timing.tcl || status=1; \
+	done; done; exit $$status
+
 coua_sdi-flat:
-	sta -exit -no_splash scripts/flat_timing.tcl
+	@$(call TOP_FLAT,)
+
+coua_sdi-flat-placed: $(TOP_DIR)/3_place.odb
+	@$(call TOP_FLAT,TOP_NETLIST=$(TOP_DIR)/3_place.v PORT_NETLIST=$(BUILD)/sdi_port/3_place.v FLAT_NO_SPEF=1)
 
 # The committed layout picture, drawn from the placed database
 coua_sdi-image: $(TOP_DIR)/3_place.odb

@@ -29,15 +29,16 @@ proc microns {value} {
 # ---- Outline ---------------------------------------------------------------
 # From west to east: margin, u_port0, channel, u_port1, hub, u_port2, channel,
 # u_port3, margin. The south channel carries the clock trunk, scan enable and
-# test mode to every partition. The hub region takes the partitions' height
-# and 820 um, so that the placed hub fills about half of its rows.
+# test mode to every partition. The hub region is 880 um wide, so that the
+# gaps beside its SRAMs, the only way north out of their pin channel, are
+# 48 um wide each.
 set port_master [[ord::get_db] findMaster $port_cell]
 set port_w [microns [$port_master getWidth]]
 set port_h [microns [$port_master getHeight]]
 
 set margin_w  [snap 20.0 $site_w]
 set channel_w [snap 20.0 $site_w]
-set hub_w     [snap 820.0 $site_w]
+set hub_w     [snap 880.0 $site_w]
 set south_h   [snap_down 30.0 0.42]
 set north_h   20.0
 

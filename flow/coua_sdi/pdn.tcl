@@ -108,10 +108,51 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 # ---- Library SRAMs ---------------------------------------------------------
 # Their supply pins run south to north on Metal4, parallel to TopMetal1, so
 # Metal5 stripes over the two SRAMs alone join them to the TopMetal1 straps.
-define_pdn_grid -name banks -macro -cells [lindex $macros 0]
-add_pdn_stripe -grid banks -layer Metal5 -width 2.0 -pitch 20.0 -spacing 8.0 -offset 4.0
-add_pdn_connect -grid banks -layers {Metal4 Metal5}
-add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq [lindex $macros 0]} {
+    lappend banks [$inst getName]
+  }
+}
+set banks [lsort $banks]
+set lower_bank [lindex $banks 0]
+set upper_bank [lindex $banks 1]
+
+# The lower bank lies below every bus that crosses the hub, so its stripes
+# alternate on a 20-um pitch over its whole height.
+define_pdn_grid -name lower_bank -macro -instances $lower_bank
+add_pdn_stripe -grid lower_bank -layer Metal5 -width 2.0 -pitch 20.0 -spacing 8.0 -offset 4.0
+add_pdn_connect -grid lower_bank -layers {Metal4 Metal5}
+add_pdn_connect -grid lower_bank -layers {Metal5 TopMetal1}
+
+# The expansion bus and the feedthroughs cross from u_port1 to u_port2 on
+# Metal5, the upper bank's top part included, so its stripes stay below the
+# lowest crossing track. Its VDD! pins cover the bottom 38.8 um and its
+# VDDARRAY! pins start 45.5 um up, which the last stripe reaches.
+set crossing_bottom 1e9
+foreach mterm [[[lindex $ports 1] getMaster] getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "Metal5" && [$box xMin] == 0} {
+        set crossing_bottom [expr {min($crossing_bottom, [microns [$box yMin]])}]
+      }
+    }
+  }
+}
+set crossing_bottom [expr {$crossing_bottom + $port_bottom}]
+set upper_bottom [microns [[[$block findInst $upper_bank] getBBox] yMin]]
+set array_stripe [expr {$crossing_bottom - $upper_bottom - 1.0 - 2.0}]
+if {$array_stripe < 45.5} {
+  error [format "the lowest crossing track at y %.2f leaves no stripe over the upper bank's VDDARRAY! pins" $crossing_bottom]
+}
+define_pdn_grid -name upper_bank -macro -instances $upper_bank
+foreach {net offset} [list VDD 3.0 VSS 13.0 VDD 23.0 VSS 33.0 VDD $array_stripe] {
+  add_pdn_stripe -grid upper_bank -layer Metal5 -width 2.0 -nets $net \
+    -pitch 100.0 -offset $offset -number_of_straps 1
+}
+add_pdn_connect -grid upper_bank -layers {Metal4 Metal5}
+add_pdn_connect -grid upper_bank -layers {Metal5 TopMetal1}
 
 # Keep-outs on TopMetal1 over the partitions stop the top's straps at their
 # edges. They are removed once the grid is built.

@@ -156,9 +156,11 @@ estimate_parasitics -placement
 # ---- Save ------------------------------------------------------------------
 write_db $build_dir/3_place.odb
 write_verilog $build_dir/3_place.v
-report_stage 3_place
 
 # ---- Congestion ------------------------------------------------------------
 # A global route of the saved placement gives the overflow for the run record.
 # Its guides are not kept.
-global_route -allow_congestion -congestion_report_file $build_dir/reports/3_place_congestion.rpt
+file mkdir $build_dir/reports
+global_route -allow_congestion -verbose -congestion_report_file $build_dir/reports/3_place_congestion.rpt
+
+report_stage 3_place
