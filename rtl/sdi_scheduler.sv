@@ -70,6 +70,7 @@ module sdi_scheduler
   logic [9:0]  entry_start;
   logic [9:0]  entry_fetches;
   logic        entry_match;
+  logic        entry_gated_clk;
 
   // Credits
   logic [3:0][8:0] credit;
@@ -110,15 +111,23 @@ module sdi_scheduler
   end
 
   // ---- Entry fields --------------------------------------------------------
+  sdi_clock_gate u_entry_gate (
+    .clk         (clk_video),
+    .enable      (state == PASS_LOAD),
+    .test_enable (test_mode),
+    .gated_clk   (entry_gated_clk)
+  );
+
+  always_ff @(posedge entry_gated_clk) begin
+    entry_enable     <= sched_entry_enable[entry];
+    entry_every_line <= sched_every_line[entry];
+    entry_mask       <= sched_port_mask[entry];
+    entry_line       <= sched_line[entry];
+    entry_length     <= sched_length[entry];
+    entry_start      <= sched_start[entry];
+  end
+
   always_ff @(posedge clk_video) begin
-    if (state == PASS_LOAD) begin
-      entry_enable     <= sched_entry_enable[entry];
-      entry_every_line <= sched_every_line[entry];
-      entry_mask       <= sched_port_mask[entry];
-      entry_line       <= sched_line[entry];
-      entry_length     <= sched_length[entry];
-      entry_start      <= sched_start[entry];
-    end
     if (state == PASS_IDLE) begin
       pass_line <= pending_line;
     end
