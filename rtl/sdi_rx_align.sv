@@ -13,11 +13,11 @@ module sdi_rx_align (
   output logic [1:0]  event_offset_moves
 );
 
-  // An aligned word starts at bit OFFSET of an input word. Its last bit is in
-  // the next input word, except at offset 0, where the whole word is taken
-  // from the later input word. Bit START = (OFFSET == 0) ? 20 : OFFSET of a
-  // two-word window therefore begins the word, so every offset gives the
-  // same latency.
+  // An aligned word starts at bit OFFSET of an input word, so its last bit is
+  // in the next input word. At offset 0 the word is taken from the later of
+  // the two input words rather than the earlier one, so that every offset has
+  // the same latency. The word therefore begins at bit START of the two-word
+  // window, with START = 20 for offset 0 and OFFSET otherwise.
 
   logic [19:0] previous_0;
   logic [19:0] previous_1;
@@ -37,6 +37,7 @@ module sdi_rx_align (
   logic [19:0] aligned;
 
   // ---- Descrambled history ---------------------------------------------------
+  // Bit 0 of the oldest word lies outside every search window.
   always_ff @(posedge clk_video) begin
     previous_0 <= descrambled;
     previous_1 <= previous_0;
