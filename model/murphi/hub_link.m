@@ -14,8 +14,15 @@ const
   -- the whole packet in the reassembly buffer, as fixed beat spacing needs.
   CUT_THROUGH  : true;
 
-  -- The near arbiter counts far slots already granted against the far
-  -- buffer. With false it sees only the buffer count.
+  -- The near node gives far words the output slots that its own reads leave
+  -- free, and reads its own FIFO at most every other cycle while far words
+  -- wait, as the link node RTL does. With false it grants own and far slots
+  -- in turn at read issue.
+  FREE_SLOTS   : true;
+
+  -- With slots granted at read issue, the near arbiter counts far slots
+  -- already granted against the far buffer. With false it sees only the
+  -- buffer count.
   COUNT_GRANTED_FAR : true;
 
   -- Check the insert channel and its credit return instead of the extract
@@ -88,6 +95,7 @@ type
   system_t : record
     node       : array [port_t] of node_t;
     far_buffer : buffer_t;
+    far_capture: link_t;
     far_last   : boolean;
     hub_buffer : array [port_t] of buffer_t;
     hub_credit : credit_t;
@@ -242,6 +250,7 @@ begin
     s.expect[p] := 0;
   end;
   clear_buffer(s.far_buffer);
+  clear_link(s.far_capture);
   s.far_last := false;
   clear_credit(s.hub_credit);
   clear_credit(s.near_credit);
@@ -270,6 +279,7 @@ var
   remaining : array [port_t] of length_t;
   own_ready : array [port_t] of boolean;
   far_ready : boolean;
+  far_busy  : boolean;
   grant     : array [port_t] of slot_kind_t;
   returned  : array [port_t] of 0..2;
   word      : word_t;
@@ -299,8 +309,16 @@ begin
     far_ready := s.far_buffer.count > 0;
   end;
 
+  far_busy := s.far_buffer.count > 0 | s.far_capture.valid;
+
   grant[FAR] := own_ready[FAR] ? SLOT_OWN : SLOT_EMPTY;
-  if own_ready[NEAR] & far_ready then
+  if FREE_SLOTS then
+    if own_ready[NEAR] & (s.node[NEAR].read.kind != SLOT_OWN | !far_busy) then
+      grant[NEAR] := SLOT_OWN;
+    else
+      grant[NEAR] := SLOT_EMPTY;
+    end;
+  elsif own_ready[NEAR] & far_ready then
     grant[NEAR] := s.far_last ? SLOT_OWN : SLOT_FAR;
   elsif own_ready[NEAR] then
     grant[NEAR] := SLOT_OWN;
@@ -309,7 +327,7 @@ begin
   else
     grant[NEAR] := SLOT_EMPTY;
   end;
-  if grant[NEAR] != SLOT_EMPTY then
+  if grant[NEAR] != SLOT_EMPTY & !FREE_SLOTS then
     n.far_last := grant[NEAR] = SLOT_FAR;
   end;
 
@@ -342,13 +360,26 @@ begin
       assert s.far_buffer.count > 0 "far slot granted with an empty far buffer";
       n.node[q].up.word := s.far_buffer.entry[0];
       pop(n.far_buffer);
+    elsif FREE_SLOTS & q = NEAR & s.far_buffer.count > 0 then
+      n.node[q].up.valid := true;
+      n.node[q].up.port := FAR;
+      n.node[q].up.word := s.far_buffer.entry[0];
+      pop(n.far_buffer);
     end;
   end;
 
-  -- Far words into the near node's far buffer
+  -- Far words into the near node's far buffer, through a capture register
+  -- when slots are free slots
+  if FREE_SLOTS then
+    if s.far_capture.valid then
+      push(n.far_buffer, s.far_capture.word);
+    end;
+    n.far_capture := s.node[FAR].up;
+  elsif s.node[FAR].up.valid then
+    push(n.far_buffer, s.node[FAR].up.word);
+  end;
   if s.node[FAR].up.valid then
     assert s.node[FAR].up.port = FAR "far link carries a near word";
-    push(n.far_buffer, s.node[FAR].up.word);
   end;
 
   -- Credit return, hub to near, near to far
@@ -553,7 +584,7 @@ end;
 function chain_holds(x : system_t; p : port_t) : boolean;
 var
   tag    : seq_t;
-  held   : 0..2*CREDITS+4;
+  held   : 0..16;
 begin
   tag := x.expect[p];
   held := 0;
@@ -592,6 +623,11 @@ begin
         tag := next_seq_of(tag);
         held := held + 1;
       end;
+    end;
+    if x.far_capture.valid then
+      if x.far_capture.word.seq != tag then return false; end;
+      tag := next_seq_of(tag);
+      held := held + 1;
     end;
     if x.node[FAR].up.valid then
       if x.node[FAR].up.word.seq != tag then return false; end;
@@ -690,9 +726,9 @@ cover "packet longer than the reassembly buffer in flight"
   | (s.busy & s.hub_buffer[s.serving].count = CREDITS
      & !s.hub_buffer[s.serving].entry[CREDITS-1].last & s.beat.valid);
 
-cover "both ports granted in turn"
+cover "both ports on the link in turn"
   INSERT_CHANNEL
-  | (s.node[NEAR].read.kind = SLOT_FAR & s.node[NEAR].data.kind = SLOT_OWN);
+  | (s.node[NEAR].up.valid & s.node[NEAR].up.port = FAR & s.node[NEAR].data.kind = SLOT_OWN);
 
 cover "far return arrives while a near return waits"
   !INSERT_CHANNEL | (t.far_return & t.pending[NEAR] > 0);

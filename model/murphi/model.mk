@@ -15,8 +15,10 @@ MODEL_LIMIT   := 300
 # Each run is a model, the constants it overrides, and the outcome it must
 # give: pass, or the text of the property that must fail. A variant that
 # leaves its model unchanged fails, so a renamed constant cannot pass quietly.
+# Runs that must fail use one thread, so that the first error found, and its
+# trace, are the shortest and the same on every run.
 
-MODEL_RUNS := hub_link hub_link_whole_packet hub_link_ungranted_far \
+MODEL_RUNS := hub_link hub_link_whole_packet hub_link_slot_grant hub_link_ungranted_far \
               hub_link_insert hub_link_single_return \
               bridge bridge_extra_hop bridge_hub_release bridge_late_ports \
               bridge_own_reset_only bridge_error_no_effect bridge_short_ahb_reset \
@@ -30,8 +32,12 @@ hub_link_whole_packet_MODEL   := hub_link
 hub_link_whole_packet_SET     := CUT_THROUGH=false
 hub_link_whole_packet_EXPECT  := deadlock
 
+hub_link_slot_grant_MODEL     := hub_link
+hub_link_slot_grant_SET       := FREE_SLOTS=false
+hub_link_slot_grant_EXPECT    := pass
+
 hub_link_ungranted_far_MODEL  := hub_link
-hub_link_ungranted_far_SET    := COUNT_GRANTED_FAR=false
+hub_link_ungranted_far_SET    := FREE_SLOTS=false COUNT_GRANTED_FAR=false
 hub_link_ungranted_far_EXPECT := far slot granted with an empty far buffer
 
 hub_link_insert_MODEL         := hub_link
@@ -86,7 +92,7 @@ $(MODEL_BUILD)/$(1).result: $(MODEL_SOURCE)/$($(1)_MODEL).m $(MODEL_SOURCE)/mode
 	cp $$< $(MODEL_BUILD)/$(1).m
 	$(if $($(1)_SET),sed -i $(call model_edit,$($(1)_SET)) $(MODEL_BUILD)/$(1).m)
 	$(if $($(1)_SET),@! cmp -s $$< $(MODEL_BUILD)/$(1).m || { echo "$(1): variant leaves the model unchanged"; exit 1; })
-	cd $(MODEL_BUILD) && $(MODEL_RUMUR) --threads $(MODEL_THREADS) --quiet $(1).m --output $(1).c
+	cd $(MODEL_BUILD) && $(MODEL_RUMUR) --threads $(if $(filter pass,$($(1)_EXPECT)),$(MODEL_THREADS),1) --quiet $(1).m --output $(1).c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
 	@start=$$$$(date +%s%N); \
 	 timeout $(MODEL_LIMIT) $(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1; status=$$$$?; \
