@@ -53,8 +53,8 @@ span that has become complete at each port and ``aud_ready``.
    ======================= ===================================================
    Link node, each port    Credit counter, head span length, read slot,
                            SRAM data slot, ``lk_*_up_o`` register
-   Near node               Far buffer, alternation flag, credit forwarding
-                           register
+   Near node               Far capture register, far buffer, alternation
+                           flag, credit forwarding register
    Hub                     Reassembly buffer per port, ``ecr`` register,
                            merger state, beat register
    Insert channel          Hub insertion credits, ``ins`` registers, FIFO
@@ -87,15 +87,25 @@ fit in the reassembly buffer.
 ------------
 
 A link node issues an SRAM read in cycle t, so the word is valid in cycle
-t + 2 and stands on ``lk_*_up_o`` in cycle t + 3. The near node grants a
-far word in cycle t as well and takes it from the far buffer in cycle
-t + 2, so that its own words and far words reach the output register in the
-order granted and never in the same cycle. The arbiter therefore counts far
-slots already granted against the far buffer. The credit counter is
-decremented when a read is issued. The grant of the near node follows the
-table below. The far node grants its own word whenever it has one.
+t + 2 and stands on ``lk_*_up_o`` in cycle t + 3. The credit counter is
+decremented when a read is issued. The far node reads whenever it has a
+complete span and a credit. The model checks two schemes for the near
+node, selected by ``FREE_SLOTS``.
 
-.. table:: Near node grant in cycle t
+In the free-slot scheme, which the link node RTL uses, a far word passes a
+capture register and then the far buffer. An output slot carries the own
+word whose read was issued two cycles before, and otherwise the head of the
+far buffer. While far words wait in the capture register or the buffer,
+the near node reads its own FIFO at most every other cycle, so far words
+get at least every other slot.
+
+In the slot-grant scheme the near node grants a far word at read issue as
+well and takes it from the far buffer in cycle t + 2, so both kinds reach
+the output register in the order granted. The arbiter then counts far
+slots already granted against the far buffer, and its grant follows the
+table below.
+
+.. table:: Near node grant in cycle t, slot-grant scheme
 
    ============== ============== ============ ==========
    Own word ready Far word ready Last grant   Grant
@@ -109,10 +119,9 @@ table below. The far node grants its own word whenever it has one.
 
 An own word is ready when a complete span is at the head of the FIFO and
 the credit counter is above zero. A far word is ready when the far buffer
-holds more words than far slots already granted. A word from the link is
-written into the far buffer or the reassembly buffer first and is taken out
-one cycle later at the earliest, because the specification states no
-bypass.
+holds more words than far slots already granted. In both schemes a word
+from the link is written into a buffer first and is taken out one cycle
+later at the earliest, because the specification states no bypass.
 
 The merger follows the table below in every cycle. It serves one packet at
 a time and starts a packet as soon as its first word is in the buffer.
@@ -182,7 +191,7 @@ The properties below are checked in every reachable state or transition.
 The covers of the model show that the far buffer fills, that a packet
 longer than the reassembly buffer is in flight, that either port's packet
 is on the audio stream while the other port has no credits, that both
-ports are granted in turn, and that a far return meets a waiting near
+ports are on the link in turn, and that a far return meets a waiting near
 return.
 
 2.5 Left out
@@ -191,8 +200,12 @@ return.
 The second link (ports 2 and 3) is the same as the first and is left out,
 so the round robin runs over two ports. The metadata FIFO is a second
 source of whole packets per port and is folded into the one source, so the
-model does not check the choice between the two FIFOs. Spans marked bad are
-discarded by the link node before the link and do not appear. The register
+model does not check the choice between the two FIFOs. A span is read as
+one word after another, so the link node's wait for the DC of header 0 and
+the credit it refunds for a span marked bad are not modelled, and bad spans
+do not appear. The merger moves words from the reassembly buffer straight
+into the beat register, while the RTL passes them through a packer and
+returns one credit for each word. The register
 request and response fields and the sideband are in the bridge model. The
 beat protocol is modelled at the pins with ``aud_ready`` acting in the
 same cycle, so the skid buffer at the hub's east edge is not modelled.
@@ -310,9 +323,9 @@ choices, and the RTL should follow them.
                                                      the reassembly buffer (section 5.1)
    When extract credits return                       When words leave the reassembly buffer for the beat
                                                      register, so the beat register is outside the 16 words
-   Near node grant timing                            Own and far grants share one slot pipeline, so both
-                                                     reach ``lk_*_up_o`` three cycles after the grant and
-                                                     never collide
+   Near node slots                                   Free slots for far words, with own reads at most every
+                                                     other cycle while far words wait, as the RTL does. The
+                                                     slot-grant scheme also passes
    Credit counter update                             Decremented at read issue, so reads in flight hold
                                                      credits
    Bypasses                                          None. Link words pass through the far buffer and the
@@ -479,39 +492,40 @@ register at its reset value.
 6 Runs
 ======
 
-The runs below were made by the command in section 1 with Rumur 2025.02.02
-and two verifier threads. State counts of failing runs vary with the order
-in which the threads meet the error.
+The runs below were made by the command in section 1 with Rumur 2025.02.02,
+two verifier threads for runs that must pass and one for runs that must
+fail.
 
 .. table:: Model runs
 
    ============================ ================================== ==================== ========= =======
    Run                          Constants                          Outcome              States    Time, s
    ============================ ================================== ==================== ========= =======
-   ``hub_link``                 none                               pass                 254,080   27.7
-   ``hub_link_whole_packet``    ``CUT_THROUGH=false``              deadlock             2,158     0.0
-   ``hub_link_ungranted_far``   ``COUNT_GRANTED_FAR=false``        far slot granted     130       0.0
-                                                                   with an empty
+   ``hub_link``                 none                               pass                 212,928   23.4
+   ``hub_link_whole_packet``    ``CUT_THROUGH=false``              deadlock             1,035     0.0
+   ``hub_link_slot_grant``      ``FREE_SLOTS=false``               pass                 254,080   26.1
+   ``hub_link_ungranted_far``   ``FREE_SLOTS=false``               far slot granted     1,185     0.0
+                                ``COUNT_GRANTED_FAR=false``        with an empty
                                                                    far buffer
    ``hub_link_insert``          ``INSERT_CHANNEL=true``            pass                 360       0.0
-   ``hub_link_single_return``   ``INSERT_CHANNEL=true``            near insertion       81        0.0
+   ``hub_link_single_return``   ``INSERT_CHANNEL=true``            near insertion       77        0.0
                                 ``MERGE_RETURNS=false``            credits conserved
    ``bridge``                   none                               pass                 509,849   2.1
    ``bridge_extra_hop``         ``SIDEBAND_HOPS=6``                pass                 699,429   3.3
-   ``bridge_hub_release``       ``BRIDGE_WAITS_FOR_PORTS=false``   pass                 508,616   2.3
-   ``bridge_late_ports``        ``BRIDGE_WAITS_FOR_PORTS=false``   request sent into    26,351    0.0
+   ``bridge_hub_release``       ``BRIDGE_WAITS_FOR_PORTS=false``   pass                 508,616   2.1
+   ``bridge_late_ports``        ``BRIDGE_WAITS_FOR_PORTS=false``   request sent into    35,812    0.1
                                 ``SIDEBAND_HOPS=6``                a partition in
                                                                    reset
-   ``bridge_own_reset_only``    ``CROSS_RESET=false``              access executed      36,170    0.0
+   ``bridge_own_reset_only``    ``CROSS_RESET=false``              access executed      37,823    0.1
                                                                    after its master
                                                                    was reset
-   ``bridge_error_no_effect``   ``ERROR_MAY_WRITE_LIBRARY=false``  ERROR response to    44,465    0.1
+   ``bridge_error_no_effect``   ``ERROR_MAY_WRITE_LIBRARY=false``  ERROR response to    62,796    0.2
                                                                    a library write
                                                                    that took effect
-   ``bridge_short_ahb_reset``   ``AHB_RESET_AHB=1``                register response    37,254    0.1
+   ``bridge_short_ahb_reset``   ``AHB_RESET_AHB=1``                register response    87,370    0.4
                                 ``AHB_RESET_VIDEO=1``              that no access
                                                                    waits for
-   ``bridge_flag_restart``      ``FLAG_RESTARTS_IN_RESET=false``   bridge launched      26,023    0.0
+   ``bridge_flag_restart``      ``FLAG_RESTARTS_IN_RESET=false``   bridge launched      76,433    0.2
                                                                    with an access in
                                                                    flight
    ============================ ================================== ==================== ========= =======
