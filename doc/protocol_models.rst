@@ -306,7 +306,10 @@ port and ports 2 and 3 are left out since the far port's path is the
 longest, and AHB pipelining, bursts and wait states of other slaves are not
 modelled. Metastability appears only as the order of edges that fall
 together. The bundle's path delay, the collision of the bridge and the
-scheduler on a library bank and the STATUS register are not modelled.
+scheduler on a library bank and the STATUS register are not modelled. The
+hub RTL also holds a far-port request until the response of an earlier one
+has returned. The model leaves this out and relies on the reset length of
+section 5.5 alone, which is the stricter case.
 
 4 Decisions
 ===========
