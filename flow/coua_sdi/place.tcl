@@ -133,8 +133,12 @@ insert_buffer -buffer_cell sg13g2_buf_2 -net test_mode \
   -buffer_name test_mode_buffer -net_name test_mode_buffered
 
 # ---- Electrical repair -----------------------------------------------------
+# test_mode is under case analysis, which repair leaves alone, so its tree to
+# the clock gates and reset synchronizers is built with the pin free.
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # Flops without a reset have their RESET_B tied high. A tie cell serves up
 # to eight neighbours, the fanout limit.
@@ -159,8 +163,9 @@ write_verilog $build_dir/3_place.v
 
 # ---- Congestion ------------------------------------------------------------
 # A global route of the saved placement gives the overflow for the run record.
-# Its guides are not kept.
+# Its guides are not kept, and timing is reported on placement parasitics.
 file mkdir $build_dir/reports
 global_route -allow_congestion -verbose -congestion_report_file $build_dir/reports/3_place_congestion.rpt
+estimate_parasitics -placement
 
 report_stage 3_place
