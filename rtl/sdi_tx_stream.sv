@@ -31,28 +31,23 @@ module sdi_tx_stream #(
   logic [9:0] window3;
   logic       ones1;
   logic       ones2;
-  logic       ones3;
   logic       zero1;
   logic       zero2;
-  logic       zero3;
   logic       adf_here;
 
-  // Word flags are kept beside the window so that the decide stage sees a
-  // TRS or an ADF as an AND of three flops.
+  // TRS and ADF starts are found one word early and registered beside the
+  // window, so that the decide stage takes them straight from flops.
   always_ff @(posedge clk_video) begin
-    window1 <= in_word;
-    window2 <= window1;
-    window3 <= window2;
-    ones1   <= &in_word;
-    ones2   <= ones1;
-    ones3   <= ones2;
-    zero1   <= ~|in_word;
-    zero2   <= zero1;
-    zero3   <= zero2;
+    window1  <= in_word;
+    window2  <= window1;
+    window3  <= window2;
+    ones1    <= &in_word;
+    ones2    <= ones1;
+    zero1    <= ~|in_word;
+    zero2    <= zero1;
+    trs_here <= ones2 & zero1 & ~|in_word;
+    adf_here <= zero2 & ones1 & &in_word;
   end
-
-  assign trs_here = ones3 & zero2 & zero1;
-  assign adf_here = zero3 & ones2 & ones1;
 
   // ---- Filter lookup ---------------------------------------------------------
   logic       header;

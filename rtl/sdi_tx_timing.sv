@@ -113,12 +113,14 @@ module sdi_tx_timing (
 
   // ---- Free space ------------------------------------------------------------
   // HANC opens at EAV+8 and VANC at SAV+4 of a line with V set. The room
-  // counts down to the TRS position that the last line predicts.
+  // counts down to the TRS position that the last line predicts. Both opens
+  // are taken from registers alone, since the room feeds the fit compare in
+  // the same cycle.
   logic        hanc_open_next;
   logic        vanc_open_next;
   logic [11:0] room;
 
-  assign hanc_open_next = ~eav_here & (position == 12'd7);
+  assign hanc_open_next = position == 12'd7;
   assign vanc_open_next = sav_delay[2] & vanc_line;
 
   always_comb begin
