@@ -22,6 +22,12 @@ set_global_routing_layer_adjustment Metal5 0.15
 # and east in the south channel to the partitions' clock pins, which sit at
 # the middle of their south edges. Liberty's fanout limit of 8 binds the tree,
 # so leaves take 8 sinks at most.
+#
+# The tree builder puts the partitions, SRAMs and clock gates on a macro tree
+# of their own and pads the register tree to its latency. The partition's
+# views must come from its clocked stage: an unclocked view's 10 pF clock pin
+# made the macro tree so slow that the padding took 2,930 delay buffers and
+# legalization failed.
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -repair_clock_nets
