@@ -30,6 +30,7 @@ set supply_pin_layer   TopMetal1
 set stack_bottom       120.0
 set stack_top          610.0
 set sram_orientation   {u_fifo_aud MX u_fifo_meta R0 u_fifo_ins MX}
+set read_reach         30.0
 
 set die       [$block getDieArea]
 set core      [$block getCoreArea]
@@ -67,6 +68,38 @@ foreach {unit orientation} $sram_orientation {
   }
 }
 puts "macros: [llength $srams] SRAMs checked"
+
+# Each read data register sits within reach of its SRAM output pin
+set read_registers [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^(.*\.u_sram\.)rd_data\[(\d+)\]} $name -> prefix bit]
+      && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    dict set read_registers $prefix,$bit $inst
+  }
+}
+set reached 0
+foreach sram $srams {
+  set prefix [string range [$sram getName] 0 end-[string length u_sram]]
+  foreach iterm [$sram getITerms] {
+    if {![regexp {^B_DOUT\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+      continue
+    }
+    if {![dict exists $read_registers $prefix,$bit]} {
+      fail "macro: no read data register for [$sram getName]/B_DOUT\[$bit\]"
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set box [[dict get $read_registers $prefix,$bit] getBBox]
+    set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]]
+    if {$distance > $read_reach} {
+      fail [format "macro: read data register of %s/B_DOUT\[%s\] is %.0f um from its pin" [$sram getName] $bit $distance]
+    } else {
+      incr reached
+    }
+  }
+}
+puts "macros: $reached read data registers within $read_reach um of their pins"
 
 # ----------------------------------------------------------------------------
 # Keep-outs

@@ -15,6 +15,68 @@ set block [ord::get_db_block]
 remove_buffers
 
 # ----------------------------------------------------------------------------
+# Read data registers
+# ----------------------------------------------------------------------------
+# The SRAM's clock to output leaves about 1 ns of the cycle, so each read
+# data register stands just outside the keep-out at its output pin, with the
+# gates that feed only its D input. They are fixed through global placement
+# and legalized after.
+proc own_fanin {iterm depth} {
+  set net [$iterm getNet]
+  if {$depth == 0 || $net eq "NULL" || [llength [$net getITerms]] != 2} {
+    return {}
+  }
+  set found {}
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if {[$other isOutputSignal] && ![[$inst getMaster] isBlock]
+        && ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      lappend found $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend found {*}[own_fanin $input [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set pin_side 6.0
+set pinned {}
+set cells [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^(.*\.u_sram\.)rd_data\[(\d+)\]} $name -> prefix bit]
+      && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    dict set cells $prefix,$bit $inst
+  }
+}
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock]} {
+    continue
+  }
+  set prefix [string range [$sram getName] 0 end-[string length u_sram]]
+  set box [$sram getBBox]
+  foreach iterm [$sram getITerms] {
+    if {![regexp {^B_DOUT\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]
+        || ![dict exists $cells $prefix,$bit]} {
+      continue
+    }
+    set flop [dict get $cells $prefix,$bit]
+    lassign [$iterm getAvgXY] found x y
+    set outward [expr {abs($y - [$box yMax]) < abs($y - [$box yMin]) ? 1 : -1}]
+    set y [expr {$y + $outward * [ord::microns_to_dbu $pin_side] - ($outward < 0 ? [[$flop getMaster] getHeight] : 0)}]
+    foreach cell [concat $flop [own_fanin [$flop findITerm D] 3]] {
+      $cell setLocation $x $y
+      $cell setPlacementStatus FIRM
+      lappend pinned $cell
+    }
+  }
+}
+puts "read data registers and their input gates set at their pins: [llength $pinned]"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 set_routing_layers -signal Metal2-Metal5
@@ -23,16 +85,9 @@ set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-# The unit regions shape this step only. The resizer stops inside
-# timing-driven placement with regions (RSZ-2008), so placement is by wire
-# length here, and the regions go before buffering and repair, which then
-# work on the placement that they left.
-global_placement -density 0.62 -pad_left 1 -pad_right 1
-foreach group [$block getGroups] {
-  odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
+global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+foreach cell $pinned {
+  $cell setPlacementStatus PLACED
 }
 
 # ----------------------------------------------------------------------------
