@@ -14,12 +14,13 @@ if {[info exists ::env(PICTURE)]} {
 }
 read_db $build_dir/3_place.odb
 
-# Cell and macro outlines only: the grid and the pins would hide the cells.
+# Cell and macro outlines only: the grid and the pins would hide the cells,
+# and below 1600 px the cells are too small to be drawn.
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-save_image -area $area -width 1000 $picture
+save_image -area $area -width 1600 $picture
 exit
