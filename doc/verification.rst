@@ -158,6 +158,28 @@ covers. Lines are shortened for speed except in ``hd1080p50``.
                   and BUSY, writable bits, library banks
    ============== ============================================== ====================
 
+Each check has been seen to fail on a bad input, either on an earlier RTL
+or on a scratch copy of the RTL with one fault put in, as listed below.
+
+.. table:: Checks seen to fail
+
+   ================================ =============================================
+   Check                            Bad input that made it fail
+   ================================ =============================================
+   Receive latency assertion        A stand-in design with four stages
+   Transmit latency assertion       Bit 0 of ``io_tx`` inverted in every cycle
+   Expansion bus assertion          Bus rotated by one bit in each station
+   Header timer assertion           Word count restarting at 1
+   Audio stream rule                ``aud_valid`` held after an accepted beat
+   Transmit CRC words               Bit 0 of CR0 in Y inverted
+   Audio packet order and content   Expected order by stream instead of DC word
+   Header line number               A skipped line number on receive
+   Bridge reset rule                An RTL that wrote the library and answered
+                                    ERROR across a video reset
+   First access after video reset   An RTL that answered ERROR to it
+   Counter comparisons              Wrong expected counts in the insert run
+   ================================ =============================================
+
 5 Readings of the specification
 ===============================
 
@@ -179,6 +201,9 @@ The following is not checked by the bench.
 * The exact round-robin order between ports, and the exact cycle in which a
   queued packet becomes ready for insertion. Whether a head packet took the
   first free space that could hold it is therefore not checked.
-* Scan chains and test mode.
+* Scan chains and test mode. In test mode the clock gates are open, so
+  registers held by a gated clock are not expected to keep their values,
+  and the bench gives the mode no functional run.
 * A TRS seen once at a new offset between two at the locked offset.
-* The HOUSE hub register, which is read but not compared.
+* The HOUSE hub register beyond a window of eight cycles around the port
+  timers, since the hub's own restart cycle is not specified.

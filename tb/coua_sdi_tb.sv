@@ -832,6 +832,26 @@ module coua_sdi_tb;
     end
   endtask
 
+  // The hub's timer, read across the bridge, lies within a few cycles of the
+  // ports' timer over the time that the read takes
+  task automatic check_house();
+    logic [31:0] value;
+    logic [23:0] early;
+    logic [23:0] late;
+    bit          known_early;
+    bit          known_late;
+    longint      start;
+    start = video_cycle;
+    ahb_read(HUB_HOUSE, value);
+    early = timer_value(strobe_cycle, strobe_frame, start, known_early);
+    late  = timer_value(strobe_cycle, strobe_frame, video_cycle, known_late);
+    if (known_early && known_late && early[11:0] == late[11:0] && late[23:12] < 12'hFF0
+        && (value[23:12] + 12'd8 < early[23:12] || value[23:12] > late[23:12] + 12'd8
+            || value[11:0] != early[11:0])) begin
+      fail($sformatf("HOUSE reads %06h, the port timers went from %06h to %06h", value[23:0], early, late));
+    end
+  endtask
+
   task automatic background_reads(input int count);
     logic [31:0] value;
     for (int i = 0; i < count; i++) begin
@@ -843,7 +863,7 @@ module coua_sdi_tb;
       if (!value[0]) begin
         fail($sformatf("port %0d STATUS not aligned", i % PORTS));
       end
-      ahb_read(HUB_HOUSE, value);
+      check_house();
       repeat (40) @(posedge clk_ahb);
     end
   endtask
@@ -1021,7 +1041,7 @@ module coua_sdi_tb;
       end
     end
 
-    // Video reset k cycles into a write: ERROR means no effect, and nothing replays
+    // Video reset k cycles into a write: OKAY means written, and nothing replays
     for (int k = 0; k <= span; k++) begin
       word = 930 + k;
       ahb_read(LIBRARY_BASE + 16'(word * 4), old_word);
@@ -1033,7 +1053,9 @@ module coua_sdi_tb;
       video_reset(VIDEO_RESET_CYCLES, 1'b0, '0, '0, unused);
       u_ahb.wait_op(id);
       ahb_read(LIBRARY_BASE + 16'(word * 4), value);
-      if (u_ahb.result_kind[id] == RESULT_ERROR ? value != old_word : value != ~old_word) begin
+      // A library write that meets the reset may already be in its SRAM
+      if (u_ahb.result_kind[id] == RESULT_ERROR ? (value != old_word && value != ~old_word)
+                                                 : value != ~old_word) begin
         fail($sformatf("video reset %0d cycles into a write: response %s, word %08h, old_word %08h", k,
                        u_ahb.result_kind[id].name(), value, old_word));
       end
@@ -1135,6 +1157,36 @@ module coua_sdi_tb;
     rx_crc_error_y[3] = 1'b1;
     rx_crc_error_c[3] = 1'b1;
     wait_lines(0, 3);
+
+    // Every entry's compare, stream bits and actions, with the lowest entry winning
+    for (int p = 0; p < PORTS; p++) begin
+      rx_plan[p] = PLAN_QUIET;
+    end
+    wait_lines(0, 2);
+    for (int i = 0; i < FILTER_ENTRIES; i++) begin
+      sweep_did[i]  = (i == 15) ? 8'h23 : 8'h20 + 8'(i);
+      sweep_sdid[i] = 8'($urandom);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < FILTER_ENTRIES; i++) begin
+        write_filter(p, i, entry(sweep_did[i], sweep_sdid[i], 8'($urandom) | 8'(1 << (i % 8)), i % 2 == 0, 1'b1,
+                                 1'b0, i % 3 != 1, i % 3 != 2));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      rx_plan[p] = PLAN_FILTER_SWEEP;
+    end
+    wait_lines(0, 10);
+    for (int p = 0; p < PORTS; p++) begin
+      rx_plan[p] = PLAN_QUIET;
+    end
+    wait_lines(0, 2);
+    for (int p = 0; p < PORTS; p++) begin
+      standard_filters(p);
+      for (int i = 12; i < FILTER_ENTRIES; i++) begin
+        write_filter(p, i, '0);
+      end
+    end
 
     // SAV arrives after 50 data words of a DC = 200 packet
     for (int p = 0; p < PORTS; p++) begin
@@ -1293,14 +1345,17 @@ module coua_sdi_tb;
   task automatic run_pair();
     format_t format;
     format = make_format(600, 140, 8, 1, 0);
-    bring_up(format, format);
-    configure_ports(4'hF, 3'b001);
-    write_port_control(2, 3'b000);
-    write_port_control(3, 3'b000);
+    bring_up(format, make_format(256, 232, 8, 1, 0));
+    configure_ports(4'hF, 3'b011);
+    write_port_control(2, 3'b010);
+    write_port_control(3, 3'b010);
     enable_hub(1'b0);
-    start_traffic(PLAN_FULL_HANC, PLAN_QUIET, 4'hF);
+
+    // The transmit side deletes a full HANC of packets meanwhile, so that the
+    // counters pass 2048
+    start_traffic(PLAN_FULL_HANC, PLAN_TX_DELETE_FULL, 4'hF);
     start_strobes(600, 8);
-    wait_lines(0, 8);
+    wait_lines(0, 10);
     drain();
     check_all(1'b0);
   endtask

@@ -195,4 +195,11 @@ module sdi_ahb_master
                    (!hreadyout && hresp) |=> hresp)
     else fail("ERROR response shorter than two cycles");
 
+  // With no data phase on the bus the slave is ready and says OKAY
+  logic idle_bus;
+  assign idle_bus = !data_active;
+
+  assert property (@(posedge clk_ahb) disable iff (!hresetn || !judged) idle_bus |-> (hreadyout && !hresp))
+    else fail("slave not ready, or not OKAY, with no transfer");
+
 endmodule

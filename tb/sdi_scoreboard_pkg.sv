@@ -49,6 +49,8 @@ package sdi_scoreboard_pkg;
     PLAN_ERRORS,
     PLAN_AUDIO_GROUPS,
     PLAN_AUDIO_ONE,
+    PLAN_FILTER_SWEEP,
+    PLAN_TX_DELETE_FULL,
     PLAN_TX_WORKLOAD,
     PLAN_TX_HANC_FULL,
     PLAN_TX_FORMAT
@@ -81,6 +83,8 @@ package sdi_scoreboard_pkg;
   // ==========================================================================
 
   filter_entry_t filters[PORTS][FILTER_ENTRIES];
+  logic [7:0]    sweep_did[FILTER_ENTRIES];
+  logic [7:0]    sweep_sdid[FILTER_ENTRIES];
   logic [2:0]    port_control[PORTS];
 
   // ==========================================================================

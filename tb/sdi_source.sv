@@ -75,6 +75,10 @@ module sdi_source
     return value;
   endfunction
 
+  function automatic logic [7:0] flip(input int bit_index);
+    return (bit_index < 8) ? 8'(1 << bit_index) : 8'h00;
+  endfunction
+
   // Fill the HANC of one stream with the shortest packets, SDID counting up
   function automatic void fill_short(input sdi_line_builder b, input int stream);
     anc_packet packet;
@@ -124,12 +128,31 @@ module sdi_source
         fill_short(b, STREAM_C);
       end
       PLAN_COINCIDENT: begin
-        b.hanc_y.push_back(make_packet(STREAM_Y, 8'hE7, next_dbn(0), 24));
-        b.hanc_c.push_back(make_packet(STREAM_C, 8'hE7, next_dbn(1), 5));
-        b.hanc_c.push_back(make_packet(STREAM_C, 8'h50, 8'h01, 19));
-        b.hanc_y.push_back(make_packet(STREAM_Y, 8'h50, 8'h02, 3));
-        b.hanc_y.push_back(make_packet(STREAM_Y, 8'h50, 8'h03, 0));
-        b.hanc_c.push_back(make_packet(STREAM_C, 8'h50, 8'h04, 0));
+        // Even lines meet in the audio FIFO, odd lines in the metadata FIFO and across both
+        if (next_line % 2 == 0) begin
+          b.hanc_y.push_back(make_packet(STREAM_Y, 8'hE7, next_dbn(0), 24));
+          b.hanc_c.push_back(make_packet(STREAM_C, 8'hE7, next_dbn(1), 5));
+          b.hanc_c.push_back(make_packet(STREAM_C, 8'h50, 8'h01, 19));
+          b.hanc_y.push_back(make_packet(STREAM_Y, 8'h50, 8'h02, 3));
+          b.hanc_y.push_back(make_packet(STREAM_Y, 8'h50, 8'h03, 0));
+          b.hanc_c.push_back(make_packet(STREAM_C, 8'h50, 8'h04, 0));
+        end else begin
+          b.hanc_y.push_back(make_packet(STREAM_Y, 8'h41, 8'h01, 4));
+          b.hanc_c.push_back(make_packet(STREAM_C, 8'h60, 8'h60, 4));
+          b.hanc_y.push_back(make_packet(STREAM_Y, 8'h41, 8'h01, 2));
+          b.hanc_c.push_back(make_packet(STREAM_C, 8'hE7, next_dbn(1), 2));
+          b.hanc_y.push_back(make_packet(STREAM_Y, 8'hE7, next_dbn(0), 9));
+          b.hanc_c.push_back(make_packet(STREAM_C, 8'h41, 8'h01, 9));
+          b.hanc_y.push_back(make_packet(STREAM_Y, 8'h50, 8'h05, 0));
+          b.hanc_c.push_back(make_packet(STREAM_C, 8'h70, 8'h05, 0));
+        end
+      end
+      PLAN_FILTER_SWEEP: begin
+        // Each entry's SDID with one bit flipped, or none, in both streams
+        for (int i = 0; i < FILTER_ENTRIES; i++) begin
+          b.hanc_y.push_back(make_packet(STREAM_Y, sweep_did[i], sweep_sdid[i] ^ flip((next_line + i) % 9), 0));
+          b.hanc_c.push_back(make_packet(STREAM_C, sweep_did[i], sweep_sdid[i] ^ flip((next_line + i + 4) % 9), 0));
+        end
       end
       PLAN_CUT: begin
         // The long packet starts the HANC, so SAV arrives after 50 of its 200 data words
@@ -178,6 +201,12 @@ module sdi_source
         // Leaves six free HANC words in each stream
         b.hanc_y.push_back(make_packet(STREAM_Y, 8'h70, 8'h02, b.hanc_words - 13));
         b.hanc_c.push_back(make_packet(STREAM_C, 8'h70, 8'h03, b.hanc_words - 13));
+      end
+      PLAN_TX_DELETE_FULL: begin
+        for (int i = 0; i + 7 <= b.hanc_words; i += 7) begin
+          b.hanc_y.push_back(make_packet(STREAM_Y, 8'h61, 8'h01, 0));
+          b.hanc_c.push_back(make_packet(STREAM_C, 8'h61, 8'h01, 0));
+        end
       end
       PLAN_TX_FORMAT: begin
         b.hanc_y.push_back(make_packet(STREAM_Y, 8'h70, 8'h04, 53));
