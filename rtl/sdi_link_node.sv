@@ -146,8 +146,20 @@ module sdi_link_node
   end
 
   // ---- Own traffic ---------------------------------------------------------
-  assign ins_push      = ins_own_q;
-  assign ins_push_data = ins_data_q;
+  // An insert word takes one more register before the FIFO, so that the
+  // hold repair at the SRAM data pins stays off the far-port output.
+  always_ff @(posedge clk_video or posedge reset) begin
+    if (reset) begin
+      ins_push <= 1'b0;
+    end else begin
+      ins_push <= ins_own_q;
+    end
+  end
+
+  always_ff @(posedge clk_video) begin
+    ins_push_data <= ins_data_q;
+  end
+
   assign req_valid     = req_own_q;
   assign req_write     = req_write_q;
   assign req_addr      = req_addr_q;
