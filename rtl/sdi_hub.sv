@@ -98,6 +98,7 @@ module sdi_hub
   // ---- Strobes and control -------------------------------------------------
   logic              line_strobe;
   logic              frame_strobe;
+  logic              timer_strobe;
   logic [11:0]       house_word_count;
   logic [11:0]       house_line_count;
   logic              ports_ready;
@@ -268,6 +269,7 @@ module sdi_hub
     .house_frame  (house_frame),
     .line_strobe  (line_strobe),
     .frame_strobe (frame_strobe),
+    .timer_strobe (timer_strobe),
     .word_count   (house_word_count),
     .line_count   (house_line_count),
     .ports_ready  (ports_ready)
@@ -278,7 +280,7 @@ module sdi_hub
     .reset_n            (video_reset_n),
     .test_mode          (test_mode),
     .enable             (sched_enable),
-    .line_strobe        (line_strobe),
+    .line_strobe        (timer_strobe),
     .line_count         (house_line_count),
     .sched_entry_enable (sched_entry_enable),
     .sched_every_line   (sched_every_line),
