@@ -1355,7 +1355,7 @@ module coua_sdi_tb;
     // counters pass 2048
     start_traffic(PLAN_FULL_HANC, PLAN_TX_DELETE_FULL, 4'hF);
     start_strobes(600, 8);
-    wait_lines(0, 10);
+    wait_lines(0, 16);
     drain();
     check_all(1'b0);
   endtask
