@@ -39,11 +39,17 @@ and the grid's Metal5 stripes (2 um every 10 um) took some of the pins'
 straight tracks.
 
 The hub region is now 880 um wide, which makes each gap 48 um. The upper
-SRAM's Metal5 stripes stop below the lowest crossing track: two VDD and two
-VSS stripes over its VDD! pins and one VDD stripe at 50.6 um over the start
-of its VDDARRAY! pins. ``pdn.tcl`` derives that height from the partition's
-pins and stops if no stripe would reach VDDARRAY!. The lower SRAM keeps the
-full pattern.
+SRAM's Metal5 stripes were first kept below the lowest crossing track: two
+VDD and two VSS stripes over its VDD! pins and one VDD stripe at 50.6 um
+over the start of its VDDARRAY! pins. The partition then lowered its SRAM
+stack, so its crossing pins start at y 152.8 um and face the whole upper
+SRAM. ``pdn.tcl`` now takes the stripes' heights from the partition's pins:
+VDD and VSS alternate every 10 um where no pin crosses, and where pins do,
+each stripe (1.6 um, as the partition's own) moves into the nearest band
+between pins that keeps 0.84 um from both, or is left out. The script stops
+if no VDD stripe reaches an SRAM's VDD! or VDDARRAY! pins. With the lowered
+stack the lower SRAM keeps 12 stripes and the upper one 4, and both nets
+pass the grid's connection check.
 
 3 Figures
 =========

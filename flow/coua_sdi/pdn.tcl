@@ -108,51 +108,110 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 # ---- Library SRAMs ---------------------------------------------------------
 # Their supply pins run south to north on Metal4, parallel to TopMetal1, so
 # Metal5 stripes over the two SRAMs alone join them to the TopMetal1 straps.
+# The expansion bus and the feedthroughs cross the hub from u_port1 to
+# u_port2 on straight Metal5 tracks, over the SRAMs too, so a stripe at the
+# height of a crossing pin is moved into the nearest free band between the
+# pins, or left out.
+set crossing_pins {}
+foreach mterm [[[lindex $ports 1] getMaster] getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "Metal5" && [$box xMin] == 0} {
+        lappend crossing_pins [list [expr {[microns [$box yMin]] + $port_bottom}] \
+                                    [expr {[microns [$box yMax]] + $port_bottom}]]
+      }
+    }
+  }
+}
+set crossing_pins [lsort -real -index 0 $crossing_pins]
+
+set stripe_width 1.6
+set clearance    0.84
+set free_bands {}
+foreach lower [lrange $crossing_pins 0 end-1] upper [lrange $crossing_pins 1 end] {
+  set bottom [expr {[lindex $lower 1] + $clearance}]
+  set top    [expr {[lindex $upper 0] - $clearance}]
+  if {$top - $bottom >= $stripe_width} {
+    lappend free_bands [list $bottom $top]
+  }
+}
+set crossing_bottom [lindex $crossing_pins 0 0]
+set crossing_top    [lindex $crossing_pins end 1]
+
+# Stripe heights over one SRAM, VDD and VSS in turn every 10 um where no pin
+# crosses, and in the free bands where pins do.
+proc bank_stripes {bottom top} {
+  global free_bands crossing_bottom crossing_top stripe_width clearance
+  set stripes {}
+  set net VDD
+  for {set y [expr {$bottom + 3.0}]} {$y + $stripe_width < $top - 1.0} {set y [expr {$y + 10.0}]} {
+    set place $y
+    if {$y + $stripe_width > $crossing_bottom - $clearance && $y < $crossing_top + $clearance} {
+      set place ""
+      foreach band $free_bands {
+        lassign $band low high
+        if {$high > $y - 5.0 && $low < $y + 5.0 && $low >= $bottom + 1.0 && $high <= $top - 1.0} {
+          set place [expr {($low + $high - $stripe_width) / 2.0}]
+          break
+        }
+      }
+    }
+    if {$place ne "" && ($stripes eq "" || $place > [lindex $stripes end 1] + $stripe_width + 2.0)} {
+      lappend stripes [list $net $place]
+      set net [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+    }
+  }
+  return $stripes
+}
+
+# VDD! covers the bottom 38.8 um of each SRAM and VDDARRAY! starts 45.5 um
+# up, and each needs a VDD stripe. For the mirrored bank they swap ends.
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq [lindex $macros 0]} {
     lappend banks [$inst getName]
   }
 }
-set banks [lsort $banks]
-set lower_bank [lindex $banks 0]
-set upper_bank [lindex $banks 1]
-
-# The lower bank lies below every bus that crosses the hub, so its stripes
-# alternate on a 20-um pitch over its whole height.
-define_pdn_grid -name lower_bank -macro -instances $lower_bank
-add_pdn_stripe -grid lower_bank -layer Metal5 -width 2.0 -pitch 20.0 -spacing 8.0 -offset 4.0
-add_pdn_connect -grid lower_bank -layers {Metal4 Metal5}
-add_pdn_connect -grid lower_bank -layers {Metal5 TopMetal1}
-
-# The expansion bus and the feedthroughs cross from u_port1 to u_port2 on
-# Metal5, the upper bank's top part included, so its stripes stay below the
-# lowest crossing track. Its VDD! pins cover the bottom 38.8 um and its
-# VDDARRAY! pins start 45.5 um up, which the last stripe reaches.
-set crossing_bottom 1e9
-foreach mterm [[[lindex $ports 1] getMaster] getMTerms] {
-  if {[$mterm getSigType] ne "SIGNAL"} continue
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      if {[[$box getTechLayer] getName] eq "Metal5" && [$box xMin] == 0} {
-        set crossing_bottom [expr {min($crossing_bottom, [microns [$box yMin]])}]
+set bank_index 0
+foreach name [lsort $banks] {
+  set inst   [$block findInst $name]
+  set box    [$inst getBBox]
+  set bottom [microns [$box yMin]]
+  set top    [microns [$box yMax]]
+  set stripes [bank_stripes $bottom $top]
+  if {[$inst getOrient] eq "MX"} {
+    set logic_zone [list [expr {$top - 38.8}] $top]
+    set array_zone [list $bottom [expr {$top - 45.5}]]
+  } else {
+    set logic_zone [list $bottom [expr {$bottom + 38.8}]]
+    set array_zone [list [expr {$bottom + 45.5}] $top]
+  }
+  foreach zone [list $logic_zone $array_zone] name {VDD! VDDARRAY!} {
+    set covered 0
+    foreach stripe $stripes {
+      lassign $stripe net y
+      if {$net eq "VDD" && $y >= [lindex $zone 0] && $y + $stripe_width <= [lindex $zone 1]} {
+        set covered 1
       }
     }
+    if {!$covered} {
+      error "no VDD stripe reaches the $name pins of [$inst getName]"
+    }
   }
+
+  set grid bank$bank_index
+  define_pdn_grid -name $grid -macro -instances [$inst getName]
+  foreach stripe $stripes {
+    lassign $stripe net y
+    add_pdn_stripe -grid $grid -layer Metal5 -width $stripe_width -nets $net \
+      -pitch 100.0 -offset [expr {$y - $bottom}] -number_of_straps 1
+  }
+  add_pdn_connect -grid $grid -layers {Metal4 Metal5}
+  add_pdn_connect -grid $grid -layers {Metal5 TopMetal1}
+  puts [format "%s: %d Metal5 stripes" [$inst getName] [llength $stripes]]
+  incr bank_index
 }
-set crossing_bottom [expr {$crossing_bottom + $port_bottom}]
-set upper_bottom [microns [[[$block findInst $upper_bank] getBBox] yMin]]
-set array_stripe [expr {$crossing_bottom - $upper_bottom - 1.0 - 2.0}]
-if {$array_stripe < 45.5} {
-  error [format "the lowest crossing track at y %.2f leaves no stripe over the upper bank's VDDARRAY! pins" $crossing_bottom]
-}
-define_pdn_grid -name upper_bank -macro -instances $upper_bank
-foreach {net offset} [list VDD 3.0 VSS 13.0 VDD 23.0 VSS 33.0 VDD $array_stripe] {
-  add_pdn_stripe -grid upper_bank -layer Metal5 -width 2.0 -nets $net \
-    -pitch 100.0 -offset $offset -number_of_straps 1
-}
-add_pdn_connect -grid upper_bank -layers {Metal4 Metal5}
-add_pdn_connect -grid upper_bank -layers {Metal5 TopMetal1}
 
 # Keep-outs on TopMetal1 over the partitions stop the top's straps at their
 # edges. They are removed once the grid is built.
