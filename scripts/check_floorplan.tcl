@@ -27,8 +27,8 @@ set chains             4
 set scan_clock         clk_video
 set top_signal_layer   Metal5
 set supply_pin_layer   TopMetal1
-set stack_bottom       120.0
-set stack_top          610.0
+set stack_bottom       0.0
+set stack_top          500.0
 set sram_orientation   {u_fifo_aud MX u_fifo_meta R0 u_fifo_ins MX}
 set read_reach         30.0
 
@@ -168,7 +168,12 @@ if {abs($utilization - $utilization_target) > $utilization_band} {
 # Pins
 # ----------------------------------------------------------------------------
 # Edge, layers and the span along the edge that each port group may use
-set north_band_bottom [expr {$stack_top + $keepout}]
+# The north band starts at the placed stack's keep-out
+set placed_top 0.0
+foreach inst $srams {
+  set placed_top [expr {max($placed_top, [um [[$inst getBBox] yMax]])}]
+}
+set north_band_bottom [expr {$placed_top + $keepout}]
 set pin_rules [list \
   {io_rx_data* io_tx_data* clk_video port_id* scan_en test_mode scan_in* scan_out*} south {Metal4} 0 $die_width \
   {xp_rx_data* xp_tx_data*} north {Metal4} 0 $die_width \
@@ -273,9 +278,16 @@ partners lk_w_dn_o  lk_e_dn_i  y
 partners io_rx_data xp_rx_data x
 partners io_tx_data xp_tx_data x
 
-lassign [dict get $places clk_video] layer x y
-if {abs($x - $die_width / 2) > 5.0} {
-  fail "pins: clk_video at x $x, planned the middle of the south edge"
+# The south pins stand in front of the column east of the stack
+set stack_east 0.0
+foreach inst $srams {
+  set stack_east [expr {max($stack_east, [um [[$inst getBBox] xMax]])}]
+}
+foreach name [dict keys $places] {
+  lassign [dict get $places $name] layer x y
+  if {$y < 1.0 && $x < $stack_east} {
+    fail "pins: $name at x $x on the south edge, under the SRAM stack"
+  }
 }
 puts "pins: $checked signal pins checked"
 
@@ -410,15 +422,18 @@ foreach net [$block getNets] {
     }
   }
 }
+# A script may name a higher layer for the global router only with no
+# capacity on it
 foreach script [glob flow/sdi_port/*.tcl] {
   set handle [open $script]
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*set_routing_layers.*-signal\s+(\S+)-(\S+)} $line -> low high] \
-          && [[$tech findLayer $high] getRoutingLevel] > $top_level} {
+  set text [read $handle]
+  close $handle
+  foreach {line high} [regexp -all -inline -line {^\s*set_routing_layers.*-signal\s+\S+-(\S+)} $text] {
+    if {[[$tech findLayer $high] getRoutingLevel] > $top_level
+        && ![regexp -line "^\\s*set_global_routing_layer_adjustment\\s+$high\\s+1(\\.0+)?\\s*\$" $text]} {
       fail "layers: $script routes signals up to $high"
     }
   }
-  close $handle
 }
 
 # ----------------------------------------------------------------------------

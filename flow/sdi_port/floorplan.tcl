@@ -34,16 +34,18 @@ make_kit_tracks
 # ----------------------------------------------------------------------------
 # The three FIFOs stand against the west edge. The receive audio FIFO (MX)
 # and metadata FIFO (R0) face each other across a 60 um pin channel, and the
-# insertion FIFO (MX) faces the north band. The stack sits low, since the
-# south band holds only the receive front end and the transmit back end and
-# the north band about two thirds of the logic. Each bottom edge sits on a
-# row boundary.
+# insertion FIFO (MX) faces the north band. The stack stands on the south
+# edge. Only Metal5 crosses it, and only along it, so logic on both sides of
+# it would join only round its east end. The receive front end and the
+# transmit back end therefore sit at the south end of the column, in front
+# of the I/O ring's pins, and all other logic in the column and the north
+# band. Each bottom edge sits on a row boundary.
 proc on_row {y} {
   return [expr {$::core_y + round(($y - $::core_y) / $::row) * $::row}]
 }
 set sram_width  702.83
 set sram_height 136.97
-set aud_y  [on_row 120.0]
+set aud_y  $core_y
 set meta_y [on_row [expr {$aud_y + $sram_height + 60.0}]]
 set ins_y  [on_row [expr {$meta_y + $sram_height + 18.0}]]
 set stack_bottom $aud_y
@@ -109,22 +111,23 @@ proc place_edge_pin {name layer x y} {
 }
 
 # ---- South edge: test pins, clock, I/O ring
-# The clock enters at the middle. The I/O ring's words sit east of it, in
-# front of the column that joins the two bands.
-set pitch  4.80
-set middle [expr {round($die_width / 2 / 0.48) * 0.48}]
-set x [expr {$middle - 18 * $pitch}]
-foreach name [concat [port_bits port_id*] [port_bits test_mode] [port_bits scan_en] \
-                [port_bits scan_in*] [port_bits scan_out*]] {
+# Every south pin stands in front of the column, west to east: the test pins
+# and the strap, the clock, then the I/O ring's words.
+set pitch 4.80
+set south_pins [concat [port_bits port_id*] [port_bits test_mode] [port_bits scan_en] \
+                  [port_bits scan_in*] [port_bits scan_out*] clk_video]
+set column_west [expr {$core_x + $sram_width + $keepout}]
+set span [expr {([llength $south_pins] + 40) * $pitch}]
+set x [expr {round(($column_west + $die_width - $core_x - $span) / 2 / 0.48) * 0.48}]
+foreach name $south_pins {
   place_edge_pin $name Metal4 $x 0.0
   set x [expr {$x + $pitch}]
 }
-place_edge_pin clk_video Metal4 $middle 0.0
 
 # The north edge repeats the south edge's order, so that the receive and
 # transmit words line up across the partition.
-set rx_start [expr {$middle + 20 * $pitch}]
-set tx_start [expr {$middle + 50 * $pitch}]
+set rx_start $x
+set tx_start [expr {$x + 20 * $pitch}]
 foreach {south north start} [list io_rx_data xp_rx_data $rx_start io_tx_data xp_tx_data $tx_start] {
   set x $start
   foreach bit [port_bits $south*] other [port_bits $north*] {

@@ -19,8 +19,9 @@ remove_buffers
 # ----------------------------------------------------------------------------
 # The SRAM's clock to output leaves about 1 ns of the cycle, so each read
 # data register stands just outside the keep-out at its output pin, with the
-# gates that feed only its D input. They are fixed through global placement
-# and legalized after.
+# gates that feed only its D input. The tie cell of each tied SRAM input
+# stands at its pin as well. All are fixed through global placement and
+# legalized after.
 proc own_fanin {iterm depth} {
   set net [$iterm getNet]
   if {$depth == 0 || $net eq "NULL" || [llength [$net getITerms]] != 2} {
@@ -59,22 +60,36 @@ foreach sram [$block getInsts] {
   set prefix [string range [$sram getName] 0 end-[string length u_sram]]
   set box [$sram getBBox]
   foreach iterm [$sram getITerms] {
-    if {![regexp {^B_DOUT\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]
-        || ![dict exists $cells $prefix,$bit]} {
+    set net [$iterm getNet]
+    if {[regexp {^B_DOUT\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]
+        && [dict exists $cells $prefix,$bit]} {
+      set flop [dict get $cells $prefix,$bit]
+      set group [concat $flop [own_fanin [$flop findITerm D] 3]]
+    } elseif {[$iterm isInputSignal] && $net ne "NULL" && [llength [$net getITerms]] == 2} {
+      set group {}
+      foreach other [$net getITerms] {
+        if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+          lappend group [$other getInst]
+        }
+      }
+      if {![llength $group]} {
+        continue
+      }
+    } else {
       continue
     }
-    set flop [dict get $cells $prefix,$bit]
     lassign [$iterm getAvgXY] found x y
     set outward [expr {abs($y - [$box yMax]) < abs($y - [$box yMin]) ? 1 : -1}]
-    set y [expr {$y + $outward * [ord::microns_to_dbu $pin_side] - ($outward < 0 ? [[$flop getMaster] getHeight] : 0)}]
-    foreach cell [concat $flop [own_fanin [$flop findITerm D] 3]] {
+    set height [[[lindex $group 0] getMaster] getHeight]
+    set y [expr {$y + $outward * [ord::microns_to_dbu $pin_side] - ($outward < 0 ? $height : 0)}]
+    foreach cell $group {
       $cell setLocation $x $y
       $cell setPlacementStatus FIRM
       lappend pinned $cell
     }
   }
 }
-puts "read data registers and their input gates set at their pins: [llength $pinned]"
+puts "cells set at SRAM pins: [llength $pinned]"
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -85,7 +100,30 @@ set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# The pin channel between the receive FIFOs is blocked through global
+# placement, since a cell there joins the north band only round the stack's
+# east end. Only the read data registers set above stay in it, and the
+# logic that drives the SRAM inputs stands at the channel's mouth.
+set channel_east   0
+set channel_bottom 0
+set channel_top    0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set channel_east [expr {max($channel_east, [$box xMax] + [ord::microns_to_dbu 4.0])}]
+  if {[string match u_fifo_aud* [$inst getName]]} {
+    set channel_bottom [$box yMax]
+  } elseif {[string match u_fifo_meta* [$inst getName]]} {
+    set channel_top [$box yMin]
+  }
+}
+set channel [odb::dbBlockage_create $block [[$block getCoreArea] xMin] $channel_bottom \
+  $channel_east $channel_top]
+
 global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+odb::dbBlockage_destroy $channel
 foreach cell $pinned {
   $cell setPlacementStatus PLACED
 }
@@ -118,6 +156,59 @@ execute_dft_plan
 buffer_ports -buffer_cell sg13g2_buf_2
 insert_buffer -buffer_cell sg13g2_buf_2 -net test_mode \
   -buffer_name test_mode_buffer -net_name test_mode_buffered
+
+# The west pins over the SRAM stack have no rows beside them, so their
+# buffers would land above or below the stack and their nets would cross
+# it upright. Each buffer goes to the column at its pin's height instead,
+# and its net runs straight over the SRAMs on Metal5.
+set stack_south 1e12
+set stack_north 0
+set stack_east  0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set stack_south [expr {min($stack_south, [$box yMin])}]
+    set stack_north [expr {max($stack_north, [$box yMax])}]
+    set stack_east  [expr {max($stack_east, [$box xMax])}]
+  }
+}
+set column_x [expr {$stack_east + [ord::microns_to_dbu 6.0]}]
+set moved 0
+foreach bterm [$block getBTerms] {
+  lassign [$bterm getFirstPinLocation] found x y
+  if {$x > [ord::microns_to_dbu 1.0] || $y < $stack_south || $y > $stack_north
+      || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    [$iterm getInst] setLocation $column_x $y
+    incr moved
+  }
+}
+puts "port buffers moved to the column: $moved"
+
+# Each feedthrough is a wire from pin to pin in the netlist. It gets one
+# buffer in the column at its west pin's height, so that both halves run
+# straight on Metal5.
+set feedthroughs 0
+foreach net [$block getNets] {
+  set ports [$net getBTerms]
+  if {[llength $ports] != 2 || [llength [$net getITerms]] != 0} {
+    continue
+  }
+  set west_y 0
+  foreach port $ports {
+    lassign [$port getFirstPinLocation] found x y
+    if {$x < [ord::microns_to_dbu 1.0]} {
+      set west_y $y
+    }
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+    -location [list [ord::dbu_to_microns $column_x] [ord::dbu_to_microns $west_y]] \
+    -buffer_name feedthrough -net_name feedthrough
+  incr feedthroughs
+}
+puts "feedthrough buffers: $feedthroughs"
 
 # ----------------------------------------------------------------------------
 # Electrical repair
