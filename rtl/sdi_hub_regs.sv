@@ -107,23 +107,29 @@ module sdi_hub_regs (
     logic [9:0]  length;
     logic [9:0]  start;
 
+    // Every field reads zero after a video reset, so all of them reset
     always_ff @(posedge entry_a_gated_clk or negedge reset_n) begin
       if (!reset_n) begin
         entry_enable <= 1'b0;
+        every_line   <= 1'b0;
+        port_mask    <= 4'd0;
+        line         <= 12'd0;
       end else begin
         entry_enable <= req_wdata[31];
+        every_line   <= req_wdata[30];
+        port_mask    <= req_wdata[19:16];
+        line         <= req_wdata[11:0];
       end
     end
 
-    always_ff @(posedge entry_a_gated_clk) begin
-      every_line <= req_wdata[30];
-      port_mask  <= req_wdata[19:16];
-      line       <= req_wdata[11:0];
-    end
-
-    always_ff @(posedge entry_b_gated_clk) begin
-      length <= req_wdata[25:16];
-      start  <= req_wdata[9:0];
+    always_ff @(posedge entry_b_gated_clk or negedge reset_n) begin
+      if (!reset_n) begin
+        length <= 10'd0;
+        start  <= 10'd0;
+      end else begin
+        length <= req_wdata[25:16];
+        start  <= req_wdata[9:0];
+      end
     end
 
     assign sched_entry_enable[entry] = entry_enable;
