@@ -9,9 +9,9 @@ coua_sdi run 05: lowered stack
 1 Run
 =====
 
-The partition lowered its SRAM stack after run 03, and with it the
-expansion bus and feedthrough pins, which now start at y 152.8 um in the
-top instead of 262.4 um. Its published abstract was still the earlier one,
+The partition lowered its SRAM stack after run 03 to the bottom of its
+core, and with it the expansion bus and feedthrough pins, which now run
+from y 35.6 to 519.9 um in the top instead of from 262.4 um. Its published abstract was still the earlier one,
 so the partition's own abstract script was run on its new placement into
 the top's build folder, and the top was placed again on those views with
 the same scripts as run 03.
@@ -34,12 +34,14 @@ expansion bus (``xb_port1``). Over the SRAM only Metal5 is free, and the
 bus now takes that layer's tracks right where the read data leaves the pin
 channel for the logic above.
 
-No fix is in the top yet. The bus clears the upper SRAM (top edge at
-y 327.5 um in the top, 297.7 um in the partition) if the partition puts its
-crossing pins above that height, which the free Metal5 tracks of its upper
-two SRAMs allow at about 2.4 tracks a pin. Moving the partitions or the
-hub's SRAMs instead would break the south channel or the SRAMs' place in
-the south half.
+No fix is in the top yet. The bus faces both library SRAMs now (they span
+y 29.8 to 327.5 um). It would clear them only with its pins above y 297.7
+um in the partition, where the stack leaves about 190 um, too little for
+268 pins at the partition's spacing of two tracks or more. Moving the
+partitions or the hub's SRAMs instead would break the 30-um south channel
+or the SRAMs' place in the south half. The plan's two placements, the
+partition stack low and the hub SRAMs south, no longer fit together, and
+one of them has to change.
 
 3 Figures
 =========
@@ -49,7 +51,7 @@ the south half.
    ============================ ============== ==============
    Figure                       Run 03         Lowered stack
    ============================ ============== ==============
-   Lowest crossing pin (um)     262.4          152.8
+   Lowest crossing pin (um)     262.4          35.6
    Stripes, lower / upper SRAM  12 / 10        7 / 5
    Global route overflow        296            7,822
    Setup WNS, slow (ns)         0.233          0.127
