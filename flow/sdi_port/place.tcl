@@ -100,30 +100,7 @@ set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-# The pin channel between the receive FIFOs is blocked through global
-# placement, since a cell there joins the north band only round the stack's
-# east end. Only the read data registers set above stay in it, and the
-# logic that drives the SRAM inputs stands at the channel's mouth.
-set channel_east   0
-set channel_bottom 0
-set channel_top    0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set channel_east [expr {max($channel_east, [$box xMax] + [ord::microns_to_dbu 4.0])}]
-  if {[string match u_fifo_aud* [$inst getName]]} {
-    set channel_bottom [$box yMax]
-  } elseif {[string match u_fifo_meta* [$inst getName]]} {
-    set channel_top [$box yMin]
-  }
-}
-set channel [odb::dbBlockage_create $block [[$block getCoreArea] xMin] $channel_bottom \
-  $channel_east $channel_top]
-
 global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
-odb::dbBlockage_destroy $channel
 foreach cell $pinned {
   $cell setPlacementStatus PLACED
 }
