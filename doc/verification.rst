@@ -27,7 +27,11 @@ packet on the audio stream word by word. The AHB-Lite master
 traffic, the register images and the tallies live in
 ``tb/sdi_scoreboard_pkg.sv``.
 
-Every run starts from the simulator's random state, applies both resets at
+The filter table size is read from the port ID register. The standard
+table uses entries 0 to 7, the smallest size a build may have, and the
+filter sweep uses every entry up to 16. Every run starts from the
+simulator's random state (``tb/run.sh`` passes ``+verilator+rand+reset+2``),
+applies both resets at
 their minimum length (16 ``clk_video`` cycles for ``rst_video_n``, 6
 ``clk_ahb`` cycles for ``ahb_hresetn``), and judges no output before the
 resets have acted. ``clk_video`` runs at ``+period_ns`` and ``clk_ahb`` at
@@ -97,10 +101,12 @@ the transmitted words, that deleted packets carry DID 180h and a correct
 checksum, and that each inserted packet is the next queued packet of its
 stream, starts at the end of the packet chain of its space, lies in its
 region, follows two lines of equal spacing and ends before the TRS that the
-previous line predicts. The audio monitor checks that ``aud_valid`` falls
+previous line predicts. A head packet queued for 400 cycles must take a
+locked free space of its stream and region that holds it. The audio monitor checks that ``aud_valid`` falls
 after every accepted beat and that a waiting beat holds. ``xp_rx``,
 ``io_tx`` and ``aud_valid`` must be low from the tenth cycle of a video
-reset. AHB ERROR responses must take two cycles.
+reset. AHB ERROR responses must take two cycles, and with no transfer on
+the bus the slave must be ready with OKAY.
 
 At the end of each phase the counters are read and compared with the
 model: RX_AUD, RX_META, RX_DROP_AUD, RX_DROP_META, RX_CUT, CHECKSUM, CRC_Y,
@@ -112,8 +118,8 @@ never inserted must equal TX_DROPPED plus SCHED_SKIPPED.
 4 Runs
 ======
 
-The runs are listed below with the rule or review finding that each one
-covers. Lines are shortened for speed except in ``hd1080p50``.
+The runs are listed below with the rule, review finding or protocol model
+finding (Coua-SDI Protocol Models, section 5) that each one covers. Lines are shortened for speed except in ``hd1080p50``.
 
 .. table:: Runs
 
@@ -122,37 +128,56 @@ covers. Lines are shortened for speed except in ``hd1080p50``.
    ============== ============================================== ====================
    workload       Four ports, 512-word lines, offsets 3, 7, 13   Sustained rate,
                   and 19: audio groups, timecode, payload ID and power activity,
-                  user packets to both FIFOs, deletion and       section 6
-                  insertion on transmit from three schedule
-                  entries, background register reads, random
-                  expansion bus. Prints ``FIGURE port_gbps``
+                  user packets to both FIFOs, deletion (port 3   section 6,
+                  with delete enable off) and insertion from     model 5.2
+                  four schedule entries, one of which sends
+                  ports 0 and 1 over 256 words each in the same
+                  cycles, background register reads with HOUSE
+                  bounded by the port timers, random expansion
+                  bus. Prints ``FIGURE port_gbps``
    resets         AHB reset alone in mid-traffic with the video  Section 13, R3, R4
-                  checks running; video reset alone with
-                  accesses that meet it; both resets together;
-                  an access in the first cycle after each
-   bridge         AHB reset and video reset in each cycle of a   R3
-                  library write; no replay, sentinel words and
-                  registers unchanged
+                  checks running; video reset alone with a
+                  library write that meets it; both resets
+                  together; a write sampled in the first cycle
+                  after each; a port write that meets a video
+                  reset
+   bridge         AHB reset in each cycle of a library write     R3, model 5.3 to
+                  and of a port read; video reset in each        5.6
+                  clk_video cycle of a library write; near and
+                  far port writes in the first cycle after a
+                  video reset over one period of release phase;
+                  a hub write after an AHB reset with the video
+                  reset released one to four cycles later; no
+                  replay, sentinel words and registers unchanged
    ready          ``aud_ready`` toggling, at 85% random duty and R1, R8, section 7,
                   held low, with every HANC full of DC = 0      section 15
-                  packets; whole-packet drops counted
-   receive        Coincident Y and C packets to one FIFO; data   R2, R10, section 4
-                  block numbers 1 to 255; bad checksums, CRC
-                  and line number errors; a DC = 200 packet cut
-                  by SAV after 50 data words
-   align          Bit offset changed five times on every port;   Section 4
-                  STATUS offset and OFFSET_MOVES
-   insert         Oversized packet ahead of normal ones, region  R5, section 5
+                  packets; whole-packet drops counted; the
+                  backlog leaves in port rotation
+   receive        Coincident Y and C packets in one FIFO and     R2, R10, section 4
+                  across both; data block numbers 1 to 255;
+                  bad checksums, CRC and line number errors;
+                  every filter entry with one SDID bit flipped; a DC = 200 packet cut by SAV after
+                  50 data words
+   align          Bit offset changed five times on every port,   Section 4
+                  then one SAV alone at another offset; STATUS
+                  offset and OFFSET_MOVES
+   insert         Oversized packet ahead of normal ones, region  R5, section 5, 8
                   3 packets, VANC-only packets; then a full
-                  HANC, where region 2 goes to VANC and region
-                  0 waits two frame strobes and is dropped
+                  HANC, where region 2 goes to VANC, region 0
+                  waits two frame strobes and is dropped, and a
+                  full insertion FIFO makes the scheduler skip
    format         Transmit line and EAV-to-SAV spacing shrink    R11
                   with a packet queued; the cut is counted and
                   insertion resumes after two equal lines
-   pair           Ports 0 and 1 with full HANC at the peak rate  R9
-   hd1080p50      2640-word lines and 708-word HANC on four      Section 15
-                  aligned ports: four audio groups lossless,
-                  then a full HANC with drops counted
+   pair           Ports 0 and 1 with full HANC at the peak rate, R9
+                  ports 2 and 3 with extraction off; a full HANC
+                  deleted on 256-word transmit lines, so that
+                  TX_DELETED passes 2048
+   hd1080p50      2640-word lines and 708-word HANC on four      Section 15,
+                  aligned ports: four audio groups lossless,     model 5.1
+                  a DC 255 packet on port 0, DC 60 packets on
+                  ports 0 and 1, then a full HANC with drops
+                  counted
    ahb            Wait states, back-to-back transfers, ERROR     Section 10, 11, 12
                   for byte size and unmapped addresses, IDLE
                   and BUSY, writable bits, library banks
@@ -174,8 +199,8 @@ or on a scratch copy of the RTL with one fault put in, as listed below.
    Transmit CRC words               Bit 0 of CR0 in Y inverted
    Audio packet order and content   Expected order by stream instead of DC word
    Header line number               A skipped line number on receive
-   Bridge reset rule                An RTL that wrote the library and answered
-                                    ERROR across a video reset
+   Bridge reset rule                A library written under an ERROR response,
+                                    against the specification's earlier rule
    First access after video reset   An RTL that answered ERROR to it
    Counter comparisons              Wrong expected counts in the insert run
    ================================ =============================================
@@ -198,12 +223,15 @@ Where the specification leaves a choice, the bench takes the reading below.
 
 The following is not checked by the bench.
 
-* The exact round-robin order between ports, and the exact cycle in which a
-  queued packet becomes ready for insertion. Whether a head packet took the
-  first free space that could hold it is therefore not checked.
+* The round-robin order between ports, except while every port is
+  backlogged, and the exact cycle in which a queued packet becomes ready
+  for insertion. A head packet must take the first free space that holds
+  it only once it has been queued for 400 cycles, and only in runs where
+  nothing is dropped or skipped.
+* The header timers in the ahb, bridge and align runs, which carry no
+  extracted packets.
 * Scan chains and test mode. In test mode the clock gates are open, so
   registers held by a gated clock are not expected to keep their values,
   and the bench gives the mode no functional run.
-* A TRS seen once at a new offset between two at the locked offset.
 * The HOUSE hub register beyond a window of eight cycles around the port
   timers, since the hub's own restart cycle is not specified.

@@ -224,7 +224,8 @@ package sdi_model_pkg;
   // Filter table
   // ==========================================================================
 
-  localparam int FILTER_ENTRIES = 16;
+  // Image of the largest table a build accepts; unused entries stay zero
+  localparam int FILTER_ENTRIES = 32;
 
   typedef struct packed {
     logic [7:0] did;

@@ -452,7 +452,7 @@ module coua_sdi_tb;
   // reset, which is then released 1 ns later, so the slave samples it in
   // the first clk_ahb cycle after the reset.
   task automatic video_reset(input int cycles, input bit first_write = 1'b0, input logic [15:0] addr = '0,
-                             input logic [31:0] data = '0, output int id);
+                             input logic [31:0] data = '0, output int id, input real release_ns = 1.0);
     real phase;
     disarm();
     strobe_on = 1'b0;
@@ -467,7 +467,7 @@ module coua_sdi_tb;
       @(negedge clk_ahb);
       id = u_ahb.queue_op(1'b1, addr, data);
       @(posedge clk_ahb);
-      #(1ns);
+      #(release_ns * 1ns);
     end
     rst_video_n   = 1'b1;
     release_cycle = u_ahb.ahb_cycle;
@@ -583,7 +583,8 @@ module coua_sdi_tb;
 
   // Random start, both resets at their minimum length, then quiet lines
   task automatic bring_up(input format_t rx, input format_t tx);
-    int id;
+    int          id;
+    logic [31:0] value;
     rst_video_n = 1'b1;
     ahb_hresetn = 1'b1;
     set_streams(rx, tx);
@@ -591,9 +592,16 @@ module coua_sdi_tb;
     repeat (3) @(posedge clk_video);
     both_resets(1'b0, '0, '0, id);
     arm();
+    ahb_read(port_address(0, PORT_ID), value);
+    filter_count = int'(value[15:8]);
+    if (filter_count < 8 || filter_count > FILTER_ENTRIES) begin
+      fail($sformatf("port ID gives %0d filter entries", filter_count));
+      filter_count = 8;
+    end
     wait_lines(0, 3);
   endtask
 
+  // Eight entries, the smallest table a build may have
   task automatic standard_filters(input int port);
     write_filter(port, 0, entry(8'hE7, 8'h00, 8'hFF, 1, 0, 0, 1, 1));
     write_filter(port, 1, entry(8'hE6, 8'h01, 8'hFF, 1, 0, 0, 1, 1));
@@ -601,12 +609,8 @@ module coua_sdi_tb;
     write_filter(port, 3, entry(8'hE4, 8'h00, 8'h00, 1, 1, 0, 1, 0));
     write_filter(port, 4, entry(8'h60, 8'h60, 8'hFF, 0, 1, 0, 0, 1));
     write_filter(port, 5, entry(8'h41, 8'h01, 8'hFF, 0, 1, 0, 1, 1));
-    write_filter(port, 6, entry(8'h51, 8'h05, 8'hFF, 0, 1, 0, 1, 0));
-    write_filter(port, 7, entry(8'h52, 8'h00, 8'hF0, 0, 1, 0, 0, 1));
-    write_filter(port, 8, entry(8'h61, 8'h01, 8'hFF, 0, 0, 1, 1, 1));
-    write_filter(port, 9, entry(8'h62, 8'h02, 8'hFF, 0, 0, 1, 0, 1));
-    write_filter(port, 10, entry(8'h50, 8'h00, 8'h00, 1, 0, 0, 1, 1));
-    write_filter(port, 11, entry(8'h53, 8'h10, 8'hFF, 0, 1, 0, 0, 1));
+    write_filter(port, 6, entry(8'h50, 8'h00, 8'h00, 1, 0, 0, 1, 1));
+    write_filter(port, 7, entry(8'h61, 8'h01, 8'hFF, 0, 0, 1, 1, 1));
   endtask
 
   // Quiet lines until nothing is in flight
@@ -883,6 +887,9 @@ module coua_sdi_tb;
     write_schedule(0, 1'b1, 0, 4'hF, 0, library_packet(STREAM_Y, 8'h45, 8'h01, 12, 0));
     write_schedule(1, 1'b1, 0, 4'hF, 16, library_packet(STREAM_C, 8'h46, 8'h02, 5, 2));
     write_schedule(2, 1'b0, 3, 4'h5, 32, library_packet(STREAM_Y, 8'h47, 8'h03, 30, 2));
+
+    // Ports 0 and 1 insert in the same cycles, well past 256 words each
+    write_schedule(3, 1'b1, 0, 4'h3, 64, library_packet(STREAM_Y, 8'h44, 8'h04, 60, 0));
     enable_hub(1'b1);
     start_traffic(PLAN_WORKLOAD, PLAN_TX_WORKLOAD, 4'hF);
     start_strobes(512, 8);
@@ -924,10 +931,11 @@ module coua_sdi_tb;
     traffic_phase(4);
 
     // AHB reset alone: the video paths and their checks run on
-    filters[1][15] = entry(8'h33, 8'h44, 8'h0F, 0, 0, 0, 1, 0);
-    ahb_reset(AHB_RESET_CYCLES, 1'b1, port_address(1, PORT_FILTER + 15), filter_register(filters[1][15]), id);
+    // Another mask that still matches the 61h packets, so traffic is unchanged
+    filters[1][7] = entry(8'h61, 8'h01, 8'h0F, 0, 0, 1, 1, 1);
+    ahb_reset(AHB_RESET_CYCLES, 1'b1, port_address(1, PORT_FILTER + 7), filter_register(filters[1][7]), id);
     expect_first(id, "write in the first cycle after the AHB reset");
-    expect_read(port_address(1, PORT_FILTER + 15), filter_register(filters[1][15]), "first access after AHB reset");
+    expect_read(port_address(1, PORT_FILTER + 7), filter_register(filters[1][7]), "first access after AHB reset");
     expect_read(port_address(2, PORT_CONTROL), 32'h7, "port CONTROL across an AHB reset");
     expect_read(HUB_CONTROL, 32'h3, "hub CONTROL across an AHB reset");
     wait_lines(0, 3);
@@ -948,7 +956,7 @@ module coua_sdi_tb;
     expect_read(LIBRARY_BASE + 16'(1001 * 4), 32'h2222_5555, "first access after the video reset");
     expect_read(LIBRARY_BASE + 16'(1000 * 4), 32'h1111_0000, "library write that met the video reset");
     expect_read(port_address(3, PORT_CONTROL), 32'h0, "port CONTROL after the video reset");
-    expect_read(port_address(1, PORT_FILTER + 15), 32'h0, "filter after the video reset");
+    expect_read(port_address(1, PORT_FILTER + 7), 32'h0, "filter after the video reset");
     expect_read(HUB_CONTROL, 32'h0, "hub CONTROL after the video reset");
     arm();
     wait_lines(0, 2);
@@ -1009,7 +1017,7 @@ module coua_sdi_tb;
       ahb_write(LIBRARY_BASE + 16'((960 + i) * 4), sentinel[i]);
     end
     for (int p = 0; p < PORTS; p++) begin
-      write_filter(p, 14, entry(8'(p + 1), 8'h5A, 8'hA5, 1, 0, 1, 1, 0));
+      write_filter(p, 7, entry(8'(p + 1), 8'h5A, 8'hA5, 1, 0, 1, 1, 0));
     end
 
     // Length of one library write, in clk_ahb cycles from its address phase
@@ -1036,20 +1044,35 @@ module coua_sdi_tb;
       repeat (30) @(posedge clk_ahb);
       expect_read(LIBRARY_BASE + 16'(word * 4), value, $sformatf("replay after AHB reset at cycle %0d", k));
       for (int p = 0; p < PORTS; p++) begin
-        expect_read(port_address(p, PORT_FILTER + 14), filter_register(filters[p][14]),
+        expect_read(port_address(p, PORT_FILTER + 7), filter_register(filters[p][7]),
                     $sformatf("filter across AHB reset at cycle %0d", k));
       end
     end
 
-    // Video reset k cycles into a write: OKAY means written, and nothing replays
-    for (int k = 0; k <= span; k++) begin
+    // AHB reset k cycles into a port 0 read: the next read, of port 3, gets its own data
+    for (int k = 0; k <= span + 4; k++) begin
+      ahb_write(port_address(0, PORT_FILTER + 5), 32'h0000_0A00 + k);
+      ahb_write(port_address(3, PORT_FILTER + 5), 32'h0000_0B00 + k);
+      id = u_ahb.queue_op(1'b0, port_address(0, PORT_FILTER + 5), 32'd0);
+      while (!u_ahb.accepted_at.exists(id)) begin
+        @(posedge clk_ahb);
+      end
+      repeat (k) @(posedge clk_ahb);
+      ahb_reset(AHB_RESET_CYCLES, 1'b0, '0, '0, unused);
+      u_ahb.wait_op(id);
+      expect_read(port_address(3, PORT_FILTER + 5), 32'h0000_0B00 + k,
+                  $sformatf("first read after an AHB reset %0d cycles into a read", k));
+    end
+
+    // Video reset k clk_video cycles into a write: OKAY means written, and nothing replays
+    for (int k = 0; k <= span * 3 / 2 + 2; k++) begin
       word = 930 + k;
       ahb_read(LIBRARY_BASE + 16'(word * 4), old_word);
       id = u_ahb.queue_op(1'b1, LIBRARY_BASE + 16'(word * 4), ~old_word);
       while (!u_ahb.accepted_at.exists(id)) begin
         @(posedge clk_ahb);
       end
-      repeat (k) @(posedge clk_ahb);
+      repeat (k) @(posedge clk_video);
       video_reset(VIDEO_RESET_CYCLES, 1'b0, '0, '0, unused);
       u_ahb.wait_op(id);
       ahb_read(LIBRARY_BASE + 16'(word * 4), value);
@@ -1061,8 +1084,43 @@ module coua_sdi_tb;
       end
       repeat (30) @(posedge clk_ahb);
       expect_read(LIBRARY_BASE + 16'(word * 4), value, $sformatf("replay after video reset at cycle %0d", k));
-      expect_read(port_address(k % PORTS, PORT_FILTER + 14), 32'h0, "filter after a video reset");
+      expect_read(port_address(k % PORTS, PORT_FILTER + 7), 32'h0, "filter after a video reset");
       expect_read(port_address(k % PORTS, PORT_CONTROL), 32'h0, "control after a video reset");
+    end
+
+    // Near and far port writes in the first cycle after a video reset, over
+    // one clk_video period of release phase
+    for (int n = 0; n < 8; n++) begin
+      word = (n % 2 == 0) ? 0 : 3;
+      video_reset(VIDEO_RESET_CYCLES, 1'b1, port_address(word, PORT_FILTER + 6), 32'h0000_0C00 + n, id,
+                  0.5 + n * period_ns / 8.0);
+      expect_first(id, $sformatf("port %0d write in the first cycle after a video reset, phase %0d", word, n));
+      expect_read(port_address(word, PORT_FILTER + 6), 32'h0000_0C00 + n, "port write after a video reset");
+    end
+
+    // AHB reset released first, a hub write in its first cycle, then the
+    // video reset released in each of the next four clk_ahb cycles
+    for (int n = 0; n < 4; n++) begin
+      disarm();
+      @(negedge clk_ahb);
+      rst_video_n = 1'b0;
+      ahb_hresetn = 1'b0;
+      forget_video_state();
+      #(VIDEO_RESET_CYCLES * period_ns * 1ns);
+      @(negedge clk_ahb);
+      id = u_ahb.queue_op(1'b1, HUB_CONTROL, 32'h3);
+      @(negedge clk_ahb);
+      ahb_hresetn   = 1'b1;
+      repeat (n + 1) @(posedge clk_ahb);
+      #(1ns);
+      rst_video_n = 1'b1;
+      u_ahb.wait_op(id);
+      ahb_read(HUB_CONTROL, value);
+      if (u_ahb.result_kind[id] == RESULT_OKAY ? value != 32'h3 : value != 32'h0) begin
+        fail($sformatf("hub write with the video reset released %0d cycles after the AHB reset: %s, CONTROL %08h",
+                       n + 1, u_ahb.result_kind[id].name(), value));
+      end
+      ahb_write(HUB_CONTROL, 32'h0);
     end
 
     for (int i = 0; i < 8; i++) begin
@@ -1163,12 +1221,12 @@ module coua_sdi_tb;
       rx_plan[p] = PLAN_QUIET;
     end
     wait_lines(0, 2);
-    for (int i = 0; i < FILTER_ENTRIES; i++) begin
-      sweep_did[i]  = (i == 15) ? 8'h23 : 8'h20 + 8'(i);
+    for (int i = 0; i < filter_count; i++) begin
+      sweep_did[i]  = (i == filter_count - 1) ? 8'h23 : 8'h20 + 8'(i);
       sweep_sdid[i] = 8'($urandom);
     end
     for (int p = 0; p < PORTS; p++) begin
-      for (int i = 0; i < FILTER_ENTRIES; i++) begin
+      for (int i = 0; i < filter_count; i++) begin
         write_filter(p, i, entry(sweep_did[i], sweep_sdid[i], 8'($urandom) | 8'(1 << (i % 8)), i % 2 == 0, 1'b1,
                                  1'b0, i % 3 != 1, i % 3 != 2));
       end
@@ -1183,7 +1241,7 @@ module coua_sdi_tb;
     wait_lines(0, 2);
     for (int p = 0; p < PORTS; p++) begin
       standard_filters(p);
-      for (int i = 12; i < FILTER_ENTRIES; i++) begin
+      for (int i = 8; i < filter_count; i++) begin
         write_filter(p, i, '0);
       end
     end
@@ -1225,6 +1283,17 @@ module coua_sdi_tb;
         if (!value[0] || value[5:1] != 5'(rx_offset[p])) begin
           fail($sformatf("port %0d STATUS %08h, expected offset %0d aligned", p, value, rx_offset[p]));
         end
+      end
+    end
+    // One SAV at another offset, between TRSs at the locked one, moves nothing
+    for (int p = 0; p < PORTS; p++) begin
+      rx_glitch[p] = (rx_offset[p] + 7) % 20;
+    end
+    wait_lines(0, 4);
+    for (int p = 0; p < PORTS; p++) begin
+      ahb_read(port_address(p, PORT_STATUS), value);
+      if (!value[0] || value[5:1] != 5'(rx_offset[p])) begin
+        fail($sformatf("port %0d STATUS %08h after one TRS at another offset", p, value));
       end
     end
     for (int p = 0; p < PORTS; p++) begin
@@ -1281,7 +1350,7 @@ module coua_sdi_tb;
     // is dropped, and VANC-only packets on every line fill port 3's FIFO
     write_schedule(0, 1'b0, 1, 4'h1, 0, library_packet(STREAM_Y, 8'h4C, 8'h05, 10, 2));
     write_schedule(1, 1'b0, 3, 4'h2, 64, library_packet(STREAM_C, 8'h4D, 8'h06, 10, 0));
-    write_schedule(2, 1'b1, 0, 4'h8, 128, library_packet(STREAM_Y, 8'h4F, 8'h08, 90, 1));
+    write_schedule(2, 1'b1, 0, 4'h8, 128, library_packet(STREAM_Y, 8'h4F, 8'h08, 240, 1));
     start_traffic(PLAN_AUDIO_ONE, PLAN_TX_HANC_FULL, 4'hF);
     wait_tx_lines(0, 2);
     start_strobes(400, 8);
@@ -1374,6 +1443,17 @@ module coua_sdi_tb;
     drain();
     check_all(1'b0);
 
+    // Packets longer than a reassembly buffer: DC 255 alone, then DC 60 on a pair
+    start_traffic(PLAN_LONG_ONE, PLAN_QUIET, 4'h1);
+    start_strobes(2640, 8);
+    wait_lines(0, 2);
+    for (int p = 0; p < 2; p++) begin
+      rx_plan[p] = PLAN_LONG_PAIR;
+    end
+    wait_lines(0, 2);
+    drain();
+    check_all(1'b0);
+
     // Full HANC of the shortest packets overflows whatever the duty
     rx_lossless = 1'b0;
     start_traffic(PLAN_FULL_HANC, PLAN_QUIET, 4'hF);
@@ -1403,7 +1483,7 @@ module coua_sdi_tb;
     expect_read(HUB_ID, 32'h5D1C_0001, "hub ID");
     expect_read(HUB_STATUS, 32'h1, "hub STATUS");
     for (int p = 0; p < PORTS; p++) begin
-      expect_read(port_address(p, PORT_ID), {16'h5D10, 8'(FILTER_ENTRIES), 6'd0, 2'(p)}, "port ID");
+      expect_read(port_address(p, PORT_ID), {16'h5D10, 8'(filter_count), 6'd0, 2'(p)}, "port ID");
     end
 
     // Register accesses wait for the bridge
@@ -1472,7 +1552,11 @@ module coua_sdi_tb;
     ahb_write(port_address(1, 'h003), 32'hFFFF_FFFF);
     expect_read(port_address(1, 'h003), 32'h0, "unlisted port word");
     ahb_write(port_address(1, PORT_ID), 32'hFFFF_FFFF);
-    expect_read(port_address(1, PORT_ID), {16'h5D10, 8'(FILTER_ENTRIES), 8'd1}, "port ID after a write");
+    expect_read(port_address(1, PORT_ID), {16'h5D10, 8'(filter_count), 8'd1}, "port ID after a write");
+    if (filter_count < 32) begin
+      ahb_write(port_address(1, PORT_FILTER + filter_count), 32'h37FF_FFFF);
+      expect_read(port_address(1, PORT_FILTER + filter_count), 32'h0, "filter entry beyond the table");
+    end
     expect_read(16'h0104, 32'h0, "schedule entry after reset");
     ahb_write(16'h0104, 32'hFFFF_FFFF);
     expect_read(16'h0104, 32'h03FF_03FF, "schedule B writable bits");

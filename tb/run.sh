@@ -27,7 +27,8 @@ status=0
 grep -e "${1:-.}" tb/plusargs.txt | while read -r args; do
   name=$(echo "$args" | tr -d '+' | tr ' ' ',')
   start=$(date +%s.%N)
-  $out/obj/coua_sdi_tb $args +period_ns=6.734 > $out/$name.log 2>&1 || true
+  # Every run starts from a random state, as on the netlists
+  $out/obj/coua_sdi_tb +verilator+rand+reset+2 +verilator+seed+1 $args +period_ns=6.734 > $out/$name.log 2>&1 || true
   end=$(date +%s.%N)
   verdict=$(grep -v '^- ' $out/$name.log | tail -1)
   printf '%-24s %-12s %6.1f s  %s\n' "$name" "$verdict" "$(echo "$end - $start" | bc)" \

@@ -50,6 +50,8 @@ package sdi_scoreboard_pkg;
     PLAN_AUDIO_GROUPS,
     PLAN_AUDIO_ONE,
     PLAN_FILTER_SWEEP,
+    PLAN_LONG_ONE,
+    PLAN_LONG_PAIR,
     PLAN_TX_DELETE_FULL,
     PLAN_TX_WORKLOAD,
     PLAN_TX_HANC_FULL,
@@ -66,6 +68,7 @@ package sdi_scoreboard_pkg;
   bit      rx_crc_error_y[PORTS];
   bit      rx_crc_error_c[PORTS];
   bit      rx_line_skip[PORTS];
+  int      rx_glitch[PORTS];
   int      rx_lines_sent[PORTS];
   int      tx_lines_sent[PORTS];
   bit      rx_restart[PORTS];
@@ -83,6 +86,7 @@ package sdi_scoreboard_pkg;
   // ==========================================================================
 
   filter_entry_t filters[PORTS][FILTER_ENTRIES];
+  int            filter_count = 8;
   logic [7:0]    sweep_did[FILTER_ENTRIES];
   logic [7:0]    sweep_sdid[FILTER_ENTRIES];
   logic [2:0]    port_control[PORTS];
@@ -253,6 +257,7 @@ package sdi_scoreboard_pkg;
       rx_crc_error_y[p]    = 1'b0;
       rx_crc_error_c[p]    = 1'b0;
       rx_line_skip[p]      = 1'b0;
+      rx_glitch[p]         = -1;
       rx_lines_sent[p]     = 0;
       tx_lines_sent[p]     = 0;
       rx_restart[p]        = 1'b0;

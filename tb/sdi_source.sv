@@ -27,6 +27,7 @@ module sdi_source
   bit              rx_line_checked;
   bit              skip_followup;
   bit              rearm_hold;
+  int              glitch_offset;
   int              dbn[8];
   int              sequence_number;
 
@@ -43,6 +44,7 @@ module sdi_source
     rx_line_checked = 1'b0;
     skip_followup   = 1'b0;
     rearm_hold      = 1'b0;
+    glitch_offset   = -1;
     sequence_number = 0;
     for (int g = 0; g < 8; g++) begin
       dbn[g] = 1;
@@ -149,7 +151,7 @@ module sdi_source
       end
       PLAN_FILTER_SWEEP: begin
         // Each entry's SDID with one bit flipped, or none, in both streams
-        for (int i = 0; i < FILTER_ENTRIES; i++) begin
+        for (int i = 0; i < filter_count && i < 16; i++) begin
           b.hanc_y.push_back(make_packet(STREAM_Y, sweep_did[i], sweep_sdid[i] ^ flip((next_line + i) % 9), 0));
           b.hanc_c.push_back(make_packet(STREAM_C, sweep_did[i], sweep_sdid[i] ^ flip((next_line + i + 4) % 9), 0));
         end
@@ -171,6 +173,15 @@ module sdi_source
         packet.bad_checksum = (next_line % 4 == 2);
         b.hanc_c.push_back(packet);
         b.hanc_c.push_back(make_packet(STREAM_C, 8'h60, 8'h60, 16));
+      end
+      PLAN_LONG_ONE: begin
+        b.hanc_y.push_back(make_packet(STREAM_Y, 8'h50, 8'h60, 255));
+      end
+      PLAN_LONG_PAIR: begin
+        for (int i = 0; i < 4; i++) begin
+          b.hanc_y.push_back(make_packet(STREAM_Y, 8'h50, 8'(8'h61 + i), 60));
+          b.hanc_c.push_back(make_packet(STREAM_C, 8'h50, 8'(8'h71 + i), 60));
+        end
       end
       PLAN_AUDIO_ONE: begin
         b.hanc_y.push_back(make_packet(STREAM_Y, 8'hE7, next_dbn(0), 24));
@@ -269,6 +280,7 @@ module sdi_source
   always @(posedge clk_video) begin
     logic [19:0] word;
     logic [19:0] data;
+    int          word_offset;
     if (!rx_arm_request[port]) begin
       rx_armed        = 1'b0;
       rx_line_checked = 1'b0;
@@ -280,6 +292,14 @@ module sdi_source
       rearm_hold = 1'b0;
       if (rx_offset[port] != offset) begin
         offset     = rx_offset[port];
+        rx_armed   = 1'b0;
+        rearm_hold = 1'b1;
+      end
+
+      // Only this line's SAV comes at another offset, once
+      glitch_offset = rx_glitch[port];
+      rx_glitch[port] = -1;
+      if (glitch_offset >= 0) begin
         rx_armed   = 1'b0;
         rearm_hold = 1'b1;
       end
@@ -326,12 +346,16 @@ module sdi_source
       end
     end
 
-    // The offset is fixed for a whole line
+    // The offset is fixed for a whole line, but for a glitch at SAV
     word = {rx_line.words_y[rx_position], rx_line.words_c[rx_position]};
-    if (offset == 0) begin
+    word_offset = offset;
+    if (glitch_offset >= 0 && rx_position >= rx_line.sav_position() && rx_position < rx_line.active_position()) begin
+      word_offset = glitch_offset;
+    end
+    if (word_offset == 0) begin
       data = word;
     end else begin
-      data = 20'((word << offset) | (previous_word >> (20 - offset)));
+      data = 20'((word << word_offset) | (previous_word >> (20 - word_offset)));
     end
     io_rx_data <= encoder.encode(data);
 
