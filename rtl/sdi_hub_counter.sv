@@ -13,10 +13,12 @@ module sdi_hub_counter (
 
   logic gated_clk;
 
-  // A clear in the same cycle as an event wins, and the event is lost
+  // A clear in the same cycle as an event wins, and the event is lost. The
+  // gate also opens while reset is low, so that the reset still acts in a
+  // simulation that starts with it already low.
   sdi_clock_gate u_gate (
     .clk         (clk_video),
-    .enable      (clear | (increment & ~(&count))),
+    .enable      (clear | (increment & ~(&count)) | ~reset_n),
     .test_enable (test_mode),
     .gated_clk   (gated_clk)
   );

@@ -47,6 +47,7 @@ module sdi_hub_regs (
   localparam logic [31:0] HUB_ID       = 32'h5D1C_0001;
 
   logic        write;
+  logic        reset_open;
   logic        sched_hit;
   logic [3:0]  sched_index;
   logic [31:0] read_data;
@@ -54,6 +55,10 @@ module sdi_hub_regs (
   logic [31:0] sent_count;
   logic        control_gated_clk;
   logic        rsp_gated_clk;
+
+  // Gates that feed reset flops also open while reset is low, so that the
+  // reset still acts in a simulation that starts with it already low.
+  assign reset_open = ~reset_n;
 
   assign write     = req_valid & req_write;
   assign sched_hit = (req_word[9:5] == WORD_SCHED);
@@ -63,7 +68,7 @@ module sdi_hub_regs (
   // ---- CONTROL -------------------------------------------------------------
   sdi_clock_gate u_control_gate (
     .clk         (clk_video),
-    .enable      (write & (req_word == WORD_CONTROL)),
+    .enable      ((write & (req_word == WORD_CONTROL)) | reset_open),
     .test_enable (test_mode),
     .gated_clk   (control_gated_clk)
   );
@@ -88,14 +93,14 @@ module sdi_hub_regs (
 
     sdi_clock_gate u_entry_a_gate (
       .clk         (clk_video),
-      .enable      (entry_write & ~req_word[0]),
+      .enable      ((entry_write & ~req_word[0]) | reset_open),
       .test_enable (test_mode),
       .gated_clk   (entry_a_gated_clk)
     );
 
     sdi_clock_gate u_entry_b_gate (
       .clk         (clk_video),
-      .enable      (entry_write & req_word[0]),
+      .enable      ((entry_write & req_word[0]) | reset_open),
       .test_enable (test_mode),
       .gated_clk   (entry_b_gated_clk)
     );

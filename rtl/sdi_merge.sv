@@ -168,9 +168,11 @@ module sdi_merge (
     end
   end
 
+  // The beat gate also opens while reset is low, so that aud_last resets in
+  // a simulation that starts with reset already low.
   sdi_clock_gate u_beat_gate (
     .clk         (clk_video),
-    .enable      (move),
+    .enable      (move | ~reset_n),
     .test_enable (test_mode),
     .gated_clk   (beat_gated_clk)
   );
