@@ -29,13 +29,15 @@ traffic, the register images and the tallies live in
 
 The filter table size is read from the port ID register. The standard
 table uses entries 0 to 7, the smallest size a build may have, and the
-filter sweep uses every entry up to 16. Every run starts from the
-simulator's random state (``tb/run.sh`` passes ``+verilator+rand+reset+2``),
-applies both resets at
-their minimum length (16 ``clk_video`` cycles for ``rst_video_n``, 6
-``clk_ahb`` cycles for ``ahb_hresetn``), and judges no output before the
-resets have acted. ``clk_video`` runs at ``+period_ns`` and ``clk_ahb`` at
-10.0 ns in every run. A watchdog ends a run after 4 ms of simulated time.
+filter sweep uses every entry up to 16.
+
+Every run starts from the simulator's random state (``tb/run.sh`` passes
+``+verilator+rand+reset+2``) and judges no output before the resets have
+acted. Both resets are applied at their minimum length: 16 ``clk_video``
+cycles for ``rst_video_n``, and 6 ``clk_ahb`` cycles for ``ahb_hresetn``
+alone or as long as ``rst_video_n`` when both fall together.
+``clk_video`` runs at ``+period_ns`` and ``clk_ahb`` at 10.0 ns in every
+run. A watchdog ends a run after 4 ms of simulated time.
 
 ``tb/run.sh`` builds the bench with Verilator and runs each line of
 ``tb/plusargs.txt`` with ``+period_ns=6.734`` appended, as the sign-off
@@ -90,6 +92,10 @@ on its first TRS.
                                              model value at its ADF cycle
    ================================= ======= ===================================
 
+Verilator 5.046 does not accept a delay after an implication
+(``|-> ##N``), so each assertion compares the output with ``$past`` of the
+input N cycles back, which is the same property.
+
 The strobe path is seen through the house timer in the packet headers. A
 port whose strobe came a cycle early or late, or a port that saw it in
 another cycle than the others, gives a header timer that differs from the
@@ -102,8 +108,9 @@ checksum, and that each inserted packet is the next queued packet of its
 stream, starts at the end of the packet chain of its space, lies in its
 region, follows two lines of equal spacing and ends before the TRS that the
 previous line predicts. A head packet queued for 400 cycles must take a
-locked free space of its stream and region that holds it. The audio monitor checks that ``aud_valid`` falls
-after every accepted beat and that a waiting beat holds. ``xp_rx``,
+locked free space of its stream and region that holds it. The audio
+monitor checks that ``aud_valid`` falls after every accepted beat and that
+a waiting beat holds. ``xp_rx``,
 ``io_tx`` and ``aud_valid`` must be low from the tenth cycle of a video
 reset. AHB ERROR responses must take two cycles, and with no transfer on
 the bus the slave must be ready with OKAY.
