@@ -64,12 +64,15 @@ module sdi_port_regs #(
   end
 
   // ---- Control -------------------------------------------------------------
+  // The gates stay open while reset is high. A simulation that starts with
+  // reset already high sees no reset edge, and the banks then still take
+  // their reset values from the clock.
   logic       control_clk;
   logic [2:0] control_q;
 
   sdi_clock_gate u_control_gate (
     .clk         (clk_video),
-    .enable      (control_write),
+    .enable      (control_write | reset),
     .test_enable (test_mode),
     .gated_clk   (control_clk)
   );
@@ -95,7 +98,7 @@ module sdi_port_regs #(
   for (genvar i = 0; i < FILTER_ENTRIES; i++) begin : g_filter
     sdi_clock_gate u_filter_gate (
       .clk         (clk_video),
-      .enable      (filter_write[i]),
+      .enable      (filter_write[i] | reset),
       .test_enable (test_mode),
       .gated_clk   (filter_clk[i])
     );
