@@ -39,35 +39,39 @@ endpoint). Timing is now reported on placement parasitics after the route.
 
 The figures below are at placement, with estimated parasitics and ideal
 clocks, and rest on the partition's unclocked timing views, so they are
-estimates.
+estimates. The first column is the run after the two fixes above, the
+second a later run on newer hub RTL in which the placement stage also
+repairs hold at the fast corner (margin 0.03 ns), as the partition's does.
 
 .. table:: Placed top
 
-   ================================== ==================
-   Figure                             Value
-   ================================== ==================
-   Outline (um)                       5081.28 x 1210.02
-   Setup WNS / TNS, slow (ns)         0.233 / 0.000
-   Setup WNS, fast (ns)               1.642
-   Hold WNS, slow / fast (ns)         -0.098 / -0.038
-   Global route overflow              296 (Metal5 295)
-   Cells at the top                   19,632
-   Cell area (um2)                    375,017
-   Scan chains                        3 x 1,237 on clk_video, 91 on clk_ahb
-   Slew, capacitance, fanout misses   0
-   ================================== ==================
+   ================================== ================ ================
+   Figure                             Setup repair     Setup and hold
+                                      only             repair
+   ================================== ================ ================
+   Outline (um)                       5081.28 x 1210.02 5081.28 x 1210.02
+   Setup WNS / TNS, slow (ns)         0.233 / 0.000    0.056 / 0.000
+   Setup WNS, fast (ns)               1.642            1.654
+   Hold WNS, slow / fast (ns)         -0.098 / -0.038  0.085 / 0.060
+   Global route overflow              296              571
+   Cells at the top                   19,632           19,159
+   Cell area (um2)                    375,017          371,718
+   Slew, capacitance, fanout misses   0                0
+   ================================== ================ ================
 
-The worst setup endpoints at the slow corner are an audio stream output and
-the library read registers::
+In the later run synthesis gave 12,957 cells for the hub and the top-level
+wiring (456,155 um2 with the two SRAMs), and the scan chains hold 1,241,
+1,241, 1,241 and 93 flops. The worst setup endpoints at the slow corner are
+the library read registers, the macro's 5.42 ns clock to output and one
+multiplexer::
 
-   aud_data[6] (output)                    3.13    2.90    0.23 (MET)
-   u_hub.u_library.u_bank1.rd_data[7]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)    6.06    5.77    0.29 (MET)
+   u_hub.u_library.u_bank1.rd_data[15]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)    6.17    6.11    0.06 (MET)
+   u_hub.u_library.u_bank1.rd_data[23]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)    6.17    5.95    0.22 (MET)
 
-The audio path runs from ``u_merge.aud_data[6]`` across the feedthroughs of
-``u_port2`` (0.37 ns) and ``u_port3`` (0.37 ns) to the east pin. The SRAM
-read path is the macro's 5.42 ns clock to output and one multiplexer. The
-overflow sits in the gap east of the upper library SRAM (x 2900 to 3000 um,
-y 200 to 400 um). Hold is repaired once the clock trees exist.
+In the first run an audio stream output was worst (``aud_data[6]``, +0.23
+ns), from ``u_merge.aud_data[6]`` across the feedthroughs of ``u_port2``
+(0.37 ns) and ``u_port3`` (0.37 ns) to the east pin. The overflow sits in
+the gaps beside the upper library SRAM (Metal4 235, Metal5 275).
 
 Every floorplan target passed (``make coua_sdi-check``). Flat timing of the
 placed netlists of both levels, without parasitics and with ideal clocks
@@ -75,20 +79,26 @@ placed netlists of both levels, without parasitics and with ideal clocks
 
 .. table:: Flat timing of the placed netlists
 
-   ====== ====== ============= =============
+   ====== ====== ============== ==============
    Mode   Corner Setup WNS (ns) Hold WNS (ns)
-   ====== ====== ============= =============
-   func   slow   0.503         -0.663
-   func   fast   2.032         -0.270
-   shift  slow   6.019         -0.663
-   shift  fast   6.445         -0.270
-   ====== ====== ============= =============
+   ====== ====== ============== ==============
+   func   slow   0.503          -0.663
+   func   fast   2.032          -0.270
+   shift  slow   6.019          -0.663
+   shift  fast   6.445          -0.270
+   ====== ====== ============== ==============
 
 The hold misses are at the partitions' SRAM data inputs, whose hold is
 repaired inside the partition against wire delays that this run leaves out.
 The script was also run once without the parasitics it needs, and failed::
 
    FAIL flat timing: build/signoff/coua_sdi/parasitics/slow_1p08V_125C.spef does not exist
+
+A static drop estimate of the placed top (vectorless activity, 12.7 mW for
+the hub alone, since the partitions' views carry no power) gave 0.18% on
+VDD and 0.20% on VSS, against the top's share of 1.0%. ``signoff run
+--early`` on the placed database passed lock, sdc, constrained and
+exceptions.
 
 4 Not checked
 =============

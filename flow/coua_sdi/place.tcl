@@ -149,10 +149,12 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 
 detailed_placement
 
-# ---- Setup repair ----------------------------------------------------------
-# Setup is repaired at the slow corner. Hold waits for the clock trees.
+# ---- Timing repair ---------------------------------------------------------
+# Setup at the slow corner and hold at the fast one, both loaded. The clock
+# stage repairs hold again against the built trees.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.03
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
