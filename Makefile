@@ -40,7 +40,8 @@ endef
 PORT_DIR   := $(BUILD)/sdi_port
 PORT_RTL   := $(sort $(wildcard rtl/*.sv))
 PORT_TOP   ?= rtl/sdi_pkg.sv rtl/sdi_port.sv
-PORT_LIB   := $(sort $(wildcard flow/lib/*.tcl)) flow/sdi_port/setup.tcl constraints/sdi_port.func.sdc
+PORT_LIB   := $(filter-out flow/lib/image.tcl,$(sort $(wildcard flow/lib/*.tcl))) \
+              flow/sdi_port/setup.tcl constraints/sdi_port.func.sdc
 PORT_ENV   := BUILD_DIR=$(PORT_DIR) QT_QPA_PLATFORM=offscreen
 PORT_STAGE  = $(PORT_ENV) $(OPENROAD) -log $(PORT_DIR)/$(2).log $(1) > /dev/null 2>&1 || { tail -20 $(PORT_DIR)/$(2).log; exit 1; }
 
@@ -63,7 +64,7 @@ $(PORT_DIR)/2_floorplan.odb: $(PORT_DIR)/1_synth.v FORCE
 
 sdi_port-place: $(PORT_DIR)/3_place.odb
 $(PORT_DIR)/3_place.odb: $(PORT_DIR)/2_floorplan.odb FORCE
-	$(call run_stage,$@,$< $(PORT_LIB) flow/sdi_port/place.tcl,\
+	$(call run_stage,$@,$< $(PORT_LIB) flow/sdi_port/place.tcl flow/lib/image.tcl,\
 	  $(call PORT_STAGE,flow/sdi_port/place.tcl,3_place))
 
 sdi_port-clock: $(PORT_DIR)/4_clock.odb

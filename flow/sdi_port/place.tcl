@@ -213,4 +213,4 @@ save_stage 3_place
 report_stage 3_place
 
 source flow/lib/image.tcl
-save_layout_image $build_dir/3_place.png 800
+save_layout_image $build_dir/3_place.png 560
