@@ -5,7 +5,7 @@
 module sdi_port
   import sdi_pkg::*;
 #(
-  parameter int FILTER_ENTRIES = 16
+  parameter int FILTER_ENTRIES = 8
 ) (
   input  logic                     clk_video,
   input  logic [1:0]               port_id,
