@@ -39,9 +39,11 @@ endpoint). Timing is now reported on placement parasitics after the route.
 
 The figures below are at placement, with estimated parasitics and ideal
 clocks, and rest on the partition's unclocked timing views, so they are
-estimates. The first column is the run after the two fixes above, the
-second a later run on newer hub RTL in which the placement stage also
-repairs hold at the fast corner (margin 0.03 ns), as the partition's does.
+estimates. The first column is the run after the two fixes above. The
+second is a later run on newer hub RTL and on the partition's republished
+abstract, whose lowered SRAM stack puts the crossing buses over both
+library SRAMs (run 05), and in it the placement stage also repairs hold at
+the fast corner (margin 0.03 ns), as the partition's does.
 
 .. table:: Placed top
 

@@ -62,6 +62,13 @@ one of them has to change.
 The figures are at placement on the partition's unclocked views. Every
 floorplan target passed on both.
 
+The partition then republished its abstract with the same pin heights,
+and ``make coua_sdi-place`` on it and on newer hub RTL (run 03, second
+column) left an overflow of 571 (Metal4 235, Metal5 275) in the same place.
+The congestion over the SRAMs thus swings with the placement from a few
+hundred to several thousand, and detailed routing has not been tried on
+either.
+
 4 Not checked
 =============
 
