@@ -112,8 +112,23 @@ sdi_port-image: $(PORT_DIR)/3_place.odb
 # Bench, sign-off and CI
 # ----------------------------------------------------------------------------
 .PHONY: bench signoff ci
-bench signoff ci:
-	@echo "make $@ is not set up yet" >&2
-	@exit 1
+SIGNOFF_JOBS := 8
+
+bench:
+	signoff run signoff/coua_sdi.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench
+
+# Every level from its sources to the final database, then the whole
+# sign-off of the partition and of the top, in that order.
+signoff: sdi_port-eco sdi_port-abstract coua_sdi-eco
+	signoff run signoff/sdi_port.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/coua_sdi.toml -j $(SIGNOFF_JOBS)
+
+ci:
+	bash scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Protocol models, outside CI
+# ----------------------------------------------------------------------------
+include model/murphi/model.mk
 
 FORCE:
