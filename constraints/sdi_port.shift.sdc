@@ -26,8 +26,13 @@ set_case_analysis 1 [get_ports scan_en]
 # ----------------------------------------------------------------------------
 # Drivers, loads and derates
 # ----------------------------------------------------------------------------
-set data_inputs [lsearch -all -inline -not [all_inputs] [get_ports clk_video]]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [lsearch -all -inline -not [all_inputs] [get_ports clk_video]]
+
+# The timing views leave the clock's driver out, since write_timing_model
+# would count its delay into every arc, and the top drives the pin itself.
+if {![info exists ::flow_views]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk_video]
+}
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 
@@ -78,5 +83,7 @@ set_max_delay 1.0 -from [get_ports {ft_w_i[*]}] -to [get_ports {ft_e_o[*]}]
 set_max_delay 1.0 -from [get_ports {ft_e_i[*]}] -to [get_ports {ft_w_o[*]}]
 
 # port_id is tied at the top, to a different value in each instance, so case
-# analysis can't hold it here. It never changes while the clock runs.
-set_false_path -from [get_ports {port_id[*]}]
+# analysis can't hold it here. It never changes while the clock runs, so it
+# keeps only a bound of one shift period and no hold check.
+set_max_delay -ignore_clock_latency 40.0 -from [get_ports {port_id[*]}]
+set_false_path -hold -from [get_ports {port_id[*]}]

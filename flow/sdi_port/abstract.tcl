@@ -20,9 +20,10 @@ if {$view eq "lef"} {
 # Timing view of one corner
 # ----------------------------------------------------------------------------
 # The view is written in function mode as sign-off reads it, so scan_en is
-# held low here.
+# held low here, and without the clock's driver.
 read_kit_liberty [list $view] $macros
 read_db $source
+set flow_views 1
 read_sdc $func_sdc
 set_kit_rc
 estimate_parasitics -placement
