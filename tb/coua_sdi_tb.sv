@@ -890,6 +890,12 @@ module coua_sdi_tb;
 
     // Ports 0 and 1 insert in the same cycles, well past 256 words each
     write_schedule(3, 1'b1, 0, 4'h3, 64, library_packet(STREAM_Y, 8'h44, 8'h04, 60, 0));
+
+    // Every other entry sends one short packet on one line of the frame
+    for (int n = 4; n < 16; n++) begin
+      write_schedule(n, 1'b0, n % 8, 4'(1 << (n % 4)), 96 + 4 * n,
+                     library_packet(STREAM_C, 8'h30 + 8'(n), 8'(n), n % 3, 2));
+    end
     enable_hub(1'b1);
     start_traffic(PLAN_WORKLOAD, PLAN_TX_WORKLOAD, 4'hF);
     start_strobes(512, 8);
@@ -1221,24 +1227,27 @@ module coua_sdi_tb;
       rx_plan[p] = PLAN_QUIET;
     end
     wait_lines(0, 2);
+    // The second pass moves the stream bits, so every entry serves both streams
     for (int i = 0; i < filter_count; i++) begin
       sweep_did[i]  = (i == filter_count - 1) ? 8'h23 : 8'h20 + 8'(i);
       sweep_sdid[i] = 8'($urandom);
     end
-    for (int p = 0; p < PORTS; p++) begin
-      for (int i = 0; i < filter_count; i++) begin
-        write_filter(p, i, entry(sweep_did[i], sweep_sdid[i], 8'($urandom) | 8'(1 << (i % 8)), i % 2 == 0, 1'b1,
-                                 1'b0, i % 3 != 1, i % 3 != 2));
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < filter_count; i++) begin
+          write_filter(p, i, entry(sweep_did[i], sweep_sdid[i], 8'($urandom) | 8'(1 << (i % 8)), i % 2 == 0,
+                                   1'b1, 1'b0, (i + pass) % 3 != 1, (i + pass) % 3 != 2));
+        end
       end
+      for (int p = 0; p < PORTS; p++) begin
+        rx_plan[p] = PLAN_FILTER_SWEEP;
+      end
+      wait_lines(0, 9);
+      for (int p = 0; p < PORTS; p++) begin
+        rx_plan[p] = PLAN_QUIET;
+      end
+      wait_lines(0, 2);
     end
-    for (int p = 0; p < PORTS; p++) begin
-      rx_plan[p] = PLAN_FILTER_SWEEP;
-    end
-    wait_lines(0, 10);
-    for (int p = 0; p < PORTS; p++) begin
-      rx_plan[p] = PLAN_QUIET;
-    end
-    wait_lines(0, 2);
     for (int p = 0; p < PORTS; p++) begin
       standard_filters(p);
       for (int i = 8; i < filter_count; i++) begin

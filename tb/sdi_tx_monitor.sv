@@ -42,6 +42,7 @@ module sdi_tx_monitor
   anc_packet   insert_packet[2];
   logic [9:0]  insert_words[2][$];
   longint      insert_start[2];
+  longint      insert_end[2];
   logic [17:0] crc[2];
   bit          crc_known[2];
   longint      eav_at[2];
@@ -82,6 +83,7 @@ module sdi_tx_monitor
       chain_open[s]   = 1'b0;
       packet_left[s]  = 0;
       insert_left[s]  = 0;
+      insert_end[s]   = 0;
       crc_known[s]    = 1'b0;
       eav_at[s]       = -1;
       sav_at[s]       = -1;
@@ -116,14 +118,18 @@ module sdi_tx_monitor
            && sav_spacing[stream][0] > 0 && sav_spacing[stream][0] == sav_spacing[stream][1];
   endfunction
 
-  // A head packet that has long been queued must take free space that holds it
+  // A head packet that has long been queued must take free space that holds
+  // it. The FIFO has one head, so an insertion in the other stream that is
+  // running or ended within the look-ahead window excuses it.
   localparam int READY_MARGIN = 400;
+  localparam int HEAD_MARGIN  = 8;
 
   function automatic void check_missed(input int stream);
     anc_packet head;
     longint    limit;
     if (!armed || !tx_lossless || !port_control[port][2] || !spacing_locked(stream)
-        || expected_tx[port].size() == 0) begin
+        || expected_tx[port].size() == 0 || insert_left[1 - stream] > 0
+        || insert_end[1 - stream] + HEAD_MARGIN > sample) begin
       return;
     end
     head  = expected_tx[port][0];
@@ -302,6 +308,9 @@ module sdi_tx_monitor
         insert_index[stream]++;
         if (insert_index[stream] > 5 && insert_left[stream] > 0) begin
           insert_left[stream]--;
+        end
+        if (insert_left[stream] == 0) begin
+          insert_end[stream] = sample;
         end
       end else if (chain_open[stream] && in_word == WORD_ZEROS && input_word(1, stream) == WORD_ONES
                    && input_word(2, stream) == WORD_ONES) begin
