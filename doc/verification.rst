@@ -108,7 +108,9 @@ checksum, and that each inserted packet is the next queued packet of its
 stream, starts at the end of the packet chain of its space, lies in its
 region, follows two lines of equal spacing and ends before the TRS that the
 previous line predicts. A head packet queued for 400 cycles must take a
-locked free space of its stream and region that holds it. The audio
+locked free space of its stream and region that holds it, unless the
+other stream is inserting or ended an insertion within eight words, since
+the insertion FIFO has one head. The audio
 monitor checks that ``aud_valid`` falls after every accepted beat and that
 a waiting beat holds. ``xp_rx``,
 ``io_tx`` and ``aud_valid`` must be low from the tenth cycle of a video
@@ -137,9 +139,9 @@ finding (Coua-SDI Protocol Models, section 5) that each one covers. Lines are sh
                   and 19: audio groups, timecode, payload ID and power activity,
                   user packets to both FIFOs, deletion (port 3   section 6,
                   with delete enable off) and insertion from     model 5.2
-                  four schedule entries, one of which sends
-                  ports 0 and 1 over 256 words each in the same
-                  cycles, background register reads with HOUSE
+                  all sixteen schedule entries, one of which
+                  sends ports 0 and 1 over 256 words each in the
+                  same cycles, background register reads with HOUSE
                   bounded by the port timers, random expansion
                   bus. Prints ``FIGURE port_gbps``
    resets         AHB reset alone in mid-traffic with the video  Section 13, R3, R4
@@ -163,7 +165,8 @@ finding (Coua-SDI Protocol Models, section 5) that each one covers. Lines are sh
    receive        Coincident Y and C packets in one FIFO and     R2, R10, section 4
                   across both; data block numbers 1 to 255;
                   bad checksums, CRC and line number errors;
-                  every filter entry with one SDID bit flipped; a DC = 200 packet cut by SAV after
+                  every filter entry with one SDID bit flipped,
+                  twice with the stream bits moved; a DC = 200 packet cut by SAV after
                   50 data words
    align          Bit offset changed five times on every port,   Section 4
                   then one SAV alone at another offset; STATUS
