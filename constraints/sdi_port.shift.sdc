@@ -47,8 +47,8 @@ set_timing_derate -late  -net_delay  1.05
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_video]
 
-# South edge: I/O ring, the test pins and the strap
-set south_inputs  [get_ports {io_rx_data[*] scan_in[*] scan_en port_id[*]}]
+# South edge: I/O ring and the test pins
+set south_inputs  [get_ports {io_rx_data[*] scan_in[*] scan_en}]
 set south_outputs [get_ports {io_tx_data[*] scan_out[*]}]
 set_input_delay  {*}$outside -max 3.0 $south_inputs
 set_input_delay  {*}$outside -min 0.0 $south_inputs
@@ -84,6 +84,6 @@ set_max_delay 1.0 -from [get_ports {ft_e_i[*]}] -to [get_ports {ft_w_o[*]}]
 
 # port_id is tied at the top, to a different value in each instance, so case
 # analysis can't hold it here. It never changes while the clock runs, so it
-# keeps only a bound of one shift period and no hold check.
+# has no budget and keeps only a bound of one shift period and no hold check.
 set_max_delay -ignore_clock_latency 40.0 -from [get_ports {port_id[*]}]
 set_false_path -hold -from [get_ports {port_id[*]}]

@@ -19,8 +19,8 @@ set_kit_rc
 # synthesis. Width and height grow alike, so that four partitions and the hub
 # keep the subsystem's strip near 4:1. The core keeps one site pair and one
 # row clear of the die edge for pin access.
-set die_width  1030.0
-set die_height 1160.0
+set die_width  1010.0
+set die_height 1150.0
 set core_x     3.36
 set core_y     3.78
 set row        3.78
