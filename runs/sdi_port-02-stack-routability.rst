@@ -78,7 +78,8 @@ Trials 4 to 7 were each read from the nets that still crossed the stack:
 3 Result
 ========
 
-Trial 8 is the flow's placement. It still overflows by 1,318, nearly all on
+Trial 8 is the flow's placement. It still overflows by 1,318 (1,096 on the
+8-entry RTL of run 03), nearly all on
 Metal4 over the stack, from about 50 nets that join the pin channel or the
 read data registers to the north band at the same x. Those need either a
 repeater at the channel's mouth or a router that detours round the stack;
