@@ -107,8 +107,22 @@ if {[llength $banks] == 2} {
   result [expr {[microns [$lower_box xMin]] >= $hub_west && [microns [$lower_box xMax]] <= $hub_east
                 && [microns [$upper_box xMin]] >= $hub_west && [microns [$upper_box xMax]] <= $hub_east}] \
     "library SRAMs inside the hub region"
-  result [expr {[microns [$upper_box yMax]] <= [microns [$die yMin]] + $die_h / 2.0}] \
-    "library SRAMs in the south half"
+
+  # The expansion bus and the feedthroughs cross the hub below the SRAMs,
+  # since over them only Metal5 is free.
+  set crossing_top 0
+  foreach iterm [[lindex $ports 1] getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![string match xb_* $name] && ![string match ft_* $name]} continue
+    set box [$iterm getBBox]
+    if {[microns [$box xMax]] != $east(1)} continue
+    set crossing_top [expr {max($crossing_top, [$box yMax])}]
+  }
+  result [expr {$crossing_top > 0 && [$lower_box yMin] >= $crossing_top}] \
+    [format "library SRAMs above the crossing pins (lowest SRAM at y %.2f, pins up to y %.2f)" \
+       [microns [$lower_box yMin]] [microns $crossing_top]]
+  result [expr {[$upper_box yMax] <= [[[lindex $ports 1] getBBox] yMax]}] \
+    [format "library SRAMs within the partitions' height (top at y %.2f)" [microns [$upper_box yMax]]]
 }
 
 # ---- Pins ------------------------------------------------------------------

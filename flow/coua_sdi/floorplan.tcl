@@ -30,7 +30,7 @@ proc microns {value} {
 # From west to east: margin, u_port0, channel, u_port1, hub, u_port2, channel,
 # u_port3, margin. The south channel carries the clock trunk, scan enable and
 # test mode to every partition. The hub region is 880 um wide, so that the
-# gaps beside its SRAMs, the only way north out of their pin channel, are
+# gaps beside its SRAMs, the only way south out of their pin channel, are
 # 48 um wide each.
 set port_master [[ord::get_db] findMaster $port_cell]
 set port_w [microns [$port_master getWidth]]
@@ -73,8 +73,11 @@ foreach index {0 1 2 3} {
 }
 
 # ---- Library SRAMs ---------------------------------------------------------
-# Both banks face each other across a 60-um pin channel in the south half of
-# the hub region: bank 0 mirrored at the bottom, bank 1 upright above it.
+# Both banks face each other across a 60-um pin channel in the north part of
+# the hub region: bank 1 upright at the top, bank 0 mirrored below it. The
+# expansion bus and the feedthroughs run between the partitions below the
+# lower bank, so they cross the hub's logic rows on straight tracks and never
+# meet the SRAMs, which leave only Metal5 free.
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq [lindex $macros 0]} {
@@ -91,9 +94,24 @@ set sram_w [microns [$sram_master getWidth]]
 set sram_h [microns [$sram_master getHeight]]
 set pin_channel 60.0
 
-set sram_x      [snap [expr {$hub_x + ($hub_w - $sram_w) / 2.0}] $site_w]
-set bank0_y     $port_y
-set bank1_y     [snap [expr {$bank0_y + $sram_h + $pin_channel}] 0.42]
+set sram_x  [snap [expr {$hub_x + ($hub_w - $sram_w) / 2.0}] $site_w]
+set bank1_y [snap_down [expr {$port_y + $port_h - $sram_h}] 0.42]
+set bank0_y [snap_down [expr {$bank1_y - $pin_channel - $sram_h}] 0.42]
+
+# The lowest bank must clear the highest Metal5 pin that crosses the hub.
+set crossing_top 0.0
+foreach mterm [$port_master getMTerms] {
+  if {![string match xb_* [$mterm getName]] && ![string match ft_* [$mterm getName]]} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set crossing_top [expr {max($crossing_top, $port_y + [microns [$box yMax]])}]
+    }
+  }
+}
+if {$bank0_y < $crossing_top} {
+  error [format "library bank 0 at y %.2f meets the crossing pins, which reach y %.2f" $bank0_y $crossing_top]
+}
+puts [format "library banks at y %.2f and %.2f, crossing pins up to y %.2f" $bank0_y $bank1_y $crossing_top]
 
 place_inst -name [lindex $banks 0] -location [list $sram_x $bank0_y] -orientation MX -status FIRM
 place_inst -name [lindex $banks 1] -location [list $sram_x $bank1_y] -orientation R0 -status FIRM
@@ -103,8 +121,9 @@ place_inst -name [lindex $banks 1] -location [list $sram_x $bank1_y] -orientatio
 # keep their rows for the port buffers and the clock trunk.
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0 -row_min_width 10.0
 
-# The gaps beside the library SRAMs are the only way north out of their pin
-# channel on Metal2 and Metal4, so they hold no rows.
+# The gaps beside the library SRAMs are the only way south on Metal2 and
+# Metal4 out of their pin channel and from the link pins that face the lower
+# bank, so they hold no rows.
 set bank_box [[$block findInst [lindex $banks 0]] getBBox]
 foreach row [$block getRows] {
   set box [$row getBBox]

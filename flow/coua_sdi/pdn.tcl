@@ -108,21 +108,35 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 # ---- Library SRAMs ---------------------------------------------------------
 # Their supply pins run south to north on Metal4, parallel to TopMetal1, so
 # Metal5 stripes over the two SRAMs alone join them to the TopMetal1 straps.
-# The expansion bus and the feedthroughs cross the hub from u_port1 to
-# u_port2 on straight Metal5 tracks, over the SRAMs too, so a stripe at the
-# height of a crossing pin is moved into the nearest free band between the
-# pins, or left out.
+# A net that joins a Metal5 pin of u_port1 to one of u_port2 and nothing else
+# crosses the hub straight at that pin's height, so a stripe at such a height
+# is moved into the nearest free band between those pins, or left out. The
+# floorplan keeps the SRAMs above every such pin, which leaves the plain
+# pattern.
+set west_port [lindex $ports 1]
+set east_port [lindex $ports 2]
+set west_edge [[$west_port getBBox] xMax]
 set crossing_pins {}
-foreach mterm [[[lindex $ports 1] getMaster] getMTerms] {
-  if {[$mterm getSigType] ne "SIGNAL"} continue
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      if {[[$box getTechLayer] getName] eq "Metal5" && [$box xMin] == 0} {
-        lappend crossing_pins [list [expr {[microns [$box yMin]] + $port_bottom}] \
-                                    [expr {[microns [$box yMax]] + $port_bottom}]]
-      }
+foreach iterm [$west_port getITerms] {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] != 2} continue
+  set box [$iterm getBBox]
+  if {[$box xMax] != $west_edge} continue
+  if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+  set layer ""
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach shape [$mpin getGeometry] { set layer [[$shape getTechLayer] getName] }
+  }
+  if {$layer ne "Metal5"} continue
+  foreach other [$net getITerms] {
+    if {[$other getInst] eq $east_port} {
+      lappend crossing_pins [list [microns [$box yMin]] [microns [$box yMax]]]
+      break
     }
   }
+}
+if {$crossing_pins eq ""} {
+  error "no Metal5 net runs from u_port1 to u_port2"
 }
 set crossing_pins [lsort -real -index 0 $crossing_pins]
 
