@@ -13,6 +13,11 @@ gds   = "build/sdi_port/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The hub's library SRAM is not in the partition; the bench, which tests the
+# partition where it stands in the top, needs its model.
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # ---- Modes -----------------------------------------------------------------
 [[mode]]
 name = "func"
