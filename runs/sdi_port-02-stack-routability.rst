@@ -39,6 +39,7 @@ No. Placement                                                 WNS (ns)  TNS (ns)
 6   As 5, stack on the south edge, south pins at the column   +0.041    0          1,457
 7   As 6, pin channel blocked in global placement             +0.011    0          3,507
 8   As 6, tie cells of tied SRAM inputs at their pins         +0.098    0          1,318
+9   As 8 on run 03's RTL, repeaters at the channel's mouth    +0.012    0          319
 === ========================================================= ========= ========== ==========
 
 Trial 3 held the receive front end and transmit back end to the south
@@ -78,12 +79,14 @@ Trials 4 to 7 were each read from the nets that still crossed the stack:
 3 Result
 ========
 
-Trial 8 is the flow's placement. It still overflows by 1,318 (1,096 on the
-8-entry RTL of run 03), nearly all on
-Metal4 over the stack, from about 50 nets that join the pin channel or the
-read data registers to the north band at the same x. Those need either a
-repeater at the channel's mouth or a router that detours round the stack;
-neither is in the flow yet. Its figures are in run 03 with the abstract.
+Trial 8 still overflowed by 1,318 (1,096 on the 8-entry RTL of run 03),
+nearly all on Metal4 over the stack, from about 50 nets that joined the pin
+channel to the north band at the same x, in both directions. Trial 9 gives
+each such net a buffer at the channel's east mouth for its loads on the far
+side (76 buffers), so that the router sees one net along the channel and
+one up the column. That took the overflow to 319 (Metal4 250, Metal2 57).
+Trial 9 is the flow's placement. Its figures are in run 03 with the
+abstract.
 
 4 Changes to the plan
 =====================

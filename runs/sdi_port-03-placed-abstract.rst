@@ -9,7 +9,7 @@ sdi_port run 03: placed partition and its abstract
 1 Run
 =====
 
-This is the flow's placement from run 02 (trial 8) on the RTL at 821272f,
+This is the flow's placement from run 02 (trial 9) on the RTL at 821272f,
 which set the filter table to 8 entries, followed by the clock tree and the
 abstract, with
 ``make sdi_port-place sdi_port-check sdi_port-clock sdi_port-abstract``.
@@ -33,10 +33,10 @@ Setup TNS, slow (ns)          0              0
 Setup WNS, fast (ns)          +0.500         +0.494
 Hold WNS, slow (ns)           +0.066         +0.038
 Hold WNS, fast (ns)           +0.035         +0.031
-Cells                         25,210         26,454
-Cell area (um2)               420,930        448,315
-Utilization                   49.2%          52.3%
-Global route overflow         1,096          not run
+Cells                         25,286         26,529
+Cell area (um2)               422,035        449,432
+Utilization                   49.3%          52.5%
+Global route overflow         319            not run
 ============================= ============== ==============
 
 Synthesis gave 19,866 cells (612,367 um2 with the SRAMs). With 8 filter
@@ -85,8 +85,8 @@ the tree's 1.7 to 2.1 ns of insertion delay is not in their arcs.
 5 Open
 ======
 
-* Utilization after the tree is 52.3%, and routing repair will add to it.
-* Global route overflow remains over the stack (run 02, section 3).
+* Utilization after the tree is 52.5%, and routing repair will add to it.
+* A global route overflow of 319 remains, mostly Metal4 over the stack.
 * The SRAM clock pins are not early in the tree. They get the clock within
   the flops' range, which the read path's 0.45 ns of slack allows for now.
 * The tree's insertion delay is large for the top to balance against.
