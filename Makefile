@@ -83,8 +83,10 @@ $(PORT_DIR)/6_final.odb: $(PORT_DIR)/5_route.odb FORCE
 	  $(call PORT_STAGE,flow/sdi_port/eco.tcl,6_final))
 
 # Timing views are written one corner to a session, since with several
-# corners loaded every view gets the slow corner's clock to output.
-PORT_ABSTRACT_SOURCE := $(PORT_DIR)/3_place.odb
+# corners loaded every view gets the slow corner's clock to output. They are
+# taken from the clock stage, so that the clock pin shows the tree's root
+# and not every register's clock pin, and the arcs hold the tree's delay.
+PORT_ABSTRACT_SOURCE := $(PORT_DIR)/4_clock.odb
 PORT_VIEWS := $(PORT_DIR)/abstract/sdi_port.lef \
               $(foreach corner,slow typ fast,$(PORT_DIR)/abstract/sdi_port_$(corner).lib)
 

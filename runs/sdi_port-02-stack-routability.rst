@@ -94,8 +94,8 @@ abstract.
 The SRAM stack no longer lies between y 230 and y 720 with a south band
 below it. It stands on the south edge, and every south pin
 (``io_*``, ``clk_video``, ``port_id``, ``scan_*``, ``test_mode``) stands in
-front of the column, east of the stack. ``clk_video`` is therefore at x 799
-of 1030 rather than at the middle of the south edge. The top's clock trunk
+front of the column, east of the stack. ``clk_video`` is therefore at x 789
+of 1010 rather than at the middle of the south edge. The top's clock trunk
 and I/O wiring must follow.
 
 5 Not checked

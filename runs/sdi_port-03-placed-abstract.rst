@@ -79,8 +79,12 @@ The views are in ``build/sdi_port/abstract/``: ``sdi_port.lef`` from
 ``write_abstract_lef -bloat_occupied_layers``, and ``sdi_port_slow.lib``,
 ``sdi_port_typ.lib`` and ``sdi_port_fast.lib``, each written by
 ``write_timing_model`` in a session that had only its own corner loaded.
-They are taken from the placed database, so the clock is ideal in them and
-the tree's 1.7 to 2.1 ns of insertion delay is not in their arcs.
+They are taken from the clock stage. Views of the placed database, with an
+ideal clock, gave ``clk_video`` a pin capacitance of 10.07 pF, every
+register's clock pin, against which the top's tree builder padded its own
+tree. From the clock stage the pin shows 0.035 pF, and the arcs hold the
+tree's delay: ``clk_video`` to ``xb_out[0]`` takes 1.73 to 3.04 ns at the
+slow corner and 0.75 to 1.28 ns at the fast one, over the load range.
 
 5 Open
 ======
