@@ -238,47 +238,65 @@ flip-flop and clears the ``aud_valid`` register through one gate.
 The subsystem is a strip of about 4:1 along the port row, with the
 partitions in a row and the hub between the second and third. The I/O ring
 is on the south edge and the crosspoint on the north edge. Each port's 40
-bits stand in front of its partition on both edges.
+bits stand in front of its partition on both edges. The sizes below were
+set from the first synthesis of each level (runs/sdi_port-01 and
+runs/coua_sdi-01).
 
 .. table:: Floorplan regions
 
    ============== ===================== ==================================================
    Region         Width x height (um)   Contents
    ============== ===================== ==================================================
-   Top outline    4300 x 1010           West margin 20, ``u_port0``, channel 20,
-                                        ``u_port1``, hub 820, ``u_port2``, channel 20,
+   Top outline    about 5060 x 1210     West margin 20, ``u_port0``, channel 20,
+                                        ``u_port1``, hub 880, ``u_port2``, channel 20,
                                         ``u_port3``, east margin 20
    South channel  full width x 30       Clock trunk, scan enable and test mode
-   Partition      850 x 960             SRAM stack against the west edge, logic bands
-   Hub region     820 x 960             Two library SRAMs across a 60-um pin channel in
-                                        the south half, logic above
+   Partition      1010 x 1150           SRAM stack on the south-west corner, column east
+                                        of it, north band above it
+   Hub region     880 x 1150            Two library SRAMs across a 60-um pin channel
+                                        north of the crossing buses, logic below them
    ============== ===================== ==================================================
 
 Partition utilization is the standard-cell area (fill, decap and taps
 excluded) over the core area less the SRAM area, and the target is 52%. The
-three partition SRAMs take 3 x 96,267 um2 = 288,800 um2. The standard-cell
-area after scan, tree and repair was estimated at 273,000 um2, so the core
-needs 288,800 + 273,000 / 0.52 = 813,800 um2, and 850 x 960 um gives
-816,000 um2. The figures are set again from each synthesis (runs/).
+three partition SRAMs take 3 x 96,267 um2 = 288,800 um2. The first synthesis
+with eight filter entries gave 19,866 cells, and after scan, ties, repair and
+the clock tree the standard cells take 449,400 um2, so the core needs
+288,800 + 449,400 / 0.52 = 1,153,000 um2. Width and height grow alike from
+the plan's 850 x 960 um, to 1010 x 1150 um, so that the strip stays near
+4:1. The plan's estimate of 273,000 um2 of cells was low because the
+partition holds about 3,800 flip-flops, each 63.5 um2 as a scan flop with
+its reset pin.
 
-In each partition the three SRAMs form a stack against the west edge between
-y 230 and y 720 um. The receive audio FIFO (MX) and the metadata FIFO (R0)
-face each other across a 60-um pin channel, and the insertion FIFO (MX)
-faces the north band. The south band holds the receive front end and the
-transmit back end next to the ``io_*`` pins. The north band holds the
-transmit input, the inserter, the receive output register and the link node
-next to the ``xp_*`` pins. A column east of the stack joins the bands.
+In each partition the three SRAMs form a stack against the west edge,
+standing on the south edge from y 4 to y 492 um. The receive audio FIFO
+(MX) and the metadata FIFO (R0) face each other across a 60-um pin channel,
+and the insertion FIFO (MX) faces the north band. No signal layer crosses
+the stack from south to north, so logic south of it could reach the north
+band only round its east end. The stack therefore stands on the south edge,
+and the receive front end, the transmit back end and every south pin
+(``io_*``, ``clk_video``, ``port_id``, ``scan_*``, ``test_mode``) sit at
+the south end of the column east of the stack, at x 731 to 981 um. The north
+band holds the transmit input, the inserter, the receive output register,
+the register bank and the link node next to the ``xp_*`` pins. The read data
+register of each SRAM is placed within 30 um of its pins.
 
-The ``xb_*`` and ``ft_*`` pins sit on Metal5 on both side edges within the
-stack's height and cross the stack on Metal5, the only layer that the SRAMs
-leave free. Over the 490 um of the stack Metal5 has about 1,166 tracks, of
-which the 268 crossing bits need a quarter. The ``lk_*`` pins sit on Metal3
-and Metal5 within the north band's height, at the same heights on both
-edges, so that neighbours connect straight across the 20-um channels. Each
-partition's ``clk_video`` pin sits at the middle of its south edge. The
-top's video clock trunk runs in the south channel from the pin in front of
-the hub to the four partition pins and the hub's own tree, and is balanced
-against the partitions' insertion delay as their timing views give it.
+The ``xb_*`` and ``ft_*`` pins sit on Metal5 on both side edges between
+y 6 and y 490 um, each with its partner at the same height on the other
+edge, and cross the stack on Metal5, the only layer that the SRAMs leave
+free. Each crossing bit is buffered in the column. Over the 488 um of the
+stack Metal5 has about 1,160 tracks, of which the 268 crossing bits need a
+quarter. The ``lk_*`` pins alternate between Metal3 and Metal5 from y 499 to
+y 1041 um, at the same heights on both edges, so that neighbours connect
+straight across the 20-um channels. Each partition's ``clk_video`` pin sits
+on its south edge at x 789 um, in front of the column. The top's video clock
+trunk runs in the south channel from the pin in front of the hub to the four
+partition pins and the hub's own tree, and is balanced against the
+partitions' insertion delay as their timing views give it.
+
+The crossing buses pass through the hub region at the height of the
+partitions' stacks, so the two library SRAMs stand above them, and the hub
+logic fills the rows below and beside them.
 
 9 Power
 =======
@@ -303,12 +321,14 @@ neighbours where they run side by side for over 50 um (the kit's TM2.bR).
 10 Size
 =======
 
-The planned size is 17,000 placed cells per partition and 14,000 in the
+The planned size was 17,000 placed cells per partition and 14,000 in the
 hub, 82,000 in all, with 14 SRAMs. The filter table sets the partition's
-size, so ``FILTER_ENTRIES`` (8 to 32, planned 16) is chosen after the first
-synthesis to come nearest 17,000 placed cells. At any filter size every
-port takes and gives one 20-bit word per cycle without stalling
-(2.97 Gb/s).
+size, so ``FILTER_ENTRIES`` (8 to 32, planned 16) was chosen after the
+first synthesis. At 16 entries the partition synthesized to 22,769 cells
+and at 8 entries to 20,529, so 8 entries come nearest the plan, and the
+partition is still about 50% above it. The measured sizes are in the
+README and runs/. At any filter size every port takes and gives one 20-bit
+word per cycle without stalling (2.97 Gb/s).
 
 11 Sign-off
 ===========
