@@ -13,7 +13,8 @@ Each row below is one run that decided something, with its record beside
 this file. Timing is at the slow corner (setup) and at both corners (hold),
 with estimated parasitics, 5% derates and 200 ps of setup uncertainty, so
 every figure before routing is an estimate. Overflow is the global router's,
-and DRC counts are the detailed router's markers. Area is standard-cell
+and DRC counts are the detailed router's markers (n/a where no run was
+routed in detail). Area is standard-cell
 area, SRAMs excluded.
 
 .. table:: Run table
@@ -21,16 +22,16 @@ area, SRAMs excluded.
    ====================== =============== ======== ======== =============== ======== ===== ========= ======
    Run                    Stage reached   WNS (ns) TNS (ns) Hold slow/fast  Overflow DRC   Area um2  Cells
    ====================== =============== ======== ======== =============== ======== ===== ========= ======
-   sdi_port-01            placement       -0.022   -0.029   +0.086 / +0.043 15,204   —     460,366   27,981
-   sdi_port-02 trial 8    global route    +0.098   0        not read        1,318    —     not read  not read
-   sdi_port-02 trial 9    global route    +0.012   0        not read        319      —     not read  not read
-   sdi_port-03 placed     placement       +0.012   0        +0.066 / +0.035 319      —     422,035   25,286
-   sdi_port-03 tree       clock tree      +0.013   0        +0.038 / +0.031 not run  —     449,432   26,529
-   coua_sdi-01            placement       +0.499   0        -0.038 / +0.010 not run  —     372,280   19,455
-   coua_sdi-02            global route    -0.122   -0.271   +0.023 / +0.014 0        —     377,834   19,855
-   coua_sdi-03            placement       +0.056   0        +0.085 / +0.060 571      —     371,718   19,159
-   coua_sdi-04            clock tree      failed   failed   failed          not run  —     failed    failed
-   coua_sdi-05            placement       +0.127   0        -0.369 / -0.144 7,822    —     375,574   19,707
+   sdi_port-01            placement       -0.022   -0.029   +0.086 / +0.043 15,204   n/a   460,366   27,981
+   sdi_port-02 trial 8    global route    +0.098   0        not read        1,318    n/a   not read  not read
+   sdi_port-02 trial 9    global route    +0.012   0        not read        319      n/a   not read  not read
+   sdi_port-03 placed     placement       +0.012   0        +0.066 / +0.035 319      n/a   422,035   25,286
+   sdi_port-03 tree       clock tree      +0.013   0        +0.038 / +0.031 not run  n/a   449,432   26,529
+   coua_sdi-01            placement       +0.499   0        -0.038 / +0.010 not run  n/a   372,280   19,455
+   coua_sdi-02            global route    -0.122   -0.271   +0.023 / +0.014 0        n/a   377,834   19,855
+   coua_sdi-03            placement       +0.056   0        +0.085 / +0.060 571      n/a   371,718   19,159
+   coua_sdi-04            clock tree      failed   failed   failed          not run  n/a   failed    failed
+   coua_sdi-05            placement       +0.127   0        -0.369 / -0.144 7,822    n/a   375,574   19,707
    ====================== =============== ======== ======== =============== ======== ===== ========= ======
 
 The top's area and cells count the hub and the top-level cells, the four
