@@ -1,5 +1,5 @@
 # ============================================================================
-# clock.tcl  Clock trees of the top and repair against them
+# clock.tcl  Clock trunk and trees of the top, and repair
 # ============================================================================
 
 set stage_input 3_place.odb
@@ -9,6 +9,7 @@ set flow_scan_free 1
 read_sdc $sdc_file
 set_dont_use $dont_use
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # ---- Settings --------------------------------------------------------------
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -17,20 +18,163 @@ set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-# ---- Trees -----------------------------------------------------------------
-# The video tree starts at the pin in front of the hub, so its trunk runs west
-# and east in the south channel to the partitions' clock pins, which sit at
-# the middle of their south edges. Liberty's fanout limit of 8 binds the tree,
-# so leaves take 8 sinks at most.
-#
-# The tree builder puts the partitions, SRAMs and clock gates on a macro tree
-# of their own and pads the register tree to its latency. The partition's
-# views must come from its clocked stage: an unclocked view's 10 pF clock pin
-# made the macro tree so slow that the padding took 2,930 delay buffers and
-# legalization failed.
+# ---- Partitions off the video net ------------------------------------------
+# The partitions get a trunk of their own below, so the tree builder sees the
+# hub's sinks alone and never pads the hub's registers to a partition pin.
+set video_net [[$block findBTerm clk_video] getNet]
+set port_pins {}
+foreach index {0 1 2 3} {
+  set iterm [[$block findInst u_port$index] findITerm clk_video]
+  if {[$iterm getNet] ne $video_net} {
+    error "u_port$index/clk_video is not on the clk_video net"
+  }
+  $iterm disconnect
+  lappend port_pins $iterm
+}
+
+# ---- Hub trees -------------------------------------------------------------
+# clk_video's hub tree and the clk_ahb tree, both inside the hub region.
+# Liberty's fanout limit of 8 binds the tree, so leaves take 8 sinks at most.
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -repair_clock_nets
+
+# ---- Video trunk -----------------------------------------------------------
+# One branch a partition runs in the south channel from a root buffer at the
+# clk_video pin to a buffer under the partition's clock pin, with a buffer
+# every 400 um at most. Each branch keeps a row of its own.
+proc new_buffer {name master x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+set pin_box [lindex [[lindex [[$block findBTerm clk_video] getBPins] 0] getBoxes] 0]
+set root_x  [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set row_h   3.78
+set spacing 400.0
+
+set root [new_buffer clk_video_trunk_root sg13g2_buf_16 $root_x $row_h]
+[$root findITerm A] connect $video_net
+set trunk_net [new_net clk_video_trunk]
+[$root findITerm X] connect $trunk_net
+
+set branch_starts {}
+foreach iterm $port_pins index {0 1 2 3} {
+  set box    [$iterm getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set row_y  [expr {(2 + $index) * $row_h}]
+  set stages [expr {max(1, int(ceil(abs($port_x - $root_x) / $spacing)))}]
+  set previous $trunk_net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set x [expr {$root_x + ($port_x - $root_x) * $stage / $stages}]
+    set buffer [new_buffer clk_video_trunk_${index}_$stage sg13g2_buf_16 $x $row_y]
+    [$buffer findITerm A] connect $previous
+    if {$stage == 1} {
+      lappend branch_starts [$buffer findITerm A]
+    }
+    set previous [new_net clk_video_trunk_${index}_$stage]
+    [$buffer findITerm X] connect $previous
+  }
+  $iterm connect $previous
+  puts [format "trunk to u_port%d: %d buffers over %.0f um" $index $stages [expr {abs($port_x - $root_x)}]]
+}
+
+# ---- Balance ---------------------------------------------------------------
+# Each partition's registers are clocked at its pin plus its own insertion
+# delay (PORT_INSERTION_NS, the figure that the partition's clock stage gives
+# at the slow corner). Delay buffers go first at the start of each faster
+# branch, until all four pins meet the slowest, and then in front of the
+# earlier of the hub tree and the trunk, until the hub's registers meet the
+# partitions' at the slow corner.
+set port_insertion $::env(PORT_INSERTION_NS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc hub_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock clk_video -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match sg13g2_* [get_property $cell ref_name]]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+set pad_count 0
+proc pad {net loads x y} {
+  global pad_count
+  incr pad_count
+  insert_buffer -buffer_cell sg13g2_buf_2 -net $net -load_pins $loads \
+    -location [list $x $y] -buffer_name clk_video_pad_$pad_count -net_name clk_video_pad_$pad_count
+  estimate_parasitics -placement
+}
+
+# The trunk is legalized first, and the pins are measured again after each
+# pad, since a pad moves its neighbours' arrivals too.
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
+proc slowest_pin {} {
+  set times {}
+  foreach index {0 1 2 3} {
+    lappend times [arrival u_port$index/clk_video]
+  }
+  return [tcl::mathfunc::max {*}$times]
+}
+
+set step 0.08
+foreach pass {1 2} {
+  foreach index {0 1 2 3} start $branch_starts {
+    set load [get_pins [[$start getInst] getName]/A]
+    set before [arrival u_port$index/clk_video]
+    while {[slowest_pin] - [arrival u_port$index/clk_video] > $step / 2.0 && $pad_count < 40} {
+      set last [arrival u_port$index/clk_video]
+      pad [get_nets -of_objects $load] $load $root_x [expr {(2 + $index) * $row_h}]
+      set step [expr {max(0.02, [arrival u_port$index/clk_video] - $last)}]
+    }
+    puts [format "pass %d: u_port%d clock pin at %.3f ns, was %.3f" $pass $index [arrival u_port$index/clk_video] $before]
+  }
+}
+
+set trunk_load [get_pins clk_video_trunk_root/A]
+set hub_roots {}
+foreach pin [get_pins -of_objects [get_nets [$video_net getName]] -filter "direction == input"] {
+  if {[get_full_name $pin] ne "clk_video_trunk_root/A"} {
+    lappend hub_roots $pin
+  }
+}
+set port_time [expr {[arrival u_port0/clk_video] + $port_insertion}]
+puts [format "before balance: hub registers %.3f ns, partition registers %.3f ns" [hub_mean] $port_time]
+set step 0.08
+while {abs($port_time - [hub_mean]) > $step / 2.0 && $pad_count < 80} {
+  set last [expr {$port_time - [hub_mean]}]
+  if {$last > 0} {
+    pad [get_nets -of_objects [lindex $hub_roots 0]] $hub_roots $root_x [expr {6 * $row_h}]
+  } else {
+    pad [get_nets -of_objects $trunk_load] $trunk_load $root_x [expr {6 * $row_h}]
+  }
+  set port_time [expr {[arrival u_port0/clk_video] + $port_insertion}]
+  set step [expr {max(0.02, abs($last - ($port_time - [hub_mean])))}]
+}
+puts [format "after balance: hub registers %.3f ns, partition registers %.3f ns, %d delay buffers" \
+  [hub_mean] $port_time $pad_count]
 
 odb::dbBoolProperty_create $block clock_tree_built 1
 
@@ -55,4 +199,11 @@ estimate_parasitics -placement
 write_db $build_dir/4_clock.odb
 write_verilog $build_dir/4_clock.v
 report_stage 4_clock
-report_clock_skew >> $build_dir/reports/4_clock.rpt
+foreach corner $corners {
+  report_clock_latency -clocks clk_video -scenes $corner -include_internal_latency >> $build_dir/reports/4_clock.rpt
+  report_clock_latency -clocks clk_ahb -scenes $corner >> $build_dir/reports/4_clock.rpt
+}
+foreach index {0 1 2 3} {
+  puts [format "u_port%d clock pin at %.3f ns" $index [arrival u_port$index/clk_video]]
+}
+puts [format "hub registers at %.3f ns on average" [hub_mean]]
