@@ -60,8 +60,15 @@ their pin plus the 1.90 ns insertion delay. Each pin is timed again after
 every buffer, since one buffer also moves the others' arrival by a few tens
 of picoseconds::
 
-   before balance: hub registers 2.192 ns, partition registers 3.724 ns
-   after balance: hub registers 3.570 ns, partition registers 3.523 ns, 32 delay buffers
+   before balance: hub registers 2.194 ns, partition registers 3.724 ns
+   after balance: hub registers 3.572 ns, partition registers 3.523 ns, 32 delay buffers
+
+In run 04 a leaf of the gated merger clock drove 16 sinks against the
+fanout limit of 8. The tree builder gives so small a gated tree a single
+buffer, so the stage now splits the sinks of any tree buffer with more than
+8 by position into groups of 8, each behind a buffer of its own::
+
+   clkbuf_0_u_hub.u_merge.beat_gated_clk: 16 sinks split into groups of 8
 
 The setup and hold repair after the tree read the SDC again with
 ``clock_tree_built`` set, as in run 04, and added 316 hold buffers.
@@ -80,14 +87,15 @@ estimated parasitics.
                                     tree              hub trees
    ================================ ================= =================
    Partition clock pins (ns)        not recorded      1.60 to 1.68
-   Hub register latency (ns)        up to 3.21        3.03 to 3.73
+   Hub register latency (ns)        up to 3.21        3.03 to 3.78
    Partition registers (ns)         no delay modelled 3.50 to 3.58
-   Setup WNS / TNS, slow (ns)       -0.069 / n.a.     0.094 / 0.000
+   Setup WNS / TNS, slow (ns)       -0.069 / n.a.     0.098 / 0.000
    Setup WNS, fast (ns)             n.a.              1.251
    Hold WNS, slow / fast (ns)       0.000 / 0.030     0.192 / 0.030
    clk_ahb latency (ns)             n.a.              0.97 to 1.22
-   Cells at the top                 21,927            21,200
-   Cell area (um2)                  435,966           428,077
+   Cells at the top                 21,927            21,202
+   Cell area (um2)                  435,966           428,126
+   Fanout misses on the tree        1                 0
    ================================ ================= =================
 
 The latency is long, because the partitions' own trees take 1.9 ns behind
@@ -97,11 +105,6 @@ the hub and a partition does not share costs it up to about 0.35 ns.
 
 4 Not checked
 =============
-
-The leaf of the gated merger clock still drives 16 sinks against the
-fanout limit of 8::
-
-   clkbuf_0_u_hub.u_merge.beat_gated_clk/X      8     16     -8 (VIOLATED)
 
 The clock pins' slew was not measured. The fast corner is balanced only
 through the slow corner's figures, and the timer gives the partitions the

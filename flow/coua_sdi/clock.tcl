@@ -39,6 +39,33 @@ clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -repair_clock_nets
 
+# A small gated tree can end on one buffer with more sinks than the fanout
+# limit, so such a buffer's sinks are split by position into groups of 8,
+# each behind a buffer of its own.
+set split_count 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    }
+  }
+  if {[llength $sinks] <= 8} continue
+  set sinks [lsort -integer -index 0 $sinks]
+  for {set first 0} {$first < [llength $sinks]} {incr first 8} {
+    set group [lrange $sinks $first [expr {$first + 7}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group] / double($dbu)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group] / double($dbu)}]
+    incr split_count
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap sink $group {lindex $sink 2}] -location [list $x $y] \
+      -buffer_name clk_split_$split_count -net_name clk_split_$split_count
+  }
+  puts "[[$driver getInst] getName]: [llength $sinks] sinks split into groups of 8"
+}
+
 # ---- Video trunk -----------------------------------------------------------
 # One branch a partition runs in the south channel from a root buffer at the
 # clk_video pin to a buffer under the partition's clock pin, with a buffer
