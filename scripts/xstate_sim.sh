@@ -49,7 +49,7 @@ mkdir -p $out
 # Cell models with a flop delay
 # ----------------------------------------------------------------------------
 # The kit's flops switch Q in zero time, so a flop behind a clock gate, whose
-# edge comes some delta cycles later, would take its neighbour's new value.
+# edge comes some delta cycles later, can take its neighbour's new value.
 # A run-time copy gives every flop output 100 ps.
 awk '
   /^module /                 { in_flop = 0 }
