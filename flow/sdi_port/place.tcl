@@ -197,80 +197,8 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Repeaters at the pin channel's mouth
 # ----------------------------------------------------------------------------
-# A net between the receive FIFOs' pin channel and the north band can only
-# run east along the channel and up the column, but the global router keeps
-# near its bounding box and would cross the SRAMs. Each such net gets a
-# buffer at the channel's east mouth for its loads on the far side.
-set channel_south 0
-set channel_north 0
-set stack_top     0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set stack_top [expr {max($stack_top, [$box yMax])}]
-  if {[string match u_fifo_aud* [$inst getName]]} {
-    set channel_south [$box yMax]
-  } elseif {[string match u_fifo_meta* [$inst getName]]} {
-    set channel_north [$box yMin]
-  }
-}
-
-proc side {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {$x < $::stack_east && $y > $::channel_south && $y < $::channel_north} {
-    return channel
-  }
-  if {$y > $::stack_top} {
-    return north
-  }
-  return other
-}
-
-set mouth_x [expr {$stack_east + [ord::microns_to_dbu 8.0]}]
-set mouth_y [expr {($channel_south + $channel_north) / 2}]
-set repeater [[ord::get_db] findMaster sg13g2_buf_4]
-set repeaters 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
-    continue
-  }
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      lappend loads $iterm
-    }
-  }
-  if {$driver eq "" || [side $driver] eq "other"} {
-    continue
-  }
-  set far_side [expr {[side $driver] eq "channel" ? "north" : "channel"}]
-  set far {}
-  foreach iterm $loads {
-    if {[side $iterm] eq $far_side} {
-      lappend far $iterm
-    }
-  }
-  if {![llength $far]} {
-    continue
-  }
-  set buffer [odb::dbInst_create $block $repeater mouth_$repeaters]
-  set far_net [odb::dbNet_create $block mouth_$repeaters]
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $far_net
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $far_net
-  $buffer setLocation $mouth_x $mouth_y
-  $buffer setPlacementStatus PLACED
-  incr repeaters
-}
-puts "repeaters at the channel's mouth: $repeaters"
+source flow/sdi_port/channel.tcl
+repeat_at_mouth $block SIGNAL sg13g2_buf_4 mouth
 global_connect
 detailed_placement
 estimate_parasitics -placement
