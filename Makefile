@@ -38,6 +38,7 @@ endef
 # Partition sdi_port
 # ----------------------------------------------------------------------------
 PORT_DIR   := $(BUILD)/sdi_port
+PORT_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist
 PORT_RTL   := $(sort $(wildcard rtl/*.sv))
 PORT_TOP   ?= rtl/sdi_pkg.sv rtl/sdi_port.sv
 PORT_LIB   := $(filter-out flow/lib/image.tcl,$(sort $(wildcard flow/lib/*.tcl))) \
@@ -46,7 +47,8 @@ PORT_ENV   := BUILD_DIR=$(PORT_DIR) QT_QPA_PLATFORM=offscreen
 PORT_STAGE  = $(PORT_ENV) $(OPENROAD) -log $(PORT_DIR)/$(2).log $(1) > /dev/null 2>&1 || { tail -20 $(PORT_DIR)/$(2).log; exit 1; }
 
 .PHONY: sdi_port sdi_port-synth sdi_port-floorplan sdi_port-place sdi_port-clock \
-        sdi_port-route sdi_port-eco sdi_port-abstract sdi_port-check sdi_port-image
+        sdi_port-route sdi_port-eco sdi_port-gds sdi_port-abstract sdi_port-check \
+        sdi_port-image
 
 sdi_port: sdi_port-place sdi_port-check sdi_port-abstract
 
@@ -54,7 +56,7 @@ sdi_port-synth: $(PORT_DIR)/1_synth.v
 $(PORT_DIR)/1_synth.v: FORCE
 	$(call run_stage,$@,$(PORT_RTL) $(PORT_TOP) flow/synth.tcl,\
 	  DESIGN=sdi_port OUT_DIR=$(PORT_DIR) PERIOD_PS=6734 \
-	  MACROS=RM_IHPSG13_2P_256x32_c2_bm_bist RTL_DIR=rtl RTL_FILES="$(PORT_TOP)" \
+	  MACROS="$(PORT_MACROS)" RTL_DIR=rtl RTL_FILES="$(PORT_TOP)" \
 	  $(YOSYS) -q -c flow/synth.tcl -l $(PORT_DIR)/1_synth.log > /dev/null)
 
 sdi_port-floorplan: $(PORT_DIR)/2_floorplan.odb
@@ -64,12 +66,12 @@ $(PORT_DIR)/2_floorplan.odb: $(PORT_DIR)/1_synth.v FORCE
 
 sdi_port-place: $(PORT_DIR)/3_place.odb
 $(PORT_DIR)/3_place.odb: $(PORT_DIR)/2_floorplan.odb FORCE
-	$(call run_stage,$@,$< $(PORT_LIB) flow/sdi_port/place.tcl flow/lib/image.tcl,\
+	$(call run_stage,$@,$< $(PORT_LIB) flow/sdi_port/place.tcl flow/sdi_port/channel.tcl flow/lib/image.tcl,\
 	  $(call PORT_STAGE,flow/sdi_port/place.tcl,3_place))
 
 sdi_port-clock: $(PORT_DIR)/4_clock.odb
 $(PORT_DIR)/4_clock.odb: $(PORT_DIR)/3_place.odb FORCE
-	$(call run_stage,$@,$< $(PORT_LIB) flow/sdi_port/clock.tcl,\
+	$(call run_stage,$@,$< $(PORT_LIB) flow/sdi_port/clock.tcl flow/sdi_port/channel.tcl,\
 	  $(call PORT_STAGE,flow/sdi_port/clock.tcl,4_clock))
 
 sdi_port-route: $(PORT_DIR)/5_route.odb
@@ -77,10 +79,17 @@ $(PORT_DIR)/5_route.odb: $(PORT_DIR)/4_clock.odb FORCE
 	$(call run_stage,$@,$< $(PORT_LIB) flow/sdi_port/route.tcl,\
 	  $(call PORT_STAGE,flow/sdi_port/route.tcl,5_route))
 
-sdi_port-eco: $(PORT_DIR)/6_final.odb
+# The final database comes with its GDS, which sign-off reads beside it.
+sdi_port-eco: $(PORT_DIR)/6_final.odb $(PORT_DIR)/6_final.gds
 $(PORT_DIR)/6_final.odb: $(PORT_DIR)/5_route.odb FORCE
 	$(call run_stage,$@,$< $(PORT_LIB) flow/sdi_port/eco.tcl,\
 	  $(call PORT_STAGE,flow/sdi_port/eco.tcl,6_final))
+
+sdi_port-gds: $(PORT_DIR)/6_final.gds
+$(PORT_DIR)/6_final.gds: $(PORT_DIR)/6_final.odb FORCE
+	$(call run_stage,$@,$< flow/lib/stream.sh,\
+	  flow/lib/stream.sh $(PORT_DIR)/6_final.def sdi_port $@ $(PORT_MACROS) \
+	    > $(PORT_DIR)/6_final_gds.log 2>&1 || { tail -20 $(PORT_DIR)/6_final_gds.log; exit 1; })
 
 # Timing views are written one corner to a session, since with several
 # corners loaded every view gets the slow corner's clock to output. They are
