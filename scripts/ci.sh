@@ -35,6 +35,7 @@ step bench_port     signoff run signoff/sdi_port.toml --only lock,design,bench -
 # ---- Flow through global placement of the partition ------------------------
 step place_port     make sdi_port-place
 step floorplan_port make sdi_port-check
+step health_port    env BUILD_DIR=build/sdi_port STAGE=3_place openroad -exit -no_splash -threads 2 scripts/check_placed_design.tcl
 step early_port     signoff run signoff/sdi_port.toml --early build/sdi_port/3_place.odb --out build/ci/so_sdi_port_early
 
 # ---- Top level from its synthesized netlist --------------------------------

@@ -155,6 +155,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
+global_connect
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -210,6 +210,7 @@ estimate_parasitics -placement
 # legal placement of what repair added.
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.03
+global_connect
 detailed_placement
 check_placement
 estimate_parasitics -placement
