@@ -6,15 +6,6 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=${SCAN_OUT:-build/checks/scan}
-targets=("$@")
-if [ ${#targets[@]} -eq 0 ]; then
-  targets=(port)
-  if [ -f build/coua_sdi/3_place.v ]; then
-    targets+=(top)
-  else
-    echo "top: not run, build/coua_sdi/3_place.v does not exist"
-  fi
-fi
 
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 cell_models=($kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v)
@@ -23,8 +14,18 @@ sram_models=($kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
              $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
              $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 harness=tests/cases/scan_shift_tb.sv
-port_netlist=build/sdi_port/3_place.v
-top_netlist=build/coua_sdi/3_place.v
+port_netlist=${PORT_NETLIST:-build/sdi_port/3_place.v}
+top_netlist=${TOP_NETLIST:-build/coua_sdi/3_place.v}
+
+targets=("$@")
+if [ ${#targets[@]} -eq 0 ]; then
+  targets=(port)
+  if [ -f $top_netlist ]; then
+    targets+=(top)
+  else
+    echo "top: not run, $top_netlist does not exist"
+  fi
+fi
 
 fail() {
   echo "SCAN FAIL: $*"
@@ -97,6 +98,14 @@ simulate() {
   vvp -n $out/$name/sim.vvp +scan_flops=$flops +max_cycles=$((2 * flops + 64)) > $log 2>&1
   local status=$?
   grep "^FAIL\|^chain\|^SCAN" $log | sed "s/^/$name: /"
+
+  # Any other line, a model's warning for one, fails the run.
+  local unread
+  unread=$(grep -v "^FAIL\|^chain\|^SCAN\|\$finish called at" $log | head -5)
+  if [ -n "$unread" ]; then
+    echo "$unread" | sed "s/^/$name: unread line: /"
+    return 1
+  fi
   if grep -q "^SCAN PASS" $log && ! grep -q "^FAIL" $log && [ $status -eq 0 ]; then
     return 0
   fi

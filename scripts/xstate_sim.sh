@@ -120,6 +120,14 @@ simulate() {
   vvp -n $out/$name/sim.vvp +cycles=$cycles > $log 2>&1
   local status=$?
   grep "^FAIL\|^unknown\|^read\|^rst_video_n\|^XSTATE" $log | sed "s/^/$name: /"
+
+  # Any other line, a model's warning for one, fails the run.
+  local unread
+  unread=$(grep -v "^FAIL\|^unknown\|^read\|^rst_video_n\|^XSTATE\|\$finish called at" $log | head -5)
+  if [ -n "$unread" ]; then
+    echo "$unread" | sed "s/^/$name: unread line: /"
+    return 1
+  fi
   if grep -q "^XSTATE PASS" $log && ! grep -q "^FAIL\|XSTATE FAIL" $log && [ $status -eq 0 ]; then
     return 0
   fi
