@@ -31,7 +31,11 @@ its clocked database at both corners:
 The copy sets the clock pin's capacitance to that load (10.1 pF in the
 unclocked view) and its clock tree paths to the insertion delay. It moves
 every register arc by the same delay: outputs later, setup earlier and hold
-later, as a view written from the clocked partition would give them.
+later, as a view written from the clocked partition would give them. A view
+whose clock pin is already below 1 pF comes from the clocked partition and
+is copied unchanged, so the same stage serves the real views once they are
+published. The clock stage takes the partitions' insertion delay from the
+clock tree paths of the slow view in either case.
 
 2 Cause and fix
 ===============
@@ -105,6 +109,19 @@ the hub and a partition does not share costs it up to about 0.35 ns.
 
 4 Not checked
 =============
+
+While this run was made, the partition published views from its clocked
+stage (1010 x 1150 um, clock pin 0.035 pF, clock tree paths 0.99 to 1.45 ns
+slow). The top's floorplan on them stopped in the grid, because channel
+repair no longer finds room for VSS on Metal1 in the channels between the
+partitions, where the partition's easternmost VSS strap has moved from
+1018.4 to 968.0 um::
+
+   [WARNING PDN-0178] Remaining channel (1032.4800, 26.2400) - (1048.3200, 1183.3600) on Metal1 for nets: VSS
+   [ERROR PDN-0179] Unable to repair all channels.
+
+An explicit TopMetal1 pair in the middle of each channel and margin did not
+clear it, and the top has not yet been placed or clocked on those views.
 
 The clock pins' slew was not measured. The fast corner is balanced only
 through the slow corner's figures, and the timer gives the partitions the

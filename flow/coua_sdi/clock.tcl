@@ -118,12 +118,26 @@ foreach iterm $port_pins index {0 1 2 3} {
 
 # ---- Balance ---------------------------------------------------------------
 # Each partition's registers are clocked at its pin plus its own insertion
-# delay (PORT_INSERTION_NS, the figure that the partition's clock stage gives
-# at the slow corner). Delay buffers go first at the start of each faster
-# branch, until all four pins meet the slowest, and then in front of the
-# earlier of the hub tree and the trunk, until the hub's registers meet the
-# partitions' at the slow corner.
-set port_insertion $::env(PORT_INSERTION_NS)
+# delay, the mean of the clock tree paths in its slow view. Delay buffers go
+# first at the start of each faster branch, until all four pins meet the
+# slowest, and then in front of the earlier of the hub tree and the trunk,
+# until the hub's registers meet the partitions' at the slow corner.
+set view [open $port_views/${port_cell}_slow.lib]
+set text [read $view]
+close $view
+set first [string first {pin("clk_video")} $text]
+if {$first < 0} {
+  error "no clk_video pin in $port_views/${port_cell}_slow.lib"
+}
+set last [string first {pin(} $text [expr {$first + 1}]]
+set clock_pin [string range $text $first $last]
+set tree_paths [regexp -all -inline {values\("([0-9.]+)"\)} $clock_pin]
+set tree_paths [lmap {match value} $tree_paths {set value}]
+if {[llength $tree_paths] != 4} {
+  error "expected four clock tree path values on clk_video, found: $tree_paths"
+}
+set port_insertion [expr {[tcl::mathop::+ {*}$tree_paths] / 4.0}]
+puts [format "partition insertion delay %.3f ns (slow view)" $port_insertion]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

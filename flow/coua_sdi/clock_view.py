@@ -7,7 +7,8 @@
 # stage. The clock pin gets the load of a built tree's root, and every arc
 # that starts or ends at a register moves by the tree's insertion delay, as a
 # view written from the clocked partition would have it. The copy is an
-# estimate, never a deliverable.
+# estimate, never a deliverable. A view whose clock pin already has a tree's
+# load (under 1 pF) comes from the clocked partition and is copied unchanged.
 
 import argparse
 import re
@@ -42,7 +43,18 @@ def shifted(values, amount):
 
 
 with open(arguments.source) as source:
-    lines = source.read().split("\n")
+    text = source.read()
+lines = text.split("\n")
+
+clock_block = re.search(r'pin\("%s"\)\s*\{(.*?)\n\s*pin\(' % re.escape(arguments.clock), text, re.S)
+if clock_block is None:
+    raise SystemExit("clock_view: %s has no pin %s" % (arguments.source, arguments.clock))
+clock_load = float(re.search(r"capacitance\s*:\s*([0-9.eE+-]+)", clock_block.group(1)).group(1))
+if clock_load < 1.0:
+    with open(arguments.target, "w") as target:
+        target.write(text)
+    print("clock_view: %s is clocked (clock pin %.3f pF), copied unchanged" % (arguments.source, clock_load))
+    raise SystemExit(0)
 
 # ---- Edit ------------------------------------------------------------------
 output = []

@@ -42,16 +42,15 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb FORCE
 	$(call run_stage,$@,$< $(TOP_PORT) $(TOP_SETUP) flow/coua_sdi/place.tcl,\
 	  $(call TOP_STAGE,flow/coua_sdi/place.tcl,3_place))
 
-# Until the partition publishes views from its clocked stage, the tree is
-# built on a run-time copy of its unclocked views with the clocked stage's
-# figures: a clock pin load of 0.16 pF (two root buffers and their wire) and
-# a register insertion delay of 1.90 ns slow and 0.97 ns fast. Nothing built
-# on the copy is judged.
+# Unclocked partition views are replaced, for this stage alone, by a
+# run-time copy with the clocked stage's figures: a clock pin load of 0.16 pF
+# (two root buffers and their wire) and a register insertion delay of 1.90 ns
+# slow and 0.97 ns fast. Nothing built on such a copy is judged. Views from
+# the clocked partition pass unchanged.
 TOP_CLOCK_VIEWS  := $(TOP_DIR)/clock_views
 TOP_PIN_LOAD     := 0.16
 TOP_INSERTION    := slow=1.90 fast=0.97
-TOP_CLOCK_ENV     = BUILD_DIR=$(TOP_DIR) PORT_VIEWS=$(TOP_CLOCK_VIEWS) QT_QPA_PLATFORM=offscreen \
-                    PORT_INSERTION_NS=$(patsubst slow=%,%,$(filter slow=%,$(TOP_INSERTION)))
+TOP_CLOCK_ENV     = BUILD_DIR=$(TOP_DIR) PORT_VIEWS=$(TOP_CLOCK_VIEWS) QT_QPA_PLATFORM=offscreen
 
 coua_sdi-clock: $(TOP_DIR)/4_clock.odb
 $(TOP_DIR)/4_clock.odb: $(TOP_DIR)/3_place.odb FORCE
