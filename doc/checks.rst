@@ -235,8 +235,8 @@ below.
                             scan data pin tied low            wrong``, ``FAIL the chains hold 3213 flops,
                                                               the netlist 3602 scan flops``
    ``count_xb_stages.py``   Placed partition with the first   ``FAIL xb_in[5] does not reach xb_out[5] after
-                            load of ``xb_in[5]`` moved to     exactly 1 stages``, ``FAIL xb_in[6] reaches
-                            ``xb_in[6]``                      xb_out[5] after 1 stages``
+                            load of ``xb_in[5]`` moved to     exactly 1 register stage``, ``FAIL xb_in[6]
+                            ``xb_in[6]``                      reaches xb_out[5] after 1 register stage``
    ======================== ================================= ==================================================
 
 6 Results

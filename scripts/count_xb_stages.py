@@ -449,6 +449,10 @@ def check_clock(flat, name, pins, library, faults):
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
+def stages_text(count):
+    return f"{count} register stage" + ("" if count == 1 else "s")
+
+
 def read_netlists(paths):
     modules = {}
     for path in paths:
@@ -470,7 +474,7 @@ def check(top_netlist, port_netlist, liberty):
     flat = Flat(cells)
     flat.build(modules, top)
     unknown = sorted({cell.lstrip("?") for cell, _, _ in flat.leaves if cell.startswith("?")})
-    print(f"{top}: {len(flat.leaves)} cells, expected {expected} stages on each of {BUS_WIDTH} bits")
+    print(f"{top}: {len(flat.leaves)} cells, {stages_text(expected)} expected on each of {BUS_WIDTH} bits")
     if unknown:
         print(f"note: {', '.join(unknown)} not in the Liberty library, taken as other logic")
 
@@ -487,9 +491,9 @@ def check(top_netlist, port_netlist, liberty):
         others = [a for a in arrivals if a not in good]
         for net, stages, inverted in others:
             sense = ", inverted" if inverted else ""
-            faults.append(f"reaches {net} after {stages} stages{sense}")
+            faults.append(f"reaches {net} after {stages_text(stages)}{sense}")
         if not good:
-            faults.append(f"does not reach {BUS_OUT}[{bit}] after exactly {expected} stages")
+            faults.append(f"does not reach {BUS_OUT}[{bit}] after exactly {stages_text(expected)}")
         for net, stages, _ in arrivals:
             if net == target:
                 histogram[stages] += 1
@@ -497,7 +501,7 @@ def check(top_netlist, port_netlist, liberty):
             failures += 1
             for fault in sorted(set(faults))[:4]:
                 print(f"FAIL {BUS_IN}[{bit}] {fault}")
-    counts = ", ".join(f"{stages} stages: {bits} bits" for stages, bits in sorted(histogram.items()))
+    counts = ", ".join(f"{bits} bits after {stages_text(stages)}" for stages, bits in sorted(histogram.items()))
     print(f"{BUS_IN} to {BUS_OUT}: {counts or 'no bit arrives'}")
     return failures
 
@@ -541,8 +545,8 @@ def main():
     if failures:
         print(f"XB FAIL: {failures} of {BUS_WIDTH} bits")
         return 1
-    print(f"XB PASS: every bit of {BUS_IN} reaches {BUS_OUT} through exactly "
-          f"{TOP_STAGES if arguments.top else PORT_STAGES} register stages")
+    expected = TOP_STAGES if arguments.top else PORT_STAGES
+    print(f"XB PASS: every bit of {BUS_IN} reaches {BUS_OUT} after exactly {stages_text(expected)}")
     return 0
 
 
