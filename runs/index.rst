@@ -32,9 +32,13 @@ area, SRAMs excluded.
    coua_sdi-03            placement       +0.056   0        +0.085 / +0.060 571      n/a   371,718   19,159
    coua_sdi-04            clock tree      failed   failed   failed          not run  n/a   failed    failed
    coua_sdi-05            placement       +0.127   0        -0.369 / -0.144 7,822    n/a   375,574   19,707
+   coua_sdi-06            placement       +0.158   0        +0.072 / +0.046 36       n/a   372,083   19,217
+   coua_sdi-07            clock tree      +0.098   0        +0.192 / +0.030 not run  n/a   428,126   21,202
    ====================== =============== ======== ======== =============== ======== ===== ========= ======
 
 The top's area and cells count the hub and the top-level cells, the four
 partitions excluded. Run coua_sdi-01 used a partition view with no timing,
 so its slack leaves out every path through a partition. Run coua_sdi-05 used
 a partition abstract written for that run from a newer partition placement.
+Run coua_sdi-07 used a run-time copy of the partition views with the clocked
+stage's pin load and insertion delay, so its figures are estimates.
