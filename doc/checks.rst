@@ -77,7 +77,8 @@ and a summary line gives the number of bad samples and the last one.
 
 ``scripts/xstate_sim.sh [TARGET...]`` runs the targets below. Without an
 argument it runs ``rtl``, and ``synth`` when the top's synthesized netlist
-exists. ``XSTATE_CYCLES`` sets the run length.
+exists. ``XSTATE_CYCLES`` sets the run length, and ``SYNTH_NETLIST``,
+``TOP_NETLIST`` and ``PORT_NETLIST`` name other netlists.
 
 .. table:: Four-state targets
 

@@ -7,13 +7,17 @@ cd "$(dirname "$0")/.."
 
 out=${XSTATE_OUT:-build/checks/xstate}
 cycles=${XSTATE_CYCLES:-400}
+synth_netlist=${SYNTH_NETLIST:-build/coua_sdi/1_synth.v}
+top_netlist=${TOP_NETLIST:-build/coua_sdi/3_place.v}
+port_netlist=${PORT_NETLIST:-build/sdi_port/3_place.v}
+
 targets=("$@")
 if [ ${#targets[@]} -eq 0 ]; then
   targets=(rtl)
-  if [ -f build/coua_sdi/1_synth.v ]; then
+  if [ -f $synth_netlist ]; then
     targets+=(synth)
   else
-    echo "synth: not run, build/coua_sdi/1_synth.v does not exist"
+    echo "synth: not run, $synth_netlist does not exist"
   fi
 fi
 
@@ -150,20 +154,19 @@ for target in "${targets[@]}"; do
     synth)
       # The top's netlist holds the partitions as black boxes, which take the
       # partition's RTL.
-      netlist=build/coua_sdi/1_synth.v
-      [ -f $netlist ] || fail "synth: missing $netlist"
-      copy_netlist $netlist $out/synth/coua_sdi_synth.v
+      [ -f $synth_netlist ] || fail "synth: missing $synth_netlist"
+      copy_netlist $synth_netlist $out/synth/coua_sdi_synth.v
       elaborate sdi_port designs/sdi_port.json rtl $out/synth/sdi_port.v
       simulate synth $out/synth/coua_sdi_synth.v $out/synth/sdi_port.v || failed=1
       ;;
 
     placed)
       # Both placed netlists with scan stitched, in function mode
-      for netlist in build/coua_sdi/3_place.v build/sdi_port/3_place.v; do
+      for netlist in $top_netlist $port_netlist; do
         [ -f $netlist ] || fail "placed: missing $netlist"
       done
-      copy_netlist build/coua_sdi/3_place.v $out/placed/coua_sdi_place.v
-      copy_netlist build/sdi_port/3_place.v $out/placed/sdi_port_place.v
+      copy_netlist $top_netlist $out/placed/coua_sdi_place.v
+      copy_netlist $port_netlist $out/placed/sdi_port_place.v
       simulate placed $out/placed/coua_sdi_place.v $out/placed/sdi_port_place.v || failed=1
       ;;
 
