@@ -21,6 +21,7 @@ module coua_sdi_tb;
   logic clk_ahb;
   logic rst_video_n;
   logic ahb_hresetn;
+  logic test_mode;
 
   initial begin
     clear_all();
@@ -133,7 +134,7 @@ module coua_sdi_tb;
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (20'd0),
     .scan_out      (scan_out)
   );
@@ -168,7 +169,7 @@ module coua_sdi_tb;
       else fail($sformatf("port %0d transmit word %05h, expected %05h nine cycles after xp_tx", p,
                           tx_decoded[p], $past(xp_tx[p], 9)));
 
-    // ---- Outputs held low in a video reset -----------------------------------
+    // ---- Outputs held low in a video reset, unless test mode holds it off ---
     assert property (@(posedge clk_video) (reset_cycles >= 10 && !rst_video_n) |-> (xp_rx[p] == 20'd0 && io_tx[p] == 20'd0))
       else fail($sformatf("port %0d video outputs not low in the video reset", p));
   end
@@ -211,6 +212,7 @@ module coua_sdi_tb;
   int     strobe_frame_lines;
   int     strobe_count;
   int     strobe_line;
+  bit     test_mode_strobe;
 
   initial begin
     reset_cycles       = 0;
@@ -220,6 +222,7 @@ module coua_sdi_tb;
     strobe_frame_lines = 8;
     strobe_count       = 0;
     strobe_line        = 0;
+    test_mode_strobe   = 1'b0;
     xb_in              = '0;
     house_line         = 1'b0;
     house_frame        = 1'b0;
@@ -229,7 +232,7 @@ module coua_sdi_tb;
 
   always @(posedge clk_video) begin
     video_cycle <= video_cycle + 1;
-    reset_cycles <= rst_video_n ? 0 : reset_cycles + 1;
+    reset_cycles <= (rst_video_n || test_mode) ? 0 : reset_cycles + 1;
     for (int w = 0; w < XB_WIDTH; w += 32) begin
       xb_in[w +: 32] <= $urandom;
     end
@@ -254,6 +257,18 @@ module coua_sdi_tb;
       strobe_count = 0;
       strobe_line  = 0;
     end
+
+    // Test mode rises with a line strobe. The timers count lines from their
+    // reset, which the model takes as a frame strobe just before.
+    if (test_mode_strobe) begin
+      test_mode_strobe = 1'b0;
+      test_mode  <= 1'b1;
+      house_line <= 1'b1;
+      strobe_cycle.push_back(video_cycle - 3);
+      strobe_frame.push_back(1'b1);
+      strobe_cycle.push_back(video_cycle + 1);
+      strobe_frame.push_back(1'b0);
+    end
   end
 
   // The stations have no reset, so the bus is checked in every cycle
@@ -262,6 +277,26 @@ module coua_sdi_tb;
 
   assert property (@(posedge clk_video) (reset_cycles >= 10 && !rst_video_n) |-> !aud_valid)
     else fail("aud_valid high in the video reset");
+
+  // aud_last is cleared by a video reset like every other register of the
+  // domain, so it stays low until the first beat after the reset
+  bit aud_last_cleared;
+
+  initial begin
+    aud_last_cleared = 1'b0;
+  end
+
+  // Test mode opens the beat gate, so aud_last is judged only outside it
+  always @(posedge clk_video) begin
+    if (test_mode || aud_valid) begin
+      aud_last_cleared <= 1'b0;
+    end else if (reset_cycles >= 10 && !rst_video_n) begin
+      aud_last_cleared <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk_video) (aud_last_cleared && !aud_valid && !test_mode) |-> !aud_last)
+    else fail("aud_last high after a video reset, before the first beat");
 
   // ==========================================================================
   // Receive word tally for the sustained rate
@@ -930,6 +965,7 @@ module coua_sdi_tb;
     logic [31:0]             value;
     result_t result;
     int                      id;
+    longint                  checked[PORTS];
     format = make_format(400, 160, 8, 1, 2);
     bring_up(format, format);
     ahb_write(LIBRARY_BASE + 16'(1000 * 4), 32'h1111_0000);
@@ -999,6 +1035,52 @@ module coua_sdi_tb;
     arm();
     expect_read(port_address(2, PORT_CONTROL), 32'h0, "port CONTROL after a write in the video reset");
     wait_lines(0, 2);
+
+    // Test mode holds every internal reset inactive, so with rst_video_n low
+    // both video paths and the expansion bus run on, and a line strobe in
+    // the first cycle of the mode reaches every port's timer. Registers
+    // behind clock gates take no defined value in the mode, so no register
+    // is read there and the transmit monitor judges only the words that
+    // pass unchanged.
+    disarm();
+    @(posedge clk_video);
+    #(period_ns * 0.3 * 1ns);
+    rst_video_n = 1'b0;
+    forget_video_state();
+    repeat (VIDEO_RESET_CYCLES) @(posedge clk_video);
+    tx_words_only    = 1'b1;
+    test_mode_strobe = 1'b1;
+    @(posedge clk_video iff test_mode);
+    arm();
+    for (int p = 0; p < PORTS; p++) begin
+      checked[p] = rx_checked_cycles[p];
+    end
+    wait_lines(0, 3);
+    for (int p = 0; p < PORTS; p++) begin
+      if (rx_checked_cycles[p] == checked[p]) begin
+        fail($sformatf("port %0d: no receive video was checked in test mode", p));
+      end
+    end
+
+    // Test mode ends after rst_video_n rises, so nothing is reset. The gated
+    // registers are written again, and the header timers of the packets
+    // that follow still count lines from the strobe above.
+    rst_video_n = 1'b1;
+    repeat (4) @(posedge clk_video);
+    test_mode = 1'b0;
+    configure_ports(4'hF, 3'b001);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 8; i < filter_count; i++) begin
+        write_filter(p, i, '0);
+      end
+    end
+    enable_hub(1'b0);
+    start_traffic(PLAN_AUDIO_ONE, PLAN_QUIET, 4'hF);
+    wait_lines(0, 6);
+    drain();
+    for (int p = 0; p < PORTS; p++) begin
+      check_receive(p, 1'b0);
+    end
   endtask
 
   // ---- A reset in each cycle of a bridge transfer -------------------------------
@@ -1162,12 +1244,20 @@ module coua_sdi_tb;
     drain();
     check_all(1'b0);
 
-    // Held low: the FIFOs overflow and drop whole packets
+    // Held low: the FIFOs overflow and drop whole packets. Long HANC drives
+    // both drop counters and CHECKSUM past 2047, and sixteen-line frames
+    // keep every packet of a FIFO distinct.
     ready_mode = READY_LOW;
     rx_lossless = 1'b0;
-    start_traffic(PLAN_FULL_HANC, PLAN_QUIET, 4'hF);
+    for (int p = 0; p < PORTS; p++) begin
+      write_filter(p, 4, entry(8'h60, 8'h00, 8'h00, 0, 1, 0, 0, 1));
+    end
+    start_traffic(PLAN_FULL_SPLIT, PLAN_QUIET, 4'hF);
+    for (int p = 0; p < PORTS; p++) begin
+      rx_format[p] = make_format(1920, 1792, 16, 1, 0);
+    end
     start_strobes(800, 8);
-    wait_lines(0, 5);
+    wait_lines(0, 9);
 
     // Every port is backlogged now, so packets must rotate over the ports
     audio_ports.delete();
@@ -1177,6 +1267,9 @@ module coua_sdi_tb;
       @(posedge clk_video);
     end
     rotation_window = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      rx_format[p] = format;
+    end
     for (int i = 1; i < audio_ports.size(); i++) begin
       if (audio_ports[i] != (audio_ports[i - 1] + 1) % PORTS) begin
         fail($sformatf("packet %0d after the backlog came from port %0d, after port %0d", i, audio_ports[i],
@@ -1188,8 +1281,9 @@ module coua_sdi_tb;
     drain();
     check_all(1'b0);
     for (int p = 0; p < PORTS; p++) begin
-      if (rx_dropped[p * 2] == 0) begin
-        fail($sformatf("port %0d dropped nothing with aud_ready held low", p));
+      if (rx_dropped[p * 2] < 2048 || rx_dropped[p * 2 + 1] < 2048 || rx_checksum_expected[p] < 2048) begin
+        fail($sformatf("port %0d: %0d audio and %0d metadata drops and %0d checksum errors, all must pass 2047",
+                       p, rx_dropped[p * 2], rx_dropped[p * 2 + 1], rx_checksum_expected[p]));
       end
     end
     rx_lossless = 1'b1;
@@ -1227,16 +1321,19 @@ module coua_sdi_tb;
       rx_plan[p] = PLAN_QUIET;
     end
     wait_lines(0, 2);
-    // The second pass moves the stream bits, so every entry serves both streams
+    // The first pass compares every SDID bit in both streams. The others
+    // take random masks and move the stream bits, so that every entry also
+    // serves each stream alone.
     for (int i = 0; i < filter_count; i++) begin
       sweep_did[i]  = (i == filter_count - 1) ? 8'h23 : 8'h20 + 8'(i);
       sweep_sdid[i] = 8'($urandom);
     end
-    for (int pass = 0; pass < 2; pass++) begin
+    for (int pass = 0; pass < 3; pass++) begin
       for (int p = 0; p < PORTS; p++) begin
         for (int i = 0; i < filter_count; i++) begin
-          write_filter(p, i, entry(sweep_did[i], sweep_sdid[i], 8'($urandom) | 8'(1 << (i % 8)), i % 2 == 0,
-                                   1'b1, 1'b0, (i + pass) % 3 != 1, (i + pass) % 3 != 2));
+          write_filter(p, i, entry(sweep_did[i], sweep_sdid[i], (pass == 0) ? 8'hFF : 8'($urandom),
+                                   i % 2 == 0, 1'b1, 1'b0, pass == 0 || (i + pass) % 3 != 1,
+                                   pass == 0 || (i + pass) % 3 != 2));
         end
       end
       for (int p = 0; p < PORTS; p++) begin
@@ -1261,6 +1358,12 @@ module coua_sdi_tb;
       rx_plan[p]   = PLAN_CUT;
     end
     wait_lines(0, 9);
+
+    // The discarded words of a cut span take no credit, so the hub's
+    // buffers must still not overflow while aud_ready is held low
+    ready_mode = READY_LOW;
+    wait_lines(0, 3);
+    ready_mode = READY_HIGH;
     drain();
     check_all(1'b1);
     for (int p = 0; p < PORTS; p++) begin
@@ -1589,6 +1692,7 @@ module coua_sdi_tb;
   initial begin
     rst_video_n = 1'b1;
     ahb_hresetn = 1'b1;
+    test_mode   = 1'b0;
     #(5ns);
     case (test_name)
       "workload":  run_workload();

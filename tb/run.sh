@@ -5,7 +5,7 @@
 # Usage: tb/run.sh [plusargs filter], from the project's root.
 
 set -e
-out=build/verif/bench
+out=${BENCH_OUT:-build/verif/bench}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p $out
 

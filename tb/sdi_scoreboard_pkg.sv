@@ -44,6 +44,7 @@ package sdi_scoreboard_pkg;
     PLAN_WORKLOAD,
     PLAN_AUDIO_DBN,
     PLAN_FULL_HANC,
+    PLAN_FULL_SPLIT,
     PLAN_COINCIDENT,
     PLAN_CUT,
     PLAN_ERRORS,
@@ -73,6 +74,7 @@ package sdi_scoreboard_pkg;
   int      tx_lines_sent[PORTS];
   bit      rx_restart[PORTS];
   bit      tx_restart[PORTS];
+  bit      tx_words_only = 1'b0;
 
   typedef enum int {RESULT_OKAY, RESULT_ERROR, RESULT_ABORTED} result_t;
 
@@ -245,6 +247,7 @@ package sdi_scoreboard_pkg;
     timer_checks     = 0;
     rotation_window  = 1'b0;
     rate_window      = 1'b0;
+    tx_words_only    = 1'b0;
     audio_ports.delete();
     for (int p = 0; p < PORTS; p++) begin
       rx_format[p]         = idle;

@@ -30,6 +30,7 @@ module sdi_source
   int              glitch_offset;
   int              dbn[8];
   int              sequence_number;
+  int              sweep_step;
 
   initial begin
     rx_line         = new(256, 64, 8);
@@ -46,6 +47,7 @@ module sdi_source
     rearm_hold      = 1'b0;
     glitch_offset   = -1;
     sequence_number = 0;
+    sweep_step      = 0;
     for (int g = 0; g < 8; g++) begin
       dbn[g] = 1;
     end
@@ -82,10 +84,12 @@ module sdi_source
   endfunction
 
   // Fill the HANC of one stream with the shortest packets, SDID counting up
-  function automatic void fill_short(input sdi_line_builder b, input int stream);
+  function automatic void fill_short(input sdi_line_builder b, input int stream, input logic [7:0] did = 8'h50,
+                                     input bit bad = 1'b0);
     anc_packet packet;
     for (int i = 0; i + 7 <= b.hanc_words; i += 7) begin
-      packet = make_packet(stream, 8'h50, 8'(sequence_number), 0);
+      packet = make_packet(stream, did, 8'(sequence_number), 0);
+      packet.bad_checksum = bad;
       sequence_number++;
       if (stream == STREAM_Y) begin
         b.hanc_y.push_back(packet);
@@ -129,6 +133,11 @@ module sdi_source
         fill_short(b, STREAM_Y);
         fill_short(b, STREAM_C);
       end
+      PLAN_FULL_SPLIT: begin
+        // Y to the audio FIFO and C to the metadata FIFO, every checksum bad
+        fill_short(b, STREAM_Y, 8'h50, 1'b1);
+        fill_short(b, STREAM_C, 8'h60, 1'b1);
+      end
       PLAN_COINCIDENT: begin
         // Even lines meet in the audio FIFO, odd lines in the metadata FIFO and across both
         if (next_line % 2 == 0) begin
@@ -150,11 +159,13 @@ module sdi_source
         end
       end
       PLAN_FILTER_SWEEP: begin
-        // Each entry's SDID with one bit flipped, or none, in both streams
+        // Each entry's SDID with one bit flipped, or none, in both streams.
+        // Nine sweep lines give every entry each of the nine flips in both.
         for (int i = 0; i < filter_count && i < 16; i++) begin
-          b.hanc_y.push_back(make_packet(STREAM_Y, sweep_did[i], sweep_sdid[i] ^ flip((next_line + i) % 9), 0));
-          b.hanc_c.push_back(make_packet(STREAM_C, sweep_did[i], sweep_sdid[i] ^ flip((next_line + i + 4) % 9), 0));
+          b.hanc_y.push_back(make_packet(STREAM_Y, sweep_did[i], sweep_sdid[i] ^ flip((sweep_step + i) % 9), 0));
+          b.hanc_c.push_back(make_packet(STREAM_C, sweep_did[i], sweep_sdid[i] ^ flip((sweep_step + i + 4) % 9), 0));
         end
+        sweep_step++;
       end
       PLAN_CUT: begin
         // The long packet starts the HANC, so SAV arrives after 50 of its 200 data words

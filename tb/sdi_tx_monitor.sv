@@ -361,11 +361,11 @@ module sdi_tx_monitor
     logic [19:0] decoded;
     decoded = tx_decoded;
     history[sample % DEPTH] = xp_tx_data;
-    if (!tx_arm_request[port]) begin
+    if (!tx_arm_request[port] || tx_words_only) begin
       armed = 1'b0;
     end
     if (sample >= LATENCY) begin
-      if (!armed && tx_arm_request[port] && input_word(0, STREAM_Y) == WORD_ONES
+      if (!armed && tx_arm_request[port] && !tx_words_only && input_word(0, STREAM_Y) == WORD_ONES
           && input_word(1, STREAM_Y) == WORD_ZEROS && input_word(3, STREAM_Y)[6]) begin
         armed = 1'b1;
         for (int s = 0; s < 2; s++) begin
