@@ -37,6 +37,17 @@ foreach lib $sram_libs {
 read_slang --top $top --ignore-assertions -D SYNTHESIS -y $rtl_dir --libext .sv {*}$rtl_files
 hierarchy -check -top $top
 
+# Registers that hold equal values but must stay apart, because each drives
+# its own edge of the die, are kept from merging. A level names them in
+# keep_registers (instance path patterns) before sourcing this script.
+if {[info exists ::keep_registers]} {
+  yosys proc
+  yosys flatten
+  foreach pattern $::keep_registers {
+    yosys setattr -set keep 1 c:$pattern t:\$*dff* %i
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------

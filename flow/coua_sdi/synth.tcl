@@ -2,6 +2,10 @@
 # synth.tcl  Synthesis of the top around the partition black boxes
 # ============================================================================
 
+# The two link ends of the hub send equal down bundles, and merged registers
+# would drive both partitions from one flop across the hub.
+set keep_registers {*u_hub*u_link_w* *u_hub*u_link_e*}
+
 source flow/synth.tcl
 
 # The partitions keep their default parameters, and OpenROAD's netlist reader
