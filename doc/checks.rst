@@ -28,7 +28,7 @@ The scripts are listed below with the time of one run on the build machine.
    ``scripts/xstate_sim.sh``      No control output is unknown after reset    10 s a target,
                                                                               30 s placed
    ``scripts/scan_shift_sim.sh``  Every chain shifts a pattern unchanged      35 s partition,
-                                  after exactly its length                    5.5 min top
+                                  after exactly its length                    6 to 10 min top
    ``scripts/count_xb_stages.py`` Four register stages from ``xb_in`` to      3 s
                                   ``xb_out`` at the top, one in a partition
    ============================== =========================================== ==================
