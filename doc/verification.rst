@@ -114,8 +114,10 @@ the insertion FIFO has one head. The audio
 monitor checks that ``aud_valid`` falls after every accepted beat and that
 a waiting beat holds. ``xp_rx``,
 ``io_tx`` and ``aud_valid`` must be low from the tenth cycle of a video
-reset. AHB ERROR responses must take two cycles, and with no transfer on
-the bus the slave must be ready with OKAY.
+reset, unless ``test_mode`` is high. ``aud_last`` is a cleared register
+too, so it must stay low from then until the first beat after the reset.
+AHB ERROR responses must take two cycles, and with no transfer on the bus
+the slave must be ready with OKAY.
 
 At the end of each phase the counters are read and compared with the
 model: RX_AUD, RX_META, RX_DROP_AUD, RX_DROP_META, RX_CUT, CHECKSUM, CRC_Y,
@@ -140,16 +142,19 @@ finding (Coua-SDI Protocol Models, section 5) that each one covers. Lines are sh
                   user packets to both FIFOs, deletion (port 3   section 6,
                   with delete enable off) and insertion from     model 5.2
                   all sixteen schedule entries, one of which
-                  sends ports 0 and 1 over 256 words each in the
-                  same cycles, background register reads with HOUSE
-                  bounded by the port timers, random expansion
-                  bus. Prints ``FIGURE port_gbps``
+                  sends ports 0 and 1 over 256 words each in
+                  the same cycles, background register reads
+                  with HOUSE bounded by the port timers, random
+                  expansion bus. Prints ``FIGURE port_gbps``
    resets         AHB reset alone in mid-traffic with the video  Section 13, R3, R4
                   checks running; video reset alone with a
                   library write that meets it; both resets
                   together; a write sampled in the first cycle
                   after each; a port write that meets a video
-                  reset
+                  reset; test mode raised with a line strobe
+                  while ``rst_video_n`` is low, video checked
+                  there, then header timers counting lines from
+                  that strobe after the mode ends
    bridge         AHB reset in each cycle of a library write     R3, model 5.3 to
                   and of a port read; video reset in each        5.6
                   clk_video cycle of a library write; near and
@@ -159,15 +164,22 @@ finding (Coua-SDI Protocol Models, section 5) that each one covers. Lines are sh
                   reset released one to four cycles later; no
                   replay, sentinel words and registers unchanged
    ready          ``aud_ready`` toggling, at 85% random duty and R1, R8, section 7,
-                  held low, with every HANC full of DC = 0      section 15
+                  held low, with every HANC full of DC = 0       section 15, 12
                   packets; whole-packet drops counted; the
-                  backlog leaves in port rotation
+                  backlog leaves in port rotation; held low
+                  across 1792-word HANC with Y to the audio
+                  FIFO, C to the metadata FIFO and every
+                  checksum bad, so that RX_DROP_AUD,
+                  RX_DROP_META and CHECKSUM pass 2047
    receive        Coincident Y and C packets in one FIFO and     R2, R10, section 4
                   across both; data block numbers 1 to 255;
                   bad checksums, CRC and line number errors;
-                  every filter entry with one SDID bit flipped,
-                  twice with the stream bits moved; a DC = 200 packet cut by SAV after
-                  50 data words
+                  every filter entry with each SDID bit flipped
+                  in turn, first with mask FFh in both streams,
+                  then twice with random masks and the stream
+                  bits moved; a DC = 200 packet cut by SAV
+                  after 50 data words, then ``aud_ready`` held
+                  low for three lines behind the cut spans
    align          Bit offset changed five times on every port,   Section 4
                   then one SAV alone at another offset; STATUS
                   offset and OFFSET_MOVES
@@ -213,6 +225,14 @@ or on a scratch copy of the RTL with one fault put in, as listed below.
                                     against the specification's earlier rule
    First access after video reset   An RTL that answered ERROR to it
    Counter comparisons              Wrong expected counts in the insert run
+   Counters past 2047               Bit 11 of RX_DROP_META of port 0 held low
+   Cut span credits                 Discarded words of a cut span refunded as
+                                    credits, which overran a hub buffer
+   Line strobe in test mode         The hub's video reset released two cycles
+                                    after ``test_mode`` rises
+   ``aud_last`` after a reset       ``aud_last`` loaded in test mode, which
+                                    opens the beat gate, so the check now
+                                    stands outside the mode
    ================================ =============================================
 
 5 Readings of the specification
@@ -227,6 +247,11 @@ Where the specification leaves a choice, the bench takes the reading below.
   carries its own LN words.
 * The order between a port's audio and metadata FIFOs on the audio stream
   is free. Within each FIFO the order is the order of the DC words.
+* Test mode holds the internal resets inactive from the first cycle in
+  which ``test_mode`` is high, so a house strobe in that cycle takes
+  effect. The house timers come out of a video reset at zero and count
+  line strobes from there, as after a frame strobe. Test mode that ends
+  after ``rst_video_n`` has risen resets nothing.
 
 6 Not checked
 =============
@@ -240,8 +265,68 @@ The following is not checked by the bench.
   nothing is dropped or skipped.
 * The header timers in the ahb, bridge and align runs, which carry no
   extracted packets.
-* Scan chains and test mode. In test mode the clock gates are open, so
-  registers held by a gated clock are not expected to keep their values,
-  and the bench gives the mode no functional run.
+* Scan chains, and in test mode everything behind a clock gate. The gates
+  are open there, so those registers take no defined value, and neither
+  register access nor the audio stream is judged in the mode. The resets
+  run checks only that the video paths and the expansion bus run on with
+  ``rst_video_n`` low, and that a line strobe in the first cycle of the mode
+  reaches the port timers.
+* Counters past 2047 for ten of the fourteen port counter kinds. RX_DROP_AUD,
+  RX_DROP_META and CHECKSUM pass it in the ready run and TX_DELETED in the
+  pair run. CRC_Y, CRC_C, LINE, RX_CUT and OFFSET_MOVES count at most once
+  or twice a line, and TX_CUT once in three lines, so each would need
+  about 2,000 lines. RX_AUD, RX_META, TX_INSERTED and TX_DROPPED stay below
+  2048 as well.
+* The data of ``aud_data`` after a video reset. It is a wide datapath
+  register without reset, although the specification says that a video
+  reset clears every register of the domain.
 * The HOUSE hub register beyond a window of eight cycles around the port
   timers, since the hub's own restart cycle is not specified.
+
+7 Surviving mutants
+===================
+
+Three mutants of the sign-off draw survive the bench, and each is argued
+below. The line strobe at the start of test mode, the credits of a cut span
+and the counters past 2047 catch the other former survivors.
+
+.. table:: Surviving mutants
+
+   ============================= ================================================
+   Mutant                        Reason it survives
+   ============================= ================================================
+   ``sdi_anc_parse``, the DC     ``in_packet`` is then always high, so
+   term of ``in_packet`` stuck   ``anc_cut`` also pulses for a TRS outside a
+   at 1                          packet. The extractor acts on ``anc_cut`` only
+                                 while a span is filling, which lasts from the
+                                 cycle after the DC lookup to two cycles after
+                                 CS. A TRS outside a packet comes at least one
+                                 cycle after CS, so its delayed cut finds the
+                                 span closed, and the next span opens only at a
+                                 DC word that follows three ADF words. The
+                                 mutant is equivalent.
+   ``sdi_extract``, the FIFO     Y and C packets then also conflict when they go
+   compare in ``conflict``       to different FIFOs, and C reserves one cycle
+   stuck at 1                    late in its own FIFO. Its span still opens
+                                 before its first data word, so content and
+                                 order are unchanged. Only the fit check moves
+                                 by a cycle, in which the link node may have
+                                 freed one word, so a packet at the exact full
+                                 boundary may be kept instead of dropped. The
+                                 cycle of a link node read is not specified, so
+                                 the bench cannot tell which packet at the
+                                 boundary must be dropped.
+   ``sdi_merge``, ``~reset_n``   The beat gate then stays shut in reset.
+   stuck at 0 in the beat gate   ``aud_last`` still resets through its
+                                 asynchronous reset, which every reset in the
+                                 bench reaches as a falling edge. The opening
+                                 matters only in a simulation that starts with
+                                 the internal reset already low, before any
+                                 output is judged.
+   ============================= ================================================
+
+The extractor mutant could be shown by running a C packet twice from the
+same FIFO state, once alone and once with a Y packet to the other FIFO in
+its DC cycle, and by comparing whether it is kept, over a sweep of the cycle
+in which ``aud_ready`` frees the FIFO. The bench has no such run yet.
+
