@@ -138,6 +138,29 @@ ci:
 	bash scripts/ci.sh
 
 # ----------------------------------------------------------------------------
+# The project's own checks (doc/checks.rst)
+# ----------------------------------------------------------------------------
+.PHONY: check-xstate check-xstate-placed check-scan check-xb checks-demo
+check-xstate:
+	bash scripts/xstate_sim.sh
+
+check-xstate-placed:
+	bash scripts/xstate_sim.sh placed
+
+check-scan:
+	bash scripts/scan_shift_sim.sh
+
+check-xb:
+	python3 scripts/count_xb_stages.py --port $(PORT_DIR)/3_place.v
+	python3 scripts/count_xb_stages.py --top $(TOP_DIR)/3_place.v --port $(PORT_DIR)/3_place.v
+
+# Each check on a broken copy, which must fail
+checks-demo:
+	bash scripts/xstate_sim.sh broken
+	bash scripts/scan_shift_sim.sh broken
+	python3 scripts/count_xb_stages.py --port $(PORT_DIR)/3_place.v --broken $(BUILD)/checks/xb/broken_sdi_port.v
+
+# ----------------------------------------------------------------------------
 # Protocol models, outside CI
 # ----------------------------------------------------------------------------
 include model/murphi/model.mk

@@ -32,10 +32,14 @@ step lock           signoff lock
 step bench_top      signoff run signoff/coua_sdi.toml --only lock,design,bench,mutants --out build/ci/so_coua_sdi_bench
 step bench_port     signoff run signoff/sdi_port.toml --only lock,design,bench --out build/ci/so_sdi_port_bench
 
+# ---- Four-state reset simulation of the RTL --------------------------------
+step xstate_rtl     bash scripts/xstate_sim.sh rtl
+
 # ---- Flow through global placement of the partition ------------------------
 step place_port     make sdi_port-place
 step floorplan_port make sdi_port-check
 step health_port    env BUILD_DIR=build/sdi_port STAGE=3_place openroad -exit -no_splash -threads 2 scripts/check_placed_design.tcl
+step xb_port        python3 scripts/count_xb_stages.py --port build/sdi_port/3_place.v
 step early_port     signoff run signoff/sdi_port.toml --early build/sdi_port/3_place.odb --out build/ci/so_sdi_port_early
 
 # ---- Top level from its synthesized netlist --------------------------------
