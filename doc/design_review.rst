@@ -20,56 +20,82 @@ specification, and the test or run that covers it. Run names are bench runs
    ==== ======== ============================================== ============================================== ===================================
    No.  Severity Failing case                                   Fix                                            Covered by
    ==== ======== ============================================== ============================================== ===================================
-   R1   serious  The audio stream is on the east edge but the   ``ft_*`` of ``u_port2`` and ``u_port3`` carry  Bench, aud_ready toggling and low; flat timing of aud_* (after routing)
+   R1   serious  The audio stream is on the east edge but the   ``ft_*`` of ``u_port2`` and ``u_port3`` carry  Bench ``ready``; flat timing of ``aud_*`` after routing (not run yet)
                  hub ends 1,640 um away, with no top signal     the audio stream east and ``aud_ready`` west;
                  layer over a partition                         ``aud_ready`` enters a register at the hub
-   R2   serious  Y and C packets to one FIFO in the same cycle  Span reserved at the DC word, each stream      Bench, coincident Y and C packets, word by word
+   R2   serious  Y and C packets to one FIFO in the same cycle  Span reserved at the DC word, each stream      Bench ``receive``
                  interleave their words and corrupt both        fills its own span, reads stop at the oldest
                                                                 open span
-   R3   serious  Bridge halves cleared only by their own reset  Each half cleared by either reset in its own   Bench, each reset in each cycle of a bridge transfer
+   R3   serious  Bridge halves cleared only by their own reset  Each half cleared by either reset in its own   Bench ``bridge``, ``resets``
                  replay a write or launch one from reset values clock; an access in flight may complete, only
                                                                 its response is dropped
-   R4   serious  A two-stage synchronized AHB reset ignores a   ``ahb_hresetn`` resets the slave directly and  Bench, access in the first cycle after each reset
+   R4   serious  A two-stage synchronized AHB reset ignores a   ``ahb_hresetn`` resets the slave directly and  Bench ``resets``, ``bridge``
                  NONSEQ in the first cycle after reset while    is synchronized only into ``clk_video``
                  reporting OKAY
-   R5   serious  A queued packet that no line can hold blocks   Head packet dropped after one frame or when    Bench, oversized packet ahead of normal ones
+   R5   serious  A queued packet that no line can hold blocks   Head packet dropped after one frame or when    Bench ``insert``
                  its FIFO, and a scheduler that waits for       longer than its region; the scheduler skips a
                  credits stops every port                       destination without credits and counts it
-   R6   serious  At 800 x 960 um the partition needs 57%        Partition core 850 x 960 um, hub 820 um wide,  scripts/check_floorplan.tcl on the placed partition
+   R6   serious  At 800 x 960 um the partition needs 57%        Partition core 850 x 960 um, hub 820 um wide,  ``scripts/check_floorplan.tcl`` in CI; runs sdi_port-01, -03
                  utilization, not 52%                           outline 4300 x 1010 um, set again from
                                                                 synthesis
-   R7   serious  Current runs north on the partitions'          Partition drop fed only at the south ends of   signoff ir at both levels with south feed points
+   R7   serious  Current runs north on the partitions'          Partition drop fed only at the south ends of   signoff ir at both levels (not run yet: no routed database)
                  TopMetal1 straps, whose drop neither level     its TopMetal1 straps; limit shared as 2.0% and
                  counts                                         1.0%
-   R8   minor    Shortest packets give 3 FIFO words per 7       Load figures corrected, least ``aud_ready``    Bench, workload at the stated aud_ready duty
+   R8   minor    Shortest packets give 3 FIFO words per 7       Load figures corrected, least ``aud_ready``    Bench ``ready``, ``hd1080p50``
                  stream words; the audio margin is smaller      duty given in the interface specification
-   R9   minor    Credits reserve hub room, not link slots, so   Far words queue in a 16-word buffer at the     Bench, both ports of a pair at the peak rate
+   R9   minor    Credits reserve hub room, not link slots, so   Far words queue in a 16-word buffer at the     Bench ``pair``
                  near and far words meet                        near node
-   R10  minor    Type 1 audio packets carry a DBN, so an exact  SDID mask, and type 1 packets matched on DID   Bench, audio groups with DBN 1 to 255
+   R10  minor    Type 1 audio packets carry a DBN, so an exact  SDID mask, and type 1 packets matched on DID   Bench ``receive``
                  DID and SDID entry matches one in 255          alone
-   R11  minor    A shorter line after a format change makes     TRS never overwritten, cut packets counted,    Bench, format change on xp_tx
+   R11  minor    A shorter line after a format change makes     TRS never overwritten, cut packets counted,    Bench ``format``
                  predicted free space overrun the real SAV      insertion only after two equal lines
-   R12  minor    Reset and reset-state flags also cross clocks, Every crossing bounded with its reason in both  signoff constrained, exceptions, crossings
+   R12  minor    Reset and reset-state flags also cross clocks, Every crossing bounded with its reason in both  signoff constrained and exceptions (early runs in CI); crossings after routing
                  and the shift constraints time the bridge as   modes' constraints
                  synchronous
-   R13  minor    The hub SRAMs' Metal4 supply pins run parallel Metal5 stripes over the hub SRAMs alone        signoff grid and macros at the top
+   R13  minor    The hub SRAMs' Metal4 supply pins run parallel Metal5 stripes over the hub SRAMs alone        Run coua_sdi-06; signoff grid and macros after routing
                  to TopMetal1, so the top grid cannot reach
                  them
-   S1   serious  A received packet cut short by a TRS leaves    The span is closed, marked bad in header 0,    Bench, DC = 200 packet cut after 50 words
+   S1   serious  A received packet cut short by a TRS leaves    The span is closed, marked bad in header 0,    Bench ``receive``
                  its span open (FIFO blocked) or closes it with discarded whole by the link node and counted
                  stale words under a header that claims DC
-   S2   serious  ``aud_ready`` entering only a flip-flop cannot ``aud_ready`` also clears the ``aud_valid``     Bench, aud_ready toggling every cycle
+   S2   serious  ``aud_ready`` entering only a flip-flop cannot ``aud_ready`` also clears the ``aud_valid``     Bench ``ready``
                  follow valid/ready: a beat is taken twice or   register through one gate; the next beat is
                  lost                                           loaded from the registered ready a cycle later
-   S3   serious  Insertion only into HANC drops packets while   The inserter also uses the active region of    Bench, VANC insertion with HANC full
+   S3   serious  Insertion only into HANC drops packets while   The inserter also uses the active region of    Bench ``insert``
                  vertical blanking lines are empty              vertical blanking lines; each queued packet
                                                                 names its permitted region
-   S4   serious  The FIFO budget assumed 2200-word lines, but   Budget recomputed for both formats, with the   Bench, 1080p50 with four aligned ports
+   S4   serious  The FIFO budget assumed 2200-word lines, but   Budget recomputed for both formats, with the   Bench ``hd1080p50``
                  1080p50 (2640 words, 708 HANC words) overflows lossless load in the interface specification
                  at the plan's load
    ==== ======== ============================================== ============================================== ===================================
 
-2 Budgets found sound
+2 Findings of the protocol models
+================================
+
+The Murphi models of the hub link and the bridge (Coua-SDI Protocol Models,
+section 5) found the cases below in the specification text. Each was
+taken into the interface specification, and the RTL handles it.
+
+.. table:: Protocol model findings
+
+   ==== ======== ============================================== ============================================== ===================================
+   No.  Severity Failing case                                   Fix                                            Covered by
+   ==== ======== ============================================== ============================================== ===================================
+   M1   serious  A merger that waits for whole packets          Cut-through merging; ``aud_valid`` may stay    Bench ``hd1080p50``; model
+                 deadlocks on a packet longer than its 16-word  low inside a packet                            ``hub_link_whole_packet``
+                 reassembly buffer
+   M2   minor    A near and a far insertion credit in one       Per-port counts at the near node               Bench ``workload``; model
+                 cycle lose one                                                                                ``hub_link_single_return``
+   M3   minor    A library write that meets a video reset may   Specification states that it may take effect   Bench ``bridge``; model
+                 already be in its SRAM when ERROR is answered                                                 ``bridge_error_no_effect``
+   M4   serious  A far-port request sent as the hub leaves      The bridge's video half leaves reset after the Bench ``bridge``; model
+                 reset meets a port still in reset and never    far ports                                      ``bridge_late_ports``
+                 ends
+   M5   minor    A short AHB reset lets a stale response        Bound between the far-port round trip and the  Bench ``bridge``; model
+                 complete the next access                       AHB reset length stated                        ``bridge_short_ahb_reset``
+   ==== ======== ============================================== ============================================== ===================================
+
+3 Budgets found sound
 =====================
 
 The review also recomputed these budgets and found them sound: the Metal5
