@@ -117,9 +117,22 @@ place_inst -name [lindex $banks 0] -location [list $sram_x $bank0_y] -orientatio
 place_inst -name [lindex $banks 1] -location [list $sram_x $bank1_y] -orientation R0 -status FIRM
 
 # ---- Rows ------------------------------------------------------------------
-# A narrow halo keeps cells off the macros' edges. The channels and margins
-# keep their rows for the port buffers and the clock trunk.
+# A narrow halo keeps cells off the macros' edges. The margins keep their
+# rows for the port buffers, and the south and north channels for the clock
+# trunk and the stubs of the grid.
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0 -row_min_width 10.0
+
+# The channels between u_port0 and u_port1 and between u_port2 and u_port3
+# carry wires alone, so beside the partitions they keep no rows, and the grid
+# needs no rails or straps there.
+foreach {west east} [list [expr {$port_x(0) + $port_w}] $port_x(1) [expr {$port_x(2) + $port_w}] $port_x(3)] {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= round($west * $dbu) && [$box xMax] <= round($east * $dbu)} {
+      odb::dbRow_destroy $row
+    }
+  }
+}
 
 # The gaps beside the library SRAMs are the only way south on Metal2 and
 # Metal4 out of their pin channel and from the link pins that face the lower

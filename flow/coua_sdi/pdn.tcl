@@ -72,29 +72,75 @@ set tm2_count [expr {int(($port_top - $core_y - $tm2_offset - $tm2_pitch / 2.0 -
 add_pdn_stripe -grid top -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch \
   -offset $tm2_offset -spacing [expr {$tm2_pitch / 2.0 - $tm2_width}] -number_of_straps $tm2_count
 
-# The north channel gets a pair of its own that the TopMetal1 stubs there can
-# reach.
+# The north channel gets a pair of its own, centred on it, that the
+# TopMetal1 stubs there can reach. It stays clear of the partitions' straps.
 set core_top    [microns [$core yMax]]
-set north_start [expr {($port_top + $core_top) / 2.0 - $tm2_width - 1.0}]
+set north_vdd   [expr {$port_top + 3.0}]
 add_pdn_stripe -grid top -layer TopMetal2 -width $tm2_width -spacing 2.0 \
-  -pitch [expr {2 * ($tm2_width + 2.0)}] -offset [expr {$north_start - $core_y}] -number_of_straps 1
+  -pitch [expr {2 * ($tm2_width + 2.0)}] -offset [expr {$north_vdd - $core_y}] -number_of_straps 1
 
-# TopMetal1 runs south to north on a 75.6-um pitch in the hub region. Over
-# the partitions TopMetal1 is theirs: the top's straps there are cut back to
-# stubs in the south and north channels, which tie those channels' rows to
-# TopMetal2. The margins and the channels between partitions get no strap of
-# the pattern, so the grid generator's channel repair puts one pair in each.
+# ---- TopMetal1 straps ------------------------------------------------------
+# Offsets of add_pdn_stripe locate a strap's centre line.
 set tm1_width 4.0
+
+# The hub region gets VDD and VSS pairs on a 75.6-um pitch, centred on it.
 set tm1_pitch 75.6
-set regions [list $port_west(0) $port_east(0) $port_west(1) $port_east(1) \
-                  $port_east(1) $port_west(2) \
-                  $port_west(2) $port_east(2) $port_west(3) $port_east(3)]
-foreach {west east} $regions {
-  set count [expr {int(($east - $west - 2.0 * $tm1_width) / $tm1_pitch) + 1}]
-  set start [expr {($west + $east) / 2.0 - ($count - 1) * $tm1_pitch / 2.0 - $tm1_pitch / 4.0 - $tm1_width / 2.0}]
-  add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch \
-    -spacing [expr {$tm1_pitch / 2.0 - $tm1_width}] \
-    -offset [expr {$start - $core_x}] -number_of_straps $count
+set hub_west  $port_east(1)
+set hub_east  $port_west(2)
+set count [expr {int(($hub_east - $hub_west - 2.0 * $tm1_width) / $tm1_pitch) + 1}]
+set first [expr {($hub_west + $hub_east) / 2.0 - ($count - 1) * $tm1_pitch / 2.0 - $tm1_pitch / 4.0}]
+add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch \
+  -spacing [expr {$tm1_pitch / 2.0 - $tm1_width}] \
+  -offset [expr {$first - $core_x}] -number_of_straps $count
+
+# Over a partition TopMetal1 is its own. The top's straps there continue
+# every other pair of the partition's straps, at the same place and net, and
+# are cut back by the keep-outs below to stubs in the south and north
+# channels, which tie those channels' rows to TopMetal2. A pattern centred on
+# the outline would put its outer straps into the margins and the channels
+# between partitions, next to no partner of the other net.
+set port_straps {}
+foreach mterm [[[lindex $ports 0] getMaster] getMTerms] {
+  set net [expr {[$mterm getSigType] eq "POWER" ? "VDD" : "VSS"}]
+  if {[$mterm getSigType] ni {POWER GROUND}} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "TopMetal1"} continue
+      if {[$box yMax] - [$box yMin] < [[[lindex $ports 0] getMaster] getHeight] / 2} continue
+      lappend port_straps [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] $net]
+    }
+  }
+}
+set port_straps [lsort -unique -real -index 0 $port_straps]
+if {[llength $port_straps] < 4} {
+  error "the partition has fewer than four TopMetal1 supply straps"
+}
+foreach west_strap [lrange $port_straps 0 end-1] east_strap [lrange $port_straps 1 end] {
+  if {[lindex $west_strap 1] eq [lindex $east_strap 1]} {
+    error "the partition's straps do not alternate between VDD and VSS"
+  }
+}
+set stub_count 0
+foreach index {0 1 2 3} {
+  set position 0
+  foreach strap $port_straps {
+    lassign $strap centre net
+    if {$position % 4 < 2} {
+      add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_width -nets $net \
+        -pitch $tm1_pitch -offset [expr {$port_west($index) + $centre - $core_x}] -number_of_straps 1
+      incr stub_count
+    }
+    incr position
+  }
+}
+puts [format "partition straps: %d, top stubs over the partitions: %d" [llength $port_straps] $stub_count]
+
+# The margins' rows hold the port buffers. A pair centred in each margin
+# leaves 3.8 um to the partition's outline.
+foreach {west east} [list $core_x $port_west(0) $port_east(3) [expr {$die_w - $core_x}]] {
+  set centre [expr {($west + $east) / 2.0 - $tm1_width}]
+  add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_width -spacing $tm1_width \
+    -pitch [expr {4 * $tm1_width}] -offset [expr {$centre - $core_x}] -number_of_straps 1
 }
 
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
