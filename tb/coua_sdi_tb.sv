@@ -1222,6 +1222,9 @@ module coua_sdi_tb;
 
   task automatic run_ready();
     format_t format;
+    int      late;
+    int      early;
+    bit      kept;
     format = make_format(800, 140, 8, 1, 0);
     bring_up(format, format);
     configure_ports(4'hF, 3'b001);
@@ -1286,7 +1289,71 @@ module coua_sdi_tb;
                        p, rx_dropped[p * 2], rx_dropped[p * 2 + 1], rx_checksum_expected[p]));
       end
     end
+
+    // A packet is reserved at its own DC word, so a Y packet to the other
+    // FIFO in that cycle never decides whether it fits. On each port in
+    // turn, the pulse that frees the full metadata FIFO is moved until the
+    // probe just fits, and then the probe goes with such a Y packet.
+    for (int p = 0; p < PORTS; p++) begin
+      rx_format[p] = make_format(900, 728, 8, 1, 0);
+      write_filter(p, 5, entry(probe_did, 8'h00, 8'h00, 0, 1, 0, 0, 1));
+    end
+    start_traffic(PLAN_QUIET, PLAN_QUIET, 4'h0);
+    rx_lossless = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      late  = 64;
+      early = -64;
+      boundary_trial(p, late, 1'b0, kept);
+      if (kept) begin
+        fail($sformatf("port %0d: the probe fitted with aud_ready pulsed long after its DC word", p));
+      end
+      boundary_trial(p, early, 1'b0, kept);
+      if (!kept) begin
+        fail($sformatf("port %0d: the probe never fitted, so the FIFO boundary was not found", p));
+      end
+      while (late - early > 1) begin
+        boundary_trial(p, (late + early) / 2, 1'b0, kept);
+        if (kept) begin
+          early = (late + early) / 2;
+        end else begin
+          late = (late + early) / 2;
+        end
+      end
+      boundary_trial(p, late, 1'b1, kept);
+      if (kept) begin
+        fail($sformatf("port %0d: a coincident Y packet let the probe fit with the pulse at %0d", p, late));
+      end
+      boundary_trial(p, early, 1'b1, kept);
+      if (!kept) begin
+        fail($sformatf("port %0d: a coincident Y packet dropped the probe with the pulse at %0d", p, early));
+      end
+      $display("port %0d: the probe fits with aud_ready pulsed from cycle %0d of its line", p, early);
+    end
+    drain();
+    check_all(1'b0);
     rx_lossless = 1'b1;
+  endtask
+
+  // One trial from empty FIFOs: a HANC of C packets fills the port's
+  // metadata FIFO with aud_ready low, and the next line opens with the
+  // probe, while aud_ready is pulsed from `offset` cycles after that line
+  // starts
+  task automatic boundary_trial(input int port, input int offset, input bit pair, output bit kept);
+    probe_seen  = 1'b0;
+    ready_mode  = READY_PULSE;
+    pulse_start = 0;
+    rx_plan[port] = PLAN_BOUNDARY_FILL;
+    wait_lines(port, 1);
+    rx_plan[port] = pair ? PLAN_BOUNDARY_PAIR : PLAN_BOUNDARY_ALONE;
+    pulse_start   = video_cycle + rx_format[port].line_words + offset;
+    wait_lines(port, 1);
+    rx_plan[port] = PLAN_QUIET;
+    wait_lines(port, 1);
+    ready_mode = READY_HIGH;
+    while (u_audio.idle_cycles < 200) begin
+      @(posedge clk_video);
+    end
+    kept = probe_seen;
   endtask
 
   // ---- Receive cases: coincident packets, block numbers, errors, cut packets ----

@@ -39,6 +39,7 @@ module sdi_audio_monitor
       READY_HIGH:   aud_ready <= 1'b1;
       READY_TOGGLE: aud_ready <= ~aud_ready;
       READY_LOW:    aud_ready <= 1'b0;
+      READY_PULSE:  aud_ready <= (video_cycle >= pulse_start && video_cycle < pulse_start + pulse_cycles);
       default:      aud_ready <= ($urandom_range(0, 99) < ready_duty);
     endcase
   end
@@ -105,6 +106,9 @@ module sdi_audio_monitor
     end
     rx_dropped[port * 2 + hit_fifo] += hit_index;
     rx_delivered[port * 2 + hit_fifo]++;
+    if (item.packet.stream == STREAM_C && item.packet.did == probe_did && item.packet.sdid == probe_sdid) begin
+      probe_seen = 1'b1;
+    end
     for (int i = 0; i <= hit_index; i++) begin
       void'(expected_rx[port * 2 + hit_fifo].pop_front());
     end

@@ -45,6 +45,9 @@ package sdi_scoreboard_pkg;
     PLAN_AUDIO_DBN,
     PLAN_FULL_HANC,
     PLAN_FULL_SPLIT,
+    PLAN_BOUNDARY_FILL,
+    PLAN_BOUNDARY_ALONE,
+    PLAN_BOUNDARY_PAIR,
     PLAN_COINCIDENT,
     PLAN_CUT,
     PLAN_ERRORS,
@@ -78,10 +81,17 @@ package sdi_scoreboard_pkg;
 
   typedef enum int {RESULT_OKAY, RESULT_ERROR, RESULT_ABORTED} result_t;
 
-  typedef enum int {READY_HIGH, READY_TOGGLE, READY_LOW, READY_DUTY} ready_t;
+  typedef enum int {READY_HIGH, READY_TOGGLE, READY_LOW, READY_DUTY, READY_PULSE} ready_t;
 
   ready_t  ready_mode = READY_HIGH;
   int      ready_duty = 100;
+  longint  pulse_start = 0;
+  int      pulse_cycles = 12;
+
+  // Delivery of one probe packet, seen by the audio monitor
+  logic [7:0] probe_did  = 8'h62;
+  logic [7:0] probe_sdid = 8'hEE;
+  bit         probe_seen = 1'b0;
 
   // ==========================================================================
   // Register images
@@ -239,6 +249,8 @@ package sdi_scoreboard_pkg;
     verbose          = 1'b0;
     ready_mode       = READY_HIGH;
     ready_duty       = 100;
+    pulse_start      = 0;
+    probe_seen       = 1'b0;
     rx_expect_enable = 1'b0;
     rx_lossless      = 1'b1;
     tx_lossless      = 1'b1;

@@ -133,6 +133,17 @@ module sdi_source
         fill_short(b, STREAM_Y);
         fill_short(b, STREAM_C);
       end
+      PLAN_BOUNDARY_FILL: begin
+        fill_short(b, STREAM_C, 8'h60);
+      end
+      PLAN_BOUNDARY_ALONE: begin
+        b.hanc_c.push_back(make_packet(STREAM_C, probe_did, probe_sdid, 0));
+      end
+      PLAN_BOUNDARY_PAIR: begin
+        // A Y packet to the audio FIFO in the probe's DC cycle
+        b.hanc_c.push_back(make_packet(STREAM_C, probe_did, probe_sdid, 0));
+        b.hanc_y.push_back(make_packet(STREAM_Y, 8'h50, probe_sdid, 0));
+      end
       PLAN_FULL_SPLIT: begin
         // Y to the audio FIFO and C to the metadata FIFO, every checksum bad
         fill_short(b, STREAM_Y, 8'h50, 1'b1);
