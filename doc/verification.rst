@@ -170,7 +170,11 @@ finding (Coua-SDI Protocol Models, section 5) that each one covers. Lines are sh
                   across 1792-word HANC with Y to the audio
                   FIFO, C to the metadata FIFO and every
                   checksum bad, so that RX_DROP_AUD,
-                  RX_DROP_META and CHECKSUM pass 2047
+                  RX_DROP_META and CHECKSUM pass 2047; on each
+                  port, a probe packet into a full metadata
+                  FIFO, with an ``aud_ready`` pulse moved until
+                  the probe just fits, then the same with a Y
+                  packet to the audio FIFO in its DC cycle
    receive        Coincident Y and C packets in one FIFO and     R2, R10, section 4
                   across both; data block numbers 1 to 255;
                   bad checksums, CRC and line number errors;
@@ -230,6 +234,8 @@ or on a scratch copy of the RTL with one fault put in, as listed below.
                                     credits, which overran a hub buffer
    Line strobe in test mode         The hub's video reset released two cycles
                                     after ``test_mode`` rises
+   Fit decided at the DC word       The C span fitted one cycle late when a Y
+                                    packet went to the other FIFO
    ``aud_last`` after a reset       ``aud_last`` loaded in test mode, which
                                     opens the beat gate, so the check now
                                     stands outside the mode
@@ -277,6 +283,8 @@ The following is not checked by the bench.
   or twice a line, and TX_CUT once in three lines, so each would need
   about 2,000 lines. RX_AUD, RX_META, TX_INSERTED and TX_DROPPED stay below
   2048 as well.
+* The fit at the DC word for a C packet into a full audio FIFO with a Y
+  packet to the metadata FIFO. The ready run probes only the mirrored case.
 * The data of ``aud_data`` after a video reset. It is a wide datapath
   register without reset, although the specification says that a video
   reset clears every register of the domain.
@@ -286,9 +294,10 @@ The following is not checked by the bench.
 7 Surviving mutants
 ===================
 
-Three mutants of the sign-off draw survive the bench, and each is argued
-below. The line strobe at the start of test mode, the credits of a cut span
-and the counters past 2047 catch the other former survivors.
+Two mutants of the sign-off draw survive the bench, and each is argued
+below. The line strobe at the start of test mode, the credits of a cut span,
+the counters past 2047 and the probe at the FIFO boundary catch the other
+former survivors.
 
 .. table:: Surviving mutants
 
@@ -305,17 +314,6 @@ and the counters past 2047 catch the other former survivors.
                                  span closed, and the next span opens only at a
                                  DC word that follows three ADF words. The
                                  mutant is equivalent.
-   ``sdi_extract``, the FIFO     Y and C packets then also conflict when they go
-   compare in ``conflict``       to different FIFOs, and C reserves one cycle
-   stuck at 1                    late in its own FIFO. Its span still opens
-                                 before its first data word, so content and
-                                 order are unchanged. Only the fit check moves
-                                 by a cycle, in which the link node may have
-                                 freed one word, so a packet at the exact full
-                                 boundary may be kept instead of dropped. The
-                                 cycle of a link node read is not specified, so
-                                 the bench cannot tell which packet at the
-                                 boundary must be dropped.
    ``sdi_merge``, ``~reset_n``   The beat gate then stays shut in reset.
    stuck at 0 in the beat gate   ``aud_last`` still resets through its
                                  asynchronous reset, which every reset in the
@@ -324,9 +322,3 @@ and the counters past 2047 catch the other former survivors.
                                  the internal reset already low, before any
                                  output is judged.
    ============================= ================================================
-
-The extractor mutant could be shown by running a C packet twice from the
-same FIFO state, once alone and once with a Y packet to the other FIFO in
-its DC cycle, and by comparing whether it is kept, over a sweep of the cycle
-in which ``aud_ready`` frees the FIFO. The bench has no such run yet.
-
