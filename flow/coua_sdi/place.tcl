@@ -150,11 +150,12 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 detailed_placement
 
 # ---- Timing repair ---------------------------------------------------------
-# Setup at the slow corner and hold at the fast one, both loaded. The clock
-# stage repairs hold again against the built trees.
+# Setup only, at the slow corner. With ideal clocks the timer takes the
+# partitions' clock tree path off their output arcs but never adds it to
+# their clock, so their outputs read about 1 ns early, and hold is left to
+# the clock stage, which times the built trees.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.03
 global_connect
 detailed_placement
 check_placement -verbose
