@@ -459,8 +459,8 @@ stay low for at least 4 ``clk_ahb`` cycles and 8 ``clk_video`` cycles.
 These cover the two-stage synchronizers into either clock and the three
 link hops.
 
-A video reset alone clears every video-domain register but the expansion
-bus stations, drives ``io_tx``, ``xp_rx`` and ``aud_valid`` low, and reaches
+A video reset alone clears every video-domain control register, drives
+``io_tx``, ``xp_rx``, ``aud_valid`` and ``aud_last`` low, and reaches
 all four partitions so that they leave reset in the same cycle. The AHB
 slave stays out of reset. Every AHB access to a video-domain address (hub
 registers, library or ports) that meets a video reset ends with ERROR. It
@@ -478,7 +478,13 @@ request (10 cycles at most) is shorter than the minimum length of
 ``ahb_hresetn`` in ``clk_video`` cycles plus its two release stages. A
 transfer in the first cycle after either reset ends is served normally.
 
-Test mode holds every internal reset inactive and every clock gate open.
+Data registers that are qualified by a valid bit (``aud_data``, the link
+data fields, pipeline words) have no reset and mean nothing while their
+valid bit is low. The expansion bus stations have no reset either.
+
+Test mode holds every internal reset inactive and every clock gate open for
+as long as ``test_mode`` is high. It is a static input, changed only while
+the clocks are stopped or both resets are asserted.
 
 14 Ordering and collisions
 ==========================
