@@ -484,7 +484,7 @@ valid bit is low. The expansion bus stations have no reset either.
 
 Test mode holds every internal reset inactive and every clock gate open for
 as long as ``test_mode`` is high. It is a static input, changed only while
-the clocks are stopped or both resets are asserted.
+the clocks are stopped or ``rst_video_n`` is low.
 
 14 Ordering and collisions
 ==========================
