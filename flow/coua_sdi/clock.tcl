@@ -232,6 +232,9 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
+
+# The trunk, its delay buffers and the repair buffers join the supplies.
+global_connect
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -239,6 +242,14 @@ estimate_parasitics -placement
 # ---- Save ------------------------------------------------------------------
 write_db $build_dir/4_clock.odb
 write_verilog $build_dir/4_clock.v
+
+# ---- Congestion ------------------------------------------------------------
+# As at placement, the overflow comes from a global route whose guides are
+# not kept, and timing is reported on placement parasitics.
+file mkdir $build_dir/reports
+global_route -allow_congestion -verbose -congestion_report_file $build_dir/reports/4_clock_congestion.rpt
+estimate_parasitics -placement
+
 report_stage 4_clock
 foreach corner $corners {
   report_clock_latency -clocks clk_video -scenes $corner -include_internal_latency >> $build_dir/reports/4_clock.rpt
