@@ -7,7 +7,8 @@
 # and parasitics default to the sign-off run's own, and can be named by
 # TOP_NETLIST, PORT_NETLIST, TOP_SPEF and PORT_SPEF. FLAT_NO_SPEF=1 times
 # placed netlists without parasitics and with ideal clocks, which gives an
-# early figure only.
+# early figure only. FLAT_PROPAGATED=1 with it propagates the trees of
+# clocked netlists, still without parasitics.
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -87,7 +88,7 @@ if {!$no_spef} {
 
 # ---- Constraints -----------------------------------------------------------
 # The top's SDC of the mode, with the trees propagated once parasitics exist.
-set clock_tree_built [expr {!$no_spef}]
+set clock_tree_built [setting FLAT_PROPAGATED [expr {!$no_spef}]]
 read_sdc constraints/coua_sdi.$mode.sdc
 
 # ---- Figures ---------------------------------------------------------------
@@ -105,7 +106,8 @@ report_checks -path_delay min -group_path_count 10 -format end >> $report
 report_checks -path_delay min -group_path_count 3 >> $report
 check_setup -verbose >> $report
 
-set parasitics [expr {$no_spef ? "no parasitics, ideal clocks" : "extracted parasitics"}]
+set parasitics [expr {$no_spef ? "no parasitics" : "extracted parasitics"}]
+append parasitics [expr {$clock_tree_built ? ", propagated clocks" : ", ideal clocks"}]
 puts [format "flat %-5s %-4s setup WNS %7.3f TNS %9.3f  hold WNS %7.3f TNS %9.3f  (%s)" \
         $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $parasitics]
 puts "paths in $report"

@@ -20,7 +20,8 @@ TOP_FILES    := --blackboxed-module sdi_port rtl/sdi_pkg.sv rtl/coua_sdi.sv
 TOP_MACROS   := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
 .PHONY: coua_sdi coua_sdi-synth coua_sdi-floorplan coua_sdi-place coua_sdi-clock \
-        coua_sdi-eco coua_sdi-check coua_sdi-flat coua_sdi-flat-placed coua_sdi-image
+        coua_sdi-eco coua_sdi-check coua_sdi-flat coua_sdi-flat-placed \
+        coua_sdi-flat-clocked coua_sdi-image
 
 coua_sdi: coua_sdi-place coua_sdi-check
 
@@ -85,6 +86,11 @@ coua_sdi-flat:
 
 coua_sdi-flat-placed: $(TOP_DIR)/3_place.odb
 	@$(call TOP_FLAT,TOP_NETLIST=$(TOP_DIR)/3_place.v PORT_NETLIST=$(BUILD)/sdi_port/3_place.v FLAT_NO_SPEF=1)
+
+# The clocked netlists of both levels, trees propagated, still without
+# parasitics
+coua_sdi-flat-clocked: $(TOP_DIR)/4_clock.odb
+	@$(call TOP_FLAT,TOP_NETLIST=$(TOP_DIR)/4_clock.v PORT_NETLIST=$(BUILD)/sdi_port/4_clock.v FLAT_NO_SPEF=1 FLAT_PROPAGATED=1)
 
 # The committed layout picture, drawn from the placed database
 coua_sdi-image: $(TOP_DIR)/3_place.odb
