@@ -3,6 +3,10 @@
 # ============================================================================
 
 source flow/sdi_port/setup.tcl
+
+# The port budgets count from the tree's mean arrival, which the SDC only
+# takes once the tree is marked built.
+set clock_tree_built 1
 load_stage $build_dir/4_clock.odb $func_sdc
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
@@ -15,26 +19,78 @@ set_dont_use $dont_use
 # SRAM stack. TopMetal1 is therefore named as the top layer with no capacity,
 # and signals go back to Metal5 at most before detailed routing.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+# Every net between the receive FIFOs' pin channel and the rest leaves the
+# channel at its east end, about 240 of them (write data, addresses, read
+# data registers and the side pins at that height). With placement's
+# adjustments the mouth has about 190 horizontal tracks, and global routing
+# overflowed there, over the SRAMs and round them. Metal3 therefore keeps
+# 85% of its tracks, and Metal5 90%, since its straps already take one
+# track in ten.
 set_global_routing_layer_adjustment Metal2    0.65
-set_global_routing_layer_adjustment Metal3    0.50
+set_global_routing_layer_adjustment Metal3    0.15
 set_global_routing_layer_adjustment Metal4    0.15
-set_global_routing_layer_adjustment Metal5    0.15
+set_global_routing_layer_adjustment Metal5    0.10
 set_global_routing_layer_adjustment TopMetal1 1.00
-global_route -congestion_report_file $build_dir/reports/5_route_congestion.rpt
+global_route -allow_congestion
 estimate_parasitics -global_routing
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# ----------------------------------------------------------------------------
+# Repair on routed wires
+# ----------------------------------------------------------------------------
+# Routed wires are longer than placement's estimate, so slew, setup and
+# hold are repaired again. The repair routes the nets that it changes one by
+# one and left 6 overflows over the stack, so the first route allows them,
+# and the design is then routed afresh, where none may remain.
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+check_placement
+global_connect
+global_route -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt
+estimate_parasitics -global_routing
+save_stage 5_1_grt
+report_stage 5_1_grt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# A margin of 30% on the ratio covers the detailed router's longer wires.
+# Diodes only, since a jumper on a Metal5 net goes up to TopMetal1, which
+# the detailed router may not use.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -diode_only
+check_placement
 
 # ----------------------------------------------------------------------------
 # Fill and detailed route
 # ----------------------------------------------------------------------------
-# Fill cells go in before detailed routing, so that the router sees them.
+# Plain fill only, since the kit's decap cells break M1.b. Fill goes in
+# before detailed routing, so that the router sees it.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-  -output_drc $build_dir/reports/5_route_drc.rpt
+# The global router reaches about ten side pins by a stack up to TopMetal1
+# in the pin's own gcell. Those guides move down to Metal5, the pins' layer,
+# since the detailed router stops on a guide above its top layer.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach net [[ord::get_db_block] getNets] {
+  foreach guide [$net getGuides] {
+    if {"TopMetal1" in [list [[$guide getLayer] getName] [[$guide getViaLayer] getName]]} {
+      odb::dbGuide_create $net $metal5 $metal5 [$guide getBox] 0
+      odb::dbGuide_destroy $guide
+    }
+  }
+}
+
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+detailed_route -output_drc $build_dir/reports/5_route_drc.rpt
+check_antennas -report_file $build_dir/reports/5_route_antenna.rpt
 
 # ----------------------------------------------------------------------------
 # Save
 # ----------------------------------------------------------------------------
+# The database is written before extraction, which drops the router's
+# patches.
 save_stage 5_route
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage 5_route
