@@ -41,8 +41,9 @@ the first strap's edge to the last. It fitted the 1030-um outline, but on
 the 1010-um outline its first strap (VDD, x 10.86 to 14.86 um) lies in the
 west margin and its last (VSS) in the channel east of the partition. Each
 of those straps is a lone net in a channel 16 to 18 um wide, and channel
-repair found no room for the other net beside it. An offset of ``add_pdn_stripe``
-locates a strap's centre line, which the old figures did not allow for.
+repair found no room for the other net beside it. Note that an offset of
+``add_pdn_stripe`` locates a strap's centre line, which the old figures did
+not allow for, so every strap stood 2 um west of its intended place.
 
 The grid now takes its places from the partition itself:
 
@@ -132,8 +133,9 @@ global route of the clocked database::
    Total           803897        245366           30.52%             5 / 10 / 245
 
 The 245 overflows lie around the lower library bank (x 2000 to 2900 um, y
-800 to 1000 um), where the hold buffers and the tree's leaves join the
-crossing buses. The placed design check passed on the clocked database
+800 to 1000 um), where the placement had its 61. Only 7 of the 87 hold
+buffers stand there, so the rise comes mostly from the trees' nets, which
+was not traced further. The placed design check passed on the clocked database
 (42,422 supply pins, both supplies connected).
 
 3 Figures
@@ -214,7 +216,8 @@ flat (``4_clock.v`` of the top and of the partition), with the trees
 propagated but without SPEF, so every wire is free. ``flat_timing.tcl``
 takes ``FLAT_PROPAGATED=1`` for this. The partition's clocked netlist is
 newer than the views the top was built on. The figures are early ones
-only. The target fails, as it must, on the negative hold slack below.
+only. The target fails, as it must, on the negative hold slack. The table
+gives the four sessions.
 
 .. table:: Flat timing without parasitics
 
