@@ -68,6 +68,11 @@ The grid now takes its places from the partition itself:
   1 um, where no via fits, which gave the PDN-0110 warnings (no via between
   TopMetal1 and TopMetal2, 137 in run 06). There are none now.
 
+On a copy of the abstract whose VSS pin was marked as a power pin, the
+grid stopped as it should::
+
+   Error: pdn.tcl, 122 the partition's straps do not alternate between VDD and VSS
+
 The TopMetal2 straps are unchanged (4.8 um wide, 96 lines), so TM2.bR never
 applies. The grid check passes::
 
