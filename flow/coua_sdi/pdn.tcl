@@ -72,10 +72,10 @@ set tm2_count [expr {int(($port_top - $core_y - $tm2_offset - $tm2_pitch / 2.0 -
 add_pdn_stripe -grid top -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch \
   -offset $tm2_offset -spacing [expr {$tm2_pitch / 2.0 - $tm2_width}] -number_of_straps $tm2_count
 
-# The north channel gets a pair of its own, centred on it, that the
-# TopMetal1 stubs there can reach. It stays clear of the partitions' straps.
-set core_top    [microns [$core yMax]]
-set north_vdd   [expr {$port_top + 3.0}]
+# The north channel gets a pair of its own for the TopMetal1 stubs there to
+# reach. Its VDD line is centred 3 um above the partitions, clear of their
+# strap ends, where a partial overlap would leave no room for a via.
+set north_vdd [expr {$port_top + 3.0}]
 add_pdn_stripe -grid top -layer TopMetal2 -width $tm2_width -spacing 2.0 \
   -pitch [expr {2 * ($tm2_width + 2.0)}] -offset [expr {$north_vdd - $core_y}] -number_of_straps 1
 
@@ -101,8 +101,8 @@ add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch \
 # between partitions, next to no partner of the other net.
 set port_straps {}
 foreach mterm [[[lindex $ports 0] getMaster] getMTerms] {
-  set net [expr {[$mterm getSigType] eq "POWER" ? "VDD" : "VSS"}]
   if {[$mterm getSigType] ni {POWER GROUND}} continue
+  set net [expr {[$mterm getSigType] eq "POWER" ? "VDD" : "VSS"}]
   foreach mpin [$mterm getMPins] {
     foreach box [$mpin getGeometry] {
       if {[[$box getTechLayer] getName] ne "TopMetal1"} continue
@@ -136,7 +136,7 @@ foreach index {0 1 2 3} {
 puts [format "partition straps: %d, top stubs over the partitions: %d" [llength $port_straps] $stub_count]
 
 # The margins' rows hold the port buffers. A pair centred in each margin
-# leaves 3.8 um to the partition's outline.
+# leaves about 4 um to the partition's outline.
 foreach {west east} [list $core_x $port_west(0) $port_east(3) [expr {$die_w - $core_x}]] {
   set centre [expr {($west + $east) / 2.0 - $tm1_width}]
   add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_width -spacing $tm1_width \
