@@ -34,6 +34,8 @@ area, SRAMs excluded.
    coua_sdi-05            placement       +0.127   0        -0.369 / -0.144 7,822    n/a   375,574   19,707
    coua_sdi-06            placement       +0.158   0        +0.072 / +0.046 36       n/a   372,083   19,217
    coua_sdi-07            clock tree      +0.098   0        +0.192 / +0.030 not run  n/a   428,126   21,202
+   coua_sdi-08 placed     placement       +0.520   0        +0.210 / -0.303 61       n/a   378,360   19,438
+   coua_sdi-08 tree       clock tree      +0.054   0        +0.159 / +0.030 245      n/a   428,585   21,204
    ====================== =============== ======== ======== =============== ======== ===== ========= ======
 
 The top's area and cells count the hub and the top-level cells, the four
@@ -41,4 +43,7 @@ partitions excluded. Run coua_sdi-01 used a partition view with no timing,
 so its slack leaves out every path through a partition. Run coua_sdi-05 used
 a partition abstract written for that run from a newer partition placement.
 Run coua_sdi-07 used a run-time copy of the partition views with the clocked
-stage's pin load and insertion delay, so its figures are estimates.
+stage's pin load and insertion delay, so its figures are estimates. Run
+coua_sdi-08 is on the partition's clocked views; its hold at placement is
+read with ideal clocks, which take the partitions' tree delay off their
+output arcs, so only the figures after the tree are judged.

@@ -33,8 +33,8 @@ figure before routing uses estimated parasitics and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Video clock, slow corner | 6.734 ns (148.5 MHz), WNS >= 0 at sign-off | partition placed +0.012 ns, after clock tree +0.013 ns; top placed +0.158 ns | sdi_port-03, coua_sdi-06 |
-| Hold, both corners | >= 0 ns | partition +0.038 / +0.031 ns after tree; top +0.072 / +0.046 ns | sdi_port-03, coua_sdi-06 |
+| Video clock, slow corner | 6.734 ns (148.5 MHz), WNS >= 0 at sign-off | partition placed +0.012 ns, after clock tree +0.013 ns; top placed +0.520 ns, after its tree +0.054 ns | sdi_port-03, coua_sdi-08 |
+| Hold, both corners | >= 0 ns | partition +0.038 / +0.031 ns after tree; top +0.159 / +0.030 ns after tree | sdi_port-03, coua_sdi-08 |
 | Uncertainty, derate | 200 ps setup, 50 ps hold, 5% OCV | in both levels' constraints; early sign-off passes both modes | CI early runs |
 | Port budgets | io 2.7, xp and xb 3.7, aud and house 3.4, AHB 4.5 ns | in the top's constraints; early sign-off passes | CI early runs |
 | Sustained rate of every video path | >= 2.97 Gb/s | 2.97 Gb/s (`bench_port_gbps`) | sign-off bench, workload run |
@@ -45,7 +45,7 @@ figure before routing uses estimated parasitics and is an estimate.
 | Partition utilization | 52% | 49.3% placed, 52.5% after the tree | sdi_port-03 |
 | Channels between partitions | <= 30 um | 20 um | coua_sdi-06 |
 | Static IR drop | 3% per rail (2.0% partition, 1.0% top) | not measured on a routed design | none yet |
-| Size | 17,000 cells a partition, 14,000 hub, 82,000 in all | partition 19,866 synthesized, 26,529 placed with tree; hub 13,109 synthesized, top 19,217 placed; about 125,000 placed in all | sdi_port-03, coua_sdi-06 |
+| Size | 17,000 cells a partition, 14,000 hub, 82,000 in all | partition 19,866 synthesized, 26,529 placed with tree; hub 13,109 synthesized, top 21,204 after its tree; about 125,000 placed in all | sdi_port-03, coua_sdi-08 |
 | SRAMs | 14 | 14 (3 in each partition, 2 in the hub) | synthesis |
 | Filter entries | 8 to 32, nearest 17,000 cells | 8 | sdi_port-01 |
 | Bench, coverage, mutants | pass | pass (lines and branches over 90%, mutant bars met) | sign-off function checks |
