@@ -1,11 +1,36 @@
 # ============================================================================
-# eco.tcl  sdi_port changes on the routed database
+# eco.tcl  sdi_port antenna repair on the routed database
 # ============================================================================
 
-# No change is open, so the routed database passes through unchanged. The
-# DEF is written for the GDS stream.
 source flow/sdi_port/setup.tcl
-read_db $build_dir/5_route.odb
+set clock_tree_built 1
+load_stage $build_dir/5_route.odb $func_sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+
+# ----------------------------------------------------------------------------
+# Antennas on the detailed routes
+# ----------------------------------------------------------------------------
+# The detailed router's wires broke the rule on 19 nets that passed on the
+# global routes. The fill makes way for their diodes and is placed again.
+remove_fillers
+repair_antennas sg13g2_antennanp -iterations 5 -diode_only
+check_placement
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+detailed_route -output_drc $build_dir/reports/6_final_drc.rpt
+check_antennas -report_file $build_dir/reports/6_final_antenna.rpt
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+# The database and the DEF for the GDS are written before extraction, which
+# drops the router's patches.
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final.spef
+report_stage 6_final
