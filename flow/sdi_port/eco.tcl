@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl  sdi_port antenna repair on the routed database
+# eco.tcl  sdi_port net names and antennas on the routed database
 # ============================================================================
 
 source flow/sdi_port/setup.tcl
@@ -8,6 +8,23 @@ load_stage $build_dir/5_route.odb $func_sdc
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+
+# ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+# The feedthrough and mouth buffers and the SRAM clock branch share their
+# names with their output nets, which a Verilog netlist and a SPEF cannot
+# hold. Each such net takes the suffix _net.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "nets renamed: $renamed"
 
 # ----------------------------------------------------------------------------
 # Antennas on the detailed routes
