@@ -93,9 +93,9 @@ $(PORT_DIR)/6_final.gds: $(PORT_DIR)/6_final.odb FORCE
 
 # Timing views are written one corner to a session, since with several
 # corners loaded every view gets the slow corner's clock to output. They are
-# taken from the clock stage, so that the clock pin shows the tree's root
-# and not every register's clock pin, and the arcs hold the tree's delay.
-PORT_ABSTRACT_SOURCE := $(PORT_DIR)/4_clock.odb
+# taken from the final database, with extracted parasitics, so that the
+# clock pin shows the tree's root and the arcs hold the routed tree's delay.
+PORT_ABSTRACT_SOURCE := $(PORT_DIR)/6_final.odb
 PORT_VIEWS := $(PORT_DIR)/abstract/sdi_port.lef \
               $(foreach corner,slow typ fast,$(PORT_DIR)/abstract/sdi_port_$(corner).lib)
 

@@ -26,7 +26,22 @@ read_db $source
 set flow_views 1
 read_sdc $func_sdc
 set_kit_rc
-estimate_parasitics -placement
+
+# A routed database is extracted, and a placed one estimated.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/abstract/${design}_$view.spef
+  read_spef $build_dir/abstract/${design}_$view.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # The clock stage marks its database, and from then on the tree's delay counts.
 if {[odb::dbBoolProperty_find [ord::get_db_block] clock_tree_built] ne "NULL"} {
