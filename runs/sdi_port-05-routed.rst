@@ -182,7 +182,13 @@ datatype 25.
 on ``6_final.odb``, ``6_final.gds`` and ``1_synth.v``. Its first run, before
 the nets were renamed, stopped in every check that reads the final netlist
 (rtl, structure, crossings, equiv, power, ir) and failed parasitics on the
-179 nets. The run on the renamed database reported the failures below.
+179 nets. The run on the renamed database ended with::
+
+   SIGNOFF FAIL sdi_port (not signed off): 25 passed; failed: mutants,
+   slack, electrical, record; not applicable: frozen, rebuilt, levels,
+   goals, faults
+
+Its failures are listed below.
 
 =========== ================================================================
 Check       Failure
@@ -191,18 +197,35 @@ slack       setup, func, slow: -0.767 ns, ``u_fifo_meta.rd_valid`` to
             ``u_link_node.dc_q[6]``, 34 of 7,386 endpoints, -9.41 ns in all
 electrical  slew, func and shift, slow: 37 pins over, worst ``mouth_8/A``
             3.786 ns and ``_22259_/Y`` 3.782 ns (at most 2.507 ns)
+mutants     the bench caught 25 of 30 mutants, 83.3% (at least 85%)
+record      ``runs/signoff.csv`` has no row for ``sdi_port`` yet
 =========== ================================================================
 
-Both come from the same nets, where a weak gate in the pin channel drives
-a mouth repeater or a repeater drives the column, and the slow corner's
-maximum RC (1.12 times nominal) adds to the flow's figure. lock, design,
-size, structure, placement, antenna, crossings, grid, equiv, parasitics,
-corners, bench, macros, routing, clocks, constrained, exceptions and sdc
-passed.
+The slack and slew misses come from the same nets, where a weak gate in
+the pin channel drives a mouth repeater or a repeater drives the column,
+and the slow corner's maximum RC (1.12 times nominal) adds to the flow's
+figure. drc, lvs, routing, antenna, clocks, parasitics, power, ir, bench,
+gatesim, coverage, equiv and rtl passed, with the figures below.
 
-The checks that read the GDS (drc, lvs), the power and drop analysis, and
-the gate-level and mutant benches had not ended when this record was
-written.
+================================ ============
+Figure                           Sign-off
+================================ ============
+Setup slack (ns)                 -0.767
+Hold slack (ns)                  +0.049
+Router violations                0
+Wire length (um)                 1,950,931
+Vias                             191,090
+Placed cells (with diodes)       27,162
+Cell area (um2)                  452,990
+Clock latency (ns)               1.88
+Clock skew (ns)                  0.64
+Clock pin slew (ps)              42.8
+Power (mW)                       41.5
+Static drop (%)                  0.046
+================================ ============
+
+The static drop was not checked against the partition's feed at the south
+ends of its TopMetal1 straps.
 
 7 Open
 ======
@@ -228,5 +251,5 @@ written.
   metadata FIFO kept 0.02 ns at the clock stage).
 * Detailed routing uses 85% of Metal3 in global routing, where run 02's
   settings planned 50%. It converged in 12 minutes.
-* The static IR drop, power, DRC and LVS results are listed above only
-  where the run had reached them.
+* The mutant score (83.3%) belongs to the bench, and ``runs/signoff.csv``
+  needs the run recorded with ``--record`` once it passes.
