@@ -27,6 +27,8 @@ area, SRAMs excluded.
    sdi_port-02 trial 9    global route    +0.012   0        not read        319      n/a   not read  not read
    sdi_port-03 placed     placement       +0.012   0        +0.066 / +0.035 319      n/a   422,035   25,286
    sdi_port-03 tree       clock tree      +0.013   0        +0.038 / +0.031 not run  n/a   449,432   26,529
+   sdi_port-05 routed     final, GDS      -0.413   -3.05    +0.193 / +0.055 0        0     449,839   26,583
+   sdi_port-05 sign-off   whole sign-off  -0.767   -9.41    +0.209 / +0.049 0        0     452,990   27,162
    coua_sdi-01            placement       +0.499   0        -0.038 / +0.010 not run  n/a   372,280   19,455
    coua_sdi-02            global route    -0.122   -0.271   +0.023 / +0.014 0        n/a   377,834   19,855
    coua_sdi-03            placement       +0.056   0        +0.085 / +0.060 571      n/a   371,718   19,159
@@ -46,4 +48,6 @@ Run coua_sdi-07 used a run-time copy of the partition views with the clocked
 stage's pin load and insertion delay, so its figures are estimates. Run
 coua_sdi-08 is on the partition's clocked views; its hold at placement is
 read with ideal clocks, which take the partitions' tree delay off their
-output arcs, so only the figures after the tree are judged.
+output arcs, so only the figures after the tree are judged. The sdi_port-05
+rows are the flow's own extraction and the sign-off command's run on the
+same final database; sign-off's area and cells count the antenna diodes.
