@@ -48,6 +48,36 @@ scheme = "static"
 from   = ["port_id"]
 reason = "strap tied at the top to the instance number; it never changes while the clock runs"
 
+# ---- Drop analysis ---------------------------------------------------------
+# The top lands on every other pair of the partition's TopMetal1 straps at
+# their south ends only, so the partition is fed there and its own straps
+# carry the current north (its share of the drop is 2.0%).
+[power]
+sources.VDD = [
+  ["TopMetal1",   38.56, 2.0],
+  ["TopMetal1",  139.36, 2.0],
+  ["TopMetal1",  240.16, 2.0],
+  ["TopMetal1",  340.96, 2.0],
+  ["TopMetal1",  441.76, 2.0],
+  ["TopMetal1",  542.56, 2.0],
+  ["TopMetal1",  643.36, 2.0],
+  ["TopMetal1",  744.16, 2.0],
+  ["TopMetal1",  844.96, 2.0],
+  ["TopMetal1",  945.76, 2.0]
+]
+sources.VSS = [
+  ["TopMetal1",   13.36, 2.0],
+  ["TopMetal1",  114.16, 2.0],
+  ["TopMetal1",  214.96, 2.0],
+  ["TopMetal1",  315.76, 2.0],
+  ["TopMetal1",  416.56, 2.0],
+  ["TopMetal1",  517.36, 2.0],
+  ["TopMetal1",  618.16, 2.0],
+  ["TopMetal1",  718.96, 2.0],
+  ["TopMetal1",  819.76, 2.0],
+  ["TopMetal1",  920.56, 2.0]
+]
+
 # ---- Scan ------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0 }
