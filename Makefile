@@ -160,6 +160,8 @@ checks-demo:
 	bash scripts/scan_shift_sim.sh broken
 	python3 scripts/count_xb_stages.py --port $(PORT_DIR)/3_place.v --broken $(BUILD)/checks/xb/broken_sdi_port.v
 
+-include flow/checks.mk
+
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI
 # ----------------------------------------------------------------------------
