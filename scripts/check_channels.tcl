@@ -64,9 +64,13 @@ set planned {
 }
 
 set failures 0
-proc fail {message} {
+set failed_widths {}
+proc fail {message {width ""}} {
   puts "FAIL $message"
   incr ::failures
+  if {$width ne ""} {
+    lappend ::failed_widths $width
+  }
 }
 
 # ---- Partitions ------------------------------------------------------------
@@ -105,7 +109,7 @@ foreach {name figure} $planned {
   set width [dict get $measured $name]
   set text [format "%-14s %8.2f um (%.0f)" $name $width $figure]
   if {abs($width - $figure) > $tolerance} {
-    fail $text
+    fail $text $name
   } else {
     puts "     $text"
   }
@@ -114,7 +118,7 @@ foreach {name figure} $planned {
 # The plain channels must stay within the specification's limit too.
 foreach name {west_margin channel_01 channel_23 east_margin} {
   if {[dict get $measured $name] > $channel_limit} {
-    fail [format "%s %.2f um is wider than %.0f um" $name [dict get $measured $name] $channel_limit]
+    fail [format "%s %.2f um is wider than %.0f um" $name [dict get $measured $name] $channel_limit] $name
   }
 }
 
@@ -132,12 +136,13 @@ set north_margin [expr {$die_height - $north(0)}]
 puts [format "outline %.2f x %.2f um, north margin %.2f um" $die_width $die_height $north_margin]
 
 # ---- Verdict ---------------------------------------------------------------
+# The moved partition must fail on its own channel, whatever else fails.
 if {$broken ne ""} {
-  if {$failures} {
-    puts "CHANNELS DEMO PASS: the copy with u_port1 moved failed as it must"
+  if {"channel_01" in $failed_widths} {
+    puts "CHANNELS DEMO PASS: the copy with u_port1 moved failed on channel_01 as it must"
     exit 0
   }
-  puts "CHANNELS DEMO FAIL: the copy with u_port1 moved passed"
+  puts "CHANNELS DEMO FAIL: the copy with u_port1 moved passed on channel_01"
   exit 1
 }
 if {$failures} {

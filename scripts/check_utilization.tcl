@@ -133,17 +133,18 @@ puts [format "SRAMs       %6d  %10.1f um2" $srams $sram_area]
 puts [format "core                %10.1f um2, %.1f um2 beside the SRAMs" $core_area $free_area]
 puts [format "utilization %.2f%% (target %.0f%% within %.0f points), %.2f%% without diodes" \
         $utilization $target $band [expr {100.0 * $logic_area / $free_area}]]
-if {abs($utilization - $target) > $band} {
+set utilization_failed [expr {abs($utilization - $target) > $band}]
+if {$utilization_failed} {
   fail [format "utilization %.2f%% is more than %.0f points off %.0f%%" $utilization $band $target]
 }
 
 # ---- Verdict ---------------------------------------------------------------
 if {$broken ne ""} {
-  if {$failures} {
-    puts "UTIL DEMO PASS: the copy with extra cells failed as it must"
+  if {$utilization_failed} {
+    puts "UTIL DEMO PASS: the copy with extra cells failed on its utilization as it must"
     exit 0
   }
-  puts "UTIL DEMO FAIL: the copy with extra cells passed"
+  puts "UTIL DEMO FAIL: the copy with extra cells passed on its utilization"
   exit 1
 }
 if {$failures} {
