@@ -10,28 +10,40 @@ Coua-SDI Project Checks
 =======
 
 The sign-off judges the bench, equivalence, crossings, timing and layout of
-both levels. Three scripts in ``scripts/`` cover what it leaves to the
+both levels. The scripts in ``scripts/`` cover what it leaves to the
 project: the reset state of a four-state simulation, the scan chains in
-shift mode, and the register stages of the expansion bus. Each reads what
-the flow has built, writes only under ``build/checks/``, prints one verdict
-line (``XSTATE``, ``SCAN`` or ``XB``, then ``PASS`` or ``FAIL``) and exits
-non-zero on a failure. A missing tool, a missing input and a netlist line
-that a script cannot read are failures too.
+shift mode, the register stages of the expansion bus, the spacing of wide
+TopMetal2 lines, the partition's utilization, the widths of the top's
+channels and the constraints' clock slew limit. Each reads what the flow has
+built and prints one verdict line (``XSTATE``, ``SCAN``, ``XB``, ``TM2``,
+``UTIL``, ``CHANNELS`` or ``CLOCK SLEW``, then ``PASS`` or ``FAIL``) and
+exits non-zero on a failure. A missing tool, a missing input and a netlist
+line that a script cannot read are failures too. The simulations and the
+bus count write under ``build/checks/`` when run from the ``Makefile`` and
+under ``build/checks2/`` from ``flow/checks.mk``, as do the layout checks.
 
 The scripts are listed below with the time of one run on the build machine.
 
 .. table:: Scripts
 
-   ============================== =========================================== ==================
-   Script                         Checks                                      Time
-   ============================== =========================================== ==================
-   ``scripts/xstate_sim.sh``      No control output is unknown after reset    10 s a target,
-                                                                              30 s placed
-   ``scripts/scan_shift_sim.sh``  Every chain shifts a pattern unchanged      35 s partition,
-                                  after exactly its length                    6 to 10 min top
-   ``scripts/count_xb_stages.py`` Four register stages from ``xb_in`` to      3 s
-                                  ``xb_out`` at the top, one in a partition
-   ============================== =========================================== ==================
+   ======================================= =========================================== ==================
+   Script                                  Checks                                      Time
+   ======================================= =========================================== ==================
+   ``scripts/xstate_sim.sh``               No control output is unknown after reset    10 s a target,
+                                                                                       30 s placed
+   ``scripts/scan_shift_sim.sh``           Every chain shifts a pattern unchanged      35 s partition,
+                                           after exactly its length                    6 to 10 min top
+   ``scripts/count_xb_stages.py``          Four register stages from ``xb_in`` to      3 s
+                                           ``xb_out`` at the top, one in a partition
+   ``scripts/check_tm2_spacing.py``        TopMetal2 lines wider than 5 um keep 5 um   2 s
+                                           over a run above 50 um (TM2.bR)
+   ``scripts/check_utilization.tcl``       Partition utilization within 4 points of    2 s
+                                           52%
+   ``scripts/check_channels.tcl``          Margins, channels and hub region of the     2 s
+                                           top at their planned widths
+   ``scripts/check_clock_slew_limit.sh``   No slew limit in the constraints that       under 1 s
+                                           would call for a clock slew report
+   ======================================= =========================================== ==================
 
 2 Four-state reset simulation
 =============================
@@ -90,7 +102,7 @@ exists. ``XSTATE_CYCLES`` sets the run length, and ``SYNTH_NETLIST``,
               four ``sdi_port`` black boxes
    ``placed`` ``build/coua_sdi/3_place.v`` with ``build/sdi_port/3_place.v``,
               scan stitched, in function mode
-   ``broken`` The failing demonstration (section 5)
+   ``broken`` The failing demonstration (section 10)
    ========== ================================================================
 
 Icarus 13 rejects parts of the RTL: the constant function that returns an
@@ -155,7 +167,7 @@ those after the clock tree.
    ``port``   ``build/sdi_port/3_place.v``                              4
    ``top``    ``build/coua_sdi/3_place.v``, with the partition netlist  20
               in the four ``sdi_port`` black boxes
-   ``broken`` The failing demonstration (section 5)                     4
+   ``broken`` The failing demonstration (section 10)                     4
    ========== ========================================================= ========
 
 At the top, chains 0 to 15 run from the top's pins through a partition and
@@ -210,38 +222,245 @@ The partition alone and the top are checked as follows::
 * A bus that is right in the netlist and wrong in the layout, which is for
   LVS.
 
-5 Failing demonstrations
-========================
+5 TopMetal2 wide-line spacing
+=============================
+
+5.1 Operation
+-------------
+
+``scripts/check_tm2_spacing.py`` reads a GDS with KLayout's Python module
+and holds it to the kit's rule TM2.bR: TopMetal2 lines keep 5 um from each
+other where one of them is wider than 5 um and both run side by side for
+more than 50 um. It takes the figures from the kit's rule table (``TM2_bR``,
+``TM2_bR_w``, ``TM2_bR_cr``) and follows the derivation in the TopMetal2
+table (5.25) of the kit's KLayout deck. TopMetal2 is layer 134/0 in the
+kit's layer map, and the inductor marker, inside which the rule does not
+apply, is layer 27/0. The wide part of the merged TopMetal2 is what
+survives a shrink and regrow by 2.5 um outside the inductor marker. Every
+TopMetal2 edge is then measured against the edges of that wide part for a
+Euclidean distance below 5 um and a projected run of at least 50.001 um.
+
+One step differs from the deck. The measurement is unshielded, because the
+wide part lies exactly on its own line's edges, and in the deck's shielded
+check those edges hide the neighbouring line. The deck as installed
+therefore flags a narrow line beside a wide one, but never two wide lines,
+which is the case of two supply straps. Run on the broken copy of section
+10 with only its TopMetal2 table, the deck gave one TM2.bR marker, at the
+pair of a 10-um and a 3-um line, and none at the two 10-um lines 3 um apart.
+Unshielded, a line can also be measured past a short line between them, so
+the check is somewhat stricter than the rule's text.
+
+The script prints the number of TopMetal2 polygons and of wide ones and up
+to ten markers, and writes every marker into a KLayout marker database.
+``--min-shapes`` gives the fewest TopMetal2 polygons that the layout must
+contain. It is 1 for the top, whose grid is on TopMetal2, and 0 for the
+partition, which has no TopMetal2.
+
+5.2 Running
+-----------
+
+The targets in ``flow/checks.mk`` run the script on the final GDS of each
+level. ``TOP_FINAL`` names the top's final views without their extension
+(default ``build/coua_sdi/6_final``).
+
+.. table:: TopMetal2 targets
+
+   ================== ========================================== ======================================
+   Target             GDS                                        Markers
+   ================== ========================================== ======================================
+   ``check-tm2-port`` ``build/sdi_port/6_final.gds``             ``build/checks2/tm2/sdi_port.lyrdb``
+   ``check-tm2-top``  ``$(TOP_FINAL).gds``, cell ``coua_sdi``    ``build/checks2/tm2/coua_sdi.lyrdb``
+   ================== ========================================== ======================================
+
+5.3 Not covered
+---------------
+
+* The other TopMetal2 rules, which the sign-off's deck checks.
+* TopMetal2 inside an inductor marker, where the rule does not apply. The
+  design has no such marker.
+
+6 Partition utilization
+=======================
+
+6.1 Operation
+-------------
+
+``scripts/check_utilization.tcl`` reads the partition's database in
+OpenROAD and computes its utilization as the specification defines it: the
+standard-cell area over the core area less the SRAM area. Each instance is
+classed by the LEF class of its master. Class CORE SPACER holds both fill
+and decap in the kit and is not counted. Antenna diodes (CORE ANTENNACELL)
+and tie cells are standard cells and count. The floorplan check of the
+placed partition leaves the diodes out, a difference of 0.36 points on the
+routed partition.
+
+The check fails when any of the rules below is broken.
+
+.. table:: Utilization rules
+
+   ============================== ==========================================
+   Figure                         Rule
+   ============================== ==========================================
+   Utilization                    52% within 4 points, the band of the
+                                  placed partition's floorplan check
+   Outline                        1010 x 1150 um
+   SRAMs                          Three, each inside the core
+   Master classes                 Core, tie, antenna, spacer, tap or block
+   ============================== ==========================================
+
+6.2 Running
+-----------
+
+``make check-utilization`` reads ``build/sdi_port/6_final.odb``.
+``PORT_DB`` names another database.
+
+7 Top channels
+==============
+
+7.1 Operation
+-------------
+
+``scripts/check_channels.tcl`` reads the top's database in OpenROAD and
+measures the widths between the outlines of the four partition instances
+and the die edge. Each width must lie within 0.96 um (two sites) of the
+floorplan's figure, because the floorplan snaps every origin to the site
+grid or the Metal1 pitch. The plain channels and margins must also be at
+most 30 um wide, the specification's limit. The widths are listed below.
+
+.. table:: Channel widths
+
+   =================== ============================ ===============
+   Width               Between                      Figure
+   =================== ============================ ===============
+   West margin         die edge and ``u_port0``     20 um
+   Channel             ``u_port0`` and ``u_port1``  20 um
+   Hub region          ``u_port1`` and ``u_port2``  880 um
+   Channel             ``u_port2`` and ``u_port3``  20 um
+   East margin         ``u_port3`` and die edge     20 um
+   South channel       die edge and partitions      30 um
+   Partition           outline                      1010 x 1150 um
+   =================== ============================ ===============
+
+The four partitions must also stand on one row with one width. The outline
+and the north margin are printed and not judged.
+
+7.2 Running
+-----------
+
+``make check-channels`` reads ``$(TOP_FINAL).odb``. ``TOP_DB`` names
+another database when the script is run alone.
+
+8 Clock slew
+============
+
+The constraints set no slew limit, so no report of the slew at each pin of
+the clock trees is made. This command finds no line:
+
+::
+
+   grep -n set_max_transition constraints/*.sdc
+
+The clock trees are then held to the Liberty limits by the sign-off's slew
+check, like every other net. ``scripts/check_clock_slew_limit.sh`` keeps
+that true. It fails on any ``set_max_transition`` in the constraint files
+that it is given, with ``-clock_path`` or without, since both forms bound
+the clock pins. ``make check-clock-slew-limit`` runs it on every file in
+``constraints/``. If such a limit is ever set, the slew must be reported at
+every buffer, gate, multiplexer and clock pin of the trees, at each corner
+and mode, from the final database and its SPEF, before this check is
+changed.
+
+9 Final netlists
+================
+
+The simulations and the bus count of sections 2 to 4 take their netlists
+from environment variables, so ``flow/checks.mk`` runs them on the final
+netlists of both levels. The partition's is ``build/sdi_port/6_final.v``
+and the top's ``$(TOP_FINAL).v``. Their targets are listed below.
+
+.. table:: Final netlist targets
+
+   ========================== ========================================= ==================================
+   Target                     Run                                       Output
+   ========================== ========================================= ==================================
+   ``check-xb-final-port``    ``count_xb_stages.py --port``             standard output
+   ``check-xb-final-top``     ``count_xb_stages.py --top --port``       standard output
+   ``check-scan-final-port``  ``scan_shift_sim.sh port``                ``build/checks2/scan_final``
+   ``check-scan-final-top``   ``scan_shift_sim.sh top``                 ``build/checks2/scan_final``
+   ``check-xstate-final``     ``xstate_sim.sh placed``                  ``build/checks2/xstate_final``
+   ========================== ========================================= ==================================
+
+``make -k checks-final`` runs every check target of ``flow/checks.mk``. A
+target whose input does not exist fails.
+
+The final partition netlist contains 579 antenna diodes
+(``sg13g2_antennanp``), which have one input and no output. The bus count
+takes such a pin as logic on the bus, so it fails 163 of the 168 bits on
+``enters pin A of sg13g2_antennanp`` although every bit reaches ``xb_out``
+after one stage. A run-time copy of the netlist without the diodes passes,
+at both levels. The miss stays listed until the script passes cells
+without outputs.
+
+10 Failing demonstrations
+=========================
 
 Each script was run once on a broken copy made at run time under
-``build/checks/``, by the commands below. A demonstration prints
-``DEMO PASS`` when the check failed as it must, and ``DEMO FAIL`` when it
-did not::
+``build/checks/`` or ``build/checks2/``, by the commands below. A
+demonstration prints ``DEMO PASS`` when the check failed as it must, and
+``DEMO FAIL`` when it did not. The demonstrations of the layout checks
+pass only when the check fails on the fault that was put in, whatever else
+it finds::
 
    scripts/xstate_sim.sh broken
    scripts/scan_shift_sim.sh broken
    python3 scripts/count_xb_stages.py --port build/sdi_port/3_place.v --broken build/checks/xb/broken_sdi_port.v
+   make checks-demo-tm2
+   make checks-demo-utilization
+   make checks-demo-channels
+   make checks-demo-clock-slew-limit
+
+``make checks-demo-layout`` runs the last four.
 
 The broken inputs and the failures that the checks printed are listed
 below.
 
 .. table:: Demonstrations
 
-   ======================== ================================= ==================================================
-   Script                   Broken input                      Check output
-   ======================== ================================= ==================================================
-   ``xstate_sim.sh``        Copy of ``rtl/`` without the      ``FAIL ahb_hreadyout is unknown in clk_ahb
-                            reset value of ``hreadyout``      cycle 6``
-   ``scan_shift_sim.sh``    Placed partition with its first   ``FAIL chain 3: 510 flops, 661 of 1293 bits
-                            scan data pin tied low            wrong``, ``FAIL the chains hold 3213 flops,
-                                                              the netlist 3602 scan flops``
-   ``count_xb_stages.py``   Placed partition with the first   ``FAIL xb_in[5] does not reach xb_out[5] after
-                            load of ``xb_in[5]`` moved to     exactly 1 register stage``, ``FAIL xb_in[6]
-                            ``xb_in[6]``                      reaches xb_out[5] after 1 register stage``
-   ======================== ================================= ==================================================
+   ============================== ================================= ==================================================
+   Script                         Broken input                      Check output
+   ============================== ================================= ==================================================
+   ``xstate_sim.sh``              Copy of ``rtl/`` without the      ``FAIL ahb_hreadyout is unknown in clk_ahb
+                                  reset value of ``hreadyout``      cycle 6``
+   ``scan_shift_sim.sh``          Placed partition with its first   ``FAIL chain 3: 510 flops, 661 of 1293 bits
+                                  scan data pin tied low            wrong``, ``FAIL the chains hold 3213 flops,
+                                                                    the netlist 3602 scan flops``
+   ``count_xb_stages.py``         Placed partition with the first   ``FAIL xb_in[5] does not reach xb_out[5] after
+                                  load of ``xb_in[5]`` moved to     exactly 1 register stage``, ``FAIL xb_in[6]
+                                  ``xb_in[6]``                      reaches xb_out[5] after 1 register stage``
+   ``check_tm2_spacing.py``       Final partition GDS with five     ``FAIL TM2.bR 3.000 um at (30.000, 20.000) to
+                                  pairs of TopMetal2 lines, 100 um  (33.000, 120.000)`` and ``FAIL TM2.bR 3.000 um
+                                  long unless stated: two 10-um     at (80.000, 20.000) to (83.000, 120.000)``, the
+                                  lines 3 um apart, a 10-um and a   two bad pairs, and no marker at the other three
+                                  3-um line 3 um apart, and at the
+                                  limits two 10-um lines 5 um
+                                  apart, two 10-um lines 3 um
+                                  apart over 50 um, and two 5-um
+                                  lines 3 um apart
+   ``check_utilization.tcl``      Final partition database with     ``FAIL utilization 69.00% is more than 4 points
+                                  2,000 ``sg13g2_sdfrbp_1`` added   off 52%``
+   ``check_channels.tcl``         Placed top database with          ``FAIL channel_01 35.56 um (20)``, ``FAIL
+                                  ``u_port1`` moved 15 um east      channel_01 35.56 um is wider than 30 um``
+   ``check_clock_slew_limit.sh``  Partition function constraints    ``FAIL slew limit: build/checks2/slew/broken_
+                                  with one line appended,           sdi_port.func.sdc:99:set_max_transition 0.5
+                                  ``set_max_transition 0.5          -clock_path [all_clocks]``
+                                  -clock_path [all_clocks]``
+   ============================== ================================= ==================================================
 
-6 Results
-=========
+The kit's KLayout deck, run with its TopMetal2 table alone on the same
+broken GDS, flagged only the pair of a 10-um and a 3-um line (section 5.1).
+
+11 Results
+==========
 
 The current design gave the results below. Netlists are those of the
 placement stage of both levels.
@@ -270,3 +489,46 @@ the library read data (``u_hub.u_library.bank_rd_data[40]``) and the audio
 beat register (``aud_data[3]``) in the hub. The outputs stay unknown until
 those registers are first written. The miss stays listed until each chain
 ends on a register that reset clears.
+
+The checks of ``flow/checks.mk`` gave the results below on the final views
+of the partition (``build/sdi_port/6_final``). The top had no final views
+yet, so its targets failed on the missing input. Each was also run on a
+run-time copy of the top's clocked database or netlist
+(``build/coua_sdi/4_clock``), which is no final view and is listed for its
+reading alone.
+
+.. table:: Results on the final views
+
+   ============================== ===================================================== ========
+   Check                          Reading                                               Verdict
+   ============================== ===================================================== ========
+   TM2.bR, partition              No TopMetal2 in the GDS                               PASS
+   TM2.bR, top                    No final GDS                                          FAIL
+   TM2.bR, clocked top            GDS read from the DEF: 96 TopMetal2 polygons, 94      PASS
+                                  straps 4.8 um wide, none wider than 5 um
+   Utilization, partition         52.89% (449,839 um2 of cells and 3,152 um2 of         PASS
+                                  diodes over 856,413 um2), 52.53% without diodes
+   Channels, top                  No final database                                     FAIL
+   Channels, clocked top          Hub region 960.40 um against 880 um. Margins 20.16    FAIL
+                                  and 20.56 um, channels 20.56 um, south channel
+                                  29.82 um, outline 5082.24 x 1199.94 um
+   Clock slew limit               No ``set_max_transition`` in the four constraint      PASS
+                                  files
+   Expansion bus, partition       168 bits after one stage, but 163 bits fail on        FAIL
+                                  antenna diodes (section 9). PASS without them
+   Expansion bus, top             No final netlist                                      FAIL
+   Expansion bus, clocked top     168 bits after four stages, with the final            FAIL
+                                  partition. PASS without its diodes
+   Scan, partition                Chains of 901, 901, 901 and 899 flops, 3602 in all    PASS
+   Scan, top                      No final netlist                                      FAIL
+   Scan, clocked top              16 partition chains as in the partition, hub chains   PASS
+                                  of 1270, 1270, 1268 and 93 flops, 18,309 in all
+   Four-state, top                No final netlist                                      FAIL
+   Four-state, clocked top        ``scan_out`` bits 2, 3, 6, 7, 10, 11 and 14 to 18     FAIL
+                                  unknown in every cycle, with the final partition
+   ============================== ===================================================== ========
+
+The hub region of the clocked top is 960 um wide, where the floorplan
+table of the specification gives 880 um, so the channel check fails until
+one of the two changes. The four-state miss on the clocked top is the one
+described above, on a hub chain (bit 16) that the placed top did not show.
