@@ -495,7 +495,9 @@ of the partition (``build/sdi_port/6_final``). The top had no final views
 yet, so its targets failed on the missing input. Each was also run on a
 run-time copy of the top's clocked database or netlist
 (``build/coua_sdi/4_clock``), which is no final view and is listed for its
-reading alone.
+reading alone. For TopMetal2 that copy's DEF was read into KLayout with the
+kit's LEFs and the flow's layer map and written as GDS, which holds the
+top's grid but no cell layouts.
 
 .. table:: Results on the final views
 
