@@ -160,9 +160,9 @@ The expansion bus ``xb_in[167:0]`` enters the top's west edge and leaves
 its east edge as ``xb_out[167:0]``. Each partition holds one station
 (``sdi_xb_station``, 168 flip-flops without a reset) and the hub holds
 none, so the bus has exactly four register stages from pin to pin. The
-count is checked on the netlists by ``scripts/count_xb_stages.py`` and in
-the testbench by a temporal assertion. The station flops are scan flops on
-the partition's chains.
+count is held by a temporal assertion in the testbench and checked on the
+placed netlists by ``scripts/count_xb_stages.py``. The station flops are
+scan flops on the partition's chains.
 
 In the top of run coua_sdi-08 each bit passes the cells and wires below.
 
@@ -695,6 +695,13 @@ its figure and the record or list that holds it.
                                    internal latency in its fast reports, so hold on paths
                                    into and out of them is judged against the wrong latency
    Top clock pin slew and drop     not measured after the grid changes                      run coua_sdi-08
+   Bus count, final netlist        the count script reads 168 bits after one stage in the   project checks,
+                                   final partition but fails 163 of them on the antenna     section 11
+                                   diodes on their nets, and passes without them
+   Top floorplan                   the clocked top now in ``build/coua_sdi`` has a hub      project checks,
+                                   region of 960.40 um, against the 880.72 um of run        section 11
+                                   coua_sdi-08 on which section 1 and the top's pin order
+                                   rest
    Partition drop row              ``signoff/pending`` still lists the partition's drop as  ``signoff/pending``,
                                    not measured, against the 0.41% and 0.42% of section 5.4 README
    =============================== ======================================================== =============================
