@@ -20,8 +20,10 @@ Every figure below names the run record in ``runs/`` or the build file it
 was read from. Partition figures come from run sdi_port-05, whose final
 database ``build/sdi_port/6_final.odb`` also wrote the partition's views.
 Top figures come from run coua_sdi-08, the top's clock stage on the views
-that the partition's clock stage wrote before it was routed. The top has
-not been built on the routed views yet. The design is not signed off, and
+that the partition's clock stage wrote before it was routed. There the top
+met setup at the slow corner with +0.054 ns and hold with +0.159 ns (slow)
+and +0.030 ns (fast), with estimated parasitics. The top has not been built
+on the routed views yet. The design is not signed off, and
 its open items are listed in section 5.6.
 
 The placement of the partitions and of the library SRAMs in run coua_sdi-08
@@ -239,7 +241,10 @@ The connections in the top of run coua_sdi-08 are listed below.
                margin, then by wire to ``u_port1``           ``ahb_hreadyout`` and ``ahb_hresp``
    ``u_port1`` Into the hub's AHB slave and strobe capture   From the hub by wire, ``ahb_hreadyout``
                with no repeater, 48 bits into registers and  through an inverter
-               the rest into logic
+               the rest into logic. The 11 bits of
+               ``ahb_haddr[1:0]``, ``ahb_htrans[0]``,
+               ``ahb_hburst``, ``ahb_hprot`` and
+               ``ahb_hmastlock`` have no load
    ``u_port2`` From the hub's audio stream registers through Bit 32 (``aud_ready``) into one gate of the
                a ``sg13g2_buf_2`` each, then by wire to      hub, the other bits unused
                ``u_port3``
