@@ -137,17 +137,19 @@ worst input for setup (section 4.3).
 
 The routed length of the pin nets is given below by layer. A pin net runs
 from the pin to its first or last cell, so for a west pin it is the crossing
-of the stack.
+of the stack. The lengths were summed from the database's wires, and the
+same sum over every net of the partition gives the wire length of each
+layer that sign-off reports.
 
 .. table:: Routed length of the side pin nets (``build/sdi_port/6_final.odb``)
 
    ========== ==== =========== ============== =================
    Pins       Nets Length (um) On Metal5 (um) Mostly elsewhere
    ========== ==== =========== ============== =================
-   ``xb_in``  168  122,958     106,887 (87%)  Metal3, 13,160 um
-   ``ft_w_i`` 66   48,820      38,739 (79%)   Metal3, 9,039 um
+   ``xb_in``  168  122,959     106,887 (87%)  Metal3, 13,160 um
+   ``ft_w_i`` 66   48,819      38,739 (79%)   Metal3, 9,039 um
    ``ft_w_o`` 34   24,806      23,785 (96%)   Metal3, 625 um
-   ``ft_e_o`` 66   19,797      4,840 (24%)    Metal3, 14,337 um
+   ``ft_e_o`` 66   19,798      4,840 (24%)    Metal3, 14,337 um
    ``ft_e_i`` 34   10,159      3,184 (31%)    Metal3, 6,698 um
    ``xb_out`` 168  3,244       1,053 (32%)    Metal2 to Metal4
    ========== ==== =========== ============== =================
