@@ -59,11 +59,11 @@ between ``u_port2`` and ``u_port3`` are 20.56 um wide, and the margins are
 Three kinds of bus cross the partitions: the crosspoint's expansion bus
 ``xb_*``, the hub link bundles ``lk_*`` and the feedthroughs ``ft_*``. All
 of them enter and leave on the side edges. Every west pin has its partner
-at the same height and on the same layer on the east edge, so neighbouring
-partitions join by straight wires across the channel. The partition's
-abstract obstructs Metal1 to TopMetal1 over its whole outline, so the top
-has no signal layer over a partition and a bus passes a partition only
-through its pins.
+at the same height and on the same layer on the east edge, and
+neighbouring partitions join by straight wires across the channel. The
+partition's abstract obstructs Metal1 to TopMetal1 over its whole outline.
+The top therefore has no signal layer over a partition, and a bus passes a
+partition only through its pins.
 
 The crossing buses are listed below with their heights in the partition.
 A height in the top is 29.82 um more.
@@ -136,8 +136,8 @@ leave their straight Metal5 track, and ``xb_in[13]`` is the partition's
 worst input for setup (section 4.3).
 
 The routed length of the pin nets is given below by layer. A pin net runs
-from the pin to its first or last cell, so for a west pin it is the crossing
-of the stack. The lengths were summed from the database's wires, and the
+from the pin to its first or last cell, which for a west pin is the
+crossing of the stack. The lengths were summed from the database's wires, and the
 same sum over every net of the partition gives the wire length of each
 layer that sign-off reports.
 
@@ -177,9 +177,8 @@ In the top of run coua_sdi-08 each bit passes the cells and wires below.
 #. A straight wire crosses the second channel to ``u_port3``.
 #. A ``sg13g2_buf_2`` port buffer in the east margin drives the east pin.
 
-The top is not routed yet, so the wires at the top are planned on Metal5,
-the pins' layer, and the wire across the hub is not proven by a detailed
-route.
+The top is not routed yet. Its wires are planned on Metal5, the pins'
+layer, and the wire across the hub is not proven by a detailed route.
 
 2.4 Hub link
 ------------
@@ -289,7 +288,7 @@ to fail on a copy of the partition's table in which the position of
    pin_order: xb_in[0] at (40.0, 5.78, 41.0, 5.98) is not on the outline
 
 The partition's pins are placed by its floorplan stage and are not moved
-later, so the LEF of every later stage holds the same pins. A top pin faces
+later, and the LEF of every later stage holds the same pins. A top pin faces
 the partition pin that it joins, on the same edge and layer, at the
 partition's position plus the partition's origin (section 1). The top's
 table must therefore be written again whenever the top's floorplan moves a
@@ -298,7 +297,7 @@ partition.
 On the partition the south pins stand in front of the column east of the
 stack, from x 731.04 to 980.64 um. The strap, the test pins and the clock
 come first, then the 40 bits of the I/O ring on a 4.80 um pitch. The north
-edge repeats the I/O ring's order for the crosspoint, so ``io_rx_data[i]``
+edge repeats the I/O ring's order for the crosspoint. ``io_rx_data[i]``
 and ``xp_rx_data[i]`` share an x position, as do ``io_tx_data[i]`` and
 ``xp_tx_data[i]``. On the top, the pins that join no single partition pin
 (the clocks, resets, test mode, scan enable and the hub's scan chains)
@@ -341,7 +340,7 @@ The clocks get 0.20 ns of setup and 0.05 ns of hold uncertainty, and cells
 and nets get 5% early and late derates. ``test_mode`` and ``scan_en`` are
 held low by case analysis in function mode and high in shift mode. The
 sign-off configuration ``signoff/sdi_port.toml`` gives the same budgets,
-driver and load, so sign-off checks them.
+driver and load for sign-off to check.
 
 4.2 Derivation
 --------------
@@ -363,7 +362,7 @@ two partitions' mean arrivals. A path between a partition and the hub
 gives the hub's side the 4.0 ns outside, for its clock to output, its wire
 and the logic in front of its capture register.
 
-At the top's own pins the budgets are 0.3 ns tighter than the partition's
+At the top's pins the budgets are 0.3 ns tighter than the partition's
 (2.7 against 3.0 ns for ``io_*``, 3.7 against 4.0 ns for ``xp_*`` and
 ``xb_*``). Those 0.3 ns hold the top's port buffer and its wire between the
 top pin and the partition pin, and any difference between the top's
@@ -420,8 +419,7 @@ corner and minimum RC. A positive slack meets the budget.
 
 Every port group meets its budget, and the partition's setup miss at the
 slow corner (section 5.6) lies on internal paths. Note that ``xb_in`` and
-``lk_e_dn_i`` keep less than 0.1 ns, so their 2.534 ns inside are nearly
-used.
+``lk_e_dn_i`` keep less than 0.1 ns of their 2.534 ns inside.
 
 4.4 What the top must keep
 --------------------------
@@ -518,7 +516,7 @@ registers at 0.98 to 1.23 ns.
 
 The partition has no reset pin. The hub synchronizes the video reset and
 sends it to the partitions as ``sb_reset`` (bit 89 of the down bundle), one
-register a hop. The near ports delay their own copy by one cycle, so all
+register a hop. The near ports delay their copy by one cycle, and all
 four partitions leave reset in the same cycle. The reset inputs of the top
 are listed below with their minimum lengths, which the interface
 specification sets.
@@ -597,14 +595,14 @@ those of ``flow/coua_sdi/pdn.tcl`` in run coua_sdi-08.
                                  um, 12 a bank
    =================== ========= =============================================================
 
-The TopMetal2 lines stay below 5 um wide, so the kit's wide-line spacing
-rule for TopMetal2 (TM2.bR) never applies. The top's TopMetal2 lines join
+The kit's wide-line spacing rule for TopMetal2 (TM2.bR) never applies,
+because the TopMetal2 lines stay below 5 um wide. The top's TopMetal2 lines join
 the partition's straps through vias where they cross them, and the top's
 TopMetal1 stubs continue ten straps of each net into the south and north
 channels. The top is fed only at its south edge, where its supply pins are
 the two lowest TopMetal2 pairs (listed in the top's pin order file).
-TopMetal2 runs east and west only, so the current of a partition runs north
-on the partition's straps from their south ends.
+Because TopMetal2 runs east and west only, the current of a partition runs
+north on the partition's straps from their south ends.
 
 The static drop limit of 3% per rail is split into 2.0% inside a partition
 and 1.0% at the top, because the drops of the two levels add. The
@@ -633,7 +631,7 @@ slow corner with maximum RC and the fast corner with minimum RC.
    ======= =================== ====== =========== =================
 
 The views are listed below with the make target that writes each. The top
-has no views of its own yet.
+has no views yet.
 
 .. table:: Views delivered
 
@@ -659,8 +657,8 @@ parasitics, each in a session with only its own corner loaded. They leave
 the clock pin's driving cell out, since the timing model would count its
 delay into every arc and the top drives the pin itself. Both levels'
 constraints source ``/opt/signoff/sdc.tcl``, the sign-off command's SDC
-procedures, for ``at_mean_arrival``, so the integrator's timer must read it
-as well.
+procedures, for ``at_mean_arrival``, and the integrator's timer must read
+it as well.
 
 5.6 Known limits
 ----------------
