@@ -137,9 +137,9 @@ worst input for setup (section 4.3).
 
 The routed length of the pin nets is given below by layer. A pin net runs
 from the pin to its first or last cell, which for a west pin is the
-crossing of the stack. The lengths were summed from the database's wires, and the
-same sum over every net of the partition gives the wire length of each
-layer that sign-off reports.
+crossing of the stack. The lengths were summed from the database's wires,
+and the same sum over every net of the partition gives the wire length of
+each layer that sign-off reports.
 
 .. table:: Routed length of the side pin nets (``build/sdi_port/6_final.odb``)
 
