@@ -189,7 +189,12 @@ so all four placements have the same pins. The field positions are given
 in the interface specification. Every field is registered at every hop.
 Each input has a ``sg13g2_buf_2`` at its pin, and each output passes a gate
 selected by ``port_id`` that drives the unused side low before its
-``sg13g2_buf_2`` at the pin.
+``sg13g2_buf_2`` at the pin. One set of link node registers serves both
+edges. In the final database of run sdi_port-05 they are spread over the
+north band, from x 4 to 980 um and from y 529 to 1040 um, so a link bit may
+cross the whole width of the partition between its pin and its register.
+This is why the side inputs and outputs use most of their 2.534 ns inside
+(section 4.3).
 
 The connections in the top of run coua_sdi-08 are listed below. A tie is a
 tie cell of the top that holds an unused input low.
