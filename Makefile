@@ -41,7 +41,7 @@ PORT_DIR   := $(BUILD)/sdi_port
 PORT_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist
 PORT_RTL   := $(sort $(wildcard rtl/*.sv))
 PORT_TOP   ?= rtl/sdi_pkg.sv rtl/sdi_port.sv
-PORT_LIB   := $(filter-out flow/lib/image.tcl,$(sort $(wildcard flow/lib/*.tcl))) \
+PORT_LIB   := $(filter-out flow/lib/image.tcl flow/lib/parasitics.tcl flow/lib/eco.tcl,$(sort $(wildcard flow/lib/*.tcl))) \
               flow/sdi_port/setup.tcl constraints/sdi_port.func.sdc
 PORT_ENV   := BUILD_DIR=$(PORT_DIR) QT_QPA_PLATFORM=offscreen
 PORT_STAGE  = $(PORT_ENV) $(OPENROAD) -log $(PORT_DIR)/$(2).log $(1) > /dev/null 2>&1 || { tail -20 $(PORT_DIR)/$(2).log; exit 1; }
@@ -79,11 +79,24 @@ $(PORT_DIR)/5_route.odb: $(PORT_DIR)/4_clock.odb FORCE
 	$(call run_stage,$@,$< $(PORT_LIB) flow/sdi_port/route.tcl,\
 	  $(call PORT_STAGE,flow/sdi_port/route.tcl,5_route))
 
-# The final database comes with its GDS, which sign-off reads beside it.
+# The ECO stage repairs on its own extraction, each step in a session of its
+# own, since extraction drops the router's patches: antennas, extraction,
+# buffers on long channel wires, extraction, timing round and fill, and the
+# final extraction with its figures. The final database comes with its GDS,
+# which sign-off reads beside it.
+PORT_ECO := flow/sdi_port/antenna.tcl flow/sdi_port/eco_slew.tcl flow/sdi_port/eco.tcl \
+            flow/sdi_port/extract.tcl flow/lib/eco.tcl flow/lib/parasitics.tcl
+PORT_EXTRACT = STAGE=$(1) $(call PORT_STAGE,flow/sdi_port/extract.tcl,$(1)_extract)
+
 sdi_port-eco: $(PORT_DIR)/6_final.odb $(PORT_DIR)/6_final.gds
 $(PORT_DIR)/6_final.odb: $(PORT_DIR)/5_route.odb FORCE
-	$(call run_stage,$@,$< $(PORT_LIB) flow/sdi_port/eco.tcl,\
-	  $(call PORT_STAGE,flow/sdi_port/eco.tcl,6_final))
+	$(call run_stage,$@,$< $(PORT_LIB) $(PORT_ECO),\
+	  $(call PORT_STAGE,flow/sdi_port/antenna.tcl,6_1_antenna) && \
+	  $(call PORT_EXTRACT,6_1_antenna) && \
+	  $(call PORT_STAGE,flow/sdi_port/eco_slew.tcl,6_2_slew) && \
+	  $(call PORT_EXTRACT,6_2_slew) && \
+	  $(call PORT_STAGE,flow/sdi_port/eco.tcl,6_final) && \
+	  $(call PORT_EXTRACT,6_final))
 
 sdi_port-gds: $(PORT_DIR)/6_final.gds
 $(PORT_DIR)/6_final.gds: $(PORT_DIR)/6_final.odb FORCE
@@ -104,7 +117,7 @@ $(PORT_DIR)/abstract/sdi_port.lef: $(PORT_ABSTRACT_SOURCE) FORCE
 	$(call run_stage,$@,$< $(PORT_LIB) flow/sdi_port/abstract.tcl,\
 	  VIEW=lef SOURCE=$< $(call PORT_STAGE,flow/sdi_port/abstract.tcl,abstract_lef))
 $(PORT_DIR)/abstract/sdi_port_%.lib: $(PORT_ABSTRACT_SOURCE) FORCE
-	$(call run_stage,$@,$< $(PORT_LIB) flow/sdi_port/abstract.tcl,\
+	$(call run_stage,$@,$< $(PORT_LIB) flow/sdi_port/abstract.tcl flow/lib/parasitics.tcl,\
 	  VIEW=$* SOURCE=$< $(call PORT_STAGE,flow/sdi_port/abstract.tcl,abstract_$*))
 
 sdi_port-check: $(PORT_DIR)/3_place.odb

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/sdi_port/setup.tcl
+source flow/lib/parasitics.tcl
 set view   $::env(VIEW)
 set source $::env(SOURCE)
 file mkdir $build_dir/abstract
@@ -36,9 +37,8 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/abstract/${design}_$view.spef
-  read_spef $build_dir/abstract/${design}_$view.spef
+  write_corner_parasitics $build_dir/abstract/extract_$view [list $view]
+  read_spef $build_dir/abstract/extract_${view}_$view.spef
 } else {
   estimate_parasitics -placement
 }
