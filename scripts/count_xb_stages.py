@@ -88,7 +88,7 @@ def read_liberty(path):
 
 
 def classify(cell):
-    """buffer, inverter, flop, tie or logic, with the data pin of a flop"""
+    """buffer, inverter, flop, tie, diode or logic, with a flop's data pin"""
     if cell.flop is not None:
         next_state = cell.flop.get("next_state", "")
         names = set(re.findall(r"[A-Za-z_]\w*", next_state))
@@ -100,6 +100,8 @@ def classify(cell):
         return "logic", None
     if not cell.inputs:
         return "tie", None
+    if not cell.outputs:
+        return "diode", None
     if len(cell.inputs) == 1 and len(cell.outputs) == 1:
         (single,) = cell.inputs
         (function,) = cell.outputs.values()
@@ -413,6 +415,8 @@ def trace_bit(flat, bit, expected):
                         flip = 1 if function.startswith("!") or function.endswith("N") else 0
                         pending.append((flat.find(pins[output]), stages + 1, inverted ^ flip))
             elif kind == "flop" and pin in flop_scan_pins(library, data):
+                continue
+            elif kind == "diode":
                 continue
             else:
                 faults.append(f"enters pin {pin} of {cell.lstrip('?')} {name}")
