@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# ci.sh  Landing checks: lock, bench, mutants, early flow, floorplan
+# ci.sh  Landing checks: lock, bench, coverage, mutants, early flow
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -29,8 +29,8 @@ mkdir -p build/ci
 
 # ---- Specification and bench -----------------------------------------------
 step lock           signoff lock
-step bench_top      signoff run signoff/coua_sdi.toml --only lock,design,bench,mutants --out build/ci/so_coua_sdi_bench
-step bench_port     signoff run signoff/sdi_port.toml --only lock,design,bench --out build/ci/so_sdi_port_bench
+step bench_top      signoff run signoff/coua_sdi.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/so_coua_sdi_bench
+step bench_port     signoff run signoff/sdi_port.toml --only lock,design,bench,coverage -j 8 --out build/ci/so_sdi_port_bench
 
 # ---- Four-state reset simulation of the RTL --------------------------------
 step xstate_rtl     bash scripts/xstate_sim.sh rtl
