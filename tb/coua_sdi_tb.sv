@@ -1412,7 +1412,36 @@ module coua_sdi_tb;
       end
       wait_lines(0, 2);
     end
+
+    // Entry priority on both paths. Every entry holds one DID. The entries
+    // below the last compare the whole SDID and extract to the metadata
+    // FIFO, and the last one takes any SDID, extracts to the audio FIFO and
+    // deletes. A packet that matches a lower entry must keep that entry's
+    // actions alone, on receive and on transmit.
+    for (int i = 0; i < filter_count; i++) begin
+      sweep_did[i] = 8'h24;
+    end
     for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < filter_count; i++) begin
+        if (i == filter_count - 1) begin
+          write_filter(p, i, entry(8'h24, 8'h00, 8'h00, 1'b1, 1'b0, 1'b1, 1'b1, 1'b1));
+        end else begin
+          write_filter(p, i, entry(8'h24, sweep_sdid[i], 8'hFF, 1'b0, 1'b1, 1'b0, 1'b1, 1'b1));
+        end
+      end
+      write_port_control(p, 3'b011);
+      rx_plan[p] = PLAN_FILTER_SWEEP;
+      tx_plan[p] = PLAN_FILTER_SWEEP;
+    end
+    wait_lines(0, 9);
+    for (int p = 0; p < PORTS; p++) begin
+      rx_plan[p] = PLAN_QUIET;
+      tx_plan[p] = PLAN_QUIET;
+    end
+    wait_lines(0, 2);
+    wait_tx_lines(0, 2);
+    for (int p = 0; p < PORTS; p++) begin
+      write_port_control(p, 3'b001);
       standard_filters(p);
       for (int i = 8; i < filter_count; i++) begin
         write_filter(p, i, '0);

@@ -31,6 +31,7 @@ module sdi_source
   int              dbn[8];
   int              sequence_number;
   int              sweep_step;
+  int              tx_sweep_step;
 
   initial begin
     rx_line         = new(256, 64, 8);
@@ -48,6 +49,7 @@ module sdi_source
     glitch_offset   = -1;
     sequence_number = 0;
     sweep_step      = 0;
+    tx_sweep_step   = 0;
     for (int g = 0; g < 8; g++) begin
       dbn[g] = 1;
     end
@@ -243,6 +245,14 @@ module sdi_source
       end
       PLAN_TX_FORMAT: begin
         b.hanc_y.push_back(make_packet(STREAM_Y, 8'h70, 8'h04, 53));
+      end
+      PLAN_FILTER_SWEEP: begin
+        // The receive sweep's packets, so that the transmit filter sees them too
+        for (int i = 0; i < filter_count && i < 16; i++) begin
+          b.hanc_y.push_back(make_packet(STREAM_Y, sweep_did[i], sweep_sdid[i] ^ flip((tx_sweep_step + i) % 9), 0));
+          b.hanc_c.push_back(make_packet(STREAM_C, sweep_did[i], sweep_sdid[i] ^ flip((tx_sweep_step + i + 4) % 9), 0));
+        end
+        tx_sweep_step++;
       end
       default: begin
       end
