@@ -1528,6 +1528,8 @@ module coua_sdi_tb;
   task automatic run_insert();
     format_t     format;
     logic [31:0] value;
+    int          dc[8];
+    int          start;
     format = make_format(400, 100, 8, 1, 2);
     bring_up(format, format);
     configure_ports(4'hF, 3'b111);
@@ -1579,6 +1581,53 @@ module coua_sdi_tb;
     if (tx_inserted_seen[0] != schedule_sent[0][0] || tx_region_hits[0][1] != schedule_sent[0][0]) begin
       fail("region 2 packets did not move to VANC with the HANC full");
     end
+
+    // With insert off every packet waits. The packet sizes leave 1, 2, 4 and
+    // up to 128 words behind the head's header, so that STATUS is read at
+    // each bit of the FIFO count. Each frame strobe after the first then
+    // drops one packet, since the strobe that drops a head counts as the
+    // first for the packet queued behind it.
+    dc = '{1, 0, 3, 9, 21, 45, 93, 189};
+    for (int p = 0; p < PORTS; p++) begin
+      write_port_control(p, 3'b001);
+    end
+    start = 0;
+    for (int n = 0; n < 8; n++) begin
+      write_schedule(n, 1'b0, n + 1, 4'hF, start, library_packet(STREAM_C, 8'h54, 8'(n), dc[n], 2));
+      start += schedule[n].length;
+    end
+    start_traffic(PLAN_QUIET, PLAN_QUIET, 4'h0);
+    start_strobes(1000, 64);
+
+    // One packet after each line strobe, read before the next
+    @(posedge clk_video iff house_line);
+    for (int n = 0; n < 8; n++) begin
+      @(posedge clk_video iff house_line);
+      repeat (450) @(posedge clk_video);
+      for (int p = 0; p < PORTS; p++) begin
+        ahb_read(port_address(p, PORT_STATUS), value);
+        if (value[7]) begin
+          fail($sformatf("port %0d STATUS shows the insertion FIFO empty with %0d packets queued", p, n + 1));
+        end
+      end
+    end
+    stop_schedule();
+    strobe_frame_lines = 2;
+
+    // Frames of two lines, each read before the next frame strobe
+    for (int k = 1; k <= 9; k++) begin
+      @(posedge clk_video iff house_frame);
+      repeat (450) @(posedge clk_video);
+      for (int p = 0; p < PORTS; p++) begin
+        expect_counter(p, PORT_TX_DROPPED, k - 1, $sformatf("TX_DROPPED after %0d frame strobes", k));
+        ahb_read(port_address(p, PORT_STATUS), value);
+        if (value[7] != (k > 8)) begin
+          fail($sformatf("port %0d STATUS %08h after %0d of 8 queued packets were dropped", p, value, k - 1));
+        end
+      end
+    end
+    drain();
+    check_all(1'b0);
   endtask
 
   // ---- Format change on xp_tx ----------------------------------------------------
