@@ -1684,6 +1684,26 @@ module coua_sdi_tb;
     wait_lines(0, 16);
     drain();
     check_all(1'b0);
+
+    // One port alone with a HANC of the shortest packets, Y to the audio
+    // FIFO and C to the metadata FIFO. With aud_ready at 45% duty a
+    // 1000-word HANC leaves about 400 words of backlog, which fits only
+    // while the two FIFOs share the port's link and hold about half of it
+    // each.
+    write_filter(0, 4, entry(8'h60, 8'h00, 8'h00, 0, 1, 0, 0, 1));
+    start_traffic(PLAN_QUIET, PLAN_QUIET, 4'h0);
+    rx_format[0] = make_format(1600, 1000, 8, 1, 0);
+    wait_lines(0, 1);
+    start_strobes(1600, 8);
+    ready_mode = READY_DUTY;
+    ready_duty = 45;
+    rx_plan[0] = PLAN_FULL_SPLIT;
+    wait_lines(0, 1);
+    rx_plan[0] = PLAN_QUIET;
+    wait_lines(0, 1);
+    ready_mode = READY_HIGH;
+    drain();
+    check_all(1'b0);
   endtask
 
   // ---- 1080p50 on four aligned ports at the load of the specification ------------
