@@ -1714,8 +1714,15 @@ module coua_sdi_tb;
     bring_up(format, format);
     configure_ports(4'hF, 3'b001);
     enable_hub(1'b0);
+
+    // A frame of 1125 house lines, whose first 1030 strobes come four cycles
+    // apart, so that the header line counts pass 1024 within a few lines
     start_traffic(PLAN_AUDIO_GROUPS, PLAN_QUIET, 4'hF);
-    start_strobes(2640, 8);
+    start_strobes(4, 1125);
+    while (strobe_line < 1030) begin
+      @(posedge clk_video);
+    end
+    strobe_period = 2640;
     wait_lines(0, 3);
     drain();
     check_all(1'b0);
