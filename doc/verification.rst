@@ -181,7 +181,10 @@ finding (Coua-SDI Protocol Models, section 5) that each one covers. Lines are sh
                   every filter entry with each SDID bit flipped
                   in turn, first with mask FFh in both streams,
                   then twice with random masks and the stream
-                  bits moved; a DC = 200 packet cut by SAV
+                  bits moved; one DID in every entry, with the
+                  last entry taking every SDID, extracting to
+                  the audio FIFO and deleting, on receive and
+                  on transmit; a DC = 200 packet cut by SAV
                   after 50 data words, then ``aud_ready`` held
                   low for three lines behind the cut spans
    align          Bit offset changed five times on every port,   Section 4
@@ -191,26 +194,36 @@ finding (Coua-SDI Protocol Models, section 5) that each one covers. Lines are sh
                   3 packets, VANC-only packets; then a full
                   HANC, where region 2 goes to VANC, region 0
                   waits two frame strobes and is dropped, and a
-                  full insertion FIFO makes the scheduler skip
+                  full insertion FIFO makes the scheduler skip;
+                  with insert off, eight packets that leave 1,
+                  2, 4 up to 128 words behind the head, STATUS
+                  read after each, then one packet dropped at
+                  each frame strobe after the first
    format         Transmit line and EAV-to-SAV spacing shrink    R11
                   with a packet queued; the cut is counted and
                   insertion resumes after two equal lines
    pair           Ports 0 and 1 with full HANC at the peak rate, R9
                   ports 2 and 3 with extraction off; a full HANC
                   deleted on 256-word transmit lines, so that
-                  TX_DELETED passes 2048
+                  TX_DELETED passes 2048; port 0 alone with a
+                  1000-word HANC and ``aud_ready`` at 45% duty,
+                  Y to the audio FIFO and C to the metadata
+                  FIFO, lossless
    hd1080p50      2640-word lines and 708-word HANC on four      Section 15,
-                  aligned ports: four audio groups lossless,     model 5.1
-                  a DC 255 packet on port 0, DC 60 packets on
-                  ports 0 and 1, then a full HANC with drops
-                  counted
+                  aligned ports: four audio groups lossless      model 5.1
+                  with the house line count past 1024 in an
+                  1125-line frame, whose first 1030 strobes
+                  come four cycles apart; a DC 255 packet on
+                  port 0, DC 60 packets on ports 0 and 1, then
+                  a full HANC with drops counted
    ahb            Wait states, back-to-back transfers, ERROR     Section 10, 11, 12
                   for byte size and unmapped addresses, IDLE
                   and BUSY, writable bits, library banks
    ============== ============================================== ====================
 
-Each check has been seen to fail on a bad input, either on an earlier RTL
-or on a scratch copy of the RTL with one fault put in, as listed below.
+Each check has been seen to fail on a bad input, on an earlier RTL, on a
+scratch copy of the RTL with one fault put in or on a mutant of the
+sign-off, as listed below.
 
 .. table:: Checks seen to fail
 
@@ -239,6 +252,15 @@ or on a scratch copy of the RTL with one fault put in, as listed below.
    ``aud_last`` after a reset       ``aud_last`` loaded in test mode, which
                                     opens the beat gate, so the check now
                                     stands outside the mode
+   Header line count past 1024      Bit 10 of the port timer's next line count
+                                    held at 0
+   Insertion FIFO empty flag        STATUS bit 7 set at a count of 32 words
+   One drop at each frame strobe    The strobe that drops a head not counted
+                                    for the packet behind it
+   Transmit entry priority          Entry 5 of the C stream's transmit filter
+                                    left out of the priority chain
+   Split backlog lossless           The link node reading the audio FIFO first
+                                    whenever it holds a span
    ================================ =============================================
 
 5 Readings of the specification
@@ -253,6 +275,16 @@ Where the specification leaves a choice, the bench takes the reading below.
   carries its own LN words.
 * The order between a port's audio and metadata FIFOs on the audio stream
   is free. Within each FIFO the order is the order of the DC words.
+* A port's two FIFOs share its link while both hold complete spans, so
+  that neither waits for the other to empty.
+* STATUS bit 7 is low while the insertion FIFO holds any word that the
+  inserter has not taken, which includes the data words of a waiting head
+  packet.
+* The frame strobe that drops a head packet is the first frame strobe of
+  the packet queued behind it, so packets that never fit leave at one per
+  frame. The specification counts the second frame strobe while a packet
+  waits at the head, and does not say whether the packet behind a dropped
+  head already waits there.
 * Test mode holds the internal resets inactive from the first cycle in
   which ``test_mode`` is high, so a house strobe in that cycle takes
   effect. The house timers come out of a video reset at zero and count
@@ -290,14 +322,28 @@ The following is not checked by the bench.
   reset clears every register of the domain.
 * The HOUSE hub register beyond a window of eight cycles around the port
   timers, since the hub's own restart cycle is not specified.
+* The sharing of the link between a port's two FIFOs as an order. It is
+  seen only through the pair run's backlog of about 400 words, which fits
+  when each FIFO holds about half of it. A merger that left a quarter more
+  backlog would overflow there without any fault in the link node, and one
+  that left a third less would no longer show a link node that starves
+  the metadata FIFO.
+* STATUS bit 7 at an insertion FIFO count of 256, and at counts other
+  than 0 and the powers of two up to 128.
 
 7 Surviving mutants
 ===================
 
-Two mutants of the sign-off draw survive the bench, and each is argued
-below. The line strobe at the start of test mode, the credits of a cut span,
-the counters past 2047 and the probe at the FIFO boundary catch the other
-former survivors.
+The sign-off draws mutants from the top's RTL and, for the partition, from
+the RTL of ``sdi_port`` alone, which every port instance then carries. Three
+mutants of the two draws survive the bench, and each is argued below. In
+the top's draw, the line strobe at the start of test mode, the credits of a
+cut span, the counters past 2047 and the probe at the FIFO boundary catch
+the other former survivors. In the partition's draw, the house line count
+past 1024, the FIFO levels and frame strobe drops with insert off, the
+transmit priority pass and the split backlog catch the five former
+survivors in the house timer, the insertion queue, the insertion FIFO
+status, the transmit filter and the link node.
 
 .. table:: Surviving mutants
 
@@ -321,4 +367,14 @@ former survivors.
                                  matters only in a simulation that starts with
                                  the internal reset already low, before any
                                  output is judged.
+   ``sdi_fifo``, ``rd_valid`` of The link node reads ``aud_rd_valid`` only in
+   the audio FIFO stuck at 1     ``arrive``, and uses ``arrive`` only together
+   (partition draw)              with ``tag2_h0`` or ``tag2_send``. Each tag is
+                                 set two cycles after a read enable of either
+                                 FIFO, which sets that FIFO's ``rd_valid`` in
+                                 the same cycle, and the partition reset clears
+                                 the tags and both ``rd_valid`` flags together.
+                                 ``arrive`` is therefore high wherever it is
+                                 used, and ``arrive_data`` does not depend on
+                                 ``aud_rd_valid``. The mutant is equivalent.
    ============================= ================================================
