@@ -291,7 +291,7 @@ standard-cell area over the core area less the SRAM area. Each instance is
 classed by the LEF class of its master. Class CORE SPACER holds both fill
 and decap in the kit and is not counted. Antenna diodes (CORE ANTENNACELL)
 and tie cells are standard cells and count. The floorplan check of the
-placed partition leaves the diodes out, a difference of 0.36 points on the
+placed partition leaves the diodes out, a difference of 0.37 points on the
 routed partition.
 
 The check fails when any of the rules below is broken.
@@ -393,13 +393,11 @@ and the top's ``$(TOP_FINAL).v``. Their targets are listed below.
 ``make -k checks-final`` runs every check target of ``flow/checks.mk``. A
 target whose input does not exist fails.
 
-The final partition netlist contains 579 antenna diodes
+The final partition netlist contains 581 antenna diodes
 (``sg13g2_antennanp``), which have one input and no output. The bus count
-takes such a pin as logic on the bus, so it fails 163 of the 168 bits on
-``enters pin A of sg13g2_antennanp`` although every bit reaches ``xb_out``
-after one stage. A run-time copy of the netlist without the diodes passes,
-at both levels. The miss stays listed until the script passes cells
-without outputs.
+passes them, and before it did, it failed 163 of the 168 bits on
+``enters pin A of sg13g2_antennanp`` although every bit reached ``xb_out``
+after one stage.
 
 10 Failing demonstrations
 =========================
@@ -446,7 +444,7 @@ below.
                                   apart, two 10-um lines 3 um
                                   apart over 50 um, and two 5-um
                                   lines 3 um apart
-   ``check_utilization.tcl``      Final partition database with     ``FAIL utilization 69.00% is more than 4 points
+   ``check_utilization.tcl``      Final partition database with     ``FAIL utilization 69.12% is more than 4 points
                                   2,000 ``sg13g2_sdfrbp_1`` added   off 52%``
    ``check_channels.tcl``         Placed top database with          ``FAIL channel_01 35.56 um (20)``, ``FAIL
                                   ``u_port1`` moved 15 um east      channel_01 35.56 um is wider than 30 um``
@@ -508,19 +506,17 @@ top's grid but no cell layouts.
    TM2.bR, top                    No final GDS                                          FAIL
    TM2.bR, clocked top            GDS read from the DEF: 96 TopMetal2 polygons, 94      PASS
                                   straps 4.8 um wide, none wider than 5 um
-   Utilization, partition         52.89% (449,839 um2 of cells and 3,152 um2 of         PASS
-                                  diodes over 856,413 um2), 52.53% without diodes
+   Utilization, partition         53.02% (450,918 um2 of cells and 3,163 um2 of         PASS
+                                  diodes over 856,413 um2), 52.65% without diodes
    Channels, top                  No final database                                     FAIL
    Channels, clocked top          Hub region 960.40 um against 880 um. Margins 20.16    FAIL
                                   and 20.56 um, channels 20.56 um, south channel
                                   29.82 um, outline 5082.24 x 1199.94 um
    Clock slew limit               No ``set_max_transition`` in the four constraint      PASS
                                   files
-   Expansion bus, partition       168 bits after one stage, but 163 bits fail on        FAIL
-                                  antenna diodes (section 9). PASS without them
+   Expansion bus, partition       168 bits, one stage each                              PASS
    Expansion bus, top             No final netlist                                      FAIL
-   Expansion bus, clocked top     168 bits after four stages, with the final            FAIL
-                                  partition. PASS without its diodes
+   Expansion bus, clocked top     168 bits, four stages each, with the final partition  PASS
    Scan, partition                Chains of 901, 901, 901 and 899 flops, 3602 in all    PASS
    Scan, top                      No final netlist                                      FAIL
    Scan, clocked top              16 partition chains as in the partition, hub chains   PASS
