@@ -29,16 +29,18 @@ proc microns {value} {
 # ---- Outline ---------------------------------------------------------------
 # From west to east: margin, u_port0, channel, u_port1, hub, u_port2, channel,
 # u_port3, margin. The south channel carries the clock trunk, scan enable and
-# test mode to every partition. The hub region is 880 um wide, so that the
+# test mode to every partition. The hub region is 960 um wide, so that the
 # gaps beside its SRAMs, the only way south out of their pin channel, are
-# 48 um wide each.
+# 88 um wide each. The west gap carries about 175 nets from the pin channel
+# and the link pins beside the lower bank down to the hub's logic, which at
+# 48 um overflowed by 245 in global routing.
 set port_master [[ord::get_db] findMaster $port_cell]
 set port_w [microns [$port_master getWidth]]
 set port_h [microns [$port_master getHeight]]
 
 set margin_w  [snap 20.0 $site_w]
 set channel_w [snap 20.0 $site_w]
-set hub_w     [snap 880.0 $site_w]
+set hub_w     [snap 960.0 $site_w]
 set south_h   [snap_down 30.0 0.42]
 set north_h   20.0
 
@@ -118,21 +120,10 @@ place_inst -name [lindex $banks 1] -location [list $sram_x $bank1_y] -orientatio
 
 # ---- Rows ------------------------------------------------------------------
 # A narrow halo keeps cells off the macros' edges. The margins keep their
-# rows for the port buffers, and the south and north channels for the clock
-# trunk and the stubs of the grid.
+# rows for the port buffers, the channels between partitions for the antenna
+# diodes of the partition inputs that face them, and the south and north
+# channels for the clock trunk and the stubs of the grid.
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0 -row_min_width 10.0
-
-# The channels between u_port0 and u_port1 and between u_port2 and u_port3
-# carry wires alone, so beside the partitions they keep no rows, and the grid
-# needs no rails or straps there.
-foreach {west east} [list [expr {$port_x(0) + $port_w}] $port_x(1) [expr {$port_x(2) + $port_w}] $port_x(3)] {
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMin] >= round($west * $dbu) && [$box xMax] <= round($east * $dbu)} {
-      odb::dbRow_destroy $row
-    }
-  }
-}
 
 # The gaps beside the library SRAMs are the only way south on Metal2 and
 # Metal4 out of their pin channel and from the link pins that face the lower

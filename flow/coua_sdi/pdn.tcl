@@ -135,9 +135,11 @@ foreach index {0 1 2 3} {
 }
 puts [format "partition straps: %d, top stubs over the partitions: %d" [llength $port_straps] $stub_count]
 
-# The margins' rows hold the port buffers. A pair centred in each margin
-# leaves about 4 um to the partition's outline.
-foreach {west east} [list $core_x $port_west(0) $port_east(3) [expr {$die_w - $core_x}]] {
+# The rows of the margins and of the channels between partitions hold the
+# port buffers and antenna diodes. A pair centred in each leaves about 4 um
+# to the partitions' outlines.
+foreach {west east} [list $core_x $port_west(0) $port_east(0) $port_west(1) \
+                       $port_east(2) $port_west(3) $port_east(3) [expr {$die_w - $core_x}]] {
   set centre [expr {($west + $east) / 2.0 - $tm1_width}]
   add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_width -spacing $tm1_width \
     -pitch [expr {4 * $tm1_width}] -offset [expr {$centre - $core_x}] -number_of_straps 1
