@@ -118,10 +118,11 @@ foreach iterm $port_pins index {0 1 2 3} {
 
 # ---- Balance ---------------------------------------------------------------
 # Each partition's registers are clocked at its pin plus its own insertion
-# delay, the mean of the clock tree paths in its slow view. Delay buffers go
+# delay, taken from its slow view. Delay buffers go
 # first at the start of each faster branch, until all four pins meet the
 # slowest, and then in front of the earlier of the hub tree and the trunk,
-# until the hub's registers meet the partitions' at the slow corner.
+# until the hub's registers and the partitions' stand at the skew below, at
+# the slow corner.
 set view [open $port_views/${port_cell}_slow.lib]
 set text [read $view]
 close $view
@@ -131,13 +132,17 @@ if {$first < 0} {
 }
 set last [string first {pin(} $text [expr {$first + 1}]]
 set clock_pin [string range $text $first $last]
-set tree_paths [regexp -all -inline {values\("([0-9.]+)"\)} $clock_pin]
-set tree_paths [lmap {match value} $tree_paths {set value}]
-if {[llength $tree_paths] != 4} {
-  error "expected four clock tree path values on clk_video, found: $tree_paths"
+# The shortest tree path is the partition's early SRAM branch (0.36 ns in
+# the routed view, against 1.8 to 2.5 ns at its registers), which no top path
+# meets, so the registers' insertion is the longest path, rise and fall.
+set longest [string range $clock_pin [string first max_clock_tree_path $clock_pin] end]
+set tree_paths [regexp -all -inline {values\("([0-9.]+)"\)} $longest]
+if {[string first max_clock_tree_path $clock_pin] < 0 || [llength $tree_paths] != 4} {
+  error "expected a max_clock_tree_path with rise and fall on clk_video in $port_views/${port_cell}_slow.lib"
 }
-set port_insertion [expr {[tcl::mathop::+ {*}$tree_paths] / 4.0}]
-puts [format "partition insertion delay %.3f ns (slow view)" $port_insertion]
+lassign $tree_paths match rise match fall
+set port_insertion [expr {($rise + $fall) / 2.0}]
+puts [format "partition insertion delay %.3f ns (slow view, longest tree path)" $port_insertion]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -201,8 +206,15 @@ foreach pin [get_pins -of_objects [get_nets [$video_net getName]] -filter "direc
     lappend hub_roots $pin
   }
 }
-set port_time [expr {[arrival u_port0/clk_video] + $port_insertion}]
-puts [format "before balance: hub registers %.3f ns, partition registers %.3f ns" [hub_mean] $port_time]
+# The partitions' registers are clocked 0.2 ns after the hub's. The top's
+# port budgets count from the hub's registers, and they leave the top only
+# 0.3 ns of a partition's 4.0 ns on the inputs that enter a partition from a
+# top pin (xb_in, io_rx, xp_tx), while a partition's outputs to top pins keep
+# more than 2 ns of setup slack but met hold by 0.04 ns, and at global route
+# took 168 hold cells into the east margin.
+set port_skew 0.20
+set port_time [expr {[arrival u_port0/clk_video] + $port_insertion - $port_skew}]
+puts [format "before balance: hub registers %.3f ns, partition registers %.3f ns less the skew" [hub_mean] $port_time]
 set step 0.08
 while {abs($port_time - [hub_mean]) > $step / 2.0 && $pad_count < 80} {
   set last [expr {$port_time - [hub_mean]}]
@@ -211,11 +223,11 @@ while {abs($port_time - [hub_mean]) > $step / 2.0 && $pad_count < 80} {
   } else {
     pad [get_nets -of_objects $trunk_load] $trunk_load $root_x [expr {6 * $row_h}]
   }
-  set port_time [expr {[arrival u_port0/clk_video] + $port_insertion}]
+  set port_time [expr {[arrival u_port0/clk_video] + $port_insertion - $port_skew}]
   set step [expr {max(0.02, abs($last - ($port_time - [hub_mean])))}]
 }
 puts [format "after balance: hub registers %.3f ns, partition registers %.3f ns, %d delay buffers" \
-  [hub_mean] $port_time $pad_count]
+  [hub_mean] [expr {$port_time + $port_skew}] $pad_count]
 
 odb::dbBoolProperty_create $block clock_tree_built 1
 
