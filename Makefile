@@ -47,7 +47,7 @@ PORT_ENV   := BUILD_DIR=$(PORT_DIR) QT_QPA_PLATFORM=offscreen
 PORT_STAGE  = $(PORT_ENV) $(OPENROAD) -log $(PORT_DIR)/$(2).log $(1) > /dev/null 2>&1 || { tail -20 $(PORT_DIR)/$(2).log; exit 1; }
 
 .PHONY: sdi_port sdi_port-synth sdi_port-floorplan sdi_port-place sdi_port-clock \
-        sdi_port-route sdi_port-eco sdi_port-gds sdi_port-abstract sdi_port-check \
+        sdi_port-route sdi_port-eco sdi_port-gds sdi_port-abstract sdi_port-views sdi_port-check \
         sdi_port-image
 
 sdi_port: sdi_port-place sdi_port-check sdi_port-abstract
@@ -119,6 +119,21 @@ $(PORT_DIR)/abstract/sdi_port.lef: $(PORT_ABSTRACT_SOURCE) FORCE
 $(PORT_DIR)/abstract/sdi_port_%.lib: $(PORT_ABSTRACT_SOURCE) FORCE
 	$(call run_stage,$@,$< $(PORT_LIB) flow/sdi_port/abstract.tcl flow/lib/parasitics.tcl,\
 	  VIEW=$* SOURCE=$< $(call PORT_STAGE,flow/sdi_port/abstract.tcl,abstract_$*))
+
+# Hand-off views of the partition, gathered with their checksums
+PORT_HANDOFF := $(BUILD)/handoff/sdi_port
+
+sdi_port-views: sdi_port-eco sdi_port-abstract
+	rm -rf $(PORT_HANDOFF) && mkdir -p $(PORT_HANDOFF)
+	cp $(PORT_DIR)/6_final.gds $(PORT_HANDOFF)/sdi_port.gds
+	cp $(PORT_DIR)/6_final.v $(PORT_HANDOFF)/sdi_port.v
+	cp $(PORT_DIR)/abstract/sdi_port.lef $(PORT_HANDOFF)/sdi_port.lef
+	for corner in slow typ fast; do \
+	  cp $(PORT_DIR)/abstract/sdi_port_$$corner.lib $(PORT_HANDOFF)/sdi_port_$$corner.lib && \
+	  cp $(PORT_DIR)/6_final_$$corner.spef $(PORT_HANDOFF)/sdi_port_$$corner.spef || exit 1; \
+	done
+	cp constraints/sdi_port.func.sdc constraints/sdi_port.shift.sdc $(PORT_HANDOFF)/
+	cd $(PORT_HANDOFF) && sha256sum * > SHA256SUMS
 
 sdi_port-check: $(PORT_DIR)/3_place.odb
 	$(PORT_ENV) STAGE=3_place $(OPENROAD) scripts/check_floorplan.tcl

@@ -155,7 +155,7 @@ to the filter and the extractor.
 4.1 Filter
 ----------
 
-The filter table has ``FILTER_ENTRIES`` entries (16 in this build). Entry i
+The filter table has ``FILTER_ENTRIES`` entries (8 in this build). Entry i
 matches a packet in stream S when it is enabled for S, its DID equals the
 packet's DID, and either the packet is type 1 or
 ``((SDID XOR entry.SDID) AND entry.MASK) == 0``. Mask bits of 1 compare. The

@@ -30,6 +30,8 @@ area, SRAMs excluded.
    sdi_port-05 routed     final, GDS      -0.413   -3.05    +0.193 / +0.055 0        0     449,839   26,583
    sdi_port-05 sign-off   whole sign-off  -0.767   -9.41    +0.209 / +0.049 0        0     452,990   27,162
    sdi_port-06 trial 2    ECO on a copy   +0.157   0        +0.193 / +0.053 0        0     449,966   26,583
+   sdi_port-07 final      ECO, GDS        +0.045   0        +0.217 / +0.045 0        0     450,918   26,617
+   sdi_port-07 sign-off   whole sign-off  +0.100   0        +0.273 / +0.052 0        0     454,080   n/a
    coua_sdi-01            placement       +0.499   0        -0.038 / +0.010 not run  n/a   372,280   19,455
    coua_sdi-02            global route    -0.122   -0.271   +0.023 / +0.014 0        n/a   377,834   19,855
    coua_sdi-03            placement       +0.056   0        +0.085 / +0.060 571      n/a   371,718   19,159
@@ -53,4 +55,7 @@ output arcs, so only the figures after the tree are judged. The sdi_port-05
 rows are the flow's own extraction and the sign-off command's run on the
 same final database; sign-off's area and cells count the antenna diodes.
 Run sdi_port-06 is the ECO round on a copy of the final database, read with
-the flow's own extraction; sign-off has not been run on it.
+the flow's own extraction; sign-off has not been run on it. From run
+sdi_port-07 on, the flow's extraction is scaled to each corner as sign-off's
+is (capacitance times 1.12 slow and 0.88 fast), and the sign-off row's cell
+count is not read.
