@@ -82,8 +82,8 @@ The sign-off run failed only on pending rows that no longer had a miss under
 them (slack, electrical, mutants) and on the missing record row; the rows
 were removed and the run repeated with ``--record``, which passed::
 
-   PASS  slack        37 of 37 items passed
-   PASS  electrical   20 of 20 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   19 of 19 items passed
    PASS  mutants      2 of 2 items passed
    PASS  drc          3 of 3 items passed
    SIGNOFF PASS sdi_port: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
