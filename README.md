@@ -18,17 +18,20 @@ FIFO SRAMs stacked against the west edge.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size,
-floorplanned, given their power grids and scan chains, placed at 6.734 ns
-and given their clock trees. The partition is routed to a final database and
-GDS, and its first whole sign-off run passed 25 checks, DRC and LVS among
-them, and failed four: setup at the slow corner (-0.767 ns on 34 endpoints),
-slew (37 pins), the partition's mutant draw (25 of 30) and the missing
-record row. The top is not routed yet. Every open item stands in
-`signoff/pending` with its figure. The bench, mutants and coverage pass on
-the RTL at the top, and CI holds the lock, bench, mutants, the four-state
-reset simulation, the partition's flow through placement with its floorplan,
-supply and bus stage checks, and the early sign-off of both levels.
+The partition `sdi_port` is **signed off**: its whole sign-off run on the
+final database and GDS gave SIGNOFF PASS in both modes at every corner
+(28 checks passed, run sdi_port-07, recorded in `runs/signoff.csv`). The
+top `coua_sdi` is **not signed off**: it is placed with its clock tree on
+the partition's routed views, and its routing, GDS and whole sign-off are
+open. Every open item stands in `signoff/pending` with its figure.
+
+The RTL is frozen at commit 821272f. From then on an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
+
+CI holds the lock, bench, coverage and mutants of both levels, the
+four-state reset simulation, the partition's flow through placement with
+its floorplan, supply and bus stage checks, and the early sign-off of both
+levels.
 
 ## Targets and results
 
@@ -37,8 +40,8 @@ figure before routing uses estimated parasitics and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Video clock, slow corner | 6.734 ns (148.5 MHz), WNS >= 0 at sign-off | partition placed +0.012 ns, after clock tree +0.013 ns, routed and extracted -0.767 ns; top placed +0.520 ns, after its tree +0.054 ns | sdi_port-03, -05, coua_sdi-08 |
-| Hold, both corners | >= 0 ns | partition +0.209 / +0.049 ns routed; top +0.159 / +0.030 ns after tree | sdi_port-05, coua_sdi-08 |
+| Video clock, slow corner | 6.734 ns (148.5 MHz), WNS >= 0 at sign-off | partition +0.100 ns at sign-off; top placed +0.520 ns, after its tree +0.054 ns | sdi_port-07, coua_sdi-08 |
+| Hold, both corners | >= 0 ns | partition +0.273 / +0.052 ns at sign-off; top +0.159 / +0.030 ns after tree | sdi_port-07, coua_sdi-08 |
 | Uncertainty, derate | 200 ps setup, 50 ps hold, 5% OCV | in both levels' constraints; early sign-off passes both modes | CI early runs |
 | Port budgets | io 2.7, xp and xb 3.7, aud and house 3.4, AHB 4.5 ns | in the top's constraints; early sign-off passes | CI early runs |
 | Sustained rate of every video path | >= 2.97 Gb/s | 2.97 Gb/s (`bench_port_gbps`) | sign-off bench, workload run |
@@ -48,13 +51,13 @@ figure before routing uses estimated parasitics and is an estimate.
 | House strobes | same cycle in all ports, <= 4 cycles | cycle 4, checked through header timestamps | sign-off bench |
 | Partition utilization | 52% | 49.3% placed, 52.5% after the tree | sdi_port-03 |
 | Channels between partitions | <= 30 um | 20 um | coua_sdi-06 |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.41% VDD, 0.42% VSS, fed at the south ends of its straps; top not routed | sdi_port-05, sign-off power and ir |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.41% VDD, 0.42% VSS, fed at the south ends of its straps; top not routed | sdi_port-07 |
 | Size | 17,000 cells a partition, 14,000 hub, 82,000 in all | partition 19,866 synthesized, 26,529 placed with tree; hub 13,109 synthesized, top 21,204 after its tree; about 125,000 placed in all | sdi_port-03, coua_sdi-08 |
 | SRAMs | 14 | 14 (3 in each partition, 2 in the hub) | synthesis |
 | Filter entries | 8 to 32, nearest 17,000 cells | 8 | sdi_port-01 |
 | Bench, coverage, mutants | pass | pass (lines and branches over 90%, mutant bars met) | sign-off function checks |
-| DRC, LVS, antennas, routing | clean | partition clean (0 markers, 0 router violations); top not routed | sdi_port-05 |
-| Sign-off | SIGNOFF PASS at every level | partition SIGNOFF FAIL (25 passed; slack, electrical, mutants, record failed); top not run | sdi_port-05 |
+| DRC, LVS, antennas, routing | clean | partition clean at sign-off; top not routed | sdi_port-07 |
+| Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top not run | sdi_port-07 |
 
 The partition is about 50% above its planned size at the smallest filter
 table. Its 3,600 flip-flops (63.5 um2 each as scan flops with a reset pin)
