@@ -59,3 +59,29 @@ the flow's own extraction; sign-off has not been run on it. From run
 sdi_port-07 on, the flow's extraction is scaled to each corner as sign-off's
 is (capacitance times 1.12 slow and 0.88 fast), and the sign-off row's cell
 count is not read.
+
+2 RTL freeze
+============
+
+The RTL is frozen at commit 821272f, the last change to ``rtl/`` (the
+filter table set to 8 entries). Every run from sdi_port-03 and coua_sdi-08
+on was built from it. A later RTL change needs a reason from a report, a
+review or a failing test, written in its commit message, and the runs
+after it name the new commit.
+
+3 Sign-off runs
+===============
+
+Whole sign-off runs are recorded in ``runs/signoff.csv`` by ``signoff run
+... --record``. The table below lists each whole run that decided
+something.
+
+.. table:: Whole sign-off runs
+
+   ============ ============= ================================================
+   Level        Run           Verdict
+   ============ ============= ================================================
+   sdi_port     sdi_port-05   SIGNOFF FAIL: slack, electrical, mutants, record
+   sdi_port     sdi_port-07   SIGNOFF PASS, 28 checks passed, recorded
+   coua_sdi     not run       the top is not routed
+   ============ ============= ================================================
