@@ -330,6 +330,9 @@ The following is not checked by the bench.
   the metadata FIFO.
 * STATUS bit 7 at an insertion FIFO count of 256, and at counts other
   than 0 and the powers of two up to 128.
+* House timer line counts above about 1035, so bit 11 of the line count
+  is never set. The hd1080p50 run reaches line 1024 only through strobes
+  four cycles apart, which no video format has.
 
 7 Surviving mutants
 ===================
