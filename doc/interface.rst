@@ -201,6 +201,8 @@ cuts the packet short. A span is complete when its header words are
 written, and the link node reads only complete spans, in the order in which
 they were reserved. A span marked bad is discarded whole by the link node
 and counted in ``RX_CUT``, and the packets behind it follow normally.
+When both FIFOs of a port hold a complete span, the link node takes them in
+turn, one packet from each, so neither FIFO waits for the other to empty.
 
 5 Transmit path
 ===============
@@ -224,6 +226,10 @@ is dropped and counted in ``TX_DROPPED`` when it is longer than the
 space that its region offers on an empty line, or when a second house frame
 strobe arrives while it waits at the head, so that it cannot block the
 packets behind it.
+When the strobe that drops a head packet finds the next packet already
+queued in full, that strobe counts as the next packet's first. Packets that
+never fit therefore leave at one a frame, and each has waited one whole
+frame at the head.
 
 Both line CRCs of every line are recomputed over the transmitted words. The
 scrambler and NRZI encoder follow, then the output register.
@@ -430,7 +436,8 @@ addresses read zero and ignore writes.
    001h         RW     CONTROL: bit 0 extract enable, bit 1 delete enable,
                        bit 2 insert enable
    002h         RO     STATUS: bit 0 aligned, bits 5:1 offset, bit 6 transmit
-                       spacing locked, bit 7 insertion FIFO empty
+                       spacing locked, bit 7 insertion FIFO empty (no word
+                       left that the inserter has not read)
    010h         RC     CRC_Y: Y CRC errors
    011h         RC     CRC_C: C CRC errors
    012h         RC     LINE: line number errors
