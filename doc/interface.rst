@@ -227,7 +227,7 @@ space that its region offers on an empty line, or when a second house frame
 strobe arrives while it waits at the head, so that it cannot block the
 packets behind it.
 When the strobe that drops a head packet finds the next packet already
-queued in full, that strobe counts as the next packet's first. Packets that
+queued behind it, that strobe counts as the next packet's first. Packets that
 never fit therefore leave at one a frame, and each has waited one whole
 frame at the head.
 
