@@ -15,9 +15,15 @@ def_dir=$(dirname "$def")
 # ---- Views of the cells and macros
 lefs=("$kit/sg13g2_stdcell/lef/sg13g2_tech.lef" "$kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef")
 layouts=("$kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds")
+# A kit SRAM is named, and a hardened block is given as LEF:GDS.
 for macro in "$@"; do
-  lefs+=("$kit/sg13g2_sram/lef/$macro.lef")
-  layouts+=("$kit/sg13g2_sram/gds/$macro.gds")
+  if [[ $macro == *:* ]]; then
+    lefs+=("$(realpath "${macro%%:*}")")
+    layouts+=("$(realpath "${macro#*:}")")
+  else
+    lefs+=("$kit/sg13g2_sram/lef/$macro.lef")
+    layouts+=("$kit/sg13g2_sram/gds/$macro.gds")
+  fi
 done
 
 # ---- Technology
