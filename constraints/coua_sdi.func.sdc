@@ -27,7 +27,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
 # ---- Drivers and loads -----------------------------------------------------
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The top's timing views are written without drivers, since the timing model
+# would count the clock driver into every arc. The flow sets flow_views there.
+if {![info exists ::flow_views]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl

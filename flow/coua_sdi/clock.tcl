@@ -206,13 +206,15 @@ foreach pin [get_pins -of_objects [get_nets [$video_net getName]] -filter "direc
     lappend hub_roots $pin
   }
 }
-# The partitions' registers are clocked 0.2 ns after the hub's. The top's
+# The partitions' registers are clocked 0.4 ns after the hub's. The top's
 # port budgets count from the hub's registers, and they leave the top only
 # 0.3 ns of a partition's 4.0 ns on the inputs that enter a partition from a
 # top pin (xb_in, io_rx, xp_tx), while a partition's outputs to top pins keep
 # more than 2 ns of setup slack but met hold by 0.04 ns, and at global route
-# took 168 hold cells into the east margin.
-set port_skew 0.20
+# took 168 hold cells into the east margin. Those inputs keep over 1 ns of
+# hold slack and the link paths between hub and partitions over 1 ns both
+# ways, so the skew costs nothing there.
+set port_skew 0.40
 set port_time [expr {[arrival u_port0/clk_video] + $port_insertion - $port_skew}]
 puts [format "before balance: hub registers %.3f ns, partition registers %.3f ns less the skew" [hub_mean] $port_time]
 set step 0.08
@@ -229,7 +231,10 @@ while {abs($port_time - [hub_mean]) > $step / 2.0 && $pad_count < 80} {
 puts [format "after balance: hub registers %.3f ns, partition registers %.3f ns, %d delay buffers" \
   [hub_mean] [expr {$port_time + $port_skew}] $pad_count]
 
+# The route stage balances again on global routes, from the same figures.
 odb::dbBoolProperty_create $block clock_tree_built 1
+odb::dbDoubleProperty_create $block partition_insertion $port_insertion
+odb::dbDoubleProperty_create $block partition_skew $port_skew
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -3,11 +3,13 @@
 # ============================================================================
 
 TOP_DIR      := $(BUILD)/coua_sdi
-TOP_THREADS  := 4
-TOP_OPENROAD := openroad -exit -no_splash -threads $(TOP_THREADS)
+# The top's OpenROAD sessions run on six cores of their own.
+TOP_THREADS  := 6
+TOP_CORES    := 6-11
+TOP_OPENROAD := taskset -c $(TOP_CORES) openroad -exit -no_splash -threads $(TOP_THREADS)
 TOP_VIEWS    := $(BUILD)/sdi_port/abstract
-TOP_PORT     := $(TOP_VIEWS)/sdi_port.lef \
-                $(foreach corner,slow fast,$(TOP_VIEWS)/sdi_port_$(corner).lib)
+TOP_LEF      := $(TOP_VIEWS)/sdi_port.lef
+TOP_PORT     := $(TOP_LEF) $(foreach corner,slow fast,$(TOP_VIEWS)/sdi_port_$(corner).lib)
 TOP_SETUP    := flow/coua_sdi/setup.tcl constraints/coua_sdi.func.sdc
 TOP_ENV      := BUILD_DIR=$(TOP_DIR) PORT_VIEWS=$(TOP_VIEWS) QT_QPA_PLATFORM=offscreen
 TOP_STAGE     = $(TOP_ENV) $(TOP_OPENROAD) $(1) > $(TOP_DIR)/$(2).log 2>&1 || { tail -20 $(TOP_DIR)/$(2).log; exit 1; }
@@ -20,8 +22,9 @@ TOP_FILES    := --blackboxed-module sdi_port rtl/sdi_pkg.sv rtl/coua_sdi.sv
 TOP_MACROS   := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
 .PHONY: coua_sdi coua_sdi-synth coua_sdi-floorplan coua_sdi-place coua_sdi-clock \
-        coua_sdi-eco coua_sdi-check coua_sdi-flat coua_sdi-flat-placed \
-        coua_sdi-flat-clocked coua_sdi-image
+        coua_sdi-grt coua_sdi-route coua_sdi-eco coua_sdi-gds coua_sdi-views \
+        coua_sdi-check coua_sdi-flat coua_sdi-flat-placed coua_sdi-flat-clocked \
+        coua_sdi-image coua_sdi-image-route coua_sdi-antenna
 
 coua_sdi: coua_sdi-place coua_sdi-check
 
@@ -33,8 +36,10 @@ $(TOP_DIR)/1_synth.v: FORCE
 	  $(YOSYS) -q -c flow/coua_sdi/synth.tcl -l $(TOP_DIR)/1_synth.log > /dev/null)
 
 coua_sdi-floorplan: $(TOP_DIR)/2_floorplan.odb
+# The floorplan and the grid read the partition's outline and pins alone,
+# so new timing views rebuild the top from placement on.
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v FORCE
-	$(call run_stage,$@,$< $(TOP_PORT) $(TOP_SETUP) flow/coua_sdi/floorplan.tcl flow/coua_sdi/pdn.tcl,\
+	$(call run_stage,$@,$< $(TOP_LEF) $(TOP_SETUP) flow/coua_sdi/floorplan.tcl flow/coua_sdi/pdn.tcl,\
 	  $(call TOP_STAGE,flow/coua_sdi/floorplan.tcl,2_1_floorplan) && \
 	  $(call TOP_STAGE,flow/coua_sdi/pdn.tcl,2_2_pdn))
 
@@ -63,10 +68,58 @@ $(TOP_DIR)/4_clock.odb: $(TOP_DIR)/3_place.odb FORCE
 	  done && \
 	  $(TOP_CLOCK_ENV) $(TOP_OPENROAD) flow/coua_sdi/clock.tcl > $(TOP_DIR)/4_clock.log 2>&1 || { tail -20 $(TOP_DIR)/4_clock.log; exit 1; })
 
-coua_sdi-eco: $(TOP_DIR)/6_eco.odb
-$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/5_route.odb FORCE
+# Repair, partition diodes and global route, where no overflow may remain
+coua_sdi-grt: $(TOP_DIR)/5_1_grt.odb
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_clock.odb FORCE
+	$(call run_stage,$@,$< $(TOP_PORT) $(TOP_SETUP) flow/coua_sdi/global_route.tcl,\
+	  $(call TOP_STAGE,flow/coua_sdi/global_route.tcl,5_1_grt))
+
+coua_sdi-route: $(TOP_DIR)/5_route.odb
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb FORCE
+	$(call run_stage,$@,$< $(TOP_PORT) $(TOP_SETUP) flow/coua_sdi/route.tcl,\
+	  $(call TOP_STAGE,flow/coua_sdi/route.tcl,5_route))
+
+# The final database with its DEF, netlist and a SPEF for each corner, and
+# the GDS with the routed partition merged in
+coua_sdi-eco: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb FORCE
 	$(call run_stage,$@,$< $(TOP_PORT) $(TOP_SETUP) flow/coua_sdi/eco.tcl,\
-	  $(call TOP_STAGE,flow/coua_sdi/eco.tcl,6_eco))
+	  $(call TOP_STAGE,flow/coua_sdi/eco.tcl,6_final))
+
+TOP_PORT_GDS := $(BUILD)/sdi_port/6_final.gds
+coua_sdi-gds: $(TOP_DIR)/6_final.gds
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb FORCE
+	$(call run_stage,$@,$< $(TOP_LEF) $(TOP_PORT_GDS) flow/lib/stream.sh,\
+	  flow/lib/stream.sh $(TOP_DIR)/6_final.def coua_sdi $@ $(TOP_MACROS) $(TOP_LEF):$(TOP_PORT_GDS) \
+	    > $(TOP_DIR)/6_final_gds.log 2>&1 || { tail -20 $(TOP_DIR)/6_final_gds.log; exit 1; })
+
+# ---- Hand-off views --------------------------------------------------------
+# LEF, a timing view for each corner and an SDC for each mode, each written
+# in a session of its own, with the final netlist and SPEF beside them.
+TOP_VIEW_DIR  := $(TOP_DIR)/views
+TOP_VIEW_NAMES := lef slow typ fast func shift
+TOP_VIEW_FILES := $(TOP_VIEW_DIR)/coua_sdi.lef \
+                  $(foreach corner,slow typ fast,$(TOP_VIEW_DIR)/coua_sdi_$(corner).lib $(TOP_VIEW_DIR)/coua_sdi_$(corner).spef) \
+                  $(foreach mode,func shift,$(TOP_VIEW_DIR)/coua_sdi.$(mode).sdc) \
+                  $(TOP_VIEW_DIR)/coua_sdi.v
+TOP_VIEW_ENV  := BUILD_DIR=$(TOP_DIR) PORT_VIEWS=$(TOP_VIEWS) QT_QPA_PLATFORM=offscreen
+
+coua_sdi-views: $(TOP_VIEW_FILES)
+$(TOP_VIEW_DIR)/coua_sdi.lef: $(TOP_DIR)/6_final.odb FORCE
+	$(call run_stage,$@,$< flow/coua_sdi/views.tcl,\
+	  VIEW=lef $(TOP_VIEW_ENV) $(TOP_OPENROAD) flow/coua_sdi/views.tcl > $(TOP_DIR)/views_lef.log 2>&1 || { tail -20 $(TOP_DIR)/views_lef.log; exit 1; })
+$(TOP_VIEW_DIR)/coua_sdi_%.lib: $(TOP_DIR)/6_final.odb FORCE
+	$(call run_stage,$@,$< $(TOP_VIEWS)/sdi_port_$*.lib $(TOP_DIR)/6_final_$*.spef constraints/coua_sdi.func.sdc flow/coua_sdi/views.tcl,\
+	  VIEW=$* $(TOP_VIEW_ENV) $(TOP_OPENROAD) flow/coua_sdi/views.tcl > $(TOP_DIR)/views_$*.log 2>&1 || { tail -20 $(TOP_DIR)/views_$*.log; exit 1; })
+$(TOP_VIEW_DIR)/coua_sdi.%.sdc: $(TOP_DIR)/6_final.odb FORCE
+	$(call run_stage,$@,$< $(TOP_VIEWS)/sdi_port_slow.lib constraints/coua_sdi.$*.sdc flow/coua_sdi/views.tcl,\
+	  VIEW=$* $(TOP_VIEW_ENV) $(TOP_OPENROAD) flow/coua_sdi/views.tcl > $(TOP_DIR)/views_$*.log 2>&1 || { tail -20 $(TOP_DIR)/views_$*.log; exit 1; })
+$(TOP_VIEW_DIR)/coua_sdi_%.spef: $(TOP_DIR)/6_final.odb
+	@mkdir -p $(TOP_VIEW_DIR)
+	cp $(TOP_DIR)/6_final_$*.spef $@
+$(TOP_VIEW_DIR)/coua_sdi.v: $(TOP_DIR)/6_final.odb
+	@mkdir -p $(TOP_VIEW_DIR)
+	cp $(TOP_DIR)/6_final.v $@
 
 # The floorplan targets, held on the placed database
 coua_sdi-check: $(TOP_DIR)/3_place.odb
@@ -92,6 +145,16 @@ coua_sdi-flat-placed: $(TOP_DIR)/3_place.odb
 coua_sdi-flat-clocked: $(TOP_DIR)/4_clock.odb
 	@$(call TOP_FLAT,TOP_NETLIST=$(TOP_DIR)/4_clock.v PORT_NETLIST=$(BUILD)/sdi_port/4_clock.v FLAT_NO_SPEF=1 FLAT_PROPAGATED=1)
 
-# The committed layout picture, drawn from the placed database
+# The strict antenna deck on the top's GDS, one thread on one core of the
+# top's own. It takes over half an hour.
+coua_sdi-antenna: $(TOP_DIR)/6_final.gds
+	taskset -c 11 bash flow/coua_sdi/antenna.sh $< $(TOP_DIR)/antenna
+
+# The committed layout pictures, drawn from the placed and the final
+# database
 coua_sdi-image: $(TOP_DIR)/3_place.odb
 	BUILD_DIR=$(TOP_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/coua_sdi/image.tcl
+
+coua_sdi-image-route: $(TOP_DIR)/6_final.odb
+	BUILD_DIR=$(TOP_DIR) STAGE=6_final PICTURE=doc/images/coua_sdi_route.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui flow/coua_sdi/image.tcl
