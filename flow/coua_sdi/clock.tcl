@@ -211,9 +211,9 @@ foreach pin [get_pins -of_objects [get_nets [$video_net getName]] -filter "direc
 # 0.3 ns of a partition's 4.0 ns on the inputs that enter a partition from a
 # top pin (xb_in, io_rx, xp_tx), while a partition's outputs to top pins keep
 # more than 2 ns of setup slack but met hold by 0.04 ns, and at global route
-# took 168 hold cells into the east margin. Those inputs keep over 1 ns of
-# hold slack and the link paths between hub and partitions over 1 ns both
-# ways, so the skew costs nothing there.
+# took 168 hold cells into the east margin. The link paths between hub and
+# partitions keep over 3 ns of setup slack, so the skew only costs them hold,
+# which the repair after the tree restores.
 set port_skew 0.40
 set port_time [expr {[arrival u_port0/clk_video] + $port_insertion - $port_skew}]
 puts [format "before balance: hub registers %.3f ns, partition registers %.3f ns less the skew" [hub_mean] $port_time]
