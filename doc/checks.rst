@@ -489,13 +489,8 @@ those registers are first written. The miss stays listed until each chain
 ends on a register that reset clears.
 
 The checks of ``flow/checks.mk`` gave the results below on the final views
-of the partition (``build/sdi_port/6_final``). The top had no final views
-yet, so its targets failed on the missing input. Each was also run on a
-run-time copy of the top's clocked database or netlist
-(``build/coua_sdi/4_clock``), which is no final view and is listed for its
-reading alone. For TopMetal2 that copy's DEF was read into KLayout with the
-kit's LEFs and the flow's layer map and written as GDS, which holds the
-top's grid but no cell layouts.
+of both levels (``build/sdi_port/6_final`` and ``build/coua_sdi/6_final``),
+the top's read from a run-time copy under ``build/checks2/``.
 
 .. table:: Results on the final views
 
@@ -503,30 +498,26 @@ top's grid but no cell layouts.
    Check                          Reading                                               Verdict
    ============================== ===================================================== ========
    TM2.bR, partition              No TopMetal2 in the GDS                               PASS
-   TM2.bR, top                    No final GDS                                          FAIL
-   TM2.bR, clocked top            GDS read from the DEF: 96 TopMetal2 polygons, 94      PASS
-                                  straps 4.8 um wide, none wider than 5 um
+   TM2.bR, top                    96 TopMetal2 polygons: 94 straps 4.8 um wide and two  PASS
+                                  2.4 um wide, none wider than 5 um
    Utilization, partition         53.02% (450,918 um2 of cells and 3,163 um2 of         PASS
                                   diodes over 856,413 um2), 52.65% without diodes
-   Channels, top                  No final database                                     FAIL
-   Channels, clocked top          Hub region 960.40 um against 880 um. Margins 20.16    FAIL
+   Channels, top                  Hub region 960.40 um against 880 um. Margins 20.16    FAIL
                                   and 20.56 um, channels 20.56 um, south channel
                                   29.82 um, outline 5082.24 x 1199.94 um
    Clock slew limit               No ``set_max_transition`` in the four constraint      PASS
                                   files
    Expansion bus, partition       168 bits, one stage each                              PASS
-   Expansion bus, top             No final netlist                                      FAIL
-   Expansion bus, clocked top     168 bits, four stages each, with the final partition  PASS
+   Expansion bus, top             168 bits, four stages each                            PASS
    Scan, partition                Chains of 901, 901, 901 and 899 flops, 3602 in all    PASS
-   Scan, top                      No final netlist                                      FAIL
-   Scan, clocked top              16 partition chains as in the partition, hub chains   PASS
+   Scan, top                      16 partition chains as in the partition, hub chains   PASS
                                   of 1270, 1270, 1268 and 93 flops, 18,309 in all
-   Four-state, top                No final netlist                                      FAIL
-   Four-state, clocked top        ``scan_out`` bits 2, 3, 6, 7, 10, 11 and 14 to 18     FAIL
-                                  unknown in every cycle, with the final partition
+   Four-state, top                ``scan_out`` bits 2, 3, 6, 7, 10, 11 and 14 to 18     FAIL
+                                  unknown in every cycle of the run
    ============================== ===================================================== ========
 
-The hub region of the clocked top is 960 um wide, where the floorplan
+The top's floorplan makes the hub region 960 um wide, where the floorplan
 table of the specification gives 880 um, so the channel check fails until
-one of the two changes. The four-state miss on the clocked top is the one
-described above, on a hub chain (bit 16) that the placed top did not show.
+the two agree. The four-state miss on the final netlists is the one
+described above, with one more hub chain (bit 16) ending on a register that
+the run never loads.
