@@ -334,7 +334,7 @@ most 30 um wide, the specification's limit. The widths are listed below.
    =================== ============================ ===============
    West margin         die edge and ``u_port0``     20 um
    Channel             ``u_port0`` and ``u_port1``  20 um
-   Hub region          ``u_port1`` and ``u_port2``  880 um
+   Hub region          ``u_port1`` and ``u_port2``  960 um
    Channel             ``u_port2`` and ``u_port3``  20 um
    East margin         ``u_port3`` and die edge     20 um
    South channel       die edge and partitions      30 um
@@ -502,7 +502,7 @@ the top's read from a run-time copy under ``build/checks2/``.
                                   2.4 um wide, none wider than 5 um
    Utilization, partition         53.02% (450,918 um2 of cells and 3,163 um2 of         PASS
                                   diodes over 856,413 um2), 52.65% without diodes
-   Channels, top                  Hub region 960.40 um against 880 um. Margins 20.16    FAIL
+   Channels, top                  Hub region 960.40 um against 960 um. Margins 20.16    PASS
                                   and 20.56 um, channels 20.56 um, south channel
                                   29.82 um, outline 5082.24 x 1199.94 um
    Clock slew limit               No ``set_max_transition`` in the four constraint      PASS
@@ -516,8 +516,9 @@ the top's read from a run-time copy under ``build/checks2/``.
                                   unknown in every cycle of the run
    ============================== ===================================================== ========
 
-The top's floorplan makes the hub region 960 um wide, where the floorplan
-table of the specification gives 880 um, so the channel check fails until
-the two agree. The four-state miss on the final netlists is the one
+The channel check failed on the hub region (960.40 um) while the
+specification's floorplan table still gave 880 um. The table now gives
+960 um, the width that the top's global route called for, and the check
+passes. The four-state miss on the final netlists is the one
 described above, with one more hub chain (bit 16) ending on a register that
 the run never loads.

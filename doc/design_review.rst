@@ -36,9 +36,9 @@ specification, and the test or run that covers it. Run names are bench runs
                  its FIFO, and a scheduler that waits for       longer than its region; the scheduler skips a
                  credits stops every port                       destination without credits and counts it
    R6   serious  At 800 x 960 um the partition needs 57%        Outline set from each synthesis: partition     ``scripts/check_floorplan.tcl`` in CI; runs sdi_port-01, -03
-                 utilization, not 52%                           1010 x 1150 um, hub 880 um wide (the plan's
+                 utilization, not 52%                           1010 x 1150 um, hub 960 um wide (the plan's
                                                                 850 x 960 um would have run at about 75%)
-   R7   serious  Current runs north on the partitions'          Partition drop fed only at the south ends of   signoff ir at both levels (not run yet: no routed database)
+   R7   serious  Current runs north on the partitions'          Partition drop fed only at the south ends of   signoff ir at both levels (partition 0.41% and 0.42%, run sdi_port-07)
                  TopMetal1 straps, whose drop neither level     its TopMetal1 straps; limit shared as 2.0% and
                  counts                                         1.0%
    R8   minor    Shortest packets give 3 FIFO words per 7       Load figures corrected, least ``aud_ready``    Bench ``ready``, ``hd1080p50``

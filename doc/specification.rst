@@ -247,14 +247,15 @@ runs/coua_sdi-01).
    ============== ===================== ==================================================
    Region         Width x height (um)   Contents
    ============== ===================== ==================================================
-   Top outline    about 5060 x 1210     West margin 20, ``u_port0``, channel 20,
-                                        ``u_port1``, hub 880, ``u_port2``, channel 20,
+   Top outline    5082.24 x 1199.94     West margin 20, ``u_port0``, channel 20,
+                                        ``u_port1``, hub 960, ``u_port2``, channel 20,
                                         ``u_port3``, east margin 20
    South channel  full width x 30       Clock trunk, scan enable and test mode
    Partition      1010 x 1150           SRAM stack on the south-west corner, column east
                                         of it, north band above it
-   Hub region     880 x 1150            Two library SRAMs across a 60-um pin channel
-                                        north of the crossing buses, logic below them
+   Hub region     960 x 1150            Two library SRAMs across a 60-um pin channel
+                                        north of the crossing buses, 88-um gaps beside
+                                        them, logic below them
    ============== ===================== ==================================================
 
 Partition utilization is the standard-cell area (fill, decap and taps
@@ -297,6 +298,12 @@ partitions' insertion delay as their timing views give it.
 The crossing buses pass through the hub region at the height of the
 partitions' stacks, so the two library SRAMs stand above them, and the hub
 logic fills the rows below and beside them.
+
+The hub region was first 880 um wide. At global route the gaps between the
+library SRAMs and the partitions, 48 um each, had about 120 vertical tracks
+for up to 175 nets (the link bundles of ``u_port1`` and ``u_port2`` and the
+hub logic's wires north of the SRAMs), so the region is 960 um wide and
+each gap 88 um (runs/coua_sdi-09).
 
 9 Power
 =======

@@ -55,7 +55,7 @@ set channel_limit 30.0
 set planned {
   west_margin    20.0
   channel_01     20.0
-  hub           880.0
+  hub           960.0
   channel_23     20.0
   east_margin    20.0
   south_channel  30.0

@@ -62,7 +62,7 @@ figure before routing uses estimated parasitics and is an estimate.
 The partition is about 50% above its planned size at the smallest filter
 table. Its 3,600 flip-flops (63.5 um2 each as scan flops with a reset pin)
 take most of the area, so the partition is 1010 x 1150 um in place of the
-plan's 850 x 960 um, and the outline is about 5060 x 1210 um (4.2:1).
+plan's 850 x 960 um, and the outline is 5082.24 x 1199.94 um (4.2:1).
 
 ## Building
 
