@@ -3,9 +3,9 @@
 # antenna.sh  Strict antenna deck on the top's GDS
 # ============================================================================
 set -euo pipefail
-gds=$1
-out_dir=$2
-mkdir -p "$out_dir"
+gds=$(realpath "$1")
+mkdir -p "$2"
+out_dir=$(realpath "$2")
 
 # The kit's deck counts a diode that only a higher metal joins to the gate,
 # so it passes wires into the partitions that are unprotected while the
@@ -16,6 +16,7 @@ sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(
     -e "s|^ *script_dir = .*|script_dir = '$deck_dir'|" \
     "$deck_dir/antenna.drc" > "$out_dir/strict.drc"
 
+# KLayout takes a relative report path from the layout's folder.
 klayout -b -r "$out_dir/strict.drc" \
   -rd input="$gds" \
   -rd topcell=coua_sdi \

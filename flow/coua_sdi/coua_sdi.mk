@@ -23,7 +23,7 @@ TOP_MACROS   := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
 .PHONY: coua_sdi coua_sdi-synth coua_sdi-floorplan coua_sdi-place coua_sdi-clock \
         coua_sdi-grt coua_sdi-route coua_sdi-eco coua_sdi-gds coua_sdi-views \
-        coua_sdi-check coua_sdi-flat coua_sdi-flat-placed coua_sdi-flat-clocked \
+        coua_sdi-check coua_sdi-flat coua_sdi-flat-signoff coua_sdi-flat-placed coua_sdi-flat-clocked \
         coua_sdi-image coua_sdi-image-route coua_sdi-antenna
 
 coua_sdi: coua_sdi-place coua_sdi-check
@@ -80,10 +80,17 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb FORCE
 	  $(call TOP_STAGE,flow/coua_sdi/route.tcl,5_route))
 
 # The final database with its DEF, netlist and a SPEF for each corner, and
-# the GDS with the routed partition merged in
+# the GDS with the routed partition merged in. The slew pass and the timing
+# round each read the corner parasitics of the database before them, from a
+# session of their own.
+TOP_ECO_LIB := flow/lib/parasitics.tcl flow/lib/eco.tcl
+TOP_ECO     := flow/coua_sdi/extract.tcl flow/coua_sdi/slew.tcl flow/coua_sdi/eco.tcl
 coua_sdi-eco: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb FORCE
-	$(call run_stage,$@,$< $(TOP_PORT) $(TOP_SETUP) flow/coua_sdi/eco.tcl,\
+	$(call run_stage,$@,$< $(TOP_PORT) $(TOP_SETUP) $(TOP_ECO_LIB) $(TOP_ECO),\
+	  EXTRACT=5_route $(call TOP_STAGE,flow/coua_sdi/extract.tcl,6_0_extract) && \
+	  $(call TOP_STAGE,flow/coua_sdi/slew.tcl,6_1_slew) && \
+	  EXTRACT=6_1_slew $(call TOP_STAGE,flow/coua_sdi/extract.tcl,6_2_extract) && \
 	  $(call TOP_STAGE,flow/coua_sdi/eco.tcl,6_final))
 
 TOP_PORT_GDS := $(BUILD)/sdi_port/6_final.gds
@@ -125,16 +132,21 @@ $(TOP_VIEW_DIR)/coua_sdi.v: $(TOP_DIR)/6_final.odb
 coua_sdi-check: $(TOP_DIR)/3_place.odb
 	TOP_DB=$< $(TOP_OPENROAD) -no_init scripts/check_top_floorplan.tcl
 
-# Flat timing across both levels: each level's netlist and SPEF, the
-# partitions by instance, both modes at the slow and fast corners, one
-# session each. coua_sdi-flat-placed times the placed netlists without
-# parasitics, for an early figure.
+# Flat timing across both levels: each level's final netlist and the SPEF of
+# each corner, the partitions by instance, both modes at the slow and fast
+# corners, one session each. coua_sdi-flat-signoff takes the netlists and
+# parasitics of both levels' sign-off runs instead, and coua_sdi-flat-placed
+# times the placed netlists without parasitics, for an early figure.
 TOP_FLAT = status=0; \
 	for mode in func shift; do for corner in slow fast; do \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(1) sta -exit -no_splash scripts/flat_timing.tcl || status=1; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(1) taskset -c $(TOP_CORES) sta -exit -no_splash scripts/flat_timing.tcl || status=1; \
 	done; done; exit $$status
 
-coua_sdi-flat:
+coua_sdi-flat: $(TOP_DIR)/6_final.odb
+	@$(call TOP_FLAT,TOP_NETLIST=$(TOP_DIR)/6_final.v PORT_NETLIST=$(BUILD)/sdi_port/6_final.v \
+	  TOP_SPEF=$(TOP_DIR)/6_final_$$corner.spef PORT_SPEF=$(BUILD)/sdi_port/6_final_$$corner.spef)
+
+coua_sdi-flat-signoff:
 	@$(call TOP_FLAT,)
 
 coua_sdi-flat-placed: $(TOP_DIR)/3_place.odb

@@ -1,0 +1,81 @@
+# ============================================================================
+# slew.tcl  Slew and clock leaf pass on the routed top
+# ============================================================================
+
+set stage_input 5_route.odb
+source flow/coua_sdi/setup.tcl
+source flow/lib/parasitics.tcl
+source flow/lib/eco.tcl
+
+set flow_scan_free 1
+set clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+file mkdir $build_dir/reports
+read_corner_parasitics $build_dir/5_route $corners
+
+start_changes
+
+# ---- Slew pass -------------------------------------------------------------
+# The detailed routes left weak gates in the hub driving the scheduler's
+# staging registers across the pin channel with up to 4.2 ns of slew, and
+# the shared write data of both library SRAMs at 1.2 ns against their 0.6 ns.
+# Each driver over its limit gets an sg13g2_buf_8 beside it, and a buffer or
+# inverter takes the next size up, the port buffers aside, whose hold on
+# xb_in the next size broke. The limits stand at 2.0 ns and 0.27 pF here,
+# 80% and 90% of the slow corner's, for the wires that are routed anew.
+set_max_transition 2.0 [current_design]
+set_max_capacitance 0.27 [current_design]
+set buffered 0
+set upsized 0
+foreach driver [slew_drivers] {
+  set pin    [sta::find_pin $driver]
+  set inst   [sta::sta_to_db_inst [$pin instance]]
+  set net    [sta::sta_to_db_net [$pin net]]
+  set master [[$inst getMaster] getName]
+  if {[$net getSigType] eq "CLOCK"} continue
+  if {[string match input* [$inst getName]] || [string match output* [$inst getName]]} continue
+
+  # A partition or SRAM output is driven from inside. A buffer for it would
+  # stand at the macro's origin, and on aud_data one put 1.4 ns onto the
+  # path through the feedthroughs.
+  if {[[$inst getMaster] isBlock]} continue
+  if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind size]} {
+    set next [dict get {1 4 2 4 4 8 8 16 16 16} $size]
+    if {$next != $size} {
+      replace_cell [$pin instance] sg13g2_${kind}_$next
+      incr upsized
+    }
+    continue
+  }
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [$pin net]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name slew_$buffered -net_name slew_${buffered}_net
+  incr buffered
+}
+puts "slew pass: $buffered buffers, $upsized cells upsized"
+
+# Clock leaves whose sinks see more than 0.22 ns of slew at the slow corner,
+# which is about 0.15 ns at the typical corner, take the next size up. They
+# lie along the library SRAMs' read data registers in the pin channel.
+set leaves {}
+foreach pin [all_registers -clock_pins] {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= 0.22} continue
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    lappend leaves [get_full_name [get_cells -of_objects $driver]]
+  }
+}
+foreach leaf [lsort -unique $leaves] {
+  set master [get_property [get_cells $leaf] ref_name]
+  if {[regexp {^sg13g2_buf_([0-9]+)$} $master -> size] && $size < 16} {
+    replace_cell [get_cells $leaf] sg13g2_buf_16
+    puts "clock leaf $leaf: $master to sg13g2_buf_16"
+  }
+}
+
+route_changes slew
+write_db $build_dir/6_1_slew.odb
