@@ -150,17 +150,25 @@ sdi_port-image: $(PORT_DIR)/3_place.odb
 # ----------------------------------------------------------------------------
 # Bench, sign-off and CI
 # ----------------------------------------------------------------------------
-.PHONY: bench signoff ci
+.PHONY: bench signoff views ci
 SIGNOFF_JOBS := 8
 
 bench:
 	signoff run signoff/coua_sdi.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench
 
-# Every level from its sources to the final database, then the whole
-# sign-off of the partition and of the top, in that order.
+# Every level from its sources to the final database, the whole sign-off
+# of the partition and of the top, in that order, then the project's own
+# checks on the final layouts and flat timing across both levels. Every
+# step runs, and the target fails when any of them fails.
 signoff: sdi_port-eco sdi_port-abstract coua_sdi-eco
-	signoff run signoff/sdi_port.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/coua_sdi.toml -j $(SIGNOFF_JOBS)
+	status=0; \
+	signoff run signoff/sdi_port.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/coua_sdi.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k checks-final coua_sdi-flat || status=1; \
+	exit $$status
+
+# Hand-off views of both levels
+views: sdi_port-views coua_sdi-views
 
 ci:
 	bash scripts/ci.sh
