@@ -162,11 +162,15 @@ from   = ["rst_video_n"]
 modes  = ["func"]
 reason = "asynchronous video reset, synchronized in the hub into clk_video and into clk_ahb"
 
+# ahb_hresetn is released synchronously to clk_ahb, as AHB-Lite's HRESETn
+# is, and the SDC times it against clk_ahb like every AHB input. It crosses
+# only into clk_video, through the bridge's reset synchronizer.
 [[crossing]]
 scheme = "reset"
 from   = ["ahb_hresetn"]
+to     = ["u_hub.u_ahb_reset_video.u_sync.*"]
 modes  = ["func"]
-reason = "AHB reset, released with clk_ahb, taken into clk_video by a reset synchronizer for the bridge"
+reason = "AHB reset taken into clk_video by a reset synchronizer for the video half of the bridge"
 
 [[crossing]]
 scheme = "synchroniser"
