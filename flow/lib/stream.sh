@@ -38,8 +38,9 @@ python3 "$FLOW_HOME/util/generate_klayout_tech.py" \
   --map-files "$platform/sg13g2.map"
 
 # ---- Stream
-# The kit's SRAM layouts hold four cells that are empty by design.
-export GDS_ALLOW_EMPTY='RM_IHPSG13_2P_BITKIT_16x2_(EDGE_TB|CORNER|LE_con_corner|LE_con_edge_lr)$'
+# The kit's SRAM layouts, one-port and two-port, hold four cells each that
+# are empty by design.
+export GDS_ALLOW_EMPTY='RM_IHPSG13_(1P|2P)_BITKIT_16x2_(EDGE_TB|CORNER|LE_con_corner|LE_con_edge_lr)$'
 klayout -zz \
   -rd design_name="$top" \
   -rd in_def="$def" \
