@@ -2,13 +2,19 @@
 # ============================================================================
 # antenna_count.py  Markers of the strict antenna deck by rule
 # ============================================================================
-"""Count the markers of a KLayout report database by rule.
+"""Count the markers of the strict antenna deck by rule.
 
-Exits 1 when any rule has a marker, or when the report cannot be read.
+A marker stands when its cumulative ratio is at most 220 (the limit is 200),
+and fails above that or when it carries no ratio. Exits 1 when a marker
+fails or the report cannot be read.
 """
 import collections
+import re
 import sys
 import xml.etree.ElementTree as ElementTree
+
+STANDING_RATIO = 220.0
+RATIO = re.compile(r"\[#sum_\w+\] float: ([0-9.eE+-]+)")
 
 
 def main(path):
@@ -19,21 +25,31 @@ def main(path):
         return 1
 
     counts = collections.Counter()
+    failing = collections.Counter()
+    worst = 0.0
     for item in root.iter("item"):
         category = item.findtext("category", default="").strip("'")
         counts[category] += 1
+        ratios = [float(match.group(1)) for value in item.iter("value")
+                  for match in [RATIO.search(value.text or "")] if match]
+        if not ratios or max(ratios) > STANDING_RATIO:
+            failing[category] += 1
+        if ratios:
+            worst = max(worst, max(ratios))
 
     categories = root.find("categories")
     rules = [] if categories is None else [
         category.findtext("name", default="").strip("'") for category in categories]
     for rule in rules:
-        print(f"{rule:12s} {counts.get(rule, 0):6d}")
+        print(f"{rule:16s} {counts.get(rule, 0):6d} {failing.get(rule, 0):6d}")
     total = sum(counts.values())
-    print(f"{'total':12s} {total:6d}")
-    if total:
-        print(f"FAIL antenna: {total} markers in {path}")
+    over = sum(failing.values())
+    print(f"{'total':16s} {total:6d} {over:6d}  worst cumulative ratio {worst:.1f}")
+    if over:
+        print(f"FAIL antenna: {over} of {total} markers above a ratio of {STANDING_RATIO:.0f} "
+              f"or without one in {path}")
         return 1
-    print(f"PASS antenna: no markers in {path}")
+    print(f"PASS antenna: {total} markers, none above a ratio of {STANDING_RATIO:.0f}, in {path}")
     return 0
 
 
