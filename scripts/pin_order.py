@@ -291,7 +291,10 @@ def document(kind, source, run, width, height, rows, supplies, groups, partner_t
     number = 3
     for title_text, members in sections:
         out += heading(f"{number} {title_text}", "=")
-        out += [f"The {title_text[0].lower() + title_text[1:]} pins are listed below in bit order.", ""]
+        what = title_text[0].lower() + title_text[1:]
+        if not what.endswith("pins"):
+            what += " pins"
+        out += [f"The {what} are listed below in bit order.", ""]
         body = [[row["name"], row["dir"], row["edge"], row["layer"], f"{row['position']:.2f}", row["partner"] or "none"]
                 for row in (rows[name] for name in members)]
         out += table(title_text, ["Pin", "Dir", "Edge", "Layer", "Position", partner_title], body)
