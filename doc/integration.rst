@@ -17,37 +17,41 @@ ring faces the south edge and the crosspoint the north edge. Ports,
 registers, formats and latencies are given in the interface specification.
 
 Every figure below names the run record in ``runs/`` or the build file it
-was read from. Partition figures come from run sdi_port-05, whose final
-database ``build/sdi_port/6_final.odb`` also wrote the partition's views.
-Top figures come from run coua_sdi-08, the top's clock stage on the views
-that the partition's clock stage wrote before it was routed. There the top
-met setup at the slow corner with +0.054 ns and hold with +0.159 ns (slow)
-and +0.030 ns (fast), with estimated parasitics. The top has not been built
-on the routed views yet. The design is not signed off, and
-its open items are listed in section 5.6.
+was read from. Partition figures come from run sdi_port-07, whose final
+database ``build/sdi_port/6_final.odb`` passed the partition's whole
+sign-off and wrote the partition's views. Top figures come from the routed
+final database of run coua_sdi-10 (``build/coua_sdi/6_final.odb``), read
+through OpenDB, and from the first whole sign-off of the top on it. That
+sign-off failed, so the design is not signed off, and its open items are
+listed in section 5.6.
 
-The placement of the partitions and of the library SRAMs in run coua_sdi-08
-is given below. The outline is 5002.56 x 1199.94 um, and each partition is
-1010 x 1150 um.
+The placement of the partitions and of the library SRAMs in the final
+database is given below. The outline is 5082.24 x 1199.94 um, and each
+partition is 1010 x 1150 um.
 
-.. table:: Placement in the top (run coua_sdi-08)
+.. table:: Placement in the top (run coua_sdi-10)
 
    ================================== ============ =========== ================ ==================
    Instance                           Cell         Orientation Origin (um)      Extent in x (um)
    ================================== ============ =========== ================ ==================
    ``u_port0``                        ``sdi_port`` R0          20.16, 29.82     20.16 to 1030.16
    ``u_port1``                        ``sdi_port`` R0          1050.72, 29.82   1050.72 to 2060.72
-   hub region                                                  2060.72, 29.82   2060.72 to 2941.44
-   ``u_port2``                        ``sdi_port`` R0          2941.44, 29.82   2941.44 to 3951.44
-   ``u_port3``                        ``sdi_port`` R0          3972.00, 29.82   3972.00 to 4982.00
-   ``u_hub.u_library.u_bank0.u_sram`` 1P 256x64    MX          2109.12, 882.00  2109.12 to 2893.60
-   ``u_hub.u_library.u_bank1.u_sram`` 1P 256x64    R0          2109.12, 1060.92 2109.12 to 2893.60
+   hub region                                                  2060.72, 29.82   2060.72 to 3021.12
+   ``u_port2``                        ``sdi_port`` R0          3021.12, 29.82   3021.12 to 4031.12
+   ``u_port3``                        ``sdi_port`` R0          4051.68, 29.82   4051.68 to 5061.68
+   ``u_hub.u_library.u_bank0.u_sram`` 1P 256x64    MX          2148.96, 882.00  2148.96 to 2933.44
+   ``u_hub.u_library.u_bank1.u_sram`` 1P 256x64    R0          2148.96, 1060.92 2148.96 to 2933.44
    ================================== ============ =========== ================ ==================
 
-The south channel below the partitions is 29.82 um high and the north
-channel 20.12 um. The channels between ``u_port0`` and ``u_port1`` and
-between ``u_port2`` and ``u_port3`` are 20.56 um wide, and the margins are
-20.16 um (west) and 20.56 um (east). The library SRAMs are the kit's
+The hub region is 960.40 um wide. The library SRAMs face each other across
+a pin channel of 60.14 um, and the gaps between them and the partitions are
+88.24 um (west) and 87.68 um (east), for the link bundles and the hub wires
+that pass the SRAMs. The south channel below the partitions is 29.82 um high
+and the north channel 20.12 um. The channels between ``u_port0`` and
+``u_port1`` and between ``u_port2`` and ``u_port3`` are 20.56 um wide, and
+the margins are 20.16 um (west) and 20.56 um (east). The margins and the
+channels between partitions hold rows of their own for the port buffers and
+the antenna diodes. The library SRAMs are the kit's
 ``RM_IHPSG13_1P_256x64_c2_bm_bist``.
 
 2 Bus plan
@@ -102,51 +106,56 @@ Metal5 every 1.68 um.
 
 Each crossing bit is buffered inside the partition, in the column east of
 the SRAM stack that joins the partition's bands, or at the edge. The
-repeaters of the final database of run sdi_port-05 are listed below.
+repeaters of the final database of run sdi_port-07 are listed below.
 
 .. table:: Repeaters on the crossing buses (``build/sdi_port/6_final.odb``)
 
-   ====================== ===== ======================== ==============================================
-   Repeater               Count Cell                     Place
-   ====================== ===== ======================== ==============================================
-   ``xb_in`` input buffer 168   ``sg13g2_buf_2``         Column at the pin's height, x 681.60 to 747.36
-                                                         um. The bits at the pin channel's height stand
-                                                         at the channel's east end
-   Expansion station      168   ``sg13g2_sdfrbpq_1``     x 894.72 to 989.76 um, y 7.56 to 309.96 um
-   ``xb_out`` buffer      168   ``sg13g2_buf_2``         East edge, x 983.04 to 1004.16 um
-   Feedthrough buffer     100   ``sg13g2_buf_4``         Column at the west pin's height, x 710.40 to
-                                                         736.32 um, one a bit
-   ``lk_*`` input buffer  324   ``sg13g2_buf_2``         At the pin, x 3.36 to 26.88 um (west) and
-                                                         979.68 to 1004.16 um (east)
-   ``lk_*`` output buffer 324   ``sg13g2_buf_2``         At the pin, behind the gate that drives the
-                                                         unused side low
-   Hold delay cell        13    ``sg13g2_dlygate4sd3_1`` Four on ``xb_in`` bits 13, 29, 30 and 114 in
-                                                         the pin channel (x 355 to 367 um), nine on
-                                                         ``lk_w_*_i`` at the pins
-   Mouth repeater         92    ``sg13g2_buf_4`` (88),   East mouth of the pin channel, x 699.36 to
-                                ``sg13g2_buf_8`` (4)     768.96 um, y 124.74 to 196.56 um
-   ====================== ===== ======================== ==============================================
+   ====================== ===== ========================= ==============================================
+   Repeater               Count Cell                      Place
+   ====================== ===== ========================= ==============================================
+   ``xb_in`` input buffer 168   ``sg13g2_buf_2``          Column at the pin's height, x 681.60 to 747.36
+                                                          um. The bits at the pin channel's height stand
+                                                          at the channel's east end
+   Expansion station      168   ``sg13g2_sdfrbpq_1``      x 894.72 to 989.76 um, y 7.56 to 309.96 um
+   ``xb_out`` buffer      168   ``sg13g2_buf_2``          East edge, x 983.04 to 1004.16 um
+   Feedthrough buffer     100   ``sg13g2_buf_4``          Column at the west pin's height, x 710.40 to
+                                                          736.32 um, one a bit
+   ``lk_*`` input buffer  324   ``sg13g2_buf_2``          At the pin, x 3.36 to 26.88 um (west) and
+                                                          979.68 to 1004.16 um (east)
+   ``lk_*`` output buffer 324   ``sg13g2_buf_2``          At the pin, behind the gate that drives the
+                                                          unused side low
+   Hold delay cell        13    ``sg13g2_dlygate4sd3_1``  In front of the input buffer, four on ``xb_in``
+                                                          bits 13, 29, 30 and 114 in the pin channel (x
+                                                          355 to 367 um), nine on ``lk_w_*_i`` at the pins
+   Mouth repeater         92    ``sg13g2_buf_4`` (75),    East mouth of the pin channel, x 699.36 to
+                                ``sg13g2_buf_8`` (16),    801.12 um, y 105.84 to 196.56 um
+                                ``sg13g2_buf_16`` (1)
+   ====================== ===== ========================= ==============================================
 
 The mouth repeaters serve the nets between the receive FIFOs' pin channel
-and the north band (``flow/sdi_port/channel.tcl``). They carry no crossing
-bus, but the 39 side bits at the channel's height leave the channel through
-the same mouth. The hold delay cells on ``xb_in`` are a weakness. Hold
-repair placed them in the middle of the pin channel, so those four nets
-leave their straight Metal5 track, and ``xb_in[13]`` is the partition's
-worst input for setup (section 4.3).
+and the north band (``flow/sdi_port/channel.tcl``). They carry no
+crossing bus, but the 39 side bits at the channel's height leave the channel
+through the same mouth. The ECO round of run sdi_port-07 upsized 13 of
+them, among 34 buffers in all, and put 34 ``sg13g2_buf_8`` beside
+single-size gates and scan flops (x 17 to 758 um, y 163 to 707 um), most of
+which drive a long wire to a mouth repeater. That round cleared the
+partition's slew misses. The hold delay cells on ``xb_in`` are a weakness.
+Hold repair placed them in the middle of the pin channel, so those four
+nets leave their straight Metal5 track, and ``xb_in[13]`` is the
+partition's worst input for setup (section 4.3).
 
 The routed length of the pin nets is given below by layer. A pin net runs
 from the pin to its first or last cell, which for a west pin is the
 crossing of the stack. The lengths were summed from the database's wires,
-and the same sum over every net of the partition gives the wire length of
-each layer that sign-off reports.
+and the same sum over every net of the partition gives the wire length that
+sign-off reports (1,946,916 um).
 
 .. table:: Routed length of the side pin nets (``build/sdi_port/6_final.odb``)
 
    ========== ==== =========== ============== =================
    Pins       Nets Length (um) On Metal5 (um) Mostly elsewhere
    ========== ==== =========== ============== =================
-   ``xb_in``  168  122,959     106,887 (87%)  Metal3, 13,160 um
+   ``xb_in``  168  122,962     106,888 (87%)  Metal3, 13,159 um
    ``ft_w_i`` 66   48,819      38,739 (79%)   Metal3, 9,039 um
    ``ft_w_o`` 34   24,806      23,785 (96%)   Metal3, 625 um
    ``ft_e_o`` 66   19,798      4,840 (24%)    Metal3, 14,337 um
@@ -165,20 +174,45 @@ its east edge as ``xb_out[167:0]``. Each partition holds one station
 (``sdi_xb_station``, 168 flip-flops without a reset) and the hub holds
 none, so the bus has exactly four register stages from pin to pin. The
 count is held by a temporal assertion in the testbench and checked on the
-placed netlists by ``scripts/count_xb_stages.py``. The station flops are
-scan flops on the partition's chains.
+final netlists of both levels by ``scripts/count_xb_stages.py``, which
+passes on all 168 bits. The station flops are scan flops on the partition's
+chains.
 
-In the top of run coua_sdi-08 each bit passes the cells and wires below.
+In the final database each bit passes the cells and wires below.
 
-#. A ``sg13g2_buf_2`` port buffer in the west margin drives ``u_port0``.
-#. A straight wire crosses the 20.56 um channel to ``u_port1``, with no cell.
-#. A straight wire crosses the 880.72 um hub region to ``u_port2``, with no
-   repeater, below the library SRAMs, which start at y 882.00 um.
-#. A straight wire crosses the second channel to ``u_port3``.
-#. A ``sg13g2_buf_2`` port buffer in the east margin drives the east pin.
+#. A ``sg13g2_buf_2`` port buffer in the west margin (x 0.5 to 7.2 um)
+   drives ``u_port0``. Bit 13, the partition's worst input for setup
+   (section 4.3), has a ``sg13g2_buf_8``.
+#. A wire of about 23 um crosses the channel to ``u_port1``, with no cell.
+#. A wire of about 964 um crosses the hub region to ``u_port2`` on Metal5,
+   with no repeater, below the library SRAMs, which start at y 882.00 um.
+#. A wire of about 23 um crosses the second channel to ``u_port3``.
+#. A ``sg13g2_buf_2`` port buffer in the east margin (x 5072.6 to
+   5079.4 um) drives the east pin.
 
-The top is not routed yet. Its wires are planned on Metal5, the pins'
-layer, and the wire across the hub is not proven by a detailed route.
+Every partition input on the way has an antenna diode in front of its pin
+(section 2.6). The routed wires of the bus in the top are given below by
+layer.
+
+.. table:: Top wires of the expansion bus (``build/coua_sdi/6_final.odb``)
+
+   =================================== ==== =========== =============== ================
+   Stretch                             Nets Length (um) On Metal5 (um)  Mostly elsewhere
+   =================================== ==== =========== =============== ================
+   West pins to ``u_port0``            168  4,992       1,295 (26%)     Metal3, 2,310 um
+   Channel, ``u_port0`` to ``u_port1`` 168  3,917       3,644 (93%)     Metal4, 206 um
+   Hub, ``u_port1`` to ``u_port2``     168  161,879     161,608 (99.8%) Metal4, 181 um
+   Channel, ``u_port2`` to ``u_port3`` 168  3,851       3,603 (94%)     Metal4, 167 um
+   ``u_port3`` to the east pins        168  5,075       1,171 (23%)     Metal3, 2,479 um
+   =================================== ==== =========== =============== ================
+
+The wire across the hub is driven by the partition's ``xb_out`` buffer
+alone. At the slow corner, timed with the partition's slow view and the
+final database's slow SPEF, it adds 0.12 ns and arrives with a slew of
+about 1.05 ns at the ``u_port2`` pin (``xb_out[20]`` to ``xb_in[20]``).
+The partition's timing view has scalar arcs and no slew limit on its
+inputs, so that slew reaches the partition's own input buffer only in flat
+timing (section 4.4).
 
 2.4 Hub link
 ------------
@@ -190,38 +224,53 @@ in the interface specification. Every field is registered at every hop.
 Each input has a ``sg13g2_buf_2`` at its pin, and each output passes a gate
 selected by ``port_id`` that drives the unused side low before its
 ``sg13g2_buf_2`` at the pin. One set of link node registers serves both
-edges. In the final database of run sdi_port-05 they are spread over the
-north band, from x 4 to 980 um and from y 529 to 1040 um, so a link bit may
-cross the whole width of the partition between its pin and its register.
-This is why the side inputs and outputs use most of their 2.534 ns inside
-(section 4.3).
+edges. In the partition's final database they are spread over the north
+band, from x 4 to 980 um and from y 529 to 1040 um, so a link bit may cross
+the whole width of the partition between its pin and its register. This is
+why the side inputs and outputs use most of their 2.534 ns inside (section
+4.3).
 
-The connections in the top of run coua_sdi-08 are listed below. A tie is a
-tie cell of the top that holds an unused input low.
+The connections in the final database are listed below with their routed
+length. An eastward channel net joins ``lk_e_*_o`` of one partition to
+``lk_w_*_i`` of the next, and a westward one ``lk_w_*_o`` to ``lk_e_*_i``.
+A tie is a tie cell of the top that holds an unused input low, and an open
+output has no net.
 
-.. table:: Hub link connections (``build/coua_sdi/4_clock.odb``, run coua_sdi-08)
+.. table:: Hub link connections (``build/coua_sdi/6_final.odb``)
 
-   ==================================== ==================================== ==================================
-   Edges                                Inputs                               Outputs
-   ==================================== ==================================== ==================================
-   ``u_port0`` west                     tied low                             open
-   ``u_port0`` east to ``u_port1`` west straight wires across the channel,   straight wires across the channel,
-                                        no cell                              no cell
-   ``u_port1`` east                     ``lk_e_dn_i`` from the hub's link    ``lk_e_up_o`` into the hub's
-                                        registers, 87 by wire, bit 89        registers by wire. ``lk_e_dn_o``
-                                        through an inverter, bits 85 and 86  open
-                                        from ties. ``lk_e_up_i`` tied low
-   ``u_port2`` west                     ``lk_w_dn_i`` as at ``u_port1``, two ``lk_w_up_o`` into the hub's
-                                        bits through a ``sg13g2_buf_1``.     registers by wire. ``lk_w_dn_o``
-                                        ``lk_w_up_i`` tied low               open
-   ``u_port2`` east to ``u_port3`` west straight wires across the channel,   straight wires across the channel,
-                                        no cell                              no cell
-   ``u_port3`` east                     tied low                             open
-   ==================================== ==================================== ==================================
+   ======================== ===== ================================== =========== ==========================
+   Nets                     Bits  Cells                              Length (um) Layers
+   ======================== ===== ================================== =========== ==========================
+   ``u_port0`` west inputs  162   tie                                1,293
+   ``u_port0`` west outputs 162   open
+   Channels, eastward       2x162 none                               7,252       Metal5 48%, Metal3 47%
+   Channels, westward       2x162 none                               7,708       Metal3 72%, Metal5 18%
+   ``u_port1/lk_e_dn_i``    90    87 by wire from the hub's link     19,561      Metal4 35%, Metal3 31%,
+                                  registers, bit 89 through an                   Metal5 17%, Metal2 17%
+                                  inverter, bits 85 and 86 tied
+   ``u_port1/lk_e_up_o``    72    by wire into the hub's link        10,583      Metal4 45%, Metal3 25%,
+                                  registers                                      Metal5 23%
+   ``u_port1/lk_e_up_i``    72    tie                                839
+   ``u_port1/lk_e_dn_o``    90    open
+   ``u_port2/lk_w_dn_i``    90    85 by wire from the hub's link     17,067      Metal3 43%, Metal5 40%,
+                                  registers, bits 87 and 88 through              Metal2 9%, Metal4 8%
+                                  a ``sg13g2_buf_1``, bit 89 through
+                                  an inverter, bits 85 and 86 tied
+   ``u_port2/lk_w_up_o``    72    by wire into the hub's link        12,163      Metal3 36%, Metal4 35%,
+                                  registers                                      Metal2 17%, Metal5 12%
+   ``u_port2/lk_w_up_i``    72    tie                                658
+   ``u_port2/lk_w_dn_o``    90    open
+   ``u_port3`` east inputs  162   tie                                1,750
+   ``u_port3`` east outputs 162   open
+   ======================== ===== ================================== =========== ==========================
 
 Bits 85 and 86 of the down bundle (``ecr_count``) are constant in this
 netlist. Bit 89 (``sb_reset``) carries the video reset to the partitions
-(section 5.2).
+(section 5.2). A link net between the hub and a near partition averages
+147 to 222 um, against 22 to 24 um across a channel. The down bundles enter
+``u_port1`` and ``u_port2`` beside the lower library bank (y 921 to 1071 um
+in the top) and reach the hub's logic through the gaps beside the SRAMs
+(section 1).
 
 2.5 Feedthroughs
 ----------------
@@ -235,34 +284,65 @@ pins to the hub, and the AHB responses back. In ``u_port2`` and
 ``u_port3`` they carry the audio stream from the hub to the east pins, and
 ``aud_ready`` back.
 
-The connections in the top of run coua_sdi-08 are listed below.
+The connections in the final database are listed below.
 
-.. table:: Feedthrough connections (run coua_sdi-08)
+.. table:: Feedthrough connections (``build/coua_sdi/6_final.odb``)
 
    =========== ============================================= ============================================
    Partition   West to east, 66 bits                         East to west, 34 bits
    =========== ============================================= ============================================
-   ``u_port0`` From the ``ahb_*`` and ``house_*`` west pins  From ``u_port1`` by wire, then through a
-               through a ``sg13g2_buf_2`` each in the west   ``sg13g2_buf_2`` each to ``ahb_hrdata``,
-               margin, then by wire to ``u_port1``           ``ahb_hreadyout`` and ``ahb_hresp``
-   ``u_port1`` Into the hub's AHB slave and strobe capture   From the hub by wire, ``ahb_hreadyout``
-               with no repeater, 48 bits into registers and  through an inverter
-               the rest into logic. The 11 bits of
+   ``u_port0`` From the ``ahb_*`` and ``house_*`` west pins  From ``u_port1`` by wire (833 um for the 34
+               through a ``sg13g2_buf_2`` each in the west   bits), then through a ``sg13g2_buf_2``
+               margin (1,936 um), then by wire to            each to ``ahb_hrdata``, ``ahb_hreadyout``
+               ``u_port1`` (1,527 um, 94% on Metal5)         and ``ahb_hresp`` (924 um)
+   ``u_port1`` Into the hub's AHB slave and strobe capture   From the hub by wire (4,797 um),
+               with no repeater (2,907 um), bits 45 and 51   ``ahb_hreadyout`` (bit 32) through an
+               through an inverter. The 11 bits of           inverter
                ``ahb_haddr[1:0]``, ``ahb_htrans[0]``,
                ``ahb_hburst``, ``ahb_hprot`` and
                ``ahb_hmastlock`` have no load
-   ``u_port2`` From the hub's audio stream registers through Bit 32 (``aud_ready``) into one gate of the
-               a ``sg13g2_buf_2`` each, then by wire to      hub, the other bits unused
-               ``u_port3``
+   ``u_port2`` From the hub's audio stream registers, 42 by  Bit 32 (``aud_ready``) into the hub (26 um),
+               wire, 21 through a ``sg13g2_buf_2`` and 3     the other bits unused
+               through a ``sg13g2_buf_4`` at x 2983 to 3014
+               um (4,902 um, 64% on Metal3), then by wire to
+               ``u_port3`` (1,508 um)
    ``u_port3`` Through a ``sg13g2_buf_2`` each in the east   Bit 32 from the ``aud_ready`` pin through a
                margin to ``aud_data``, ``aud_valid`` and     ``sg13g2_buf_2``, the other 33 bits tied low
-               ``aud_last``
+               ``aud_last`` (1,957 um)
    =========== ============================================= ============================================
 
 The top's pins of these signals stand at the height of the feedthrough bit
 that they face. The AHB-Lite pins and the house strobes therefore lie on
 the west edge and the audio stream on the east edge, all on Metal5
-(section 3).
+(section 3). The three ``sg13g2_buf_4`` drive ``aud_data`` bits 10, 15 and
+50, the three outputs that miss setup at sign-off (section 5.6).
+
+2.6 Antenna diodes at the partitions
+------------------------------------
+
+The partition's abstract carries no antenna figures, so the top cannot see
+a long wire into a partition input as a risk. The global route stage
+therefore puts a ``sg13g2_antennanp`` in front of every partition input and
+beside every gate that a partition drives, tied inputs aside, and antenna
+repair then adds diodes where a ratio needs them. The diodes of the final
+database are counted below.
+
+.. table:: Antenna diodes in the top (``build/coua_sdi/6_final.odb``)
+
+   ======================================================== =====
+   Diodes                                                   Count
+   ======================================================== =====
+   Placed by rule at the partitions (``partition_diode_*``) 3,091
+   Added by antenna repair (``ANTENNA_*``)                  88
+   All                                                      3,179
+   ======================================================== =====
+
+A net into a partition carries one diode in front of the partition's pin,
+and a net from a partition to the hub or a port buffer one beside each gate
+that it drives. The 392 nets that run west across a channel carry two,
+because the rule takes the diode that it placed for the western
+partition's input for a gate driven by the eastern partition. The second
+diode serves no input and is a weakness of the rule.
 
 3 Pin order
 ===========
@@ -276,28 +356,29 @@ followed by the supply pins.
    ========================= ======================================== ===========
    File                      Source                                   Run
    ========================= ======================================== ===========
-   ``doc/pins_sdi_port.rst`` ``build/sdi_port/abstract/sdi_port.lef`` sdi_port-05
-   ``doc/pins_coua_sdi.rst`` ``build/coua_sdi/4_clock.odb``           coua_sdi-08
+   ``doc/pins_sdi_port.rst`` ``build/sdi_port/abstract/sdi_port.lef`` sdi_port-07
+   ``doc/pins_coua_sdi.rst`` ``build/coua_sdi/6_final.odb``           coua_sdi-10
    ========================= ======================================== ===========
 
 Both are written by ``scripts/pin_order.py`` under ``openroad -python``,
 which reads the LEF as text and the top's database through OpenDB. The
 script stops on a pin that is not on the outline, on a pin with more than
 one shape and on a pin that belongs to no bus group. With ``--check`` it
-compares a file with its source and fails on any difference. It was seen
-to fail on a copy of the partition's table in which the position of
-``xb_in[0]`` was changed from 5.88 to 7.14 um, and on a LEF whose
-``xb_in[0]`` had been moved 40 um inside the outline::
+compares a file with its source and fails on any difference. It failed on
+the top's table of run coua_sdi-08 read against the final database, and on
+a LEF whose ``xb_in[0]`` had been moved 40 um inside the outline::
 
-   PINS FAIL build/docs2/pins/stale.rst differs from its source
+   PINS FAIL doc/pins_coua_sdi.rst differs from its source
    pin_order: xb_in[0] at (40.0, 5.78, 41.0, 5.98) is not on the outline
 
-The partition's pins are placed by its floorplan stage and are not moved
-later, and the LEF of every later stage holds the same pins. A top pin faces
-the partition pin that it joins, on the same edge and layer, at the
-partition's position plus the partition's origin (section 1). The top's
-table must therefore be written again whenever the top's floorplan moves a
-partition.
+Both tables pass ``--check`` against their sources. The partition's pins
+are placed by its floorplan stage and are not moved later, and the LEF of
+every later stage holds the same pins. A top pin faces the partition pin
+that it joins, on the same edge and layer, at the partition's position plus
+the partition's origin (section 1). The top's table must therefore be
+written again whenever the top's floorplan moves a partition. The 960-um
+hub region moved ``u_port2``, ``u_port3`` and their pins 80 um east of the
+positions of run coua_sdi-08, and the pins in front of the hub 40 um.
 
 On the partition the south pins stand in front of the column east of the
 stack, from x 731.04 to 980.64 um. The strap, the test pins and the clock
@@ -306,8 +387,8 @@ edge repeats the I/O ring's order for the crosspoint. ``io_rx_data[i]``
 and ``xp_rx_data[i]`` share an x position, as do ``io_tx_data[i]`` and
 ``xp_tx_data[i]``. On the top, the pins that join no single partition pin
 (the clocks, resets, test mode, scan enable and the hub's scan chains)
-stand on the south edge in front of the hub, from x 2470.08 to
-2532.48 um.
+stand on the south edge in front of the hub, from x 2509.92 to
+2572.32 um.
 
 4 Partition budgets
 ===================
@@ -354,10 +435,10 @@ Every port delay counts from the mean clock arrival at the partition's
 registers. ``at_mean_arrival``, one of the sign-off command's SDC
 procedures, takes the register clock pin nearest the mean latency of all
 registers, with the SRAMs and clock gates left out. At the sign-off of run
-sdi_port-05 that mean lies 1.882 ns behind the clock pin at the slow
+sdi_port-07 that mean lies 1.882 ns behind the clock pin at the slow
 corner, 1.177 ns at the typical and 0.793 ns at the fast corner. The 487
-port registers lie within 0.47 ns of it at the slow corner, where the limit
-is 0.5 ns.
+port registers lie within 0.456 ns of it at the slow corner, where the
+limit is 0.5 ns.
 
 A registered path between two partitions has the period less the setup
 uncertainty between their mean arrivals, 6.734 - 0.20 = 6.534 ns. Each side
@@ -391,40 +472,40 @@ partition's mean clock arrival, after 0.05 ns of hold uncertainty.
 4.3 Measured against the budgets
 --------------------------------
 
-The worst slack of each port group at the sign-off of run sdi_port-05 is
-given below. It is read from the sign-off timer's endpoint list in function
-mode, with setup at the slow corner and maximum RC and hold at the fast
-corner and minimum RC. A positive slack meets the budget.
+The worst slack of each port group at the partition's sign-off (run
+sdi_port-07) is given below. It is read from the sign-off timer's endpoint
+list in function mode, with setup at the slow corner and maximum RC and
+hold at the fast corner and minimum RC. A positive slack meets the budget.
 
-.. table:: Port slack at sign-off (run sdi_port-05)
+.. table:: Port slack at sign-off (run sdi_port-07)
 
    ======================== ================ =============== =====================================
    Ports                    Setup, slow (ns) Hold, fast (ns) Worst setup path
    ======================== ================ =============== =====================================
-   ``io_rx_data``           +2.207           +0.244          to ``u_rx_descramble.line_bits[18]``
+   ``io_rx_data``           +2.208           +0.243          to ``u_rx_descramble.line_bits[18]``
    ``io_tx_data``           +2.637           +0.131          from ``u_tx_scramble.io_tx_data[19]``
    ``xp_tx_data``           +1.186           +0.241          to ``u_tx_insert.xp_word[16]``
-   ``xp_rx_data``           +0.698           +0.333          from ``u_rx_align.xp_rx_data[8]``
-   ``xb_in``                +0.069           +0.090          ``xb_in[13]`` to its station flop
-   ``xb_out``               +1.772           +0.123          from ``u_xb_station.xb_out[106]``
-   ``lk_w_up_i``            +0.608           +0.076          to ``u_link_node.far_ext_valid_q``
+   ``xp_rx_data``           +0.702           +0.334          from ``u_rx_align.xp_rx_data[8]``
+   ``xb_in``                +0.100           +0.090          ``xb_in[13]`` to its station flop
+   ``xb_out``               +1.773           +0.123          from ``u_xb_station.xb_out[106]``
+   ``lk_w_up_i``            +0.605           +0.075          to ``u_link_node.far_ext_valid_q``
    ``lk_w_dn_i``            +0.973           +0.084          to ``u_link_node.req_data_q[18]``
-   ``lk_e_up_i``            +0.340           +0.095          to ``u_link_node.far_rsp_valid_q``
-   ``lk_e_dn_i``            +0.095           +0.087          to ``u_link_node.req_own_q``
-   ``lk_w_up_o``            +0.488           +0.239          from ``u_link_node.up_rsp_data[31]``
-   ``lk_w_dn_o``            +0.416           +0.268          from ``u_link_node.req_data_q[11]``
-   ``lk_e_up_o``            +0.600           +0.197          from ``u_link_node.up_ext_data[15]``
-   ``lk_e_dn_o``            +0.579           +0.297          from ``u_link_node.ins_data_q[10]``
-   ``ft_w_i`` to ``ft_e_o`` +0.114           +0.055          ``ft_w_i[50]``, 0.686 ns pin to pin
-   ``ft_e_i`` to ``ft_w_o`` +0.224           +0.049          ``ft_e_i[9]``, 0.576 ns pin to pin
-   ``port_id``              +0.147                           ``port_id[1]`` to ``lk_w_up_o[41]``
-   ``scan_in``              +1.409           +0.239          to a read data register's scan input
-   ``scan_out``             +1.274           +0.338          from ``u_link_node.far_words[176]``
+   ``lk_e_up_i``            +0.240           +0.094          to ``u_link_node.far_rsp_valid_q``
+   ``lk_e_dn_i``            +0.107           +0.088          to ``u_link_node.req_own_q``
+   ``lk_w_up_o``            +0.486           +0.240          from ``u_link_node.up_rsp_data[31]``
+   ``lk_w_dn_o``            +0.417           +0.268          from ``u_link_node.req_data_q[11]``
+   ``lk_e_up_o``            +0.598           +0.197          from ``u_link_node.up_ext_data[15]``
+   ``lk_e_dn_o``            +0.577           +0.297          from ``u_link_node.ins_data_q[10]``
+   ``ft_w_i`` to ``ft_e_o`` +0.116           +0.053          ``ft_w_i[50]``, 0.684 ns pin to pin
+   ``ft_e_i`` to ``ft_w_o`` +0.223           +0.052          ``ft_e_i[9]``, 0.577 ns pin to pin
+   ``port_id``              +0.162                           ``port_id[1]`` to ``lk_w_up_o[41]``
+   ``scan_in``              +1.397           +0.187          to a read data register's scan input
+   ``scan_out``             +1.611           +0.331          from ``u_rx_check.event_line[0]``
    ======================== ================ =============== =====================================
 
-Every port group meets its budget, and the partition's setup miss at the
-slow corner (section 5.6) lies on internal paths. Note that ``xb_in`` and
-``lk_e_dn_i`` keep less than 0.1 ns of their 2.534 ns inside.
+Every port group meets its budget. The partition's worst setup path at
+sign-off is ``xb_in[13]`` (+0.100 ns), and ``lk_e_dn_i`` meets its
+2.534 ns inside by only 0.107 ns.
 
 4.4 What the top must keep
 --------------------------
@@ -453,6 +534,41 @@ each of them in its own timing and in flat timing.
                           arrival
    ====================== ==================================================================
 
+The top does not meet the clock condition. Its trunk clocks the partitions
+after the hub by design (section 5.1), which the inputs from the top's west
+pins need for setup, and that offset is charged to the partitions'
+outside budgets. Flat timing on the final netlists and SPEFs of both levels
+(``make coua_sdi-flat``) judges each partition instance against these
+budgets. The outside delay that each context uses at the slow corner in
+function mode is given below, against the partition's budget.
+
+.. table:: Partition contexts in flat timing, slow corner (``build/coua_sdi/flat``)
+
+   ==================================== ======== ======== ======== ======== ======
+   Figure (ns)                          u_port0  u_port1  u_port2  u_port3  Budget
+   ==================================== ======== ======== ======== ======== ======
+   Mean register arrival                3.375    3.517    3.541    3.297
+   ``xb_in`` outside                    4.286    0.879    1.283    1.265    4.0
+   ``xb_out`` outside                   2.280    2.493    2.642    3.741    4.0
+   ``lk_*`` inputs outside, worst       2.280    1.807    1.824    2.227    4.0
+   ``lk_*`` outputs outside, worst      1.970    2.662    2.719    2.227    4.0
+   ``io_rx_data`` outside               2.849    2.707    2.683    2.927    3.0
+   ``io_tx_data`` outside               2.809    2.951    2.976    2.731    3.0
+   ``xp_tx_data`` outside               3.849    3.707    3.682    3.927    4.0
+   ``xp_rx_data`` outside               3.830    3.972    3.996    3.752    4.0
+   ``ft_w_i`` to ``ft_e_o``, pin to pin 0.774    0.564    0.692    0.565    1.0
+   ``ft_e_i`` to ``ft_w_o``, pin to pin 0.668    0.726    0.398    0.386    1.0
+   ==================================== ======== ======== ======== ======== ======
+
+``u_port0`` uses 4.286 ns of its 4.0 ns on ``xb_in`` (worst ``xb_in[117]``),
+and every other context fits. The hold condition is not met either. The
+top's inputs have a minimum delay of zero from the hub's mean arrival, and
+the partitions are clocked later, so the top's own sign-off misses hold on
+``xb_in`` into ``u_port0`` by up to 0.024 ns at the fast corner (section
+5.6). At the fast corner the contexts' boundary hold is +0.268 ns
+(``u_port0`` and ``u_port1``), -0.005 ns (``u_port2``) and +0.138 ns
+(``u_port3``).
+
 5 Integration notes
 ===================
 
@@ -469,9 +585,9 @@ in function mode. They are listed below.
                  period   period
                  (ns)     (ns)
    ============= ======== ====== ================ ===========================
-   ``clk_video`` 6.734    40     south, x 2508.48 the hub and all four
+   ``clk_video`` 6.734    40     south, x 2548.32 the hub and all four
                                  um, Metal4       partitions
-   ``clk_ahb``   10.0     40     south, x 2503.68 the hub's AHB slave and its
+   ``clk_ahb``   10.0     40     south, x 2543.52 the hub's AHB slave and its
                                  um, Metal4       half of the bridge
    ============= ======== ====== ================ ===========================
 
@@ -482,39 +598,58 @@ hold every crossing between the clocks by ``set_max_delay
 -ignore_clock_latency`` of one video period and ``set_false_path -hold``,
 never by clock groups.
 
-The clock tree latency that the partition's views give is listed below,
-with the mean register arrival at the sign-off of run sdi_port-05. Both are
-counted from the partition's clock pin, and the views have no source
-latency.
+The clock tree latency that the partition's timing views give is listed
+below, with the mean register arrival at the partition's sign-off (run
+sdi_port-07). Both are counted from the partition's clock pin, and the
+views have no source latency.
 
-.. table:: Partition clock figures
+.. table:: Partition clock figures (``build/sdi_port/abstract/sdi_port_<corner>.lib``)
 
    ======= ========= ============== ============== =============
    Corner  Clock pin Min tree path, Max tree path, Mean register
            load (pF) rise / fall    rise / fall    arrival (ns)
                      (ns)           (ns)
    ======= ========= ============== ============== =============
-   slow    0.1939    0.361 / 0.366  1.981 / 2.015  1.882
-   typical 0.1976    0.248 / 0.252  1.347 / 1.384  1.177
-   fast    0.2022    0.184 / 0.187  0.996 / 1.014  0.793
+   slow    0.2119    0.380 / 0.383  2.063 / 2.092  1.882
+   typical 0.1985    0.247 / 0.251  1.347 / 1.379  1.177
+   fast    0.1860    0.172 / 0.175  0.947 / 0.966  0.793
    ======= ========= ============== ============== =============
 
 The minimum path is the early branch to the partition's three SRAMs, whose
 clock to output needs the clock ahead of the registers. The registers are
 reached through the longer paths. At sign-off the partition's clock skew
-is 0.64 ns, and the slew at its clock pins is at most 42.8 ps at the typical
-corner.
+is 0.642 ns, and the slew at its clock pins is at most 41.7 ps at the
+typical corner.
 
-The top's video clock (run coua_sdi-08) is a trunk in the south channel. A
-``sg13g2_buf_16`` at the ``clk_video`` pin feeds one branch for each
-partition, each in its own row, with a ``sg13g2_buf_16`` every 400 um at
-most. The branch to ``u_port0`` has 5 buffers over 1700 um, to ``u_port1``
-2 over 669 um, to ``u_port2`` 4 over 1222 um and to ``u_port3`` 6 over
-2252 um. The hub's registers have their own tree, and 26 ``sg13g2_buf_2``
-delay buffers balance the branches and the hub. The partition pins were
-reached at 1.54 to 1.63 ns and the hub's registers at 2.82 ns on average at
-the slow corner, with estimated parasitics. ``clk_ahb`` reaches its
-registers at 0.98 to 1.23 ns.
+The top's video clock is a trunk in the south channel. A ``sg13g2_buf_16``
+root at x 2548 um, behind two ``sg13g2_buf_2`` pads that the global route
+stage added, feeds one branch for each partition, each in its own row of
+the channel. The branch to ``u_port0`` has 5 ``sg13g2_buf_16`` from x 2200
+to 809 um, to ``u_port1`` 2 from x 2194 to 1839 um, to ``u_port2`` 4 from x
+2864 to 3810 um and to ``u_port3`` 6 from x 2930 to 4840 um. The hub's
+registers have their own tree, fed from the pin through 11 ``sg13g2_buf_2``
+delay pads, and 20 more pads between the root and the branches balance the
+branches. All 31 pads stand beside the pin. The clock stage balances each
+partition on its view's longest tree path (2.077 ns slow), so the
+partitions' registers stand after the hub's. The arrivals of the final
+database are given below.
+
+.. table:: Clock arrival in the top (run coua_sdi-10)
+
+   ==================================== ============== ============== ================================
+   Figure                               Slow (ns)      Fast (ns)      Source
+   ==================================== ============== ============== ================================
+   Partition clock pins                 1.615 to 1.859 0.682 to 0.778 the final SPEF, late arrival
+   Partition registers, mean            3.297 to 3.541 1.438 to 1.534 flat timing, each instance
+   Hub ``clk_video`` registers, mean    3.109          1.300          first whole sign-off of the top
+   Hub ``clk_ahb`` registers, mean      0.987          0.419          first whole sign-off of the top
+   ==================================== ============== ============== ================================
+
+The partitions' registers therefore stand 0.19 to 0.43 ns after the hub's
+at the slow corner. At sign-off the top's ``clk_video`` skew is 0.407 ns
+and its port registers lie within 0.221 ns of their mean. The slew at the
+clock pins of bank 0's read data registers reaches 189.3 ps at the typical
+corner, against a limit of 150 ps (section 5.6).
 
 5.2 Resets
 ----------
@@ -534,14 +669,17 @@ specification sets.
    ``rst_video_n`` asynchronous, active 16 ``clk_video`` and 4 in the hub, into
                    low                  ``clk_ahb`` cycles     ``clk_video`` and into
                                                                ``clk_ahb``
-   ``ahb_hresetn`` HRESETn, released    4 ``clk_ahb`` and 8    only into ``clk_video``, for
-                   with ``clk_ahb``     ``clk_video`` cycles   the bridge
+   ``ahb_hresetn`` HRESETn, asserted    4 ``clk_ahb`` and 8    only into ``clk_video``, for
+                   asynchronously,      ``clk_video`` cycles   the bridge
+                   released with
+                   ``clk_ahb``
    =============== ==================== ====================== ============================
 
-``ahb_hresetn`` resets the AHB slave directly and is timed in the AHB-Lite
-budget of 4.5 ns. ``rst_video_n`` has an input delay of zero and a bound of
-one video period to the first stages of its synchronizers. Test mode holds
-every internal reset inactive.
+``ahb_hresetn`` resets the AHB slave's registers directly and is timed in
+the AHB-Lite budget of 4.5 ns, for recovery and removal at those registers.
+``rst_video_n`` has an input delay of zero and a bound of one video period
+to the first stages of its synchronizers. Test mode holds every internal
+reset inactive.
 
 5.3 Test mode and scan
 ----------------------
@@ -550,25 +688,26 @@ every internal reset inactive.
 every clock gate open, and it may change only while the clocks are stopped
 or ``rst_video_n`` is low. In shift mode ``scan_en`` and ``test_mode`` are
 high and both clocks run at 40 ns. The design has 20 chains, and no chain
-mixes clocks. The chains are listed below with the lengths of the placement
-stage's netlists, as the project checks give them.
+mixes clocks. The chains are listed below with the lengths of the final
+netlists of both levels, as the project checks give them.
 
 .. table:: Scan chains
 
-   ======== ===================== ============== =========== ==================
-   Chains   Pins                  Clock          Flops a     Top pins
+   ======== ===================== ============== ============ ==================
+   Chains   Pins                  Clock          Flops a      Top pins
                                                  chain
-   ======== ===================== ============== =========== ==================
-   0 to 15  ``scan_in[4p+3:4p]``, ``clk_video``, 901, 901,   south, in front of
-            ``scan_out[4p+3:4p]`` port p         901 and 899 port p
-   16 to 18 ``scan_in[18:16]``,   ``clk_video``, 1241        south, in front of
-            ``scan_out[18:16]``   hub                        the hub
-   19       ``scan_in[19]``,      ``clk_ahb``,   93          south, in front of
-            ``scan_out[19]``      hub                        the hub
-   ======== ===================== ============== =========== ==================
+   ======== ===================== ============== ============ ==================
+   0 to 15  ``scan_in[4p+3:4p]``, ``clk_video``, 901, 901,    south, in front of
+            ``scan_out[4p+3:4p]`` port p         901 and 899  port p
+   16 to 18 ``scan_in[18:16]``,   ``clk_video``, 1270, 1270   south, in front of
+            ``scan_out[18:16]``   hub            and 1268     the hub
+   19       ``scan_in[19]``,      ``clk_ahb``,   93           south, in front of
+            ``scan_out[19]``      hub                         the hub
+   ======== ===================== ============== ============ ==================
 
-The scan shift simulation passes every chain of both levels. The top's scan
-pins have the I/O ring's budget of 2.7 ns, and the partition's have 3.0 ns.
+The scan shift simulation passes every chain of both final netlists. The
+top's scan pins have the I/O ring's budget of 2.7 ns, and the partition's
+have 3.0 ns.
 
 5.4 Power
 ---------
@@ -580,50 +719,68 @@ Inside the partition, Metal5 straps of 1.6 um over the SRAMs (VDD and VSS
 in turn every 21 um) join the SRAMs' Metal4 supply pins, and Metal1 rails
 feed the rows.
 
-The top carries its grid on TopMetal1 and TopMetal2. The parts below are
-those of ``flow/coua_sdi/pdn.tcl`` in run coua_sdi-08.
+The top carries its grid on TopMetal1 and TopMetal2. The parts of
+``flow/coua_sdi/pdn.tcl`` in the final database are listed below.
 
-.. table:: Top grid
+.. table:: Top grid (``build/coua_sdi/6_final.odb``)
 
-   =================== ========= =============================================================
-   Part                Layer     Shape
-   =================== ========= =============================================================
-   Main straps         TopMetal2 4.8 um lines running east and west, a VDD and VSS pair every
-                                 25.2 um from the south channel to the partitions' north edge,
-                                 96 lines
-   North pair          TopMetal2 4.8 um, with VDD centred 3 um above the partitions
-   Hub region          TopMetal1 4.0 um pairs on a 75.6 um pitch
-   Over the partitions TopMetal1 4.0 um stubs in the south and north channels on every other
-                                 pair of the partition's straps, 80 in all
-   Margins             TopMetal1 one 4.0 um pair in each
-   Library SRAMs       Metal5    1.6 um stripes over each bank, VDD and VSS in turn every 10
-                                 um, 12 a bank
-   =================== ========= =============================================================
+   ==================== ========= =============================================================
+   Part                 Layer     Shape
+   ==================== ========= =============================================================
+   Main straps          TopMetal2 4.8 um lines running east and west, a VDD and VSS pair every
+                                  25.2 um from the south channel to the partitions' north edge
+   North pair           TopMetal2 4.8 um, with VDD centred 3 um above the partitions
+   South edge           TopMetal2 a 2.4 um VSS line at y 10 um, in two pieces
+   Hub region           TopMetal1 4.0 um pairs on a 75.6 um pitch, 13 pairs
+   Over the partitions  TopMetal1 4.0 um stubs in the south and north channels on every other
+                                  pair of the partition's straps, 80 in all
+   Margins and channels TopMetal1 one 4.0 um pair in each margin and in each channel between
+                                  partitions, for the rows of port buffers and diodes
+   Library SRAMs        Metal5    1.6 um stripes over each bank, VDD and VSS in turn every 10
+                                  um, 12 a bank
+   ==================== ========= =============================================================
 
-The kit's wide-line spacing rule for TopMetal2 (TM2.bR) never applies,
-because the TopMetal2 lines stay below 5 um wide. The top's TopMetal2 lines join
-the partition's straps through vias where they cross them, and the top's
-TopMetal1 stubs continue ten straps of each net into the south and north
-channels. The top is fed only at its south edge, where its supply pins are
-the two lowest TopMetal2 pairs (listed in the top's pin order file).
-Because TopMetal2 runs east and west only, the current of a partition runs
-north on the partition's straps from their south ends.
+TopMetal2 holds 94 lines of 4.8 um and the two pieces of 2.4 um, so the
+kit's wide-line spacing rule for TopMetal2 (TM2.bR) never applies, and the
+project's own spacing check passes on the top's GDS. The top's TopMetal2
+lines join the partition's straps through vias where they cross them, and
+the top's TopMetal1 stubs continue ten straps of each net into the south
+and north channels. The top is fed only at its south edge, where its
+supply pins are the two lowest TopMetal2 pairs (listed in the top's pin
+order file). Because TopMetal2 runs east and west only, the current of a
+partition runs north on the partition's straps from their south ends.
 
 The static drop limit of 3% per rail is split into 2.0% inside a partition
-and 1.0% at the top, because the drops of the two levels add. The
-partition's analysis is fed at the south ends of its ten landing straps of
-each net (``signoff/sdi_port.toml``), and it reads 0.41% on VDD and 0.42%
-on VSS on the database of run sdi_port-05. The top's only figure is an
-estimate at placement of 0.18% on VDD and 0.20% on VSS for the hub alone
-(run coua_sdi-03), made before the grid changes of runs coua_sdi-06 and
-coua_sdi-08.
+and 1.0% at the top, because the drops of the two levels add. Each level's
+analysis is fed where the current enters it, the partition's at the south
+ends of its ten landing straps of each net (``signoff/sdi_port.toml``) and
+the top's at the 57 south ends of its TopMetal1 straps of each net. The
+drops of both sign-offs are given below.
+
+.. table:: Static drop at sign-off
+
+   ===== ============================== ============================== =========
+   Rail  Partition, run sdi_port-07     Top, final database            Sum
+   ===== ============================== ============================== =========
+   VDD   0.41% (4.87 mV) of 2.0%        0.64% (7.71 mV) of 1.0%        1.05%
+   VSS   0.42% (5.08 mV) of 2.0%        0.69% (8.23 mV) of 1.0%        1.11%
+   ===== ============================== ============================== =========
+
+Both levels together use about 1.1% of the 3% on either rail. The top's
+worst points lie in the hub's clock tree (x 2530 to 2590 um, y 873 to 877
+um), below the lower library bank. The top's sign-off puts its power at
+183.5 mW in the workload run, each partition counted with the 41.5 mW of its
+own sign-off.
 
 5.5 Corners and views
 ---------------------
 
-The corners of the partition's views and of sign-off are listed below.
-Timing has 5% early and late derates at every corner. Sign-off takes the
-slow corner with maximum RC and the fast corner with minimum RC.
+The corners of the views and of sign-off are listed below. Timing has 5%
+early and late derates at every corner. Sign-off takes the slow corner
+with maximum RC and the fast corner with minimum RC. The kit's extraction
+rules are nominal only, so maximum and minimum RC are the nominal
+capacitance times 1.12 and 0.88, at sign-off and in the flow's SPEFs of
+both levels.
 
 .. table:: Corners
 
@@ -635,87 +792,103 @@ slow corner with maximum RC and the fast corner with minimum RC.
    fast    ``fast_1p32V_m40C`` 1.32 V -40 C       hold
    ======= =================== ====== =========== =================
 
-The views are listed below with the make target that writes each. The top
-has no views yet.
+The views are listed below, each partition view with the make target that
+writes it. The top's files under ``build/coua_sdi/views`` are written by
+``make coua_sdi-views``, its SDCs as the timer holds them on the final
+layout, and its GDS by ``make coua_sdi-gds`` with the routed partition
+merged in. ``make views`` writes both levels' views and gathers the
+partition's with their constraints under ``build/handoff/sdi_port``.
 
 .. table:: Views delivered
 
-   ======= ============================================== =========================== =================================
-   View    Partition                                      Written by                  Top
-   ======= ============================================== =========================== =================================
-   GDS     ``build/sdi_port/6_final.gds``                 ``make sdi_port-gds``       none, the top is not routed
-   LEF     ``build/sdi_port/abstract/sdi_port.lef``       ``make sdi_port-abstract``  none
-   Liberty ``build/sdi_port/abstract/sdi_port_slow.lib``, ``make sdi_port-abstract``, none
-           ``sdi_port_typ.lib`` and                       one corner a session
-           ``sdi_port_fast.lib``
-   Netlist ``build/sdi_port/6_final.v``                   ``make sdi_port-eco``       ``build/coua_sdi/4_clock.v``,
-                                                                                      clocked and not routed
-   SPEF    ``build/sdi_port/6_final.spef`` (nominal       ``make sdi_port-eco`` and   none
-           RC) and                                        ``make sdi_port-abstract``
-           ``abstract/sdi_port_<corner>.spef``
-   SDC     ``constraints/sdi_port.func.sdc`` and          committed                   ``constraints/coua_sdi.func.sdc``
-           ``sdi_port.shift.sdc``                                                     and ``coua_sdi.shift.sdc``
-   ======= ============================================== =========================== =================================
+   ======= ====================================================== ===================================================
+   View    Partition                                              Top
+   ======= ====================================================== ===================================================
+   GDS     ``build/sdi_port/6_final.gds`` (``make sdi_port-gds``) ``build/coua_sdi/6_final.gds``
+   LEF     ``build/sdi_port/abstract/sdi_port.lef``               ``build/coua_sdi/views/coua_sdi.lef``
+           (``make sdi_port-abstract``)
+   Liberty ``build/sdi_port/abstract/sdi_port_<corner>.lib``      ``build/coua_sdi/views/coua_sdi_<corner>.lib``
+           (``make sdi_port-abstract``)
+   Netlist ``build/sdi_port/6_final.v`` (``make sdi_port-eco``)   ``build/coua_sdi/views/coua_sdi.v``
+   SPEF    ``build/sdi_port/6_final_<corner>.spef``               ``build/coua_sdi/views/coua_sdi_<corner>.spef``
+           (``make sdi_port-eco``)
+   SDC     ``constraints/sdi_port.func.sdc`` and                  ``build/coua_sdi/views/coua_sdi.func.sdc`` and
+           ``sdi_port.shift.sdc``, committed                      ``coua_sdi.shift.sdc``
+   ======= ====================================================== ===================================================
 
-The Liberty views are written from the final database with extracted
-parasitics, each in a session with only its own corner loaded. They leave
-the clock pin's driving cell out, since the timing model would count its
-delay into every arc and the top drives the pin itself. Both levels'
-constraints source ``/opt/signoff/sdc.tcl``, the sign-off command's SDC
-procedures, for ``at_mean_arrival``, and the integrator's timer must read
-it as well.
+Every Liberty view is written from its level's final database with that
+corner's SPEF, each in a session with only its own corner loaded. The
+partition's views leave the clock pin's driver out and the top's views
+every input driver, since the timing model would count a driver's delay
+into every arc. The top's views set the clocks' source latency to zero, so
+that the next level adds its own. The partition's views
+have scalar arcs, so a slow input slew at a partition pin shows only in
+flat timing. The committed constraints of both levels source
+``/opt/signoff/sdc.tcl``, the sign-off command's SDC procedures, for
+``at_mean_arrival``, and the integrator's timer must read it as well.
 
 5.6 Known limits
 ----------------
 
-The design is not signed off. The open items are listed below, each with
-its figure and the record or list that holds it.
+The partition is signed off (run sdi_port-07). The top is not, and the
+design is therefore not signed off. The first whole sign-off of the top on
+the final database of run coua_sdi-10 failed the checks below and passed
+the others, among them the testbench on RTL and on the final netlist,
+equivalence, placement, routing, the grid, drop and power. The open items
+are listed below, each with its figure and the record or list that holds
+it.
 
 .. table:: Open items
 
    =============================== ======================================================== =============================
    Item                            Figure                                                   Source
    =============================== ======================================================== =============================
-   Partition setup, slow corner    -0.767 ns on 34 of 7386 endpoints                        runs sdi_port-05
-                                   (``u_fifo_meta.rd_valid`` to ``u_link_node.dc_q[6]``). A and sdi_port-06
-                                   timing round on the extracted database reached +0.157 ns
-                                   in a trial on the flow's extraction, without sign-off
-   Partition slew, slow corner     37 pins over at sign-off, worst ``mouth_8/A`` at 3.786   runs sdi_port-05
-                                   ns against 2.507 ns, and 26 pins after the trial         and sdi_port-06
-   Partition mutants               25 of 30 caught (83.3% against at least 85%)             ``signoff/pending``
-   Sign-off record                 no row for the partition yet                             ``signoff/pending``
-   Four-state simulation, placed   ``scan_out`` bits 2, 3, 6, 7, 10, 11, 14, 15, 17 and 18  ``signoff/pending``
-                                   unknown in function mode, since those chains end on
-                                   registers without a reset
-   Flat timing                     not run with extracted parasitics. On the clocked        ``signoff/pending``,
-                                   netlists without parasitics, setup is +0.437 ns and hold run coua_sdi-08
-                                   -0.647 ns, at the library SRAMs' write data
-   Top routing                     a global route overflow of 245 beside the lower library  run coua_sdi-08
-                                   bank and no detailed route, so no DRC, LVS, SPEF or drop
-                                   figures
-   Top views                       no GDS, LEF, Liberty or SPEF, and no make stage writes   ``flow/coua_sdi/coua_sdi.mk``
-                                   the top's routed database that ``make coua_sdi-eco``
-                                   reads
-   Top clock balance               the top takes the partition's insertion as the mean of   run coua_sdi-08,
-                                   the slow view's four tree path values (1.195 ns on the   section 5.1
-                                   views of run coua_sdi-08, 1.18 ns on the current views),
-                                   while sign-off puts the partition's registers at 1.882
+   Top setup, slow corner          ``aud_data[10]`` misses its output budget by 0.327 ns,   top sign-off, run coua_sdi-10
+                                   and ``aud_data[50]`` and ``aud_data[15]`` by 0.186 and
+                                   0.027 ns, 3 of 448 output endpoints. All three pass a
+                                   ``sg13g2_buf_4`` in front of ``u_port2`` (section 2.5)
+   Top hold, fast corner           -0.024 ns at ``xb_in[0]`` into ``u_port0``, 46 of 9775   top sign-off, run coua_sdi-10
+                                   endpoints (44 ``xb_in`` bits into ``u_port0`` and two
+                                   ``scan_in`` bits into ``u_port1``), in both modes
+   Top clock slew, typical corner  189.3 ps at the clock pin of                             top sign-off, run coua_sdi-10
+                                   ``u_hub.u_library.u_bank0.rd_data[28]``, 7 of 3901 pins
+                                   over the limit of 150 ps
+   Top slew, slow corner           4 library SRAM pins over, worst                          top sign-off, run coua_sdi-10
+                                   ``u_bank0.u_sram/A_DIN[46]`` at 0.609 ns against 0.595
                                    ns
-   Fast corner into the partitions the timer gives the partitions the slow corner's         run coua_sdi-08
-                                   internal latency in its fast reports, so hold on paths
-                                   into and out of them is judged against the wrong latency
-   Top clock pin slew and drop     not measured after the grid changes                      run coua_sdi-08
-   Bus count, final netlist        the count script reads 168 bits after one stage in the   project checks,
-                                   final partition but fails 163 of them on the antenna     section 11
-                                   diodes on their nets, and passes without them
-   Top floorplan                   the clocked top now in ``build/coua_sdi`` has a hub      project checks,
-                                   region of 960.40 um, against the 880.72 um of run        section 11
-                                   coua_sdi-08 on which section 1 and the top's pin order
-                                   rest
-   Partition drop row              ``signoff/pending`` still lists the partition's drop as  ``signoff/pending``,
-                                   not measured, against the 0.41% and 0.42% of section 5.4 README
+   Top antennas                    5 nets over the ratio of 200, worst ``slew_70_net11469`` top sign-off, run coua_sdi-10
+                                   on Metal3 at 292, all of them nets of the final slew
+                                   pass
+   Top DRC and LVS                 not judged, since the GDS that the run read did not      top sign-off, run coua_sdi-10
+                                   match the final database (10,797 shapes missing, 4,487
+                                   cells placed otherwise)
+   Top reset description           ``rtl`` and ``crossings`` failed on ``ahb_hresetn``,     top sign-off, commit 09ab854
+                                   which the design description called synchronous. The
+                                   description and the reset crossing were changed since,
+                                   and no whole run has judged them
+   Sign-off record                 no row for the top in ``runs/signoff.csv``               top sign-off
+   Flat timing                     on the final netlists and SPEFs, function mode setup     ``make coua_sdi-flat``,
+                                   -0.16 ns at ``u_hub.u_bridge.ack_rdata[29]`` (slow),     ``signoff/pending``
+                                   hold -0.005 ns at
+                                   ``u_port2/u_link_node.ins_data_q[6]`` (fast), and
+                                   ``u_port0`` using 4.286 ns of its 4.0 ns on ``xb_in``
+                                   (section 4.4). The pending row still gives the clocked
+                                   netlists' figures without parasitics
+   Four-state simulation           ``scan_out`` bits 2, 3, 6, 7, 10, 11 and 14 to 18        ``signoff/pending``
+                                   unknown in function mode on the final netlists, since
+                                   those chains end on registers without a reset. Every
+                                   control output is known after reset
+   Drop share                      the pending row still gives the top's share as not       ``signoff/pending``,
+                                   measured. Both levels now drop 1.05% (VDD) and 1.11%     section 5.4
+                                   (VSS) of 3%
+   Diodes on diodes                392 diodes beside the westward channel nets serve no     run coua_sdi-10, section 2.6
+                                   input
+   Partition timing views          scalar arcs and no input slew limit, so the 1.05-ns      section 2.3
+                                   slew at ``u_port2``'s ``xb_in`` pins is judged only in
+                                   flat timing
    =============================== ======================================================== =============================
 
-Note that the partition's routed views of run sdi_port-05 come from a
-database that fails setup at the slow corner, and that the top has not yet
-been placed or clocked on them.
+The top's final database may still take an ECO round. Such a round moves no
+partition, SRAM or pin, so sections 1 and 3 and the pin order files stay
+valid, while the cells, wires and timing figures of sections 2.3 to 2.6,
+4.4 and 5.1 must then be read again from its database.
