@@ -639,7 +639,7 @@ database are given below.
    ==================================== ============== ============== ================================
    Figure                               Slow (ns)      Fast (ns)      Source
    ==================================== ============== ============== ================================
-   Partition clock pins                 1.615 to 1.859 0.682 to 0.778 the final SPEF, late arrival
+   Partition clock pins                 1.615 to 1.859 0.682 to 0.778 final SPEFs, late arrival
    Partition registers, mean            3.297 to 3.541 1.438 to 1.534 flat timing, each instance
    Hub ``clk_video`` registers, mean    3.109          1.300          first whole sign-off of the top
    Hub ``clk_ahb`` registers, mean      0.987          0.419          first whole sign-off of the top
@@ -818,12 +818,12 @@ partition's with their constraints under ``build/handoff/sdi_port``.
 
 Every Liberty view is written from its level's final database with that
 corner's SPEF, each in a session with only its own corner loaded. The
-partition's views leave the clock pin's driver out and the top's views
+partition's views leave out the clock pin's driver and the top's views
 every input driver, since the timing model would count a driver's delay
 into every arc. The top's views set the clocks' source latency to zero, so
-that the next level adds its own. The partition's views
-have scalar arcs, so a slow input slew at a partition pin shows only in
-flat timing. The committed constraints of both levels source
+that the next level adds its own. The partition's views have scalar arcs,
+so a slow input slew at a partition pin shows only in flat timing. The
+committed constraints of both levels source
 ``/opt/signoff/sdc.tcl``, the sign-off command's SDC procedures, for
 ``at_mean_arrival``, and the integrator's timer must read it as well.
 
@@ -857,8 +857,8 @@ it.
                                    ``u_bank0.u_sram/A_DIN[46]`` at 0.609 ns against 0.595
                                    ns
    Top antennas                    5 nets over the ratio of 200, worst ``slew_70_net11469`` top sign-off, run coua_sdi-10
-                                   on Metal3 at 292, all of them nets of the final slew
-                                   pass
+                                   on Metal3 at 292, each into a ``sg13g2_buf_8`` of the
+                                   final slew pass
    Top DRC and LVS                 not judged, since the GDS that the run read did not      top sign-off, run coua_sdi-10
                                    match the final database (10,797 shapes missing, 4,487
                                    cells placed otherwise)
