@@ -224,9 +224,10 @@ in the interface specification. Every field is registered at every hop.
 Each input has a ``sg13g2_buf_2`` at its pin, and each output passes a gate
 selected by ``port_id`` that drives the unused side low before its
 ``sg13g2_buf_2`` at the pin. One set of link node registers serves both
-edges. In the partition's final database they are spread over the north
-band, from x 4 to 980 um and from y 529 to 1040 um, so a link bit may cross
-the whole width of the partition between its pin and its register. This is
+edges. In the partition's final database its 853 flip-flops are spread
+over the north band, from x 4 to 980 um and from y 514 to 1134 um, so a
+link bit may cross the whole width of the partition between its pin and
+its register. This is
 why the side inputs and outputs use most of their 2.534 ns inside (section
 4.3).
 
