@@ -291,7 +291,10 @@ def document(kind, source, run, width, height, rows, supplies, groups, partner_t
     number = 3
     for title_text, members in sections:
         out += heading(f"{number} {title_text}", "=")
-        what = title_text[0].lower() + title_text[1:]
+        # An initialism such as I/O or AHB-Lite keeps its capitals.
+        what = title_text
+        if title_text[1:2].islower():
+            what = title_text[0].lower() + title_text[1:]
         if not what.endswith("pins"):
             what += " pins"
         out += [f"The {what} are listed below in bit order.", ""]
