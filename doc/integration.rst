@@ -21,7 +21,7 @@ was read from. Partition figures come from run sdi_port-07, whose final
 database ``build/sdi_port/6_final.odb`` passed the partition's whole
 sign-off and wrote the partition's views. Top figures come from the routed
 final database of run coua_sdi-10 (``build/coua_sdi/6_final.odb``), read
-through OpenDB, and from the first whole sign-off of the top on it. That
+through OpenDB, and from the whole sign-off of the top on it. That
 sign-off failed, so the design is not signed off, and its open items are
 listed in section 5.6.
 
@@ -316,7 +316,8 @@ The top's pins of these signals stand at the height of the feedthrough bit
 that they face. The AHB-Lite pins and the house strobes therefore lie on
 the west edge and the audio stream on the east edge, all on Metal5
 (section 3). The three ``sg13g2_buf_4`` drive ``aud_data`` bits 10, 15 and
-50, the three outputs that miss setup at sign-off (section 5.6).
+50. ``aud_data[10]`` keeps the least output setup slack of the top at
+sign-off (+0.586 ns at the slow corner).
 
 2.6 Antenna diodes at the partitions
 ------------------------------------
@@ -564,11 +565,10 @@ function mode is given below, against the partition's budget.
 ``u_port0`` uses 4.286 ns of its 4.0 ns on ``xb_in`` (worst ``xb_in[117]``),
 and every other context fits. The hold condition is not met either. The
 top's inputs have a minimum delay of zero from the hub's mean arrival, and
-the partitions are clocked later, so the top's own sign-off misses hold on
-``xb_in`` into ``u_port0`` by up to 0.024 ns at the fast corner (section
-5.6). At the fast corner the contexts' boundary hold is +0.268 ns
-(``u_port0`` and ``u_port1``), -0.005 ns (``u_port2``) and +0.138 ns
-(``u_port3``).
+the partitions are clocked later, so the top's own sign-off meets hold on
+``xb_in`` into ``u_port0`` by only 0.079 ns at the fast corner. At the fast
+corner the contexts' boundary hold is +0.268 ns (``u_port0`` and
+``u_port1``), -0.005 ns (``u_port2``) and +0.138 ns (``u_port3``).
 
 5 Integration notes
 ===================
@@ -642,14 +642,14 @@ database are given below.
    ==================================== ============== ============== ================================
    Partition clock pins                 1.615 to 1.859 0.682 to 0.778 final SPEFs, late arrival
    Partition registers, mean            3.297 to 3.541 1.438 to 1.534 flat timing, each instance
-   Hub ``clk_video`` registers, mean    3.109          1.300          first whole sign-off of the top
-   Hub ``clk_ahb`` registers, mean      0.987          0.419          first whole sign-off of the top
+   Hub ``clk_video`` registers, mean    3.098          1.297          whole sign-off of the top
+   Hub ``clk_ahb`` registers, mean      0.986          0.419          whole sign-off of the top
    ==================================== ============== ============== ================================
 
-The partitions' registers therefore stand 0.19 to 0.43 ns after the hub's
-at the slow corner. At sign-off the top's ``clk_video`` skew is 0.407 ns
-and its port registers lie within 0.221 ns of their mean. The slew at the
-clock pins of bank 0's read data registers reaches 189.3 ps at the typical
+The partitions' registers therefore stand 0.20 to 0.44 ns after the hub's
+at the slow corner. At sign-off the top's ``clk_video`` skew is 0.391 ns
+and its port registers lie within 0.206 ns of their mean. The slew at the
+clock pins of bank 0's read data registers reaches 182.8 ps at the typical
 corner, against a limit of 150 ps (section 5.6).
 
 5.2 Resets
@@ -763,14 +763,14 @@ drops of both sign-offs are given below.
    ===== ============================== ============================== =========
    Rail  Partition, run sdi_port-07     Top, final database            Sum
    ===== ============================== ============================== =========
-   VDD   0.41% (4.87 mV) of 2.0%        0.64% (7.71 mV) of 1.0%        1.05%
-   VSS   0.42% (5.08 mV) of 2.0%        0.69% (8.23 mV) of 1.0%        1.11%
+   VDD   0.41% (4.87 mV) of 2.0%        0.64% (7.69 mV) of 1.0%        1.05%
+   VSS   0.42% (5.08 mV) of 2.0%        0.68% (8.20 mV) of 1.0%        1.11%
    ===== ============================== ============================== =========
 
 Both levels together use about 1.1% of the 3% on either rail. The top's
 worst points lie in the hub's clock tree (x 2530 to 2590 um, y 873 to 877
 um), below the lower library bank. The top's sign-off puts its power at
-183.5 mW in the workload run, each partition counted with the 41.5 mW of its
+181.4 mW in the workload run, each partition counted with the 41.5 mW of its
 own sign-off.
 
 5.5 Corners and views
@@ -832,37 +832,28 @@ committed constraints of both levels source
 ----------------
 
 The partition is signed off (run sdi_port-07). The top is not, and the
-design is therefore not signed off. The first whole sign-off of the top on
-the final database of run coua_sdi-10 failed the checks below and passed
-the others, among them the testbench on RTL and on the final netlist,
-equivalence, placement, routing, the grid, drop and power. The open items
-are listed below, each with its figure and the record or list that holds
-it.
+design is therefore not signed off. The whole sign-off of the top on the
+final database of run coua_sdi-10 failed the checks below and passed the
+others, among them the testbench on RTL and on the final netlist,
+equivalence, placement, routing, antennas, the grid, drop, power and LVS.
+The open items are listed below, each with its figure and the record or
+list that holds it.
 
 .. table:: Open items
 
    =============================== ======================================================== =============================
    Item                            Figure                                                   Source
    =============================== ======================================================== =============================
-   Top setup, slow corner          ``aud_data[10]`` misses its output budget by 0.327 ns,   top sign-off, run coua_sdi-10
-                                   and ``aud_data[50]`` and ``aud_data[15]`` by 0.186 and
-                                   0.027 ns, 3 of 448 output endpoints. All three pass a
-                                   ``sg13g2_buf_4`` in front of ``u_port2`` (section 2.5)
-   Top hold, fast corner           -0.024 ns at ``xb_in[0]`` into ``u_port0``, 46 of 9775   top sign-off, run coua_sdi-10
-                                   endpoints (44 ``xb_in`` bits into ``u_port0`` and two
-                                   ``scan_in`` bits into ``u_port1``), in both modes
-   Top clock slew, typical corner  189.3 ps at the clock pin of                             top sign-off, run coua_sdi-10
-                                   ``u_hub.u_library.u_bank0.rd_data[28]``, 7 of 3901 pins
+   Top setup, slow corner          -0.058 ns from ``u_hub.u_library.bridge_bank_pending[1]`` top sign-off, run coua_sdi-10
+                                   to ``u_hub.u_bridge.ack_rdata[29]``, 1 of 9856
+                                   endpoints
+   Top clock slew, typical corner  182.8 ps at the clock pin of                             top sign-off, run coua_sdi-10
+                                   ``u_hub.u_library.u_bank0.rd_data[28]``, 9 of 3901 pins
                                    over the limit of 150 ps
-   Top slew, slow corner           4 library SRAM pins over, worst                          top sign-off, run coua_sdi-10
-                                   ``u_bank0.u_sram/A_DIN[46]`` at 0.609 ns against 0.595
-                                   ns
-   Top antennas                    5 nets over the ratio of 200, worst ``slew_70_net11469`` top sign-off, run coua_sdi-10
-                                   on Metal3 at 292, each into a ``sg13g2_buf_8`` of the
-                                   final slew pass
-   Top DRC and LVS                 not judged, since the GDS that the run read did not      top sign-off, run coua_sdi-10
-                                   match the final database (10,797 shapes missing, 4,487
-                                   cells placed otherwise)
+   Top slew, slow corner           ``A_DIN[46]`` of both library SRAMs, 0.606 and 0.600 ns  top sign-off, run coua_sdi-10
+                                   against 0.595 ns
+   Top DRC                         not judged, since the whole run left the DRC deck out    top sign-off, run coua_sdi-10
+                                   and no separate DRC run has written its report
    Top reset description           ``rtl`` and ``crossings`` failed on ``ahb_hresetn``,     top sign-off, commit 09ab854
                                    which the design description called synchronous. The
                                    description and the reset crossing were changed since,
