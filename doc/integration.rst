@@ -844,9 +844,9 @@ list that holds it.
    =============================== ======================================================== =============================
    Item                            Figure                                                   Source
    =============================== ======================================================== =============================
-   Top setup, slow corner          -0.058 ns from ``u_hub.u_library.bridge_bank_pending[1]`` top sign-off, run coua_sdi-10
-                                   to ``u_hub.u_bridge.ack_rdata[29]``, 1 of 9856
-                                   endpoints
+   Top setup, slow corner          -0.058 ns from                                           top sign-off, run coua_sdi-10
+                                   ``u_hub.u_library.bridge_bank_pending[1]`` to
+                                   ``u_hub.u_bridge.ack_rdata[29]``, 1 of 9856 endpoints
    Top clock slew, typical corner  182.8 ps at the clock pin of                             top sign-off, run coua_sdi-10
                                    ``u_hub.u_library.u_bank0.rd_data[28]``, 9 of 3901 pins
                                    over the limit of 150 ps
