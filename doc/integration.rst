@@ -563,12 +563,13 @@ function mode is given below, against the partition's budget.
    ==================================== ======== ======== ======== ======== ======
 
 ``u_port0`` uses 4.286 ns of its 4.0 ns on ``xb_in`` (worst ``xb_in[117]``),
-and every other context fits. The hold condition is not met either. The
-top's inputs have a minimum delay of zero from the hub's mean arrival, and
-the partitions are clocked later, so the top's own sign-off meets hold on
-``xb_in`` into ``u_port0`` by only 0.079 ns at the fast corner. At the fast
-corner the contexts' boundary hold is +0.268 ns (``u_port0`` and
-``u_port1``), -0.005 ns (``u_port2``) and +0.138 ns (``u_port3``).
+and every other context fits. The hold condition is not met either, since
+the top's inputs have a minimum delay of zero from the hub's mean arrival
+while the partitions are clocked later. The top's sign-off still meets hold
+on ``xb_in`` into ``u_port0``, by 0.079 ns at the fast corner. In flat
+timing at the fast corner the contexts' boundary hold is +0.268 ns
+(``u_port0`` and ``u_port1``), -0.005 ns (``u_port2``) and +0.138 ns
+(``u_port3``).
 
 5 Integration notes
 ===================
