@@ -27,10 +27,13 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $b
 
 start_changes
 
-# A hold margin of 0.06 ns put delay on aud_data and missed its setup by
-# 0.30 ns, so the margin stays at 0.03 ns.
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.03
+# Setup gets a margin of 0.1 ns, since routing the changed nets took back
+# 0.17 ns of a repaired path. Flat timing read hold 35 ps worse than the
+# partitions' views on the hub's down bundle into u_port2, so hold gets
+# 0.045 ns. A hold margin of 0.06 ns put delay on aud_data and missed its
+# setup by 0.30 ns.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -hold -hold_margin 0.045
 route_changes timing
 
 # ---- Antennas on the detailed routes ---------------------------------------

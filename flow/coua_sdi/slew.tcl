@@ -28,9 +28,20 @@ start_changes
 # 80% and 90% of the slow corner's, for the wires that are routed anew.
 set_max_transition 2.0 [current_design]
 set_max_capacitance 0.27 [current_design]
+
+# The SRAMs' inputs allow 0.595 ns, and two of them came back from the
+# router 0.011 ns over it, so the drivers of those over 0.50 ns join the
+# list.
+set drivers [slew_drivers]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] {
+  if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= 0.50} continue
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    lappend drivers [get_full_name $driver]
+  }
+}
 set buffered 0
 set upsized 0
-foreach driver [slew_drivers] {
+foreach driver [lsort -unique $drivers] {
   set pin    [sta::find_pin $driver]
   set inst   [sta::sta_to_db_inst [$pin instance]]
   set net    [sta::sta_to_db_net [$pin net]]
@@ -58,13 +69,14 @@ foreach driver [slew_drivers] {
 }
 puts "slew pass: $buffered buffers, $upsized cells upsized"
 
-# Clock leaves whose sinks see more than 0.22 ns of slew at the slow corner,
-# which is about 0.15 ns at the typical corner, take the next size up. They
-# lie along the library SRAMs' read data registers in the pin channel.
+# Clock leaves whose sinks see more than 0.18 ns of slew at the slow corner
+# take the next size up, since the typical corner's limit of 0.15 ns lies
+# near 0.20 ns there (0.22 ns left 9 pins at 183 ps). They lie along the
+# library SRAMs' read data registers in the pin channel.
 set leaves {}
 foreach pin [all_registers -clock_pins] {
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  if {$slew <= 0.22} continue
+  if {$slew <= 0.18} continue
   foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
     lappend leaves [get_full_name [get_cells -of_objects $driver]]
   }
