@@ -20,10 +20,12 @@ Every figure below names the run record in ``runs/`` or the build file it
 was read from. Partition figures come from run sdi_port-07, whose final
 database ``build/sdi_port/6_final.odb`` passed the partition's whole
 sign-off and wrote the partition's views. Top figures come from the routed
-final database of run coua_sdi-10 (``build/coua_sdi/6_final.odb``), read
-through OpenDB, and from the whole sign-off of the top on it. That
-sign-off failed, so the design is not signed off, and its open items are
-listed in section 5.6.
+final database of run coua_sdi-10 (``build/coua_sdi/6_final.odb`` as
+commit 2aca1f9 builds it), read through OpenDB. Flat timing and the whole
+sign-off of the top judged the final database before that commit's slew
+and timing round, which changed hub cells and no pin, partition or SRAM.
+That sign-off failed, so the design is not signed off, and its open items
+are listed in section 5.6.
 
 The placement of the partitions and of the library SRAMs in the final
 database is given below. The outline is 5082.24 x 1199.94 um, and each
@@ -182,7 +184,7 @@ In the final database each bit passes the cells and wires below.
 
 #. A ``sg13g2_buf_2`` port buffer in the west margin (x 0.5 to 7.2 um)
    drives ``u_port0``. Bit 13, the partition's worst input for setup
-   (section 4.3), has a ``sg13g2_buf_8``.
+   (section 4.3), has a ``sg13g2_buf_16``.
 #. A wire of about 23 um crosses the channel to ``u_port1``, with no cell.
 #. A wire of about 964 um crosses the hub region to ``u_port2`` on Metal5,
    with no repeater, below the library SRAMs, which start at y 882.00 um.
@@ -199,7 +201,7 @@ layer.
    =================================== ==== =========== =============== ================
    Stretch                             Nets Length (um) On Metal5 (um)  Mostly elsewhere
    =================================== ==== =========== =============== ================
-   West pins to ``u_port0``            168  4,992       1,295 (26%)     Metal3, 2,310 um
+   West pins to ``u_port0``            168  5,065       1,294 (26%)     Metal3, 2,322 um
    Channel, ``u_port0`` to ``u_port1`` 168  3,917       3,644 (93%)     Metal4, 206 um
    Hub, ``u_port1`` to ``u_port2``     168  161,879     161,608 (99.8%) Metal4, 181 um
    Channel, ``u_port2`` to ``u_port3`` 168  3,851       3,603 (94%)     Metal4, 167 um
@@ -246,14 +248,14 @@ output has no net.
    ``u_port0`` west outputs 162   open
    Channels, eastward       2x162 none                               7,252       Metal5 48%, Metal3 47%
    Channels, westward       2x162 none                               7,708       Metal3 72%, Metal5 18%
-   ``u_port1/lk_e_dn_i``    90    87 by wire from the hub's link     19,561      Metal4 35%, Metal3 31%,
-                                  registers, bit 89 through an                   Metal5 17%, Metal2 17%
+   ``u_port1/lk_e_dn_i``    90    87 by wire from the hub's link     19,526      Metal4 35%, Metal3 32%,
+                                  registers, bit 89 through an                   Metal2 17%, Metal5 17%
                                   inverter, bits 85 and 86 tied
    ``u_port1/lk_e_up_o``    72    by wire into the hub's link        10,583      Metal4 45%, Metal3 25%,
                                   registers                                      Metal5 23%
    ``u_port1/lk_e_up_i``    72    tie                                839
    ``u_port1/lk_e_dn_o``    90    open
-   ``u_port2/lk_w_dn_i``    90    85 by wire from the hub's link     17,067      Metal3 43%, Metal5 40%,
+   ``u_port2/lk_w_dn_i``    90    85 by wire from the hub's link     17,065      Metal3 43%, Metal5 40%,
                                   registers, bits 87 and 88 through              Metal2 9%, Metal4 8%
                                   a ``sg13g2_buf_1``, bit 89 through
                                   an inverter, bits 85 and 86 tied
@@ -335,8 +337,8 @@ database are counted below.
    Diodes                                                   Count
    ======================================================== =====
    Placed by rule at the partitions (``partition_diode_*``) 3,091
-   Added by antenna repair (``ANTENNA_*``)                  88
-   All                                                      3,179
+   Added by antenna repair (``ANTENNA_*``)                  87
+   All                                                      3,178
    ======================================================== =====
 
 A net into a partition carries one diode in front of the partition's pin,
@@ -762,7 +764,7 @@ drops of both sign-offs are given below.
 .. table:: Static drop at sign-off
 
    ===== ============================== ============================== =========
-   Rail  Partition, run sdi_port-07     Top, final database            Sum
+   Rail  Partition, run sdi_port-07     Top                            Sum
    ===== ============================== ============================== =========
    VDD   0.41% (4.87 mV) of 2.0%        0.64% (7.69 mV) of 1.0%        1.05%
    VSS   0.42% (5.08 mV) of 2.0%        0.68% (8.20 mV) of 1.0%        1.11%
@@ -834,11 +836,14 @@ committed constraints of both levels source
 
 The partition is signed off (run sdi_port-07). The top is not, and the
 design is therefore not signed off. The whole sign-off of the top on the
-final database of run coua_sdi-10 failed the checks below and passed the
-others, among them the testbench on RTL and on the final netlist,
+final database before commit 2aca1f9 failed the checks below and passed
+the others, among them the testbench on RTL and on the final netlist,
 equivalence, placement, routing, antennas, the grid, drop, power and LVS.
-The open items are listed below, each with its figure and the record or
-list that holds it.
+The current final database has not been judged by sign-off or by flat
+timing. On its own extraction it reads slow setup +0.123 ns and hold
++0.173 ns (slow) and +0.037 ns (fast), as commit 2aca1f9 records. The open
+items are listed below, each with its figure and the record or list that
+holds it.
 
 .. table:: Open items
 
@@ -881,7 +886,9 @@ list that holds it.
                                    flat timing
    =============================== ======================================================== =============================
 
-The top's final database may still take an ECO round. Such a round moves no
+The top's final database may still take ECO rounds. Such a round moves no
 partition, SRAM or pin, so sections 1 and 3 and the pin order files stay
 valid, while the cells, wires and timing figures of sections 2.3 to 2.6,
-4.4 and 5.1 must then be read again from its database.
+4.4, 5.1 and 5.4 must then be read again. Sections 2 and 5.1 were read
+again after the round of commit 2aca1f9, while the sign-off and flat timing
+figures of sections 4.4, 5.1, 5.4 and 5.6 predate it.
