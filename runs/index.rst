@@ -31,7 +31,7 @@ area, SRAMs excluded.
    sdi_port-05 sign-off   whole sign-off  -0.767   -9.41    +0.209 / +0.049 0        0     452,990   27,162
    sdi_port-06 trial 2    ECO on a copy   +0.157   0        +0.193 / +0.053 0        0     449,966   26,583
    sdi_port-07 final      ECO, GDS        +0.045   0        +0.217 / +0.045 0        0     450,918   26,617
-   sdi_port-07 sign-off   whole sign-off  +0.100   0        +0.273 / +0.052 0        0     454,080   n/a
+   sdi_port-07 sign-off   whole sign-off  +0.100   0        +0.217 / +0.052 0        0     454,080   n/a
    coua_sdi-01            placement       +0.499   0        -0.038 / +0.010 not run  n/a   372,280   19,455
    coua_sdi-02            global route    -0.122   -0.271   +0.023 / +0.014 0        n/a   377,834   19,855
    coua_sdi-03            placement       +0.056   0        +0.085 / +0.060 571      n/a   371,718   19,159

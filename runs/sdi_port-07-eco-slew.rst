@@ -66,7 +66,7 @@ Figure                      Stage 05     Stage 07     Sign-off 05  Sign-off 07
 =========================== ============ ============ ============ ============
 Setup WNS, slow (ns)        -0.883       +0.045       -0.767       +0.100
 Setup TNS, slow (ns)        -15.13       0            -9.41        0
-Hold WNS, slow (ns)         +0.209       +0.217       +0.209       +0.273
+Hold WNS, slow (ns)         +0.209       +0.217       +0.209       +0.217
 Hold WNS, fast (ns)         +0.047       +0.045       +0.049       +0.052
 Slew misses (pins)          37           0            37           0
 Router violations           0            0            0            0

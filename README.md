@@ -41,7 +41,7 @@ figure before routing uses estimated parasitics and is an estimate.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Video clock, slow corner | 6.734 ns (148.5 MHz), WNS >= 0 at sign-off | partition +0.100 ns at sign-off; top placed +0.520 ns, after its tree +0.054 ns | sdi_port-07, coua_sdi-08 |
-| Hold, both corners | >= 0 ns | partition +0.273 / +0.052 ns at sign-off; top +0.159 / +0.030 ns after tree | sdi_port-07, coua_sdi-08 |
+| Hold, both corners | >= 0 ns | partition +0.217 / +0.052 ns at sign-off; top +0.159 / +0.030 ns after tree | sdi_port-07, coua_sdi-08 |
 | Uncertainty, derate | 200 ps setup, 50 ps hold, 5% OCV | in both levels' constraints; early sign-off passes both modes | CI early runs |
 | Port budgets | io 2.7, xp and xb 3.7, aud and house 3.4, AHB 4.5 ns | in the top's constraints; early sign-off passes | CI early runs |
 | Sustained rate of every video path | >= 2.97 Gb/s | 2.97 Gb/s (`bench_port_gbps`) | sign-off bench, workload run |
