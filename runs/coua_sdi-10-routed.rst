@@ -84,7 +84,7 @@ wire runs round the bank through a gap.
 The table gives the three sign-off runs, on the final stage without a slew
 pass, with the first slew pass and with the final one, and the flow's own
 figures for the final database on its corner SPEFs. Sign-off's area and
-cells count the diodes, and drc was run apart (section 6).
+cells count the diodes, and drc was run apart.
 
 .. table:: Final stage and sign-off
 
@@ -115,6 +115,12 @@ record, for want of a row in ``runs/signoff.csv``::
    SIGNOFF FAIL coua_sdi (not signed off): 27 passed; failed: clocks, electrical, record; not applicable: frozen, rebuilt, faults; not run: drc
 
 It read 181.4 mW with the partitions' own power and 0.69% of static drop.
+Sign-off's drc ran apart (``--only drc``, 6 jobs, out to
+``build/signoff_top_drc``) and passed in 866 s, with the partitions and the
+library SRAMs as black boxes that their own runs judge::
+
+   PASS  drc          3 of 3 items passed, 866 s
+           note: density was not checked
 
 4 Flat timing
 =============
@@ -182,11 +188,9 @@ beside the bank has no rows.
 6 Not checked
 =============
 
-Sign-off's drc ran apart from the other checks (``--only drc``, out to
-``build/signoff_top_drc``) and had not finished when this record was
-written. The first two sign-off runs also failed crossings and rtl on the
-hub's ``ahb_hresetn``, which passed in the last run. The
-flat timing used the flow's corner SPEFs of both levels, not sign-off's own
+Sign-off checked no metal density. The first two sign-off runs also
+failed crossings and rtl on the hub's ``ahb_hresetn``, which passed in the
+last run. The flat timing used the flow's corner SPEFs of both levels, not sign-off's own
 extraction. The top's timing views give the clock pin tree paths of 1.47 to
 1.75 ns, the partitions' clock pins, not the hub's registers at about
 3.1 ns, and this was not traced. The trunk branches were not balanced again
