@@ -18,7 +18,8 @@ antenna repair, fill and the final files. Each extraction writes a SPEF for
 each corner with the capacitance scaled by 1.12 slow and 0.88 fast, as
 sign-off extracts. The GDS merges the routed partition as a macro
 (``flow/lib/stream.sh`` with ``LEF:GDS``). Sign-off ran as
-``signoff run signoff/coua_sdi.toml -j 6 --out build/signoff_top``.
+``signoff run signoff/coua_sdi.toml -j 4 --out build/signoff_top`` with
+``--only`` naming every check but drc, and drc ran alone with ``-j 6``.
 
 2 Cause and fix
 ===============
