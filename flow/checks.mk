@@ -7,9 +7,9 @@ CHECKS_PYTHON   := $(or $(PYTHON_EXE),python3)
 CHECKS_OPENROAD := openroad -exit -no_init -no_splash -threads 2
 
 # The top's final views. Override TOP_FINAL for another stage, such as
-# TOP_FINAL=build/coua_sdi/6_eco.
+# TOP_FINAL=build/coua_sdi/6_final.
 PORT_FINAL        := $(PORT_DIR)/6_final
-TOP_FINAL         ?= $(TOP_DIR)/6_final
+TOP_FINAL         ?= $(TOP_DIR)/7_fix
 CHANNELS_DEMO_DB  := $(TOP_DIR)/3_place.odb
 
 .PHONY: checks-final check-tm2-port check-tm2-top check-utilization check-channels \

@@ -41,6 +41,9 @@ area, SRAMs excluded.
    coua_sdi-07            clock tree      +0.098   0        +0.192 / +0.030 not run  n/a   428,126   21,202
    coua_sdi-08 placed     placement       +0.520   0        +0.210 / -0.303 61       n/a   378,360   19,438
    coua_sdi-08 tree       clock tree      +0.054   0        +0.159 / +0.030 245      n/a   428,585   21,204
+   coua_sdi-09            global route    +0.083   0        +0.171 / +0.035 0        n/a   427,915   21,249
+   coua_sdi-10 final      final, GDS      +0.123   0        +0.173 / +0.037 0        0     429,512   21,305
+   coua_sdi-10 sign-off   whole sign-off  +0.225   0        +0.218 / +0.063 0        0     446,811   24,483
    ====================== =============== ======== ======== =============== ======== ===== ========= ======
 
 The top's area and cells count the hub and the top-level cells, the four
@@ -58,7 +61,9 @@ Run sdi_port-06 is the ECO round on a copy of the final database, read with
 the flow's own extraction; sign-off has not been run on it. From run
 sdi_port-07 on, the flow's extraction is scaled to each corner as sign-off's
 is (capacitance times 1.12 slow and 0.88 fast), and the sign-off row's cell
-count is not read.
+count is not read. The coua_sdi-10 sign-off row counts the 3,178 antenna
+diodes at the partitions' pins in its area and cells, and run coua_sdi-10
+and later are on the hub region of 960 um.
 
 2 RTL freeze
 ============

@@ -7,8 +7,8 @@ design  = "designs/coua_sdi.json"
 
 [files]
 synth = "build/coua_sdi/1_synth.v"
-odb   = "build/coua_sdi/6_final.odb"
-gds   = "build/coua_sdi/6_final.gds"
+odb   = "build/coua_sdi/7_fix.odb"
+gds   = "build/coua_sdi/7_fix.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

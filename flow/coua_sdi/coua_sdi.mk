@@ -85,7 +85,7 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb FORCE
 # session of their own.
 TOP_ECO_LIB := flow/lib/parasitics.tcl flow/lib/eco.tcl
 TOP_ECO     := flow/coua_sdi/extract.tcl flow/coua_sdi/slew.tcl flow/coua_sdi/eco.tcl
-coua_sdi-eco: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
+coua_sdi-eco: $(TOP_DIR)/7_fix.odb $(TOP_DIR)/7_fix.gds
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb FORCE
 	$(call run_stage,$@,$< $(TOP_PORT) $(TOP_SETUP) $(TOP_ECO_LIB) $(TOP_ECO),\
 	  EXTRACT=5_route $(call TOP_STAGE,flow/coua_sdi/extract.tcl,6_0_extract) && \
@@ -93,12 +93,22 @@ $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb FORCE
 	  EXTRACT=6_1_slew $(call TOP_STAGE,flow/coua_sdi/extract.tcl,6_2_extract) && \
 	  $(call TOP_STAGE,flow/coua_sdi/eco.tcl,6_final))
 
+# The last repairs on the final database, a scripted ECO stage: the library
+# SRAMs' shared write data, registers left on branch nets of the tree, and
+# hold into the partitions that flat timing reads short. Its database is
+# the one that sign-off, the views and the own checks read.
+TOP_FINAL_STAGE := 7_fix
+coua_sdi-fix: $(TOP_DIR)/7_fix.odb
+$(TOP_DIR)/7_fix.odb: $(TOP_DIR)/6_final.odb FORCE
+	$(call run_stage,$@,$< $(TOP_PORT) $(TOP_SETUP) $(TOP_ECO_LIB) flow/coua_sdi/fix.tcl,\
+	  $(call TOP_STAGE,flow/coua_sdi/fix.tcl,7_fix))
+
 TOP_PORT_GDS := $(BUILD)/sdi_port/6_final.gds
-coua_sdi-gds: $(TOP_DIR)/6_final.gds
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb FORCE
+coua_sdi-gds: $(TOP_DIR)/7_fix.gds
+$(TOP_DIR)/7_fix.gds: $(TOP_DIR)/7_fix.odb FORCE
 	$(call run_stage,$@,$< $(TOP_LEF) $(TOP_PORT_GDS) flow/lib/stream.sh,\
-	  flow/lib/stream.sh $(TOP_DIR)/6_final.def coua_sdi $@ $(TOP_MACROS) $(TOP_LEF):$(TOP_PORT_GDS) \
-	    > $(TOP_DIR)/6_final_gds.log 2>&1 || { tail -20 $(TOP_DIR)/6_final_gds.log; exit 1; })
+	  flow/lib/stream.sh $(TOP_DIR)/7_fix.def coua_sdi $@ $(TOP_MACROS) $(TOP_LEF):$(TOP_PORT_GDS) \
+	    > $(TOP_DIR)/7_fix_gds.log 2>&1 || { tail -20 $(TOP_DIR)/7_fix_gds.log; exit 1; })
 
 # ---- Hand-off views --------------------------------------------------------
 # LEF, a timing view for each corner and an SDC for each mode, each written
@@ -112,21 +122,21 @@ TOP_VIEW_FILES := $(TOP_VIEW_DIR)/coua_sdi.lef \
 TOP_VIEW_ENV  := BUILD_DIR=$(TOP_DIR) PORT_VIEWS=$(TOP_VIEWS) QT_QPA_PLATFORM=offscreen
 
 coua_sdi-views: $(TOP_VIEW_FILES)
-$(TOP_VIEW_DIR)/coua_sdi.lef: $(TOP_DIR)/6_final.odb FORCE
+$(TOP_VIEW_DIR)/coua_sdi.lef: $(TOP_DIR)/$(TOP_FINAL_STAGE).odb FORCE
 	$(call run_stage,$@,$< flow/coua_sdi/views.tcl,\
 	  VIEW=lef $(TOP_VIEW_ENV) $(TOP_OPENROAD) flow/coua_sdi/views.tcl > $(TOP_DIR)/views_lef.log 2>&1 || { tail -20 $(TOP_DIR)/views_lef.log; exit 1; })
-$(TOP_VIEW_DIR)/coua_sdi_%.lib: $(TOP_DIR)/6_final.odb FORCE
-	$(call run_stage,$@,$< $(TOP_VIEWS)/sdi_port_$*.lib $(TOP_DIR)/6_final_$*.spef constraints/coua_sdi.func.sdc flow/coua_sdi/views.tcl,\
+$(TOP_VIEW_DIR)/coua_sdi_%.lib: $(TOP_DIR)/$(TOP_FINAL_STAGE).odb FORCE
+	$(call run_stage,$@,$< $(TOP_VIEWS)/sdi_port_$*.lib $(TOP_DIR)/$(TOP_FINAL_STAGE)_$*.spef constraints/coua_sdi.func.sdc flow/coua_sdi/views.tcl,\
 	  VIEW=$* $(TOP_VIEW_ENV) $(TOP_OPENROAD) flow/coua_sdi/views.tcl > $(TOP_DIR)/views_$*.log 2>&1 || { tail -20 $(TOP_DIR)/views_$*.log; exit 1; })
-$(TOP_VIEW_DIR)/coua_sdi.%.sdc: $(TOP_DIR)/6_final.odb FORCE
+$(TOP_VIEW_DIR)/coua_sdi.%.sdc: $(TOP_DIR)/$(TOP_FINAL_STAGE).odb FORCE
 	$(call run_stage,$@,$< $(TOP_VIEWS)/sdi_port_slow.lib constraints/coua_sdi.$*.sdc flow/coua_sdi/views.tcl,\
 	  VIEW=$* $(TOP_VIEW_ENV) $(TOP_OPENROAD) flow/coua_sdi/views.tcl > $(TOP_DIR)/views_$*.log 2>&1 || { tail -20 $(TOP_DIR)/views_$*.log; exit 1; })
-$(TOP_VIEW_DIR)/coua_sdi_%.spef: $(TOP_DIR)/6_final.odb
+$(TOP_VIEW_DIR)/coua_sdi_%.spef: $(TOP_DIR)/$(TOP_FINAL_STAGE).odb
 	@mkdir -p $(TOP_VIEW_DIR)
-	cp $(TOP_DIR)/6_final_$*.spef $@
-$(TOP_VIEW_DIR)/coua_sdi.v: $(TOP_DIR)/6_final.odb
+	cp $(TOP_DIR)/$(TOP_FINAL_STAGE)_$*.spef $@
+$(TOP_VIEW_DIR)/coua_sdi.v: $(TOP_DIR)/$(TOP_FINAL_STAGE).odb
 	@mkdir -p $(TOP_VIEW_DIR)
-	cp $(TOP_DIR)/6_final.v $@
+	cp $(TOP_DIR)/$(TOP_FINAL_STAGE).v $@
 
 # The floorplan targets, held on the placed database
 coua_sdi-check: $(TOP_DIR)/3_place.odb
@@ -142,9 +152,9 @@ TOP_FLAT = status=0; \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(1) taskset -c $(TOP_CORES) sta -exit -no_splash scripts/flat_timing.tcl || status=1; \
 	done; done; exit $$status
 
-coua_sdi-flat: $(TOP_DIR)/6_final.odb
-	@$(call TOP_FLAT,TOP_NETLIST=$(TOP_DIR)/6_final.v PORT_NETLIST=$(BUILD)/sdi_port/6_final.v \
-	  TOP_SPEF=$(TOP_DIR)/6_final_$$corner.spef PORT_SPEF=$(BUILD)/sdi_port/6_final_$$corner.spef)
+coua_sdi-flat: $(TOP_DIR)/$(TOP_FINAL_STAGE).odb
+	@$(call TOP_FLAT,TOP_NETLIST=$(TOP_DIR)/$(TOP_FINAL_STAGE).v PORT_NETLIST=$(BUILD)/sdi_port/6_final.v \
+	  TOP_SPEF=$(TOP_DIR)/$(TOP_FINAL_STAGE)_$$corner.spef PORT_SPEF=$(BUILD)/sdi_port/6_final_$$corner.spef)
 
 coua_sdi-flat-signoff:
 	@$(call TOP_FLAT,)
@@ -159,7 +169,7 @@ coua_sdi-flat-clocked: $(TOP_DIR)/4_clock.odb
 
 # The strict antenna deck on the top's GDS, one thread on one core of the
 # top's own. It takes over half an hour.
-coua_sdi-antenna: $(TOP_DIR)/6_final.gds
+coua_sdi-antenna: $(TOP_DIR)/$(TOP_FINAL_STAGE).gds
 	taskset -c 11 bash flow/coua_sdi/antenna.sh $< $(TOP_DIR)/antenna
 
 # The committed layout pictures, drawn from the placed and the final
@@ -167,6 +177,6 @@ coua_sdi-antenna: $(TOP_DIR)/6_final.gds
 coua_sdi-image: $(TOP_DIR)/3_place.odb
 	BUILD_DIR=$(TOP_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/coua_sdi/image.tcl
 
-coua_sdi-image-route: $(TOP_DIR)/6_final.odb
-	BUILD_DIR=$(TOP_DIR) STAGE=6_final PICTURE=doc/images/coua_sdi_route.png QT_QPA_PLATFORM=offscreen \
+coua_sdi-image-route: $(TOP_DIR)/$(TOP_FINAL_STAGE).odb
+	BUILD_DIR=$(TOP_DIR) STAGE=$(TOP_FINAL_STAGE) PICTURE=doc/images/coua_sdi_route.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui flow/coua_sdi/image.tcl

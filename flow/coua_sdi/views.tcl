@@ -9,7 +9,7 @@ set design     coua_sdi
 set build_dir  $::env(BUILD_DIR)
 set port_views $::env(PORT_VIEWS)
 set view       $::env(VIEW)
-set source     $build_dir/6_final.odb
+set source     $build_dir/7_fix.odb
 set view_dir   $build_dir/views
 set macros     {RM_IHPSG13_1P_256x64_c2_bm_bist}
 file mkdir $view_dir
@@ -44,7 +44,7 @@ read_db $source
 set flow_views 1
 set clock_tree_built 1
 read_sdc constraints/$design.func.sdc
-read_spef $build_dir/6_final_$view.spef
+read_spef $build_dir/7_fix_$view.spef
 
 # The model counts the clock's source latency in, so it is zero here and the
 # next level adds its own.
