@@ -44,6 +44,7 @@ area, SRAMs excluded.
    coua_sdi-09            global route    +0.083   0        +0.171 / +0.035 0        n/a   427,915   21,249
    coua_sdi-10 final      final, GDS      +0.123   0        +0.173 / +0.037 0        0     429,512   21,305
    coua_sdi-10 sign-off   whole sign-off  +0.225   0        +0.218 / +0.063 0        0     446,811   24,483
+   coua_sdi-11 sign-off   ECO, sign-off   +0.231   0        +0.218 / +0.065 0        0     446,878   24,491
    ====================== =============== ======== ======== =============== ======== ===== ========= ======
 
 The top's area and cells count the hub and the top-level cells, the four
@@ -87,6 +88,8 @@ something.
    Level        Run           Verdict
    ============ ============= ================================================
    sdi_port     sdi_port-05   SIGNOFF FAIL: slack, electrical, mutants, record
-   sdi_port     sdi_port-07   SIGNOFF PASS, 28 checks passed, recorded
-   coua_sdi     not run       the top is not routed
+   sdi_port     sdi_port-07   SIGNOFF PASS, 28 checks passed, recorded; again on
+                              the GDS restreamed at commit c7fd002
+   coua_sdi     coua_sdi-10   SIGNOFF FAIL: clocks, electrical, record
+   coua_sdi     coua_sdi-11   SIGNOFF PASS, 30 checks passed, recorded
    ============ ============= ================================================
