@@ -18,12 +18,15 @@ FIFO SRAMs stacked against the west edge.
 
 ## Status
 
-The partition `sdi_port` is **signed off**: its whole sign-off run on the
-final database and GDS gave SIGNOFF PASS in both modes at every corner
-(28 checks passed, run sdi_port-07, recorded in `runs/signoff.csv`). The
-top `coua_sdi` is **not signed off**: it is placed with its clock tree on
-the partition's routed views, and its routing, GDS and whole sign-off are
-open. Every open item stands in `signoff/pending` with its figure.
+Both levels are **signed off**. The whole sign-off run of each level on its
+final database and GDS gave SIGNOFF PASS in both modes at every corner: the
+partition `sdi_port` with 28 checks passed (run sdi_port-07) and the top
+`coua_sdi` with 30 (run coua_sdi-11), both recorded in `runs/signoff.csv`.
+The project's own checks pass on the final layouts, with two exceptions
+that stand in `signoff/pending`: the four-state simulation finds ten scan
+outputs unknown in function mode, and flat timing finds `u_port0`'s
+`xb_in` 0.29 ns over the budget that the partition was closed on, with
+every path met.
 
 The RTL is frozen at commit 821272f. From then on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
@@ -35,34 +38,44 @@ levels.
 
 ## Targets and results
 
-Figures come from the runs named beside them (records in `runs/`). Every
-figure before routing uses estimated parasitics and is an estimate.
+Figures come from the runs named beside them (records in `runs/`). Sign-off
+figures are on extracted parasitics with 5% derates at every corner.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Video clock, slow corner | 6.734 ns (148.5 MHz), WNS >= 0 at sign-off | partition +0.100 ns at sign-off; top placed +0.520 ns, after its tree +0.054 ns | sdi_port-07, coua_sdi-08 |
-| Hold, both corners | >= 0 ns | partition +0.217 / +0.052 ns at sign-off; top +0.159 / +0.030 ns after tree | sdi_port-07, coua_sdi-08 |
-| Uncertainty, derate | 200 ps setup, 50 ps hold, 5% OCV | in both levels' constraints; early sign-off passes both modes | CI early runs |
-| Port budgets | io 2.7, xp and xb 3.7, aud and house 3.4, AHB 4.5 ns | in the top's constraints; early sign-off passes | CI early runs |
+| Video clock, slow corner | 6.734 ns (148.5 MHz), WNS >= 0 at sign-off | partition +0.100 ns, top +0.231 ns; flat across both levels +0.045 ns | sdi_port-07, coua_sdi-11 |
+| Hold, both corners | >= 0 ns | partition +0.217 / +0.052 ns, top +0.218 / +0.065 ns; flat +0.173 / +0.024 ns | sdi_port-07, coua_sdi-11 |
+| Uncertainty, derate | 200 ps setup, 50 ps hold, 5% OCV | in both levels' constraints; sign-off sdc passes | sdi_port-07, coua_sdi-11 |
+| Port budgets | io 2.7, xp and xb 3.7, aud and house 3.4, AHB 4.5 ns | met at the top's sign-off; flat contexts fit except `u_port0` `xb_in` (4.292 of 4.0 ns) | coua_sdi-11 |
+| Clock slew at register pins | 150 ps at the typical corner (sign-off's bar) | top 144.2 ps | coua_sdi-11 |
 | Sustained rate of every video path | >= 2.97 Gb/s | 2.97 Gb/s (`bench_port_gbps`) | sign-off bench, workload run |
-| Receive latency, pin to pin | <= 10 cycles, equal in all ports | 5 cycles, asserted in every run | sign-off bench |
-| Transmit latency, pin to pin | <= 10 cycles, equal in all ports | 9 cycles, asserted in every run | sign-off bench |
-| Expansion bus | exactly 4 stages | 4, asserted on RTL; 4 counted on the synthesized top with the placed partition netlist | sign-off bench, `scripts/count_xb_stages.py` |
+| Receive latency, pin to pin | <= 10 cycles, equal in all ports | 5 cycles, asserted in every run, also on the final netlists | sign-off bench, gatesim |
+| Transmit latency, pin to pin | <= 10 cycles, equal in all ports | 9 cycles, asserted in every run, also on the final netlists | sign-off bench, gatesim |
+| Expansion bus | exactly 4 stages | 4 on the final netlists (1 a partition) | `make check-xb-final-top` |
 | House strobes | same cycle in all ports, <= 4 cycles | cycle 4, checked through header timestamps | sign-off bench |
-| Partition utilization | 52% | 49.3% placed, 52.5% after the tree | sdi_port-03 |
-| Channels between partitions | <= 30 um | 20 um | coua_sdi-06 |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.41% VDD, 0.42% VSS, fed at the south ends of its straps; top not routed | sdi_port-07 |
-| Size | 17,000 cells a partition, 14,000 hub, 82,000 in all | partition 19,866 synthesized, 26,529 placed with tree; hub 13,109 synthesized, top 21,204 after its tree; about 125,000 placed in all | sdi_port-03, coua_sdi-08 |
+| Partition utilization | 52% | 52.65% routed (53.02% with antenna diodes) | sdi_port-07, `make check-utilization` |
+| Channels between partitions | <= 30 um | 20.56 um | `make check-channels` |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.41% VDD, 0.42% VSS; top 0.64% VDD, 0.68% VSS; both fed only at the south ends of their straps | sdi_port-07, coua_sdi-11 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide; pass on both GDS | `make check-tm2-top` |
+| Size | 17,000 cells a partition, 14,000 hub, 82,000 in all | 84,052 synthesized cells in all; partition 26,617 placed without diodes, top 24,491 placed with its 3,178 diodes | coua_sdi-11 sign-off size |
 | SRAMs | 14 | 14 (3 in each partition, 2 in the hub) | synthesis |
 | Filter entries | 8 to 32, nearest 17,000 cells | 8 | sdi_port-01 |
-| Bench, coverage, mutants | pass | pass (lines and branches over 90%, mutant bars met) | sign-off function checks |
-| DRC, LVS, antennas, routing | clean | partition clean at sign-off; top not routed | sdi_port-07 |
-| Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top not run | sdi_port-07 |
+| Bench, coverage, mutants | pass | pass at both levels (lines 99.7%, branches 99.1% at the top; partition mutants 30 of 30) | sdi_port-07, coua_sdi-11 |
+| DRC, LVS, antennas, routing | clean | clean at both levels | sdi_port-07, coua_sdi-11 |
+| Power, workload at 148.5 MHz | not specified | partition 41.5 mW, top 181.4 mW with the four partitions | sdi_port-07, coua_sdi-11 |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels | sdi_port-07, coua_sdi-11 |
 
 The partition is about 50% above its planned size at the smallest filter
 table. Its 3,600 flip-flops (63.5 um2 each as scan flops with a reset pin)
-take most of the area, so the partition is 1010 x 1150 um in place of the
-plan's 850 x 960 um, and the outline is 5082.24 x 1199.94 um (4.2:1).
+take most of the area, so the partition is 1010 x 1150 um (core 1003.3 x
+1142.4 um) in place of the plan's 850 x 960 um, at 52% utilization, and
+the top's outline is 5082.24 x 1199.94 um (core 5081.28 x 1190.70 um,
+aspect 4.2:1), with a hub region of 960 um.
+
+![Routed hub region of coua_sdi](doc/images/coua_sdi_route.png)
+
+The second picture is the routed hub region between `u_port1` and
+`u_port2` (`make coua_sdi-image-route`).
 
 ## Building
 
@@ -79,11 +92,18 @@ The project needs these tools, all installed on the build machine:
 | Rumur | the protocol models (`make model`, outside CI) |
 | IHP SG13G2 PDK | cells, SRAMs and technology files, from `$PDK_ROOT` |
 
-The test command is `make ci`, which `.ci/run` calls: the lock and bench
-checks of both levels, mutants, the flow through placement of the partition
-with its floorplan check, and the early sign-off of both levels. `make
-sdi_port` and `make coua_sdi` build each level, and `make signoff` rebuilds
-every level from a clean checkout and runs the whole sign-off.
+The test command is `make ci`, which `.ci/run` calls: the lock, bench and
+coverage checks of both levels, mutants, the four-state reset simulation,
+the flow through placement of the partition with its floorplan, supply and
+bus stage checks, and the early sign-off of both levels. `make signoff`
+rebuilds every level from a clean checkout to its final database and GDS,
+ECO stages included, runs the whole sign-off of the partition and of the
+top, then the own checks on the final layouts (`make checks-final`) and
+flat timing across both levels (`make coua_sdi-flat`). It takes hours, and
+its stages were run one at a time for the figures above, not as one
+`make signoff` run. `make views` gathers the hand-off views of both levels
+(GDS, LEF, Liberty slow, typical and fast, netlist, SPEF for each corner,
+SDC for each mode) under `build/handoff/sdi_port` and `build/coua_sdi/views`.
 
 ## Contents
 
@@ -95,5 +115,5 @@ every level from a clean checkout and runs the whole sign-off.
 | `flow/` | Tcl flow: shared procedures and the stages of each level |
 | `scripts/` | the project's own checks |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; `signoff/pending` lists open items |
-| `doc/` | specification, interface specification, review findings, verification plan, protocol models |
+| `doc/` | specification, interface specification, integration datasheet and pin orders, review findings, verification plan, own checks, protocol models |
 | `runs/` | run table and run records |
