@@ -21,11 +21,13 @@ was read from. Partition figures come from run sdi_port-07, whose final
 database ``build/sdi_port/6_final.odb`` passed the partition's whole
 sign-off and wrote the partition's views. Top figures come from the routed
 final database of run coua_sdi-10 (``build/coua_sdi/6_final.odb`` as
-commit 2aca1f9 builds it), read through OpenDB. Flat timing and the whole
-sign-off of the top judged the final database before that commit's slew
-and timing round, which changed hub cells and no pin, partition or SRAM.
-That sign-off failed, so the design is not signed off, and its open items
-are listed in section 5.6.
+commit 2aca1f9 builds it), read through OpenDB. Run coua_sdi-11 then
+repaired that database in a last ECO stage (``7_fix.odb``: one buffer
+upsized, eleven registers moved onto clock leaves, eight hold buffers in
+front of ``u_port2``'s ``lk_w_dn_i`` pins), which moved no partition, SRAM
+or pin. Its whole sign-off passed, so both levels are signed off, and the
+sign-off and flat timing figures of section 5.6 are those of run
+coua_sdi-11.
 
 The placement of the partitions and of the library SRAMs in the final
 database is given below. The outline is 5082.24 x 1199.94 um, and each
@@ -650,10 +652,11 @@ database are given below.
    ==================================== ============== ============== ================================
 
 The partitions' registers therefore stand 0.20 to 0.44 ns after the hub's
-at the slow corner. At sign-off the top's ``clk_video`` skew is 0.391 ns
-and its port registers lie within 0.206 ns of their mean. The slew at the
-clock pins of bank 0's read data registers reaches 182.8 ps at the typical
-corner, against a limit of 150 ps (section 5.6).
+at the slow corner. At the top's sign-off of run coua_sdi-11 the
+``clk_video`` skew is 0.362 ns and its port registers lie within 0.208 ns
+of their mean. The worst clock pin slew is 144.2 ps at the typical corner,
+against a limit of 150 ps, after the last ECO stage moved eleven registers
+from branch nets onto leaves.
 
 5.2 Resets
 ----------
@@ -834,51 +837,28 @@ committed constraints of both levels source
 5.6 Known limits
 ----------------
 
-The partition is signed off (run sdi_port-07). The top is not, and the
-design is therefore not signed off. The whole sign-off of the top on the
-final database before commit 2aca1f9 failed the checks below and passed
-the others, among them the testbench on RTL and on the final netlist,
-equivalence, placement, routing, antennas, the grid, drop, power and LVS.
-The current final database has not been judged by sign-off or by flat
-timing. On its own extraction it reads slow setup +0.123 ns and hold
-+0.173 ns (slow) and +0.037 ns (fast), as commit 2aca1f9 records. The open
-items are listed below, each with its figure and the record or list that
-holds it.
+Both levels are signed off: the partition in run sdi_port-07 (setup
++0.100 ns, hold +0.052 ns) and the top in run coua_sdi-11 (setup
++0.231 ns, hold +0.065 ns, clock pin slew 144.2 ps at the typical corner,
+drop 0.64% and 0.68%), each with SIGNOFF PASS in both modes at every corner.
+Flat timing of both levels' final netlists with their corner SPEFs reads
+setup +0.045 ns (slow) and hold +0.024 ns (fast) in function mode. The
+items below remain, each with its figure and the record or list that holds
+it.
 
 .. table:: Open items
 
    =============================== ======================================================== =============================
    Item                            Figure                                                   Source
    =============================== ======================================================== =============================
-   Top setup, slow corner          -0.058 ns from                                           top sign-off, run coua_sdi-10
-                                   ``u_hub.u_library.bridge_bank_pending[1]`` to
-                                   ``u_hub.u_bridge.ack_rdata[29]``, 1 of 9856 endpoints
-   Top clock slew, typical corner  182.8 ps at the clock pin of                             top sign-off, run coua_sdi-10
-                                   ``u_hub.u_library.u_bank0.rd_data[28]``, 9 of 3901 pins
-                                   over the limit of 150 ps
-   Top slew, slow corner           ``A_DIN[46]`` of both library SRAMs, 0.606 and 0.600 ns  top sign-off, run coua_sdi-10
-                                   against 0.595 ns
-   Top DRC                         not judged, since the whole run left the DRC deck out    top sign-off, run coua_sdi-10
-                                   and no separate DRC run has written its report
-   Top reset description           ``rtl`` and ``crossings`` failed on ``ahb_hresetn``,     top sign-off, commit 09ab854
-                                   which the design description called synchronous. The
-                                   description and the reset crossing were changed since,
-                                   and no whole run has judged them
-   Sign-off record                 no row for the top in ``runs/signoff.csv``               top sign-off
-   Flat timing                     on the final netlists and SPEFs, function mode setup     ``make coua_sdi-flat``,
-                                   -0.16 ns at ``u_hub.u_bridge.ack_rdata[29]`` (slow),     ``signoff/pending``
-                                   hold -0.005 ns at
-                                   ``u_port2/u_link_node.ins_data_q[6]`` (fast), and
-                                   ``u_port0`` using 4.286 ns of its 4.0 ns on ``xb_in``
-                                   (section 4.4). The pending row still gives the clocked
-                                   netlists' figures without parasitics
+   Flat budget                     ``u_port0`` takes 4.292 ns outside on ``xb_in`` against  ``make coua_sdi-flat``,
+                                   the 4.0 ns that the partition was closed on, since its   ``signoff/pending``
+                                   registers are clocked 0.14 to 0.24 ns before those of
+                                   ``u_port1`` and ``u_port2``. The paths meet setup
    Four-state simulation           ``scan_out`` bits 2, 3, 6, 7, 10, 11 and 14 to 18        ``signoff/pending``
                                    unknown in function mode on the final netlists, since
                                    those chains end on registers without a reset. Every
                                    control output is known after reset
-   Drop share                      the pending row still gives the top's share as not       ``signoff/pending``,
-                                   measured. Both levels now drop 1.05% (VDD) and 1.11%     section 5.4
-                                   (VSS) of 3%
    Diodes on diodes                392 diodes beside the westward channel nets serve no     run coua_sdi-10, section 2.6
                                    input
    Partition timing views          scalar arcs and no input slew limit, so the 1.05-ns      section 2.3
@@ -886,9 +866,8 @@ holds it.
                                    flat timing
    =============================== ======================================================== =============================
 
-The top's final database may still take ECO rounds. Such a round moves no
-partition, SRAM or pin, so sections 1 and 3 and the pin order files stay
-valid, while the cells, wires and timing figures of sections 2.3 to 2.6,
-4.4, 5.1 and 5.4 must then be read again. Sections 2 and 5.1 were read
-again after the round of commit 2aca1f9, while the sign-off and flat timing
-figures of sections 4.4, 5.1, 5.4 and 5.6 predate it.
+The ECO stage of run coua_sdi-11 moved no partition, SRAM or pin, so
+sections 1 and 3 and the pin order files hold for its database. The cells
+and wires of sections 2.3 to 2.6 were read from the database before it, and
+differ from it in the 8 hold buffers, the moved registers' clock wires and
+one upsized buffer.
