@@ -67,8 +67,8 @@ figures are on extracted parasitics with 5% derates at every corner.
 
 The partition is about 50% above its planned size at the smallest filter
 table. Its 3,600 flip-flops (63.5 um2 each as scan flops with a reset pin)
-take most of the area, so the partition is 1010 x 1150 um (core 1003.3 x
-1142.4 um) in place of the plan's 850 x 960 um, at 52% utilization, and
+take most of the area, so the partition is 1010 x 1150 um (core 1003.2 x
+1141.6 um) in place of the plan's 850 x 960 um, at 52% utilization, and
 the top's outline is 5082.24 x 1199.94 um (core 5081.28 x 1190.70 um,
 aspect 4.2:1), with a hub region of 960 um.
 
