@@ -55,3 +55,7 @@ output_ns = [0.0, 4.5]
 [[goal]]
 figure = "bench_port_gbps"     # the workload's lowest sustained video rate
 min = 2.97
+
+[[goal]]
+figure = "die_area_um2"        # four partitions, the 960-um hub region and 20-um channels, 5082 x 1200 um
+max = 6100000

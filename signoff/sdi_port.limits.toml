@@ -28,3 +28,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+[[goal]]
+figure = "die_area_um2"        # the outline at 52% utilization, 1010 x 1150 um
+max = 1162000
