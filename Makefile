@@ -150,21 +150,42 @@ sdi_port-image: $(PORT_DIR)/3_place.odb
 # ----------------------------------------------------------------------------
 # Bench, sign-off and CI
 # ----------------------------------------------------------------------------
-.PHONY: bench signoff views ci
-SIGNOFF_JOBS := 8
+.PHONY: bench signoff signoff-port signoff-top views ci
+SIGNOFF_JOBS       := 6
+PORT_SIGNOFF_CORES := 8-14
 
 bench:
 	signoff run signoff/coua_sdi.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench
 
 # Every level from its sources to the final database, the whole sign-off
-# of the partition and of the top, in that order, then the project's own
-# checks on the final layouts and flat timing across both levels. Every
-# step runs, and the target fails when any of them fails.
-signoff: sdi_port-eco sdi_port-abstract coua_sdi-eco
-	status=0; \
-	signoff run signoff/sdi_port.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/coua_sdi.toml -j $(SIGNOFF_JOBS) || status=1; \
+# of the partition and of the top with their records, then the project's
+# own checks on the final layouts and flat timing across both levels. The
+# partition's sign-off runs on cores of its own beside the top's flow.
+# Every step runs, and the target fails when any of them fails. Only a
+# SIGNOFF PASS line counts, since an open verdict exits 0 too. Each
+# sign-off's exit and verdict stand in build/signoff/NAME.status.
+SIGNOFF_LEVEL = mkdir -p $(BUILD)/signoff && \
+	{ $(2) signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/signoff/$(1).log 2>&1; \
+	  code=$$?; grep -q "^SIGNOFF PASS" $(BUILD)/signoff/$(1).log || code="$$code, no SIGNOFF PASS"; \
+	  echo "$$code" > $(BUILD)/signoff/$(1).status; tail -1 $(BUILD)/signoff/$(1).log; }
+
+signoff-port: sdi_port-eco sdi_port-gds sdi_port-abstract
+	@$(call SIGNOFF_LEVEL,sdi_port,taskset -c $(PORT_SIGNOFF_CORES))
+
+signoff-top: coua_sdi-eco signoff-port
+	@$(call SIGNOFF_LEVEL,coua_sdi)
+
+signoff:
+	@status=0; \
+	rm -f $(BUILD)/signoff/sdi_port.status $(BUILD)/signoff/coua_sdi.status; \
+	$(MAKE) -k -j2 signoff-top || status=1; \
+	for level in sdi_port coua_sdi; do \
+	  verdict=$$(cat $(BUILD)/signoff/$$level.status 2>/dev/null || echo missing); \
+	  echo "sign-off $$level: exit $$verdict"; \
+	  [ "$$verdict" = 0 ] || status=1; \
+	done; \
 	$(MAKE) -k checks-final coua_sdi-flat || status=1; \
+	echo "make signoff: exit $$status"; \
 	exit $$status
 
 # Hand-off views of both levels

@@ -38,13 +38,13 @@ $(TOP_DIR)/1_synth.v: FORCE
 coua_sdi-floorplan: $(TOP_DIR)/2_floorplan.odb
 # The floorplan and the grid read the partition's outline and pins alone,
 # so new timing views rebuild the top from placement on.
-$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v FORCE
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(TOP_LEF) FORCE
 	$(call run_stage,$@,$< $(TOP_LEF) $(TOP_SETUP) flow/coua_sdi/floorplan.tcl flow/coua_sdi/pdn.tcl,\
 	  $(call TOP_STAGE,flow/coua_sdi/floorplan.tcl,2_1_floorplan) && \
 	  $(call TOP_STAGE,flow/coua_sdi/pdn.tcl,2_2_pdn))
 
 coua_sdi-place: $(TOP_DIR)/3_place.odb
-$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb FORCE
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb $(TOP_PORT) FORCE
 	$(call run_stage,$@,$< $(TOP_PORT) $(TOP_SETUP) flow/coua_sdi/place.tcl,\
 	  $(call TOP_STAGE,flow/coua_sdi/place.tcl,3_place))
 
@@ -105,7 +105,7 @@ $(TOP_DIR)/7_fix.odb: $(TOP_DIR)/6_final.odb FORCE
 
 TOP_PORT_GDS := $(BUILD)/sdi_port/6_final.gds
 coua_sdi-gds: $(TOP_DIR)/7_fix.gds
-$(TOP_DIR)/7_fix.gds: $(TOP_DIR)/7_fix.odb FORCE
+$(TOP_DIR)/7_fix.gds: $(TOP_DIR)/7_fix.odb $(TOP_PORT_GDS) FORCE
 	$(call run_stage,$@,$< $(TOP_LEF) $(TOP_PORT_GDS) flow/lib/stream.sh,\
 	  flow/lib/stream.sh $(TOP_DIR)/7_fix.def coua_sdi $@ $(TOP_MACROS) $(TOP_LEF):$(TOP_PORT_GDS) \
 	    > $(TOP_DIR)/7_fix_gds.log 2>&1 || { tail -20 $(TOP_DIR)/7_fix_gds.log; exit 1; })

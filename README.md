@@ -18,15 +18,15 @@ FIFO SRAMs stacked against the west edge.
 
 ## Status
 
-Both levels are **signed off**. The whole sign-off run of each level on its
-final database and GDS gave SIGNOFF PASS in both modes at every corner: the
-partition `sdi_port` with 28 checks passed (run sdi_port-07) and the top
-`coua_sdi` with 30 (run coua_sdi-11), both recorded in `runs/signoff.csv`.
-The project's own checks pass on the final layouts, with two exceptions
-that stand in `signoff/pending`: the four-state simulation finds ten scan
-outputs unknown in function mode, and flat timing finds `u_port0`'s
-`xb_in` 0.29 ns over the budget that the partition was closed on, with
-every path met.
+The design is **not yet signed off**. Each level has passed the whole
+sign-off on its final database and GDS (SIGNOFF PASS, the partition
+`sdi_port` in run sdi_port-07 and the top `coua_sdi` in run coua_sdi-11,
+both recorded in `runs/signoff.csv`), but those figures come from stages
+run one at a time, not from one `make signoff` run from a clean checkout.
+Two of the project's own checks also fail and stand in `signoff/pending`:
+the four-state simulation finds ten scan outputs unknown in function mode,
+and flat timing finds `u_port0`'s `xb_in` 0.29 ns over the budget that the
+partition was closed on, with every path met.
 
 The RTL is frozen at commit 821272f. From then on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
@@ -63,7 +63,7 @@ figures are on extracted parasitics with 5% derates at every corner.
 | Bench, coverage, mutants | pass | pass at both levels (lines 99.7%, branches 99.1% at the top; partition mutants 30 of 30) | sdi_port-07, coua_sdi-11 |
 | DRC, LVS, antennas, routing | clean | clean at both levels | sdi_port-07, coua_sdi-11 |
 | Power, workload at 148.5 MHz | not specified | partition 41.5 mW, top 181.4 mW with the four partitions | sdi_port-07, coua_sdi-11 |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels | sdi_port-07, coua_sdi-11 |
+| Sign-off | SIGNOFF PASS at every level from one `make signoff` run | SIGNOFF PASS at both levels, stage by stage; the one-command run is still to come | sdi_port-07, coua_sdi-11 |
 
 The partition is about 50% above its planned size at the smallest filter
 table. Its 3,600 flip-flops (63.5 um2 each as scan flops with a reset pin)
