@@ -126,6 +126,80 @@ report_dft_plan -verbose
 execute_dft_plan
 
 # ----------------------------------------------------------------------------
+# Chain ends
+# ----------------------------------------------------------------------------
+# The planner can end a chain on a register without a reset, whose scan_out
+# is then unknown in function mode until the first clock edge loads it. Such
+# a chain gets the reset register nearest its end moved behind its last
+# register. Lengths stay as planned, and no chain ends on a synchronizer's
+# first stage.
+proc reset_driven {flop} {
+  set net [[$flop findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  return [expr {![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
+proc chain_flops {block bit} {
+  set net [[$block findBTerm "scan_out\[$bit\]"] getNet]
+  set flops {}
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set flop [$driver getInst]
+    if {![string match sg13g2_sdf* [[$flop getMaster] getName]]} {
+      error "scan chain $bit passes [$flop getName], which is no scan flop"
+    }
+    set flops [linsert $flops 0 $flop]
+    set net [[$flop findITerm SCD] getNet]
+  }
+  return $flops
+}
+
+proc usable_end {flop} {
+  return [expr {[reset_driven $flop] && ![string match *sync_stage1* [$flop getName]]
+                && [llength [[[$flop findITerm Q] getNet] getBTerms]] == 0}]
+}
+
+foreach bit {0 1 2 3} {
+  set flops [chain_flops $block $bit]
+  set last [lindex $flops end]
+  if {[usable_end $last]} {
+    puts [format "scan chain %d: %d flops, ends on %s" $bit [llength $flops] [$last getName]]
+    continue
+  }
+
+  lassign [$last getLocation] last_x last_y
+  set best -1
+  set best_distance 1e18
+  for {set index 0} {$index < [llength $flops] - 1} {incr index} {
+    set flop [lindex $flops $index]
+    lassign [$flop getLocation] x y
+    set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+    if {$distance < $best_distance && [usable_end $flop]} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  if {$best < 0} {
+    error "scan chain $bit has no register with a reset to end on"
+  }
+
+  set moved [lindex $flops $best]
+  [[lindex $flops [expr {$best + 1}]] findITerm SCD] connect [[$moved findITerm SCD] getNet]
+  [$moved findITerm SCD] connect [[$last findITerm Q] getNet]
+  set scan_out [$block findBTerm "scan_out\[$bit\]"]
+  $scan_out disconnect
+  $scan_out connect [[$moved findITerm Q] getNet]
+  puts [format "scan chain %d: %d flops, ends on %s in place of %s, moved %.1f um" \
+    $bit [llength [chain_flops $block $bit]] [$moved getName] [$last getName] \
+    [ord::dbu_to_microns $best_distance]]
+}
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 # Every port that switches gets a buffer, the scan ports too, so this follows
