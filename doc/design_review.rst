@@ -20,7 +20,7 @@ specification, and the test or run that covers it. Run names are bench runs
    ==== ======== ============================================== ============================================== ===================================
    No.  Severity Failing case                                   Fix                                            Covered by
    ==== ======== ============================================== ============================================== ===================================
-   R1   serious  The audio stream is on the east edge but the   ``ft_*`` of ``u_port2`` and ``u_port3`` carry  Bench ``ready``; flat timing of ``aud_*`` after routing (not run yet)
+   R1   serious  The audio stream is on the east edge but the   ``ft_*`` of ``u_port2`` and ``u_port3`` carry  Bench ``ready``; flat timing of ``aud_*``, run coua_sdi-11
                  hub ends 1,640 um away, with no top signal     the audio stream east and ``aud_ready`` west;
                  layer over a partition                         ``aud_ready`` enters a register at the hub
    R2   serious  Y and C packets to one FIFO in the same cycle  Span reserved at the DC word, each stream      Bench ``receive``
@@ -49,10 +49,10 @@ specification, and the test or run that covers it. Run names are bench runs
                  DID and SDID entry matches one in 255          alone
    R11  minor    A shorter line after a format change makes     TRS never overwritten, cut packets counted,    Bench ``format``
                  predicted free space overrun the real SAV      insertion only after two equal lines
-   R12  minor    Reset and reset-state flags also cross clocks, Every crossing bounded with its reason in both  signoff constrained and exceptions (early runs in CI); crossings after routing
+   R12  minor    Reset and reset-state flags also cross clocks, Every crossing bounded with its reason in both  signoff constrained, exceptions and crossings, run coua_sdi-11
                  and the shift constraints time the bridge as   modes' constraints
                  synchronous
-   R13  minor    The hub SRAMs' Metal4 supply pins run parallel Metal5 stripes over the hub SRAMs alone        Run coua_sdi-06; signoff grid and macros after routing
+   R13  minor    The hub SRAMs' Metal4 supply pins run parallel Metal5 stripes over the hub SRAMs alone        Run coua_sdi-06; signoff grid and macros, run coua_sdi-11
                  to TopMetal1, so the top grid cannot reach
                  them
    S1   serious  A received packet cut short by a TRS leaves    The span is closed, marked bad in header 0,    Bench ``receive``
@@ -70,7 +70,7 @@ specification, and the test or run that covers it. Run names are bench runs
    ==== ======== ============================================== ============================================== ===================================
 
 2 Findings of the protocol models
-================================
+=================================
 
 The Murphi models of the hub link and the bridge (Coua-SDI Protocol Models,
 section 5) found the cases below in the specification text. Each was
@@ -95,7 +95,44 @@ taken into the interface specification, and the RTL handles it.
                  complete the next access                       AHB reset length stated                        ``bridge_short_ahb_reset``
    ==== ======== ============================================== ============================================== ===================================
 
-3 Budgets found sound
+3 Findings of the closure work
+==============================
+
+Timing closure of both levels and the checks on their final layouts found
+the cases below after both levels had signed off. Each fix is made in the
+flow scripts, and the rebuild of both levels from a clean checkout is the
+run that covers it.
+
+.. table:: Closure findings
+
+   ==== ======== ============================================== ============================================== ===================================
+   No.  Severity Failing case                                   Fix                                            Covered by
+   ==== ======== ============================================== ============================================== ===================================
+   C1   serious  ``u_port0``'s ``xb_in`` takes 4.292 ns outside The clock stage balances the four partition    Partition contexts table of flat timing (``make coua_sdi-flat``); covered by the closure run
+                 against its budget of 4.0 ns in flat timing    clock pins on extracted wires, and the ECO
+                 (run coua_sdi-11), because its registers are   stage trims them
+                 clocked 0.14 to 0.24 ns before those of
+                 ``u_port1`` and ``u_port2``
+   C2   serious  ``xb_*`` crosses the 960-um hub region on      A ``max_transition`` of 0.30 ns on every data  Slew column of the contexts table and the partition slew check; covered by the closure run
+                 Metal4 driven only by the partition's output   input in the views, repeaters from the top's
+                 buffer and reaches ``u_port2``'s ``xb_in``     repair, and the partition checked closed for
+                 with about 1.05 ns of slew, which the views,   0.30 ns at its inputs
+                 with no input slew limit, never judged
+   C3   serious  Sign-off through the partition views reads     Fix and margin in the comparison of the views  Comparison of the views with flat timing; covered by the closure run
+                 hold on the hub's link into ``u_port2`` about  with flat timing
+                 50 ps better than flat timing does
+   C4   minor    ``scan_out`` bits 2, 3, 6, 7, 10, 11 and 14 to The scan stage ends every chain on a register  Four-state simulation on the final netlists (``make check-xstate-final``); covered by the closure run
+                 18 are unknown after reset in function mode,   with a reset
+                 because their chains end on registers without
+                 a reset
+   C5   minor    11 hub registers hang on branch nets of the    The clock stage's clustering puts every        The clock stage's count of sinks on branch nets; covered by the closure run
+                 tree, up to 265 um from their buffer, and the  register on a leaf
+                 ECO stage had to move them
+   C6   minor    392 of the 3,178 diodes at the partitions'     A diode only where it protects a gate          Strict antenna deck (``make coua_sdi-antenna``); covered by the closure run
+                 pins protect no gate
+   ==== ======== ============================================== ============================================== ===================================
+
+4 Budgets found sound
 =====================
 
 The review also recomputed these budgets and found them sound: the Metal5
