@@ -15,8 +15,7 @@ to the crosspoint, and on transmit deletes filtered packets, inserts packets
 from a packet library and rebuilds line CRCs before scrambling. It is built
 from four identical port partitions (``sdi_port``, instances ``u_port0`` to
 ``u_port3`` from west to east) and the hub (``u_hub``) in the top
-``coua_sdi``. Every figure and rule that verification needs is given here
-once.
+``coua_sdi``.
 
 All logic except the AHB-Lite slave and its half of the clock-domain bridge
 runs on ``clk_video`` (148.5 MHz, period 6.734 ns). Port numbers run 0 to 3
@@ -49,7 +48,7 @@ from the subsystem.
    ``aud_ready``             in    1       video        Beat accepted when high with ``aud_valid``
    ``house_line``            in    1       video        House line strobe, one cycle high
    ``house_frame``           in    1       video        House frame strobe, high with ``house_line``
-   ``ahb_hsel`` ...          in            ``clk_ahb``  AHB-Lite slave inputs (table 10)
+   ``ahb_hsel`` ...          in            ``clk_ahb``  AHB-Lite slave inputs (below)
    ``ahb_hrdata``            out   32      ``clk_ahb``  Read data
    ``ahb_hreadyout``         out   1       ``clk_ahb``  Transfer done
    ``ahb_hresp``             out   1       ``clk_ahb``  0 OKAY, 1 ERROR
@@ -65,9 +64,9 @@ The AHB-Lite inputs are ``ahb_hsel``, ``ahb_haddr[15:0]``,
 ``ahb_hwdata[31:0]``. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock``
 are accepted and have no effect.
 
-Scan chains are assigned as follows: ``scan_in[4p+3:4p]`` and
-``scan_out[4p+3:4p]`` belong to port p, ``scan_in[18:16]`` to the hub's
-``clk_video`` chains and ``scan_in[19]`` to the hub's ``clk_ahb`` chain.
+Port p owns the scan chains on ``scan_in[4p+3:4p]`` and
+``scan_out[4p+3:4p]``. Bits 18 to 16 of both carry the hub's ``clk_video``
+chains and bit 19 its ``clk_ahb`` chain.
 Scan outputs are low until the chains are stitched.
 
 3 Video stream format
@@ -99,7 +98,7 @@ with s and t at zero.
 3.3 Timing reference sequences and line words
 ---------------------------------------------
 
-Each stream carries its own TRS: ``3FF 000 000 XYZ``. The XYZ word has
+Each stream carries its own TRS (``3FF 000 000 XYZ``). The XYZ word has
 bit 9 set, F in bit 8, V in bit 7, H in bit 6 (1 for EAV, 0 for SAV), the
 protection bits P3 to P0 in bits 5 to 2, and bits 1 and 0 clear, with
 P3 = V^H, P2 = F^H, P1 = F^V and P0 = F^V^H. Y and C carry their TRS in the
@@ -146,7 +145,7 @@ descrambled stream shifted by the current offset.
 
 The line checker decodes each TRS, compares each line number with the
 previous one plus one (a line number of 1 is always accepted), and checks
-CRC of Y and of C. Each miss increments its counter (table 12).
+CRC of Y and of C. Each miss increments its counter (section 12).
 
 The ancillary parser walks HANC and VANC of both streams, checks each
 packet's checksum and passes DID, SDID, DC, the line number and every word
@@ -169,8 +168,9 @@ transmit.
 -----------------------
 
 An extracted packet occupies a span of ``2 + ceil((DC + 1) / 3)`` FIFO words
-of 32 bits: two header words, then data words holding UDW0 to UDW(DC-1)
-followed by CS, three 10-bit words each.
+of 32 bits. Two header words come first, then data words that hold UDW0 to
+UDW(DC-1) followed by CS, three 10-bit words each. The words are laid out
+as below.
 
 .. table:: Receive FIFO and audio stream packet words
 
@@ -225,14 +225,15 @@ TRS arrives in early is cut there and counted in ``TX_CUT``. A head packet
 is dropped and counted in ``TX_DROPPED`` when it is longer than the
 space that its region offers on an empty line, or when a second house frame
 strobe arrives while it waits at the head, so that it cannot block the
-packets behind it.
-When the strobe that drops a head packet finds the next packet already
-queued behind it, that strobe counts as the next packet's first. Packets that
-never fit therefore leave at one a frame, and each has waited one whole
-frame at the head.
+packets behind it. When the strobe that drops a head packet finds the next
+packet already queued behind it, that strobe counts as the next packet's
+first. Packets that never fit therefore leave at one a frame, and each has
+waited one whole frame at the head.
 
 Both line CRCs of every line are recomputed over the transmitted words. The
 scrambler and NRZI encoder follow, then the output register.
+
+Each queued packet is held in the insertion FIFO in the words below.
 
 .. table:: Insertion FIFO packet words
 
@@ -289,7 +290,7 @@ same cycle therefore carries the same timer value from every port.
 ==============
 
 The hub sends one packet at a time, in packet-level round robin over the
-ports (0, 1, 2, 3), as beats of two words: ``aud_data[31:0]`` holds word 2k
+ports (0, 1, 2, 3), as beats of two words. ``aud_data[31:0]`` holds word 2k
 and ``aud_data[63:32]`` word 2k+1 of the packet, with zero in the upper half
 of an odd last beat. ``aud_last`` marks the last beat. A beat is accepted in
 a cycle where ``aud_valid`` and ``aud_ready`` are both high. ``aud_valid``
@@ -304,10 +305,10 @@ waits for ``aud_ready``.
 8 Packet library and schedule
 =============================
 
-The packet library holds 512 words of 64 bits in two single-port banks;
-64-bit word address bit 8 selects the bank. The AHB sees it as 1024 words of
+The packet library holds 512 words of 64 bits in two single-port banks, and
+bit 8 of the 64-bit word address selects the bank. The AHB sees it as 1024 words of
 32 bits, and the scheduler reads it as insertion FIFO words, the lower half
-of a 64-bit word first. The schedule table has 16 entries (table 11). On
+of a 64-bit word first. The schedule table has 16 entries (section 11). On
 every house line strobe the scheduler advances its line count (cleared by
 the frame strobe), and for each enabled entry whose line matches, or that is
 marked for every line, sends the packet of ``LENGTH`` 32-bit words from
@@ -324,7 +325,8 @@ edge and ports 2 and 3 on their west edge (``port_id[1]``). Each edge has an
 up bundle (toward the hub) and a down bundle (away from the hub), each in
 both directions, so that every instance has the same pins. Only the
 bundles on the proper side are used. Every field is registered at every hop
-and has its own wires, so that no kind of traffic can block another.
+and has its own wires, so that no kind of traffic can block another. The
+fields of both bundles are listed below.
 
 .. table:: Up bundle (72 bits, toward the hub)
 
@@ -332,7 +334,7 @@ and has its own wires, so that no kind of traffic can block another.
    Bits      Field          Function
    ========= ============== ====================================================
    0         ``ext_valid``  Extract word valid
-   32:1      ``ext_data``   Extract word (table 4.2)
+   32:1      ``ext_data``   Extract word (section 4.2)
    33        ``ext_last``   Last word of a packet
    35:34     ``ext_port``   Source port
    36        ``rsp_valid``  Register response
@@ -383,13 +385,14 @@ bridge, and ``ahb_hreadyout`` stays low until its response returns. A
 transfer of another size, to an unmapped address, or to a video-domain
 address while the video side is in reset, ends with the two-cycle ERROR
 response and has no effect. IDLE and BUSY transfers get a zero-wait OKAY.
+The address map is given below.
 
 .. table:: AHB address map
 
    ================= ========================================================
    Address           Contents
    ================= ========================================================
-   0000h to 0FFFh    Hub registers (table 11)
+   0000h to 0FFFh    Hub registers (section 11)
    1000h to 1FFFh    Packet library, 1024 words of 32 bits
    4000h to 7FFFh    Port registers, port = haddr[13:12], word = haddr[11:2]
    other             ERROR response
@@ -496,26 +499,30 @@ the clocks are stopped or ``rst_video_n`` is low.
 14 Ordering and collisions
 ==========================
 
+The outcome of each case in which two requests meet on one address or
+resource is given below.
+
 .. table:: Requests that meet on one resource
 
    ============================== ===========================================
    Case                           Outcome
    ============================== ===========================================
-   FIFO read and write, one word  Never happens: a FIFO reads only words
-                                  written in an earlier cycle
-   Y and C packets to one FIFO,   Y is reserved first; each fills its own
-   same DC cycle                  span, so both arrive whole
+   FIFO read and write, one word  Cannot occur, since a FIFO reads only
+                                  words written in an earlier cycle
+   Y and C packets to one FIFO,   Y is reserved first. Each fills its own
+   same DC cycle                  span, and both arrive whole
    Library bank, bridge and       The bridge wins and the scheduler waits
-   scheduler in one cycle         one cycle; an AHB write to a packet being
+   scheduler in one cycle         one cycle. An AHB write to a packet being
                                   sent may or may not reach that copy
-   Register write from AHB and    The counter takes the clear; the event of
-   counter event in one cycle     that cycle is lost
-   Two extract words on one link  Word-by-word alternation; order within a
+   Register write from AHB and    The counter takes the clear, and the event
+   counter event in one cycle     of that cycle is lost
+   Two extract words on one link  Words alternate, and the order within a
                                   port is kept
    Schedule entries on one line   Entry order, then port order
-   AHB access during video reset  ERROR; a library write may have taken
-                                  effect, registers are cleared
-   AHB reset during an access     Response dropped; the access may complete
+   AHB access during video reset  ERROR. A library write may have taken
+                                  effect, and registers are cleared
+   AHB reset during an access     The response is dropped, and the access
+                                  may complete
    ============================== ===========================================
 
 15 Extraction load and aud_ready duty
@@ -528,7 +535,8 @@ audio stream carries 0.75 FIFO words per cycle, shared by the four ports.
 With every port's HANC full of such packets in both streams, each port
 writes ``6 * floor(H / 7)`` FIFO words during the H cycles of HANC and
 drains about ``0.75 * H / 4`` of them, and the backlog must fit in the
-256-word FIFO and drain within the line.
+256-word FIFO and drain within the line. The load of the two 1080p formats
+is given below.
 
 .. table:: Lossless extraction load, four genlocked ports, aud_ready high
 
@@ -592,7 +600,9 @@ An unused link output is driven low. A feedthrough is buffered and holds no
 register. In ports 0 and 1 the west-to-east feedthrough carries the AHB
 inputs and house strobes and the east-to-west one the AHB outputs. In ports
 2 and 3 the west-to-east feedthrough carries the audio stream and the
-east-to-west one ``aud_ready``.
+east-to-west one ``aud_ready``. The bits are assigned as below, where
+``ft_*_w2e`` stands for ``ft_w_i`` and ``ft_e_o``, and ``ft_*_e2w`` for
+``ft_e_i`` and ``ft_w_o``.
 
 .. table:: Feedthrough bit assignment
 
@@ -615,6 +625,3 @@ east-to-west one ``aud_ready``.
    ``ft_*_e2w`` 32       ``ahb_hreadyout``     ``aud_ready``
    ``ft_*_e2w`` 33       ``ahb_hresp``         tied low
    ============ ======== ===================== ==========================
-
-Here ``ft_*_w2e`` stands for ``ft_w_i`` and ``ft_e_o``, and ``ft_*_e2w`` for
-``ft_e_i`` and ``ft_w_o``.
