@@ -146,6 +146,7 @@ sdi_port-image: $(PORT_DIR)/3_place.odb
 # Top coua_sdi
 # ----------------------------------------------------------------------------
 -include flow/coua_sdi/coua_sdi.mk
+-include flow/flat.mk
 
 # ----------------------------------------------------------------------------
 # Bench, sign-off and CI

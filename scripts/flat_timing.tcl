@@ -2,275 +2,341 @@
 # flat_timing.tcl  Flat timing of the top across both levels
 # ============================================================================
 
-# Run as: sta -exit -no_splash scripts/flat_timing.tcl, once for each mode and
-# corner (FLAT_MODE func or shift, FLAT_CORNER slow or fast). The netlists
-# and parasitics default to the sign-off run's own, and can be named by
-# TOP_NETLIST, PORT_NETLIST, TOP_SPEF and PORT_SPEF. FLAT_NO_SPEF=1 times
-# placed netlists without parasitics and with ideal clocks, which gives an
-# early figure only. FLAT_PROPAGATED=1 with it propagates the trees of
-# clocked netlists, still without parasitics.
-
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc fail {message} {
-  puts "FAIL flat timing: $message"
-  exit 1
-}
+set check_name "flat timing"
+source scripts/boundary.tcl
 
 set mode   [setting FLAT_MODE func]
 set corner [setting FLAT_CORNER slow]
 set no_spef [setting FLAT_NO_SPEF 0]
+set out_dir [setting FLAT_OUT build/flat]
 if {$mode ni {func shift}} {
   fail "unknown mode $mode"
 }
 
-# ---- Corner views ----------------------------------------------------------
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-switch -- $corner {
-  slow {
-    set cell_end sg13g2_stdcell_slow_1p08V_125C
-    set sram_end slow_1p08V_125C
-    set kit_corner slow_1p08V_125C
-  }
-  fast {
-    set cell_end sg13g2_stdcell_fast_1p32V_m40C
-    set sram_end fast_1p32V_m55C
-    set kit_corner fast_1p32V_m40C
-  }
-  default {
-    fail "unknown corner $corner"
-  }
-}
+# ---- Inputs ----------------------------------------------------------------
+# Each level's netlist and corner extraction from its own sign-off run
+set top_run  [setting FLAT_TOP_RUN  build/signoff/coua_sdi]
+set port_run [setting FLAT_PORT_RUN build/signoff/sdi_port]
+set kit_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set top_netlist  [setting TOP_NETLIST  $top_run/layout/final.v]
+set port_netlist [setting PORT_NETLIST $port_run/layout/final.v]
+set top_spef     [setting TOP_SPEF     $top_run/parasitics/$kit_corner.spef]
+set port_spef    [setting PORT_SPEF    $port_run/parasitics/$kit_corner.spef]
+set sdc          [setting FLAT_SDC     constraints/coua_sdi.$mode.sdc]
 
-set top_netlist  [setting TOP_NETLIST  build/signoff/coua_sdi/layout/final.v]
-set port_netlist [setting PORT_NETLIST build/signoff/sdi_port/layout/final.v]
-set top_spef     [setting TOP_SPEF     build/signoff/coua_sdi/parasitics/$kit_corner.spef]
-set port_spef    [setting PORT_SPEF    build/signoff/sdi_port/parasitics/$kit_corner.spef]
-
-set inputs [list $top_netlist $port_netlist]
+set inputs [list $top_netlist $port_netlist $sdc]
 if {!$no_spef} {
   lappend inputs $top_spef $port_spef
 }
-foreach file $inputs {
-  if {![file exists $file]} {
-    fail "$file does not exist"
+require_files $inputs
+
+# The input slew limit comes from the partition's slow view once it carries
+# one. Without it the closing figure of 0.30 ns stands in, unless asked not to.
+set slew_view [setting FLAT_SLEW_VIEW build/sdi_port/abstract/sdi_port_slow.lib]
+set slew_required [setting FLAT_SLEW_REQUIRED 0]
+set slew_limit ""
+if {[file isfile $slew_view]} {
+  set view [open $slew_view r]
+  set limits [regexp -all -inline {max_transition\s*:\s*([0-9.]+)} [read $view]]
+  close $view
+  set values [lmap {match value} $limits {set value}]
+  if {$values ne ""} {
+    set slew_limit [tcl::mathfunc::min {*}$values]
+    set slew_source "max_transition of [file tail $slew_view]"
   }
+}
+if {$slew_limit eq ""} {
+  if {$slew_required} {
+    fail "$slew_view holds no max_transition"
+  }
+  set slew_limit 0.30
+  set slew_source "closing figure, no max_transition in the view"
+}
+
+file mkdir $out_dir
+set report $out_dir/${mode}_$corner.rpt
+set context_table $out_dir/contexts_${mode}_$corner.rst
+set context_summary $out_dir/contexts_${mode}_$corner.txt
+set boundary_figures $out_dir/boundary_${mode}_$corner.tsv
+foreach file [list $report $context_table $context_summary $boundary_figures] {
+  file delete $file
 }
 
 # ---- Design ----------------------------------------------------------------
-define_corners $corner
-read_liberty $kit/sg13g2_stdcell/lib/$cell_end.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$sram_end.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_end.lib
-
-read_verilog $port_netlist
-read_verilog $top_netlist
-if {![link_design -no_black_boxes coua_sdi]} {
+if {[catch {
+  read_kit_views $corner
+  read_verilog $port_netlist
+  read_verilog $top_netlist
+  set linked [link_design -no_black_boxes coua_sdi]
+} message]} {
+  fail "the netlists do not read or link: $message"
+}
+if {!$linked} {
   fail "the netlists do not link"
 }
 
-# Each partition instance takes the partition's own parasitics.
 set partitions [lsort [lmap cell [get_cells -filter "ref_name == sdi_port" *] {get_full_name $cell}]]
 if {[llength $partitions] != 4} {
   fail "expected four sdi_port instances, found [llength $partitions]"
 }
+foreach instance $partitions {
+  if {[llength [get_cells -quiet $instance/*]] == 0} {
+    fail "$instance holds no cells, so the partition netlist did not link into it"
+  }
+}
+
+# Each partition instance takes the partition's own parasitics.
 if {!$no_spef} {
-  read_spef $top_spef
-  foreach instance $partitions {
-    read_spef -path $instance $port_spef
+  if {[catch {
+    read_spef $top_spef
+    foreach instance $partitions {
+      read_spef -path $instance $port_spef
+    }
+  } message]} {
+    fail "the parasitics do not read: $message"
+  }
+
+  # Outputs that drive no net (dummy clock loads, unused SRAM outputs, spare
+  # tie outputs) are listed as unannotated drivers too, so only drivers of a
+  # net with a load are counted.
+  set annotation [with_output_to_variable text {report_parasitic_annotation -report_unannotated}]
+  set unannotated {}
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL}} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 0} continue
+    lappend unannotated $name
+  }
+  if {[llength $unannotated]} {
+    fail "[llength $unannotated] nets have no parasitics, such as [lrange $unannotated 0 4]"
   }
 }
 
 # ---- Constraints -----------------------------------------------------------
 # The top's SDC of the mode, with the trees propagated once parasitics exist.
 set clock_tree_built [setting FLAT_PROPAGATED [expr {!$no_spef}]]
-read_sdc constraints/coua_sdi.$mode.sdc
+if {[catch {read_sdc $sdc} message]} {
+  fail "$sdc does not read: $message"
+}
 
-# ---- Figures ---------------------------------------------------------------
+# ---- Slack -----------------------------------------------------------------
 set setup_wns [sta::worst_slack -max]
 set setup_tns [sta::total_negative_slack -max]
 set hold_wns  [sta::worst_slack -min]
 set hold_tns  [sta::total_negative_slack -min]
 
-set report_dir build/coua_sdi/flat
-file mkdir $report_dir
-set report $report_dir/${mode}_$corner.rpt
 report_checks -path_delay max -group_path_count 10 -format end > $report
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} >> $report
 report_checks -path_delay min -group_path_count 10 -format end >> $report
 report_checks -path_delay min -group_path_count 3 >> $report
-check_setup -verbose >> $report
+set setup_check [with_output_to_variable text {check_setup -verbose}]
+set check_text $text
+set report_file [open $report a]
+puts $report_file $check_text
+close $report_file
+
+set unconstrained 0
+if {[regexp {There (?:is|are) (\d+) unconstrained endpoint} $check_text -> count]} {
+  set unconstrained $count
+}
 
 # ---- Partition contexts ----------------------------------------------------
 # Each partition was closed alone on one set of budgets, counted from the
-# mean clock arrival at its own registers. In each instance here the outside
-# of every input (from that mean to the arrival at its driver) and of every
-# output (from the required time at its first load to the next edge, less
-# the setup uncertainty) must fit the same budget, and each feedthrough bit
-# its bound from pin to pin. Budgets are judged in function mode at the slow
-# corner, and the paths through each instance's pins in every session.
-set budgets {
-  xb_in 4.0 lk_w_up_i 4.0 lk_w_dn_i 4.0 lk_e_up_i 4.0 lk_e_dn_i 4.0
-  xb_out 4.0 lk_w_up_o 4.0 lk_w_dn_o 4.0 lk_e_up_o 4.0 lk_e_dn_o 4.0
-  io_rx_data 3.0 io_tx_data 3.0 xp_tx_data 4.0 xp_rx_data 4.0
-}
-set feedthroughs {ft_e_o ft_w_i ft_w_o ft_e_i}
-set feedthrough_bound 1.0
-set period 6.734
+# mean clock arrival at its own registers: the late arrival for setup and
+# the early one for hold, as the timer takes a reference pin. Here, in each
+# instance, an input uses the time from that mean to its arrival at the pin,
+# and an output the time from its required time at the pin to the next
+# edge, less the setup uncertainty. For hold the same count gives the
+# outside's own minimum delay, which the budget takes as zero. Every figure
+# is read at the partition's own leaf pins on the boundary net, since the
+# timer keeps no arrival at a hierarchical pin.
+set period [expr {$mode eq "func" ? 6.734 : 40.0}]
 set setup_uncertainty 0.20
+set hold_uncertainty 0.05
+set judge_setup [expr {$mode eq "func" && $corner eq "slow"}]
+set judge_hold  [expr {$mode eq "func" && $corner eq "fast"}]
+set judge_slew  [expr {$corner eq "slow"}]
 
-proc finite {value} {
-  return [expr {[string is double -strict $value] && abs($value) < 1e20}]
-}
-
-proc pin_arrival {pin} {
-  set rise [get_property $pin arrival_max_rise]
-  set fall [get_property $pin arrival_max_fall]
-  if {![finite $rise] || ![finite $fall]} {
-    return ""
-  }
-  return [expr {max($rise, $fall)}]
-}
-
-proc pin_required {pin} {
-  set values {}
-  foreach edge {rise fall} {
-    set arrival [get_property $pin arrival_max_$edge]
-    set slack [get_property $pin slack_max_$edge]
-    if {![finite $arrival] || ![finite $slack]} {
-      return ""
-    }
-    lappend values [expr {$arrival + $slack}]
-  }
-  return [tcl::mathfunc::min {*}$values]
-}
-
-# Leaf pins of one direction on the net of a partition pin, inside or
-# outside the instance. Outside, a net that enters another partition is
-# followed to the leaf pins inside that one.
-proc leaf_pins {instance port direction side} {
-  set boundary [get_pins $instance/$port]
-  if {$side eq "inside"} {
-    set nets [get_nets -quiet $instance/$port]
-  } else {
-    set nets [get_nets -quiet -of_objects $boundary]
-  }
-  set found {}
-  foreach net $nets {
-    foreach pin [get_pins -quiet -of_objects $net] {
-      if {[get_property $pin is_hierarchical]} {
-        if {$side eq "inside" || [get_full_name $pin] eq [get_full_name $boundary]} continue
-        set pins [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $pin]]]
-      } else {
-        set pins [list $pin]
-      }
-      foreach leaf $pins {
-        if {[get_property $leaf is_hierarchical] || [get_property $leaf direction] ne $direction} continue
-        lappend found $leaf
-      }
-    }
-  }
-  return $found
-}
-
-set context_failures 0
-set context_report $report_dir/${mode}_${corner}_contexts.rpt
-set contexts [open $context_report w]
+set rows {}
+set misses {}
+set summary {}
+set boundary {}
 foreach instance $partitions {
-  set sum 0.0
+  set late 0.0
+  set early 0.0
   set count 0
-  foreach pin [all_registers -clock_pins] {
-    if {[string first "$instance/" [get_full_name $pin]] == 0} {
-      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-      incr count
-    }
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string first "$instance/" $name] != 0} continue
+    set cell [get_cells -of_objects $pin]
+    if {[string match RM_* [get_property $cell ref_name]]} continue
+    set late_arrival [get_property $pin arrival_max_rise]
+    set early_arrival [get_property $pin arrival_min_rise]
+    if {![finite $late_arrival] || ![finite $early_arrival]} continue
+    set late [expr {$late + $late_arrival}]
+    set early [expr {$early + $early_arrival}]
+    incr count
   }
   if {$count == 0} {
-    fail "no registers found in $instance"
+    fail "no clocked registers found in $instance"
   }
-  set mean [expr {$sum / $count}]
+  set mean_late [expr {$late / $count}]
+  set mean_early [expr {$early / $count}]
+  lappend summary [format "%-8s %5d registers, mean clock arrival %.3f ns late, %.3f ns early" \
+                     $instance $count $mean_late $mean_early]
 
-  # Paths through the instance's own pins. A search frees the paths of the
-  # one before, so each slack is read at once.
-  set pins [get_pins $instance/*]
-  set setup_slack [get_property [lindex [find_timing_paths -through $pins -path_delay max -group_path_count 1] 0] slack]
-  set hold_slack  [get_property [lindex [find_timing_paths -through $pins -path_delay min -group_path_count 1] 0] slack]
-  puts $contexts [format "%-8s registers %5d at %.3f ns, boundary setup %7.3f hold %7.3f" \
-                    $instance $count $mean $setup_slack $hold_slack]
-  if {$setup_slack < 0 || $hold_slack < 0} {
-    incr context_failures
-  }
-
-  if {$mode ne "func" || $corner ne "slow"} continue
-  dict for {port budget} $budgets {
-    set worst -1e9
-    set worst_pin ""
-    foreach bit [get_pins $instance/$port*] {
-      set name [lindex [split [get_full_name $bit] /] end]
-      if {[get_property $bit direction] eq "input"} {
-        foreach driver [leaf_pins $instance $name output outside] {
-          set arrival [pin_arrival $driver]
-          if {$arrival eq ""} continue
-          set used [expr {$arrival - $mean}]
-          if {$used > $worst} { set worst $used; set worst_pin $name }
+  foreach {group ports direction budget} $::port_groups {
+    set figures {}
+    if {$direction eq "through"} {
+      lassign $ports input output
+      foreach bit [bits $instance $output] {
+        set name [bit_name $bit]
+        set index [string range $name [string length $output] end]
+        set drivers [leaf_pins $instance $name output inside]
+        set loads [leaf_pins $instance $input$index input inside]
+        set end [worst_arrival $drivers max]
+        set start [worst_arrival $loads max]
+        if {$end ne "" && $start ne ""} {
+          keep_worst figures setup [expr {$end - $start}] $name 1
         }
-      } else {
-        foreach load [leaf_pins $instance $name input outside] {
-          set required [pin_required $load]
-          if {$required eq ""} continue
-          set used [expr {$mean + $period - $setup_uncertainty - $required}]
-          if {$used > $worst} { set worst $used; set worst_pin $name }
+        keep_worst figures slew [worst_slew $loads] $input$index 1
+        keep_worst figures setup_slack [worst_slack $loads max] $input$index 0
+        keep_worst figures hold_slack [worst_slack $loads min] $input$index 0
+      }
+    } else {
+      foreach bit [bits $instance $ports] {
+        set name [bit_name $bit]
+        if {$direction eq "input"} {
+          set loads [leaf_pins $instance $name input inside]
+          set arrival [worst_arrival $loads max]
+          if {$arrival ne ""} {
+            keep_worst figures setup [expr {$arrival - $mean_late}] $name 1
+          }
+          set arrival [worst_arrival $loads min]
+          if {$arrival ne ""} {
+            keep_worst figures hold [expr {$arrival - $mean_early}] $name 0
+          }
+          keep_worst figures slew [worst_slew $loads] $name 1
+          keep_worst figures setup_slack [worst_slack $loads max] $name 0
+          keep_worst figures hold_slack [worst_slack $loads min] $name 0
+        } else {
+          set drivers [leaf_pins $instance $name output inside]
+          set loads [leaf_pins $instance $name input outside]
+          set required [worst_required $drivers max]
+          if {$required ne ""} {
+            keep_worst figures setup [expr {$mean_late + $period - $setup_uncertainty - $required}] $name 1
+          }
+          set required [worst_required $drivers min]
+          if {$required ne ""} {
+            keep_worst figures hold [expr {$mean_early + $hold_uncertainty - $required}] $name 0
+          }
+          keep_worst figures setup_slack [worst_slack $loads max] $name 0
+          keep_worst figures hold_slack [worst_slack $loads min] $name 0
         }
       }
     }
-    if {$worst_pin eq ""} continue
-    set verdict [expr {$worst <= $budget ? "fits" : "OVER"}]
-    if {$worst > $budget} {
-      incr context_failures
+
+    # A group that no path uses in this instance, such as a link bundle on
+    # the side away from the hub, has no figures.
+    set setup [figure $figures setup]
+    set hold [figure $figures hold]
+    set slew [figure $figures slew]
+    set setup_slack [figure $figures setup_slack]
+    set hold_slack [figure $figures hold_slack]
+    if {$setup eq "" && $hold eq "" && $setup_slack eq "" && $hold_slack eq ""} {
+      lappend rows [list $instance $group -- $budget -- -- -- -- -- -- unused]
+      continue
     }
-    puts $contexts [format "  %-12s outside %6.3f ns of %.1f  %-4s  %s" $port $worst $budget $verdict $worst_pin]
-  }
-  foreach {output input} $feedthroughs {
-    set worst -1e9
-    set worst_pin ""
-    foreach bit [get_pins $instance/$output*] {
-      set name [lindex [split [get_full_name $bit] /] end]
-      set index [string range $name [string length $output] end]
-      set drivers [leaf_pins $instance $name output inside]
-      set sources [leaf_pins $instance $input$index output outside]
-      if {$drivers eq "" || $sources eq ""} continue
-      set end [pin_arrival [lindex $drivers 0]]
-      set start [pin_arrival [lindex $sources 0]]
-      if {$end eq "" || $start eq ""} continue
-      set delay [expr {$end - $start}]
-      if {$delay > $worst} { set worst $delay; set worst_pin $name }
+
+    set faults {}
+    if {$judge_setup && $setup ne "" && $setup > $budget} {
+      lappend faults setup
     }
-    if {$worst_pin eq ""} continue
-    set verdict [expr {$worst <= $feedthrough_bound ? "fits" : "OVER"}]
-    if {$worst > $feedthrough_bound} {
-      incr context_failures
+    if {$judge_hold && $hold ne "" && $direction ne "through" && $hold < $::hold_budget} {
+      lappend faults hold
     }
-    puts $contexts [format "  %-12s pin to pin %6.3f ns of %.1f  %-4s  %s" $input-$output $worst $feedthrough_bound $verdict $worst_pin]
+    if {$judge_slew && $slew ne "" && $slew > $slew_limit} {
+      lappend faults slew
+    }
+    if {$setup_slack ne "" && $setup_slack < 0} {
+      lappend faults "setup slack"
+    }
+    if {$hold_slack ne "" && $hold_slack < 0} {
+      lappend faults "hold slack"
+    }
+    set verdict [expr {$faults eq "" ? "fits" : "MISS [join $faults {, }]"}]
+    if {$faults ne ""} {
+      lappend misses "$instance $group: [join $faults {, }] (worst [figure_bit $figures setup] [figure_bit $figures hold] [figure_bit $figures slew])"
+    }
+
+    set hold_text [expr {$direction eq "through" ? "--" : [format %.1f $::hold_budget]}]
+    set slew_text [expr {$slew eq "" ? "--" : [format %.3f $slew]}]
+    lappend rows [list $instance $group [format_ns $setup] $budget [format_ns $hold] $hold_text \
+                    $slew_text [format %.2f $slew_limit] [format_ns $setup_slack] [format_ns $hold_slack] $verdict]
+    lappend boundary [join [list $instance $group $setup_slack $hold_slack] \t]
   }
 }
-close $contexts
-puts "partition contexts in $context_report"
+
+# ---- Table and summary -----------------------------------------------------
+set judged {}
+if {$judge_setup} {
+  lappend judged "setup outside"
+}
+if {$judge_hold} {
+  lappend judged "hold outside"
+}
+if {$judge_slew} {
+  lappend judged "input slew"
+}
+lappend judged "boundary slack"
+set title "Partition contexts, $mode mode, $corner corner (judged here: [join $judged {, }]; budgets are judged in function mode, setup at the slow corner and hold at the fast corner)"
+set header {Instance Group "Setup out (ns)" Budget "Hold out (ns)" Budget "Slew (ns)" Limit "Setup slack" "Hold slack" Verdict}
+set table [open $context_table w]
+puts $table [rst_table $title $header $rows]
+puts $table ""
+puts $table "A feedthrough's setup figure is its delay from pin to pin. Slew is the worst"
+puts $table "at the partition's own input pins, against a limit from the $slew_source."
+close $table
 
 set parasitics [expr {$no_spef ? "no parasitics" : "extracted parasitics"}]
 append parasitics [expr {$clock_tree_built ? ", propagated clocks" : ", ideal clocks"}]
+set text [open $context_summary w]
+puts $text [format "flat %-5s %-4s setup WNS %7.3f TNS %9.3f  hold WNS %7.3f TNS %9.3f  (%s)" \
+              $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $parasitics]
+puts $text "unconstrained endpoints $unconstrained"
+puts $text [join $summary \n]
+foreach miss $misses {
+  puts $text "MISS $miss"
+}
+close $text
+
+set figures [open $boundary_figures w]
+puts $figures [join [list instance group setup_slack hold_slack] \t]
+puts $figures [join $boundary \n]
+close $figures
+
 puts [format "flat %-5s %-4s setup WNS %7.3f TNS %9.3f  hold WNS %7.3f TNS %9.3f  (%s)" \
         $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $parasitics]
-puts "paths in $report"
+puts "contexts in $context_table, paths in $report"
+foreach miss $misses {
+  puts "MISS $miss"
+}
 
+if {$unconstrained > 0} {
+  fail "$unconstrained unconstrained endpoints in $mode at $corner"
+}
 if {$setup_wns < 0 || $hold_wns < 0} {
   fail "negative slack in $mode at $corner"
 }
-if {$context_failures} {
-  fail "$context_failures partition contexts miss a budget or a boundary path in $mode at $corner"
+if {[llength $misses]} {
+  fail "[llength $misses] partition contexts miss in $mode at $corner"
 }
 puts "PASS flat timing $mode $corner"

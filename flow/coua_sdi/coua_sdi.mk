@@ -23,7 +23,7 @@ TOP_MACROS   := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
 .PHONY: coua_sdi coua_sdi-synth coua_sdi-floorplan coua_sdi-place coua_sdi-clock \
         coua_sdi-grt coua_sdi-route coua_sdi-eco coua_sdi-gds coua_sdi-views \
-        coua_sdi-check coua_sdi-flat coua_sdi-flat-signoff coua_sdi-flat-placed coua_sdi-flat-clocked \
+        coua_sdi-check \
         coua_sdi-image coua_sdi-image-route coua_sdi-antenna
 
 coua_sdi: coua_sdi-place coua_sdi-check
@@ -142,30 +142,7 @@ $(TOP_VIEW_DIR)/coua_sdi.v: $(TOP_DIR)/$(TOP_FINAL_STAGE).odb
 coua_sdi-check: $(TOP_DIR)/3_place.odb
 	TOP_DB=$< $(TOP_OPENROAD) -no_init scripts/check_top_floorplan.tcl
 
-# Flat timing across both levels: each level's final netlist and the SPEF of
-# each corner, the partitions by instance, both modes at the slow and fast
-# corners, one session each. coua_sdi-flat-signoff takes the netlists and
-# parasitics of both levels' sign-off runs instead, and coua_sdi-flat-placed
-# times the placed netlists without parasitics, for an early figure.
-TOP_FLAT = status=0; \
-	for mode in func shift; do for corner in slow fast; do \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(1) taskset -c $(TOP_CORES) sta -exit -no_splash scripts/flat_timing.tcl || status=1; \
-	done; done; exit $$status
-
-coua_sdi-flat: $(TOP_DIR)/$(TOP_FINAL_STAGE).odb
-	@$(call TOP_FLAT,TOP_NETLIST=$(TOP_DIR)/$(TOP_FINAL_STAGE).v PORT_NETLIST=$(BUILD)/sdi_port/6_final.v \
-	  TOP_SPEF=$(TOP_DIR)/$(TOP_FINAL_STAGE)_$$corner.spef PORT_SPEF=$(BUILD)/sdi_port/6_final_$$corner.spef)
-
-coua_sdi-flat-signoff:
-	@$(call TOP_FLAT,)
-
-coua_sdi-flat-placed: $(TOP_DIR)/3_place.odb
-	@$(call TOP_FLAT,TOP_NETLIST=$(TOP_DIR)/3_place.v PORT_NETLIST=$(BUILD)/sdi_port/3_place.v FLAT_NO_SPEF=1)
-
-# The clocked netlists of both levels, trees propagated, still without
-# parasitics
-coua_sdi-flat-clocked: $(TOP_DIR)/4_clock.odb
-	@$(call TOP_FLAT,TOP_NETLIST=$(TOP_DIR)/4_clock.v PORT_NETLIST=$(BUILD)/sdi_port/4_clock.v FLAT_NO_SPEF=1 FLAT_PROPAGATED=1)
+# Flat timing across both levels stands in flow/flat.mk.
 
 # The strict antenna deck on the top's GDS, one thread on one core of the
 # top's own. It takes over half an hour.

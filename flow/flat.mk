@@ -1,0 +1,51 @@
+# ============================================================================
+# flat.mk  Flat timing across both levels and the views against it
+# ============================================================================
+
+# Sign-off's own netlists and corner extractions of both levels. Each
+# session times one mode at one corner, on one core of its own.
+FLAT_DIR       := $(BUILD)/flat
+FLAT_TOP_RUN   := $(BUILD)/signoff/coua_sdi
+FLAT_PORT_RUN  := $(BUILD)/signoff/sdi_port
+FLAT_SLEW_VIEW := $(BUILD)/sdi_port/abstract/sdi_port_slow.lib
+FLAT_CORES     := 14
+FLAT_STA       := taskset -c $(FLAT_CORES) sta -exit -no_splash
+
+.PHONY: coua_sdi-flat coua_sdi-views-vs-flat coua_sdi-flat-flow coua_sdi-flat-placed coua_sdi-flat-clocked
+
+# $(call flat_sessions,MODES,CORNERS,SCRIPT,SETTINGS)
+flat_sessions = status=0; \
+	for mode in $(1); do for corner in $(2); do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(4) $(FLAT_STA) $(3) || status=1; \
+	done; done; exit $$status
+
+# Both modes at both corners on sign-off's extraction, the partition's input
+# slew held to the limit that its slow view carries
+coua_sdi-flat:
+	@$(call flat_sessions,func shift,slow fast,scripts/flat_timing.tcl,\
+	  FLAT_OUT=$(FLAT_DIR) FLAT_TOP_RUN=$(FLAT_TOP_RUN) FLAT_PORT_RUN=$(FLAT_PORT_RUN) \
+	  FLAT_SLEW_VIEW=$(FLAT_SLEW_VIEW) FLAT_SLEW_REQUIRED=1)
+
+# The top through the partition's views, as its sign-off times it, against
+# the flat figures that coua_sdi-flat wrote
+coua_sdi-views-vs-flat:
+	@$(call flat_sessions,func,slow fast,scripts/views_vs_flat.tcl,\
+	  FLAT_OUT=$(FLAT_DIR) FLAT_TOP_RUN=$(FLAT_TOP_RUN) PORT_VIEWS=$(BUILD)/sdi_port/abstract)
+
+# The flow's own final databases and extractions of both levels
+coua_sdi-flat-flow: $(TOP_DIR)/$(TOP_FINAL_STAGE).odb
+	@$(call flat_sessions,func shift,slow fast,scripts/flat_timing.tcl,\
+	  FLAT_OUT=$(FLAT_DIR)/flow TOP_NETLIST=$(TOP_DIR)/$(TOP_FINAL_STAGE).v PORT_NETLIST=$(PORT_DIR)/6_final.v \
+	  TOP_SPEF=$(TOP_DIR)/$(TOP_FINAL_STAGE)_$$corner.spef PORT_SPEF=$(PORT_DIR)/6_final_$$corner.spef)
+
+# The placed netlists without parasitics, for an early figure
+coua_sdi-flat-placed: $(TOP_DIR)/3_place.odb
+	@$(call flat_sessions,func shift,slow fast,scripts/flat_timing.tcl,\
+	  FLAT_OUT=$(FLAT_DIR)/placed TOP_NETLIST=$(TOP_DIR)/3_place.v PORT_NETLIST=$(PORT_DIR)/3_place.v FLAT_NO_SPEF=1)
+
+# The clocked netlists of both levels, trees propagated, still without
+# parasitics
+coua_sdi-flat-clocked: $(TOP_DIR)/4_clock.odb
+	@$(call flat_sessions,func shift,slow fast,scripts/flat_timing.tcl,\
+	  FLAT_OUT=$(FLAT_DIR)/clocked TOP_NETLIST=$(TOP_DIR)/4_clock.v PORT_NETLIST=$(PORT_DIR)/4_clock.v \
+	  FLAT_NO_SPEF=1 FLAT_PROPAGATED=1)
