@@ -197,23 +197,22 @@ return.
 2.5 Left out
 ------------
 
-The second link (ports 2 and 3) is the same as the first and is left out,
-so the round robin runs over two ports. The metadata FIFO is a second
-source of whole packets per port and is folded into the one source, so the
-model does not check the choice between the two FIFOs. A span is read as
-one word after another, so the link node's wait for the DC of header 0 and
-the credit it refunds for a span marked bad are not modelled, and bad spans
-do not appear. The merger moves words from the reassembly buffer straight
-into the beat register, while the RTL passes them through a packer and
-returns one credit for each word. The register
-request and response fields and the sideband are in the bridge model. The
-beat protocol is modelled at the pins with ``aud_ready`` acting in the
-same cycle, so the skid buffer at the hub's east edge is not modelled.
-Word data is reduced to a tag and the last flag. Resets are left out. A
-video reset clears every link register, buffer and credit counter, and the
-ports leave reset after the hub, so the words and returns that ports send
-in the cycles before their own reset arrive at a hub in reset and are
-dropped.
+The second link (ports 2 and 3) is the same as the first and is left out, so
+the round robin runs over two ports. The metadata FIFO is a second source of
+whole packets per port and is folded into the one source, so the model does
+not check the choice between the two FIFOs. A span is read as one word after
+another, so the link node's wait for the DC of header 0 and the credit it
+refunds for a span marked bad are not modelled, and bad spans do not appear.
+The merger moves words from the reassembly buffer straight into the beat
+register, while the RTL passes them through a packer and returns one credit
+for each word. The register request and response fields and the sideband are
+in the bridge model. The beat protocol is modelled at the pins with
+``aud_ready`` acting in the same cycle, so the skid buffer at the hub's east
+edge is not modelled. Word data is reduced to a tag and the last flag.
+Resets are left out. A video reset clears every link register, buffer and
+credit counter, and the ports leave reset after the hub, so the words and
+returns that ports send in the cycles before their own reset arrive at a hub
+in reset and are dropped.
 
 3 Bridge model
 ==============
@@ -365,12 +364,12 @@ words or more (up to 88), and the buffer holds 16. The run
 #. The merger waits for a whole packet and returns no credits, so nothing
    moves again.
 
-One port alone deadlocks by the same steps with a single packet longer
-than 16 words. The proposed fix is the cut-through merger of section 2.3, with the
-rule in section 7 changed to "the next beat follows one cycle later at the
-earliest, and ``aud_valid`` stays low within a packet while its next words
-are still on the link". The interface specification now states this. The
-bench case extracts a packet of DC 255 on port 0 alone, then packets of
+One port alone deadlocks by the same steps with a single packet longer than
+16 words. The proposed fix is the cut-through merger of section 2.3, with
+the rule in section 7 changed to "the next beat follows one cycle later at
+the earliest, and ``aud_valid`` stays low within a packet while its next
+words are still on the link". The interface specification now states this.
+The bench case extracts a packet of DC 255 on port 0 alone, then packets of
 DC 60 on ports 0 and 1 together with ``aud_ready`` held high, and checks
 every packet whole and in order.
 
@@ -412,13 +411,13 @@ by the reset, but the packet library keeps its contents. The run
 #. Two ``clk_ahb`` edges later the slave's flag shows the reset, the slave
    ends the transfer with ERROR, and the library holds the new word.
 
-No bridge can tell these cases apart, so the proposed fix is in the text:
-an access that meets a video reset ends with ERROR, and a library write may
+No bridge can tell these cases apart, so the proposed fix is in the text. An
+access that meets a video reset ends with ERROR, and a library write may
 have taken effect. The bench case writes a library word and drops
 ``rst_video_n`` in each ``clk_video`` cycle from the write's arrival to its
 response, expects ERROR, and after the reset accepts either the old or the
-new word on read-back. The interface specification now states that a
-library write may survive the ERROR.
+new word on read-back. The interface specification now states that a library
+write may survive the ERROR.
 
 5.4 Far-port request lost after a video reset
 ---------------------------------------------
@@ -460,9 +459,9 @@ next access. With the model's round trip of four cycles, the run
 low pass. The round trip of a far-port register request must therefore not
 exceed the length of ``ahb_hresetn`` in ``clk_video`` cycles plus the two
 release stages, which is 10 cycles for the specified 8. The interface
-specification now states this bound. The bench case
-drops ``ahb_hresetn`` for the minimum length in each cycle of a port 0 read
-and checks that the first read after the reset returns its own data.
+specification now states this bound. The bench case drops ``ahb_hresetn``
+for the minimum length in each cycle of a port 0 read and checks that the
+first read after the reset returns its own data.
 
 5.6 Video reset flag after an AHB reset
 ---------------------------------------

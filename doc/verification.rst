@@ -101,23 +101,22 @@ port whose strobe came a cycle early or late, or a port that saw it in
 another cycle than the others, gives a header timer that differs from the
 model, since all four ports carry the same line timing.
 
-Further rules are checked in every run. The transmit monitor checks that
-TRS and line-number words pass unchanged, that CR0 and CR1 match a CRC over
-the transmitted words, that deleted packets carry DID 180h and a correct
+Further rules are checked in every run. The transmit monitor checks that TRS
+and line-number words pass unchanged, that CR0 and CR1 match a CRC over the
+transmitted words, that deleted packets carry DID 180h and a correct
 checksum, and that each inserted packet is the next queued packet of its
 stream, starts at the end of the packet chain of its space, lies in its
 region, follows two lines of equal spacing and ends before the TRS that the
 previous line predicts. A head packet queued for 400 cycles must take a
-locked free space of its stream and region that holds it, unless the
-other stream is inserting or ended an insertion within eight words, since
-the insertion FIFO has one head. The audio
-monitor checks that ``aud_valid`` falls after every accepted beat and that
-a waiting beat holds. ``xp_rx``,
+locked free space of its stream and region that holds it, unless the other
+stream is inserting or ended an insertion within eight words, since the
+insertion FIFO has one head. The audio monitor checks that ``aud_valid``
+falls after every accepted beat and that a waiting beat holds. ``xp_rx``,
 ``io_tx`` and ``aud_valid`` must be low from the tenth cycle of a video
-reset, unless ``test_mode`` is high. ``aud_last`` is a cleared register
-too, so it must stay low from then until the first beat after the reset.
-AHB ERROR responses must take two cycles, and with no transfer on the bus
-the slave must be ready with OKAY.
+reset, unless ``test_mode`` is high. ``aud_last`` is a cleared register too,
+so it must stay low from then until the first beat after the reset. AHB
+ERROR responses must take two cycles, and with no transfer on the bus the
+slave must be ready with OKAY.
 
 At the end of each phase the counters are read and compared with the
 model: RX_AUD, RX_META, RX_DROP_AUD, RX_DROP_META, RX_CUT, CHECKSUM, CRC_Y,
@@ -130,7 +129,8 @@ never inserted must equal TX_DROPPED plus SCHED_SKIPPED.
 ======
 
 The runs are listed below with the rule, review finding or protocol model
-finding (Coua-SDI Protocol Models, section 5) that each one covers. Lines are shortened for speed except in ``hd1080p50``.
+finding (Coua-SDI Protocol Models, section 5) that each one covers. Lines
+are shortened for speed except in ``hd1080p50``.
 
 .. table:: Runs
 
@@ -139,86 +139,89 @@ finding (Coua-SDI Protocol Models, section 5) that each one covers. Lines are sh
    ============== ============================================== ====================
    workload       Four ports, 512-word lines, offsets 3, 7, 13   Sustained rate,
                   and 19: audio groups, timecode, payload ID and power activity,
-                  user packets to both FIFOs, deletion (port 3   section 6,
-                  with delete enable off) and insertion from     model 5.2
-                  all sixteen schedule entries, one of which
-                  sends ports 0 and 1 over 256 words each in
-                  the same cycles, background register reads
-                  with HOUSE bounded by the port timers, random
-                  expansion bus. Prints ``FIGURE port_gbps``
+                  user packets to both FIFOs, deletion (port 3   section 6, model 5.2
+                  with delete enable off) and insertion from all
+                  sixteen schedule entries, one of which sends
+                  ports 0 and 1 over 256 words each in the same
+                  cycles, background register reads with HOUSE
+                  bounded by the port timers, random expansion
+                  bus. Prints ``FIGURE port_gbps``
    resets         AHB reset alone in mid-traffic with the video  Section 13, R3, R4
-                  checks running; video reset alone with a
-                  library write that meets it; both resets
-                  together; a write sampled in the first cycle
-                  after each; a port write that meets a video
-                  reset; test mode raised with a line strobe
-                  while ``rst_video_n`` is low, video checked
-                  there, then header timers counting lines from
-                  that strobe after the mode ends
-   bridge         AHB reset in each cycle of a library write     R3, model 5.3 to
-                  and of a port read; video reset in each        5.6
-                  clk_video cycle of a library write; near and
-                  far port writes in the first cycle after a
-                  video reset over one period of release phase;
-                  a hub write after an AHB reset with the video
-                  reset released one to four cycles later; no
-                  replay, sentinel words and registers unchanged
+                  checks running, video reset alone with a
+                  library write that meets it, and both resets
+                  together, each followed by a write sampled in
+                  the first cycle after it. A port write that
+                  meets a video reset. Test mode raised with a
+                  line strobe while ``rst_video_n`` is low, with
+                  the video checked there and the header timers
+                  counting lines from that strobe after the mode
+                  ends
+   bridge         AHB reset in each cycle of a library write and R3, model 5.3 to 5.6
+                  of a port read, and video reset in each
+                  ``clk_video`` cycle of a library write. Near
+                  and far port writes in the first cycle after a
+                  video reset, over one period of release phase.
+                  A hub write after an AHB reset with the video
+                  reset released one to four cycles later.
+                  Nothing may be replayed, and sentinel words
+                  and registers stay unchanged
    ready          ``aud_ready`` toggling, at 85% random duty and R1, R8, section 7,
                   held low, with every HANC full of DC = 0       section 15, 12
-                  packets; whole-packet drops counted; the
-                  backlog leaves in port rotation; held low
-                  across 1792-word HANC with Y to the audio
-                  FIFO, C to the metadata FIFO and every
-                  checksum bad, so that RX_DROP_AUD,
-                  RX_DROP_META and CHECKSUM pass 2047; on each
-                  port, a probe packet into a full metadata
-                  FIFO, with an ``aud_ready`` pulse moved until
-                  the probe just fits, then the same with a Y
-                  packet to the audio FIFO in its DC cycle
+                  packets. Whole-packet drops are counted, and
+                  the backlog leaves in port rotation.
+                  ``aud_ready`` held low across a 1792-word HANC
+                  with Y to the audio FIFO, C to the metadata
+                  FIFO and every checksum bad, so that
+                  RX_DROP_AUD, RX_DROP_META and CHECKSUM pass
+                  2047. On each port a probe packet into a full
+                  metadata FIFO, with an ``aud_ready`` pulse
+                  moved until the probe just fits, then the same
+                  with a Y packet to the audio FIFO in its DC
+                  cycle
    receive        Coincident Y and C packets in one FIFO and     R2, R10, section 4
-                  across both; data block numbers 1 to 255;
-                  bad checksums, CRC and line number errors;
-                  every filter entry with each SDID bit flipped
+                  across both, data block numbers 1 to 255, bad
+                  checksums, and CRC and line number errors.
+                  Every filter entry with each SDID bit flipped
                   in turn, first with mask FFh in both streams,
                   then twice with random masks and the stream
-                  bits moved; one DID in every entry, with the
+                  bits moved. One DID in every entry, with the
                   last entry taking every SDID, extracting to
-                  the audio FIFO and deleting, on receive and
-                  on transmit; a DC = 200 packet cut by SAV
-                  after 50 data words, then ``aud_ready`` held
-                  low for three lines behind the cut spans
+                  the audio FIFO and deleting, on receive and on
+                  transmit. A DC = 200 packet cut by SAV after
+                  50 data words, then ``aud_ready`` held low for
+                  three lines behind the cut spans
    align          Bit offset changed five times on every port,   Section 4
-                  then one SAV alone at another offset; STATUS
-                  offset and OFFSET_MOVES
+                  then one SAV alone at another offset, with the
+                  STATUS offset and OFFSET_MOVES checked
    insert         Oversized packet ahead of normal ones, region  R5, section 5, 8
-                  3 packets, VANC-only packets; then a full
+                  3 packets and VANC-only packets. Then a full
                   HANC, where region 2 goes to VANC, region 0
                   waits two frame strobes and is dropped, and a
-                  full insertion FIFO makes the scheduler skip;
-                  with insert off, eight packets that leave 1,
+                  full insertion FIFO makes the scheduler skip.
+                  With insert off, eight packets that leave 1,
                   2, 4 up to 128 words behind the head, STATUS
                   read after each, then one packet dropped at
                   each frame strobe after the first
    format         Transmit line and EAV-to-SAV spacing shrink    R11
-                  with a packet queued; the cut is counted and
+                  with a packet queued. The cut is counted, and
                   insertion resumes after two equal lines
-   pair           Ports 0 and 1 with full HANC at the peak rate, R9
-                  ports 2 and 3 with extraction off; a full HANC
-                  deleted on 256-word transmit lines, so that
-                  TX_DELETED passes 2048; port 0 alone with a
-                  1000-word HANC and ``aud_ready`` at 45% duty,
-                  Y to the audio FIFO and C to the metadata
-                  FIFO, lossless
-   hd1080p50      2640-word lines and 708-word HANC on four      Section 15,
-                  aligned ports: four audio groups lossless      model 5.1
+   pair           Ports 0 and 1 with full HANC at the peak rate  R9
+                  and ports 2 and 3 with extraction off. A full
+                  HANC deleted on 256-word transmit lines, so
+                  that TX_DELETED passes 2048. Port 0 alone with
+                  a 1000-word HANC and ``aud_ready`` at 45%
+                  duty, Y to the audio FIFO and C to the
+                  metadata FIFO, lossless
+   hd1080p50      2640-word lines and 708-word HANC on four      Section 15, model
+                  aligned ports. Four audio groups lossless,     5.1
                   with the house line count past 1024 in an
-                  1125-line frame, whose first 1030 strobes
-                  come four cycles apart; a DC 255 packet on
-                  port 0, DC 60 packets on ports 0 and 1, then
-                  a full HANC with drops counted
-   ahb            Wait states, back-to-back transfers, ERROR     Section 10, 11, 12
-                  for byte size and unmapped addresses, IDLE
-                  and BUSY, writable bits, library banks
+                  1125-line frame whose first 1030 strobes come
+                  four cycles apart. A DC 255 packet on port 0,
+                  DC 60 packets on ports 0 and 1, then a full
+                  HANC with drops counted
+   ahb            Wait states, back-to-back transfers, ERROR for Section 10, 11, 12
+                  byte size and unmapped addresses, IDLE and
+                  BUSY, writable bits, library banks
    ============== ============================================== ====================
 
 Each check has been seen to fail on a bad input, on an earlier RTL, on a
