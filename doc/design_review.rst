@@ -20,50 +20,51 @@ specification, and the test or run that covers it. Run names are bench runs
    ==== ======== ============================================== ============================================== ===================================
    No.  Severity Failing case                                   Fix                                            Covered by
    ==== ======== ============================================== ============================================== ===================================
-   R1   serious  The audio stream is on the east edge but the   ``ft_*`` of ``u_port2`` and ``u_port3`` carry  Bench ``ready``; flat timing of ``aud_*``, run coua_sdi-11
-                 hub ends 1,640 um away, with no top signal     the audio stream east and ``aud_ready`` west;
-                 layer over a partition                         ``aud_ready`` enters a register at the hub
+   R1   serious  The audio stream is on the east edge but the   ``ft_*`` of ``u_port2`` and ``u_port3`` carry  Bench ``ready``, flat timing of ``aud_*`` in run coua_sdi-11
+                 hub ends 1,640 um away, with no top signal     the audio stream east and ``aud_ready`` west,
+                 layer over a partition                         and ``aud_ready`` enters a register at the hub
    R2   serious  Y and C packets to one FIFO in the same cycle  Span reserved at the DC word, each stream      Bench ``receive``
                  interleave their words and corrupt both        fills its own span, reads stop at the oldest
                                                                 open span
    R3   serious  Bridge halves cleared only by their own reset  Each half cleared by either reset in its own   Bench ``bridge``, ``resets``
-                 replay a write or launch one from reset values clock; an access in flight may complete, only
-                                                                its response is dropped
+                 replay a write or launch one from reset values clock. An access in flight may complete, and
+                                                                only its response is dropped
    R4   serious  A two-stage synchronized AHB reset ignores a   ``ahb_hresetn`` resets the slave directly and  Bench ``resets``, ``bridge``
                  NONSEQ in the first cycle after reset while    is synchronized only into ``clk_video``
                  reporting OKAY
    R5   serious  A queued packet that no line can hold blocks   Head packet dropped after one frame or when    Bench ``insert``
-                 its FIFO, and a scheduler that waits for       longer than its region; the scheduler skips a
+                 its FIFO, and a scheduler that waits for       longer than its region. The scheduler skips a
                  credits stops every port                       destination without credits and counts it
-   R6   serious  At 800 x 960 um the partition needs 57%        Outline set from each synthesis: partition     ``scripts/check_floorplan.tcl`` in CI; runs sdi_port-01, -03
-                 utilization, not 52%                           1010 x 1150 um, hub 960 um wide (the plan's
-                                                                850 x 960 um would have run at about 75%)
+   R6   serious  At 800 x 960 um the partition needs 57%        Outline set from each synthesis, with the      ``scripts/check_floorplan.tcl`` in CI, runs sdi_port-01 and sdi_port-03
+                 utilization, not 52%                           partition at 1010 x 1150 um and the hub 960 um
+                                                                wide (the plan's 850 x 960 um would have run
+                                                                at about 75%)
    R7   serious  Current runs north on the partitions'          Partition drop fed only at the south ends of   signoff ir at both levels (partition 0.41% and 0.42%, run sdi_port-07)
-                 TopMetal1 straps, whose drop neither level     its TopMetal1 straps; limit shared as 2.0% and
-                 counts                                         1.0%
+                 TopMetal1 straps, whose drop neither level     its TopMetal1 straps, and the limit shared as
+                 counts                                         2.0% and 1.0%
    R8   minor    Shortest packets give 3 FIFO words per 7       Load figures corrected, least ``aud_ready``    Bench ``ready``, ``hd1080p50``
-                 stream words; the audio margin is smaller      duty given in the interface specification
+                 stream words, so the audio margin is smaller   duty given in the interface specification
    R9   minor    Credits reserve hub room, not link slots, so   Far words queue in a 16-word buffer at the     Bench ``pair``
                  near and far words meet                        near node
    R10  minor    Type 1 audio packets carry a DBN, so an exact  SDID mask, and type 1 packets matched on DID   Bench ``receive``
                  DID and SDID entry matches one in 255          alone
    R11  minor    A shorter line after a format change makes     TRS never overwritten, cut packets counted,    Bench ``format``
                  predicted free space overrun the real SAV      insertion only after two equal lines
-   R12  minor    Reset and reset-state flags also cross clocks, Every crossing bounded with its reason in both  signoff constrained, exceptions and crossings, run coua_sdi-11
+   R12  minor    Reset and reset-state flags also cross clocks, Every crossing bounded with its reason in both signoff constrained, exceptions and crossings, run coua_sdi-11
                  and the shift constraints time the bridge as   modes' constraints
                  synchronous
-   R13  minor    The hub SRAMs' Metal4 supply pins run parallel Metal5 stripes over the hub SRAMs alone        Run coua_sdi-06; signoff grid and macros, run coua_sdi-11
+   R13  minor    The hub SRAMs' Metal4 supply pins run parallel Metal5 stripes over the hub SRAMs alone        Run coua_sdi-06, signoff grid and macros in run coua_sdi-11
                  to TopMetal1, so the top grid cannot reach
                  them
    S1   serious  A received packet cut short by a TRS leaves    The span is closed, marked bad in header 0,    Bench ``receive``
                  its span open (FIFO blocked) or closes it with discarded whole by the link node and counted
                  stale words under a header that claims DC
-   S2   serious  ``aud_ready`` entering only a flip-flop cannot ``aud_ready`` also clears the ``aud_valid``     Bench ``ready``
-                 follow valid/ready: a beat is taken twice or   register through one gate; the next beat is
-                 lost                                           loaded from the registered ready a cycle later
+   S2   serious  ``aud_ready`` entering only a flip-flop cannot ``aud_ready`` also clears the ``aud_valid``    Bench ``ready``
+                 follow valid/ready, and a beat is taken twice  register through one gate. The next beat is
+                 or lost                                        loaded from the registered ready a cycle later
    S3   serious  Insertion only into HANC drops packets while   The inserter also uses the active region of    Bench ``insert``
-                 vertical blanking lines are empty              vertical blanking lines; each queued packet
-                                                                names its permitted region
+                 vertical blanking lines are empty              vertical blanking lines, and each queued
+                                                                packet names its permitted region
    S4   serious  The FIFO budget assumed 2200-word lines, but   Budget recomputed for both formats, with the   Bench ``hd1080p50``
                  1080p50 (2640 words, 708 HANC words) overflows lossless load in the interface specification
                  at the plan's load
@@ -81,18 +82,18 @@ taken into the interface specification, and the RTL handles it.
    ==== ======== ============================================== ============================================== ===================================
    No.  Severity Failing case                                   Fix                                            Covered by
    ==== ======== ============================================== ============================================== ===================================
-   M1   serious  A merger that waits for whole packets          Cut-through merging; ``aud_valid`` may stay    Bench ``hd1080p50``; model
-                 deadlocks on a packet longer than its 16-word  low inside a packet                            ``hub_link_whole_packet``
+   M1   serious  A merger that waits for whole packets          Cut-through merging, in which ``aud_valid``    Bench ``hd1080p50``, model ``hub_link_whole_packet``
+                 deadlocks on a packet longer than its 16-word  may stay low inside a packet
                  reassembly buffer
-   M2   minor    A near and a far insertion credit in one       Per-port counts at the near node               Bench ``workload``; model
-                 cycle lose one                                                                                ``hub_link_single_return``
-   M3   minor    A library write that meets a video reset may   Specification states that it may take effect   Bench ``bridge``; model
-                 already be in its SRAM when ERROR is answered                                                 ``bridge_error_no_effect``
-   M4   serious  A far-port request sent as the hub leaves      The bridge's video half leaves reset after the Bench ``bridge``; model
-                 reset meets a port still in reset and never    far ports                                      ``bridge_late_ports``
+   M2   minor    A near and a far insertion credit in one cycle Per-port counts at the near node               Bench ``workload``, model ``hub_link_single_return``
+                 lose one
+   M3   minor    A library write that meets a video reset may   Specification states that it may take effect   Bench ``bridge``, model ``bridge_error_no_effect``
+                 already be in its SRAM when ERROR is answered
+   M4   serious  A far-port request sent as the hub leaves      The bridge's video half leaves reset after the Bench ``bridge``, model ``bridge_late_ports``
+                 reset meets a port still in reset and never    far ports
                  ends
-   M5   minor    A short AHB reset lets a stale response        Bound between the far-port round trip and the  Bench ``bridge``; model
-                 complete the next access                       AHB reset length stated                        ``bridge_short_ahb_reset``
+   M5   minor    A short AHB reset lets a stale response        Bound between the far-port round trip and the  Bench ``bridge``, model ``bridge_short_ahb_reset``
+                 complete the next access                       AHB reset length stated
    ==== ======== ============================================== ============================================== ===================================
 
 3 Findings of the closure work
@@ -108,27 +109,27 @@ run that covers it.
    ==== ======== ============================================== ============================================== ===================================
    No.  Severity Failing case                                   Fix                                            Covered by
    ==== ======== ============================================== ============================================== ===================================
-   C1   serious  ``u_port0``'s ``xb_in`` takes 4.292 ns outside The clock stage balances the four partition    Partition contexts table of flat timing (``make coua_sdi-flat``); covered by the closure run
+   C1   serious  ``u_port0``'s ``xb_in`` takes 4.292 ns outside The clock stage balances the four partition    Partition contexts table of flat timing (``make coua_sdi-flat``), covered by the closure run
                  against its budget of 4.0 ns in flat timing    clock pins on extracted wires, and the ECO
                  (run coua_sdi-11), because its registers are   stage trims them
                  clocked 0.14 to 0.24 ns before those of
                  ``u_port1`` and ``u_port2``
-   C2   serious  ``xb_*`` crosses the 960-um hub region on      A ``max_transition`` of 0.30 ns on every data  Slew column of the contexts table and the partition slew check; covered by the closure run
+   C2   serious  ``xb_*`` crosses the 960-um hub region on      A ``max_transition`` of 0.30 ns on every data  Slew column of the contexts table and the partition slew check, covered by the closure run
                  Metal4 driven only by the partition's output   input in the views, repeaters from the top's
                  buffer and reaches ``u_port2``'s ``xb_in``     repair, and the partition checked closed for
                  with about 1.05 ns of slew, which the views,   0.30 ns at its inputs
                  with no input slew limit, never judged
-   C3   serious  Sign-off through the partition views reads     Fix and margin in the comparison of the views  Comparison of the views with flat timing; covered by the closure run
+   C3   serious  Sign-off through the partition views reads     Fix and margin in the comparison of the views  Comparison of the views with flat timing, covered by the closure run
                  hold on the hub's link into ``u_port2`` about  with flat timing
                  50 ps better than flat timing does
-   C4   minor    ``scan_out`` bits 2, 3, 6, 7, 10, 11 and 14 to The scan stage ends every chain on a register  Four-state simulation on the final netlists (``make check-xstate-final``); covered by the closure run
+   C4   minor    ``scan_out`` bits 2, 3, 6, 7, 10, 11 and 14 to The scan stage ends every chain on a register  Four-state simulation on the final netlists (``make check-xstate-final``), covered by the closure run
                  18 are unknown after reset in function mode,   with a reset
                  because their chains end on registers without
                  a reset
-   C5   minor    11 hub registers hang on branch nets of the    The clock stage's clustering puts every        The clock stage's count of sinks on branch nets; covered by the closure run
+   C5   minor    11 hub registers hang on branch nets of the    The clock stage's clustering puts every        The clock stage's count of sinks on branch nets, covered by the closure run
                  tree, up to 265 um from their buffer, and the  register on a leaf
                  ECO stage had to move them
-   C6   minor    392 of the 3,178 diodes at the partitions'     A diode only where it protects a gate          Strict antenna deck (``make coua_sdi-antenna``); covered by the closure run
+   C6   minor    392 of the 3,178 diodes at the partitions'     A diode only where it protects a gate          Strict antenna deck (``make coua_sdi-antenna``), covered by the closure run
                  pins protect no gate
    ==== ======== ============================================== ============================================== ===================================
 
