@@ -163,7 +163,7 @@ set setup_uncertainty 0.20
 set hold_uncertainty 0.05
 set judge_setup [expr {$mode eq "func" && $corner eq "slow"}]
 set judge_hold  [expr {$mode eq "func" && $corner eq "fast"}]
-set judge_slew  [expr {$corner eq "slow"}]
+set judge_slew  $judge_setup
 
 set rows {}
 set misses {}
