@@ -24,7 +24,7 @@ TOP_MACROS   := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 .PHONY: coua_sdi coua_sdi-synth coua_sdi-floorplan coua_sdi-place coua_sdi-clock \
         coua_sdi-grt coua_sdi-route coua_sdi-eco coua_sdi-gds coua_sdi-views \
         coua_sdi-check \
-        coua_sdi-image coua_sdi-image-route coua_sdi-antenna
+        coua_sdi-image coua_sdi-image-route coua_sdi-antenna coua_sdi-pin-diodes
 
 coua_sdi: coua_sdi-place coua_sdi-check
 
@@ -68,11 +68,13 @@ $(TOP_DIR)/4_clock.odb: $(TOP_DIR)/3_place.odb FORCE
 	  done && \
 	  $(TOP_CLOCK_ENV) $(TOP_OPENROAD) flow/coua_sdi/clock.tcl > $(TOP_DIR)/4_clock.log 2>&1 || { tail -20 $(TOP_DIR)/4_clock.log; exit 1; })
 
-# Repair, partition diodes and global route, where no overflow may remain
+# Repair, partition diodes and global route, where no overflow may remain.
+# The partition's final netlist tells which of its inputs lead to a gate.
+TOP_PORT_NETLIST := $(BUILD)/sdi_port/6_final.v
 coua_sdi-grt: $(TOP_DIR)/5_1_grt.odb
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_clock.odb FORCE
-	$(call run_stage,$@,$< $(TOP_PORT) $(TOP_SETUP) flow/coua_sdi/global_route.tcl,\
-	  $(call TOP_STAGE,flow/coua_sdi/global_route.tcl,5_1_grt))
+	$(call run_stage,$@,$< $(TOP_PORT) $(TOP_PORT_NETLIST) $(TOP_SETUP) flow/coua_sdi/global_route.tcl flow/coua_sdi/diodes.tcl,\
+	  PORT_NETLIST=$(TOP_PORT_NETLIST) $(call TOP_STAGE,flow/coua_sdi/global_route.tcl,5_1_grt))
 
 coua_sdi-route: $(TOP_DIR)/5_route.odb
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb FORCE
@@ -148,6 +150,11 @@ coua_sdi-check: $(TOP_DIR)/3_place.odb
 # top's own. It takes over half an hour.
 coua_sdi-antenna: $(TOP_DIR)/$(TOP_FINAL_STAGE).gds
 	taskset -c 11 bash flow/coua_sdi/antenna.sh $< $(TOP_DIR)/antenna
+
+# Every partition pin net that needs a diode carries one in the final
+# database, which a buffer put in front of a pin after global route breaks.
+coua_sdi-pin-diodes: $(TOP_DIR)/$(TOP_FINAL_STAGE).odb
+	TOP_DB=$< PORT_NETLIST=$(TOP_PORT_NETLIST) $(TOP_OPENROAD) -no_init flow/coua_sdi/pin_diodes.tcl
 
 # The committed layout pictures, drawn from the placed and the final
 # database

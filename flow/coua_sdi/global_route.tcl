@@ -90,9 +90,10 @@ detailed_placement
 # ---- Antenna diodes at the partitions --------------------------------------
 # The partitions' abstract has no antenna figures, so a top wire into a
 # partition input, or from a partition output to a gate, is never seen as a
-# risk. Every partition input, and every gate that a partition drives, gets
-# a diode beside it. They go in after the repair, which would otherwise put
-# buffers between a diode and its pin.
+# risk. A partition input whose pin leads to a gate inside the partition,
+# and every top gate that a partition drives, gets a diode. They go in after
+# the repair, which would otherwise put buffers between a diode and its pin.
+source flow/coua_sdi/diodes.tcl
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_count 0
 proc add_diode {net x y} {
@@ -124,16 +125,21 @@ proc pin_front {iterm port_box} {
   return [list $x [expr {$y + $gap}]]
 }
 
-# A tied input needs no diode: the tie cell's own output diffusion stands
-# beside the pin and joins the net on Metal1. The unused link and
-# feedthrough inputs of the outer partitions are tied so, 195 of them in the
-# east margin alone.
-proc tied {net} {
-  set driver [$net getFirstOutput]
-  return [expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+# The input diode goes on the pin's own net, so that a repeater in front of
+# the pin leaves it there, and the repeater's input gets one of its own
+# when a partition drives it. Diodes are never taken for gates, or a net
+# across a channel would carry a second diode beside the first.
+if {![info exists ::env(PORT_NETLIST)]} {
+  error "PORT_NETLIST names no partition netlist"
 }
-
+set gated [gated_inputs $::env(PORT_NETLIST)]
 set near 30.0
+set kept_inputs 0
+set kept_gates 0
+set dropped_tied 0
+set dropped_ungated 0
+set dropped_diodes 0
+set dropped_shared 0
 foreach index {0 1 2 3} {
   set port [$block findInst u_port$index]
   set port_box [$port getBBox]
@@ -142,28 +148,47 @@ foreach index {0 1 2 3} {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     set front [pin_front $iterm $port_box]
     if {[$iterm isInputSignal]} {
-      if {![tied $net]} {
+      if {[tied $net]} {
+        incr dropped_tied
+      } elseif {[[$iterm getMTerm] getName] ni $gated} {
+        incr dropped_ungated
+      } else {
         add_diode $net {*}$front
+        incr kept_inputs
       }
       continue
     }
+
+    # One diode in front of the pin serves every gate near it.
+    set fronted 0
     foreach sink [$net getITerms] {
       set inst [$sink getInst]
       if {$inst eq $port || ![$sink isInputSignal]} continue
       if {[[$inst getMaster] isBlock]} continue
+      if {[$inst getMaster] eq $diode_master} {
+        incr dropped_diodes
+        continue
+      }
       lassign [$inst getLocation] sink_x sink_y
       set sink_x [expr {double($sink_x) / $dbu}]
       set sink_y [expr {double($sink_y) / $dbu}]
       lassign $front front_x front_y
-      if {abs($sink_x - $front_x) + abs($sink_y - $front_y) < $near} {
-        add_diode $net $front_x $front_y
-      } else {
+      if {abs($sink_x - $front_x) + abs($sink_y - $front_y) >= $near} {
         add_diode $net $sink_x $sink_y
+        incr kept_gates
+      } elseif {$fronted} {
+        incr dropped_shared
+      } else {
+        add_diode $net $front_x $front_y
+        incr kept_gates
+        set fronted 1
       }
     }
   }
 }
-puts "partition diodes: $diode_count"
+puts "partition diodes: $diode_count ($kept_inputs at inputs, $kept_gates at driven gates)"
+puts "partition diodes left out: $dropped_tied tied inputs, $dropped_ungated inputs without a gate,\
+  $dropped_diodes diode loads, $dropped_shared gates sharing a pin's diode"
 
 # Only the diodes may move. Legalized among free cells, they pushed hub
 # registers up to 78 um away, and the final route missed setup by 1.37 ns.
