@@ -85,7 +85,7 @@ $(PORT_DIR)/5_route.odb: $(PORT_DIR)/4_clock.odb FORCE
 # final extraction with its figures. The final database comes with its GDS,
 # which sign-off reads beside it.
 PORT_ECO := flow/sdi_port/antenna.tcl flow/sdi_port/eco_slew.tcl flow/sdi_port/eco.tcl \
-            flow/sdi_port/extract.tcl flow/lib/eco.tcl flow/lib/parasitics.tcl
+            flow/sdi_port/extract.tcl flow/sdi_port/input_slew.tcl flow/lib/eco.tcl flow/lib/parasitics.tcl
 PORT_EXTRACT = STAGE=$(1) $(call PORT_STAGE,flow/sdi_port/extract.tcl,$(1)_extract)
 
 sdi_port-eco: $(PORT_DIR)/6_final.odb $(PORT_DIR)/6_final.gds
@@ -108,6 +108,8 @@ $(PORT_DIR)/6_final.gds: $(PORT_DIR)/6_final.odb FORCE
 # corners loaded every view gets the slow corner's clock to output. They are
 # taken from the final database, with extracted parasitics, so that the
 # clock pin shows the tree's root and the arcs hold the routed tree's delay.
+# Each Liberty view then gets the stated input slew as the limit of its data
+# inputs.
 PORT_ABSTRACT_SOURCE := $(PORT_DIR)/6_final.odb
 PORT_VIEWS := $(PORT_DIR)/abstract/sdi_port.lef \
               $(foreach corner,slow typ fast,$(PORT_DIR)/abstract/sdi_port_$(corner).lib)
@@ -117,8 +119,10 @@ $(PORT_DIR)/abstract/sdi_port.lef: $(PORT_ABSTRACT_SOURCE) FORCE
 	$(call run_stage,$@,$< $(PORT_LIB) flow/sdi_port/abstract.tcl,\
 	  VIEW=lef SOURCE=$< $(call PORT_STAGE,flow/sdi_port/abstract.tcl,abstract_lef))
 $(PORT_DIR)/abstract/sdi_port_%.lib: $(PORT_ABSTRACT_SOURCE) FORCE
-	$(call run_stage,$@,$< $(PORT_LIB) flow/sdi_port/abstract.tcl flow/lib/parasitics.tcl,\
-	  VIEW=$* SOURCE=$< $(call PORT_STAGE,flow/sdi_port/abstract.tcl,abstract_$*))
+	$(call run_stage,$@,$< $(PORT_LIB) flow/sdi_port/abstract.tcl flow/lib/parasitics.tcl \
+	    flow/sdi_port/view_slew.py flow/sdi_port/input_slew.tcl,\
+	  VIEW=$* SOURCE=$< $(call PORT_STAGE,flow/sdi_port/abstract.tcl,abstract_$*) && \
+	  python3 flow/sdi_port/view_slew.py $@ flow/sdi_port/input_slew.tcl)
 
 # Hand-off views of the partition, gathered with their checksums
 PORT_HANDOFF := $(BUILD)/handoff/sdi_port

@@ -15,12 +15,14 @@ CHANNELS_DEMO_DB  := $(TOP_DIR)/3_place.odb
 .PHONY: checks-final check-tm2-port check-tm2-top check-utilization check-channels \
         check-clock-slew-limit check-xb-final-port check-xb-final-top \
         check-scan-final-port check-scan-final-top check-xstate-final \
+        check-input-slew-port \
         checks-demo-layout checks-demo-tm2 checks-demo-utilization checks-demo-channels \
-        checks-demo-clock-slew-limit
+        checks-demo-clock-slew-limit checks-demo-input-slew
 
 checks-final: check-tm2-port check-tm2-top check-utilization check-channels \
               check-clock-slew-limit check-xb-final-port check-xb-final-top \
-              check-scan-final-port check-scan-final-top check-xstate-final
+              check-scan-final-port check-scan-final-top check-xstate-final \
+              check-input-slew-port
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -64,6 +66,16 @@ check-xstate-final:
 	  bash scripts/xstate_sim.sh placed
 
 # ----------------------------------------------------------------------------
+# Partition timing at its stated input slew
+# ----------------------------------------------------------------------------
+# The final partition on the flow's corner extraction, in function mode at
+# the slow and fast corners, with every data input at the slew of
+# flow/sdi_port/input_slew.tcl in place of the sign-off driver
+check-input-slew-port:
+	PORT_DB=$(PORT_FINAL).odb PORT_SPEF=$(PORT_FINAL) SLEW_OUT=$(CHECKS_DIR)/input_slew \
+	  bash scripts/check_input_slew.sh
+
+# ----------------------------------------------------------------------------
 # Failing demonstrations
 # ----------------------------------------------------------------------------
 checks-demo-layout: checks-demo-tm2 checks-demo-utilization checks-demo-channels \
@@ -91,3 +103,15 @@ checks-demo-clock-slew-limit:
 	else \
 	  echo "CLOCK SLEW DEMO PASS: the copy with a clock path limit failed as it must"; \
 	fi
+
+# A slew of 3.0 ns and a missing SPEF, each of which must fail
+checks-demo-input-slew:
+	@if INPUT_SLEW=3.0 PORT_DB=$(PORT_FINAL).odb PORT_SPEF=$(PORT_FINAL) \
+	    SLEW_OUT=$(CHECKS_DIR)/input_slew/broken_slew bash scripts/check_input_slew.sh; then \
+	  echo "INPUT SLEW DEMO FAIL: a slew of 3.0 ns passed"; exit 1; \
+	fi
+	@if PORT_DB=$(PORT_FINAL).odb PORT_SPEF=$(CHECKS_DIR)/input_slew/missing \
+	    SLEW_OUT=$(CHECKS_DIR)/input_slew/broken_spef bash scripts/check_input_slew.sh; then \
+	  echo "INPUT SLEW DEMO FAIL: a missing SPEF passed"; exit 1; \
+	fi
+	@echo "INPUT SLEW DEMO PASS: a slew of 3.0 ns and a missing SPEF failed as they must"
