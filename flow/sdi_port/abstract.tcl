@@ -48,6 +48,14 @@ if {[odb::dbBoolProperty_find [ord::get_db_block] clock_tree_built] ne "NULL"} {
   set_propagated_clock [all_clocks]
 }
 
+# The top's trunk reaches every partition's clk_video with a slew of about
+# 0.11 ns slow, 0.07 ns typical and 0.05 ns fast (final top database of run
+# coua_sdi-11, all four instances within 7 ps). The pin takes that slew in
+# place of an ideal edge, which would speed up the partition's own tree and
+# let the view read hold at the input registers better than flat timing.
+set clock_slew {slow 0.11 typ 0.07 fast 0.05}
+set_input_transition [dict get $clock_slew $view] [get_ports clk_video]
+
 # The model counts the clock's source latency in, so it is zero here and the
 # top adds its own.
 set_clock_latency -source 0 [all_clocks]
