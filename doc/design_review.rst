@@ -117,8 +117,9 @@ run that covers it.
    C2   serious  ``xb_*`` crosses the 960-um hub region on      A ``max_transition`` of 0.30 ns on every data  Slew column of the contexts table and the partition slew check, covered by the closure run
                  Metal4 driven only by the partition's output   input in the views, repeaters from the top's
                  buffer and reaches ``u_port2``'s ``xb_in``     repair, and the partition checked closed for
-                 with about 1.05 ns of slew, which the views,   0.30 ns at its inputs
-                 with no input slew limit, never judged
+                 with about 1.05 ns of slew, which sign-off     0.30 ns at its inputs
+                 through the views, with no input slew limit,
+                 did not judge
    C3   serious  Sign-off through the partition views reads     Fix and margin in the comparison of the views  Comparison of the views with flat timing, covered by the closure run
                  hold on the hub's link into ``u_port2`` about  with flat timing
                  50 ps better than flat timing does
