@@ -114,13 +114,13 @@ run that covers it.
                  (run coua_sdi-11), because its registers are   stage trims them
                  clocked 0.14 to 0.24 ns before those of
                  ``u_port1`` and ``u_port2``
-   C2   serious  ``xb_*`` crosses the 960-um hub region on      A ``max_transition`` of 0.30 ns on every data  Slew column of the contexts table and the partition slew check, covered by the closure run
+   C2   serious  ``xb_*`` crosses the 960-um hub region on      A ``max_transition`` of 0.30 ns on every data  Slew column of the contexts table (``make coua_sdi-flat``) and the partition slew check (``make check-input-slew-port``), covered by the closure run
                  Metal4 driven only by the partition's output   input in the views, repeaters from the top's
                  buffer and reaches ``u_port2``'s ``xb_in``     repair, and the partition checked closed for
                  with about 1.05 ns of slew, which sign-off     0.30 ns at its inputs
                  through the views, with no input slew limit,
                  did not judge
-   C3   serious  Sign-off through the partition views reads     Fix and margin in the comparison of the views  Comparison of the views with flat timing, covered by the closure run
+   C3   serious  Sign-off through the partition views reads     Fix and margin in the comparison of the views  Comparison of the views with flat timing (``make coua_sdi-views-vs-flat``), covered by the closure run
                  hold on the hub's link into ``u_port2`` about  with flat timing
                  50 ps better than flat timing does
    C4   minor    ``scan_out`` bits 2, 3, 6, 7, 10, 11 and 14 to The scan stage ends every chain on a register  Four-state simulation on the final netlists (``make check-xstate-final``), covered by the closure run
@@ -130,7 +130,7 @@ run that covers it.
    C5   minor    11 hub registers hang on branch nets of the    The clock stage's clustering puts every        The clock stage's count of sinks on branch nets, covered by the closure run
                  tree, up to 265 um from their buffer, and the  register on a leaf
                  ECO stage had to move them
-   C6   minor    392 of the 3,178 diodes at the partitions'     A diode only where it protects a gate          Strict antenna deck (``make coua_sdi-antenna``), covered by the closure run
+   C6   minor    392 of the 3,178 diodes at the partitions'     A diode only where it protects a gate          Strict antenna deck (``make coua_sdi-antenna``) and the pin diode check (``make coua_sdi-pin-diodes``), covered by the closure run
                  pins protect no gate
    ==== ======== ============================================== ============================================== ===================================
 
