@@ -10,11 +10,11 @@ Coua-SDI Verification Plan
 =======
 
 The top-level testbench ``coua_sdi_tb`` drives the subsystem at its pins
-only. It is written from the interface specification, the architecture plan
-and its design review, and it holds a reference model of the stream rules
-in ``model/``. The design stands once, as ``dut``. The bench reads no file,
-uses no DPI and overrides no parameter, so the same runs serve the RTL and
-the gate-level netlists.
+only. It is written from the interface specification, the subsystem
+specification and its design review, and it holds a reference model of the
+stream rules in ``model/``. The design stands once, as ``dut``. The bench
+reads no file, uses no DPI and overrides no parameter, so the same runs
+serve the RTL and the gate-level netlists.
 
 Each port has a source (``tb/sdi_source.sv``) that builds lines with
 ancillary packets, codes them with the scrambler and NRZI, and shifts them
@@ -320,9 +320,9 @@ The following is not checked by the bench.
   2048 as well.
 * The fit at the DC word for a C packet into a full audio FIFO with a Y
   packet to the metadata FIFO. The ready run probes only the mirrored case.
-* The data of ``aud_data`` after a video reset. It is a wide datapath
-  register without reset, although the specification says that a video
-  reset clears every register of the domain.
+* The data of ``aud_data`` after a video reset. It is a datapath register
+  without reset and means nothing while ``aud_valid`` is low (interface
+  specification, section 13).
 * The HOUSE hub register beyond a window of eight cycles around the port
   timers, since the hub's own restart cycle is not specified.
 * The sharing of the link between a port's two FIFOs as an order. It is
