@@ -20,16 +20,14 @@ set_dont_use $dont_use
 # and signals go back to Metal5 at most before detailed routing.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
-# Every net between the receive FIFOs' pin channel and the rest leaves the
-# channel at its east end, about 240 of them (write data, addresses, read
-# data registers and the side pins at that height). With placement's
-# adjustments the mouth has about 190 horizontal tracks, and global routing
-# overflowed there, over the SRAMs and round them. Metal3 therefore keeps
-# 85% of its tracks, and Metal5 90%, since its straps already take one
-# track in ten.
-set_global_routing_layer_adjustment Metal2    0.65
+# Metal3 keeps 85% of its tracks and Metal5 90%, since every net out of the
+# receive FIFOs' pin channel leaves by its east mouth, which overflowed at
+# placement's adjustments. Metal2 keeps 40% and Metal4 90%, so that the
+# repair's hold buffers on the xb_in paths find vertical tracks in the south
+# band.
+set_global_routing_layer_adjustment Metal2    0.60
 set_global_routing_layer_adjustment Metal3    0.15
-set_global_routing_layer_adjustment Metal4    0.15
+set_global_routing_layer_adjustment Metal4    0.10
 set_global_routing_layer_adjustment Metal5    0.10
 set_global_routing_layer_adjustment TopMetal1 1.00
 global_route -allow_congestion
@@ -39,9 +37,9 @@ estimate_parasitics -global_routing
 # Repair on routed wires
 # ----------------------------------------------------------------------------
 # Routed wires are longer than placement's estimate, so slew, setup and
-# hold are repaired again. The repair routes the nets that it changes one by
-# one and left 6 overflows over the stack, so the first route allows them,
-# and the design is then routed afresh, where none may remain.
+# hold are repaired again. The repair routes its changed nets one by one and
+# may leave overflow, so the first route allows it and the design is then
+# routed afresh with none.
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.03
