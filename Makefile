@@ -223,6 +223,7 @@ checks-demo:
 	python3 scripts/count_xb_stages.py --port $(PORT_DIR)/3_place.v --broken $(BUILD)/checks/xb/broken_sdi_port.v
 
 -include flow/checks.mk
+-include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI

@@ -1,0 +1,138 @@
+#!/usr/bin/env python3
+# ============================================================================
+# handoff_antenna.py  Antenna areas on the pins of an abstract
+# ============================================================================
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+
+def fail(message):
+    print(f"HANDOFF ANTENNA FAIL {message}")
+    sys.exit(1)
+
+
+# ----------------------------------------------------------------------------
+# Antenna areas of the library pins
+# ----------------------------------------------------------------------------
+def read_areas(paths):
+    """{(macro, pin): {"gate": um2, "diff": um2}} from LEF text"""
+    areas = {}
+    for path in paths:
+        macro = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                pin = None
+            elif words[0] == "PIN" and macro is not None:
+                pin = words[1]
+                areas.setdefault((macro, pin), {"gate": 0.0, "diff": 0.0})
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif pin is not None and words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
+                kind = "gate" if words[0] == "ANTENNAGATEAREA" else "diff"
+                areas[(macro, pin)][kind] += float(words[1])
+    if not areas:
+        fail("no pins in " + " ".join(paths))
+    return areas
+
+
+# ----------------------------------------------------------------------------
+# Areas that each block pin reaches on its own net
+# ----------------------------------------------------------------------------
+def pin_areas(odb_path, areas):
+    import odb
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, odb_path)
+    chip = db.getChip()
+    if chip is None:
+        fail(f"{odb_path} holds no design")
+    block = chip.getBlock()
+    found = {}
+    missing = set()
+    for bterm in block.getBTerms():
+        net = bterm.getNet()
+        if net is None or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        gate = 0.0
+        diff = 0.0
+        for iterm in net.getITerms():
+            master = iterm.getInst().getMaster()
+            if master.getType() in ("CORE_SPACER", "CORE_WELLTAP"):
+                continue
+            key = (master.getName(), iterm.getMTerm().getName())
+            if key not in areas:
+                missing.add(key[0])
+                continue
+            gate += areas[key]["gate"]
+            diff += areas[key]["diff"]
+        if bterm.getIoType() == "OUTPUT" and diff == 0:
+            fail(f"output {bterm.getName()} has no driver on its net")
+        found[bterm.getName()] = (gate, diff)
+    if missing:
+        fail("no antenna figures for " + ", ".join(sorted(missing)))
+    return block.getName(), found
+
+
+# ----------------------------------------------------------------------------
+# Abstract with the areas added
+# ----------------------------------------------------------------------------
+def annotate(lef_path, cell, found, out_path):
+    lines = open(lef_path).read().split("\n")
+    text = []
+    macro = None
+    written = set()
+    pending = None
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["MACRO"]:
+            macro = words[1]
+        if words[:1] == ["PIN"] and macro == cell and words[1] in found:
+            pending = words[1]
+        elif words[:1] == ["PORT"] and pending is not None:
+            # The areas go in front of the pin's first port, as in the kit's LEF.
+            gate, diff = found[pending]
+            if diff > 0:
+                text.append(f"    ANTENNADIFFAREA {diff:.4f} ;")
+            if gate > 0:
+                text.append("    ANTENNAMODEL OXIDE1 ;")
+                text.append(f"      ANTENNAGATEAREA {gate:.4f} ;")
+            written.add(pending)
+            pending = None
+        text.append(line)
+    absent = set(found) - written
+    if absent:
+        fail(f"{len(absent)} pins of the database are not in {lef_path}, first {sorted(absent)[0]}")
+    with open(out_path, "w") as handle:
+        handle.write("\n".join(text))
+    gates = sum(1 for gate, diff in found.values() if gate > 0)
+    diffs = sum(1 for gate, diff in found.values() if diff > 0)
+    bare = sorted(pin for pin, (gate, diff) in found.items() if gate == 0 and diff == 0)
+    print(f"HANDOFF ANTENNA PASS {out_path}: {len(found)} pins, {gates} with gate area, "
+          f"{diffs} with diffusion area, {len(bare)} with neither")
+    for pin in bare:
+        print(f"  no gate or diffusion: {pin}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Add antenna areas to an abstract's pins")
+    parser.add_argument("--odb", required=True, help="final database of the level")
+    parser.add_argument("--lef", required=True, help="abstract written from it")
+    parser.add_argument("--library", nargs="+", required=True, help="LEF files of the masters inside")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    areas = read_areas(arguments.library)
+    cell, found = pin_areas(arguments.odb, areas)
+    annotate(arguments.lef, cell, found, arguments.out)
+
+
+if __name__ == "__main__":
+    main()
