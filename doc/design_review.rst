@@ -40,7 +40,7 @@ specification, and the test or run that covers it. Run names are bench runs
                                                                 wide (the plan's 850 x 960 um would have run
                                                                 at about 75%)
    R7   serious  Current runs north on the partitions'          Partition drop fed only at the south ends of   signoff ir at both levels (partition 0.41% and 0.42%, run sdi_port-07)
-                 TopMetal1 straps, whose drop neither level     its TopMetal1 straps, and the limit shared as
+                 TopMetal1 straps, whose drop neither level     its TopMetal1 straps, and the limit split as
                  counts                                         2.0% and 1.0%
    R8   minor    Shortest packets give 3 FIFO words per 7       Load figures corrected, least ``aud_ready``    Bench ``ready``, ``hd1080p50``
                  stream words, so the audio margin is smaller   duty given in the interface specification

@@ -531,7 +531,7 @@ resource is given below.
 A filtered packet of DC words takes ``2 + ceil((DC + 1) / 3)`` FIFO words,
 so the shortest packets (DC = 0, 7 stream words) give 3 FIFO words. Such a
 packet leaves the hub as two beats, so with ``aud_ready`` held high the
-audio stream carries 0.75 FIFO words per cycle, shared by the four ports.
+audio stream carries 0.75 FIFO words per cycle for the four ports together.
 With every port's HANC full of such packets in both streams, each port
 writes ``6 * floor(H / 7)`` FIFO words during the H cycles of HANC and
 drains about ``0.75 * H / 4`` of them, and the backlog must fit in the

@@ -221,9 +221,9 @@ def generate(build, kit):
                        f"{number(wide['flops'])} flip-flops, about "
                        f"{number(int(round((wide['cells'] - port['cells']) / 8, -1)))} cells an entry more.")
 
-    lines += paragraph("The partition's flip-flops are shared among its units as listed below.")
+    lines += paragraph("The partition's flip-flops are divided among its units as listed below.")
     lines += unit_table("Partition flip-flops by unit", port_units, port["flops"])
-    lines += paragraph("The hub's flip-flops are shared among its units as listed below.")
+    lines += paragraph("The hub's flip-flops are divided among its units as listed below.")
     lines += unit_table("Hub flip-flops by unit", hub_units, hub["flops"])
 
     lines += paragraph("The tables are written again from the synthesis logs with the commands "

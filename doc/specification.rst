@@ -361,7 +361,7 @@ is the share of the standard-cell area (323,567 um2 in the partition,
 plan's first choice, the partition synthesizes to 21,406 cells and 3,834
 flip-flops, about 190 cells an entry more.
 
-The partition's flip-flops are shared among its units as listed below.
+The partition's flip-flops are divided among its units as listed below.
 
 .. table:: Partition flip-flops by unit
 
@@ -389,7 +389,7 @@ The units hold 3,627 flip-flops in a synthesis that keeps the hierarchy,
 against 3,602 in the flat netlist, which merges or removes 25 across unit
 boundaries.
 
-The hub's flip-flops are shared among its units as listed below.
+The hub's flip-flops are divided among its units as listed below.
 
 .. table:: Hub flip-flops by unit
 
