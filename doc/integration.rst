@@ -543,37 +543,101 @@ each of them in its own timing and in flat timing.
 The top does not meet the clock condition. Its trunk clocks the partitions
 after the hub by design (section 5.1), which the inputs from the top's west
 pins need for setup, and that offset is charged to the partitions'
-outside budgets. Flat timing on the final netlists and SPEFs of both levels
-(``make coua_sdi-flat``) judges each partition instance against these
-budgets. The outside delay that each context uses at the slow corner in
-function mode is given below, against the partition's budget.
+outside budgets. Flat timing (``make coua_sdi-flat``) reads each level's
+final netlist and corner SPEF from its own sign-off run, the partition's
+SPEF once for each instance, and judges every instance's pin groups
+against these budgets. Each figure counts from that instance's own mean
+register arrival, the late one for setup and the early one for hold,
+because the timer takes the late arrival at a reference pin for maximum
+delays and the early one for minimum delays. An input uses the time from
+that mean to its arrival at the pin, and an output the time from its
+required time at the pin to the next edge, less the setup uncertainty.
+For hold the same count gives the outside's own minimum delay, which the
+budget takes as zero. Setup is judged at the slow corner and hold at the
+fast corner, both in function mode, and the input slew is judged at the
+slow corner against the 0.30 ns that the partition is closed for. The
+figures below were read on the signed-off databases of runs sdi_port-07
+and coua_sdi-11 (commit c1a95c3).
 
-.. table:: Partition contexts in flat timing, slow corner (``build/coua_sdi/flat``)
+.. table:: Partition contexts in flat timing, function mode (``build/flat``)
 
    ==================================== ======== ======== ======== ======== ======
    Figure (ns)                          u_port0  u_port1  u_port2  u_port3  Budget
    ==================================== ======== ======== ======== ======== ======
-   Mean register arrival                3.375    3.517    3.541    3.297
-   ``xb_in`` outside                    4.286    0.879    1.283    1.265    4.0
-   ``xb_out`` outside                   2.280    2.493    2.642    3.741    4.0
-   ``lk_*`` inputs outside, worst       2.280    1.807    1.824    2.227    4.0
-   ``lk_*`` outputs outside, worst      1.970    2.662    2.719    2.227    4.0
-   ``io_rx_data`` outside               2.849    2.707    2.683    2.927    3.0
-   ``io_tx_data`` outside               2.809    2.951    2.976    2.731    3.0
-   ``xp_tx_data`` outside               3.849    3.707    3.682    3.927    4.0
-   ``xp_rx_data`` outside               3.830    3.972    3.996    3.752    4.0
-   ``ft_w_i`` to ``ft_e_o``, pin to pin 0.774    0.564    0.692    0.565    1.0
-   ``ft_e_i`` to ``ft_w_o``, pin to pin 0.668    0.726    0.398    0.386    1.0
+   Mean register arrival, late, slow    3.377    3.519    3.543    3.299
+   ``xb_in`` outside                    4.390    0.933    1.555    1.319    4.0
+   ``xb_out`` outside                   2.386    2.706    2.748    3.739    4.0
+   ``lk_*`` inputs outside, worst       2.282    1.806    1.823    2.227    4.0
+   ``lk_*`` outputs outside, worst      1.974    2.666    2.723    2.231    4.0
+   ``io_rx_data`` outside               2.854    2.712    2.688    2.932    3.0
+   ``io_tx_data`` outside               2.807    2.949    2.973    2.728    3.0
+   ``xp_tx_data`` outside               3.854    3.712    3.688    3.932    4.0
+   ``xp_rx_data`` outside               3.827    3.969    3.993    3.749    4.0
+   ``ft_w_i`` to ``ft_e_o``, pin to pin 0.656    0.427    0.629    0.416    1.0
+   ``ft_e_i`` to ``ft_w_o``, pin to pin 0.553    0.691    0.339    0.371    1.0
+   Hold outside, worst, fast            +0.002   -0.006   -0.023   -0.027   0.0
+   Input slew, worst, slow              0.774    1.202    1.376    0.757    0.30
    ==================================== ======== ======== ======== ======== ======
 
-``u_port0`` uses 4.286 ns of its 4.0 ns on ``xb_in`` (worst ``xb_in[117]``),
-and every other context fits. The hold condition is not met either, since
-the top's inputs have a minimum delay of zero from the hub's mean arrival
-while the partitions are clocked later. The top's sign-off still meets hold
-on ``xb_in`` into ``u_port0``, by 0.079 ns at the fast corner. In flat
-timing at the fast corner the contexts' boundary hold is +0.268 ns
-(``u_port0`` and ``u_port1``), -0.005 ns (``u_port2``) and +0.138 ns
-(``u_port3``).
+``u_port0`` uses 4.390 ns of its 4.0 ns on ``xb_in`` (worst ``xb_in[20]``).
+The hold condition is missed by up to 0.027 ns: ``io_rx_data`` and
+``xp_tx_data`` of ``u_port1`` and ``u_port2`` (-0.005 to -0.019 ns),
+``lk_w_dn_i`` of ``u_port2`` and ``lk_w_up_o`` of ``u_port3``, since the
+top's inputs count from the hub's mean arrival while the partitions are
+clocked later, and ``u_port3`` is clocked before ``u_port2``. Every path
+still meets hold, with +0.024 ns at the fast corner. The input slews miss
+on ``xb_in`` of every instance, on both feedthroughs of every instance but
+``u_port3``'s westward one, on ``lk_w_dn_i`` of ``u_port2`` (1.16 ns) and
+on ``lk_e_dn_i`` of ``u_port1`` (0.893 ns). The worst, 1.376 ns, is the
+unrepeated wire across the hub region into ``u_port2``'s ``xb_in``, and
+``ft_e_i`` of ``u_port1`` is driven straight from the AHB slave's read
+data registers. The slew is read at the partition's first leaf pin on each
+boundary net, since the timer keeps none at a hierarchical pin, and the
+top's antenna diode beside the pin reads within 0.03 ns of it. Every path
+meets setup, with +0.045 ns at the slow corner, and scan shift passes at
+both corners, so ``make coua_sdi-flat`` fails on the function mode
+contexts alone.
+
+4.5 Views against flat timing
+-----------------------------
+
+The top's sign-off times each partition through its Liberty view. ``make
+coua_sdi-views-vs-flat`` times the top that way, with the same netlist,
+SPEF and constraints, and compares the worst slack through each instance's
+pin groups with flat timing. The spread of the difference (views less flat)
+over the four instances is given below for the signed-off databases, with
+setup at the slow corner and hold at the fast corner. A positive figure
+means that the views are optimistic.
+
+.. table:: Views less flat, worst slack through the partition pins (ns)
+
+   ======================== =============== ===============
+   Group                    Setup, slow     Hold, fast
+   ======================== =============== ===============
+   ``io_rx_data``           +0.223 / +0.229 -0.025 / -0.020
+   ``io_tx_data``           -0.108 / -0.101 +0.096 / +0.100
+   ``xp_tx_data``           +0.224 / +0.230 -0.024 / -0.019
+   ``xp_rx_data``           -0.108 / -0.101 +0.099 / +0.104
+   ``xb_in``                +0.043 / +0.161 -0.015 / +0.079
+   ``xb_out``               -0.110 / +0.138 +0.057 / +0.096
+   ``lk_*`` inputs          +0.097 / +0.386 +0.036 / +0.085
+   ``lk_*`` outputs         +0.020 / +0.173 +0.019 / +0.085
+   ``ft_w_i`` to ``ft_e_o`` -0.557 / -0.072 -0.003 / +0.093
+   ``ft_e_i`` to ``ft_w_o`` +0.103 / +0.242 -0.080 / +0.002
+   ======================== =============== ===============
+
+The link into ``u_port2`` (``lk_w_dn_i``) holds +0.061 ns through the views
+and +0.024 ns flat, so the views read its hold 0.038 ns better. The
+partition's outputs read their hold about 0.10 ns better through the views,
+and its inputs their setup up to 0.386 ns better, most where the pin slew
+is far over 0.30 ns (``u_port2`` ``lk_w_dn_i``). A sign-off through these
+views therefore needs 0.104 ns of hold margin at the fast corner and
+0.386 ns of setup margin at the slow corner on every path through a
+partition pin before it stands for flat timing. The views' check values
+appear to be written without the 5% derates of the partition's own tree,
+and the feedthrough's lumped pin capacitance makes the eastward chain of
+``u_port2`` and ``u_port3`` (the audio stream) read 0.557 ns worse than
+flat.
 
 5 Integration notes
 ===================
@@ -851,7 +915,7 @@ it.
    =============================== ======================================================== =============================
    Item                            Figure                                                   Source
    =============================== ======================================================== =============================
-   Flat budget                     ``u_port0`` takes 4.292 ns outside on ``xb_in`` against  ``make coua_sdi-flat``,
+   Flat budget                     ``u_port0`` takes 4.390 ns outside on ``xb_in`` against  ``make coua_sdi-flat``,
                                    the 4.0 ns that the partition was closed on, since its   ``signoff/pending``
                                    registers are clocked 0.14 to 0.24 ns before those of
                                    ``u_port1`` and ``u_port2``. The paths meet setup
