@@ -23,6 +23,37 @@ set_global_routing_layer_adjustment Metal5 0.15
 # ABC's buffers go, so that the placer and the resizer buffer for distance.
 remove_buffers
 
+# ---- Channel nets ----------------------------------------------------------
+# A partition output that faces partition inputs across a 20-um channel
+# keeps its direct wire. Repeaters for those nets found no room in the
+# channel and stood far from it, so that the placed top overflowed by 18,225
+# over the partitions. They are marked before global placement, whose own
+# repair would buffer them too. Their slew at the partition pin is the
+# partition's own drive into its own pin.
+set port_master [[$block findInst u_port0] getMaster]
+set facing 0
+foreach net [$block getNets] {
+  if {[$net getBTermCount] > 0 || [$net getITermCount] < 2} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getMaster] ne $port_master} {
+      set xs {}
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} continue
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+  if {$span < 60} {
+    $net setDoNotTouch 1
+    incr facing
+  }
+}
+puts "partition nets across a channel, left unbuffered: $facing"
+
 # ---- Global placement ------------------------------------------------------
 global_placement -timing_driven -routability_driven -density 0.62 \
   -pad_left 1 -pad_right 1
@@ -92,12 +123,36 @@ set chains [list \
   18 [chain_order [lrange $video_flops [expr {2 * $third}] end]] \
   19 [chain_order $ahb_flops]]
 
+# A flop on a real reset net, where RESET_B is neither tied nor open and
+# the flop is no synchronizer stage
+proc resets {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL" || [string match *sync* [$inst getName]]} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  return 1
+}
+
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach {bit flops} $chains {
-  # A chain must not end on a synchronizer's first stage.
-  if {[string match *sync_stage1* [[lindex $flops end] getName]]} {
-    set flops [linsert [lrange $flops 0 end-1] end-1 [lindex $flops end]]
+  # Each chain ends on its last flop with a reset, so that scan_out is known
+  # from reset in function mode. Chains ending on flops without one left
+  # scan_out 16 to 18 unknown.
+  set last [lindex $flops end]
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    if {[resets [lindex $flops $index]]} {
+      set last [lindex $flops $index]
+      break
+    }
   }
+  if {![resets $last]} {
+    error "scan chain $bit has no flop with a reset to end on"
+  }
+  set flops [concat [lsearch -all -inline -exact -not $flops $last] [list $last]]
 
   set scan_in  [$block findBTerm "scan_in\[$bit\]"]
   set scan_out [$block findBTerm "scan_out\[$bit\]"]
@@ -121,7 +176,7 @@ foreach {bit flops} $chains {
     odb::dbNet_destroy $tie_net
   }
   $scan_out connect $previous
-  puts [format "scan chain %d: %d flops, %s" $bit [llength $flops] [clock_port [lindex $flops 0]]]
+  puts [format "scan chain %d: %d flops, %s, ends on %s" $bit [llength $flops] [clock_port [lindex $flops 0]] [$last getName]]
 }
 
 # ---- Port buffers ----------------------------------------------------------
@@ -135,6 +190,9 @@ insert_buffer -buffer_cell sg13g2_buf_2 -net test_mode \
 # ---- Electrical repair -----------------------------------------------------
 # test_mode is under case analysis, which repair leaves alone, so its tree to
 # the clock gates and reset synchronizers is built with the pin free.
+# The partitions' views limit every data input to 0.30 ns of slew, which
+# puts repeaters on the xb_* crossing of the hub (960 um) and on the long
+# lk_* and ft_* nets.
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
 repair_design
