@@ -17,8 +17,9 @@ HANDOFF_MODES    := func shift
 # that are already written, and leaves every stage rule alone.
 HANDOFF_VIEWS    ?= coua_sdi-views
 
-# The runs that the final databases come from (runs/index.rst)
-HANDOFF_RUNS     ?= sdi_port=sdi_port-07 coua_sdi=coua_sdi-11
+# Recorded runs (runs/index.rst), each with the start of its final
+# database's SHA-256. A database that matches none is a run not yet named.
+HANDOFF_RUNS     ?= sdi_port-07=ca18e1674b60 coua_sdi-11=55a03d1b5cda
 
 HANDOFF_PORT_DB  := $(PORT_DIR)/6_final.odb
 HANDOFF_TOP_DB   := $(TOP_DIR)/$(TOP_FINAL_STAGE).odb

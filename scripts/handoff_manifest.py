@@ -41,8 +41,10 @@ def table(caption, header, rows):
 # ----------------------------------------------------------------------------
 # Sign-off run of each database
 # ----------------------------------------------------------------------------
-def signoff_run(signoff_dir, level, database, digest, label):
-    """The sign-off report that judged exactly this database, if there is one"""
+def signoff_run(signoff_dir, level, database, digest, runs):
+    """The named run of this database and the sign-off report that judged it"""
+    labels = [label for label, prefix in runs if digest.startswith(prefix)]
+    label = labels[0] if labels else "a run not yet named"
     report_path = os.path.join(signoff_dir, level, "report.json")
     if not os.path.exists(report_path):
         return f"{label}, no sign-off report beside it"
@@ -60,13 +62,14 @@ def main():
     parser.add_argument("--entry", nargs=4, action="append", required=True,
                         metavar=("FILE", "TARGET", "SOURCE", "LEVEL"),
                         help="package file, make target, final database, level")
-    parser.add_argument("--run", action="append", default=[], metavar="LEVEL=RUN")
+    parser.add_argument("--run", action="append", default=[], metavar="RUN=DIGEST",
+                        help="a recorded run and the start of its final database's SHA-256")
     parser.add_argument("--signoff", required=True, help="folder of the sign-off runs")
     parser.add_argument("--check", required=True, help="verdict lines of the package's own check")
     parser.add_argument("--doc", nargs="+", required=True, help="documents that the package refers to")
     arguments = parser.parse_args()
 
-    runs = dict(item.split("=", 1) for item in arguments.run)
+    runs = [tuple(item.split("=", 1)) for item in arguments.run]
     databases = {}
     rows = []
     sums = []
@@ -85,7 +88,7 @@ def main():
 
     database_rows = []
     for source, (level, digest) in databases.items():
-        run = signoff_run(arguments.signoff, level, source, digest, runs.get(level, "no run named"))
+        run = signoff_run(arguments.signoff, level, source, digest, runs)
         database_rows.append([f"``{source}``", digest, run])
 
     document_rows = [[f"``{path}``", sha256(path)] for path in arguments.doc]
@@ -123,8 +126,9 @@ def main():
               "it and the final database that it was taken from.", ""]
     lines += table("Package files", ["File", "SHA-256", "Written by", "Final database"], rows)
     lines += ["2 Databases and runs", "====================", "",
-              "Each final database is listed with its run. A run is marked as signed",
-              "off only when the sign-off report names exactly this database.", ""]
+              "Each final database is listed with its run, which is named only when the",
+              "database's checksum is the one recorded for that run. It is marked as",
+              "signed off only when the sign-off report names exactly this database.", ""]
     lines += table("Final databases", ["Database", "SHA-256", "Run"], database_rows)
     lines += ["3 Documents", "===========", "",
               "The bus plan, the partition budgets and the pin orders are not part of the",

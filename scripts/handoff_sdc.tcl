@@ -2,13 +2,10 @@
 # handoff_sdc.tcl  Standalone SDC of one level and mode
 # ============================================================================
 
-# Run under openroad with LEVEL (sdi_port or coua_sdi), MODE (func or
-# shift), SOURCE (the final database), SPEF (its corner SPEFs, with CORNER in
-# place of the corner), PORT_LIB (the partition's views, likewise, top only)
-# and OUT. The committed SDC is read on the final layout with every corner
-# loaded, and the timer's own copy of it is written out, so that each budget
-# is a number and each reference pin is the register nearest the mean
-# arrival at all three corners together.
+# LEVEL, MODE, SOURCE (the final database), SPEF and PORT_LIB (with CORNER
+# in place of the corner) and OUT come from flow/handoff.mk. All three
+# corners are loaded, so that each reference pin is the register nearest
+# the mean arrival at every corner together.
 set level    $::env(LEVEL)
 set mode     $::env(MODE)
 set source   $::env(SOURCE)
