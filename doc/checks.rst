@@ -43,6 +43,8 @@ The scripts are listed below with the time of one run on the build machine.
                                            top at their planned widths
    ``scripts/check_clock_slew_limit.sh``   No slew limit in the constraints that       under 1 s
                                            would call for a clock slew report
+   ``scripts/handoff_check.tcl``           The hand-off package alone is fully         7 s a session,
+                                           constrained and meets timing                42 s flat
    ======================================= =========================================== ==================
 
 2 Four-state reset simulation
@@ -522,3 +524,27 @@ specification's floorplan table still gave 880 um. The table now gives
 passes. The four-state miss on the final netlists is the one
 described above, with one more hub chain (bit 16) ending on a register that
 the run never loads.
+
+12 Hand-off package
+===================
+
+``scripts/handoff_check.tcl`` times the package that ``make handoff``
+writes under ``build/handoff``, one OpenSTA session for each level
+(``sdi_port``, ``coua_sdi`` on the partition's Liberty view, ``flat``),
+mode and corner (slow and fast), and prints ``HANDOFF CHECK PASS`` or
+``HANDOFF CHECK FAIL`` with the worst setup and hold slack. It reads only
+the package and the kit's Liberty files. A missing file, an SDC that reads
+another file, a warning while the views, netlists, SPEFs or SDC are read, a
+loaded net without parasitics, an unconstrained endpoint, a stopped session
+and a negative slack are failures. ``make handoff-check`` runs it again on
+the package as it stands, and ``make handoff-demo`` runs it on six broken
+copies, each of which must fail (``HANDOFF DEMO PASS``). The conditions,
+the results against sign-off and the broken copies are given in section 5.7
+of the integration datasheet.
+
+On the signed-off databases 10 of the 12 sessions pass. Both flat sessions
+at the fast corner fail with a hold slack of -0.022 ns on ``u_port0``'s
+``xb_in`` station flops, with the kit's standard-cell library. With
+``CHECK_CELL_DIR`` set to the flow platform's copy, which sign-off reads,
+the same sessions pass with +0.022 ns.
+

@@ -327,7 +327,8 @@ sign-off (+0.586 ns at the slow corner).
 ------------------------------------
 
 The partition's abstract carries no antenna figures, so the top cannot see
-a long wire into a partition input as a risk. The global route stage
+a long wire into a partition input as a risk. Only the package's copy of
+the abstract has them (section 5.7). The global route stage
 therefore puts a ``sg13g2_antennanp`` in front of every partition input and
 beside every gate that a partition drives, tied inputs aside, and antenna
 repair then adds diodes where a ratio needs them. The diodes of the final
@@ -868,7 +869,9 @@ writes it. The top's files under ``build/coua_sdi/views`` are written by
 ``make coua_sdi-views``, its SDCs as the timer holds them on the final
 layout, and its GDS by ``make coua_sdi-gds`` with the routed partition
 merged in. ``make views`` writes both levels' views and gathers the
-partition's with their constraints under ``build/handoff/sdi_port``.
+partition's with their constraints under ``build/handoff/sdi_port``. The
+package that an integrator receives is written by ``make handoff``
+(section 5.7).
 
 .. table:: Views delivered
 
@@ -896,7 +899,8 @@ that the next level adds its own. The partition's views have scalar arcs,
 so a slow input slew at a partition pin shows only in flat timing. The
 committed constraints of both levels source
 ``/opt/signoff/sdc.tcl``, the sign-off command's SDC procedures, for
-``at_mean_arrival``, and the integrator's timer must read it as well.
+``at_mean_arrival``. The package therefore carries standalone copies of
+the constraints in place of the committed files (section 5.7).
 
 5.6 Known limits
 ----------------
@@ -935,3 +939,201 @@ sections 1 and 3 and the pin order files hold for its database. The cells
 and wires of sections 2.3 to 2.6 were read from the database before it, and
 differ from it in the 8 hold buffers, the moved registers' clock wires and
 one upsized buffer.
+
+5.7 Hand-off package
+--------------------
+
+``make handoff`` gathers the views of both levels under ``build/handoff``,
+in a folder for each level, and writes ``MANIFEST.rst`` and ``SHA256SUMS``
+beside them. The manifest lists every file with its checksum, the make
+target that wrote it, the final database that it was taken from and the
+run of that database. A run is named only when the database's checksum
+starts as ``HANDOFF_RUNS`` in ``flow/handoff.mk`` records it for that run,
+and it is marked as signed off only when the sign-off report in
+``build/signoff/<level>`` names exactly that database. The bus
+plan, the budgets and the pin orders are not copied into the package. The
+manifest lists this datasheet and the two pin order files with their
+checksums instead. The files of the package are listed below.
+
+.. table:: Package files (``build/handoff``)
+
+   ====================================== ========================================== ===================================
+   File                                   Taken from                                 Notes
+   ====================================== ========================================== ===================================
+   ``sdi_port/sdi_port.gds``              ``build/sdi_port/6_final.gds``
+   ``sdi_port/sdi_port.v``                ``build/sdi_port/6_final.v``
+   ``sdi_port/sdi_port.lef``              ``build/sdi_port/abstract/sdi_port.lef``   antenna areas added
+   ``sdi_port/sdi_port_<corner>.lib``     ``build/sdi_port/abstract``                slow, typ and fast
+   ``sdi_port/sdi_port_<corner>.spef``    ``build/sdi_port/6_final_<corner>.spef``   slow, typ and fast
+   ``sdi_port/sdi_port.<mode>.sdc``       ``constraints/sdi_port.<mode>.sdc``        standalone copy, func and shift
+   ``coua_sdi/coua_sdi.gds``              ``build/coua_sdi/7_fix.gds``               the routed partition merged in
+   ``coua_sdi/coua_sdi.v``                ``build/coua_sdi/7_fix.v``                 instantiates ``sdi_port``
+   ``coua_sdi/coua_sdi.lef``              ``build/coua_sdi/views/coua_sdi.lef``      antenna areas added
+   ``coua_sdi/coua_sdi_<corner>.lib``     ``build/coua_sdi/views``                   slow, typ and fast
+   ``coua_sdi/coua_sdi_<corner>.spef``    ``build/coua_sdi/7_fix_<corner>.spef``     slow, typ and fast
+   ``coua_sdi/coua_sdi.<mode>.sdc``       ``constraints/coua_sdi.<mode>.sdc``        standalone copy, func and shift
+   ====================================== ========================================== ===================================
+
+The SPEFs are the flow's own extraction of each final database, with the
+corner capacitance of section 5.5. The top's LEF and Liberty views are
+those of ``make coua_sdi-views``, which ``make handoff`` calls first and
+which writes nothing while the final database is current.
+``HANDOFF_VIEWS=`` on the command line leaves it out, so that views already
+written are gathered without any stage rule being reached. Note that
+``make views`` replaces ``build/handoff/sdi_port`` with the committed
+constraints and the abstract without antenna areas, so ``make handoff``
+must run after it.
+
+5.7.1 Standalone constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The committed constraints take their port budgets from ``at_mean_arrival``,
+which an integrator does not have. ``scripts/handoff_sdc.tcl`` therefore
+reads the committed SDC of each level and mode on the final database, with
+the Liberty views and SPEFs of all three corners loaded, and writes the
+timer's own copy with ``write_sdc``. Every budget in the copy is a number
+against a reference pin, the register clock pin nearest the mean arrival at
+the three corners together. Sign-off picks a reference for each corner
+alone, which moves the partition's budgets by up to 0.013 ns. The copy
+also sets the real clocks propagated, which sign-off does itself after
+reading the committed SDC. The script and the check fail when a copy holds
+a ``source``, ``read_sdc`` or ``include`` command. The reference pins are
+given below.
+
+.. table:: Reference pins of the standalone constraints
+
+   ======== ============= ===============================================================================
+   Level    Clock         Reference pin
+   ======== ============= ===============================================================================
+   sdi_port ``clk_video`` ``u_regs.counter_q[112]$_DFF_PP0_/CLK``
+   coua_sdi ``clk_video`` ``u_hub.u_merge.g_port[2].u_buffer.g_slot[1].slot_word[12]$_DFF_P_/CLK``
+   coua_sdi ``clk_ahb``   ``u_hub.u_bridge.request_wdata[8]$_DFF_P_/CLK``
+   ======== ============= ===============================================================================
+
+An integrator's timer must also check recovery and removal
+(``sta_recovery_removal_checks_enabled``), as sign-off does.
+
+5.7.2 Antenna areas
+~~~~~~~~~~~~~~~~~~~
+
+``write_abstract_lef`` writes no antenna figures and has no option for
+them. ``scripts/handoff_antenna.py`` adds them to the package's copies of
+both abstracts from the final database. For each signal pin it sums the
+``ANTENNAGATEAREA`` of every cell input on the pin's net and the
+``ANTENNADIFFAREA`` of every driver and antenna diode on it, as the kit's
+cell and SRAM LEFs give them, and the top takes a partition pin's figures
+from the annotated partition abstract. A pin gets ``ANTENNADIFFAREA`` and,
+under ``ANTENNAMODEL OXIDE1``, ``ANTENNAGATEAREA``, both without a layer.
+The script fails on a master without figures and on an output without a
+driver. The pins of both abstracts are counted below.
+
+.. table:: Antenna areas on the package's abstracts
+
+   ======== ==================================== ================================== ======================
+   Level    Inputs with gate area                Outputs with diffusion area        Range (um2)
+   ======== ==================================== ================================== ======================
+   sdi_port 641, of which 228 also with a diode  636                                gate 0.109 to 4.352,
+                                                                                    diffusion 0.707 to 8.062
+   coua_sdi 421                                  448                                gate 0.109 to 2.902,
+                                                                                    diffusion 0.707
+   ======== ==================================== ================================== ======================
+
+``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA``, the metal and
+cuts inside a block on a pin's net, are not written, because the script
+does not sum the routed shapes. A checker that reads the abstract therefore
+sees the gate and diffusion behind a pin but not the wire inside it. The
+wire inside each level is held to the antenna rules by that level's own
+sign-off.
+
+5.7.3 Own check
+~~~~~~~~~~~~~~~
+
+``scripts/handoff_check.tcl`` times the package alone, in a fresh OpenSTA
+session for each level, mode and corner, with the kit's Liberty files and
+nothing else outside the package. The level ``sdi_port`` is the partition's
+netlist with its SPEF, ``coua_sdi`` the top's netlist on the partition's
+Liberty view of the corner, as at sign-off, and ``flat`` the top with the
+partition's netlist and SPEF in every instance (``read_spef -path``). Each
+session reads the mode's standalone SDC and is timed at the slow and fast
+corners. A session fails on any of the conditions below.
+
+* A package file or kit view is missing.
+* The SDC holds a ``source``, ``read_sdc``, ``include``, ``exec`` or
+  ``open`` command.
+* Reading the views, the netlists, the SPEFs or the SDC gives a warning or
+  an error, such as a name in the SDC that matches nothing.
+* The session stops before its verdict line.
+* A driver of a loaded net has no parasitics.
+* ``check_setup`` finds an unconstrained endpoint or an input without a
+  delay that no ``set_max_delay`` bounds, or any other finding.
+* Setup or hold slack is negative.
+
+Every session runs, and ``make handoff`` writes the manifest with each
+verdict and then fails if a session failed. The check's slacks are given
+below against those of the sign-off runs sdi_port-07 and coua_sdi-11, read
+from ``build/signoff/<level>/timing/<mode>/<corner>/sta.tsv``. The last
+column is the same check with ``CHECK_CELL_DIR`` set to the flow
+platform's copy of the standard cells' Liberty files, which is the copy
+that sign-off reads.
+
+.. table:: Check against sign-off, worst slack (ns)
+
+   ======== ===== ============ ======== ============= ===================
+   Level    Mode  Figure       Sign-off Check, kit    Check, platform's
+                                        library       library
+   ======== ===== ============ ======== ============= ===================
+   sdi_port func  setup, slow  +0.100   +0.045        +0.100
+   sdi_port func  hold, fast   +0.052   +0.051        +0.052
+   sdi_port shift setup, slow  +0.116   +0.115        +0.116
+   sdi_port shift hold, fast   +0.052   +0.051        +0.052
+   coua_sdi func  setup, slow  +0.231   +0.130        +0.231
+   coua_sdi func  hold, fast   +0.065   +0.037        +0.065
+   coua_sdi shift setup, slow  +5.587   +5.584        +5.587
+   coua_sdi shift hold, fast   +0.065   +0.037        +0.065
+   flat     func  setup, slow           +0.045
+   flat     func  hold, fast            -0.022 (FAIL) +0.022
+   flat     shift hold, fast            -0.022 (FAIL)
+   ======== ===== ============ ======== ============= ===================
+
+With the platform's library the check gives sign-off's figures to the
+picosecond, so the package holds everything that sign-off timed. The
+difference in the kit column is the library. The flow, the flat timing
+and the check read the standard cells from the kit (revision 0.1.4), and
+sign-off reads the flow platform's copy (revision 0.1.3), whose tables are
+faster on the worst paths by up to 0.10 ns of setup at the top and
+0.028 ns of hold. Both levels' Liberty views were written with the kit's
+revision.
+
+Flat hold at the fast corner fails with the kit's library, by 0.022 ns on
+the station flops of ``u_port0``'s ``xb_in`` (``u_xb_station.xb_out[12]``
+and others), and passes by 0.022 ns with the platform's. The standalone SDC
+counts the top's budgets from the hub's mean arrival, as sign-off does. The
+flat timing of section 4.4 reads the committed SDC on the flat netlist, so
+its mean includes the partitions' later registers, which moves the
+inputs' minimum arrival later and shows +0.024 ns. The miss stays in the
+check's results.
+
+The check was seen to fail on broken copies of the package, which
+``make handoff-demo`` writes under ``build/handoff/demo``. The copies and
+the failures are listed below.
+
+.. table:: Check on broken copies
+
+   ============= ====================================== ==========================================================
+   Fault         Broken copy                            Check output
+   ============= ====================================== ==========================================================
+   Outside file  Top SDC replaced by the committed      ``coua_sdi.func.sdc reads outside the package: source
+                 ``constraints/coua_sdi.func.sdc``      /opt/signoff/sdc.tcl``
+   No match      Partition SDC with a false path to a   ``constraints gave 4 warnings, first: Warning 363: ...
+                 pin that does not exist                pin 'u_no_such_block.q_reg/D' not found``
+   Unconstrained Partition SDC without the output       ``1 unconstrained endpoints or inputs without a delay or
+                 delays of ``xb_out[5]``                a bound``
+   Missing file  Partition slow SPEF removed            ``sdi_port_slow.spef is missing``
+   Unreadable    Partition netlist cut at line 2000     ``netlist stopped: Error: 171 ... sdi_port.v line 2000,
+                                                        syntax error``
+   Slack         Partition clock at 6.0 ns              ``negative slack, sdi_port func slow setup -0.689 ns``
+   ============= ====================================== ==========================================================
+
+The package was first gathered and checked on the signed-off databases of
+runs sdi_port-07 and coua_sdi-11. It took 5.5 minutes on one core, of
+which the four flat sessions took 3 minutes.
