@@ -9,6 +9,11 @@ FLAT_TOP_RUN   := $(BUILD)/signoff/coua_sdi
 FLAT_PORT_RUN  := $(BUILD)/signoff/sdi_port
 FLAT_SLEW_VIEW := $(BUILD)/sdi_port/abstract/sdi_port_slow.lib
 FLAT_CORES     := 14
+
+# Empty reads the kit's standard-cell Liberty files, as the flow and the
+# partition's views do. Sign-off reads the flow platform's older copy
+# (FLAT_CELL_DIR=/opt/orfs/flow/platforms/ihp-sg13g2/lib).
+FLAT_CELL_DIR  :=
 FLAT_STA       := taskset -c $(FLAT_CORES) sta -exit -no_splash
 
 .PHONY: coua_sdi-flat coua_sdi-views-vs-flat coua_sdi-flat-flow coua_sdi-flat-placed coua_sdi-flat-clocked
@@ -16,7 +21,7 @@ FLAT_STA       := taskset -c $(FLAT_CORES) sta -exit -no_splash
 # $(call flat_sessions,MODES,CORNERS,SCRIPT,SETTINGS)
 flat_sessions = status=0; \
 	for mode in $(1); do for corner in $(2); do \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(4) $(FLAT_STA) $(3) || status=1; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_CELL_DIR=$(FLAT_CELL_DIR) $(4) $(FLAT_STA) $(3) || status=1; \
 	done; done; exit $$status
 
 # Both modes at both corners on sign-off's extraction, the partition's input

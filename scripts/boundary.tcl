@@ -23,6 +23,8 @@ proc require_files {files} {
 }
 
 # ---- Kit views of one corner -----------------------------------------------
+# FLAT_CELL_DIR names another copy of the standard cells' Liberty files, such
+# as the flow platform's, which sign-off reads.
 proc read_kit_views {corner} {
   set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
   switch -- $corner {
@@ -38,7 +40,8 @@ proc read_kit_views {corner} {
       fail "unknown corner $corner"
     }
   }
-  set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_end.lib \
+  set cell_dir [setting FLAT_CELL_DIR $kit/sg13g2_stdcell/lib]
+  set libraries [list $cell_dir/sg13g2_stdcell_$cell_end.lib \
                       $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$sram_end.lib \
                       $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_end.lib]
   require_files $libraries

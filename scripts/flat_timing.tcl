@@ -122,9 +122,58 @@ if {!$no_spef} {
 
 # ---- Constraints -----------------------------------------------------------
 # The top's SDC of the mode, with the trees propagated once parasitics exist.
+# Its port budgets count from the mean arrival at the top's own registers,
+# and sign-off, which sees each partition through its view, finds only the
+# hub's there. Flat, at_mean_arrival would take the partitions' later
+# registers into that mean, so a run-time copy of the SDC asks the
+# procedure below instead, which leaves them out.
+proc hub_mean_arrival {clock} {
+  if {!$::clock_tree_built} {
+    return [list -clock $clock]
+  }
+  set pins {}
+  set times {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[lsearch -exact $::partitions [lindex [split $name /] 0]] >= 0} continue
+    if {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {$clock ni [lmap found [get_property $pin clocks] {get_name $found}]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![finite $early] || ![finite $late]} continue
+    lappend pins $name
+    lappend times [expr {($early + $late) / 2}]
+  }
+  if {$pins eq ""} {
+    fail "no register of the top is clocked by $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set nearest ""
+  foreach name $pins time $times {
+    set offset [expr {abs($time - $mean)}]
+    if {$nearest eq "" || $offset < $nearest_offset} {
+      set nearest $name
+      set nearest_offset $offset
+    }
+  }
+  lappend ::references [format "%-9s mean %.3f ns over %d registers, reference %s" $clock $mean [llength $pins] $nearest]
+  return [list -clock $clock -reference_pin [get_pins $nearest]]
+}
+
 set clock_tree_built [setting FLAT_PROPAGATED [expr {!$no_spef}]]
-if {[catch {read_sdc $sdc} message]} {
-  fail "$sdc does not read: $message"
+set references {}
+set flat_sdc $out_dir/[file rootname [file tail $sdc]].flat.sdc
+set source [open $sdc r]
+set text [read $source]
+close $source
+if {[string first "at_mean_arrival " $text] < 0} {
+  fail "$sdc takes no budget from at_mean_arrival"
+}
+set copy [open $flat_sdc w]
+puts -nonewline $copy [string map {"at_mean_arrival " "hub_mean_arrival "} $text]
+close $copy
+if {[catch {read_sdc $flat_sdc} message]} {
+  fail "$flat_sdc does not read: $message"
 }
 
 # ---- Slack -----------------------------------------------------------------
@@ -312,6 +361,9 @@ set text [open $context_summary w]
 puts $text [format "flat %-5s %-4s setup WNS %7.3f TNS %9.3f  hold WNS %7.3f TNS %9.3f  (%s)" \
               $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $parasitics]
 puts $text "unconstrained endpoints $unconstrained"
+foreach reference $references {
+  puts $text "budgets of the top: $reference"
+}
 puts $text [join $summary \n]
 foreach miss $misses {
   puts $text "MISS $miss"
