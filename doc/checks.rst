@@ -537,7 +537,7 @@ the package and the kit's Liberty files. A missing file, an SDC that reads
 another file, a warning while the views, netlists, SPEFs or SDC are read, a
 loaded net without parasitics, an unconstrained endpoint, a stopped session
 and a negative slack are failures. ``make handoff-check`` runs it again on
-the package as it stands, and ``make handoff-demo`` runs it on six broken
+the package as it stands, and ``make handoff-demo`` runs it on seven broken
 copies, each of which must fail (``HANDOFF DEMO PASS``). The conditions,
 the results against sign-off and the broken copies are given in section 5.7
 of the integration datasheet.

@@ -1129,6 +1129,8 @@ the failures are listed below.
    Unconstrained Partition SDC without the output       ``1 unconstrained endpoints or inputs without a delay or
                  delays of ``xb_out[5]``                a bound``
    Missing file  Partition slow SPEF removed            ``sdi_port_slow.spef is missing``
+   Parasitics    Partition slow SPEF without its first  ``1 drivers of loaded nets have no parasitics``
+                 net
    Unreadable    Partition netlist cut at line 2000     ``netlist stopped: Error: 171 ... sdi_port.v line 2000,
                                                         syntax error``
    Slack         Partition clock at 6.0 ns              ``negative slack, sdi_port func slow setup -0.689 ns``

@@ -78,6 +78,12 @@ copy_package "$work/missing"
 rm "$work/missing/sdi_port/sdi_port_slow.spef"
 run_demo missing sdi_port "$work/missing" "is missing"
 
+# ---- Net without parasitics -----------------------------------------------
+copy_package "$work/parasitics"
+# The first net's section is dropped, the hold space marking it done.
+edit_copy "$work/parasitics/sdi_port/sdi_port_slow.spef" '/^\*D_NET/,/^\*END/{x;/^done$/{x;b};x;/^\*END/{x;s/.*/done/;x};d}'
+run_demo parasitics sdi_port "$work/parasitics" "have no parasitics"
+
 # ---- Netlist that the timer can't read -------------------------------------
 copy_package "$work/unreadable"
 edit_copy "$work/unreadable/sdi_port/sdi_port.v" '2000,$d'
