@@ -1025,7 +1025,8 @@ cell and SRAM LEFs give them, and the top takes a partition pin's figures
 from the annotated partition abstract. A pin gets ``ANTENNADIFFAREA`` and,
 under ``ANTENNAMODEL OXIDE1``, ``ANTENNAGATEAREA``, both without a layer.
 The script fails on a master without figures and on an output without a
-driver. The pins of both abstracts are counted below.
+driver, and it reads the written abstract back through OpenDB and fails
+when a pin's areas differ from those it summed. The pins of both abstracts are counted below.
 
 .. table:: Antenna areas on the package's abstracts
 

@@ -71,10 +71,12 @@ handoff-package: $(HANDOFF_VIEWS)
 	done
 	$(HANDOFF_PYTHON) scripts/handoff_antenna.py --odb $(HANDOFF_PORT_DB) --lef $(PORT_DIR)/abstract/sdi_port.lef \
 	  --library $(HANDOFF_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(HANDOFF_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+	  --tech $(HANDOFF_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
 	  --out $(HANDOFF_DIR)/sdi_port/sdi_port.lef > $(HANDOFF_CHECK)/antenna_sdi_port.log
 	$(HANDOFF_PYTHON) scripts/handoff_antenna.py --odb $(HANDOFF_TOP_DB) --lef $(TOP_DIR)/views/coua_sdi.lef \
 	  --library $(HANDOFF_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(HANDOFF_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
 	    $(HANDOFF_DIR)/sdi_port/sdi_port.lef \
+	  --tech $(HANDOFF_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
 	  --out $(HANDOFF_DIR)/coua_sdi/coua_sdi.lef > $(HANDOFF_CHECK)/antenna_coua_sdi.log
 	grep -h "^HANDOFF ANTENNA" $(HANDOFF_CHECK)/antenna_*.log
 	for mode in $(HANDOFF_MODES); do \

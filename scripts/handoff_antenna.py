@@ -112,13 +112,32 @@ def annotate(lef_path, cell, found, out_path):
         fail(f"{len(absent)} pins of the database are not in {lef_path}, first {sorted(absent)[0]}")
     with open(out_path, "w") as handle:
         handle.write("\n".join(text))
-    gates = sum(1 for gate, diff in found.values() if gate > 0)
-    diffs = sum(1 for gate, diff in found.values() if diff > 0)
-    bare = sorted(pin for pin, (gate, diff) in found.items() if gate == 0 and diff == 0)
-    print(f"HANDOFF ANTENNA PASS {out_path}: {len(found)} pins, {gates} with gate area, "
-          f"{diffs} with diffusion area, {len(bare)} with neither")
-    for pin in bare:
-        print(f"  no gate or diffusion: {pin}")
+
+
+# ----------------------------------------------------------------------------
+# Read back
+# ----------------------------------------------------------------------------
+def verify(tech_path, out_path, cell, found):
+    """The written abstract must read and give back every pin's areas"""
+    import odb
+
+    db = odb.dbDatabase.create()
+    odb.read_lef(db, tech_path)
+    if odb.read_lef(db, out_path) is None:
+        fail(f"{out_path} does not read")
+    master = db.findMaster(cell)
+    if master is None:
+        fail(f"{out_path} holds no {cell}")
+    for pin, (gate, diff) in found.items():
+        mterm = master.findMTerm(pin)
+        if mterm is None:
+            fail(f"{out_path} lost pin {pin}")
+        read_diff = sum(area for area, layer in mterm.getDiffArea())
+        read_gate = 0.0
+        if mterm.hasDefaultAntennaModel():
+            read_gate = sum(area for area, layer in mterm.getDefaultAntennaModel().getGateArea())
+        if abs(read_gate - gate) > 1e-3 or abs(read_diff - diff) > 1e-3:
+            fail(f"{pin} reads back gate {read_gate} and diffusion {read_diff} in place of {gate} and {diff}")
 
 
 def main():
@@ -126,12 +145,21 @@ def main():
     parser.add_argument("--odb", required=True, help="final database of the level")
     parser.add_argument("--lef", required=True, help="abstract written from it")
     parser.add_argument("--library", nargs="+", required=True, help="LEF files of the masters inside")
+    parser.add_argument("--tech", required=True, help="the kit's technology LEF, for the read back")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     areas = read_areas(arguments.library)
     cell, found = pin_areas(arguments.odb, areas)
     annotate(arguments.lef, cell, found, arguments.out)
+    verify(arguments.tech, arguments.out, cell, found)
+    gates = sum(1 for gate, diff in found.values() if gate > 0)
+    diffs = sum(1 for gate, diff in found.values() if diff > 0)
+    bare = sorted(pin for pin, (gate, diff) in found.items() if gate == 0 and diff == 0)
+    print(f"HANDOFF ANTENNA PASS {arguments.out}: {len(found)} pins, {gates} with gate area, "
+          f"{diffs} with diffusion area, {len(bare)} with neither")
+    for pin in bare:
+        print(f"  no gate or diffusion: {pin}")
 
 
 if __name__ == "__main__":
