@@ -18,6 +18,11 @@ set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# The router lays the trunk's runs on Metal3 (338 to 390 um a buffer), which
+# has about a quarter more capacitance than the platform's clock wire, so
+# clock wires are estimated with Metal3's figures.
+set_wire_rc -clock -layer Metal3
+
 # ---- Partitions off the video net ------------------------------------------
 # The partitions get a trunk of their own below, so the tree builder sees the
 # hub's sinks alone and never pads the hub's registers to a partition pin.
@@ -30,6 +35,20 @@ foreach index {0 1 2 3} {
   }
   $iterm disconnect
   lappend port_pins $iterm
+}
+
+# ---- Library SRAMs off the video net ---------------------------------------
+# The tree builder gives the SRAMs a macro tree of delay buffers of its own.
+# They are hung on the register tree's leaves after it instead.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm A_CLK]
+    if {[$iterm getNet] eq $video_net} {
+      $iterm disconnect
+      lappend sram_pins $iterm
+    }
+  }
 }
 
 # ---- Hub trees -------------------------------------------------------------
@@ -64,6 +83,49 @@ foreach net [$block getNets] {
       -buffer_name clk_split_$split_count -net_name clk_split_$split_count
   }
   puts "[[$driver getInst] getName]: [llength $sinks] sinks split into groups of 8"
+}
+
+# ---- Sinks on leaves -------------------------------------------------------
+# The builder leaves a sink that it cannot cluster on a branch net, up to
+# 265 um from the branch buffer. Each such register gets a leaf buffer of its
+# own beside it, and each SRAM joins the nearest leaf with room.
+set leaf_count 0
+foreach iterm [branch_sinks] {
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  incr leaf_count
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clkbuf_leaf_sink_$leaf_count -net_name clknet_leaf_sink_$leaf_count
+}
+puts "sinks taken off branch nets: $leaf_count"
+
+foreach iterm $sram_pins {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net getSigType] ne "CLOCK" || [$net getITermCount] > 8} continue
+    set leaf [$driver getInst]
+    if {![string match clkbuf_leaf_* [$leaf getName]] || [[$leaf findITerm A] getNet] eq "NULL"} continue
+    if {[ungated_root [$leaf findITerm A]] ne "clk_video"} continue
+    lassign [$driver getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no clk_video leaf with room for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts [format "%s/A_CLK on %s, %.0f um from its buffer" [[$iterm getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+set branch_count [llength [branch_sinks]]
+puts "sinks on branch nets after the tree: $branch_count"
+if {$branch_count > 0} {
+  error "$branch_count clock sinks remain on branch nets"
 }
 
 # ---- Video trunk -----------------------------------------------------------
@@ -162,6 +224,10 @@ proc hub_mean {} {
   return [expr {$sum / $count}]
 }
 
+# A pad stands beside its loads, so that its own wire is a stub. Pads beside
+# the pin drove the whole first run of a branch (340 to 630 um) from an
+# sg13g2_buf_2, whose delay extraction read well above the estimate, so the
+# near branches with the most pads came out late.
 set pad_count 0
 proc pad {net loads x y} {
   global pad_count
@@ -192,7 +258,8 @@ foreach pass {1 2} {
     set before [arrival u_port$index/clk_video]
     while {[slowest_pin] - [arrival u_port$index/clk_video] > $step / 2.0 && $pad_count < 40} {
       set last [arrival u_port$index/clk_video]
-      pad [get_nets -of_objects $load] $load $root_x [expr {(2 + $index) * $row_h}]
+      lassign [[$start getInst] getLocation] start_x start_y
+      pad [get_nets -of_objects $load] $load [expr {$start_x / double($dbu)}] [expr {$start_y / double($dbu)}]
       set step [expr {max(0.02, [arrival u_port$index/clk_video] - $last)}]
     }
     puts [format "pass %d: u_port%d clock pin at %.3f ns, was %.3f" $pass $index [arrival u_port$index/clk_video] $before]
@@ -215,13 +282,22 @@ foreach pin [get_pins -of_objects [get_nets [$video_net getName]] -filter "direc
 # partitions keep over 3 ns of setup slack, so the skew only costs them hold,
 # which the repair after the tree restores.
 set port_skew 0.40
+# The hub's pads stand at the middle of the roots that they drive.
+set hub_x 0.0
+set hub_y 0.0
+foreach pin $hub_roots {
+  lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+  set hub_x [expr {$hub_x + $x / double([llength $hub_roots])}]
+  set hub_y [expr {$hub_y + $y / double([llength $hub_roots])}]
+}
+puts [format "hub roots: %d, middle at (%.0f, %.0f) um" [llength $hub_roots] [expr {$hub_x / $dbu}] [expr {$hub_y / $dbu}]]
 set port_time [expr {[arrival u_port0/clk_video] + $port_insertion - $port_skew}]
 puts [format "before balance: hub registers %.3f ns, partition registers %.3f ns less the skew" [hub_mean] $port_time]
 set step 0.08
 while {abs($port_time - [hub_mean]) > $step / 2.0 && $pad_count < 80} {
   set last [expr {$port_time - [hub_mean]}]
   if {$last > 0} {
-    pad [get_nets -of_objects [lindex $hub_roots 0]] $hub_roots $root_x [expr {6 * $row_h}]
+    pad [get_nets -of_objects [lindex $hub_roots 0]] $hub_roots [expr {$hub_x / double($dbu)}] [expr {$hub_y / double($dbu)}]
   } else {
     pad [get_nets -of_objects $trunk_load] $trunk_load $root_x [expr {6 * $row_h}]
   }

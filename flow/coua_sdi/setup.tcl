@@ -52,3 +52,239 @@ set_kit_rc
 # ---- Cells -----------------------------------------------------------------
 # Clock gates stay where the RTL put them, and dfrbp_2 has no scan twin.
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# ---- Clock tree queries ----------------------------------------------------
+# A buffer that drives a net, unlike the tree builder's dummy loads
+proc clock_buffer {inst} {
+  if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [$inst getFirstOutput]
+  return [expr {$output ne "NULL" && [$output getNet] ne "NULL"}]
+}
+
+# Register and SRAM clock pins on a net that also feeds clock buffers,
+# where only leaf nets should carry them
+proc branch_sinks {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set feeds 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[clock_buffer $inst]} {
+        set feeds 1
+      } elseif {[string match RM_IHPSG13_* [$master getName]] || ([$master isSequential] && ![$master isBlock]
+                && ![string match *lgcp* [$master getName]])} {
+        lappend sinks $iterm
+      }
+    }
+    if {$feeds} {
+      lappend found {*}$sinks
+    }
+  }
+  return $found
+}
+
+# The clock port above a pin through buffers alone, or "" behind a gate
+proc ungated_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 100} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# ---- Clock trim on extracted wires -----------------------------------------
+# The four partition clock pins are brought within 15 ps of the slowest, and
+# then the partitions' registers to the hub's mean plus the partition skew,
+# at the slow corner. A pad goes beside its loads, at a branch start, in
+# front of the trunk or in front of the hub's roots, and takes the size that
+# meets the target best. A pad that helps nothing is taken out again, and a
+# branch's first buffer may take a smaller size instead. New wires are stubs
+# with no parasitics in the session, which the next extraction measures.
+proc clock_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc hub_register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock clk_video -clock_pins] {
+    if {![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+proc port_pins_spread {} {
+  set times [lmap index {0 1 2 3} {clock_arrival u_port$index/clk_video}]
+  return [list [tcl::mathfunc::max {*}$times] [tcl::mathfunc::min {*}$times] [lsearch $times [tcl::mathfunc::min {*}$times]]]
+}
+
+# Registers of the partitions less the skew, against the hub's mean
+proc port_lateness {} {
+  set block [ord::get_db_block]
+  set insertion [[odb::dbDoubleProperty_find $block partition_insertion] getValue]
+  set skew [[odb::dbDoubleProperty_find $block partition_skew] getValue]
+  set sum 0.0
+  foreach index {0 1 2 3} {
+    set sum [expr {$sum + [clock_arrival u_port$index/clk_video]}]
+  }
+  return [expr {$sum / 4.0 + $insertion - $skew - [hub_register_mean]}]
+}
+
+# A pad in front of the loads, sized for the error that error_of returns,
+# or none where no size shrinks the error
+proc trim_pad {loads x y error_of} {
+  set block [ord::get_db_block]
+  set before [expr {abs([{*}$error_of])}]
+  set load_net [[lindex $loads 0] getNet]
+  set pins [lmap iterm $loads {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  incr ::trim_count
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -location [list $x $y] \
+    -buffer_name clk_video_trim_$::trim_count -net_name clk_video_trim_$::trim_count
+  set pad [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
+  set best ""
+  foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+    replace_cell [get_cells [$pad getName]] $cell
+    set error [expr {abs([{*}$error_of])}]
+    if {$best eq "" || $error < $best_error} {
+      set best $cell
+      set best_error $error
+    }
+  }
+  if {$best_error < $before - 0.005} {
+    replace_cell [get_cells [$pad getName]] $best
+    puts [format "clock trim: %s %s, error %.3f ns, was %.3f" [$pad getName] $best $best_error $before]
+    return 1
+  }
+  set pad_net [[$pad findITerm X] getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $load_net
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $pad_net
+  return 0
+}
+
+# A branch against the slowest of the other three
+proc branch_error {index} {
+  set others [lmap other [lsearch -all -inline -not {0 1 2 3} $index] {clock_arrival u_port$other/clk_video}]
+  return [expr {[clock_arrival u_port$index/clk_video] - [tcl::mathfunc::max {*}$others]}]
+}
+
+proc trim_clock {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set ::trim_count 0
+  set resized 0
+
+  # Branches
+  for {set round 0} {$round < 16} {incr round} {
+    lassign [port_pins_spread] slowest earliest index
+    if {$slowest - $earliest <= 0.015} break
+    set start [$block findInst clk_video_trunk_${index}_1]
+    lassign [$start getLocation] x y
+    if {[trim_pad [list [$start findITerm A]] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [list branch_error $index]]} continue
+
+    # Finer steps from the branch's first buffer, down from sg13g2_buf_16
+    set before [expr {abs([branch_error $index])}]
+    set master [[$start getMaster] getName]
+    set best $master
+    set best_error $before
+    foreach cell {sg13g2_buf_8 sg13g2_buf_4} {
+      replace_cell [get_cells [$start getName]] $cell
+      set error [expr {abs([branch_error $index])}]
+      if {$error < $best_error - 0.005} {
+        set best $cell
+        set best_error $error
+      }
+    }
+    replace_cell [get_cells [$start getName]] $best
+    if {$best eq $master} break
+    incr resized
+    puts [format "clock trim: %s %s, error %.3f ns, was %.3f" [$start getName] $best $best_error $before]
+  }
+
+  # Partitions against the hub
+  set video_net [[$block findBTerm clk_video] getNet]
+  for {set round 0} {$round < 8 && abs([port_lateness]) > 0.015} {incr round} {
+    set trunk_side [$block findInst clk_video_trunk_root]
+    while {[[$trunk_side findITerm A] getNet] ne $video_net} {
+      set trunk_side [[[[$trunk_side findITerm A] getNet] getFirstOutput] getInst]
+    }
+    set hub_roots {}
+    foreach iterm [$video_net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $trunk_side} {
+        lappend hub_roots $iterm
+      }
+    }
+    if {[port_lateness] < 0} {
+      lassign [$trunk_side getLocation] x y
+      set loads [list [$trunk_side findITerm A]]
+    } else {
+      set x [expr {[tcl::mathop::+ {*}[lmap iterm $hub_roots {lindex [[$iterm getInst] getLocation] 0}]] / double([llength $hub_roots])}]
+      set y [expr {[tcl::mathop::+ {*}[lmap iterm $hub_roots {lindex [[$iterm getInst] getLocation] 1}]] / double([llength $hub_roots])}]
+      set loads $hub_roots
+    }
+    if {![trim_pad $loads [expr {$x / $dbu}] [expr {$y / $dbu}] port_lateness]} break
+  }
+
+  lassign [port_pins_spread] slowest earliest
+  foreach index {0 1 2 3} {
+    puts [format "clock trim: u_port%d clock pin at %.3f ns" $index [clock_arrival u_port$index/clk_video]]
+  }
+  puts [format "clock trim: %d pads, %d buffers resized, pins within %.3f ns, partitions %.3f ns off the hub's mean plus skew" \
+    $::trim_count $resized [expr {$slowest - $earliest}] [port_lateness]]
+}
+
+# ---- Partition diodes after a repair ---------------------------------------
+# A repair buffer in front of a partition input leaves the pin's diode on the
+# buffer's input net. The diode nearest the pin on that net is moved onto
+# the pin's own net again.
+proc diodes_to_pins {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach index {0 1 2 3} {
+    foreach iterm [[$block findInst u_port$index] getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} continue
+      set diodes [lmap other [$net getITerms] {expr {[string match sg13g2_antennanp [[[$other getInst] getMaster] getName]] ? $other : [continue]}}]
+      if {[llength $diodes] > 0} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+      lassign [$iterm getAvgXY] found x y
+      set best ""
+      foreach other [[$input getNet] getITerms] {
+        if {![string match partition_diode_* [[$other getInst] getName]]} continue
+        lassign [[$other getInst] getLocation] diode_x diode_y
+        set distance [expr {abs($diode_x - $x) + abs($diode_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      if {$best ne ""} {
+        $best disconnect
+        $best connect $net
+        incr moved
+      }
+    }
+  }
+  puts "diodes moved onto their partition pins: $moved"
+}
