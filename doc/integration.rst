@@ -1108,10 +1108,10 @@ revision.
 Flat hold at the fast corner fails with the kit's library, by 0.022 ns on
 the station flops of ``u_port0``'s ``xb_in`` (``u_xb_station.xb_out[12]``
 and others), and passes by 0.022 ns with the platform's. The standalone SDC
-counts the top's budgets from the hub's mean arrival, as sign-off does. The
-flat timing of section 4.4 reads the committed SDC on the flat netlist, so
-its mean includes the partitions' later registers, which moves the
-inputs' minimum arrival later and shows +0.024 ns. The miss stays in the
+counts the top's budgets from the hub's mean arrival, as sign-off does.
+Read on the flat netlist, the committed SDC took the partitions' later
+registers into that mean, which moved the inputs' minimum arrival later
+and showed +0.024 ns in the earlier flat timing. The miss stays in the
 check's results.
 
 The check was seen to fail on broken copies of the package, which
