@@ -1024,6 +1024,9 @@ both abstracts from the final database. For each signal pin it sums the
 cell and SRAM LEFs give them, and the top takes a partition pin's figures
 from the annotated partition abstract. A pin gets ``ANTENNADIFFAREA`` and,
 under ``ANTENNAMODEL OXIDE1``, ``ANTENNAGATEAREA``, both without a layer.
+It also gets ``ANTENNAPARTIALMETALAREA`` for each layer on which its net is
+routed inside the block, summed from the routed segments of the final
+database.
 The script fails on a master without figures and on an output without a
 driver, and it reads the written abstract back through OpenDB and fails
 when a pin's areas differ from those it summed. The pins of both abstracts are counted below.
@@ -1039,12 +1042,12 @@ when a pin's areas differ from those it summed. The pins of both abstracts are c
                                                                                     diffusion 0.707
    ======== ==================================== ================================== ======================
 
-``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA``, the metal and
-cuts inside a block on a pin's net, are not written, because the script
-does not sum the routed shapes. A checker that reads the abstract therefore
-sees the gate and diffusion behind a pin but not the wire inside it. The
-wire inside each level is held to the antenna rules by that level's own
-sign-off.
+The segments overlap at each bend, which is counted twice, so the metal
+areas are slightly high. On the partition the largest is 208.4 um2 on
+Metal5 (a mean of 41.9 um2 over 863 pins). ``ANTENNAPARTIALCUTAREA`` is not
+written, because the script leaves the vias out, and neither is a side
+area. The wire inside each level is held to the antenna rules by that
+level's own sign-off.
 
 5.7.3 Own check
 ~~~~~~~~~~~~~~~

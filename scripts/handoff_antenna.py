@@ -44,6 +44,30 @@ def read_areas(paths):
 
 
 # ----------------------------------------------------------------------------
+# Routed metal of a net inside the block
+# ----------------------------------------------------------------------------
+def wire_areas(net):
+    """{layer: um2} of the net's routed segments, vias left out"""
+    import odb
+
+    areas = defaultdict(float)
+    wire = net.getWire()
+    if wire is None:
+        return {}
+    scale = net.getBlock().getDbUnitsPerMicron() ** 2
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            if shape.shape.isVia():
+                continue
+            areas[shape.layer.getName()] += shape.shape.getBox().area() / scale
+    return dict(areas)
+
+
+# ----------------------------------------------------------------------------
 # Areas that each block pin reaches on its own net
 # ----------------------------------------------------------------------------
 def pin_areas(odb_path, areas):
@@ -56,6 +80,7 @@ def pin_areas(odb_path, areas):
         fail(f"{odb_path} holds no design")
     block = chip.getBlock()
     found = {}
+    metal = {}
     missing = set()
     for bterm in block.getBTerms():
         net = bterm.getNet()
@@ -76,15 +101,16 @@ def pin_areas(odb_path, areas):
         if bterm.getIoType() == "OUTPUT" and diff == 0:
             fail(f"output {bterm.getName()} has no driver on its net")
         found[bterm.getName()] = (gate, diff)
+        metal[bterm.getName()] = wire_areas(net)
     if missing:
         fail("no antenna figures for " + ", ".join(sorted(missing)))
-    return block.getName(), found
+    return block.getName(), found, metal
 
 
 # ----------------------------------------------------------------------------
 # Abstract with the areas added
 # ----------------------------------------------------------------------------
-def annotate(lef_path, cell, found, out_path):
+def annotate(lef_path, cell, found, metal, out_path):
     lines = open(lef_path).read().split("\n")
     text = []
     macro = None
@@ -99,6 +125,8 @@ def annotate(lef_path, cell, found, out_path):
         elif words[:1] == ["PORT"] and pending is not None:
             # The areas go in front of the pin's first port, as in the kit's LEF.
             gate, diff = found[pending]
+            for layer, area in sorted(metal[pending].items()):
+                text.append(f"    ANTENNAPARTIALMETALAREA {area:.4f} LAYER {layer} ;")
             if diff > 0:
                 text.append(f"    ANTENNADIFFAREA {diff:.4f} ;")
             if gate > 0:
@@ -117,7 +145,7 @@ def annotate(lef_path, cell, found, out_path):
 # ----------------------------------------------------------------------------
 # Read back
 # ----------------------------------------------------------------------------
-def verify(tech_path, out_path, cell, found):
+def verify(tech_path, out_path, cell, found, metal):
     """The written abstract must read and give back every pin's areas"""
     import odb
 
@@ -128,6 +156,17 @@ def verify(tech_path, out_path, cell, found):
     master = db.findMaster(cell)
     if master is None:
         fail(f"{out_path} holds no {cell}")
+
+    # OpenDB keeps the partial metal areas without a reader for them, so
+    # they are taken back from the text.
+    written_metal = defaultdict(float)
+    pin = None
+    for line in open(out_path):
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            pin = words[1]
+        elif words[:1] == ["ANTENNAPARTIALMETALAREA"]:
+            written_metal[pin] += float(words[1])
     for pin, (gate, diff) in found.items():
         mterm = master.findMTerm(pin)
         if mterm is None:
@@ -138,6 +177,8 @@ def verify(tech_path, out_path, cell, found):
             read_gate = sum(area for area, layer in mterm.getDefaultAntennaModel().getGateArea())
         if abs(read_gate - gate) > 1e-3 or abs(read_diff - diff) > 1e-3:
             fail(f"{pin} reads back gate {read_gate} and diffusion {read_diff} in place of {gate} and {diff}")
+        if abs(written_metal[pin] - sum(metal[pin].values())) > 1e-2:
+            fail(f"{pin} reads back {written_metal[pin]} um2 of metal in place of {sum(metal[pin].values())}")
 
 
 def main():
@@ -150,14 +191,15 @@ def main():
     arguments = parser.parse_args()
 
     areas = read_areas(arguments.library)
-    cell, found = pin_areas(arguments.odb, areas)
-    annotate(arguments.lef, cell, found, arguments.out)
-    verify(arguments.tech, arguments.out, cell, found)
+    cell, found, metal = pin_areas(arguments.odb, areas)
+    annotate(arguments.lef, cell, found, metal, arguments.out)
+    verify(arguments.tech, arguments.out, cell, found, metal)
     gates = sum(1 for gate, diff in found.values() if gate > 0)
     diffs = sum(1 for gate, diff in found.values() if diff > 0)
+    wired = sum(1 for areas in metal.values() if areas)
     bare = sorted(pin for pin, (gate, diff) in found.items() if gate == 0 and diff == 0)
     print(f"HANDOFF ANTENNA PASS {arguments.out}: {len(found)} pins, {gates} with gate area, "
-          f"{diffs} with diffusion area, {len(bare)} with neither")
+          f"{diffs} with diffusion area, {wired} with metal area, {len(bare)} with neither")
     for pin in bare:
         print(f"  no gate or diffusion: {pin}")
 
