@@ -557,8 +557,10 @@ For hold the same count gives the outside's own minimum delay, which the
 budget takes as zero. Setup is judged at the slow corner and hold at the
 fast corner, both in function mode, and the input slew is judged at the
 slow corner against the 0.30 ns that the partition is closed for. The
-figures below were read on the signed-off databases of runs sdi_port-07
-and coua_sdi-11 (commit c1a95c3).
+top's own port budgets count from the mean arrival at the hub's registers,
+as at sign-off, which sees no register inside a partition. The figures
+below were read on the signed-off databases of runs sdi_port-07 and
+coua_sdi-11 with the kit's standard-cell library (commit 344b63b).
 
 .. table:: Partition contexts in flat timing, function mode (``build/flat``)
 
@@ -566,38 +568,46 @@ and coua_sdi-11 (commit c1a95c3).
    Figure (ns)                          u_port0  u_port1  u_port2  u_port3  Budget
    ==================================== ======== ======== ======== ======== ======
    Mean register arrival, late, slow    3.377    3.519    3.543    3.299
-   ``xb_in`` outside                    4.390    0.933    1.555    1.319    4.0
-   ``xb_out`` outside                   2.386    2.706    2.748    3.739    4.0
+   ``xb_in`` outside                    4.270    0.933    1.555    1.319    4.0
+   ``xb_out`` outside                   2.386    2.706    2.748    3.859    4.0
    ``lk_*`` inputs outside, worst       2.282    1.806    1.823    2.227    4.0
    ``lk_*`` outputs outside, worst      1.974    2.666    2.723    2.231    4.0
-   ``io_rx_data`` outside               2.854    2.712    2.688    2.932    3.0
-   ``io_tx_data`` outside               2.807    2.949    2.973    2.728    3.0
-   ``xp_tx_data`` outside               3.854    3.712    3.688    3.932    4.0
-   ``xp_rx_data`` outside               3.827    3.969    3.993    3.749    4.0
+   ``io_rx_data`` outside               2.734    2.592    2.568    2.812    3.0
+   ``io_tx_data`` outside               2.926    3.068    3.093    2.848    3.0
+   ``xp_tx_data`` outside               3.734    3.592    3.568    3.812    4.0
+   ``xp_rx_data`` outside               3.947    4.089    4.113    3.869    4.0
    ``ft_w_i`` to ``ft_e_o``, pin to pin 0.656    0.427    0.629    0.416    1.0
    ``ft_e_i`` to ``ft_w_o``, pin to pin 0.553    0.691    0.339    0.371    1.0
-   Hold outside, worst, fast            +0.002   -0.006   -0.023   -0.027   0.0
+   Hold outside, worst, fast            -0.047   -0.087   -0.100   -0.027   0.0
    Input slew, worst, slow              0.774    1.202    1.376    0.757    0.30
    ==================================== ======== ======== ======== ======== ======
 
-``u_port0`` uses 4.390 ns of its 4.0 ns on ``xb_in`` (worst ``xb_in[20]``).
-The hold condition is missed by up to 0.027 ns: ``io_rx_data`` and
-``xp_tx_data`` of ``u_port1`` and ``u_port2`` (-0.005 to -0.019 ns),
-``lk_w_dn_i`` of ``u_port2`` and ``lk_w_up_o`` of ``u_port3``, since the
-top's inputs count from the hub's mean arrival while the partitions are
-clocked later, and ``u_port3`` is clocked before ``u_port2``. Every path
-still meets hold, with +0.024 ns at the fast corner. The input slews miss
-on ``xb_in`` of every instance, on both feedthroughs of every instance but
+Five setup contexts miss. ``u_port0`` uses 4.270 ns of its 4.0 ns on
+``xb_in`` (worst ``xb_in[20]``), and the outputs of ``u_port1`` and
+``u_port2`` to the top's pins (``io_tx_data``, ``xp_rx_data``) use up to
+0.113 ns over theirs, because those partitions are clocked 0.22 to 0.25 ns
+after the hub's registers, from which the top's pin budgets count. The hold
+condition is missed by up to 0.100 ns on ``io_rx_data`` and ``xp_tx_data``
+of every instance, on ``lk_w_dn_i`` of ``u_port2`` (-0.023 ns) and on
+``lk_w_up_o`` of ``u_port3`` (-0.027 ns), since every partition is clocked
+after the hub and ``u_port3`` before ``u_port2``. The input slews miss on
+``xb_in`` of every instance, on both feedthroughs of every instance but
 ``u_port3``'s westward one, on ``lk_w_dn_i`` of ``u_port2`` (1.16 ns) and
 on ``lk_e_dn_i`` of ``u_port1`` (0.893 ns). The worst, 1.376 ns, is the
 unrepeated wire across the hub region into ``u_port2``'s ``xb_in``, and
 ``ft_e_i`` of ``u_port1`` is driven straight from the AHB slave's read
 data registers. The slew is read at the partition's first leaf pin on each
 boundary net, since the timer keeps none at a hierarchical pin, and the
-top's antenna diode beside the pin reads within 0.03 ns of it. Every path
-meets setup, with +0.045 ns at the slow corner, and scan shift passes at
-both corners, so ``make coua_sdi-flat`` fails on the function mode
-contexts alone.
+top's antenna diode beside the pin reads within 0.03 ns of it.
+
+Every path meets setup, with +0.045 ns at the slow corner, but hold at the
+fast corner is -0.021 ns on the station flops behind ``u_port0``'s
+``xb_in``, in both modes. With the flow platform's copy of the cell library
+that sign-off reads (``FLAT_CELL_DIR``), setup is +0.189 ns, hold is
++0.023 ns and the same contexts miss. ``make coua_sdi-flat`` therefore
+fails on the signed-off databases. The script was also seen to fail on a
+missing SPEF (``FAIL flat timing: ... does not exist``) and, as the target
+runs it, on a slow partition view without ``max_transition``.
 
 4.5 Views against flat timing
 -----------------------------
@@ -605,40 +615,51 @@ contexts alone.
 The top's sign-off times each partition through its Liberty view. ``make
 coua_sdi-views-vs-flat`` times the top that way, with the same netlist,
 SPEF and constraints, and compares the worst slack through each instance's
-pin groups with flat timing. The spread of the difference (views less flat)
-over the four instances is given below for the signed-off databases, with
+pin groups with flat timing, both on the cell library that sign-off reads.
+It then gives sign-off's own figures of run coua_sdi-11 exactly (setup
++0.231 ns, hold +0.065 ns). The partition's views were written with the
+kit's library, so the comparison is also given with that library on both
+sides, which leaves only the views' own error. The spread of the
+difference (views less flat) over the four instances is given below, with
 setup at the slow corner and hold at the fast corner. A positive figure
 means that the views are optimistic.
 
 .. table:: Views less flat, worst slack through the partition pins (ns)
 
-   ======================== =============== ===============
-   Group                    Setup, slow     Hold, fast
-   ======================== =============== ===============
-   ``io_rx_data``           +0.223 / +0.229 -0.025 / -0.020
-   ``io_tx_data``           -0.108 / -0.101 +0.096 / +0.100
-   ``xp_tx_data``           +0.224 / +0.230 -0.024 / -0.019
-   ``xp_rx_data``           -0.108 / -0.101 +0.099 / +0.104
-   ``xb_in``                +0.043 / +0.161 -0.015 / +0.079
-   ``xb_out``               -0.110 / +0.138 +0.057 / +0.096
-   ``lk_*`` inputs          +0.097 / +0.386 +0.036 / +0.085
-   ``lk_*`` outputs         +0.020 / +0.173 +0.019 / +0.085
-   ``ft_w_i`` to ``ft_e_o`` -0.557 / -0.072 -0.003 / +0.093
-   ``ft_e_i`` to ``ft_w_o`` +0.103 / +0.242 -0.080 / +0.002
-   ======================== =============== ===============
+   ======================== =============== =============== =============== ===============
+   Group                    Setup, sign-off Hold, sign-off  Setup, kit      Hold, kit
+                            library         library         library         library
+   ======================== =============== =============== =============== ===============
+   ``io_rx_data``           +0.075 / +0.081 +0.046 / +0.051 +0.103 / +0.109 +0.056 / +0.061
+   ``io_tx_data``           -0.004 / +0.003 -0.000 / +0.004 +0.012 / +0.019 +0.015 / +0.019
+   ``xp_tx_data``           +0.075 / +0.081 +0.047 / +0.052 +0.104 / +0.110 +0.057 / +0.062
+   ``xp_rx_data``           +0.002 / +0.009 +0.000 / +0.004 +0.012 / +0.019 +0.018 / +0.022
+   ``xb_in``                -0.001 / +0.095 +0.033 / +0.056 +0.041 / +0.138 +0.057 / +0.079
+   ``xb_out``               -0.001 / +0.095 +0.000 / +0.055 +0.010 / +0.138 +0.015 / +0.079
+   ``lk_*`` inputs          +0.041 / +0.345 +0.022 / +0.058 +0.097 / +0.386 +0.036 / +0.085
+   ``lk_*`` outputs         -0.008 / +0.115 +0.004 / +0.058 +0.020 / +0.173 +0.019 / +0.085
+   ``ft_w_i`` to ``ft_e_o`` -0.454 / -0.207 +0.005 / +0.026 -0.437 / -0.192 +0.012 / +0.028
+   ``ft_e_i`` to ``ft_w_o`` -0.029 / +0.236 -0.002 / +0.001 -0.017 / +0.242 +0.001 / +0.002
+   ======================== =============== =============== =============== ===============
 
-The link into ``u_port2`` (``lk_w_dn_i``) holds +0.061 ns through the views
-and +0.024 ns flat, so the views read its hold 0.038 ns better. The
-partition's outputs read their hold about 0.10 ns better through the views,
-and its inputs their setup up to 0.386 ns better, most where the pin slew
-is far over 0.30 ns (``u_port2`` ``lk_w_dn_i``). A sign-off through these
-views therefore needs 0.104 ns of hold margin at the fast corner and
-0.386 ns of setup margin at the slow corner on every path through a
-partition pin before it stands for flat timing. The views' check values
-appear to be written without the 5% derates of the partition's own tree,
-and the feedthrough's lumped pin capacitance makes the eastward chain of
-``u_port2`` and ``u_port3`` (the audio stream) read 0.557 ns worse than
-flat.
+The link into ``u_port2`` (``lk_w_dn_i``) holds +0.089 ns through the
+views and +0.065 ns flat on sign-off's library (0.024 ns optimistic), and
++0.061 against +0.024 ns on the kit's (0.038 ns). About 50 ps appear when
+sign-off on its library is set against flat timing on the kit's, so part
+of that gap is the library. The views read hold better than flat on
+almost every group, by up to 0.085 ns with one library on both sides. They
+read setup better by up to 0.386 ns on the inputs, most where the pin slew
+is far over 0.30 ns (``u_port2`` ``lk_w_dn_i``), since the views' setup
+and hold checks are scalar and take the partition's own driver slew. A
+sign-off through these views therefore needs 0.085 ns of hold margin at
+the fast corner and 0.386 ns of setup margin at the slow corner on every
+path through a partition pin before it stands for flat timing. The views'
+check values also appear to be written without the 5% derates of the
+partition's own tree. The eastward feedthrough chain of ``u_port2`` and
+``u_port3`` (the audio stream) reads up to 0.454 ns worse through the
+views, since there the lumped pin capacitance of the next partition's
+feedthrough input loads the driver that the partition's wire shields in
+flat timing.
 
 5 Integration notes
 ===================
@@ -919,7 +940,7 @@ it.
    =============================== ======================================================== =============================
    Item                            Figure                                                   Source
    =============================== ======================================================== =============================
-   Flat budget                     ``u_port0`` takes 4.390 ns outside on ``xb_in`` against  ``make coua_sdi-flat``,
+   Flat budget                     ``u_port0`` takes 4.270 ns outside on ``xb_in`` against  ``make coua_sdi-flat``,
                                    the 4.0 ns that the partition was closed on, since its   ``signoff/pending``
                                    registers are clocked 0.14 to 0.24 ns before those of
                                    ``u_port1`` and ``u_port2``. The paths meet setup

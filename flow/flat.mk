@@ -32,10 +32,23 @@ coua_sdi-flat:
 	  FLAT_SLEW_VIEW=$(FLAT_SLEW_VIEW) FLAT_SLEW_REQUIRED=1)
 
 # The top through the partition's views, as its sign-off times it, against
-# the flat figures that coua_sdi-flat wrote
+# flat timing, both on sign-off's own standard-cell library so that the
+# views reproduce sign-off's slack. The partition's views were written with
+# the kit's library, so FLAT_VIEWS_CELLS= compares on that one alone. The
+# flat sessions here only feed the comparison, whose own failures decide
+# the target.
+FLAT_VIEWS_CELLS := /opt/orfs/flow/platforms/ihp-sg13g2/lib
 coua_sdi-views-vs-flat:
-	@$(call flat_sessions,func,slow fast,scripts/views_vs_flat.tcl,\
-	  FLAT_OUT=$(FLAT_DIR) FLAT_TOP_RUN=$(FLAT_TOP_RUN) PORT_VIEWS=$(BUILD)/sdi_port/abstract)
+	@mkdir -p $(FLAT_DIR)/views; status=0; \
+	for corner in slow fast; do \
+	  FLAT_MODE=func FLAT_CORNER=$$corner FLAT_CELL_DIR=$(FLAT_VIEWS_CELLS) FLAT_OUT=$(FLAT_DIR)/views \
+	    FLAT_TOP_RUN=$(FLAT_TOP_RUN) FLAT_PORT_RUN=$(FLAT_PORT_RUN) FLAT_SLEW_VIEW=$(FLAT_SLEW_VIEW) \
+	    $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_DIR)/views/flat_func_$$corner.log 2>&1; \
+	  tail -n 1 $(FLAT_DIR)/views/flat_func_$$corner.log; \
+	  FLAT_MODE=func FLAT_CORNER=$$corner FLAT_CELL_DIR=$(FLAT_VIEWS_CELLS) FLAT_OUT=$(FLAT_DIR)/views \
+	    FLAT_TOP_RUN=$(FLAT_TOP_RUN) PORT_VIEWS=$(BUILD)/sdi_port/abstract \
+	    $(FLAT_STA) scripts/views_vs_flat.tcl || status=1; \
+	done; exit $$status
 
 # The flow's own final databases and extractions of both levels
 coua_sdi-flat-flow: $(TOP_DIR)/$(TOP_FINAL_STAGE).odb
