@@ -31,7 +31,8 @@ if {!$no_spef} {
 require_files $inputs
 
 # The input slew limit comes from the partition's slow view once it carries
-# one. Without it the closing figure of 0.30 ns stands in, unless asked not to.
+# one. Without it the closing figure of 0.30 ns stands in, and where the view
+# must carry it the session still times everything and fails at the end.
 set slew_view [setting FLAT_SLEW_VIEW build/sdi_port/abstract/sdi_port_slow.lib]
 set slew_required [setting FLAT_SLEW_REQUIRED 0]
 set slew_limit ""
@@ -45,10 +46,9 @@ if {[file isfile $slew_view]} {
     set slew_source "max_transition of [file tail $slew_view]"
   }
 }
+set slew_missing 0
 if {$slew_limit eq ""} {
-  if {$slew_required} {
-    fail "$slew_view holds no max_transition"
-  }
+  set slew_missing $slew_required
   set slew_limit 0.30
   set slew_source "closing figure, no max_transition in the view"
 }
@@ -239,6 +239,12 @@ foreach instance $partitions {
   }
   set mean_late [expr {$late / $count}]
   set mean_early [expr {$early / $count}]
+
+  # Ideal clocks reach every register at the edge itself.
+  if {!$clock_tree_built} {
+    set mean_late 0.0
+    set mean_early 0.0
+  }
   lappend summary [format "%-8s %5d registers, mean clock arrival %.3f ns late, %.3f ns early" \
                      $instance $count $mean_late $mean_early]
 
@@ -382,6 +388,9 @@ foreach miss $misses {
   puts "MISS $miss"
 }
 
+if {$slew_missing} {
+  fail "$slew_view holds no max_transition"
+}
 if {$unconstrained > 0} {
   fail "$unconstrained unconstrained endpoints in $mode at $corner"
 }
