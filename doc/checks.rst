@@ -45,6 +45,11 @@ The scripts are listed below with the time of one run on the build machine.
                                            would call for a clock slew report
    ``scripts/handoff_check.tcl``           The hand-off package alone is fully         7 s a session,
                                            constrained and meets timing                42 s flat
+   ``scripts/flat_timing.tcl``             Both levels flat on sign-off's extraction   40 s a session
+                                           meet timing, and every partition context
+                                           fits its budgets
+   ``scripts/views_vs_flat.tcl``           Slack through the partition pins, views     30 s a session
+                                           against flat (a comparison, no verdict)
    ======================================= =========================================== ==================
 
 2 Four-state reset simulation
@@ -548,3 +553,103 @@ at the fast corner fail with a hold slack of -0.022 ns on ``u_port0``'s
 ``CHECK_CELL_DIR`` set to the flow platform's copy, which sign-off reads,
 the same sessions pass with +0.022 ns.
 
+13 Flat timing
+==============
+
+13.1 Operation
+--------------
+
+``scripts/flat_timing.tcl`` times the top in OpenSTA with the partition's
+netlist in all four instances, one mode and corner a session. It reads each
+level's ``layout/final.v`` and ``parasitics/<corner>.spef`` from its own
+sign-off run (``build/signoff/coua_sdi`` and ``build/signoff/sdi_port``),
+the partition's SPEF once for each instance (``read_spef -path``), and the
+top's committed SDC of the mode with the trees propagated. The top's port
+budgets count from the hub's registers alone, as at sign-off, so the SDC
+is read from a run-time copy in which a procedure of the script stands in
+for ``at_mean_arrival``. The partition contexts are counted as section 4.4
+of the integration datasheet gives them. A session fails on any of the
+conditions below, and it writes its tables before it fails on a context.
+
+* An input file is missing, or the netlists do not link into all four
+  instances.
+* A driver of a net with a load has no parasitics. Outputs that drive no
+  net (dummy clock loads, unused SRAM outputs) are listed by
+  ``report_parasitic_annotation`` but are not counted.
+* ``check_setup`` finds an unconstrained endpoint.
+* Setup or hold slack is negative.
+* A context misses: setup outside time over its budget (function mode,
+  slow corner), hold outside time below zero (function mode, fast corner),
+  input slew over the limit (function mode, slow corner), or negative slack
+  through the group's pins (every session).
+* The partition's slow view holds no ``max_transition``, where the target
+  asks for it. Without it the limit is 0.30 ns, the figure that the
+  partition is closed for.
+* The session stops before its verdict line (``PASS flat timing``).
+
+Each session writes, under its output folder, the paths
+(``MODE_CORNER.rpt``), the contexts table (``contexts_MODE_CORNER.rst``),
+its summary with every miss (``contexts_MODE_CORNER.txt``) and the slack
+through each pin group (``boundary_MODE_CORNER.tsv``).
+``scripts/views_vs_flat.tcl`` reads the top's netlist and SPEF with the
+partition's Liberty view of the corner, as sign-off does, and writes the
+worst slack through each pin group against that file
+(``views_vs_flat_MODE_CORNER.rst``). It fails only on a missing input, a
+netlist that does not link or a stopped session.
+
+13.2 Running
+------------
+
+The targets of ``flow/flat.mk`` are listed below. Each session runs on core
+14 (``FLAT_CORES``). ``FLAT_CELL_DIR`` names another copy of the standard
+cells' Liberty files, and ``FLAT_TOP_RUN`` and ``FLAT_PORT_RUN`` other
+sign-off folders.
+
+.. table:: Flat timing targets
+
+   ============================ ============================================ =====================
+   Target                       Sessions                                     Output
+   ============================ ============================================ =====================
+   ``coua_sdi-flat``            Both modes at both corners, kit library,     ``build/flat``
+                                slew limit required in the slow view
+   ``coua_sdi-views-vs-flat``   Function mode at both corners, flat and      ``build/flat/views``
+                                views, sign-off's library
+   ``coua_sdi-flat-flow``       The flow's own final databases and SPEFs     ``build/flat/flow``
+   ``coua_sdi-flat-placed``     Placed netlists, no parasitics, ideal clocks ``build/flat/placed``
+   ``coua_sdi-flat-clocked``    Clocked netlists, no parasitics              ``build/flat/clocked``
+   ============================ ============================================ =====================
+
+13.3 Failing demonstrations and results
+---------------------------------------
+
+The script was seen to fail on a missing partition SPEF
+(``PORT_SPEF=build/flat3/demo/no_such.spef``, ``FAIL flat timing:
+build/flat3/demo/no_such.spef does not exist``) and on the signed-off
+partition view, which has no ``max_transition`` (``FAIL flat timing:
+build/flat3/sdi_port/abstract/sdi_port_slow.lib holds no max_transition``).
+On the signed-off databases of runs sdi_port-07 and coua_sdi-11 the
+sessions gave the results below, with the kit's library.
+
+.. table:: Flat timing on the signed-off databases
+
+   ========== ============ =========== ======== =============================================
+   Session    Setup (ns)   Hold (ns)   Misses   Verdict
+   ========== ============ =========== ======== =============================================
+   func slow  +0.045       +0.172      17       FAIL: 5 setup budgets, 13 slews
+   func fast  +1.474       -0.021      11       FAIL: hold slack, 10 hold budgets
+   shift slow +5.584       +0.172      0        PASS
+   shift fast +6.320       -0.021      1        FAIL: hold slack of ``u_port0`` ``xb_in``
+   ========== ============ =========== ======== =============================================
+
+13.4 Not covered
+----------------
+
+* The input slew is read at the partition's first leaf pin on each
+  boundary net, since the timer keeps none at a hierarchical pin.
+* The feedthroughs have no hold budget, since the partition bounds them
+  from pin to pin only.
+* The typical corner, and budgets in shift mode, which are not judged.
+* The library difference: the flow and the partition's views use the kit's
+  standard cells and sign-off the flow platform's older copy, and flat hold
+  at the fast corner is -0.021 ns with the first and +0.023 ns with the
+  second.
