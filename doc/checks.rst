@@ -627,6 +627,9 @@ The script was seen to fail on a missing partition SPEF
 build/flat3/demo/no_such.spef does not exist``) and on the signed-off
 partition view, which has no ``max_transition`` (``FAIL flat timing:
 build/flat3/sdi_port/abstract/sdi_port_slow.lib holds no max_transition``).
+A copy of the partition's fast SPEF without its first net gave ``FAIL flat
+timing: 4 nets have no parasitics, such as u_port0/_20689_/Y``, one for
+each instance.
 On the signed-off databases of runs sdi_port-07 and coua_sdi-11 the
 sessions gave the results below, with the kit's library.
 

@@ -52,6 +52,30 @@ proc read_kit_views {corner} {
   return $cell_end
 }
 
+# ---- Parasitics ------------------------------------------------------------
+# Outputs that drive no net (dummy clock loads, unused SRAM outputs, spare
+# tie outputs) are listed as unannotated drivers too, so only drivers of a
+# net with a load are counted.
+proc unannotated_nets {} {
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  set found {}
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL}} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 0} continue
+    lappend found $name
+  }
+  return $found
+}
+
 # ---- Pin groups ------------------------------------------------------------
 # Name, ports, direction and the outside budget of constraints/sdi_port.func.sdc.
 # A feedthrough pair is bounded from pin to pin instead.

@@ -96,25 +96,7 @@ if {!$no_spef} {
     fail "the parasitics do not read: $message"
   }
 
-  # Outputs that drive no net (dummy clock loads, unused SRAM outputs, spare
-  # tie outputs) are listed as unannotated drivers too, so only drivers of a
-  # net with a load are counted.
-  set annotation [with_output_to_variable text {report_parasitic_annotation -report_unannotated}]
-  set unannotated {}
-  foreach line [split $text \n] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
-    }
-    if {$pin eq ""} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net in {"" NULL}} continue
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    if {[llength $loads] == 0} continue
-    lappend unannotated $name
-  }
+  set unannotated [unannotated_nets]
   if {[llength $unannotated]} {
     fail "[llength $unannotated] nets have no parasitics, such as [lrange $unannotated 0 4]"
   }

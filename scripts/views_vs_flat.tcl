@@ -61,6 +61,10 @@ if {[llength $partitions] != 4} {
 if {[catch {read_spef $top_spef} message]} {
   fail "$top_spef does not read: $message"
 }
+set unannotated [unannotated_nets]
+if {[llength $unannotated]} {
+  fail "[llength $unannotated] nets have no parasitics, such as [lrange $unannotated 0 4]"
+}
 set clock_tree_built 1
 if {[catch {read_sdc $sdc} message]} {
   fail "$sdc does not read: $message"
