@@ -29,8 +29,8 @@ puts "nets renamed: $renamed"
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
-# The detailed router's wires broke the rule on 19 nets that passed on the
-# global routes. The fill makes way for their diodes and is placed again.
+# Nets that passed on the global routes can break the rule once routed in
+# detail. The fill makes way for their diodes and is placed again.
 remove_fillers
 repair_antennas sg13g2_antennanp -iterations 5 -diode_only
 check_placement

@@ -15,9 +15,8 @@ read_corner_parasitics $build_dir/6_2_slew $corners
 # ----------------------------------------------------------------------------
 # Timing round
 # ----------------------------------------------------------------------------
-# No repair_design here. It sizes its new buffers on wire load models, since
-# new nets have no extracted wires, and put an sg13g2_buf_1 on 0.23 pF
-# (1.2 ns). repair_timing resizes and swaps pins on these paths.
+# No repair_design here, since it sizes new buffers on wire load models.
+# repair_timing resizes and swaps pins on these paths.
 start_changes
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.03
@@ -31,7 +30,19 @@ check_placement
 detailed_route -output_drc $build_dir/reports/6_final_drc.rpt
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-check_antennas -report_file $build_dir/reports/6_final_antenna.rpt
+
+# The detailed route can break the rule again on a net that it rerouted, so
+# the diodes and the route are repeated up to three times while any remains.
+set pass 0
+while {[check_antennas -report_file $build_dir/reports/6_final_antenna.rpt] > 0 && $pass < 3} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 5 -diode_only
+  check_placement
+  detailed_route -output_drc $build_dir/reports/6_final_drc.rpt
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  incr pass
+}
 
 # ----------------------------------------------------------------------------
 # Save

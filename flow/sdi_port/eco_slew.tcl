@@ -1,12 +1,18 @@
 # ============================================================================
-# eco_slew.tcl  sdi_port buffers on long channel wires
+# eco_slew.tcl  sdi_port input slew setup round and long-wire buffers
 # ============================================================================
 
 source flow/sdi_port/setup.tcl
 source flow/lib/parasitics.tcl
 source flow/lib/eco.tcl
+source flow/sdi_port/input_slew.tcl
 set clock_tree_built 1
-load_stage $build_dir/6_1_antenna.odb $func_sdc
+
+# This session reads the data inputs at the stated slew, so that its setup
+# round closes the paths that the sign-off driver hides. The last round
+# repairs with the sign-off driver.
+write_input_slew_sdc $func_sdc $build_dir/6_2_slew.sdc
+load_stage $build_dir/6_1_antenna.odb $build_dir/6_2_slew.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
@@ -15,12 +21,10 @@ read_corner_parasitics $build_dir/6_1_antenna $corners
 # ----------------------------------------------------------------------------
 # Drivers over their limits
 # ----------------------------------------------------------------------------
-# Single-size gates in the SRAM pin channel (o21ai_1, a221oi_1) drive wires
-# of up to 700 um to the mouth repeaters, and no larger cell of theirs
-# exists. Each gets an sg13g2_buf_8 beside it, and a buffer or inverter
-# takes the next size up. The limits stand at 2.0 ns and 0.27 pF here, 80%
-# and 90% of the slow corner's, to keep a margin for the wires that the
-# router lays anew. The clock tree is left as built.
+# Single-size gates in the SRAM pin channel drive wires of up to 700 um, so
+# each gets an sg13g2_buf_8 beside it, and a buffer or inverter takes the
+# next size up. The limits stand at 80% and 90% of the slow corner's for the
+# rerouted wires. The clock tree is left as built.
 set_max_transition 2.0 [current_design]
 set_max_capacitance 0.27 [current_design]
 set drivers [slew_drivers]
@@ -31,6 +35,10 @@ puts "slew pass: [llength $drivers] drivers"
 # ----------------------------------------------------------------------------
 set block [ord::get_db_block]
 start_changes
+
+# Setup round at the stated input slew
+repair_timing -setup -repair_tns 100
+
 set index 0
 set upsized 0
 foreach driver $drivers {
