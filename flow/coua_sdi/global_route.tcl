@@ -64,11 +64,69 @@ puts [format "on global routes the partitions' registers stand %.3f ns before th
 # The legalizer must have seen the placement before insert_buffer places a
 # buffer, or the buffer's legal position is computed on nothing (SIGFPE).
 detailed_placement
-while {$late > 0.04 && $pad_count < 12} {
+
+# Each branch is first padded at its start, beside its first buffer, until
+# its pin stands within 0.03 ns of the slowest, since the branches' long
+# runs read differently on global routes than on placement's estimate.
+proc slowest_pin {} {
+  set times {}
+  foreach index {0 1 2 3} {
+    lappend times [arrival u_port$index/clk_video]
+  }
+  return [tcl::mathfunc::max {*}$times]
+}
+
+set branch_pads 0
+foreach index {0 1 2 3} {
+  set start [$block findInst clk_video_trunk_${index}_1]
+  lassign [$start getLocation] start_x start_y
+  set before [arrival u_port$index/clk_video]
+  while {[slowest_pin] - [arrival u_port$index/clk_video] > 0.03 && $branch_pads < 16} {
+    incr branch_pads
+    global_route -start_incremental
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins clk_video_trunk_${index}_1/A] \
+      -location [list [expr {$start_x / double($dbu)}] [expr {$start_y / double($dbu)}]] \
+      -buffer_name clk_video_branch_pad_$branch_pads -net_name clk_video_branch_pad_$branch_pads
+    global_connect
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+  }
+  puts [format "u_port%d clock pin at %.3f ns on global routes, was %.3f" $index [arrival u_port$index/clk_video] $before]
+}
+puts "$branch_pads branch pads on global routes"
+set late [expr {[hub_mean] + $port_skew - [arrival u_port0/clk_video] - $port_insertion}]
+
+# Partitions that stand late after the branch pads take pads in front of
+# the hub's roots instead, at their middle.
+set video_net [[$block findBTerm clk_video] getNet]
+set trunk_side [$block findInst clk_video_trunk_root]
+while {[[$trunk_side findITerm A] getNet] ne $video_net} {
+  set trunk_side [[[[$trunk_side findITerm A] getNet] getFirstOutput] getInst]
+}
+set hub_roots {}
+foreach iterm [$video_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $trunk_side} {
+    lappend hub_roots $iterm
+  }
+}
+set hub_x [expr {round([tcl::mathop::+ {*}[lmap iterm $hub_roots {lindex [[$iterm getInst] getLocation] 0}]] / double([llength $hub_roots]))}]
+set hub_y [expr {round([tcl::mathop::+ {*}[lmap iterm $hub_roots {lindex [[$iterm getInst] getLocation] 1}]] / double([llength $hub_roots]))}]
+set hub_loads [lmap iterm $hub_roots {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+
+while {abs($late) > 0.04 && $pad_count < 12} {
   incr pad_count
   global_route -start_incremental
-  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins clk_video_trunk_root/A] \
-    -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]] \
+  if {$late > 0} {
+    set loads [get_pins clk_video_trunk_root/A]
+    set x $root_x
+    set y $root_y
+  } else {
+    set loads $hub_loads
+    set x $hub_x
+    set y $hub_y
+  }
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name clk_video_route_pad_$pad_count -net_name clk_video_route_pad_$pad_count
   global_connect
   global_route -end_incremental -allow_congestion
@@ -76,6 +134,10 @@ while {$late > 0.04 && $pad_count < 12} {
   set late [expr {[hub_mean] + $port_skew - [arrival u_port0/clk_video] - $port_insertion}]
 }
 puts [format "%d route pads, the partitions' registers %.3f ns before their skew" $pad_count $late]
+foreach index {0 1 2 3} {
+  puts [format "u_port%d clock pin at %.3f ns on global routes" $index [arrival u_port$index/clk_video]]
+}
+puts [format "hub registers at %.3f ns on average, %d sinks on branch nets" [hub_mean] [llength [branch_sinks]]]
 
 repair_design
 global_route -start_incremental
@@ -86,6 +148,16 @@ repair_timing -hold -hold_margin 0.03
 global_route -start_incremental
 global_connect
 detailed_placement
+
+# The placement stage kept the partition nets across the channels and
+# margins from repair with dont_touch, which a diode cannot join, so the
+# mark goes once the repair is done.
+set port_master [[$block findInst u_port0] getMaster]
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] && [lsearch -exact [lmap iterm [$net getITerms] {[$iterm getInst] getMaster}] $port_master] >= 0} {
+    $net setDoNotTouch 0
+  }
+}
 
 # ---- Antenna diodes at the partitions --------------------------------------
 # The partitions' abstract has no antenna figures, so a top wire into a

@@ -23,36 +23,56 @@ set_global_routing_layer_adjustment Metal5 0.15
 # ABC's buffers go, so that the placer and the resizer buffer for distance.
 remove_buffers
 
-# ---- Channel nets ----------------------------------------------------------
-# A partition output that faces partition inputs across a 20-um channel
-# keeps its direct wire. Repeaters for those nets found no room in the
-# channel and stood far from it, so that the placed top overflowed by 18,225
-# over the partitions. They are marked before global placement, whose own
-# repair would buffer them too. Their slew at the partition pin is the
-# partition's own drive into its own pin.
+# ---- Channel and margin nets -----------------------------------------------
+# A net that joins partition pins, or a top pin and partition pins, across a
+# 20-um channel or margin keeps its direct wire. Repeaters for those nets
+# found no room there and stood far from it, so that the placed top
+# overflowed by 18,225 over the partitions, and those on xb_in in the west
+# margin overflowed the tree's route by 1,952. They are marked before global
+# placement, whose own repair would buffer them too, and the port buffers'
+# nets again after buffer_ports. Their slew at the partition pin is the
+# partition's or the port buffer's drive into the partition's own pin.
 set port_master [[$block findInst u_port0] getMaster]
-set facing 0
-foreach net [$block getNets] {
-  if {[$net getBTermCount] > 0 || [$net getITermCount] < 2} continue
+set dbu [$block getDbUnitsPerMicron]
+proc across_gap {net} {
+  global port_master dbu
+  if {[$net getBTermCount] > 1 || [$net getITermCount] < 1} {
+    return 0
+  }
   set xs {}
   set ys {}
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set ports 0
   foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] getMaster] ne $port_master} {
-      set xs {}
-      break
+    set inst [$iterm getInst]
+    if {[$inst getMaster] eq $port_master} {
+      incr ports
+    } elseif {![string match input* [$inst getName]] || ![$iterm isOutputSignal]} {
+      return 0
     }
     lassign [$iterm getAvgXY] found x y
     lappend xs $x
     lappend ys $y
   }
-  if {[llength $xs] == 0} continue
-  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
-  if {$span < 60} {
+  if {$ports == 0 || [llength $xs] < 2} {
+    return 0
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {$span < 60 * $dbu}]
+}
+
+set facing {}
+foreach net [$block getNets] {
+  if {[across_gap $net]} {
     $net setDoNotTouch 1
-    incr facing
+    lappend facing $net
   }
 }
-puts "partition nets across a channel, left unbuffered: $facing"
+puts "nets across a channel or margin, left unbuffered: [llength $facing]"
 
 # ---- Global placement ------------------------------------------------------
 global_placement -timing_driven -routability_driven -density 0.62 \
@@ -183,9 +203,22 @@ foreach {bit flops} $chains {
 # Every switching top pin gets its own buffer beside it, also where the pin
 # only faces a partition pin across the margin. test_mode is under case
 # analysis, which buffer_ports skips.
+foreach net $facing {
+  if {[$net getBTermCount] > 0} {
+    $net setDoNotTouch 0
+  }
+}
 buffer_ports -buffer_cell sg13g2_buf_2
 insert_buffer -buffer_cell sg13g2_buf_2 -net test_mode \
   -buffer_name test_mode_buffer -net_name test_mode_buffered
+set margin 0
+foreach net [$block getNets] {
+  if {[$net getBTermCount] == 0 && [across_gap $net]} {
+    $net setDoNotTouch 1
+    incr margin
+  }
+}
+puts "nets across a channel or margin after the port buffers, left unbuffered: $margin"
 
 # ---- Electrical repair -----------------------------------------------------
 # test_mode is under case analysis, which repair leaves alone, so its tree to
