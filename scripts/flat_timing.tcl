@@ -370,16 +370,24 @@ foreach miss $misses {
   puts "MISS $miss"
 }
 
+# ---- Verdict ---------------------------------------------------------------
+set faults {}
 if {$slew_missing} {
-  fail "$slew_view holds no max_transition"
+  lappend faults "$slew_view holds no max_transition"
 }
 if {$unconstrained > 0} {
-  fail "$unconstrained unconstrained endpoints in $mode at $corner"
+  lappend faults "$unconstrained unconstrained endpoints in $mode at $corner"
 }
 if {$setup_wns < 0 || $hold_wns < 0} {
-  fail "negative slack in $mode at $corner"
+  lappend faults "negative slack in $mode at $corner"
 }
 if {[llength $misses]} {
-  fail "[llength $misses] partition contexts miss in $mode at $corner"
+  lappend faults "[llength $misses] partition contexts miss in $mode at $corner"
+}
+foreach fault [lrange $faults 0 end-1] {
+  puts "FAIL $check_name: $fault"
+}
+if {[llength $faults]} {
+  fail [lindex $faults end]
 }
 puts "PASS flat timing $mode $corner"
