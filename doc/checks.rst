@@ -45,6 +45,8 @@ The scripts are listed below with the time of one run on the build machine.
                                            would call for a clock slew report
    ``scripts/handoff_check.tcl``           The hand-off package alone is fully         7 s a session,
                                            constrained and meets timing                42 s flat
+   ``scripts/check_input_slew.sh``         The final partition meets setup and hold    40 s a slew
+                                           at its stated input slew
    ``scripts/flat_timing.tcl``             Both levels flat on sign-off's extraction   40 s a session
                                            meet timing, and every partition context
                                            fits its budgets
@@ -423,8 +425,10 @@ it finds::
    make checks-demo-utilization
    make checks-demo-channels
    make checks-demo-clock-slew-limit
+   make checks-demo-input-slew
 
-``make checks-demo-layout`` runs the last four.
+``make checks-demo-layout`` runs the four layout demonstrations, from
+``checks-demo-tm2`` to ``checks-demo-clock-slew-limit``.
 
 The broken inputs and the failures that the checks printed are listed
 below.
@@ -478,8 +482,8 @@ placement stage of both levels.
    Four-state, ``rtl``          No unknown control output in 400 cycles; the three      PASS
                                 reads return 5D1C_0001h, 5D10_0800h and 5D10_0803h
    Four-state, ``synth``        Same as the RTL                                         PASS
-   Four-state, ``placed``       ``scan_out`` bits 2, 3, 6, 7, 10, 11, 14, 15, 17 and    FAIL
-                                18 unknown in every cycle of the run
+   Four-state, ``placed``       ``scan_out`` bits 16 to 18, the hub's chains, unknown   FAIL
+                                in every cycle of the run; bits 0 to 15 known
    Scan, ``port``               Chains of 901, 901, 901 and 899 flops, 3602 in all      PASS
    Scan, ``top``                16 partition chains as in the partition, hub chains of  PASS
                                 1241, 1241, 1241 and 93 flops, 18,224 in all
@@ -488,12 +492,18 @@ placement stage of both levels.
    ============================ ======================================================= ========
 
 In function mode each ``scan_out`` shows the last flop of its chain. The
-placed chains end on registers without a reset that the run never loads:
-``u_link_node.far_words[176]`` and ``anc_span[0]`` in each partition, and
-the library read data (``u_hub.u_library.bank_rd_data[40]``) and the audio
-beat register (``aud_data[3]``) in the hub. The outputs stay unknown until
-those registers are first written. The miss stays listed until each chain
-ends on a register that reset clears.
+partition's placement stage moves a register that reset clears to the end
+of each chain that the planner ended on one without a reset. The
+partition's chains of run sdi_port-08 end on ``u_rx_check.event_line[1]``,
+``u_regs.counter_q[239]``, ``u_link_node.next_udw[1]`` and
+``u_anc_parse.anc_data_valid[0]``, so its outputs are known from reset.
+The hub's chains still end on registers without a reset that the run never
+loads, such as the library read data
+(``u_hub.u_library.bank_rd_data[40]``) and the audio beat register
+(``aud_data[3]``), whose outputs stay unknown until those registers are
+first written. The miss stays listed until each hub chain ends on a
+register that reset clears. The reading above is that of the top's final
+netlist of run coua_sdi-11 with the placed partition of run sdi_port-08.
 
 The checks of ``flow/checks.mk`` gave the results below on the final views
 of both levels (``build/sdi_port/6_final`` and ``build/coua_sdi/6_final``),
@@ -507,7 +517,7 @@ the top's read from a run-time copy under ``build/checks2/``.
    TM2.bR, partition              No TopMetal2 in the GDS                               PASS
    TM2.bR, top                    96 TopMetal2 polygons: 94 straps 4.8 um wide and two  PASS
                                   2.4 um wide, none wider than 5 um
-   Utilization, partition         53.02% (450,918 um2 of cells and 3,163 um2 of         PASS
+   Utilization, partition         53.00% (450,864 um2 of cells and 3,010 um2 of         PASS
                                   diodes over 856,413 um2), 52.65% without diodes
    Channels, top                  Hub region 960.40 um against 960 um. Margins 20.16    PASS
                                   and 20.56 um, channels 20.56 um, south channel
@@ -519,9 +529,15 @@ the top's read from a run-time copy under ``build/checks2/``.
    Scan, partition                Chains of 901, 901, 901 and 899 flops, 3602 in all    PASS
    Scan, top                      16 partition chains as in the partition, hub chains   PASS
                                   of 1270, 1270, 1268 and 93 flops, 18,309 in all
-   Four-state, top                ``scan_out`` bits 2, 3, 6, 7, 10, 11 and 14 to 18     FAIL
-                                  unknown in every cycle of the run
+   Four-state, top                ``scan_out`` bits 16 to 18 unknown in every cycle of  FAIL
+                                  the run, bits 0 to 15 known
+   Input slew, partition          Setup +0.007 ns slow, hold +0.084 ns fast at 0.30 ns  PASS
+                                  (section 14)
    ============================== ===================================================== ========
+
+The partition's rows are those of run sdi_port-08, and the top's rows of
+run coua_sdi-11, whose four-state and scan runs take the partition's final
+netlist of run sdi_port-08.
 
 The channel check failed on the hub region (960.40 um) while the
 specification's floorplan table still gave 880 um. The table now gives
@@ -656,3 +672,89 @@ sessions gave the results below, with the kit's library.
   standard cells and sign-off the flow platform's older copy, and flat hold
   at the fast corner is -0.021 ns with the first and +0.023 ns with the
   second.
+
+14 Partition input slew
+=======================
+
+14.1 Operation
+--------------
+
+The partition is closed for an input slew of 0.30 ns at every data input
+(every input but ``clk_video``) and at every corner. The figure is set once,
+in ``flow/sdi_port/input_slew.tcl``. The timing views carry it as the
+``max_transition`` of each of their 640 data input pins, so the top's
+timer reports a slower edge at a partition pin, and the ECO stage repairs
+setup at that slew as well as with the sign-off driver. The sign-off
+constraints keep the specification's ``sg13g2_buf_4`` driver and 10 fF
+load.
+
+``scripts/check_input_slew.sh`` times the final partition in OpenSTA
+(``build/sdi_port/6_final.odb`` with the flow's corner extraction
+``6_final_slow.spef`` and ``6_final_fast.spef``) in function mode with
+``scan_en`` held low, as sign-off reads it. It reads a run-time copy of the
+function constraints without the data inputs' driving cell, since a driving
+cell wins over ``set_input_transition``, and then sets the stated slew on
+every data input. It prints the worst setup and hold slack of the whole
+partition and of each input group at the slow and fast corners. It fails
+when any of these holds:
+
+* An input file is missing, or the driver line is not found in the
+  constraints.
+* The largest slew at a data input is not the stated one, which shows that
+  the stated slew did not take effect.
+* A corner gives no setup or no hold slack, or a slack cannot be read.
+* Any slack is negative.
+
+``INPUT_SLEW=buf_4`` times the same database with the sign-off driver,
+for a comparison.
+
+14.2 Running
+------------
+
+``make check-input-slew-port`` runs it on the final partition and writes
+under ``build/checks2/input_slew``. ``PORT_DB``, ``PORT_SPEF`` (the SPEF
+name without its corner ending) and ``INPUT_SLEW`` name other inputs.
+``make checks-demo-input-slew`` runs it at 3.0 ns and with a missing SPEF,
+and passes only when both runs fail.
+
+14.3 Results
+------------
+
+On the signed-off partition of run sdi_port-07 the check failed at
+0.30 ns (``lk_e_dn_i setup slack -0.061 ns at the slow corner``), because
+the ECO stage then repaired with the sign-off driver alone. On the
+partition of run sdi_port-08 it passes. The worst slack of each input group
+is given below, with the sign-off driver and at 0.30 ns.
+
+.. table:: Input group slack of run sdi_port-08, sign-off driver and 0.30 ns (ns)
+
+   ============== ================ ================ ================ ================
+   Group          Setup slow       Hold slow        Setup fast       Hold fast
+   ============== ================ ================ ================ ================
+   ``io_rx_data`` +2.176 / +2.028  +0.603 / +0.720  +2.974 / +2.863  +0.220 / +0.299
+   ``xp_tx_data`` +1.129 / +0.979  +0.606 / +0.722  +1.959 / +1.847  +0.221 / +0.300
+   ``xb_in``      +0.033 / +0.205  +0.277 / +0.263  +1.568 / +1.569  +0.056 / +0.084
+   ``lk_w_up_i``  +0.503 / +0.394  +0.246 / +0.350  +1.778 / +1.706  +0.055 / +0.122
+   ``lk_w_dn_i``  +0.119 / +0.007  +0.254 / +0.353  +1.652 / +1.577  +0.060 / +0.125
+   ``lk_e_up_i``  +0.391 / +0.274  +0.270 / +0.376  +1.738 / +1.663  +0.063 / +0.131
+   ``lk_e_dn_i``  +0.147 / +0.037  +0.288 / +0.388  +1.642 / +1.566  +0.068 / +0.134
+   ``ft_w_i``     +0.111 / +0.340  +0.242 / +0.228  +0.539 / +0.551  +0.058 / +0.087
+   ``ft_e_i``     +0.215 / +0.223  +0.196 / +0.247  +0.581 / +0.526  +0.044 / +0.093
+   ``port_id``    +0.017 / +0.240  none             +1.680 / +1.692  none
+   ``scan_in``    +1.963 / +1.831  +0.429 / +0.538  +2.970 / +2.883  +0.129 / +0.198
+   Partition      +0.017 / +0.007  +0.196 / +0.228  +0.539 / +0.526  +0.044 / +0.084
+   ============== ================ ================ ================ ================
+
+On the same partition the 3.0-ns demonstration failed on eight groups at
+the slow corner, such as ``lk_w_dn_i setup slack -0.456 ns at the slow
+corner``, and the missing SPEF on ``missing
+build/checks2/input_slew/missing_slow.spef``.
+
+14.4 Not covered
+----------------
+
+* The typical corner and shift mode.
+* The slew is ideal at the pin, without a driver's resistance, so the
+  delay of a long input wire inside the partition (``xb_in`` and the
+  feedthroughs cross the SRAM stack) is shorter than with the sign-off
+  driver. Both drivers are therefore timed.

@@ -214,9 +214,10 @@ The wire across the hub is driven by the partition's ``xb_out`` buffer
 alone. At the slow corner, timed with the partition's slow view and the
 final database's slow SPEF, it adds 0.12 ns and arrives with a slew of
 about 1.05 ns at the ``u_port2`` pin (``xb_out[20]`` to ``xb_in[20]``).
-The partition's timing view has scalar arcs and no slew limit on its
-inputs, so that slew reaches the partition's own input buffer only in flat
-timing (section 4.4).
+The partition is closed for an input slew of 0.30 ns at every data input,
+and its views from run sdi_port-08 on carry that figure as the
+``max_transition`` of each data input pin, so the top's timer reports this
+slew and the top must repair it.
 
 2.4 Hub link
 ------------
@@ -915,9 +916,14 @@ Every Liberty view is written from its level's final database with that
 corner's SPEF, each in a session with only its own corner loaded. The
 partition's views leave out the clock pin's driver and the top's views
 every input driver, since the timing model would count a driver's delay
-into every arc. The top's views set the clocks' source latency to zero, so
-that the next level adds its own. The partition's views have scalar arcs,
-so a slow input slew at a partition pin shows only in flat timing. The
+into every arc. The partition's ``clk_video`` takes the slew that the
+top's trunk delivers instead (0.11 ns slow, 0.07 ns typical, 0.05 ns fast),
+since an ideal edge speeds up the partition's own tree and the views then
+read hold at its input registers better than flat timing. The top's views
+set the clocks' source latency to zero, so that the next level adds its
+own. The partition's views have scalar arcs, taken with the sign-off
+driver, and the partition is closed for any input slew up to 0.30 ns as
+well, the ``max_transition`` of each data input pin. The
 committed constraints of both levels source
 ``/opt/signoff/sdc.tcl``, the sign-off command's SDC procedures, for
 ``at_mean_arrival``. The package therefore carries standalone copies of
@@ -950,9 +956,9 @@ it.
                                    control output is known after reset
    Diodes on diodes                392 diodes beside the westward channel nets serve no     run coua_sdi-10, section 2.6
                                    input
-   Partition timing views          scalar arcs and no input slew limit, so the 1.05-ns      section 2.3
-                                   slew at ``u_port2``'s ``xb_in`` pins is judged only in
-                                   flat timing
+   Partition timing views          the 1.05-ns slew at ``u_port2``'s ``xb_in`` pins is      section 2.3
+                                   over the 0.30-ns limit of the views of run sdi_port-08,
+                                   which the top has not been rebuilt on
    =============================== ======================================================== =============================
 
 The ECO stage of run coua_sdi-11 moved no partition, SRAM or pin, so

@@ -32,6 +32,8 @@ area, SRAMs excluded.
    sdi_port-06 trial 2    ECO on a copy   +0.157   0        +0.193 / +0.053 0        0     449,966   26,583
    sdi_port-07 final      ECO, GDS        +0.045   0        +0.217 / +0.045 0        0     450,918   26,617
    sdi_port-07 sign-off   whole sign-off  +0.100   0        +0.217 / +0.052 0        0     454,080   n/a
+   sdi_port-08 final      ECO, GDS        +0.017   0        +0.196 / +0.044 0        0     450,864   26,613
+   sdi_port-08 sign-off   whole sign-off  +0.067   0        +0.197 / +0.044 0        0     453,874   n/a
    coua_sdi-01            placement       +0.499   0        -0.038 / +0.010 not run  n/a   372,280   19,455
    coua_sdi-02            global route    -0.122   -0.271   +0.023 / +0.014 0        n/a   377,834   19,855
    coua_sdi-03            placement       +0.056   0        +0.085 / +0.060 571      n/a   371,718   19,159
@@ -90,6 +92,9 @@ something.
    sdi_port     sdi_port-05   SIGNOFF FAIL: slack, electrical, mutants, record
    sdi_port     sdi_port-07   SIGNOFF PASS, 28 checks passed, recorded; again on
                               the GDS restreamed at commit c7fd002
+   sdi_port     sdi_port-08   SIGNOFF FAIL: electrical (one pin over its
+                              capacitance limit), clocks (port skew 0.510 ns),
+                              record; not recorded
    coua_sdi     coua_sdi-10   SIGNOFF FAIL: clocks, electrical, record
    coua_sdi     coua_sdi-11   SIGNOFF PASS, 30 checks passed, recorded
    ============ ============= ================================================
