@@ -329,28 +329,70 @@ sign-off (+0.586 ns at the slow corner).
 
 The partition's abstract carries no antenna figures, so the top cannot see
 a long wire into a partition input as a risk. Only the package's copy of
-the abstract has them (section 5.7). The global route stage
-therefore puts a ``sg13g2_antennanp`` in front of every partition input and
-beside every gate that a partition drives, tied inputs aside, and antenna
-repair then adds diodes where a ratio needs them. The diodes of the final
-database are counted below.
+the abstract has them (section 5.7). The global route stage therefore
+puts a ``sg13g2_antennanp`` on each partition pin net whose top wire can
+charge a gate, after the repair, and antenna repair then adds diodes where
+a ratio needs them. Two rules place them.
 
-.. table:: Antenna diodes in the top (``build/coua_sdi/6_final.odb``)
+* A partition input gets a diode in front of its pin, on the pin's own
+  net, when the pin leads to a gate inside the partition. The stage reads
+  this from the partition's final netlist (``build/sdi_port/6_final.v``),
+  in which the port's net, or a net assigned from it, must reach a cell
+  input other than a diode. A tied input gets none, because the tie cell's
+  output diffusion joins the net beside the pin.
+* A partition output gets a diode beside every top gate that it drives,
+  and the gates within 30 um of the pin share one diode in front of it. A
+  diode is never taken for a gate.
 
-   ======================================================== =====
-   Diodes                                                   Count
-   ======================================================== =====
-   Placed by rule at the partitions (``partition_diode_*``) 3,091
-   Added by antenna repair (``ANTENNA_*``)                  87
-   All                                                      3,178
-   ======================================================== =====
+A repeater in front of a partition input therefore leaves the diode on the
+pin's side, and the repeater's input gets a diode of its own when a
+partition drives it. The pins that each rule served in the global route of
+the top rebuilt with these rules (run record ``coua_sdi-11-diodes``) are
+counted below.
 
-A net into a partition carries one diode in front of the partition's pin,
-and a net from a partition to the hub or a port buffer one beside each gate
-that it drives. The 392 nets that run west across a channel carry two,
-because the rule takes the diode that it placed for the western
-partition's input for a gate driven by the eastern partition. The second
-diode serves no input and is a weakness of the rule.
+.. table:: Partition diodes by rule
+
+   ========================================= ====== ========
+   Pins                                      Diodes Left out
+   ========================================= ====== ========
+   Partition inputs that lead to a gate      2,051
+   Partition inputs that are tied                   513
+   Partition inputs that lead to no gate            0
+   Top gates that a partition output drives  648
+   Diodes that a partition output drives            392
+   All                                       2,699  905
+   ========================================= ====== ========
+
+Every input of the partition's final netlist leads to a gate, the
+feedthroughs through their ``sg13g2_buf_4``, so no untied input is left
+out. The 392 diodes left out are those that the rule of run coua_sdi-10
+put beside the western partition's input diode on each net that runs west
+across a channel, where they served no input. The diodes of the final
+databases are counted below.
+
+.. table:: Antenna diodes in the top (``7_fix.odb``)
+
+   ======================================================== =========== =======
+   Diodes                                                   coua_sdi-11 Rebuilt
+   ======================================================== =========== =======
+   Placed by rule at the partitions (``partition_diode_*``) 3,091       2,699
+   Added by antenna repair (``ANTENNA_*``)                  87          81
+   All                                                      3,178       2,780
+   ======================================================== =========== =======
+
+The flow's own antenna check finds no violation in either database. The
+strict antenna deck (``make coua_sdi-antenna``) finds the same 8 markers in
+both GDS files, all on one gate inside ``u_port1`` at (2038.0, 964.5) um,
+with a cumulative ratio of 210.3 from Metal1 to Metal4. That ratio is over
+the kit's limit of 200 and stands only under the deck's tolerance of 220.
+
+``make coua_sdi-pin-diodes`` checks that every partition pin net that
+needs a diode carries one in the final database. It fails on both
+databases, because the last ECO stage puts its 8 hold buffers in front of
+``u_port2``'s ``lk_w_dn_i`` pins after the diodes are placed, and each
+diode stays on the hub register's side::
+
+   PIN DIODES FAIL: 8 of 2695 pin nets (2051 inputs, 644 outputs) carry no diode in build/t2/coua_sdi/7_fix.odb
 
 3 Pin order
 ===========
@@ -954,8 +996,12 @@ it.
                                    unknown in function mode on the final netlists, since
                                    those chains end on registers without a reset. Every
                                    control output is known after reset
-   Diodes on diodes                392 diodes beside the westward channel nets serve no     run coua_sdi-10, section 2.6
-                                   input
+   Diodes behind hold buffers      8 ``u_port2`` ``lk_w_dn_i`` pins carry no diode on their ``make coua_sdi-pin-diodes``,
+                                   own nets, since the last ECO stage puts its hold         section 2.6
+                                   buffers in front of them after the diodes
+   Strict antenna deck             one gate inside ``u_port1`` at a cumulative ratio of     section 2.6
+                                   210.3, over the limit of 200 and under the deck's
+                                   tolerance of 220
    Partition timing views          the 1.05-ns slew at ``u_port2``'s ``xb_in`` pins is      section 2.3
                                    over the 0.30-ns limit of the views of run sdi_port-08,
                                    which the top has not been rebuilt on
