@@ -97,6 +97,12 @@ hold 0.036 to 0.056 ns better than flat at the slow corner (``u_port2``
 ``io_tx_data``, ``xp_rx_data`` and ``lk_w_up_o``, ``u_port1``
 ``lk_e_up_o``). Their cause is not known.
 
+The top of run coua_sdi-11 with this run's partition reads setup -0.021
+ns (slow) and hold +0.030 ns (fast) through these views, and setup -0.061
+ns and hold -0.002 ns in flat timing on the partition's sign-off
+extraction. On u_port2's ``lk_w_dn_i`` the views then read hold 0.015 ns
+(slow) and 0.014 ns (fast) better than flat.
+
 The longest tree path of the slow view is now 2.144 / 2.170 ns (rise /
 fall), against 2.063 / 2.092 ns in run 07, since the slew at the pin adds
 46 ps and the new routes about 35 ps. The top's clock stage balances the
