@@ -84,7 +84,7 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb FORCE
 # The final database with its DEF, netlist and a SPEF for each corner, and
 # the GDS with the routed partition merged in. The slew pass and the timing
 # round each read the corner parasitics of the database before them, from a
-# session of their own.
+# session of their own, and the timing round trims the clock on them first.
 TOP_ECO_LIB := flow/lib/parasitics.tcl flow/lib/eco.tcl
 TOP_ECO     := flow/coua_sdi/extract.tcl flow/coua_sdi/slew.tcl flow/coua_sdi/eco.tcl
 coua_sdi-eco: $(TOP_DIR)/7_fix.odb $(TOP_DIR)/7_fix.gds
@@ -96,8 +96,8 @@ $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb FORCE
 	  $(call TOP_STAGE,flow/coua_sdi/eco.tcl,6_final))
 
 # The last repairs on the final database, a scripted ECO stage: the library
-# SRAMs' shared write data, registers left on branch nets of the tree, and
-# hold into the partitions that flat timing reads short. Its database is
+# SRAMs' shared write data, the clock trim on the final extraction, and hold
+# into the partitions that flat timing reads short. Its database is
 # the one that sign-off, the views and the own checks read.
 TOP_FINAL_STAGE := 7_fix
 coua_sdi-fix: $(TOP_DIR)/7_fix.odb

@@ -27,6 +27,12 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $b
 
 start_changes
 
+# ---- Clock trim ------------------------------------------------------------
+# Estimates on placement and on global routes left the far branches early
+# once extracted, so the branches and the hub are trimmed here, ahead of the
+# timing repair, which then sees the final clocks.
+trim_clock
+
 # Setup gets a margin of 0.1 ns, since routing the changed nets took back
 # 0.17 ns of a repaired path. Flat timing read hold 35 ps worse than the
 # partitions' views on the hub's down bundle into u_port2, so hold gets
@@ -34,6 +40,7 @@ start_changes
 # setup by 0.30 ns.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.045
+diodes_to_pins
 route_changes timing
 
 # ---- Antennas on the detailed routes ---------------------------------------

@@ -228,7 +228,8 @@ proc trim_clock {} {
     }
     set hub_roots {}
     foreach iterm [$video_net getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getInst] ne $trunk_side} {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && $inst ne $trunk_side && [[$inst getMaster] getName] ne "sg13g2_antennanp"} {
         lappend hub_roots $iterm
       }
     }
