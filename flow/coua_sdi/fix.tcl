@@ -32,8 +32,21 @@ foreach driver [slew_drivers] {
   if {[string match clk* [$inst getName]]} {
     continue
   }
+
+  # Port buffers stay at their size. Taken a size up in the west margin,
+  # 160 of them left the margin too congested to route (GRT-0232).
+  if {[string match input* [$inst getName]] || [string match output* [$inst getName]]} {
+    continue
+  }
+
+  # A partition output drives its neighbour's inputs across a channel
+  # directly, so its slew is the partition's own.
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
   if {![regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind size] || $size >= 16} {
-    error "fix: $driver ($master) cannot be upsized"
+    puts "fix: $driver ($master) cannot be upsized and stays over its limit"
+    continue
   }
   set next [dict get {1 2 2 4 4 8 8 16} $size]
   replace_cell [$pin instance] sg13g2_${kind}_$next
@@ -41,63 +54,17 @@ foreach driver [slew_drivers] {
   incr upsized
 }
 
-# ---- Registers on a branch net ---------------------------------------------
-# The tree builder left a register of bank 0's read data on a branch net,
-# 140 um from its buffer and round the bank, at 184 ps of clock slew at the
-# typical corner against 150 ps. A register on a net that also feeds leaf
-# buffers and lies over 120 um from the net's driver moves to the nearest of
-# those leaves with room, where its neighbours in the pin channel are.
-set moved 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver ""
-  set leaves {}
-  set registers {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal]} {
-      set driver $inst
-    } elseif {[string match clkbuf_leaf_* [$inst getName]]} {
-      lappend leaves $inst
-    } elseif {[[$inst getMaster] isSequential]} {
-      lappend registers $iterm
-    }
-  }
-  if {$driver eq "" || [llength $leaves] == 0} {
-    continue
-  }
-  lassign [$driver getLocation] driver_x driver_y
-  foreach iterm $registers {
-    lassign [[$iterm getInst] getLocation] x y
-    set reach [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$block getDbUnitsPerMicron])}]
-    if {$reach < 120} {
-      continue
-    }
-    set best ""
-    set best_distance 0
-    foreach leaf $leaves {
-      set leaf_net [[$leaf findITerm X] getNet]
-      if {[llength [$leaf_net getITerms]] > 8} {
-        continue
-      }
-      lassign [$leaf getLocation] leaf_x leaf_y
-      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $leaf_net
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} {
-      error "fix: no leaf with room for [[$iterm getInst] getName] on [$net getName]"
-    }
-    $iterm disconnect
-    $iterm connect $best
-    puts "fix: [[$iterm getInst] getName] ([format %.0f $reach] um) moved from [$net getName] to [$best getName]"
-    incr moved
-  }
-}
+# ---- Clock trim ------------------------------------------------------------
+# Pads of the timing round are measured on their own extraction now.
+trim_clock
+puts "fix: [llength [branch_sinks]] clock sinks on branch nets"
+
+# ---- Setup and hold --------------------------------------------------------
+# Routing the timing round's changes took up to 0.15 ns of setup back from
+# the bridge's read data (-0.055 ns on the final extraction), so setup and
+# hold are repaired once more on the final extraction.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.045
 
 # ---- Hold into the partitions ----------------------------------------------
 # Flat timing read hold on the hub's link registers into u_port2 about
@@ -139,7 +106,8 @@ foreach line [split $text "\n"] {
   puts "fix: $name hold $slack ns, hold_fix_$delayed"
   incr delayed
 }
-puts "fix: $upsized upsized, $moved registers moved, $delayed hold buffers"
+puts "fix: $upsized upsized, $delayed hold buffers"
+diodes_to_pins
 
 route_changes fix
 

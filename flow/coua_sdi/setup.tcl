@@ -108,11 +108,13 @@ proc ungated_root {iterm} {
 # ---- Clock trim on extracted wires -----------------------------------------
 # The four partition clock pins are brought within 15 ps of the slowest, and
 # then the partitions' registers to the hub's mean plus the partition skew,
-# at the slow corner. A pad goes beside its loads, at a branch start, in
-# front of the trunk or in front of the hub's roots, and takes the size that
+# at the slow corner. A pad goes beside its loads, in front of a partition's
+# clock pin, of the trunk or of the hub's roots, and takes the size that
 # meets the target best. A pad that helps nothing is taken out again, and a
-# branch's first buffer may take a smaller size instead. New wires are stubs
-# with no parasitics in the session, which the next extraction measures.
+# branch's last buffer may take a smaller size instead. Pads at the branch
+# starts changed the trunk's shared net, whose new route moved the branches
+# by up to 0.1 ns once extracted. New wires are stubs with no parasitics in
+# the session, which the next extraction measures.
 proc clock_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
@@ -196,11 +198,16 @@ proc trim_clock {} {
   for {set round 0} {$round < 16} {incr round} {
     lassign [port_pins_spread] slowest earliest index
     if {$slowest - $earliest <= 0.015} break
-    set start [$block findInst clk_video_trunk_${index}_1]
-    lassign [$start getLocation] x y
-    if {[trim_pad [list [$start findITerm A]] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [list branch_error $index]]} continue
+    set pin [[$block findInst u_port$index] findITerm clk_video]
+    lassign [$pin getAvgXY] found x y
+    if {[trim_pad [list $pin] [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 4.0}] [list branch_error $index]]} continue
 
-    # Finer steps from the branch's first buffer, down from sg13g2_buf_16
+    # Finer steps from the branch's last buffer, down from sg13g2_buf_16
+    set stage 1
+    while {[$block findInst clk_video_trunk_${index}_[expr {$stage + 1}]] ne "NULL"} {
+      incr stage
+    }
+    set start [$block findInst clk_video_trunk_${index}_$stage]
     set before [expr {abs([branch_error $index])}]
     set master [[$start getMaster] getName]
     set best $master
