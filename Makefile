@@ -81,11 +81,12 @@ $(PORT_DIR)/5_route.odb: $(PORT_DIR)/4_clock.odb FORCE
 
 # The ECO stage repairs on its own extraction, each step in a session of its
 # own, since extraction drops the router's patches: antennas, extraction,
-# buffers on long channel wires, extraction, timing round and fill, and the
-# final extraction with its figures. The final database comes with its GDS,
+# clock buffers moved to their loads and buffers on long channel wires,
+# extraction, timing round with the drivers read again after it and fill,
+# and the final extraction with its figures. The final database comes with its GDS,
 # which sign-off reads beside it.
 PORT_ECO := flow/sdi_port/antenna.tcl flow/sdi_port/eco_slew.tcl flow/sdi_port/eco.tcl \
-            flow/sdi_port/extract.tcl flow/sdi_port/input_slew.tcl flow/lib/eco.tcl flow/lib/parasitics.tcl
+            flow/sdi_port/drivers.tcl flow/sdi_port/extract.tcl flow/sdi_port/input_slew.tcl flow/lib/eco.tcl flow/lib/parasitics.tcl
 PORT_EXTRACT = STAGE=$(1) $(call PORT_STAGE,flow/sdi_port/extract.tcl,$(1)_extract)
 
 sdi_port-eco: $(PORT_DIR)/6_final.odb $(PORT_DIR)/6_final.gds

@@ -5,6 +5,7 @@
 source flow/sdi_port/setup.tcl
 source flow/lib/parasitics.tcl
 source flow/lib/eco.tcl
+source flow/sdi_port/drivers.tcl
 set clock_tree_built 1
 load_stage $build_dir/6_2_slew.odb $func_sdc
 set_propagated_clock [all_clocks]
@@ -20,6 +21,16 @@ read_corner_parasitics $build_dir/6_2_slew $corners
 start_changes
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.03
+
+# A net that the slew pass rerouted after it had read its drivers can stand
+# over its limit here, so the drivers are read again after the timing round
+# at the slew pass's margins.
+set_max_transition 2.0 [current_design]
+set_max_capacitance 0.27 [current_design]
+set drivers [slew_drivers]
+puts "load pass: [llength $drivers] drivers"
+set touched [repair_drivers load $drivers]
+puts "load pass: nets touched [llength $touched]: $touched"
 route_changes final_timing
 
 # ----------------------------------------------------------------------------

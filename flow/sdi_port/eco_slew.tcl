@@ -6,6 +6,7 @@ source flow/sdi_port/setup.tcl
 source flow/lib/parasitics.tcl
 source flow/lib/eco.tcl
 source flow/sdi_port/input_slew.tcl
+source flow/sdi_port/drivers.tcl
 set clock_tree_built 1
 
 # This session reads the data inputs at the stated slew, so that its setup
@@ -36,39 +37,17 @@ puts "slew pass: [llength $drivers] drivers"
 set block [ord::get_db_block]
 start_changes
 
+# The tree builder legalised the level-7 buffers of the south-west branch
+# east of the SRAM stack, up to 690 um from their leaf buffers beside it,
+# which clocked the SRAM read registers on the port paths 0.51 ns after the
+# mean at the slow corner. They are moved back to their loads here, so that
+# this stage's extraction carries the new clock wires into the timing round.
+move_clock_buffers 300
+
 # Setup round at the stated input slew
 repair_timing -setup -repair_tns 100
 
-set index 0
-set upsized 0
-foreach driver $drivers {
-  set pin    [sta::find_pin $driver]
-  set inst   [sta::sta_to_db_inst [$pin instance]]
-  set net    [sta::sta_to_db_net [$pin net]]
-  set master [[$inst getMaster] getName]
-  if {[$net getSigType] eq "CLOCK" || [string match clk* [$inst getName]]} {
-    puts "slew pass: $driver on the clock tree, left as it is"
-    continue
-  }
-  if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind size]} {
-    set next [dict get {1 4 2 4 4 8 8 16 16 16} $size]
-    if {$next == $size} {
-      puts "slew pass: $driver ($master) at its largest size"
-      continue
-    }
-    replace_cell [$pin instance] sg13g2_${kind}_$next
-    puts "slew pass: $driver ($master) now sg13g2_${kind}_$next"
-    incr upsized
-    continue
-  }
-  lassign [$inst getLocation] x y
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [$pin net]] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name slew_$index -net_name slew_${index}_net
-  puts "slew pass: $driver ($master) buffered by slew_$index"
-  incr index
-}
-puts "slew pass: $index buffers, $upsized cells upsized"
+repair_drivers slew $drivers
 route_changes 2_slew
 check_antennas -report_file $build_dir/reports/6_2_slew_antenna.rpt
 write_db $build_dir/6_2_slew.odb
