@@ -4,7 +4,7 @@
 
 SHELL    := /bin/bash
 BUILD    := build
-THREADS  := 6
+THREADS  := 10
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 YOSYS    := yosys
 
@@ -157,8 +157,10 @@ sdi_port-image: $(PORT_DIR)/3_place.odb
 # Bench, sign-off and CI
 # ----------------------------------------------------------------------------
 .PHONY: bench signoff signoff-port signoff-top views ci
-SIGNOFF_JOBS       := 6
-PORT_SIGNOFF_CORES := 8-14
+SIGNOFF_JOBS       := 5
+TOP_SIGNOFF_JOBS   := 10
+PORT_SIGNOFF_CORES := 6-10
+TOP_SIGNOFF_CORES  := 0-10
 
 bench:
 	signoff run signoff/coua_sdi.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench
@@ -171,15 +173,15 @@ bench:
 # SIGNOFF PASS line counts, since an open verdict exits 0 too. Each
 # sign-off's exit and verdict stand in build/signoff/NAME.status.
 SIGNOFF_LEVEL = mkdir -p $(BUILD)/signoff && \
-	{ $(2) signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/signoff/$(1).log 2>&1; \
+	{ $(2) signoff run signoff/$(1).toml -j $(3) --record > $(BUILD)/signoff/$(1).log 2>&1; \
 	  code=$$?; grep -q "^SIGNOFF PASS" $(BUILD)/signoff/$(1).log || code="$$code, no SIGNOFF PASS"; \
 	  echo "$$code" > $(BUILD)/signoff/$(1).status; tail -1 $(BUILD)/signoff/$(1).log; }
 
 signoff-port: sdi_port-eco sdi_port-gds sdi_port-abstract
-	@$(call SIGNOFF_LEVEL,sdi_port,taskset -c $(PORT_SIGNOFF_CORES))
+	@$(call SIGNOFF_LEVEL,sdi_port,taskset -c $(PORT_SIGNOFF_CORES),$(SIGNOFF_JOBS))
 
 signoff-top: coua_sdi-eco signoff-port
-	@$(call SIGNOFF_LEVEL,coua_sdi)
+	@$(call SIGNOFF_LEVEL,coua_sdi,taskset -c $(TOP_SIGNOFF_CORES),$(TOP_SIGNOFF_JOBS))
 
 signoff:
 	@status=0; \

@@ -273,15 +273,13 @@ foreach pin [get_pins -of_objects [get_nets [$video_net getName]] -filter "direc
     lappend hub_roots $pin
   }
 }
-# The partitions' registers are clocked 0.4 ns after the hub's. The top's
-# port budgets count from the hub's registers, and they leave the top only
-# 0.3 ns of a partition's 4.0 ns on the inputs that enter a partition from a
-# top pin (xb_in, io_rx, xp_tx), while a partition's outputs to top pins keep
-# more than 2 ns of setup slack but met hold by 0.04 ns, and at global route
-# took 168 hold cells into the east margin. The link paths between hub and
-# partitions keep over 3 ns of setup slack, so the skew only costs them hold,
-# which the repair after the tree restores.
-set port_skew 0.40
+# The partitions' registers are clocked 0.2 ns after the hub's. The top's
+# port budgets count from the hub's registers, so the skew gives the top's
+# inputs into a partition (xb_in, io_rx, xp_tx) 0.5 ns of the partition's
+# outside budget and takes the same from its outputs to top pins and to the
+# hub. At 0.4 ns the partitions' outputs to top pins missed their budget in
+# flat timing and the hub's bridge read data missed setup by 0.077 ns.
+set port_skew 0.20
 # The hub's pads stand at the middle of the roots that they drive.
 set hub_x 0.0
 set hub_y 0.0

@@ -3,9 +3,10 @@
 # ============================================================================
 
 TOP_DIR      := $(BUILD)/coua_sdi
-# The top's OpenROAD sessions run on six cores of their own.
+# The top's OpenROAD sessions run on six cores of their own, beside the
+# partition's sign-off on cores 6 to 10.
 TOP_THREADS  := 6
-TOP_CORES    := 6-11
+TOP_CORES    := 0-5
 TOP_OPENROAD := taskset -c $(TOP_CORES) openroad -exit -no_splash -threads $(TOP_THREADS)
 TOP_VIEWS    := $(BUILD)/sdi_port/abstract
 TOP_LEF      := $(TOP_VIEWS)/sdi_port.lef

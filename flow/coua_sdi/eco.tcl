@@ -37,8 +37,9 @@ trim_clock
 # 0.17 ns of a repaired path. Flat timing read hold 35 ps worse than the
 # partitions' views on the hub's down bundle into u_port2, so hold gets
 # 0.045 ns. A hold margin of 0.06 ns put delay on aud_data and missed its
-# setup by 0.30 ns.
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+# setup by 0.30 ns. Buffer removal is skipped, since on one rebuilt database
+# its move crashed repair_timing at every thread count.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.045
 diodes_to_pins
 route_changes timing

@@ -62,8 +62,9 @@ puts "fix: [llength [branch_sinks]] clock sinks on branch nets"
 # ---- Setup and hold --------------------------------------------------------
 # Routing the timing round's changes took up to 0.15 ns of setup back from
 # the bridge's read data (-0.055 ns on the final extraction), so setup and
-# hold are repaired once more on the final extraction.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# hold are repaired once more on the final extraction, without buffer
+# removal, as in the timing round.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.045
 
 # ---- Hold into the partitions ----------------------------------------------

@@ -59,29 +59,5 @@ set_input_transition [dict get $clock_slew $view] [get_ports clk_video]
 # The model counts the clock's source latency in, so it is zero here and the
 # top adds its own.
 set_clock_latency -source 0 [all_clocks]
-
-# Mean register insertion
-# The port budgets count from the mean clock arrival at the registers. The
-# top's repair sessions read it, early and late, to hold every instance to
-# its budgets (flow/coua_sdi/budget_view.py).
-set early 0.0
-set late 0.0
-set count 0
-foreach pin [all_registers -clock clk_video -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  if {![string match sg13g2_*df* [get_property $cell ref_name]]} continue
-  set early [expr {$early + [get_property $pin arrival_min_rise]}]
-  set late  [expr {$late + [get_property $pin arrival_max_rise]}]
-  incr count
-}
-if {$count == 0} {
-  error "no registers on clk_video"
-}
-set insertion [open $build_dir/abstract/${design}_$view.insertion w]
-puts $insertion [format "early %.4f" [expr {$early / $count}]]
-puts $insertion [format "late  %.4f" [expr {$late / $count}]]
-puts $insertion [format "registers %d" $count]
-close $insertion
-
 write_timing_model -scene $view -library_name ${design}_$view -cell_name $design \
   $build_dir/abstract/${design}_$view.lib

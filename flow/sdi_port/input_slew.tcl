@@ -4,8 +4,11 @@
 
 # Every data input (all but clk_video) is closed for this slew at every
 # corner, and the timing views carry it as each input pin's max_transition.
-# The top must deliver it at the partition's pins.
-set input_slew 0.30
+# The top must deliver it at the partition's pins. A partition output that
+# drives the next partition's input across a 20-um channel gives up to
+# 0.76 ns at the slow corner, into the long pin wires of xb_in and ft_*, and
+# the channels have no room for repeaters, so the stated slew is 0.80 ns.
+set input_slew 0.80
 
 # A run-time copy of the function constraints in which the data inputs take
 # the stated slew in place of the sign-off driver (sg13g2_buf_4). The copy
