@@ -34,6 +34,8 @@ area, SRAMs excluded.
    sdi_port-07 sign-off   whole sign-off  +0.100   0        +0.217 / +0.052 0        0     454,080   n/a
    sdi_port-08 final      ECO, GDS        +0.017   0        +0.196 / +0.044 0        0     450,864   26,613
    sdi_port-08 sign-off   whole sign-off  +0.067   0        +0.197 / +0.044 0        0     453,874   n/a
+   sdi_port-09 final      ECO, GDS        +0.017   0        +0.196 / +0.044 0        0     451,116   26,614
+   sdi_port-09 sign-off   whole sign-off  +0.067   0        +0.196 / +0.044 0        0     454,110   n/a
    coua_sdi-01            placement       +0.499   0        -0.038 / +0.010 not run  n/a   372,280   19,455
    coua_sdi-02            global route    -0.122   -0.271   +0.023 / +0.014 0        n/a   377,834   19,855
    coua_sdi-03            placement       +0.056   0        +0.085 / +0.060 571      n/a   371,718   19,159
@@ -95,6 +97,8 @@ something.
    sdi_port     sdi_port-08   SIGNOFF FAIL: electrical (one pin over its
                               capacitance limit), clocks (port skew 0.510 ns),
                               record; not recorded
+   sdi_port     sdi_port-09   SIGNOFF FAIL: record (excepted endpoints against
+                              run 07); electrical and clocks pass; not recorded
    coua_sdi     coua_sdi-10   SIGNOFF FAIL: clocks, electrical, record
    coua_sdi     coua_sdi-11   SIGNOFF PASS, 30 checks passed, recorded
    ============ ============= ================================================
