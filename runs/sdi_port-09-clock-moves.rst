@@ -110,3 +110,7 @@ not been rebuilt on them.
 The nets that the last session's own timing round resizes are routed after
 the drivers are read, so a load that grows there is seen only in the final
 extraction and in sign-off, as in run 08.
+
+This run read the stated input slew of 0.30 ns. The slew was raised to
+0.80 ns on main after it, so the slew pass and the views of a build from
+main differ from the figures above, which have not been measured at 0.80 ns.
