@@ -167,7 +167,8 @@ bench:
 
 # Every level from its sources to the final database, the whole sign-off
 # of the partition and of the top with their records, then the project's
-# own checks on the final layouts and flat timing across both levels. The
+# own checks on the final layouts, flat timing across both levels and the
+# diodes at the partitions' pins. The
 # partition's sign-off runs on cores of its own beside the top's flow.
 # Every step runs, and the target fails when any of them fails. Only a
 # SIGNOFF PASS line counts, since an open verdict exits 0 too. Each
@@ -192,7 +193,7 @@ signoff:
 	  echo "sign-off $$level: exit $$verdict"; \
 	  [ "$$verdict" = 0 ] || status=1; \
 	done; \
-	$(MAKE) -k checks-final coua_sdi-flat || status=1; \
+	$(MAKE) -k checks-final coua_sdi-flat coua_sdi-pin-diodes || status=1; \
 	echo "make signoff: exit $$status"; \
 	exit $$status
 
