@@ -273,13 +273,17 @@ foreach pin [get_pins -of_objects [get_nets [$video_net getName]] -filter "direc
     lappend hub_roots $pin
   }
 }
-# The partitions' registers are clocked 0.2 ns after the hub's. The top's
-# port budgets count from the hub's registers, so the skew gives the top's
-# inputs into a partition (xb_in, io_rx, xp_tx) 0.5 ns of the partition's
-# outside budget and takes the same from its outputs to top pins and to the
-# hub. At 0.4 ns the partitions' outputs to top pins missed their budget in
-# flat timing and the hub's bridge read data missed setup by 0.077 ns.
-set port_skew 0.20
+# The partitions' registers are clocked about 0.2 ns after the hub's. The
+# top's port budgets count from the hub's registers, so the skew gives the
+# top's inputs into a partition (xb_in, io_rx, xp_tx) that much of the
+# partition's outside budget and takes the same from its outputs to top pins
+# and to the hub. The skew is set on the view's longest tree path, which in
+# flat timing stands about 0.1 ns above the registers' mean: a setting of
+# 0.20 put the partitions' means 0.04 to 0.14 ns after the hub's, where
+# io_rx into u_port2 missed its setup budget by 1 ps and two link outputs
+# their hold budget by 0.08 ns. At 0.40 the outputs to top pins missed their
+# setup budget and the bridge's read data missed setup by 0.077 ns.
+set port_skew 0.30
 # The hub's pads stand at the middle of the roots that they drive.
 set hub_x 0.0
 set hub_y 0.0

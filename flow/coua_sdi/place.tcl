@@ -220,6 +220,27 @@ foreach net [$block getNets] {
 }
 puts "nets across a channel or margin after the port buffers, left unbuffered: $margin"
 
+# The xb_in pins drive u_port0's xb_in across the west margin, and those
+# partition pins stand over its SRAM stack at the end of up to 0.27 pF of pin
+# wire. A port buffer of the smallest size took 0.9 ns there in flat timing,
+# so the xb_in port buffers are sg13g2_buf_8.
+set strong [[ord::get_db] findMaster sg13g2_buf_8]
+set upsized 0
+foreach bterm [$block getBTerms] {
+  if {![string match {xb_in*} [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_buf_2"} {
+      $inst swapMaster $strong
+      incr upsized
+    }
+  }
+}
+if {$upsized != [llength [get_ports xb_in*]]} {
+  error "upsized $upsized xb_in port buffers of [llength [get_ports xb_in*]]"
+}
+puts "xb_in port buffers upsized to sg13g2_buf_8: $upsized"
+
 # ---- Electrical repair -----------------------------------------------------
 # test_mode is under case analysis, which repair leaves alone, so its tree to
 # the clock gates and reset synchronizers is built with the pin free.

@@ -269,22 +269,29 @@ proc diodes_to_pins {} {
   foreach index {0 1 2 3} {
     foreach iterm [[$block findInst u_port$index] getITerms] {
       set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL"} continue
+      if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}} continue
       set diodes [lmap other [$net getITerms] {expr {[string match sg13g2_antennanp [[[$other getInst] getMaster] getName]] ? $other : [continue]}}]
       if {[llength $diodes] > 0} continue
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} continue
-      set input [[$driver getInst] findITerm A]
-      if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
       lassign [$iterm getAvgXY] found x y
+
+      # The diode is looked for up to four buffers upstream, since the clock
+      # trim can put a chain of pads in front of a clock pin.
       set best ""
-      foreach other [[$input getNet] getITerms] {
-        if {![string match partition_diode_* [[$other getInst] getName]]} continue
-        lassign [[$other getInst] getLocation] diode_x diode_y
-        set distance [expr {abs($diode_x - $x) + abs($diode_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $other
-          set best_distance $distance
+      set upstream $net
+      for {set step 0} {$step < 4 && $best eq ""} {incr step} {
+        set driver [$upstream getFirstOutput]
+        if {$driver eq "NULL"} break
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set upstream [$input getNet]
+        foreach other [$upstream getITerms] {
+          if {![string match partition_diode_* [[$other getInst] getName]]} continue
+          lassign [[$other getInst] getLocation] diode_x diode_y
+          set distance [expr {abs($diode_x - $x) + abs($diode_y - $y)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $other
+            set best_distance $distance
+          }
         }
       }
       if {$best ne ""} {

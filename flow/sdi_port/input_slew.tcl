@@ -4,10 +4,11 @@
 
 # Every data input (all but clk_video) is closed for this slew at every
 # corner, and the timing views carry it as each input pin's max_transition.
-# The top must deliver it at the partition's pins. A partition output that
-# drives the next partition's input across a 20-um channel gives up to
-# 0.76 ns at the slow corner, into the long pin wires of xb_in and ft_*, and
-# the channels have no room for repeaters, so the stated slew is 0.80 ns.
+# The top must deliver it at the partition's pins. The feedthroughs and the
+# expansion bus cross the 20-um channels from one partition into the next
+# without repeaters, since the channels have no room for them, and their
+# input pins stand over the SRAM stack at the end of a long pin wire, so the
+# stated slew is 0.80 ns.
 set input_slew 0.80
 
 # A run-time copy of the function constraints in which the data inputs take

@@ -208,6 +208,23 @@ buffer_ports -buffer_cell sg13g2_buf_2
 insert_buffer -buffer_cell sg13g2_buf_2 -net test_mode \
   -buffer_name test_mode_buffer -net_name test_mode_buffered
 
+# xb_out drives the next partition's xb_in across a 20-um channel that has
+# no room for repeaters, and xb_in's pins stand over that partition's SRAM
+# stack, up to 0.27 pF of wire from their buffers. A port buffer of the
+# smallest size left 0.86 ns of slew there, so xb_out's buffers are
+# sg13g2_buf_8.
+set strong [[ord::get_db] findMaster sg13g2_buf_8]
+set upsized 0
+foreach port [lsort -dictionary [lmap port [get_ports {xb_out[*]}] {get_full_name $port}]] {
+  set driver [[[$block findBTerm $port] getNet] getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_buf_2"} {
+    error "$port is not driven by a port buffer"
+  }
+  [$driver getInst] swapMaster $strong
+  incr upsized
+}
+puts "xb_out port buffers upsized to sg13g2_buf_8: $upsized"
+
 # The west pins over the SRAM stack have no rows beside them, so their
 # buffers would land above or below the stack and their nets would cross
 # it upright. Each buffer goes to the column at its pin's height instead,
