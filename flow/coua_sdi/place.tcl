@@ -223,8 +223,9 @@ puts "nets across a channel or margin after the port buffers, left unbuffered: $
 # The xb_in pins drive u_port0's xb_in across the west margin, and those
 # partition pins stand over its SRAM stack at the end of up to 0.27 pF of pin
 # wire. A port buffer of the smallest size took 0.9 ns there in flat timing,
-# so the xb_in port buffers are sg13g2_buf_8.
-set strong [[ord::get_db] findMaster sg13g2_buf_8]
+# so the xb_in port buffers are sg13g2_buf_4. With sg13g2_buf_8 the antenna
+# repair on global routes no longer converged in the crowded west margin.
+set strong [[ord::get_db] findMaster sg13g2_buf_4]
 set upsized 0
 foreach bterm [$block getBTerms] {
   if {![string match {xb_in*} [$bterm getName]]} continue
@@ -239,7 +240,7 @@ foreach bterm [$block getBTerms] {
 if {$upsized != [llength [get_ports xb_in*]]} {
   error "upsized $upsized xb_in port buffers of [llength [get_ports xb_in*]]"
 }
-puts "xb_in port buffers upsized to sg13g2_buf_8: $upsized"
+puts "xb_in port buffers upsized to sg13g2_buf_4: $upsized"
 
 # ---- Electrical repair -----------------------------------------------------
 # test_mode is under case analysis, which repair leaves alone, so its tree to
