@@ -471,8 +471,9 @@ broken GDS, flagged only the pair of a 10-um and a 3-um line (section 5.1).
 11 Results
 ==========
 
-The current design gave the results below. Netlists are those of the
-placement stage of both levels.
+The checks on the placement netlists of both levels gave the results
+below. ``make signoff`` does not run them, so they were not run on clean
+build 3, and the rows are those of runs sdi_port-08 and coua_sdi-11.
 
 .. table:: Results on the current design
 
@@ -505,23 +506,21 @@ first written. The miss stays listed until each hub chain ends on a
 register that reset clears. The reading above is that of the top's final
 netlist of run coua_sdi-11 with the placed partition of run sdi_port-08.
 
-The checks of ``flow/checks.mk`` gave the results below on the final views
-of both levels (``build/sdi_port/6_final`` and ``build/coua_sdi/6_final``),
-the top's read from a run-time copy under ``build/checks2/``.
+``make signoff`` runs the checks of ``flow/checks.mk`` (``checks-final``)
+on the final views of both levels after both sign-offs. In clean build 3
+(runs sdi_port-12 and coua_sdi-13, ``build/sdi_port/6_final`` and
+``build/coua_sdi/7_fix``) they gave the results below.
 
-.. table:: Results on the final views
+.. table:: Results on the final views (clean build 3)
 
    ============================== ===================================================== ========
    Check                          Reading                                               Verdict
    ============================== ===================================================== ========
    TM2.bR, partition              No TopMetal2 in the GDS                               PASS
-   TM2.bR, top                    96 TopMetal2 polygons: 94 straps 4.8 um wide and two  PASS
-                                  2.4 um wide, none wider than 5 um
-   Utilization, partition         53.00% (450,864 um2 of cells and 3,010 um2 of         PASS
-                                  diodes over 856,413 um2), 52.65% without diodes
-   Channels, top                  Hub region 960.40 um against 960 um. Margins 20.16    PASS
-                                  and 20.56 um, channels 20.56 um, south channel
-                                  29.82 um, outline 5082.24 x 1199.94 um
+   TM2.bR, top                    96 TopMetal2 polygons, none wider than 5 um           PASS
+   Utilization, partition         53.35% (453,635 um2 of cells and 3,233 um2 of         PASS
+                                  diodes over 856,413 um2), 52.97% without diodes
+   Channels, top                  Outline 5082.24 x 1199.94 um, north margin 20.12 um   PASS
    Clock slew limit               No ``set_max_transition`` in the four constraint      PASS
                                   files
    Expansion bus, partition       168 bits, one stage each                              PASS
@@ -529,22 +528,16 @@ the top's read from a run-time copy under ``build/checks2/``.
    Scan, partition                Chains of 901, 901, 901 and 899 flops, 3602 in all    PASS
    Scan, top                      16 partition chains as in the partition, hub chains   PASS
                                   of 1270, 1270, 1268 and 93 flops, 18,309 in all
-   Four-state, top                ``scan_out`` bits 16 to 18 unknown in every cycle of  FAIL
-                                  the run, bits 0 to 15 known
-   Input slew, partition          Setup +0.007 ns slow, hold +0.084 ns fast at 0.30 ns  PASS
-                                  (section 14)
+   Four-state, top                No unknown control output in 400 cycles after reset;  PASS
+                                  reads return 5D1C_0001h, 5D10_0800h and 5D10_0803h
+   Input slew, partition          Setup -0.031 ns slow on ``lk_e_dn_i``, hold           FAIL
+                                  +0.067 ns fast at 0.80 ns (section 14)
    ============================== ===================================================== ========
 
-The partition's rows are those of run sdi_port-08, and the top's rows of
-run coua_sdi-11, whose four-state and scan runs take the partition's final
-netlist of run sdi_port-08.
-
-The channel check failed on the hub region (960.40 um) while the
-specification's floorplan table still gave 880 um. The table now gives
-960 um, the width that the top's global route called for, and the check
-passes. The four-state miss on the final netlists is the one
-described above, with one more hub chain (bit 16) ending on a register that
-the run never loads.
+Every chain of both levels now ends on a register that reset clears, so
+the four-state miss of runs sdi_port-08 and coua_sdi-11 on ``scan_out``
+bits 16 to 18 is gone. The input slew check is the only own check that
+fails on clean build 3.
 
 12 Hand-off package
 ===================
@@ -563,7 +556,9 @@ copies, each of which must fail (``HANDOFF DEMO PASS``). The conditions,
 the results against sign-off and the broken copies are given in section 5.7
 of the integration datasheet.
 
-On the signed-off databases 10 of the 12 sessions pass. Both flat sessions
+``make signoff`` does not gather or check the package, so it was not run
+on clean build 3. On the signed-off databases of runs sdi_port-07 and
+coua_sdi-11, 10 of the 12 sessions passed. Both flat sessions
 at the fast corner fail with a hold slack of -0.022 ns on ``u_port0``'s
 ``xb_in`` station flops, with the kit's standard-cell library. With
 ``CHECK_CELL_DIR`` set to the flow platform's copy, which sign-off reads,
@@ -599,8 +594,9 @@ conditions below, and it writes its tables before it fails on a context.
   input slew over the limit (function mode, slow corner), or negative slack
   through the group's pins (every session).
 * The partition's slow view holds no ``max_transition``, where the target
-  asks for it. Without it the limit is 0.30 ns, the figure that the
-  partition is closed for.
+  asks for it. Without it the script falls back on 0.30 ns, the figure
+  that the partition was closed for before clean build 3, and not on the
+  0.80 ns of ``flow/sdi_port/input_slew.tcl``.
 * The session stops before its verdict line (``PASS flat timing``).
 
 Each session writes, under its output folder, the paths
@@ -646,19 +642,26 @@ build/flat3/sdi_port/abstract/sdi_port_slow.lib holds no max_transition``).
 A copy of the partition's fast SPEF without its first net gave ``FAIL flat
 timing: 4 nets have no parasitics, such as u_port0/_20689_/Y``, one for
 each instance.
-On the signed-off databases of runs sdi_port-07 and coua_sdi-11 the
-sessions gave the results below, with the kit's library.
+``make signoff`` runs ``make coua_sdi-flat`` after both sign-offs. On
+clean build 3 (runs sdi_port-12 and coua_sdi-13) the sessions gave the
+results below, with the kit's library, against those of runs sdi_port-07
+and coua_sdi-11.
 
 .. table:: Flat timing on the signed-off databases
 
-   ========== ============ =========== ======== =============================================
-   Session    Setup (ns)   Hold (ns)   Misses   Verdict
-   ========== ============ =========== ======== =============================================
-   func slow  +0.045       +0.172      17       FAIL: 5 setup budgets, 13 slews
-   func fast  +1.474       -0.021      11       FAIL: hold slack, 10 hold budgets
-   shift slow +5.584       +0.172      0        PASS
-   shift fast +6.320       -0.021      1        FAIL: hold slack of ``u_port0`` ``xb_in``
-   ========== ============ =========== ======== =============================================
+   ========== ============ =========== ======== ============================ ====================
+   Session    Setup (ns)   Hold (ns)   Misses   Verdict, clean build 3       Before, coua_sdi-11
+   ========== ============ =========== ======== ============================ ====================
+   func slow  +0.027       +0.175      1        FAIL: setup budget of        +0.045 / +0.172,
+                                                ``u_port0`` ``xb_in``        17 misses
+   func fast  +1.532       +0.014      6        FAIL: 6 hold budgets         +1.474 / -0.021,
+                                                                             11 misses
+   shift slow +5.688       +0.175      0        PASS                         PASS
+   shift fast +6.349       +0.014      0        PASS                         FAIL, hold -0.021
+   ========== ============ =========== ======== ============================ ====================
+
+No session misses an input slew at 0.80 ns, and every slack is positive.
+The misses are described in section 4.4 of the integration datasheet.
 
 13.4 Not covered
 ----------------
@@ -679,7 +682,7 @@ sessions gave the results below, with the kit's library.
 14.1 Operation
 --------------
 
-The partition is closed for an input slew of 0.30 ns at every data input
+The partition is closed for an input slew of 0.80 ns at every data input
 (every input but ``clk_video``) and at every corner. The figure is set once,
 in ``flow/sdi_port/input_slew.tcl``. The timing views carry it as the
 ``max_transition`` of each of their 640 data input pins, so the top's
@@ -720,34 +723,39 @@ and passes only when both runs fail.
 14.3 Results
 ------------
 
-On the signed-off partition of run sdi_port-07 the check failed at
-0.30 ns (``lk_e_dn_i setup slack -0.061 ns at the slow corner``), because
-the ECO stage then repaired with the sign-off driver alone. On the
-partition of run sdi_port-08 it passes. The worst slack of each input group
-is given below, with the sign-off driver and at 0.30 ns.
+On clean build 3 (run sdi_port-12) the check fails at 0.80 ns with two
+misses, the partition and its ``lk_e_dn_i`` group at the slow corner::
 
-.. table:: Input group slack of run sdi_port-08, sign-off driver and 0.30 ns (ns)
+   INPUT SLEW FAIL: 2 misses at an input slew of 0.80 ns
 
-   ============== ================ ================ ================ ================
-   Group          Setup slow       Hold slow        Setup fast       Hold fast
-   ============== ================ ================ ================ ================
-   ``io_rx_data`` +2.176 / +2.028  +0.603 / +0.720  +2.974 / +2.863  +0.220 / +0.299
-   ``xp_tx_data`` +1.129 / +0.979  +0.606 / +0.722  +1.959 / +1.847  +0.221 / +0.300
-   ``xb_in``      +0.033 / +0.205  +0.277 / +0.263  +1.568 / +1.569  +0.056 / +0.084
-   ``lk_w_up_i``  +0.503 / +0.394  +0.246 / +0.350  +1.778 / +1.706  +0.055 / +0.122
-   ``lk_w_dn_i``  +0.119 / +0.007  +0.254 / +0.353  +1.652 / +1.577  +0.060 / +0.125
-   ``lk_e_up_i``  +0.391 / +0.274  +0.270 / +0.376  +1.738 / +1.663  +0.063 / +0.131
-   ``lk_e_dn_i``  +0.147 / +0.037  +0.288 / +0.388  +1.642 / +1.566  +0.068 / +0.134
-   ``ft_w_i``     +0.111 / +0.340  +0.242 / +0.228  +0.539 / +0.551  +0.058 / +0.087
-   ``ft_e_i``     +0.215 / +0.223  +0.196 / +0.247  +0.581 / +0.526  +0.044 / +0.093
-   ``port_id``    +0.017 / +0.240  none             +1.680 / +1.692  none
-   ``scan_in``    +1.963 / +1.831  +0.429 / +0.538  +2.970 / +2.883  +0.129 / +0.198
-   Partition      +0.017 / +0.007  +0.196 / +0.228  +0.539 / +0.526  +0.044 / +0.084
-   ============== ================ ================ ================ ================
+The partition's sign-off, which keeps the ``sg13g2_buf_4`` driver, passes
+on the same database with +0.061 ns of setup. The worst slack of each
+input group at 0.80 ns is given below.
 
-On the same partition the 3.0-ns demonstration failed on eight groups at
-the slow corner, such as ``lk_w_dn_i setup slack -0.456 ns at the slow
-corner``, and the missing SPEF on ``missing
+.. table:: Input group slack of run sdi_port-12 at 0.80 ns (ns)
+
+   ============== ========== ========= ========== =========
+   Group          Setup slow Hold slow Setup fast Hold fast
+   ============== ========== ========= ========== =========
+   ``io_rx_data`` +1.838     +0.855    +2.761     +0.362
+   ``xp_tx_data`` +0.827     +0.829    +1.759     +0.352
+   ``xb_in``      +0.074     +0.367    +1.505     +0.125
+   ``lk_w_up_i``  +0.297     +0.456    +1.655     +0.165
+   ``lk_w_dn_i``  +0.066     +0.448    +1.565     +0.165
+   ``lk_e_up_i``  +0.206     +0.483    +1.612     +0.174
+   ``lk_e_dn_i``  -0.031     +0.493    +1.471     +0.178
+   ``ft_w_i``     +0.206     +0.322    +0.478     +0.121
+   ``ft_e_i``     +0.065     +0.355    +0.434     +0.133
+   ``port_id``    +0.081     none      +1.565     none
+   ``scan_in``    +1.313     +0.529    +2.608     +0.218
+   Partition      -0.031     +0.304    +0.434     +0.067
+   ============== ========== ========= ========== =========
+
+The miss stays listed until the partition is closed again at 0.80 ns. At
+0.30 ns the check passed on run sdi_port-08 (setup +0.007 ns, hold
++0.084 ns). On that partition the 3.0-ns demonstration failed on eight
+groups at the slow corner, such as ``lk_w_dn_i setup slack -0.456 ns at the
+slow corner``, and the missing SPEF on ``missing
 build/checks2/input_slew/missing_slow.spef``.
 
 14.4 Not covered
@@ -758,3 +766,20 @@ build/checks2/input_slew/missing_slow.spef``.
   delay of a long input wire inside the partition (``xb_in`` and the
   feedthroughs cross the SRAM stack) is shorter than with the sign-off
   driver. Both drivers are therefore timed.
+
+15 Partition pin diodes
+=======================
+
+``flow/coua_sdi/pin_diodes.tcl`` (``make coua_sdi-pin-diodes``) reads the
+top's final database and the partition's final netlist. Every untied
+partition input that leads to a gate must carry an antenna diode on its
+own net, and every partition output that drives a top gate must carry one
+too. The check fails on a missing input file, on a missing partition
+instance and on any pin net without a diode, which it lists. The rules are
+given in section 2.6 of the integration datasheet.
+
+On run coua_sdi-11 it failed on the 8 hold buffers that the last ECO stage
+put in front of ``u_port2``'s ``lk_w_dn_i`` pins after the diodes. On clean
+build 3 (run coua_sdi-13), where ``make signoff`` runs it last, it passes::
+
+   PIN DIODES PASS: 2863 pin nets (2051 inputs, 812 outputs) carry a diode in build/coua_sdi/7_fix.odb

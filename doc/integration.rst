@@ -16,24 +16,21 @@ which is placed flat in the top between ``u_port1`` and ``u_port2``. The I/O
 ring faces the south edge and the crosspoint the north edge. Ports,
 registers, formats and latencies are given in the interface specification.
 
-Every figure below names the run record in ``runs/`` or the build file it
-was read from. Partition figures come from run sdi_port-07, whose final
-database ``build/sdi_port/6_final.odb`` passed the partition's whole
-sign-off and wrote the partition's views. Top figures come from the routed
-final database of run coua_sdi-10 (``build/coua_sdi/6_final.odb`` as
-commit 2aca1f9 builds it), read through OpenDB. Run coua_sdi-11 then
-repaired that database in a last ECO stage (``7_fix.odb``: one buffer
-upsized, eleven registers moved onto clock leaves, eight hold buffers in
-front of ``u_port2``'s ``lk_w_dn_i`` pins), which moved no partition, SRAM
-or pin. Its whole sign-off passed, so both levels are signed off, and the
-sign-off and flat timing figures of section 5.6 are those of run
-coua_sdi-11.
+Every figure below names the run or the build file it was read from. The
+final design is that of clean build 3, one ``make signoff`` run from a
+clean checkout of commit 0433c2a, which built the partition in run
+sdi_port-12 and the top in run coua_sdi-13. Partition figures come from its
+final database ``build/sdi_port/6_final.odb`` and its sign-off report, and
+top figures from the last ECO stage's database ``build/coua_sdi/7_fix.odb``,
+read through OpenDB. Both sign-offs of clean build 3 pass, the partition's
+with 29 checks and the top's with 30. A figure that no stage of clean
+build 3 rebuilt keeps the name of its older run.
 
 The placement of the partitions and of the library SRAMs in the final
 database is given below. The outline is 5082.24 x 1199.94 um, and each
 partition is 1010 x 1150 um.
 
-.. table:: Placement in the top (run coua_sdi-10)
+.. table:: Placement in the top (run coua_sdi-13)
 
    ================================== ============ =========== ================ ==================
    Instance                           Cell         Orientation Origin (um)      Extent in x (um)
@@ -109,66 +106,53 @@ Metal5 every 1.68 um.
 ------------------------------
 
 Each crossing bit is buffered inside the partition, in the column east of
-the SRAM stack that joins the partition's bands, or at the edge. The
-repeaters of the final database of run sdi_port-07 are listed below.
+the SRAM stack that joins the partition's bands, or at the edge. The cells
+on the pin nets of the final database of run sdi_port-12 are listed below.
 
-.. table:: Repeaters on the crossing buses (``build/sdi_port/6_final.odb``)
+.. table:: Cells on the crossing pin nets (run sdi_port-12, ``build/sdi_port/6_final.odb``)
 
    ====================== ===== ========================= ==============================================
-   Repeater               Count Cell                      Place
+   Cell on the pin net    Count Cell                      Place
    ====================== ===== ========================= ==============================================
-   ``xb_in`` input buffer 168   ``sg13g2_buf_2``          Column at the pin's height, x 681.60 to 747.36
-                                                          um. The bits at the pin channel's height stand
-                                                          at the channel's east end
-   Expansion station      168   ``sg13g2_sdfrbpq_1``      x 894.72 to 989.76 um, y 7.56 to 309.96 um
-   ``xb_out`` buffer      168   ``sg13g2_buf_2``          East edge, x 983.04 to 1004.16 um
-   Feedthrough buffer     100   ``sg13g2_buf_4``          Column at the west pin's height, x 710.40 to
-                                                          736.32 um, one a bit
-   ``lk_*`` input buffer  324   ``sg13g2_buf_2``          At the pin, x 3.36 to 26.88 um (west) and
-                                                          979.68 to 1004.16 um (east)
+   ``xb_in`` input buffer 160   ``sg13g2_buf_2`` (157),   Column east of the stack, at the pin's height
+                                ``sg13g2_buf_1`` (3)
+   ``xb_in`` hold delay   8     ``sg13g2_dlygate4sd3_1``  In front of the input buffer
+   Expansion station      168   ``sg13g2_sdfrbpq_1``      Near the east edge
+   ``xb_out`` buffer      168   ``sg13g2_buf_8``          East edge
+   Feedthrough buffer     100   ``sg13g2_buf_4``          Column at the west pin's height, one a bit
+   ``lk_*`` input buffer  315   ``sg13g2_buf_2`` (313),   At the pin
+                                ``sg13g2_buf_4`` (2)
+   ``lk_*`` hold delay    9     ``sg13g2_dlygate4sd3_1``  At the pin, six on ``lk_w_dn_i`` and three on
+                                                          ``lk_w_up_i``
    ``lk_*`` output buffer 324   ``sg13g2_buf_2``          At the pin, behind the gate that drives the
                                                           unused side low
-   Hold delay cell        13    ``sg13g2_dlygate4sd3_1``  In front of the input buffer, four on ``xb_in``
-                                                          bits 13, 29, 30 and 114 in the pin channel (x
-                                                          355 to 367 um), nine on ``lk_w_*_i`` at the pins
-   Mouth repeater         92    ``sg13g2_buf_4`` (75),    East mouth of the pin channel, x 699.36 to
-                                ``sg13g2_buf_8`` (16),    801.12 um, y 105.84 to 196.56 um
-                                ``sg13g2_buf_16`` (1)
    ====================== ===== ========================= ==============================================
 
-The mouth repeaters serve the nets between the receive FIFOs' pin channel
-and the north band (``flow/sdi_port/channel.tcl``). They carry no
-crossing bus, but the 39 side bits at the channel's height leave the channel
-through the same mouth. The ECO round of run sdi_port-07 upsized 13 of
-them, among 34 buffers in all, and put 34 ``sg13g2_buf_8`` beside
-single-size gates and scan flops (x 17 to 758 um, y 163 to 707 um), most of
-which drive a long wire to a mouth repeater. That round cleared the
-partition's slew misses. The hold delay cells on ``xb_in`` are a weakness.
-Hold repair placed them in the middle of the pin channel, so those four
-nets leave their straight Metal5 track, and ``xb_in[13]`` is the
-partition's worst input for setup (section 4.3).
+The ``xb_out`` buffers are ``sg13g2_buf_8`` from clean build 3 on. They
+drive the channel wire and the next partition's pin with no cell of the top
+between them, and ``sg13g2_buf_2`` left up to 0.86 ns of slew there in
+clean build 1, over the 0.80 ns that the partition is closed for. The mouth
+repeaters of the receive FIFOs' pin channel (``flow/sdi_port/channel.tcl``)
+carry no crossing bus and were not counted again for this build.
 
-The routed length of the pin nets is given below by layer. A pin net runs
-from the pin to its first or last cell, which for a west pin is the
-crossing of the stack. The lengths were summed from the database's wires,
-and the same sum over every net of the partition gives the wire length that
-sign-off reports (1,946,916 um).
+The routed length of the pin nets is given below. A pin net runs from the
+pin to its first or last cell, which for a west pin is the crossing of the
+stack. The lengths were summed from the database's wires. The split by
+layer of run sdi_port-07 (87% of ``xb_in`` on Metal5, the east halves of
+the feedthroughs mostly on Metal3) was not measured again.
 
-.. table:: Routed length of the side pin nets (``build/sdi_port/6_final.odb``)
+.. table:: Routed length of the side pin nets (run sdi_port-12)
 
-   ========== ==== =========== ============== =================
-   Pins       Nets Length (um) On Metal5 (um) Mostly elsewhere
-   ========== ==== =========== ============== =================
-   ``xb_in``  168  122,962     106,888 (87%)  Metal3, 13,159 um
-   ``ft_w_i`` 66   48,819      38,739 (79%)   Metal3, 9,039 um
-   ``ft_w_o`` 34   24,806      23,785 (96%)   Metal3, 625 um
-   ``ft_e_o`` 66   19,798      4,840 (24%)    Metal3, 14,337 um
-   ``ft_e_i`` 34   10,159      3,184 (31%)    Metal3, 6,698 um
-   ``xb_out`` 168  3,244       1,053 (32%)    Metal2 to Metal4
-   ========== ==== =========== ============== =================
-
-The west halves of the feedthroughs cross the stack on Metal5, and their
-east halves run through the column and the east band mostly on Metal3.
+   ========== ==== =========== ================
+   Pins       Nets Length (um) Longest net (um)
+   ========== ==== =========== ================
+   ``xb_in``  168  120,745     1,218
+   ``ft_w_i`` 66   49,026      828
+   ``ft_w_o`` 34   25,019      783
+   ``ft_e_o`` 66   19,825      320
+   ``ft_e_i`` 34   10,151      309
+   ``xb_out`` 168  8,318       87
+   ========== ==== =========== ================
 
 2.3 Expansion bus
 -----------------
@@ -182,42 +166,47 @@ final netlists of both levels by ``scripts/count_xb_stages.py``, which
 passes on all 168 bits. The station flops are scan flops on the partition's
 chains.
 
-In the final database each bit passes the cells and wires below.
+In the final database of run coua_sdi-13 each bit passes the cells and
+wires below.
 
-#. A ``sg13g2_buf_2`` port buffer in the west margin (x 0.5 to 7.2 um)
-   drives ``u_port0``. Bit 13, the partition's worst input for setup
-   (section 4.3), has a ``sg13g2_buf_16``.
-#. A wire of about 23 um crosses the channel to ``u_port1``, with no cell.
-#. A wire of about 964 um crosses the hub region to ``u_port2`` on Metal5,
-   with no repeater, below the library SRAMs, which start at y 882.00 um.
-#. A wire of about 23 um crosses the second channel to ``u_port3``.
-#. A ``sg13g2_buf_2`` port buffer in the east margin (x 5072.6 to
-   5079.4 um) drives the east pin.
+#. A ``sg13g2_buf_4`` port buffer in the west margin drives ``u_port0``.
+   On 46 bits hold repair put a ``sg13g2_dlygate4sd3_1`` between the pin
+   and the port buffer (x 1.9 to 6.7 um).
+#. ``u_port0``'s ``sg13g2_buf_8`` drives a wire of about 24 um across the
+   channel to ``u_port1``, with no cell.
+#. ``u_port1``'s ``sg13g2_buf_8`` drives the wire across the hub region to
+   one repeater a bit at x 2813.8 to 3010.1 um, just west of ``u_port2``
+   (105 ``sg13g2_buf_2``, 57 ``sg13g2_buf_4`` and 6 ``sg13g2_buf_1``), which
+   drives the last 214 um at most into ``u_port2``.
+#. ``u_port2``'s ``sg13g2_buf_8`` drives a wire of about 24 um across the
+   second channel to ``u_port3``.
+#. A ``sg13g2_buf_2`` port buffer in the east margin drives the east pin.
 
 Every partition input on the way has an antenna diode in front of its pin
-(section 2.6). The routed wires of the bus in the top are given below by
-layer.
+(section 2.6). The routed wires of the bus in the top are given below,
+summed over the nets that reach a partition pin.
 
-.. table:: Top wires of the expansion bus (``build/coua_sdi/6_final.odb``)
+.. table:: Top wires of the expansion bus (run coua_sdi-13, ``build/coua_sdi/7_fix.odb``)
 
-   =================================== ==== =========== =============== ================
-   Stretch                             Nets Length (um) On Metal5 (um)  Mostly elsewhere
-   =================================== ==== =========== =============== ================
-   West pins to ``u_port0``            168  5,065       1,294 (26%)     Metal3, 2,322 um
-   Channel, ``u_port0`` to ``u_port1`` 168  3,917       3,644 (93%)     Metal4, 206 um
-   Hub, ``u_port1`` to ``u_port2``     168  161,879     161,608 (99.8%) Metal4, 181 um
-   Channel, ``u_port2`` to ``u_port3`` 168  3,851       3,603 (94%)     Metal4, 167 um
-   ``u_port3`` to the east pins        168  5,075       1,171 (23%)     Metal3, 2,479 um
-   =================================== ==== =========== =============== ================
+   =================================== ==== =========== ================
+   Stretch                             Nets Length (um) Longest net (um)
+   =================================== ==== =========== ================
+   West port buffers to ``u_port0``    168  4,073       55
+   Channel, ``u_port0`` to ``u_port1`` 168  4,027       28
+   ``u_port1`` to the hub repeaters    168  156,937     962
+   Hub repeaters to ``u_port2``        168  6,301       214
+   Channel, ``u_port2`` to ``u_port3`` 168  4,011       27
+   ``u_port3`` to the east port buffer 168  3,899       35
+   =================================== ==== =========== ================
 
-The wire across the hub is driven by the partition's ``xb_out`` buffer
-alone. At the slow corner, timed with the partition's slow view and the
-final database's slow SPEF, it adds 0.12 ns and arrives with a slew of
-about 1.05 ns at the ``u_port2`` pin (``xb_out[20]`` to ``xb_in[20]``).
-The partition is closed for an input slew of 0.30 ns at every data input,
-and its views from run sdi_port-08 on carry that figure as the
-``max_transition`` of each data input pin, so the top's timer reports this
-slew and the top must repair it.
+All 168 nets from ``u_port1`` to the repeaters are over 500 um, and no
+other net of the bus is. The channel nets carry no repeater, because the
+partition's ``sg13g2_buf_8`` drives them and the pin beyond them. The
+partition is closed for an input slew of 0.80 ns at every data input, and
+its views carry that figure as the ``max_transition`` of each data input
+pin, so the top's timer reports a slower edge at a partition pin and the
+top must repair it. The worst input slew of each instance in flat timing is
+given in section 4.4.
 
 2.4 Hub link
 ------------
@@ -236,44 +225,52 @@ its register. This is
 why the side inputs and outputs use most of their 2.534 ns inside (section
 4.3).
 
-The connections in the final database are listed below with their routed
-length. An eastward channel net joins ``lk_e_*_o`` of one partition to
-``lk_w_*_i`` of the next, and a westward one ``lk_w_*_o`` to ``lk_e_*_i``.
-A tie is a tie cell of the top that holds an unused input low, and an open
-output has no net.
+The connections in the final database of run coua_sdi-13 are listed below
+with their routed length. An eastward channel net joins ``lk_e_*_o`` of one
+partition to ``lk_w_*_i`` of the next, and a westward one ``lk_w_*_o`` to
+``lk_e_*_i``. A tie is a tie cell of the top that holds an unused input
+low, and an open output has no net.
 
-.. table:: Hub link connections (``build/coua_sdi/6_final.odb``)
+.. table:: Hub link connections (run coua_sdi-13, ``build/coua_sdi/7_fix.odb``)
 
-   ======================== ===== ================================== =========== ==========================
-   Nets                     Bits  Cells                              Length (um) Layers
-   ======================== ===== ================================== =========== ==========================
-   ``u_port0`` west inputs  162   tie                                1,293
+   ======================== ===== ================================== =========== ======= ========
+   Nets                     Bits  Cells                              Length (um) Longest Over
+                                                                                 (um)    500 um
+   ======================== ===== ================================== =========== ======= ========
+   ``u_port0`` west inputs  162   tie                                1,333       14      0
    ``u_port0`` west outputs 162   open
-   Channels, eastward       2x162 none                               7,252       Metal5 48%, Metal3 47%
-   Channels, westward       2x162 none                               7,708       Metal3 72%, Metal5 18%
-   ``u_port1/lk_e_dn_i``    90    87 by wire from the hub's link     19,526      Metal4 35%, Metal3 32%,
-                                  registers, bit 89 through an                   Metal2 17%, Metal5 17%
-                                  inverter, bits 85 and 86 tied
-   ``u_port1/lk_e_up_o``    72    by wire into the hub's link        10,583      Metal4 45%, Metal3 25%,
-                                  registers                                      Metal5 23%
-   ``u_port1/lk_e_up_i``    72    tie                                839
-   ``u_port1/lk_e_dn_o``    90    open
-   ``u_port2/lk_w_dn_i``    90    85 by wire from the hub's link     17,065      Metal3 43%, Metal5 40%,
-                                  registers, bits 87 and 88 through              Metal2 9%, Metal4 8%
-                                  a ``sg13g2_buf_1``, bit 89 through
+   Channels, eastward       2x162 none                               7,420       26      0
+   Channels, westward       2x162 none                               7,413       26      0
+   ``u_port1/lk_e_dn_i``    90    from the hub's link registers, 15  21,923      916     6
+                                  through a buffer (5
+                                  ``sg13g2_buf_8``, 9
+                                  ``sg13g2_buf_2``, 1
+                                  ``sg13g2_buf_4``), bit 89 through
                                   an inverter, bits 85 and 86 tied
-   ``u_port2/lk_w_up_o``    72    by wire into the hub's link        12,163      Metal3 36%, Metal4 35%,
-                                  registers                                      Metal2 17%, Metal5 12%
-   ``u_port2/lk_w_up_i``    72    tie                                658
+   ``u_port1/lk_e_up_o``    72    by wire into the hub's link        10,902      673     2
+                                  registers
+   ``u_port1/lk_e_up_i``    72    tie                                852         16      0
+   ``u_port1/lk_e_dn_o``    90    open
+   ``u_port2/lk_w_dn_i``    90    from the hub's link registers, 9   14,934      688     2
+                                  through a buffer (1
+                                  ``sg13g2_buf_8``, 4
+                                  ``sg13g2_buf_2``, 3
+                                  ``sg13g2_buf_1``, 1
+                                  ``sg13g2_buf_4``), bit 89 through
+                                  an inverter, bits 85 and 86 tied
+   ``u_port2/lk_w_up_o``    72    by wire into the hub's link        12,699      517     1
+                                  registers
+   ``u_port2/lk_w_up_i``    72    tie                                677         17      0
    ``u_port2/lk_w_dn_o``    90    open
-   ``u_port3`` east inputs  162   tie                                1,750
+   ``u_port3`` east inputs  162   tie                                1,779       15      0
    ``u_port3`` east outputs 162   open
-   ======================== ===== ================================== =========== ==========================
+   ======================== ===== ================================== =========== ======= ========
 
 Bits 85 and 86 of the down bundle (``ecr_count``) are constant in this
 netlist. Bit 89 (``sb_reset``) carries the video reset to the partitions
 (section 5.2). A link net between the hub and a near partition averages
-147 to 222 um, against 22 to 24 um across a channel. The down bundles enter
+151 to 244 um, against 23 um across a channel, and 11 of them are over
+500 um, the longest 916 um into ``u_port1``'s ``lk_e_dn_i``. The down bundles enter
 ``u_port1`` and ``u_port2`` beside the lower library bank (y 921 to 1071 um
 in the top) and reach the hub's logic through the gaps beside the SRAMs
 (section 1).
@@ -290,39 +287,36 @@ pins to the hub, and the AHB responses back. In ``u_port2`` and
 ``u_port3`` they carry the audio stream from the hub to the east pins, and
 ``aud_ready`` back.
 
-The connections in the final database are listed below.
+The connections in the final database of run coua_sdi-13 are listed below.
 
-.. table:: Feedthrough connections (``build/coua_sdi/6_final.odb``)
+.. table:: Feedthrough connections (run coua_sdi-13, ``build/coua_sdi/7_fix.odb``)
 
    =========== ============================================= ============================================
    Partition   West to east, 66 bits                         East to west, 34 bits
    =========== ============================================= ============================================
-   ``u_port0`` From the ``ahb_*`` and ``house_*`` west pins  From ``u_port1`` by wire (833 um for the 34
+   ``u_port0`` From the ``ahb_*`` and ``house_*`` west pins  From ``u_port1`` by wire (811 um for the 34
                through a ``sg13g2_buf_2`` each in the west   bits), then through a ``sg13g2_buf_2``
-               margin (1,936 um), then by wire to            each to ``ahb_hrdata``, ``ahb_hreadyout``
-               ``u_port1`` (1,527 um, 94% on Metal5)         and ``ahb_hresp`` (924 um)
-   ``u_port1`` Into the hub's AHB slave and strobe capture   From the hub by wire (4,797 um),
-               with no repeater (2,907 um), bits 45 and 51   ``ahb_hreadyout`` (bit 32) through an
-               through an inverter. The 11 bits of           inverter
-               ``ahb_haddr[1:0]``, ``ahb_htrans[0]``,
+               margin (1,440 um), then by wire to            each to ``ahb_hrdata``, ``ahb_hreadyout``
+               ``u_port1`` (1,572 um)                        and ``ahb_hresp`` (718 um)
+   ``u_port1`` Into the hub's AHB slave and strobe capture   From the hub (2,741 um), 24 bits through a
+               with no repeater (2,909 um). The 11 bits of   ``sg13g2_buf_2`` and ``ahb_hreadyout`` (bit
+               ``ahb_haddr[1:0]``, ``ahb_htrans[0]``,        32) through an inverter
                ``ahb_hburst``, ``ahb_hprot`` and
                ``ahb_hmastlock`` have no load
-   ``u_port2`` From the hub's audio stream registers, 42 by  Bit 32 (``aud_ready``) into the hub (26 um),
-               wire, 21 through a ``sg13g2_buf_2`` and 3     the other bits unused
-               through a ``sg13g2_buf_4`` at x 2983 to 3014
-               um (4,902 um, 64% on Metal3), then by wire to
-               ``u_port3`` (1,508 um)
+   ``u_port2`` From the hub's audio stream registers, each   Bit 32 (``aud_ready``) into the hub (40 um),
+               bit through a buffer (39 ``sg13g2_buf_2``,    the other bits unused
+               27 ``sg13g2_buf_4``, 2,838 um), then by wire
+               to ``u_port3`` (1,572 um)
    ``u_port3`` Through a ``sg13g2_buf_2`` each in the east   Bit 32 from the ``aud_ready`` pin through a
                margin to ``aud_data``, ``aud_valid`` and     ``sg13g2_buf_2``, the other 33 bits tied low
-               ``aud_last`` (1,957 um)
+               ``aud_last`` (1,515 um)
    =========== ============================================= ============================================
 
 The top's pins of these signals stand at the height of the feedthrough bit
 that they face. The AHB-Lite pins and the house strobes therefore lie on
 the west edge and the audio stream on the east edge, all on Metal5
-(section 3). The three ``sg13g2_buf_4`` drive ``aud_data`` bits 10, 15 and
-50. ``aud_data[10]`` keeps the least output setup slack of the top at
-sign-off (+0.586 ns at the slow corner).
+(section 3). No feedthrough net of the top is over 500 um, the longest
+being 197 um from the hub into ``u_port1``'s ``ft_e_i``.
 
 2.6 Antenna diodes at the partitions
 ------------------------------------
@@ -347,10 +341,9 @@ a ratio needs them. Two rules place them.
 A repeater in front of a partition input therefore leaves the diode on the
 pin's side, and the repeater's input gets a diode of its own when a
 partition drives it. The pins that each rule served in the global route of
-the top rebuilt with these rules (run record ``coua_sdi-11-diodes``) are
-counted below.
+run coua_sdi-13 are counted below (``build/coua_sdi/5_1_grt.log``).
 
-.. table:: Partition diodes by rule
+.. table:: Partition diodes by rule (run coua_sdi-13)
 
    ========================================= ====== ========
    Pins                                      Diodes Left out
@@ -358,41 +351,45 @@ counted below.
    Partition inputs that lead to a gate      2,051
    Partition inputs that are tied                   513
    Partition inputs that lead to no gate            0
-   Top gates that a partition output drives  648
+   Top gates that a partition output drives  816
    Diodes that a partition output drives            392
-   All                                       2,699  905
+   All                                       2,867  905
    ========================================= ====== ========
 
 Every input of the partition's final netlist leads to a gate, the
 feedthroughs through their ``sg13g2_buf_4``, so no untied input is left
-out. The 392 diodes left out are those that the rule of run coua_sdi-10
-put beside the western partition's input diode on each net that runs west
-across a channel, where they served no input. The diodes of the final
-databases are counted below.
+out. The 392 diodes left out are those that would stand beside the western
+partition's input diode on each net that runs west across a channel, where
+they serve no input. The top gates that a partition output drives rose from
+648 in run coua_sdi-11 to 816, with the repeaters across the hub and on the
+link and feedthrough nets. The diodes of the final databases are counted
+below.
 
 .. table:: Antenna diodes in the top (``7_fix.odb``)
 
-   ======================================================== =========== =======
-   Diodes                                                   coua_sdi-11 Rebuilt
-   ======================================================== =========== =======
-   Placed by rule at the partitions (``partition_diode_*``) 3,091       2,699
-   Added by antenna repair (``ANTENNA_*``)                  87          81
-   All                                                      3,178       2,780
-   ======================================================== =========== =======
+   ======================================================== =========== ===========
+   Diodes                                                   coua_sdi-11 coua_sdi-13
+   ======================================================== =========== ===========
+   Placed by rule at the partitions (``partition_diode_*``) 2,699       2,867
+   Added by antenna repair (``ANTENNA_*``)                  81          111
+   All                                                      2,780       2,978
+   ======================================================== =========== ===========
 
-The flow's own antenna check finds no violation in either database. The
-strict antenna deck (``make coua_sdi-antenna``) finds the same 8 markers in
-both GDS files, all on one gate inside ``u_port1`` at (2038.0, 964.5) um,
-with a cumulative ratio of 210.3 from Metal1 to Metal4. That ratio is over
-the kit's limit of 200 and stands only under the deck's tolerance of 220.
+Antenna repair on the global routes of run coua_sdi-13 took three
+iterations (46, 5 and 0 violations, 82 diodes), and the last ECO stage
+moved 2 diodes back onto their partition pins after the clock trim. The
+strict antenna deck (``make coua_sdi-antenna``) is not part of ``make
+signoff`` and was not run on clean build 3. On the top of run coua_sdi-11
+it found 8 markers, all on one gate inside ``u_port1`` at (2038.0,
+964.5) um, with a cumulative ratio of 210.3 from Metal1 to Metal4, which is
+over the kit's limit of 200 and stands only under the deck's tolerance of
+220.
 
 ``make coua_sdi-pin-diodes`` checks that every partition pin net that
-needs a diode carries one in the final database. It fails on both
-databases, because the last ECO stage puts its 8 hold buffers in front of
-``u_port2``'s ``lk_w_dn_i`` pins after the diodes are placed, and each
-diode stays on the hub register's side::
+needs a diode carries one in the final database. It passes on clean
+build 3, where the last ECO stage added no hold buffer::
 
-   PIN DIODES FAIL: 8 of 2695 pin nets (2051 inputs, 644 outputs) carry no diode in build/t2/coua_sdi/7_fix.odb
+   PIN DIODES PASS: 2863 pin nets (2051 inputs, 812 outputs) carry a diode in build/coua_sdi/7_fix.odb
 
 3 Pin order
 ===========
@@ -485,9 +482,9 @@ Every port delay counts from the mean clock arrival at the partition's
 registers. ``at_mean_arrival``, one of the sign-off command's SDC
 procedures, takes the register clock pin nearest the mean latency of all
 registers, with the SRAMs and clock gates left out. At the sign-off of run
-sdi_port-07 that mean lies 1.882 ns behind the clock pin at the slow
-corner, 1.177 ns at the typical and 0.793 ns at the fast corner. The 487
-port registers lie within 0.456 ns of it at the slow corner, where the
+sdi_port-12 that mean lies 1.861 ns behind the clock pin at the slow
+corner, 1.163 ns at the typical and 0.783 ns at the fast corner. The 487
+port registers lie within 0.090 ns of it at the slow corner, where the
 limit is 0.5 ns.
 
 A registered path between two partitions has the period less the setup
@@ -523,39 +520,41 @@ partition's mean clock arrival, after 0.05 ns of hold uncertainty.
 --------------------------------
 
 The worst slack of each port group at the partition's sign-off (run
-sdi_port-07) is given below. It is read from the sign-off timer's endpoint
-list in function mode, with setup at the slow corner and maximum RC and
-hold at the fast corner and minimum RC. A positive slack meets the budget.
+sdi_port-12) is given below. It is read from the sign-off timer's endpoint
+list in function mode (``build/signoff/sdi_port/timing/func``), with setup
+at the slow corner and maximum RC and hold at the fast corner and minimum
+RC. A positive slack meets the budget.
 
-.. table:: Port slack at sign-off (run sdi_port-07)
+.. table:: Port slack at sign-off (run sdi_port-12)
 
    ======================== ================ =============== =====================================
    Ports                    Setup, slow (ns) Hold, fast (ns) Worst setup path
    ======================== ================ =============== =====================================
-   ``io_rx_data``           +2.208           +0.243          to ``u_rx_descramble.line_bits[18]``
-   ``io_tx_data``           +2.637           +0.131          from ``u_tx_scramble.io_tx_data[19]``
-   ``xp_tx_data``           +1.186           +0.241          to ``u_tx_insert.xp_word[16]``
-   ``xp_rx_data``           +0.702           +0.334          from ``u_rx_align.xp_rx_data[8]``
-   ``xb_in``                +0.100           +0.090          ``xb_in[13]`` to its station flop
-   ``xb_out``               +1.773           +0.123          from ``u_xb_station.xb_out[106]``
-   ``lk_w_up_i``            +0.605           +0.075          to ``u_link_node.far_ext_valid_q``
-   ``lk_w_dn_i``            +0.973           +0.084          to ``u_link_node.req_data_q[18]``
-   ``lk_e_up_i``            +0.240           +0.094          to ``u_link_node.far_rsp_valid_q``
-   ``lk_e_dn_i``            +0.107           +0.088          to ``u_link_node.req_own_q``
-   ``lk_w_up_o``            +0.486           +0.240          from ``u_link_node.up_rsp_data[31]``
-   ``lk_w_dn_o``            +0.417           +0.268          from ``u_link_node.req_data_q[11]``
-   ``lk_e_up_o``            +0.598           +0.197          from ``u_link_node.up_ext_data[15]``
-   ``lk_e_dn_o``            +0.577           +0.297          from ``u_link_node.ins_data_q[10]``
-   ``ft_w_i`` to ``ft_e_o`` +0.116           +0.053          ``ft_w_i[50]``, 0.684 ns pin to pin
-   ``ft_e_i`` to ``ft_w_o`` +0.223           +0.052          ``ft_e_i[9]``, 0.577 ns pin to pin
-   ``port_id``              +0.162                           ``port_id[1]`` to ``lk_w_up_o[41]``
-   ``scan_in``              +1.397           +0.187          to a read data register's scan input
-   ``scan_out``             +1.611           +0.331          from ``u_rx_check.event_line[0]``
+   ``io_rx_data``           +2.214           +0.247          to ``u_rx_descramble.line_bits[17]``
+   ``io_tx_data``           +2.607           +0.134          from ``u_tx_scramble.io_tx_data[19]``
+   ``xp_tx_data``           +1.205           +0.236          to ``u_tx_insert.xp_word[16]``
+   ``xp_rx_data``           +0.855           +0.326          from ``u_rx_align.xp_rx_data[8]``
+   ``xb_in``                +0.229           +0.078          ``xb_in[13]`` to its station flop
+   ``xb_out``               +1.675           +0.132          from ``u_xb_station.xb_out[106]``
+   ``lk_w_up_i``            +0.580           +0.079          to ``u_link_node.far_ext_valid_q``
+   ``lk_w_dn_i``            +0.357           +0.079          to ``u_link_node.ins_own_q``
+   ``lk_e_up_i``            +0.488           +0.085          to ``u_link_node.far_rsp_valid_q``
+   ``lk_e_dn_i``            +0.319           +0.090          to ``u_link_node.req_own_q``
+   ``lk_w_up_o``            +0.538           +0.240          from ``u_link_node.up_ext_data[26]``
+   ``lk_w_dn_o``            +0.372           +0.270          from ``u_link_node.req_data_q[3]``
+   ``lk_e_up_o``            +0.714           +0.203          from ``u_link_node.up_ext_data[15]``
+   ``lk_e_dn_o``            +0.534           +0.305          from ``u_link_node.ins_data_q[21]``
+   ``ft_w_i`` to ``ft_e_o`` +0.114           +0.059          ``ft_w_i[29]`` to ``ft_e_o[29]``
+   ``ft_e_i`` to ``ft_w_o`` +0.221           +0.046          ``ft_e_i[14]`` to ``ft_w_o[14]``
+   ``port_id``              +0.061                           ``port_id[1]`` to ``lk_w_up_o[41]``
+   ``scan_in``              +1.643           +0.126          to a read data register's scan input
+   ``scan_out``             +1.348           +0.312          from ``u_link_node.next_udw[1]``
    ======================== ================ =============== =====================================
 
 Every port group meets its budget. The partition's worst setup path at
-sign-off is ``xb_in[13]`` (+0.100 ns), and ``lk_e_dn_i`` meets its
-2.534 ns inside by only 0.107 ns.
+sign-off is ``port_id[1]`` to ``lk_w_up_o[41]`` (+0.061 ns), which the top
+ties, and its worst hold path the westward feedthrough (+0.046 ns). Of the
+budgeted inputs ``xb_in`` keeps the least setup slack (+0.229 ns).
 
 4.4 What the top must keep
 --------------------------
@@ -585,9 +584,9 @@ each of them in its own timing and in flat timing.
    ====================== ==================================================================
 
 The top does not meet the clock condition. Its trunk clocks the partitions
-after the hub by design (section 5.1), which the inputs from the top's west
-pins need for setup, and that offset is charged to the partitions'
-outside budgets. Flat timing (``make coua_sdi-flat``) reads each level's
+0.30 ns after the hub by design (section 5.1), which the inputs from the
+top's west pins need for setup, and that offset is charged to the
+partitions' outside budgets. Flat timing (``make coua_sdi-flat``) reads each level's
 final netlist and corner SPEF from its own sign-off run, the partition's
 SPEF once for each instance, and judges every instance's pin groups
 against these budgets. Each figure counts from that instance's own mean
@@ -599,61 +598,72 @@ required time at the pin to the next edge, less the setup uncertainty.
 For hold the same count gives the outside's own minimum delay, which the
 budget takes as zero. Setup is judged at the slow corner and hold at the
 fast corner, both in function mode, and the input slew is judged at the
-slow corner against the 0.30 ns that the partition is closed for. The
+slow corner against the 0.80 ns that the partition is closed for. The
 top's own port budgets count from the mean arrival at the hub's registers,
 as at sign-off, which sees no register inside a partition. The figures
-below were read on the signed-off databases of runs sdi_port-07 and
-coua_sdi-11 with the kit's standard-cell library (commit 344b63b).
+below are those of clean build 3 (runs sdi_port-12 and coua_sdi-13), read
+with the kit's standard-cell library from
+``build/coua_sdi/flat/contexts_func_slow.rst`` and
+``contexts_func_fast.rst``, which give every instance and pin group.
 
-.. table:: Partition contexts in flat timing, function mode (``build/flat``)
+.. table:: Partition contexts in flat timing, function mode (clean build 3)
 
    ==================================== ======== ======== ======== ======== ======
    Figure (ns)                          u_port0  u_port1  u_port2  u_port3  Budget
    ==================================== ======== ======== ======== ======== ======
-   Mean register arrival, late, slow    3.377    3.519    3.543    3.299
-   ``xb_in`` outside                    4.270    0.933    1.555    1.319    4.0
-   ``xb_out`` outside                   2.386    2.706    2.748    3.859    4.0
-   ``lk_*`` inputs outside, worst       2.282    1.806    1.823    2.227    4.0
-   ``lk_*`` outputs outside, worst      1.974    2.666    2.723    2.231    4.0
-   ``io_rx_data`` outside               2.734    2.592    2.568    2.812    3.0
-   ``io_tx_data`` outside               2.926    3.068    3.093    2.848    3.0
-   ``xp_tx_data`` outside               3.734    3.592    3.568    3.812    4.0
-   ``xp_rx_data`` outside               3.947    4.089    4.113    3.869    4.0
-   ``ft_w_i`` to ``ft_e_o``, pin to pin 0.656    0.427    0.629    0.416    1.0
-   ``ft_e_i`` to ``ft_w_o``, pin to pin 0.553    0.691    0.339    0.371    1.0
-   Hold outside, worst, fast            -0.047   -0.087   -0.100   -0.027   0.0
-   Input slew, worst, slow              0.774    1.202    1.376    0.757    0.30
+   Mean register arrival, late, slow    3.394    3.361    3.387    3.415
+   Mean register arrival, late, fast    1.442    1.464    1.483    1.454
+   ``xb_in`` outside                    4.588    0.982    1.364    0.923    4.0
+   ``xb_out`` outside                   2.378    2.969    2.327    3.873    4.0
+   ``lk_*`` inputs outside, worst       2.148    1.864    2.040    1.994    4.0
+   ``lk_*`` outputs outside, worst      2.174    2.312    2.349    2.253    4.0
+   ``io_rx_data`` outside               2.810    2.842    2.817    2.789    3.0
+   ``io_tx_data`` outside               2.853    2.821    2.846    2.874    3.0
+   ``xp_tx_data`` outside               3.809    3.841    3.816    3.788    4.0
+   ``xp_rx_data`` outside               3.868    3.836    3.861    3.889    4.0
+   ``ft_w_i`` to ``ft_e_o``, pin to pin 0.663    0.437    0.558    0.426    1.0
+   ``ft_e_i`` to ``ft_w_o``, pin to pin 0.555    0.540    0.357    0.383    1.0
+   Hold outside, worst, fast            +0.002   -0.052   -0.036   +0.003   0.0
+   Input slew, worst, slow              0.760    0.619    0.566    0.538    0.80
+   Setup slack through the pins, slow   +0.189   +1.030   +0.633   +0.633
+   Hold slack through the pins, fast    +0.025   +0.130   +0.099   +0.140
    ==================================== ======== ======== ======== ======== ======
 
-Five setup contexts miss. ``u_port0`` uses 4.270 ns of its 4.0 ns on
-``xb_in`` (worst ``xb_in[20]``), and the outputs of ``u_port1`` and
-``u_port2`` to the top's pins (``io_tx_data``, ``xp_rx_data``) use up to
-0.113 ns over theirs, because those partitions are clocked 0.22 to 0.25 ns
-after the hub's registers, from which the top's pin budgets count. The hold
-condition is missed by up to 0.100 ns on ``io_rx_data`` and ``xp_tx_data``
-of every instance, on ``lk_w_dn_i`` of ``u_port2`` (-0.023 ns) and on
-``lk_w_up_o`` of ``u_port3`` (-0.027 ns), since every partition is clocked
-after the hub and ``u_port3`` before ``u_port2``. The input slews miss on
-``xb_in`` of every instance, on both feedthroughs of every instance but
-``u_port3``'s westward one, on ``lk_w_dn_i`` of ``u_port2`` (1.16 ns) and
-on ``lk_e_dn_i`` of ``u_port1`` (0.893 ns). The worst, 1.376 ns, is the
-unrepeated wire across the hub region into ``u_port2``'s ``xb_in``, and
-``ft_e_i`` of ``u_port1`` is driven straight from the AHB slave's read
-data registers. The slew is read at the partition's first leaf pin on each
-boundary net, since the timer keeps none at a hierarchical pin, and the
-top's antenna diode beside the pin reads within 0.03 ns of it.
+Seven contexts miss, one for setup and six for hold. ``u_port0`` uses
+4.588 ns of its 4.0 ns on ``xb_in`` (worst ``xb_in[54]``), because the
+top's west port buffers, 46 of them behind a hold delay cell, feed it with
+no register of their own. The paths still meet setup by +0.189 ns through
+those pins. The hold condition is missed on ``io_rx_data`` and
+``xp_tx_data`` of ``u_port1`` (-0.007 and -0.008 ns) and ``u_port2``
+(-0.023 and -0.024 ns), and on the link outputs toward the hub,
+``lk_e_up_o`` of ``u_port1`` (-0.052 ns) and ``lk_w_up_o`` of ``u_port2``
+(-0.036 ns). These two partitions are clocked after the hub at the fast
+corner (section 5.1), from which the top's pin budgets and the hub's link
+registers count, so an input reaches them early and an output reaches the
+hub early. Every hold path meets its slack, the worst by +0.014 ns. No
+input slew misses. The worst, 0.760 ns into ``u_port0``'s feedthrough, is
+within the 0.80 ns that the partition is closed for, where clean build 1
+read up to 1.376 ns across the hub before the repeaters. The slew is read
+at the partition's first leaf pin on each boundary net, since the timer
+keeps none at a hierarchical pin.
 
-Every path meets setup, with +0.045 ns at the slow corner, but hold at the
-fast corner is -0.021 ns on the station flops behind ``u_port0``'s
-``xb_in``, in both modes. With the flow platform's copy of the cell library
-that sign-off reads (``FLAT_CELL_DIR``), setup is +0.189 ns, hold is
-+0.023 ns and the same contexts miss. ``make coua_sdi-flat`` therefore
-fails on the signed-off databases. The script was also seen to fail on a
-missing SPEF (``FAIL flat timing: ... does not exist``) and, as the target
-runs it, on a slow partition view without ``max_transition``.
+Flat timing reads setup +0.027 ns at the slow corner and hold +0.014 ns at
+the fast corner in function mode, and shift mode passes at the slow corner
+(setup +5.688 ns, hold +0.175 ns) and at the fast corner (setup
++6.349 ns, hold +0.014 ns). ``make coua_sdi-flat``
+fails on clean build 3 for the seven context misses. The script was also
+seen to fail on a missing SPEF (``FAIL flat timing: ... does not exist``)
+and, as the target runs it, on a slow partition view without
+``max_transition``.
 
 4.5 Views against flat timing
 -----------------------------
+
+The figures of this section are from run coua_sdi-11 with the partition of
+run sdi_port-07, since the comparison has not been run on clean build 3.
+Its partition views carried 0.30 ns of input slew limit and took an ideal
+clock edge, so the margins below stand only until the comparison is run
+again.
 
 The top's sign-off times each partition through its Liberty view. ``make
 coua_sdi-views-vs-flat`` times the top that way, with the same netlist,
@@ -667,7 +677,7 @@ difference (views less flat) over the four instances is given below, with
 setup at the slow corner and hold at the fast corner. A positive figure
 means that the views are optimistic.
 
-.. table:: Views less flat, worst slack through the partition pins (ns)
+.. table:: Views less flat, worst slack through the partition pins, run coua_sdi-11 (ns)
 
    ======================== =============== =============== =============== ===============
    Group                    Setup, sign-off Hold, sign-off  Setup, kit      Hold, kit
@@ -735,57 +745,75 @@ never by clock groups.
 
 The clock tree latency that the partition's timing views give is listed
 below, with the mean register arrival at the partition's sign-off (run
-sdi_port-07). Both are counted from the partition's clock pin, and the
+sdi_port-12). Both are counted from the partition's clock pin, and the
 views have no source latency.
 
-.. table:: Partition clock figures (``build/sdi_port/abstract/sdi_port_<corner>.lib``)
+.. table:: Partition clock figures (run sdi_port-12, ``build/sdi_port/abstract/sdi_port_<corner>.lib``)
 
    ======= ========= ============== ============== =============
    Corner  Clock pin Min tree path, Max tree path, Mean register
            load (pF) rise / fall    rise / fall    arrival (ns)
                      (ns)           (ns)
    ======= ========= ============== ============== =============
-   slow    0.2119    0.380 / 0.383  2.063 / 2.092  1.882
-   typical 0.1985    0.247 / 0.251  1.347 / 1.379  1.177
-   fast    0.1860    0.172 / 0.175  0.947 / 0.966  0.793
+   slow    0.2020    0.413 / 0.414  1.963 / 2.010  1.861
+   typical 0.1896    0.261 / 0.264  1.256 / 1.301  1.163
+   fast    0.1782    0.175 / 0.178  0.867 / 0.893  0.783
    ======= ========= ============== ============== =============
 
 The minimum path is the early branch to the partition's three SRAMs, whose
 clock to output needs the clock ahead of the registers. The registers are
 reached through the longer paths. At sign-off the partition's clock skew
-is 0.642 ns, and the slew at its clock pins is at most 41.7 ps at the
-typical corner.
+is 0.500 ns, its port registers lie within 0.090 ns of their mean, and the
+slew at its clock pins is at most 43.1 ps at the typical corner.
 
 The top's video clock is a trunk in the south channel. A ``sg13g2_buf_16``
-root at x 2548 um, behind two ``sg13g2_buf_2`` pads that the global route
-stage added, feeds one branch for each partition, each in its own row of
-the channel. The branch to ``u_port0`` has 5 ``sg13g2_buf_16`` from x 2200
-to 809 um, to ``u_port1`` 2 from x 2194 to 1839 um, to ``u_port2`` 4 from x
-2864 to 3810 um and to ``u_port3`` 6 from x 2930 to 4840 um. The hub's
-registers have their own tree, fed from the pin through 11 ``sg13g2_buf_2``
-delay pads, and 20 more pads between the root and the branches balance the
-branches. All 31 pads stand beside the pin. The clock stage balances each
-partition on its view's longest tree path (2.077 ns slow), so the
-partitions' registers stand after the hub's. The arrivals of the final
-database are given below.
+root at x 2548 um feeds one branch for each partition, each in its own row
+of the channel. In run coua_sdi-13 the branch to ``u_port0`` has 5
+``sg13g2_buf_16`` over 1740 um, to ``u_port1`` 2 over 709 um, to
+``u_port2`` 4 over 1261 um and to ``u_port3`` 6 over 2292 um. The hub's
+registers have their own tree, fed from the pin through delay pads beside
+it. The clock stage sets the partitions one skew after the hub, counted on
+the view's longest tree path (``port_skew`` of 0.30 ns in
+``flow/coua_sdi/clock.tcl``). Before balancing, the hub's registers stood
+at 2.070 ns and the partitions' registers at 3.232 ns less that skew.
 
-.. table:: Clock arrival in the top (run coua_sdi-10)
+The balance is trimmed again on extracted wires in both ECO stages, with
+pads in front of the partitions' clock pins. The trim lines of run
+coua_sdi-13 are given below.
+
+.. table:: Clock trim on extracted wires (run coua_sdi-13)
+
+   ================== ==================== ================ ============== ======================
+   Stage              Pads and resizes     Partition clock  Pin spread     Partitions off the
+                                           pins, slow (ns)  (ns)           hub's mean plus skew
+                                                                           (ns)
+   ================== ==================== ================ ============== ======================
+   Final timing round 10 pads, 2 resized   1.545 to 1.573   0.028          -0.002
+   Last ECO stage     4 pads, none resized 1.656 to 1.690   0.034          +0.007
+   ================== ==================== ================ ============== ======================
+
+The arrivals of clean build 3 are given below. The partitions' clock pins
+are read from the last trim, and the means from flat timing and the top's
+sign-off.
+
+.. table:: Clock arrival in the top (clean build 3)
 
    ==================================== ============== ============== ================================
    Figure                               Slow (ns)      Fast (ns)      Source
    ==================================== ============== ============== ================================
-   Partition clock pins                 1.615 to 1.859 0.682 to 0.778 final SPEFs, late arrival
-   Partition registers, mean            3.297 to 3.541 1.438 to 1.534 flat timing, each instance
-   Hub ``clk_video`` registers, mean    3.098          1.297          whole sign-off of the top
-   Hub ``clk_ahb`` registers, mean      0.986          0.419          whole sign-off of the top
+   Partition clock pins                 1.656 to 1.690                last clock trim, ``7_fix.log``
+   Partition registers, mean (late)     3.361 to 3.415 1.442 to 1.483 flat timing, each instance
+   Hub ``clk_video`` registers, mean    3.181          1.328          flat timing
+   Hub ``clk_ahb`` registers, mean      0.964          0.408          flat timing
    ==================================== ============== ============== ================================
 
-The partitions' registers therefore stand 0.20 to 0.44 ns after the hub's
-at the slow corner. At the top's sign-off of run coua_sdi-11 the
-``clk_video`` skew is 0.362 ns and its port registers lie within 0.208 ns
-of their mean. The worst clock pin slew is 144.2 ps at the typical corner,
-against a limit of 150 ps, after the last ECO stage moved eleven registers
-from branch nets onto leaves.
+The partitions' registers therefore stand 0.18 to 0.23 ns after the hub's
+at the slow corner and 0.11 to 0.16 ns after at the fast corner, against
+the setting of 0.30 ns on the view's longest tree path, since the mean
+register arrival lies 0.10 to 0.15 ns ahead of that path. At the top's
+sign-off of run coua_sdi-13 the ``clk_video`` skew is 0.346 ns and its
+port registers lie within 0.191 ns of their mean. The worst clock pin slew
+is 142.9 ps at the typical corner, against a limit of 150 ps.
 
 5.2 Resets
 ----------
@@ -841,9 +869,31 @@ netlists of both levels, as the project checks give them.
             ``scan_out[19]``      hub                         the hub
    ======== ===================== ============== ============ ==================
 
-The scan shift simulation passes every chain of both final netlists. The
-top's scan pins have the I/O ring's budget of 2.7 ns, and the partition's
-have 3.0 ns.
+Every chain of both levels ends on a register that reset clears, so each
+``scan_out`` is known from reset in function mode. The last registers of
+the final netlists of clean build 3 are listed below.
+
+.. table:: Chain ends (runs sdi_port-12 and coua_sdi-13)
+
+   ================ ==============================================
+   Pin              Last register
+   ================ ==============================================
+   ``scan_out[0]``  ``u_rx_check.event_line[1]``
+   ``scan_out[1]``  ``u_regs.counter_q[239]``
+   ``scan_out[2]``  ``u_link_node.next_udw[1]``
+   ``scan_out[3]``  ``u_anc_parse.anc_data_valid[0]``
+   ``scan_out[16]`` ``u_hub.u_merge.g_port[1].u_buffer.rd_ptr[3]``
+   ``scan_out[17]`` ``u_hub.u_regs.g_entry[3].length[6]``
+   ``scan_out[18]`` ``u_hub.u_merge.aud_last``
+   ``scan_out[19]`` ``u_hub.u_ahb_slave.ready_wait_q[0]``
+   ================ ==============================================
+
+The partition's ``scan_out[0]`` to ``scan_out[3]`` are the top's chains
+4p to 4p+3 of port p. The scan shift simulation passes every chain of both
+final netlists, with the lengths of the table above (18,309 flops at the
+top), and the four-state simulation of the final netlists finds no unknown
+control output in 400 cycles after reset. The top's scan pins have the I/O ring's budget of 2.7 ns, and
+the partition's have 3.0 ns.
 
 5.4 Power
 ---------
@@ -893,20 +943,20 @@ ends of its ten landing straps of each net (``signoff/sdi_port.toml``) and
 the top's at the 57 south ends of its TopMetal1 straps of each net. The
 drops of both sign-offs are given below.
 
-.. table:: Static drop at sign-off
+.. table:: Static drop at sign-off (clean build 3)
 
    ===== ============================== ============================== =========
-   Rail  Partition, run sdi_port-07     Top                            Sum
+   Rail  Partition, run sdi_port-12     Top, run coua_sdi-13           Sum
    ===== ============================== ============================== =========
-   VDD   0.41% (4.87 mV) of 2.0%        0.64% (7.69 mV) of 1.0%        1.05%
-   VSS   0.42% (5.08 mV) of 2.0%        0.68% (8.20 mV) of 1.0%        1.11%
+   VDD   0.41% (4.87 mV) of 2.0%        0.65% (7.78 mV) of 1.0%        1.06%
+   VSS   0.42% (5.10 mV) of 2.0%        0.61% (7.34 mV) of 1.0%        1.03%
    ===== ============================== ============================== =========
 
-Both levels together use about 1.1% of the 3% on either rail. The top's
-worst points lie in the hub's clock tree (x 2530 to 2590 um, y 873 to 877
-um), below the lower library bank. The top's sign-off puts its power at
-181.4 mW in the workload run, each partition counted with the 41.5 mW of its
-own sign-off.
+Both levels together use about 1.1% of the 3% on either rail. The worst
+points of the top lay in the hub's clock tree below the lower library bank
+in run coua_sdi-11 and were not located again. The partition's sign-off
+puts its own power at 41.9 mW in the workload run, and the top's sign-off
+puts the top's at 184.1 mW.
 
 5.5 Corners and views
 ---------------------
@@ -932,17 +982,15 @@ The views are listed below, each partition view with the make target that
 writes it. The top's files under ``build/coua_sdi/views`` are written by
 ``make coua_sdi-views``, its SDCs as the timer holds them on the final
 layout, and its GDS by ``make coua_sdi-gds`` with the routed partition
-merged in. ``make views`` writes both levels' views and gathers the
-partition's with their constraints under ``build/handoff/sdi_port``. The
-package that an integrator receives is written by ``make handoff``
-(section 5.7).
+merged in. The package that an integrator receives is gathered by ``make
+handoff`` (``flow/handoff.mk``, section 5.7).
 
 .. table:: Views delivered
 
    ======= ====================================================== ===================================================
    View    Partition                                              Top
    ======= ====================================================== ===================================================
-   GDS     ``build/sdi_port/6_final.gds`` (``make sdi_port-gds``) ``build/coua_sdi/6_final.gds``
+   GDS     ``build/sdi_port/6_final.gds`` (``make sdi_port-gds``) ``build/coua_sdi/7_fix.gds``
    LEF     ``build/sdi_port/abstract/sdi_port.lef``               ``build/coua_sdi/views/coua_sdi.lef``
            (``make sdi_port-abstract``)
    Liberty ``build/sdi_port/abstract/sdi_port_<corner>.lib``      ``build/coua_sdi/views/coua_sdi_<corner>.lib``
@@ -963,9 +1011,25 @@ top's trunk delivers instead (0.11 ns slow, 0.07 ns typical, 0.05 ns fast),
 since an ideal edge speeds up the partition's own tree and the views then
 read hold at its input registers better than flat timing. The top's views
 set the clocks' source latency to zero, so that the next level adds its
-own. The partition's views have scalar arcs, taken with the sign-off
-driver, and the partition is closed for any input slew up to 0.30 ns as
-well, the ``max_transition`` of each data input pin. The
+own. The views' limits are listed below.
+
+.. table:: Limits of the timing views
+
+   ======================== =================================================================
+   Limit                    Effect
+   ======================== =================================================================
+   Scalar setup and hold    The partition's arcs are single values, taken with the sign-off
+   arcs                     driver, so a slower edge at a pin does not change the check
+   Input slew limit         The partition is closed for any input slew up to 0.80 ns, which
+                            its views carry as the ``max_transition`` of each of the 640 data
+                            input pins (``flow/sdi_port/input_slew.tcl``)
+   Clock slew               The partition's views are timed with the trunk's slew on
+                            ``clk_video``, so a tree of another slew reads differently
+   Top's own views          The top's views carry no ``max_transition`` on their inputs, so a
+                            timer of the next level does not report a slow edge at them
+   ======================== =================================================================
+
+The
 committed constraints of both levels source
 ``/opt/signoff/sdc.tcl``, the sign-off command's SDC procedures, for
 ``at_mean_arrival``. The package therefore carries standalone copies of
@@ -974,44 +1038,60 @@ the constraints in place of the committed files (section 5.7).
 5.6 Known limits
 ----------------
 
-Both levels are signed off: the partition in run sdi_port-07 (setup
-+0.100 ns, hold +0.052 ns) and the top in run coua_sdi-11 (setup
-+0.231 ns, hold +0.065 ns, clock pin slew 144.2 ps at the typical corner,
-drop 0.64% and 0.68%), each with SIGNOFF PASS in both modes at every corner.
+Both levels of clean build 3 are signed off, each with SIGNOFF PASS in
+both modes at every corner. The sign-off figures are given below.
+
+.. table:: Sign-off of clean build 3
+
+   ================================ =================== ===================
+   Figure                           sdi_port-12         coua_sdi-13
+   ================================ =================== ===================
+   Setup slack, slow                +0.061 ns           +0.152 ns
+   Hold slack, fast                 +0.046 ns           +0.071 ns
+   ``clk_video`` skew, slow         0.500 ns            0.346 ns
+   Port registers from their mean   0.090 ns            0.191 ns
+   Clock pin slew, typical          43.1 ps             142.9 ps of 150
+   Worst partition pin slew, slow                       0.731 ns of 0.80
+                                                        (``u_port0``
+                                                        ``ft_w_i[43]``)
+   Static drop, VDD / VSS           0.41% / 0.42%       0.65% / 0.61%
+   ================================ =================== ===================
+
 Flat timing of both levels' final netlists with their corner SPEFs reads
-setup +0.045 ns (slow) and hold +0.024 ns (fast) in function mode. The
-items below remain, each with its figure and the record or list that holds
-it.
+setup +0.027 ns (slow) and hold +0.014 ns (fast) in function mode. The
+items below remain, each with its figure and the record or list that
+holds it.
 
 .. table:: Open items
 
    =============================== ======================================================== =============================
    Item                            Figure                                                   Source
    =============================== ======================================================== =============================
-   Flat budget                     ``u_port0`` takes 4.270 ns outside on ``xb_in`` against  ``make coua_sdi-flat``,
-                                   the 4.0 ns that the partition was closed on, since its   ``signoff/pending``
-                                   registers are clocked 0.14 to 0.24 ns before those of
-                                   ``u_port1`` and ``u_port2``. The paths meet setup
-   Four-state simulation           ``scan_out`` bits 2, 3, 6, 7, 10, 11 and 14 to 18        ``signoff/pending``
-                                   unknown in function mode on the final netlists, since
-                                   those chains end on registers without a reset. Every
-                                   control output is known after reset
-   Diodes behind hold buffers      8 ``u_port2`` ``lk_w_dn_i`` pins carry no diode on their ``make coua_sdi-pin-diodes``,
-                                   own nets, since the last ECO stage puts its hold         section 2.6
-                                   buffers in front of them after the diodes
-   Strict antenna deck             one gate inside ``u_port1`` at a cumulative ratio of     section 2.6
-                                   210.3, over the limit of 200 and under the deck's
-                                   tolerance of 220
-   Partition timing views          the 1.05-ns slew at ``u_port2``'s ``xb_in`` pins is      section 2.3
-                                   over the 0.30-ns limit of the views of run sdi_port-08,
-                                   which the top has not been rebuilt on
+   Flat setup budget               ``u_port0`` takes 4.588 ns outside on ``xb_in`` against  ``make coua_sdi-flat``,
+                                   the 4.0 ns that the partition was closed on. The paths   section 4.4
+                                   meet setup by +0.189 ns
+   Flat hold budgets               ``io_rx_data``, ``xp_tx_data`` and the up link outputs   ``make coua_sdi-flat``,
+                                   of ``u_port1`` and ``u_port2`` miss by up to 0.052 ns,   section 4.4
+                                   since those partitions are clocked after the hub. Every
+                                   hold path meets slack
+   Partition input slew check      fails at 0.80 ns on ``lk_e_dn_i`` (setup -0.031 ns at    ``make
+                                   the slow corner), although the partition's sign-off      check-input-slew-port``
+                                   passes with the sign-off driver
+   Views against flat timing       not run on clean build 3. The margins of section 4.5     ``make
+                                   are those of run coua_sdi-11                             coua_sdi-views-vs-flat``
+   Strict antenna deck             not run on clean build 3. Run coua_sdi-11 left one gate  section 2.6
+                                   inside ``u_port1`` at a cumulative ratio of 210.3, over
+                                   the limit of 200 and under the deck's tolerance of 220
+   Hand-off package                not gathered or checked on clean build 3                 section 5.7
+   Flat script's slew fallback     0.30 ns where a view holds no ``max_transition``, not    ``scripts/flat_timing.tcl``
+                                   the 0.80 ns that the partition is closed for
    =============================== ======================================================== =============================
 
-The ECO stage of run coua_sdi-11 moved no partition, SRAM or pin, so
-sections 1 and 3 and the pin order files hold for its database. The cells
-and wires of sections 2.3 to 2.6 were read from the database before it, and
-differ from it in the 8 hold buffers, the moved registers' clock wires and
-one upsized buffer.
+Clean build 3 moved no partition, SRAM or pin against run coua_sdi-10,
+so section 1, section 3 and the pin order files hold for it, although
+``scripts/pin_order.py --check`` was not run on it. The cells and wires of
+sections 2.3 to 2.6 were read from the last ECO stage's database of run
+coua_sdi-13.
 
 5.7 Hand-off package
 --------------------
@@ -1052,10 +1132,7 @@ corner capacitance of section 5.5. The top's LEF and Liberty views are
 those of ``make coua_sdi-views``, which ``make handoff`` calls first and
 which writes nothing while the final database is current.
 ``HANDOFF_VIEWS=`` on the command line leaves it out, so that views already
-written are gathered without any stage rule being reached. Note that
-``make views`` replaces ``build/handoff/sdi_port`` with the committed
-constraints and the abstract without antenna areas, so ``make handoff``
-must run after it.
+written are gathered without any stage rule being reached.
 
 5.7.1 Standalone constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1215,4 +1292,6 @@ the failures are listed below.
 
 The package was first gathered and checked on the signed-off databases of
 runs sdi_port-07 and coua_sdi-11. It took 5.5 minutes on one core, of
-which the four flat sessions took 3 minutes.
+which the four flat sessions took 3 minutes. ``make handoff`` is not part
+of ``make signoff`` and has not been run on clean build 3, so every figure
+of this section is that of runs sdi_port-07 and coua_sdi-11.
