@@ -630,10 +630,11 @@ with the kit's standard-cell library from
    ==================================== ======== ======== ======== ======== ======
 
 Seven contexts miss, one for setup and six for hold. ``u_port0`` uses
-4.588 ns of its 4.0 ns on ``xb_in`` (worst ``xb_in[54]``), because the
-top's west port buffers, 46 of them behind a hold delay cell, feed it with
-no register of their own. The paths still meet setup by +0.189 ns through
-those pins. The hold condition is missed on ``io_rx_data`` and
+4.588 ns of its 4.0 ns on ``xb_in`` (worst ``xb_in[54]``). The top's pin
+budget leaves 0.3 ns for the west port path, and the likely cause is the
+``sg13g2_dlygate4sd3_1`` that hold repair put on 46 of those paths (section
+2.3), which was not traced bit by bit. The paths still meet setup by
++0.189 ns through those pins. The hold condition is missed on ``io_rx_data`` and
 ``xp_tx_data`` of ``u_port1`` (-0.007 and -0.008 ns) and ``u_port2``
 (-0.023 and -0.024 ns), and on the link outputs toward the hub,
 ``lk_e_up_o`` of ``u_port1`` (-0.052 ns) and ``lk_w_up_o`` of ``u_port2``
@@ -642,8 +643,8 @@ corner (section 5.1), from which the top's pin budgets and the hub's link
 registers count, so an input reaches them early and an output reaches the
 hub early. Every hold path meets its slack, the worst by +0.014 ns. No
 input slew misses. The worst, 0.760 ns into ``u_port0``'s feedthrough, is
-within the 0.80 ns that the partition is closed for, where clean build 1
-read up to 1.376 ns across the hub before the repeaters. The slew is read
+within the 0.80 ns that the partition is closed for, where run coua_sdi-11
+read up to 1.376 ns across the unrepeated hub region. The slew is read
 at the partition's first leaf pin on each boundary net, since the timer
 keeps none at a hierarchical pin.
 
