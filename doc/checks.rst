@@ -672,9 +672,10 @@ The misses are described in section 4.4 of the integration datasheet.
   from pin to pin only.
 * The typical corner, and budgets in shift mode, which are not judged.
 * The library difference: the flow and the partition's views use the kit's
-  standard cells and sign-off the flow platform's older copy, and flat hold
-  at the fast corner is -0.021 ns with the first and +0.023 ns with the
-  second.
+  standard cells and sign-off the flow platform's older copy. On run
+  coua_sdi-11 flat hold at the fast corner was -0.021 ns with the first and
+  +0.023 ns with the second. The platform's copy was not timed on clean
+  build 3.
 
 14 Partition input slew
 =======================
