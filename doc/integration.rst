@@ -603,7 +603,7 @@ top's own port budgets count from the mean arrival at the hub's registers,
 as at sign-off, which sees no register inside a partition. The figures
 below are those of clean build 3 (runs sdi_port-12 and coua_sdi-13), read
 with the kit's standard-cell library from
-``build/coua_sdi/flat/contexts_func_slow.rst`` and
+``build/flat/contexts_func_slow.rst`` and
 ``contexts_func_fast.rst``, which give every instance and pin group.
 
 .. table:: Partition contexts in flat timing, function mode (clean build 3)
