@@ -47,7 +47,7 @@ PORT_ENV   := BUILD_DIR=$(PORT_DIR) QT_QPA_PLATFORM=offscreen
 PORT_STAGE  = $(PORT_ENV) $(OPENROAD) -log $(PORT_DIR)/$(2).log $(1) > /dev/null 2>&1 || { tail -20 $(PORT_DIR)/$(2).log; exit 1; }
 
 .PHONY: sdi_port sdi_port-synth sdi_port-floorplan sdi_port-place sdi_port-clock \
-        sdi_port-route sdi_port-eco sdi_port-gds sdi_port-abstract sdi_port-views sdi_port-check \
+        sdi_port-route sdi_port-eco sdi_port-gds sdi_port-abstract sdi_port-check \
         sdi_port-image
 
 sdi_port: sdi_port-place sdi_port-check sdi_port-abstract
@@ -125,21 +125,6 @@ $(PORT_DIR)/abstract/sdi_port_%.lib: $(PORT_ABSTRACT_SOURCE) FORCE
 	  VIEW=$* SOURCE=$< $(call PORT_STAGE,flow/sdi_port/abstract.tcl,abstract_$*) && \
 	  python3 flow/sdi_port/view_slew.py $@ flow/sdi_port/input_slew.tcl)
 
-# Hand-off views of the partition, gathered with their checksums
-PORT_HANDOFF := $(BUILD)/handoff/sdi_port
-
-sdi_port-views: sdi_port-eco sdi_port-abstract
-	rm -rf $(PORT_HANDOFF) && mkdir -p $(PORT_HANDOFF)
-	cp $(PORT_DIR)/6_final.gds $(PORT_HANDOFF)/sdi_port.gds
-	cp $(PORT_DIR)/6_final.v $(PORT_HANDOFF)/sdi_port.v
-	cp $(PORT_DIR)/abstract/sdi_port.lef $(PORT_HANDOFF)/sdi_port.lef
-	for corner in slow typ fast; do \
-	  cp $(PORT_DIR)/abstract/sdi_port_$$corner.lib $(PORT_HANDOFF)/sdi_port_$$corner.lib && \
-	  cp $(PORT_DIR)/6_final_$$corner.spef $(PORT_HANDOFF)/sdi_port_$$corner.spef || exit 1; \
-	done
-	cp constraints/sdi_port.func.sdc constraints/sdi_port.shift.sdc $(PORT_HANDOFF)/
-	cd $(PORT_HANDOFF) && sha256sum * > SHA256SUMS
-
 sdi_port-check: $(PORT_DIR)/3_place.odb
 	$(PORT_ENV) STAGE=3_place $(OPENROAD) scripts/check_floorplan.tcl
 
@@ -156,7 +141,7 @@ sdi_port-image: $(PORT_DIR)/3_place.odb
 # ----------------------------------------------------------------------------
 # Bench, sign-off and CI
 # ----------------------------------------------------------------------------
-.PHONY: bench signoff signoff-port signoff-top views ci
+.PHONY: bench signoff signoff-port signoff-top ci
 SIGNOFF_JOBS       := 5
 TOP_SIGNOFF_JOBS   := 10
 PORT_SIGNOFF_CORES := 6-10
@@ -196,9 +181,6 @@ signoff:
 	$(MAKE) -k checks-final coua_sdi-flat coua_sdi-pin-diodes || status=1; \
 	echo "make signoff: exit $$status"; \
 	exit $$status
-
-# Hand-off views of both levels
-views: sdi_port-views coua_sdi-views
 
 ci:
 	bash scripts/ci.sh

@@ -109,30 +109,36 @@ run that covers it.
    ==== ======== ============================================== ============================================== ===================================
    No.  Severity Failing case                                   Fix                                            Covered by
    ==== ======== ============================================== ============================================== ===================================
-   C1   serious  ``u_port0``'s ``xb_in`` takes 4.292 ns outside The clock stage balances the four partition    Partition contexts table of flat timing (``make coua_sdi-flat``), covered by the closure run
-                 against its budget of 4.0 ns in flat timing    clock pins on extracted wires, and the ECO
-                 (run coua_sdi-11), because its registers are   stage trims them
-                 clocked 0.14 to 0.24 ns before those of
-                 ``u_port1`` and ``u_port2``
-   C2   serious  ``xb_*`` crosses the 960-um hub region on      A ``max_transition`` of 0.30 ns on every data  Slew column of the contexts table (``make coua_sdi-flat``) and the partition slew check (``make check-input-slew-port``), covered by the closure run
-                 Metal4 driven only by the partition's output   input in the views, repeaters from the top's
-                 buffer and reaches ``u_port2``'s ``xb_in``     repair, and the partition checked closed for
-                 with about 1.05 ns of slew, which sign-off     0.30 ns at its inputs
-                 through the views, with no input slew limit,
-                 did not judge
-   C3   serious  Sign-off through the partition views reads     Fix and margin in the comparison of the views  Comparison of the views with flat timing (``make coua_sdi-views-vs-flat``), covered by the closure run
-                 hold on the hub's link into ``u_port2`` about  with flat timing
-                 50 ps better than flat timing does
-   C4   minor    ``scan_out`` bits 2, 3, 6, 7, 10, 11 and 14 to The scan stage ends every chain on a register  Four-state simulation on the final netlists (``make check-xstate-final``), covered by the closure run
+   C1   serious  ``u_port0``'s ``xb_in`` takes 4.292 ns outside The trunk is trimmed on extracted wires in the  Partition contexts table of flat timing (``make coua_sdi-flat``), clean build 3
+                 against its budget of 4.0 ns in flat timing    timing round and in the last ECO stage, with
+                 (run coua_sdi-11), because its registers are   pads in front of the partition clock pins, and
+                 clocked 0.14 to 0.24 ns before those of        the partitions stand one skew after the hub.
+                 ``u_port1`` and ``u_port2``                    The top's ``xb_in`` port buffers are
+                                                                ``sg13g2_buf_8``
+   C2   serious  ``xb_*`` crosses the 960-um hub region on      Every data input of the views carries a        Slew column of the contexts table (``make coua_sdi-flat``), sign-off's electrical check and the partition slew check (``make check-input-slew-port``), clean build 3
+                 Metal4 driven only by the partition's output   ``max_transition`` of 0.80 ns, the partition
+                 buffer and reaches ``u_port2``'s ``xb_in``     is closed for 0.80 ns at its inputs, the top's
+                 with about 1.05 ns of slew, which sign-off     repair places repeaters across the hub, and
+                 through the views, with no input slew limit,   ``xb_out`` is driven by ``sg13g2_buf_8`` into
+                 did not judge                                  the channels, which take no repeaters
+   C3   serious  Sign-off through the partition views reads     The views take the trunk's slew on             Comparison of the views with flat timing (``make coua_sdi-views-vs-flat``), clean build 3
+                 hold on the hub's link into ``u_port2`` about  ``clk_video`` in place of an ideal edge, and
+                 50 ps better than flat timing does             the margin that remains is stated in the
+                                                                integration datasheet
+   C4   minor    ``scan_out`` bits 2, 3, 6, 7, 10, 11 and 14 to The scan stage ends every chain on a register  Four-state simulation on the final netlists (``make check-xstate-final``), clean builds 1 and 3
                  18 are unknown after reset in function mode,   with a reset
                  because their chains end on registers without
                  a reset
-   C5   minor    11 hub registers hang on branch nets of the    The clock stage's clustering puts every        The clock stage's count of sinks on branch nets, covered by the closure run
-                 tree, up to 265 um from their buffer, and the  register on a leaf
-                 ECO stage had to move them
-   C6   minor    392 of the 3,178 diodes at the partitions'     A diode only where it protects a gate          Strict antenna deck (``make coua_sdi-antenna``) and the pin diode check (``make coua_sdi-pin-diodes``), covered by the closure run
-                 pins protect no gate
+   C5   minor    11 hub registers hang on branch nets of the    The clock stage gives each register left on a  The clock stage's count of sinks on branch nets, clean builds 1 and 3
+                 tree, up to 265 um from their buffer, and the  branch net a leaf buffer and puts the library
+                 ECO stage had to move them                     SRAMs on the register tree
+   C6   minor    392 of the 3,178 diodes at the partitions'     A diode only where it protects a gate, and     Strict antenna deck (``make coua_sdi-antenna``) and the pin diode check (``make coua_sdi-pin-diodes``), clean build 3
+                 pins protect no gate                           the diode moved onto the pin's net when a pad
+                                                                or repair buffer comes in front of it
    ==== ======== ============================================== ============================================== ===================================
+
+The clean builds are the runs of ``make signoff`` from a clean
+checkout, recorded in ``runs/make-signoff.rst``.
 
 4 Budgets found sound
 =====================

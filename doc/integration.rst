@@ -379,11 +379,10 @@ Antenna repair on the global routes of run coua_sdi-13 took three
 iterations (46, 5 and 0 violations, 82 diodes), and the last ECO stage
 moved 2 diodes back onto their partition pins after the clock trim. The
 strict antenna deck (``make coua_sdi-antenna``) is not part of ``make
-signoff`` and was not run on clean build 3. On the top of run coua_sdi-11
-it found 8 markers, all on one gate inside ``u_port1`` at (2038.0,
-964.5) um, with a cumulative ratio of 210.3 from Metal1 to Metal4, which is
-over the kit's limit of 200 and stands only under the deck's tolerance of
-220.
+signoff``. It ran on the top's final GDS of clean build 3 beside the build
+and found 0 markers. On the top of run coua_sdi-11 it had found 8 markers,
+all on one gate inside ``u_port1`` at (2038.0, 964.5) um, with a cumulative
+ratio of 210.3 from Metal1 to Metal4.
 
 ``make coua_sdi-pin-diodes`` checks that every partition pin net that
 needs a diode carries one in the final database. It passes on clean
@@ -1080,10 +1079,6 @@ holds it.
                                    passes with the sign-off driver
    Views against flat timing       not run on clean build 3. The margins of section 4.5     ``make
                                    are those of run coua_sdi-11                             coua_sdi-views-vs-flat``
-   Strict antenna deck             not run on clean build 3. Run coua_sdi-11 left one gate  section 2.6
-                                   inside ``u_port1`` at a cumulative ratio of 210.3, over
-                                   the limit of 200 and under the deck's tolerance of 220
-   Hand-off package                not gathered or checked on clean build 3                 section 5.7
    Flat script's slew fallback     0.30 ns where a view holds no ``max_transition``, not    ``scripts/flat_timing.tcl``
                                    the 0.80 ns that the partition is closed for
    =============================== ======================================================== =============================
@@ -1107,7 +1102,10 @@ and it is marked as signed off only when the sign-off report in
 ``build/signoff/<level>`` names exactly that database. The bus
 plan, the budgets and the pin orders are not copied into the package. The
 manifest lists this datasheet and the two pin order files with their
-checksums instead. The files of the package are listed below.
+checksums instead. On clean build 3 the package held 22 files and its
+own check passed all 12 sessions, with the figures given in the release
+record (``runs/release-1.0.rst``). The files of the package are listed
+below.
 
 .. table:: Package files (``build/handoff``)
 

@@ -19,7 +19,7 @@ HANDOFF_VIEWS    ?= coua_sdi-views
 
 # Recorded runs (runs/index.rst), each with the start of its final
 # database's SHA-256. A database that matches none is a run not yet named.
-HANDOFF_RUNS     ?= sdi_port-07=ca18e1674b60 coua_sdi-11=55a03d1b5cda
+HANDOFF_RUNS     ?= sdi_port-12=7473c6c8711b coua_sdi-13=bc18dc189245
 
 HANDOFF_PORT_DB  := $(PORT_DIR)/6_final.odb
 HANDOFF_TOP_DB   := $(TOP_DIR)/$(TOP_FINAL_STAGE).odb

@@ -36,6 +36,9 @@ area, SRAMs excluded.
    sdi_port-08 sign-off   whole sign-off  +0.067   0        +0.197 / +0.044 0        0     453,874   n/a
    sdi_port-09 final      ECO, GDS        +0.017   0        +0.196 / +0.044 0        0     451,116   26,614
    sdi_port-09 sign-off   whole sign-off  +0.067   0        +0.196 / +0.044 0        0     454,110   n/a
+   sdi_port-10 sign-off   clean build 1   +0.067   0        n/a / +0.044    0        0     454,119   n/a
+   sdi_port-11 sign-off   clean build 2   +0.061   0        n/a / +0.046    0        0     456,870   n/a
+   sdi_port-12 sign-off   clean build 3   +0.061   0        +0.200 / +0.046 0        0     456,870   27,208
    coua_sdi-01            placement       +0.499   0        -0.038 / +0.010 not run  n/a   372,280   19,455
    coua_sdi-02            global route    -0.122   -0.271   +0.023 / +0.014 0        n/a   377,834   19,855
    coua_sdi-03            placement       +0.056   0        +0.085 / +0.060 571      n/a   371,718   19,159
@@ -49,6 +52,8 @@ area, SRAMs excluded.
    coua_sdi-10 final      final, GDS      +0.123   0        +0.173 / +0.037 0        0     429,512   21,305
    coua_sdi-10 sign-off   whole sign-off  +0.225   0        +0.218 / +0.063 0        0     446,811   24,483
    coua_sdi-11 sign-off   ECO, sign-off   +0.231   0        +0.218 / +0.065 0        0     446,878   24,491
+   coua_sdi-12 sign-off   clean build 1   +0.045   0        n/a / +0.064    0        0     448,487   n/a
+   coua_sdi-13 sign-off   clean build 3   +0.152   0        +0.219 / +0.071 0        0     450,260   24,597
    ====================== =============== ======== ======== =============== ======== ===== ========= ======
 
 The top's area and cells count the hub and the top-level cells, the four
@@ -101,4 +106,17 @@ something.
                               run 07); electrical and clocks pass; not recorded
    coua_sdi     coua_sdi-10   SIGNOFF FAIL: clocks, electrical, record
    coua_sdi     coua_sdi-11   SIGNOFF PASS, 30 checks passed, recorded
+   sdi_port     sdi_port-10   SIGNOFF PASS, 29 checks passed, clean build 1
+   coua_sdi     coua_sdi-12   SIGNOFF FAIL: electrical (two xb_in pins at
+                              0.863 ns of slew), clean build 1
+   sdi_port     sdi_port-11   SIGNOFF PASS, 29 checks passed, clean build 2;
+                              its top was stopped in global route
+   sdi_port     sdi_port-12   SIGNOFF PASS, 29 checks passed, recorded, clean
+                              build 3; --release passes, 30 checks
+   coua_sdi     coua_sdi-13   SIGNOFF PASS, 30 checks passed, recorded, clean
+                              build 3; --release passes, 31 checks
    ============ ============= ================================================
+
+The clean builds are runs of ``make signoff`` from a clean checkout, one
+command each (``runs/make-signoff.rst``). The release runs and the hand-off
+package of clean build 3 are recorded in ``runs/release-1.0.rst``.

@@ -25,7 +25,7 @@ TOP_MACROS   := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 .PHONY: coua_sdi coua_sdi-synth coua_sdi-floorplan coua_sdi-place coua_sdi-clock \
         coua_sdi-grt coua_sdi-route coua_sdi-eco coua_sdi-gds coua_sdi-views \
         coua_sdi-check \
-        coua_sdi-image coua_sdi-image-route coua_sdi-antenna coua_sdi-pin-diodes
+        coua_sdi-image coua_sdi-image-route coua_sdi-image-gds coua_sdi-antenna coua_sdi-pin-diodes
 
 coua_sdi: coua_sdi-place coua_sdi-check
 
@@ -165,3 +165,8 @@ coua_sdi-image: $(TOP_DIR)/3_place.odb
 coua_sdi-image-route: $(TOP_DIR)/$(TOP_FINAL_STAGE).odb
 	BUILD_DIR=$(TOP_DIR) STAGE=$(TOP_FINAL_STAGE) PICTURE=doc/images/coua_sdi_route.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui flow/coua_sdi/image.tcl
+
+# The README's picture, drawn from the final GDS with the routed partitions
+# merged
+coua_sdi-image-gds: $(TOP_DIR)/$(TOP_FINAL_STAGE).gds
+	$(or $(PYTHON_EXE),python3) scripts/gds_image.py $< doc/images/coua_sdi_gds.png --top coua_sdi

@@ -1,0 +1,195 @@
+.. ==========================================================================
+.. make-signoff.rst  Clean builds of both levels by make signoff
+.. ==========================================================================
+
+===================================
+Clean builds by ``make signoff``
+===================================
+
+1 Command
+=========
+
+Each build is one ``make signoff`` in a fresh clone of the repository with
+an empty build folder, an empty home folder and the environment cleared,
+pinned to cores 0 to 10::
+
+   git clone -q REPOSITORY main && cd main && ln -s EMPTY_FOLDER build
+   env -i PATH="$PATH" HOME=EMPTY_HOME PDK_ROOT=/opt/pdk FLOW_HOME=/opt/orfs/flow \
+     PYTHON_EXE=/opt/eda/bin/python3 taskset -c 0-10 make signoff
+
+The target builds both levels from their sources to the final database and
+GDS, ECO stages included, runs the whole sign-off of each level with
+``--record`` (the partition's on cores 6 to 10 beside the top's flow), then
+the own checks on the final layouts (``make checks-final``), flat timing
+with the partition contexts (``make coua_sdi-flat``) and the pin diode
+check (``make coua_sdi-pin-diodes``). The thread counts are the
+Makefile's: 10 for the partition's OpenROAD sessions, 6 on cores 0 to 5
+for the top's, 5 jobs for the partition's sign-off and 10 for the top's.
+
+2 Clean build 1
+===============
+
+Build 1 ran at commit e5daf44 from 18:48 to 19:59 UTC (71 minutes). It is
+recorded as runs sdi_port-10 and coua_sdi-12. The stages started at the
+times below.
+
+.. table:: Stages of clean build 1
+
+   ======== ================================================================
+   Start    Stage
+   ======== ================================================================
+   18:48:19 synthesis of both levels
+   18:48:29 partition floorplan, placement (18:48:31), clock tree (18:49:17)
+   18:49:35 partition detailed route
+   18:56:53 partition ECO stage (antenna, slew pass, timing round)
+   19:04:03 partition LEF and timing views, GDS; partition sign-off begins
+   19:04:17 top floorplan, placement (19:04:21), clock (19:05:29)
+   19:07:21 top repair, diodes and global route
+   19:08:31 top detailed route
+   19:15:59 top ECO stage (extraction, slew pass, timing round)
+   19:20:22 partition sign-off ends
+   19:27:58 top last ECO stage, GDS (19:31:52); top sign-off begins
+   19:48:52 top sign-off ends; own checks, flat timing, pin diodes
+   19:59:26 end, exit 1
+   ======== ================================================================
+
+Its verdict lines were::
+
+   SIGNOFF PASS sdi_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL coua_sdi (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, faults, record
+     fail slew/func/slow_1p08V_125C: 2 pins over; worst u_port1/xb_in[13] 0.8627 ns (at most 0.8), u_port3/xb_in[13] 0.8618 ns (at most 0.8)
+   FAIL flat timing: negative slack in func at slow
+   FAIL flat timing: 4 partition contexts miss in func at slow
+   FAIL flat timing: 2 partition contexts miss in func at fast
+   PIN DIODES FAIL: 1 of 2863 pin nets (2051 inputs, 812 outputs) carry no diode in build/coua_sdi/7_fix.odb
+
+The partition passed its whole sign-off (setup +0.067 ns, hold +0.044 ns
+fast), and every other own check passed: TM2.bR on both GDS, utilization
+53.03%, channels 20.56 um, the clock slew limit, the expansion bus's 1 and
+4 register stages, the scan shift simulation of every chain of both
+levels, the four-state simulation (no unknown output after reset) and the
+partition's closure at 0.80 ns of input slew.
+
+The failures had three causes. ``xb_out`` of each partition drives the
+next partition's ``xb_in`` across a 20-um channel, and ``xb_in``'s pins
+stand over the SRAM stack at the end of up to 0.27 pF of pin wire, so a
+port buffer of the smallest size gave 0.863 ns of slew at
+``xb_in[13]`` against the views' 0.80 ns. The top's own ``xb_in`` port
+buffers drive the same pins of ``u_port0`` across the west margin and took
+0.9 ns, so flat timing missed setup by 0.082 ns there (4.476 ns outside
+against 4.0). The partitions' register means stood only 0.04 to 0.14 ns
+after the hub's, since the skew of 0.20 ns was set on the views' longest
+tree path, about 0.1 ns above the registers' mean, which left
+``io_rx_data`` of ``u_port2`` 1 ps over its setup budget and two link
+outputs 0.08 ns under their hold budget. The clock trim of the last ECO
+stage put a chain of pads in front of ``u_port2``'s clock pin, and the
+diode move looked one buffer upstream only.
+
+Commit e06f91f makes the ``xb_out`` port buffers of the partition and the
+``xb_in`` port buffers of the top ``sg13g2_buf_8``, sets the skew at
+0.30 ns, and lets the diode move follow a chain of up to four buffers.
+
+3 Clean build 2
+===============
+
+Build 2 ran at commit e06f91f from 20:05 UTC and was stopped at 21:01. Its
+partition, recorded as run sdi_port-11, passed its whole sign-off at 20:44
+(29 passed; setup +0.061 ns, hold +0.046 ns fast, 41.9 mW), with the
+``xb_out`` port buffers at ``sg13g2_buf_8``. The top's placement, with 168
+``xb_in`` port buffers at ``sg13g2_buf_8``, and its clock tree took three
+minutes, but the antenna repair on global routes (``repair_antennas``
+after 121 diodes) was still ripping up nets round congested positions 31
+minutes later, in ``FastRouteCore::getCongestionNets`` by a stack trace,
+where build 1 had finished the whole stage in 70 seconds.
+
+Two trials from the same placement inputs, in scratch folders on five
+threads each, ran placement, clock and global route with the top's
+``xb_in`` port buffers left at ``sg13g2_buf_2`` and at ``sg13g2_buf_4``.
+Both finished the global route stage in 78 seconds, with 10 and 76 diodes
+in the antenna repair's first pass, so commit 0433c2a takes
+``sg13g2_buf_4``.
+
+4 Clean build 3
+===============
+
+Build 3 ran at commit 0433c2a from 21:09:49 to 22:30:27 UTC (80 minutes;
+the last own checks shared the cores with the release runs of section 5).
+It is recorded as runs sdi_port-12 and coua_sdi-13, and both sign-offs
+wrote their figures to ``runs/signoff.csv``. The stages started at the
+times below.
+
+.. table:: Stages of clean build 3
+
+   ======== ================================================================
+   Start    Stage
+   ======== ================================================================
+   21:09:49 synthesis of both levels
+   21:10:01 partition floorplan, placement (21:10:04), clock tree (21:11:05)
+   21:11:28 partition detailed route
+   21:20:58 partition ECO stage
+   21:30:04 partition LEF and timing views, GDS; partition sign-off begins
+   21:30:26 top floorplan, placement (21:30:30), clock (21:31:46)
+   21:33:37 top repair, diodes and global route
+   21:34:47 top detailed route
+   21:43:19 top ECO stage
+   21:47:51 partition sign-off ends
+   21:56:43 top last ECO stage, GDS (22:00:51); top sign-off begins
+   22:18:36 top sign-off ends; own checks, flat timing, pin diodes
+   22:30:27 end, exit 1 (the own checks below)
+   ======== ================================================================
+
+Its verdict lines were::
+
+   SIGNOFF PASS sdi_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS coua_sdi: 30 passed; not applicable: frozen, rebuilt, faults, record
+   TM2 PASS (both GDS), UTIL PASS: 53.35%, CHANNELS PASS, CLOCK SLEW PASS
+   XB PASS: 1 register stage (partition), 4 register stages (top)
+   SCAN PASS: port, 4 chains; top, 20 chains, 18309 flops
+   XSTATE PASS: 400 clk_video cycles after reset, no unknown control output
+   INPUT SLEW FAIL: 2 misses at an input slew of 0.80 ns (lk_e_dn_i setup -0.031 ns, slow)
+   FAIL flat timing: 1 partition contexts miss in func at slow (u_port0 xb_in 4.588 of 4.0 ns)
+   FAIL flat timing: 6 partition contexts miss in func at fast (hold outside -0.007 to -0.052 ns)
+   PASS flat timing shift slow, PASS flat timing shift fast
+   PIN DIODES PASS: 2863 pin nets (2051 inputs, 812 outputs) carry a diode
+
+Both levels pass their whole sign-off from one command. Flat timing meets
+every path (func setup +0.027 ns slow, hold +0.014 ns fast), and the four
+partitions' register means stand at 3.361 to 3.415 ns against the hub's
+3.181 ns at the slow corner, within 54 ps of each other. The own checks
+fail on three items, which stand in ``signoff/pending``. ``u_port0``'s
+``xb_in`` uses 4.588 ns of its 4.0-ns budget: the top's pins drive, through
+``sg13g2_buf_4`` port buffers, partition pins over the SRAM stack at the
+end of up to 0.27 pF of pin wire, and the flat count reads the arrival at
+the first gate inside. Six hold contexts fall 7 to 52 ps under the 0.0-ns
+hold budget while their paths keep 0.11 ns or more of hold slack. The
+final partition misses setup by 0.031 ns on ``lk_e_dn_i`` at the stated
+0.80 ns of input slew, since its last timing round repairs with the
+sign-off driver after the slew pass closed those paths.
+
+The table compares the whole sign-off of runs sdi_port-07 and coua_sdi-11,
+which were run stage by stage, with clean build 3.
+
+.. table:: Before and after
+
+   ================================== ============ ============ ============ ============
+   Figure                             sdi_port-07  sdi_port-12  coua_sdi-11  coua_sdi-13
+   ================================== ============ ============ ============ ============
+   Sign-off verdict                   PASS, 28     PASS, 29     PASS, 30     PASS, 30
+   Setup WNS, slow (ns)               +0.100       +0.061       +0.231       +0.152
+   Hold WNS, slow / fast (ns)         +0.217 /     +0.200 /     +0.218 /     +0.219 /
+                                      +0.052       +0.046       +0.065       +0.071
+   Clock pin slew, typical (ps)       41.7         43.1         144.2        142.9
+   Port skew (ns)                     0.456        0.090        n/a          0.191
+   Static IR drop, worst rail         0.42%        0.43%        0.68%        0.65%
+   Power (mW)                         41.5         41.9         181.4        184.1
+   Placed cells                       27,198       27,208       24,491       24,597
+   Partition input slew limit (ns)    none         0.80         none         0.80
+   Scan outputs unknown after reset   2 of 4       0 of 4       11 of 20     0 of 20
+   Flat setup / hold (ns)             n/a          n/a          +0.045 /     +0.027 /
+                                                                -0.021       +0.014
+   Flat contexts missing (setup,      n/a          n/a          5, 10, 13    1, 6, 0
+   hold, slew)
+   ================================== ============ ============ ============ ============
+
+The flat figures of run coua_sdi-11 are its sign-off extraction timed with
+the top's budgets counted from the hub's registers (``runs/coua_sdi-11-flat.rst``).

@@ -11,71 +11,94 @@ the AHB-Lite slave, merges the extracted packets onto one 64-bit audio stream
 and schedules insertion. The design has two levels: the partition `sdi_port`,
 hardened once and placed four times, and the top `coua_sdi` with the hub.
 
-![Placed partition sdi_port](doc/images/sdi_port_place.png)
+![Routed coua_sdi from its merged GDS](doc/images/coua_sdi_gds.png)
 
-The picture is the placed partition (`make sdi_port-image`), with the three
-FIFO SRAMs stacked against the west edge.
+The picture is the routed top from its final GDS with the four routed
+partitions merged (`scripts/gds_image.py`, layers Activ, Metal3, Metal4 and
+TopMetal1, `make coua_sdi-image-gds`). West to east it shows `u_port0`,
+`u_port1`, the hub region with its two library SRAMs in the north,
+`u_port2` and `u_port3`. Each partition holds its three FIFO SRAMs in its
+south-west part.
 
 ## Status
 
-The design is **not yet signed off**. Each level has passed the whole
-sign-off on its final database and GDS (SIGNOFF PASS, the partition
-`sdi_port` in run sdi_port-07 and the top `coua_sdi` in run coua_sdi-11,
-both recorded in `runs/signoff.csv`), but those figures come from stages
-run one at a time, not from one `make signoff` run from a clean checkout.
-Two of the project's own checks also fail and stand in `signoff/pending`:
-the four-state simulation finds ten scan outputs unknown in function mode,
-and flat timing finds `u_port0`'s `xb_in` 0.29 ns over the budget that the
-partition was closed on, with every path met.
+Both levels are **signed off**: one `make signoff` from a clean checkout
+with an empty build folder (clean build 3, commit 0433c2a, 80 minutes)
+rebuilt both levels to GDS, ECO stages included, and gave SIGNOFF PASS for
+the partition `sdi_port` (29 checks) and the top `coua_sdi` (30 checks),
+both recorded in `runs/signoff.csv`. `signoff run --release` then passed
+at both levels on the same databases.
+
+The command itself exits with an error, since three of the project's own
+checks miss on that build, and these stand in `signoff/pending`. Flat
+timing meets every path, but `u_port0`'s `xb_in` uses 4.588 ns of the
+4.0-ns budget that the partition was closed on and six hold contexts fall
+up to 0.052 ns under their 0.0-ns budget. The partition also misses setup
+by 0.031 ns on `lk_e_dn_i` when timed at the stated input slew of
+0.80 ns. Every other own check passes: scan shift and four-state
+simulation, the expansion bus stage count, utilization and channels,
+TM2.bR, the pin diodes and, run beside the build, the strict antenna deck.
 
 The RTL is frozen at commit 821272f. From then on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
 
-CI holds the lock, bench, coverage and mutants of both levels, the
-four-state reset simulation, the partition's flow through placement with
-its floorplan, supply and bus stage checks, and the early sign-off of both
-levels.
+## Release 1.0
+
+Release 1.0 is the design of clean build 3 at commit 0433c2a, whose flow
+files the release commit keeps unchanged, with the hand-off package that
+`make handoff` gathers from its final databases and the records in
+`runs/release-1.0.rst`. Its figures are the ones in the table below.
+`make handoff` gathered the package of both levels from those databases
+(22 files, with a manifest of checksums), and its own check, which loads
+only the package in OpenSTA, passed all 12 sessions (both levels and flat,
+both modes, slow and fast corners).
 
 ## Targets and results
 
-Figures come from the runs named beside them (records in `runs/`). Sign-off
-figures are on extracted parasitics with 5% derates at every corner.
+Figures come from clean build 3 of `make signoff` at commit 0433c2a
+(runs sdi_port-12 and coua_sdi-13, record `runs/make-signoff.rst`) unless
+a row names another run. Sign-off figures are on extracted parasitics with
+5% derates at every corner.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Video clock, slow corner | 6.734 ns (148.5 MHz), WNS >= 0 at sign-off | partition +0.100 ns, top +0.231 ns; flat across both levels +0.045 ns | sdi_port-07, coua_sdi-11 |
-| Hold, both corners | >= 0 ns | partition +0.217 / +0.052 ns, top +0.218 / +0.065 ns; flat +0.173 / +0.024 ns | sdi_port-07, coua_sdi-11 |
-| Uncertainty, derate | 200 ps setup, 50 ps hold, 5% OCV | in both levels' constraints; sign-off sdc passes | sdi_port-07, coua_sdi-11 |
-| Port budgets | io 2.7, xp and xb 3.7, aud and house 3.4, AHB 4.5 ns | met at the top's sign-off; flat contexts fit except `u_port0` `xb_in` (4.292 of 4.0 ns) | coua_sdi-11 |
-| Clock slew at register pins | 150 ps at the typical corner (sign-off's bar) | top 144.2 ps | coua_sdi-11 |
-| Sustained rate of every video path | >= 2.97 Gb/s | 2.97 Gb/s (`bench_port_gbps`) | sign-off bench, workload run |
-| Receive latency, pin to pin | <= 10 cycles, equal in all ports | 5 cycles, asserted in every run, also on the final netlists | sign-off bench, gatesim |
-| Transmit latency, pin to pin | <= 10 cycles, equal in all ports | 9 cycles, asserted in every run, also on the final netlists | sign-off bench, gatesim |
-| Expansion bus | exactly 4 stages | 4 on the final netlists (1 a partition) | `make check-xb-final-top` |
-| House strobes | same cycle in all ports, <= 4 cycles | cycle 4, checked through header timestamps | sign-off bench |
-| Partition utilization | 52% | 52.65% routed (53.02% with antenna diodes) | sdi_port-07, `make check-utilization` |
-| Channels between partitions | <= 30 um | 20.56 um | `make check-channels` |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.41% VDD, 0.42% VSS; top 0.64% VDD, 0.68% VSS; both fed only at the south ends of their straps | sdi_port-07, coua_sdi-11 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide; pass on both GDS | `make check-tm2-top` |
-| Size | 17,000 cells a partition, 14,000 hub, 82,000 in all | 84,052 synthesized cells in all; partition 26,617 placed without diodes, top 24,491 placed with its 3,178 diodes | coua_sdi-11 sign-off size |
+| Video clock, slow corner | 6.734 ns (148.5 MHz), WNS >= 0 at sign-off | partition +0.061 ns, top +0.152 ns; flat across both levels +0.027 ns | clean build 3 |
+| Hold, both corners | >= 0 ns | partition +0.200 / +0.046 ns, top +0.219 / +0.071 ns (slow / fast); flat +0.175 / +0.014 ns | clean build 3 |
+| Uncertainty, derate | 200 ps setup, 50 ps hold, 5% OCV | in both levels' constraints; sign-off's sdc check passes | clean build 3 |
+| Port budgets of the top | io 2.7, xp and xb 3.7, aud and house 3.4, AHB 4.5 ns | met at the top's sign-off | clean build 3 |
+| Partition budgets in all four contexts | one set of budgets (3.0 and 4.0 ns outside, 0.0 ns hold, 1.0 ns feedthrough) | every flat path met; `u_port0` `xb_in` uses 4.588 of 4.0 ns, and six hold contexts fall 0.007 to 0.052 ns under 0.0 ns (open, `signoff/pending`); the four partitions' register means lie within 54 ps of each other, 0.18 to 0.23 ns after the hub's | clean build 3, `make coua_sdi-flat` |
+| Input slew at partition pins | 0.80 ns, stated in the views | sign-off's electrical check passes at every partition pin; flat timing reads at most 0.76 ns (`u_port0` `ft_w_i`); the partition misses setup by 0.031 ns on `lk_e_dn_i` when timed at 0.80 ns (open) | clean build 3 |
+| Clock slew at register pins | 150 ps at the typical corner (sign-off's bar) | partition 43.1 ps, top 142.9 ps | clean build 3 |
+| Sustained rate of every video path | >= 2.97 Gb/s | 2.97 Gb/s (`bench_port_gbps`) | clean build 3, bench |
+| Receive latency, pin to pin | <= 10 cycles, equal in all ports | 5 cycles, asserted in every run, also on the final netlists | clean build 3, bench and gatesim |
+| Transmit latency, pin to pin | <= 10 cycles, equal in all ports | 9 cycles, asserted in every run, also on the final netlists | clean build 3, bench and gatesim |
+| Expansion bus | exactly 4 stages | 4 on the final netlists (1 a partition) | clean build 3, `make check-xb-final-top` |
+| House strobes | same cycle in all ports, <= 4 cycles | cycle 4, checked through header timestamps | clean build 3, bench |
+| Partition utilization | 52% | 53.35% routed, antenna diodes included | clean build 3, `make check-utilization` |
+| Channels between partitions | <= 30 um | 20.56 um | clean build 3, `make check-channels` |
+| Die area | at most 1,162,000 um2 a partition and 6,100,000 um2 the top | 1,161,500 um2 (1010 x 1150 um) and 6,098,400 um2 (5082.24 x 1199.94 um) | clean build 3, goals |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.43%, top 0.65%, each fed only at the south ends of its straps | clean build 3 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide; pass on both GDS | clean build 3, `make check-tm2-top` |
+| Scan | 4 chains a partition, 3 + 1 in the hub, outputs known after reset | 20 chains shift every bit on the final netlists; no output unknown after reset in the four-state simulation | clean build 3 |
+| Size | planned 19,863 cells a partition and 13,103 in the hub, 92,555 in all (estimates 17,000, 14,000 and 82,000) | 19,863 and 13,103 synthesized; 27,208 placed a partition and 24,597 in the top, diodes included | clean build 3, specification section 10 |
 | SRAMs | 14 | 14 (3 in each partition, 2 in the hub) | synthesis |
-| Filter entries | 8 to 32, nearest 17,000 cells | 8 | sdi_port-01 |
-| Bench, coverage, mutants | pass | pass at both levels (lines 99.7%, branches 99.1% at the top; partition mutants 30 of 30) | sdi_port-07, coua_sdi-11 |
-| DRC, LVS, antennas, routing | clean | clean at both levels | sdi_port-07, coua_sdi-11 |
-| Power, workload at 148.5 MHz | not specified | partition 41.5 mW, top 181.4 mW with the four partitions | sdi_port-07, coua_sdi-11 |
-| Sign-off | SIGNOFF PASS at every level from one `make signoff` run | SIGNOFF PASS at both levels, stage by stage; the one-command run is still to come | sdi_port-07, coua_sdi-11 |
+| Filter entries | 8 to 32, nearest the planned size | 8 | sdi_port-01 |
+| Bench, coverage, mutants | pass | pass at both levels: lines 99.7%, branches 99.1% at the top; mutants 30 of 30 in the partition, 29 of 30 at the top (control 19 of 20 at both) | clean build 3 |
+| DRC, LVS, antennas, routing | clean | clean at both levels; the strict antenna deck on the top's final GDS gives 0 markers; every partition pin net that needs a diode carries one | clean build 3 |
+| Power, workload at 148.5 MHz | not specified | partition 41.9 mW, top 184.1 mW with the four partitions | clean build 3 |
+| Sign-off | SIGNOFF PASS at every level from one `make signoff` run | SIGNOFF PASS at both levels (29 and 30 checks passed), recorded | clean build 3 |
+| Release bars | `signoff run --release` passes at every level | SIGNOFF PASS at both levels (30 and 31 checks passed, the record compared) | release runs on clean build 3 |
 
-The partition is about 50% above its planned size at the smallest filter
-table. Its 3,600 flip-flops (63.5 um2 each as scan flops with a reset pin)
-take most of the area, so the partition is 1010 x 1150 um (core 1003.2 x
-1141.6 um) in place of the plan's 850 x 960 um, at 52% utilization, and
-the top's outline is 5082.24 x 1199.94 um (core 5081.28 x 1190.70 um,
-aspect 4.2:1), with a hub region of 960 um.
 
-![Routed hub region of coua_sdi](doc/images/coua_sdi_route.png)
+## Exit criteria
 
-The second picture is the routed hub region between `u_port1` and
-`u_port2` (`make coua_sdi-image-route`).
+The three exit criteria of the requirements stand as follows.
+
+| Exit criterion | Status | Shown by |
+|---|---|---|
+| Subsystem GDS and netlist, partition abstracts, bus plan, pin orders and partition budgets handed off | package gathered, with LEF antenna areas, Liberty of three corners, SPEF and standalone SDC; bus plan, pin orders and budgets in `doc/integration.rst`, `doc/pins_sdi_port.rst` and `doc/pins_coua_sdi.rst` | `make handoff` on clean build 3, `runs/release-1.0.rst` |
+| Flat timing and all four partition contexts close on the same budgets | every flat path met (setup +0.027 ns, hold +0.014 ns); one setup context and six hold contexts miss, listed | `make coua_sdi-flat` on clean build 3, contexts table in `doc/integration.rst` |
+| Latency assertions on the final netlist, and the expansion bus's four stages from pin to pin | gatesim on both final netlists passes every latency assertion; 4 register stages on every `xb` bit | sign-off gatesim and `make check-xb-final-top`, clean build 3 |
 
 ## Building
 
@@ -85,25 +108,29 @@ The project needs these tools, all installed on the build machine:
 |---|---|
 | `signoff` | the project's sign-off: every check of both levels |
 | Yosys (with `read_slang`) | synthesis |
-| OpenROAD | floorplan, power grid, scan, placement, clock tree, routing, views |
+| OpenROAD and OpenSTA | floorplan, power grid, scan, placement, clock tree, routing, views, flat timing, the hand-off check |
 | Verilator | the testbench (through `signoff`) |
-| Icarus Verilog | the four-state reset simulation |
-| KLayout | layout pictures and GDS |
+| Icarus Verilog | the four-state reset and scan shift simulations |
+| KLayout | GDS, layout pictures, the TM2.bR and strict antenna checks |
 | Rumur | the protocol models (`make model`, outside CI) |
 | IHP SG13G2 PDK | cells, SRAMs and technology files, from `$PDK_ROOT` |
 
 The test command is `make ci`, which `.ci/run` calls: the lock, bench and
 coverage checks of both levels, mutants, the four-state reset simulation,
 the flow through placement of the partition with its floorplan, supply and
-bus stage checks, and the early sign-off of both levels. `make signoff`
-rebuilds every level from a clean checkout to its final database and GDS,
-ECO stages included, runs the whole sign-off of the partition and of the
-top, then the own checks on the final layouts (`make checks-final`) and
-flat timing across both levels (`make coua_sdi-flat`). It takes hours, and
-its stages were run one at a time for the figures above, not as one
-`make signoff` run. `make views` gathers the hand-off views of both levels
-(GDS, LEF, Liberty slow, typical and fast, netlist, SPEF for each corner,
-SDC for each mode) under `build/handoff/sdi_port` and `build/coua_sdi/views`.
+bus stage checks, and the early sign-off of both levels.
+
+`make signoff` rebuilds both levels from a clean checkout to their final
+databases and GDS, ECO stages included, runs the whole sign-off of the
+partition and of the top with `--record`, then the own checks on the final
+layouts (`make checks-final`), flat timing with the partition contexts
+(`make coua_sdi-flat`) and the pin diode check (`make coua_sdi-pin-diodes`),
+and fails when any of them fails. It takes about 75 minutes on eleven
+cores. `make handoff` then gathers the hand-off package under
+`build/handoff` with its manifest and times it alone in OpenSTA.
+`make coua_sdi-views-vs-flat` compares the top timed through the partition
+views with flat timing, and `make coua_sdi-antenna` runs the strict antenna
+deck on the top's GDS (about half an hour on one core).
 
 ## Contents
 
@@ -112,8 +139,8 @@ SDC for each mode) under `build/handoff/sdi_port` and `build/coua_sdi/views`.
 | `rtl/` | SystemVerilog RTL, one module to a file |
 | `tb/`, `model/` | top-level testbench and reference model; `model/murphi/` protocol models |
 | `constraints/` | SDC per level and mode |
-| `flow/` | Tcl flow: shared procedures and the stages of each level |
+| `flow/` | Tcl flow: shared procedures, the stages of each level, flat timing and the hand-off rules |
 | `scripts/` | the project's own checks |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; `signoff/pending` lists open items |
 | `doc/` | specification, interface specification, integration datasheet and pin orders, review findings, verification plan, own checks, protocol models |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records and the release record |
