@@ -22,14 +22,15 @@ south-west part.
 
 ## Status
 
-Both levels are **signed off**: one `make signoff` from a clean checkout
-with an empty build folder (clean build 3, commit 0433c2a, 80 minutes)
-rebuilt both levels to GDS, ECO stages included, and gave SIGNOFF PASS for
-the partition `sdi_port` (29 checks) and the top `coua_sdi` (30 checks),
-both recorded in `runs/signoff.csv`. `signoff run --release` then passed
-at both levels on the same databases.
+Both levels give **SIGNOFF PASS** from one run: one `make signoff` from a
+clean checkout with an empty build folder (clean build 3, commit 0433c2a,
+80 minutes) rebuilt both levels to GDS, ECO stages included, and passed
+the whole sign-off of the partition `sdi_port` (29 checks) and of the top
+`coua_sdi` (30 checks), both recorded in `runs/signoff.csv`. `signoff run
+--release` then passed at both levels on the same databases.
 
-The command itself exits with an error, since three of the project's own
+The design is not yet signed off in full as the requirements define it,
+since the command itself exits with an error: three of the project's own
 checks miss on that build, and these stand in `signoff/pending`. Flat
 timing meets every path, but `u_port0`'s `xb_in` uses 4.588 ns of the
 4.0-ns budget that the partition was closed on and six hold contexts fall
@@ -86,7 +87,7 @@ a row names another run. Sign-off figures are on extracted parasitics with
 | Bench, coverage, mutants | pass | pass at both levels: lines 99.7%, branches 99.1% at the top; mutants 30 of 30 in the partition, 29 of 30 at the top (control 19 of 20 at both) | clean build 3 |
 | DRC, LVS, antennas, routing | clean | clean at both levels; the strict antenna deck on the top's final GDS gives 0 markers; every partition pin net that needs a diode carries one | clean build 3 |
 | Power, workload at 148.5 MHz | not specified | partition 41.9 mW, top 184.1 mW with the four partitions | clean build 3 |
-| Sign-off | SIGNOFF PASS at every level from one `make signoff` run | SIGNOFF PASS at both levels (29 and 30 checks passed), recorded | clean build 3 |
+| Sign-off | SIGNOFF PASS at every level from one `make signoff` run, every own check passing | SIGNOFF PASS at both levels (29 and 30 checks passed), recorded; three own checks miss (open) | clean build 3 |
 | Release bars | `signoff run --release` passes at every level | SIGNOFF PASS at both levels (30 and 31 checks passed, the record compared) | release runs on clean build 3 |
 
 
