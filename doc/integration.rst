@@ -659,9 +659,17 @@ and, as the target runs it, on a slow partition view without
 4.5 Views against flat timing
 -----------------------------
 
-The figures of this section are from run coua_sdi-11 with the partition of
-run sdi_port-07, since the comparison has not been run on clean build 3.
-Its partition views carried 0.30 ns of input slew limit and took an ideal
+On clean build 3 the same comparison, both sides on sign-off's library,
+gives sign-off's own figures through the views (setup +0.152 ns, hold
++0.071 ns) and a largest optimism of the views of 0.281 ns of setup at the
+slow corner (``u_port1`` ``lk_e_dn_i``) and 0.071 ns of hold at the fast
+corner (``u_port0`` ``xb_out``) (``runs/make-signoff.rst``). A sign-off
+through the views therefore needs those margins before it stands for flat
+timing, and the top's hold of +0.071 ns meets the hold margin with nothing
+to spare.
+
+The rest of this section gives run coua_sdi-11 with the partition of run
+sdi_port-07, whose comparison was made pin group by pin group. Its partition views carried 0.30 ns of input slew limit and took an ideal
 clock edge, so the margins below stand only until the comparison is run
 again.
 
@@ -1077,8 +1085,8 @@ holds it.
    Partition input slew check      fails at 0.80 ns on ``lk_e_dn_i`` (setup -0.031 ns at    ``make
                                    the slow corner), although the partition's sign-off      check-input-slew-port``
                                    passes with the sign-off driver
-   Views against flat timing       not run on clean build 3. The margins of section 4.5     ``make
-                                   are those of run coua_sdi-11                             coua_sdi-views-vs-flat``
+   Views against flat timing       views optimistic by up to 0.281 ns of setup and 0.071 ns ``make
+                                   of hold on clean build 3 (section 4.5)                   coua_sdi-views-vs-flat``
    Flat script's slew fallback     0.30 ns where a view holds no ``max_transition``, not    ``scripts/flat_timing.tcl``
                                    the 0.80 ns that the partition is closed for
    =============================== ======================================================== =============================

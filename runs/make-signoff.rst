@@ -193,3 +193,13 @@ which were run stage by stage, with clean build 3.
 
 The flat figures of run coua_sdi-11 are its sign-off extraction timed with
 the top's budgets counted from the hub's registers (``runs/coua_sdi-11-flat.rst``).
+
+``make coua_sdi-views-vs-flat`` ran on clean build 3 after the build, both
+sides on sign-off's cell library. Through the views it gives sign-off's
+own figures (setup +0.152 ns slow, hold +0.071 ns fast), and the views'
+largest optimism over flat timing on a path through a partition pin is
+0.281 ns of setup at the slow corner (``u_port1`` ``lk_e_dn_i``) and
+0.071 ns of hold at the fast corner (``u_port0`` ``xb_out``)::
+
+   largest setup optimism of the views +0.281 ns (u_port1 lk_e_dn_i)
+   largest hold optimism of the views +0.071 ns (u_port0 xb_out)

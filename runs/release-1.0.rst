@@ -122,8 +122,9 @@ Three of the project's own checks miss on the release and stand in
 contexts fall 0.007 to 0.052 ns under their 0.0-ns budget, and the
 partition misses setup by 0.031 ns on ``lk_e_dn_i`` at the stated input
 slew of 0.80 ns. ``make signoff`` therefore exits with an error although
-both sign-offs pass. The views against flat comparison (``make
-coua_sdi-views-vs-flat``) was not run on this build, so the integration
-datasheet keeps the margins of run coua_sdi-11. The top mutant draw keeps
+both sign-offs pass. The views read up to 0.281 ns of setup and 0.071 ns of
+hold better than flat timing on paths through partition pins (``make
+coua_sdi-views-vs-flat`` after the build), so the top's sign-off hold of
++0.071 ns holds that margin with nothing to spare. The top mutant draw keeps
 one survivor (``rtl/sdi_anc_parse.sv`` line 85, 29 of 30) and the control
 draw one at each level (19 of 20), as in the runs before.
