@@ -594,9 +594,8 @@ conditions below, and it writes its tables before it fails on a context.
   input slew over the limit (function mode, slow corner), or negative slack
   through the group's pins (every session).
 * The partition's slow view holds no ``max_transition``, where the target
-  asks for it. Without it the script falls back on 0.30 ns, the figure
-  that the partition was closed for before clean build 3, and not on the
-  0.80 ns of ``flow/sdi_port/input_slew.tcl``.
+  asks for it. Without it the script falls back on the stated 0.80 ns of
+  ``flow/sdi_port/input_slew.tcl``.
 * The session stops before its verdict line (``PASS flat timing``).
 
 Each session writes, under its output folder, the paths

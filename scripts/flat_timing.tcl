@@ -49,8 +49,8 @@ if {[file isfile $slew_view]} {
 set slew_missing 0
 if {$slew_limit eq ""} {
   set slew_missing $slew_required
-  set slew_limit 0.30
-  set slew_source "closing figure, no max_transition in the view"
+  set slew_limit 0.80
+  set slew_source "stated input slew, no max_transition in the view"
 }
 
 file mkdir $out_dir

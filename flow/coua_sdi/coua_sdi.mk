@@ -103,7 +103,8 @@ $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb FORCE
 TOP_FINAL_STAGE := 7_fix
 coua_sdi-fix: $(TOP_DIR)/7_fix.odb
 $(TOP_DIR)/7_fix.odb: $(TOP_DIR)/6_final.odb FORCE
-	$(call run_stage,$@,$< $(TOP_PORT) $(TOP_SETUP) $(TOP_ECO_LIB) flow/coua_sdi/fix.tcl,\
+	$(call run_stage,$@,$< $(TOP_PORT) $(TOP_SETUP) $(TOP_ECO_LIB) flow/coua_sdi/fix.tcl flow/coua_sdi/port_hold.tcl \
+	    $(TOP_VIEWS)/sdi_port_slow.latency $(TOP_VIEWS)/sdi_port_fast.latency,\
 	  $(call TOP_STAGE,flow/coua_sdi/fix.tcl,7_fix))
 
 TOP_PORT_GDS := $(BUILD)/sdi_port/6_final.gds

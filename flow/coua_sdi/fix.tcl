@@ -107,7 +107,19 @@ foreach line [split $text "\n"] {
   puts "fix: $name hold $slack ns, hold_fix_$delayed"
   incr delayed
 }
-puts "fix: $upsized upsized, $delayed hold buffers"
+
+# ---- Hold outside the partitions -------------------------------------------
+# Each partition's budgets count from the mean clock arrival at its own
+# registers, which lags the hub's by up to 0.06 ns at the fast corner, so
+# the I/O and link bits can reach a pin before the budget allows. Such a bit
+# gets an sg13g2_buf_1 at the pin in each of two rounds while its hold
+# outside stays under 0.03 ns and its setup outside keeps 0.15 ns of room.
+source flow/coua_sdi/port_hold.tcl
+set budget_delayed 0
+foreach round {1 2} {
+  incr budget_delayed [delay_short_bits $round 0.03 0.15]
+}
+puts "fix: $upsized upsized, $delayed hold buffers, $budget_delayed budget buffers"
 diodes_to_pins
 
 route_changes fix

@@ -59,5 +59,21 @@ set_input_transition [dict get $clock_slew $view] [get_ports clk_video]
 # The model counts the clock's source latency in, so it is zero here and the
 # top adds its own.
 set_clock_latency -source 0 [all_clocks]
+# Mean clock arrival at the registers, from the clock pin. The top's last
+# ECO stage adds it to the pin's arrival to judge the port budgets, which
+# count from that mean.
+set early 0.0
+set late 0.0
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set early [expr {$early + [get_property $pin arrival_min_rise]}]
+  set late [expr {$late + [get_property $pin arrival_max_rise]}]
+  incr count
+}
+set latency [open $build_dir/abstract/${design}_$view.latency w]
+puts $latency [format "registers %d early %.4f late %.4f" $count [expr {$early / $count}] [expr {$late / $count}]]
+close $latency
+
 write_timing_model -scene $view -library_name ${design}_$view -cell_name $design \
   $build_dir/abstract/${design}_$view.lib

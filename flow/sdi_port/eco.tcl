@@ -7,7 +7,7 @@ source flow/lib/parasitics.tcl
 source flow/lib/eco.tcl
 source flow/sdi_port/drivers.tcl
 set clock_tree_built 1
-load_stage $build_dir/6_2_slew.odb $func_sdc
+load_stage $build_dir/6_2_slew.odb $build_dir/6_2_slew.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
@@ -17,8 +17,12 @@ read_corner_parasitics $build_dir/6_2_slew $corners
 # Timing round
 # ----------------------------------------------------------------------------
 # No repair_design here, since it sizes new buffers on wire load models.
-# repair_timing resizes and swaps pins on these paths.
+# repair_timing resizes and swaps pins on these paths. Setup is repaired at
+# the stated input slew first, with a margin for the hold buffers that
+# follow, and then with the sign-off driver, which hold repair uses too.
 start_changes
+repair_timing -setup -setup_margin 0.03 -repair_tns 100
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [lsearch -all -inline -not [all_inputs] [get_ports clk_video]]
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 
