@@ -78,16 +78,6 @@ set_input_delay  {*}$outside -min 0.0 $side_inputs
 set_output_delay {*}$outside -max 4.0 $side_outputs
 set_output_delay {*}$outside -min 0.0 $side_outputs
 
-# In u_port0, xb_in comes straight from the subsystem's west pins, whose
-# budget counts from the hub's registers, and the top's trunk to the
-# partition adds early-late spread that the partition does not see. The
-# flow therefore closes xb_in hold inside the partition 0.35 ns early, so
-# that the top needs no delay on a bus that keeps only 0.3 ns for its
-# route. Sign-off and the views keep the budget above.
-if {[info exists ::flow_scan_free]} {
-  set_input_delay {*}$outside -min -0.35 [get_ports {xb_in[*]}]
-}
-
 # Feedthroughs: zero outside, so that the bound below counts pin to pin
 set_input_delay  0.0 -clock clk_ahb [get_ports {ft_w_i[*] ft_e_i[*]}]
 set_output_delay 0.0 -clock clk_ahb [get_ports {ft_e_o[*] ft_w_o[*]}]

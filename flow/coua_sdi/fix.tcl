@@ -59,6 +59,27 @@ foreach driver [slew_drivers] {
 trim_clock
 puts "fix: [llength [branch_sinks]] clock sinks on branch nets"
 
+# ---- Hold on the expansion bus inputs --------------------------------------
+# The xb_in port nets were kept from hold repair until the clocks were
+# trimmed. Flat timing reads hold at u_port0's xb_in pins about 0.06 ns
+# worse than the views, so a pin with under 0.09 ns of hold slack on the
+# views gets an sg13g2_buf_1 in front of it.
+source flow/coua_sdi/port_hold.tcl
+sta::worst_slack -min
+set bus_short {}
+foreach pin [get_pins u_port0/xb_in*] {
+  if {[get_property $pin slack_min] < 0.09} {
+    lappend bus_short [get_full_name $pin]
+  }
+}
+set bus_index 0
+foreach name $bus_short {
+  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $name] -location [port_pin_location $name] \
+    -buffer_name bus_hold_$bus_index -net_name bus_hold_${bus_index}_net
+  incr bus_index
+}
+puts "fix: [llength $bus_short] xb_in pins of u_port0 delayed for hold"
+
 # ---- Setup and hold --------------------------------------------------------
 # Routing the timing round's changes took up to 0.15 ns of setup back from
 # the bridge's read data (-0.055 ns on the final extraction), so setup and
@@ -114,7 +135,6 @@ foreach line [split $text "\n"] {
 # the I/O and link bits can reach a pin before the budget allows. Such a bit
 # gets an sg13g2_buf_1 at the pin in each of two rounds while its hold
 # outside stays under 0.03 ns and its setup outside keeps 0.15 ns of room.
-source flow/coua_sdi/port_hold.tcl
 set budget_delayed 0
 foreach round {1 2} {
   incr budget_delayed [delay_short_bits $round 0.03 0.15]

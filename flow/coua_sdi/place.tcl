@@ -242,6 +242,16 @@ if {$upsized != [llength [get_ports xb_in*]]} {
 }
 puts "xb_in port buffers upsized to sg13g2_buf_4: $upsized"
 
+# Hold repair before the clock trims would put a delay cell on each xb_in
+# port net, which crowds the west margin and costs the bus 0.6 ns of its
+# 0.3-ns route budget at the slow corner. The port nets stay untouched, and
+# the last ECO stage judges hold there on the trimmed clocks.
+foreach bterm [$block getBTerms] {
+  if {[string match {xb_in*} [$bterm getName]]} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
+
 # ---- Electrical repair -----------------------------------------------------
 # test_mode is under case analysis, which repair leaves alone, so its tree to
 # the clock gates and reset synchronizers is built with the pin free.
