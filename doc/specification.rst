@@ -62,14 +62,14 @@ add no latency to it. The stage budgets are shown below.
 
 .. table:: Video path stage budget
 
-   ============ ======================================================= ======
-   Path         Stages                                                  Cycles
-   ============ ======================================================= ======
-   Receive      input register, NRZI and descramble, TRS search, shift,  5
+   ============ ========================================================= ======
+   Path         Stages                                                    Cycles
+   ============ ========================================================= ======
+   Receive      input register, NRZI and descramble, TRS search, shift,   5
                 output register
-   Transmit     input register, look-ahead window of three words,        9
+   Transmit     input register, look-ahead window of three words,         9
                 decide, replace, CRC, scramble and NRZI, output register
-   ============ ======================================================= ======
+   ============ ========================================================= ======
 
 The limit for both is ten cycles. The transmit window needs three words of
 look-ahead to see an ADF, and the SDID arrives one word after the DID, so
@@ -82,23 +82,23 @@ The hub is top-level logic and is not hardened. Its units are listed below.
 
 .. table:: Hub units
 
-   ======================== ===================== ==========================================
-   Unit                     Module                Function
-   ======================== ===================== ==========================================
-   AHB-Lite slave           ``sdi_ahb_slave``     32-bit slave on ``clk_ahb``, wait states
-   Clock-domain bridge      ``sdi_cdc_bridge``    Request and acknowledge toggles
-   Hub registers            ``sdi_hub_regs``      Control, status, schedule table
-   Packet library           ``sdi_library``       Two single-port banks, arbitration
-   Scheduler                ``sdi_scheduler``     Sends scheduled packets on the strobes
-   Merger                   ``sdi_merge``         Reassembly, round robin, 64-bit packing
-   Link endpoints           ``sdi_hub_link``      One for each pair of ports
-   Strobe distribution      ``sdi_strobe``        Captures and broadcasts the house strobes
-   Reset synchronizers      ``sdi_reset_sync``    Video reset, and each reset into the other
-                                                  clock for the bridge
-   Wrappers                 ``sdi_sram_1p_256x64``, SRAM, synchronizer, clock gate
+   ======================== ======================== ==========================================
+   Unit                     Module                   Function
+   ======================== ======================== ==========================================
+   AHB-Lite slave           ``sdi_ahb_slave``        32-bit slave on ``clk_ahb``, wait states
+   Clock-domain bridge      ``sdi_cdc_bridge``       Request and acknowledge toggles
+   Hub registers            ``sdi_hub_regs``         Control, status, schedule table
+   Packet library           ``sdi_library``          Two single-port banks, arbitration
+   Scheduler                ``sdi_scheduler``        Sends scheduled packets on the strobes
+   Merger                   ``sdi_merge``            Reassembly, round robin, 64-bit packing
+   Link endpoints           ``sdi_hub_link``         One for each pair of ports
+   Strobe distribution      ``sdi_strobe``           Captures and broadcasts the house strobes
+   Reset synchronizers      ``sdi_reset_sync``       Video reset, and each reset into the other
+                                                     clock for the bridge
+   Wrappers                 ``sdi_sram_1p_256x64``,  SRAM, synchronizer, clock gate
                             ``sdi_sync``,
                             ``sdi_clock_gate``
-   ======================== ===================== ==========================================
+   ======================== ======================== ==========================================
 
 4 Memories
 ==========
@@ -106,7 +106,8 @@ The hub is top-level logic and is not hardened. Its units are listed below.
 The design has fourteen SRAMs from the kit's library. Read data is captured
 in a flip-flop at the SRAM's pins, so a read returns its word two cycles
 after the request. The two-port macros have no collision handling, and a
-FIFO reads only words committed in an earlier cycle.
+FIFO reads only words committed in an earlier cycle. The macros are listed
+below.
 
 .. table:: Memories
 
@@ -134,16 +135,17 @@ The design has two clocks, each named as its port.
 
 .. table:: Clocks
 
-   ============= ================== ============ ==============================
-   Clock         Function period    Shift period Used in
-   ============= ================== ============ ==============================
-   ``clk_video`` 6.734 ns (148.5 MHz) 40 ns      Partitions and hub
-   ``clk_ahb``   10.0 ns            40 ns        AHB slave and its bridge half
-   ============= ================== ============ ==============================
+   ============= ==================== ============ ==============================
+   Clock         Function period      Shift period Used in
+   ============= ==================== ============ ==============================
+   ``clk_video`` 6.734 ns (148.5 MHz) 40 ns        Partitions and hub
+   ``clk_ahb``   10.0 ns              40 ns        AHB slave and its bridge half
+   ============= ==================== ============ ==============================
 
 The clocks are asynchronous in function mode. Every crossing is held in both
 modes' constraints by ``set_max_delay -ignore_clock_latency`` and
 ``set_false_path -hold``, each with its reason, and never by clock groups.
+The crossings are listed below.
 
 .. table:: Clock-domain crossings
 
@@ -207,7 +209,7 @@ it has exactly four register stages from pin to pin.
 
 The top's budgets are the specification's and are counted from the mean
 clock arrival at the registers. The partition has one set of budgets that
-serves all four contexts.
+serves all four contexts. Both sets are given below.
 
 .. table:: Port budgets
 
@@ -239,8 +241,8 @@ The subsystem is a strip of about 4:1 along the port row, with the
 partitions in a row and the hub between the second and third. The I/O ring
 is on the south edge and the crosspoint on the north edge. Each port's 40
 bits stand in front of its partition on both edges. The sizes below were
-set from the first synthesis of each level (runs/sdi_port-01 and
-runs/coua_sdi-01).
+set from the first synthesis of each level (runs sdi_port-01 and
+coua_sdi-01).
 
 .. table:: Floorplan regions
 
@@ -303,7 +305,7 @@ The hub region was first 880 um wide. At global route the gaps between the
 library SRAMs and the partitions, 48 um each, had about 120 vertical tracks
 for up to 175 nets (the link bundles of ``u_port1`` and ``u_port2`` and the
 hub logic's wires north of the SRAMs), so the region is 960 um wide and
-each gap 88 um (runs/coua_sdi-09).
+each gap 88 um (run coua_sdi-09).
 
 9 Power
 =======
