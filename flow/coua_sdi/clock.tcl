@@ -179,12 +179,10 @@ foreach iterm $port_pins index {0 1 2 3} {
 }
 
 # ---- Balance ---------------------------------------------------------------
-# Each partition's registers are clocked at its pin plus its own insertion
-# delay, taken from its slow view. Delay buffers go
-# first at the start of each faster branch, until all four pins meet the
-# slowest, and then in front of the earlier of the hub tree and the trunk,
-# until the hub's registers and the partitions' stand at the skew below, at
-# the slow corner.
+# A partition's registers are clocked at its pin plus the insertion delay of
+# its slow view. Delay buffers go at the start of each faster branch until
+# the four partition pins meet the slowest, then in front of the earlier of
+# the hub tree and the trunk until the skew below holds at the slow corner.
 set view [open $port_views/${port_cell}_slow.lib]
 set text [read $view]
 close $view
@@ -194,9 +192,8 @@ if {$first < 0} {
 }
 set last [string first {pin(} $text [expr {$first + 1}]]
 set clock_pin [string range $text $first $last]
-# The shortest tree path is the partition's early SRAM branch (0.36 ns in
-# the routed view, against 1.8 to 2.5 ns at its registers), which no top path
-# meets, so the registers' insertion is the longest path, rise and fall.
+# The shortest tree path is the partition's early SRAM branch, which no top
+# path meets, so the registers' insertion is the longest path, rise and fall.
 set longest [string range $clock_pin [string first max_clock_tree_path $clock_pin] end]
 set tree_paths [regexp -all -inline {values\("([0-9.]+)"\)} $longest]
 if {[string first max_clock_tree_path $clock_pin] < 0 || [llength $tree_paths] != 4} {
@@ -224,10 +221,9 @@ proc hub_mean {} {
   return [expr {$sum / $count}]
 }
 
-# A pad stands beside its loads, so that its own wire is a stub. Pads beside
-# the pin drove the whole first run of a branch (340 to 630 um) from an
-# sg13g2_buf_2, whose delay extraction read well above the estimate, so the
-# near branches with the most pads came out late.
+# A pad stands beside its loads, so that its own wire is a stub. A pad at the
+# pin would drive the branch's whole first run, which extraction reads well
+# above the estimate for an sg13g2_buf_2.
 set pad_count 0
 proc pad {net loads x y} {
   global pad_count
@@ -273,16 +269,11 @@ foreach pin [get_pins -of_objects [get_nets [$video_net getName]] -filter "direc
     lappend hub_roots $pin
   }
 }
-# The partitions' registers are clocked about 0.2 ns after the hub's. The
-# top's port budgets count from the hub's registers, so the skew gives the
-# top's inputs into a partition (xb_in, io_rx, xp_tx) that much of the
-# partition's outside budget and takes the same from its outputs to top pins
-# and to the hub. The skew is set on the view's longest tree path, which in
-# flat timing stands about 0.1 ns above the registers' mean: a setting of
-# 0.20 put the partitions' means 0.04 to 0.14 ns after the hub's, where
-# io_rx into u_port2 missed its setup budget by 1 ps and two link outputs
-# their hold budget by 0.08 ns. At 0.40 the outputs to top pins missed their
-# setup budget and the bridge's read data missed setup by 0.077 ns.
+# Partition registers are clocked about 0.2 ns after the hub's, which the
+# top's inputs into a partition (xb_in, io_rx, xp_tx) need for setup. The
+# skew is set on the view's longest tree path, about 0.1 ns above the mean.
+# At 0.20 io_rx and two link outputs missed their budgets, and at 0.40 the
+# outputs to top pins and the bridge's read data missed setup.
 set port_skew 0.30
 # The hub's pads stand at the middle of the roots that they drive.
 set hub_x 0.0

@@ -27,13 +27,9 @@ proc microns {value} {
 }
 
 # ---- Outline ---------------------------------------------------------------
-# From west to east: margin, u_port0, channel, u_port1, hub, u_port2, channel,
-# u_port3, margin. The south channel carries the clock trunk, scan enable and
-# test mode to every partition. The hub region is 960 um wide, so that the
-# gaps beside its SRAMs, the only way south out of their pin channel, are
-# 88 um wide each. The west gap carries about 175 nets from the pin channel
-# and the link pins beside the lower bank down to the hub's logic, which at
-# 48 um overflowed by 245 in global routing.
+# West to east: margin, u_port0, channel, u_port1, hub, u_port2, channel,
+# u_port3, margin. The hub region is 960 um wide so that each gap beside its
+# SRAMs, the only way south out of their pin channel, is 88 um.
 set port_master [[ord::get_db] findMaster $port_cell]
 set port_w [microns [$port_master getWidth]]
 set port_h [microns [$port_master getHeight]]
@@ -75,11 +71,8 @@ foreach index {0 1 2 3} {
 }
 
 # ---- Library SRAMs ---------------------------------------------------------
-# Both banks face each other across a 60-um pin channel in the north part of
-# the hub region: bank 1 upright at the top, bank 0 mirrored below it. The
-# expansion bus and the feedthroughs run between the partitions below the
-# lower bank, so they cross the hub's logic rows on straight tracks and never
-# meet the SRAMs, which leave only Metal5 free.
+# Both banks face each other across a 60-um pin channel above the crossing
+# buses, which never meet them (bank 1 upright at the top, bank 0 mirrored).
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq [lindex $macros 0]} {
@@ -119,15 +112,12 @@ place_inst -name [lindex $banks 0] -location [list $sram_x $bank0_y] -orientatio
 place_inst -name [lindex $banks 1] -location [list $sram_x $bank1_y] -orientation R0 -status FIRM
 
 # ---- Rows ------------------------------------------------------------------
-# A narrow halo keeps cells off the macros' edges. The margins keep their
-# rows for the port buffers, the channels between partitions for the antenna
-# diodes of the partition inputs that face them, and the south and north
-# channels for the clock trunk and the stubs of the grid.
+# The margins keep their rows for the port buffers and the channels for the
+# antenna diodes of the partition inputs that face them.
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0 -row_min_width 10.0
 
-# The gaps beside the library SRAMs are the only way south on Metal2 and
-# Metal4 out of their pin channel and from the link pins that face the lower
-# bank, so they hold no rows.
+# The gaps beside the SRAMs hold no rows, since they are the only way south
+# on Metal2 and Metal4 out of the pin channel.
 set bank_box [[$block findInst [lindex $banks 0]] getBBox]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -138,10 +128,9 @@ foreach row [$block getRows] {
   }
 }
 
-# The margins, the channels between partitions and the strips in front of
-# the partitions keep the hub's logic out during global placement, which
-# otherwise spills into them. The blockages are soft, so the port buffers and
-# repair buffers that come later may still use those rows.
+# Soft blockages keep the hub's logic out of the margins, the channels and
+# the strips in front of the partitions during global placement. Port and
+# repair buffers may still use those rows later.
 set south_top [expr {round($port_y * $dbu)}]
 set north_bottom [expr {round(($port_y + $port_h) * $dbu)}]
 set die_top [[$block getDieArea] yMax]
