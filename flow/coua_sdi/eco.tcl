@@ -33,12 +33,9 @@ start_changes
 # timing repair, which then sees the final clocks.
 trim_clock
 
-# Setup gets a margin of 0.1 ns, since routing the changed nets took back
-# 0.17 ns of a repaired path. Flat timing read hold 35 ps worse than the
-# partitions' views on the hub's down bundle into u_port2, so hold gets
-# 0.045 ns. A hold margin of 0.06 ns put delay on aud_data and missed its
-# setup by 0.30 ns. Buffer removal is skipped, since on one rebuilt database
-# its move crashed repair_timing at every thread count.
+# Setup takes a margin of 0.1 ns for the rerouted nets, and hold 0.045 ns for
+# the link into u_port2, which the views read optimistic. Buffer removal is
+# skipped because it crashed repair_timing on a rebuilt database.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.045
 diodes_to_pins

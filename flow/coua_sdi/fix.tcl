@@ -20,10 +20,8 @@ read_corner_parasitics $build_dir/6_final $corners
 start_changes
 
 # ---- Library SRAM inputs ---------------------------------------------------
-# One buffer drives bit 37 of both banks' write data, 0.25 pF, and the
-# SRAMs' own limit of 0.595 ns at the slow corner was missed by 13 ps. The
-# driver of every net over a limit takes the next size up, which keeps its
-# wires.
+# The driver of every net over its slew or capacitance limit takes the next
+# size up, which keeps its wires.
 set upsized 0
 foreach driver [slew_drivers] {
   set pin    [sta::find_pin $driver]
@@ -33,8 +31,8 @@ foreach driver [slew_drivers] {
     continue
   }
 
-  # Port buffers stay at their size. Taken a size up in the west margin,
-  # 160 of them left the margin too congested to route (GRT-0232).
+  # Port buffers stay at their size, since the next size up leaves the west
+  # margin too congested to route.
   if {[string match input* [$inst getName]] || [string match output* [$inst getName]]} {
     continue
   }
@@ -60,19 +58,16 @@ trim_clock
 puts "fix: [llength [branch_sinks]] clock sinks on branch nets"
 
 # ---- Setup and hold --------------------------------------------------------
-# Routing the timing round's changes took up to 0.15 ns of setup back from
-# the bridge's read data (-0.055 ns on the final extraction), so setup and
-# hold are repaired once more on the final extraction, without buffer
-# removal, as in the timing round.
+# Routing the timing round's changes takes setup back from the bridge's read
+# data, so both are repaired once more, without buffer removal.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.045
 
 # ---- Hold into the partitions ----------------------------------------------
-# Flat timing read hold on the hub's link registers into u_port2 about
-# 50 ps worse than the partition views, and 6 ps short. Every partition
-# input that a hub register drives, with a hold slack under 0.06 ns at the
-# fast corner on the views, gets an sg13g2_buf_1 in front of its pin. Inputs
-# from the top's ports are left alone, since xb_in already spends its budget.
+# Every partition input driven by a hub register with under 0.06 ns of hold
+# slack on the views gets an sg13g2_buf_1 at its pin, since flat timing reads
+# that hold about 50 ps worse. Top port inputs are left alone because xb_in
+# already spends its budget.
 sta::redirect_string_begin
 report_checks -path_delay min -scenes fast -group_path_count 2000 -format end \
   -to [get_pins -of_objects [get_cells -filter "ref_name == $port_cell" *] -filter "direction == input"]

@@ -24,11 +24,9 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # ---- Repair on global routes -----------------------------------------------
-# Routed wires are longer than placement's estimate, so slew, setup and hold
-# are repaired on the global routes. Every later change is routed
-# incrementally: a second route from scratch took other ways out of the
-# library SRAMs' pin channel and missed setup by 1.37 ns on nets that the
-# repair had mended.
+# Slew, setup and hold are repaired on the global routes, and every later
+# change is routed incrementally, since a route from scratch takes other ways
+# out of the SRAM pin channel.
 global_route -allow_congestion
 estimate_parasitics -global_routing
 
@@ -160,11 +158,10 @@ foreach net [$block getNets] {
 }
 
 # ---- Antenna diodes at the partitions --------------------------------------
-# The partitions' abstract has no antenna figures, so a top wire into a
-# partition input, or from a partition output to a gate, is never seen as a
-# risk. A partition input whose pin leads to a gate inside the partition,
-# and every top gate that a partition drives, gets a diode. They go in after
-# the repair, which would otherwise put buffers between a diode and its pin.
+# The partitions' abstract has no antenna figures, so every partition input
+# that leads to a gate inside and every top gate that a partition drives gets
+# a diode. They go in after the repair, which would otherwise put buffers
+# between a diode and its pin.
 source flow/coua_sdi/diodes.tcl
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_count 0
@@ -178,9 +175,7 @@ proc add_diode {net x y} {
 }
 
 # A gate within a margin's or channel's width of the partition pin, such as
-# a port buffer, gets its diode in front of the pin. Packed beside the port
-# buffers at the die edge, the diodes of the east margin were legalized up to
-# 84 um away and overflowed the margin's tracks.
+# a port buffer, gets its diode in front of the pin, where the margin has room.
 proc pin_front {iterm port_box} {
   global dbu
   set box [$iterm getBBox]
@@ -262,8 +257,7 @@ puts "partition diodes: $diode_count ($kept_inputs at inputs, $kept_gates at dri
 puts "partition diodes left out: $dropped_tied tied inputs, $dropped_ungated inputs without a gate,\
   $dropped_diodes diode loads, $dropped_shared gates sharing a pin's diode"
 
-# Only the diodes may move. Legalized among free cells, they pushed hub
-# registers up to 78 um away, and the final route missed setup by 1.37 ns.
+# Only the diodes may move, so that no hub register is pushed off its place.
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [$inst getMaster] ne $diode_master} {
