@@ -25,13 +25,9 @@ remove_buffers
 
 # ---- Channel and margin nets -----------------------------------------------
 # A net that joins partition pins, or a top pin and partition pins, across a
-# 20-um channel or margin keeps its direct wire. Repeaters for those nets
-# found no room there and stood far from it, so that the placed top
-# overflowed by 18,225 over the partitions, and those on xb_in in the west
-# margin overflowed the tree's route by 1,952. They are marked before global
-# placement, whose own repair would buffer them too, and the port buffers'
-# nets again after buffer_ports. Their slew at the partition pin is the
-# partition's or the port buffer's drive into the partition's own pin.
+# 20-um channel or margin keeps its direct wire, since repeaters find no room
+# there. Such nets are marked before global placement, whose own repair would
+# buffer them, and the port buffers' nets again after buffer_ports.
 set port_master [[$block findInst u_port0] getMaster]
 set dbu [$block getDbUnitsPerMicron]
 proc across_gap {net} {
@@ -160,8 +156,7 @@ proc resets {inst} {
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach {bit flops} $chains {
   # Each chain ends on its last flop with a reset, so that scan_out is known
-  # from reset in function mode. Chains ending on flops without one left
-  # scan_out 16 to 18 unknown.
+  # from reset in function mode.
   set last [lindex $flops end]
   for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
     if {[resets [lindex $flops $index]]} {
@@ -220,11 +215,9 @@ foreach net [$block getNets] {
 }
 puts "nets across a channel or margin after the port buffers, left unbuffered: $margin"
 
-# The xb_in pins drive u_port0's xb_in across the west margin, and those
-# partition pins stand over its SRAM stack at the end of up to 0.27 pF of pin
-# wire. A port buffer of the smallest size took 0.9 ns there in flat timing,
-# so the xb_in port buffers are sg13g2_buf_4. With sg13g2_buf_8 the antenna
-# repair on global routes no longer converged in the crowded west margin.
+# The xb_in port buffers are sg13g2_buf_4, since u_port0's xb_in pins stand
+# over its SRAM stack at the end of up to 0.27 pF of pin wire. With
+# sg13g2_buf_8 the antenna repair does not converge in the west margin.
 set strong [[ord::get_db] findMaster sg13g2_buf_4]
 set upsized 0
 foreach bterm [$block getBTerms] {
@@ -263,10 +256,8 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 detailed_placement
 
 # ---- Timing repair ---------------------------------------------------------
-# Setup only, at the slow corner. With ideal clocks the timer takes the
-# partitions' clock tree path off their output arcs but never adds it to
-# their clock, so their outputs read about 1 ns early, and hold is left to
-# the clock stage, which times the built trees.
+# Setup only, at the slow corner. Hold is left to the clock stage, since
+# ideal clocks read the partitions' outputs about 1 ns early.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 global_connect

@@ -19,19 +19,15 @@ read_corner_parasitics $build_dir/5_route $corners
 start_changes
 
 # ---- Slew pass -------------------------------------------------------------
-# The detailed routes left weak gates in the hub driving the scheduler's
-# staging registers across the pin channel with up to 4.2 ns of slew, and
-# the shared write data of both library SRAMs at 1.2 ns against their 0.6 ns.
 # Each driver over its limit gets an sg13g2_buf_8 beside it, and a buffer or
-# inverter takes the next size up, the port buffers aside, whose hold on
-# xb_in the next size broke. The limits stand at 2.0 ns and 0.27 pF here,
-# 80% and 90% of the slow corner's, for the wires that are routed anew.
+# inverter takes the next size up, the port buffers aside, whose next size
+# breaks hold on xb_in. The limits stand at 80% and 90% of the slow corner's
+# for the wires routed anew.
 set_max_transition 2.0 [current_design]
 set_max_capacitance 0.27 [current_design]
 
-# The SRAMs' inputs allow 0.595 ns, and two of them came back from the
-# router 0.011 ns over it, so the drivers of those over 0.50 ns join the
-# list.
+# The SRAM inputs allow 0.595 ns, and rerouting can add to it, so the
+# drivers of those over 0.50 ns join the list.
 set drivers [slew_drivers]
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] {
   if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= 0.50} continue
@@ -49,9 +45,8 @@ foreach driver [lsort -unique $drivers] {
   if {[$net getSigType] eq "CLOCK"} continue
   if {[string match input* [$inst getName]] || [string match output* [$inst getName]]} continue
 
-  # A partition or SRAM output is driven from inside. A buffer for it would
-  # stand at the macro's origin, and on aud_data one put 1.4 ns onto the
-  # path through the feedthroughs.
+  # A buffer for a partition or SRAM output would stand at the macro's
+  # origin, so none is added.
   if {[[$inst getMaster] isBlock]} continue
   if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind size]} {
     set next [dict get {1 4 2 4 4 8 8 16 16 16} $size]
@@ -70,9 +65,8 @@ foreach driver [lsort -unique $drivers] {
 puts "slew pass: $buffered buffers, $upsized cells upsized"
 
 # Clock leaves whose sinks see more than 0.18 ns of slew at the slow corner
-# take the next size up, since the typical corner's limit of 0.15 ns lies
-# near 0.20 ns there (0.22 ns left 9 pins at 183 ps). They lie along the
-# library SRAMs' read data registers in the pin channel.
+# become sg13g2_buf_16, since the typical corner's limit of 0.15 ns lies near
+# 0.20 ns there.
 set leaves {}
 foreach pin [all_registers -clock_pins] {
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
