@@ -49,11 +49,9 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb $(TOP_PORT) FORCE
 	$(call run_stage,$@,$< $(TOP_PORT) $(TOP_SETUP) flow/coua_sdi/place.tcl,\
 	  $(call TOP_STAGE,flow/coua_sdi/place.tcl,3_place))
 
-# Unclocked partition views are replaced, for this stage alone, by a
-# run-time copy with the clocked stage's figures: a clock pin load of 0.16 pF
-# (two root buffers and their wire) and a register insertion delay of 1.90 ns
-# slow and 0.97 ns fast. Nothing built on such a copy is judged. Views from
-# the clocked partition pass unchanged.
+# Unclocked partition views are replaced for this stage by a run-time copy
+# with a built tree's pin load and insertion delay. Nothing built on such a
+# copy is judged.
 TOP_CLOCK_VIEWS  := $(TOP_DIR)/clock_views
 TOP_PIN_LOAD     := 0.16
 TOP_INSERTION    := slow=1.90 fast=0.97

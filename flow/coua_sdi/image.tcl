@@ -2,8 +2,6 @@
 # image.tcl  Layout pictures of the placed and routed top
 # ============================================================================
 
-# Run as: openroad -no_init -gui flow/coua_sdi/image.tcl, under
-# QT_QPA_PLATFORM=offscreen. The display settings take effect only in the GUI.
 set build_dir build/coua_sdi
 if {[info exists ::env(BUILD_DIR)]} {
   set build_dir $::env(BUILD_DIR)
@@ -18,9 +16,9 @@ if {[info exists ::env(STAGE)]} {
 }
 read_db $build_dir/$stage.odb
 
-# Cell and macro outlines only: the grid and the pins would hide the cells,
-# and below 1600 px the cells are too small to be drawn. The routed picture
-# shows the signal wires on Metal2 to Metal5 without the supplies.
+# The display settings take effect only in the GUI. The placed picture
+# shows cell and macro outlines alone, since the grid and the pins would hide
+# the cells. The routed picture shows the signal wires without the supplies.
 if {$stage eq "3_place"} {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true

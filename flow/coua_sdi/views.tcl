@@ -2,12 +2,11 @@
 # views.tcl  Hand-off LEF, timing views and SDC of the top
 # ============================================================================
 
-# VIEW is lef, a corner (slow, typ, fast) or a mode (func, shift). Each runs
-# in a session of its own, since with several corners loaded every view
-# gets the slow corner's clock to output.
 set design     coua_sdi
 set build_dir  $::env(BUILD_DIR)
 set port_views $::env(PORT_VIEWS)
+# One view a session, since with several corners loaded every view gets the
+# slow corner's clock to output.
 set view       $::env(VIEW)
 set source     $build_dir/7_fix.odb
 set view_dir   $build_dir/views
