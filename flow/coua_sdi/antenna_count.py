@@ -2,17 +2,13 @@
 # ============================================================================
 # antenna_count.py  Markers of the strict antenna deck by rule
 # ============================================================================
-"""Count the markers of the strict antenna deck by rule.
-
-A marker stands when its cumulative ratio is at most 220 (the limit is 200),
-and fails above that or when it carries no ratio. Exits 1 when a marker
-fails or the report cannot be read.
-"""
 import collections
 import re
 import sys
 import xml.etree.ElementTree as ElementTree
 
+# Markers up to a ratio of 220 stand (the limit is 200). Above it, or with no
+# ratio, they fail.
 STANDING_RATIO = 220.0
 RATIO = re.compile(r"\[#sum_\w+\] float: ([0-9.eE+-]+)")
 

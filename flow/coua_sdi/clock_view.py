@@ -3,12 +3,7 @@
 # clock_view.py  Partition timing view with an estimated clock tree
 # ============================================================================
 
-# Writes a run-time copy of an unclocked partition view for the top's clock
-# stage. The clock pin gets the load of a built tree's root, and every arc
-# that starts or ends at a register moves by the tree's insertion delay, as a
-# view written from the clocked partition would have it. The copy is an
-# estimate, never a deliverable. A view whose clock pin already has a tree's
-# load (under 1 pF) comes from the clocked partition and is copied unchanged.
+# The copy is an estimate for the top's clock stage, never a deliverable.
 
 import argparse
 import re
@@ -22,8 +17,8 @@ parser.add_argument("--insertion", type=float, required=True, help="ns")
 arguments = parser.parse_args()
 
 # ---- Shift of each arc type ------------------------------------------------
-# Outputs leave later, and inputs are captured later, by the insertion delay.
-# The clock tree paths take the insertion delay itself.
+# Arcs that start or end at a register move by the tree's insertion delay, as
+# a clocked view would have them. The clock tree paths take the delay itself.
 shift = {
     "rising_edge": arguments.insertion,
     "setup_rising": -arguments.insertion,
@@ -49,6 +44,7 @@ lines = text.split("\n")
 clock_block = re.search(r'pin\("%s"\)\s*\{(.*?)\n\s*pin\(' % re.escape(arguments.clock), text, re.S)
 if clock_block is None:
     raise SystemExit("clock_view: %s has no pin %s" % (arguments.source, arguments.clock))
+# A view whose clock pin already carries a tree's load is copied unchanged.
 clock_load = float(re.search(r"capacitance\s*:\s*([0-9.eE+-]+)", clock_block.group(1)).group(1))
 if clock_load < 1.0:
     with open(arguments.target, "w") as target:
