@@ -2,9 +2,7 @@
 # sdi_port.shift.sdc  Port partition constraints, scan shift mode
 # ============================================================================
 
-# ----------------------------------------------------------------------------
-# Clocks
-# ----------------------------------------------------------------------------
+# ---- Clocks ----------------------------------------------------------------
 create_clock -name clk_video -period 40.0 [get_ports clk_video]
 
 # The feedthroughs carry the hub's AHB signals in ports 0 and 1 and have no
@@ -15,17 +13,13 @@ create_clock -name clk_ahb -period 40.0
 set_clock_uncertainty -setup 0.20 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
-# ----------------------------------------------------------------------------
-# Mode pins
-# ----------------------------------------------------------------------------
+# ---- Mode pins -------------------------------------------------------------
 # Shift mode: every scan flop takes its scan input and every clock gate is
 # open.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-# ----------------------------------------------------------------------------
-# Drivers, loads and derates
-# ----------------------------------------------------------------------------
+# ---- Drivers, loads and derates --------------------------------------------
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [lsearch -all -inline -not [all_inputs] [get_ports clk_video]]
 
 # The timing views leave the clock's driver out, since write_timing_model
@@ -41,9 +35,7 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# ----------------------------------------------------------------------------
-# Port budgets, from the mean clock arrival at the registers
-# ----------------------------------------------------------------------------
+# ---- Port budgets, from the mean clock arrival at the registers ------------
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_video]
 
@@ -73,9 +65,7 @@ set_output_delay {*}$outside -min 0.0 $side_outputs
 set_input_delay  0.0 -clock clk_ahb [get_ports {ft_w_i[*] ft_e_i[*]}]
 set_output_delay 0.0 -clock clk_ahb [get_ports {ft_e_o[*] ft_w_o[*]}]
 
-# ----------------------------------------------------------------------------
-# Exceptions
-# ----------------------------------------------------------------------------
+# ---- Exceptions ------------------------------------------------------------
 # The feedthroughs carry the hub's AHB and audio signals across the partition
 # without a register. Each bit gets 1.0 ns from pin to pin, its share of the
 # path between the hub and the subsystem's west or east pins.

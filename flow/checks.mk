@@ -24,9 +24,7 @@ checks-final: check-tm2-port check-tm2-top check-utilization check-channels \
               check-scan-final-port check-scan-final-top check-xstate-final \
               check-input-slew-port
 
-# ----------------------------------------------------------------------------
-# Layout
-# ----------------------------------------------------------------------------
+# ---- Layout ----------------------------------------------------------------
 # The partition carries no TopMetal2, so its GDS may hold none.
 check-tm2-port:
 	$(CHECKS_PYTHON) scripts/check_tm2_spacing.py $(PORT_FINAL).gds --min-shapes 0 \
@@ -45,9 +43,7 @@ check-channels:
 check-clock-slew-limit:
 	bash scripts/check_clock_slew_limit.sh $(sort $(wildcard constraints/*.sdc))
 
-# ----------------------------------------------------------------------------
-# Final netlists
-# ----------------------------------------------------------------------------
+# ---- Final netlists --------------------------------------------------------
 check-xb-final-port:
 	python3 scripts/count_xb_stages.py --port $(PORT_FINAL).v
 
@@ -65,9 +61,7 @@ check-xstate-final:
 	XSTATE_OUT=$(CHECKS_DIR)/xstate_final TOP_NETLIST=$(TOP_FINAL).v PORT_NETLIST=$(PORT_FINAL).v \
 	  bash scripts/xstate_sim.sh placed
 
-# ----------------------------------------------------------------------------
-# Partition timing at its stated input slew
-# ----------------------------------------------------------------------------
+# ---- Partition timing at its stated input slew -----------------------------
 # The final partition on the flow's corner extraction, in function mode at
 # the slow and fast corners, with every data input at the slew of
 # flow/sdi_port/input_slew.tcl in place of the sign-off driver
@@ -75,9 +69,7 @@ check-input-slew-port:
 	PORT_DB=$(PORT_FINAL).odb PORT_SPEF=$(PORT_FINAL) SLEW_OUT=$(CHECKS_DIR)/input_slew \
 	  bash scripts/check_input_slew.sh
 
-# ----------------------------------------------------------------------------
-# Failing demonstrations
-# ----------------------------------------------------------------------------
+# ---- Failing demonstrations ------------------------------------------------
 checks-demo-layout: checks-demo-tm2 checks-demo-utilization checks-demo-channels \
                     checks-demo-clock-slew-limit
 

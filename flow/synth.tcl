@@ -24,9 +24,7 @@ foreach cell $dont_use {
   lappend dont_use_args -dont_use $cell
 }
 
-# ----------------------------------------------------------------------------
-# Read
-# ----------------------------------------------------------------------------
+# ---- Read ------------------------------------------------------------------
 read_liberty -lib -overwrite $cell_lib
 foreach lib $sram_libs {
   read_liberty -lib -overwrite $lib
@@ -48,9 +46,7 @@ if {[info exists ::keep_registers]} {
   }
 }
 
-# ----------------------------------------------------------------------------
-# Generic synthesis
-# ----------------------------------------------------------------------------
+# ---- Generic synthesis -----------------------------------------------------
 synth -top $top -flatten -noabc
 
 # Name every cell after the wire it drives, so that registers keep the RTL
@@ -58,9 +54,7 @@ synth -top $top -flatten -noabc
 yosys rename -wire
 opt_clean -purge
 
-# ----------------------------------------------------------------------------
-# Map
-# ----------------------------------------------------------------------------
+# ---- Map -------------------------------------------------------------------
 dfflibmap -liberty $cell_lib {*}$dont_use_args
 opt
 
@@ -84,9 +78,7 @@ opt_clean -purge
 
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 
-# ----------------------------------------------------------------------------
-# Check and write
-# ----------------------------------------------------------------------------
+# ---- Check and write -------------------------------------------------------
 tee -o $out_dir/synth_check.txt check
 tee -o $out_dir/synth_stat.txt stat -liberty $cell_lib {*}[concat {*}[lmap lib $sram_libs {list -liberty $lib}]]
 check -assert -mapped

@@ -17,9 +17,7 @@ proc um {dbu} {
   return [ord::dbu_to_microns $dbu]
 }
 
-# ----------------------------------------------------------------------------
-# Targets
-# ----------------------------------------------------------------------------
+# ---- Targets ---------------------------------------------------------------
 set utilization_target 52.0
 set utilization_band   4.0
 set keepout            4.0
@@ -37,9 +35,7 @@ set core      [$block getCoreArea]
 set die_width [um [$die xMax]]
 set die_top   [um [$die yMax]]
 
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
+# ---- Macros ----------------------------------------------------------------
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -101,9 +97,7 @@ foreach sram $srams {
 }
 puts "macros: $reached read data registers within $read_reach um of their pins"
 
-# ----------------------------------------------------------------------------
-# Keep-outs
-# ----------------------------------------------------------------------------
+# ---- Keep-outs -------------------------------------------------------------
 set margin [ord::microns_to_dbu $keepout]
 set zones {}
 foreach inst $srams {
@@ -139,9 +133,7 @@ if {$intruders > 10} {
 }
 puts "keep-outs: [llength $zones] zones checked"
 
-# ----------------------------------------------------------------------------
-# Utilization
-# ----------------------------------------------------------------------------
+# ---- Utilization -----------------------------------------------------------
 # Standard cells over the core less the SRAMs. Fill, decap and antenna cells
 # are not counted.
 set cell_area 0.0
@@ -164,9 +156,7 @@ if {abs($utilization - $utilization_target) > $utilization_band} {
   fail [format "utilization: %.1f%% is off the target" $utilization]
 }
 
-# ----------------------------------------------------------------------------
-# Pins
-# ----------------------------------------------------------------------------
+# ---- Pins ------------------------------------------------------------------
 # Edge, layers and the span along the edge that each port group may use
 # The north band starts at the placed stack's keep-out
 set placed_top 0.0
@@ -291,9 +281,7 @@ foreach name [dict keys $places] {
 }
 puts "pins: $checked signal pins checked"
 
-# ----------------------------------------------------------------------------
-# Scan chains
-# ----------------------------------------------------------------------------
+# ---- Scan chains -----------------------------------------------------------
 # Scan inputs and scan output ports reached from a driver, through the
 # buffers and delay cells that placement and repair insert
 proc scan_loads {net} {
@@ -399,9 +387,7 @@ if {$unstitched} {
   fail "scan: $unstitched scan flops are on no chain"
 }
 
-# ----------------------------------------------------------------------------
-# Routing layers
-# ----------------------------------------------------------------------------
+# ---- Routing layers --------------------------------------------------------
 set tech [[ord::get_db] getTech]
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
 if {[$block getMaxRoutingLayer] > $top_level} {
@@ -436,9 +422,7 @@ foreach script [glob flow/sdi_port/*.tcl] {
   }
 }
 
-# ----------------------------------------------------------------------------
-# Verdict
-# ----------------------------------------------------------------------------
+# ---- Verdict ---------------------------------------------------------------
 if {$failures} {
   puts "check_floorplan: $failures failures"
   exit 1

@@ -20,9 +20,7 @@ fail() {
 command -v openroad > /dev/null || fail "missing tool openroad"
 mkdir -p $out || fail "cannot make $out"
 
-# ----------------------------------------------------------------------------
-# Timing
-# ----------------------------------------------------------------------------
+# ---- Timing ----------------------------------------------------------------
 PORT_DB=$database PORT_SPEF=$spef INPUT_SLEW=$slew SLEW_OUT=$out \
   openroad -exit -no_init -no_splash -threads 2 scripts/check_input_slew.tcl > $log 2>&1
 status=$?
@@ -30,9 +28,7 @@ grep "^RESULT" $log | sed "s/^RESULT /input slew: /"
 [ $status -eq 0 ] || fail "the timing session ended with status $status, see $log"
 grep -q "^RESULT done$" $log || fail "the timing session gave no verdict, see $log"
 
-# ----------------------------------------------------------------------------
-# Verdict
-# ----------------------------------------------------------------------------
+# ---- Verdict ---------------------------------------------------------------
 # Every corner and check must give a design slack, a stated slew must be the
 # largest at the pins, and no slack may be negative.
 python3 - "$log" "$slew" <<'PYTHON'

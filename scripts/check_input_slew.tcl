@@ -13,9 +13,7 @@ set out_dir      $::env(SLEW_OUT)
 
 source flow/lib/kit.tcl
 
-# ----------------------------------------------------------------------------
-# Inputs
-# ----------------------------------------------------------------------------
+# ---- Inputs ----------------------------------------------------------------
 foreach file [concat $database $sdc_file [lmap corner $corners {set x ${spef_prefix}_$corner.spef}]] {
   if {![file exists $file]} {
     puts "RESULT missing $file"
@@ -29,9 +27,7 @@ foreach corner $corners {
   read_spef -corner $corner ${spef_prefix}_$corner.spef
 }
 
-# ----------------------------------------------------------------------------
-# Constraints
-# ----------------------------------------------------------------------------
+# ---- Constraints -----------------------------------------------------------
 # The function constraints as sign-off reads them, with scan_en held low.
 # For a stated slew, a run-time copy leaves out the buf_4 driver of the
 # data inputs, since a driving cell would win over set_input_transition.
@@ -61,9 +57,7 @@ if {$input_slew ne "buf_4"} {
   set_input_transition $input_slew $data_inputs
 }
 
-# ----------------------------------------------------------------------------
-# Slew at the pins
-# ----------------------------------------------------------------------------
+# ---- Slew at the pins ------------------------------------------------------
 # The largest slew at a data input shows that the stated slew took effect.
 set largest 0.0
 foreach port $data_inputs {
@@ -73,9 +67,7 @@ foreach port $data_inputs {
 }
 puts [format "RESULT input_slew %s largest %.3f" $input_slew $largest]
 
-# ----------------------------------------------------------------------------
-# Slack
-# ----------------------------------------------------------------------------
+# ---- Slack -----------------------------------------------------------------
 proc worst_slack {corner delay args} {
   set worst ""
   foreach path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 {*}$args] {

@@ -26,9 +26,7 @@ proc um {dbu} {
   return [ord::dbu_to_microns $dbu]
 }
 
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
+# ---- Macros ----------------------------------------------------------------
 set core   [$block getCoreArea]
 set grid   [[[ord::get_db] getTech] getManufacturingGrid]
 set macros {}
@@ -69,9 +67,7 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 }
 puts "macros: [llength $macros] checked"
 
-# ----------------------------------------------------------------------------
-# Supplies
-# ----------------------------------------------------------------------------
+# ---- Supplies --------------------------------------------------------------
 # Every supply pin of every instance must sit on a supply net of its kind.
 set unconnected 0
 set checked 0

@@ -14,9 +14,7 @@ except ImportError:
     print("TM2 FAIL: this Python has no klayout module; run it with the one in PYTHON_EXE")
     sys.exit(1)
 
-# ----------------------------------------------------------------------------
-# Rule and layers
-# ----------------------------------------------------------------------------
+# ---- Rule and layers -------------------------------------------------------
 # Figures of TM2.bR as the kit's rule table gives them (TM2_bR, TM2_bR_w,
 # TM2_bR_cr), and the layers of the kit's layer map
 SPACE_UM = 5.0
@@ -104,9 +102,7 @@ def check(gds, name, report, min_shapes):
     return pairs
 
 
-# ----------------------------------------------------------------------------
-# Failing demonstration
-# ----------------------------------------------------------------------------
+# ---- Failing demonstration -------------------------------------------------
 # Each pair is two TopMetal2 rectangles in um (x0, y0, x1, y1). The first two
 # break the rule, and the others stand exactly at one of its limits.
 DEMO_PAIRS = [

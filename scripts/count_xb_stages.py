@@ -21,9 +21,7 @@ class CheckError(Exception):
     pass
 
 
-# ----------------------------------------------------------------------------
-# Liberty cells
-# ----------------------------------------------------------------------------
+# ---- Liberty cells ---------------------------------------------------------
 class Cell:
     def __init__(self, name):
         self.name = name
@@ -112,9 +110,7 @@ def classify(cell):
     return "logic", None
 
 
-# ----------------------------------------------------------------------------
-# Structural Verilog
-# ----------------------------------------------------------------------------
+# ---- Structural Verilog ----------------------------------------------------
 TOKEN = re.compile(r"""
     (?P<space>\s+)
   | (?P<escaped>\\\S+)
@@ -294,9 +290,7 @@ def expand(module, expression, prefix):
     return [prefix + bit for bit in bits]
 
 
-# ----------------------------------------------------------------------------
-# Flat netlist
-# ----------------------------------------------------------------------------
+# ---- Flat netlist ----------------------------------------------------------
 class Flat:
     def __init__(self, cells):
         self.cells = cells
@@ -379,9 +373,7 @@ class Flat:
         self.flatten(modules, child_module, child)
 
 
-# ----------------------------------------------------------------------------
-# Trace
-# ----------------------------------------------------------------------------
+# ---- Trace -----------------------------------------------------------------
 def trace_bit(flat, bit, expected):
     """Every output reached from xb_in[bit], with its stages and inversions"""
     arrivals = []
@@ -450,9 +442,7 @@ def check_clock(flat, name, pins, library, faults):
     faults.append(f"register {name} is not clocked by {CLOCK_PORT}")
 
 
-# ----------------------------------------------------------------------------
-# Main
-# ----------------------------------------------------------------------------
+# ---- Main ------------------------------------------------------------------
 def stages_text(count):
     return f"{count} register stage" + ("" if count == 1 else "s")
 

@@ -14,9 +14,7 @@ def fail(message):
     sys.exit(1)
 
 
-# ----------------------------------------------------------------------------
-# Antenna areas of the library pins
-# ----------------------------------------------------------------------------
+# ---- Antenna areas of the library pins -------------------------------------
 def read_areas(paths):
     """{(macro, pin): {"gate": um2, "diff": um2}} from LEF text"""
     areas = {}
@@ -43,9 +41,7 @@ def read_areas(paths):
     return areas
 
 
-# ----------------------------------------------------------------------------
-# Routed metal of a net inside the block
-# ----------------------------------------------------------------------------
+# ---- Routed metal of a net inside the block --------------------------------
 def wire_areas(net):
     """{layer: um2} of the net's routed segments, vias left out"""
     import odb
@@ -67,9 +63,7 @@ def wire_areas(net):
     return dict(areas)
 
 
-# ----------------------------------------------------------------------------
-# Areas that each block pin reaches on its own net
-# ----------------------------------------------------------------------------
+# ---- Areas that each block pin reaches on its own net ----------------------
 def pin_areas(odb_path, areas):
     import odb
 
@@ -107,9 +101,7 @@ def pin_areas(odb_path, areas):
     return block.getName(), found, metal
 
 
-# ----------------------------------------------------------------------------
-# Abstract with the areas added
-# ----------------------------------------------------------------------------
+# ---- Abstract with the areas added -----------------------------------------
 def annotate(lef_path, cell, found, metal, out_path):
     lines = open(lef_path).read().split("\n")
     text = []
@@ -142,9 +134,7 @@ def annotate(lef_path, cell, found, metal, out_path):
         handle.write("\n".join(text))
 
 
-# ----------------------------------------------------------------------------
-# Read back
-# ----------------------------------------------------------------------------
+# ---- Read back -------------------------------------------------------------
 def verify(tech_path, out_path, cell, found, metal):
     """The written abstract must read and give back every pin's areas"""
     import odb

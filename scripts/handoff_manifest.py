@@ -38,9 +38,7 @@ def table(caption, header, rows):
     return lines + [""]
 
 
-# ----------------------------------------------------------------------------
-# Sign-off run of each database
-# ----------------------------------------------------------------------------
+# ---- Sign-off run of each database -----------------------------------------
 def signoff_run(signoff_dir, level, database, digest, runs):
     """The named run of this database and the sign-off report that judged it"""
     labels = [label for label, prefix in runs if digest.startswith(prefix)]

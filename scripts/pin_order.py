@@ -10,9 +10,7 @@ import re
 import sys
 from collections import defaultdict
 
-# ----------------------------------------------------------------------------
-# Bus groups, in the order of the tables
-# ----------------------------------------------------------------------------
+# ---- Bus groups, in the order of the tables --------------------------------
 # Each group is a title and the patterns of the pins that it holds. A pin that
 # no group takes stops the script, so a new port can't drop out of the tables.
 PORT_GROUPS = [
@@ -52,9 +50,7 @@ def base(name):
     return re.sub(r"\[\d+\]$", "", name)
 
 
-# ----------------------------------------------------------------------------
-# Partition abstract
-# ----------------------------------------------------------------------------
+# ---- Partition abstract ----------------------------------------------------
 def read_lef(path):
     """Die size, signal pins {name: (dir, [(layer, box)])} and supply shapes"""
     text = open(path).read()
@@ -116,9 +112,7 @@ def port_rows(path):
     return width, height, rows, supplies
 
 
-# ----------------------------------------------------------------------------
-# Top database
-# ----------------------------------------------------------------------------
+# ---- Top database ----------------------------------------------------------
 def top_rows(path):
     try:
         import odb
@@ -180,9 +174,7 @@ def top_rows(path):
     return width, height, rows, supplies
 
 
-# ----------------------------------------------------------------------------
-# Tables
-# ----------------------------------------------------------------------------
+# ---- Tables ----------------------------------------------------------------
 def table(title, header, body):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *body)]
     rule = "   " + " ".join("=" * width for width in widths)
@@ -321,9 +313,7 @@ def document(kind, source, run, width, height, rows, supplies, groups, partner_t
     return "\n".join(out).rstrip() + "\n"
 
 
-# ----------------------------------------------------------------------------
-# Main
-# ----------------------------------------------------------------------------
+# ---- Main ------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description="Pin order tables from the partition's LEF or the top's database")
     source = parser.add_mutually_exclusive_group(required=True)

@@ -32,9 +32,7 @@ fail() {
   exit 1
 }
 
-# ----------------------------------------------------------------------------
-# Tools and inputs
-# ----------------------------------------------------------------------------
+# ---- Tools and inputs ------------------------------------------------------
 for tool in iverilog vvp python3; do
   command -v $tool > /dev/null || fail "missing tool $tool"
 done
@@ -43,9 +41,7 @@ for file in $harness "${cell_models[@]}" "${sram_models[@]}" $port_netlist; do
 done
 mkdir -p $out
 
-# ----------------------------------------------------------------------------
-# Cell models with a flop delay
-# ----------------------------------------------------------------------------
+# ---- Cell models with a flop delay -----------------------------------------
 # The kit's flops switch Q in zero time, so a flop behind a clock gate, whose
 # edge comes some delta cycles later, can take its neighbour's new value
 # and the chain would lose a bit. A run-time copy gives every flop output
@@ -113,9 +109,7 @@ simulate() {
   return 1
 }
 
-# ----------------------------------------------------------------------------
-# Runs
-# ----------------------------------------------------------------------------
+# ---- Runs ------------------------------------------------------------------
 failed=0
 for target in "${targets[@]}"; do
   mkdir -p $out/$target

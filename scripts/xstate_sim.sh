@@ -37,9 +37,7 @@ fail() {
   exit 1
 }
 
-# ----------------------------------------------------------------------------
-# Tools and inputs
-# ----------------------------------------------------------------------------
+# ---- Tools and inputs ------------------------------------------------------
 for tool in iverilog vvp yosys python3; do
   command -v $tool > /dev/null || fail "missing tool $tool"
 done
@@ -49,9 +47,7 @@ for file in $harness $cell_lib "${cell_models[@]}" "${sram_libs[@]}" "${sram_mod
 done
 mkdir -p $out
 
-# ----------------------------------------------------------------------------
-# Cell models with a flop delay
-# ----------------------------------------------------------------------------
+# ---- Cell models with a flop delay -----------------------------------------
 # The kit's flops switch Q in zero time, so a flop behind a clock gate, whose
 # edge comes some delta cycles later, can take its neighbour's new value.
 # A run-time copy gives every flop output 100 ps.
@@ -139,9 +135,7 @@ simulate() {
   return 1
 }
 
-# ----------------------------------------------------------------------------
-# Runs
-# ----------------------------------------------------------------------------
+# ---- Runs ------------------------------------------------------------------
 failed=0
 for target in "${targets[@]}"; do
   mkdir -p $out/$target

@@ -2,9 +2,7 @@
 # eco.tcl  Incremental passes on a routed database
 # ============================================================================
 
-# ----------------------------------------------------------------------------
-# Changed nets
-# ----------------------------------------------------------------------------
+# ---- Changed nets ----------------------------------------------------------
 # Each pass records cells and pins first. Only new and resized cells may move
 # in legalisation, and the old wires of every net whose pins changed or moved
 # are destroyed, since the detailed router stops on them (DRT-1010).
@@ -81,9 +79,7 @@ proc start_changes {} {
   snapshot_design
 }
 
-# ----------------------------------------------------------------------------
-# Slew and load misses
-# ----------------------------------------------------------------------------
+# ---- Slew and load misses --------------------------------------------------
 # The driver of every net that misses its slew or capacitance limit at the
 # slow corner, as the limits stand in the session
 proc slew_drivers {} {

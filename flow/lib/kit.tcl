@@ -12,9 +12,7 @@ set ::corner_views {
   fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
 
-# ----------------------------------------------------------------------------
-# Physical views
-# ----------------------------------------------------------------------------
+# ---- Physical views --------------------------------------------------------
 proc read_kit_lef {macros} {
   read_lef $::kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
   read_lef $::kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
@@ -23,9 +21,7 @@ proc read_kit_lef {macros} {
   }
 }
 
-# ----------------------------------------------------------------------------
-# Timing views, one scene for each corner
-# ----------------------------------------------------------------------------
+# ---- Timing views, one scene for each corner -------------------------------
 proc read_kit_liberty {corners macros} {
   define_corners {*}$corners
   foreach corner $corners {
@@ -37,9 +33,7 @@ proc read_kit_liberty {corners macros} {
   }
 }
 
-# ----------------------------------------------------------------------------
-# Routing grid and estimated parasitics
-# ----------------------------------------------------------------------------
+# ---- Routing grid and estimated parasitics ---------------------------------
 # The platform's tracks miss the cell grid on the lower layers, so Metal1 to
 # Metal5 get 0.48 um in x and 0.42 um in y, the pitches of the cell pins.
 proc make_kit_tracks {} {

@@ -8,18 +8,14 @@ set view   $::env(VIEW)
 set source $::env(SOURCE)
 file mkdir $build_dir/abstract
 
-# ----------------------------------------------------------------------------
-# LEF
-# ----------------------------------------------------------------------------
+# ---- LEF -------------------------------------------------------------------
 if {$view eq "lef"} {
   read_db $source
   write_abstract_lef -bloat_occupied_layers $build_dir/abstract/$design.lef
   exit
 }
 
-# ----------------------------------------------------------------------------
-# Timing view of one corner
-# ----------------------------------------------------------------------------
+# ---- Timing view of one corner ---------------------------------------------
 # The view is written in function mode as sign-off reads it, so scan_en is
 # held low here, and without the clock's driver.
 read_kit_liberty [list $view] $macros

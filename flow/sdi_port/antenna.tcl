@@ -9,9 +9,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 
-# ----------------------------------------------------------------------------
-# Net names
-# ----------------------------------------------------------------------------
+# ---- Net names -------------------------------------------------------------
 # The feedthrough and mouth buffers and the SRAM clock branch share their
 # names with their output nets, which a Verilog netlist and a SPEF cannot
 # hold. Each such net takes the suffix _net.
@@ -26,9 +24,7 @@ foreach net [$block getNets] {
 }
 puts "nets renamed: $renamed"
 
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
+# ---- Antennas --------------------------------------------------------------
 # Nets that passed on the global routes can break the rule once routed in
 # detail. The fill makes way for their diodes and is placed again.
 remove_fillers

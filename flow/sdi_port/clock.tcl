@@ -7,9 +7,7 @@ load_stage $build_dir/3_place.odb $func_sdc
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# ----------------------------------------------------------------------------
-# Tree
-# ----------------------------------------------------------------------------
+# ---- Tree ------------------------------------------------------------------
 # The SRAMs leave the tree builder, which would give them delay buffers to
 # match the registers' latency, while their clock to output needs them early.
 set sram_clock_pins {}
@@ -36,9 +34,7 @@ odb::dbBoolProperty_create $block clock_tree_built 1
 source flow/sdi_port/channel.tcl
 repeat_at_mouth $block CLOCK sg13g2_buf_8 clock_mouth
 
-# ----------------------------------------------------------------------------
-# SRAM clock branch
-# ----------------------------------------------------------------------------
+# ---- SRAM clock branch -----------------------------------------------------
 # The SRAMs take the clock from their own branch at the clock pin, one
 # buffer at the channel's mouth for the receive FIFOs and one at the north
 # end of the column for the insertion FIFO.
@@ -75,9 +71,7 @@ global_connect
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
-# ----------------------------------------------------------------------------
-# Timing repair against the built tree
-# ----------------------------------------------------------------------------
+# ---- Timing repair against the built tree ----------------------------------
 # The port budgets count from the tree's mean arrival, so the SDC is read
 # again now that the tree exists.
 set clock_tree_built 1
@@ -91,9 +85,7 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
-# ----------------------------------------------------------------------------
-# Save
-# ----------------------------------------------------------------------------
+# ---- Save ------------------------------------------------------------------
 save_stage 4_clock
 report_stage 4_clock
 report_clock_skew >> $build_dir/reports/4_clock.rpt

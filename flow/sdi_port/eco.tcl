@@ -13,9 +13,7 @@ set_dont_use $dont_use
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 read_corner_parasitics $build_dir/6_2_slew $corners
 
-# ----------------------------------------------------------------------------
-# Timing round
-# ----------------------------------------------------------------------------
+# ---- Timing round ----------------------------------------------------------
 # No repair_design here, since it sizes new buffers on wire load models.
 # repair_timing resizes and swaps pins on these paths. Setup is repaired at
 # the stated input slew first, with a margin for the hold buffers that
@@ -37,9 +35,7 @@ set touched [repair_drivers load $drivers]
 puts "load pass: nets touched [llength $touched]: $touched"
 route_changes final_timing
 
-# ----------------------------------------------------------------------------
-# Antennas and fill
-# ----------------------------------------------------------------------------
+# ---- Antennas and fill -----------------------------------------------------
 repair_antennas sg13g2_antennanp -iterations 5 -diode_only
 check_placement
 detailed_route -output_drc $build_dir/reports/6_final_drc.rpt
@@ -59,9 +55,7 @@ while {[check_antennas -report_file $build_dir/reports/6_final_antenna.rpt] > 0 
   incr pass
 }
 
-# ----------------------------------------------------------------------------
-# Save
-# ----------------------------------------------------------------------------
+# ---- Save ------------------------------------------------------------------
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v

@@ -19,9 +19,7 @@ set_dont_use $dont_use
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 read_corner_parasitics $build_dir/6_1_antenna $corners
 
-# ----------------------------------------------------------------------------
-# Drivers over their limits
-# ----------------------------------------------------------------------------
+# ---- Drivers over their limits ---------------------------------------------
 # Single-size gates in the SRAM pin channel drive wires of up to 700 um, so
 # each gets an sg13g2_buf_8 beside it, and a buffer or inverter takes the
 # next size up. The limits stand at 80% and 90% of the slow corner's for the
@@ -31,9 +29,7 @@ set_max_capacitance 0.27 [current_design]
 set drivers [slew_drivers]
 puts "slew pass: [llength $drivers] drivers"
 
-# ----------------------------------------------------------------------------
-# Buffers
-# ----------------------------------------------------------------------------
+# ---- Buffers ---------------------------------------------------------------
 set block [ord::get_db_block]
 start_changes
 

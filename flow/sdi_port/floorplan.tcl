@@ -12,9 +12,7 @@ set flow_scan_free 1
 read_sdc $func_sdc
 set_kit_rc
 
-# ----------------------------------------------------------------------------
-# Outline
-# ----------------------------------------------------------------------------
+# ---- Outline ---------------------------------------------------------------
 # The core holds the SRAMs and the placed cells at 52%, from the first
 # synthesis. Width and height grow alike, so that four partitions and the hub
 # keep the subsystem's strip near 4:1. The core keeps one site pair and one
@@ -29,9 +27,7 @@ initialize_floorplan -site CoreSite \
   -core_area [list $core_x $core_y [expr {$die_width - $core_x}] [expr {$die_height - $core_y}]]
 make_kit_tracks
 
-# ----------------------------------------------------------------------------
-# SRAM stack
-# ----------------------------------------------------------------------------
+# ---- SRAM stack ------------------------------------------------------------
 # The three FIFOs stand against the west edge. The receive audio FIFO (MX)
 # and metadata FIFO (R0) face each other across a 60 um pin channel, and the
 # insertion FIFO (MX) faces the north band. The stack stands on the south
@@ -72,9 +68,7 @@ cut_rows -halo_width_x $keepout -halo_width_y $keepout
 create_blockage -region [list $core_x [expr {$meta_y + $sram_height}] \
   [expr {$core_x + $sram_width + $keepout}] $ins_y]
 
-# ----------------------------------------------------------------------------
-# Tie cells and scan cells
-# ----------------------------------------------------------------------------
+# ---- Tie cells and scan cells ----------------------------------------------
 # Synthesis gives one tie cell of each kind to the whole netlist, and each
 # load gets its own.
 foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
@@ -86,14 +80,10 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 # crashes on IHP once it exists. Chains are stitched after global placement.
 scan_replace
 
-# ----------------------------------------------------------------------------
-# Power grid
-# ----------------------------------------------------------------------------
+# ---- Power grid ------------------------------------------------------------
 source flow/sdi_port/pdn.tcl
 
-# ----------------------------------------------------------------------------
-# Pins
-# ----------------------------------------------------------------------------
+# ---- Pins ------------------------------------------------------------------
 # Bits of one port, lowest first
 proc port_bits {pattern} {
   return [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
@@ -203,8 +193,6 @@ for {set index 0} {$index < $count} {incr index} {
   place_edge_pin [lindex $east_pins $index] $layer $die_width $y
 }
 
-# ----------------------------------------------------------------------------
-# Save
-# ----------------------------------------------------------------------------
+# ---- Save ------------------------------------------------------------------
 save_stage 2_floorplan
 report_stage 2_floorplan

@@ -7,16 +7,12 @@ load_stage $build_dir/2_floorplan.odb $func_sdc
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# ----------------------------------------------------------------------------
-# Netlist clean-up
-# ----------------------------------------------------------------------------
+# ---- Netlist clean-up ------------------------------------------------------
 # ABC's buffers go, so that the placer and the resizer buffer for distance.
 # The netlist has no clock tree yet.
 remove_buffers
 
-# ----------------------------------------------------------------------------
-# Read data registers
-# ----------------------------------------------------------------------------
+# ---- Read data registers ---------------------------------------------------
 # The SRAM's clock to output leaves about 1 ns of the cycle, so each read
 # data register stands just outside the keep-out at its output pin, with the
 # gates that feed only its D input. The tie cell of each tied SRAM input
@@ -91,9 +87,7 @@ foreach sram [$block getInsts] {
 }
 puts "cells set at SRAM pins: [llength $pinned]"
 
-# ----------------------------------------------------------------------------
-# Global placement
-# ----------------------------------------------------------------------------
+# ---- Global placement ------------------------------------------------------
 set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
@@ -105,17 +99,14 @@ foreach cell $pinned {
   $cell setPlacementStatus PLACED
 }
 
-# ----------------------------------------------------------------------------
-# Scan chains
-# ----------------------------------------------------------------------------
+# ---- Scan chains -----------------------------------------------------------
 # The chains take the partition's own scan ports. Their outputs are tied low
 # until now, so each leaves its tie net first.
 foreach port [lsort -dictionary [lmap port [get_ports scan_out*] {get_full_name $port}]] {
   set bterm [$block findBTerm $port]
   $bterm disconnect
 }
-# The chain length is set as well, since the planner otherwise made three
-# chains out of four allowed.
+# The chain length is set as well, since the planner may make fewer chains.
 set scan_flops [llength [get_cells -filter "ref_name =~ sg13g2_sdf*" *]]
 set_dft_config -max_chains 4 -clock_mixing no_mix \
   -max_length [expr {($scan_flops + 3) / 4}] \
@@ -125,9 +116,7 @@ set_dft_config -max_chains 4 -clock_mixing no_mix \
 report_dft_plan -verbose
 execute_dft_plan
 
-# ----------------------------------------------------------------------------
-# Chain ends
-# ----------------------------------------------------------------------------
+# ---- Chain ends ------------------------------------------------------------
 # The planner can end a chain on a register without a reset, whose scan_out
 # is then unknown in function mode until the first clock edge loads it. Such
 # a chain gets the reset register nearest its end moved behind its last
@@ -199,9 +188,7 @@ foreach bit {0 1 2 3} {
     [ord::dbu_to_microns $best_distance]]
 }
 
-# ----------------------------------------------------------------------------
-# Port buffers
-# ----------------------------------------------------------------------------
+# ---- Port buffers ----------------------------------------------------------
 # Every port that switches gets a buffer, the scan ports too, so this follows
 # the stitching. test_mode is under case analysis, which buffer_ports skips.
 buffer_ports -buffer_cell sg13g2_buf_2
@@ -278,25 +265,19 @@ foreach net [$block getNets] {
 }
 puts "feedthrough buffers: $feedthroughs"
 
-# ----------------------------------------------------------------------------
-# Electrical repair
-# ----------------------------------------------------------------------------
+# ---- Electrical repair -----------------------------------------------------
 estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# ----------------------------------------------------------------------------
-# Repeaters at the pin channel's mouth
-# ----------------------------------------------------------------------------
+# ---- Repeaters at the pin channel's mouth ----------------------------------
 source flow/sdi_port/channel.tcl
 repeat_at_mouth $block SIGNAL sg13g2_buf_4 mouth
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# ----------------------------------------------------------------------------
-# Timing repair
-# ----------------------------------------------------------------------------
+# ---- Timing repair ---------------------------------------------------------
 # Setup at the slow corner and hold at the fast one, both loaded, then a
 # legal placement of what repair added.
 repair_timing -setup -repair_tns 100
@@ -306,9 +287,7 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
-# ----------------------------------------------------------------------------
-# Save
-# ----------------------------------------------------------------------------
+# ---- Save ------------------------------------------------------------------
 save_stage 3_place
 report_stage 3_place
 

@@ -11,9 +11,7 @@ load_stage $build_dir/4_clock.odb $func_sdc
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 
-# ----------------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------------
+# ---- Global route ----------------------------------------------------------
 # The global router takes a macro's area as blocked on the top routing layer
 # when the layer below is blocked there, which would leave no Metal5 over the
 # SRAM stack. TopMetal1 is therefore named as the top layer with no capacity,
@@ -33,9 +31,7 @@ set_global_routing_layer_adjustment TopMetal1 1.00
 global_route -allow_congestion
 estimate_parasitics -global_routing
 
-# ----------------------------------------------------------------------------
-# Repair on routed wires
-# ----------------------------------------------------------------------------
+# ---- Repair on routed wires ------------------------------------------------
 # Routed wires are longer than placement's estimate, so slew, setup and
 # hold are repaired again. The repair routes its changed nets one by one and
 # may leave overflow, so the first route allows it and the design is then
@@ -51,18 +47,14 @@ estimate_parasitics -global_routing
 save_stage 5_1_grt
 report_stage 5_1_grt
 
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
+# ---- Antennas --------------------------------------------------------------
 # A margin of 30% on the ratio covers the detailed router's longer wires.
 # Diodes only, since a jumper on a Metal5 net goes up to TopMetal1, which
 # the detailed router may not use.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -diode_only
 check_placement
 
-# ----------------------------------------------------------------------------
-# Fill and detailed route
-# ----------------------------------------------------------------------------
+# ---- Fill and detailed route -----------------------------------------------
 # Plain fill only, since the kit's decap cells break M1.b. Fill goes in
 # before detailed routing, so that the router sees it.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -84,9 +76,7 @@ set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 detailed_route -output_drc $build_dir/reports/5_route_drc.rpt
 check_antennas -report_file $build_dir/reports/5_route_antenna.rpt
 
-# ----------------------------------------------------------------------------
-# Save
-# ----------------------------------------------------------------------------
+# ---- Save ------------------------------------------------------------------
 # The database is written before extraction, which drops the router's
 # patches.
 save_stage 5_route
