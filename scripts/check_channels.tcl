@@ -2,10 +2,8 @@
 # check_channels.tcl  Channel and region widths of the subsystem top
 # ============================================================================
 
-# Run as: openroad -exit -no_init scripts/check_channels.tcl
-# TOP_DB names the database (default build/coua_sdi/6_final.odb).
-# CHANNELS_BROKEN names a copy in which u_port1 moves 15 um east, which must
-# fail.
+# The default database is the top's 6_final stage, so the make target names
+# the final one in TOP_DB.
 
 set db_file build/coua_sdi/6_final.odb
 if {[info exists ::env(TOP_DB)]} {
@@ -27,6 +25,7 @@ proc microns {value} {
 }
 
 # ---- Failing demonstration -------------------------------------------------
+# A broken copy (CHANNELS_BROKEN) moves u_port1 15 um east and must fail.
 set broken ""
 if {[info exists ::env(CHANNELS_BROKEN)]} {
   set broken $::env(CHANNELS_BROKEN)

@@ -1,11 +1,9 @@
 # ============================================================================
 # check_placed_design.tcl  Macro legality and supply connection after placement
 # ============================================================================
-#
-# Run as: BUILD_DIR=build/sdi_port STAGE=3_place openroad -exit scripts/check_placed_design.tcl
+
 # Constraint matching and unconstrained endpoints are judged by the sign-off
 # command's early run, which CI runs on the same database.
-
 set build_dir $::env(BUILD_DIR)
 set stage     $::env(STAGE)
 set database  $build_dir/$stage.odb

@@ -60,9 +60,7 @@ def measure(layout, cell):
 
     # The deck asks for a run above the limit, so one unit is added to it. The
     # check runs unshielded, because the wide part lies on its own line's
-    # edges, and shielded those edges hide the other line. The kit's deck,
-    # shielded, therefore flags no pair of wide lines, only a narrow line
-    # beside a wide one.
+    # edges, and shielded those edges hide the other line.
     markers = metal.separation_check(wide, round(SPACE_UM * to_dbu), False, db.Metrics.Euclidian,
                                      None, round(RUN_UM * to_dbu) + 1, None, False)
     return metal, wide, markers

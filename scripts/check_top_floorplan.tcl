@@ -2,8 +2,7 @@
 # check_top_floorplan.tcl  Floorplan targets of the subsystem top
 # ============================================================================
 
-# Run as: openroad -exit -no_init scripts/check_top_floorplan.tcl
-# TOP_DB names the database (default build/coua_sdi/3_place.odb).
+# The targets are judged on the placed top unless TOP_DB names another stage.
 
 set db_file build/coua_sdi/3_place.odb
 if {[info exists ::env(TOP_DB)]} {

@@ -2,8 +2,8 @@
 # check_utilization.tcl  Partition utilization against its floorplan target
 # ============================================================================
 
-# Run as: openroad -exit -no_init scripts/check_utilization.tcl
-# PORT_DB names the database (default build/sdi_port/6_final.odb).
+# The target is judged on the partition's 6_final stage unless PORT_DB names
+# another.
 
 set db_file build/sdi_port/6_final.odb
 if {[info exists ::env(PORT_DB)]} {

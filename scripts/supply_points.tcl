@@ -1,11 +1,9 @@
 # ============================================================================
 # supply_points.tcl  Supply feed points at a design's south edge
 # ============================================================================
-# Prints one [power] sources entry for each supply net: a point on every
-# TopMetal1 strap of the net that starts within 10 um of the die's south
-# edge, 2 um from the strap's end.
-# Usage: DB=build/coua_sdi/6_final.odb openroad -no_init -exit supply_points.tcl
 
+# One point on every TopMetal1 strap that starts within 10 um of the south
+# edge, 2 um from its end.
 read_db $::env(DB)
 set block [ord::get_db_block]
 set die   [$block getDieArea]
