@@ -31,12 +31,9 @@ coua_sdi-flat:
 	  FLAT_OUT=$(FLAT_DIR) FLAT_TOP_RUN=$(FLAT_TOP_RUN) FLAT_PORT_RUN=$(FLAT_PORT_RUN) \
 	  FLAT_SLEW_VIEW=$(FLAT_SLEW_VIEW) FLAT_SLEW_REQUIRED=1)
 
-# The top through the partition's views, as its sign-off times it, against
-# flat timing, both on sign-off's own standard-cell library so that the
-# views reproduce sign-off's slack. The partition's views were written with
-# the kit's library, so FLAT_VIEWS_CELLS= compares on that one alone. The
-# flat sessions here only feed the comparison, whose own failures decide
-# the target.
+# The top through the partition's views, as sign-off times it, against flat
+# timing, both on sign-off's standard-cell library so that the views give
+# sign-off's slack. The flat sessions here only feed the comparison.
 FLAT_VIEWS_CELLS := /opt/orfs/flow/platforms/ihp-sg13g2/lib
 coua_sdi-views-vs-flat:
 	@mkdir -p $(FLAT_DIR)/views; status=0; \

@@ -103,12 +103,10 @@ if {!$no_spef} {
 }
 
 # ---- Constraints -----------------------------------------------------------
-# The top's SDC of the mode, with the trees propagated once parasitics exist.
-# Its port budgets count from the mean arrival at the top's own registers,
-# and sign-off, which sees each partition through its view, finds only the
-# hub's there. Flat, at_mean_arrival would take the partitions' later
-# registers into that mean, so a run-time copy of the SDC asks the
-# procedure below instead, which leaves them out.
+# The top's port budgets count from the mean arrival at the hub's registers,
+# the only ones that sign-off sees. Flat, at_mean_arrival would count the
+# partitions' registers too, so a run-time copy of the SDC asks the procedure
+# below instead.
 proc hub_mean_arrival {clock} {
   if {!$::clock_tree_built} {
     return [list -clock $clock]
@@ -180,15 +178,9 @@ if {[regexp {There (?:is|are) (\d+) unconstrained endpoint} $check_text -> count
 }
 
 # ---- Partition contexts ----------------------------------------------------
-# Each partition was closed alone on one set of budgets, counted from the
-# mean clock arrival at its own registers: the late arrival for setup and
-# the early one for hold, as the timer takes a reference pin. Here, in each
-# instance, an input uses the time from that mean to its arrival at the pin,
-# and an output the time from its required time at the pin to the next
-# edge, less the setup uncertainty. For hold the same count gives the
-# outside's own minimum delay, which the budget takes as zero. Every figure
-# is read at the partition's own leaf pins on the boundary net, since the
-# timer keeps no arrival at a hierarchical pin.
+# Outside delays count from the partition's own mean register arrival, late
+# for setup and early for hold. Figures are read at the leaf pins on the
+# boundary net, since the timer keeps no arrival at a hierarchical pin.
 set period [expr {$mode eq "func" ? 6.734 : 40.0}]
 set setup_uncertainty 0.20
 set hold_uncertainty 0.05

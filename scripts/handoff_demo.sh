@@ -3,8 +3,8 @@
 # handoff_demo.sh  Hand-off check on broken copies of the package
 # ============================================================================
 
-# Usage: scripts/handoff_demo.sh PACKAGE WORK. Each copy links every file of
-# the package and breaks one, and the check must fail on it.
+# Each copy links every file of the package and breaks one, and the check
+# must fail on it.
 set -u
 package=$1
 work=$2

@@ -93,12 +93,11 @@ add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch \
   -spacing [expr {$tm1_pitch / 2.0 - $tm1_width}] \
   -offset [expr {$first - $core_x}] -number_of_straps $count
 
-# Over a partition TopMetal1 is its own. The top's straps there continue
-# every other pair of the partition's straps, at the same place and net, and
-# are cut back by the keep-outs below to stubs in the south and north
-# channels, which tie those channels' rows to TopMetal2. A pattern centred on
-# the outline would put its outer straps into the margins and the channels
-# between partitions, next to no partner of the other net.
+# Over a partition, TopMetal1 is the partition's own. The top's straps
+# continue every other pair of the partition's straps, at the same place and
+# net, and the keep-outs below cut them to stubs in the south and north
+# channels. A pattern centred on the outline would leave outer straps with no
+# partner of the other net.
 set port_straps {}
 foreach mterm [[[lindex $ports 0] getMaster] getMTerms] {
   if {[$mterm getSigType] ni {POWER GROUND}} continue
@@ -154,13 +153,11 @@ define_pdn_grid -name partitions -macro -cells $port_cell -grid_over_boundary
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 # ---- Library SRAMs ---------------------------------------------------------
-# Their supply pins run south to north on Metal4, parallel to TopMetal1, so
-# Metal5 stripes over the two SRAMs alone join them to the TopMetal1 straps.
-# A net that joins a Metal5 pin of u_port1 to one of u_port2 and nothing else
-# crosses the hub straight at that pin's height, so a stripe at such a height
-# is moved into the nearest free band between those pins, or left out. The
-# floorplan keeps the SRAMs above every such pin, which leaves the plain
-# pattern.
+# Their supply pins run on Metal4, parallel to TopMetal1, so Metal5 stripes
+# over the two SRAMs alone join them to the straps. A stripe at the height of
+# a Metal5 net that crosses the hub from u_port1 to u_port2 moves to the
+# nearest free band or is left out, though the floorplan keeps the SRAMs
+# above every such pin.
 set west_port [lindex $ports 1]
 set east_port [lindex $ports 2]
 set west_edge [[$west_port getBBox] xMax]

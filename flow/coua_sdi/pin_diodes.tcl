@@ -2,11 +2,9 @@
 # pin_diodes.tcl  Antenna diodes on the partitions' own pin nets
 # ============================================================================
 
-# Every untied partition input that leads to a gate must carry a diode on
-# its own net, and every partition output that drives a top gate must carry
-# one too. A buffer put in front of a pin after the global route stage
-# takes the pin off its diode's net, which this finds. TOP_DB names the
-# database and PORT_NETLIST the partition's final netlist.
+# Every untied partition input that leads to a gate, and every partition
+# output that drives a top gate, must carry a diode on its own net. A buffer
+# put in front of a pin after global route takes the pin off that net.
 foreach name {TOP_DB PORT_NETLIST} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
     puts "PIN DIODES FAIL: $name names no file"

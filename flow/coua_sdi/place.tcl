@@ -237,9 +237,8 @@ puts "xb_in port buffers upsized to sg13g2_buf_4: $upsized"
 
 # ---- Electrical repair -----------------------------------------------------
 # test_mode is under case analysis, which repair leaves alone, so its tree to
-# the clock gates and reset synchronizers is built with the pin free.
-# The partitions' views limit every data input to 0.30 ns of slew, which
-# puts repeaters on the xb_* crossing of the hub (960 um) and on the long
+# the clock gates and reset synchronizers is built with the pin free. The
+# views' input slew limit puts repeaters on the hub crossing and on the long
 # lk_* and ft_* nets.
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]

@@ -106,15 +106,11 @@ proc ungated_root {iterm} {
 }
 
 # ---- Clock trim on extracted wires -----------------------------------------
-# The four partition clock pins are brought within 15 ps of the slowest, and
+# The four partition clock pins are brought within 15 ps of the slowest,
 # then the partitions' registers to the hub's mean plus the partition skew,
-# at the slow corner. A pad goes beside its loads, in front of a partition's
-# clock pin, of the trunk or of the hub's roots, and takes the size that
-# meets the target best. A pad that helps nothing is taken out again, and a
-# branch's last buffer may take a smaller size instead. Pads at the branch
-# starts changed the trunk's shared net, whose new route moved the branches
-# by up to 0.1 ns once extracted. New wires are stubs with no parasitics in
-# the session, which the next extraction measures.
+# at the slow corner. Pads stand beside their loads, never at a branch start,
+# since a change on the trunk's shared net reroutes every branch. New wires
+# are stubs without parasitics until the next extraction.
 proc clock_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }

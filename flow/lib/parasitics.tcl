@@ -2,12 +2,9 @@
 # parasitics.tcl  Extracted parasitics for each corner
 # ============================================================================
 
-# The kit's extraction rules give nominal wires. Capacitance takes 1.12 at
-# the slow corner (maximum RC) and 0.88 at the fast one (minimum RC), as
-# sign-off extracts them, so that a stage repairing on its own extraction
-# sees the figures that sign-off will read. Extraction drops the detailed
-# router's patches from the database, so it runs in a session that saves no
-# database, and later sessions read its files.
+# The kit's rules give nominal wires, so capacitance is scaled per corner as
+# sign-off extracts it. Extraction drops the router's patches, so it runs in
+# a session that saves no database, and later sessions read its files.
 set ::corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}
 
 proc write_corner_parasitics {prefix corners} {

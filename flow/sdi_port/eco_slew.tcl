@@ -33,11 +33,9 @@ puts "slew pass: [llength $drivers] drivers"
 set block [ord::get_db_block]
 start_changes
 
-# The tree builder legalised the level-7 buffers of the south-west branch
-# east of the SRAM stack, up to 690 um from their leaf buffers beside it,
-# which clocked the SRAM read registers on the port paths 0.51 ns after the
-# mean at the slow corner. They are moved back to their loads here, so that
-# this stage's extraction carries the new clock wires into the timing round.
+# Clock buffers that legalization put far east of their loads are moved back
+# here, so that this stage's extraction carries the new clock wires into the
+# timing round.
 move_clock_buffers 300
 
 # Setup round at the stated input slew

@@ -28,14 +28,11 @@ initialize_floorplan -site CoreSite \
 make_kit_tracks
 
 # ---- SRAM stack ------------------------------------------------------------
-# The three FIFOs stand against the west edge. The receive audio FIFO (MX)
-# and metadata FIFO (R0) face each other across a 60 um pin channel, and the
-# insertion FIFO (MX) faces the north band. The stack stands on the south
-# edge. Only Metal5 crosses it, and only along it, so logic on both sides of
-# it would join only round its east end. The receive front end and the
-# transmit back end therefore sit at the south end of the column, in front
-# of the I/O ring's pins, and all other logic in the column and the north
-# band. Each bottom edge sits on a row boundary.
+# The three FIFOs stand on the south edge against the west edge. The receive
+# audio FIFO (MX) and metadata FIFO (R0) face each other across a 60-um pin
+# channel, and the insertion FIFO (MX) faces the north band. Only Metal5
+# crosses the stack, so the receive front end and the transmit back end sit
+# at the south end of the column. Each bottom edge sits on a row boundary.
 proc on_row {y} {
   return [expr {$::core_y + round(($y - $::core_y) / $::row) * $::row}]
 }

@@ -195,11 +195,9 @@ buffer_ports -buffer_cell sg13g2_buf_2
 insert_buffer -buffer_cell sg13g2_buf_2 -net test_mode \
   -buffer_name test_mode_buffer -net_name test_mode_buffered
 
-# xb_out drives the next partition's xb_in across a 20-um channel that has
-# no room for repeaters, and xb_in's pins stand over that partition's SRAM
-# stack, up to 0.27 pF of wire from their buffers. A port buffer of the
-# smallest size left 0.86 ns of slew there, so xb_out's buffers are
-# sg13g2_buf_8.
+# xb_out's port buffers are sg13g2_buf_8, since they drive the next
+# partition's xb_in across a channel with no room for repeaters, up to
+# 0.27 pF of wire over that partition's SRAM stack.
 set strong [[ord::get_db] findMaster sg13g2_buf_8]
 set upsized 0
 foreach port [lsort -dictionary [lmap port [get_ports {xb_out[*]}] {get_full_name $port}]] {
