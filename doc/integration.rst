@@ -393,9 +393,9 @@ build 3, where the last ECO stage added no hold buffer::
 3 Pin order
 ===========
 
-The pin order of both levels is given in two generated files. Each lists
-every pin with its direction, edge, layer and position, grouped by bus,
-followed by the supply pins.
+The pin order of both levels is given in the two generated files listed
+below. Each lists every pin with its direction, edge, layer and position,
+grouped by bus, followed by the supply pins.
 
 .. table:: Pin order files
 

@@ -131,7 +131,7 @@ the tree.
 5 Clocks, resets and modes
 ==========================
 
-The design has two clocks, each named as its port.
+The design has the two clocks listed below, each named as its port.
 
 .. table:: Clocks
 

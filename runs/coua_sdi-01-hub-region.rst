@@ -50,17 +50,17 @@ clocks. They are estimates, since no partition timing view was loaded.
 
 .. table:: Placement before and after
 
-   ============================ ========= ========= ==================
-   Figure                       820 um    880 um    880 um, blockages
-   ============================ ========= ========= ==================
+   ============================ =========== =========== ==================
+   Figure                       820 um      880 um      880 um, blockages
+   ============================ =========== =========== ==================
    Outline (um)                 4301 x 1010 4361 x 1010 4361 x 1010
-   Hub cells outside region     149       18        0
-   Setup WNS, slow (ns)         0.143     0.161     0.499
-   Hold WNS, slow (ns)          -0.013    -0.046    -0.038
-   Hold WNS, fast (ns)          0.021     -0.008    0.010
-   Cells at the top             19,339    19,331    19,455
-   Cell area (um2)              371,306   371,428   372,280
-   ============================ ========= ========= ==================
+   Hub cells outside region     149         18          0
+   Setup WNS, slow (ns)         0.143       0.161       0.499
+   Hold WNS, slow (ns)          -0.013      -0.046      -0.038
+   Hold WNS, fast (ns)          0.021       -0.008      0.010
+   Cells at the top             19,339      19,331      19,455
+   Cell area (um2)              371,306     371,428     372,280
+   ============================ =========== =========== ==================
 
 The outline aspect was 4.32 at 880 um. Hold is repaired only once the clock
 trees exist.

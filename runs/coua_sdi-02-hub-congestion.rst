@@ -54,8 +54,9 @@ pass the grid's connection check.
 3 Figures
 =========
 
-The figures are at placement, with estimated parasitics and ideal clocks,
-on the partition's placed (not yet clocked) views.
+The placement before and after the fixes is compared below. The figures
+are at placement, with estimated parasitics and ideal clocks, on the
+partition's placed (not yet clocked) views.
 
 .. table:: Placement before and after
 

@@ -47,19 +47,19 @@ the fast corner (margin 0.03 ns), as the partition's does.
 
 .. table:: Placed top
 
-   ================================== ================ ================
-   Figure                             Setup repair     Setup and hold
-                                      only             repair
-   ================================== ================ ================
+   ================================== ================= =================
+   Figure                             Setup repair      Setup and hold
+                                      only              repair
+   ================================== ================= =================
    Outline (um)                       5081.28 x 1210.02 5081.28 x 1210.02
-   Setup WNS / TNS, slow (ns)         0.233 / 0.000    0.056 / 0.000
-   Setup WNS, fast (ns)               1.642            1.654
-   Hold WNS, slow / fast (ns)         -0.098 / -0.038  0.085 / 0.060
-   Global route overflow              296              571
-   Cells at the top                   19,632           19,159
-   Cell area (um2)                    375,017          371,718
-   Slew, capacitance, fanout misses   0                0
-   ================================== ================ ================
+   Setup WNS / TNS, slow (ns)         0.233 / 0.000     0.056 / 0.000
+   Setup WNS, fast (ns)               1.642             1.654
+   Hold WNS, slow / fast (ns)         -0.098 / -0.038   0.085 / 0.060
+   Global route overflow              296               571
+   Cells at the top                   19,632            19,159
+   Cell area (um2)                    375,017           371,718
+   Slew, capacitance, fanout misses   0                 0
+   ================================== ================= =================
 
 In the later run synthesis gave 12,957 cells for the hub and the top-level
 wiring (456,155 um2 with the two SRAMs), and the scan chains hold 1,241,

@@ -39,6 +39,7 @@ not judged here. The padding then took 96 buffers and the stage finished,
 but the trees were poor: the latency reached 3.2 ns and the setup skew
 1.7 ns on clk_video, because the one macro tree spans the die, and a leaf
 of the gated merger clock drove 16 sinks against the fanout limit of 8.
+The figures of that stage are given below.
 
 .. table:: Clock stage on the edited copy of the views (not judged)
 

@@ -46,21 +46,22 @@ one of them has to change.
 3 Figures
 =========
 
+The placement on the earlier partition (run 03) and on the lowered stack
+compares as below. The figures are at placement on the partition's
+unclocked views. Every floorplan target passed on both.
+
 .. table:: Placement on the earlier and the lowered partition
 
-   ============================ ============== ==============
-   Figure                       Run 03         Lowered stack
-   ============================ ============== ==============
-   Lowest crossing pin (um)     262.4          35.6
-   Stripes, lower / upper SRAM  12 / 10        7 / 5
-   Global route overflow        296            7,822
-   Setup WNS, slow (ns)         0.233          0.127
+   ============================ =============== ===============
+   Figure                       Run 03          Lowered stack
+   ============================ =============== ===============
+   Lowest crossing pin (um)     262.4           35.6
+   Stripes, lower / upper SRAM  12 / 10         7 / 5
+   Global route overflow        296             7,822
+   Setup WNS, slow (ns)         0.233           0.127
    Hold WNS, slow / fast (ns)   -0.098 / -0.038 -0.369 / -0.144
    Cells, cell area (um2)       19,632, 375,017 19,707, 375,574
-   ============================ ============== ==============
-
-The figures are at placement on the partition's unclocked views. Every
-floorplan target passed on both.
+   ============================ =============== ===============
 
 The partition then republished its abstract with the same pin heights,
 and ``make coua_sdi-place`` on it and on newer hub RTL (run 03, second

@@ -2,9 +2,9 @@
 .. coua_sdi-11-fix.rst  Last ECO stage and sign-off of the top
 .. ==========================================================================
 
-==========================================
+============================================
 coua_sdi run 11: last ECO stage and sign-off
-==========================================
+============================================
 
 1 Run
 =====

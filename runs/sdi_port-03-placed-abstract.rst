@@ -2,9 +2,9 @@
 .. sdi_port-03-placed-abstract.rst  Placed partition, tree and abstract
 .. ==========================================================================
 
-=================================================
+==================================================
 sdi_port run 03: placed partition and its abstract
-=================================================
+==================================================
 
 1 Run
 =====
