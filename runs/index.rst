@@ -62,13 +62,13 @@ so its slack leaves out every path through a partition. Run coua_sdi-05 used
 a partition abstract written for that run from a newer partition placement.
 Run coua_sdi-07 used a run-time copy of the partition views with the clocked
 stage's pin load and insertion delay, so its figures are estimates. Run
-coua_sdi-08 is on the partition's clocked views; its hold at placement is
+coua_sdi-08 is on the partition's clocked views. Its hold at placement is
 read with ideal clocks, which take the partitions' tree delay off their
 output arcs, so only the figures after the tree are judged. The sdi_port-05
 rows are the flow's own extraction and the sign-off command's run on the
-same final database; sign-off's area and cells count the antenna diodes.
+same final database, and sign-off's area and cells count the antenna diodes.
 Run sdi_port-06 is the ECO round on a copy of the final database, read with
-the flow's own extraction; sign-off has not been run on it. From run
+the flow's own extraction, and sign-off has not been run on it. From run
 sdi_port-07 on, the flow's extraction is scaled to each corner as sign-off's
 is (capacitance times 1.12 slow and 0.88 fast), and the sign-off row's cell
 count is not read. The coua_sdi-10 sign-off row counts the 3,178 antenna

@@ -109,7 +109,7 @@ three corners and standalone SDC of both modes) with ``MANIFEST.rst`` and
 The shift sessions passed as well. The check reads the kit's copy of the
 standard-cell library, while sign-off reads the flow platform's older
 copy, so its setup figures lie below sign-off's (top +0.045 against
-+0.152 ns, partition +0.012 against +0.061 ns); its hold figures are
++0.152 ns, partition +0.012 against +0.061 ns). Its hold figures are
 within 0.023 ns of sign-off's. Its flat sessions give the figures of
 ``make coua_sdi-flat``.
 

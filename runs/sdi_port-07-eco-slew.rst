@@ -79,7 +79,7 @@ The worst setup path at sign-off is now ``xb_in[13]`` to the expansion
 station (+0.100 ns), through a hold delay cell in the pin channel. Static
 IR drop is 0.41% on VDD and 0.42% on VSS, power 41.5 mW, DRC and LVS clean.
 The sign-off run failed only on pending rows that no longer had a miss under
-them (slack, electrical, mutants) and on the missing record row; the rows
+them (slack, electrical, mutants) and on the missing record row. The rows
 were removed and the run repeated with ``--record``, which passed::
 
    PASS  slack        36 of 36 items passed
