@@ -135,6 +135,8 @@ deck on the top's GDS (about half an hour on one core).
 
 ## Contents
 
+The repository holds the folders below.
+
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module to a file |
