@@ -1,11 +1,9 @@
 # ============================================================================
 # check_placed_design.tcl  Macro legality and supply connection after placement
 # ============================================================================
-#
-# Run as: BUILD_DIR=build/sdi_port STAGE=3_place openroad -exit scripts/check_placed_design.tcl
+
 # Constraint matching and unconstrained endpoints are judged by the sign-off
 # command's early run, which CI runs on the same database.
-
 set build_dir $::env(BUILD_DIR)
 set stage     $::env(STAGE)
 set database  $build_dir/$stage.odb
@@ -26,9 +24,7 @@ proc um {dbu} {
   return [ord::dbu_to_microns $dbu]
 }
 
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
+# ---- Macros ----------------------------------------------------------------
 set core   [$block getCoreArea]
 set grid   [[[ord::get_db] getTech] getManufacturingGrid]
 set macros {}
@@ -69,9 +65,7 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 }
 puts "macros: [llength $macros] checked"
 
-# ----------------------------------------------------------------------------
-# Supplies
-# ----------------------------------------------------------------------------
+# ---- Supplies --------------------------------------------------------------
 # Every supply pin of every instance must sit on a supply net of its kind.
 set unconnected 0
 set checked 0

@@ -14,9 +14,7 @@ except ImportError:
     print("TM2 FAIL: this Python has no klayout module; run it with the one in PYTHON_EXE")
     sys.exit(1)
 
-# ----------------------------------------------------------------------------
-# Rule and layers
-# ----------------------------------------------------------------------------
+# ---- Rule and layers -------------------------------------------------------
 # Figures of TM2.bR as the kit's rule table gives them (TM2_bR, TM2_bR_w,
 # TM2_bR_cr), and the layers of the kit's layer map
 SPACE_UM = 5.0
@@ -62,9 +60,7 @@ def measure(layout, cell):
 
     # The deck asks for a run above the limit, so one unit is added to it. The
     # check runs unshielded, because the wide part lies on its own line's
-    # edges, and shielded those edges hide the other line. The kit's deck,
-    # shielded, therefore flags no pair of wide lines, only a narrow line
-    # beside a wide one.
+    # edges, and shielded those edges hide the other line.
     markers = metal.separation_check(wide, round(SPACE_UM * to_dbu), False, db.Metrics.Euclidian,
                                      None, round(RUN_UM * to_dbu) + 1, None, False)
     return metal, wide, markers
@@ -104,9 +100,7 @@ def check(gds, name, report, min_shapes):
     return pairs
 
 
-# ----------------------------------------------------------------------------
-# Failing demonstration
-# ----------------------------------------------------------------------------
+# ---- Failing demonstration -------------------------------------------------
 # Each pair is two TopMetal2 rectangles in um (x0, y0, x1, y1). The first two
 # break the rule, and the others stand exactly at one of its limits.
 DEMO_PAIRS = [

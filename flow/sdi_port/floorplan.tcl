@@ -12,9 +12,7 @@ set flow_scan_free 1
 read_sdc $func_sdc
 set_kit_rc
 
-# ----------------------------------------------------------------------------
-# Outline
-# ----------------------------------------------------------------------------
+# ---- Outline ---------------------------------------------------------------
 # The core holds the SRAMs and the placed cells at 52%, from the first
 # synthesis. Width and height grow alike, so that four partitions and the hub
 # keep the subsystem's strip near 4:1. The core keeps one site pair and one
@@ -29,17 +27,12 @@ initialize_floorplan -site CoreSite \
   -core_area [list $core_x $core_y [expr {$die_width - $core_x}] [expr {$die_height - $core_y}]]
 make_kit_tracks
 
-# ----------------------------------------------------------------------------
-# SRAM stack
-# ----------------------------------------------------------------------------
-# The three FIFOs stand against the west edge. The receive audio FIFO (MX)
-# and metadata FIFO (R0) face each other across a 60 um pin channel, and the
-# insertion FIFO (MX) faces the north band. The stack stands on the south
-# edge. Only Metal5 crosses it, and only along it, so logic on both sides of
-# it would join only round its east end. The receive front end and the
-# transmit back end therefore sit at the south end of the column, in front
-# of the I/O ring's pins, and all other logic in the column and the north
-# band. Each bottom edge sits on a row boundary.
+# ---- SRAM stack ------------------------------------------------------------
+# The three FIFOs stand on the south edge against the west edge. The receive
+# audio FIFO (MX) and metadata FIFO (R0) face each other across a 60-um pin
+# channel, and the insertion FIFO (MX) faces the north band. Only Metal5
+# crosses the stack, so the receive front end and the transmit back end sit
+# at the south end of the column. Each bottom edge sits on a row boundary.
 proc on_row {y} {
   return [expr {$::core_y + round(($y - $::core_y) / $::row) * $::row}]
 }
@@ -72,9 +65,7 @@ cut_rows -halo_width_x $keepout -halo_width_y $keepout
 create_blockage -region [list $core_x [expr {$meta_y + $sram_height}] \
   [expr {$core_x + $sram_width + $keepout}] $ins_y]
 
-# ----------------------------------------------------------------------------
-# Tie cells and scan cells
-# ----------------------------------------------------------------------------
+# ---- Tie cells and scan cells ----------------------------------------------
 # Synthesis gives one tie cell of each kind to the whole netlist, and each
 # load gets its own.
 foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
@@ -86,14 +77,10 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 # crashes on IHP once it exists. Chains are stitched after global placement.
 scan_replace
 
-# ----------------------------------------------------------------------------
-# Power grid
-# ----------------------------------------------------------------------------
+# ---- Power grid ------------------------------------------------------------
 source flow/sdi_port/pdn.tcl
 
-# ----------------------------------------------------------------------------
-# Pins
-# ----------------------------------------------------------------------------
+# ---- Pins ------------------------------------------------------------------
 # Bits of one port, lowest first
 proc port_bits {pattern} {
   return [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
@@ -203,8 +190,6 @@ for {set index 0} {$index < $count} {incr index} {
   place_edge_pin [lindex $east_pins $index] $layer $die_width $y
 }
 
-# ----------------------------------------------------------------------------
-# Save
-# ----------------------------------------------------------------------------
+# ---- Save ------------------------------------------------------------------
 save_stage 2_floorplan
 report_stage 2_floorplan
