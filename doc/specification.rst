@@ -263,12 +263,12 @@ coua_sdi-01).
 Partition utilization is the standard-cell area (fill, decap and taps
 excluded) over the core area less the SRAM area, and the target is 52%. The
 three partition SRAMs take 3 x 96,267 um2 = 288,800 um2. The first synthesis
-with eight filter entries gave 19,866 cells, and after scan, ties, repair and
+with eight filter entries gave 19,863 standard cells (section 10), and after scan, ties, repair and
 the clock tree the standard cells take 449,400 um2, so the core needs
 288,800 + 449,400 / 0.52 = 1,153,000 um2. Width and height grow alike from
 the plan's 850 x 960 um, to 1010 x 1150 um, so that the strip stays near
 4:1. The plan's estimate of 273,000 um2 of cells was low because the
-partition holds about 3,800 flip-flops, each 63.5 um2 as a scan flop with
+partition holds 3,602 flip-flops (section 10), each 63.5 um2 as a scan flop with
 its reset pin.
 
 In each partition the three SRAMs form a stack against the west edge,
