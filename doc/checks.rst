@@ -43,6 +43,7 @@ The scripts are listed below with the time of one run on the build machine.
                                            top at their planned widths
    ``scripts/check_clock_slew_limit.sh``   No slew limit in the constraints that       under 1 s
                                            would call for a clock slew report
+   ``scripts/check_overflow.sh``           No overflow on the top's last global route  under 1 s
    ``scripts/handoff_check.tcl``           The hand-off package alone is fully         7 s a session,
                                            constrained and meets timing                42 s flat
    ``scripts/check_input_slew.sh``         The final partition meets setup and hold    40 s a slew
@@ -783,3 +784,21 @@ put in front of ``u_port2``'s ``lk_w_dn_i`` pins after the diodes. On clean
 build 3 (run coua_sdi-13), where ``make signoff`` runs it last, it passes::
 
    PIN DIODES PASS: 2863 pin nets (2051 inputs, 812 outputs) carry a diode in build/coua_sdi/7_fix.odb
+
+16 Global route overflow
+========================
+
+``scripts/check_overflow.sh`` reads the log of the top's global route stage
+(``5_1_grt``) after the stage has run, and the stage is not recorded as
+built unless it passes. The last congestion table in the log must give a
+total overflow of zero. The router writes its congestion report file only
+for some of its routes, so the table in the log is the figure that is
+read. A missing log or a log without a congestion table fails.
+
+On a trial build of the top with the partition views of this release,
+before the xb_in port nets were kept from hold repair, the last table gave 58 overflows, and
+the check failed on that log::
+
+   OVERFLOW FAIL: 58 overflows on the last global route in grt_overflow_bad.log
+
+On the stage log of clean build 3 (run coua_sdi-13) it passes.

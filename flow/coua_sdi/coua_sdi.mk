@@ -73,7 +73,8 @@ TOP_PORT_NETLIST := $(BUILD)/sdi_port/6_final.v
 coua_sdi-grt: $(TOP_DIR)/5_1_grt.odb
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_clock.odb FORCE
 	$(call run_stage,$@,$< $(TOP_PORT) $(TOP_PORT_NETLIST) $(TOP_SETUP) flow/coua_sdi/global_route.tcl flow/coua_sdi/diodes.tcl,\
-	  PORT_NETLIST=$(TOP_PORT_NETLIST) $(call TOP_STAGE,flow/coua_sdi/global_route.tcl,5_1_grt))
+	  PORT_NETLIST=$(TOP_PORT_NETLIST) $(call TOP_STAGE,flow/coua_sdi/global_route.tcl,5_1_grt) && \
+	  bash scripts/check_overflow.sh $(TOP_DIR)/5_1_grt.log)
 
 coua_sdi-route: $(TOP_DIR)/5_route.odb
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb FORCE

@@ -1,0 +1,21 @@
+#!/usr/bin/env bash
+# ============================================================================
+# check_overflow.sh  Global route overflow from a stage log
+# ============================================================================
+set -uo pipefail
+
+log=${1:-}
+[ -f "$log" ] || { echo "OVERFLOW FAIL: no log '$log'"; exit 1; }
+
+# The last congestion table of the log, which the router prints after each
+# global route, gives the total overflow in its last column.
+total=$(grep -E '^Total +[0-9]+ +[0-9]+ +[0-9.]+% +[0-9]+ +/ +[0-9]+ +/ +[0-9]+ *$' "$log" | tail -n 1 | awk '{print $NF}')
+if [ -z "$total" ]; then
+  echo "OVERFLOW FAIL: no congestion table in $log"
+  exit 1
+fi
+if [ "$total" != 0 ]; then
+  echo "OVERFLOW FAIL: $total overflows on the last global route in $log"
+  exit 1
+fi
+echo "OVERFLOW PASS: no overflow on the last global route in $log"
