@@ -61,18 +61,24 @@ puts "fix: [llength [branch_sinks]] clock sinks on branch nets"
 # The xb_in port nets were kept from hold repair until the clocks were
 # trimmed. Flat timing reads hold at u_port0's xb_in pins about 0.06 ns
 # worse than the views, so a pin with under 0.09 ns of hold slack on the
-# views gets an sg13g2_buf_1 in front of it.
+# views gets an sg13g2_buf_1 on its port net, ahead of the port buffer,
+# which alone can drive the partition's pin wire.
 source flow/coua_sdi/port_hold.tcl
 sta::worst_slack -min
 set bus_short {}
 foreach pin [get_pins u_port0/xb_in*] {
   if {[get_property $pin slack_min] < 0.09} {
-    lappend bus_short [get_full_name $pin]
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    lappend bus_short [get_full_name [get_cells -of_objects $driver]]
   }
 }
 set bus_index 0
 foreach name $bus_short {
-  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $name] -location [port_pin_location $name] \
+  set port_buffer [$block findInst $name]
+  [[$port_buffer findITerm A] getNet] setDoNotTouch 0
+  lassign [$port_buffer getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $name/A] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name bus_hold_$bus_index -net_name bus_hold_${bus_index}_net
   incr bus_index
 }
