@@ -19,7 +19,7 @@ read_corner_parasitics $build_dir/6_final $corners
 
 start_changes
 
-# ---- Library SRAM inputs ---------------------------------------------------
+# ---- Drivers over their limits --------------------------------------------
 # The driver of every net over its slew or capacitance limit takes the next
 # size up, which keeps its wires.
 set upsized 0
@@ -42,7 +42,19 @@ foreach driver [slew_drivers] {
   if {[[$inst getMaster] isBlock]} {
     continue
   }
-  if {![regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind size] || $size >= 16} {
+  # Any other gate, such as a register, gets an sg13g2_buf_8 beside it for
+  # all its loads.
+  if {![regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind size]} {
+    lassign [$inst getLocation] x y
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name slew_fix_$upsized -net_name slew_fix_${upsized}_net
+    puts "fix: $driver ($master) drives its loads through slew_fix_$upsized"
+    incr upsized
+    continue
+  }
+  if {$size >= 16} {
     puts "fix: $driver ($master) cannot be upsized and stays over its limit"
     continue
   }
