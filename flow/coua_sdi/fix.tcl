@@ -17,6 +17,7 @@ set block [ord::get_db_block]
 file mkdir $build_dir/reports
 read_corner_parasitics $build_dir/6_final $corners
 
+source flow/coua_sdi/port_hold.tcl
 start_changes
 
 # ---- Drivers over their limits --------------------------------------------
@@ -64,6 +65,35 @@ foreach driver [slew_drivers] {
   incr upsized
 }
 
+# ---- Library SRAM inputs ---------------------------------------------------
+# The library SRAMs allow 0.38 ns of slew on their inputs at the fast
+# corner, and a wire to both banks can miss that however strong its driver
+# is, since its resistance sets the slew. Every SRAM pin over its limit at
+# either corner gets an sg13g2_buf_4 beside it.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set sram_pins {}
+foreach line [split $text "\n"] {
+  if {![string match "*VIOLATED*" $line] || ![regexp {^\s*(\S+)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  if {[get_property [get_cells -of_objects $pin] ref_name] in $macros} {
+    lappend sram_pins $name
+  }
+}
+set sram_index 0
+foreach name [lsort -unique $sram_pins] {
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name] -location [port_pin_location $name] \
+    -buffer_name sram_slew_$sram_index -net_name sram_slew_${sram_index}_net
+  puts "fix: $name over its slew limit, sram_slew_$sram_index"
+  incr sram_index
+}
+
 # ---- Clock trim ------------------------------------------------------------
 # Pads of the timing round are measured on their own extraction now.
 trim_clock
@@ -75,7 +105,6 @@ puts "fix: [llength [branch_sinks]] clock sinks on branch nets"
 # worse than the views, so a pin with under 0.09 ns of hold slack on the
 # views gets an sg13g2_buf_1 on its port net, ahead of the port buffer,
 # which alone can drive the partition's pin wire.
-source flow/coua_sdi/port_hold.tcl
 sta::worst_slack -min
 set bus_short {}
 foreach pin [get_pins u_port0/xb_in*] {
