@@ -203,3 +203,29 @@ largest optimism over flat timing on a path through a partition pin is
 
    largest setup optimism of the views +0.281 ns (u_port1 lk_e_dn_i)
    largest hold optimism of the views +0.071 ns (u_port0 xb_out)
+
+5 Clean build 4
+===============
+
+Build 4 ran at commit 3c6d554 from 01:24 UTC and was stopped at 02:40,
+after the top's sign-off, while the own checks ran. Its partition, recorded
+as run sdi_port-13, passed its whole sign-off at 02:02 (29 passed; setup
++0.061 ns, hold +0.046 ns fast, 41.9 mW), and ``signoff run --release``
+passed on it too (30 passed). The top's global route stage passed its new
+overflow guard (``OVERFLOW PASS``). The top's sign-off failed on one
+check::
+
+   SIGNOFF FAIL coua_sdi (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, faults, record
+     fail slew/func/fast_1p32V_m40C: 2 pins over; worst u_hub.u_library.u_bank1.u_sram/A_DIN[11] 0.387 ns (at most 0.38), u_hub.u_library.u_bank0.u_sram/A_DIN[11] 0.3869 ns (at most 0.38)
+
+One ``sg13g2_buf_16`` drives bits 11 and 43 of both library banks' write
+data and a buffer, and at the slow corner the slew is 0.146 ns at its
+output and 0.536 ns at the SRAM pins, so the wire's resistance sets it.
+The library SRAMs allow 0.38 ns at the fast corner, and the last ECO
+stage had looked for slew misses at the slow corner only, where the
+SRAMs' limit is 0.595 ns. Commit 81b4d84 gives every SRAM input over its
+limit at either corner an ``sg13g2_buf_4`` beside the pin. A trial of the
+last ECO stage on build 4's database put four such buffers in, after which
+the flow's own slew report at both corners listed no violation and
+``A_DIN[11]`` read 0.056 ns at the slow corner. The own checks and flat
+timing of build 4 were not run to their end.
