@@ -94,6 +94,58 @@ foreach name [lsort -unique $sram_pins] {
   incr sram_index
 }
 
+# ---- Clock leaves ----------------------------------------------------------
+# Sign-off allows 150 ps of clock slew at the registers at the typical
+# corner, which is about 0.19 ns at the slow one. A leaf buffer whose
+# registers see over 0.17 ns there drives a long wire, so it moves to the
+# centre of its loads.
+sta::worst_slack -max
+set leaves {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max_rise] <= 0.17} {
+    continue
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  lappend leaves [get_full_name [get_cells -of_objects $driver]]
+}
+foreach name [lsort -unique $leaves] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![clock_buffer $inst]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr sum_x $load_x
+      incr sum_y $load_y
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+    lappend moved_leaves $inst
+    puts "fix: clock leaf $name moved to its $loads loads"
+  }
+}
+
+# Only the moved buffers are legalized.
+if {[info exists moved_leaves]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved_leaves $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # ---- Clock trim ------------------------------------------------------------
 # Pads of the timing round are measured on their own extraction now.
 trim_clock
