@@ -39,6 +39,8 @@ area, SRAMs excluded.
    sdi_port-10 sign-off   clean build 1   +0.067   0        n/a / +0.044    0        0     454,119   n/a
    sdi_port-11 sign-off   clean build 2   +0.061   0        n/a / +0.046    0        0     456,870   n/a
    sdi_port-12 sign-off   clean build 3   +0.061   0        +0.200 / +0.046 0        0     456,870   27,208
+   sdi_port-13 sign-off   clean build 4   +0.061   0        +0.200 / +0.046 0        0     456,888   27,208
+   sdi_port-14 sign-off   clean build 5   +0.061   0        +0.200 / +0.046 0        0     456,888   27,208
    coua_sdi-01            placement       +0.499   0        -0.038 / +0.010 not run  n/a   372,280   19,455
    coua_sdi-02            global route    -0.122   -0.271   +0.023 / +0.014 0        n/a   377,834   19,855
    coua_sdi-03            placement       +0.056   0        +0.085 / +0.060 571      n/a   371,718   19,159
@@ -54,6 +56,9 @@ area, SRAMs excluded.
    coua_sdi-11 sign-off   ECO, sign-off   +0.231   0        +0.218 / +0.065 0        0     446,878   24,491
    coua_sdi-12 sign-off   clean build 1   +0.045   0        n/a / +0.064    0        0     448,487   n/a
    coua_sdi-13 sign-off   clean build 3   +0.152   0        +0.219 / +0.071 0        0     450,260   24,597
+   coua_sdi-14 sign-off   clean build 4   +0.125   0        +0.261 / +0.069 0        0     453,854   25,113
+   coua_sdi-15 sign-off   clean build 5   +0.116   0        +0.262 / +0.069 0        0     453,939   25,120
+   coua_sdi-16 sign-off   build 5, ECO    +0.118   0        +0.261 / +0.043 0        0     453,939   25,120
    ====================== =============== ======== ======== =============== ======== ===== ========= ======
 
 The top's area and cells count the hub and the top-level cells, the four
@@ -115,8 +120,21 @@ something.
                               build 3; --release passes, 30 checks
    coua_sdi     coua_sdi-13   SIGNOFF PASS, 30 checks passed, recorded, clean
                               build 3; --release passes, 31 checks
+   sdi_port     sdi_port-13   SIGNOFF PASS, 29 checks passed, recorded, clean
+                              build 4; --release passes, 30 checks
+   coua_sdi     coua_sdi-14   SIGNOFF FAIL: electrical (library SRAM A_DIN[11]
+                              at 0.387 ns against 0.38 ns, fast), clean build 4
+   sdi_port     sdi_port-14   SIGNOFF PASS, 29 checks passed, recorded, clean
+                              build 5; --release passes, 30 checks
+   coua_sdi     coua_sdi-15   SIGNOFF FAIL: clocks (one register at 151.8 ps
+                              against 150 ps, typical), clean build 5
+   coua_sdi     coua_sdi-16   SIGNOFF PASS, 30 checks passed, recorded, clean
+                              build 5 continued from its last ECO stage;
+                              --release passes, 31 checks
    ============ ============= ================================================
 
 The clean builds are runs of ``make signoff`` from a clean checkout, one
-command each (``runs/make-signoff.rst``). The release runs and the hand-off
-package of clean build 3 are recorded in ``runs/release-1.0.rst``.
+command each (``runs/make-signoff.rst``). Run coua_sdi-16 is ``make
+signoff`` run again in clean build 5's folder after one commit to the last
+ECO stage, which rebuilt the top from that stage on. The release runs and
+the hand-off package are recorded in ``runs/release-1.0.rst``.

@@ -229,3 +229,45 @@ last ECO stage on build 4's database put four such buffers in, after which
 the flow's own slew report at both corners listed no violation and
 ``A_DIN[11]`` read 0.056 ns at the slow corner. The own checks and flat
 timing of build 4 were not run to their end.
+
+6 Clean build 5 and its continuation
+====================================
+
+Build 5 ran at commit 81b4d84 from 02:41:20 UTC. Its stages started at the
+times below, and it was stopped at 03:53:20, while the own checks ran,
+after the top's sign-off had failed.
+
+.. table:: Stages of clean build 5
+
+   ======== ================================================================
+   Start    Stage
+   ======== ================================================================
+   02:41:20 synthesis of both levels
+   02:41:37 partition floorplan, placement (02:41:41), clock tree (02:42:44)
+   02:43:07 partition detailed route
+   02:52:46 partition ECO stage
+   03:02:33 partition LEF and timing views, GDS; partition sign-off begins
+   03:02:51 top floorplan, placement (03:02:54), clock (03:04:20)
+   03:06:16 top repair, diodes and global route (``OVERFLOW PASS``)
+   03:07:36 top detailed route
+   03:15:37 top ECO stage
+   03:20:19 partition sign-off ends, ``SIGNOFF PASS``
+   03:27:14 top last ECO stage, GDS (03:33:49); top sign-off begins
+   03:51:07 top sign-off ends
+   ======== ================================================================
+
+Its verdict lines were::
+
+   SIGNOFF PASS sdi_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL coua_sdi (not signed off): 29 passed; failed: clocks; not applicable: frozen, rebuilt, faults, record
+     fail slew/func/typ_1p20V_25C: 151.83 ps (at most 150), u_hub.u_scheduler.staged[41]$_DFF_P_/CLK; 1 of 3901 pins over
+
+The library SRAM inputs now pass. One leaf of the scheduler's gated clock,
+an ``sg13g2_buf_16`` with 0.078 ns of slew at its output, reached its
+eight registers over a long wire with up to 0.191 ns at the slow corner
+and 151.8 ps at the typical corner. Clean build 3 had read 142.9 ps as the
+top's worst and build 4 146.1 ps, so the tree keeps little margin to the
+150-ps bar. Commit 129f1c5 moves every clock leaf buffer whose registers
+see over 0.17 ns at the slow corner to the centre of its loads in the last
+ECO stage. The rule also takes the trunk pads whose load is a partition's
+clock pin, since the views' clock pins count as register clock pins there.
