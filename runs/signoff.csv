@@ -1,22 +1,22 @@
 name,figure,value
 coua_sdi,bench_cycles,23727
 coua_sdi,bench_port_gbps,2.97
-coua_sdi,cell_area_um2,450256
+coua_sdi,cell_area_um2,453939
 coua_sdi,core_area_um2,6.05028e+06
 coua_sdi,die_area_um2,6.09838e+06
 coua_sdi,excepted_endpoints,338
 coua_sdi,exceptions,26
-coua_sdi,hold_slack_ns,0.071192
+coua_sdi,hold_slack_ns,0.042888
 coua_sdi,max_delays_ns,6.734
 coua_sdi,period_ns,6.734
-coua_sdi,power_mw,184.136
-coua_sdi,setup_slack_ns,0.151783
+coua_sdi,power_mw,184.374
+coua_sdi,setup_slack_ns,0.117836
 coua_sdi,synth_cells,13103
 coua_sdi,timed_endpoints,21493
-coua_sdi,wire_length_um,1.5019e+06
+coua_sdi,wire_length_um,1.5222e+06
 sdi_port,bench_cycles,23727
 sdi_port,bench_port_gbps,2.97
-sdi_port,cell_area_um2,456868
+sdi_port,cell_area_um2,456888
 sdi_port,core_area_um2,1.14521e+06
 sdi_port,die_area_um2,1.1615e+06
 sdi_port,excepted_endpoints,5286
@@ -24,8 +24,8 @@ sdi_port,exceptions,12
 sdi_port,hold_slack_ns,0.045584
 sdi_port,max_delays_ns,47.734
 sdi_port,period_ns,6.734
-sdi_port,power_mw,41.885
-sdi_port,setup_slack_ns,0.061202
+sdi_port,power_mw,41.8851
+sdi_port,setup_slack_ns,0.061208
 sdi_port,synth_cells,19863
 sdi_port,timed_endpoints,17484
-sdi_port,wire_length_um,1.94653e+06
+sdi_port,wire_length_um,1.9465e+06
