@@ -98,10 +98,15 @@ foreach name [lsort -unique $sram_pins] {
 # Sign-off allows 150 ps of clock slew at the registers at the typical
 # corner, which is about 0.19 ns at the slow one. A leaf buffer whose
 # registers see over 0.17 ns there drives a long wire, so it moves to the
-# centre of its loads.
+# centre of its loads. The partitions' clock pins are left alone, since
+# moving their trunk pads changes the arrival that their budgets count
+# from.
 sta::worst_slack -max
 set leaves {}
 foreach pin [all_registers -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq $port_cell} {
+    continue
+  }
   if {[get_property $pin slew_max_rise] <= 0.17} {
     continue
   }

@@ -121,7 +121,13 @@ proc delay_short_bits {round target setup_room} {
     if {$direction eq "input"} {
       set loads [get_pins $pin_name]
     } else {
-      set loads [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == input"]
+      # The pin's antenna diode stays on the pin's own net.
+      set loads {}
+      foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == input"] {
+        if {[get_property [get_cells -of_objects $load] ref_name] ne "sg13g2_antennanp"} {
+          lappend loads $load
+        }
+      }
     }
     set name port_hold_${round}_$added
     insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $loads -location [port_pin_location $pin_name] \
