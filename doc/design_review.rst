@@ -135,7 +135,7 @@ run that covers it.
    C6   minor    392 of the 3,178 diodes at the partitions'     A diode only where it protects a gate, and     Strict antenna deck (``make coua_sdi-antenna``) and the pin diode check (``make coua_sdi-pin-diodes``), clean build 3
                  pins protect no gate                           the diode moved onto the pin's net when a pad
                                                                 or repair buffer comes in front of it
-   C7   serious  Hold repair before the clock trims put         The ``xb_in`` port nets are kept from hold     Partition contexts table of flat timing (``make coua_sdi-flat``), clean build 4
+   C7   serious  Hold repair before the clock trims put         The ``xb_in`` port nets are kept from hold     Partition contexts table of flat timing (``make coua_sdi-flat``), run coua_sdi-17
                  ``sg13g2_dlygate4sd3_1`` on 46 ``xb_in`` port  repair until the last ECO stage, which puts
                  nets, 0.6 ns each at the slow corner, which    an ``sg13g2_buf_1`` ahead of the port buffer
                  took ``u_port0``'s ``xb_in`` to 4.588 ns       only where a pin keeps under 0.09 ns of hold
@@ -144,26 +144,35 @@ run that covers it.
                                                                 wire of up to 0.23 pF over the SRAM stack,
                                                                 which the top's driver must charge within
                                                                 its 0.3-ns share, and stays open
-   C8   serious  Six hold contexts of ``u_port1`` and           The last ECO stage reads each boundary bit's   Partition contexts table at the fast corner (``make coua_sdi-flat``), clean build 4
+   C8   serious  Six hold contexts of ``u_port1`` and           The last ECO stage reads each boundary bit's   Partition contexts table at the fast corner (``make coua_sdi-flat``), run coua_sdi-17
                  ``u_port2`` fall 7 to 52 ps under the 0.0-ns   time outside as flat timing counts it, from
                  budget (clean build 3), because those          the pin's clock arrival and the partition's
                  partitions' registers are clocked 0.03 to      mean register latency written with each view,
                  0.06 ns after the hub's at the fast corner     and puts an ``sg13g2_buf_1`` at the pin in
                                                                 each of two rounds where hold outside is under
                                                                 0.03 ns and setup keeps 0.15 ns of room
-   C9   minor    The final partition misses setup by 0.031 ns   The last timing round repairs setup at the     Partition input slew check (``make check-input-slew-port``), clean build 4
+   C9   minor    The final partition misses setup by 0.031 ns   The last timing round repairs setup at the     Partition input slew check (``make check-input-slew-port``), clean build 5 (run sdi_port-14)
                  on ``lk_e_dn_i`` at the stated 0.80 ns of      stated slew first, with a margin of 0.03 ns,
                  input slew (clean build 3), since its last     then with the sign-off driver, which hold
                  timing round repaired with the sign-off        repair uses too
                  driver
-   C10  minor    A trial of the top's global route ended with   The stage reads the total overflow from the    ``scripts/check_overflow.sh``, shown failing on the trial's log, and clean build 4
+   C10  minor    A trial of the top's global route ended with   The stage reads the total overflow from the    ``scripts/check_overflow.sh``, shown failing on the trial's log, and clean builds 4 and 5
                  58 overflows, which the stage's own guard did  last congestion table of its log and fails
                  not see, since the router wrote no congestion  on any
                  report file
-   C11  minor    A hub link register drove ``u_port2``'s        A register over its slew limit in the last     Slew column of the contexts table and sign-off's electrical check, clean build 4
+   C11  minor    A hub link register drove ``u_port2``'s        A register over its slew limit in the last     Slew column of the contexts table and sign-off's electrical check, run coua_sdi-17
                  ``lk_w_dn_i[68]`` at 0.815 ns against the      ECO stage drives its loads through an
                  views' 0.80 ns in a trial, where the last ECO  ``sg13g2_buf_8``
                  stage could only resize buffers
+   C12  minor    Library SRAM write data pins at 0.387 ns       Every SRAM input over its limit at either      Sign-off's electrical check, run coua_sdi-17
+                 against 0.38 ns at the fast corner (clean      corner gets an ``sg13g2_buf_4`` beside it in
+                 build 4), on a wire that a ``sg13g2_buf_16``   the last ECO stage, which had read slew at the
+                 could not drive faster                         slow corner only
+   C13  minor    One register of the scheduler's gated clock at A clock leaf whose registers see over 0.17 ns  Sign-off's clocks check (117.8 ps), run coua_sdi-17
+                 151.8 ps against sign-off's 150 ps at the      at the slow corner moves to the centre of its
+                 typical corner (clean build 5)                 loads, the partitions' trunk pads excepted,
+                                                                which moved two partitions' clocks by 0.3 ns
+                                                                in run coua_sdi-16
    ==== ======== ============================================== ============================================== ===================================
 
 The clean builds are the runs of ``make signoff`` from a clean

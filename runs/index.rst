@@ -59,6 +59,7 @@ area, SRAMs excluded.
    coua_sdi-14 sign-off   clean build 4   +0.125   0        +0.261 / +0.069 0        0     453,854   25,113
    coua_sdi-15 sign-off   clean build 5   +0.116   0        +0.262 / +0.069 0        0     453,939   25,120
    coua_sdi-16 sign-off   build 5, ECO    +0.118   0        +0.261 / +0.043 0        0     453,939   25,120
+   coua_sdi-17 sign-off   build 5, ECO    +0.115   0        +0.252 / +0.039 0        0     453,967   25,125
    ====================== =============== ======== ======== =============== ======== ===== ========= ======
 
 The top's area and cells count the hub and the top-level cells, the four
@@ -129,12 +130,15 @@ something.
    coua_sdi     coua_sdi-15   SIGNOFF FAIL: clocks (one register at 151.8 ps
                               against 150 ps, typical), clean build 5
    coua_sdi     coua_sdi-16   SIGNOFF PASS, 30 checks passed, recorded, clean
-                              build 5 continued from its last ECO stage;
-                              --release passes, 31 checks
+                              build 5 continued from its last ECO stage; its
+                              flat timing and pin diode check failed
+   coua_sdi     coua_sdi-17   SIGNOFF PASS, 30 checks passed, recorded, clean
+                              build 5 continued again at commit 39c7e22
    ============ ============= ================================================
 
 The clean builds are runs of ``make signoff`` from a clean checkout, one
-command each (``runs/make-signoff.rst``). Run coua_sdi-16 is ``make
-signoff`` run again in clean build 5's folder after one commit to the last
-ECO stage, which rebuilt the top from that stage on. The release runs and
+command each (``runs/make-signoff.rst``). Runs coua_sdi-16 and
+coua_sdi-17 are ``make signoff`` run again in clean build 5's folder after
+commits to the last ECO stage, each of which rebuilt the top from that
+stage on. The release runs and
 the hand-off package are recorded in ``runs/release-1.0.rst``.

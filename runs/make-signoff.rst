@@ -271,3 +271,30 @@ top's worst and build 4 146.1 ps, so the tree keeps little margin to the
 see over 0.17 ns at the slow corner to the centre of its loads in the last
 ECO stage. The rule also takes the trunk pads whose load is a partition's
 clock pin, since the views' clock pins count as register clock pins there.
+
+The continuation ran ``make signoff`` at commit 129f1c5 in build 5's
+folder from 03:53:34 to 04:38:07 UTC (45 minutes). Every stage up to the
+top's ECO stage was unchanged by content and was not run again. It rebuilt
+the top's last ECO stage and GDS and ran both whole sign-offs again. This
+is run coua_sdi-16, and the partition's sign-off of the same database
+passed again::
+
+   SIGNOFF PASS sdi_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS coua_sdi: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SCAN PASS (port and top), XSTATE PASS, INPUT SLEW PASS, TM2, UTIL, CHANNELS, CLOCK SLEW and XB PASS
+   FAIL flat timing: 5 partition contexts miss in func at slow
+   FAIL flat timing: negative slack in func at fast (hold -0.090 ns)
+   FAIL flat timing: 8 partition contexts miss in func at fast
+   PIN DIODES FAIL: 142 of 2863 pin nets (2051 inputs, 812 outputs) carry no diode
+
+The top's worst register clock slew fell to 117.8 ps. The leaf rule had
+also moved the two trunk pads in front of ``u_port0``'s and ``u_port3``'s
+clock pins, whose view pins count as register clock pins, and the clock
+trim after it left those partitions' registers 0.25 to 0.30 ns after the
+others (mean late arrival 3.645 and 3.673 ns against 3.327 to 3.375 ns).
+That broke their contexts and flat hold into ``u_port0``'s ``xb_in``. The
+budget buffers after the partitions' link outputs had taken the pins'
+antenna diodes with the other loads onto their own output nets. Commit
+39c7e22 leaves the partitions' clock pins out of the leaf rule and keeps
+each diode on its pin's net, and ``make signoff`` was run once more in the
+same folder (section 7).
