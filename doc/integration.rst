@@ -17,14 +17,21 @@ ring faces the south edge and the crosspoint the north edge. Ports,
 registers, formats and latencies are given in the interface specification.
 
 Every figure below names the run or the build file it was read from. The
-final design is that of clean build 3, one ``make signoff`` run from a
-clean checkout of commit 0433c2a, which built the partition in run
-sdi_port-12 and the top in run coua_sdi-13. Partition figures come from its
+final design is that of clean build 5, one ``make signoff`` from a clean
+checkout of commit 81b4d84, which built the partition in run sdi_port-14,
+continued by a second ``make signoff`` in the same build folder at commit
+129f1c5, which rebuilt the top from its last ECO stage on in run
+coua_sdi-16 (``runs/make-signoff.rst``). Partition figures come from its
 final database ``build/sdi_port/6_final.odb`` and its sign-off report, and
 top figures from the last ECO stage's database ``build/coua_sdi/7_fix.odb``,
-read through OpenDB. Both sign-offs of clean build 3 pass, the partition's
-with 29 checks and the top's with 30. A figure that no stage of clean
-build 3 rebuilt keeps the name of its older run.
+read through OpenDB. Both sign-offs pass, the partition's with 29 checks
+and the top's with 30. Figures of the floorplan, the pins and the power
+grid, which the final flow leaves unchanged, and the wire lengths of the
+bus plan were read on clean build 3 (runs sdi_port-12 and coua_sdi-13)
+and keep that run's name. The last ECO stage of the final design adds
+about 520 buffers at partition pins and SRAM inputs that clean build 3
+did not have (sections 2.3 and 4.4), and these figures were not read
+again.
 
 The placement of the partitions and of the library SRAMs in the final
 database is given below. The outline is 5082.24 x 1199.94 um, and each
@@ -170,8 +177,12 @@ In the final database of run coua_sdi-13 each bit passes the cells and
 wires below.
 
 #. A ``sg13g2_buf_4`` port buffer in the west margin drives ``u_port0``.
-   On 46 bits hold repair put a ``sg13g2_dlygate4sd3_1`` between the pin
-   and the port buffer (x 1.9 to 6.7 um).
+   The port nets are kept from hold repair until the last ECO stage,
+   which puts an ``sg13g2_buf_1`` between the pin and the port buffer on
+   the bits whose hold slack on the views is under 0.09 ns (71 bits in
+   run coua_sdi-16). In clean build 3 hold repair had put a
+   ``sg13g2_dlygate4sd3_1`` there on 46 bits, 0.6 ns each at the slow
+   corner.
 #. ``u_port0``'s ``sg13g2_buf_8`` drives a wire of about 24 um across the
    channel to ``u_port1``, with no cell.
 #. ``u_port1``'s ``sg13g2_buf_8`` drives the wire across the hub region to
@@ -583,144 +594,138 @@ each of them in its own timing and in flat timing.
    ====================== ==================================================================
 
 The top does not meet the clock condition. Its trunk clocks the partitions
-0.30 ns after the hub by design (section 5.1), which the inputs from the
-top's west pins need for setup, and that offset is charged to the
-partitions' outside budgets. Flat timing (``make coua_sdi-flat``) reads each level's
-final netlist and corner SPEF from its own sign-off run, the partition's
-SPEF once for each instance, and judges every instance's pin groups
-against these budgets. Each figure counts from that instance's own mean
-register arrival, the late one for setup and the early one for hold,
-because the timer takes the late arrival at a reference pin for maximum
-delays and the early one for minimum delays. An input uses the time from
-that mean to its arrival at the pin, and an output the time from its
-required time at the pin to the next edge, less the setup uncertainty.
-For hold the same count gives the outside's own minimum delay, which the
-budget takes as zero. Setup is judged at the slow corner and hold at the
-fast corner, both in function mode, and the input slew is judged at the
-slow corner against the 0.80 ns that the partition is closed for. The
-top's own port budgets count from the mean arrival at the hub's registers,
-as at sign-off, which sees no register inside a partition. The figures
-below are those of clean build 3 (runs sdi_port-12 and coua_sdi-13), read
-with the kit's standard-cell library from
-``build/flat/contexts_func_slow.rst`` and
-``contexts_func_fast.rst``, which give every instance and pin group.
+one skew after the hub by design (section 5.1), which the inputs from the
+top's west pins need for setup, and at the fast corner the partitions'
+registers lag the hub's by 0.03 to 0.06 ns more, which an input from a top
+pin or an output into the hub then has to make up. Flat timing (``make
+coua_sdi-flat``) reads each level's final netlist and corner SPEF from its
+own sign-off run, the partition's SPEF once for each instance, and judges
+every instance's pin groups against these budgets. Each figure counts from
+that instance's own mean register arrival, the late one for setup and the
+early one for hold, because the timer takes the late arrival at a
+reference pin for maximum delays and the early one for minimum delays. An
+input uses the time from that mean to its arrival at the first gate inside
+the partition, and an output the time from its required time at the pin to
+the next edge, less the setup uncertainty. For hold the same count gives
+the outside's own minimum delay, which the budget takes as zero. Setup is
+judged at the slow corner and hold at the fast corner, both in function
+mode, and the input slew is judged at the slow corner against the 0.80 ns
+that the partition is closed for. The top's own port budgets count from
+the mean arrival at the hub's registers, as at sign-off, which sees no
+register inside a partition.
 
-.. table:: Partition contexts in flat timing, function mode (clean build 3)
+The top's last ECO stage holds the hold condition itself
+(``flow/coua_sdi/port_hold.tcl``). Each timing view session writes the
+partition's mean register latency from its clock pin
+(``build/sdi_port/abstract/sdi_port_CORNER.latency``, 0.662 ns early at the
+fast corner and 1.693 ns late at the slow corner in run sdi_port-14). The
+stage adds it to each instance's clock pin arrival, reads every boundary
+bit's time outside the way flat timing does, and puts an ``sg13g2_buf_1`` at
+the pin, in each of two rounds, where the hold outside is under 0.03 ns and
+the setup outside keeps 0.15 ns of room. In run coua_sdi-17 that gave 444
+buffers, on ``io_rx_data`` and ``xp_tx_data`` of all four instances and on
+the link outputs of ``u_port1`` and ``u_port2`` toward the hub.
+
+The figures below are those of the final design (runs sdi_port-14 and
+coua_sdi-17), read with the kit's standard-cell library from
+``build/flat/contexts_func_slow.rst`` and ``contexts_func_fast.rst``, which
+give every instance and pin group. The table is written by
+``doc/contexts_table.py``.
+
+.. table:: Partition contexts in flat timing, function mode (runs sdi_port-14 and coua_sdi-17)
 
    ==================================== ======== ======== ======== ======== ======
    Figure (ns)                          u_port0  u_port1  u_port2  u_port3  Budget
    ==================================== ======== ======== ======== ======== ======
-   Mean register arrival, late, slow    3.394    3.361    3.387    3.415
-   Mean register arrival, late, fast    1.442    1.464    1.483    1.454
-   ``xb_in`` outside                    4.588    0.982    1.364    0.923    4.0
-   ``xb_out`` outside                   2.378    2.969    2.327    3.873    4.0
-   ``lk_*`` inputs outside, worst       2.148    1.864    2.040    1.994    4.0
-   ``lk_*`` outputs outside, worst      2.174    2.312    2.349    2.253    4.0
-   ``io_rx_data`` outside               2.810    2.842    2.817    2.789    3.0
-   ``io_tx_data`` outside               2.853    2.821    2.846    2.874    3.0
-   ``xp_tx_data`` outside               3.809    3.841    3.816    3.788    4.0
-   ``xp_rx_data`` outside               3.868    3.836    3.861    3.889    4.0
-   ``ft_w_i`` to ``ft_e_o``, pin to pin 0.663    0.437    0.558    0.426    1.0
-   ``ft_e_i`` to ``ft_w_o``, pin to pin 0.555    0.540    0.357    0.383    1.0
-   Hold outside, worst, fast            +0.002   -0.052   -0.036   +0.003   0.0
-   Input slew, worst, slow              0.760    0.619    0.566    0.538    0.80
-   Setup slack through the pins, slow   +0.189   +1.030   +0.633   +0.633
-   Hold slack through the pins, fast    +0.025   +0.130   +0.099   +0.140
+   Mean register arrival, late, slow    3.399    3.375    3.327    3.428
+   Mean register arrival, late, fast    1.447    1.469    1.453    1.463
+   ``xb_in`` outside                    4.123    0.975    1.451    0.850    4.0
+   ``xb_out`` outside                   2.371    3.024    2.255    3.882    4.0
+   ``lk_*`` inputs outside, worst       2.156    1.856    2.112    1.922    4.0
+   ``lk_*`` outputs outside, worst      2.167    2.287    2.277    2.318    4.0
+   ``io_rx_data`` outside               2.914    2.939    2.986    2.885    3.0
+   ``io_tx_data`` outside               2.854    2.830    2.783    2.883    3.0
+   ``xp_tx_data`` outside               3.914    3.938    3.986    3.885    4.0
+   ``xp_rx_data`` outside               3.869    3.845    3.798    3.898    4.0
+   ``ft_w_i`` to ``ft_e_o``, pin to pin 0.663    0.430    0.563    0.426    1.0
+   ``ft_e_i`` to ``ft_w_o``, pin to pin 0.555    0.528    0.356    0.383    1.0
+   Hold outside, worst, fast            +0.002   +0.029   +0.015   +0.039   0.0
+   Input slew, worst, slow              0.760    0.706    0.767    0.538    0.80
+   Setup slack through the pins, slow   +0.189   +1.021   +0.793   +0.793
+   Hold slack through the pins, fast    +0.037   +0.139   +0.138   +0.172
    ==================================== ======== ======== ======== ======== ======
 
-Seven contexts miss, one for setup and six for hold. ``u_port0`` uses
-4.588 ns of its 4.0 ns on ``xb_in`` (worst ``xb_in[54]``). The top's pin
-budget leaves 0.3 ns for the west port path, and the likely cause is the
-``sg13g2_dlygate4sd3_1`` that hold repair put on 46 of those paths (section
-2.3), which was not traced bit by bit. The paths still meet setup by
-+0.189 ns through those pins. The hold condition is missed on ``io_rx_data`` and
-``xp_tx_data`` of ``u_port1`` (-0.007 and -0.008 ns) and ``u_port2``
-(-0.023 and -0.024 ns), and on the link outputs toward the hub,
-``lk_e_up_o`` of ``u_port1`` (-0.052 ns) and ``lk_w_up_o`` of ``u_port2``
-(-0.036 ns). These two partitions are clocked after the hub at the fast
-corner (section 5.1), from which the top's pin budgets and the hub's link
-registers count, so an input reaches them early and an output reaches the
-hub early. Every hold path meets its slack, the worst by +0.014 ns. No
-input slew misses. The worst, 0.760 ns into ``u_port0``'s feedthrough, is
-within the 0.80 ns that the partition is closed for, where run coua_sdi-11
-read up to 1.376 ns across the unrepeated hub region. The slew is read
-at the partition's first leaf pin on each boundary net, since the timer
-keeps none at a hierarchical pin.
+One context misses. ``u_port0`` uses 4.123 ns of its 4.0 ns on ``xb_in``
+(worst ``xb_in[26]``), while the path still meets setup by +0.189 ns
+through those pins. The top's pin budget leaves 0.3 ns for the west port
+path, and the port buffer (``sg13g2_buf_4``) must charge the partition's
+own pin wire across its SRAM stack, 0.05 to 0.23 pF by the pin
+capacitance of the views. A path report on clean build 3's database
+with the final last ECO stage (a trial, not a recorded run) showed it
+driving 0.232 pF on ``xb_in[26]`` in 0.334 ns at the slow corner. Hold repair had put an
+``sg13g2_dlygate4sd3_1`` on 46 of these paths in clean build 3 (4.588 ns),
+and the final flow keeps them off (section 2.3). The remaining miss needs a
+budget that counts the partition's pin wire, or a crosspoint input delay
+below 3.7 ns, and neither is taken here. Every hold context fits, the
+worst by +0.002 ns (``u_port0``), and every path meets its hold slack, the
+worst by +0.011 ns. No input slew misses. The worst, 0.767 ns into
+``u_port2``, is within the 0.80 ns that the partition is closed for. The
+slew is read at the partition's first leaf pin on each boundary net, since
+the timer keeps none at a hierarchical pin.
 
-Flat timing reads setup +0.027 ns at the slow corner and hold +0.014 ns at
+Flat timing reads setup +0.027 ns at the slow corner and hold +0.011 ns at
 the fast corner in function mode, and shift mode passes at the slow corner
-(setup +5.688 ns, hold +0.175 ns) and at the fast corner (setup
-+6.349 ns, hold +0.014 ns). ``make coua_sdi-flat``
-fails on clean build 3 for the seven context misses. The script was also
-seen to fail on a missing SPEF (``FAIL flat timing: ... does not exist``)
-and, as the target runs it, on a slow partition view without
-``max_transition``.
+(setup +5.537 ns, hold +0.205 ns) and at the fast corner (setup +6.305 ns,
+hold +0.011 ns). ``make coua_sdi-flat`` fails on the final design for the
+one context miss. The script was also seen to fail on a missing SPEF
+(``FAIL flat timing: ... does not exist``) and, as the target runs it, on
+a slow partition view without ``max_transition``.
 
 4.5 Views against flat timing
 -----------------------------
 
-On clean build 3 the same comparison, both sides on sign-off's library,
-gives sign-off's own figures through the views (setup +0.152 ns, hold
-+0.071 ns) and a largest optimism of the views of 0.281 ns of setup at the
-slow corner (``u_port1`` ``lk_e_dn_i``) and 0.071 ns of hold at the fast
-corner (``u_port0`` ``xb_out``) (``runs/make-signoff.rst``). A sign-off
-through the views therefore needs those margins before it stands for flat
-timing, and the top's hold of +0.071 ns meets the hold margin with nothing
-to spare.
-
-The rest of this section gives run coua_sdi-11 with the partition of run
-sdi_port-07, whose comparison was made pin group by pin group. Its partition views carried 0.30 ns of input slew limit and took an ideal
-clock edge, so the margins below stand only until the comparison is run
-again.
-
 The top's sign-off times each partition through its Liberty view. ``make
 coua_sdi-views-vs-flat`` times the top that way, with the same netlist,
 SPEF and constraints, and compares the worst slack through each instance's
-pin groups with flat timing, both on the cell library that sign-off reads.
-It then gives sign-off's own figures of run coua_sdi-11 exactly (setup
-+0.231 ns, hold +0.065 ns). The partition's views were written with the
-kit's library, so the comparison is also given with that library on both
-sides, which leaves only the views' own error. The spread of the
-difference (views less flat) over the four instances is given below, with
-setup at the slow corner and hold at the fast corner. A positive figure
-means that the views are optimistic.
+pin groups with flat timing, both on the cell library that sign-off reads,
+so that the views give sign-off's own figures. On the final design (run
+coua_sdi-17) it gives setup +0.115 ns and hold +0.039 ns through the
+views. The spread of the difference (views less flat) over the four
+instances is given below, with setup at the slow corner and hold at the
+fast corner, as written by ``doc/views_table.py``. A positive figure means
+that the views are optimistic.
 
-.. table:: Views less flat, worst slack through the partition pins, run coua_sdi-11 (ns)
+.. table:: Views less flat, worst slack through the partition pins, run coua_sdi-17 (ns)
 
-   ======================== =============== =============== =============== ===============
-   Group                    Setup, sign-off Hold, sign-off  Setup, kit      Hold, kit
-                            library         library         library         library
-   ======================== =============== =============== =============== ===============
-   ``io_rx_data``           +0.075 / +0.081 +0.046 / +0.051 +0.103 / +0.109 +0.056 / +0.061
-   ``io_tx_data``           -0.004 / +0.003 -0.000 / +0.004 +0.012 / +0.019 +0.015 / +0.019
-   ``xp_tx_data``           +0.075 / +0.081 +0.047 / +0.052 +0.104 / +0.110 +0.057 / +0.062
-   ``xp_rx_data``           +0.002 / +0.009 +0.000 / +0.004 +0.012 / +0.019 +0.018 / +0.022
-   ``xb_in``                -0.001 / +0.095 +0.033 / +0.056 +0.041 / +0.138 +0.057 / +0.079
-   ``xb_out``               -0.001 / +0.095 +0.000 / +0.055 +0.010 / +0.138 +0.015 / +0.079
-   ``lk_*`` inputs          +0.041 / +0.345 +0.022 / +0.058 +0.097 / +0.386 +0.036 / +0.085
-   ``lk_*`` outputs         -0.008 / +0.115 +0.004 / +0.058 +0.020 / +0.173 +0.019 / +0.085
-   ``ft_w_i`` to ``ft_e_o`` -0.454 / -0.207 +0.005 / +0.026 -0.437 / -0.192 +0.012 / +0.028
-   ``ft_e_i`` to ``ft_w_o`` -0.029 / +0.236 -0.002 / +0.001 -0.017 / +0.242 +0.001 / +0.002
-   ======================== =============== =============== =============== ===============
+   ======================== =============== ===============
+   Group                    Setup, slow     Hold, fast
+   ======================== =============== ===============
+   ``io_rx_data``           +0.081 / +0.125 +0.032 / +0.036
+   ``io_tx_data``           -0.072 / -0.024 +0.023 / +0.027
+   ``xp_tx_data``           +0.081 / +0.125 +0.033 / +0.037
+   ``xp_rx_data``           -0.074 / -0.026 +0.027 / +0.030
+   ``xb_in``                -0.091 / +0.142 +0.053 / +0.074
+   ``xb_out``               -0.091 / +0.142 +0.021 / +0.074
+   ``lk_*`` inputs          +0.015 / +0.240 +0.009 / +0.066
+   ``lk_*`` outputs         -0.076 / +0.124 +0.026 / +0.066
+   ``ft_w_i`` to ``ft_e_o`` -0.371 / -0.142 +0.039 / +0.041
+   ``ft_e_i`` to ``ft_w_o`` -0.057 / +0.030 -0.009 / +0.011
+   ======================== =============== ===============
 
-The link into ``u_port2`` (``lk_w_dn_i``) holds +0.089 ns through the
-views and +0.065 ns flat on sign-off's library (0.024 ns optimistic), and
-+0.061 against +0.024 ns on the kit's (0.038 ns). About 50 ps appear when
-sign-off on its library is set against flat timing on the kit's, so part
-of that gap is the library. The views read hold better than flat on
-almost every group, by up to 0.085 ns with one library on both sides. They
-read setup better by up to 0.386 ns on the inputs, most where the pin slew
-is far over 0.30 ns (``u_port2`` ``lk_w_dn_i``), since the views' setup
-and hold checks are scalar and take the partition's own driver slew. A
-sign-off through these views therefore needs 0.085 ns of hold margin at
-the fast corner and 0.386 ns of setup margin at the slow corner on every
-path through a partition pin before it stands for flat timing. The views'
-check values also appear to be written without the 5% derates of the
-partition's own tree. The eastward feedthrough chain of ``u_port2`` and
-``u_port3`` (the audio stream) reads up to 0.454 ns worse through the
-views, since there the lumped pin capacitance of the next partition's
-feedthrough input loads the driver that the partition's wire shields in
-flat timing.
+The views read hold better than flat timing on almost every group, by up
+to 0.074 ns (``u_port0`` ``xb_out``), and setup better by up to 0.240 ns on
+the link inputs (``u_port1`` ``lk_e_dn_i``). The views' setup and hold
+checks are scalar, which is what OpenROAD's ``write_timing_model`` writes
+for a block, so they cannot follow the slew and load at each pin, and the
+westward feedthrough chain reads up to 0.371 ns worse through them because
+the lumped pin capacitance of the next partition's feedthrough input loads
+the driver. A sign-off through these views therefore needs 0.074 ns of hold
+margin at the fast corner and 0.240 ns of setup margin at the slow corner
+on every path through a partition pin before it stands for flat timing.
+The top's sign-off keeps +0.039 ns of hold, less than that margin, and flat
+timing of the same databases is what shows hold met (+0.011 ns). The
+comparison was run on clean build 5's checkout after its last run
+(``make coua_sdi-views-vs-flat``).
 
 5 Integration notes
 ===================

@@ -298,3 +298,54 @@ antenna diodes with the other loads onto their own output nets. Commit
 39c7e22 leaves the partitions' clock pins out of the leaf rule and keeps
 each diode on its pin's net, and ``make signoff`` was run once more in the
 same folder (section 7).
+
+7 Second continuation of build 5
+================================
+
+``make signoff`` ran once more in build 5's folder at commit 39c7e22 from
+04:39:02 to 05:25:39 UTC (47 minutes). It rebuilt the top's last ECO stage
+(04:39:03) and GDS (04:45:06) and ran both whole sign-offs again, the
+partition's ending at 04:55:42 and the top's at 05:12:31. The top is run
+coua_sdi-17, and both sign-offs wrote their figures to
+``runs/signoff.csv``. Its verdict lines were::
+
+   SIGNOFF PASS sdi_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS coua_sdi: 30 passed; not applicable: frozen, rebuilt, faults, record
+   TM2 PASS (both GDS), UTIL PASS: 53.35%, CHANNELS PASS, CLOCK SLEW PASS
+   XB PASS: 1 register stage (partition), 4 register stages (top)
+   SCAN PASS: port, 4 chains; top, 20 chains, 18309 flops
+   XSTATE PASS: 400 clk_video cycles after reset, no unknown control output
+   INPUT SLEW PASS: setup and hold met at both corners with an input slew of 0.80 ns
+   FAIL flat timing: 1 partition contexts miss in func at slow (u_port0 xb_in 4.123 of 4.0 ns)
+   PASS flat timing func fast, PASS flat timing shift slow, PASS flat timing shift fast
+   PIN DIODES PASS: 2863 pin nets (2051 inputs, 812 outputs) carry a diode
+
+Flat timing meets every path (func setup +0.027 ns slow, hold +0.011 ns
+fast), and of the contexts only ``u_port0``'s ``xb_in`` misses, which stays
+in ``signoff/pending`` (``doc/integration.rst`` section 4.4). The last ECO
+stage moved only the two leaves of the scheduler's gated clock, put 444
+budget buffers at partition pins and 71 hold buffers on ``xb_in`` port
+nets, and left the top's worst register clock slew at 117.8 ps.
+
+The table compares clean build 3 with the final runs.
+
+.. table:: Before and after
+
+   ================================== ============ ============ ============ ============
+   Figure                             sdi_port-12  sdi_port-14  coua_sdi-13  coua_sdi-17
+   ================================== ============ ============ ============ ============
+   Sign-off verdict                   PASS, 29     PASS, 29     PASS, 30     PASS, 30
+   Setup WNS, slow (ns)               +0.061       +0.061       +0.152       +0.115
+   Hold WNS, slow / fast (ns)         +0.200 /     +0.200 /     +0.219 /     +0.252 /
+                                      +0.046       +0.046       +0.071       +0.039
+   Clock pin slew, typical (ps)       43.1         43.1         142.9        117.8
+   Static IR drop, worst rail         0.43%        0.43%        0.65%        0.63%
+   Power (mW)                         41.9         41.9         184.1        184.3
+   Placed cells                       27,208       27,208       24,597       25,125
+   Partition at 0.80 ns input slew    -0.031 ns    pass         n/a          n/a
+   Flat setup / hold (ns)             n/a          n/a          +0.027 /     +0.027 /
+                                                                +0.014       +0.011
+   Flat contexts missing (setup,      n/a          n/a          1, 6, 0      1, 0, 0
+   hold, slew)
+   ``u_port0`` ``xb_in`` outside (ns) n/a          n/a          4.588        4.123
+   ================================== ============ ============ ============ ============

@@ -9,22 +9,29 @@ Coua-SDI release 1.0
 1 Design and build
 ==================
 
-Release 1.0 is the design of clean build 3 (``runs/make-signoff.rst``),
-built at commit 0433c2a by one ``make signoff`` from a clean checkout with
-an empty build folder::
+Release 1.0 is the design of clean build 5 (``runs/make-signoff.rst``),
+built at commit 81b4d84 by one ``make signoff`` from a clean checkout with
+an empty build folder, and finished by ``make signoff`` run again in the
+same build folder at commit 39c7e22, after two commits to the top's last
+ECO stage::
 
    env -i PATH="$PATH" HOME=EMPTY_HOME PDK_ROOT=/opt/pdk FLOW_HOME=/opt/orfs/flow \
      PYTHON_EXE=/opt/eda/bin/python3 taskset -c 0-10 make signoff
 
-The build ran from 21:09:49 to 22:30:27 UTC (80 minutes) through
-synthesis, floorplan, placement, clock tree, routing, the ECO stages, GDS
-and views of the partition, the same stages of the top, both whole
-sign-offs with ``--record``, the own checks on the final layouts, flat
-timing and the pin diode check. Its stage times are in
-``runs/make-signoff.rst``. The release commit changes no flow, constraint
-or RTL file that the build reads against 0433c2a: it adds the records and
-documents, the hand-off rules' run names and a rule for the README's
-picture, and drops the old ``make views`` target.
+Build 5 ran from 02:41:20 to 03:53:20 UTC through synthesis, floorplan,
+placement, clock tree, routing, the ECO stages, GDS and views of the
+partition, the same stages of the top and both whole sign-offs. The last
+run, from 04:39:02 to 05:25:39 UTC, found every stage up to the top's ECO
+stage unchanged by content, rebuilt the top's last ECO stage and GDS, and
+ran both whole sign-offs with ``--record``, the own checks on the final
+layouts, flat timing and the pin diode check. The partition is run
+sdi_port-14 and the top run coua_sdi-17. The release commit changes no
+flow, constraint or RTL file that those runs read against 39c7e22: it adds
+the records and documents and the hand-off rules' run names.
+
+No single ``make signoff`` from an empty build folder has passed at both
+levels with this flow, so the design is not signed off in full as the
+requirements define it (section 5).
 
 2 Verdicts
 ==========
@@ -37,23 +44,23 @@ The whole sign-off of each level, and the release runs (``signoff run
    ========== ====================== =============================================================
    Level      Run                    Verdict
    ========== ====================== =============================================================
-   sdi_port   sdi_port-12, sign-off  SIGNOFF PASS sdi_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-   coua_sdi   coua_sdi-13, sign-off  SIGNOFF PASS coua_sdi: 30 passed; not applicable: frozen, rebuilt, faults, record
-   sdi_port   sdi_port-12, release   SIGNOFF PASS sdi_port: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   coua_sdi   coua_sdi-13, release   SIGNOFF PASS coua_sdi: 31 passed; not applicable: frozen, rebuilt, faults
+   sdi_port   sdi_port-14, sign-off  SIGNOFF PASS sdi_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   coua_sdi   coua_sdi-17, sign-off  SIGNOFF PASS coua_sdi: 30 passed; not applicable: frozen, rebuilt, faults, record
+   sdi_port   sdi_port-14, release   SIGNOFF PASS sdi_port: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   coua_sdi   coua_sdi-17, release   RELEASETOP
    ========== ====================== =============================================================
 
-The release runs were started from the clean build's checkout with
-``--out build/release/NAME``, the partition's on three cores while the
-top's flow ran and the top's beside the end of the build. Their record
-check compared every figure with the rows that the build had just written
-to ``runs/signoff.csv``.
+The release runs were started from the build's checkout with ``--out
+build/release/NAME``, the partition's on four cores while the top's flow
+ran and the top's on three cores beside the own checks. Their record check
+compared every figure with the rows that the sign-offs had just written to
+``runs/signoff.csv``.
 
 3 Figures
 =========
 
 The main figures of the release are given below, each from the sign-off
-or own check of clean build 3 named beside it.
+or own check of the final runs named beside it.
 
 .. table:: Release figures
 
@@ -61,70 +68,52 @@ or own check of clean build 3 named beside it.
    Figure                             Value                    Source
    ================================== ======================== ===========================
    Setup WNS, slow (ns)               partition +0.061,        sign-off
-                                      top +0.152
+                                      top +0.115
    Hold WNS, slow / fast (ns)         partition +0.200 /       sign-off
-                                      +0.046, top +0.219 /
-                                      +0.071
+                                      +0.046, top +0.252 /
+                                      +0.039
    Clock pin slew, typical (ps)       partition 43.1, top      sign-off clocks
-                                      142.9
+                                      117.8
    Static IR drop, worst rail         partition 0.43%, top     sign-off ir
-                                      0.65%
+                                      0.63%
    Power, workload (mW)               partition 41.9, top      sign-off power
-                                      184.1
+                                      184.3
    Die area (um2)                     1,161,500 and 6,098,400  sign-off goals
-   Flat setup / hold (ns)             +0.027 / +0.014          ``make coua_sdi-flat``
-   Partition register means (ns)      3.361 to 3.415, hub      ``make coua_sdi-flat``
-                                      3.181 (slow)
+   Flat setup / hold (ns)             +0.027 / +0.011          ``make coua_sdi-flat``
+   Partition register means, late     3.327 to 3.428 (slow)    ``make coua_sdi-flat``
+   (ns)
    Utilization of the partition       53.35%                   ``make check-utilization``
    Channels                           20.56 um                 ``make check-channels``
    Expansion bus stages               4 (1 a partition)        ``make check-xb-final-top``
-   Strict antenna deck, top GDS       0 markers                ``flow/coua_sdi/antenna.sh``
+   Strict antenna deck, top GDS       ANTENNAROW               ``flow/coua_sdi/antenna.sh``
    ================================== ======================== ===========================
 
-The strict antenna deck ran on the top's final GDS on one core beside the
-build, in 15 minutes (22:04 to 22:19 UTC).
+The own checks of the last run passed, but for flat timing: scan shift
+(20 chains, 18,309 flops), the four-state simulation, the partition at
+0.80 ns of input slew, TM2.bR on both GDS, utilization, channels, the clock
+slew limit, the bus stage count and the pin diodes (2,863 pin nets).
 
 4 Hand-off package
 ==================
 
-``make handoff`` ran in the clean build's checkout on one core after the
-build, from 22:31 to 22:38 UTC, with the run names of this release
-(``HANDOFF_RUNS``). It gathered 22 files of both levels under
-``build/handoff`` (GDS, netlists, LEF abstracts with antenna areas on
-every pin, Liberty of the slow, typical and fast corners, SPEF of the
-three corners and standalone SDC of both modes) with ``MANIFEST.rst`` and
-``SHA256SUMS``, and its own check timed the package alone in OpenSTA::
-
-   HANDOFF ANTENNA PASS build/handoff/coua_sdi/coua_sdi.lef: 869 pins, 421 with gate area, 448 with diffusion area, 869 with metal area, 0 with neither
-   HANDOFF ANTENNA PASS build/handoff/sdi_port/sdi_port.lef: 1277 pins, 641 with gate area, 866 with diffusion area, 1277 with metal area, 0 with neither
-   HANDOFF SDC PASS (both modes of both levels)
-   HANDOFF CHECK PASS sdi_port func  slow setup +0.012 ns  hold +0.200 ns
-   HANDOFF CHECK PASS sdi_port func  fast setup +0.540 ns  hold +0.045 ns
-   HANDOFF CHECK PASS coua_sdi func  slow setup +0.045 ns  hold +0.175 ns
-   HANDOFF CHECK PASS coua_sdi func  fast setup +1.532 ns  hold +0.048 ns
-   HANDOFF CHECK PASS flat     func  slow setup +0.027 ns  hold +0.175 ns
-   HANDOFF CHECK PASS flat     func  fast setup +1.532 ns  hold +0.014 ns
-   HANDOFF MANIFEST PASS 22 files, 2 databases, 12 of 12 check sessions passed
-
-The shift sessions passed as well. The check reads the kit's copy of the
-standard-cell library, while sign-off reads the flow platform's older
-copy, so its setup figures lie below sign-off's (top +0.045 against
-+0.152 ns, partition +0.012 against +0.061 ns). Its hold figures are
-within 0.023 ns of sign-off's. Its flat sessions give the figures of
-``make coua_sdi-flat``.
+HANDOFFTEXT
 
 5 Open items
 ============
 
-Three of the project's own checks miss on the release and stand in
-``signoff/pending`` with their figures. Flat timing meets every path, but
-``u_port0``'s ``xb_in`` uses 4.588 ns of its 4.0-ns budget and six hold
-contexts fall 0.007 to 0.052 ns under their 0.0-ns budget, and the
-partition misses setup by 0.031 ns on ``lk_e_dn_i`` at the stated input
-slew of 0.80 ns. ``make signoff`` therefore exits with an error although
-both sign-offs pass. The views read up to 0.281 ns of setup and 0.071 ns of
-hold better than flat timing on paths through partition pins (``make
-coua_sdi-views-vs-flat`` after the build), so the top's sign-off hold of
-+0.071 ns holds that margin with nothing to spare. The top mutant draw keeps
-one survivor (``rtl/sdi_anc_parse.sv`` line 85, 29 of 30) and the control
-draw one at each level (19 of 20), as in the runs before.
+One of the project's own checks misses on the release and stands in
+``signoff/pending``. Flat timing meets every path, and every partition
+context fits but one: ``u_port0``'s ``xb_in`` uses 4.123 ns of its 4.0-ns
+budget, because the top's port buffer must charge the partition's pin
+wire across its SRAM stack within the top's 0.3-ns share. ``make signoff``
+therefore exits with an error although both sign-offs pass. No single
+``make signoff`` from an empty build folder gave SIGNOFF PASS at both
+levels with the final flow: clean build 5's top failed on one register's
+clock slew, and the final top comes from ``make signoff`` run again in the
+same folder after the fix. The views read up to 0.240 ns of setup and
+0.074 ns of hold better than flat timing on paths through partition pins
+(``make coua_sdi-views-vs-flat``), so the top's sign-off hold of +0.039 ns
+does not stand alone for flat timing, which reads +0.011 ns. The top
+mutant draw keeps one survivor (``rtl/sdi_anc_parse.sv`` line 85, 29 of
+30) and the control draw one at each level (19 of 20), as in the runs
+before.

@@ -22,74 +22,78 @@ south-west part.
 
 ## Status
 
-Both levels give **SIGNOFF PASS** from one run: one `make signoff` from a
-clean checkout with an empty build folder (clean build 3, commit 0433c2a,
-80 minutes) rebuilt both levels to GDS, ECO stages included, and passed
-the whole sign-off of the partition `sdi_port` (29 checks) and of the top
-`coua_sdi` (30 checks), both recorded in `runs/signoff.csv`. `signoff run
---release` then passed at both levels on the same databases.
+Both levels give **SIGNOFF PASS** on their final databases, which the
+committed files rebuild. Clean build 5, one `make signoff` from a clean
+checkout with an empty build folder at commit 81b4d84, rebuilt both levels
+to GDS and passed the whole sign-off of the partition `sdi_port`
+(29 checks, run sdi_port-14), but the top missed the clock slew bar by
+1.8 ps on one register. Commits 129f1c5 and 39c7e22 fixed the top's last
+ECO stage, and `make signoff` was run again in the same build folder after
+each, which rebuilt the top from that stage on. The second of those runs
+passed the whole sign-off of `coua_sdi` (30 checks, run coua_sdi-17) and
+of the partition again. Both are recorded in `runs/signoff.csv`, and
+`signoff run --release` passed at both levels on the same databases.
 
-The design is not yet signed off in full as the requirements define it,
-since the command itself exits with an error: three of the project's own
-checks miss on that build, and these stand in `signoff/pending`. Flat
-timing meets every path, but `u_port0`'s `xb_in` uses 4.588 ns of the
-4.0-ns budget that the partition was closed on and six hold contexts fall
-up to 0.052 ns under their 0.0-ns budget. The partition also misses setup
-by 0.031 ns on `lk_e_dn_i` when timed at the stated input slew of
-0.80 ns. Every other own check passes: scan shift and four-state
-simulation, the expansion bus stage count, utilization and channels,
-TM2.bR, the pin diodes and, run beside the build, the strict antenna deck.
+The design is not yet signed off in full as the requirements define it.
+No single `make signoff` from an empty build folder has given SIGNOFF PASS
+at both levels with the final flow (clean build 3 did so at commit
+0433c2a with the earlier flow, and its own checks missed three items), and
+one of the project's own checks still misses: in flat timing `u_port0`'s
+`xb_in` uses 4.123 ns of the 4.0-ns budget that the partition was closed
+on, because the top's port buffer must charge the partition's own pin wire
+across its SRAM stack (up to 0.23 pF) within the top's 0.3-ns share. It
+stands in `signoff/pending`. Every other own check passes on the final
+databases: scan shift and four-state simulation, the expansion bus stage
+count, utilization and channels, TM2.bR, the partition's closure at the
+stated input slew, the pin diodes, the global route overflow guard and,
+run beside the build, the strict antenna deck.
 
 The RTL is frozen at commit 821272f. From then on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
 
 ## Release 1.0
 
-Release 1.0 is the design of clean build 3 at commit 0433c2a, whose flow
-files the release commit keeps unchanged, with the hand-off package that
+Release 1.0 is the design of clean build 5 with its continuations at
+commits 129f1c5 and 39c7e22 (runs sdi_port-14 and coua_sdi-17), whose flow files the
+release commit keeps unchanged, with the hand-off package that
 `make handoff` gathers from its final databases and the records in
 `runs/release-1.0.rst`. Its figures are the ones in the table below.
-`make handoff` gathered the package of both levels from those databases
-(22 files, with a manifest of checksums), and its own check, which loads
-only the package in OpenSTA, passed all 12 sessions (both levels and flat,
-both modes, slow and fast corners).
 
 ## Targets and results
 
-Figures come from clean build 3 of `make signoff` at commit 0433c2a
-(runs sdi_port-12 and coua_sdi-13, record `runs/make-signoff.rst`) unless
+Figures come from clean build 5 and its continuation at commit 39c7e22
+(runs sdi_port-14 and coua_sdi-17, record `runs/make-signoff.rst`) unless
 a row names another run. Sign-off figures are on extracted parasitics with
 5% derates at every corner.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Video clock, slow corner | 6.734 ns (148.5 MHz), WNS >= 0 at sign-off | partition +0.061 ns, top +0.152 ns; flat across both levels +0.027 ns | clean build 3 |
-| Hold, both corners | >= 0 ns | partition +0.200 / +0.046 ns, top +0.219 / +0.071 ns (slow / fast); flat +0.175 / +0.014 ns | clean build 3 |
-| Uncertainty, derate | 200 ps setup, 50 ps hold, 5% OCV | in both levels' constraints; sign-off's sdc check passes | clean build 3 |
-| Port budgets of the top | io 2.7, xp and xb 3.7, aud and house 3.4, AHB 4.5 ns | met at the top's sign-off | clean build 3 |
-| Partition budgets in all four contexts | one set of budgets (3.0 and 4.0 ns outside, 0.0 ns hold, 1.0 ns feedthrough) | every flat path met; `u_port0` `xb_in` uses 4.588 of 4.0 ns, and six hold contexts fall 0.007 to 0.052 ns under 0.0 ns (open, `signoff/pending`); the four partitions' register means lie within 54 ps of each other, 0.18 to 0.23 ns after the hub's | clean build 3, `make coua_sdi-flat` |
-| Input slew at partition pins | 0.80 ns, stated in the views | sign-off's electrical check passes at every partition pin; flat timing reads at most 0.76 ns (`u_port0` `ft_w_i`); the partition misses setup by 0.031 ns on `lk_e_dn_i` when timed at 0.80 ns (open) | clean build 3 |
-| Clock slew at register pins | 150 ps at the typical corner (sign-off's bar) | partition 43.1 ps, top 142.9 ps | clean build 3 |
-| Sustained rate of every video path | >= 2.97 Gb/s | 2.97 Gb/s (`bench_port_gbps`) | clean build 3, bench |
-| Receive latency, pin to pin | <= 10 cycles, equal in all ports | 5 cycles, asserted in every run, also on the final netlists | clean build 3, bench and gatesim |
-| Transmit latency, pin to pin | <= 10 cycles, equal in all ports | 9 cycles, asserted in every run, also on the final netlists | clean build 3, bench and gatesim |
-| Expansion bus | exactly 4 stages | 4 on the final netlists (1 a partition) | clean build 3, `make check-xb-final-top` |
-| House strobes | same cycle in all ports, <= 4 cycles | cycle 4, checked through header timestamps | clean build 3, bench |
-| Partition utilization | 52% | 53.35% routed, antenna diodes included | clean build 3, `make check-utilization` |
-| Channels between partitions | <= 30 um | 20.56 um | clean build 3, `make check-channels` |
-| Die area | at most 1,162,000 um2 a partition and 6,100,000 um2 the top | 1,161,500 um2 (1010 x 1150 um) and 6,098,400 um2 (5082.24 x 1199.94 um) | clean build 3, goals |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.43%, top 0.65%, each fed only at the south ends of its straps | clean build 3 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide; pass on both GDS | clean build 3, `make check-tm2-top` |
-| Scan | 4 chains a partition, 3 + 1 in the hub, outputs known after reset | 20 chains shift every bit on the final netlists; no output unknown after reset in the four-state simulation | clean build 3 |
-| Size | planned 19,863 cells a partition and 13,103 in the hub, 92,555 in all (estimates 17,000, 14,000 and 82,000) | 19,863 and 13,103 synthesized; 27,208 placed a partition and 24,597 in the top, diodes included | clean build 3, specification section 10 |
+| Video clock, slow corner | 6.734 ns (148.5 MHz), WNS >= 0 at sign-off | partition +0.061 ns, top +0.115 ns; flat across both levels +0.027 ns | build 5 |
+| Hold, both corners | >= 0 ns | partition +0.200 / +0.046 ns, top +0.252 / +0.039 ns (slow / fast); flat +0.205 / +0.011 ns | build 5 |
+| Uncertainty, derate | 200 ps setup, 50 ps hold, 5% OCV | in both levels' constraints; sign-off's sdc check passes | build 5 |
+| Port budgets of the top | io 2.7, xp and xb 3.7, aud and house 3.4, AHB 4.5 ns | met at the top's sign-off | build 5 |
+| Partition budgets in all four contexts | one set of budgets (3.0 and 4.0 ns outside, 0.0 ns hold, 1.0 ns feedthrough) | every flat path met and every context fits but one: `u_port0` `xb_in` uses 4.123 of 4.0 ns (open, `signoff/pending`); worst hold outside +0.002 ns | build 5, `make coua_sdi-flat` |
+| Input slew at partition pins | 0.80 ns, stated in the views | sign-off's electrical check passes at every partition pin; flat timing reads at most 0.767 ns; the partition meets setup and hold when timed at 0.80 ns | build 5 |
+| Clock slew at register pins | 150 ps at the typical corner (sign-off's bar) | partition 43.1 ps, top 117.8 ps | build 5 |
+| Sustained rate of every video path | >= 2.97 Gb/s | 2.97 Gb/s (`bench_port_gbps`) | build 5, bench |
+| Receive latency, pin to pin | <= 10 cycles, equal in all ports | 5 cycles, asserted in every run, also on the final netlists | build 5, bench and gatesim |
+| Transmit latency, pin to pin | <= 10 cycles, equal in all ports | 9 cycles, asserted in every run, also on the final netlists | build 5, bench and gatesim |
+| Expansion bus | exactly 4 stages | 4 on the final netlists (1 a partition) | build 5, `make check-xb-final-top` |
+| House strobes | same cycle in all ports, <= 4 cycles | cycle 4, checked through header timestamps | build 5, bench |
+| Partition utilization | 52% | 53.35% routed, antenna diodes included | build 5, `make check-utilization` |
+| Channels between partitions | <= 30 um | 20.56 um | build 5, `make check-channels` |
+| Die area | at most 1,162,000 um2 a partition and 6,100,000 um2 the top | 1,161,500 um2 (1010 x 1150 um) and 6,098,400 um2 (5082.24 x 1199.94 um) | build 5, goals |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.43%, top 0.63%, each fed only at the south ends of its straps | build 5 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide; pass on both GDS | build 5, `make check-tm2-top` |
+| Scan | 4 chains a partition, 3 + 1 in the hub, outputs known after reset | 20 chains shift every bit on the final netlists; no output unknown after reset in the four-state simulation | build 5 |
+| Size | planned 19,863 cells a partition and 13,103 in the hub, 92,555 in all (estimates 17,000, 14,000 and 82,000) | 19,863 and 13,103 synthesized; 27,208 placed a partition and 25,125 in the top, diodes included | build 5, specification section 10 |
 | SRAMs | 14 | 14 (3 in each partition, 2 in the hub) | synthesis |
 | Filter entries | 8 to 32, nearest the planned size | 8 | sdi_port-01 |
-| Bench, coverage, mutants | pass | pass at both levels: lines 99.7%, branches 99.1% at the top; mutants 30 of 30 in the partition, 29 of 30 at the top (control 19 of 20 at both) | clean build 3 |
-| DRC, LVS, antennas, routing | clean | clean at both levels; the strict antenna deck on the top's final GDS gives 0 markers; every partition pin net that needs a diode carries one | clean build 3 |
-| Power, workload at 148.5 MHz | not specified | partition 41.9 mW, top 184.1 mW with the four partitions | clean build 3 |
-| Sign-off | SIGNOFF PASS at every level from one `make signoff` run, every own check passing | SIGNOFF PASS at both levels (29 and 30 checks passed), recorded; three own checks miss (open) | clean build 3 |
-| Release bars | `signoff run --release` passes at every level | SIGNOFF PASS at both levels (30 and 31 checks passed, the record compared) | release runs on clean build 3 |
-
+| Bench, coverage, mutants | pass | pass at both levels: lines 99.7%, branches 99.1% at the top; mutants 30 of 30 in the partition, 29 of 30 at the top (control 19 of 20 at both) | build 5 |
+| DRC, LVS, antennas, routing | clean | clean at both levels; the strict antenna deck on the top's final GDS gives 0 markers; every partition pin net that needs a diode carries one | build 5 |
+| Power, workload at 148.5 MHz | not specified | partition 41.9 mW, top 184.3 mW with the four partitions | build 5 |
+| Sign-off | SIGNOFF PASS at every level from one `make signoff` run, every own check passing | SIGNOFF PASS at both levels (29 and 30 checks passed), recorded, the top's after a second `make signoff` in build 5's folder; one own check misses (open) | build 5 and its continuation |
+| Release bars | `signoff run --release` passes at every level | RELROW | release runs on build 5 |
 
 ## Exit criteria
 
@@ -97,9 +101,9 @@ The three exit criteria of the requirements stand as follows.
 
 | Exit criterion | Status | Shown by |
 |---|---|---|
-| Subsystem GDS and netlist, partition abstracts, bus plan, pin orders and partition budgets handed off | package gathered, with LEF antenna areas, Liberty of three corners, SPEF and standalone SDC; bus plan, pin orders and budgets in `doc/integration.rst`, `doc/pins_sdi_port.rst` and `doc/pins_coua_sdi.rst` | `make handoff` on clean build 3, `runs/release-1.0.rst` |
-| Flat timing and all four partition contexts close on the same budgets | every flat path met (setup +0.027 ns, hold +0.014 ns); one setup context and six hold contexts miss, listed | `make coua_sdi-flat` on clean build 3, contexts table in `doc/integration.rst` |
-| Latency assertions on the final netlist, and the expansion bus's four stages from pin to pin | gatesim on both final netlists passes every latency assertion; 4 register stages on every `xb` bit | sign-off gatesim and `make check-xb-final-top`, clean build 3 |
+| Subsystem GDS and netlist, partition abstracts, bus plan, pin orders and partition budgets handed off | package gathered, with LEF antenna areas, Liberty of three corners, SPEF and standalone SDC; bus plan, pin orders and budgets in `doc/integration.rst`, `doc/pins_sdi_port.rst` and `doc/pins_coua_sdi.rst` | HANDOFFROW |
+| Flat timing and all four partition contexts close on the same budgets | every flat path met (setup +0.027 ns, hold +0.011 ns); every context fits but `u_port0`'s `xb_in` setup (4.123 of 4.0 ns), listed | `make coua_sdi-flat` on build 5, contexts table in `doc/integration.rst` |
+| Latency assertions on the final netlist, and the expansion bus's four stages from pin to pin | gatesim on both final netlists passes every latency assertion; 4 register stages on every `xb` bit | sign-off gatesim and `make check-xb-final-top`, build 5 |
 
 ## Building
 
@@ -126,7 +130,7 @@ databases and GDS, ECO stages included, runs the whole sign-off of the
 partition and of the top with `--record`, then the own checks on the final
 layouts (`make checks-final`), flat timing with the partition contexts
 (`make coua_sdi-flat`) and the pin diode check (`make coua_sdi-pin-diodes`),
-and fails when any of them fails. It takes about 75 minutes on eleven
+and fails when any of them fails. It takes about 80 minutes on eleven
 cores. `make handoff` then gathers the hand-off package under
 `build/handoff` with its manifest and times it alone in OpenSTA.
 `make coua_sdi-views-vs-flat` compares the top timed through the partition
