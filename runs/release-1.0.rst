@@ -96,7 +96,30 @@ slew limit, the bus stage count and the pin diodes (2,863 pin nets).
 4 Hand-off package
 ==================
 
-HANDOFFTEXT
+``make handoff`` ran in the build's checkout on five cores after the last
+run, from 05:25 to 05:32 UTC, with the run names of this release
+(``HANDOFF_RUNS``). It gathered 22 files of both levels under
+``build/handoff`` (GDS, netlists, LEF abstracts with antenna areas on
+every pin, Liberty of the slow, typical and fast corners, SPEF of the
+three corners and standalone SDC of both modes) with ``MANIFEST.rst`` and
+``SHA256SUMS``, and its own check timed the package alone in OpenSTA::
+
+   HANDOFF ANTENNA PASS build/handoff/coua_sdi/coua_sdi.lef: 869 pins, 421 with gate area, 448 with diffusion area, 869 with metal area, 0 with neither
+   HANDOFF ANTENNA PASS build/handoff/sdi_port/sdi_port.lef: 1277 pins, 641 with gate area, 866 with diffusion area, 1277 with metal area, 0 with neither
+   HANDOFF SDC PASS (both modes of both levels)
+   HANDOFF CHECK PASS sdi_port func  slow setup +0.012 ns  hold +0.200 ns
+   HANDOFF CHECK PASS sdi_port func  fast setup +0.540 ns  hold +0.045 ns
+   HANDOFF CHECK PASS coua_sdi func  slow setup +0.027 ns  hold +0.205 ns
+   HANDOFF CHECK PASS coua_sdi func  fast setup +1.534 ns  hold +0.011 ns
+   HANDOFF CHECK PASS flat     func  slow setup +0.027 ns  hold +0.205 ns
+   HANDOFF CHECK PASS flat     func  fast setup +1.534 ns  hold +0.011 ns
+   HANDOFF MANIFEST PASS 22 files, 2 databases, 12 of 12 check sessions passed
+
+The shift sessions passed as well. The check reads the kit's copy of the
+standard-cell library, while sign-off reads the flow platform's older
+copy, so its setup figures lie below sign-off's (partition +0.012 against
++0.061 ns, top +0.027 against +0.115 ns). Its flat sessions give the
+figures of ``make coua_sdi-flat``.
 
 5 Open items
 ============

@@ -101,7 +101,7 @@ The three exit criteria of the requirements stand as follows.
 
 | Exit criterion | Status | Shown by |
 |---|---|---|
-| Subsystem GDS and netlist, partition abstracts, bus plan, pin orders and partition budgets handed off | package gathered, with LEF antenna areas, Liberty of three corners, SPEF and standalone SDC; bus plan, pin orders and budgets in `doc/integration.rst`, `doc/pins_sdi_port.rst` and `doc/pins_coua_sdi.rst` | HANDOFFROW |
+| Subsystem GDS and netlist, partition abstracts, bus plan, pin orders and partition budgets handed off | package gathered, with LEF antenna areas, Liberty of three corners, SPEF and standalone SDC; bus plan, pin orders and budgets in `doc/integration.rst`, `doc/pins_sdi_port.rst` and `doc/pins_coua_sdi.rst` | `make handoff` on the final databases (12 of 12 check sessions pass), `runs/release-1.0.rst` |
 | Flat timing and all four partition contexts close on the same budgets | every flat path met (setup +0.027 ns, hold +0.011 ns); every context fits but `u_port0`'s `xb_in` setup (4.123 of 4.0 ns), listed | `make coua_sdi-flat` on build 5, contexts table in `doc/integration.rst` |
 | Latency assertions on the final netlist, and the expansion bus's four stages from pin to pin | gatesim on both final netlists passes every latency assertion; 4 register stages on every `xb` bit | sign-off gatesim and `make check-xb-final-top`, build 5 |
 
