@@ -47,7 +47,7 @@ The whole sign-off of each level, and the release runs (``signoff run
    sdi_port   sdi_port-14, sign-off  SIGNOFF PASS sdi_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    coua_sdi   coua_sdi-17, sign-off  SIGNOFF PASS coua_sdi: 30 passed; not applicable: frozen, rebuilt, faults, record
    sdi_port   sdi_port-14, release   SIGNOFF PASS sdi_port: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   coua_sdi   coua_sdi-17, release   RELEASETOP
+   coua_sdi   coua_sdi-17, release   SIGNOFF PASS coua_sdi: 31 passed; not applicable: frozen, rebuilt, faults
    ========== ====================== =============================================================
 
 The release runs were started from the build's checkout with ``--out
@@ -85,8 +85,13 @@ or own check of the final runs named beside it.
    Utilization of the partition       53.35%                   ``make check-utilization``
    Channels                           20.56 um                 ``make check-channels``
    Expansion bus stages               4 (1 a partition)        ``make check-xb-final-top``
-   Strict antenna deck, top GDS       ANTENNAROW               ``flow/coua_sdi/antenna.sh``
+   Strict antenna deck, top GDS       0 markers               ``flow/coua_sdi/antenna.sh``
    ================================== ======================== ===========================
+
+The strict antenna deck ran on the top's final GDS on one core beside the
+own checks, from 05:14 to 05:31 UTC, and found no marker::
+
+   PASS antenna: 0 markers, none above a ratio of 220
 
 The own checks of the last run passed, but for flat timing: scan shift
 (20 chains, 18,309 flops), the four-state simulation, the partition at

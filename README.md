@@ -93,7 +93,7 @@ a row names another run. Sign-off figures are on extracted parasitics with
 | DRC, LVS, antennas, routing | clean | clean at both levels; the strict antenna deck on the top's final GDS gives 0 markers; every partition pin net that needs a diode carries one | build 5 |
 | Power, workload at 148.5 MHz | not specified | partition 41.9 mW, top 184.3 mW with the four partitions | build 5 |
 | Sign-off | SIGNOFF PASS at every level from one `make signoff` run, every own check passing | SIGNOFF PASS at both levels (29 and 30 checks passed), recorded, the top's after a second `make signoff` in build 5's folder; one own check misses (open) | build 5 and its continuation |
-| Release bars | `signoff run --release` passes at every level | RELROW | release runs on build 5 |
+| Release bars | `signoff run --release` passes at every level | SIGNOFF PASS at both levels (30 and 31 checks passed, the record compared) | release runs on build 5 |
 
 ## Exit criteria
 
