@@ -85,7 +85,7 @@ or own check of the final runs named beside it.
    Utilization of the partition       53.35%                   ``make check-utilization``
    Channels                           20.56 um                 ``make check-channels``
    Expansion bus stages               4 (1 a partition)        ``make check-xb-final-top``
-   Strict antenna deck, top GDS       0 markers               ``flow/coua_sdi/antenna.sh``
+   Strict antenna deck, top GDS       0 markers                ``flow/coua_sdi/antenna.sh``
    ================================== ======================== ===========================
 
 The strict antenna deck ran on the top's final GDS on one core beside the
