@@ -92,7 +92,7 @@ a row names another run. Sign-off figures are on extracted parasitics with
 | Bench, coverage, mutants | pass | pass at both levels: lines 99.7%, branches 99.1% at the top; mutants 30 of 30 in the partition, 29 of 30 at the top (control 19 of 20 at both) | build 5 |
 | DRC, LVS, antennas, routing | clean | clean at both levels; the strict antenna deck on the top's final GDS gives 0 markers; every partition pin net that needs a diode carries one | build 5 |
 | Power, workload at 148.5 MHz | not specified | partition 41.9 mW, top 184.3 mW with the four partitions | build 5 |
-| Sign-off | SIGNOFF PASS at every level from one `make signoff` run, every own check passing | SIGNOFF PASS at both levels (29 and 30 checks passed), recorded, the top's after a second `make signoff` in build 5's folder; one own check misses (open) | build 5 and its continuation |
+| Sign-off | SIGNOFF PASS at every level from one `make signoff` run, every own check passing | SIGNOFF PASS at both levels (29 and 30 checks passed), recorded, the top's after two further `make signoff` runs in build 5's folder; one own check misses (open) | build 5 and its continuation |
 | Release bars | `signoff run --release` passes at every level | SIGNOFF PASS at both levels (30 and 31 checks passed, the record compared) | release runs on build 5 |
 
 ## Exit criteria
