@@ -210,6 +210,7 @@ checks-demo:
 
 -include flow/checks.mk
 -include flow/handoff.mk
+-include flow/tables.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI
