@@ -580,8 +580,25 @@ top's committed SDC of the mode with the trees propagated. The top's port
 budgets count from the hub's registers alone, as at sign-off, so the SDC
 is read from a run-time copy in which a procedure of the script stands in
 for ``at_mean_arrival``. The partition contexts are counted as section 4.4
-of the integration datasheet gives them. A session fails on any of the
-conditions below, and it writes its tables before it fails on a context.
+of the integration datasheet gives them.
+
+A budget is a delay at the input of the ``sg13g2_buf_4`` that the
+partition's constraints name as the driver of each data input, so the
+partition's own timing puts that driver's delay into the pin's wire on top
+of the budget. Before the flat sessions,
+``scripts/partition_pin_figures.tcl`` times the partition alone, on its
+sign-off netlist and SPEF of the corner under its function constraints, and
+writes the figure of every boundary bit as flat timing counts it
+(``partition_pins_CORNER.tsv``). In function mode each context figure is
+the budget plus the flat figure less the partition's own figure at the same
+bit, so that a context fits exactly when no bit arrives later (setup) or
+earlier (hold) than in the partition's own sign-off timing. The summary
+keeps the flat figures at the pins beside them. ``FLAT_CONTEXT_AT_PIN=1``
+keeps the figures at the pins, for the targets without extraction and for
+the views comparison, which reads slack only.
+
+A session fails on any of the conditions below, and it writes its tables
+before it fails on a context.
 
 * An input file is missing, or the netlists do not link into all four
   instances.
@@ -594,6 +611,8 @@ conditions below, and it writes its tables before it fails on a context.
   slow corner), hold outside time below zero (function mode, fast corner),
   input slew over the limit (function mode, slow corner), or negative slack
   through the group's pins (every session).
+* In function mode, the partition's pin figures are missing, hold an
+  unparsed line, or give no figure for a bit that has one flat.
 * The partition's slow view holds no ``max_transition``, where the target
   asks for it. Without it the script falls back on the stated 0.80 ns of
   ``flow/sdi_port/input_slew.tcl``.

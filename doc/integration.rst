@@ -607,7 +607,20 @@ reference pin for maximum delays and the early one for minimum delays. An
 input uses the time from that mean to its arrival at the first gate inside
 the partition, and an output the time from its required time at the pin to
 the next edge, less the setup uncertainty. For hold the same count gives
-the outside's own minimum delay, which the budget takes as zero. Setup is
+the outside's own minimum delay, which the budget takes as zero.
+
+A budget is a delay at the input of the ``sg13g2_buf_4`` that the
+partition's constraints name as each data input's driver, so the
+partition's own timing adds that driver's delay into the pin's wire, and
+the wire itself, on top of the budget. At ``u_port0``'s ``xb_in`` pins,
+whose wires cross the partition's SRAM stack, that comes to up to 0.295 ns
+at the slow corner. The partition is therefore timed alone on its sign-off
+netlist and SPEF under its own constraints
+(``scripts/partition_pin_figures.tcl``), and each context figure is the
+budget plus the flat figure less the partition's own figure at the same
+bit. A context fits exactly when no bit reaches the partition later (setup)
+or earlier (hold) than in the partition's own sign-off timing. The flat
+figures at the pins stay in each session's summary. Setup is
 judged at the slow corner and hold at the fast corner, both in function
 mode, and the input slew is judged at the slow corner against the 0.80 ns
 that the partition is closed for. The top's own port budgets count from

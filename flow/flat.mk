@@ -24,12 +24,19 @@ flat_sessions = status=0; \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_CELL_DIR=$(FLAT_CELL_DIR) $(4) $(FLAT_STA) $(3) || status=1; \
 	done; done; exit $$status
 
+# $(call pin_sessions,SETTINGS): the partition alone at both corners, for
+# the figures at its pins that each context is judged against
+pin_sessions = for corner in slow fast; do \
+	  FLAT_CORNER=$$corner FLAT_CELL_DIR=$(FLAT_CELL_DIR) $(1) $(FLAT_STA) scripts/partition_pin_figures.tcl || pins=1; \
+	done
+
 # Both modes at both corners on sign-off's extraction, the partition's input
 # slew held to the limit that its slow view carries
 coua_sdi-flat:
-	@$(call flat_sessions,func shift,slow fast,scripts/flat_timing.tcl,\
+	@pins=0; $(call pin_sessions,FLAT_OUT=$(FLAT_DIR) FLAT_PORT_RUN=$(FLAT_PORT_RUN)); \
+	( $(call flat_sessions,func shift,slow fast,scripts/flat_timing.tcl,\
 	  FLAT_OUT=$(FLAT_DIR) FLAT_TOP_RUN=$(FLAT_TOP_RUN) FLAT_PORT_RUN=$(FLAT_PORT_RUN) \
-	  FLAT_SLEW_VIEW=$(FLAT_SLEW_VIEW) FLAT_SLEW_REQUIRED=1)
+	  FLAT_SLEW_VIEW=$(FLAT_SLEW_VIEW) FLAT_SLEW_REQUIRED=1) ) && [ $$pins = 0 ]
 
 # The top through the partition's views, as sign-off times it, against flat
 # timing, both on sign-off's standard-cell library so that the views give
@@ -40,7 +47,7 @@ coua_sdi-views-vs-flat:
 	for corner in slow fast; do \
 	  FLAT_MODE=func FLAT_CORNER=$$corner FLAT_CELL_DIR=$(FLAT_VIEWS_CELLS) FLAT_OUT=$(FLAT_DIR)/views \
 	    FLAT_TOP_RUN=$(FLAT_TOP_RUN) FLAT_PORT_RUN=$(FLAT_PORT_RUN) FLAT_SLEW_VIEW=$(FLAT_SLEW_VIEW) \
-	    $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_DIR)/views/flat_func_$$corner.log 2>&1; \
+	    FLAT_CONTEXT_AT_PIN=1 $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_DIR)/views/flat_func_$$corner.log 2>&1; \
 	  tail -n 1 $(FLAT_DIR)/views/flat_func_$$corner.log; \
 	  FLAT_MODE=func FLAT_CORNER=$$corner FLAT_CELL_DIR=$(FLAT_VIEWS_CELLS) FLAT_OUT=$(FLAT_DIR)/views \
 	    FLAT_TOP_RUN=$(FLAT_TOP_RUN) PORT_VIEWS=$(BUILD)/sdi_port/abstract \
@@ -49,18 +56,22 @@ coua_sdi-views-vs-flat:
 
 # The flow's own final databases and extractions of both levels
 coua_sdi-flat-flow: $(TOP_DIR)/$(TOP_FINAL_STAGE).odb
-	@$(call flat_sessions,func shift,slow fast,scripts/flat_timing.tcl,\
+	@pins=0; $(call pin_sessions,FLAT_OUT=$(FLAT_DIR)/flow PORT_NETLIST=$(PORT_DIR)/6_final.v \
+	  PORT_SPEF=$(PORT_DIR)/6_final_$$corner.spef); \
+	( $(call flat_sessions,func shift,slow fast,scripts/flat_timing.tcl,\
 	  FLAT_OUT=$(FLAT_DIR)/flow TOP_NETLIST=$(TOP_DIR)/$(TOP_FINAL_STAGE).v PORT_NETLIST=$(PORT_DIR)/6_final.v \
-	  TOP_SPEF=$(TOP_DIR)/$(TOP_FINAL_STAGE)_$$corner.spef PORT_SPEF=$(PORT_DIR)/6_final_$$corner.spef)
+	  TOP_SPEF=$(TOP_DIR)/$(TOP_FINAL_STAGE)_$$corner.spef PORT_SPEF=$(PORT_DIR)/6_final_$$corner.spef) ) && [ $$pins = 0 ]
 
-# The placed netlists without parasitics, for an early figure
+# The placed netlists without parasitics, for an early figure. Contexts are
+# read at the pins, since the partition's own figures need its extraction.
 coua_sdi-flat-placed: $(TOP_DIR)/3_place.odb
 	@$(call flat_sessions,func shift,slow fast,scripts/flat_timing.tcl,\
-	  FLAT_OUT=$(FLAT_DIR)/placed TOP_NETLIST=$(TOP_DIR)/3_place.v PORT_NETLIST=$(PORT_DIR)/3_place.v FLAT_NO_SPEF=1)
+	  FLAT_OUT=$(FLAT_DIR)/placed TOP_NETLIST=$(TOP_DIR)/3_place.v PORT_NETLIST=$(PORT_DIR)/3_place.v FLAT_NO_SPEF=1 \
+	  FLAT_CONTEXT_AT_PIN=1)
 
 # The clocked netlists of both levels, trees propagated, still without
 # parasitics
 coua_sdi-flat-clocked: $(TOP_DIR)/4_clock.odb
 	@$(call flat_sessions,func shift,slow fast,scripts/flat_timing.tcl,\
 	  FLAT_OUT=$(FLAT_DIR)/clocked TOP_NETLIST=$(TOP_DIR)/4_clock.v PORT_NETLIST=$(PORT_DIR)/4_clock.v \
-	  FLAT_NO_SPEF=1 FLAT_PROPAGATED=1)
+	  FLAT_NO_SPEF=1 FLAT_PROPAGATED=1 FLAT_CONTEXT_AT_PIN=1)

@@ -188,9 +188,63 @@ set judge_setup [expr {$mode eq "func" && $corner eq "slow"}]
 set judge_hold  [expr {$mode eq "func" && $corner eq "fast"}]
 set judge_slew  $judge_setup
 
+# A budget is a delay at a buf_4 driver's input, so the partition's own
+# figure at a pin holds that driver's delay into the pin's wire as well.
+# Each context figure is therefore the budget plus the flat figure less the
+# partition's own figure at the same bit (partition_pin_figures.tcl): the
+# outside delay that the context amounts to at the driver's input. The flat
+# figure at the pin itself is kept beside it.
+# FLAT_CONTEXT_AT_PIN keeps the figures at the pins, for the early netlists
+# without extraction and for the views comparison, which reads only slack.
+set context_at_pin [setting FLAT_CONTEXT_AT_PIN 0]
+set pin_figures {}
+if {$mode eq "func" && !$context_at_pin} {
+  set pin_file [setting FLAT_PIN_FIGURES $out_dir/partition_pins_$corner.tsv]
+  require_files [list $pin_file]
+  set in [open $pin_file r]
+  set pin_lines [split [string trim [read $in]] \n]
+  close $in
+  if {[lindex $pin_lines 0] ne "pin\tsetup\thold"} {
+    fail "$pin_file has no header line"
+  }
+  foreach line [lrange $pin_lines 1 end] {
+    set fields [split $line \t]
+    if {[llength $fields] != 3} {
+      fail "unparsed line in $pin_file: $line"
+    }
+    lassign $fields pin own_setup own_hold
+    foreach value [list $own_setup $own_hold] {
+      if {$value ne "--" && ![string is double -strict $value]} {
+        fail "unparsed figure in $pin_file: $line"
+      }
+    }
+    dict set pin_figures $pin [list $own_setup $own_hold]
+  }
+  if {[dict size $pin_figures] == 0} {
+    fail "$pin_file holds no pin"
+  }
+}
+
+# The context figure of one bit; the flat figure as it is where no
+# partition figure applies (shift mode).
+proc context_figure {bit kind budget value} {
+  if {$value eq "" || $::mode ne "func" || $::context_at_pin} {
+    return $value
+  }
+  if {![dict exists $::pin_figures $bit]} {
+    fail "no partition figure for $bit, which has a flat $kind figure"
+  }
+  set own [lindex [dict get $::pin_figures $bit] [expr {$kind eq "setup" ? 0 : 1}]]
+  if {$own eq "--"} {
+    fail "the partition has no $kind figure for $bit, which has one flat"
+  }
+  return [expr {$budget + $value - $own}]
+}
+
 set rows {}
 set misses {}
 set summary {}
+set pin_summary {}
 set boundary {}
 foreach instance $partitions {
   set late 0.0
@@ -247,11 +301,15 @@ foreach instance $partitions {
           set loads [leaf_pins $instance $name input inside]
           set arrival [worst_arrival $loads max]
           if {$arrival ne ""} {
-            keep_worst figures setup [expr {$arrival - $mean_late}] $name 1
+            set value [expr {$arrival - $mean_late}]
+            keep_worst figures setup_pin $value $name 1
+            keep_worst figures setup [context_figure $name setup $budget $value] $name 1
           }
           set arrival [worst_arrival $loads min]
           if {$arrival ne ""} {
-            keep_worst figures hold [expr {$arrival - $mean_early}] $name 0
+            set value [expr {$arrival - $mean_early}]
+            keep_worst figures hold_pin $value $name 0
+            keep_worst figures hold [context_figure $name hold $::hold_budget $value] $name 0
           }
           keep_worst figures slew [worst_slew $loads] $name 1
           keep_worst figures setup_slack [worst_slack $loads max] $name 0
@@ -261,11 +319,15 @@ foreach instance $partitions {
           set loads [leaf_pins $instance $name input outside]
           set required [worst_required $drivers max]
           if {$required ne ""} {
-            keep_worst figures setup [expr {$mean_late + $period - $setup_uncertainty - $required}] $name 1
+            set value [expr {$mean_late + $period - $setup_uncertainty - $required}]
+            keep_worst figures setup_pin $value $name 1
+            keep_worst figures setup [context_figure $name setup $budget $value] $name 1
           }
           set required [worst_required $drivers min]
           if {$required ne ""} {
-            keep_worst figures hold [expr {$mean_early + $hold_uncertainty - $required}] $name 0
+            set value [expr {$mean_early + $hold_uncertainty - $required}]
+            keep_worst figures hold_pin $value $name 0
+            keep_worst figures hold [context_figure $name hold $::hold_budget $value] $name 0
           }
           keep_worst figures setup_slack [worst_slack $loads max] $name 0
           keep_worst figures hold_slack [worst_slack $loads min] $name 0
@@ -306,6 +368,13 @@ foreach instance $partitions {
       lappend misses "$instance $group: [join $faults {, }] (worst [figure_bit $figures setup] [figure_bit $figures hold] [figure_bit $figures slew])"
     }
 
+    if {$direction ne "through"} {
+      lappend pin_summary [format "%-8s %-10s at the pin: setup %s (%s), hold %s (%s); context: setup %s (%s), hold %s (%s)" \
+        $instance $group [format_ns [figure $figures setup_pin]] [figure_bit $figures setup_pin] \
+        [format_ns [figure $figures hold_pin]] [figure_bit $figures hold_pin] \
+        [format_ns $setup] [figure_bit $figures setup] [format_ns $hold] [figure_bit $figures hold]]
+    }
+
     set hold_text [expr {$direction eq "through" ? "--" : [format %.1f $::hold_budget]}]
     set slew_text [expr {$slew eq "" ? "--" : [format %.3f $slew]}]
     lappend rows [list $instance $group [format_ns $setup] $budget [format_ns $hold] $hold_text \
@@ -331,8 +400,18 @@ set header {Instance Group "Setup out (ns)" Budget "Hold out (ns)" Budget "Slew 
 set table [open $context_table w]
 puts $table [rst_table $title $header $rows]
 puts $table ""
-puts $table "A feedthrough's setup figure is its delay from pin to pin. Slew is the worst"
-puts $table "at the partition's own input pins, against a limit from the $slew_source."
+if {$mode eq "func" && !$context_at_pin} {
+  puts $table "Setup and hold out are each context's outside delay at the buf_4 driver's input"
+  puts $table "that the budget names: the budget plus the flat figure at the partition's leaf"
+  puts $table "pins less the partition's own figure at the same bit, timed alone under its"
+  puts $table "constraints. A feedthrough's setup figure is its delay from pin to pin. Slew is"
+  puts $table "the worst at the partition's own input pins, against a limit from the"
+  puts $table "$slew_source."
+} else {
+  puts $table "Setup and hold out are the flat figures at the partition's leaf pins. A"
+  puts $table "feedthrough's setup figure is its delay from pin to pin. Slew is the worst"
+  puts $table "at the partition's own input pins, against a limit from the $slew_source."
+}
 close $table
 
 set parasitics [expr {$no_spef ? "no parasitics" : "extracted parasitics"}]
@@ -345,6 +424,7 @@ foreach reference $references {
   puts $text "budgets of the top: $reference"
 }
 puts $text [join $summary \n]
+puts $text [join $pin_summary \n]
 foreach miss $misses {
   puts $text "MISS $miss"
 }

@@ -162,7 +162,7 @@ foreach line [lrange [split $annotation \n] 1 end] {
     set driver [get_ports -quiet $name]
   }
   set net [get_nets -quiet -of_objects $driver]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} {
+  if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net]] > 1} {
     puts "no parasitics: $name"
     incr bare
   }
