@@ -365,7 +365,13 @@ foreach instance $partitions {
     }
     set verdict [expr {$faults eq "" ? "fits" : "MISS [join $faults {, }]"}]
     if {$faults ne ""} {
-      lappend misses "$instance $group: [join $faults {, }] (worst [figure_bit $figures setup] [figure_bit $figures hold] [figure_bit $figures slew])"
+      set worst {}
+      foreach {key label} {setup setup hold hold slew slew} {
+        if {[figure $figures $key] ne ""} {
+          lappend worst [format "%s %+.4f ns at %s" $label [figure $figures $key] [figure_bit $figures $key]]
+        }
+      }
+      lappend misses "$instance $group: [join $faults {, }] (worst [join $worst {, }])"
     }
 
     if {$direction ne "through"} {
