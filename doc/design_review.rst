@@ -142,8 +142,8 @@ run that covers it.
                  outside (clean build 3). With the gates        slack on the views. The rest of the miss
                  removed, flat hold there fell to -0.001 ns     (about 0.11 ns) is the partition's own pin
                                                                 wire of up to 0.23 pF over the SRAM stack,
-                                                                which the top's driver must charge within
-                                                                its 0.3-ns share, and stays open
+                                                                which the partition's own timing adds on
+                                                                top of its budget as well (C14)
    C8   serious  Six hold contexts of ``u_port1`` and           The last ECO stage reads each boundary bit's   Partition contexts table at the fast corner (``make coua_sdi-flat``), run coua_sdi-17
                  ``u_port2`` fall 7 to 52 ps under the 0.0-ns   time outside as flat timing counts it, from
                  budget (clean build 3), because those          the pin's clock arrival and the partition's
@@ -173,6 +173,19 @@ run that covers it.
                  typical corner (clean build 5)                 loads, the partitions' trunk pads excepted,
                                                                 which moved two partitions' clocks by 0.3 ns
                                                                 in run coua_sdi-16
+   C14  serious  Flat timing counted the delay of the budget's  Each context figure is the budget plus the     Partition contexts table (``make coua_sdi-flat``), clean build 7
+                 own sg13g2_buf_4 driver into u_port0's xb_in   flat figure less the partition's own figure at
+                 pin wire against the 4.0-ns budget, while the  the same bit, timed alone under its
+                 partition's sign-off adds that delay on top of constraints. Read that way u_port0 uses 3.953
+                 it, so the context read 4.123 ns (run          of its 4.0 ns
+                 coua_sdi-17)
+   C15  minor    Read against the partition's own figures,      Open. A target of 0.08 ns added 17 buffers,    Partition contexts table at the fast corner (``make coua_sdi-flat``), clean build 7, listed in ``signoff/pending``
+                 u_port0's xb_out keeps -0.0004 ns of hold      and their routing lengthened the hub's bridge
+                 outside at xb_out[33], since the top's budget  read-data nets, which lost 0.12 ns of setup
+                 buffering reads hold through the views, which  (trial). A setup pass on that stage's
+                 read it up to 0.074 ns better than flat        extraction did not recover it, since the
+                 timing, and targets 0.03 ns                    repair's estimates of the rerouted nets were
+                                                                optimistic
    ==== ======== ============================================== ============================================== ===================================
 
 The clean builds are the runs of ``make signoff`` from a clean
