@@ -349,3 +349,42 @@ The table compares clean build 3 with the final runs.
    hold, slew)
    ``u_port0`` ``xb_in`` outside (ns) n/a          n/a          4.588        4.123
    ================================== ============ ============ ============ ============
+
+8 Clean build 6
+===============
+
+Build 6 ran at commit 0bb5bab, the flow of the second continuation of
+build 5, from 05:58:28 to 07:19:02 UTC (80 minutes 34 seconds). Its stages
+started at the times below.
+
+.. table:: Stages of clean build 6
+
+   ======== ================================================================
+   Start    Stage
+   ======== ================================================================
+   05:58:28 synthesis of both levels
+   05:58:44 partition floorplan, placement (05:58:49), clock tree (06:00:01)
+   06:00:25 partition detailed route
+   06:10:32 partition ECO stage
+   06:19:11 partition LEF and timing views, GDS; partition sign-off begins
+   06:19:28 top floorplan, placement (06:19:31), clock (06:20:50)
+   06:22:43 top repair, diodes and global route (``OVERFLOW PASS``)
+   06:24:00 top detailed route
+   06:32:11 top ECO stage
+   06:36:58 partition sign-off ends, ``SIGNOFF PASS``
+   06:44:08 top last ECO stage, GDS (06:51:28); top sign-off begins
+   07:08:11 top sign-off ends, ``SIGNOFF PASS``; own checks and flat timing
+   ======== ================================================================
+
+Both levels passed their sign-off, and every own check passed except flat
+timing, which still judged ``u_port0``'s ``xb_in`` at the pin::
+
+   SIGNOFF PASS sdi_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS coua_sdi: 30 passed; not applicable: frozen, rebuilt, faults, record
+   MISS u_port0 xb_in: setup (worst xb_in[26] xb_in[107] xb_in[26])
+   FAIL flat timing: 1 partition contexts miss in func at slow
+
+From an empty folder the build gave the same databases as build 5 after
+its two continuations. Every regenerated datasheet table
+(``make datasheet-tables``) and every flat timing figure equals build 5's,
+so the flow repeats exactly at its pinned thread counts.
