@@ -17,27 +17,24 @@ ring faces the south edge and the crosspoint the north edge. Ports,
 registers, formats and latencies are given in the interface specification.
 
 Every figure below names the run or the build file it was read from. The
-final design is that of clean build 5, one ``make signoff`` from a clean
-checkout of commit 81b4d84, which built the partition in run sdi_port-14,
-continued by a second ``make signoff`` in the same build folder at commit
-129f1c5, which rebuilt the top from its last ECO stage on in run
-coua_sdi-16 (``runs/make-signoff.rst``). Partition figures come from its
-final database ``build/sdi_port/6_final.odb`` and its sign-off report, and
-top figures from the last ECO stage's database ``build/coua_sdi/7_fix.odb``,
-read through OpenDB. Both sign-offs pass, the partition's with 29 checks
-and the top's with 30. Figures of the floorplan, the pins and the power
-grid, which the final flow leaves unchanged, and the wire lengths of the
-bus plan were read on clean build 3 (runs sdi_port-12 and coua_sdi-13)
-and keep that run's name. The last ECO stage of the final design adds
-about 520 buffers at partition pins and SRAM inputs that clean build 3
-did not have (sections 2.3 and 4.4), and these figures were not read
-again.
+final design is that of clean build 7, one ``make signoff`` from a clean
+checkout of commit 2d9455c, which built the partition in run sdi_port-15
+and the top in run coua_sdi-18 (``runs/make-signoff.rst``). Clean build 6
+gave the same figures. Partition figures come from its final database
+``build/sdi_port/6_final.odb`` and its sign-off report, and top figures
+from the last ECO stage's database ``build/coua_sdi/7_fix.odb``, read
+through OpenDB. Both sign-offs pass, the partition's with 29 checks and the
+top's with 30. The tables of the floorplan, the bus plan, the clocks, the
+scan chains and the power grid are written from these databases and
+reports by ``make datasheet-tables``, and a comment below each names its
+generator and sources. The pin order files (section 3) and the hand-off
+package (section 5.7) name their own runs.
 
 The placement of the partitions and of the library SRAMs in the final
 database is given below. The outline is 5082.24 x 1199.94 um, and each
 partition is 1010 x 1150 um.
 
-.. table:: Placement in the top (run coua_sdi-13)
+.. table:: Placement in the top (run coua_sdi-18)
 
    ================================== ============ =========== ================ ==================
    Instance                           Cell         Orientation Origin (um)      Extent in x (um)
@@ -50,6 +47,8 @@ partition is 1010 x 1150 um.
    ``u_hub.u_library.u_bank0.u_sram`` 1P 256x64    MX          2148.96, 882.00  2148.96 to 2933.44
    ``u_hub.u_library.u_bank1.u_sram`` 1P 256x64    R0          2148.96, 1060.92 2148.96 to 2933.44
    ================================== ============ =========== ================ ==================
+
+.. Written by doc/tables/top_database.py from build/coua_sdi/7_fix.odb
 
 The hub region is 960.40 um wide. The library SRAMs face each other across
 a pin channel of 60.14 um, and the gaps between them and the partitions are
@@ -80,7 +79,7 @@ partition only through its pins.
 The crossing buses are listed below with their heights in the partition.
 A height in the top is 29.82 um more.
 
-.. table:: Crossing buses of the partition (``build/sdi_port/abstract/sdi_port.lef``)
+.. table:: Crossing buses of the partition (run sdi_port-15, ``build/sdi_port/abstract/sdi_port.lef``)
 
    ========================= ==== ====================== ============== ================= =====================
    Bus                       Bits West / east pins       Layer          Height (um)       Register stages
@@ -100,6 +99,8 @@ A height in the top is 29.82 um more.
                                   ``lk_e_dn_i``
    ========================= ==== ====================== ============== ================= =====================
 
+.. Written by doc/tables/crossing_buses.py from build/sdi_port/abstract/sdi_port.lef
+
 The ``xb_*`` and ``ft_*`` pins stand within the height of the partition's
 SRAM stack (y 3.78 to 492.29 um), over which Metal5 is the only free layer.
 They take Metal5 tracks (0.42 um pitch) between the stack's Metal5 supply
@@ -114,26 +115,29 @@ Metal5 every 1.68 um.
 
 Each crossing bit is buffered inside the partition, in the column east of
 the SRAM stack that joins the partition's bands, or at the edge. The cells
-on the pin nets of the final database of run sdi_port-12 are listed below.
+on the pin nets of the final database of run sdi_port-15 are listed below.
 
-.. table:: Cells on the crossing pin nets (run sdi_port-12, ``build/sdi_port/6_final.odb``)
+.. table:: Cells on the crossing pin nets (run sdi_port-15, ``build/sdi_port/6_final.odb``)
 
-   ====================== ===== ========================= ==============================================
-   Cell on the pin net    Count Cell                      Place
-   ====================== ===== ========================= ==============================================
-   ``xb_in`` input buffer 160   ``sg13g2_buf_2`` (157),   Column east of the stack, at the pin's height
+   ====================== ===== ======================== =============================================
+   Cell on the pin net    Count Cell                     Place
+   ====================== ===== ======================== =============================================
+   ``xb_in`` input buffer 160   ``sg13g2_buf_2`` (157),  Column east of the stack, at the pin's height
                                 ``sg13g2_buf_1`` (3)
-   ``xb_in`` hold delay   8     ``sg13g2_dlygate4sd3_1``  In front of the input buffer
-   Expansion station      168   ``sg13g2_sdfrbpq_1``      Near the east edge
-   ``xb_out`` buffer      168   ``sg13g2_buf_8``          East edge
-   Feedthrough buffer     100   ``sg13g2_buf_4``          Column at the west pin's height, one a bit
-   ``lk_*`` input buffer  315   ``sg13g2_buf_2`` (313),   At the pin
-                                ``sg13g2_buf_4`` (2)
-   ``lk_*`` hold delay    9     ``sg13g2_dlygate4sd3_1``  At the pin, six on ``lk_w_dn_i`` and three on
-                                                          ``lk_w_up_i``
-   ``lk_*`` output buffer 324   ``sg13g2_buf_2``          At the pin, behind the gate that drives the
-                                                          unused side low
-   ====================== ===== ========================= ==============================================
+   ``xb_in`` hold delay   8     ``sg13g2_dlygate4sd3_1`` In front of the input buffer
+   Expansion station      168   ``sg13g2_sdfrbpq_1``     Near the east edge
+   ``xb_out`` buffer      168   ``sg13g2_buf_8``         East edge
+   Feedthrough buffer     100   ``sg13g2_buf_4``         Column at the west pin's height, one a bit
+   ``lk_*`` input buffer  315   ``sg13g2_buf_2`` (313),  At the pin
+                                ``sg13g2_buf_4`` (1),
+                                ``sg13g2_buf_8`` (1)
+   ``lk_*`` hold delay    9     ``sg13g2_dlygate4sd3_1`` At the pin, six on ``lk_w_dn_i`` and three on
+                                                         ``lk_w_up_i``
+   ``lk_*`` output buffer 324   ``sg13g2_buf_2``         At the pin, behind the gate that drives the
+                                                         unused side low
+   ====================== ===== ======================== =============================================
+
+.. Written by doc/tables/port_database.py from build/sdi_port/6_final.odb
 
 The ``xb_out`` buffers are ``sg13g2_buf_8`` from clean build 3 on. They
 drive the channel wire and the next partition's pin with no cell of the top
@@ -148,18 +152,20 @@ stack. The lengths were summed from the database's wires. The split by
 layer of run sdi_port-07 (87% of ``xb_in`` on Metal5, the east halves of
 the feedthroughs mostly on Metal3) was not measured again.
 
-.. table:: Routed length of the side pin nets (run sdi_port-12)
+.. table:: Routed length of the side pin nets (run sdi_port-15)
 
    ========== ==== =========== ================
    Pins       Nets Length (um) Longest net (um)
    ========== ==== =========== ================
    ``xb_in``  168  120,745     1,218
    ``ft_w_i`` 66   49,026      828
-   ``ft_w_o`` 34   25,019      783
+   ``ft_w_o`` 34   25,020      783
    ``ft_e_o`` 66   19,825      320
    ``ft_e_i`` 34   10,151      309
    ``xb_out`` 168  8,318       87
    ========== ==== =========== ================
+
+.. Written by doc/tables/port_database.py from build/sdi_port/6_final.odb
 
 2.3 Expansion bus
 -----------------
@@ -173,22 +179,22 @@ final netlists of both levels by ``scripts/count_xb_stages.py``, which
 passes on all 168 bits. The station flops are scan flops on the partition's
 chains.
 
-In the final database of run coua_sdi-13 each bit passes the cells and
+In the final database of run coua_sdi-18 each bit passes the cells and
 wires below.
 
 #. A ``sg13g2_buf_4`` port buffer in the west margin drives ``u_port0``.
    The port nets are kept from hold repair until the last ECO stage,
    which puts an ``sg13g2_buf_1`` between the pin and the port buffer on
    the bits whose hold slack on the views is under 0.09 ns (71 bits in
-   run coua_sdi-16). In clean build 3 hold repair had put a
+   run coua_sdi-18). In clean build 3 hold repair had put a
    ``sg13g2_dlygate4sd3_1`` there on 46 bits, 0.6 ns each at the slow
    corner.
 #. ``u_port0``'s ``sg13g2_buf_8`` drives a wire of about 24 um across the
    channel to ``u_port1``, with no cell.
 #. ``u_port1``'s ``sg13g2_buf_8`` drives the wire across the hub region to
-   one repeater a bit at x 2813.8 to 3010.1 um, just west of ``u_port2``
+   one repeater a bit at x 2793.6 to 3012.5 um, just west of ``u_port2``
    (105 ``sg13g2_buf_2``, 57 ``sg13g2_buf_4`` and 6 ``sg13g2_buf_1``), which
-   drives the last 214 um at most into ``u_port2``.
+   drives the last 230 um at most into ``u_port2``.
 #. ``u_port2``'s ``sg13g2_buf_8`` drives a wire of about 24 um across the
    second channel to ``u_port3``.
 #. A ``sg13g2_buf_2`` port buffer in the east margin drives the east pin.
@@ -197,18 +203,20 @@ Every partition input on the way has an antenna diode in front of its pin
 (section 2.6). The routed wires of the bus in the top are given below,
 summed over the nets that reach a partition pin.
 
-.. table:: Top wires of the expansion bus (run coua_sdi-13, ``build/coua_sdi/7_fix.odb``)
+.. table:: Top wires of the expansion bus (run coua_sdi-18, ``build/coua_sdi/7_fix.odb``)
 
    =================================== ==== =========== ================
    Stretch                             Nets Length (um) Longest net (um)
    =================================== ==== =========== ================
-   West port buffers to ``u_port0``    168  4,073       55
+   West port buffers to ``u_port0``    168  3,698       39
    Channel, ``u_port0`` to ``u_port1`` 168  4,027       28
-   ``u_port1`` to the hub repeaters    168  156,937     962
-   Hub repeaters to ``u_port2``        168  6,301       214
+   ``u_port1`` to the hub repeaters    168  157,055     964
+   Hub repeaters to ``u_port2``        168  6,056       230
    Channel, ``u_port2`` to ``u_port3`` 168  4,011       27
    ``u_port3`` to the east port buffer 168  3,899       35
    =================================== ==== =========== ================
+
+.. Written by doc/tables/top_database.py from build/coua_sdi/7_fix.odb
 
 All 168 nets from ``u_port1`` to the repeaters are over 500 um, and no
 other net of the bus is. The channel nets carry no repeater, because the
@@ -226,65 +234,75 @@ Each partition carries an up bundle (72 bits, toward the hub) and a down
 bundle (90 bits, away from the hub) in both directions on both side edges,
 so all four placements have the same pins. The field positions are given
 in the interface specification. Every field is registered at every hop.
-Each input has a ``sg13g2_buf_2`` at its pin, and each output passes a gate
-selected by ``port_id`` that drives the unused side low before its
-``sg13g2_buf_2`` at the pin. One set of link node registers serves both
-edges. In the partition's final database its 853 flip-flops are spread
-over the north band, from x 4 to 980 um and from y 514 to 1134 um, so a
-link bit may cross the whole width of the partition between its pin and
-its register. This is
-why the side inputs and outputs use most of their 2.534 ns inside (section
-4.3).
+Each input has a buffer or, on nine bits, a hold delay at its pin
+(section 2.2), and each output passes a gate selected by ``port_id`` that
+drives the unused side low before its ``sg13g2_buf_2`` at the pin. One set
+of link node registers serves both edges. In the partition's final
+database its 853 flip-flops are spread over the north band, from x 4 to
+980 um and from y 514 to 1134 um, so a link bit may cross the whole width
+of the partition between its pin and its register. This is why the side
+inputs and outputs use most of their 2.534 ns inside (section 4.3).
 
-The connections in the final database of run coua_sdi-13 are listed below
-with their routed length. An eastward channel net joins ``lk_e_*_o`` of one
-partition to ``lk_w_*_i`` of the next, and a westward one ``lk_w_*_o`` to
-``lk_e_*_i``. A tie is a tie cell of the top that holds an unused input
-low, and an open output has no net.
+The connections in the final database of run coua_sdi-18 are listed below
+with their routed length. The length of a connection sums every net between
+the partition pin and the register, tie or partition pin at its other end,
+through any buffers on the way. An eastward channel net joins ``lk_e_*_o``
+of one partition to ``lk_w_*_i`` of the next, and a westward one
+``lk_w_*_o`` to ``lk_e_*_i``. A tie is a tie cell of the top that holds an
+unused input low, and an open output has no net.
 
-.. table:: Hub link connections (run coua_sdi-13, ``build/coua_sdi/7_fix.odb``)
+.. table:: Hub link connections (run coua_sdi-18, ``build/coua_sdi/7_fix.odb``)
 
-   ======================== ===== ================================== =========== ======= ========
-   Nets                     Bits  Cells                              Length (um) Longest Over
-                                                                                 (um)    500 um
-   ======================== ===== ================================== =========== ======= ========
-   ``u_port0`` west inputs  162   tie                                1,333       14      0
+   ======================== ===== ================================= =========== ======= ======
+   Nets                     Bits  Cells                             Length (um) Longest Over
+                                                                                (um)    500 um
+   ======================== ===== ================================= =========== ======= ======
+   ``u_port0`` west inputs  162   tie                               1,333       14      0
    ``u_port0`` west outputs 162   open
-   Channels, eastward       2x162 none                               7,420       26      0
-   Channels, westward       2x162 none                               7,413       26      0
-   ``u_port1/lk_e_dn_i``    90    from the hub's link registers, 15  21,923      916     6
-                                  through a buffer (5
-                                  ``sg13g2_buf_8``, 9
-                                  ``sg13g2_buf_2``, 1
+   Channels, eastward       2x162 none                              7,421       26      0
+   Channels, westward       2x162 none                              7,413       26      0
+   ``u_port1/lk_e_dn_i``    90    from the hub's link registers, 10 21,391      798     8
+                                  through a buffer (7
+                                  ``sg13g2_buf_2``, 2
+                                  ``sg13g2_buf_8``, 1
                                   ``sg13g2_buf_4``), bit 89 through
                                   an inverter, bits 85 and 86 tied
-   ``u_port1/lk_e_up_o``    72    by wire into the hub's link        10,902      673     2
-                                  registers
-   ``u_port1/lk_e_up_i``    72    tie                                852         16      0
+   ``u_port1/lk_e_up_o``    72    into the hub's link registers, 70 21,062      865     19
+                                  through two buffers in series (70
+                                  ``sg13g2_buf_1`` then
+                                  ``sg13g2_buf_1``)
+   ``u_port1/lk_e_up_i``    72    tie                               854         16      0
    ``u_port1/lk_e_dn_o``    90    open
-   ``u_port2/lk_w_dn_i``    90    from the hub's link registers, 9   14,934      688     2
-                                  through a buffer (1
-                                  ``sg13g2_buf_8``, 4
-                                  ``sg13g2_buf_2``, 3
-                                  ``sg13g2_buf_1``, 1
-                                  ``sg13g2_buf_4``), bit 89 through
+   ``u_port2/lk_w_dn_i``    90    from the hub's link registers, 5  17,249      1,081   5
+                                  through a buffer (3
+                                  ``sg13g2_buf_2``, 1
+                                  ``sg13g2_buf_4``, 1
+                                  ``sg13g2_buf_8``), 2 through two
+                                  buffers in series (2
+                                  ``sg13g2_buf_1`` then
+                                  ``sg13g2_buf_1``), bit 89 through
                                   an inverter, bits 85 and 86 tied
-   ``u_port2/lk_w_up_o``    72    by wire into the hub's link        12,699      517     1
-                                  registers
-   ``u_port2/lk_w_up_i``    72    tie                                677         17      0
+   ``u_port2/lk_w_up_o``    72    into the hub's link registers, 72 26,355      1,107   13
+                                  through two buffers in series (72
+                                  ``sg13g2_buf_1`` then
+                                  ``sg13g2_buf_1``)
+   ``u_port2/lk_w_up_i``    72    tie                               678         17      0
    ``u_port2/lk_w_dn_o``    90    open
-   ``u_port3`` east inputs  162   tie                                1,779       15      0
+   ``u_port3`` east inputs  162   tie                               1,780       15      0
    ``u_port3`` east outputs 162   open
-   ======================== ===== ================================== =========== ======= ========
+   ======================== ===== ================================= =========== ======= ======
+
+.. Written by doc/tables/top_database.py from build/coua_sdi/7_fix.odb
 
 Bits 85 and 86 of the down bundle (``ecr_count``) are constant in this
 netlist. Bit 89 (``sb_reset``) carries the video reset to the partitions
-(section 5.2). A link net between the hub and a near partition averages
-151 to 244 um, against 23 um across a channel, and 11 of them are over
-500 um, the longest 916 um into ``u_port1``'s ``lk_e_dn_i``. The down bundles enter
-``u_port1`` and ``u_port2`` beside the lower library bank (y 921 to 1071 um
-in the top) and reach the hub's logic through the gaps beside the SRAMs
-(section 1).
+(section 5.2). A link connection between the hub and a near partition
+averages 192 to 366 um, against 23 um across a channel. Of these, 45 are
+over 500 um, the longest 1,107 um from ``u_port2``'s ``lk_w_up_o``, while no
+single net on them is longer than 768 um (on ``u_port1``'s ``lk_e_dn_i``).
+The down bundles enter ``u_port1`` at y 921 to 1071 um in the top and
+``u_port2`` at y 770 to 920 um, beside the lower library bank, and reach
+the hub's logic through the gaps beside the SRAMs (section 1).
 
 2.5 Feedthroughs
 ----------------
@@ -298,36 +316,45 @@ pins to the hub, and the AHB responses back. In ``u_port2`` and
 ``u_port3`` they carry the audio stream from the hub to the east pins, and
 ``aud_ready`` back.
 
-The connections in the final database of run coua_sdi-13 are listed below.
+The connections in the final database of run coua_sdi-18 are listed below.
+A length is summed over the bits of the group, each bit from the partition
+pin through any buffers to the register, top pin or partition pin at its
+other end.
 
-.. table:: Feedthrough connections (run coua_sdi-13, ``build/coua_sdi/7_fix.odb``)
+.. table:: Feedthrough connections (run coua_sdi-18, ``build/coua_sdi/7_fix.odb``)
 
    =========== ============================================= ============================================
    Partition   West to east, 66 bits                         East to west, 34 bits
    =========== ============================================= ============================================
    ``u_port0`` From the ``ahb_*`` and ``house_*`` west pins  From ``u_port1`` by wire (811 um for the 34
-               through a ``sg13g2_buf_2`` each in the west   bits), then through a ``sg13g2_buf_2``
-               margin (1,440 um), then by wire to            each to ``ahb_hrdata``, ``ahb_hreadyout``
-               ``u_port1`` (1,572 um)                        and ``ahb_hresp`` (718 um)
-   ``u_port1`` Into the hub's AHB slave and strobe capture   From the hub (2,741 um), 24 bits through a
-               with no repeater (2,909 um). The 11 bits of   ``sg13g2_buf_2`` and ``ahb_hreadyout`` (bit
-               ``ahb_haddr[1:0]``, ``ahb_htrans[0]``,        32) through an inverter
+               through a ``sg13g2_buf_2`` each in the west   bits), then through a ``sg13g2_buf_2`` each
+               margin (2,014 um), then by wire to            to ``ahb_hrdata``, ``ahb_hreadyout`` and
+               ``u_port1`` (1,572 um)                        ``ahb_hresp`` (962 um)
+   ``u_port1`` Into the hub's AHB slave and strobe capture   From the hub (4,161 um), 23 bits through a
+               with no repeater, ``ahb_hsize[1]`` through an ``sg13g2_buf_2``, 11 from the hub's
+               inverter (2,913 um). The 11 bits of           registers by wire
+               ``ahb_haddr[1:0]``, ``ahb_htrans[0]``,
                ``ahb_hburst``, ``ahb_hprot`` and
                ``ahb_hmastlock`` have no load
-   ``u_port2`` From the hub's audio stream registers, each   Bit 32 (``aud_ready``) into the hub (40 um),
-               bit through a buffer (39 ``sg13g2_buf_2``,    the other bits unused
-               27 ``sg13g2_buf_4``, 2,838 um), then by wire
-               to ``u_port3`` (1,572 um)
+   ``u_port2`` From the hub's audio stream registers, each   Bit 32 (``aud_ready``) into the hub (25 um),
+               bit through a buffer (39 ``sg13g2_buf_2``, 27 the other bits unused
+               ``sg13g2_buf_4``, 6,907 um), then by wire to
+               ``u_port3`` (1,572 um)
    ``u_port3`` Through a ``sg13g2_buf_2`` each in the east   Bit 32 from the ``aud_ready`` pin through a
                margin to ``aud_data``, ``aud_valid`` and     ``sg13g2_buf_2``, the other 33 bits tied low
-               ``aud_last`` (1,515 um)
+               ``aud_last`` (2,017 um)
    =========== ============================================= ============================================
+
+.. Written by doc/tables/top_database.py from build/coua_sdi/7_fix.odb
 
 The top's pins of these signals stand at the height of the feedthrough bit
 that they face. The AHB-Lite pins and the house strobes therefore lie on
 the west edge and the audio stream on the east edge, all on Metal5
-(section 3). No feedthrough net of the top is over 500 um, the longest
-being 197 um from the hub into ``u_port1``'s ``ft_e_i``.
+(section 3). Only one feedthrough net of the top is over 500 um. The
+hub's ``aud_last`` register also ends scan chain 18, so its net of 944 um
+runs both to the feedthrough buffer in front of ``u_port2``'s
+``ft_w_i[65]`` and to the ``scan_out[18]`` port buffer on the south edge.
+The next longest is 140 um, from ``u_port1``'s ``ft_e_o`` into the hub.
 
 2.6 Antenna diodes at the partitions
 ------------------------------------
@@ -352,20 +379,22 @@ a ratio needs them. Two rules place them.
 A repeater in front of a partition input therefore leaves the diode on the
 pin's side, and the repeater's input gets a diode of its own when a
 partition drives it. The pins that each rule served in the global route of
-run coua_sdi-13 are counted below (``build/coua_sdi/5_1_grt.log``).
+run coua_sdi-18 are counted below (``build/coua_sdi/5_1_grt.log``).
 
-.. table:: Partition diodes by rule (run coua_sdi-13)
+.. table:: Partition diodes by rule (run coua_sdi-18)
 
-   ========================================= ====== ========
-   Pins                                      Diodes Left out
-   ========================================= ====== ========
-   Partition inputs that lead to a gate      2,051
-   Partition inputs that are tied                   513
-   Partition inputs that lead to no gate            0
-   Top gates that a partition output drives  816
-   Diodes that a partition output drives            392
-   All                                       2,867  905
-   ========================================= ====== ========
+   ======================================== ====== ========
+   Pins                                     Diodes Left out
+   ======================================== ====== ========
+   Partition inputs that lead to a gate     2,051
+   Partition inputs that are tied                  513
+   Partition inputs that lead to no gate           0
+   Top gates that a partition output drives 816
+   Diodes that a partition output drives           392
+   All                                      2,867  905
+   ======================================== ====== ========
+
+.. Written by doc/tables/top_logs.py from build/coua_sdi/5_1_grt.log
 
 Every input of the partition's final netlist leads to a gate, the
 feedthroughs through their ``sg13g2_buf_4``, so no untied input is left
@@ -373,31 +402,36 @@ out. The 392 diodes left out are those that would stand beside the western
 partition's input diode on each net that runs west across a channel, where
 they serve no input. The top gates that a partition output drives rose from
 648 in run coua_sdi-11 to 816, with the repeaters across the hub and on the
-link and feedthrough nets. The diodes of the final databases are counted
+link and feedthrough nets. The diodes of the final database are counted
 below.
 
 .. table:: Antenna diodes in the top (``7_fix.odb``)
 
-   ======================================================== =========== ===========
-   Diodes                                                   coua_sdi-11 coua_sdi-13
-   ======================================================== =========== ===========
-   Placed by rule at the partitions (``partition_diode_*``) 2,699       2,867
-   Added by antenna repair (``ANTENNA_*``)                  81          111
-   All                                                      2,780       2,978
-   ======================================================== =========== ===========
+   ======================================================== ===========
+   Diodes                                                   coua_sdi-18
+   ======================================================== ===========
+   Placed by rule at the partitions (``partition_diode_*``) 2,867
+   Added by antenna repair (``ANTENNA_*``)                  126
+   All                                                      2,993
+   ======================================================== ===========
 
-Antenna repair on the global routes of run coua_sdi-13 took three
-iterations (46, 5 and 0 violations, 82 diodes), and the last ECO stage
-moved 2 diodes back onto their partition pins after the clock trim. The
-strict antenna deck (``make coua_sdi-antenna``) is not part of ``make
-signoff``. It ran on the top's final GDS of clean build 3 beside the build
-and found 0 markers. On the top of run coua_sdi-11 it had found 8 markers,
-all on one gate inside ``u_port1`` at (2038.0, 964.5) um, with a cumulative
-ratio of 210.3 from Metal1 to Metal4.
+.. Written by doc/tables/top_database.py from build/coua_sdi/7_fix.odb
+
+Antenna repair on the global routes of run coua_sdi-18 took three
+iterations (42, 4 and 0 violations, 87 diodes). Repair on the detailed
+routes added 31 diodes in the ECO stage and 8 in the last ECO stage, which
+also moved 161 diodes back onto their partition pins after placing its
+budget buffers. The strict antenna deck (``make coua_sdi-antenna``) is not
+part of ``make signoff``. It last ran on the top's final GDS of run
+coua_sdi-17, whose databases clean build 6 repeated, and found 0 markers.
+It was not run on clean build 7. On the top of run coua_sdi-11 it had found
+8 markers, all on one gate inside ``u_port1`` at (2038.0, 964.5) um, with a
+cumulative ratio of 210.3 from Metal1 to Metal4.
 
 ``make coua_sdi-pin-diodes`` checks that every partition pin net that
-needs a diode carries one in the final database. It passes on clean
-build 3, where the last ECO stage added no hold buffer::
+needs a diode carries one in the final database. It passed on the
+databases of clean build 6, with the last ECO stage's budget and hold
+buffers in place::
 
    PIN DIODES PASS: 2863 pin nets (2051 inputs, 812 outputs) carry a diode in build/coua_sdi/7_fix.odb
 
@@ -492,9 +526,9 @@ Every port delay counts from the mean clock arrival at the partition's
 registers. ``at_mean_arrival``, one of the sign-off command's SDC
 procedures, takes the register clock pin nearest the mean latency of all
 registers, with the SRAMs and clock gates left out. At the sign-off of run
-sdi_port-12 that mean lies 1.861 ns behind the clock pin at the slow
+sdi_port-15 that mean lies 1.861 ns behind the clock pin at the slow
 corner, 1.163 ns at the typical and 0.783 ns at the fast corner. The 487
-port registers lie within 0.090 ns of it at the slow corner, where the
+port registers lie within 0.089 ns of it at the slow corner, where the
 limit is 0.5 ns.
 
 A registered path between two partitions has the period less the setup
@@ -530,41 +564,43 @@ partition's mean clock arrival, after 0.05 ns of hold uncertainty.
 --------------------------------
 
 The worst slack of each port group at the partition's sign-off (run
-sdi_port-12) is given below. It is read from the sign-off timer's endpoint
+sdi_port-15) is given below. It is read from the sign-off timer's endpoint
 list in function mode (``build/signoff/sdi_port/timing/func``), with setup
 at the slow corner and maximum RC and hold at the fast corner and minimum
 RC. A positive slack meets the budget.
 
-.. table:: Port slack at sign-off (run sdi_port-12)
+.. table:: Port slack at sign-off (run sdi_port-15)
 
-   ======================== ================ =============== =====================================
+   ======================== ================ =============== =====================================================
    Ports                    Setup, slow (ns) Hold, fast (ns) Worst setup path
-   ======================== ================ =============== =====================================
+   ======================== ================ =============== =====================================================
    ``io_rx_data``           +2.214           +0.247          to ``u_rx_descramble.line_bits[17]``
    ``io_tx_data``           +2.607           +0.134          from ``u_tx_scramble.io_tx_data[19]``
    ``xp_tx_data``           +1.205           +0.236          to ``u_tx_insert.xp_word[16]``
-   ``xp_rx_data``           +0.855           +0.326          from ``u_rx_align.xp_rx_data[8]``
-   ``xb_in``                +0.229           +0.078          ``xb_in[13]`` to its station flop
+   ``xp_rx_data``           +0.856           +0.325          from ``u_rx_align.xp_rx_data[8]``
+   ``xb_in``                +0.228           +0.078          ``xb_in[13]`` to its station flop
    ``xb_out``               +1.675           +0.132          from ``u_xb_station.xb_out[106]``
    ``lk_w_up_i``            +0.580           +0.079          to ``u_link_node.far_ext_valid_q``
    ``lk_w_dn_i``            +0.357           +0.079          to ``u_link_node.ins_own_q``
    ``lk_e_up_i``            +0.488           +0.085          to ``u_link_node.far_rsp_valid_q``
-   ``lk_e_dn_i``            +0.319           +0.090          to ``u_link_node.req_own_q``
+   ``lk_e_dn_i``            +0.525           +0.090          to ``u_link_node.ecr_far_q``
    ``lk_w_up_o``            +0.538           +0.240          from ``u_link_node.up_ext_data[26]``
    ``lk_w_dn_o``            +0.372           +0.270          from ``u_link_node.req_data_q[3]``
    ``lk_e_up_o``            +0.714           +0.203          from ``u_link_node.up_ext_data[15]``
-   ``lk_e_dn_o``            +0.534           +0.305          from ``u_link_node.ins_data_q[21]``
+   ``lk_e_dn_o``            +0.534           +0.307          from ``u_link_node.ins_data_q[21]``
    ``ft_w_i`` to ``ft_e_o`` +0.114           +0.059          ``ft_w_i[29]`` to ``ft_e_o[29]``
    ``ft_e_i`` to ``ft_w_o`` +0.221           +0.046          ``ft_e_i[14]`` to ``ft_w_o[14]``
    ``port_id``              +0.061                           ``port_id[1]`` to ``lk_w_up_o[41]``
-   ``scan_in``              +1.643           +0.126          to a read data register's scan input
+   ``scan_in``              +1.643           +0.126          to the scan input of ``u_fifo_aud.u_sram.rd_data[0]``
    ``scan_out``             +1.348           +0.312          from ``u_link_node.next_udw[1]``
-   ======================== ================ =============== =====================================
+   ======================== ================ =============== =====================================================
+
+.. Written by doc/tables/signoff_tables.py from build/signoff/sdi_port/timing/func/slow_1p08V_125C/sta.tsv, build/signoff/sdi_port/timing/func/fast_1p32V_m40C/sta.tsv
 
 Every port group meets its budget. The partition's worst setup path at
 sign-off is ``port_id[1]`` to ``lk_w_up_o[41]`` (+0.061 ns), which the top
 ties, and its worst hold path the westward feedthrough (+0.046 ns). Of the
-budgeted inputs ``xb_in`` keeps the least setup slack (+0.229 ns).
+budgeted inputs ``xb_in`` keeps the least setup slack (+0.228 ns).
 
 4.4 What the top must keep
 --------------------------
@@ -771,10 +807,10 @@ never by clock groups.
 
 The clock tree latency that the partition's timing views give is listed
 below, with the mean register arrival at the partition's sign-off (run
-sdi_port-12). Both are counted from the partition's clock pin, and the
+sdi_port-15). Both are counted from the partition's clock pin, and the
 views have no source latency.
 
-.. table:: Partition clock figures (run sdi_port-12, ``build/sdi_port/abstract/sdi_port_<corner>.lib``)
+.. table:: Partition clock figures (run sdi_port-15, ``build/sdi_port/abstract/sdi_port_<corner>.lib``)
 
    ======= ========= ============== ============== =============
    Corner  Clock pin Min tree path, Max tree path, Mean register
@@ -786,60 +822,66 @@ views have no source latency.
    fast    0.1782    0.175 / 0.178  0.867 / 0.893  0.783
    ======= ========= ============== ============== =============
 
+.. Written by doc/tables/signoff_tables.py from build/sdi_port/abstract/sdi_port_slow.lib, build/sdi_port/abstract/sdi_port_typ.lib, build/sdi_port/abstract/sdi_port_fast.lib, build/signoff/sdi_port/report.json
+
 The minimum path is the early branch to the partition's three SRAMs, whose
 clock to output needs the clock ahead of the registers. The registers are
 reached through the longer paths. At sign-off the partition's clock skew
-is 0.500 ns, its port registers lie within 0.090 ns of their mean, and the
+is 0.500 ns, its port registers lie within 0.089 ns of their mean, and the
 slew at its clock pins is at most 43.1 ps at the typical corner.
 
 The top's video clock is a trunk in the south channel. A ``sg13g2_buf_16``
 root at x 2548 um feeds one branch for each partition, each in its own row
-of the channel. In run coua_sdi-13 the branch to ``u_port0`` has 5
+of the channel. In run coua_sdi-18 the branch to ``u_port0`` has 5
 ``sg13g2_buf_16`` over 1740 um, to ``u_port1`` 2 over 709 um, to
 ``u_port2`` 4 over 1261 um and to ``u_port3`` 6 over 2292 um. The hub's
 registers have their own tree, fed from the pin through delay pads beside
 it. The clock stage sets the partitions one skew after the hub, counted on
 the view's longest tree path (``port_skew`` of 0.30 ns in
 ``flow/coua_sdi/clock.tcl``). Before balancing, the hub's registers stood
-at 2.070 ns and the partitions' registers at 3.232 ns less that skew.
+at 2.196 ns and the partitions' registers at 3.232 ns less that skew.
 
 The balance is trimmed again on extracted wires in both ECO stages, with
 pads in front of the partitions' clock pins. The trim lines of run
-coua_sdi-13 are given below.
+coua_sdi-18 are given below.
 
-.. table:: Clock trim on extracted wires (run coua_sdi-13)
+.. table:: Clock trim on extracted wires (run coua_sdi-18)
 
-   ================== ==================== ================ ============== ======================
-   Stage              Pads and resizes     Partition clock  Pin spread     Partitions off the
-                                           pins, slow (ns)  (ns)           hub's mean plus skew
-                                                                           (ns)
-   ================== ==================== ================ ============== ======================
-   Final timing round 10 pads, 2 resized   1.545 to 1.573   0.028          -0.002
-   Last ECO stage     4 pads, none resized 1.656 to 1.690   0.034          +0.007
-   ================== ==================== ================ ============== ======================
+   ================== ==================== =============== ========== ====================
+   Stage              Pads and resizes     Partition clock Pin spread Partitions off the
+                                           pins, slow (ns) (ns)       hub's mean plus skew
+                                                                      (ns)
+   ================== ==================== =============== ========== ====================
+   Final timing round 11 pads, 4 resized   1.536 to 1.551  0.014      +0.001
+   Last ECO stage     3 pads, none resized 1.618 to 1.672  0.054      -0.001
+   ================== ==================== =============== ========== ====================
 
-The arrivals of clean build 3 are given below. The partitions' clock pins
+.. Written by doc/tables/top_logs.py from build/coua_sdi/6_final.log, build/coua_sdi/7_fix.log
+
+The arrivals of clean build 7 are given below. The partitions' clock pins
 are read from the last trim, and the means from flat timing and the top's
 sign-off.
 
-.. table:: Clock arrival in the top (clean build 3)
+.. table:: Clock arrival in the top (clean build 7)
 
-   ==================================== ============== ============== ================================
-   Figure                               Slow (ns)      Fast (ns)      Source
-   ==================================== ============== ============== ================================
-   Partition clock pins                 1.656 to 1.690                last clock trim, ``7_fix.log``
-   Partition registers, mean (late)     3.361 to 3.415 1.442 to 1.483 flat timing, each instance
-   Hub ``clk_video`` registers, mean    3.181          1.328          flat timing
-   Hub ``clk_ahb`` registers, mean      0.964          0.408          flat timing
-   ==================================== ============== ============== ================================
+   ================================= ============== ============== ==============================
+   Figure                            Slow (ns)      Fast (ns)      Source
+   ================================= ============== ============== ==============================
+   Partition clock pins              1.618 to 1.672                last clock trim, ``7_fix.log``
+   Partition registers, mean (late)  3.327 to 3.428 1.447 to 1.469 flat timing, each instance
+   Hub ``clk_video`` registers, mean 3.184          1.336          flat timing
+   Hub ``clk_ahb`` registers, mean   0.977          0.413          flat timing
+   ================================= ============== ============== ==============================
 
-The partitions' registers therefore stand 0.18 to 0.23 ns after the hub's
-at the slow corner and 0.11 to 0.16 ns after at the fast corner, against
+.. Written by doc/tables/top_logs.py from build/coua_sdi/7_fix.log, build/flat/contexts_func_slow.txt, build/flat/contexts_func_fast.txt
+
+The partitions' registers therefore stand 0.14 to 0.24 ns after the hub's
+at the slow corner and 0.11 to 0.13 ns after at the fast corner, against
 the setting of 0.30 ns on the view's longest tree path, since the mean
 register arrival lies 0.10 to 0.15 ns ahead of that path. At the top's
-sign-off of run coua_sdi-13 the ``clk_video`` skew is 0.346 ns and its
-port registers lie within 0.191 ns of their mean. The worst clock pin slew
-is 142.9 ps at the typical corner, against a limit of 150 ps.
+sign-off of run coua_sdi-18 the ``clk_video`` skew is 0.372 ns and its
+port registers lie within 0.180 ns of their mean. The worst clock pin slew
+is 117.8 ps at the typical corner, against a limit of 150 ps.
 
 5.2 Resets
 ----------
@@ -881,25 +923,27 @@ high and both clocks run at 40 ns. The design has 20 chains, and no chain
 mixes clocks. The chains are listed below with the lengths of the final
 netlists of both levels, as the project checks give them.
 
-.. table:: Scan chains
+.. table:: Scan chains (runs sdi_port-15 and coua_sdi-18)
 
-   ======== ===================== ============== ============ ==================
-   Chains   Pins                  Clock          Flops a      Top pins
+   ======== ===================== ============== =========== ==================
+   Chains   Pins                  Clock          Flops a     Top pins
                                                  chain
-   ======== ===================== ============== ============ ==================
-   0 to 15  ``scan_in[4p+3:4p]``, ``clk_video``, 901, 901,    south, in front of
-            ``scan_out[4p+3:4p]`` port p         901 and 899  port p
-   16 to 18 ``scan_in[18:16]``,   ``clk_video``, 1270, 1270   south, in front of
-            ``scan_out[18:16]``   hub            and 1268     the hub
-   19       ``scan_in[19]``,      ``clk_ahb``,   93           south, in front of
-            ``scan_out[19]``      hub                         the hub
-   ======== ===================== ============== ============ ==================
+   ======== ===================== ============== =========== ==================
+   0 to 15  ``scan_in[4p+3:4p]``, ``clk_video``, 901, 901,   south, in front of
+            ``scan_out[4p+3:4p]`` port p         901 and 899 port p
+   16 to 18 ``scan_in[18:16]``,   ``clk_video``, 1270, 1270  south, in front of
+            ``scan_out[18:16]``   hub            and 1268    the hub
+   19       ``scan_in[19]``,      ``clk_ahb``,   93          south, in front of
+            ``scan_out[19]``      hub                        the hub
+   ======== ===================== ============== =========== ==================
+
+.. Written by doc/tables/scan_tables.py from build/checks2/scan_final/port/sim.log, build/checks2/scan_final/top/sim.log
 
 Every chain of both levels ends on a register that reset clears, so each
 ``scan_out`` is known from reset in function mode. The last registers of
-the final netlists of clean build 3 are listed below.
+the final netlists of clean build 7 are listed below.
 
-.. table:: Chain ends (runs sdi_port-12 and coua_sdi-13)
+.. table:: Chain ends (runs sdi_port-15 and coua_sdi-18)
 
    ================ ==============================================
    Pin              Last register
@@ -908,11 +952,13 @@ the final netlists of clean build 3 are listed below.
    ``scan_out[1]``  ``u_regs.counter_q[239]``
    ``scan_out[2]``  ``u_link_node.next_udw[1]``
    ``scan_out[3]``  ``u_anc_parse.anc_data_valid[0]``
-   ``scan_out[16]`` ``u_hub.u_merge.g_port[1].u_buffer.rd_ptr[3]``
+   ``scan_out[16]`` ``u_hub.u_merge.g_port[1].u_buffer.rd_ptr[2]``
    ``scan_out[17]`` ``u_hub.u_regs.g_entry[3].length[6]``
    ``scan_out[18]`` ``u_hub.u_merge.aud_last``
    ``scan_out[19]`` ``u_hub.u_ahb_slave.ready_wait_q[0]``
    ================ ==============================================
+
+.. Written by doc/tables/scan_tables.py from build/sdi_port/6_final.odb, build/coua_sdi/7_fix.odb
 
 The partition's ``scan_out[0]`` to ``scan_out[3]`` are the top's chains
 4p to 4p+3 of port p. The scan shift simulation passes every chain of both
@@ -934,11 +980,11 @@ feed the rows.
 The top carries its grid on TopMetal1 and TopMetal2. The parts of
 ``flow/coua_sdi/pdn.tcl`` in the final database are listed below.
 
-.. table:: Top grid (``build/coua_sdi/6_final.odb``)
+.. table:: Top grid (``build/coua_sdi/7_fix.odb``, run coua_sdi-18)
 
-   ==================== ========= =============================================================
+   ==================== ========= ============================================================
    Part                 Layer     Shape
-   ==================== ========= =============================================================
+   ==================== ========= ============================================================
    Main straps          TopMetal2 4.8 um lines running east and west, a VDD and VSS pair every
                                   25.2 um from the south channel to the partitions' north edge
    North pair           TopMetal2 4.8 um, with VDD centred 3 um above the partitions
@@ -950,7 +996,9 @@ The top carries its grid on TopMetal1 and TopMetal2. The parts of
                                   partitions, for the rows of port buffers and diodes
    Library SRAMs        Metal5    1.6 um stripes over each bank, VDD and VSS in turn every 10
                                   um, 12 a bank
-   ==================== ========= =============================================================
+   ==================== ========= ============================================================
+
+.. Written by doc/tables/top_database.py from build/coua_sdi/7_fix.odb
 
 TopMetal2 holds 94 lines of 4.8 um and the two pieces of 2.4 um, so the
 kit's wide-line spacing rule for TopMetal2 (TM2.bR) never applies, and the
@@ -969,20 +1017,22 @@ ends of its ten landing straps of each net (``signoff/sdi_port.toml``) and
 the top's at the 57 south ends of its TopMetal1 straps of each net. The
 drops of both sign-offs are given below.
 
-.. table:: Static drop at sign-off (clean build 3)
+.. table:: Static drop at sign-off (clean build 7)
 
-   ===== ============================== ============================== =========
-   Rail  Partition, run sdi_port-12     Top, run coua_sdi-13           Sum
-   ===== ============================== ============================== =========
-   VDD   0.41% (4.87 mV) of 2.0%        0.65% (7.78 mV) of 1.0%        1.06%
-   VSS   0.42% (5.10 mV) of 2.0%        0.61% (7.34 mV) of 1.0%        1.03%
-   ===== ============================== ============================== =========
+   ==== ========================== ======================= =====
+   Rail Partition, run sdi_port-15 Top, run coua_sdi-18    Sum
+   ==== ========================== ======================= =====
+   VDD  0.41% (4.87 mV) of 2.0%    0.63% (7.60 mV) of 1.0% 1.04%
+   VSS  0.42% (5.10 mV) of 2.0%    0.61% (7.35 mV) of 1.0% 1.03%
+   ==== ========================== ======================= =====
 
-Both levels together use about 1.1% of the 3% on either rail. The worst
-points of the top lay in the hub's clock tree below the lower library bank
-in run coua_sdi-11 and were not located again. The partition's sign-off
-puts its own power at 41.9 mW in the workload run, and the top's sign-off
-puts the top's at 184.1 mW.
+.. Written by doc/tables/signoff_tables.py from build/signoff/sdi_port/ir/VDD.log, build/signoff/coua_sdi/ir/VDD.log, build/signoff/sdi_port/ir/VSS.log, build/signoff/coua_sdi/ir/VSS.log
+
+Both levels together use about 1.0% of the 3% on either rail. The worst
+points of the top lie in the hub's clock tree just below the lower library
+bank, near (2600, 877) um. The partition's sign-off puts its own power at
+41.9 mW in the workload run, and the top's sign-off puts the top's at
+184.3 mW.
 
 5.5 Corners and views
 ---------------------
