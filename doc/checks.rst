@@ -661,22 +661,29 @@ build/flat3/sdi_port/abstract/sdi_port_slow.lib holds no max_transition``).
 A copy of the partition's fast SPEF without its first net gave ``FAIL flat
 timing: 4 nets have no parasitics, such as u_port0/_20689_/Y``, one for
 each instance.
+A copy of the partition's own figures without its tab separators gave
+``FAIL flat timing: unparsed line in .../partition_pins_slow.tsv: xb_in[3]
+4.0 garbage``, and a missing one ``FAIL flat timing:
+.../partition_pins_slow.tsv does not exist``. ``scripts/partition_pin_figures.tcl``
+failed on a missing SPEF (``FAIL partition pin figures: /nonexistent/x.spef
+does not exist``).
+
 ``make signoff`` runs ``make coua_sdi-flat`` after both sign-offs. On
-clean build 3 (runs sdi_port-12 and coua_sdi-13) the sessions gave the
-results below, with the kit's library, against those of runs sdi_port-07
-and coua_sdi-11.
+clean build 7 (runs sdi_port-15 and coua_sdi-18) the sessions gave the
+results below, with the kit's library, against those of clean build 3
+(runs sdi_port-12 and coua_sdi-13), which judged the contexts at the pins.
 
 .. table:: Flat timing on the signed-off databases
 
    ========== ============ =========== ======== ============================ ====================
-   Session    Setup (ns)   Hold (ns)   Misses   Verdict, clean build 3       Before, coua_sdi-11
+   Session    Setup (ns)   Hold (ns)   Misses   Verdict, clean build 7       Before, clean build 3
    ========== ============ =========== ======== ============================ ====================
-   func slow  +0.027       +0.175      1        FAIL: setup budget of        +0.045 / +0.172,
-                                                ``u_port0`` ``xb_in``        17 misses
-   func fast  +1.532       +0.014      6        FAIL: 6 hold budgets         +1.474 / -0.021,
-                                                                             11 misses
-   shift slow +5.688       +0.175      0        PASS                         PASS
-   shift fast +6.349       +0.014      0        PASS                         FAIL, hold -0.021
+   func slow  +0.027       +0.205      0        PASS                         FAIL, 1 setup budget
+   func fast  +1.539       +0.011      1        FAIL: hold budget of         FAIL, 6 hold budgets
+                                                ``u_port0`` ``xb_out``,
+                                                -0.0004 ns
+   shift slow +5.537       +0.205      0        PASS                         PASS
+   shift fast +6.305       +0.011      0        PASS                         PASS
    ========== ============ =========== ======== ============================ ====================
 
 No session misses an input slew at 0.80 ns, and every slack is positive.
@@ -693,8 +700,9 @@ The misses are described in section 4.4 of the integration datasheet.
 * The library difference: the flow and the partition's views use the kit's
   standard cells and sign-off the flow platform's older copy. On run
   coua_sdi-11 flat hold at the fast corner was -0.021 ns with the first and
-  +0.023 ns with the second. The platform's copy was not timed on clean
-  build 3.
+  +0.023 ns with the second. On clean build 7 the hand-off check's flat
+  sessions read hold +0.011 ns with the first and +0.039 ns with the
+  second.
 
 14 Partition input slew
 =======================

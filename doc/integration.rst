@@ -422,9 +422,9 @@ iterations (42, 4 and 0 violations, 87 diodes). Repair on the detailed
 routes added 31 diodes in the ECO stage and 8 in the last ECO stage, which
 also moved 161 diodes back onto their partition pins after placing its
 budget buffers. The strict antenna deck (``make coua_sdi-antenna``) is not
-part of ``make signoff``. It last ran on the top's final GDS of run
-coua_sdi-17, whose databases clean build 6 repeated, and found 0 markers.
-It was not run on clean build 7. On the top of run coua_sdi-11 it had found
+part of ``make signoff``. It ran on the top's final GDS of clean build 7
+beside the build and found 0 markers (``runs/release-1.0.rst``). On the top
+of run coua_sdi-11 it had found
 8 markers, all on one gate inside ``u_port1`` at (2038.0, 964.5) um, with a
 cumulative ratio of 210.3 from Metal1 to Metal4.
 
@@ -462,7 +462,9 @@ a LEF whose ``xb_in[0]`` had been moved 40 um inside the outline::
    PINS FAIL doc/pins_coua_sdi.rst differs from its source
    pin_order: xb_in[0] at (40.0, 5.78, 41.0, 5.98) is not on the outline
 
-Both tables pass ``--check`` against their sources. The partition's pins
+Both tables pass ``--check`` against their sources, and against the
+partition's LEF and the top's ``6_final.odb`` of clean build 6, whose
+databases equal clean build 7's. The partition's pins
 are placed by its floorplan stage and are not moved later, and the LEF of
 every later stage holds the same pins. A top pin faces the partition pin
 that it joins, on the same edge and layer, at the partition's position plus
@@ -667,68 +669,74 @@ The top's last ECO stage holds the hold condition itself
 (``flow/coua_sdi/port_hold.tcl``). Each timing view session writes the
 partition's mean register latency from its clock pin
 (``build/sdi_port/abstract/sdi_port_CORNER.latency``, 0.662 ns early at the
-fast corner and 1.693 ns late at the slow corner in run sdi_port-14). The
+fast corner and 1.693 ns late at the slow corner in run sdi_port-15). The
 stage adds it to each instance's clock pin arrival, reads every boundary
 bit's time outside the way flat timing does, and puts an ``sg13g2_buf_1`` at
 the pin, in each of two rounds, where the hold outside is under 0.03 ns and
-the setup outside keeps 0.15 ns of room. In run coua_sdi-17 that gave 444
+the setup outside keeps 0.15 ns of room. In run coua_sdi-18 that gave 444
 buffers, on ``io_rx_data`` and ``xp_tx_data`` of all four instances and on
-the link outputs of ``u_port1`` and ``u_port2`` toward the hub.
+the link outputs of ``u_port1`` and ``u_port2`` toward the hub. The stage
+reads these figures through the partition's views, which read hold
+outside up to 0.074 ns better than flat timing (section 4.5).
 
-The figures below are those of the final design (runs sdi_port-14 and
-coua_sdi-17), read with the kit's standard-cell library from
+The figures below are those of the final design (clean build 7, runs
+sdi_port-15 and coua_sdi-18), read with the kit's standard-cell library from
 ``build/flat/contexts_func_slow.rst`` and ``contexts_func_fast.rst``, which
 give every instance and pin group. The table is written by
 ``doc/contexts_table.py``.
 
-.. table:: Partition contexts in flat timing, function mode (runs sdi_port-14 and coua_sdi-17)
+.. table:: Partition contexts in flat timing, function mode (clean build 7, runs sdi_port-15 and coua_sdi-18)
 
    ==================================== ======== ======== ======== ======== ======
    Figure (ns)                          u_port0  u_port1  u_port2  u_port3  Budget
    ==================================== ======== ======== ======== ======== ======
    Mean register arrival, late, slow    3.399    3.375    3.327    3.428
    Mean register arrival, late, fast    1.447    1.469    1.453    1.463
-   ``xb_in`` outside                    4.123    0.975    1.451    0.850    4.0
-   ``xb_out`` outside                   2.371    3.024    2.255    3.882    4.0
-   ``lk_*`` inputs outside, worst       2.156    1.856    2.112    1.922    4.0
-   ``lk_*`` outputs outside, worst      2.167    2.287    2.277    2.318    4.0
-   ``io_rx_data`` outside               2.914    2.939    2.986    2.885    3.0
-   ``io_tx_data`` outside               2.854    2.830    2.783    2.883    3.0
-   ``xp_tx_data`` outside               3.914    3.938    3.986    3.885    4.0
-   ``xp_rx_data`` outside               3.869    3.845    3.798    3.898    4.0
+   ``xb_in`` outside                    3.953    0.825    1.301    0.700    4.0
+   ``xb_out`` outside                   2.367    3.019    2.251    3.878    4.0
+   ``lk_*`` inputs outside, worst       2.149    1.850    2.103    1.912    4.0
+   ``lk_*`` outputs outside, worst      1.893    1.433    1.803    2.226    4.0
+   ``io_rx_data`` outside               2.910    2.935    2.982    2.881    3.0
+   ``io_tx_data`` outside               2.851    2.826    2.779    2.880    3.0
+   ``xp_tx_data`` outside               3.908    3.933    3.980    3.879    4.0
+   ``xp_rx_data`` outside               3.866    3.842    3.795    3.895    4.0
    ``ft_w_i`` to ``ft_e_o``, pin to pin 0.663    0.430    0.563    0.426    1.0
    ``ft_e_i`` to ``ft_w_o``, pin to pin 0.555    0.528    0.356    0.383    1.0
-   Hold outside, worst, fast            +0.002   +0.029   +0.015   +0.039   0.0
+   Hold outside, worst, fast            -0.000   +0.028   +0.012   +0.038   0.0
    Input slew, worst, slow              0.760    0.706    0.767    0.538    0.80
    Setup slack through the pins, slow   +0.189   +1.021   +0.793   +0.793
    Hold slack through the pins, fast    +0.037   +0.139   +0.138   +0.172
    ==================================== ======== ======== ======== ======== ======
 
-One context misses. ``u_port0`` uses 4.123 ns of its 4.0 ns on ``xb_in``
-(worst ``xb_in[26]``), while the path still meets setup by +0.189 ns
-through those pins. The top's pin budget leaves 0.3 ns for the west port
-path, and the port buffer (``sg13g2_buf_4``) must charge the partition's
-own pin wire across its SRAM stack, 0.05 to 0.23 pF by the pin
-capacitance of the views. A path report on clean build 3's database
-with the final last ECO stage (a trial, not a recorded run) showed it
-driving 0.232 pF on ``xb_in[26]`` in 0.334 ns at the slow corner. Hold repair had put an
-``sg13g2_dlygate4sd3_1`` on 46 of these paths in clean build 3 (4.588 ns),
-and the final flow keeps them off (section 2.3). The remaining miss needs a
-budget that counts the partition's pin wire, or a crosspoint input delay
-below 3.7 ns, and neither is taken here. Every hold context fits, the
-worst by +0.002 ns (``u_port0``), and every path meets its hold slack, the
-worst by +0.011 ns. No input slew misses. The worst, 0.767 ns into
-``u_port2``, is within the 0.80 ns that the partition is closed for. The
-slew is read at the partition's first leaf pin on each boundary net, since
-the timer keeps none at a hierarchical pin.
+One context misses. ``u_port0``'s ``xb_out`` keeps -0.0004 ns of hold
+outside at ``xb_out[33]`` against its 0.0-ns budget, shown as -0.000 above,
+while the path meets hold by +0.159 ns through those pins. Counted at the
+pin, as before, the figure is +0.002 ns, but 0.002 ns of it is the
+partition's own wire from its output driver to the pin. The top's budget
+buffering holds hold outside to 0.03 ns as the views read it, and the views
+read ``xb_out`` up to 0.074 ns better than flat timing. A target of 0.08 ns
+put 17 more buffers at partition pins in a trial on clean build 5's
+databases, and their routing lengthened two of the hub's bridge read-data
+nets by 17 and 21 fF, which took ``u_hub.u_bridge.ack_rdata[20]`` from
++0.357 to -0.122 ns of setup. A setup repair on that stage's own
+extraction, in a second trial, reached -0.164 ns, since its estimates of
+the rerouted nets were optimistic. The miss stays in ``signoff/pending``.
+Every setup context fits. ``u_port0`` uses 3.953 ns of its 4.0 ns on
+``xb_in`` (worst ``xb_in[140]``), where the flat arrival at the pin is
+4.123 ns and the partition's own timing reads up to 4.295 ns at the same
+pins. No input slew misses. The worst, 0.767 ns into ``u_port2``, is
+within the 0.80 ns that the partition is closed for. The slew is read at
+the partition's first leaf pin on each boundary net, since the timer keeps
+none at a hierarchical pin.
 
 Flat timing reads setup +0.027 ns at the slow corner and hold +0.011 ns at
 the fast corner in function mode, and shift mode passes at the slow corner
 (setup +5.537 ns, hold +0.205 ns) and at the fast corner (setup +6.305 ns,
 hold +0.011 ns). ``make coua_sdi-flat`` fails on the final design for the
 one context miss. The script was also seen to fail on a missing SPEF
-(``FAIL flat timing: ... does not exist``) and, as the target runs it, on
-a slow partition view without ``max_transition``.
+(``FAIL flat timing: ... does not exist``), as the target runs it on a slow
+partition view without ``max_transition``, and on a missing or unparsed
+file of the partition's own figures.
 
 4.5 Views against flat timing
 -----------------------------
@@ -738,13 +746,13 @@ coua_sdi-views-vs-flat`` times the top that way, with the same netlist,
 SPEF and constraints, and compares the worst slack through each instance's
 pin groups with flat timing, both on the cell library that sign-off reads,
 so that the views give sign-off's own figures. On the final design (run
-coua_sdi-17) it gives setup +0.115 ns and hold +0.039 ns through the
+coua_sdi-18) it gives setup +0.115 ns and hold +0.039 ns through the
 views. The spread of the difference (views less flat) over the four
 instances is given below, with setup at the slow corner and hold at the
 fast corner, as written by ``doc/views_table.py``. A positive figure means
 that the views are optimistic.
 
-.. table:: Views less flat, worst slack through the partition pins, run coua_sdi-17 (ns)
+.. table:: Views less flat, worst slack through the partition pins, run coua_sdi-18 (ns)
 
    ======================== =============== ===============
    Group                    Setup, slow     Hold, fast
@@ -773,8 +781,9 @@ margin at the fast corner and 0.240 ns of setup margin at the slow corner
 on every path through a partition pin before it stands for flat timing.
 The top's sign-off keeps +0.039 ns of hold, less than that margin, and flat
 timing of the same databases is what shows hold met (+0.011 ns). The
-comparison was run on clean build 5's checkout after its last run
-(``make coua_sdi-views-vs-flat``).
+comparison was run on clean build 7's checkout after the build (``make
+coua_sdi-views-vs-flat``), and gave the figures of run coua_sdi-17 to the
+picosecond.
 
 5 Integration notes
 ===================
@@ -1114,27 +1123,29 @@ the constraints in place of the committed files (section 5.7).
 5.6 Known limits
 ----------------
 
-Both levels of clean build 3 are signed off, each with SIGNOFF PASS in
+Both levels of clean build 7 are signed off, each with SIGNOFF PASS in
 both modes at every corner. The sign-off figures are given below.
 
-.. table:: Sign-off of clean build 3
+.. table:: Sign-off of clean build 7
 
-   ================================ =================== ===================
-   Figure                           sdi_port-12         coua_sdi-13
-   ================================ =================== ===================
-   Setup slack, slow                +0.061 ns           +0.152 ns
-   Hold slack, fast                 +0.046 ns           +0.071 ns
-   ``clk_video`` skew, slow         0.500 ns            0.346 ns
-   Port registers from their mean   0.090 ns            0.191 ns
-   Clock pin slew, typical          43.1 ps             142.9 ps of 150
-   Worst partition pin slew, slow                       0.731 ns of 0.80
-                                                        (``u_port0``
-                                                        ``ft_w_i[43]``)
-   Static drop, VDD / VSS           0.41% / 0.42%       0.65% / 0.61%
-   ================================ =================== ===================
+   ============================== ============= ==================
+   Figure                         sdi_port-15   coua_sdi-18
+   ============================== ============= ==================
+   Setup slack, slow              +0.061 ns     +0.115 ns
+   Hold slack, fast               +0.046 ns     +0.039 ns
+   ``clk_video`` skew, slow       0.500 ns      0.372 ns
+   Port registers from their mean 0.089 ns      0.180 ns
+   Clock pin slew, typical        43.1 ps       117.8 ps of 150
+   Worst partition pin slew, slow               0.760 ns of 0.80
+                                                (``u_port2``
+                                                ``lk_w_dn_i[40]``)
+   Static drop, VDD / VSS         0.41% / 0.42% 0.63% / 0.61%
+   ============================== ============= ==================
+
+.. Written by doc/tables/signoff_tables.py from build/signoff/sdi_port/report.json, build/signoff/coua_sdi/report.json, build/signoff/coua_sdi/timing/func/slow_1p08V_125C/max_slew.rpt, build/signoff/<level>/ir
 
 Flat timing of both levels' final netlists with their corner SPEFs reads
-setup +0.027 ns (slow) and hold +0.014 ns (fast) in function mode. The
+setup +0.027 ns (slow) and hold +0.011 ns (fast) in function mode. The
 items below remain, each with its figure and the record or list that
 holds it.
 
@@ -1143,27 +1154,19 @@ holds it.
    =============================== ======================================================== =============================
    Item                            Figure                                                   Source
    =============================== ======================================================== =============================
-   Flat setup budget               ``u_port0`` takes 4.588 ns outside on ``xb_in`` against  ``make coua_sdi-flat``,
-                                   the 4.0 ns that the partition was closed on. The paths   section 4.4
-                                   meet setup by +0.189 ns
-   Flat hold budgets               ``io_rx_data``, ``xp_tx_data`` and the up link outputs   ``make coua_sdi-flat``,
-                                   of ``u_port1`` and ``u_port2`` miss by up to 0.052 ns,   section 4.4
-                                   since those partitions are clocked after the hub. Every
-                                   hold path meets slack
-   Partition input slew check      fails at 0.80 ns on ``lk_e_dn_i`` (setup -0.031 ns at    ``make
-                                   the slow corner), although the partition's sign-off      check-input-slew-port``
-                                   passes with the sign-off driver
-   Views against flat timing       views optimistic by up to 0.281 ns of setup and 0.071 ns ``make
-                                   of hold on clean build 3 (section 4.5)                   coua_sdi-views-vs-flat``
-   Flat script's slew fallback     0.30 ns where a view holds no ``max_transition``, not    ``scripts/flat_timing.tcl``
-                                   the 0.80 ns that the partition is closed for
+   Flat hold budget                ``u_port0``'s ``xb_out`` keeps -0.0004 ns of hold        ``make coua_sdi-flat``,
+                                   outside at ``xb_out[33]`` against 0.0 ns. The paths meet section 4.4,
+                                   hold by +0.159 ns                                        ``signoff/pending``
+   Views against flat timing       views optimistic by up to 0.240 ns of setup and 0.074 ns ``make
+                                   of hold (section 4.5)                                    coua_sdi-views-vs-flat``
+   Fragile hub paths               the bridge's read data crosses the hub on                section 4.4
+                                   single-strength gates and lost 0.48 ns of setup when a
+                                   trial routed 17 more buffers elsewhere
    =============================== ======================================================== =============================
 
-Clean build 3 moved no partition, SRAM or pin against run coua_sdi-10,
-so section 1, section 3 and the pin order files hold for it, although
-``scripts/pin_order.py --check`` was not run on it. The cells and wires of
-sections 2.3 to 2.6 were read from the last ECO stage's database of run
-coua_sdi-13.
+Clean build 7 moved no partition, SRAM or pin against run coua_sdi-10,
+so section 3 and the pin order files hold for it. ``scripts/pin_order.py
+--check`` passes on both files against clean build 6's sources.
 
 5.7 Hand-off package
 --------------------
@@ -1178,7 +1181,7 @@ and it is marked as signed off only when the sign-off report in
 ``build/signoff/<level>`` names exactly that database. The bus
 plan, the budgets and the pin orders are not copied into the package. The
 manifest lists this datasheet and the two pin order files with their
-checksums instead. On clean build 3 the package held 22 files and its
+checksums instead. On clean build 7 the package held 22 files and its
 own check passed all 12 sessions, with the figures given in the release
 record (``runs/release-1.0.rst``). The files of the package are listed
 below.
@@ -1225,15 +1228,17 @@ reading the committed SDC. The script and the check fail when a copy holds
 a ``source``, ``read_sdc`` or ``include`` command. The reference pins are
 given below.
 
-.. table:: Reference pins of the standalone constraints
+.. table:: Reference pins of the standalone constraints (runs sdi_port-15 and coua_sdi-18)
 
-   ======== ============= ===============================================================================
+   ======== ============= ========================================================================
    Level    Clock         Reference pin
-   ======== ============= ===============================================================================
-   sdi_port ``clk_video`` ``u_regs.counter_q[112]$_DFF_PP0_/CLK``
-   coua_sdi ``clk_video`` ``u_hub.u_merge.g_port[2].u_buffer.g_slot[1].slot_word[12]$_DFF_P_/CLK``
-   coua_sdi ``clk_ahb``   ``u_hub.u_bridge.request_wdata[8]$_DFF_P_/CLK``
-   ======== ============= ===============================================================================
+   ======== ============= ========================================================================
+   sdi_port ``clk_video`` ``u_rx_align.previous_1[12]$_DFF_P_/CLK``
+   coua_sdi ``clk_video`` ``u_hub.u_merge.g_port[3].u_buffer.g_slot[9].slot_word[27]$_DFF_P_/CLK``
+   coua_sdi ``clk_ahb``   ``u_hub.u_bridge.request_wdata[15]$_DFF_P_/CLK``
+   ======== ============= ========================================================================
+
+.. Written by doc/tables/handoff_tables.py from build/handoff/sdi_port/sdi_port.func.sdc, build/handoff/coua_sdi/coua_sdi.func.sdc
 
 An integrator's timer must also check recovery and removal
 (``sta_recovery_removal_checks_enabled``), as sign-off does.
@@ -1256,20 +1261,22 @@ The script fails on a master without figures and on an output without a
 driver, and it reads the written abstract back through OpenDB and fails
 when a pin's areas differ from those it summed. The pins of both abstracts are counted below.
 
-.. table:: Antenna areas on the package's abstracts
+.. table:: Antenna areas on the package's abstracts (runs sdi_port-15 and coua_sdi-18)
 
-   ======== ==================================== ================================== ======================
-   Level    Inputs with gate area                Outputs with diffusion area        Range (um2)
-   ======== ==================================== ================================== ======================
-   sdi_port 641, of which 228 also with a diode  636                                gate 0.109 to 4.352,
-                                                                                    diffusion 0.707 to 8.062
-   coua_sdi 421                                  448                                gate 0.109 to 2.902,
-                                                                                    diffusion 0.707
-   ======== ==================================== ================================== ======================
+   ======== =================================== =========================== =========================
+   Level    Inputs with gate area               Outputs with diffusion area Range (um2)
+   ======== =================================== =========================== =========================
+   sdi_port 641, of which 230 also with a diode 636                         gate 0.109 to 4.352,
+                                                                            diffusion 0.707 to 16.123
+   coua_sdi 421                                 448                         gate 0.109 to 2.902,
+                                                                            diffusion 0.707
+   ======== =================================== =========================== =========================
+
+.. Written by doc/tables/handoff_tables.py from build/handoff/sdi_port/sdi_port.lef, build/handoff/coua_sdi/coua_sdi.lef
 
 The segments overlap at each bend, which is counted twice, so the metal
-areas are slightly high. On the partition the largest is 208.4 um2 on
-Metal5 (a mean of 41.9 um2 over 863 pins). ``ANTENNAPARTIALCUTAREA`` is not
+areas are slightly high. On the partition of clean build 7 the largest is
+157.5 um2 on Metal5 (a mean of 41.6 um2 over 862 pins). ``ANTENNAPARTIALCUTAREA`` is not
 written, because the script leaves the vias out, and neither is a side
 area. The wire inside each level is held to the antenna rules by that
 level's own sign-off.
@@ -1299,52 +1306,50 @@ corners. A session fails on any of the conditions below.
 
 Every session runs, and ``make handoff`` writes the manifest with each
 verdict and then fails if a session failed. The check's slacks are given
-below against those of the sign-off runs sdi_port-07 and coua_sdi-11, read
+below against those of the sign-off runs sdi_port-15 and coua_sdi-18, read
 from ``build/signoff/<level>/timing/<mode>/<corner>/sta.tsv``. The last
 column is the same check with ``CHECK_CELL_DIR`` set to the flow
 platform's copy of the standard cells' Liberty files, which is the copy
 that sign-off reads.
 
-.. table:: Check against sign-off, worst slack (ns)
+.. table:: Check against sign-off, worst slack, runs sdi_port-15 and coua_sdi-18 (ns)
 
-   ======== ===== ============ ======== ============= ===================
-   Level    Mode  Figure       Sign-off Check, kit    Check, platform's
-                                        library       library
-   ======== ===== ============ ======== ============= ===================
-   sdi_port func  setup, slow  +0.100   +0.045        +0.100
-   sdi_port func  hold, fast   +0.052   +0.051        +0.052
-   sdi_port shift setup, slow  +0.116   +0.115        +0.116
-   sdi_port shift hold, fast   +0.052   +0.051        +0.052
-   coua_sdi func  setup, slow  +0.231   +0.130        +0.231
-   coua_sdi func  hold, fast   +0.065   +0.037        +0.065
-   coua_sdi shift setup, slow  +5.587   +5.584        +5.587
-   coua_sdi shift hold, fast   +0.065   +0.037        +0.065
-   flat     func  setup, slow           +0.045
-   flat     func  hold, fast            -0.022 (FAIL) +0.022
-   flat     shift hold, fast            -0.022 (FAIL)
-   ======== ===== ============ ======== ============= ===================
+   ======== ===== =========== ======== ========== =================
+   Level    Mode  Figure      Sign-off Check, kit Check, platform's
+                                       library    library
+   ======== ===== =========== ======== ========== =================
+   sdi_port func  setup, slow +0.061   +0.012     +0.061
+   sdi_port func  hold, fast  +0.046   +0.045     +0.046
+   sdi_port shift setup, slow +0.114   +0.110     +0.114
+   sdi_port shift hold, fast  +0.046   +0.045     +0.046
+   coua_sdi func  setup, slow +0.115   +0.027     +0.115
+   coua_sdi func  hold, fast  +0.039   +0.011     +0.039
+   coua_sdi shift setup, slow +5.540   +5.537     +5.540
+   coua_sdi shift hold, fast  +0.039   +0.011     +0.039
+   flat     func  setup, slow          +0.027     +0.115
+   flat     func  hold, fast           +0.011     +0.039
+   flat     shift hold, fast           +0.011     +0.039
+   ======== ===== =========== ======== ========== =================
+
+.. Written by doc/tables/handoff_tables.py from build/handoff/check/verdicts.txt, build/signoff/<level>/timing, build/handoff_platform/verdicts.txt
 
 With the platform's library the check gives sign-off's figures to the
 picosecond, so the package holds everything that sign-off timed. The
 difference in the kit column is the library. The flow, the flat timing
 and the check read the standard cells from the kit (revision 0.1.4), and
 sign-off reads the flow platform's copy (revision 0.1.3), whose tables are
-faster on the worst paths by up to 0.10 ns of setup at the top and
-0.028 ns of hold. Both levels' Liberty views were written with the kit's
-revision.
-
-Flat hold at the fast corner fails with the kit's library, by 0.022 ns on
-the station flops of ``u_port0``'s ``xb_in`` (``u_xb_station.xb_out[12]``
-and others), and passes by 0.022 ns with the platform's. The standalone SDC
-counts the top's budgets from the hub's mean arrival, as sign-off does.
-Read on the flat netlist, the committed SDC took the partitions' later
-registers into that mean, which moved the inputs' minimum arrival later
-and showed +0.024 ns in the earlier flat timing. The miss stays in the
-check's results.
+faster on the worst paths by up to 0.088 ns of setup and 0.028 ns of hold
+at the top. Both levels' Liberty views were written with the kit's
+revision. The top's worst setup path lies in the hub
+(``u_hub.u_bridge.ack_rdata[27]``), so the levels ``coua_sdi`` and
+``flat`` read the same worst setup. Flat hold passes with both libraries,
+by 0.011 ns with the kit's and 0.039 ns with the platform's. The
+platform's column comes from ``make handoff-check`` with ``CHECK_CELL_DIR``
+set and ``HANDOFF_CHECK=build/handoff_platform``.
 
 The check was seen to fail on broken copies of the package, which
-``make handoff-demo`` writes under ``build/handoff/demo``. The copies and
-the failures are listed below.
+``make handoff-demo`` writes under ``build/handoff/demo``. On clean build
+7's package every copy failed as listed below.
 
 .. table:: Check on broken copies
 
@@ -1362,7 +1367,7 @@ the failures are listed below.
                  net
    Unreadable    Partition netlist cut at line 2000     ``netlist stopped: Error: 171 ... sdi_port.v line 2000,
                                                         syntax error``
-   Slack         Partition clock at 6.0 ns              ``negative slack, sdi_port func slow setup -0.689 ns``
+   Slack         Partition clock at 6.0 ns              ``negative slack, sdi_port func slow setup -0.660 ns``
    ============= ====================================== ==========================================================
 
 The package was first gathered and checked on the signed-off databases of

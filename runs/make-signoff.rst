@@ -388,3 +388,91 @@ From an empty folder the build gave the same databases as build 5 after
 its two continuations. Every regenerated datasheet table
 (``make datasheet-tables``) and every flat timing figure equals build 5's,
 so the flow repeats exactly at its pinned thread counts.
+
+Both sign-offs wrote their figures with ``--record`` to the clone's
+``runs/signoff.csv``, which was removed with the clone when the next build
+began, so build 6's sign-offs carry no run number. Commit 31175ba then
+changed how flat timing judges a context (integration datasheet, section
+4.4), and build 7 was run to show the whole target at that commit.
+
+9 Clean build 7
+===============
+
+Build 7 ran at commit 2d9455c from 07:27:23 to 08:53:18 UTC (85 minutes 55
+seconds). It is recorded as runs sdi_port-15 and coua_sdi-18. The stages
+started at the times below.
+
+.. table:: Stages of clean build 7
+
+   ======== ================================================================
+   Start    Stage
+   ======== ================================================================
+   07:27:23 synthesis of both levels
+   07:27:33 partition floorplan, placement (07:27:37), clock tree (07:28:29)
+   07:28:49 partition detailed route
+   07:38:15 partition ECO stage
+   07:47:28 partition LEF and timing views, GDS; partition sign-off begins
+   07:47:46 top floorplan, placement (07:47:49), clock (07:48:58)
+   07:50:40 top repair, diodes and global route (``OVERFLOW PASS``)
+   07:51:42 top detailed route
+   07:59:59 top ECO stage
+   08:04:17 partition sign-off ends, ``SIGNOFF PASS``
+   08:10:53 top last ECO stage, GDS (08:17:36); top sign-off begins
+   08:34:20 top sign-off ends, ``SIGNOFF PASS``; own checks
+   08:45:00 flat timing, four sessions after the partition's own figures
+   08:53:18 pin diode check; ``make signoff`` ends
+   ======== ================================================================
+
+Its verdict lines were::
+
+   SIGNOFF PASS sdi_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS coua_sdi: 30 passed; not applicable: frozen, rebuilt, faults, record
+   TM2 PASS (both GDS), UTIL PASS: 53.35%, CHANNELS PASS, CLOCK SLEW PASS
+   XB PASS: 1 register stage (partition), 4 register stages (top)
+   SCAN PASS: port, 4 chains; top, 20 chains, 18309 flops
+   XSTATE PASS: 400 clk_video cycles after reset, no unknown control output
+   INPUT SLEW PASS: setup and hold met at both corners with an input slew of 0.80 ns
+   PASS flat timing func slow
+   MISS u_port0 xb_out: hold (worst setup +0.8961 ns at xb_out[13], hold -0.0004 ns at xb_out[33])
+   FAIL flat timing: 1 partition contexts miss in func at fast
+   PASS flat timing shift slow, PASS flat timing shift fast
+   PIN DIODES PASS: 2863 pin nets (2051 inputs, 812 outputs) carry a diode
+   make signoff: exit 1
+
+Both levels are signed off from this one command, and every own check
+passes but flat timing, which misses one hold context by 0.4 ps. Every
+flat path meets timing (setup +0.027 ns slow, hold +0.011 ns fast). The
+final databases are bit for bit those of builds 5 and 6 (SHA-256
+b2a6394e7c39 for the partition's ``6_final.odb`` and f0a2b73b540b for the
+top's ``7_fix.odb``), and ``runs/signoff.csv`` took no new figure. The GDS
+files differ from build 6's only in their header's date.
+
+The table compares runs sdi_port-07 and coua_sdi-11, the first that
+passed sign-off at each level, with this build.
+
+.. table:: Before and after
+
+   ================================== ============ ============ ============ ============
+   Figure                             sdi_port-07  sdi_port-15  coua_sdi-11  coua_sdi-18
+   ================================== ============ ============ ============ ============
+   Sign-off verdict                   PASS, 29     PASS, 29     PASS, 30     PASS, 30
+   Built by                           stages       one ``make   stages       one ``make
+                                      one by one   signoff``    one by one   signoff``
+   Setup WNS, slow (ns)               +0.100       +0.061       +0.231       +0.115
+   Hold WNS, slow / fast (ns)         +0.217 /     +0.200 /     +0.218 /     +0.252 /
+                                      +0.052       +0.046       +0.065       +0.039
+   Clock pin slew, typical (ps)       n/a          43.1         144.2        117.8
+   Static IR drop, VDD / VSS          0.41% /      0.41% /      0.64% /      0.63% /
+                                      0.42%        0.42%        0.68%        0.61%
+   Power (mW)                         41.5         41.9         n/a          184.3
+   Flat setup / hold (ns)             n/a          n/a          +0.045 /     +0.027 /
+                                                                +0.024       +0.011
+   ``u_port0`` ``xb_in`` outside (ns) n/a          n/a          4.292 at the 3.953
+                                                                pin
+   Flat contexts missing              n/a          n/a          17           1 (hold,
+                                                                             0.4 ps)
+   ================================== ============ ============ ============ ============
+
+Run coua_sdi-11's flat figures are from its own record, read on the flow's
+SPEFs with every register in the budget's mean, and its 17 context misses
+are counted at the pins.

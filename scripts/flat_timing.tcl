@@ -31,7 +31,7 @@ if {!$no_spef} {
 require_files $inputs
 
 # The input slew limit comes from the partition's slow view once it carries
-# one. Without it the closing figure of 0.30 ns stands in, and where the view
+# one. Without it the stated 0.80 ns stands in, and where the view
 # must carry it the session still times everything and fails at the end.
 set slew_view [setting FLAT_SLEW_VIEW build/sdi_port/abstract/sdi_port_slow.lib]
 set slew_required [setting FLAT_SLEW_REQUIRED 0]
