@@ -127,12 +127,14 @@ databases and GDS, ECO stages included, runs the whole sign-off of the
 partition and of the top with `--record`, then the own checks on the final
 layouts (`make checks-final`), flat timing with the partition contexts
 (`make coua_sdi-flat`) and the pin diode check (`make coua_sdi-pin-diodes`),
-and fails when any of them fails. It takes about 80 minutes on eleven
-cores. `make handoff` then gathers the hand-off package under
+and fails when any of them fails. It takes about 86 minutes on eleven
+cores (clean build 7). `make handoff` then gathers the hand-off package under
 `build/handoff` with its manifest and times it alone in OpenSTA.
 `make coua_sdi-views-vs-flat` compares the top timed through the partition
 views with flat timing, and `make coua_sdi-antenna` runs the strict antenna
-deck on the top's GDS (about half an hour on one core).
+deck on the top's GDS (about half an hour on one core). `make
+datasheet-tables BUILD=FOLDER PORT_RUN=... TOP_RUN=...` writes the
+integration datasheet's tables from a build folder (`doc/tables/`).
 
 ## Contents
 
