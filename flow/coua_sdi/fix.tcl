@@ -188,6 +188,44 @@ puts "fix: [llength $bus_short] xb_in pins of u_port0 delayed for hold"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.045
 
+# ---- Slow edges on near-critical paths -------------------------------------
+# Routing this stage's changes can lengthen a long hub net by a fifth, and
+# a single-strength gate with a slow edge then loses far more than the
+# wire. Every such gate on a path within 0.5 ns of setup takes the next
+# size, or an sg13g2_buf_4 beside it where the library has none.
+set strengthened {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 3000 -endpoint_path_count 1 -slack_max 0.5] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} continue
+    if {[get_property $pin slew_max] < 0.8} continue
+    lappend strengthened [get_full_name $pin]
+  }
+}
+set sized 0
+set buffered 0
+foreach name [lsort -unique $strengthened] {
+  set pin [get_pins $name]
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {![regexp {^(sg13g2_\w+)_1$} $master -> base]} continue
+  if {[llength [get_lib_cells -quiet */${base}_2]]} {
+    replace_cell $cell ${base}_2
+    puts "fix: [get_full_name $cell] ($master) now ${base}_2"
+    incr sized
+    continue
+  }
+  set inst [sta::sta_to_db_inst [sta::find_instance [get_full_name $cell]]]
+  lassign [$inst getLocation] x y
+  set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name edge_fix_$buffered -net_name edge_fix_${buffered}_net
+  puts "fix: $name ($master) drives its loads through edge_fix_$buffered"
+  incr buffered
+}
+puts "fix: $sized slow single-strength gates sized up, $buffered buffered"
+
 # ---- Hold into the partitions ----------------------------------------------
 # Every partition input driven by a hub register with under 0.06 ns of hold
 # slack on the views gets an sg13g2_buf_1 at its pin, since flat timing reads
@@ -233,10 +271,13 @@ foreach line [split $text "\n"] {
 # registers, which lags the hub's by up to 0.06 ns at the fast corner, so
 # the I/O and link bits can reach a pin before the budget allows. Such a bit
 # gets an sg13g2_buf_1 at the pin in each of two rounds while its hold
-# outside stays under 0.03 ns and its setup outside keeps 0.15 ns of room.
+# outside stays under 0.08 ns and its setup outside keeps 0.15 ns of room.
+# The figures here come through the partition's views, which read hold
+# outside up to 0.074 ns better than flat timing (integration notes,
+# section 4.5), so the target keeps that margin.
 set budget_delayed 0
 foreach round {1 2} {
-  incr budget_delayed [delay_short_bits $round 0.03 0.15]
+  incr budget_delayed [delay_short_bits $round 0.08 0.15]
 }
 puts "fix: $upsized upsized, $delayed hold buffers, $budget_delayed budget buffers"
 diodes_to_pins
