@@ -195,11 +195,11 @@ def described(traces, register_text):
     for index, (kind, chain, _) in sorted(traces.items()):
         if kind == "tie":
             tied.append(index)
-        elif kind == "register" and not chain:
+        elif kind in ("register", "partition") and not chain:
             direct += 1
         elif kind == "register" and all(name.startswith("sg13g2_inv") for name in chain) and len(chain) == 1:
             inverted.append(index)
-        elif kind == "register" and not any(name.startswith("sg13g2_inv") for name in chain):
+        elif kind in ("register", "partition") and not any(name.startswith("sg13g2_inv") for name in chain):
             buffered_bits += 1
             buffered[tuple(chain)] += 1
         else:
@@ -332,8 +332,9 @@ def link_connections(top, run):
         for group in ("lk_e_up_i", "lk_e_dn_i"):
             for pin in top.pins(west, group):
                 westward[(west, group, bit(pin.getMTerm().getName()))] = trace_in(top, pin)
-    add("Channels, eastward", "2x162", eastward, registers_in)
-    add("Channels, westward", "2x162", westward, registers_in)
+    # Budget buffers at a partition's link outputs can stand in a channel.
+    add("Channels, eastward", "2x162", eastward, "from the facing partition")
+    add("Channels, westward", "2x162", westward, "from the facing partition")
 
     for instance, side in (("u_port1", "e"), ("u_port2", "w")):
         for group, direction in ((f"lk_{side}_dn_i", "in"), (f"lk_{side}_up_o", "out"),
