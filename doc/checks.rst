@@ -669,25 +669,25 @@ failed on a missing SPEF (``FAIL partition pin figures: /nonexistent/x.spef
 does not exist``).
 
 ``make signoff`` runs ``make coua_sdi-flat`` after both sign-offs. On
-clean build 7 (runs sdi_port-15 and coua_sdi-18) the sessions gave the
-results below, with the kit's library, against those of clean build 3
-(runs sdi_port-12 and coua_sdi-13), which judged the contexts at the pins.
+clean build 8 (runs sdi_port-16 and coua_sdi-19) the sessions gave the
+results below, with the kit's library, against those of clean build 7
+(runs sdi_port-15 and coua_sdi-18).
 
 .. table:: Flat timing on the signed-off databases
 
-   ========== ============ =========== ======== ============================ ====================
-   Session    Setup (ns)   Hold (ns)   Misses   Verdict, clean build 7       Before, clean build 3
-   ========== ============ =========== ======== ============================ ====================
-   func slow  +0.027       +0.205      0        PASS                         FAIL, 1 setup budget
-   func fast  +1.539       +0.011      1        FAIL: hold budget of         FAIL, 6 hold budgets
-                                                ``u_port0`` ``xb_out``,
-                                                -0.0004 ns
-   shift slow +5.537       +0.205      0        PASS                         PASS
-   shift fast +6.305       +0.011      0        PASS                         PASS
-   ========== ============ =========== ======== ============================ ====================
+   ========== ============ =========== ======== ======================= ===========================
+   Session    Setup (ns)   Hold (ns)   Misses   Verdict, clean build 8  Before, clean build 7
+   ========== ============ =========== ======== ======================= ===========================
+   func slow  +0.074       +0.214      0        PASS                    PASS, +0.027 / +0.205
+   func fast  +1.538       +0.023      0        PASS                    FAIL, hold budget of
+                                                                        ``u_port0`` ``xb_out``
+                                                                        (-0.0004 ns)
+   shift slow +5.538       +0.214      0        PASS                    PASS
+   shift fast +6.306       +0.023      0        PASS                    PASS, hold +0.011
+   ========== ============ =========== ======== ======================= ===========================
 
 No session misses an input slew at 0.80 ns, and every slack is positive.
-The misses are described in section 4.4 of the integration datasheet.
+The contexts are described in section 4.4 of the integration datasheet.
 
 13.4 Not covered
 ----------------
@@ -700,9 +700,8 @@ The misses are described in section 4.4 of the integration datasheet.
 * The library difference: the flow and the partition's views use the kit's
   standard cells and sign-off the flow platform's older copy. On run
   coua_sdi-11 flat hold at the fast corner was -0.021 ns with the first and
-  +0.023 ns with the second. On clean build 7 the hand-off check's flat
-  sessions read hold +0.011 ns with the first and +0.039 ns with the
-  second.
+  +0.023 ns with the second. On clean build 8 the hand-off check's flat
+  sessions are given in section 5.7.3 of the integration datasheet.
 
 14 Partition input slew
 =======================
@@ -808,9 +807,14 @@ given in section 2.6 of the integration datasheet.
 
 On run coua_sdi-11 it failed on the 8 hold buffers that the last ECO stage
 put in front of ``u_port2``'s ``lk_w_dn_i`` pins after the diodes. On clean
-build 3 (run coua_sdi-13), where ``make signoff`` runs it last, it passes::
+builds 3 to 7, where ``make signoff`` runs it last, it passed::
 
    PIN DIODES PASS: 2863 pin nets (2051 inputs, 812 outputs) carry a diode in build/coua_sdi/7_fix.odb
+
+On clean build 8 it fails on 13 partition output nets that the last ECO
+stage's new budget buffers load (integration datasheet, section 2.6)::
+
+   PIN DIODES FAIL: 13 of 2876 pin nets (2051 inputs, 825 outputs) carry no diode in build/coua_sdi/7_fix.odb
 
 16 Global route overflow
 ========================

@@ -179,13 +179,28 @@ run that covers it.
                  partition's sign-off adds that delay on top of constraints. Read that way u_port0 uses 3.953
                  it, so the context read 4.123 ns (run          of its 4.0 ns
                  coua_sdi-17)
-   C15  minor    Read against the partition's own figures,      Open. A target of 0.08 ns added 17 buffers,    Partition contexts table at the fast corner (``make coua_sdi-flat``), clean build 7, listed in ``signoff/pending``
-                 u_port0's xb_out keeps -0.0004 ns of hold      and their routing lengthened the hub's bridge
-                 outside at xb_out[33], since the top's budget  read-data nets, which lost 0.12 ns of setup
-                 buffering reads hold through the views, which  (trial). A setup pass on that stage's
-                 read it up to 0.074 ns better than flat        extraction did not recover it, since the
-                 timing, and targets 0.03 ns                    repair's estimates of the rerouted nets were
-                                                                optimistic
+   C15  minor    Read against the partition's own figures,      The budget buffers target 0.08 ns of hold      Partition contexts table at the fast corner (``make coua_sdi-flat``), clean build 8
+                 u_port0's xb_out keeps -0.0004 ns of hold      outside on the views, which keeps the views'
+                 outside at xb_out[33] (clean build 7), since   margin. The worst hold context is then +0.005
+                 the top's budget buffering reads hold through  ns
+                 the views, which read it up to 0.074 ns better
+                 than flat timing, and targeted 0.03 ns
+   C16  serious  With that target, the routing of the last ECO  Before routing, the stage sizes up every gate  Flat timing at the slow corner (``make coua_sdi-flat``) and the top's sign-off, clean build 8
+                 stage's changes lengthened two of the bridge's of one strength with over 0.8 ns of slew on a
+                 read-data nets by 17 and 21 fF, and the slow   path within 0.5 ns of setup, or puts an
+                 edges of their single-strength drivers took    ``sg13g2_buf_4`` beside it where the library
+                 ``u_hub.u_bridge.ack_rdata[20]`` from +0.357   has no next size
+                 to -0.122 ns (trial). A setup repair on the
+                 stage's own extraction reached -0.164 ns,
+                 since its estimates of the rerouted nets were
+                 optimistic
+   C17  minor    With the budget buffers at the link and        Open. The stage must put a second diode beside Pin diode check (``make coua_sdi-pin-diodes``), clean build 8, listed in ``signoff/pending``
+                 ``xb_out`` outputs of ``u_port0`` and          each such buffer's input, on the driving pin's
+                 ``u_port2``, 13 partition output nets carry no net
+                 diode in clean build 8, since the stage moves
+                 each diode onto the net of the partition pin
+                 beside it and the receiving pin's diode went
+                 with the buffer
    ==== ======== ============================================== ============================================== ===================================
 
 The clean builds are the runs of ``make signoff`` from a clean

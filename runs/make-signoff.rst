@@ -476,3 +476,90 @@ passed sign-off at each level, with this build.
 Run coua_sdi-11's flat figures are from its own record, read on the flow's
 SPEFs with every register in the budget's mean, and its 17 context misses
 are counted at the pins.
+
+10 Clean build 8
+================
+
+Commit d1ad930 changed the top's last ECO stage in two ways (integration
+datasheet, section 4.4). Its budget buffers target 0.08 ns of hold outside
+on the views, which keeps the views' measured optimism, so that
+``u_port0``'s ``xb_out`` context no longer misses. Before routing, it also
+sizes up every gate of one strength with over 0.8 ns of slew on a path
+within 0.5 ns of setup, or buffers it, since in a trial the routing of the
+new buffers had lengthened two of the bridge's read-data nets and taken
+``u_hub.u_bridge.ack_rdata[20]`` to -0.122 ns. A trial from build 5's
+databases passed flat timing in all four sessions, and build 8 was run at
+that commit from 09:27:10 to 10:51:24 UTC (84 minutes 14 seconds). It is
+recorded as runs sdi_port-16 and coua_sdi-19. The stages started at the
+times below.
+
+.. table:: Stages of clean build 8
+
+   ======== ================================================================
+   Start    Stage
+   ======== ================================================================
+   09:27:10 synthesis of both levels
+   09:27:25 partition floorplan, placement (09:27:28), clock tree (09:28:32)
+   09:28:55 partition detailed route
+   09:38:26 partition ECO stage
+   09:47:50 partition LEF and timing views, GDS; partition sign-off begins
+   09:48:11 top floorplan, placement (09:48:14), clock (09:49:41)
+   09:51:34 top repair, diodes and global route (``OVERFLOW PASS``)
+   09:52:48 top detailed route
+   10:01:40 top ECO stage
+   10:06:11 partition sign-off ends, ``SIGNOFF PASS``
+   10:13:38 top last ECO stage, GDS (10:20:16); top sign-off begins
+   10:36:59 top sign-off ends, ``SIGNOFF PASS``; own checks
+   10:45:44 flat timing, four sessions after the partition's own figures
+   10:51:24 pin diode check; ``make signoff`` ends
+   ======== ================================================================
+
+Its verdict lines were::
+
+   SIGNOFF PASS sdi_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS coua_sdi: 30 passed; not applicable: frozen, rebuilt, faults, record
+   TM2 PASS (both GDS), UTIL PASS: 53.35%, CHANNELS PASS, CLOCK SLEW PASS
+   XB PASS: 1 register stage (partition), 4 register stages (top)
+   SCAN PASS: port, 4 chains; top, 20 chains, 18309 flops
+   XSTATE PASS: 400 clk_video cycles after reset, no unknown control output
+   INPUT SLEW PASS: setup and hold met at both corners with an input slew of 0.80 ns
+   PASS flat timing func slow, func fast, shift slow and shift fast
+   PIN DIODES FAIL: 13 of 2876 pin nets (2051 inputs, 825 outputs) carry no diode in build/coua_sdi/7_fix.odb
+   make signoff: exit 1
+
+The last ECO stage sized up 11 gates, buffered 17 and put 461 budget
+buffers at partition pins. Flat timing meets every path (setup +0.074 ns
+slow, hold +0.023 ns fast) and every context fits, the tightest hold
+context by +0.005 ns. The 13 pin nets without a diode are the driving
+sides of the new budget buffers on ``u_port0``'s and ``u_port2``'s
+``xb_out`` and link outputs: the stage moved each diode onto the net of
+the partition pin beside it, which for those buffers is the receiving
+partition's. The strict antenna deck on the top's final GDS, run beside
+the build from 10:29:06 to 10:52:49 UTC, found no marker, so the GDS breaks
+no antenna rule, but the own check's rule is not met and stays in
+``signoff/pending``. The partition's database is bit for bit that of
+builds 6 and 7, and the top's ``7_fix.odb`` (SHA-256 0915252cc4bc) equals
+the trial's.
+
+The table compares clean build 7 with clean build 8.
+
+.. table:: Before and after
+
+   ================================== ============ ============ ============ ============
+   Figure                             sdi_port-15  sdi_port-16  coua_sdi-18  coua_sdi-19
+   ================================== ============ ============ ============ ============
+   Sign-off verdict                   PASS, 29     PASS, 29     PASS, 30     PASS, 30
+   Setup WNS, slow (ns)               +0.061       +0.061       +0.115       +0.218
+   Hold WNS, slow / fast (ns)         +0.200 /     +0.200 /     +0.252 /     +0.260 /
+                                      +0.046       +0.046       +0.039       +0.064
+   Clock pin slew, typical (ps)       43.1         43.1         117.8        117.9
+   Static IR drop, VDD / VSS          0.41% /      0.41% /      0.63% /      0.63% /
+                                      0.42%        0.42%        0.61%        0.61%
+   Power (mW)                         41.9         41.9         184.3        184.4
+   Placed cells                       27,208       27,208       25,125       25,160
+   Flat setup / hold (ns)             n/a          n/a          +0.027 /     +0.074 /
+                                                                +0.011       +0.023
+   Flat contexts missing              n/a          n/a          1 (hold,     0
+                                                                0.4 ps)
+   Pin nets without a diode           n/a          n/a          0            13
+   ================================== ============ ============ ============ ============

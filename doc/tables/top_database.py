@@ -285,6 +285,21 @@ def xb_wires(top, run):
             if net is None:
                 raise rst.Missing(f"{instance}/{pin.getMTerm().getName()} has no net")
             ends = [driver(net, pin)] if group == "xb_in" else loads(net, pin)
+            # A budget buffer can stand in a channel: its nets count as one wire.
+            if other_end == "partition" and ends and ends[0] is not None and repeater(ends[0]):
+                total = top.length(net)
+                source = ends[0]
+                for _ in range(4):
+                    if source is None or not repeater(source):
+                        break
+                    upstream = input_net(source.getInst())
+                    total += top.length(upstream)
+                    source = driver(upstream, None)
+                if source is None or not partition_pin(source):
+                    raise rst.Missing(f"{net.getName()} does not run from {instance}/{pin.getMTerm().getName()} "
+                                      f"to a partition through buffers, so the stretch of the table does not fit")
+                lengths.append(total)
+                continue
             if not ends or ends[0] is None or not all(
                     partition_pin(end) if other_end == "partition" else repeater(end) for end in ends):
                 raise rst.Missing(f"{net.getName()} does not run from {instance}/{pin.getMTerm().getName()} "
