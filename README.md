@@ -13,8 +13,8 @@ hardened once and placed four times, and the top `coua_sdi` with the hub.
 
 ![Routed coua_sdi from its merged GDS](doc/images/coua_sdi_gds.png)
 
-The picture is the routed top from its final GDS with the four routed
-partitions merged (`scripts/gds_image.py`, layers Activ, Metal3, Metal4 and
+The picture is the routed top of clean build 8 from its final GDS with
+the four routed partitions merged (`scripts/gds_image.py`, layers Activ, Metal3, Metal4 and
 TopMetal1, `make coua_sdi-image-gds`). West to east it shows `u_port0`,
 `u_port1`, the hub region with its two library SRAMs in the north,
 `u_port2` and `u_port3`. Each partition holds its three FIFO SRAMs in its
