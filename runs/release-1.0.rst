@@ -25,7 +25,8 @@ top run coua_sdi-19. The partition's database is bit for bit that of
 clean builds 6 and 7. The release commit changes no flow, constraint or
 RTL file that build 8 read. Against d1ad930 it adds records and documents,
 the run names of the hand-off rules, the figures that the sign-offs wrote
-to ``runs/signoff.csv`` and one fix to a datasheet table generator.
+to ``runs/signoff.csv``, two fixes to the datasheet table generators and
+the layout picture.
 
 The design is not signed off in full as the requirements define it,
 because one own check misses (section 5), so ``make signoff`` exits 1.
