@@ -266,6 +266,41 @@ foreach line [split $text "\n"] {
   incr delayed
 }
 
+# ---- Diodes at buffered partition outputs ----------------------------------
+# A partition output that now drives a buffer of the top, such as a budget
+# buffer at the pin, gets a diode of its own beside the pin, since the one
+# that stood there went on with the receiving partition's net.
+proc diodes_at_outputs {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set added 0
+  foreach index {0 1 2 3} {
+    foreach iterm [[$block findInst u_port$index] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getIoType] ne "OUTPUT" || [$iterm getSigType] in {POWER GROUND}} continue
+      set gates 0
+      set diodes 0
+      foreach other [$net getITerms] {
+        set cell [[$other getInst] getMaster]
+        if {[$cell isBlock] || ![$other isInputSignal]} continue
+        if {[$cell getName] eq "sg13g2_antennanp"} {
+          incr diodes
+        } else {
+          incr gates
+        }
+      }
+      if {$gates == 0 || $diodes > 0} continue
+      lassign [$iterm getAvgXY] found x y
+      set diode [odb::dbInst_create $block $master partition_diode_out_$added]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr added
+    }
+  }
+  puts "fix: diodes added at partition outputs: $added"
+}
+
 # ---- Hold outside the partitions -------------------------------------------
 # Each partition's budgets count from the mean clock arrival at its own
 # registers, which lags the hub's by up to 0.06 ns at the fast corner, so
@@ -281,6 +316,7 @@ foreach round {1 2} {
 }
 puts "fix: $upsized upsized, $delayed hold buffers, $budget_delayed budget buffers"
 diodes_to_pins
+diodes_at_outputs
 
 route_changes fix
 
