@@ -2,20 +2,18 @@
 # tables.mk  Integration datasheet tables from a build folder
 # ============================================================================
 
-# make datasheet-tables BUILD=FOLDER PORT_RUN=sdi_port-NN TOP_RUN=coua_sdi-NN
-# writes every table to FOLDER/tables/NAME.rst with its log beside it. The
-# runs only name the captions, so they must be given with the folder.
+# Output folder and tools
 TABLES_DIR       := $(BUILD)/tables
 TABLES_CORE      := 14
 TABLES_PYTHON    := PYTHONDONTWRITEBYTECODE=1 taskset -c $(TABLES_CORE) python3
 TABLES_OPENROAD  := PYTHONDONTWRITEBYTECODE=1 taskset -c $(TABLES_CORE) openroad -python -exit -no_splash -threads 1
 TABLES_TOP_STAGE := $(or $(TOP_FINAL_STAGE),7_fix)
+# The runs only name the captions, so they must be those of the databases
+# in BUILD.
 PORT_RUN         ?=
 TOP_RUN          ?=
 
-# An earlier build gives the diode table a first column, and the check's
-# verdicts on the flow platform's cell library the check table its last
-# column. Both are left out when empty.
+# Optional table columns
 DIODES_BEFORE           ?=
 DIODES_BEFORE_RUN       ?=
 CHECK_PLATFORM_VERDICTS ?=
@@ -24,14 +22,13 @@ TABLES_PORT = --run "run $(PORT_RUN)"
 TABLES_TOP  = --run "run $(TOP_RUN)" --stage $(TABLES_TOP_STAGE)
 TABLES_BOTH = --run "runs $(PORT_RUN) and $(TOP_RUN)"
 
-# Name of the build in the captions of the sign-off and clock tables, such
-# as "clean build 5", or else both runs
+# Build name in captions
 BUILD_NAME  ?=
 TABLES_NAME  = --run "$(or $(BUILD_NAME),runs $(PORT_RUN) and $(TOP_RUN))"
 
 # $(call datasheet_table,NAME,COMMAND)
-# A table that fails leaves no file behind, so an old copy can't pass for a
-# new one, and marks the target failed.
+# A failed table leaves no file, so an old copy cannot pass for a new one,
+# and its name goes to the failed list.
 define datasheet_table
 	@rm -f $(TABLES_DIR)/$(1).rst; \
 	if $(2) $(BUILD) --out $(TABLES_DIR)/$(1).rst > $(TABLES_DIR)/$(1).log 2>&1 && [ -s $(TABLES_DIR)/$(1).rst ]; then \

@@ -7,8 +7,8 @@ set -uo pipefail
 log=${1:-}
 [ -f "$log" ] || { echo "OVERFLOW FAIL: no log '$log'"; exit 1; }
 
-# The last congestion table of the log, which the router prints after each
-# global route, gives the total overflow in its last column.
+# Read the total from the log's last congestion table, because the router's
+# report file can miss overflows. A table is printed after every global route.
 total=$(grep -E '^Total +[0-9]+ +[0-9]+ +[0-9.]+% +[0-9]+ +/ +[0-9]+ +/ +[0-9]+ *$' "$log" | tail -n 1 | awk '{print $NF}')
 if [ -z "$total" ]; then
   echo "OVERFLOW FAIL: no congestion table in $log"
