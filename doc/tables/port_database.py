@@ -1,7 +1,7 @@
 # ============================================================================
 # port_database.py  Datasheet tables from the partition's final database
 # ============================================================================
-# Run under openroad -python -exit -no_splash -threads 1.
+# Runs under openroad -python, which provides the odb module.
 import re
 import sys
 from collections import Counter

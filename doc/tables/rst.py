@@ -57,8 +57,8 @@ def table(caption, header, rows, generator, sources, wrap=None):
     """A simple reStructuredText table under a caption
 
     Cells may hold explicit line breaks, and wrap gives the widest text of a
-    column before it is wrapped. The first column is never wrapped, since a
-    blank first column continues the row above.
+    column before it is wrapped. The first column is not wrapped, because a
+    blank first cell continues the row above.
     """
     columns = len(header)
     wrap = wrap or [None] * columns
@@ -93,10 +93,10 @@ def table(caption, header, rows, generator, sources, wrap=None):
 
 
 def run(main):
-    """Prints the table, or a clear message and exit 1 when an input is missing
+    """Writes the table, or a FAIL line and status 1 when an input is missing
 
-    openroad -python turns sys.exit into a traceback, so the status is passed
-    on directly.
+    The status goes out through os._exit, because openroad -python turns
+    sys.exit into a traceback.
     """
     name = os.path.basename(sys.argv[0])
     try:

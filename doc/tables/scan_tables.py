@@ -1,7 +1,7 @@
 # ============================================================================
 # scan_tables.py  Scan chain tables from the final databases
 # ============================================================================
-# Run under openroad -python -exit -no_splash -threads 1.
+# Runs under openroad -python, which provides the odb module.
 import re
 import sys
 from pathlib import Path
