@@ -9,6 +9,7 @@ from pathlib import Path
 folder = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flat/views")
 run = sys.argv[2] if len(sys.argv) > 2 else "RUN"
 
+# Differences by pin group
 groups = {}
 order = []
 for corner, column in (("slow", 0), ("fast", 1)):
@@ -31,7 +32,7 @@ for corner, column in (("slow", 0), ("fast", 1)):
         if group not in groups:
             groups[group] = [[], []]
             order.append(group)
-        # Setup difference at the slow corner, hold difference at the fast one
+        # Setup at slow, hold at fast
         value = fields[4] if corner == "slow" else fields[7]
         if value != "--":
             groups[group][column].append(float(value))
@@ -43,6 +44,7 @@ def spread(values):
         return "--"
     return f"{min(values):+.3f} / {max(values):+.3f}"
 
+# Table
 width = max(len(group) for group in order)
 rule = "   " + "=" * width + " " + "=" * 15 + " " + "=" * 15
 print(f".. table:: Views less flat, worst slack through the partition pins, {run} (ns)")

@@ -15,7 +15,7 @@ GENERATOR = "signoff_tables.py"
 REPOSITORY = Path(__file__).resolve().parents[2]
 TABLES = ["port_slack", "partition_clock", "static_drop", "signoff"]
 
-# Sign-off's bar for clock pin slew at the typical corner on this kit
+# Sign-off limit on clock pin slew, typical corner
 CLOCK_SLEW_LIMIT_PS = 150
 
 
@@ -206,7 +206,7 @@ def static_drop(build, run, port_run, top_run):
             sources.append(rst.shown(log, build))
             total += percent
             cells.append(f"{percent:.2f}% ({millivolts:.2f} mV) of {drop_limit(level):.1f}%")
-        # The sum is of the figures as the reports round them
+        # Sum of the rounded report figures
         cells.append(f"{total:.2f}%")
         rows.append(cells)
     return rst.table(f"Static drop at sign-off ({run})",

@@ -1,7 +1,7 @@
 # ============================================================================
 # top_database.py  Datasheet tables from the top's final database
 # ============================================================================
-# Run under openroad -python -exit -no_splash -threads 1.
+# Runs under openroad -python, which provides the odb module.
 import re
 import sys
 from collections import Counter, defaultdict
@@ -285,7 +285,7 @@ def xb_wires(top, run):
             if net is None:
                 raise rst.Missing(f"{instance}/{pin.getMTerm().getName()} has no net")
             ends = [driver(net, pin)] if group == "xb_in" else loads(net, pin)
-            # A budget buffer can stand in a channel: its nets count as one wire.
+            # Count a channel budget buffer's nets as one wire
             if other_end == "partition" and ends and ends[0] is not None and repeater(ends[0]):
                 total = top.length(net)
                 source = ends[0]
@@ -391,7 +391,7 @@ def signal_names(bits):
 
 
 def each(cells):
-    """a ``cell`` each, or the counts of every cell"""
+    """A ``cell`` each, or the count of each cell"""
     if len(cells) == 1:
         return f"a ``{next(iter(cells))}`` each"
     return f"a buffer each ({counted(cells)})"
@@ -412,7 +412,7 @@ def chain_cells(traces):
 
 
 def feedthroughs(top, run):
-    # u_port0: top pins, west margin buffers, u_port0, channel, u_port1
+    # u_port0 and its channel
     west_in = ft_chain(top, "u_port0", "ft_w_i", "in")
     channel_east = ft_chain(top, "u_port1", "ft_w_i", "in")
     west_out = ft_chain(top, "u_port0", "ft_w_o", "out")
@@ -423,7 +423,7 @@ def feedthroughs(top, run):
                  f"through {each(chain_cells(west_out))} to ``ahb_hrdata``, ``ahb_hreadyout`` and ``ahb_hresp`` "
                  f"({wire_of(west_out)})")
 
-    # u_port1: into the hub, and the AHB responses back
+    # u_port1 and the hub
     hub_in = ft_chain(top, "u_port1", "ft_e_o", "out")
     unloaded = [index for index, (kind, _, _) in hub_in.items() if kind == "unloaded"]
     loaded = {index: trace for index, trace in hub_in.items() if trace[0] != "unloaded"}
@@ -452,7 +452,7 @@ def feedthroughs(top, run):
             parts.append(f"bit {index} from a ``{kind.split()[1]}``")
     port1_e2w = f"From the hub ({wire_of(hub_out)}), " + ", ".join(parts)
 
-    # u_port2: audio stream from the hub, aud_ready back
+    # u_port2 audio stream
     audio = ft_chain(top, "u_port2", "ft_w_i", "in")
     channel_audio = ft_chain(top, "u_port3", "ft_w_i", "in")
     audio_cells = chain_cells(audio)
@@ -465,7 +465,7 @@ def feedthroughs(top, run):
     else:
         port2_e2w = f"{number_list(list(used))} into the hub ({wire_of(used)}), the other bits unused"
 
-    # u_port3: east margin buffers to the audio pins, aud_ready from its pin
+    # u_port3 and the audio pins
     east_out = ft_chain(top, "u_port3", "ft_e_o", "out")
     port3_w2e = (f"Through {each(chain_cells(east_out))} in the east margin to ``aud_data``, ``aud_valid`` and "
                  f"``aud_last`` ({wire_of(east_out)})")
@@ -479,6 +479,7 @@ def feedthroughs(top, run):
                          for index, trace in sorted(pin_bits.items()))
     port3_e2w = pin_text[0].upper() + pin_text[1:] + (f", the other {len(tied)} bits tied low" if tied else "")
 
+    # Ends at a pin or partition
     for traces, name in ((west_in, "u_port0/ft_w_i"), (channel_east, "u_port1/ft_w_i"),
                          (channel_audio, "u_port3/ft_w_i"), (east_out, "u_port3/ft_e_o")):
         kinds = {kind for kind, _, _ in traces.values()}

@@ -98,7 +98,7 @@ def partition_diodes(build, run):
         ["Top gates that a partition output drives", f"{gates:,}", ""],
         ["Diodes that a partition output drives", "", f"{diode_loads:,}"],
     ]
-    # Gates within reach of a pin's own diode take none of their own
+    # A gate near a pin's diode shares it instead of getting one
     if sharing:
         rows.append(["Top gates that share a pin's diode", "", f"{sharing:,}"])
     rows.append(["All", f"{total:,}", f"{tied + without_gate + diode_loads + sharing:,}"])
