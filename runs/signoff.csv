@@ -1,19 +1,19 @@
 name,figure,value
 coua_sdi,bench_cycles,23727
 coua_sdi,bench_port_gbps,2.97
-coua_sdi,cell_area_um2,454364
+coua_sdi,cell_area_um2,454440
 coua_sdi,core_area_um2,6.05028e+06
 coua_sdi,die_area_um2,6.09838e+06
 coua_sdi,excepted_endpoints,338
 coua_sdi,exceptions,26
-coua_sdi,hold_slack_ns,0.06444
+coua_sdi,hold_slack_ns,0.064325
 coua_sdi,max_delays_ns,6.734
 coua_sdi,period_ns,6.734
 coua_sdi,power_mw,184.371
-coua_sdi,setup_slack_ns,0.217676
+coua_sdi,setup_slack_ns,0.217625
 coua_sdi,synth_cells,13103
 coua_sdi,timed_endpoints,21493
-coua_sdi,wire_length_um,1.54262e+06
+coua_sdi,wire_length_um,1.54266e+06
 sdi_port,bench_cycles,23727
 sdi_port,bench_port_gbps,2.97
 sdi_port,cell_area_um2,456888
