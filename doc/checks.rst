@@ -669,21 +669,19 @@ failed on a missing SPEF (``FAIL partition pin figures: /nonexistent/x.spef
 does not exist``).
 
 ``make signoff`` runs ``make coua_sdi-flat`` after both sign-offs. On
-clean build 8 (runs sdi_port-16 and coua_sdi-19) the sessions gave the
-results below, with the kit's library, against those of clean build 7
-(runs sdi_port-15 and coua_sdi-18).
+clean build 9 (runs sdi_port-17 and coua_sdi-20) the sessions gave the
+results below, with the kit's library, against those of clean build 8
+(runs sdi_port-16 and coua_sdi-19).
 
 .. table:: Flat timing on the signed-off databases
 
    ========== ============ =========== ======== ======================= ===========================
-   Session    Setup (ns)   Hold (ns)   Misses   Verdict, clean build 8  Before, clean build 7
+   Session    Setup (ns)   Hold (ns)   Misses   Verdict, clean build 9  Before, clean build 8
    ========== ============ =========== ======== ======================= ===========================
-   func slow  +0.074       +0.214      0        PASS                    PASS, +0.027 / +0.205
-   func fast  +1.538       +0.023      0        PASS                    FAIL, hold budget of
-                                                                        ``u_port0`` ``xb_out``
-                                                                        (-0.0004 ns)
-   shift slow +5.538       +0.214      0        PASS                    PASS
-   shift fast +6.306       +0.023      0        PASS                    PASS, hold +0.011
+   func slow  +0.074       +0.214      0        PASS                    PASS, +0.074 / +0.214
+   func fast  +1.539       +0.024      0        PASS                    PASS, +1.538 / +0.023
+   shift slow +5.538       +0.214      0        PASS                    PASS, +5.538 / +0.214
+   shift fast +6.306       +0.024      0        PASS                    PASS, +6.306 / +0.023
    ========== ============ =========== ======== ======================= ===========================
 
 No session misses an input slew at 0.80 ns, and every slack is positive.
@@ -700,7 +698,7 @@ The contexts are described in section 4.4 of the integration datasheet.
 * The library difference: the flow and the partition's views use the kit's
   standard cells and sign-off the flow platform's older copy. On run
   coua_sdi-11 flat hold at the fast corner was -0.021 ns with the first and
-  +0.023 ns with the second. On clean build 8 the hand-off check's flat
+  +0.023 ns with the second. On clean build 9 the hand-off check's flat
   sessions are given in section 5.7.3 of the integration datasheet.
 
 14 Partition input slew
@@ -811,10 +809,15 @@ builds 3 to 7, where ``make signoff`` runs it last, it passed::
 
    PIN DIODES PASS: 2863 pin nets (2051 inputs, 812 outputs) carry a diode in build/coua_sdi/7_fix.odb
 
-On clean build 8 it fails on 13 partition output nets that the last ECO
+On clean build 8 it failed on 13 partition output nets that the last ECO
 stage's new budget buffers load (integration datasheet, section 2.6)::
 
    PIN DIODES FAIL: 13 of 2876 pin nets (2051 inputs, 825 outputs) carry no diode in build/coua_sdi/7_fix.odb
+
+The stage now places a diode at each such output, and on clean build 9 the
+check passes::
+
+   PIN DIODES PASS: 2876 pin nets (2051 inputs, 825 outputs) carry a diode in build/coua_sdi/7_fix.odb
 
 16 Global route overflow
 ========================

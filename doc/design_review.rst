@@ -194,10 +194,10 @@ run that covers it.
                  stage's own extraction reached -0.164 ns,
                  since its estimates of the rerouted nets were
                  optimistic
-   C17  minor    With the budget buffers at the link and        Open. The stage must put a second diode beside Pin diode check (``make coua_sdi-pin-diodes``), clean build 8, listed in ``signoff/pending``
-                 ``xb_out`` outputs of ``u_port0`` and          each such buffer's input, on the driving pin's
-                 ``u_port2``, 13 partition output nets carry no net
-                 diode in clean build 8, since the stage moves
+   C17  minor    With the budget buffers at the link and        After moving the diodes, the stage places an   Pin diode check (``make coua_sdi-pin-diodes``), failing on clean build 8 and passing on clean build 9
+                 ``xb_out`` outputs of ``u_port0`` and          ``sg13g2_antennanp`` beside each partition
+                 ``u_port2``, 13 partition output nets carry no output that drives a top gate without a
+                 diode in clean build 8, since the stage moves  diode on its net (13 in run coua_sdi-20)
                  each diode onto the net of the partition pin
                  beside it and the receiving pin's diode went
                  with the buffer

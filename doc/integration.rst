@@ -17,10 +17,10 @@ ring faces the south edge and the crosspoint the north edge. Ports,
 registers, formats and latencies are given in the interface specification.
 
 Every figure below names the run or the build file it was read from. The
-final design is that of clean build 8, one ``make signoff`` from a clean
-checkout of commit d1ad930, which built the partition in run sdi_port-16
-and the top in run coua_sdi-19 (``runs/make-signoff.rst``). Its partition
-is bit for bit that of clean builds 6 and 7. Partition figures come from its final database
+final design is that of clean build 9, one ``make signoff`` from a clean
+checkout of commit 813a130, which built the partition in run sdi_port-17
+and the top in run coua_sdi-20 (``runs/make-signoff.rst``). Its partition
+is bit for bit that of clean builds 6 to 8. Partition figures come from its final database
 ``build/sdi_port/6_final.odb`` and its sign-off report, and top figures
 from the last ECO stage's database ``build/coua_sdi/7_fix.odb``, read
 through OpenDB. Both sign-offs pass, the partition's with 29 checks and the
@@ -34,7 +34,7 @@ The placement of the partitions and of the library SRAMs in the final
 database is given below. The outline is 5082.24 x 1199.94 um, and each
 partition is 1010 x 1150 um.
 
-.. table:: Placement in the top (run coua_sdi-19)
+.. table:: Placement in the top (run coua_sdi-20)
 
    ================================== ============ =========== ================ ==================
    Instance                           Cell         Orientation Origin (um)      Extent in x (um)
@@ -79,7 +79,7 @@ partition only through its pins.
 The crossing buses are listed below with their heights in the partition.
 A height in the top is 29.82 um more.
 
-.. table:: Crossing buses of the partition (run sdi_port-16, ``build/sdi_port/abstract/sdi_port.lef``)
+.. table:: Crossing buses of the partition (run sdi_port-17, ``build/sdi_port/abstract/sdi_port.lef``)
 
    ========================= ==== ====================== ============== ================= =====================
    Bus                       Bits West / east pins       Layer          Height (um)       Register stages
@@ -115,9 +115,9 @@ Metal5 every 1.68 um.
 
 Each crossing bit is buffered inside the partition, in the column east of
 the SRAM stack that joins the partition's bands, or at the edge. The cells
-on the pin nets of the final database of run sdi_port-16 are listed below.
+on the pin nets of the final database of run sdi_port-17 are listed below.
 
-.. table:: Cells on the crossing pin nets (run sdi_port-16, ``build/sdi_port/6_final.odb``)
+.. table:: Cells on the crossing pin nets (run sdi_port-17, ``build/sdi_port/6_final.odb``)
 
    ====================== ===== ======================== =============================================
    Cell on the pin net    Count Cell                     Place
@@ -152,7 +152,7 @@ stack. The lengths were summed from the database's wires. The split by
 layer of run sdi_port-07 (87% of ``xb_in`` on Metal5, the east halves of
 the feedthroughs mostly on Metal3) was not measured again.
 
-.. table:: Routed length of the side pin nets (run sdi_port-16)
+.. table:: Routed length of the side pin nets (run sdi_port-17)
 
    ========== ==== =========== ================
    Pins       Nets Length (um) Longest net (um)
@@ -179,14 +179,14 @@ final netlists of both levels by ``scripts/count_xb_stages.py``, which
 passes on all 168 bits. The station flops are scan flops on the partition's
 chains.
 
-In the final database of run coua_sdi-19 each bit passes the cells and
+In the final database of run coua_sdi-20 each bit passes the cells and
 wires below.
 
 #. A ``sg13g2_buf_4`` port buffer in the west margin drives ``u_port0``.
    The port nets are kept from hold repair until the last ECO stage,
    which puts an ``sg13g2_buf_1`` between the pin and the port buffer on
    the bits whose hold slack on the views is under 0.09 ns (71 bits in
-   run coua_sdi-19). In clean build 3 hold repair had put a
+   run coua_sdi-20). In clean build 3 hold repair had put a
    ``sg13g2_dlygate4sd3_1`` there on 46 bits, 0.6 ns each at the slow
    corner.
 #. ``u_port0``'s ``sg13g2_buf_8`` drives a wire of about 24 um across the
@@ -203,16 +203,16 @@ Every partition input on the way has an antenna diode in front of its pin
 (section 2.6). The routed wires of the bus in the top are given below,
 summed over the nets that reach a partition pin.
 
-.. table:: Top wires of the expansion bus (run coua_sdi-19, ``build/coua_sdi/7_fix.odb``)
+.. table:: Top wires of the expansion bus (run coua_sdi-20, ``build/coua_sdi/7_fix.odb``)
 
    =================================== ==== =========== ================
    Stretch                             Nets Length (um) Longest net (um)
    =================================== ==== =========== ================
    West port buffers to ``u_port0``    168  3,698       39
-   Channel, ``u_port0`` to ``u_port1`` 168  4,029       28
+   Channel, ``u_port0`` to ``u_port1`` 168  4,034       31
    ``u_port1`` to the hub repeaters    168  157,055     964
    Hub repeaters to ``u_port2``        168  6,056       230
-   Channel, ``u_port2`` to ``u_port3`` 168  4,016       27
+   Channel, ``u_port2`` to ``u_port3`` 168  4,034       31
    ``u_port3`` to the east port buffer 168  3,899       35
    =================================== ==== =========== ================
 
@@ -243,7 +243,7 @@ database its 853 flip-flops are spread over the north band, from x 4 to
 of the partition between its pin and its register. This is why the side
 inputs and outputs use most of their 2.534 ns inside (section 4.3).
 
-The connections in the final database of run coua_sdi-19 are listed below
+The connections in the final database of run coua_sdi-20 are listed below
 with their routed length. The length of a connection sums every net between
 the partition pin and the register, tie or partition pin at its other end,
 through any buffers on the way. An eastward channel net joins ``lk_e_*_o``
@@ -251,7 +251,7 @@ of one partition to ``lk_w_*_i`` of the next, and a westward one
 ``lk_w_*_o`` to ``lk_e_*_i``. A tie is a tie cell of the top that holds an
 unused input low, and an open output has no net.
 
-.. table:: Hub link connections (run coua_sdi-19, ``build/coua_sdi/7_fix.odb``)
+.. table:: Hub link connections (run coua_sdi-20, ``build/coua_sdi/7_fix.odb``)
 
    ======================== ===== ================================= =========== ======= ======
    Nets                     Bits  Cells                             Length (um) Longest Over
@@ -259,7 +259,7 @@ unused input low, and an open output has no net.
    ======================== ===== ================================= =========== ======= ======
    ``u_port0`` west inputs  162   tie                               1,333       14      0
    ``u_port0`` west outputs 162   open
-   Channels, eastward       2x162 from the facing partition, 8      7,438       28      0
+   Channels, eastward       2x162 from the facing partition, 8      7,458       30      0
                                   through a buffer (8
                                   ``sg13g2_buf_1``)
    Channels, westward       2x162 none                              7,413       26      0
@@ -269,7 +269,7 @@ unused input low, and an open output has no net.
                                   ``sg13g2_buf_8``, 1
                                   ``sg13g2_buf_4``), bit 89 through
                                   an inverter, bits 85 and 86 tied
-   ``u_port1/lk_e_up_o``    72    into the hub's link registers, 72 21,962      1,360   18
+   ``u_port1/lk_e_up_o``    72    into the hub's link registers, 72 21,976      1,360   18
                                   through two buffers in series (72
                                   ``sg13g2_buf_1`` then
                                   ``sg13g2_buf_1``)
@@ -284,7 +284,7 @@ unused input low, and an open output has no net.
                                   ``sg13g2_buf_1`` then
                                   ``sg13g2_buf_1``), bit 89 through
                                   an inverter, bits 85 and 86 tied
-   ``u_port2/lk_w_up_o``    72    into the hub's link registers, 72 26,369      1,107   13
+   ``u_port2/lk_w_up_o``    72    into the hub's link registers, 72 26,373      1,107   13
                                   through two buffers in series (72
                                   ``sg13g2_buf_1`` then
                                   ``sg13g2_buf_1``)
@@ -320,12 +320,12 @@ pins to the hub, and the AHB responses back. In ``u_port2`` and
 ``u_port3`` they carry the audio stream from the hub to the east pins, and
 ``aud_ready`` back.
 
-The connections in the final database of run coua_sdi-19 are listed below.
+The connections in the final database of run coua_sdi-20 are listed below.
 A length is summed over the bits of the group, each bit from the partition
 pin through any buffers to the register, top pin or partition pin at its
 other end.
 
-.. table:: Feedthrough connections (run coua_sdi-19, ``build/coua_sdi/7_fix.odb``)
+.. table:: Feedthrough connections (run coua_sdi-20, ``build/coua_sdi/7_fix.odb``)
 
    =========== ============================================= ============================================
    Partition   West to east, 66 bits                         East to west, 34 bits
@@ -383,9 +383,9 @@ a ratio needs them. Two rules place them.
 A repeater in front of a partition input therefore leaves the diode on the
 pin's side, and the repeater's input gets a diode of its own when a
 partition drives it. The pins that each rule served in the global route of
-run coua_sdi-19 are counted below (``build/coua_sdi/5_1_grt.log``).
+run coua_sdi-20 are counted below (``build/coua_sdi/5_1_grt.log``).
 
-.. table:: Partition diodes by rule (run coua_sdi-19)
+.. table:: Partition diodes by rule (run coua_sdi-20)
 
    ======================================== ====== ========
    Pins                                     Diodes Left out
@@ -412,40 +412,40 @@ below.
 .. table:: Antenna diodes in the top (``7_fix.odb``)
 
    ======================================================== ===========
-   Diodes                                                   coua_sdi-19
+   Diodes                                                   coua_sdi-20
    ======================================================== ===========
-   Placed by rule at the partitions (``partition_diode_*``) 2,867
-   Added by antenna repair (``ANTENNA_*``)                  127
-   All                                                      2,994
+   Placed by rule at the partitions (``partition_diode_*``) 2,880
+   Added by antenna repair (``ANTENNA_*``)                  128
+   All                                                      3,008
    ======================================================== ===========
 
 .. Written by doc/tables/top_database.py from build/coua_sdi/7_fix.odb
 
-Antenna repair on the global routes of run coua_sdi-19 took three
+Antenna repair on the global routes of run coua_sdi-20 took three
 iterations (42, 4 and 0 violations, 87 diodes). Repair on the detailed
-routes added 31 diodes in the ECO stage and 9 in the last ECO stage, which
+routes added 31 diodes in the ECO stage and 10 in the last ECO stage, which
 also moved 174 diodes back onto their partition pins after placing its
-budget buffers. The strict antenna deck (``make coua_sdi-antenna``) is not
-part of ``make signoff``. It ran on the top's final GDS of clean build 8
-beside the build and found 0 markers (``runs/release-1.0.rst``). On the top
+budget buffers and put 13 beside partition outputs. The strict antenna deck (``make coua_sdi-antenna``) is not
+part of ``make signoff``. It ran on the top's final GDS of clean build 9
+after the build and found 0 markers (``runs/release-1.0.rst``). On the top
 of run coua_sdi-11 it had found
 8 markers, all on one gate inside ``u_port1`` at (2038.0, 964.5) um, with a
 cumulative ratio of 210.3 from Metal1 to Metal4.
 
 ``make coua_sdi-pin-diodes`` checks that every partition pin net that
-needs a diode carries one in the final database. It passed on the
-databases of clean builds 6 and 7, and fails on clean build 8::
+needs a diode carries one in the final database. It passes on the
+databases of clean build 9::
 
-   PIN DIODES FAIL: 13 of 2876 pin nets (2051 inputs, 825 outputs) carry no diode in build/coua_sdi/7_fix.odb
+   PIN DIODES PASS: 2876 pin nets (2051 inputs, 825 outputs) carry a diode in build/coua_sdi/7_fix.odb
 
-The 13 nets are ``xb_out`` and link outputs of ``u_port0`` and ``u_port2``
-whose hold the last ECO stage now pads with a budget buffer, placed at the
-driving pin ahead of the channel. The stage then moves each diode onto the
-net of the partition pin that it stands beside, so the diode of the
-receiving partition's input went with the buffer's output net, and the
-driving pin's own net, which now drives the buffer's gate, kept none. The
-stage must place a second diode there. The item stands in
-``signoff/pending``.
+The last ECO stage puts its budget buffers at the driving pin ahead of the
+channel and then moves each diode onto the net of the partition pin that
+it stands beside. The diode of the receiving partition's input therefore
+goes with the buffer's output net, and the driving pin's own net, which
+now drives the buffer's gate, would keep none. The stage then places an
+``sg13g2_antennanp`` beside each partition output that drives a gate of
+the top without a diode on its net (13 in run coua_sdi-20). Clean build 8,
+which did not yet place them, failed the check on these 13 nets.
 
 3 Pin order
 ===========
@@ -476,7 +476,7 @@ a LEF whose ``xb_in[0]`` had been moved 40 um inside the outline::
 
 Both tables pass ``--check`` against their sources, and against the
 partition's LEF and the top's ``6_final.odb`` of clean build 6, whose
-databases equal clean build 8's. The partition's pins
+databases equal clean build 9's at these stages. The partition's pins
 are placed by its floorplan stage and are not moved later, and the LEF of
 every later stage holds the same pins. A top pin faces the partition pin
 that it joins, on the same edge and layer, at the partition's position plus
@@ -540,7 +540,7 @@ Every port delay counts from the mean clock arrival at the partition's
 registers. ``at_mean_arrival``, one of the sign-off command's SDC
 procedures, takes the register clock pin nearest the mean latency of all
 registers, with the SRAMs and clock gates left out. At the sign-off of run
-sdi_port-16 that mean lies 1.861 ns behind the clock pin at the slow
+sdi_port-17 that mean lies 1.861 ns behind the clock pin at the slow
 corner, 1.163 ns at the typical and 0.783 ns at the fast corner. The 487
 port registers lie within 0.089 ns of it at the slow corner, where the
 limit is 0.5 ns.
@@ -578,12 +578,12 @@ partition's mean clock arrival, after 0.05 ns of hold uncertainty.
 --------------------------------
 
 The worst slack of each port group at the partition's sign-off (run
-sdi_port-16) is given below. It is read from the sign-off timer's endpoint
+sdi_port-17) is given below. It is read from the sign-off timer's endpoint
 list in function mode (``build/signoff/sdi_port/timing/func``), with setup
 at the slow corner and maximum RC and hold at the fast corner and minimum
 RC. A positive slack meets the budget.
 
-.. table:: Port slack at sign-off (run sdi_port-16)
+.. table:: Port slack at sign-off (run sdi_port-17)
 
    ======================== ================ =============== =====================================================
    Ports                    Setup, slow (ns) Hold, fast (ns) Worst setup path
@@ -681,14 +681,14 @@ The top's last ECO stage holds the hold condition itself
 (``flow/coua_sdi/port_hold.tcl``). Each timing view session writes the
 partition's mean register latency from its clock pin
 (``build/sdi_port/abstract/sdi_port_CORNER.latency``, 0.662 ns early at the
-fast corner and 1.693 ns late at the slow corner in run sdi_port-16). The
+fast corner and 1.693 ns late at the slow corner in run sdi_port-17). The
 stage adds it to each instance's clock pin arrival, reads every boundary
 bit's time outside the way flat timing does, and puts an ``sg13g2_buf_1`` at
 the pin, in each of two rounds, where the hold outside is under 0.08 ns and
 the setup outside keeps 0.15 ns of room. The stage reads these figures
 through the partition's views, which read hold outside up to 0.074 ns
 better than flat timing (section 4.5), so the target keeps that margin. In
-run coua_sdi-19 that gave 461 buffers, on ``io_rx_data`` and ``xp_tx_data``
+run coua_sdi-20 that gave 461 buffers, on ``io_rx_data`` and ``xp_tx_data``
 of all four instances, on the link outputs of ``u_port1`` and ``u_port2``
 toward the hub, and on 13 bits of the ``xb_out`` and link outputs of
 ``u_port0`` and ``u_port2``. A target of 0.03 ns, as in run coua_sdi-18,
@@ -703,52 +703,52 @@ their single-strength drivers (``sg13g2_o21ai_1``, 1.04 ns) took
 Before routing, the stage therefore sizes up every gate of one strength
 with over 0.8 ns of slew at the slow corner on a path within 0.5 ns of
 setup, or puts an ``sg13g2_buf_4`` beside it where the library has no next
-size. In run coua_sdi-19 it sized up 11 gates and buffered 17.
+size. In run coua_sdi-20 it sized up 11 gates and buffered 17.
 
-The figures below are those of the final design (clean build 8, runs
-sdi_port-16 and coua_sdi-19), read with the kit's standard-cell library from
+The figures below are those of the final design (clean build 9, runs
+sdi_port-17 and coua_sdi-20), read with the kit's standard-cell library from
 ``build/flat/contexts_func_slow.rst`` and ``contexts_func_fast.rst``, which
 give every instance and pin group. The table is written by
 ``doc/contexts_table.py``.
 
-.. table:: Partition contexts in flat timing, function mode (clean build 8, runs sdi_port-16 and coua_sdi-19)
+.. table:: Partition contexts in flat timing, function mode (clean build 9, runs sdi_port-17 and coua_sdi-20)
 
    ==================================== ======== ======== ======== ======== ======
    Figure (ns)                          u_port0  u_port1  u_port2  u_port3  Budget
    ==================================== ======== ======== ======== ======== ======
    Mean register arrival, late, slow    3.399    3.375    3.327    3.428
    Mean register arrival, late, fast    1.447    1.469    1.453    1.463
-   ``xb_in`` outside                    3.944    1.005    1.301    0.950    4.0
-   ``xb_out`` outside                   2.367    3.019    2.251    3.886    4.0
+   ``xb_in`` outside                    3.953    1.009    1.301    0.952    4.0
+   ``xb_out`` outside                   2.367    3.019    2.251    3.877    4.0
    ``lk_*`` inputs outside, worst       2.149    1.850    2.103    1.912    4.0
-   ``lk_*`` outputs outside, worst      1.893    1.652    1.803    2.226    4.0
-   ``io_rx_data`` outside               2.901    2.926    2.973    2.872    3.0
-   ``io_tx_data`` outside               2.859    2.835    2.788    2.888    3.0
-   ``xp_tx_data`` outside               3.900    3.924    3.972    3.871    4.0
-   ``xp_rx_data`` outside               3.875    3.850    3.803    3.904    4.0
+   ``lk_*`` outputs outside, worst      1.893    1.649    1.803    2.226    4.0
+   ``io_rx_data`` outside               2.910    2.935    2.982    2.881    3.0
+   ``io_tx_data`` outside               2.850    2.826    2.779    2.879    3.0
+   ``xp_tx_data`` outside               3.909    3.933    3.980    3.880    4.0
+   ``xp_rx_data`` outside               3.866    3.841    3.794    3.895    4.0
    ``ft_w_i`` to ``ft_e_o``, pin to pin 0.663    0.430    0.563    0.426    1.0
    ``ft_e_i`` to ``ft_w_o``, pin to pin 0.555    0.528    0.356    0.383    1.0
-   Hold outside, worst, fast            +0.005   +0.028   +0.021   +0.037   0.0
+   Hold outside, worst, fast            +0.005   +0.030   +0.021   +0.038   0.0
    Input slew, worst, slow              0.760    0.727    0.767    0.574    0.80
-   Setup slack through the pins, slow   +0.198   +1.013   +0.786   +0.786
-   Hold slack through the pins, fast    +0.035   +0.137   +0.138   +0.174
+   Setup slack through the pins, slow   +0.189   +1.022   +0.794   +0.794
+   Hold slack through the pins, fast    +0.036   +0.137   +0.138   +0.175
    ==================================== ======== ======== ======== ======== ======
 
 Every context fits. The tightest hold context is ``u_port0``'s ``xb_out``
 at +0.005 ns (``xb_out[12]``), where clean build 7 had -0.0004 ns. Counted
 at the pin it would read +0.007 ns, but 0.002 ns of that is the
 partition's own wire from its output driver to the pin. ``u_port0`` uses
-3.944 ns of its 4.0 ns on ``xb_in`` (worst ``xb_in[140]``), where the flat
-arrival at the pin is 4.115 ns and the partition's own timing reads up to
+3.953 ns of its 4.0 ns on ``xb_in`` (worst ``xb_in[140]``), where the flat
+arrival at the pin is 4.124 ns and the partition's own timing reads up to
 4.295 ns at the same pins. No input slew misses. The worst, 0.767 ns into
 ``u_port2``, is within the 0.80 ns that the partition is closed for. The
 slew is read at the partition's first leaf pin on each boundary net, since
 the timer keeps none at a hierarchical pin.
 
-Flat timing reads setup +0.074 ns at the slow corner and hold +0.023 ns at
+Flat timing reads setup +0.074 ns at the slow corner and hold +0.024 ns at
 the fast corner in function mode, and shift mode passes at the slow corner
 (setup +5.538 ns, hold +0.214 ns) and at the fast corner (setup +6.306 ns,
-hold +0.023 ns). ``make coua_sdi-flat`` passes on the final design. The
+hold +0.024 ns). ``make coua_sdi-flat`` passes on the final design. The
 script was seen to fail on a missing SPEF
 (``FAIL flat timing: ... does not exist``), as the target runs it on a slow
 partition view without ``max_transition``, and on a missing or unparsed
@@ -762,13 +762,13 @@ coua_sdi-views-vs-flat`` times the top that way, with the same netlist,
 SPEF and constraints, and compares the worst slack through each instance's
 pin groups with flat timing, both on the cell library that sign-off reads,
 so that the views give sign-off's own figures. On the final design (run
-coua_sdi-19) it gives setup +0.218 ns and hold +0.064 ns through the
+coua_sdi-20) it gives setup +0.218 ns and hold +0.064 ns through the
 views. The spread of the difference (views less flat) over the four
 instances is given below, with setup at the slow corner and hold at the
 fast corner, as written by ``doc/views_table.py``. A positive figure means
 that the views are optimistic.
 
-.. table:: Views less flat, worst slack through the partition pins, run coua_sdi-19 (ns)
+.. table:: Views less flat, worst slack through the partition pins, run coua_sdi-20 (ns)
 
    ======================== =============== ===============
    Group                    Setup, slow     Hold, fast
@@ -776,11 +776,11 @@ that the views are optimistic.
    ``io_rx_data``           +0.081 / +0.125 +0.032 / +0.036
    ``io_tx_data``           -0.072 / -0.024 +0.023 / +0.027
    ``xp_tx_data``           +0.081 / +0.125 +0.033 / +0.037
-   ``xp_rx_data``           -0.074 / -0.026 +0.027 / +0.030
+   ``xp_rx_data``           -0.075 / -0.026 +0.027 / +0.030
    ``xb_in``                -0.091 / +0.142 +0.053 / +0.074
    ``xb_out``               -0.091 / +0.142 +0.021 / +0.074
    ``lk_*`` inputs          +0.015 / +0.224 +0.009 / +0.066
-   ``lk_*`` outputs         -0.079 / +0.124 +0.025 / +0.066
+   ``lk_*`` outputs         -0.079 / +0.124 +0.026 / +0.066
    ``ft_w_i`` to ``ft_e_o`` -0.371 / -0.142 +0.039 / +0.041
    ``ft_e_i`` to ``ft_w_o`` -0.057 / +0.030 -0.009 / +0.011
    ======================== =============== ===============
@@ -796,8 +796,8 @@ the driver. A sign-off through these views therefore needs 0.074 ns of hold
 margin at the fast corner and 0.224 ns of setup margin at the slow corner
 on every path through a partition pin before it stands for flat timing.
 The top's sign-off keeps +0.064 ns of hold, less than that margin, and flat
-timing of the same databases is what shows hold met (+0.023 ns). The
-comparison was run on clean build 8's checkout after the build (``make
+timing of the same databases is what shows hold met (+0.024 ns). The
+comparison was run on clean build 9's checkout after the build (``make
 coua_sdi-views-vs-flat``).
 
 5 Integration notes
@@ -831,10 +831,10 @@ never by clock groups.
 
 The clock tree latency that the partition's timing views give is listed
 below, with the mean register arrival at the partition's sign-off (run
-sdi_port-16). Both are counted from the partition's clock pin, and the
+sdi_port-17). Both are counted from the partition's clock pin, and the
 views have no source latency.
 
-.. table:: Partition clock figures (run sdi_port-16, ``build/sdi_port/abstract/sdi_port_<corner>.lib``)
+.. table:: Partition clock figures (run sdi_port-17, ``build/sdi_port/abstract/sdi_port_<corner>.lib``)
 
    ======= ========= ============== ============== =============
    Corner  Clock pin Min tree path, Max tree path, Mean register
@@ -856,7 +856,7 @@ slew at its clock pins is at most 43.1 ps at the typical corner.
 
 The top's video clock is a trunk in the south channel. A ``sg13g2_buf_16``
 root at x 2548 um feeds one branch for each partition, each in its own row
-of the channel. In run coua_sdi-19 the branch to ``u_port0`` has 5
+of the channel. In run coua_sdi-20 the branch to ``u_port0`` has 5
 ``sg13g2_buf_16`` over 1740 um, to ``u_port1`` 2 over 709 um, to
 ``u_port2`` 4 over 1261 um and to ``u_port3`` 6 over 2292 um. The hub's
 registers have their own tree, fed from the pin through delay pads beside
@@ -867,9 +867,9 @@ at 2.196 ns and the partitions' registers at 3.232 ns less that skew.
 
 The balance is trimmed again on extracted wires in both ECO stages, with
 pads in front of the partitions' clock pins. The trim lines of run
-coua_sdi-19 are given below.
+coua_sdi-20 are given below.
 
-.. table:: Clock trim on extracted wires (run coua_sdi-19)
+.. table:: Clock trim on extracted wires (run coua_sdi-20)
 
    ================== ==================== =============== ========== ====================
    Stage              Pads and resizes     Partition clock Pin spread Partitions off the
@@ -882,11 +882,11 @@ coua_sdi-19 are given below.
 
 .. Written by doc/tables/top_logs.py from build/coua_sdi/6_final.log, build/coua_sdi/7_fix.log
 
-The arrivals of clean build 8 are given below. The partitions' clock pins
+The arrivals of clean build 9 are given below. The partitions' clock pins
 are read from the last trim, and the means from flat timing and the top's
 sign-off.
 
-.. table:: Clock arrival in the top (clean build 8)
+.. table:: Clock arrival in the top (clean build 9)
 
    ================================= ============== ============== ==============================
    Figure                            Slow (ns)      Fast (ns)      Source
@@ -903,7 +903,7 @@ The partitions' registers therefore stand 0.14 to 0.24 ns after the hub's
 at the slow corner and 0.11 to 0.13 ns after at the fast corner, against
 the setting of 0.30 ns on the view's longest tree path, since the mean
 register arrival lies 0.10 to 0.15 ns ahead of that path. At the top's
-sign-off of run coua_sdi-19 the ``clk_video`` skew is 0.387 ns and its
+sign-off of run coua_sdi-20 the ``clk_video`` skew is 0.387 ns and its
 port registers lie within 0.189 ns of their mean. The worst clock pin slew
 is 117.9 ps at the typical corner, against a limit of 150 ps.
 
@@ -947,7 +947,7 @@ high and both clocks run at 40 ns. The design has 20 chains, and no chain
 mixes clocks. The chains are listed below with the lengths of the final
 netlists of both levels, as the project checks give them.
 
-.. table:: Scan chains (runs sdi_port-16 and coua_sdi-19)
+.. table:: Scan chains (runs sdi_port-17 and coua_sdi-20)
 
    ======== ===================== ============== =========== ==================
    Chains   Pins                  Clock          Flops a     Top pins
@@ -965,9 +965,9 @@ netlists of both levels, as the project checks give them.
 
 Every chain of both levels ends on a register that reset clears, so each
 ``scan_out`` is known from reset in function mode. The last registers of
-the final netlists of clean build 8 are listed below.
+the final netlists of clean build 9 are listed below.
 
-.. table:: Chain ends (runs sdi_port-16 and coua_sdi-19)
+.. table:: Chain ends (runs sdi_port-17 and coua_sdi-20)
 
    ================ ==============================================
    Pin              Last register
@@ -1004,7 +1004,7 @@ feed the rows.
 The top carries its grid on TopMetal1 and TopMetal2. The parts of
 ``flow/coua_sdi/pdn.tcl`` in the final database are listed below.
 
-.. table:: Top grid (``build/coua_sdi/7_fix.odb``, run coua_sdi-19)
+.. table:: Top grid (``build/coua_sdi/7_fix.odb``, run coua_sdi-20)
 
    ==================== ========= ============================================================
    Part                 Layer     Shape
@@ -1041,10 +1041,10 @@ ends of its ten landing straps of each net (``signoff/sdi_port.toml``) and
 the top's at the 57 south ends of its TopMetal1 straps of each net. The
 drops of both sign-offs are given below.
 
-.. table:: Static drop at sign-off (clean build 8)
+.. table:: Static drop at sign-off (clean build 9)
 
    ==== ========================== ======================= =====
-   Rail Partition, run sdi_port-16 Top, run coua_sdi-19    Sum
+   Rail Partition, run sdi_port-17 Top, run coua_sdi-20    Sum
    ==== ========================== ======================= =====
    VDD  0.41% (4.87 mV) of 2.0%    0.63% (7.61 mV) of 1.0% 1.04%
    VSS  0.42% (5.10 mV) of 2.0%    0.61% (7.37 mV) of 1.0% 1.03%
@@ -1138,13 +1138,13 @@ the constraints in place of the committed files (section 5.7).
 5.6 Known limits
 ----------------
 
-Both levels of clean build 8 are signed off, each with SIGNOFF PASS in
+Both levels of clean build 9 are signed off, each with SIGNOFF PASS in
 both modes at every corner. The sign-off figures are given below.
 
-.. table:: Sign-off of clean build 8
+.. table:: Sign-off of clean build 9
 
    ============================== ============= ==================
-   Figure                         sdi_port-16   coua_sdi-19
+   Figure                         sdi_port-17   coua_sdi-20
    ============================== ============= ==================
    Setup slack, slow              +0.061 ns     +0.218 ns
    Hold slack, fast               +0.046 ns     +0.064 ns
@@ -1160,7 +1160,7 @@ both modes at every corner. The sign-off figures are given below.
 .. Written by doc/tables/signoff_tables.py from build/signoff/sdi_port/report.json, build/signoff/coua_sdi/report.json, build/signoff/coua_sdi/timing/func/slow_1p08V_125C/max_slew.rpt, build/signoff/<level>/ir
 
 Flat timing of both levels' final netlists with their corner SPEFs reads
-setup +0.074 ns (slow) and hold +0.023 ns (fast) in function mode, and
+setup +0.074 ns (slow) and hold +0.024 ns (fast) in function mode, and
 every partition context fits. The limits below remain, each with its
 figure and the section that gives it.
 
@@ -1180,7 +1180,7 @@ figure and the section that gives it.
                                    and hold arcs, as ``write_timing_model`` writes them
    =============================== ======================================================== =============================
 
-Clean build 8 moved no partition, SRAM or pin against run coua_sdi-10,
+Clean build 9 moved no partition, SRAM or pin against run coua_sdi-10,
 so section 3 and the pin order files hold for it. ``scripts/pin_order.py
 --check`` passes on both files against clean build 6's sources.
 
@@ -1197,7 +1197,7 @@ and it is marked as signed off only when the sign-off report in
 ``build/signoff/<level>`` names exactly that database. The bus
 plan, the budgets and the pin orders are not copied into the package. The
 manifest lists this datasheet and the two pin order files with their
-checksums instead. On clean build 8 the package held 22 files and its
+checksums instead. On clean build 9 the package held 22 files and its
 own check passed all 12 sessions, with the figures given in the release
 record (``runs/release-1.0.rst``). The files of the package are listed
 below.
@@ -1244,7 +1244,7 @@ reading the committed SDC. The script and the check fail when a copy holds
 a ``source``, ``read_sdc`` or ``include`` command. The reference pins are
 given below.
 
-.. table:: Reference pins of the standalone constraints (runs sdi_port-16 and coua_sdi-19)
+.. table:: Reference pins of the standalone constraints (runs sdi_port-17 and coua_sdi-20)
 
    ======== ============= ========================================================================
    Level    Clock         Reference pin
@@ -1277,7 +1277,7 @@ The script fails on a master without figures and on an output without a
 driver, and it reads the written abstract back through OpenDB and fails
 when a pin's areas differ from those it summed. The pins of both abstracts are counted below.
 
-.. table:: Antenna areas on the package's abstracts (runs sdi_port-16 and coua_sdi-19)
+.. table:: Antenna areas on the package's abstracts (runs sdi_port-17 and coua_sdi-20)
 
    ======== =================================== =========================== =========================
    Level    Inputs with gate area               Outputs with diffusion area Range (um2)
@@ -1291,7 +1291,7 @@ when a pin's areas differ from those it summed. The pins of both abstracts are c
 .. Written by doc/tables/handoff_tables.py from build/handoff/sdi_port/sdi_port.lef, build/handoff/coua_sdi/coua_sdi.lef
 
 The segments overlap at each bend, which is counted twice, so the metal
-areas are slightly high. On the partition of clean build 8 the largest is
+areas are slightly high. On the partition of clean build 9 the largest is
 157.5 um2 on Metal5 (a mean of 41.6 um2 over 862 pins). ``ANTENNAPARTIALCUTAREA`` is not
 written, because the script leaves the vias out, and neither is a side
 area. The wire inside each level is held to the antenna rules by that
@@ -1322,13 +1322,13 @@ corners. A session fails on any of the conditions below.
 
 Every session runs, and ``make handoff`` writes the manifest with each
 verdict and then fails if a session failed. The check's slacks are given
-below against those of the sign-off runs sdi_port-16 and coua_sdi-19, read
+below against those of the sign-off runs sdi_port-17 and coua_sdi-20, read
 from ``build/signoff/<level>/timing/<mode>/<corner>/sta.tsv``. The last
 column is the same check with ``CHECK_CELL_DIR`` set to the flow
 platform's copy of the standard cells' Liberty files, which is the copy
 that sign-off reads.
 
-.. table:: Check against sign-off, worst slack, runs sdi_port-16 and coua_sdi-19 (ns)
+.. table:: Check against sign-off, worst slack, runs sdi_port-17 and coua_sdi-20 (ns)
 
    ======== ===== =========== ======== ========== =================
    Level    Mode  Figure      Sign-off Check, kit Check, platform's
@@ -1364,7 +1364,7 @@ set and ``HANDOFF_CHECK=build/handoff_platform``.
 
 The check was seen to fail on broken copies of the package, which
 ``make handoff-demo`` writes under ``build/handoff/demo``. On clean build
-7's package every copy failed as listed below.
+9's package every copy failed as listed below, as on clean build 7's.
 
 .. table:: Check on broken copies
 
@@ -1385,8 +1385,6 @@ The check was seen to fail on broken copies of the package, which
    Slack         Partition clock at 6.0 ns              ``negative slack, sdi_port func slow setup -0.660 ns``
    ============= ====================================== ==========================================================
 
-The package was first gathered and checked on the signed-off databases of
-runs sdi_port-07 and coua_sdi-11. It took 5.5 minutes on one core, of
-which the four flat sessions took 3 minutes. ``make handoff`` is not part
-of ``make signoff`` and has not been run on clean build 3, so every figure
-of this section is that of runs sdi_port-07 and coua_sdi-11.
+``make handoff`` is not part of ``make signoff``. On clean build 9 it ran
+after the build, in 5 minutes on one core (13:01:09 to 13:06:09 UTC), and
+the figures of this section are those of that run.

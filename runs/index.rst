@@ -43,6 +43,7 @@ area, SRAMs excluded.
    sdi_port-14 sign-off   clean build 5   +0.061   0        +0.200 / +0.046 0        0     456,888   27,208
    sdi_port-15 sign-off   clean build 7   +0.061   0        +0.200 / +0.046 0        0     456,888   27,208
    sdi_port-16 sign-off   clean build 8   +0.061   0        +0.200 / +0.046 0        0     456,888   27,208
+   sdi_port-17 sign-off   clean build 9   +0.061   0        +0.200 / +0.046 0        0     456,888   27,208
    coua_sdi-01            placement       +0.499   0        -0.038 / +0.010 not run  n/a   372,280   19,455
    coua_sdi-02            global route    -0.122   -0.271   +0.023 / +0.014 0        n/a   377,834   19,855
    coua_sdi-03            placement       +0.056   0        +0.085 / +0.060 571      n/a   371,718   19,159
@@ -64,6 +65,7 @@ area, SRAMs excluded.
    coua_sdi-17 sign-off   build 5, ECO    +0.115   0        +0.252 / +0.039 0        0     453,967   25,125
    coua_sdi-18 sign-off   clean build 7   +0.115   0        +0.252 / +0.039 0        0     453,967   25,125
    coua_sdi-19 sign-off   clean build 8   +0.218   0        +0.260 / +0.064 0        0     454,364   25,160
+   coua_sdi-20 sign-off   clean build 9   +0.218   0        +0.260 / +0.064 0        0     454,440   25,174
    ====================== =============== ======== ======== =============== ======== ===== ========= ======
 
 The top's area and cells count the hub and the top-level cells, the four
@@ -146,6 +148,11 @@ something.
                               build 8; --release passes, 30 checks
    coua_sdi     coua_sdi-19   SIGNOFF PASS, 30 checks passed, recorded, clean
                               build 8; --release passes, 31 checks
+   sdi_port     sdi_port-17   SIGNOFF PASS, 29 checks passed, recorded, clean
+                              build 9; --release passes, 30 checks
+   coua_sdi     coua_sdi-20   SIGNOFF PASS, 30 checks passed, recorded, clean
+                              build 9; --release passes, 31 checks; every own
+                              check passes, ``make signoff`` exits 0
    ============ ============= ================================================
 
 The clean builds are runs of ``make signoff`` from a clean checkout, one
@@ -156,5 +163,6 @@ stage on. Clean build 6, at commit 0bb5bab, passed both sign-offs with
 the same databases but carries no run number, since its record went with
 its checkout. Runs sdi_port-15 and coua_sdi-18 are clean build 7, whose
 databases are bit for bit those of runs sdi_port-14 and coua_sdi-17, and
-runs sdi_port-16 and coua_sdi-19 are clean build 8. The release runs and
+runs sdi_port-16 and coua_sdi-19 are clean build 8. Runs sdi_port-17 and
+coua_sdi-20 are clean build 9, the release build. The release runs and
 the hand-off package are recorded in ``runs/release-1.0.rst``.

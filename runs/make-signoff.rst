@@ -563,3 +563,90 @@ The table compares clean build 7 with clean build 8.
                                                                 0.4 ps)
    Pin nets without a diode           n/a          n/a          0            13
    ================================== ============ ============ ============ ============
+
+11 Clean build 9
+================
+
+Commit 813a130 adds one step to the top's last ECO stage (integration
+datasheet, section 2.6). A partition output that drives a gate of the top
+but has no diode on its net gets an ``sg13g2_antennanp`` beside its pin.
+These are the driving pins of the budget buffers whose diodes went with
+the receiving partition's net in build 8. Build 9 was run at that commit
+from 11:40:38 to 13:00:39 UTC (80 minutes 1 second). It is recorded as
+runs sdi_port-17 and coua_sdi-20. The stages started at the times below.
+
+.. table:: Stages of clean build 9
+
+   ======== ================================================================
+   Start    Stage
+   ======== ================================================================
+   11:40:38 synthesis of both levels
+   11:40:54 partition floorplan, placement (11:40:58), clock tree (11:42:00)
+   11:42:23 partition detailed route
+   11:51:38 partition ECO stage
+   12:00:45 partition LEF and timing views, GDS; partition sign-off begins
+   12:01:03 top floorplan, placement (12:01:05), clock (12:02:32)
+   12:04:13 top repair, diodes and global route (``OVERFLOW PASS``)
+   12:05:18 top detailed route
+   12:13:08 top ECO stage
+   12:17:37 partition sign-off ends, ``SIGNOFF PASS``
+   12:24:50 top last ECO stage, GDS (12:32:01); top sign-off begins
+   12:49:08 top sign-off ends, ``SIGNOFF PASS``; own checks
+   12:57:51 flat timing, four sessions after the partition's own figures
+   13:00:39 pin diode check; ``make signoff`` ends with exit 0
+   ======== ================================================================
+
+Its verdict lines were::
+
+   SIGNOFF PASS sdi_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS coua_sdi: 30 passed; not applicable: frozen, rebuilt, faults, record
+   TM2 PASS (both GDS), UTIL PASS: 53.35%, CHANNELS PASS, CLOCK SLEW PASS
+   XB PASS: 1 register stage (partition), 4 register stages (top)
+   SCAN PASS: port, 4 chains; top, 20 chains, 18309 flops
+   XSTATE PASS: 400 clk_video cycles after reset, no unknown control output
+   INPUT SLEW PASS: setup and hold met at both corners with an input slew of 0.80 ns
+   PASS flat timing func slow, func fast, shift slow and shift fast
+   PIN DIODES PASS: 2876 pin nets (2051 inputs, 825 outputs) carry a diode in build/coua_sdi/7_fix.odb
+   make signoff: exit 0
+
+The last ECO stage again sized up 11 gates, buffered 17 and put 461 budget
+buffers at partition pins, and then added 13 diodes at partition outputs::
+
+   fix: 2 upsized, 0 hold buffers, 461 budget buffers
+   diodes moved onto their partition pins: 174
+   fix: diodes added at partition outputs: 13
+
+Detailed routing of the stage's changes ended with 0 violations and the
+antenna check with 0 net and 0 pin violations. Flat timing meets every
+path (setup +0.074 ns slow, hold +0.024 ns fast), every context fits (the
+tightest hold context by +0.005 ns at ``u_port0``'s ``xb_out``, and
+``u_port0``'s ``xb_in`` takes 3.953 of its 4.0 ns), and the pin diode check
+passes, so this is the first build in which both levels pass sign-off and
+every own check passes in one run. The partition's database is bit for bit
+that of builds 6 to 8 (SHA-256 b2a6394e7c39). The top's ``7_fix.odb``
+(SHA-256 dfe607af8378) equals that of the trial made from build 8's
+databases before the commit.
+
+The table compares clean build 8 with clean build 9.
+
+.. table:: Before and after
+
+   ================================== ============ ============ ============ ============
+   Figure                             sdi_port-16  sdi_port-17  coua_sdi-19  coua_sdi-20
+   ================================== ============ ============ ============ ============
+   Sign-off verdict                   PASS, 29     PASS, 29     PASS, 30     PASS, 30
+   Setup WNS, slow (ns)               +0.061       +0.061       +0.218       +0.218
+   Hold WNS, slow / fast (ns)         +0.200 /     +0.200 /     +0.260 /     +0.260 /
+                                      +0.046       +0.046       +0.064       +0.064
+   Clock pin slew, typical (ps)       43.1         43.1         117.9        117.9
+   Static IR drop, VDD / VSS          0.41% /      0.41% /      0.63% /      0.63% /
+                                      0.42%        0.42%        0.61%        0.61%
+   Power (mW)                         41.9         41.9         184.4        184.4
+   Placed cells                       27,208       27,208       25,160       25,174
+   Cell area (um2)                    456,888      456,888      454,364      454,440
+   Flat setup / hold (ns)             n/a          n/a          +0.074 /     +0.074 /
+                                                                +0.023       +0.024
+   Flat contexts missing              n/a          n/a          0            0
+   Pin nets without a diode           n/a          n/a          13           0
+   ``make signoff`` exit              1            1            1            0
+   ================================== ============ ============ ============ ============

@@ -9,27 +9,29 @@ Coua-SDI release 1.0
 1 Design and build
 ==================
 
-Release 1.0 is the design of clean build 8 (``runs/make-signoff.rst``),
-built at commit d1ad930 by one ``make signoff`` from a clean checkout with
+Release 1.0 is the design of clean build 9 (``runs/make-signoff.rst``),
+built at commit 813a130 by one ``make signoff`` from a clean checkout with
 an empty build folder, an empty home folder and the environment cleared::
 
    env -i PATH="$PATH" HOME=EMPTY_HOME PDK_ROOT=/opt/pdk FLOW_HOME=/opt/orfs/flow \
      PYTHON_EXE=/opt/eda/bin/python3 taskset -c 0-10 make signoff
 
-Build 8 ran from 09:27:10 to 10:51:24 UTC (84 minutes 14 seconds) through
+Build 9 ran from 11:40:38 to 13:00:39 UTC (80 minutes 1 second) through
 synthesis, floorplan, placement, clock tree, routing, the ECO stages, GDS
 and views of the partition, the same stages of the top, both whole
 sign-offs with ``--record``, the own checks on the final layouts, flat
-timing and the pin diode check. The partition is run sdi_port-16 and the
-top run coua_sdi-19. The partition's database is bit for bit that of
-clean builds 6 and 7. The release commit changes no flow, constraint or
-RTL file that build 8 read. Against d1ad930 it adds records and documents,
-the run names of the hand-off rules, the figures that the sign-offs wrote
-to ``runs/signoff.csv``, two fixes to the datasheet table generators and
-the layout picture.
+timing and the pin diode check, and exited 0. The partition is run
+sdi_port-17 and the top run coua_sdi-20. The partition's database is bit
+for bit that of clean builds 6 to 8. The release commit changes no RTL,
+constraint or flow stage file that build 9 read. Against 813a130 it adds
+records and documents, the run names of the hand-off rules, the figures
+that the sign-offs wrote to ``runs/signoff.csv``, comments of the
+datasheet table generators, of their make rules and of the overflow check,
+and the layout picture.
 
-The design is not signed off in full as the requirements define it,
-because one own check misses (section 5), so ``make signoff`` exits 1.
+The design is signed off as the requirements define it: both levels give
+SIGNOFF PASS from this one run, every own check passes, and
+``signoff/pending`` is empty.
 
 2 Verdicts
 ==========
@@ -42,23 +44,24 @@ The whole sign-off of each level, and the release runs (``signoff run
    ========== ====================== =============================================================
    Level      Run                    Verdict
    ========== ====================== =============================================================
-   sdi_port   sdi_port-16, sign-off  SIGNOFF PASS sdi_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-   coua_sdi   coua_sdi-19, sign-off  SIGNOFF PASS coua_sdi: 30 passed; not applicable: frozen, rebuilt, faults, record
-   sdi_port   sdi_port-16, release   SIGNOFF PASS sdi_port: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   coua_sdi   coua_sdi-19, release   SIGNOFF PASS coua_sdi: 31 passed; not applicable: frozen, rebuilt, faults
+   sdi_port   sdi_port-17, sign-off  SIGNOFF PASS sdi_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   coua_sdi   coua_sdi-20, sign-off  SIGNOFF PASS coua_sdi: 30 passed; not applicable: frozen, rebuilt, faults, record
+   sdi_port   sdi_port-17, release   SIGNOFF PASS sdi_port: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   coua_sdi   coua_sdi-20, release   SIGNOFF PASS coua_sdi: 31 passed; not applicable: frozen, rebuilt, faults
    ========== ====================== =============================================================
 
 The release runs were started from the build's checkout with ``--out
-build/release/NAME``. The partition's ran on three cores from 10:37:36 to
-11:00:11 UTC, beside the top's own checks, and the top's on ten cores from
-10:52:13 to 10:59:53 UTC after the build. Their record check compared every figure with the
-rows that the sign-offs had just written to ``runs/signoff.csv``.
+build/release/NAME``. The partition's ran on four cores from 12:32:34 to
+12:47:40 UTC, beside the top's sign-off, and the top's on ten cores from
+13:01:09 to 13:10:06 UTC after the build. Their record check compared
+every figure with the rows that the sign-offs had just written to
+``runs/signoff.csv``.
 
 3 Figures
 =========
 
 The main figures of the release are given below, each from the sign-off
-or own check of build 8.
+or own check of build 9.
 
 .. table:: Release figures
 
@@ -77,32 +80,32 @@ or own check of build 8.
    Power, workload (mW)               partition 41.9, top      sign-off power
                                       184.4
    Die area (um2)                     1,161,500 and 6,098,400  sign-off goals
-   Flat setup / hold (ns)             +0.074 / +0.023          ``make coua_sdi-flat``
-   ``u_port0`` ``xb_in`` context (ns) 3.944 of 4.0             ``make coua_sdi-flat``
+   Flat setup / hold (ns)             +0.074 / +0.024          ``make coua_sdi-flat``
+   ``u_port0`` ``xb_in`` context (ns) 3.953 of 4.0             ``make coua_sdi-flat``
    Worst hold context (ns)            +0.005 of 0.0            ``make coua_sdi-flat``
                                       (``u_port0`` ``xb_out``)
    Utilization of the partition       53.35%                   ``make check-utilization``
    Channels                           20.56 um                 ``make check-channels``
    Expansion bus stages               4 (1 a partition)        ``make check-xb-final-top``
-   Pin nets without a diode           13 of 2,876              ``make coua_sdi-pin-diodes``
+   Pin nets without a diode           0 of 2,876               ``make coua_sdi-pin-diodes``
    Strict antenna deck, top GDS       0 markers                ``flow/coua_sdi/antenna.sh``
    ================================== ======================== ===========================
 
-The strict antenna deck ran on the top's final GDS on one core beside the
-build, from 10:29:06 to 10:52:49 UTC, and found no marker::
+The strict antenna deck ran on the top's final GDS on one core after the
+build, from 13:01:09 to 13:16:28 UTC, and found no marker::
 
    PASS antenna: 0 markers, none above a ratio of 220
 
-The own checks of build 8 passed, but for the pin diodes: scan shift (20
-chains, 18,309 flops), the four-state simulation, the partition at 0.80 ns
-of input slew, TM2.bR on both GDS, utilization, channels, the clock slew
-limit, the bus stage count and flat timing in all four sessions.
+Every own check of build 9 passed: scan shift (20 chains, 18,309 flops),
+the four-state simulation, the partition at 0.80 ns of input slew, TM2.bR
+on both GDS, utilization, channels, the clock slew limit, the bus stage
+count, flat timing in all four sessions and the pin diodes.
 
 4 Hand-off package
 ==================
 
 ``make handoff`` ran in the build's checkout after the build, from
-10:52:13 to 10:56:37 UTC, with the run names of this release
+13:01:09 to 13:06:09 UTC, with the run names of this release
 (``HANDOFF_RUNS``). It gathered 22 files of both levels under
 ``build/handoff`` (GDS, netlists, LEF abstracts with antenna areas on
 every pin, Liberty of the slow, typical and fast corners, SPEF of the
@@ -123,25 +126,29 @@ three corners and standalone SDC of both modes) with ``MANIFEST.rst`` and
 The shift sessions passed as well. The check reads the kit's copy of the
 standard-cell library, while sign-off reads the flow platform's older
 copy, so its setup figures lie below sign-off's (partition +0.012 against
-+0.061 ns, top +0.190 against +0.218 ns). Its flat sessions read the
-flow's own SPEF of the top from the package, and give hold +0.025 ns
-where ``make coua_sdi-flat`` on sign-off's extraction gives +0.023 ns.
++0.061 ns, top +0.190 against +0.218 ns). With ``CHECK_CELL_DIR`` set to
+the platform's copy (``make handoff-check
+HANDOFF_CHECK=build/handoff_platform``, 13:06 to 13:09 UTC) every session
+passed again with sign-off's figures. Its flat sessions read the flow's
+own SPEF of the top from the package, and give hold +0.025 ns where
+``make coua_sdi-flat`` on sign-off's extraction gives +0.024 ns.
+``make handoff-demo`` broke seven copies of the package (an outside file,
+an unmatched constraint, an unconstrained output, a missing file, missing
+parasitics, an unreadable netlist and a negative slack), and the check
+failed on each of them, as on build 7.
 
 5 Open items
 ============
 
-One of the project's own checks misses on the release and stands in
-``signoff/pending``. The pin diode check finds 13 of 2,876 partition pin
-nets without a diode, the driving sides of the last ECO stage's new budget
-buffers on ``u_port0``'s and ``u_port2``'s ``xb_out`` and link outputs.
-The stage moved each diode onto the net of the partition pin beside it,
-which for those buffers is the receiving partition's, and must place a
-second one. The strict antenna deck finds no marker in the GDS. ``make
-signoff`` therefore exits with an error although both sign-offs and flat
-timing pass. The views read up to 0.224 ns of setup and 0.074 ns of hold
-better than flat timing on paths through partition pins (``make
-coua_sdi-views-vs-flat``), so the top's sign-off through them stands for
-flat timing only with that margin. The top mutant draw keeps one survivor
-(``rtl/sdi_anc_parse.sv`` line 85, 29 of 30) and the control draw one at
-each level (19 of 20), as in the runs before, each argued equivalent in
-the verification notes.
+Nothing stands in ``signoff/pending``. These limits of the release remain,
+each described in the integration datasheet. The views read up to
+0.224 ns of setup and 0.074 ns of hold better than flat timing on paths
+through partition pins (``make coua_sdi-views-vs-flat``, run after the
+build), so the top's sign-off through them stands for flat timing only
+with that margin, and flat timing is what shows the top's hold met. The
+views hold scalar setup and hold arcs, as ``write_timing_model`` writes
+them. The flow reads revision 0.1.4 of the kit's standard cells and
+sign-off the flow platform's 0.1.3. The top mutant draw keeps one
+survivor (``rtl/sdi_anc_parse.sv`` line 85, 29 of 30) and the control draw
+one at each level (19 of 20), as in the runs before, each argued
+equivalent in the verification notes.

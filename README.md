@@ -13,7 +13,7 @@ hardened once and placed four times, and the top `coua_sdi` with the hub.
 
 ![Routed coua_sdi from its merged GDS](doc/images/coua_sdi_gds.png)
 
-The picture is the routed top of clean build 8 from its final GDS with
+The picture is the routed top of clean build 9 from its final GDS with
 the four routed partitions merged (`scripts/gds_image.py`, layers Activ, Metal3, Metal4 and
 TopMetal1, `make coua_sdi-image-gds`). West to east it shows `u_port0`,
 `u_port1`, the hub region with its two library SRAMs in the north,
@@ -22,77 +22,70 @@ south-west part.
 
 ## Status
 
-Both levels give **SIGNOFF PASS** from one `make signoff` run. Clean build
-8, one `make signoff` from a clean checkout with an empty build folder at
-commit d1ad930, rebuilt both levels from the committed files to GDS, ECO
-stages included, and passed the whole sign-off of the partition `sdi_port`
-(29 checks, run sdi_port-16) and of the top `coua_sdi` (30 checks, run
-coua_sdi-19), both recorded in `runs/signoff.csv`. `signoff run --release`
-passed at both levels on the same databases. Flat timing meets every path
-and every partition context fits, judged against the partition's own
-figure at each bit.
+The design is signed off. Clean build 9, one `make signoff` from a clean
+checkout with an empty build folder at commit 813a130, rebuilt both levels
+from the committed files to GDS, ECO stages included, passed the whole
+sign-off of the partition `sdi_port` (29 checks, run sdi_port-17) and of
+the top `coua_sdi` (30 checks, run coua_sdi-20), both recorded in
+`runs/signoff.csv`, and passed every own check, so `make signoff` exited 0
+after 80 minutes. `signoff run --release` passed at both levels on the same
+databases, and `signoff/pending` is empty.
 
-The design is not yet signed off in full as the requirements define it,
-since one of the project's own checks misses, and `make signoff` therefore
-exits 1. The pin diode check finds 13 of the 2,876 partition pin nets
-without a diode, all on `xb_out` and link outputs of `u_port0` and
-`u_port2` that the last ECO stage's new budget buffers load. The stage
-moved each pin's diode onto the net of the partition pin beside it, so the
-receiving partition's diode followed the buffer's output and the driving
-pin's net, which now feeds the buffer's gate, kept none. The miss stands in
-`signoff/pending`. Every other own check passes on the final databases:
-scan shift and four-state simulation, the expansion bus stage count,
-utilization and channels, TM2.bR, the partition's closure at the stated
-input slew, flat timing with all four contexts and the global route
-overflow guard. The strict antenna deck, run beside the build on the top's
-final GDS, finds no marker.
+The own checks are scan shift and four-state simulation, the expansion bus
+stage count, utilization and channels, TM2.bR, the partition's closure at
+the stated input slew, flat timing with all four partition contexts judged
+against the partition's own figures, the pin diodes and the global route
+overflow guard. The strict antenna deck ran after the build on the top's
+final GDS and found no marker. The limits that remain are listed in section 5 of
+`runs/release-1.0.rst` and in the integration datasheet.
 
 The RTL is frozen at commit 821272f. From then on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
 
 ## Release 1.0
 
-Release 1.0 is the design of clean build 8 at commit d1ad930 (runs
-sdi_port-16 and coua_sdi-19), whose flow files the release commit keeps
-unchanged, with the hand-off package that `make handoff` gathers from its
-final databases and the records in `runs/release-1.0.rst`. Its figures are
-the ones in the table below.
+Release 1.0 is the design of clean build 9 at commit 813a130 (runs
+sdi_port-17 and coua_sdi-20), with the hand-off package that `make handoff`
+gathers from its final databases and the records in `runs/release-1.0.rst`.
+The release commit changes no RTL, constraint or flow stage file that the
+build read, so `make signoff` at the release commit rebuilds the same
+databases. Its figures are the ones in the table below.
 
 ## Targets and results
 
-Figures come from clean build 8 at commit d1ad930 (runs sdi_port-16 and
-coua_sdi-19, record `runs/make-signoff.rst`) unless a row names another
+Figures come from clean build 9 at commit 813a130 (runs sdi_port-17 and
+coua_sdi-20, record `runs/make-signoff.rst`) unless a row names another
 run. Sign-off figures are on extracted parasitics with 5% derates at every
 corner.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Video clock, slow corner | 6.734 ns (148.5 MHz), WNS >= 0 at sign-off | partition +0.061 ns, top +0.218 ns; flat across both levels +0.074 ns | build 8 |
-| Hold, both corners | >= 0 ns | partition +0.200 / +0.046 ns, top +0.260 / +0.064 ns (slow / fast); flat +0.214 / +0.023 ns | build 8 |
-| Uncertainty, derate | 200 ps setup, 50 ps hold, 5% OCV | in both levels' constraints; sign-off's sdc check passes | build 8 |
-| Port budgets of the top | io 2.7, xp and xb 3.7, aud and house 3.4, AHB 4.5 ns | met at the top's sign-off | build 8 |
-| Partition budgets in all four contexts | one set of budgets (3.0 and 4.0 ns outside, 0.0 ns hold, 1.0 ns feedthrough) | every flat path met and every context fits, judged against the partition's own figures; worst hold outside +0.005 ns (`u_port0` `xb_out`), `u_port0` `xb_in` uses 3.944 of 4.0 ns | build 8, `make coua_sdi-flat` |
-| Input slew at partition pins | 0.80 ns, stated in the views | sign-off's electrical check passes at every partition pin; flat timing reads at most 0.767 ns; the partition meets setup and hold when timed at 0.80 ns | build 8 |
-| Clock slew at register pins | 150 ps at the typical corner (sign-off's bar) | partition 43.1 ps, top 117.9 ps | build 8 |
-| Sustained rate of every video path | >= 2.97 Gb/s | 2.97 Gb/s (`bench_port_gbps`) | build 8, bench |
-| Receive latency, pin to pin | <= 10 cycles, equal in all ports | 5 cycles, asserted in every run, also on the final netlists | build 8, bench and gatesim |
-| Transmit latency, pin to pin | <= 10 cycles, equal in all ports | 9 cycles, asserted in every run, also on the final netlists | build 8, bench and gatesim |
-| Expansion bus | exactly 4 stages | 4 on the final netlists (1 a partition) | build 8, `make check-xb-final-top` |
-| House strobes | same cycle in all ports, <= 4 cycles | cycle 4, checked through header timestamps | build 8, bench |
-| Partition utilization | 52% | 53.35% routed, antenna diodes included | build 8, `make check-utilization` |
-| Channels between partitions | <= 30 um | 20.56 um | build 8, `make check-channels` |
-| Die area | at most 1,162,000 um2 a partition and 6,100,000 um2 the top | 1,161,500 um2 (1010 x 1150 um) and 6,098,400 um2 (5082.24 x 1199.94 um) | build 8, goals |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.43%, top 0.63%, each fed only at the south ends of its straps | build 8 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide; pass on both GDS | build 8, `make check-tm2-top` |
-| Scan | 4 chains a partition, 3 + 1 in the hub, outputs known after reset | 20 chains shift every bit on the final netlists; no output unknown after reset in the four-state simulation | build 8 |
-| Size | planned 19,863 cells a partition and 13,103 in the hub, 92,555 in all (estimates 17,000, 14,000 and 82,000) | 19,863 and 13,103 synthesized; 27,208 placed a partition and 25,160 in the top, diodes included | build 8, specification section 10 |
+| Video clock, slow corner | 6.734 ns (148.5 MHz), WNS >= 0 at sign-off | partition +0.061 ns, top +0.218 ns; flat across both levels +0.074 ns | build 9 |
+| Hold, both corners | >= 0 ns | partition +0.200 / +0.046 ns, top +0.260 / +0.064 ns (slow / fast); flat +0.214 / +0.024 ns | build 9 |
+| Uncertainty, derate | 200 ps setup, 50 ps hold, 5% OCV | in both levels' constraints; sign-off's sdc check passes | build 9 |
+| Port budgets of the top | io 2.7, xp and xb 3.7, aud and house 3.4, AHB 4.5 ns | met at the top's sign-off | build 9 |
+| Partition budgets in all four contexts | one set of budgets (3.0 and 4.0 ns outside, 0.0 ns hold, 1.0 ns feedthrough) | every flat path met and every context fits, judged against the partition's own figures; worst hold outside +0.005 ns (`u_port0` `xb_out`), `u_port0` `xb_in` uses 3.953 of 4.0 ns | build 9, `make coua_sdi-flat` |
+| Input slew at partition pins | 0.80 ns, stated in the views | sign-off's electrical check passes at every partition pin; flat timing reads at most 0.767 ns; the partition meets setup and hold when timed at 0.80 ns | build 9 |
+| Clock slew at register pins | 150 ps at the typical corner (sign-off's bar) | partition 43.1 ps, top 117.9 ps | build 9 |
+| Sustained rate of every video path | >= 2.97 Gb/s | 2.97 Gb/s (`bench_port_gbps`) | build 9, bench |
+| Receive latency, pin to pin | <= 10 cycles, equal in all ports | 5 cycles, asserted in every run, also on the final netlists | build 9, bench and gatesim |
+| Transmit latency, pin to pin | <= 10 cycles, equal in all ports | 9 cycles, asserted in every run, also on the final netlists | build 9, bench and gatesim |
+| Expansion bus | exactly 4 stages | 4 on the final netlists (1 a partition) | build 9, `make check-xb-final-top` |
+| House strobes | same cycle in all ports, <= 4 cycles | cycle 4, checked through header timestamps | build 9, bench |
+| Partition utilization | 52% | 53.35% routed, antenna diodes included | build 9, `make check-utilization` |
+| Channels between partitions | <= 30 um | 20.56 um | build 9, `make check-channels` |
+| Die area | at most 1,162,000 um2 a partition and 6,100,000 um2 the top | 1,161,500 um2 (1010 x 1150 um) and 6,098,400 um2 (5082.24 x 1199.94 um) | build 9, goals |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.43%, top 0.63%, each fed only at the south ends of its straps | build 9 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide; pass on both GDS | build 9, `make check-tm2-top` |
+| Scan | 4 chains a partition, 3 + 1 in the hub, outputs known after reset | 20 chains shift every bit on the final netlists; no output unknown after reset in the four-state simulation | build 9 |
+| Size | planned 19,863 cells a partition and 13,103 in the hub, 92,555 in all (estimates 17,000, 14,000 and 82,000) | 19,863 and 13,103 synthesized; 27,208 placed a partition and 25,174 in the top, diodes included | build 9, specification section 10 |
 | SRAMs | 14 | 14 (3 in each partition, 2 in the hub) | synthesis |
 | Filter entries | 8 to 32, nearest the planned size | 8 | sdi_port-01 |
-| Bench, coverage, mutants | pass | pass at both levels: lines 99.7%, branches 99.1% at the top; mutants 30 of 30 in the partition, 29 of 30 at the top (control 19 of 20 at both) | build 8 |
-| DRC, LVS, antennas, routing | clean | clean at both levels; the strict antenna deck on the top's final GDS gives 0 markers; 13 of 2,876 partition pin nets lack the diode that the project's own rule wants (open) | build 8 |
-| Power, workload at 148.5 MHz | not specified | partition 41.9 mW, top 184.4 mW with the four partitions | build 8 |
-| Sign-off | SIGNOFF PASS at every level from one `make signoff` run, every own check passing | SIGNOFF PASS at both levels (29 and 30 checks passed) from one `make signoff` run, recorded; every own check passes but the pin diodes (13 nets, open) | build 8 |
-| Release bars | `signoff run --release` passes at every level | SIGNOFF PASS at both levels (30 and 31 checks passed, the record compared) | release runs on build 8 |
+| Bench, coverage, mutants | pass | pass at both levels: lines 99.7%, branches 99.1% at the top; mutants 30 of 30 in the partition, 29 of 30 at the top (control 19 of 20 at both) | build 9 |
+| DRC, LVS, antennas, routing | clean | clean at both levels; the strict antenna deck on the top's final GDS gives 0 markers; every one of the 2,876 partition pin nets carries its diode (`make coua_sdi-pin-diodes`) | build 9 |
+| Power, workload at 148.5 MHz | not specified | partition 41.9 mW, top 184.4 mW with the four partitions | build 9 |
+| Sign-off | SIGNOFF PASS at every level from one `make signoff` run, every own check passing | SIGNOFF PASS at both levels (29 and 30 checks passed) from one `make signoff` run, recorded; every own check passes; `make signoff` exits 0 | build 9 |
+| Release bars | `signoff run --release` passes at every level | SIGNOFF PASS at both levels (30 and 31 checks passed, the record compared) | release runs on build 9 |
 
 ## Exit criteria
 
@@ -101,8 +94,8 @@ The three exit criteria of the requirements stand as follows.
 | Exit criterion | Status | Shown by |
 |---|---|---|
 | Subsystem GDS and netlist, partition abstracts, bus plan, pin orders and partition budgets handed off | package gathered, with LEF antenna areas, Liberty of three corners, SPEF and standalone SDC; bus plan, pin orders and budgets in `doc/integration.rst`, `doc/pins_sdi_port.rst` and `doc/pins_coua_sdi.rst` | `make handoff` on the final databases (12 of 12 check sessions pass), `runs/release-1.0.rst` |
-| Flat timing and all four partition contexts close on the same budgets | every flat path met (setup +0.074 ns, hold +0.023 ns); every context fits (worst hold outside +0.005 ns) | `make coua_sdi-flat` on build 8, contexts table in `doc/integration.rst` |
-| Latency assertions on the final netlist, and the expansion bus's four stages from pin to pin | gatesim on both final netlists passes every latency assertion; 4 register stages on every `xb` bit | sign-off gatesim and `make check-xb-final-top`, build 8 |
+| Flat timing and all four partition contexts close on the same budgets | every flat path met (setup +0.074 ns, hold +0.024 ns); every context fits (worst hold outside +0.005 ns) | `make coua_sdi-flat` on build 9, contexts table in `doc/integration.rst` |
+| Latency assertions on the final netlist, and the expansion bus's four stages from pin to pin | gatesim on both final netlists passes every latency assertion; 4 register stages on every `xb` bit | sign-off gatesim and `make check-xb-final-top`, build 9 |
 
 ## Building
 
@@ -129,8 +122,8 @@ databases and GDS, ECO stages included, runs the whole sign-off of the
 partition and of the top with `--record`, then the own checks on the final
 layouts (`make checks-final`), flat timing with the partition contexts
 (`make coua_sdi-flat`) and the pin diode check (`make coua_sdi-pin-diodes`),
-and fails when any of them fails. It takes about 84 minutes on eleven
-cores (clean build 8). `make handoff` then gathers the hand-off package under
+and fails when any of them fails. It takes about 80 minutes on eleven
+cores (clean build 9). `make handoff` then gathers the hand-off package under
 `build/handoff` with its manifest and times it alone in OpenSTA.
 `make coua_sdi-views-vs-flat` compares the top timed through the partition
 views with flat timing, and `make coua_sdi-antenna` runs the strict antenna
