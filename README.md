@@ -48,8 +48,10 @@ Release 1.0 is the design of clean build 9 at commit 813a130 (runs
 sdi_port-17 and coua_sdi-20), with the hand-off package that `make handoff`
 gathers from its final databases and the records in `runs/release-1.0.rst`.
 The release commit changes no RTL, constraint or flow stage file that the
-build read, so `make signoff` at the release commit rebuilds the same
-databases. Its figures are the ones in the table below.
+build read, beyond comments of the global route stage's overflow check, so
+`make signoff` at the release commit runs the same stages on the same
+inputs. At pinned thread counts the flow has rebuilt bit-identical
+databases (the partition's in clean builds 6 to 9). Its figures are the ones in the table below.
 
 ## Targets and results
 
