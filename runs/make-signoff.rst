@@ -650,3 +650,52 @@ The table compares clean build 8 with clean build 9.
    Pin nets without a diode           n/a          n/a          13           0
    ``make signoff`` exit              1            1            1            0
    ================================== ============ ============ ============ ============
+
+The partition contexts of build 9 in flat timing, function mode, are given
+below, as ``doc/contexts_table.py`` writes them from ``build/flat``. Every
+context fits its budget.
+
+.. table:: Partition contexts in flat timing, function mode, clean build 9
+
+   ==================================== ======== ======== ======== ======== ======
+   Figure (ns)                          u_port0  u_port1  u_port2  u_port3  Budget
+   ==================================== ======== ======== ======== ======== ======
+   Mean register arrival, late, slow    3.399    3.375    3.327    3.428
+   Mean register arrival, late, fast    1.447    1.469    1.453    1.463
+   ``xb_in`` outside                    3.953    1.009    1.301    0.952    4.0
+   ``xb_out`` outside                   2.367    3.019    2.251    3.877    4.0
+   ``lk_*`` inputs outside, worst       2.149    1.850    2.103    1.912    4.0
+   ``lk_*`` outputs outside, worst      1.893    1.649    1.803    2.226    4.0
+   ``io_rx_data`` outside               2.910    2.935    2.982    2.881    3.0
+   ``io_tx_data`` outside               2.850    2.826    2.779    2.879    3.0
+   ``xp_tx_data`` outside               3.909    3.933    3.980    3.880    4.0
+   ``xp_rx_data`` outside               3.866    3.841    3.794    3.895    4.0
+   ``ft_w_i`` to ``ft_e_o``, pin to pin 0.663    0.430    0.563    0.426    1.0
+   ``ft_e_i`` to ``ft_w_o``, pin to pin 0.555    0.528    0.356    0.383    1.0
+   Hold outside, worst, fast            +0.005   +0.030   +0.021   +0.038   0.0
+   Input slew, worst, slow              0.760    0.727    0.767    0.574    0.80
+   Setup slack through the pins, slow   +0.189   +1.022   +0.794   +0.794
+   Hold slack through the pins, fast    +0.036   +0.137   +0.138   +0.175
+   ==================================== ======== ======== ======== ======== ======
+
+The views' difference from flat timing by pin group, from ``make
+coua_sdi-views-vs-flat`` after the build and written by
+``doc/views_table.py``, is given below as the spread over the four
+instances. A positive figure means that the views are optimistic.
+
+.. table:: Views less flat, clean build 9 (ns)
+
+   ======================== =============== ===============
+   Group                    Setup, slow     Hold, fast
+   ======================== =============== ===============
+   ``io_rx_data``           +0.081 / +0.125 +0.032 / +0.036
+   ``io_tx_data``           -0.072 / -0.024 +0.023 / +0.027
+   ``xp_tx_data``           +0.081 / +0.125 +0.033 / +0.037
+   ``xp_rx_data``           -0.075 / -0.026 +0.027 / +0.030
+   ``xb_in``                -0.091 / +0.142 +0.053 / +0.074
+   ``xb_out``               -0.091 / +0.142 +0.021 / +0.074
+   ``lk_*`` inputs          +0.015 / +0.224 +0.009 / +0.066
+   ``lk_*`` outputs         -0.079 / +0.124 +0.026 / +0.066
+   ``ft_w_i`` to ``ft_e_o`` -0.371 / -0.142 +0.039 / +0.041
+   ``ft_e_i`` to ``ft_w_o`` -0.057 / +0.030 -0.009 / +0.011
+   ======================== =============== ===============
