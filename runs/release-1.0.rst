@@ -137,7 +137,32 @@ an unmatched constraint, an unconstrained output, a missing file, missing
 parasitics, an unreadable netlist and a negative slack), and the check
 failed on each of them, as on build 7.
 
-5 Open items
+5 Exit criteria
+===============
+
+The three exit criteria of the requirements are shown by the runs below.
+
+.. table:: Exit criteria
+
+   ============================== ===================================== ==================================
+   Exit criterion                 Result                                Run
+   ============================== ===================================== ==================================
+   GDS and netlist of the         22 files with their manifest; bus     ``make handoff`` after build 9,
+   subsystem, partition           plan and budgets in the integration   12 of 12 check sessions pass
+   abstracts, bus plan, pin       datasheet, pin orders in
+   orders and partition budgets   ``doc/pins_sdi_port.rst`` and
+   handed off                     ``doc/pins_coua_sdi.rst`` (both pass
+                                  ``--check``)
+   Flat timing and all four       every flat path met (setup +0.074,    ``make coua_sdi-flat`` in build 9
+   partition contexts close on    hold +0.024 ns) and every context
+   the same budgets               fits (worst hold outside +0.005 ns)
+   Latency assertions on the      gatesim passes every latency          sign-off gatesim of runs
+   final netlist, and the         assertion on both final netlists; 4   sdi_port-17 and coua_sdi-20,
+   expansion bus's four stages    register stages on every ``xb`` bit   ``make check-xb-final-top`` in
+   from pin to pin                                                      build 9
+   ============================== ===================================== ==================================
+
+6 Open items
 ============
 
 Nothing stands in ``signoff/pending``. These limits of the release remain,

@@ -36,7 +36,7 @@ stage count, utilization and channels, TM2.bR, the partition's closure at
 the stated input slew, flat timing with all four partition contexts judged
 against the partition's own figures, the pin diodes and the global route
 overflow guard. The strict antenna deck ran after the build on the top's
-final GDS and found no marker. The limits that remain are listed in section 5 of
+final GDS and found no marker. The limits that remain are listed in section 6 of
 `runs/release-1.0.rst` and in the integration datasheet.
 
 The RTL is frozen at commit 821272f. From then on an RTL change needs a
