@@ -164,5 +164,7 @@ the same databases but carries no run number, since its record went with
 its checkout. Runs sdi_port-15 and coua_sdi-18 are clean build 7, whose
 databases are bit for bit those of runs sdi_port-14 and coua_sdi-17, and
 runs sdi_port-16 and coua_sdi-19 are clean build 8. Runs sdi_port-17 and
-coua_sdi-20 are clean build 9, the release build. The release runs and
+coua_sdi-20 are clean build 9, the release build. Clean build 10 repeated
+it at a later commit and rebuilt the same databases, so it has no run
+number of its own. The release runs and
 the hand-off package are recorded in ``runs/release-1.0.rst``.

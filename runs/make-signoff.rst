@@ -699,3 +699,28 @@ instances. A positive figure means that the views are optimistic.
    ``ft_w_i`` to ``ft_e_o`` -0.371 / -0.142 +0.039 / +0.041
    ``ft_e_i`` to ``ft_w_o`` -0.057 / +0.030 -0.009 / +0.011
    ======================== =============== ===============
+
+12 Clean build 10
+=================
+
+Build 10 repeated ``make signoff`` from a clean checkout of commit
+798efe4, which adds to build 9's commit only records, documents, the
+layout picture, the hand-off run names, comments and the emptied
+``signoff/pending``, from 13:25:42 to 14:44:39 UTC (78 minutes
+57 seconds). Both sign-offs passed with the same verdict lines, every own
+check passed and ``make signoff`` exited 0::
+
+   SIGNOFF PASS sdi_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS coua_sdi: 30 passed; not applicable: frozen, rebuilt, faults, record
+   PIN DIODES PASS: 2876 pin nets (2051 inputs, 825 outputs) carry a diode in build/coua_sdi/7_fix.odb
+   make signoff: exit 0
+
+The final databases, netlists, LEF and Liberty views are bit for bit those
+of build 9 (``6_final.odb`` b2a6394e7c39, ``7_fix.odb`` dfe607af8378), and
+the SPEF files differ only in their ``*DATE`` line. The sign-offs wrote the
+same figures to ``runs/signoff.csv``, so the build carries no run number
+of its own. ``make handoff`` then ran in the build's checkout with the
+committed ``HANDOFF_RUNS`` (14:44:54 to 14:50:51 UTC) and gave the same 22
+files, the same 12 verdict lines as on build 9, and every checksum of
+``SHA256SUMS`` but those of the GDS and SPEF files, whose headers carry
+the time they were written.

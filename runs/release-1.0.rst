@@ -29,6 +29,12 @@ that the sign-offs wrote to ``runs/signoff.csv``, comments of the
 datasheet table generators, of their make rules and of the overflow check,
 and the layout picture.
 
+Clean build 10 repeated ``make signoff`` and ``make handoff`` from a clean
+checkout of commit 798efe4, which adds only records, documents, the
+layout picture, the hand-off run names, comments and the emptied
+``signoff/pending``, and rebuilt bit-identical databases and
+the same package (``runs/make-signoff.rst``, section 12).
+
 The design is signed off as the requirements define it: both levels give
 SIGNOFF PASS from this one run, every own check passes, and
 ``signoff/pending`` is empty.
