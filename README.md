@@ -50,8 +50,9 @@ gathers from its final databases and the records in `runs/release-1.0.rst`.
 The release commit changes no RTL, constraint or flow stage file that the
 build read, beyond comments of the global route stage's overflow check, so
 `make signoff` at the release commit runs the same stages on the same
-inputs. At pinned thread counts the flow has rebuilt bit-identical
-databases (the partition's in clean builds 6 to 9). Its figures are the ones in the table below.
+inputs. Clean build 10, one more `make signoff` from a clean checkout at
+commit 798efe4, rebuilt build 9's final databases bit for bit, and `make
+handoff` there gave the same package. The figures are in the table below.
 
 ## Targets and results
 
