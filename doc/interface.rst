@@ -220,15 +220,16 @@ inserter inserts only after two lines with the same EAV-to-EAV and
 EAV-to-SAV spacing, and stops inserting on any change. A head packet is
 inserted into the first free space of its permitted region (header bits
 30:29) that holds all DC + 7 of its words, in the stream that its header
-names. The replace stage never overwrites a TRS. An inserted packet that a
-TRS arrives in early is cut there and counted in ``TX_CUT``. A head packet
-is dropped and counted in ``TX_DROPPED`` when it is longer than the
-space that its region offers on an empty line, or when a second house frame
-strobe arrives while it waits at the head, so that it cannot block the
-packets behind it. When the strobe that drops a head packet finds the next
-packet already queued behind it, that strobe counts as the next packet's
-first. Packets that never fit therefore leave at one a frame, and each has
-waited one whole frame at the head.
+names, on a line that is not kept out (section 5.1). The replace stage never
+overwrites a TRS. An inserted packet that a TRS arrives in early is cut
+there and counted in ``TX_CUT``. A head packet is dropped and counted in
+``TX_DROPPED`` when it is longer than the space that its region offers on an
+empty line, or when a second house frame strobe arrives while it waits at
+the head, so that it cannot block the packets behind it. When the strobe
+that drops a head packet finds the next packet already queued behind it,
+that strobe counts as the next packet's first. Packets that never fit
+therefore leave at one a frame, and each has waited one whole frame at the
+head.
 
 Both line CRCs of every line are recomputed over the transmitted words. The
 scrambler and NRZI encoder follow, then the output register.
@@ -253,6 +254,56 @@ Each queued packet is held in the insertion FIFO in the words below.
 
 A packet is ``1 + ceil(DC / 3)`` words. The inserter adds ADF, the parity
 bits of DID, SDID and DC, and CS.
+
+5.1 Switching-line keep-out
+---------------------------
+
+Audio data packets are kept out of the HANC of the line that follows the
+vertical interval switching point, so that a switch made on the switching
+line cannot cut one (SMPTE ST 299-1, 24-Bit Digital Audio Format for
+SMPTE 292 Bit-Serial Interface, section 6, with the switching lines of
+SMPTE RP 168, Definition of Vertical Interval Switching Point for
+Synchronous Video Switching, section 6). In 1125-line formats the switching
+line is 7, and 569 in the second field of an interlaced format. Embedders
+leave the line after it (8, and 570) free of audio and place the audio
+control packets two lines after it (9, and 571). From release 1.1
+(revision 1 in the port ID register) the inserter keeps such a line free of
+every packet that it inserts.
+
+No packet is inserted, in HANC or VANC and in either stream, on a line
+whose own line number is one more than an enabled switching line of the
+``SWITCH`` register (section 12). The line number is read from LN0 and LN1
+of that line in the Y stream as they arrive on ``xp_tx{p}_data`` (L6 to L0
+from LN0 bits 8:2, L10 to L7 from LN1 bits 5:2, the other bits ignored), and
+one decision serves both streams. A line runs from its EAV to the next
+EAV, so its decision covers the HANC after its EAV and the active region
+after its SAV.
+
+The line number is compared with the switching line plus one, without
+wrapping. A switching line of 1125 keeps out only a line that carries 1126,
+which no 1125-line format has, and never line 1. A switching line of 2047
+keeps out no line. A line whose number jumps is judged by the number
+that it carries. With switching line 7, a line that carries 8 after line 6
+is kept out, and a line that carries 100 after line 7 is not.
+
+The decision of a line is taken at EAV+4 of that line (LN0, with LN1 already
+in the look-ahead window), from its LN words and the ``SWITCH`` value of
+that cycle. It holds until EAV+4 of the next line. A write to ``SWITCH`` in
+mid-line therefore acts from the next line's decision, and the line in
+progress keeps its own (section 14 gives the outcome at the pins).
+
+A head packet that would have fitted a kept-out line goes into the first
+later space of its region that holds it, and the packets behind it wait with
+it. Only the frame-strobe drop rule bounds that wait, so the packet can leave
+more than one line later than in release 1.0. Line 9 carries the audio
+control packets and often has the least room, so a packet that fits line 8
+can miss line 9 as well.
+
+Deletion marking, checksums, both line CRCs, the drop rules and every
+latency of section 6 are those of release 1.0, and a kept-out line is
+treated as any other in each of them. In release 1.0 (revision 0) the
+inserter had no keep-out, and a packet queued late in the switching line, or
+one that waited through it, could go into the HANC of the line after it.
 
 6 Fixed latencies
 =================
@@ -427,7 +478,8 @@ RC counters saturate at FFFF_FFFFh and are cleared by any write.
 =================
 
 Port registers are listed below by word address (``req_addr``). Unlisted
-addresses read zero and ignore writes.
+addresses read zero and ignore writes, and so do the bits that a register
+does not list.
 
 .. table:: Port registers
 
@@ -435,12 +487,16 @@ addresses read zero and ignore writes.
    Word         Access Content
    ============ ====== =========================================================
    000h         RO     ID: bits 31:16 5D10h, bits 15:8 ``FILTER_ENTRIES``,
+                       bits 7:4 revision (0 in release 1.0, 1 in release 1.1),
                        bits 1:0 port number
    001h         RW     CONTROL: bit 0 extract enable, bit 1 delete enable,
                        bit 2 insert enable
    002h         RO     STATUS: bit 0 aligned, bits 5:1 offset, bit 6 transmit
                        spacing locked, bit 7 insertion FIFO empty (no word
                        left that the inserter has not read)
+   003h         RW     SWITCH: bits 10:0 switching line A, bit 15 enable A,
+                       bits 26:16 switching line B, bit 31 enable B.
+                       Reset 8239_8007h (lines 7 and 569, both enabled)
    010h         RC     CRC_Y: Y CRC errors
    011h         RC     CRC_C: C CRC errors
    012h         RC     LINE: line number errors
@@ -460,6 +516,11 @@ addresses read zero and ignore writes.
                        29 match C
    ============ ====== =========================================================
 
+In this build word 000h of port p reads 5D10_0810h + p, with eight filter
+entries and revision 1. Both switching lines are enabled at reset because
+the inserter cannot tell a one-field from a two-field format, and keeping
+line 570 free in a progressive format costs one line in 1125 of HANC room.
+
 13 Clocks and resets
 ====================
 
@@ -469,9 +530,9 @@ stay low for at least 4 ``clk_ahb`` cycles and 8 ``clk_video`` cycles.
 These cover the two-stage synchronizers into either clock and the three
 link hops.
 
-A video reset alone clears every video-domain control register, drives
-``io_tx``, ``xp_rx``, ``aud_valid`` and ``aud_last`` low, and reaches
-all four partitions so that they leave reset in the same cycle. The AHB
+A video reset alone clears every video-domain control register (``SWITCH``
+returns to its reset value), drives ``io_tx``, ``xp_rx``, ``aud_valid`` and
+``aud_last`` low, and reaches all four partitions so that they leave reset in the same cycle. The AHB
 slave stays out of reset. Every AHB access to a video-domain address (hub
 registers, library or ports) that meets a video reset ends with ERROR. It
 has no effect on registers, which the reset clears, but a library write may
@@ -523,6 +584,12 @@ resource is given below.
                                   effect, and registers are cleared
    AHB reset during an access     The response is dropped, and the access
                                   may complete
+   Write to ``SWITCH`` mid-line   A line whose EAV is on ``xp_tx{p}_data``
+                                  after the write's transfer has completed
+                                  uses the new value. A line whose SAV was
+                                  on ``xp_tx{p}_data`` before the transfer
+                                  began uses the old one. Either value can
+                                  decide a line between the two
    ============================== ===========================================
 
 15 Extraction load and aud_ready duty

@@ -75,6 +75,18 @@ The limit for both is ten cycles. The transmit window needs three words of
 look-ahead to see an ADF, and the SDID arrives one word after the DID, so
 the deletion and insertion decisions are taken in the stage after the window.
 
+From release 1.1 the inserter keeps the line after a switching line free of
+inserted packets, since SMPTE ST 299-1 keeps audio data packets out of that
+line. The port register ``SWITCH`` holds two switching lines, each with an
+enable bit, and resets to lines 7 and 569 of the 1125-line formats. Each
+line is judged by its own line number in the Y stream's LN words, in the
+cycle in which LN0 reaches the decide stage with LN1 in the window, so the
+transmit path keeps its nine cycles, and the decision holds until the next
+line's. A packet that the keep-out holds back stays at the head of the
+insertion FIFO until a later space holds it, and only the frame-strobe drop
+rule limits its wait. The rule and the register are given in full in the
+interface specification.
+
 3 Hub
 =====
 
@@ -468,3 +480,26 @@ simulation, the count of expansion bus stages and the floorplan targets are
 checked by the project's own scripts. The top-level testbench holds each
 fixed latency with a temporal assertion and measures the sustained rate of
 every video path.
+
+11.1 Releases
+-------------
+
+The releases of the design are listed below. The revision is read from
+bits 7:4 of the port ID register.
+
+.. table:: Releases
+
+   ======= ======== =========================================================
+   Release Revision Change
+   ======= ======== =========================================================
+   1.0     0        First release, signed off
+   1.1     1        Switching-line keep-out and the ``SWITCH`` register
+   ======= ======== =========================================================
+
+Release 1.1 is a functional ECO of the partition, made on the release 1.0
+databases. The RTL, testbench, reference model, design configurations,
+constraints and flow scripts of release 1.0 stay unchanged in the
+repository, so that make still rebuilds and signs off release 1.0. Every RTL,
+model and testbench change of release 1.1 is a unified patch in ``eco/``.
+The patches are applied with ``patch -p1`` to a copy of the tree, in order
+of file name, and the copy is what release 1.1 builds from.
