@@ -211,6 +211,7 @@ checks-demo:
 -include flow/checks.mk
 -include flow/handoff.mk
 -include flow/tables.mk
+-include flow/eco.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI
