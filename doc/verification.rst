@@ -384,3 +384,260 @@ status, the transmit filter and the link node.
                                  used, and ``arrive_data`` does not depend on
                                  ``aud_rd_valid``. The mutant is equivalent.
    ============================= ================================================
+
+8 Release 1.1 bench
+===================
+
+Release 1.1 adds the switching-line keep-out and the ``SWITCH`` port
+register (interface specification, sections 5.1 and 12). Its bench is the
+release 1.0 bench with the bench and model patches of ``eco/`` applied, and
+it runs on the tree that the RTL patch has changed. The release 1.0 files
+above stay as they are, so sections 1 to 7 describe the release 1.0 bench.
+
+8.1 Patched tree
+----------------
+
+``make eco-source`` copies ``rtl/``, ``tb/``, ``model/``, ``designs/`` and
+``tests/`` to ``build/eco/src`` and applies every patch of ``eco/`` there
+with ``patch -p1``, in order of file name. A hunk that needs fuzz fails the
+target, and ``build/eco/applied.txt`` is written only when every patch has
+applied. The design copies in ``build/eco/designs`` name the patched tree,
+and the configurations ``signoff/coua_sdi_eco.toml`` and
+``signoff/sdi_port_eco.toml`` read them. The patches are listed below.
+
+.. table:: Release 1.1 patches
+
+   ==================================== ============== ==========================================
+   Patch                                Files          Content
+   ==================================== ============== ==========================================
+   ``01-bench-switching-line.patch``    bench, designs Run ``switch_line`` with its first phase,
+                                                       the line and space of every inserted packet
+                                                       kept by the transmit monitor
+   ``02-model-switching-line.patch``    model, bench   Port ID word with revision 1, ``SWITCH``
+                                                       image, keep-out rule and its monitor check
+   ``03-rtl-switching-line.patch``      RTL            ``SWITCH`` register, revision, keep-out
+                                                       flag of the transmit timing
+   ``04-bench-keep-out.patch``          bench          Further ``switch_line`` phases, register
+                                                       checks, workload switching lines
+   ==================================== ============== ==========================================
+
+8.2 Keep-out checks
+-------------------
+
+The transmit monitor decodes the number of each line from LN0 and LN1 of
+the Y stream on ``io_tx``, which pass unchanged from ``xp_tx``, and decides
+the line from that number and the port's ``SWITCH`` image. A line is kept
+out when its number is one more than an enabled switching line, with the
+sum taken wider than the line number, so nothing wraps to line 1. Any
+insertion on a kept-out line fails the run, and the rule that a head packet
+queued for 400 cycles must take a free space that holds it is suspended
+there. The monitor also records the line and space of every inserted
+packet, which each phase of ``switch_line`` compares with its expectation.
+
+Every ``SWITCH`` write goes through one task, which updates the image when
+the write completes. A line decided while the write is in flight, or within
+16 cycles after it completes, is left open, and either value may decide it.
+The bench top decodes the line numbers on ``xp_tx`` as well, and the phases
+use them to time their stimulus.
+
+8.3 Run switch_line
+-------------------
+
+``switch_line`` runs the phases below on all four ports, and after each one
+the insertion FIFOs are drained and the counters compared with the model.
+The transmit stream repeats a frame of ten lines, numbered from 1 unless a
+phase says otherwise, and a filled line carries a Y and a C packet that
+leave 6 words of HANC in each stream. Each packet is queued in a filled
+line.
+
+.. table:: Phases of switch_line
+
+   ===================== ================================================== ==================================
+   Phase                 Stimulus                                           Expected
+   ===================== ================================================== ==================================
+   Audio at line 8       400-word lines with a 100-word HANC, lines 1 to 7  Line 9 HANC
+                         filled. One C audio data packet (DID E7h, DC 24)
+                         queued in line 4
+   Reset value           600-word lines with VANC in lines 8 to 10 of the   Lines 9 and 571, HANC and VANC
+                         frame. Ports 0 and 1 numbered from 1, ports 2 and
+                         3 from 563. Ports 0 and 2 take a C HANC packet and
+                         a Y VANC packet behind it, ports 1 and 3 a Y HANC
+                         packet and a C VANC packet
+   Both enables off      The same, with ``SWITCH`` 0239_0007h and the       Lines 8 and 570, HANC and VANC
+                         model's keep-out off
+   Switching line 1125   Line A 1125 on ports 0 and 1, line B 1125 on       Line 1 HANC
+                         ports 2 and 3, the other line off. Lines numbered
+                         from 1119, with 1119 to 1125 filled
+   Jump from 6 to 8      Ports 0 and 1 carry 1 to 6, then 8. Lines 1 to 6   Line 9 HANC
+                         filled
+   Jump from 7 to 100    Ports 2 and 3 carry 1 to 7, then 100. Lines 1 to   Line 100 HANC
+                         7 filled
+   SWITCH in mid-line    Two long packets open every VANC, and one Y VANC   Line 8 VANC on ports 0 and 1, line 10 VANC on ports 2 and 3
+                         packet is queued. From word 140 of line 8, ports
+                         0 and 1 go from line B alone to the reset
+                         value and ports 2 and 3 from the reset value to
+                         line A 8 (the four writes took 79 cycles)
+   Line 9 full           1080p 60 (2200-word lines, 268-word HANC), lines 1  Line 10 HANC
+                         to 7 filled. Line 9 carries four audio control
+                         and four audio data packets in C, which leave 72
+                         words. One 100-word C packet (DC 93) queued
+   Frame strobe          Frame strobes every three lines, in the middle of  Dropped on ports 0 and 1 (TX_DROPPED 1, no insertion), line 9 HANC on ports 2 and 3 (TX_DROPPED 0)
+                         lines 2, 5 and 8 of ports 0 and 1, so the packet
+                         queued in line 3 meets its second strobe in the
+                         kept-out line 8. Ports 2 and 3 are numbered from
+                         4, so their line 8 holds the first strobe
+   ===================== ================================================== ==================================
+
+8.4 Register checks
+-------------------
+
+The ahb run reads the port ID word of every port as 5D10_0810h + p, and that
+of port 1 also after a write to it, and checks the revision field of every
+port on its own. It then reads ``SWITCH`` of every port as 8239_8007h,
+writes FFFF_FFFFh and reads 87FF_87FFh, writes the reserved bits alone and
+reads 0, and writes four random values and reads each back without its
+reserved bits. Each port's last value is read again once every port has been
+written, so that a write that reached another port would fail, and the reset
+value is restored. Word 004h takes the place of 003h as the unlisted port
+word that reads 0 and ignores writes.
+
+The resets run writes 0464_8003h (line A 3 enabled, line B 1124 off) to port
+2 before the AHB reset alone and reads it back unchanged after it. After the
+video reset the same register reads 8239_8007h.
+
+8.5 Release 1.0 behaviour
+-------------------------
+
+With both enables off, release 1.1 must give release 1.0's output. The
+second pass of the reset-value phase writes both enables off and switches
+the model's keep-out off, so the transmit monitor holds every transmitted
+word to the release 1.0 rules (TRS and line words unchanged, CRC words,
+deletion, and each inserted packet word by word as the next queued packet at
+the end of its space's chain). The phase then expects each packet in line 8
+or 570, where release 1.0 places it. The release 1.0 runs keep their checks
+with the reset value in force, the workload apart, so any line 8 or 570 that
+they carry is judged as kept out. The resets run carries insertions into
+line 8, as its failure on the release 1.0 RTL shows (section 8.7).
+
+The workload run has an eight-line frame, so the reset value would keep out
+one line in eight instead of two in 1125, and ports 0 and 1 could no longer
+place its load. It therefore writes switching lines 1124 and 562 to every
+port, both enabled. The comparison then runs on every line and matches none,
+and the run still gives ``FIGURE port_gbps`` 2.97.
+
+8.6 Sign-off of the bench
+-------------------------
+
+The top's ECO configuration was run as ``signoff run
+signoff/coua_sdi_eco.toml --only lock,design,bench,mutants,coverage`` on the
+patched tree. The inputs that its report lists match a fresh application of
+the four patches to the checkout. Its results are given below.
+
+.. table:: Release 1.1 top configuration, bench checks
+
+   ============ ======= ========================================================
+   Check        Result  Figures
+   ============ ======= ========================================================
+   lock         PASS    1 of 1
+   design       PASS    14 of 14, 12 runs
+   bench        PASS    16 of 16, all 12 runs BENCH PASS, ``port_gbps`` 2.97
+   coverage     PASS    Lines 99.662% (1473 of 1478), branches 99.074% (535
+                        of 540)
+   mutants      PASS    29 of 30 over all modules, 19 of 20 in control logic
+   ============ ======= ========================================================
+
+Every point that the coverage report names as not reached lies in release
+1.0 code (the ADF walk of ``sdi_anc_parse``, a branch of the bridge's video
+state machine, counter saturation and the spacing mismatch of the transmit
+timing), and one uncovered line is not named. Of the 50 drawn mutants, 47
+were caught by a failing run, 1 hung the ahb run (the bridge's video half
+never taking a new request), which counts as caught, and 2 survived. Both
+survivors lie in release 1.0 code that the patches do not touch, and they
+are argued below as in section 7.
+
+.. table:: Surviving mutants of the release 1.1 top draw
+
+   ============================= ================================================
+   Mutant                        Reason it survives
+   ============================= ================================================
+   ``sdi_anc_parse`` line 85,    ``in_packet`` of ``u_port1`` is then always
+   the DC term of ``in_packet``  high, so ``anc_cut`` also pulses for a TRS
+   stuck at 1                    outside a packet. The extractor acts on the cut
+                                 only while a span fills, from the cycle after
+                                 the DC lookup to two cycles after CS, and a TRS
+                                 outside a packet comes at least one cycle after
+                                 CS. The delayed cut finds the span closed, and
+                                 the next span opens only at a DC word that
+                                 follows three ADF words. The mutant is
+                                 equivalent.
+   ``sdi_merge`` line 175, the   The beat gate stays shut in reset, and
+   ``~reset_n`` term of the beat ``aud_last`` still clears through its
+   gate enable stuck at 0        asynchronous reset, which every reset of the
+                                 bench reaches as a falling edge. The open gate
+                                 matters only in a simulation that starts with
+                                 the internal reset already low, before any
+                                 output is judged.
+   ============================= ================================================
+
+Only one of the 50 mutants fell in the new keep-out logic (bit 1 of
+``line_low`` in ``u_port3`` inverted), and run format caught it. No other
+seed was drawn, so the mutant check says little about the keep-out logic.
+The partition's ECO configuration (``signoff/sdi_port_eco.toml``) is not
+part of this record.
+
+8.7 Failing run on release 1.0
+------------------------------
+
+The first bench patch alone, applied to a copy of release 1.0, makes run
+``switch_line`` fail on every port. The run printed, for port 0 and the
+same for ports 1 to 3::
+
+   ERROR [12082] port 0: audio packet C DID e7 SDID 01 DC 24 went out in line 8 HANC, expected line 9 HANC (line 8 follows switching line 7)
+
+and ended with ``4 errors`` and ``BENCH FAIL``. On the patched design the
+packet goes out in line 9 and the run passes.
+
+All three bench patches on the release 1.0 RTL were also built and run
+(runs switch_line, ahb and resets). Each check below failed there.
+
+.. table:: Release 1.1 checks seen to fail on the release 1.0 RTL
+
+   =================================== =============================================
+   Check                               Failure on the release 1.0 RTL
+   =================================== =============================================
+   Insertion on a kept-out line        Packets inserted in lines 8 and 570 in
+                                       switch_line, and in line 8 in resets
+   Line of each inserted packet        Phases audio at line 8, reset value, jump
+                                       from 6 to 8, SWITCH in mid-line (ports 2 and
+                                       3) and line 9 full, each with the packet in
+                                       line 8 or 570
+   Port ID word and revision           5D10_0800h + p read, revision 0
+   ``SWITCH`` reset and writable bits  0 read in place of 8239_8007h and 87FF_87FFh
+   ``SWITCH`` across both resets       0 read in place of 0464_8003h and 8239_8007h
+   =================================== =============================================
+
+The run stopped at its error limit in the frame strobe phase, after the
+monitor had failed the insertion into line 8 on ports 2 and 3, so the drop
+check of ports 0 and 1 was not reached there.
+
+8.8 Not checked in release 1.1
+------------------------------
+
+The following is not checked by the release 1.1 bench, or only weakly.
+
+* The keep-out under load. The workload run moves both switching lines past
+  its frame, so no line of it is kept out.
+* The exact outcome of a ``SWITCH`` write near a line's decision. The bench
+  leaves open every line decided from the start of the write until 16
+  cycles after it completes, which is slightly looser than section 14 of the
+  interface specification. The mid-line phase decides neither line 8 nor
+  line 9 inside that window, so the edges of the window are not probed.
+* A design that wraps the switching line or judges a line by a counted
+  number. The phases for switching line 1125 and for the jump from 7 to 100
+  expect the packet where a design without any keep-out places it, so they
+  pass on the release 1.0 RTL and have not been seen to fail.
+* The number of kept-out lines. The monitor counts them, but no run prints
+  or checks the count.
+* The keep-out logic under mutation, beyond the one mutant of the draw.
+* Line 570 only in lines numbered from 563 in a ten-line frame, never in a
+  whole 1125-line frame.
