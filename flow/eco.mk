@@ -83,5 +83,4 @@ eco-bench: $(ECO_APPLIED)
 # ----------------------------------------------------------------------------
 # Partition ECO stage
 # ----------------------------------------------------------------------------
-ECO_PORT_START := $(PORT_DIR)/6_final.odb
-ECO_TOP_DIR    := $(ECO_DIR)/coua_sdi
+-include flow/eco/stage.mk
