@@ -169,16 +169,16 @@ signoff-port: sdi_port-eco sdi_port-gds sdi_port-abstract
 signoff-top: coua_sdi-eco signoff-port
 	@$(call SIGNOFF_LEVEL,coua_sdi,taskset -c $(TOP_SIGNOFF_CORES),$(TOP_SIGNOFF_JOBS))
 
-# Release 1.1 follows: its partition ECO stage runs on cores of its own as
-# soon as release 1.0's final partition exists, and its sign-offs and own
-# checks come after release 1.0's. signoff-1.0 leaves release 1.1 out.
+# Release 1.1 follows once release 1.0 is signed off: its partition ECO
+# stage, both sign-offs and the own checks on its layouts. signoff-1.0
+# leaves release 1.1 out.
 RELEASE_LEVELS := sdi_port coua_sdi
 ECO_LEVELS     := sdi_port_eco coua_sdi_eco
 
 signoff:
 	@status=0; \
 	rm -f $(foreach level,$(RELEASE_LEVELS) $(ECO_LEVELS),$(BUILD)/signoff/$(level).status); \
-	$(MAKE) -k -j3 signoff-top eco-port || status=1; \
+	$(MAKE) -k -j2 signoff-top || status=1; \
 	$(MAKE) -k -j2 signoff-top-eco || status=1; \
 	for level in $(RELEASE_LEVELS) $(ECO_LEVELS); do \
 	  verdict=$$(cat $(BUILD)/signoff/$$level.status 2>/dev/null || echo missing); \

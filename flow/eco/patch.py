@@ -375,8 +375,10 @@ FAR_UM = 60.0
 isolated = {}
 
 
+# One buffer serves every new load of a release net. Its output may fan out
+# beyond the limit here, since the patch's repair buffers it as a tree.
 def isolate(net):
-    if net in isolated and load_count.get(isolated[net], 0) < MAX_FANOUT:
+    if net in isolated:
         return isolated[net]
     cell = fresh("cell")
     output = fresh("net")
@@ -384,7 +386,6 @@ def isolate(net):
     add_cell(cell, "sg13g2_buf_2", net_place(net))
     new_cells[cell]["pins"]["X"] = output
     connect(cell, "A", net)
-    load_count[output] = 0
     isolated[net] = output
     return output
 
@@ -418,9 +419,21 @@ def reuse(vector, near):
             best = (score, net, far)
     if best is None:
         return None
-    if best[2] > FAR_UM and best[1] not in new_nets:
-        return isolate(best[1])
-    return best[1]
+    net = best[1]
+    if net in new_nets or not strong(net) and net in design.net_driver or best[2] > FAR_UM:
+        return net if net in new_nets else isolate(net)
+    return net
+
+
+# Flops and the larger buffers take a near load directly. A release gate
+# gets only the input of one new buffer beside it, since a few more loads
+# on a small gate slowed its own paths by 0.4 ns.
+def strong(net):
+    driver = design.net_driver.get(net)
+    if driver is None:
+        return True
+    cell_type = design.cells[driver[0]][0]
+    return sequential(cell_type) or re.match(r"sg13g2_buf_(4|8|16)$", cell_type) is not None
 
 
 def split(vector, near):

@@ -26,9 +26,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Every placed cell is locked while the repair legalises its diodes, so
+# that no cell of the release moves.
 set pass 0
 while {[check_antennas -report_file $build_dir/reports/6_patch_antenna.rpt] > 0 && $pass < 3} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   repair_antennas sg13g2_antennanp -iterations 1 -diode_only
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement
   detailed_route -output_drc $build_dir/reports/6_patch_drc.rpt
   incr pass

@@ -5,12 +5,12 @@
 # extraction, GDS and views follow as in release 1.0.
 ECO_PORT_START := $(PORT_DIR)/6_final.odb
 ECO_TOP_DIR    := $(ECO_DIR)/coua_sdi
-# The stage runs beside release 1.0's top flow and partition sign-off, on
-# four cores of its own.
-ECO_CORES      := 11-14
-ECO_OPENROAD   := taskset -c $(ECO_CORES) openroad -exit -no_splash -threads 4
+# The patch and its repair run on one thread and the detailed route and
+# extraction on fourteen, the counts at which the stage repeats exactly.
+ECO_CORES      := 0-13
+ECO_OPENROAD    = taskset -c $(ECO_CORES) openroad -exit -no_splash -threads $(1)
 ECO_PORT_ENV   := BUILD_DIR=$(ECO_PORT_DIR) RELEASE_DB=$(ECO_PORT_START) QT_QPA_PLATFORM=offscreen
-ECO_PORT_STAGE  = $(ECO_PORT_ENV) $(ECO_OPENROAD) -log $(ECO_PORT_DIR)/$(2).log $(1) > /dev/null 2>&1 || { tail -20 $(ECO_PORT_DIR)/$(2).log; exit 1; }
+ECO_PORT_STAGE  = $(ECO_PORT_ENV) $(call ECO_OPENROAD,$(3)) -log $(ECO_PORT_DIR)/$(2).log $(1) > /dev/null 2>&1 || { tail -20 $(ECO_PORT_DIR)/$(2).log; exit 1; }
 ECO_PORT_FLOW  := flow/eco/patch.py flow/eco/netlist.py flow/eco/sdi_port.tcl flow/eco/sdi_port_route.tcl \
                   flow/lib/eco.tcl flow/lib/parasitics.tcl flow/sdi_port/extract.tcl
 ECO_PORT_VIEWS := $(ECO_PORT_DIR)/abstract/sdi_port.lef \
@@ -23,11 +23,11 @@ eco-port: $(ECO_PORT_DIR)/6_final.odb $(ECO_PORT_DIR)/6_final.gds $(ECO_PORT_VIE
 $(ECO_PORT_DIR)/6_final.odb: $(ECO_PORT_START) $(ECO_PORT_DIR)/1_synth.v FORCE
 	$(call run_stage,$@,$(ECO_PORT_START) $(ECO_PORT_DIR)/1_synth.v $(PORT_LIB) $(ECO_PORT_FLOW),\
 	  mkdir -p $(ECO_PORT_DIR)/reports && \
-	  taskset -c $(ECO_CORES) openroad -python -exit -no_splash flow/eco/patch.py $(ECO_PORT_START) $(ECO_PORT_DIR)/1_synth.v \
+	  openroad -python -exit -no_splash flow/eco/patch.py $(ECO_PORT_START) $(ECO_PORT_DIR)/1_synth.v \
 	    $(ECO_PORT_DIR)/patch_edits.tcl $(ECO_PORT_DIR)/patch_report.json > $(ECO_PORT_DIR)/6_patch_edits.log 2>&1 && \
-	  $(call ECO_PORT_STAGE,flow/eco/sdi_port.tcl,6_1_patch) && \
-	  $(call ECO_PORT_STAGE,flow/eco/sdi_port_route.tcl,6_2_route) && \
-	  STAGE=6_final $(call ECO_PORT_STAGE,flow/sdi_port/extract.tcl,6_final_extract))
+	  $(call ECO_PORT_STAGE,flow/eco/sdi_port.tcl,6_1_patch,1) && \
+	  $(call ECO_PORT_STAGE,flow/eco/sdi_port_route.tcl,6_2_route,14) && \
+	  STAGE=6_final $(call ECO_PORT_STAGE,flow/sdi_port/extract.tcl,6_final_extract,14))
 
 $(ECO_PORT_DIR)/6_final.gds: $(ECO_PORT_DIR)/6_final.odb FORCE
 	$(call run_stage,$@,$< flow/lib/stream.sh,\
@@ -37,11 +37,11 @@ $(ECO_PORT_DIR)/6_final.gds: $(ECO_PORT_DIR)/6_final.odb FORCE
 eco-port-views: $(ECO_PORT_VIEWS)
 $(ECO_PORT_DIR)/abstract/sdi_port.lef: $(ECO_PORT_DIR)/6_final.odb FORCE
 	$(call run_stage,$@,$< $(PORT_LIB) flow/sdi_port/abstract.tcl,\
-	  VIEW=lef SOURCE=$< $(call ECO_PORT_STAGE,flow/sdi_port/abstract.tcl,abstract_lef))
+	  VIEW=lef SOURCE=$< $(call ECO_PORT_STAGE,flow/sdi_port/abstract.tcl,abstract_lef,4))
 $(ECO_PORT_DIR)/abstract/sdi_port_%.lib: $(ECO_PORT_DIR)/6_final.odb FORCE
 	$(call run_stage,$@,$< $(PORT_LIB) flow/sdi_port/abstract.tcl flow/lib/parasitics.tcl \
 	    flow/sdi_port/view_slew.py flow/sdi_port/input_slew.tcl,\
-	  VIEW=$* SOURCE=$< $(call ECO_PORT_STAGE,flow/sdi_port/abstract.tcl,abstract_$*) && \
+	  VIEW=$* SOURCE=$< $(call ECO_PORT_STAGE,flow/sdi_port/abstract.tcl,abstract_$*,4) && \
 	  python3 flow/sdi_port/view_slew.py $@ flow/sdi_port/input_slew.tcl)
 
 # ----------------------------------------------------------------------------
@@ -89,7 +89,7 @@ signoff-top-eco: eco-top signoff-port-eco
 	@$(call SIGNOFF_LEVEL,coua_sdi_eco,taskset -c $(TOP_SIGNOFF_CORES),$(TOP_SIGNOFF_JOBS))
 
 eco-overflow: $(ECO_PORT_DIR)/6_final.odb
-	$(ECO_PORT_ENV) $(ECO_OPENROAD) -log $(ECO_PORT_DIR)/6_overflow.log flow/eco/overflow.tcl > /dev/null 2>&1 || \
+	$(ECO_PORT_ENV) $(call ECO_OPENROAD,2) -log $(ECO_PORT_DIR)/6_overflow.log flow/eco/overflow.tcl > /dev/null 2>&1 || \
 	  { tail -20 $(ECO_PORT_DIR)/6_overflow.log; exit 1; }
 	bash scripts/check_overflow.sh $(ECO_PORT_DIR)/6_overflow.log
 
