@@ -33,7 +33,7 @@ handoff: handoff-package
 	@status=0; ( $(HANDOFF_CHECK_RUN) ) || status=1; \
 	python3 scripts/handoff_manifest.py --package $(HANDOFF_DIR) --signoff $(BUILD)/signoff \
 	  --check $(HANDOFF_CHECK)/verdicts.txt $(addprefix --run ,$(HANDOFF_RUNS)) \
-	  --doc doc/integration.rst doc/pins_sdi_port.rst doc/pins_coua_sdi.rst \
+	  --doc doc/integration.rst doc/pins_sdi_port.rst doc/pins_coua_sdi.rst $(HANDOFF_MANIFEST_ARGS) \
 	  $(foreach file,$(HANDOFF_PORT_FILES) $(HANDOFF_TOP_FILES),--entry $(subst @, ,$(file))) || status=1; \
 	exit $$status
 

@@ -12,7 +12,7 @@ ECO_OPENROAD    = taskset -c $(ECO_CORES) openroad -exit -no_splash -threads $(1
 ECO_PORT_ENV   := BUILD_DIR=$(ECO_PORT_DIR) RELEASE_DB=$(ECO_PORT_START) QT_QPA_PLATFORM=offscreen
 ECO_PORT_STAGE  = $(ECO_PORT_ENV) $(call ECO_OPENROAD,$(3)) -log $(ECO_PORT_DIR)/$(2).log $(1) > /dev/null 2>&1 || { tail -20 $(ECO_PORT_DIR)/$(2).log; exit 1; }
 ECO_PORT_FLOW  := flow/eco/patch.py flow/eco/netlist.py flow/eco/sdi_port.tcl flow/eco/sdi_port_route.tcl \
-                  flow/lib/eco.tcl flow/lib/parasitics.tcl flow/sdi_port/extract.tcl
+                  flow/eco/sdi_port_antenna.tcl flow/lib/eco.tcl flow/lib/parasitics.tcl flow/sdi_port/extract.tcl
 ECO_PORT_VIEWS := $(ECO_PORT_DIR)/abstract/sdi_port.lef \
                   $(foreach corner,slow typ fast,$(ECO_PORT_DIR)/abstract/sdi_port_$(corner).lib)
 
@@ -27,6 +27,7 @@ $(ECO_PORT_DIR)/6_final.odb: $(ECO_PORT_START) $(ECO_PORT_DIR)/1_synth.v FORCE
 	    $(ECO_PORT_DIR)/patch_edits.tcl $(ECO_PORT_DIR)/patch_report.json > $(ECO_PORT_DIR)/6_patch_edits.log 2>&1 && \
 	  $(call ECO_PORT_STAGE,flow/eco/sdi_port.tcl,6_1_patch,1) && \
 	  $(call ECO_PORT_STAGE,flow/eco/sdi_port_route.tcl,6_2_route,14) && \
+	  $(call ECO_PORT_STAGE,flow/eco/sdi_port_antenna.tcl,6_3_antenna,14) && \
 	  STAGE=6_final $(call ECO_PORT_STAGE,flow/sdi_port/extract.tcl,6_final_extract,14))
 
 $(ECO_PORT_DIR)/6_final.gds: $(ECO_PORT_DIR)/6_final.odb FORCE
@@ -103,3 +104,17 @@ checks-eco:
 	$(MAKE) -k eco-overflow || status=1; \
 	echo "checks-eco: exit $$status"; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Release 1.1 hand-off
+# ----------------------------------------------------------------------------
+# Release 1.0's package rules on the ECO's folders: the ECO partition and
+# the merged top GDS and views, with the top's own database unchanged.
+ECO_HANDOFF_DIR  := $(BUILD)/handoff-1.1
+ECO_HANDOFF_RUNS ?= sdi_port_eco-01= coua_sdi-20=dfe607af8378
+
+.PHONY: handoff-1.1
+handoff-1.1: eco-port eco-top
+	$(MAKE) handoff HANDOFF_VIEWS= HANDOFF_DIR=$(ECO_HANDOFF_DIR) PORT_DIR=$(ECO_PORT_DIR) TOP_DIR=$(ECO_TOP_DIR) \
+	  HANDOFF_RUNS="$(ECO_HANDOFF_RUNS)" \
+	  HANDOFF_MANIFEST_ARGS="--release 1.1 --report sdi_port=sdi_port_eco --report coua_sdi=coua_sdi_eco"
