@@ -211,7 +211,7 @@ diff -ruN a/rtl/sdi_tx_timing.sv b/rtl/sdi_tx_timing.sv
    output logic        space_open,
    output logic        space_vanc,
    output logic [11:0] room_next,
-@@ -150,6 +156,35 @@
+@@ -150,6 +156,42 @@
      end
    end
  
@@ -219,18 +219,25 @@ diff -ruN a/rtl/sdi_tx_timing.sv b/rtl/sdi_tx_timing.sv
 +  // The line number comes from the line's own LN0 and LN1 in the input
 +  // register (positions 1 and 2). The decision is registered at position 3,
 +  // well ahead of the first HANC offer at position 8, and holds for the
-+  // whole line, so a SWITCH write acts from the next line on.
++  // whole line, so a SWITCH write acts from the next line on. A write in
++  // the cycle before position 2 still meets the old value there.
 +  logic [6:0]  line_low;
 +  logic [10:0] line_number;
 +  logic [11:0] after_a;
 +  logic [11:0] after_b;
++  logic        after_a_enable;
++  logic        after_b_enable;
 +
-+  // The sum keeps its carry, so that switching line 2047 keeps out no line
 +  assign line_number = {y_word[5:2], line_low};
-+  assign after_a     = {1'b0, switch_line_a} + 12'd1;
-+  assign after_b     = {1'b0, switch_line_b} + 12'd1;
 +
++  // The lines after the switching lines are registered with their enables,
++  // so that the compare starts from flops beside it. The sum keeps its
++  // carry, so that switching line 2047 keeps out no line.
 +  always_ff @(posedge clk_video) begin
++    after_a        <= {1'b0, switch_line_a} + 12'd1;
++    after_b        <= {1'b0, switch_line_b} + 12'd1;
++    after_a_enable <= switch_enable_a;
++    after_b_enable <= switch_enable_b;
 +    if (position == 12'd1) begin
 +      line_low <= y_word[8:2];
 +    end
@@ -240,7 +247,7 @@ diff -ruN a/rtl/sdi_tx_timing.sv b/rtl/sdi_tx_timing.sv
 +    if (reset) begin
 +      keep_out <= 1'b0;
 +    end else if (position == 12'd2) begin
-+      keep_out <= (switch_enable_a & ({1'b0, line_number} == after_a)) | (switch_enable_b & ({1'b0, line_number} == after_b));
++      keep_out <= (after_a_enable & ({1'b0, line_number} == after_a)) | (after_b_enable & ({1'b0, line_number} == after_b));
 +    end
 +  end
 +

@@ -373,6 +373,7 @@ def tie(value, near):
 # release gate, whose other paths then keep their timing.
 FAR_UM = 60.0
 isolated = {}
+anchored = set()
 
 
 # One buffer serves every new load of a release net. Its output may fan out
@@ -384,6 +385,7 @@ def isolate(net):
     output = fresh("net")
     new_nets.add(output)
     add_cell(cell, "sg13g2_buf_2", net_place(net))
+    anchored.add(cell)
     new_cells[cell]["pins"]["X"] = output
     connect(cell, "A", net)
     isolated[net] = output
@@ -448,7 +450,8 @@ def split(vector, near):
     cell = fresh("cell")
     output = fresh("net")
     new_nets.add(output)
-    add_cell(cell, "sg13g2_buf_2", near)
+    add_cell(cell, "sg13g2_buf_2", net_place(source))
+    anchored.add(cell)
     new_cells[cell]["pins"]["X"] = output
     new_cells[cell]["pins"]["A"] = source
     load_count[source] += 1 - len(moved)
@@ -537,6 +540,31 @@ def cone_place(net):
     return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
 
+def nearest_release_registers(name, wanted=4):
+    """Places of the release registers closest to a new one in the netlist"""
+    seen = {name}
+    front = [name]
+    points = []
+    while front and len(points) < wanted:
+        following = []
+        for cell in front:
+            for pin, net in new.cells[cell][1].items():
+                neighbours = [l for l, _ in new_cones.loads.get(net, [])]
+                if net in new_cones.driver:
+                    neighbours.append(new_cones.driver[net][0])
+                for other in neighbours:
+                    if other in seen:
+                        continue
+                    seen.add(other)
+                    key = nl.register_key(other)
+                    if sequential(new.cells[other][0]) and key in db_registers:
+                        points.append(design.location[db_registers[key]])
+                    else:
+                        following.append(other)
+        front = following
+    return points
+
+
 flop_near = {}
 for name in new_registers:
     near = cone_place(new.cells[name][1]["D"])
@@ -548,6 +576,8 @@ for name in new_registers:
                 point = cone_place(load_net)
                 if point:
                     points.append(point)
+        if not points:
+            points = nearest_release_registers(name)
         if not points:
             raise SystemExit("patch: no place for new register %s" % name)
         near = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
@@ -713,7 +743,8 @@ while work:
 
 # ---- Places ----------------------------------------------------------------
 # Each new gate starts between the pins that it joins, found by averaging
-# over the patch a few times.
+# over the patch a few times. The buffers on release nets stay beside the
+# release driver, so that the long wire is theirs.
 place = {cell: data["near"] for cell, data in new_cells.items()}
 net_cells = {}
 for cell, data in new_cells.items():
@@ -730,7 +761,7 @@ for net in net_cells:
     fixed[net] = points
 for _ in range(20):
     for cell, data in new_cells.items():
-        if cell in new_flop_names.values():
+        if cell in new_flop_names.values() or cell in anchored:
             continue
         points = []
         for pin, net in data["pins"].items():
