@@ -631,17 +631,50 @@ for net, sinks in leaves.items():
         leaf_free[net] = [MAX_FANOUT - len(design.net_loads[net]),
                           (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))]
 
+# A flop whose nearest free sink lies farther than LEAF_UM gets a new leaf
+# buffer beside it instead, of the same kind as the leaves, on the nearest
+# branch of the tree that has a free load.
+LEAF_UM = 80.0
+branches = {}
+for name, (cell_type, pins) in design.cells.items():
+    if pins.get("X") in leaves and pins.get("X", "").startswith("clknet_leaf_"):
+        branch = pins.get("A")
+        if branch and branch in design.net_driver and len(design.net_loads.get(branch, [])) < MAX_FANOUT:
+            branches[branch] = [MAX_FANOUT - len(design.net_loads[branch]), net_place(branch), cell_type]
+new_leaves = []
 clock_choice = {}
 for name in sorted(new_registers, key=lambda n: flop_near[n]):
     near = flop_near[name]
     options = [(distance(place, near), net) for net, (free, place) in leaf_free.items() if free > 0]
-    if not options:
-        raise SystemExit("patch: no clock leaf has a free sink")
-    score, net = min(options)
-    leaf_free[net][0] -= 1
-    clock_choice[name] = net
-    place = leaf_free[net][1]
-    flop_near[name] = ((near[0] + 3 * place[0]) / 4, (near[1] + 3 * place[1]) / 4)
+    if options and min(options)[0] <= LEAF_UM:
+        score, net = min(options)
+        leaf_free[net][0] -= 1
+        clock_choice[name] = net
+        place = leaf_free[net][1]
+        flop_near[name] = ((near[0] + place[0]) / 2, (near[1] + place[1]) / 2)
+        continue
+    open_leaves = [(distance(place, near), net) for net, place, free in new_leaves if free[0] > 0]
+    if open_leaves and min(open_leaves)[0] <= LEAF_UM:
+        score, net = min(open_leaves)
+        for entry in new_leaves:
+            if entry[0] == net:
+                entry[2][0] -= 1
+        clock_choice[name] = net
+        continue
+    choices = [(distance(place, near), net) for net, (free, place, kind) in branches.items() if free > 0]
+    if not choices:
+        raise SystemExit("patch: no clock leaf or branch has a free load near %s" % name)
+    score, branch = min(choices)
+    branches[branch][0] -= 1
+    cell = "eco_clock_%d" % (len(new_leaves) + 1)
+    output = "eco_clock_net_%d" % (len(new_leaves) + 1)
+    new_nets.add(output)
+    add_cell(cell, branches[branch][2], near)
+    anchored.add(cell)
+    new_cells[cell]["pins"]["X"] = output
+    connect(cell, "A", branch)
+    new_leaves.append([output, near, [MAX_FANOUT - 1]])
+    clock_choice[name] = output
 
 for name in new_registers:
     cell_type, pins = new.cells[name]
@@ -829,6 +862,7 @@ report = {
     "cells_added_by_type": count,
     "cells_removed": sorted(dead_cells),
     "clock_leaves": {new_flop_names[n]: clock_choice[n] for n in new_registers},
+    "new_clock_buffers": [entry[0] for entry in new_leaves],
     "scan_groups": stitched,
     "nets_reused": len(set(realized.values()) - new_nets),
 }
