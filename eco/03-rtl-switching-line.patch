@@ -5,9 +5,9 @@ diff -ruN a/rtl/sdi_port.sv b/rtl/sdi_port.sv
    logic                         ctrl_extract_enable;
    logic                         ctrl_delete_enable;
    logic                         ctrl_insert_enable;
-+  logic [10:0]                  switch_line_a;
++  logic [11:0]                  switch_after_a;
 +  logic                         switch_enable_a;
-+  logic [10:0]                  switch_line_b;
++  logic [11:0]                  switch_after_b;
 +  logic                         switch_enable_b;
    logic                         status_aligned;
    logic [4:0]                   status_offset;
@@ -18,9 +18,9 @@ diff -ruN a/rtl/sdi_port.sv b/rtl/sdi_port.sv
      .ctrl_delete_enable  (ctrl_delete_enable),
 -    .ctrl_insert_enable  (ctrl_insert_enable)
 +    .ctrl_insert_enable  (ctrl_insert_enable),
-+    .switch_line_a       (switch_line_a),
++    .switch_after_a      (switch_after_a),
 +    .switch_enable_a     (switch_enable_a),
-+    .switch_line_b       (switch_line_b),
++    .switch_after_b      (switch_after_b),
 +    .switch_enable_b     (switch_enable_b)
    );
  
@@ -29,9 +29,9 @@ diff -ruN a/rtl/sdi_port.sv b/rtl/sdi_port.sv
      .ctrl_delete_enable (ctrl_delete_enable),
      .ctrl_insert_enable (ctrl_insert_enable),
      .frame_strobe       (frame_strobe),
-+    .switch_line_a      (switch_line_a),
++    .switch_after_a     (switch_after_a),
 +    .switch_enable_a    (switch_enable_a),
-+    .switch_line_b      (switch_line_b),
++    .switch_after_b     (switch_after_b),
 +    .switch_enable_b    (switch_enable_b),
      .fifo_rd_en         (ins_rd_en),
      .fifo_rd_count      (ins_rd_count),
@@ -45,9 +45,9 @@ diff -ruN a/rtl/sdi_port_regs.sv b/rtl/sdi_port_regs.sv
    output logic                         ctrl_delete_enable,
 -  output logic                         ctrl_insert_enable
 +  output logic                         ctrl_insert_enable,
-+  output logic [10:0]                  switch_line_a,
++  output logic [11:0]                  switch_after_a,
 +  output logic                         switch_enable_a,
-+  output logic [10:0]                  switch_line_b,
++  output logic [11:0]                  switch_after_b,
 +  output logic                         switch_enable_b
  );
  
@@ -69,23 +69,32 @@ diff -ruN a/rtl/sdi_port_regs.sv b/rtl/sdi_port_regs.sv
    assign counter_index  = req_addr[3:0];
    assign counter_select = (req_addr[9:4] == 6'h01) & (counter_index < 4'(COUNTERS));
    assign filter_index   = req_addr[4:0];
-@@ -89,6 +96,23 @@
+@@ -89,6 +96,32 @@
    assign ctrl_delete_enable  = control_q[1];
    assign ctrl_insert_enable  = control_q[2];
  
 +  // ---- Switching lines -----------------------------------------------------
 +  // Lines 7 and 569 at reset, since the inserter cannot tell a one-field
-+  // from a two-field format.
++  // from a two-field format. The line after each is kept beside it, summed
++  // on the write, so that the inserter's compare starts from flops. The sum
++  // keeps its carry, so that switching line 2047 keeps out no line.
++  logic [10:0] switch_line_a;
++  logic [10:0] switch_line_b;
++
 +  always_ff @(posedge clk_video or posedge reset) begin
 +    if (reset) begin
 +      switch_line_a   <= 11'd7;
++      switch_after_a  <= 12'd8;
 +      switch_enable_a <= 1'b1;
 +      switch_line_b   <= 11'd569;
++      switch_after_b  <= 12'd570;
 +      switch_enable_b <= 1'b1;
 +    end else if (switch_write) begin
 +      switch_line_a   <= req_data[10:0];
++      switch_after_a  <= {1'b0, req_data[10:0]} + 12'd1;
 +      switch_enable_a <= req_data[15];
 +      switch_line_b   <= req_data[26:16];
++      switch_after_b  <= {1'b0, req_data[26:16]} + 12'd1;
 +      switch_enable_b <= req_data[31];
 +    end
 +  end
@@ -93,18 +102,53 @@ diff -ruN a/rtl/sdi_port_regs.sv b/rtl/sdi_port_regs.sv
    // ---- Filter table --------------------------------------------------------
    logic [FILTER_ENTRIES-1:0]       filter_clk;
    logic [FILTER_ENTRIES-1:0][26:0] filter_fields;
-@@ -174,9 +198,10 @@
-       read_data = filter_words[filter_index];
+@@ -164,24 +197,39 @@
+   end
+ 
+   // ---- Read data -----------------------------------------------------------
++  // The words of release 1.0 keep their own mux, and the revision and the
++  // SWITCH word join it by an OR at its output, since both read zero there.
+   logic [31:0] read_data;
++  logic [31:0] base_data;
++  logic [31:0] added_data;
+ 
+   always_comb begin
+-    read_data = '0;
++    base_data = '0;
+     if (counter_select) begin
+-      read_data = counter_q[counter_index];
++      base_data = counter_q[counter_index];
+     end else if (filter_select) begin
+-      read_data = filter_words[filter_index];
++      base_data = filter_words[filter_index];
      end else begin
        case (req_addr)
 -        10'h000: read_data = {16'h5D10, 8'(FILTER_ENTRIES), 6'd0, port_id};
-+        10'h000: read_data = {16'h5D10, 8'(FILTER_ENTRIES), 4'(REVISION), 2'd0, port_id};
-         10'h001: read_data = {29'd0, control_q};
-         10'h002: read_data = {24'd0, status_ins_empty, status_tx_locked, status_offset, status_aligned};
-+        10'h003: read_data = {switch_enable_b, 4'd0, switch_line_b, switch_enable_a, 4'd0, switch_line_a};
-         default: read_data = '0;
+-        10'h001: read_data = {29'd0, control_q};
+-        10'h002: read_data = {24'd0, status_ins_empty, status_tx_locked, status_offset, status_aligned};
+-        default: read_data = '0;
++        10'h000: base_data = {16'h5D10, 8'(FILTER_ENTRIES), 6'd0, port_id};
++        10'h001: base_data = {29'd0, control_q};
++        10'h002: base_data = {24'd0, status_ins_empty, status_tx_locked, status_offset, status_aligned};
++        default: base_data = '0;
        endcase
      end
+   end
+ 
++  always_comb begin
++    added_data = '0;
++    case (req_addr)
++      10'h000: added_data = {24'd0, 4'(REVISION), 4'd0};
++      10'h003: added_data = {switch_enable_b, 4'd0, switch_line_b, switch_enable_a, 4'd0, switch_line_a};
++      default: added_data = '0;
++    endcase
++  end
++
++  assign read_data = base_data | added_data;
++
+   // ---- Response ------------------------------------------------------------
+   always_ff @(posedge clk_video or posedge reset) begin
+     if (reset) begin
 diff -ruN a/rtl/sdi_tx_insert.sv b/rtl/sdi_tx_insert.sv
 --- a/rtl/sdi_tx_insert.sv
 +++ b/rtl/sdi_tx_insert.sv
@@ -112,9 +156,9 @@ diff -ruN a/rtl/sdi_tx_insert.sv b/rtl/sdi_tx_insert.sv
    input  logic                         ctrl_delete_enable,
    input  logic                         ctrl_insert_enable,
    input  logic                         frame_strobe,
-+  input  logic [10:0]                  switch_line_a,
++  input  logic [11:0]                  switch_after_a,
 +  input  logic                         switch_enable_a,
-+  input  logic [10:0]                  switch_line_b,
++  input  logic [11:0]                  switch_after_b,
 +  input  logic                         switch_enable_b,
    output logic                         fifo_rd_en,
    input  logic [8:0]                   fifo_rd_count,
@@ -149,9 +193,9 @@ diff -ruN a/rtl/sdi_tx_insert.sv b/rtl/sdi_tx_insert.sv
 +    .y_vbit          (xp_word[17]),
 +    .y_hbit          (xp_word[16]),
 +    .y_word          (xp_word[19:10]),
-+    .switch_line_a   (switch_line_a),
++    .switch_after_a  (switch_after_a),
 +    .switch_enable_a (switch_enable_a),
-+    .switch_line_b   (switch_line_b),
++    .switch_after_b  (switch_after_b),
 +    .switch_enable_b (switch_enable_b),
 +    .keep_out        (keep_out),
 +    .space_open      (space_open),
@@ -203,15 +247,15 @@ diff -ruN a/rtl/sdi_tx_timing.sv b/rtl/sdi_tx_timing.sv
    input  logic        y_vbit,
    input  logic        y_hbit,
 +  input  logic [9:0]  y_word,
-+  input  logic [10:0] switch_line_a,
++  input  logic [11:0] switch_after_a,
 +  input  logic        switch_enable_a,
-+  input  logic [10:0] switch_line_b,
++  input  logic [11:0] switch_after_b,
 +  input  logic        switch_enable_b,
 +  output logic        keep_out,
    output logic        space_open,
    output logic        space_vanc,
    output logic [11:0] room_next,
-@@ -150,6 +156,42 @@
+@@ -150,6 +156,30 @@
      end
    end
  
@@ -219,25 +263,13 @@ diff -ruN a/rtl/sdi_tx_timing.sv b/rtl/sdi_tx_timing.sv
 +  // The line number comes from the line's own LN0 and LN1 in the input
 +  // register (positions 1 and 2). The decision is registered at position 3,
 +  // well ahead of the first HANC offer at position 8, and holds for the
-+  // whole line, so a SWITCH write acts from the next line on. A write in
-+  // the cycle before position 2 still meets the old value there.
++  // whole line, so a SWITCH write acts from the next line on.
 +  logic [6:0]  line_low;
 +  logic [10:0] line_number;
-+  logic [11:0] after_a;
-+  logic [11:0] after_b;
-+  logic        after_a_enable;
-+  logic        after_b_enable;
 +
 +  assign line_number = {y_word[5:2], line_low};
 +
-+  // The lines after the switching lines are registered with their enables,
-+  // so that the compare starts from flops beside it. The sum keeps its
-+  // carry, so that switching line 2047 keeps out no line.
 +  always_ff @(posedge clk_video) begin
-+    after_a        <= {1'b0, switch_line_a} + 12'd1;
-+    after_b        <= {1'b0, switch_line_b} + 12'd1;
-+    after_a_enable <= switch_enable_a;
-+    after_b_enable <= switch_enable_b;
 +    if (position == 12'd1) begin
 +      line_low <= y_word[8:2];
 +    end
@@ -247,7 +279,7 @@ diff -ruN a/rtl/sdi_tx_timing.sv b/rtl/sdi_tx_timing.sv
 +    if (reset) begin
 +      keep_out <= 1'b0;
 +    end else if (position == 12'd2) begin
-+      keep_out <= (after_a_enable & ({1'b0, line_number} == after_a)) | (after_b_enable & ({1'b0, line_number} == after_b));
++      keep_out <= (switch_enable_a & ({1'b0, line_number} == switch_after_a)) | (switch_enable_b & ({1'b0, line_number} == switch_after_b));
 +    end
 +  end
 +
