@@ -422,18 +422,19 @@ def reuse(vector, near):
     if best is None:
         return None
     net = best[1]
-    if net in new_nets or not strong(net) and net in design.net_driver or best[2] > FAR_UM:
+    if net in new_nets or not strong(net) or best[2] > FAR_UM:
         return net if net in new_nets else isolate(net)
     return net
 
 
 # Flops and the larger buffers take a near load directly. A release gate
-# gets only the input of one new buffer beside it, since a few more loads
-# on a small gate slowed its own paths by 0.4 ns.
+# or an input port gets only the input of one new buffer beside it, since a
+# few more loads on a small gate slowed its own paths by 0.4 ns, and a port
+# net's loads are held buffers that the repair cannot split.
 def strong(net):
     driver = design.net_driver.get(net)
     if driver is None:
-        return True
+        return False
     cell_type = design.cells[driver[0]][0]
     return sequential(cell_type) or re.match(r"sg13g2_buf_(4|8|16)$", cell_type) is not None
 

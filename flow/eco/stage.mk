@@ -5,8 +5,8 @@
 # extraction, GDS and views follow as in release 1.0.
 ECO_PORT_START := $(PORT_DIR)/6_final.odb
 ECO_TOP_DIR    := $(ECO_DIR)/coua_sdi
-# The patch and its repair run on one thread and the detailed route and
-# extraction on fourteen, the counts at which the stage repeats exactly.
+# Every session of the stage runs on fourteen threads, the count at which
+# it repeats exactly.
 ECO_CORES      := 0-13
 ECO_OPENROAD    = taskset -c $(ECO_CORES) openroad -exit -no_splash -threads $(1)
 ECO_PORT_ENV   := BUILD_DIR=$(ECO_PORT_DIR) RELEASE_DB=$(ECO_PORT_START) QT_QPA_PLATFORM=offscreen
@@ -25,7 +25,7 @@ $(ECO_PORT_DIR)/6_final.odb: $(ECO_PORT_START) $(ECO_PORT_DIR)/1_synth.v FORCE
 	  mkdir -p $(ECO_PORT_DIR)/reports && \
 	  openroad -python -exit -no_splash flow/eco/patch.py $(ECO_PORT_START) $(ECO_PORT_DIR)/1_synth.v \
 	    $(ECO_PORT_DIR)/patch_edits.tcl $(ECO_PORT_DIR)/patch_report.json > $(ECO_PORT_DIR)/6_patch_edits.log 2>&1 && \
-	  $(call ECO_PORT_STAGE,flow/eco/sdi_port.tcl,6_1_patch,1) && \
+	  $(call ECO_PORT_STAGE,flow/eco/sdi_port.tcl,6_1_patch,14) && \
 	  $(call ECO_PORT_STAGE,flow/eco/sdi_port_route.tcl,6_2_route,14) && \
 	  $(call ECO_PORT_STAGE,flow/eco/sdi_port_antenna.tcl,6_3_antenna,14) && \
 	  STAGE=6_final $(call ECO_PORT_STAGE,flow/sdi_port/extract.tcl,6_final_extract,14))
