@@ -11,8 +11,9 @@ import sys
 report_file, config_file = sys.argv[1:3]
 report = json.load(open(report_file))
 
-# The release gates that the patch removes, and the new registers by their
-# RTL groups. Antenna diodes count as neither, as fill does not.
+# The release gates that the patch removes, the new registers by their RTL
+# groups and the new clock leaf buffers. Antenna diodes count as none of
+# them, as fill does not.
 removed = sorted(name.replace("\\", "") for name in report["cells_removed"]
                  if not name.startswith("ANTENNA_"))
 groups = sorted({re.sub(r"(\[\d+\])?\$_[A-Z0-9_]+_$", "*", name.replace("\\", ""))
@@ -20,11 +21,13 @@ groups = sorted({re.sub(r"(\[\d+\])?\$_[A-Z0-9_]+_$", "*", name.replace("\\", ""
 
 begin = "# ---- Frozen exceptions, written by flow/eco/frozen_except.py"
 end = "# ---- End of frozen exceptions"
+if report.get("new_clock_buffers"):
+    groups.append("eco_clock_*")
 lines = [begin, "except = ["]
 lines += ['  "%s",' % name for name in groups + removed]
 lines += ["]",
-          'reason = "the ECO adds its new registers on free sinks of the clock tree\'s leaves '
-          'and removes the release gates that no longer drive a load"',
+          'reason = "the ECO adds its new registers on free sinks of the clock tree\'s leaves or on '
+          'new leaf buffers of its own, and removes the release gates that no longer drive a load"',
           end]
 
 text = open(config_file).read()

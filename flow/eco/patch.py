@@ -410,7 +410,21 @@ def buffer_depth(net):
 # Among the release nets that carry a function, the one nearest the root of
 # its buffer tree is taken, since each buffer of the tree costs as much as
 # 200 um of wire.
+def rare(vector):
+    """A function that is almost constant on the patterns, so equal vectors prove little"""
+    ones = bin(vector).count("1")
+    return ones < RARE or ones > PATTERNS - RARE
+
+
+# A net whose vector is constant or nearly so is never taken from the
+# release: a 12-input AND reads 0 on every pattern, and three registers
+# then took a tie net in place of their carry and read-back logic.
+RARE = 256
+
+
 def reuse(vector, near):
+    if rare(vector):
+        return None
     best = None
     for net in by_vector.get(vector, []):
         if load_count.get(net, 0) >= MAX_FANOUT:
@@ -441,6 +455,8 @@ def strong(net):
 
 def split(vector, near):
     """A new buffer that takes over two loads of a full net of this function"""
+    if rare(vector):
+        return None
     options = [(distance(net_place(n), near), n) for n in by_vector.get(vector, [])
                if n not in new_nets and len(design.net_loads.get(n, [])) >= 2]
     if not options:
