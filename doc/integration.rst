@@ -1388,3 +1388,49 @@ The check was seen to fail on broken copies of the package, which
 ``make handoff`` is not part of ``make signoff``. On clean build 9 it ran
 after the build, in 5 minutes on one core (13:01:09 to 13:06:09 UTC), and
 the figures of this section are those of that run.
+
+6 Release 1.1
+=============
+
+Release 1.1 changes the partition by a functional ECO of release 1.0's
+routed database (interface specification, section 5.1): the inserter keeps
+the line after each enabled switching line free of inserted packets, the
+``SWITCH`` register stands at port word 003h, and bits 7:4 of the port ID
+word read revision 1. Software reads the revision to learn whether the
+keep-out exists. The ECO is recorded in ``runs/sdi_port_eco-01-keep-out.rst``
+and the release in ``runs/release-1.1.rst``.
+
+For the integrator the following stays as in release 1.0: the partition's
+pins, pin order, outline, power grid and budgets, the bus plan, the top's
+netlist, placement and routing, and the constraints of both levels.
+The following is new: the partition's GDS, LEF and Liberty views, its
+netlist and SPEFs, the top's merged GDS and its Liberty views, which read
+the new partition views. ``make handoff-1.1`` gathers them under
+``build/handoff-1.1``.
+
+The ECO adds flops to the partition's scan chains, so the chip's scan
+patterns must be written for the new lengths below. The chain ends do not
+change.
+
+The scan shift simulation of the ECO's final partition netlist (trial 17
+of ``runs/sdi_port_eco-01-keep-out.rst``, ``make check-scan-final-port
+PORT_FINAL=build/eco/sdi_port/6_final``) passes every chain with the
+lengths below.
+
+.. table:: Partition scan chains of release 1.1 against release 1.0
+
+   ========================== ========== ==========
+   Chain                      1.0 flops  1.1 flops
+   ========================== ========== ==========
+   ``scan_in[0]``, ``out[0]`` 901        909
+   ``scan_in[1]``, ``out[1]`` 901        949
+   ``scan_in[2]``, ``out[2]`` 901        901
+   ``scan_in[3]``, ``out[3]`` 899        899
+   ========================== ========== ==========
+
+The new flops stand in two groups inside chains 0 and 1, so every chain
+keeps the last register of release 1.0 (section 5.3). At the top, chains
+4p and 4p+1 of port p lengthen in the same way. Release 1.1 is not signed
+off: its partition misses setup by 0.730 ns on the flow's extraction, as
+``runs/release-1.1.rst`` records, so these figures describe the ECO's
+best layout and not a released one.

@@ -66,6 +66,12 @@ area, SRAMs excluded.
    coua_sdi-18 sign-off   clean build 7   +0.115   0        +0.252 / +0.039 0        0     453,967   25,125
    coua_sdi-19 sign-off   clean build 8   +0.218   0        +0.260 / +0.064 0        0     454,364   25,160
    coua_sdi-20 sign-off   clean build 9   +0.218   0        +0.260 / +0.064 0        0     454,440   25,174
+   sdi_port_eco-01 t3     ECO, extracted  -3.468   -1,398   +0.200 / +0.045 n/a      0     458,140   26,949
+   sdi_port_eco-01 t11    ECO, extracted  -1.927   -39.16   +0.200 / +0.045 n/a      0     461,206   27,291
+   sdi_port_eco-01 t12    ECO, extracted  -1.316   -47.22   +0.200 / +0.045 n/a      0     463,044   27,349
+   sdi_port_eco-01 t13    ECO, extracted  -1.808   -38.82   +0.200 / +0.045 n/a      0     463,162   27,352
+   sdi_port_eco-01 t17    ECO, extracted  -0.730   -37.17   +0.200 / +0.045 0        0     463,536   27,409
+   sdi_port_eco-01 t17    whole sign-off  -0.615   -18.86   not read        0        0     not read  not read
    ====================== =============== ======== ======== =============== ======== ===== ========= ======
 
 The top's area and cells count the hub and the top-level cells, the four

@@ -22,7 +22,8 @@ south-west part.
 
 ## Status
 
-The design is signed off. Clean build 9, one `make signoff` from a clean
+Release 1.0 of the design is signed off, and release 1.1 (below) is not
+yet. Clean build 9, one `make signoff` from a clean
 checkout with an empty build folder at commit 813a130, rebuilt both levels
 from the committed files to GDS, ECO stages included, passed the whole
 sign-off of the partition `sdi_port` (29 checks, run sdi_port-17) and of
@@ -53,6 +54,50 @@ build read, beyond comments of the global route stage's overflow check, so
 inputs. Clean build 10, one more `make signoff` from a clean checkout at
 commit 798efe4, rebuilt build 9's final databases bit for bit, and `make
 handoff` there gave the same package. The figures are in the table below.
+
+## Release 1.1
+
+Release 1.1 fixes a defect of release 1.0's inserter. SMPTE ST 299-1 keeps
+audio data packets out of the line after the vertical switching line of
+SMPTE RP 168, and release 1.0 could insert a queued packet into that
+line's HANC (bench run `switch_line` on release 1.0: `audio packet C DID
+e7 ... went out in line 8 HANC, expected line 9 HANC`). From release 1.1
+the inserter keeps the line after each enabled switching line free of
+inserted packets, the `SWITCH` register at port word 003h sets the two
+switching lines (7 and 569 at reset), and bits 7:4 of the port ID word read
+revision 1 (interface specification, sections 5.1 and 12).
+
+The change is a functional ECO of release 1.0's routed partition. Release
+1.0's RTL, bench, constraints and flow stay as they were. The RTL and bench
+changes are the patches in `eco/`, which `make eco-source` applies to a copy
+under `build/eco/src`. `flow/eco/` patches release 1.0's final partition
+database (new cones from the patched synthesis, new flops on free or new
+clock leaves and in the scan chains, dead gates removed, release cells
+locked), routes the changed nets and writes GDS, LEF and Liberty views. The
+top's own netlist, placement and routing are release 1.0's, with a new
+merged GDS. `signoff/sdi_port_eco.toml` and `signoff/coua_sdi_eco.toml` add
+`equiv` against the patched synthesis, a `[frozen]` table and the ECO's
+goals to the same locked limits.
+
+Release 1.1 is not signed off. Its best trial, trial 17 of
+`runs/sdi_port_eco-01-keep-out.rst` at commit a84b817, ran in a working
+build folder and not from a clean checkout. Of the checks of its whole
+sign-off (`signoff/sdi_port_eco.toml`) that had finished when this was
+written, 13 passed and three failed: setup at
+the slow corner (-0.615 ns, 122 endpoints on the read data register and the
+`SWITCH` flops, whose new wires routed far longer than the global route
+predicted), `frozen` (the 7 new clock leaf buffers were not yet excepted,
+which the committed except list now does) and `equiv` (3 registers had
+taken a tie net for a function that reads 0 on every random pattern, which
+the committed patch script no longer reuses). The bench of the patched
+tree passes every run, at both levels in CI, the partition's scan shift
+simulation passes its four chains (909, 949, 901 and 899 flops), and release
+1.0 is unchanged. `signoff/pending` and `runs/release-1.1.rst` list what
+remains.
+
+`make signoff` builds release 1.0 and then release 1.1. `make signoff-1.0`
+builds release 1.0 alone, as before, and `make handoff-1.1` gathers the
+release 1.1 package.
 
 ## Targets and results
 
@@ -125,8 +170,11 @@ databases and GDS, ECO stages included, runs the whole sign-off of the
 partition and of the top with `--record`, then the own checks on the final
 layouts (`make checks-final`), flat timing with the partition contexts
 (`make coua_sdi-flat`) and the pin diode check (`make coua_sdi-pin-diodes`),
-and fails when any of them fails. It takes about 80 minutes on eleven
-cores (clean build 9). `make handoff` then gathers the hand-off package under
+and fails when any of them fails. It then runs release 1.1: the partition
+ECO stage, both ECO sign-offs with `--record` and the same own checks on
+the ECO's layouts (`make checks-eco`). Release 1.0 alone (`make
+signoff-1.0`) takes about 80 minutes on eleven cores (clean build 9). The
+whole target with release 1.1 has not yet run from a clean checkout. `make handoff` then gathers the hand-off package under
 `build/handoff` with its manifest and times it alone in OpenSTA.
 `make coua_sdi-views-vs-flat` compares the top timed through the partition
 views with flat timing, and `make coua_sdi-antenna` runs the strict antenna
