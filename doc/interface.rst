@@ -287,8 +287,11 @@ that it carries. With switching line 7, a line that carries 8 after line 6
 is kept out, and a line that carries 100 after line 7 is not.
 
 The decision of a line is taken as soon as LN1 is in the transmit path's
-input register, from its LN words and the ``SWITCH`` value of that cycle,
-and is registered by EAV+4, four words ahead of the first HANC offer. It
+input register, from its LN words and the ``SWITCH`` value that the port
+registers held one cycle earlier (the inserter reads each switching line
+plus one and its enable from registers that follow ``SWITCH`` by one
+``clk_video`` cycle), and is registered by EAV+4, four words ahead of the
+first HANC offer. It
 holds until the next line's decision. A write to ``SWITCH`` in
 mid-line therefore acts from the next line's decision, and the line in
 progress keeps its own (section 14 gives the outcome at the pins).

@@ -12,6 +12,15 @@ diff -ruN a/rtl/sdi_port.sv b/rtl/sdi_port.sv
    logic                         status_aligned;
    logic [4:0]                   status_offset;
    logic                         status_tx_locked;
+@@ -172,7 +176,7 @@
+     .req_addr            (req_addr),
+     .req_data            (req_data),
+     .rsp_valid           (rsp_valid),
+-    .rsp_data            (rsp_data),
++    .rsp_word            (rsp_data),
+     .events              (events),
+     .status_aligned      (status_aligned),
+     .status_offset       (status_offset),
 @@ -181,7 +185,11 @@
      .filter_table        (filter_table),
      .ctrl_extract_enable (ctrl_extract_enable),
@@ -39,6 +48,15 @@ diff -ruN a/rtl/sdi_port.sv b/rtl/sdi_port.sv
 diff -ruN a/rtl/sdi_port_regs.sv b/rtl/sdi_port_regs.sv
 --- a/rtl/sdi_port_regs.sv
 +++ b/rtl/sdi_port_regs.sv
+@@ -18,7 +18,7 @@
+   input  logic [31:0]                  req_data,
+   /* verilator lint_on UNUSEDSIGNAL */
+   output logic                         rsp_valid,
+-  output logic [31:0]                  rsp_data,
++  output logic [31:0]                  rsp_word,
+ 
+   input  logic [27:0]                  events,
+   input  logic                         status_aligned,
 @@ -29,14 +29,20 @@
    output logic [FILTER_ENTRIES*32-1:0] filter_table,
    output logic                         ctrl_extract_enable,
@@ -69,86 +87,108 @@ diff -ruN a/rtl/sdi_port_regs.sv b/rtl/sdi_port_regs.sv
    assign counter_index  = req_addr[3:0];
    assign counter_select = (req_addr[9:4] == 6'h01) & (counter_index < 4'(COUNTERS));
    assign filter_index   = req_addr[4:0];
-@@ -89,6 +96,32 @@
+@@ -89,6 +96,47 @@
    assign ctrl_delete_enable  = control_q[1];
    assign ctrl_insert_enable  = control_q[2];
  
 +  // ---- Switching lines -----------------------------------------------------
 +  // Lines 7 and 569 at reset, since the inserter cannot tell a one-field
-+  // from a two-field format. The line after each is kept beside it, summed
-+  // on the write, so that the inserter's compare starts from flops. The sum
-+  // keeps its carry, so that switching line 2047 keeps out no line.
++  // from a two-field format. The inserter reads the line after each and its
++  // enable from registers that follow the written ones one cycle later, so
++  // that its compare starts from flops and the sum lies between two flops
++  // of this block. Summed on the write itself, the sum had sat behind the
++  // request data's long wire and missed setup by 0.63 ns. The sum keeps its
++  // carry, so that switching line 2047 keeps out no line.
 +  logic [10:0] switch_line_a;
 +  logic [10:0] switch_line_b;
++  logic        switch_on_a;
++  logic        switch_on_b;
 +
 +  always_ff @(posedge clk_video or posedge reset) begin
 +    if (reset) begin
-+      switch_line_a   <= 11'd7;
++      switch_line_a <= 11'd7;
++      switch_on_a   <= 1'b1;
++      switch_line_b <= 11'd569;
++      switch_on_b   <= 1'b1;
++    end else if (switch_write) begin
++      switch_line_a <= req_data[10:0];
++      switch_on_a   <= req_data[15];
++      switch_line_b <= req_data[26:16];
++      switch_on_b   <= req_data[31];
++    end
++  end
++
++  always_ff @(posedge clk_video or posedge reset) begin
++    if (reset) begin
 +      switch_after_a  <= 12'd8;
 +      switch_enable_a <= 1'b1;
-+      switch_line_b   <= 11'd569;
 +      switch_after_b  <= 12'd570;
 +      switch_enable_b <= 1'b1;
-+    end else if (switch_write) begin
-+      switch_line_a   <= req_data[10:0];
-+      switch_after_a  <= {1'b0, req_data[10:0]} + 12'd1;
-+      switch_enable_a <= req_data[15];
-+      switch_line_b   <= req_data[26:16];
-+      switch_after_b  <= {1'b0, req_data[26:16]} + 12'd1;
-+      switch_enable_b <= req_data[31];
++    end else begin
++      switch_after_a  <= {1'b0, switch_line_a} + 12'd1;
++      switch_enable_a <= switch_on_a;
++      switch_after_b  <= {1'b0, switch_line_b} + 12'd1;
++      switch_enable_b <= switch_on_b;
 +    end
 +  end
 +
    // ---- Filter table --------------------------------------------------------
    logic [FILTER_ENTRIES-1:0]       filter_clk;
    logic [FILTER_ENTRIES-1:0][26:0] filter_fields;
-@@ -164,24 +197,39 @@
+@@ -164,7 +212,19 @@
    end
  
    // ---- Read data -----------------------------------------------------------
-+  // The words of release 1.0 keep their own mux, and the revision and the
-+  // SWITCH word join it by an OR at its output, since both read zero there.
++  // Release 1.0's words keep their own mux and response register. The
++  // revision and the SWITCH word, which read zero at every other address,
++  // have a response register of their own, and the two registers join by an
++  // OR at the response's output, where the link node's response register
++  // has over 4 ns to spare: an OR ahead of the response register put five
++  // gates behind the release mux, on a path that release 1.0 meets by
++  // 0.58 ns.
    logic [31:0] read_data;
-+  logic [31:0] base_data;
-+  logic [31:0] added_data;
++  // The SWITCH word's bits 31, 26:16, 15 and 10:0; the revision lies in
++  // bits 7:4
++  logic [23:0] added_data;
++  logic [23:0] rsp_added;
++  logic [31:0] rsp_data;
  
    always_comb begin
--    read_data = '0;
-+    base_data = '0;
-     if (counter_select) begin
--      read_data = counter_q[counter_index];
-+      base_data = counter_q[counter_index];
-     end else if (filter_select) begin
--      read_data = filter_words[filter_index];
-+      base_data = filter_words[filter_index];
-     end else begin
-       case (req_addr)
--        10'h000: read_data = {16'h5D10, 8'(FILTER_ENTRIES), 6'd0, port_id};
--        10'h001: read_data = {29'd0, control_q};
--        10'h002: read_data = {24'd0, status_ins_empty, status_tx_locked, status_offset, status_aligned};
--        default: read_data = '0;
-+        10'h000: base_data = {16'h5D10, 8'(FILTER_ENTRIES), 6'd0, port_id};
-+        10'h001: base_data = {29'd0, control_q};
-+        10'h002: base_data = {24'd0, status_ins_empty, status_tx_locked, status_offset, status_aligned};
-+        default: base_data = '0;
-       endcase
+     read_data = '0;
+@@ -182,6 +242,15 @@
      end
    end
  
 +  always_comb begin
 +    added_data = '0;
 +    case (req_addr)
-+      10'h000: added_data = {24'd0, 4'(REVISION), 4'd0};
-+      10'h003: added_data = {switch_enable_b, 4'd0, switch_line_b, switch_enable_a, 4'd0, switch_line_a};
++      10'h000: added_data = {13'd0, 3'd0, 4'(REVISION), 4'd0};
++      10'h003: added_data = {switch_on_b, switch_line_b, switch_on_a, switch_line_a};
 +      default: added_data = '0;
 +    endcase
 +  end
 +
-+  assign read_data = base_data | added_data;
-+
    // ---- Response ------------------------------------------------------------
    always_ff @(posedge clk_video or posedge reset) begin
      if (reset) begin
+@@ -194,11 +263,15 @@
+   always_ff @(posedge clk_video) begin
+     if (req_valid) begin
+       if (req_write) begin
+-        rsp_data <= '0;
++        rsp_data  <= '0;
++        rsp_added <= '0;
+       end else begin
+-        rsp_data <= read_data;
++        rsp_data  <= read_data;
++        rsp_added <= added_data;
+       end
+     end
+   end
+ 
++  assign rsp_word = rsp_data | {rsp_added[23], 4'd0, rsp_added[22:12], rsp_added[11], 4'd0, rsp_added[10:0]};
++
+ endmodule
 diff -ruN a/rtl/sdi_tx_insert.sv b/rtl/sdi_tx_insert.sv
 --- a/rtl/sdi_tx_insert.sv
 +++ b/rtl/sdi_tx_insert.sv

@@ -16,8 +16,8 @@ partition as a functional ECO of release 1.0's routed partition database
 ``make eco-synth`` synthesizes the patched copy with release 1.0's own
 script, and the ECO stage (``make eco-port``, ``flow/eco/``) patches the
 routed database. The trials below ran in a working build folder, each from
-the same release database, with OpenROAD on one thread for the patch and
-its repair and on fourteen for routing and extraction.
+the same release database, with OpenROAD on fourteen threads (trial 19 on
+seven).
 
 2 Method
 ========
@@ -37,10 +37,13 @@ left without a load are removed.
 
 ``flow/eco/sdi_port.tcl`` applies the edits with the release cells locked,
 legalises the new cells into free sites, and sizes and buffers only the
-patch (release cells and nets are held by dont_touch) on placement
-estimates. ``flow/eco/sdi_port_route.tcl`` routes in detail, repairs
-antennas with every placed cell locked and fills. Extraction, GDS and the
-three timing views follow as in release 1.0.
+patch (release cells and nets are held by dont_touch) on placement and
+global-route estimates. ``flow/eco/sdi_port_route.tcl`` routes in detail.
+From trial 20, ``flow/eco/sdi_port_repair.tcl`` then repairs on the routed
+patch's own extraction with the release cells held, and routes what it
+changed; from trial 21 it runs twice. ``flow/eco/sdi_port_antenna.tcl``
+repairs antennas with every placed cell locked and fills. Extraction, GDS
+and the three timing views follow as in release 1.0.
 
 3 Trials
 ========
@@ -91,8 +94,49 @@ otherwise.
                                                     loads are held release buffers. Its stop is printed and
                                                     the repair goes on, and a port net feeds the patch through
                                                     a buffer like a small gate.
-   17      setup -0.730 ns (``rsp_data[4]``),       Best trial, described below.
-           TNS -37.2 ns, hold +0.200 / +0.045 ns
+   17      setup -0.730 ns (``rsp_data[4]``),       The patch's repair on its global routes had read +0.55 ns
+           TNS -37.2 ns, hold +0.200 / +0.045 ns    on the same paths. Sign-off of this layout is in
+                                                    ``runs/release-1.1.rst``. The patch script then stopped
+                                                    taking release nets for nearly constant functions.
+   18      routed: setup -2.156 ns                  The routed wires were far longer than their net's half
+           (``switch_after_b[10]``), TNS -59.5 ns   perimeter: a release net that gained one isolation buffer
+                                                    grew from 511 to 1,372 um, and its global route guides
+                                                    already held 1,548 um. The incremental global route had
+                                                    the release's layer adjustments (0.65 on Metal2) and
+                                                    little room beside the routed release nets. Read on the
+                                                    patched database before detailed routing, the guides of
+                                                    the nets to route were 2.09 times their half perimeter,
+                                                    1.84 times with 0.30, 0.10, 0.05 and 0.05 on Metal2 to
+                                                    Metal5 and 1.68 times with none. The lower adjustments
+                                                    (``flow/eco/start.tcl``) are taken, since with none the
+                                                    detailed route had 237 violations left after 75 minutes.
+   19      routed: setup -1.075 ns, TNS -29.0 ns    Same patch as trial 18 with the lower adjustments, routed
+           (``switch_after_b[3]``)                  on seven threads. The worst paths now were the write
+                                                    enable of ``SWITCH`` (five ``buf_1`` in a row towards its
+                                                    44 flops) and 1.37 ns of new gates behind release 1.0's
+                                                    read mux before ``rsp_data``, where release 1.0 has two.
+                                                    A repair on the routed patch's extraction
+                                                    (``flow/eco/sdi_port_repair.tcl``) that only sized and
+                                                    swapped pins read -0.70 ns; its buffering stopped on
+                                                    RSZ-0074, since a routed net has no global route. With
+                                                    the wires of every net on a path within 0.1 ns taken off
+                                                    first, so that the incremental global route routes them,
+                                                    the repair buffered too and read -0.61 ns on its own
+                                                    estimate, every miss then on ``rsp_data``. The RTL now
+                                                    registers the revision and the ``SWITCH`` word in a
+                                                    response register of their own, joined to release
+                                                    1.0's by an OR after both (the link node's response
+                                                    register has 4.38 ns to spare in release 1.0).
+   20      final: setup -0.627 ns, TNS -1.10 ns     ``rsp_data`` met. The repair round took the routed patch
+           (``switch_after_a[10]``), hold +0.200 /  from -1.021 ns to an estimate of 0.00 ns; after its
+           +0.045 ns                                detailed route the final extraction read -0.627 ns on one
+                                                    endpoint, the 11-bit increment of the write data (a
+                                                    ripple of 16 gates behind the request data's long wire),
+                                                    then -0.10 ns on the transmit queue's ``frame_carry`` and
+                                                    -0.08 ns on ``counter_q[94]``, release paths that the
+                                                    patch loads. The RTL now sums each switching line from
+                                                    its own register one cycle after the write, and the
+                                                    stage runs two repair rounds.
    ======= ======================================== ==========================================================
 
 4 Best trial

@@ -344,12 +344,16 @@ reason = "the ECO adds its new registers on free sinks of the clock tree's leave
 figure = "cells_moved"
 max    = 0
 
-# The patched synthesis holds 1,822 cells in the cones of the changed and
-# new registers. The ECO takes release nets where they carry the same
-# logic, so its buffers, ties and clock buffers must fit within that count.
+# The patched synthesis holds 837 cells in the cones of the changed and
+# new registers, new registers included (synthesized_cone_cells of
+# build/eco/sdi_port/patch_report.json, written by flow/eco/patch.py). The
+# ECO takes release nets where they carry the same logic, and adds what
+# synthesis does not model: isolation buffers beside release drivers, new
+# clock leaf buffers, the repairs' buffers and antenna diodes. Its added
+# cells may exceed the synthesized count by half.
 [[goal]]
 figure = "cells_added"
-max    = 1822
+max    = 1255
 
 # Release 1.0's slack (setup +0.061 ns slow, hold +0.200 ns slow and
 # +0.046 ns fast) may fall by at most 0.030 ns. A rerouted net beside the

@@ -872,7 +872,16 @@ with open(edits_file.replace("_edits.tcl", "_remove.tcl"), "w") as handle:
 count = {}
 for data in new_cells.values():
     count[data["type"]] = count.get(data["type"], 0) + 1
+# The patched synthesis's own cells behind the changed pins and the new
+# registers, new registers included, against which the ECO's cell count is
+# judged
+cone_nets = [net for _, _, net in changed]
+for name in new_registers:
+    cell_type, pins = new.cells[name]
+    cone_nets += [n for p, n in pins.items() if p not in netlist_outputs(cell_type)]
+synthesized_cone_cells = len(new_cones.cone_cells(cone_nets)) + len(new_registers)
 report = {
+    "synthesized_cone_cells": synthesized_cone_cells,
     "changed_pins": sorted("%s/%s" % (n, p) for n, p, _ in changed),
     "new_registers": sorted(new_flop_names.values()),
     "cells_added": len(new_cells),
@@ -887,3 +896,4 @@ with open(report_file, "w") as handle:
     json.dump(report, handle, indent=1)
 print("patch: %d cells added, %d removed, %d registers new, %d changed pins, %d scan groups" % (
     len(new_cells), len(dead_cells), len(new_registers), len(changed), len(stitched)))
+print("patch: the patched synthesis holds %d cells in the cones of the changed and new registers" % synthesized_cone_cells)

@@ -5,6 +5,7 @@
 source flow/sdi_port/setup.tcl
 source flow/lib/parasitics.tcl
 source flow/lib/eco.tcl
+source flow/eco/start.tcl
 set clock_tree_built 1
 load_stage $::env(RELEASE_DB) $func_sdc
 set_propagated_clock [all_clocks]
@@ -64,7 +65,7 @@ proc legalise_patch {} {
 # on both sides, so that the router reaches its pins among the locked
 # release cells.
 source $build_dir/patch_remove.tcl
-start_changes
+eco_start_changes
 source $build_dir/patch_edits.tcl
 global_connect
 set new_cells {}

@@ -5,7 +5,7 @@
 source flow/sdi_port/setup.tcl
 source flow/lib/parasitics.tcl
 set clock_tree_built 1
-load_stage $build_dir/6_2_routed.odb $func_sdc
+load_stage $build_dir/6_2_repaired.odb $func_sdc
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 
 # ---- Antennas --------------------------------------------------------------

@@ -1,8 +1,10 @@
 # The patch is computed against release 1.0's final partition database and
 # applied there as one scripted stage: new cones, new flops on free clock
 # leaf sinks and in the scan chains, dead gates removed, release cells
-# locked while the new ones are legalised, changed nets routed again. The
-# extraction, GDS and views follow as in release 1.0.
+# locked while the new ones are legalised, changed nets routed again, then
+# two rounds of repair, each on the routed patch's own extraction, with the
+# repaired nets routed again.
+# The extraction, GDS and views follow as in release 1.0.
 ECO_PORT_START := $(PORT_DIR)/6_final.odb
 ECO_TOP_DIR    := $(ECO_DIR)/coua_sdi
 # Every session of the stage runs on fourteen threads, the count at which
@@ -11,8 +13,8 @@ ECO_CORES      := 0-13
 ECO_OPENROAD    = taskset -c $(ECO_CORES) openroad -exit -no_splash -threads $(1)
 ECO_PORT_ENV   := BUILD_DIR=$(ECO_PORT_DIR) RELEASE_DB=$(ECO_PORT_START) QT_QPA_PLATFORM=offscreen
 ECO_PORT_STAGE  = $(ECO_PORT_ENV) $(call ECO_OPENROAD,$(3)) -log $(ECO_PORT_DIR)/$(2).log $(1) > /dev/null 2>&1 || { tail -20 $(ECO_PORT_DIR)/$(2).log; exit 1; }
-ECO_PORT_FLOW  := flow/eco/patch.py flow/eco/netlist.py flow/eco/sdi_port.tcl flow/eco/sdi_port_route.tcl \
-                  flow/eco/sdi_port_antenna.tcl flow/lib/eco.tcl flow/lib/parasitics.tcl flow/sdi_port/extract.tcl
+ECO_PORT_FLOW  := flow/eco/patch.py flow/eco/netlist.py flow/eco/start.tcl flow/eco/sdi_port.tcl \
+                  flow/eco/sdi_port_route.tcl flow/eco/sdi_port_repair.tcl flow/eco/sdi_port_antenna.tcl flow/lib/eco.tcl flow/lib/parasitics.tcl flow/sdi_port/extract.tcl
 ECO_PORT_VIEWS := $(ECO_PORT_DIR)/abstract/sdi_port.lef \
                   $(foreach corner,slow typ fast,$(ECO_PORT_DIR)/abstract/sdi_port_$(corner).lib)
 
@@ -27,6 +29,10 @@ $(ECO_PORT_DIR)/6_final.odb: $(ECO_PORT_START) $(ECO_PORT_DIR)/1_synth.v FORCE
 	    $(ECO_PORT_DIR)/patch_edits.tcl $(ECO_PORT_DIR)/patch_report.json > $(ECO_PORT_DIR)/6_patch_edits.log 2>&1 && \
 	  $(call ECO_PORT_STAGE,flow/eco/sdi_port.tcl,6_1_patch,14) && \
 	  $(call ECO_PORT_STAGE,flow/eco/sdi_port_route.tcl,6_2_route,14) && \
+	  STAGE=6_2_routed $(call ECO_PORT_STAGE,flow/sdi_port/extract.tcl,6_2_extract,14) && \
+	  REPAIR_FROM=6_2_routed REPAIR_TO=6_2_repair1 $(call ECO_PORT_STAGE,flow/eco/sdi_port_repair.tcl,6_2_repair1,14) && \
+	  STAGE=6_2_repair1 $(call ECO_PORT_STAGE,flow/sdi_port/extract.tcl,6_2_extract1,14) && \
+	  REPAIR_FROM=6_2_repair1 REPAIR_TO=6_2_repaired $(call ECO_PORT_STAGE,flow/eco/sdi_port_repair.tcl,6_2_repair2,14) && \
 	  $(call ECO_PORT_STAGE,flow/eco/sdi_port_antenna.tcl,6_3_antenna,14) && \
 	  STAGE=6_final $(call ECO_PORT_STAGE,flow/sdi_port/extract.tcl,6_final_extract,14))
 
