@@ -1412,7 +1412,7 @@ The ECO adds flops to the partition's scan chains, so the chip's scan
 patterns must be written for the new lengths below. The chain ends do not
 change.
 
-The scan shift simulation of the ECO's final partition netlist (trial 17
+The scan shift simulation of the ECO's final partition netlist (trial 21
 of ``runs/sdi_port_eco-01-keep-out.rst``, ``make check-scan-final-port
 PORT_FINAL=build/eco/sdi_port/6_final``) passes every chain with the
 lengths below.
@@ -1422,15 +1422,17 @@ lengths below.
    ========================== ========== ==========
    Chain                      1.0 flops  1.1 flops
    ========================== ========== ==========
-   ``scan_in[0]``, ``out[0]`` 901        909
+   ``scan_in[0]``, ``out[0]`` 901        921
    ``scan_in[1]``, ``out[1]`` 901        949
    ``scan_in[2]``, ``out[2]`` 901        901
-   ``scan_in[3]``, ``out[3]`` 899        899
+   ``scan_in[3]``, ``out[3]`` 899        913
    ========================== ========== ==========
 
-The new flops stand in two groups inside chains 0 and 1, so every chain
-keeps the last register of release 1.0 (section 5.3). At the top, chains
-4p and 4p+1 of port p lengthen in the same way. Release 1.1 is not signed
-off: its partition misses setup by 0.730 ns on the flow's extraction, as
-``runs/release-1.1.rst`` records, so these figures describe the ECO's
-best layout and not a released one.
+The 82 new flops stand in four groups inside the chains, each in front of a
+kept flop (``u_extract.pack_count[3]``, ``u_regs.filter_fields[115]``,
+``u_tx_insert.u_timing.sav_delay[2]`` and ``u_tx_insert.xp_word[11]``), so
+every chain keeps the last register of release 1.0 (section 5.3). At the
+top, chains 4p, 4p+1 and 4p+3 of port p lengthen by the same counts. Release 1.1 is
+not signed off: its partition misses setup by 0.209 ns on the flow's
+extraction of trial 21, as ``runs/release-1.1.rst`` records, so these
+figures describe the ECO's best layout and not a released one.

@@ -582,8 +582,15 @@ are argued below as in section 7.
 Only one of the 50 mutants fell in the new keep-out logic (bit 1 of
 ``line_low`` in ``u_port3`` inverted), and run format caught it. No other
 seed was drawn, so the mutant check says little about the keep-out logic.
-The partition's ECO configuration (``signoff/sdi_port_eco.toml``) is not
-part of this record.
+
+Both ECO sign-offs of trial 21 (``runs/release-1.1.rst``) drew mutants
+again from the RTL of commit a8c8633, which gives the revision and the
+``SWITCH`` word a response register of their own and sums each switching
+line one cycle after the write. The top's draw caught 96.7% over all
+modules and 95% in control logic, with the same two survivors as above.
+The partition's draw caught 100% and 95% in control logic; its survivor,
+``rd_valid`` of ``u_fifo_aud`` stuck at 1, is the equivalent mutant of
+section 7.
 
 8.7 Failing run on release 1.0
 ------------------------------

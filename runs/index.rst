@@ -72,6 +72,12 @@ area, SRAMs excluded.
    sdi_port_eco-01 t13    ECO, extracted  -1.808   -38.82   +0.200 / +0.045 n/a      0     463,162   27,352
    sdi_port_eco-01 t17    ECO, extracted  -0.730   -37.17   +0.200 / +0.045 0        0     463,536   27,409
    sdi_port_eco-01 t17    whole sign-off  -0.615   -18.86   not read        0        0     not read  not read
+   sdi_port_eco-01 t18    ECO, routed     -2.156   -59.52   +0.200 / +0.045 n/a      n/a   464,153   27,487
+   sdi_port_eco-01 t19    ECO, routed     -1.075   -29.04   +0.200 / +0.045 n/a      n/a   not read  not read
+   sdi_port_eco-01 t20    ECO, extracted  -0.627   -1.10    +0.200 / +0.045 n/a      n/a   not read  not read
+   sdi_port_eco-01 t21    ECO, extracted  -0.209   -4.97    +0.200 / +0.045 0        0     463,256   27,211
+   sdi_port_eco-01 t21    whole sign-off  -0.084   -0.09    +0.200 / +0.046 0        0     466,538   not read
+   coua_sdi_eco t21       whole sign-off  +0.218   0        +0.260 / +0.064 0        0     454,440   25,174
    ====================== =============== ======== ======== =============== ======== ===== ========= ======
 
 The top's area and cells count the hub and the top-level cells, the four

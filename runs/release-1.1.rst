@@ -26,51 +26,103 @@ and ``bench_port_eco``).
 2 Status
 ========
 
-Release 1.1 is not released. Its partition ECO does not meet setup, and
-no clean ``make signoff`` has built it. Release 1.0's RTL, bench,
-constraints and flow are unchanged, and ``make signoff-1.0`` builds it as
-before.
+Release 1.1 is not released. Its partition ECO misses setup by 0.084 ns
+at sign-off, and no clean ``make signoff`` has built it. Release 1.0's
+RTL, bench, constraints and flow are unchanged, and ``make signoff-1.0``
+builds it as before.
 
-The best layout is trial 17 of ``runs/sdi_port_eco-01-keep-out.rst``, made
-at commit a84b817 in a working build folder from release 1.0's final
-partition database. The whole sign-off of ``signoff/sdi_port_eco.toml`` on
-it gave:
+The best layout is trial 21 of ``runs/sdi_port_eco-01-keep-out.rst``, made
+by the stage as committed at a8c8633 in a working build folder from
+release 1.0's final partition database. ``make signoff-top-eco`` then ran
+both ECO configurations with ``--record`` on it (the rows of
+``sdi_port_eco`` and ``coua_sdi_eco`` in ``runs/signoff.csv``).
 
-.. table:: Partition ECO sign-off, trial 17
+.. table:: Partition ECO sign-off, trial 21 (``signoff/sdi_port_eco.toml``)
 
    ============ ========= =============================================================
    Check        Verdict   Figure or cause
    ============ ========= =============================================================
-   slack        FAIL      setup -0.615 ns at the slow corner in function mode, 122 of
-                          7,505 endpoints, from ``u_link_node.req_addr_q[0]`` to
-                          ``u_regs.rsp_data[8]``
-   frozen       FAIL      clock_tree: the 7 new clock leaf buffers had no except entry;
-                          pins, pin order, outline and placement passed
-   equiv        FAIL      ``u_regs.rsp_data[7]``, ``switch_after_a[11]`` and
-                          ``switch_after_b[11]``, which had taken a tie net for a
-                          function that reads 0 on every random pattern
-   13 others    PASS      lock, design, size, placement, structure, antenna, grid,
-                          macros, crossings, parasitics, electrical, corners, lvs
+   slack        OPEN      setup -0.084 ns at the slow corner in function mode on 2 of
+                          7,557 endpoints (``u_regs.counter_q[94]`` from
+                          ``u_link_node.req_addr_q[8]``), output setup -0.0015 ns on
+                          ``lk_w_dn_o[44]``; hold +0.200 ns slow, +0.046 ns fast
+   goals        FAIL      setup -0.084 ns against +0.0312 ns; mean clock arrival at the
+                          slow corner 1.8651 ns against at most 1.8627 ns (fast
+                          0.7848 ns, within its goal); cells added 688 (at most
+                          1,255) and moved 0 passed
+   equiv        FAIL      every point proved (6 of 6 items); the failing item is the
+                          stale pending row of trial 17, since removed
+   frozen       FAIL      pins, pin order, outline, placement and clock tree passed;
+                          the failing item is the stale pending row of trial 17, since
+                          removed
+   24 others    PASS      lock, design, size, placement, structure, antenna, grid,
+                          crossings, parasitics, corners, electrical, macros, clocks,
+                          exceptions, constrained, sdc, routing, bench, coverage, rtl,
+                          lvs, gatesim, power (42.86 mW), mutants, ir, drc
    ============ ========= =============================================================
 
-The except list now names the new clock buffers, and the patch script no
-longer takes a release net for a constant or nearly constant function.
-With that script, trial 18 patched and legalised the database again, and
-``equiv`` alone passed all 6 items on its patched database before routing
-(a copy of the configuration naming ``6_1_patch.odb`` in the working
-build). Neither change has been through a routed trial and a whole
-sign-off. LVS of trial 17 passed 10 of 10 items. The remaining checks of that sign-off and the sign-off of
-``signoff/coua_sdi_eco.toml`` had not finished when this record was
-written.
+``doc/images/sdi_port_eco.png`` (``make eco-image``) shows trial 21's
+partition with the patch's cells (named ``eco_*``) selected: most sit in a
+band between the register block and the transmit path, the repairs' own
+buffers are not selected.
+
+``[frozen]`` figures: 688 cells added, 91 removed, 0 resized, 0 moved,
+1,753 nets rerouted.
+
+.. table:: Partition before and after (sign-off figures; release 1.0 from the ``sdi_port`` rows of ``runs/signoff.csv``, clean build 9)
+
+   ========================== ============= =============
+   Figure                     Release 1.0   ECO trial 21
+   ========================== ============= =============
+   Setup, slow corner         +0.061 ns     -0.084 ns
+   Hold, fast corner          +0.046 ns     +0.046 ns
+   Cell area                  456,888 um2   466,538 um2
+   Wire length                1,946,500 um  2,060,580 um
+   Power                      41.89 mW      42.86 mW
+   ========================== ============= =============
+
+The top's sign-off (``signoff/coua_sdi_eco.toml``) on the merged GDS and
+the trial's partition views passed 30 checks, ``[frozen]`` (ports and
+netlist against release 1.0's final top netlist), ``equiv``, ``slack``
+(setup +0.218 ns, hold +0.064 ns, as in release 1.0), LVS, DRC and its
+goals among them, and failed only ``levels``, since the partition's own
+sign-off failed. The top's power reads 188.26 mW (release 1.0:
+184.37 mW).
+
+The own checks on the ECO's layouts ran in the same working folder (the
+targets of ``make checks-eco``, run one by one):
+
+.. table:: Own checks on the layouts of trial 21
+
+   ============================== ======= ==================================================
+   Check                          Verdict Figure
+   ============================== ======= ==================================================
+   Scan shift, partition and top  PASS    4 chains of 921, 949, 901 and 913 flops; 20 chains
+                                          at the top, longest 1,270
+   Four-state simulation          PASS    400 cycles after reset, no unknown control output
+   Flat timing, four contexts     FAIL    function mode, slow corner: setup -0.209 ns inside
+                                          the partition (TNS -18.94 ns over the four
+                                          copies); hold +0.214 ns slow, +0.025 ns fast;
+                                          worst context hold +0.007 ns (``u_port0``
+                                          ``xb_out``); shift mode passes
+   Expansion bus stages           PASS    1 in the partition, 4 at the top
+   Utilization, channels          PASS    54.48%; channels on release 1.0's top database
+   TM2.bR                         PASS    both GDS
+   Pin diodes                     PASS    2,876 pin nets carry a diode
+   Global route overflow          PASS    none on a fresh global route of the partition
+   Clock slew                     PASS    no set_max_transition in the constraints
+   Input slew                     FAIL    the partition's own setup misses (-0.209 ns on the
+                                          flow's extraction) before any input slew is applied
+   ============================== ======= ==================================================
 
 3 What remains
 ==============
 
-- Setup closure of the patch (``runs/sdi_port_eco-01-keep-out.rst``,
-  section 5).
+- Setup closure of the patch: -0.084 ns at sign-off on the counter clear
+  decode and -0.0015 ns on ``lk_w_dn_o[44]`` (``signoff/pending``,
+  ``runs/sdi_port_eco-01-keep-out.rst``, section 5), and the goal on the
+  slow corner's mean clock arrival.
 - One clean ``make signoff`` with release 1.1, its record in
   ``runs/make-signoff.rst``, and ``signoff run --release`` on both ECO
-  configurations.
-- ``make handoff-1.1`` and its check, which has not run.
-- The own checks on the ECO's layouts (``make checks-eco``). Of them only
-  the partition's scan shift simulation has run, and it passed.
+  configurations. Neither has run.
+- ``make handoff-1.1`` and its check, which have not run.

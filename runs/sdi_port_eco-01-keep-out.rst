@@ -2,9 +2,9 @@
 .. sdi_port_eco-01-keep-out.rst  Release 1.1 partition ECO, keep-out patch
 .. ==========================================================================
 
-===========================================================
+================================================================
 sdi_port_eco run 01: switching-line keep-out as a functional ECO
-===========================================================
+================================================================
 
 1 Run
 =====
@@ -137,55 +137,54 @@ otherwise.
                                                     patch loads. The RTL now sums each switching line from
                                                     its own register one cycle after the write, and the
                                                     stage runs two repair rounds.
+   21      final: setup -0.209 ns, TNS -4.97 ns     The stage as committed at a8c8633, described below.
+           (``counter_q[94]``), hold +0.200 /
+           +0.045 ns
    ======= ======================================== ==========================================================
 
 4 Best trial
-===========
+============
 
-Trial 17 is the stage as committed. The patched synthesis changes 46
-register pins of release 1.0 and adds 56 registers. The patch added 975
-cells (591 gates and 56 flops taken from the patched synthesis, 321
-buffers on release nets and 7 new clock leaf buffers) and removed 236
-release cells, 232 gates and 4 antenna diodes. The patched synthesis
-holds 1,822 cells in the cones of the changed and new registers, so the
-release logic that the patch reuses outweighs the buffers it adds. The new flops joined two chains, 48 in front of
-``u_regs.filter_fields[136]`` and 8 in front of
-``u_tx_insert.u_timing.sav_delay[2]``. The detailed route ended with no
-violation, and the diode repair added 11 diodes. The flow's own extraction
-of the final database gives (``reports/6_final.figures``)::
+Trial 21 is the stage as committed (commit a8c8633, with the patched RTL
+of that commit). The patched synthesis changes 46 register pins of release
+1.0 and adds 82 registers: ``rsp_added``, the switching lines with their
+enables, the sums and the transmit timing's line number and keep-out. It
+holds 837 cells in the cones of the changed and new registers. The patch
+added 637 cells (gates and flops taken from the patched synthesis,
+isolation buffers beside release drivers, 10 new clock leaf buffers) and
+removed 92 release cells, and the new flops joined four chains, each in
+front of a kept flop. The patch session rerouted 879 nets. The first
+repair round on the routed extraction freed 280 nets on paths within
+0.1 ns and changed 12 cells, the second freed 311 and changed 5, and the
+diode repair added 10 diodes. The flow's own extraction read, after each
+step (``reports/*.figures``)::
 
-   setup_wns_slow           -0.730
-   setup_tns_slow           -37.165
-   hold_wns_slow            0.200
-   hold_wns_fast            0.045
-   cells                    27409
-   cell_area_um2            463536
-   utilization_pct          54.1
+   routed patch          setup -1.080 ns, TNS -18.42 ns (recovery of the new
+                         sums' RESET_B -0.43 ns, switch_after_b[10] -1.08 ns)
+   after repair round 1  setup -0.322 ns, TNS -1.87 ns
+   after repair round 2  setup -0.209 ns, TNS -4.97 ns (final database)
+   final                 hold +0.200 ns slow, +0.045 ns fast
+                         27,211 cells, 463,256 um2, utilization 54.1%
 
-Release 1.0's final database reads setup +0.012 ns, hold +0.200 and
-+0.045 ns, 26,614 cells and 453,654 um2 on the same extraction. The
-worst endpoints are the read data register and the ``SWITCH`` flops::
+Each repair round read its own result as met or nearly so (0.00 and
+-0.01 ns on its estimate), and the next extraction read 0.3 and 0.2 ns
+worse: the nets that it changed or freed route longer than their global
+routes. The final misses are release 1.0 paths: the counter clear decode
+(``counter_q[94]`` and others from ``u_link_node.req_addr_q[8]``), which
+the patch loads with its own decode, and the ``lk_w_dn_o`` outputs, whose
+nets the repair had freed and routed again.
 
-   u_regs.rsp_data[4]$_SDFFCE_PP0P_/D       7.89    8.62   -0.73 (VIOLATED)
-   u_regs.rsp_data[8]$_SDFFCE_PP0P_/D       7.97    8.69   -0.72 (VIOLATED)
-   u_regs.switch_line_b[4]$_DFFE_PP1P_/D    8.08    8.68   -0.60 (VIOLATED)
-   u_regs.rsp_data[31]$_SDFFCE_PP0P_/D      7.86    8.40   -0.54 (VIOLATED)
-
-The patch's repair on its global routes read +0.55 ns on the same paths,
-so the routed wires of the new nets are far longer than the global route
-predicts. That gap was not explained in this run. Release 1.0 closed these
-paths with timing-driven placement and repair of the whole partition, which
-an ECO that locks every release cell cannot use.
+The sign-off of this layout is in ``runs/release-1.1.rst``.
 
 5 Not done
 ==========
 
-- Setup is not met, so the ECO is not signed off. The sign-off of both ECO
-  configurations on trial 17 is recorded in ``runs/release-1.1.rst``.
+- Setup is not met, so the ECO is not signed off: sign-off reads
+  -0.084 ns on 2 endpoints and -0.0015 ns on one output.
 - No clean ``make signoff`` has run release 1.1. The trials ran in a
   working build folder from release 1.0's final database of clean build
   10, which is bit for bit that of clean build 9.
-- Next steps that the reports point to: read the detailed routes of the
-  worst new nets against their global routes, place the new cells by a
-  timing-driven global placement with the release cells fixed, and repair
-  on the extraction after the detailed route.
+- Next steps that the reports point to: a setup margin in the repair
+  rounds for the gap between their estimate and the extraction, freeing
+  only the nets of failing paths so that release nets with slack keep
+  their routes, and a third round.

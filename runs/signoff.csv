@@ -14,6 +14,21 @@ coua_sdi,setup_slack_ns,0.217625
 coua_sdi,synth_cells,13103
 coua_sdi,timed_endpoints,21493
 coua_sdi,wire_length_um,1.54266e+06
+coua_sdi_eco,bench_cycles,23727
+coua_sdi_eco,bench_port_gbps,2.97
+coua_sdi_eco,cell_area_um2,454440
+coua_sdi_eco,core_area_um2,6.05028e+06
+coua_sdi_eco,die_area_um2,6.09838e+06
+coua_sdi_eco,excepted_endpoints,338
+coua_sdi_eco,exceptions,26
+coua_sdi_eco,hold_slack_ns,0.064325
+coua_sdi_eco,max_delays_ns,6.734
+coua_sdi_eco,period_ns,6.734
+coua_sdi_eco,power_mw,188.264
+coua_sdi_eco,setup_slack_ns,0.217625
+coua_sdi_eco,synth_cells,13103
+coua_sdi_eco,timed_endpoints,21493
+coua_sdi_eco,wire_length_um,1.54266e+06
 sdi_port,bench_cycles,23727
 sdi_port,bench_port_gbps,2.97
 sdi_port,cell_area_um2,456888
@@ -29,3 +44,18 @@ sdi_port,setup_slack_ns,0.061208
 sdi_port,synth_cells,19863
 sdi_port,timed_endpoints,17484
 sdi_port,wire_length_um,1.9465e+06
+sdi_port_eco,bench_cycles,23727
+sdi_port_eco,bench_port_gbps,2.97
+sdi_port_eco,cell_area_um2,466538
+sdi_port_eco,core_area_um2,1.14521e+06
+sdi_port_eco,die_area_um2,1.1615e+06
+sdi_port_eco,excepted_endpoints,5384
+sdi_port_eco,exceptions,12
+sdi_port_eco,hold_slack_ns,0.045597
+sdi_port_eco,max_delays_ns,47.734
+sdi_port_eco,period_ns,6.734
+sdi_port_eco,power_mw,42.8579
+sdi_port_eco,setup_slack_ns,-0.083722
+sdi_port_eco,synth_cells,20282
+sdi_port_eco,timed_endpoints,17861
+sdi_port_eco,wire_length_um,2.06058e+06

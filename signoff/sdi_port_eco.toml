@@ -94,12 +94,15 @@ start = "build/sdi_port/6_final.odb"
 keep  = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 # ---- Frozen exceptions, written by flow/eco/frozen_except.py
 except = [
+  "u_regs.rsp_added*",
   "u_regs.switch_after_a*",
   "u_regs.switch_after_b*",
   "u_regs.switch_enable_a*",
   "u_regs.switch_enable_b*",
   "u_regs.switch_line_a*",
   "u_regs.switch_line_b*",
+  "u_regs.switch_on_a*",
+  "u_regs.switch_on_b*",
   "u_tx_insert.u_timing.keep_out*",
   "u_tx_insert.u_timing.line_low*",
   "eco_clock_*",
@@ -116,9 +119,10 @@ except = [
   "_21238_",
   "_21239_",
   "_21240_",
+  "_21241_",
+  "_21242_",
   "_21243_",
   "_21244_",
-  "_21338_",
   "_21339_",
   "_21340_",
   "_22786_",
@@ -129,208 +133,66 @@ except = [
   "_22805_",
   "_22811_",
   "_22812_",
+  "_22814_",
+  "_22815_",
+  "_22816_",
+  "_22817_",
   "_22818_",
   "_22819_",
+  "_22820_",
+  "_22822_",
+  "_22823_",
+  "_22824_",
   "_22825_",
   "_22826_",
   "_22827_",
   "_22828_",
   "_22829_",
   "_22830_",
-  "_27247_",
-  "_27248_",
-  "_27249_",
-  "_27251_",
-  "_27252_",
-  "_27257_",
-  "_27258_",
-  "_27274_",
-  "_27275_",
-  "_27276_",
-  "_27303_",
-  "_27304_",
-  "_27306_",
-  "_27307_",
-  "_27309_",
-  "_27310_",
-  "_27311_",
-  "_27318_",
-  "_27319_",
-  "_27333_",
-  "_27334_",
-  "_27335_",
-  "_27361_",
-  "_27362_",
-  "_27375_",
-  "_27379_",
-  "_27380_",
-  "_27384_",
-  "_27385_",
-  "_27386_",
-  "_27387_",
-  "_27388_",
-  "_27405_",
-  "_27406_",
-  "_27408_",
-  "_27410_",
-  "_27414_",
-  "_27415_",
-  "_27416_",
-  "_27417_",
-  "_27418_",
-  "_27445_",
-  "_27446_",
-  "_27447_",
-  "_27463_",
-  "_27467_",
-  "_27468_",
-  "_27474_",
-  "_27475_",
-  "_27476_",
-  "_27477_",
-  "_27478_",
-  "_27512_",
-  "_27513_",
-  "_27542_",
-  "_27543_",
-  "_27559_",
-  "_27562_",
-  "_27563_",
-  "_27565_",
-  "_27566_",
-  "_27567_",
-  "_27568_",
-  "_27569_",
-  "_27570_",
-  "_27600_",
-  "_27601_",
-  "_27744_",
-  "_27749_",
-  "_27750_",
-  "_27751_",
-  "_27752_",
-  "_27753_",
-  "_27770_",
-  "_27771_",
-  "_27773_",
-  "_27775_",
-  "_27780_",
-  "_27781_",
-  "_27782_",
-  "_27783_",
-  "_27784_",
-  "_27814_",
-  "_27815_",
-  "_27828_",
-  "_27829_",
-  "_27834_",
-  "_27851_",
-  "_27852_",
-  "_27853_",
-  "_27854_",
-  "_27855_",
-  "_27884_",
-  "_27885_",
-  "_27886_",
-  "_27898_",
-  "_27899_",
-  "_27904_",
-  "_27905_",
-  "_27907_",
-  "_27908_",
-  "_27911_",
-  "_27914_",
-  "_27915_",
-  "_27916_",
-  "_27917_",
-  "_27918_",
-  "_27919_",
-  "_27931_",
-  "_27932_",
-  "_27937_",
-  "_27938_",
-  "_27940_",
-  "_27941_",
-  "_27944_",
-  "_27947_",
-  "_27948_",
-  "_27949_",
-  "_27950_",
-  "_27951_",
-  "_27952_",
-  "_27964_",
-  "_27965_",
-  "_27968_",
-  "_27973_",
-  "_27976_",
-  "_27979_",
-  "_27980_",
-  "_27981_",
-  "_27982_",
-  "_27983_",
-  "_27984_",
-  "_27989_",
-  "_27990_",
-  "_27992_",
-  "_27994_",
-  "_27999_",
-  "_28000_",
-  "_28001_",
-  "_28006_",
-  "_28018_",
-  "_28019_",
-  "_28020_",
-  "_28021_",
-  "_28033_",
-  "_28034_",
-  "_28039_",
-  "_28040_",
-  "_28042_",
-  "_28043_",
-  "_28051_",
-  "_28053_",
-  "_28054_",
-  "_28055_",
-  "_28056_",
-  "_28068_",
-  "_28069_",
-  "_28081_",
-  "_28084_",
-  "_28085_",
-  "_28086_",
-  "_28089_",
-  "_28090_",
-  "_28091_",
-  "_28092_",
+  "_23292_",
+  "_23293_",
+  "_23294_",
+  "_23296_",
+  "_23297_",
+  "_23298_",
+  "_23299_",
+  "_23300_",
+  "_23302_",
+  "_23303_",
+  "_23304_",
+  "_23305_",
+  "_23306_",
+  "_23307_",
+  "_23309_",
+  "_23316_",
+  "_23317_",
+  "_23318_",
+  "_23319_",
+  "_23320_",
+  "_23321_",
+  "_23322_",
+  "_23323_",
+  "_23325_",
+  "_23326_",
+  "_23328_",
+  "_23329_",
+  "_23331_",
+  "_23332_",
   "_29426_",
   "_29524_",
   "_29525_",
-  "_30736_",
   "_30737_",
-  "_31213_",
-  "_31214_",
   "_31272_",
+  "_31681_",
   "place7285",
   "place7286",
   "place7287",
   "place7292",
   "place7333",
-  "place7335",
-  "place7336",
-  "place7337",
   "place7414",
-  "place7446",
-  "place7447",
-  "place7448",
   "place7486",
   "place7495",
-  "place7497",
-  "place7498",
-  "place7500",
-  "place7501",
-  "place7502",
-  "place7503",
-  "place8329",
+  "place8802",
   "sdi_port",
   "sdi_port_1",
   "sdi_port_2",

@@ -124,3 +124,9 @@ handoff-1.1: eco-port eco-top
 	$(MAKE) handoff HANDOFF_VIEWS= HANDOFF_DIR=$(ECO_HANDOFF_DIR) PORT_DIR=$(ECO_PORT_DIR) TOP_DIR=$(ECO_TOP_DIR) \
 	  HANDOFF_RUNS="$(ECO_HANDOFF_RUNS)" \
 	  HANDOFF_MANIFEST_ARGS="--release 1.1 --report sdi_port=sdi_port_eco --report coua_sdi=coua_sdi_eco"
+
+# The committed picture of the ECO partition, the patch's cells selected
+# (doc/images/sdi_port_eco.png, written by flow/eco/image.tcl)
+.PHONY: eco-image
+eco-image: $(ECO_PORT_DIR)/6_final.odb
+	BUILD_DIR=$(ECO_PORT_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/eco/image.tcl

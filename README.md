@@ -30,7 +30,7 @@ sign-off of the partition `sdi_port` (29 checks, run sdi_port-17) and of
 the top `coua_sdi` (30 checks, run coua_sdi-20), both recorded in
 `runs/signoff.csv`, and passed every own check, so `make signoff` exited 0
 after 80 minutes. `signoff run --release` passed at both levels on the same
-databases, and `signoff/pending` is empty.
+databases with `signoff/pending` empty; its rows now are release 1.1's.
 
 The own checks are scan shift and four-state simulation, the expansion bus
 stage count, utilization and channels, TM2.bR, the partition's closure at
@@ -73,27 +73,32 @@ changes are the patches in `eco/`, which `make eco-source` applies to a copy
 under `build/eco/src`. `flow/eco/` patches release 1.0's final partition
 database (new cones from the patched synthesis, new flops on free or new
 clock leaves and in the scan chains, dead gates removed, release cells
-locked), routes the changed nets and writes GDS, LEF and Liberty views. The
-top's own netlist, placement and routing are release 1.0's, with a new
-merged GDS. `signoff/sdi_port_eco.toml` and `signoff/coua_sdi_eco.toml` add
-`equiv` against the patched synthesis, a `[frozen]` table and the ECO's
-goals to the same locked limits.
+locked), routes the changed nets, repairs twice on the routed patch's own
+extraction and writes GDS, LEF and Liberty views. The top's own netlist,
+placement and routing are release 1.0's, with a new merged GDS.
+`signoff/sdi_port_eco.toml` and `signoff/coua_sdi_eco.toml` add `equiv`
+against the patched synthesis, a `[frozen]` table and the ECO's goals to
+the same locked limits.
 
-Release 1.1 is not signed off. Its best trial, trial 17 of
-`runs/sdi_port_eco-01-keep-out.rst` at commit a84b817, ran in a working
-build folder and not from a clean checkout. Of the checks of its whole
-sign-off (`signoff/sdi_port_eco.toml`) that had finished when this was
-written, 13 passed and three failed: setup at
-the slow corner (-0.615 ns, 122 endpoints on the read data register and the
-`SWITCH` flops, whose new wires routed far longer than the global route
-predicted), `frozen` (the 7 new clock leaf buffers were not yet excepted,
-which the committed except list now does) and `equiv` (3 registers had
-taken a tie net for a function that reads 0 on every random pattern, which
-the committed patch script no longer reuses). The bench of the patched
-tree passes every run, at both levels in CI, the partition's scan shift
-simulation passes its four chains (909, 949, 901 and 899 flops), and release
-1.0 is unchanged. `signoff/pending` and `runs/release-1.1.rst` list what
-remains.
+Release 1.1 is not signed off. Its best trial, trial 21 of
+`runs/sdi_port_eco-01-keep-out.rst`, made by the stage of commit a8c8633
+in a working build folder and not from a clean checkout, misses setup at
+sign-off by 0.084 ns on 2 endpoints of the counter clear decode (release
+1.0 paths that the patch loads) and output setup by 0.0015 ns on
+`lk_w_dn_o[44]`. The partition sign-off (`signoff/sdi_port_eco.toml`)
+passed 26 checks, LVS, DRC, antenna and mutants among them; `equiv` proved
+every point and `[frozen]` passed every kept item (688 cells added, 91
+removed, none moved), both failing only on stale pending rows since
+removed; the ECO's goals on setup and on the slow corner's mean clock
+arrival (1.8651 ns against at most 1.8627 ns) failed. The top's sign-off
+(`signoff/coua_sdi_eco.toml`) passed 30 checks, `[frozen]` and `equiv`
+among them, and failed only `levels`, since the partition's failed. Flat
+timing across both levels misses setup by the partition's own -0.209 ns
+and holds at +0.025 ns. The bench of the
+patched tree passes every run at both levels in CI, the partition's scan
+shift simulation passes its four chains (921, 949, 901 and 913 flops), and
+release 1.0 is unchanged. `signoff/pending` and `runs/release-1.1.rst`
+list what remains.
 
 `make signoff` builds release 1.0 and then release 1.1. `make signoff-1.0`
 builds release 1.0 alone, as before, and `make handoff-1.1` gathers the
