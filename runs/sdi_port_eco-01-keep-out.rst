@@ -169,10 +169,20 @@ step (``reports/*.figures``)::
 Each repair round read its own result as met or nearly so (0.00 and
 -0.01 ns on its estimate), and the next extraction read 0.3 and 0.2 ns
 worse: the nets that it changed or freed route longer than their global
-routes. The final misses are release 1.0 paths: the counter clear decode
-(``counter_q[94]`` and others from ``u_link_node.req_addr_q[8]``), which
-the patch loads with its own decode, and the ``lk_w_dn_o`` outputs, whose
-nets the repair had freed and routed again.
+routes. The final misses are release 1.0 paths, whose cells the ECO holds. On the
+counter clear decode (``counter_q[94]`` and others from
+``u_link_node.req_addr_q[8]``) the path arrives 0.29 ns later than in
+release 1.0 on the same extraction: its nets keep their routes (132 um
+against 133 um for the net of ``_18574_``, 323 against 329 um for that of
+``_18578_``) but read 7 to 17 fF more, the coupling of the patch's wires
+routed beside them, and ``req_addr[8]`` drives one new load. The
+``lk_w_dn_o`` outputs were not analysed in this run.
+
+A third repair round was tried on trial 21's repaired database outside the
+stage (a setup margin of 0.2 ns, only the nets of failing paths freed, the
+release diodes not held): it inserted 53 buffers, the counter path stayed at
+-0.20 ns on the next extraction, and release diodes that it had moved onto
+new nets read -1.05 ns as path endpoints. It is not part of the stage.
 
 The sign-off of this layout is in ``runs/release-1.1.rst``.
 
