@@ -74,7 +74,8 @@
       "+test=format",
       "+test=pair",
       "+test=hd1080p50",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=switch_line"
     ]
   },
   "spec": "doc/interface.rst",

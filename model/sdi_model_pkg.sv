@@ -325,6 +325,31 @@ package sdi_model_pkg;
   endfunction
 
   // ==========================================================================
+  // Port identity and switching-line keep-out
+  // ==========================================================================
+
+  localparam logic [3:0]  PORT_REVISION   = 4'd1;
+  localparam logic [31:0] SWITCH_RESET    = 32'h8239_8007;
+  localparam logic [31:0] SWITCH_WRITABLE = 32'h87FF_87FF;
+
+  function automatic logic [31:0] port_id_word(input int entries, input int port);
+    return {16'h5D10, 8'(entries), PORT_REVISION, 2'd0, 2'(port)};
+  endfunction
+
+  function automatic logic [31:0] switch_register(input int line_a, input bit enable_a, input int line_b,
+                                                  input bit enable_b);
+    return {enable_b, 4'd0, 11'(line_b), enable_a, 4'd0, 11'(line_a)};
+  endfunction
+
+  // A line is kept out when its own number is one more than an enabled
+  // switching line. The sum is taken wider than the line number, so a
+  // switching line of 2047 keeps out nothing.
+  function automatic bit keeps_out(input int line, input logic [31:0] switch_value);
+    return (switch_value[15] && line == int'(switch_value[10:0]) + 1)
+           || (switch_value[31] && line == int'(switch_value[26:16]) + 1);
+  endfunction
+
+  // ==========================================================================
   // House timer
   // ==========================================================================
 

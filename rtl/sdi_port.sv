@@ -131,6 +131,10 @@ module sdi_port
   logic                         ctrl_extract_enable;
   logic                         ctrl_delete_enable;
   logic                         ctrl_insert_enable;
+  logic [11:0]                  switch_after_a;
+  logic                         switch_enable_a;
+  logic [11:0]                  switch_after_b;
+  logic                         switch_enable_b;
   logic                         status_aligned;
   logic [4:0]                   status_offset;
   logic                         status_tx_locked;
@@ -172,7 +176,7 @@ module sdi_port
     .req_addr            (req_addr),
     .req_data            (req_data),
     .rsp_valid           (rsp_valid),
-    .rsp_data            (rsp_data),
+    .rsp_word            (rsp_data),
     .events              (events),
     .status_aligned      (status_aligned),
     .status_offset       (status_offset),
@@ -181,7 +185,11 @@ module sdi_port
     .filter_table        (filter_table),
     .ctrl_extract_enable (ctrl_extract_enable),
     .ctrl_delete_enable  (ctrl_delete_enable),
-    .ctrl_insert_enable  (ctrl_insert_enable)
+    .ctrl_insert_enable  (ctrl_insert_enable),
+    .switch_after_a      (switch_after_a),
+    .switch_enable_a     (switch_enable_a),
+    .switch_after_b      (switch_after_b),
+    .switch_enable_b     (switch_enable_b)
   );
 
   // ==========================================================================
@@ -441,6 +449,10 @@ module sdi_port
     .ctrl_delete_enable (ctrl_delete_enable),
     .ctrl_insert_enable (ctrl_insert_enable),
     .frame_strobe       (frame_strobe),
+    .switch_after_a     (switch_after_a),
+    .switch_enable_a    (switch_enable_a),
+    .switch_after_b     (switch_after_b),
+    .switch_enable_b    (switch_enable_b),
     .fifo_rd_en         (ins_rd_en),
     .fifo_rd_count      (ins_rd_count),
     .fifo_rd_data       (ins_rd_data),

@@ -18,7 +18,7 @@ module sdi_port_regs #(
   input  logic [31:0]                  req_data,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                         rsp_valid,
-  output logic [31:0]                  rsp_data,
+  output logic [31:0]                  rsp_word,
 
   input  logic [27:0]                  events,
   input  logic                         status_aligned,
@@ -29,14 +29,20 @@ module sdi_port_regs #(
   output logic [FILTER_ENTRIES*32-1:0] filter_table,
   output logic                         ctrl_extract_enable,
   output logic                         ctrl_delete_enable,
-  output logic                         ctrl_insert_enable
+  output logic                         ctrl_insert_enable,
+  output logic [11:0]                  switch_after_a,
+  output logic                         switch_enable_a,
+  output logic [11:0]                  switch_after_b,
+  output logic                         switch_enable_b
 );
 
   localparam int COUNTERS = 14;
+  localparam int REVISION = 1;
 
   // ---- Address decode ------------------------------------------------------
   logic                      write;
   logic                      control_write;
+  logic                      switch_write;
   logic                      counter_select;
   logic [3:0]                counter_index;
   logic                      filter_select;
@@ -46,6 +52,7 @@ module sdi_port_regs #(
 
   assign write          = req_valid & req_write;
   assign control_write  = write & (req_addr == 10'h001);
+  assign switch_write   = write & (req_addr == 10'h003);
   assign counter_index  = req_addr[3:0];
   assign counter_select = (req_addr[9:4] == 6'h01) & (counter_index < 4'(COUNTERS));
   assign filter_index   = req_addr[4:0];
@@ -88,6 +95,47 @@ module sdi_port_regs #(
   assign ctrl_extract_enable = control_q[0];
   assign ctrl_delete_enable  = control_q[1];
   assign ctrl_insert_enable  = control_q[2];
+
+  // ---- Switching lines -----------------------------------------------------
+  // Lines 7 and 569 at reset, since the inserter cannot tell a one-field
+  // from a two-field format. The inserter reads the line after each and its
+  // enable from registers that follow the written ones one cycle later, so
+  // that its compare starts from flops and the sum lies between two flops
+  // of this block. Summed on the write itself, the sum had sat behind the
+  // request data's long wire and missed setup by 0.63 ns. The sum keeps its
+  // carry, so that switching line 2047 keeps out no line.
+  logic [10:0] switch_line_a;
+  logic [10:0] switch_line_b;
+  logic        switch_on_a;
+  logic        switch_on_b;
+
+  always_ff @(posedge clk_video or posedge reset) begin
+    if (reset) begin
+      switch_line_a <= 11'd7;
+      switch_on_a   <= 1'b1;
+      switch_line_b <= 11'd569;
+      switch_on_b   <= 1'b1;
+    end else if (switch_write) begin
+      switch_line_a <= req_data[10:0];
+      switch_on_a   <= req_data[15];
+      switch_line_b <= req_data[26:16];
+      switch_on_b   <= req_data[31];
+    end
+  end
+
+  always_ff @(posedge clk_video or posedge reset) begin
+    if (reset) begin
+      switch_after_a  <= 12'd8;
+      switch_enable_a <= 1'b1;
+      switch_after_b  <= 12'd570;
+      switch_enable_b <= 1'b1;
+    end else begin
+      switch_after_a  <= {1'b0, switch_line_a} + 12'd1;
+      switch_enable_a <= switch_on_a;
+      switch_after_b  <= {1'b0, switch_line_b} + 12'd1;
+      switch_enable_b <= switch_on_b;
+    end
+  end
 
   // ---- Filter table --------------------------------------------------------
   logic [FILTER_ENTRIES-1:0]       filter_clk;
@@ -164,7 +212,19 @@ module sdi_port_regs #(
   end
 
   // ---- Read data -----------------------------------------------------------
+  // Release 1.0's words keep their own mux and response register. The
+  // revision and the SWITCH word, which read zero at every other address,
+  // have a response register of their own, and the two registers join by an
+  // OR at the response's output, where the link node's response register
+  // has over 4 ns to spare: an OR ahead of the response register put five
+  // gates behind the release mux, on a path that release 1.0 meets by
+  // 0.58 ns.
   logic [31:0] read_data;
+  // The SWITCH word's bits 31, 26:16, 15 and 10:0; the revision lies in
+  // bits 7:4
+  logic [23:0] added_data;
+  logic [23:0] rsp_added;
+  logic [31:0] rsp_data;
 
   always_comb begin
     read_data = '0;
@@ -182,6 +242,15 @@ module sdi_port_regs #(
     end
   end
 
+  always_comb begin
+    added_data = '0;
+    case (req_addr)
+      10'h000: added_data = {13'd0, 3'd0, 4'(REVISION), 4'd0};
+      10'h003: added_data = {switch_on_b, switch_line_b, switch_on_a, switch_line_a};
+      default: added_data = '0;
+    endcase
+  end
+
   // ---- Response ------------------------------------------------------------
   always_ff @(posedge clk_video or posedge reset) begin
     if (reset) begin
@@ -194,11 +263,15 @@ module sdi_port_regs #(
   always_ff @(posedge clk_video) begin
     if (req_valid) begin
       if (req_write) begin
-        rsp_data <= '0;
+        rsp_data  <= '0;
+        rsp_added <= '0;
       end else begin
-        rsp_data <= read_data;
+        rsp_data  <= read_data;
+        rsp_added <= added_data;
       end
     end
   end
+
+  assign rsp_word = rsp_data | {rsp_added[23], 4'd0, rsp_added[22:12], rsp_added[11], 4'd0, rsp_added[10:0]};
 
 endmodule

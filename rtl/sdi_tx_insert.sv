@@ -12,6 +12,10 @@ module sdi_tx_insert #(
   input  logic                         ctrl_delete_enable,
   input  logic                         ctrl_insert_enable,
   input  logic                         frame_strobe,
+  input  logic [11:0]                  switch_after_a,
+  input  logic                         switch_enable_a,
+  input  logic [11:0]                  switch_after_b,
+  input  logic                         switch_enable_b,
   output logic                         fifo_rd_en,
   input  logic [8:0]                   fifo_rd_count,
   input  logic [31:0]                  fifo_rd_data,
@@ -48,24 +52,31 @@ module sdi_tx_insert #(
   logic        crc_enable;
   logic        crc_word0;
   logic        crc_word1;
+  logic        keep_out;
 
   sdi_tx_timing u_timing (
-    .clk_video  (clk_video),
-    .reset      (reset),
-    .y_trs      (trs_y),
-    .c_trs      (trs_c),
-    .y_vbit     (xp_word[17]),
-    .y_hbit     (xp_word[16]),
-    .space_open (space_open),
-    .space_vanc (space_vanc),
-    .room_next  (room_next),
-    .hanc_size  (hanc_size),
-    .vanc_size  (vanc_size),
-    .locked     (status_tx_locked),
-    .crc_start  (crc_start),
-    .crc_enable (crc_enable),
-    .crc_word0  (crc_word0),
-    .crc_word1  (crc_word1)
+    .clk_video       (clk_video),
+    .reset           (reset),
+    .y_trs           (trs_y),
+    .c_trs           (trs_c),
+    .y_vbit          (xp_word[17]),
+    .y_hbit          (xp_word[16]),
+    .y_word          (xp_word[19:10]),
+    .switch_after_a  (switch_after_a),
+    .switch_enable_a (switch_enable_a),
+    .switch_after_b  (switch_after_b),
+    .switch_enable_b (switch_enable_b),
+    .keep_out        (keep_out),
+    .space_open      (space_open),
+    .space_vanc      (space_vanc),
+    .room_next       (room_next),
+    .hanc_size       (hanc_size),
+    .vanc_size       (vanc_size),
+    .locked          (status_tx_locked),
+    .crc_start       (crc_start),
+    .crc_enable      (crc_enable),
+    .crc_word0       (crc_word0),
+    .crc_word1       (crc_word1)
   );
 
   // ---- Insertion queue -------------------------------------------------------
@@ -95,6 +106,7 @@ module sdi_tx_insert #(
     .fifo_rd_valid      (fifo_rd_valid),
     .ins_word_freed     (ins_word_freed),
     .locked             (status_tx_locked),
+    .keep_out           (keep_out),
     .space_vanc         (space_vanc),
     .room_next          (room_next),
     .hanc_size          (hanc_size),

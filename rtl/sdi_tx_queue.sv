@@ -13,6 +13,7 @@ module sdi_tx_queue (
   input  logic        fifo_rd_valid,
   output logic        ins_word_freed,
   input  logic        locked,
+  input  logic        keep_out,
   input  logic        space_vanc,
   input  logic [11:0] room_next,
   input  logic [11:0] hanc_size,
@@ -123,7 +124,7 @@ module sdi_tx_queue (
   assign drop       = frame_drop | (head_valid & ~start & ((head_region == 2'd3) | head_oversize));
 
   assign region_ok = space_vanc ? (head_region[0] ^ head_region[1]) : ~head_region[0];
-  assign offer     = head_valid & head_ready & head_fits & locked & ctrl_insert_enable & ~emit_active & region_ok;
+  assign offer     = head_valid & head_ready & head_fits & locked & ctrl_insert_enable & ~keep_out & ~emit_active & region_ok;
   assign offer_y   = offer & head_stream;
   assign offer_c   = offer & ~head_stream;
 

@@ -9,6 +9,12 @@ module sdi_tx_timing (
   input  logic        c_trs,
   input  logic        y_vbit,
   input  logic        y_hbit,
+  input  logic [9:0]  y_word,
+  input  logic [11:0] switch_after_a,
+  input  logic        switch_enable_a,
+  input  logic [11:0] switch_after_b,
+  input  logic        switch_enable_b,
+  output logic        keep_out,
   output logic        space_open,
   output logic        space_vanc,
   output logic [11:0] room_next,
@@ -147,6 +153,30 @@ module sdi_tx_timing (
       end else if (vanc_open_next) begin
         space_vanc <= 1'b1;
       end
+    end
+  end
+
+  // ---- Switching-line keep-out -----------------------------------------------
+  // The line number comes from the line's own LN0 and LN1 in the input
+  // register (positions 1 and 2). The decision is registered at position 3,
+  // well ahead of the first HANC offer at position 8, and holds for the
+  // whole line, so a SWITCH write acts from the next line on.
+  logic [6:0]  line_low;
+  logic [10:0] line_number;
+
+  assign line_number = {y_word[5:2], line_low};
+
+  always_ff @(posedge clk_video) begin
+    if (position == 12'd1) begin
+      line_low <= y_word[8:2];
+    end
+  end
+
+  always_ff @(posedge clk_video or posedge reset) begin
+    if (reset) begin
+      keep_out <= 1'b0;
+    end else if (position == 12'd2) begin
+      keep_out <= (switch_enable_a & ({1'b0, line_number} == switch_after_a)) | (switch_enable_b & ({1'b0, line_number} == switch_after_b));
     end
   end
 

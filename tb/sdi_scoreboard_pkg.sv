@@ -59,7 +59,8 @@ package sdi_scoreboard_pkg;
     PLAN_TX_DELETE_FULL,
     PLAN_TX_WORKLOAD,
     PLAN_TX_HANC_FULL,
-    PLAN_TX_FORMAT
+    PLAN_TX_FORMAT,
+    PLAN_TX_SWITCH
   } plan_t;
 
   format_t rx_format[PORTS];
@@ -75,6 +76,16 @@ package sdi_scoreboard_pkg;
   int      rx_glitch[PORTS];
   int      rx_lines_sent[PORTS];
   int      tx_lines_sent[PORTS];
+  int      tx_line_number[PORTS];
+  int      tx_lines_numbered[PORTS];
+
+  // Switching-line stimulus: the numbers that the transmit lines of a frame
+  // carry (empty for 1 up), how many lines open with a full HANC, and the
+  // VANC and audio content of the later lines
+  int      tx_numbers[PORTS][$];
+  int      tx_fill_lines[PORTS];
+  bit      tx_vanc_chain[PORTS];
+  bit      tx_audio_lines[PORTS];
   bit      rx_restart[PORTS];
   bit      tx_restart[PORTS];
   bit      tx_words_only = 1'b0;
@@ -102,6 +113,13 @@ package sdi_scoreboard_pkg;
   logic [7:0]    sweep_did[FILTER_ENTRIES];
   logic [7:0]    sweep_sdid[FILTER_ENTRIES];
   logic [2:0]    port_control[PORTS];
+
+  // SWITCH images. A write in flight leaves the keep-out of the line that
+  // decides meanwhile open, since the register changes before the response.
+  logic [31:0]   port_switch[PORTS];
+  bit            switch_pending[PORTS];
+  longint        switch_written[PORTS];
+  bit            keep_out_model = 1'b1;
 
   // ==========================================================================
   // Expected extracted packets, kept per port and FIFO
@@ -147,6 +165,12 @@ package sdi_scoreboard_pkg;
   int        tx_cut_seen[PORTS];
   int        tx_deleted_seen[PORTS];
   int        tx_region_hits[PORTS][2];
+
+  // Every inserted packet with the number of its line and its space
+  anc_packet inserted_packet[PORTS][$];
+  int        inserted_line[PORTS][$];
+  int        inserted_space[PORTS][$];
+  int        kept_lines[PORTS];
   bit        tx_lossless = 1'b1;
   int        scheduled_total = 0;
 
@@ -224,6 +248,10 @@ package sdi_scoreboard_pkg;
       tx_deleted_seen[p]      = 0;
       tx_region_hits[p][0]    = 0;
       tx_region_hits[p][1]    = 0;
+      inserted_packet[p].delete();
+      inserted_line[p].delete();
+      inserted_space[p].delete();
+      kept_lines[p]           = 0;
       rx_good_words[p]        = 0;
       tx_good_words[p]        = 0;
     end
@@ -260,6 +288,7 @@ package sdi_scoreboard_pkg;
     rotation_window  = 1'b0;
     rate_window      = 1'b0;
     tx_words_only    = 1'b0;
+    keep_out_model   = 1'b1;
     audio_ports.delete();
     for (int p = 0; p < PORTS; p++) begin
       rx_format[p]         = idle;
@@ -275,9 +304,18 @@ package sdi_scoreboard_pkg;
       rx_glitch[p]         = -1;
       rx_lines_sent[p]     = 0;
       tx_lines_sent[p]     = 0;
+      tx_line_number[p]    = 0;
+      tx_lines_numbered[p] = 0;
+      tx_numbers[p].delete();
+      tx_fill_lines[p]     = 7;
+      tx_vanc_chain[p]     = 1'b0;
+      tx_audio_lines[p]    = 1'b0;
       rx_restart[p]        = 1'b0;
       tx_restart[p]        = 1'b0;
       port_control[p]      = '0;
+      port_switch[p]       = SWITCH_RESET;
+      switch_pending[p]    = 1'b0;
+      switch_written[p]    = 0;
       rx_checked_cycles[p] = 0;
       tx_checked_cycles[p] = 0;
       for (int i = 0; i < FILTER_ENTRIES; i++) begin

@@ -225,6 +225,8 @@ module sdi_source
   // ==========================================================================
 
   function automatic void plan_tx(input sdi_line_builder b);
+    int next_line;
+    next_line = (b.line >= b.frame_lines) ? 1 : b.line + 1;
     case (tx_plan[port])
       PLAN_TX_WORKLOAD: begin
         b.hanc_y.push_back(make_packet(STREAM_Y, 8'h61, 8'h01, 6));
@@ -245,6 +247,36 @@ module sdi_source
       end
       PLAN_TX_FORMAT: begin
         b.hanc_y.push_back(make_packet(STREAM_Y, 8'h70, 8'h04, 53));
+      end
+      PLAN_TX_SWITCH: begin
+        // Full HANC up to the switching line, so that a queued packet waits for line 8
+        if (next_line <= tx_fill_lines[port]) begin
+          b.hanc_y.push_back(make_packet(STREAM_Y, 8'h70, 8'h02, b.hanc_words - 13));
+          b.hanc_c.push_back(make_packet(STREAM_C, 8'h70, 8'h03, b.hanc_words - 13));
+        end
+
+        // Packets that open every VANC, so that its free space starts late
+        if (tx_vanc_chain[port] && next_line >= b.vanc_first && next_line <= b.vanc_last) begin
+          b.vanc_y.push_back(make_packet(STREAM_Y, 8'h71, 8'h01, 255));
+          b.vanc_y.push_back(make_packet(STREAM_Y, 8'h71, 8'h02, 100));
+          b.vanc_c.push_back(make_packet(STREAM_C, 8'h71, 8'h03, 255));
+          b.vanc_c.push_back(make_packet(STREAM_C, 8'h71, 8'h04, 100));
+        end
+
+        // Audio of four groups from line 9 on, with the control packets in line 9
+        if (tx_audio_lines[port] && next_line >= 9) begin
+          if (next_line == 9) begin
+            for (int g = 0; g < 4; g++) begin
+              b.hanc_c.push_back(make_packet(STREAM_C, 8'hE3 - 8'(g), 8'h00, 11));
+            end
+          end
+          for (int g = 0; g < 4; g++) begin
+            b.hanc_c.push_back(make_packet(STREAM_C, 8'hE7 - 8'(g), next_dbn(g), 24));
+          end
+        end
+        if (tx_numbers[port].size() >= next_line) begin
+          b.line_override = tx_numbers[port][next_line - 1];
+        end
       end
       PLAN_FILTER_SWEEP: begin
         // The receive sweep's packets, so that the transmit filter sees them too

@@ -31,6 +31,10 @@ module sdi_tx_monitor
   bit          trs_vanc[2];
   bit          line_vanc[2];
   int          line_left[2];
+  logic [9:0]  line_word[2];
+  int          line_number[2];
+  bit          line_kept;
+  bit          line_unsure;
   bit          chain_open[2];
   int          packet_left[2];
   int          packet_index[2];
@@ -76,10 +80,13 @@ module sdi_tx_monitor
     sample        = 0;
     armed         = 1'b0;
     reported      = 0;
+    line_kept     = 1'b0;
+    line_unsure   = 1'b0;
     for (int s = 0; s < 2; s++) begin
       space[s]        = SPACE_NONE;
       trs_left[s]     = 0;
       line_left[s]    = 0;
+      line_number[s]  = 0;
       chain_open[s]   = 1'b0;
       packet_left[s]  = 0;
       insert_left[s]  = 0;
@@ -121,13 +128,14 @@ module sdi_tx_monitor
   // A head packet that has long been queued must take free space that holds
   // it. The FIFO has one head, so an insertion in the other stream that is
   // running or ended within the look-ahead window excuses it.
-  localparam int READY_MARGIN = 400;
-  localparam int HEAD_MARGIN  = 8;
+  localparam int READY_MARGIN  = 400;
+  localparam int HEAD_MARGIN   = 8;
+  localparam int SWITCH_MARGIN = 16;
 
   function automatic void check_missed(input int stream);
     anc_packet head;
     longint    limit;
-    if (!armed || !tx_lossless || !port_control[port][2] || !spacing_locked(stream)
+    if (!armed || !tx_lossless || !port_control[port][2] || !spacing_locked(stream) || line_kept || line_unsure
         || expected_tx[port].size() == 0 || insert_left[1 - stream] > 0
         || insert_end[1 - stream] + HEAD_MARGIN > sample) begin
       return;
@@ -207,6 +215,23 @@ module sdi_tx_monitor
       end
     end else if (space[stream] == SPACE_LINE) begin
       // LN0 and LN1 pass, CR0 and CR1 are rebuilt over the transmitted words
+      if (line_left[stream] == 4) begin
+        line_word[stream] = in_word;
+      end else if (line_left[stream] == 3) begin
+        line_number[stream] = line_decode(line_word[stream], in_word);
+        // The keep-out of the line follows its Y line number and SWITCH
+        if (stream == STREAM_Y) begin
+          line_unsure = switch_pending[port] || switch_written[port] + SWITCH_MARGIN > video_cycle;
+          line_kept   = keep_out_model && keeps_out(line_number[stream], port_switch[port]);
+          if (armed && line_kept) begin
+            kept_lines[port]++;
+          end
+          if (verbose && (line_kept || line_unsure)) begin
+            $display("[%0d] port %0d line %0d %s, SWITCH %08h", video_cycle, port, line_number[stream],
+                     line_unsure ? "may be kept out" : "kept out", port_switch[port]);
+          end
+        end
+      end
       if (line_left[stream] > 2) begin
         crc[stream] = crc18_word(crc[stream], seen);
       end else if (line_left[stream] == 2) begin
@@ -280,10 +305,14 @@ module sdi_tx_monitor
               insert_left[stream] = insert_words[stream].size() - 5;
               length = insert_words[stream].size();
               tx_region_hits[port][(space[stream] == SPACE_VANC) ? 1 : 0]++;
+              inserted_packet[port].push_back(insert_packet[stream]);
+              inserted_line[port].push_back(line_number[STREAM_Y]);
+              inserted_space[port].push_back((space[stream] == SPACE_VANC) ? 1 : 0);
               if (verbose) begin
-                $display("[%0d] port %0d inserted %s at word %0d after EAV in %s, region %0d", video_cycle, port,
-                         insert_packet[stream].describe(), insert_start[stream] - eav_at[stream],
-                         (space[stream] == SPACE_VANC) ? "VANC" : "HANC", insert_packet[stream].region);
+                $display("[%0d] port %0d inserted %s at word %0d after EAV of line %0d in %s, region %0d", video_cycle,
+                         port, insert_packet[stream].describe(), insert_start[stream] - eav_at[stream],
+                         line_number[STREAM_Y], (space[stream] == SPACE_VANC) ? "VANC" : "HANC",
+                         insert_packet[stream].region);
               end
               if (space[stream] == SPACE_HANC ? insert_packet[stream].region == 1
                                                : insert_packet[stream].region == 0) begin
@@ -294,6 +323,11 @@ module sdi_tx_monitor
               end
               if (!spacing_locked(stream)) begin
                 miss(stream, "insertion before two lines of equal spacing", insert_head[stream][3], 10'h000);
+              end
+              if (line_kept && !line_unsure) begin
+                miss(stream, $sformatf("%s inserted in line %0d, which follows a switching line (SWITCH %08h)",
+                                       insert_packet[stream].describe(), line_number[STREAM_Y], port_switch[port]),
+                     insert_head[stream][3], 10'h000);
               end
               limit = eav_at[stream] + ((space[stream] == SPACE_HANC) ? sav_spacing[stream][0]
                                                                        : eav_spacing[stream][0]);
