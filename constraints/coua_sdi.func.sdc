@@ -109,15 +109,18 @@ set_output_delay {*}$ahb_outside -min 0.0 [get_ports {scan_out[19]}]
 set crossing_bound 6.734
 
 # rst_video_n is asynchronous and reaches only the first stages of the hub's
-# reset synchronizers, which retime its release. Its input delay of zero only
+# video reset synchronizer, which retimes its release, and of its copy into
+# clk_ahb, which samples it as data so that the AHB half of the bridge
+# enters and leaves reset at clk_ahb edges. Its input delay of zero only
 # marks the port as constrained, and the bound decides.
 set_input_delay 0.0 -clock clk_video [get_ports rst_video_n]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_video_n]
 set_false_path -hold -from [get_ports rst_video_n]
 
-# ahb_hresetn also clears the video half of the bridge through a synchronizer
-# into clk_video, which retimes its release.
-set ahb_reset_sync [get_pins u_hub.u_ahb_reset_video.u_sync.*/RESET_B]
+# ahb_hresetn also clears the video half of the bridge. Two stages in
+# clk_video sample it as data, so that half enters and leaves reset at
+# clk_video edges and none of its outputs changes between them.
+set ahb_reset_sync [get_pins u_hub.u_ahb_reset_video.reset_stage1_n*/D]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports ahb_hresetn] -to $ahb_reset_sync
 set_false_path -hold -from [get_ports ahb_hresetn] -to $ahb_reset_sync
 

@@ -96,14 +96,18 @@ set_output_delay {*}$ahb_outside -min 0.0 [get_ports {scan_out[19]}]
 set crossing_bound 6.734
 
 # rst_video_n is asynchronous and reaches only the first stages of the hub's
-# reset synchronizers, which retime its release. Its input delay of zero only
-# marks the port as constrained, and the bound decides.
+# video reset synchronizer, which retimes its release, and of its copy into
+# clk_ahb, which samples it as data. Its input delay of zero only marks the
+# port as constrained, and the bound decides.
 set_input_delay 0.0 -clock clk_video [get_ports rst_video_n]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_video_n]
 set_false_path -hold -from [get_ports rst_video_n]
 
-# Test mode holds ahb_hresetn's synchronizer into clk_video out of reset, so
-# that crossing has no path in shift mode and no exception here.
+# ahb_hresetn's two stages into clk_video take it as data. Test mode holds
+# their output inactive, but the stages still sample the pin.
+set ahb_reset_sync [get_pins u_hub.u_ahb_reset_video.reset_stage1_n*/D]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports ahb_hresetn] -to $ahb_reset_sync
+set_false_path -hold -from [get_ports ahb_hresetn] -to $ahb_reset_sync
 
 # The request toggle enters clk_video through a two-flop synchronizer.
 set request_sync [get_pins u_hub.u_bridge.u_request_sync.sync_stage1*/D]

@@ -44,6 +44,7 @@
       "rtl/sdi_hub_regs.sv",
       "rtl/sdi_library.sv",
       "rtl/sdi_merge.sv",
+      "rtl/sdi_reset_cross.sv",
       "rtl/sdi_reset_sync.sv",
       "rtl/sdi_scheduler.sv",
       "rtl/sdi_sram_1p_256x64.sv",

@@ -92,8 +92,9 @@ taken into the interface specification, and the RTL handles it.
    M4   serious  A far-port request sent as the hub leaves      The bridge's video half leaves reset after the Bench ``bridge``, model ``bridge_late_ports``
                  reset meets a port still in reset and never    far ports
                  ends
-   M5   minor    A short AHB reset lets a stale response        Bound between the far-port round trip and the  Bench ``bridge``, model ``bridge_short_ahb_reset``
-                 complete the next access                       AHB reset length stated
+   M5   minor    A short AHB reset lets a stale response        A port access waits until its link has no      Bench ``bridge``, model ``bridge_short_ahb_reset``
+                 complete the next access                       request outstanding, so a stale response
+                                                                completes nothing
    ==== ======== ============================================== ============================================== ===================================
 
 3 Findings of the closure work
@@ -218,40 +219,46 @@ the SRAM read path (about 0.6 ns spare).
 5 Findings of the release 1.1 review
 ====================================
 
-Release 1.1 adds a keep-out of the line after each enabled switching line,
-made as a functional ECO of the partition on the release 1.0 databases. Its
-plan was checked against the requirements, the interface specification and
-the documentation of the sign-off command before the change was made. The
-table below opens with the defect that the release removes, and its other
-rows are faults of the plan that the check showed, each fixed in the plan.
+Release 1.1 adds a keep-out of the line after each enabled switching line
+to the partition and repairs two defects of the hub. Both levels are laid
+out again by a new run. The keep-out's plan was checked against the
+requirements, the interface specification and the documentation of the
+sign-off command before the change was made. The table below opens with
+the three defects that the release removes, and its other rows are faults
+of the plan that the check showed, each fixed in the plan.
 
 .. table:: Release 1.1 findings
 
    ==== ======== ============================================== ============================================== ===================================
    No.  Severity Failing case                                   Fix                                            Covered by
    ==== ======== ============================================== ============================================== ===================================
-   D1   serious  In release 1.0 an audio data packet queued     The inserter keeps every packet out of the     Bench ``switch_line`` on the patched design, which passes, and the ECO sign-off
+   D1   serious  In release 1.0 an audio data packet queued     The inserter keeps every packet out of the     Bench ``switch_line``
                  late in line 7, or waiting through it, goes    line after an enabled switching line, decided
                  out in the HANC of line 8, which SMPTE ST      from that line's own number (interface
-                 299-1 keeps free of audio after the RP 168     specification, section 5.1), in the RTL patch
-                 switching line. Run ``switch_line`` with the   ``eco/03-rtl-switching-line.patch``
-                 first bench patch alone fails on release 1.0
-                 with "went out in line 8 HANC, expected line
-                 9 HANC" on each port, then BENCH FAIL
-   E1   serious  The run that shows the defect fails on         The run is the first bench patch in ``eco/``,  CI steps ``bench_top_eco`` and ``bench_port_eco``, the failing run in the verification plan (section 8.7)
-                 release 1.0, so in release 1.0's bench it      shown failing on a copy of release 1.0. CI
-                 fails CI and release 1.0's sign-off. Kept      applies ``eco/`` to a copy and runs the bench
-                 only in ``eco/``, it is never run by CI, nor   of both ECO configurations
-                 is the fix
-   E2   serious  The partition's ``[frozen]`` table lists the   ``clock_tree`` stays frozen, and the added      Partition ECO sign-off
-                 new flip-flops under ``except`` of placement.  flops are listed against it
-                 An added flop is also a change of the clock
-                 tree, and an ``except`` entry that matches no
-                 change fails
-   E3   serious  The top's database does not change, so a       The top starts from release 1.0's final top    Top ECO sign-off
-                 ``[frozen]`` table that starts from it         netlist and keeps its ports and netlist
-                 compares the layout with itself and cannot
-                 run
+                 299-1 keeps free of audio after the RP 168     specification, section 5.1)
+                 switching line. Run ``switch_line`` fails on
+                 release 1.0 with "went out in line 8 HANC,
+                 expected line 9 HANC" on each port, then
+                 BENCH FAIL
+   D2   serious  A pass of the scheduler takes longer than a    Waiting strobes are held in a queue of four    Bench ``sched_burst``
+                 64-word line when one entry sends an 11-word   with their line counts, and a strobe that
+                 packet to four ports (109 cycles). A second    finds the queue full is dropped with its
+                 strobe during the pass replaced the one        destinations counted in ``SCHED_SKIPPED``
+                 waiting, so with strobes every 64 cycles       (interface specification, section 8)
+                 ``SCHED_SENT`` read 16 of 20 and
+                 ``SCHED_SKIPPED`` 0
+   D3   serious  Each reset cleared the other clock's half of   Each reset enters the other clock through two  Bench ``reset_capture``
+                 the bridge at once, so ``port_valid``,         stages that sample it as data on both edges,
+                 ``lib_valid``, ``reg_valid`` and               and the acknowledge takes a third stage into
+                 ``access_done`` could fall inside the setup    ``clk_ahb`` (interface specification, section
+                 window of registers that the reset does not    13)
+                 clear. ``request_busy`` set without
+                 ``req_valid_q`` hangs the AHB bus until a
+                 video reset, a library word can change, and
+                 ``ahb_hreadyout`` can go metastable
+   E1   serious  The run that shows the keep-out's defect       The run is shown failing on release 1.0 and    The failing run in the verification plan (section 8.7), CI's bench
+                 fails on release 1.0, so it cannot enter       enters the bench together with the fix
+                 release 1.0's bench
    E4   serious  A keep-out flag set from the previous line's   The line's own LN words are compared, and the  Bench ``switch_line``, phases for switching line 1125 and for jumps from 6 to 8 and from 7 to 100
                  number disagrees with the line's own number.   result is registered by EAV+4, four words
                  A switching line of 1125 then keeps out line   ahead of the first HANC offer
@@ -262,14 +269,11 @@ rows are faults of the plan that the check showed, each fixed in the plan.
                  carries the audio control packets, so a        drop rule bounds its wait
                  packet of 73 to 268 words that fits line 8
                  can miss line 9 as well
-   E6   minor    ``make signoff`` would rebuild and sign off    ``make signoff`` runs release 1.0, then the    Clean ``make signoff`` run with the ECO stage, recorded in ``runs/make-signoff.rst`` once it has run
-                 release 1.0 alone, while the requirements      ECO stage with its sign-offs and own checks
-                 have it rebuild every level with its ECOs
-   E7   minor    A new flop on a full clock leaf breaks the     New flops go only on leaves with a free sink,  Goals of the partition ECO sign-off, contexts table of flat timing
-                 fanout of eight and moves the arrival of       and goals hold the mean clock arrival at both
-                 other registers, while the frozen top's tree   corners within 2 ps of release 1.0
-                 is trimmed to release 1.0's partition latency
-                 and the worst context holds by +0.005 ns
-   E8   minor    The partition's scan chain lengths change,     The new chain lengths and ends are given in    Scan shift simulation on the ECO's netlists
+   E8   minor    The partition's scan chain lengths change,     The new chain lengths and ends are given in    Scan shift simulation on the final netlists
                  and the chip's scan patterns depend on them    the integration datasheet
    ==== ======== ============================================== ============================================== ===================================
+
+The findings E2, E3, E6 and E7 of the same check concerned the keep-out
+made as an ECO of release 1.0's databases, which the new run replaced.
+They are kept with that ECO's trials in
+``runs/sdi_port_eco-01-keep-out.rst``.

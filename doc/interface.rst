@@ -371,6 +371,18 @@ marked for every line, sends the packet of ``LENGTH`` 32-bit words from
 lacks credits for the whole packet is skipped and counted in
 ``SCHED_SKIPPED``, and never waited for.
 
+A pass over the table takes 49 ``clk_video`` cycles, 4 more for each
+matching entry and ``LENGTH`` + 3 more for each destination sent, and one
+more for each cycle in which the bridge takes the library first (section
+14). A pass that sends one 11-word packet to four ports therefore takes 109
+cycles, longer than a line of 64 words. A strobe that arrives during a pass
+waits in a queue of four strobes with the line count that it was given, and
+the passes run in strobe order. A strobe that finds four strobes waiting is
+dropped, and every destination that it makes due, counted from the schedule
+table of the two cycles after it, is added to ``SCHED_SKIPPED`` at once.
+Clearing the scheduler enable empties the queue without counting, and ends
+a running pass after its current entry.
+
 9 Hub link
 ==========
 
@@ -468,6 +480,7 @@ read zero and ignore writes.
    004h         RW     CONTROL: bit 0 merge enable, bit 1 scheduler enable
    008h         RO     STATUS: bit 0 video side out of reset
    00Ch         RC     SCHED_SKIPPED: destinations skipped for lack of credits
+                       or dropped with their strobe (section 8)
    010h         RC     SCHED_SENT: packets sent
    014h         RO     HOUSE: bits 23:12 word count, bits 11:0 line count
    100h + 8n    RW     SCHED n A: bit 31 enable, bit 30 every line,
@@ -545,13 +558,21 @@ empty after the reset. The video half of the bridge leaves reset only after
 the far ports have, so the first access after the reset reaches every port.
 
 An AHB reset alone clears the AHB slave and both halves of the bridge, and
-leaves the video paths running. An access already passed to the video side
-when ``ahb_hresetn`` falls may still take effect, and only its response is
-dropped. The video half stays in reset until any register response already
-on the link has returned, which holds because the round trip of a far-port
-request (10 cycles at most) is shorter than the minimum length of
-``ahb_hresetn`` in ``clk_video`` cycles plus its two release stages. A
-transfer in the first cycle after either reset ends is served normally.
+leaves the video paths running. ``ahb_hresetn`` may fall at any phase of
+either clock. An access that the video half issues before the reset reaches
+it may still take effect, and only its response is dropped. A counter that
+such an access clears is either cleared or left as it was. A register response that is still on a link when the video half
+leaves reset is dropped too, since a port access waits until its link has
+no request outstanding. A transfer in the first cycle after either reset
+ends is served normally.
+
+Each reset reaches the other clock's half of the bridge through two stages
+of that clock, which sample it as data on both edges. A half therefore
+enters and leaves reset at an edge of its own clock, two or three cycles of
+that clock after the pin changes, and none of its outputs changes between
+two edges of the clock that reads it. The video half's acknowledge passes
+three stages into ``clk_ahb``, one more than the video reset, so an
+acknowledge toggle that the video reset clears never completes an access.
 
 Data registers that are qualified by a valid bit (``aud_data``, the link
 data fields, pipeline words) have no reset and mean nothing while their
@@ -584,10 +605,15 @@ resource is given below.
    Two extract words on one link  Words alternate, and the order within a
                                   port is kept
    Schedule entries on one line   Entry order, then port order
+   Line strobe during a pass      Waits in a queue of four. A strobe that
+                                  finds four waiting is dropped, and its
+                                  destinations count in ``SCHED_SKIPPED``
    AHB access during video reset  ERROR. A library write may have taken
                                   effect, and registers are cleared
    AHB reset during an access     The response is dropped, and the access
                                   may complete
+   Acknowledge in the cycle in    ERROR, or OKAY with the access's own data
+   which ``rst_video_n`` falls
    Write to ``SWITCH`` mid-line   A line whose EAV is on ``xp_tx{p}_data``
                                   after the write's transfer has completed
                                   uses the new value. A line whose SAV was

@@ -49,7 +49,8 @@ HUB_UNITS = [
     ("sdi_merge", "Merger"),
     ("sdi_hub_link", "Link endpoints"),
     ("sdi_strobe", "Strobe distribution"),
-    ("sdi_reset_sync", "Reset synchronizers"),
+    ("sdi_reset_sync", "Reset synchronizer"),
+    ("sdi_reset_cross", "Reset crossings"),
     ("sdi_sync", "Reset state synchronizer"),
 ]
 

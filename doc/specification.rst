@@ -105,8 +105,9 @@ The hub is top-level logic and is not hardened. Its units are listed below.
    Merger                   ``sdi_merge``            Reassembly, round robin, 64-bit packing
    Link endpoints           ``sdi_hub_link``         One for each pair of ports
    Strobe distribution      ``sdi_strobe``           Captures and broadcasts the house strobes
-   Reset synchronizers      ``sdi_reset_sync``       Video reset, and each reset into the other
-                                                     clock for the bridge
+   Reset synchronizer       ``sdi_reset_sync``       Video reset into ``clk_video``
+   Reset crossings          ``sdi_reset_cross``      Each reset into the other clock's half of
+                                                     the bridge, sampled on both edges
    Wrappers                 ``sdi_sram_1p_256x64``,  SRAM, synchronizer, clock gate
                             ``sdi_sync``,
                             ``sdi_clock_gate``
@@ -169,8 +170,8 @@ The crossings are listed below.
    Bridge request bundle                 AHB to video     Held, qualified by toggle
    Bridge response bundle                video to AHB     Held, qualified by toggle
    ``rst_video_n``                       pin to video     Reset synchronizer
-   Video reset state                     video to AHB     Reset synchronizer
-   ``ahb_hresetn``                       AHB to video     Reset synchronizer
+   ``rst_video_n``                       pin to AHB       Two stages, both edges
+   ``ahb_hresetn``                       AHB to video     Two stages, both edges
    ===================================== ================ ==========================
 
 The modes are ``func`` (``scan_en`` 0, ``test_mode`` 0) and ``shift``
@@ -182,7 +183,12 @@ reset ``ahb_hresetn`` is the bus's HRESETn, released synchronously to
 ``clk_ahb``. It resets the AHB slave directly, is timed in the AHB budget,
 and is synchronized only where it enters ``clk_video``. Each half of the
 bridge is cleared by either reset taken into its own clock, so its toggles
-never drift apart. Test mode holds every internal reset inactive and every
+never drift apart. A reset that comes from the other clock is sampled as
+data by two stages, on assertion as well as on release, so that it never
+changes a half's outputs between two edges of the clock that reads them.
+The acknowledge then takes a third stage into ``clk_ahb``, so that an
+acknowledge toggle cleared by the video reset arrives after the reset of
+the AHB half and completes no access. Test mode holds every internal reset inactive and every
 clock gate open.
 
 Scan is full scan with chains per clock domain. Each partition has four
@@ -362,18 +368,18 @@ requirements.
    ============================ ======== ======= ========== ============== =====
    Level                        Estimate Planned Flip-flops Flip-flop area SRAMs
    ============================ ======== ======= ========== ============== =====
-   Partition ``sdi_port``, each 17,000   19,863  3,602      54.5%          3
-   Hub and top-level logic      14,000   13,103  3,901      69.5%          2
-   Subsystem                    82,000   92,555  18,309                    14
+   Partition ``sdi_port``, each 17,000   20,282  3,684      54.7%          3
+   Hub and top-level logic      14,000   14,437  4,016      67.3%          2
+   Subsystem                    82,000   95,565  18,752                    14
    ============================ ======== ======= ========== ============== =====
 
 Planned figures are standard cells of the synthesized netlist, SRAMs
 excluded. The estimate counted placed cells, so the scan, tree, tie and
 repair cells of the flow come on top of the planned figure. Flip-flop area
-is the share of the standard-cell area (323,567 um2 in the partition,
-274,980 um2 in the hub) before scan insertion. With 16 filter entries, the
-plan's first choice, the partition synthesizes to 21,406 cells and 3,834
-flip-flops, about 190 cells an entry more.
+is the share of the standard-cell area (330,033 um2 in the partition,
+292,419 um2 in the hub) before scan insertion. With 16 filter entries, the
+plan's first choice, the partition synthesizes to 21,878 cells and 3,916
+flip-flops, about 200 cells an entry more.
 
 The partition's flip-flops are divided among its units as listed below.
 
@@ -382,49 +388,50 @@ The partition's flip-flops are divided among its units as listed below.
    ================= ===================== ========= ========== ======
    Unit              Module                Instances Flip-flops Share
    ================= ===================== ========= ========== ======
-   Link node         ``sdi_link_node``     1         853        23.5%
-   Registers         ``sdi_port_regs``     1         716        19.7%
-   Extractor         ``sdi_extract``       1         690        19.0%
-   Inserter          ``sdi_tx_insert``     1         426        11.7%
-   FIFO control      ``sdi_fifo``          3         207        5.7%
-   Expansion station ``sdi_xb_station``    1         168        4.6%
-   Ancillary parser  ``sdi_anc_parse``     1         165        4.5%
+   Link node         ``sdi_link_node``     1         853        23.0%
+   Registers         ``sdi_port_regs``     1         790        21.3%
+   Extractor         ``sdi_extract``       1         690        18.6%
+   Inserter          ``sdi_tx_insert``     1         434        11.7%
+   FIFO control      ``sdi_fifo``          3         207        5.6%
+   Expansion station ``sdi_xb_station``    1         168        4.5%
+   Ancillary parser  ``sdi_anc_parse``     1         165        4.4%
    Word aligner      ``sdi_rx_align``      1         132        3.6%
-   Line checker      ``sdi_rx_check``      1         90         2.5%
+   Line checker      ``sdi_rx_check``      1         90         2.4%
    Transmit CRC      ``sdi_tx_crc``        1         56         1.5%
-   Receive front end ``sdi_rx_descramble`` 1         50         1.4%
+   Receive front end ``sdi_rx_descramble`` 1         50         1.3%
    Transmit back end ``sdi_tx_scramble``   1         40         1.1%
-   House timer       ``sdi_house_timer``   1         24         0.7%
+   House timer       ``sdi_house_timer``   1         24         0.6%
    Filter            ``sdi_filter``        2         10         0.3%
-   Sum of the units                                  3,627      100.0%
+   Sum of the units                                  3,709      100.0%
    ================= ===================== ========= ========== ======
 
-The units hold 3,627 flip-flops in a synthesis that keeps the hierarchy,
-against 3,602 in the flat netlist, which merges or removes 25 across unit
+The units hold 3,709 flip-flops in a synthesis that keeps the hierarchy,
+against 3,684 in the flat netlist, which merges or removes 25 across unit
 boundaries.
 
 The hub's flip-flops are divided among its units as listed below.
 
 .. table:: Hub flip-flops by unit
 
-   ======================== ================== ========= ========== ======
-   Unit                     Module             Instances Flip-flops Share
-   ======================== ================== ========= ========== ======
-   Merger                   ``sdi_merge``      1         2,303      58.9%
-   Hub registers            ``sdi_hub_regs``   1         707        18.1%
-   Link endpoints           ``sdi_hub_link``   2         326        8.3%
-   Scheduler                ``sdi_scheduler``  1         215        5.5%
-   Packet library           ``sdi_library``    1         140        3.6%
-   Clock-domain bridge      ``sdi_cdc_bridge`` 1         137        3.5%
-   AHB-Lite slave           ``sdi_ahb_slave``  1         38         1.0%
-   Strobe distribution      ``sdi_strobe``     1         36         0.9%
-   Reset synchronizers      ``sdi_reset_sync`` 3         6          0.2%
-   Reset state synchronizer ``sdi_sync``       1         2          0.1%
-   Sum of the units                                      3,910      100.0%
-   ======================== ================== ========= ========== ======
+   ======================== =================== ========= ========== ======
+   Unit                     Module              Instances Flip-flops Share
+   ======================== =================== ========= ========== ======
+   Merger                   ``sdi_merge``       1         2,303      57.2%
+   Hub registers            ``sdi_hub_regs``    1         707        17.6%
+   Scheduler                ``sdi_scheduler``   1         329        8.2%
+   Link endpoints           ``sdi_hub_link``    2         326        8.1%
+   Packet library           ``sdi_library``     1         140        3.5%
+   Clock-domain bridge      ``sdi_cdc_bridge``  1         138        3.4%
+   AHB-Lite slave           ``sdi_ahb_slave``   1         38         0.9%
+   Strobe distribution      ``sdi_strobe``      1         36         0.9%
+   Reset crossings          ``sdi_reset_cross`` 2         4          0.1%
+   Reset synchronizer       ``sdi_reset_sync``  1         2          0.0%
+   Reset state synchronizer ``sdi_sync``        1         2          0.0%
+   Sum of the units                                       4,025      100.0%
+   ======================== =================== ========= ========== ======
 
-The units hold 3,910 flip-flops in a synthesis that keeps the hierarchy,
-against 3,901 in the flat netlist, which merges or removes 9 across unit
+The units hold 4,025 flip-flops in a synthesis that keeps the hierarchy,
+against 4,016 in the flat netlist, which merges or removes 9 across unit
 boundaries.
 
 The tables are written again from the synthesis logs with the commands
@@ -461,8 +468,10 @@ take 252, three entries of 42 bits for each stream. The expansion station
 adds the bus's 168 bits. None of these but the filter table depends on the
 filter size.
 
-The hub stays below its estimate although its merger holds 2,112
-flip-flops in the reassembly buffers, 16 words of 33 bits for each port.
+The hub is 3% over its estimate. Its merger holds 2,112 flip-flops in the
+reassembly buffers, 16 words of 33 bits for each port, and the scheduler
+compares all sixteen schedule entries at once with the line of a dropped
+strobe, so that the destinations it loses are counted in one cycle.
 The flow adds scan, the clock trees, ties, wire buffers and timing repair on
 top of the planned figures, and the placed sizes are given in the README and
 the run table.

@@ -55,6 +55,7 @@ module sdi_cdc_bridge (
   logic [9:0]   request_word;
   logic [31:0]  request_wdata;
   logic         ack_synced;
+  logic         ack_arrived;
   logic         ack_seen;
   logic         address_gated_clk;
   logic         wdata_gated_clk;
@@ -112,17 +113,21 @@ module sdi_cdc_bridge (
     .sync_out (ack_synced)
   );
 
+  // The acknowledge takes one stage more than the video reset takes to clear
+  // this half, so a toggle that the reset clears can never complete an access.
   always_ff @(posedge clk_ahb or negedge ahb_side_reset_n) begin
     if (!ahb_side_reset_n) begin
       request_toggle <= 1'b0;
+      ack_arrived    <= 1'b0;
       ack_seen       <= 1'b0;
     end else begin
       request_toggle <= request_toggle ^ access_start;
-      ack_seen       <= ack_synced;
+      ack_arrived    <= ack_synced;
+      ack_seen       <= ack_arrived;
     end
   end
 
-  assign access_done  = ack_synced ^ ack_seen;
+  assign access_done  = ack_arrived ^ ack_seen;
   assign access_rdata = ack_rdata;
 
   // ==========================================================================

@@ -121,7 +121,7 @@ module sdi_hub
   logic [31:0] send_data;
   logic        send_last;
   logic [1:0]  send_port;
-  logic        skip_event;
+  logic [6:0]  skip_count;
   logic        sent_event;
 
   assign scan_out = 4'd0;
@@ -137,15 +137,18 @@ module sdi_hub
     .reset_out_n (video_reset_n)
   );
 
-  sdi_reset_sync u_video_reset_ahb (
+  // Each reset reaches the other clock's half of the bridge through two
+  // stages in that clock, on assertion as well as on release, so that no
+  // signal of a half changes between two edges of the clock that reads it.
+  sdi_reset_cross u_video_reset_ahb (
     .clk         (clk_ahb),
     .test_mode   (test_mode),
     .reset_in_n  (rst_video_n),
     .reset_out_n (video_reset_ahb_n)
   );
 
-  // The slave decides on a copy of the video reset that is synchronous in
-  // both directions and leaves reset after the AHB half of the bridge.
+  // The slave decides on a copy of the video reset that leaves reset after
+  // the AHB half of the bridge.
   sdi_sync u_video_flag_ahb (
     .clk      (clk_ahb),
     .reset_n  (ahb_reset_n),
@@ -153,7 +156,7 @@ module sdi_hub
     .sync_out (video_ready_ahb)
   );
 
-  sdi_reset_sync u_ahb_reset_video (
+  sdi_reset_cross u_ahb_reset_video (
     .clk         (clk_video),
     .test_mode   (test_mode),
     .reset_in_n  (ahb_hresetn),
@@ -161,7 +164,7 @@ module sdi_hub
   );
 
   // HRESETn is released synchronously by the fabric, so it resets the slave
-  // directly. Each half of the bridge is also cleared by the other reset.
+  // directly.
   assign ahb_reset_n        = ahb_hresetn | test_mode;
   assign ahb_side_reset_n   = ahb_reset_n & video_reset_ahb_n;
   assign video_side_reset_n = video_reset_n & ahb_reset_video_n;
@@ -232,7 +235,7 @@ module sdi_hub
     .req_wdata          (local_wdata),
     .rsp_valid          (reg_rsp_valid),
     .rsp_data           (reg_rsp_data),
-    .skip_event         (skip_event),
+    .skip_count         (skip_count),
     .sent_event         (sent_event),
     .house_word_count   (house_word_count),
     .house_line_count   (house_line_count),
@@ -299,7 +302,7 @@ module sdi_hub
     .send_data          (send_data),
     .send_last          (send_last),
     .send_port          (send_port),
-    .skip_event         (skip_event),
+    .skip_count         (skip_count),
     .sent_event         (sent_event)
   );
 

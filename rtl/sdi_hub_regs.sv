@@ -19,7 +19,7 @@ module sdi_hub_regs (
   output logic [31:0]       rsp_data,
 
   // Counter events and status
-  input  logic              skip_event,
+  input  logic [6:0]        skip_count,
   input  logic              sent_event,
   input  logic [11:0]       house_word_count,
   input  logic [11:0]       house_line_count,
@@ -151,7 +151,7 @@ module sdi_hub_regs (
     .reset_n   (reset_n),
     .test_mode (test_mode),
     .clear     (write & (req_word == WORD_SKIPPED)),
-    .increment (skip_event),
+    .amount    (skip_count),
     .count     (skipped_count)
   );
 
@@ -160,7 +160,7 @@ module sdi_hub_regs (
     .reset_n   (reset_n),
     .test_mode (test_mode),
     .clear     (write & (req_word == WORD_SENT)),
-    .increment (sent_event),
+    .amount    ({6'd0, sent_event}),
     .count     (sent_count)
   );
 

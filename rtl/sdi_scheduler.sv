@@ -40,7 +40,7 @@ module sdi_scheduler
   output logic [1:0]        send_port,
 
   // Counter events
-  output logic              skip_event,
+  output logic [6:0]        skip_count,
   output logic              sent_event
 );
 
@@ -55,9 +55,28 @@ module sdi_scheduler
 
   pass_state_t state;
   logic        strobe_seen;
-  logic        pending;
-  logic [11:0] pending_line;
   logic [11:0] pass_line;
+
+  // Waiting strobes
+  logic [3:0][11:0] queue_line;
+  logic [1:0]       queue_head;
+  logic [1:0]       queue_tail;
+  logic [2:0]       queue_count;
+  logic             queue_full;
+  logic             queue_push;
+  logic             queue_pop;
+
+  // Destinations of a dropped strobe
+  logic             drop;
+  logic             drop_valid;
+  logic [11:0]      drop_line;
+  logic [15:0][2:0] drop_ports;
+  logic [7:0][3:0]  drop_pairs;
+  logic [3:0][4:0]  drop_quads;
+  logic             drop_ports_valid;
+  logic [6:0]       drop_destinations;
+  logic [6:0]       lost_count;
+  logic             skip_event;
   logic [3:0]  entry;
   logic [1:0]  port_index;
 
@@ -93,20 +112,95 @@ module sdi_scheduler
 
   // ---- Line strobes --------------------------------------------------------
   // The timer has taken the strobe one cycle after line_strobe, so its line
-  // count is read then. A strobe during a pass waits, one deep, with its line.
+  // count is read then. Strobes that arrive during a pass wait in a queue of
+  // four with their lines, and a pass starts on the oldest.
   always_ff @(posedge clk_video or negedge reset_n) begin
     if (!reset_n) begin
       strobe_seen <= 1'b0;
-      pending     <= 1'b0;
     end else begin
       strobe_seen <= line_strobe;
-      pending     <= enable & (strobe_seen | (pending & (state != PASS_IDLE)));
+    end
+  end
+
+  assign queue_full = queue_count == 3'd4;
+  assign queue_push = enable & strobe_seen & ~queue_full;
+  assign queue_pop  = (state == PASS_IDLE) & (queue_count != 3'd0);
+  assign drop       = enable & strobe_seen & queue_full;
+
+  always_ff @(posedge clk_video or negedge reset_n) begin
+    if (!reset_n) begin
+      queue_head  <= 2'd0;
+      queue_tail  <= 2'd0;
+      queue_count <= 3'd0;
+    end else if (!enable) begin
+      queue_head  <= 2'd0;
+      queue_tail  <= 2'd0;
+      queue_count <= 3'd0;
+    end else begin
+      queue_head  <= queue_head + {1'b0, queue_pop};
+      queue_tail  <= queue_tail + {1'b0, queue_push};
+      queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
     end
   end
 
   always_ff @(posedge clk_video) begin
-    if (strobe_seen) begin
-      pending_line <= line_count;
+    if (queue_push) begin
+      queue_line[queue_tail] <= line_count;
+    end
+  end
+
+  // ---- Dropped strobes -----------------------------------------------------
+  // A strobe that finds the queue full is not served. Every destination that
+  // it makes due is counted as skipped, from the table of the next two cycles.
+  always_ff @(posedge clk_video or negedge reset_n) begin
+    if (!reset_n) begin
+      drop_valid       <= 1'b0;
+      drop_ports_valid <= 1'b0;
+    end else begin
+      drop_valid       <= drop;
+      drop_ports_valid <= drop_valid;
+    end
+  end
+
+  always_ff @(posedge clk_video) begin
+    if (drop) begin
+      drop_line <= line_count;
+    end
+  end
+
+  for (genvar index = 0; index < 16; index++) begin : g_drop
+    logic       matched;
+    logic [3:0] ports;
+
+    assign matched = sched_entry_enable[index]
+                   & (sched_every_line[index] | (sched_line[index] == drop_line))
+                   & (sched_length[index] != 10'd0);
+    assign ports   = sched_port_mask[index] & {4{matched}};
+
+    always_ff @(posedge clk_video) begin
+      if (drop_valid) begin
+        drop_ports[index] <= 3'({2'd0, ports[0]} + {2'd0, ports[1]} + {2'd0, ports[2]} + {2'd0, ports[3]});
+      end
+    end
+  end
+
+  // Sum of the sixteen entries as a tree
+  for (genvar index = 0; index < 8; index++) begin : g_sum_pairs
+    assign drop_pairs[index] = {1'b0, drop_ports[2 * index]} + {1'b0, drop_ports[2 * index + 1]};
+  end
+
+  for (genvar index = 0; index < 4; index++) begin : g_sum_quads
+    assign drop_quads[index] = {1'b0, drop_pairs[2 * index]} + {1'b0, drop_pairs[2 * index + 1]};
+  end
+
+  assign drop_destinations = {1'b0, {1'b0, drop_quads[0]} + {1'b0, drop_quads[1]}}
+                           + {1'b0, {1'b0, drop_quads[2]} + {1'b0, drop_quads[3]}};
+
+  always_ff @(posedge clk_video or negedge reset_n) begin
+    if (!reset_n) begin
+      lost_count <= 7'd0;
+    end else begin
+      lost_count <= drop_ports_valid ? drop_destinations : 7'd0;
     end
   end
 
@@ -129,7 +223,7 @@ module sdi_scheduler
 
   always_ff @(posedge clk_video) begin
     if (state == PASS_IDLE) begin
-      pass_line <= pending_line;
+      pass_line <= queue_line[queue_head];
     end
   end
 
@@ -155,7 +249,7 @@ module sdi_scheduler
       case (state)
         PASS_IDLE: begin
           entry <= 4'd0;
-          if (pending) begin
+          if (queue_pop) begin
             state <= PASS_LOAD;
           end
         end
@@ -195,6 +289,7 @@ module sdi_scheduler
   end
 
   assign skip_event = (state == PASS_PORT) & entry_mask[port_index] & ~credit_enough;
+  assign skip_count = lost_count + {6'd0, skip_event};
   assign sent_event = emit & (word_left == 10'd1);
 
   // ---- Credits -------------------------------------------------------------

@@ -160,17 +160,17 @@ sources.VSS = [
 scheme = "reset"
 from   = ["rst_video_n"]
 modes  = ["func"]
-reason = "asynchronous video reset, synchronized in the hub into clk_video and into clk_ahb"
+reason = "asynchronous video reset: a reset synchronizer into clk_video, and two stages into clk_ahb that sample it as data, so that the AHB half of the bridge enters and leaves reset at clk_ahb edges"
 
 # ahb_hresetn is released synchronously to clk_ahb, as AHB-Lite's HRESETn
 # is, and the SDC times it against clk_ahb like every AHB input. It crosses
-# only into clk_video, through the bridge's reset synchronizer.
+# only into clk_video, through two stages that sample it as data.
 [[crossing]]
 scheme = "reset"
 from   = ["ahb_hresetn"]
-to     = ["u_hub.u_ahb_reset_video.u_sync.*"]
+to     = ["u_hub.u_ahb_reset_video.*"]
 modes  = ["func"]
-reason = "AHB reset taken into clk_video by a reset synchronizer for the video half of the bridge"
+reason = "AHB reset sampled by two stages in clk_video, so that the video half of the bridge enters and leaves reset at clk_video edges and its outputs never change between them"
 
 [[crossing]]
 scheme = "synchroniser"
