@@ -551,7 +551,11 @@ A video reset alone clears every video-domain control register (``SWITCH``
 returns to its reset value), drives ``io_tx``, ``xp_rx``, ``aud_valid`` and
 ``aud_last`` low, and reaches all four partitions so that they leave reset in the same cycle. The AHB
 slave stays out of reset. Every AHB access to a video-domain address (hub
-registers, library or ports) that meets a video reset ends with ERROR. It
+registers, library or ports) that meets a video reset ends with ERROR. An
+access meets the reset when the reset reaches the AHB half of the bridge
+while the access waits for its acknowledge. An access whose acknowledge
+left the video half before ``rst_video_n`` fell can still end with OKAY,
+and the reset then clears what it wrote. It
 has no effect on registers, which the reset clears, but a library write may
 already have reached its SRAM, which keeps its contents. Every FIFO is
 empty after the reset. The video half of the bridge leaves reset only after

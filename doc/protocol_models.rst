@@ -223,9 +223,10 @@ in reset and are dropped.
 The model contains the AHB slave and the AHB half of the bridge on
 ``clk_ahb``, the video half, the hub's link request register, the near
 node's forwarding registers and one far port on ``clk_video``, and the
-three reset synchronizers listed below. The access bundle has no reset and
-starts undefined. The master starts a hub register, library or far-port
-write whenever the slave is idle.
+three reset synchronizers listed below. The access bundle and the
+acknowledge data have no reset and start undefined, and a video reset leaves
+the acknowledge data as it is. The master starts a hub register, library or
+far-port write whenever the slave is idle.
 
 .. table:: Bridge model reset synchronizers
 
@@ -237,11 +238,20 @@ write whenever the slave is idle.
    ``ahb_in_video`` ``ahb_hresetn``  ``clk_video``       Video half
    ================ ================ =================== =========================
 
-Each synchronizer is asserted at once and released by two stages. An
-assertion reaches the two clocks in either order, but before the next edge
-of each. ``ahb_hresetn`` clears the slave and the AHB half directly. The
-video half stays in reset until the far ports leave reset, through a copy
-of the sideband delay in the hub (section 5.4).
+``hub_sync`` is asserted at once and released by two stages. The other two
+stand for ``sdi_reset_cross``. They sample their pin as data on assertion
+and release, so a half enters and leaves the other clock's reset at an edge
+of its own clock, two or three edges after the pin changes.
+``ahb_hresetn`` clears the slave and the AHB half directly. The video half
+stays in reset until the far ports leave reset, through a copy of the
+sideband delay in the hub (section 5.4).
+
+The acknowledge passes three ``clk_ahb`` stages before the edge detector,
+one more than ``rst_video_n`` takes to reset the AHB half (section 5.7).
+The video half takes a request into its dispatch register and issues it at
+the next edge, as the RTL does (section 5.8). A hub register or library
+access is executed and acknowledged at that edge, and a far-port request
+enters the link there.
 
 The slave decides on a flag that follows the output of ``video_in_ahb`` by
 two ``clk_ahb`` stages and restarts as in reset after an AHB reset, as the
@@ -256,9 +266,18 @@ and with OKAY on an edge of the synchronized acknowledge.
 Between two ``clk_ahb`` edges there are one or two ``clk_video`` edges, which
 covers every ratio from 1 to 2 and so the ratio of 1.485. Edges of the two
 clocks that fall together are taken in either order, which covers both
-outcomes of a first synchronizer stage. Each reset pin is low for at least
-the specified minimum, counted in both clocks, and a run holds power-up and
-two more pulses of either pin, in any order and overlap. A register request
+outcomes of a first synchronizer stage. The first stage of ``video_in_ahb``
+or ``ahb_in_video`` may also take the old level at the first edge after its
+pin changes, while the stages of that clock that sample the other half's
+toggles already see the reset's effect. The constraints bound the pin's
+path to one video period, so the next edge takes the new level. Without
+this case the runs ``bridge_two_ack_stages`` and ``bridge_direct_dispatch``
+pass. The two samplers have no reset and start as in reset, which they
+reach within two edges of the low pins at power-up.
+
+Each reset pin is low for at least the specified minimum, counted in both
+clocks, and a run holds power-up and two more pulses of either pin, in any
+order and overlap. A register request
 reaches the far port two cycles after it enters the hub's link register,
 and its response reaches the video half two cycles later.
 
@@ -273,8 +292,10 @@ The properties below are checked in every reachable transition.
    Property                                                Meaning
    ======================================================= ==========================================
    access replayed                                         An access is executed twice
-   access executed after its master was reset              An access not yet sent to a port when
-                                                           ``ahb_hresetn`` fell is executed
+   access executed after its master was reset              An access issued before ``ahb_hresetn``
+                                                           fell, and neither executed nor sent to
+                                                           a port when the reset reaches the video
+                                                           half, is executed
    request launched from reset values                      The video half starts on the unreset
                                                            bundle
    stale access sent to a port                             As above, on the link
@@ -283,18 +304,24 @@ The properties below are checked in every reachable transition.
    register response that no access waits for              Unexpected response at the video half
    register response of another access                     Response tag differs from the request
    register request sent into a partition in reset         The request would be lost
-   access that met a video reset ends with OKAY            It must end with ERROR
+   access that met a video reset ends with OKAY            An access that waits when
+                                                           ``rst_video_n`` reaches the AHB half
+                                                           must end with ERROR
    ERROR response to a register write that took effect     Only a video reset that clears the
                                                            register after the write allows it
    bundle rewritten while the video side may sample it     Bundle stability
-   bridge launched with an access in flight                One access in flight
+   bridge launched with an access in flight                One access in flight, unless the AHB
+                                                           half is reset at that edge
    every transfer ends                                     Liveness, once the reset pulses are spent
    ======================================================= ==========================================
 
 The covers show a far-port access on the link, a transfer that waits while
 the video half is still in reset, an ERROR after the video side executed the
 access, a request on its way to the far port during an AHB reset, and a
-response dropped in an AHB reset.
+response dropped in an AHB reset. Two more show the races of sections 5.7
+and 5.8: a cleared acknowledge one stage short of the edge detector while
+the AHB half is still out of reset, and a stale request toggle pending in
+the video half as the AHB reset arrives.
 
 3.4 Left out
 ------------
@@ -304,11 +331,12 @@ gets a response. Hub register and library accesses take one cycle, the near
 port and ports 2 and 3 are left out since the far port's path is the
 longest, and AHB pipelining, bursts and wait states of other slaves are not
 modelled. Metastability appears only as the order of edges that fall
-together. The bundle's path delay, the collision of the bridge and the
-scheduler on a library bank and the STATUS register are not modelled. The
-hub RTL also holds a far-port request until the response of an earlier one
-has returned. The model leaves this out and relies on the reset length of
-section 5.5 alone, which is the stricter case.
+together and as the late first stage of section 3.2. The bundle's path
+delay, the collision of the bridge and the scheduler on a library bank and
+the STATUS register are not modelled. The hub RTL also holds a far-port
+request until the response of an earlier one has returned. The model leaves
+this out and relies on the reset length of section 5.5 alone, which is the
+stricter case.
 
 4 Decisions
 ===========
@@ -336,7 +364,16 @@ choices, and the RTL should follow them.
                                                      return. The value 3 is never sent
    Two ``icr`` returns in one cycle                  Counted per port in the near node and sent one a cycle
                                                      (section 5.2)
-   Reset into the other clock                        Asserted at once, released by two stages
+   Reset into the other clock                        Two stages of that clock that sample the pin as data,
+                                                     on assertion and release
+   Acknowledge stages into ``clk_ahb``               Three, one more than the video reset takes to reach the
+                                                     AHB half (section 5.7)
+   Video half dispatch                               Through a dispatch register, as the RTL does, which
+                                                     gives the AHB reset its margin (section 5.8)
+   Access that meets a video reset                   One that waits in the slave when the reset reaches the
+                                                     AHB half. An access whose acknowledge left the video
+                                                     half before ``rst_video_n`` fell may end with OKAY, and
+                                                     a register that it wrote is then cleared by the reset
    ERROR decision                                    Taken from a flag two ``clk_ahb`` stages behind the AHB
                                                      half's reset, restarting as in reset (section 5.6)
    Video half release                                With the far ports, not with the hub (section 5.4)
@@ -403,13 +440,14 @@ by the reset, but the packet library keeps its contents. The run
 
 #. After both resets, a library write is accepted and the request toggle
    flips.
-#. Two ``clk_video`` edges later the video half writes the library word and
+#. Two ``clk_video`` edges later the video half takes the request into its
+   dispatch register, and at the next edge it writes the library word and
    flips the acknowledge toggle.
-#. ``rst_video_n`` falls before the acknowledge has passed the two
-   ``clk_ahb`` stages, and the reset clears the AHB half with the
-   acknowledge in it.
-#. Two ``clk_ahb`` edges later the slave's flag shows the reset, the slave
-   ends the transfer with ERROR, and the library holds the new word.
+#. ``rst_video_n`` falls before a ``clk_ahb`` stage has taken the
+   acknowledge, and the video reset clears the toggle.
+#. Two ``clk_ahb`` edges later the AHB half is in reset, and two edges
+   after that the slave's flag shows the reset. The slave ends the
+   transfer with ERROR, and the library holds the new word.
 
 No bridge can tell these cases apart, so the proposed fix is in the text. An
 access that meets a video reset ends with ERROR, and a library write may
@@ -425,43 +463,53 @@ write may survive the ERROR.
 The far ports leave reset three cycles after the hub, through the
 sideband. When the bridge's video half leaves reset with the hub, a
 far-port request can enter the link as soon as the slave's flag shows the
-video side ready. The model then holds with up to five sideband registers,
-so its margin is two registers, and it depends on the clock ratio and on
-every reset register in a partition. The run ``bridge_late_ports`` uses six
-and finds these steps:
+video side ready. The model then holds with up to six sideband registers,
+so its margin is three registers, one of them the dispatch register, and
+it depends on the clock ratio and on every reset register in a partition.
+The run ``bridge_late_ports`` uses seven and finds these steps:
 
 #. ``rst_video_n`` rises. Two ``clk_video`` edges later the hub leaves
    reset, and four ``clk_ahb`` edges later the slave's flag shows the video
    side ready.
 #. A port register write is accepted in that cycle and passed on in the
-   next, and the video half sees its request two ``clk_video`` edges later.
-#. The video half puts the request into the hub's link register while the
-   far port is still in reset.
+   next, and the video half takes its request into the dispatch register
+   two ``clk_video`` edges later.
+#. At the next edge the video half puts the request into the hub's link
+   register while the far port is still in reset.
 #. The near node drops the request, and the transfer never ends.
 
 The proposed fix keeps the video half, and with it STATUS bit 0, in reset
 until a copy of the sideband delay in the hub has passed, so that the far
 ports are out of reset first. The run ``bridge_extra_hop`` passes with the
-fix and six registers. The bench case writes port 0 and port 3 registers in
-the first ``clk_ahb`` cycle in which a video-domain access is accepted after
-``rst_video_n`` rises, sweeps the ``clk_ahb`` phase over one ``clk_video``
-period, and expects OKAY and the written value on read-back. The interface
-specification now states the release order.
+fix and seven registers. The bench case writes port 0 and port 3 registers
+in the first ``clk_ahb`` cycle in which a video-domain access is accepted
+after ``rst_video_n`` rises, sweeps the ``clk_ahb`` phase over one
+``clk_video`` period, and expects OKAY and the written value on read-back.
+The interface specification now states the release order.
 
 5.5 AHB reset against the far-port round trip
 ---------------------------------------------
 
 After ``ahb_hresetn`` falls, the video half must stay in reset until a
 response already on the link has returned, or that response completes the
-next access. With the model's round trip of four cycles, the run
-``bridge_short_ahb_reset`` (one cycle low in each clock) fails with
-"register response that no access waits for", and two ``clk_video`` cycles
-low pass. The round trip of a far-port register request must therefore not
-exceed the length of ``ahb_hresetn`` in ``clk_video`` cycles plus the two
-release stages, which is 10 cycles for the specified 8. The interface
-specification now states this bound. The bench case drops ``ahb_hresetn``
-for the minimum length in each cycle of a port 0 read and checks that the
-first read after the reset returns its own data.
+next access. The video half takes the reset two or three cycles after the
+pin, and at that edge it can still put a request that was passed on before
+the pin fell onto the link. With the model's round trip of four cycles, the
+run ``bridge_short_ahb_reset`` (one ``clk_ahb`` cycle and four
+``clk_video`` cycles low) fails with "register response that no access
+waits for", and five ``clk_video`` cycles pass. On its own, the reset
+would therefore need the round trip of a far-port register request to be
+shorter than the length of ``ahb_hresetn`` in ``clk_video`` cycles, which
+allows 7 cycles for the specified 8. The hub RTL also holds a port access
+until its link has no request outstanding, as the interface specification
+states, so a late response completes nothing and the RTL does not depend
+on this bound.
+
+Shorter pulses fail in other ways. At two ``clk_video`` cycles the AHB half
+leaves reset before the late reset has cleared an acknowledge in the video
+half, and at one the video half can miss the pulse. The bench case drops
+``ahb_hresetn`` for the minimum length in each cycle of a port 0 read and
+checks that the first read after the reset returns its own data.
 
 5.6 Video reset flag after an AHB reset
 ---------------------------------------
@@ -471,17 +519,16 @@ restarts as out of reset, a transfer in the first cycle after an AHB reset
 is passed on while the video side is still in reset. The run
 ``bridge_flag_restart`` finds these steps:
 
-#. Both resets are low. ``ahb_hresetn`` rises, then ``rst_video_n``
-   rises, and a hub register write is accepted in the next ``clk_ahb``
-   cycle.
+#. Both resets are low. ``rst_video_n`` rises, then ``ahb_hresetn``
+   rises, and a hub register write is accepted at the next ``clk_ahb``
+   edge, at which the AHB half leaves reset.
 #. At the next edge the slave passes the write on, because its flag still
-   shows its restart value, and the AHB half, released at that edge, flips
-   the request toggle.
+   shows its restart value, and the AHB half flips the request toggle.
 #. The flag then shows the reset that has just ended, and the slave ends
    the transfer with ERROR.
 #. The video half leaves reset and sees the flipped toggle, so the write
-   that ended with ERROR is still in flight when the next transfer starts,
-   and it takes effect.
+   that ended with ERROR is still in flight when the next transfer is
+   passed on.
 
 The flag must restart as in reset, so that a transfer waits in the check
 state until the flag has seen the video side. The hub RTL does so. The
@@ -490,6 +537,68 @@ register write in the first ``clk_ahb`` cycle, releases ``rst_video_n`` in
 each of the next four ``clk_ahb`` cycles in turn, and checks that the write
 either ends with OKAY and reads back or ends with ERROR and leaves the
 register at its reset value.
+
+5.7 Acknowledge cleared by a video reset
+----------------------------------------
+
+A video reset clears the video half at once, so an acknowledge toggle at 1
+returns to 0, and that change travels into ``clk_ahb`` like an
+acknowledge. The AHB half must be reset before the change reaches the edge
+detector. The first stage of ``video_in_ahb`` can take the old level at the
+edge at which the acknowledge stages already take the cleared toggle, so
+two acknowledge stages lose the race. The run ``bridge_two_ack_stages``
+finds these steps:
+
+#. After both resets, a hub register write is accepted. The video half
+   executes it and flips the acknowledge toggle to 1, and the first
+   ``clk_ahb`` stage takes it.
+#. ``rst_video_n`` falls and clears the video half, so the toggle returns
+   to 0.
+#. At the next ``clk_ahb`` edge the first stage of ``video_in_ahb`` still
+   takes the old level, while the acknowledge stages take the cleared
+   toggle behind the 1.
+#. At the next edge the write ends with OKAY, and ``video_in_ahb`` takes
+   the reset.
+#. At the next edge the cleared toggle reaches the edge detector while the
+   AHB half is still out of reset, and no access waits for it.
+
+The RTL's third stage (``ack_arrived``) fixes it, and the default model
+passes. The cleared toggle then reaches the edge detector no earlier than
+the edge at which the AHB half enters reset. Step 4 is the case in the
+decisions of section 4, in which an access whose acknowledge was on its way
+ends with OKAY after ``rst_video_n`` fell. A simulation without
+metastability takes both levels at the same edge, so the model alone covers
+this case.
+
+5.8 Request toggle cleared by an AHB reset
+------------------------------------------
+
+``ahb_hresetn`` clears the AHB half at once, so a request toggle at 1
+returns to 0, and the video half sees that change as a new request unless
+its own reset arrives first. The first stage of ``ahb_in_video`` can lose
+an edge in the same way as in section 5.7. The hub's video half takes a
+request into a dispatch register and issues it one edge later, which gives
+the reset that edge. The run ``bridge_direct_dispatch`` issues a request at
+the edge that sees it and finds these steps:
+
+#. A hub register write is passed on, and the first ``clk_video`` request
+   stage takes the flipped toggle.
+#. ``ahb_hresetn`` falls and clears the AHB half, so the toggle returns to
+   0.
+#. At the next ``clk_video`` edge the first stage of ``ahb_in_video`` still
+   takes the old level, while the request stages take the cleared toggle
+   behind the 1.
+#. At the next edge the video half executes the write, which was passed on
+   before the reset and may take effect, and ``ahb_in_video`` takes the
+   reset.
+#. At the next edge the video half sees the cleared toggle as a new request
+   and executes the unchanged bundle again, before its reset arrives.
+
+With the dispatch register the second request is taken into the register
+at that edge and cleared by the reset before it issues, and the default
+model passes. The video half must therefore keep its ``VIDEO_ISSUE`` state
+between ``u_request_sync`` and the issue. As in section 5.7, the model
+alone covers this case.
 
 6 Runs
 ======
@@ -503,37 +612,42 @@ fail.
    ============================ ================================== ==================== ========= =======
    Run                          Constants                          Outcome              States    Time, s
    ============================ ================================== ==================== ========= =======
-   ``hub_link``                 none                               pass                 212,928   23.4
+   ``hub_link``                 none                               pass                 212,928   25.1
    ``hub_link_whole_packet``    ``CUT_THROUGH=false``              deadlock             1,035     0.0
-   ``hub_link_slot_grant``      ``FREE_SLOTS=false``               pass                 254,080   26.1
+   ``hub_link_slot_grant``      ``FREE_SLOTS=false``               pass                 254,080   27.5
    ``hub_link_ungranted_far``   ``FREE_SLOTS=false``               far slot granted     1,185     0.0
                                 ``COUNT_GRANTED_FAR=false``        with an empty
                                                                    far buffer
    ``hub_link_insert``          ``INSERT_CHANNEL=true``            pass                 360       0.0
    ``hub_link_single_return``   ``INSERT_CHANNEL=true``            near insertion       77        0.0
                                 ``MERGE_RETURNS=false``            credits conserved
-   ``bridge``                   none                               pass                 509,849   2.1
-   ``bridge_extra_hop``         ``SIDEBAND_HOPS=6``                pass                 699,429   3.3
-   ``bridge_hub_release``       ``BRIDGE_WAITS_FOR_PORTS=false``   pass                 508,616   2.1
-   ``bridge_late_ports``        ``BRIDGE_WAITS_FOR_PORTS=false``   request sent into    35,812    0.1
-                                ``SIDEBAND_HOPS=6``                a partition in
+   ``bridge``                   none                               pass                 1,395,880 16.0
+   ``bridge_extra_hop``         ``SIDEBAND_HOPS=7``                pass                 2,226,232 21.5
+   ``bridge_hub_release``       ``BRIDGE_WAITS_FOR_PORTS=false``   pass                 1,394,341 11.5
+   ``bridge_late_ports``        ``BRIDGE_WAITS_FOR_PORTS=false``   request sent into    153,060   1.1
+                                ``SIDEBAND_HOPS=7``                a partition in
                                                                    reset
-   ``bridge_own_reset_only``    ``CROSS_RESET=false``              access executed      37,823    0.1
+   ``bridge_own_reset_only``    ``CROSS_RESET=false``              access executed      100,906   0.6
                                                                    after its master
                                                                    was reset
-   ``bridge_error_no_effect``   ``ERROR_MAY_WRITE_LIBRARY=false``  ERROR response to    62,796    0.2
+   ``bridge_error_no_effect``   ``ERROR_MAY_WRITE_LIBRARY=false``  ERROR response to    207,601   1.4
                                                                    a library write
                                                                    that took effect
-   ``bridge_short_ahb_reset``   ``AHB_RESET_AHB=1``                register response    87,370    0.4
-                                ``AHB_RESET_VIDEO=1``              that no access
+   ``bridge_short_ahb_reset``   ``AHB_RESET_AHB=1``                register response    199,779   1.6
+                                ``AHB_RESET_VIDEO=4``              that no access
                                                                    waits for
-   ``bridge_flag_restart``      ``FLAG_RESTARTS_IN_RESET=false``   bridge launched      76,433    0.2
+   ``bridge_flag_restart``      ``FLAG_RESTARTS_IN_RESET=false``   bridge launched      279,553   2.0
                                                                    with an access in
                                                                    flight
+   ``bridge_two_ack_stages``    ``ACK_STAGES=2``                   acknowledge that     182,019   1.3
+                                                                   no access waits
+                                                                   for
+   ``bridge_direct_dispatch``   ``DISPATCH_STAGE=false``           access replayed      100,899   0.7
    ============================ ================================== ==================== ========= =======
 
-Compiling each verifier takes up to 30 s more. The liveness checks of
-``hub_link`` take most of its time. A first build of ``hub_link`` with
-packets of one to three words had reached about 3 million states after
-346 s and was stopped, so packets of one word were left out. The one-word
-beat is still reached as the end of a three-word packet.
+Compiling each verifier takes up to 12 s more, and the whole command took
+3 min 24 s on two cores. The liveness checks of ``hub_link`` take most of
+its time. A first build of ``hub_link`` with packets of one to three words
+had reached about 3 million states after 346 s and was stopped, so packets
+of one word were left out. The one-word beat is still reached as the end of
+a three-word packet.

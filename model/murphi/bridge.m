@@ -11,10 +11,16 @@ const
   AHB_RESET_VIDEO   : 8;    -- ahb_hresetn low, clk_video cycles
   PULSES            : 2;    -- reset pulses in one run
   SIDEBAND_HOPS     : 3;    -- sb_reset registers from the hub to a far port
+  ACK_STAGES        : 3;    -- acknowledge registers in clk_ahb before ack_seen
 
-  -- Each half of the bridge is cleared by either reset. With false each half
-  -- takes only its own reset.
+  -- Each half of the bridge is cleared by either reset, the other clock's
+  -- through two stages that sample its pin. With false each half takes only
+  -- its own reset.
   CROSS_RESET       : true;
+
+  -- The video half takes a request into its dispatch register and issues it
+  -- at the next edge. With false it issues it at the edge that sees it.
+  DISPATCH_STAGE    : true;
 
   -- The video half stays in reset until the far ports leave reset, through
   -- a copy of the sideband delay in the hub. With false it leaves reset with
@@ -37,9 +43,9 @@ type
   tag_t      : 0..1;
   kind_t     : enum { HUB, LIBRARY, PORT };
   slave_t    : enum { SLAVE_IDLE, SLAVE_CHECK, SLAVE_WAIT, SLAVE_ERROR1, SLAVE_ERROR2 };
-  video_t    : enum { VIDEO_IDLE, VIDEO_LINK };
+  video_t    : enum { VIDEO_IDLE, VIDEO_ISSUE, VIDEO_LINK };
 
-  -- Reset synchronizer, asserted at once and released by two stages
+  -- Two reset stages, true while in reset
   sync_t : record
     first    : boolean;
     second   : boolean;
@@ -57,6 +63,7 @@ type
     dead     : boolean;
     launched : boolean;
     erased   : boolean;
+    orphaned : boolean;
   end;
 
 var
@@ -70,12 +77,13 @@ var
   pulses_left     : 0..PULSES;
   video_since_ahb : 0..2;
 
-  -- Assertions still travelling to a domain
-  video_to_video  : boolean;
-  video_to_ahb    : boolean;
-  ahb_to_video    : boolean;
+  -- Assertion still travelling to clk_video, and pin changes that the
+  -- other clock's first stage has not yet sampled
+  video_to_video    : boolean;
+  video_changed_ahb : boolean;
+  ahb_changed_video : boolean;
 
-  -- Reset synchronizers
+  -- Reset synchronizer and the two cross samplers
   hub_sync        : sync_t;      -- rst_video_n into clk_video
   video_in_ahb    : sync_t;      -- rst_video_n into clk_ahb
   ahb_in_video    : sync_t;      -- ahb_hresetn into clk_video
@@ -86,8 +94,7 @@ var
   slave_kind      : kind_t;
   slave_met_reset : boolean;
   request         : boolean;
-  ack_first       : boolean;
-  ack_second      : boolean;
+  ack_stage       : array [1..ACK_STAGES] of boolean;
   ack_seen        : boolean;
   bundle_kind     : kind_t;
   bundle_tag      : tag_t;
@@ -95,6 +102,7 @@ var
 
   -- Video half
   video           : video_t;
+  video_kind      : kind_t;
   video_tag       : tag_t;
   request_first   : boolean;
   request_second  : boolean;
@@ -131,6 +139,7 @@ begin
   x.second := true;
 end;
 
+-- Asserted at once, released by two stages
 procedure step_sync(var x : sync_t; pin_low : boolean);
 begin
   if pin_low then
@@ -139,6 +148,13 @@ begin
     x.second := x.first;
     x.first := false;
   end;
+end;
+
+-- Pin taken as data, on assertion as well as on release
+procedure step_cross(var x : sync_t; pin_low : boolean);
+begin
+  x.second := x.first;
+  x.first := pin_low;
 end;
 
 procedure clear_message(var x : message_t);
@@ -167,19 +183,20 @@ end;
 procedure clear_ahb_half();
 begin
   request := false;
-  ack_first := false;
-  ack_second := false;
+  for i := 1 to ACK_STAGES do
+    ack_stage[i] := false;
+  end;
   ack_seen := false;
 end;
 
 procedure clear_video_half();
 begin
   video := VIDEO_IDLE;
+  undefine video_kind;
   undefine video_tag;
   request_first := false;
   request_second := false;
   acknowledge := false;
-  undefine response_tag;
 end;
 
 procedure clear_slave();
@@ -197,14 +214,25 @@ begin
   flag_second := FLAG_RESTARTS_IN_RESET;
 end;
 
--- An access that the video side has not taken into the link is void once
--- the AHB side is reset, and may never take effect afterwards.
-procedure void_waiting_access();
+-- An access issued before ahb_hresetn fell, which the video half has
+-- neither executed nor taken into the link when the reset reaches it, is
+-- void and may never take effect.
+procedure orphan_waiting_access();
 begin
   for t : tag_t do
     if access[t].issued & !access[t].executed & !access[t].launched then
+      access[t].orphaned := true;
+    end;
+  end;
+end;
+
+procedure void_orphaned_access();
+begin
+  for t : tag_t do
+    if access[t].orphaned & !access[t].executed & !access[t].launched then
       access[t].dead := true;
     end;
+    access[t].orphaned := false;
   end;
 end;
 
@@ -228,6 +256,31 @@ begin
   access[t].library := library;
 end;
 
+procedure issue_access();
+begin
+  switch video_kind
+  case HUB:
+    execute(video_tag, false);
+    response_tag := video_tag;
+    acknowledge := !acknowledge;
+    video := VIDEO_IDLE;
+    undefine video_tag;
+  case LIBRARY:
+    execute(video_tag, true);
+    response_tag := video_tag;
+    acknowledge := !acknowledge;
+    video := VIDEO_IDLE;
+    undefine video_tag;
+  case PORT:
+    assert access[video_tag].issued & !access[video_tag].dead "stale access sent to a port";
+    access[video_tag].launched := true;
+    hub_request.valid := true;
+    hub_request.tag := video_tag;
+    video := VIDEO_LINK;
+  end;
+  undefine video_kind;
+end;
+
 -- A video reset clears every register that an access can write, but not the
 -- packet library.
 procedure respond_error();
@@ -244,7 +297,10 @@ end;
 -- ---- Power-up --------------------------------------------------------------
 
 -- Both pins start low, so power-up is the first pulse of each. The bundle
--- registers have no reset and start undefined.
+-- and acknowledge data registers have no reset and start undefined. A video
+-- reset leaves the acknowledge data alone, so an acknowledge still on its
+-- way to clk_ahb returns it. The cross samplers have no reset either, and
+-- start as in reset, which two edges at a low pin give.
 
 startstate "power-up"
 begin
@@ -257,8 +313,8 @@ begin
   pulses_left := PULSES;
   video_since_ahb := 1;
   video_to_video := false;
-  video_to_ahb := false;
-  ahb_to_video := false;
+  video_changed_ahb := false;
+  ahb_changed_video := false;
   hold_sync(hub_sync);
   hold_sync(video_in_ahb);
   hold_sync(ahb_in_video);
@@ -268,6 +324,7 @@ begin
   undefine bundle_tag;
   next_tag := 0;
   clear_video_half();
+  undefine response_tag;
   restart_flag();
   erase_due := false;
   for i := 1 to SIDEBAND_HOPS do
@@ -284,6 +341,7 @@ begin
     access[t].dead := false;
     access[t].launched := false;
     access[t].erased := false;
+    access[t].orphaned := false;
   end;
 end;
 
@@ -298,17 +356,18 @@ begin
   video_low_ahb := 0;
   pulses_left := pulses_left - 1;
   video_to_video := true;
-  video_to_ahb := true;
+  video_changed_ahb := true;
   erase_executed();
   erase_due := true;
 end;
 
 rule "rst_video_n rises"
-  video_pin_low & !video_to_video & !video_to_ahb
+  video_pin_low & !video_to_video
   & video_low_video = VIDEO_RESET_VIDEO & video_low_ahb = VIDEO_RESET_AHB
 ==>
 begin
   video_pin_low := false;
+  video_changed_ahb := true;
   undefine video_low_video;
   undefine video_low_ahb;
 end;
@@ -321,25 +380,26 @@ begin
   ahb_low_ahb := 0;
   ahb_low_video := 0;
   pulses_left := pulses_left - 1;
-  ahb_to_video := true;
+  ahb_changed_video := true;
   clear_slave();
   clear_ahb_half();
   restart_flag();
-  void_waiting_access();
+  orphan_waiting_access();
 end;
 
 rule "ahb_hresetn rises"
-  ahb_pin_low & !ahb_to_video
+  ahb_pin_low
   & ahb_low_ahb = AHB_RESET_AHB & ahb_low_video = AHB_RESET_VIDEO
 ==>
 begin
   ahb_pin_low := false;
+  ahb_changed_video := true;
   undefine ahb_low_ahb;
   undefine ahb_low_video;
 end;
 
--- The asynchronous assertion reaches each domain at its own time, but
--- before that domain's next clock edge.
+-- The asynchronous assertion of hub_sync lands before the next clk_video
+-- edge, and a clk_ahb edge may come first.
 
 rule "video reset reaches clk_video"
   video_to_video
@@ -352,44 +412,25 @@ begin
   clear_video_half();
 end;
 
-rule "video reset reaches clk_ahb"
-  video_to_ahb
-==>
-begin
-  video_to_ahb := false;
-  hold_sync(video_in_ahb);
-  if CROSS_RESET then
-    clear_ahb_half();
-  end;
-  if slave = SLAVE_WAIT | slave = SLAVE_CHECK then
-    slave_met_reset := true;
-  end;
-end;
-
-rule "ahb reset reaches clk_video"
-  ahb_to_video
-==>
-begin
-  ahb_to_video := false;
-  hold_sync(ahb_in_video);
-  if CROSS_RESET then
-    clear_video_half();
-  end;
-end;
-
 -- ---- clk_ahb edge ----------------------------------------------------------
 
 -- Between two clk_ahb edges there are one or two clk_video edges
 -- (10 ns against 6.734 ns). Each rule instance is one edge with the master's
 -- choice of a new transfer.
+--
+-- A cross sampler's first stage may take the old pin level at the first
+-- edge after a change, while the stages that sample the other half's
+-- toggles already see the reset's effect. The pin's path is bounded by one
+-- video period, so the next edge takes the new level.
 
-ruleset start : boolean; kind : kind_t do
+ruleset start : boolean; kind : kind_t; late : boolean do
 rule "clk_ahb"
-  video_since_ahb >= 1 & !video_to_ahb & (start | kind = HUB)
+  video_since_ahb >= 1 & (start | kind = HUB) & (!late | video_changed_ahb)
 ==>
 var
   done          : boolean;
   was_reset     : boolean;
+  entering      : boolean;
   ready         : boolean;
 begin
   video_since_ahb := 0;
@@ -402,15 +443,17 @@ begin
     ahb_low_ahb := ahb_low_ahb + 1;
   end;
 
-  -- Acknowledge synchronizer and edge detector
-  done := ack_second != ack_seen;
+  -- Acknowledge stages and edge detector
+  done := ack_stage[ACK_STAGES] != ack_seen;
   if !was_reset then
     if done then
       assert slave = SLAVE_WAIT "acknowledge that no access waits for";
     end;
-    ack_seen := ack_second;
-    ack_second := ack_first;
-    ack_first := acknowledge;
+    ack_seen := ack_stage[ACK_STAGES];
+    for i := ACK_STAGES to 2 by -1 do
+      ack_stage[i] := ack_stage[i-1];
+    end;
+    ack_stage[1] := acknowledge;
   end;
 
   -- Slave
@@ -430,17 +473,23 @@ begin
         access[slave_tag].dead := false;
         access[slave_tag].launched := false;
         access[slave_tag].erased := false;
+        access[slave_tag].orphaned := false;
         slave := SLAVE_CHECK;
       end;
     case SLAVE_CHECK:
       if ready then
-        assert request = ack_second "bridge launched with an access in flight";
+        -- A launch at an edge after which the AHB half is in reset is lost,
+        -- and so is any acknowledge then on its way.
+        assert request = ack_stage[ACK_STAGES] | (CROSS_RESET & video_in_ahb.first)
+          "bridge launched with an access in flight";
         assert (request_first = request & request_second = request & video = VIDEO_IDLE)
                | video_half_reset() | video_to_video
           "bundle rewritten while the video side may sample it";
         bundle_kind := slave_kind;
         bundle_tag := slave_tag;
-        request := !request;
+        if !was_reset then
+          request := !request;
+        end;
         slave := SLAVE_WAIT;
       elsif slave_count = READY_WAIT then
         respond_error();
@@ -464,7 +513,14 @@ begin
     flag_first := in_reset(video_in_ahb);
   end;
 
-  step_sync(video_in_ahb, video_pin_low);
+  -- Video reset into clk_ahb
+  entering := video_in_ahb.first & !video_in_ahb.second;
+  step_cross(video_in_ahb, video_pin_low != late);
+  video_changed_ahb := false;
+  if (slave = SLAVE_WAIT & in_reset(video_in_ahb))
+     | (slave = SLAVE_CHECK & entering) then
+    slave_met_reset := true;
+  end;
   if CROSS_RESET & in_reset(video_in_ahb) then
     clear_ahb_half();
   end;
@@ -473,11 +529,13 @@ end;
 
 -- ---- clk_video edge --------------------------------------------------------
 
+ruleset late : boolean do
 rule "clk_video"
-  video_since_ahb < 2 & !video_to_video & !ahb_to_video
+  video_since_ahb < 2 & !video_to_video & (!late | ahb_changed_video)
 ==>
 var
   was_reset     : boolean;
+  entering      : boolean;
   ports_reset   : boolean;
   hub_response  : message_t;
 begin
@@ -521,24 +579,15 @@ begin
       acknowledge := !acknowledge;
       video := VIDEO_IDLE;
       undefine video_tag;
+    elsif video = VIDEO_ISSUE then
+      issue_access();
     elsif video = VIDEO_IDLE & request_second != acknowledge then
       assert !isundefined(bundle_tag) "request launched from reset values";
-      switch bundle_kind
-      case HUB:
-        execute(bundle_tag, false);
-        response_tag := bundle_tag;
-        acknowledge := !acknowledge;
-      case LIBRARY:
-        execute(bundle_tag, true);
-        response_tag := bundle_tag;
-        acknowledge := !acknowledge;
-      case PORT:
-        assert access[bundle_tag].issued & !access[bundle_tag].dead "stale access sent to a port";
-        access[bundle_tag].launched := true;
-        hub_request.valid := true;
-        hub_request.tag := bundle_tag;
-        video := VIDEO_LINK;
-        video_tag := bundle_tag;
+      video_kind := bundle_kind;
+      video_tag := bundle_tag;
+      video := VIDEO_ISSUE;
+      if !DISPATCH_STAGE then
+        issue_access();
       end;
     end;
     request_second := request_first;
@@ -556,13 +605,22 @@ begin
   end;
 
   step_sync(hub_sync, video_pin_low);
-  step_sync(ahb_in_video, ahb_pin_low);
+
+  -- AHB reset into clk_video
+  entering := ahb_in_video.first & !ahb_in_video.second;
+  step_cross(ahb_in_video, ahb_pin_low != late);
+  ahb_changed_video := false;
+  if entering then
+    void_orphaned_access();
+  end;
+
   if video_half_reset() then
     clear_video_half();
   end;
   if in_reset(hub_sync) then
     clear_message(hub_request);
   end;
+end;
 end;
 
 -- ---- Deadlock --------------------------------------------------------------
@@ -588,3 +646,11 @@ cover "request on its way to the far port during an AHB reset"
 
 cover "response dropped in an AHB reset"
   near_response.valid & video_half_reset() & !in_reset(hub_sync);
+
+cover "cleared acknowledge one stage short of the edge detector"
+  video_pin_low & !ahb_half_reset() & slave != SLAVE_WAIT
+  & ack_seen & !ack_stage[ACK_STAGES - 1];
+
+cover "stale request pending as the AHB reset arrives"
+  video = VIDEO_IDLE & request_second != acknowledge & !video_half_reset()
+  & !isundefined(bundle_tag) & access[bundle_tag].executed;

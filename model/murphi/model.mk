@@ -22,7 +22,7 @@ MODEL_RUNS := hub_link hub_link_whole_packet hub_link_slot_grant hub_link_ungran
               hub_link_insert hub_link_single_return \
               bridge bridge_extra_hop bridge_hub_release bridge_late_ports \
               bridge_own_reset_only bridge_error_no_effect bridge_short_ahb_reset \
-              bridge_flag_restart
+              bridge_flag_restart bridge_two_ack_stages bridge_direct_dispatch
 
 hub_link_MODEL                := hub_link
 hub_link_SET                  :=
@@ -53,7 +53,7 @@ bridge_SET                    :=
 bridge_EXPECT                 := pass
 
 bridge_extra_hop_MODEL        := bridge
-bridge_extra_hop_SET          := SIDEBAND_HOPS=6
+bridge_extra_hop_SET          := SIDEBAND_HOPS=7
 bridge_extra_hop_EXPECT       := pass
 
 bridge_hub_release_MODEL      := bridge
@@ -61,7 +61,7 @@ bridge_hub_release_SET        := BRIDGE_WAITS_FOR_PORTS=false
 bridge_hub_release_EXPECT     := pass
 
 bridge_late_ports_MODEL       := bridge
-bridge_late_ports_SET         := BRIDGE_WAITS_FOR_PORTS=false SIDEBAND_HOPS=6
+bridge_late_ports_SET         := BRIDGE_WAITS_FOR_PORTS=false SIDEBAND_HOPS=7
 bridge_late_ports_EXPECT      := register request sent into a partition in reset
 
 bridge_own_reset_only_MODEL   := bridge
@@ -73,12 +73,20 @@ bridge_error_no_effect_SET    := ERROR_MAY_WRITE_LIBRARY=false
 bridge_error_no_effect_EXPECT := ERROR response to a library write that took effect
 
 bridge_short_ahb_reset_MODEL  := bridge
-bridge_short_ahb_reset_SET    := AHB_RESET_AHB=1 AHB_RESET_VIDEO=1
+bridge_short_ahb_reset_SET    := AHB_RESET_AHB=1 AHB_RESET_VIDEO=4
 bridge_short_ahb_reset_EXPECT := register response that no access waits for
 
 bridge_flag_restart_MODEL     := bridge
 bridge_flag_restart_SET       := FLAG_RESTARTS_IN_RESET=false
 bridge_flag_restart_EXPECT    := bridge launched with an access in flight
+
+bridge_two_ack_stages_MODEL   := bridge
+bridge_two_ack_stages_SET     := ACK_STAGES=2
+bridge_two_ack_stages_EXPECT  := acknowledge that no access waits for
+
+bridge_direct_dispatch_MODEL  := bridge
+bridge_direct_dispatch_SET    := DISPATCH_STAGE=false
+bridge_direct_dispatch_EXPECT := access replayed
 
 # ---- Rules -----------------------------------------------------------------
 
