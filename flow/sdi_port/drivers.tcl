@@ -43,6 +43,27 @@ proc repair_drivers {prefix drivers} {
   return $touched
 }
 
+# Drivers on the paths within slack_max of their requirement whose nets
+# carry more than cap_min pF. Single-size gates there drive long wires that
+# the setup repair neither sizes nor buffers.
+proc path_drivers {slack_max cap_min} {
+  set drivers {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max $slack_max] {
+    foreach point [get_property $path points] {
+      set pin [$point pin]
+      if {![$pin is_driver] || [$pin is_top_level_port]} {
+        continue
+      }
+      set cap [sta::format_capacitance [[$pin net] capacitance [sta::cmd_scene] max] 4]
+      if {$cap > $cap_min} {
+        lappend drivers [get_full_name $pin]
+      }
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
 # A clock buffer whose loads lie on average more than limit_um away is moved
 # to their centroid when that brings it nearer its own driver too, then
 # legalised with every other cell locked. The moved buffers are returned.

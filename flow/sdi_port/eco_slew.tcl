@@ -31,7 +31,10 @@ puts "slew pass: [llength $drivers] drivers"
 
 # ---- Buffers ---------------------------------------------------------------
 set block [ord::get_db_block]
-start_changes
+free_critical_wires 0.1
+snapshot_design
+remove_buffer_chains
+start_changes 0
 
 # Clock buffers that legalization put far east of their loads are moved back
 # here, so that this stage's extraction carries the new clock wires into the
@@ -39,7 +42,7 @@ start_changes
 move_clock_buffers 300
 
 # Setup round at the stated input slew
-repair_timing -setup -repair_tns 100
+repair_setup_routed -repair_tns 100
 
 repair_drivers slew $drivers
 route_changes 2_slew

@@ -18,15 +18,15 @@ set_dont_use $dont_use
 # and signals go back to Metal5 at most before detailed routing.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
-# Metal3 keeps 85% of its tracks and Metal5 90%, since every net out of the
+# Metal3 keeps 90% of its tracks and Metal5 95%, since every net out of the
 # receive FIFOs' pin channel leaves by its east mouth, which overflowed at
-# placement's adjustments. Metal2 keeps 40% and Metal4 90%, so that the
-# repair's hold buffers on the xb_in paths find vertical tracks in the south
-# band.
+# placement's adjustments, and at 85% and 90% once the keep-out's logic
+# came in. Metal2 keeps 40% and Metal4 90%, so that the repair's hold
+# buffers on the xb_in paths find vertical tracks in the south band.
 set_global_routing_layer_adjustment Metal2    0.60
-set_global_routing_layer_adjustment Metal3    0.15
+set_global_routing_layer_adjustment Metal3    0.10
 set_global_routing_layer_adjustment Metal4    0.10
-set_global_routing_layer_adjustment Metal5    0.10
+set_global_routing_layer_adjustment Metal5    0.05
 set_global_routing_layer_adjustment TopMetal1 1.00
 global_route -allow_congestion
 estimate_parasitics -global_routing
@@ -42,7 +42,9 @@ repair_timing -hold -hold_margin 0.03
 detailed_placement
 check_placement
 global_connect
-global_route -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt
+# The router's default 50 congestion iterations left one overflowing edge
+# under u_fifo_meta's SRAM, so it gets more.
+global_route -congestion_iterations 150 -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
 save_stage 5_1_grt
 report_stage 5_1_grt
