@@ -141,7 +141,7 @@ sdi_port-image: $(PORT_DIR)/3_place.odb
 # ----------------------------------------------------------------------------
 # Bench, sign-off and CI
 # ----------------------------------------------------------------------------
-.PHONY: bench signoff signoff-1.0 signoff-port signoff-top ci
+.PHONY: bench signoff signoff-port signoff-top ci
 SIGNOFF_JOBS       := 5
 TOP_SIGNOFF_JOBS   := 10
 PORT_SIGNOFF_CORES := 6-10
@@ -169,38 +169,17 @@ signoff-port: sdi_port-eco sdi_port-gds sdi_port-abstract
 signoff-top: coua_sdi-eco signoff-port
 	@$(call SIGNOFF_LEVEL,coua_sdi,taskset -c $(TOP_SIGNOFF_CORES),$(TOP_SIGNOFF_JOBS))
 
-# Release 1.1 follows once release 1.0 is signed off: its partition ECO
-# stage, both sign-offs and the own checks on its layouts. signoff-1.0
-# leaves release 1.1 out.
-RELEASE_LEVELS := sdi_port coua_sdi
-ECO_LEVELS     := sdi_port_eco coua_sdi_eco
-
 signoff:
 	@status=0; \
-	rm -f $(foreach level,$(RELEASE_LEVELS) $(ECO_LEVELS),$(BUILD)/signoff/$(level).status); \
+	rm -f $(foreach level,sdi_port coua_sdi,$(BUILD)/signoff/$(level).status); \
 	$(MAKE) -k -j2 signoff-top || status=1; \
-	$(MAKE) -k -j2 signoff-top-eco || status=1; \
-	for level in $(RELEASE_LEVELS) $(ECO_LEVELS); do \
+	for level in sdi_port coua_sdi; do \
 	  verdict=$$(cat $(BUILD)/signoff/$$level.status 2>/dev/null || echo missing); \
 	  echo "sign-off $$level: exit $$verdict"; \
 	  [ "$$verdict" = 0 ] || status=1; \
 	done; \
 	$(MAKE) -k checks-final coua_sdi-flat coua_sdi-pin-diodes || status=1; \
-	$(MAKE) -k checks-eco || status=1; \
 	echo "make signoff: exit $$status"; \
-	exit $$status
-
-signoff-1.0:
-	@status=0; \
-	rm -f $(foreach level,$(RELEASE_LEVELS),$(BUILD)/signoff/$(level).status); \
-	$(MAKE) -k -j2 signoff-top || status=1; \
-	for level in $(RELEASE_LEVELS); do \
-	  verdict=$$(cat $(BUILD)/signoff/$$level.status 2>/dev/null || echo missing); \
-	  echo "sign-off $$level: exit $$verdict"; \
-	  [ "$$verdict" = 0 ] || status=1; \
-	done; \
-	$(MAKE) -k checks-final coua_sdi-flat coua_sdi-pin-diodes || status=1; \
-	echo "make signoff-1.0: exit $$status"; \
 	exit $$status
 
 ci:
@@ -232,7 +211,6 @@ checks-demo:
 -include flow/checks.mk
 -include flow/handoff.mk
 -include flow/tables.mk
--include flow/eco.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI
