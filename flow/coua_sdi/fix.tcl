@@ -318,7 +318,10 @@ puts "fix: $upsized upsized, $delayed hold buffers, $budget_delayed budget buffe
 diodes_to_pins
 diodes_at_outputs
 
-route_changes fix
+# With the keep-out's partition views the stage put 1,042 budget buffers at
+# the pins, and their incremental global route overflowed in the channels
+# (GRT-0232), so it may leave overflow for the detailed router to resolve.
+route_changes fix 1
 
 # ---- Antennas and fill -----------------------------------------------------
 set round 0

@@ -23,7 +23,7 @@ proc snapshot_design {} {
   }
 }
 
-proc route_changes {name} {
+proc route_changes {name {allow_congestion 0}} {
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
@@ -65,7 +65,11 @@ proc route_changes {name} {
   }
   puts "$name: nets rerouted $touched"
 
-  global_route -end_incremental
+  if {$allow_congestion} {
+    global_route -end_incremental -allow_congestion
+  } else {
+    global_route -end_incremental
+  }
   detailed_route -output_drc $::build_dir/reports/6_${name}_drc.rpt
 }
 

@@ -45,7 +45,9 @@ proc repair_drivers {prefix drivers} {
 
 # Drivers on the paths within slack_max of their requirement whose nets
 # carry more than cap_min pF. Single-size gates there drive long wires that
-# the setup repair neither sizes nor buffers.
+# the setup repair neither sizes nor buffers. The margin is wide, since the
+# session reads freed nets from their global routes, which came out up to
+# 0.2 ns short of their extraction.
 proc path_drivers {slack_max cap_min} {
   set drivers {}
   foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
@@ -62,6 +64,67 @@ proc path_drivers {slack_max cap_min} {
     }
   }
   return [lsort -unique $drivers]
+}
+
+# A register that the tree builder left on a branch net, beside the branch's
+# leaf buffers, gets the clock at the end of the branch's wire. Behind a
+# mouth buffer that wire crosses the stack (169 ps of slew at the typical
+# corner on one register of the pin channel), so each such register moves
+# to the nearest leaf buffer of its branch that has a free sink. The moved
+# registers are returned.
+proc move_branch_sinks {} {
+  set block [ord::get_db_block]
+  set moved {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match clock_mouth_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set leaves {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match clkbuf_leaf_* [$inst getName]]} {
+        lappend leaves $inst
+      } elseif {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $leaves] == 0} {
+      continue
+    }
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      set best ""
+      set best_distance 0
+      foreach leaf $leaves {
+        set leaf_net [[$leaf findITerm X] getNet]
+        set sinks [llength [lmap sink [$leaf_net getITerms] {expr {[$sink isInputSignal] ? $sink : [continue]}}]]
+        if {$sinks >= 8} {
+          continue
+        }
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        puts "clock sinks: [[$iterm getInst] getName] on [$net getName] finds no leaf with a free sink"
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [[$best findITerm X] getNet]
+      lappend moved [$iterm getInst]
+      puts [format "clock sinks: %s moved from %s to %s, %.0f um away" [[$iterm getInst] getName] \
+        [$net getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    }
+  }
+  return $moved
 }
 
 # A clock buffer whose loads lie on average more than limit_um away is moved

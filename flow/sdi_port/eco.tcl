@@ -17,15 +17,16 @@ read_corner_parasitics $build_dir/6_2_slew $corners
 # No repair_design here, since it sizes new buffers on wire load models.
 # repair_timing resizes and swaps pins on these paths. Setup is repaired at
 # the stated input slew first, with a margin for the hold buffers that
-# follow, and then with the sign-off driver, which hold repair uses too.
+# follow, and then with the sign-off driver, which hold repair uses too,
+# with a smaller margin for the final extraction.
 free_critical_wires 0.1
 snapshot_design
 remove_buffer_chains
 start_changes 0
 repair_setup_routed -setup_margin 0.03 -repair_tns 100
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [lsearch -all -inline -not [all_inputs] [get_ports clk_video]]
-repair_setup_routed -repair_tns 100
-set drivers [path_drivers 0.05 0.05]
+repair_setup_routed -setup_margin 0.02 -repair_tns 100
+set drivers [path_drivers 0.3 0.05]
 puts "path pass: [llength $drivers] drivers"
 repair_drivers path $drivers
 repair_timing -hold -hold_margin 0.03

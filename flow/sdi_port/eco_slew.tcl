@@ -40,6 +40,7 @@ start_changes 0
 # here, so that this stage's extraction carries the new clock wires into the
 # timing round.
 move_clock_buffers 300
+move_branch_sinks
 
 # Setup round at the stated input slew
 repair_setup_routed -repair_tns 100
