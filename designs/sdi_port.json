@@ -76,7 +76,9 @@
       "+test=pair",
       "+test=hd1080p50",
       "+test=ahb",
-      "+test=switch_line"
+      "+test=switch_line",
+      "+test=sched_burst",
+      "+test=reset_capture"
     ]
   },
   "spec": "doc/interface.rst",

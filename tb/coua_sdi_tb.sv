@@ -36,21 +36,34 @@ module coua_sdi_tb;
     void'($urandom(seed));
   end
 
+  // Each generator notes the time of its rising edge before making it, so
+  // that the capture model can tell an edge from a change between edges
+  realtime video_rise_time;
+  realtime ahb_rise_time;
+
   initial begin
-    clk_video = 1'b0;
+    clk_video       = 1'b0;
+    video_rise_time = 0.0;
     #(1ns);
     forever begin
       #(period_ns * 0.5 * 1ns);
+      if (!clk_video) begin
+        video_rise_time = $realtime;
+      end
       clk_video = ~clk_video;
     end
   end
 
   // The AHB clock starts at an unrelated phase
   initial begin
-    clk_ahb = 1'b0;
+    clk_ahb       = 1'b0;
+    ahb_rise_time = 0.0;
     #(2.9ns);
     forever begin
       #(ahb_period_ns * 0.5 * 1ns);
+      if (!clk_ahb) begin
+        ahb_rise_time = $realtime;
+      end
       clk_ahb = ~clk_ahb;
     end
   end
@@ -213,6 +226,8 @@ module coua_sdi_tb;
   int     strobe_count;
   int     strobe_line;
   bit     test_mode_strobe;
+  longint house_plan_cycle[$];
+  bit     house_plan_frame[$];
 
   initial begin
     reset_cycles       = 0;
@@ -243,6 +258,17 @@ module coua_sdi_tb;
     // House strobes at a fixed period, the frame strobe on the first line
     house_line  <= 1'b0;
     house_frame <= 1'b0;
+
+    // Strobes that a run places at chosen cycles
+    if (house_plan_cycle.size() > 0 && video_cycle >= house_plan_cycle[0]) begin
+      house_line  <= 1'b1;
+      house_frame <= house_plan_frame[0];
+      strobe_cycle.push_back(video_cycle + 1);
+      strobe_frame.push_back(house_plan_frame[0]);
+      void'(house_plan_cycle.pop_front());
+      void'(house_plan_frame.pop_front());
+    end
+
     if (strobe_on) begin
       if (strobe_count == 0) begin
         house_line  <= 1'b1;
@@ -342,6 +368,567 @@ module coua_sdi_tb;
     end
     if (rate_window) begin
       rate_cycles++;
+    end
+  end
+
+  // ==========================================================================
+  // Insert packets on the hub's links
+  // ==========================================================================
+
+  // Each packet is taken in the order the hub sends it. Runs that set
+  // link_check also compare its words with the library words of the
+  // schedule entry whose header the first word carries.
+  longint link_packet_cycle[$];
+  int     link_packet_port[$];
+  int     link_packet_words[$];
+  string  link_context;
+  bit     link_check;
+  bit     link_open[2];
+  bit     link_bad[2];
+  int     link_index[2];
+  int     link_start[2];
+  int     link_length[2];
+
+  initial begin
+    link_context = "";
+    link_check   = 1'b0;
+    for (int l = 0; l < 2; l++) begin
+      link_open[l] = 1'b0;
+      link_bad[l]  = 1'b0;
+    end
+  end
+
+  function automatic void link_fail(input int l, input string message);
+    link_bad[l] = 1'b1;
+    fail({link_context, message});
+  endfunction
+
+  always @(posedge clk_video) begin
+    logic [sdi_pkg::DN_WIDTH-1:0] down;
+    logic [31:0]                  word;
+    int                           index;
+    for (int l = 0; l < 2; l++) begin
+      down = (l == 0) ? dut.dn_hub_west : dut.dn_hub_east;
+      word = down[sdi_pkg::DN_INS_DATA +: 32];
+
+      // A video reset ends any packet on the way
+      if (video_quiet || !rst_video_n) begin
+        link_open[l] = 1'b0;
+      end else if (down[sdi_pkg::DN_INS_VALID]) begin
+        if (!link_open[l]) begin
+          link_open[l]   = 1'b1;
+          link_bad[l]    = 1'b0;
+          link_index[l]  = link_packet_cycle.size();
+          link_start[l]  = -1;
+          link_length[l] = 0;
+          for (int n = 0; n < 16; n++) begin
+            if (link_check && link_start[l] < 0 && schedule[n].length > 0
+                && library_image[schedule[n].start] == word) begin
+              link_start[l]  = schedule[n].start;
+              link_length[l] = schedule[n].length;
+            end
+          end
+          if (link_check && link_start[l] < 0) begin
+            link_fail(l, $sformatf("insert packet to port %0d on the hub link starts with %08h, which no entry holds",
+                                   down[sdi_pkg::DN_INS_PORT +: 2], word));
+          end
+          link_packet_cycle.push_back(video_cycle);
+          link_packet_port.push_back(int'(down[sdi_pkg::DN_INS_PORT +: 2]));
+          link_packet_words.push_back(0);
+        end
+        index = link_index[l];
+        if (link_start[l] >= 0 && !link_bad[l]
+            && word != library_image[(link_start[l] + link_packet_words[index]) % 1024]) begin
+          link_fail(l, $sformatf("insert word %0d to port %0d is %08h, library word %0d holds %08h",
+                                 link_packet_words[index], link_packet_port[index], word,
+                                 link_start[l] + link_packet_words[index],
+                                 library_image[(link_start[l] + link_packet_words[index]) % 1024]));
+        end
+        link_packet_words[index]++;
+        if (down[sdi_pkg::DN_INS_LAST]) begin
+          link_open[l] = 1'b0;
+          if (link_start[l] >= 0 && !link_bad[l] && link_packet_words[index] != link_length[l]) begin
+            link_fail(l, $sformatf("insert packet to port %0d has %0d words, its entry %0d", link_packet_port[index],
+                                   link_packet_words[index], link_length[l]));
+          end
+        end
+      end
+    end
+  end
+
+  function automatic int link_packets_to(input int port, input int first);
+    int count;
+    count = 0;
+    for (int i = first; i < link_packet_cycle.size(); i++) begin
+      if (link_packet_port[i] == port) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // ==========================================================================
+  // Capture of crossing signals that a foreign reset changes between edges
+  // ==========================================================================
+
+  // In this zero-delay simulation a signal of one clock changes only at that
+  // clock's rising edge, unless a reset of the other clock has cleared its
+  // source at once. The flops that sample such a signal, where their own
+  // reset does not clear them, then take at their next edge either the input
+  // of before the change or the one after it, each bit on its own draw.
+  // Where both inputs are equal the flop keeps what it captured.
+
+  bit          capture_on;
+  int          capture_events;
+  int          capture_flops;
+  int          capture_words[$];
+  event        video_capture;
+  event        ahb_capture;
+  bit          port_changed;
+  bit          regs_changed;
+  bit          lib_changed;
+  bit          grant_changed;
+  realtime     video_change_time;
+  realtime     ahb_change_time;
+
+  initial begin
+    capture_on     = 1'b0;
+    capture_events = 0;
+    capture_flops  = 0;
+    port_changed   = 1'b0;
+    regs_changed   = 1'b0;
+    lib_changed    = 1'b0;
+    grant_changed  = 1'b0;
+  end
+
+  // Changes within a few picoseconds of an edge are the edge's own, or follow
+  // from a capture that this model made just after it
+  function automatic bit off_edge(input realtime rise);
+    return ($realtime - rise) > 0.005;
+  endfunction
+
+  function automatic logic [63:0] capture_mix(input logic [63:0] previous, input logic [63:0] present);
+    logic [63:0] differ;
+    logic [63:0] draw;
+    differ = previous ^ present;
+    draw   = {$urandom, $urandom};
+    capture_flops += $countones(differ);
+    return (present & ~(differ & draw)) | (previous & differ & draw);
+  endfunction
+
+  function automatic void capture_note(input string what, input logic [63:0] value, input logic [63:0] previous,
+                                       input logic [63:0] present, input logic [63:0] readback);
+    if (verbose && previous != present) begin
+      $display("[%0d] capture: %s takes %0h from inputs %0h and %0h, reads back %0h", video_cycle, what, value,
+               previous, present, readback);
+    end
+  endfunction
+
+  function automatic void capture_say(input string what);
+    if (verbose) begin
+      $display("[%0d] capture: %s", video_cycle, what);
+    end
+  endfunction
+
+  // ---- Crossing signals ------------------------------------------------------
+  always @(dut.u_hub.u_bridge.port_valid) begin
+    if (capture_on && rst_video_n && off_edge(video_rise_time)) begin
+      port_changed      = 1'b1;
+      video_change_time = $realtime;
+      -> video_capture;
+    end
+  end
+
+  always @(dut.u_hub.u_bridge.reg_valid) begin
+    if (capture_on && rst_video_n && off_edge(video_rise_time)) begin
+      regs_changed      = 1'b1;
+      video_change_time = $realtime;
+      -> video_capture;
+    end
+  end
+
+  always @(dut.u_hub.u_bridge.lib_valid) begin
+    if (capture_on && rst_video_n && off_edge(video_rise_time)) begin
+      lib_changed       = 1'b1;
+      video_change_time = $realtime;
+      -> video_capture;
+    end
+  end
+
+  always @(dut.u_hub.u_library.sched_grant) begin
+    if (capture_on && rst_video_n && off_edge(video_rise_time)) begin
+      grant_changed     = 1'b1;
+      video_change_time = $realtime;
+      -> video_capture;
+    end
+  end
+
+  always @(dut.u_hub.u_bridge.access_done) begin
+    if (capture_on && ahb_hresetn && off_edge(ahb_rise_time)) begin
+      ahb_change_time = $realtime;
+      -> ahb_capture;
+    end
+  end
+
+  // ---- State just before the receiving edge -------------------------------------
+  logic        snap_port_valid;
+  logic        snap_link;
+  logic [1:0]  snap_busy;
+  logic [1:0]  snap_rsp_valid;
+  logic        snap_reg_valid;
+  logic        snap_write;
+  logic [9:0]  snap_word;
+  logic [31:0] snap_wdata;
+  logic [31:0] snap_skipped;
+  logic [31:0] snap_sent;
+  logic        snap_skip_event;
+  logic        snap_sent_event;
+  logic        snap_lib_valid;
+  logic        snap_grant;
+  logic [8:0]  snap_sched_addr;
+  logic [9:0]  snap_fetch_left;
+  logic [8:0]  snap_fetch_addr;
+  logic        snap_packet_start;
+  logic [63:0] snap_read_data[2];
+  logic [63:0] snap_memory[2];
+  logic        snap_access_done;
+  logic        snap_access_start;
+  logic        snap_wait;
+  logic        snap_check;
+  logic        snap_video_ready;
+  logic        snap_address_capture;
+  logic        snap_error_first;
+  logic [31:0] snap_hrdata;
+  logic [31:0] snap_access_rdata;
+
+  function automatic logic [7:0] bank_address(input logic valid, input logic [9:0] word, input logic [8:0] sched);
+    return valid ? word[8:1] : sched[7:0];
+  endfunction
+
+  function automatic logic bank_enable(input int bank, input logic valid, input logic grant, input logic [9:0] word,
+                                       input logic [8:0] sched);
+    return (valid & (word[9] == bank)) | (grant & (sched[8] == bank));
+  endfunction
+
+  task automatic capture_snapshot_video();
+    logic [7:0] address;
+    snap_port_valid   = dut.u_hub.u_bridge.port_valid;
+    snap_link         = dut.u_hub.u_bridge.local_port[1];
+    snap_busy[0]      = dut.u_hub.u_link_w.request_busy;
+    snap_busy[1]      = dut.u_hub.u_link_e.request_busy;
+    snap_rsp_valid[0] = dut.u_hub.u_link_w.rsp_valid;
+    snap_rsp_valid[1] = dut.u_hub.u_link_e.rsp_valid;
+    snap_reg_valid    = dut.u_hub.u_bridge.reg_valid;
+    snap_write        = dut.u_hub.u_bridge.local_write;
+    snap_word         = dut.u_hub.u_bridge.local_word;
+    snap_wdata        = dut.u_hub.u_bridge.local_wdata;
+    snap_skipped      = dut.u_hub.u_regs.u_skipped.count;
+    snap_sent         = dut.u_hub.u_regs.u_sent.count;
+    snap_skip_event   = dut.u_hub.skip_event;
+    snap_sent_event   = dut.u_hub.sent_event;
+    snap_lib_valid    = dut.u_hub.u_bridge.lib_valid;
+    snap_grant        = dut.u_hub.u_library.sched_grant;
+    snap_sched_addr   = dut.u_hub.u_library.sched_addr;
+    snap_fetch_left   = dut.u_hub.u_scheduler.fetch_left;
+    snap_fetch_addr   = dut.u_hub.u_scheduler.fetch_addr;
+    snap_packet_start = dut.u_hub.u_scheduler.packet_start;
+    address           = bank_address(snap_lib_valid, snap_word, snap_sched_addr);
+    snap_read_data[0] = dut.u_hub.u_library.u_bank0.u_sram.i_SRAM_1P_behavioral_bm_bist.dr_r;
+    snap_read_data[1] = dut.u_hub.u_library.u_bank1.u_sram.i_SRAM_1P_behavioral_bm_bist.dr_r;
+    snap_memory[0]    = dut.u_hub.u_library.u_bank0.u_sram.i_SRAM_1P_behavioral_bm_bist.memory[address];
+    snap_memory[1]    = dut.u_hub.u_library.u_bank1.u_sram.i_SRAM_1P_behavioral_bm_bist.memory[address];
+  endtask
+
+  task automatic capture_snapshot_ahb();
+    snap_access_done     = dut.u_hub.u_bridge.access_done;
+    snap_access_start    = dut.u_hub.u_ahb_slave.access_start;
+    snap_wait            = dut.u_hub.u_ahb_slave.wait_q;
+    snap_check           = dut.u_hub.u_ahb_slave.check_q;
+    snap_video_ready     = dut.u_hub.u_ahb_slave.video_ready;
+    snap_address_capture = dut.u_hub.u_ahb_slave.address_capture;
+    snap_error_first     = dut.u_hub.u_ahb_slave.error_first;
+    snap_hrdata          = dut.u_hub.u_ahb_slave.hrdata;
+    snap_access_rdata    = dut.u_hub.u_bridge.access_rdata;
+  endtask
+
+  // ---- Schedule entry writes ---------------------------------------------------
+  event        entry_capture;
+  int          entry_capture_index;
+  bit          entry_capture_b;
+  logic [31:0] entry_capture_data;
+
+  for (genvar n = 0; n < 16; n++) begin : g_entry_capture
+    always @(entry_capture) begin
+      if (entry_capture_index == n) begin
+        if (entry_capture_b) begin
+          dut.u_hub.u_regs.g_entry[n].length = entry_capture_data[25:16];
+          dut.u_hub.u_regs.g_entry[n].start  = entry_capture_data[9:0];
+        end else begin
+          dut.u_hub.u_regs.g_entry[n].entry_enable = entry_capture_data[31];
+          dut.u_hub.u_regs.g_entry[n].every_line   = entry_capture_data[30];
+          dut.u_hub.u_regs.g_entry[n].port_mask    = entry_capture_data[19:16];
+          dut.u_hub.u_regs.g_entry[n].line         = entry_capture_data[11:0];
+        end
+        capture_say($sformatf("schedule entry %0d register %04h written with %08h", n,
+                              16'h0100 + 16'(8 * n + 4 * entry_capture_b), entry_capture_data));
+      end
+    end
+  end
+
+  // ---- Receivers of clk_video ------------------------------------------------
+  task automatic capture_links();
+    logic previous;
+    logic present;
+    logic hold;
+    logic value;
+    hold     = snap_busy[snap_link] & ~snap_rsp_valid[snap_link];
+    present  = snap_port_valid;
+    previous = ~present;
+    value    = capture_mix(previous, present);
+    if (snap_link) begin
+      dut.u_hub.u_link_e.req_valid_q = value;
+      capture_note("east link req_valid_q", value, previous, present, dut.u_hub.u_link_e.req_valid_q);
+    end else begin
+      dut.u_hub.u_link_w.req_valid_q = value;
+      capture_note("west link req_valid_q", value, previous, present, dut.u_hub.u_link_w.req_valid_q);
+    end
+    value = capture_mix(previous | hold, present | hold);
+    if (snap_link) begin
+      dut.u_hub.u_link_e.request_busy = value;
+      capture_note("east link request_busy", value, previous | hold, present | hold, dut.u_hub.u_link_e.request_busy);
+    end else begin
+      dut.u_hub.u_link_w.request_busy = value;
+      capture_note("west link request_busy", value, previous | hold, present | hold, dut.u_hub.u_link_w.request_busy);
+    end
+  endtask
+
+  task automatic capture_counter(input bit sent, input logic [31:0] count, input logic increment);
+    logic        gate;
+    logic [31:0] value;
+    gate  = capture_mix(1'b1, increment & ~(&count));
+    value = gate ? 32'(capture_mix(64'd0, 64'(count + 32'd1))) : count;
+    if (sent) begin
+      dut.u_hub.u_regs.u_sent.count = value;
+      capture_note("SCHED_SENT counter", value, 0, count + 32'd1, dut.u_hub.u_regs.u_sent.count);
+    end else begin
+      dut.u_hub.u_regs.u_skipped.count = value;
+      capture_note("SCHED_SKIPPED counter", value, 0, count + 32'd1, dut.u_hub.u_regs.u_skipped.count);
+    end
+  endtask
+
+  task automatic capture_registers();
+    logic previous;
+    logic present;
+    logic value;
+    present  = snap_reg_valid;
+    previous = ~present;
+    value    = capture_mix(previous, present);
+    dut.u_hub.u_regs.rsp_valid = value;
+    capture_note("hub register rsp_valid", value, previous, present, dut.u_hub.u_regs.rsp_valid);
+    if (!snap_write) begin
+      return;
+    end
+
+    // The write's clock gate opens or stays shut, and its data inputs are steady
+    if (snap_word == 10'h001) begin
+      if (capture_mix(previous, present)) begin
+        dut.u_hub.u_regs.merge_enable = snap_wdata[0];
+        dut.u_hub.u_regs.sched_enable = snap_wdata[1];
+        capture_say($sformatf("hub CONTROL written, reads back %0h", {dut.u_hub.u_regs.sched_enable,
+                                                                       dut.u_hub.u_regs.merge_enable}));
+      end
+    end else if (snap_word == 10'h003) begin
+      capture_counter(1'b0, snap_skipped, snap_skip_event);
+    end else if (snap_word == 10'h004) begin
+      capture_counter(1'b1, snap_sent, snap_sent_event);
+    end else if (snap_word[9:5] == 5'b00010) begin
+      if (capture_mix(previous, present)) begin
+        entry_capture_index = int'(snap_word[4:1]);
+        entry_capture_b     = snap_word[0];
+        entry_capture_data  = snap_wdata;
+        -> entry_capture;
+      end
+    end
+  endtask
+
+  // Library read pipeline, both SRAM banks and the scheduler's fetch counters
+  task automatic capture_library();
+    logic        valid_old;
+    logic        grant_old;
+    logic        value;
+    logic        enable_old;
+    logic        enable_new;
+    logic        write_old;
+    logic        write_new;
+    logic        men;
+    logic        wen;
+    logic        ren;
+    logic [7:0]  address;
+    logic [7:0]  address_old;
+    logic [7:0]  address_new;
+    logic [63:0] mask;
+    logic [63:0] data;
+    logic [9:0]  left;
+    logic [8:0]  fetch;
+    valid_old = lib_changed ? ~snap_lib_valid : snap_lib_valid;
+    grant_old = grant_changed ? ~snap_grant : snap_grant;
+
+    value = capture_mix(valid_old & ~snap_write, snap_lib_valid & ~snap_write);
+    dut.u_hub.u_library.bridge_pending[0] = value;
+    capture_note("library bridge_pending[0]", value, valid_old & ~snap_write, snap_lib_valid & ~snap_write,
+                 dut.u_hub.u_library.bridge_pending[0]);
+    value = capture_mix(grant_old, snap_grant);
+    dut.u_hub.u_library.sched_pending[0] = value;
+    capture_note("library sched_pending[0]", value, grant_old, snap_grant, dut.u_hub.u_library.sched_pending[0]);
+
+    value = capture_mix(grant_old, snap_grant);
+    dut.u_hub.u_scheduler.granted_last = value;
+    capture_note("scheduler granted_last", value, grant_old, snap_grant, dut.u_hub.u_scheduler.granted_last);
+    if (!snap_packet_start) begin
+      left = 10'(capture_mix(64'(snap_fetch_left - 10'(grant_old)), 64'(snap_fetch_left - 10'(snap_grant))));
+      dut.u_hub.u_scheduler.fetch_left = left;
+      capture_note("scheduler fetch_left", left, snap_fetch_left - 10'(grant_old),
+                   snap_fetch_left - 10'(snap_grant), dut.u_hub.u_scheduler.fetch_left);
+      fetch = 9'(capture_mix(64'(snap_fetch_addr + 9'(grant_old)), 64'(snap_fetch_addr + 9'(snap_grant))));
+      dut.u_hub.u_scheduler.fetch_addr = fetch;
+      capture_note("scheduler fetch_addr", fetch, snap_fetch_addr + 9'(grant_old),
+                   snap_fetch_addr + 9'(snap_grant), dut.u_hub.u_scheduler.fetch_addr);
+    end
+
+    // Each bank's macro samples its enables and address on its own
+    mask = snap_word[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+    data = {snap_wdata, snap_wdata};
+    address_old = bank_address(valid_old, snap_word, snap_sched_addr);
+    address_new = bank_address(snap_lib_valid, snap_word, snap_sched_addr);
+    write_old   = valid_old & snap_write;
+    write_new   = snap_lib_valid & snap_write;
+    for (int bank = 0; bank < 2; bank++) begin
+      enable_old = bank_enable(bank, valid_old, grant_old, snap_word, snap_sched_addr);
+      enable_new = bank_enable(bank, snap_lib_valid, snap_grant, snap_word, snap_sched_addr);
+      if (enable_old == enable_new && write_old == write_new && address_old == address_new) begin
+        continue;
+      end
+      men     = capture_mix(enable_old, enable_new);
+      wen     = capture_mix(enable_old & write_old, enable_new & write_new);
+      ren     = capture_mix(enable_old & ~write_old, enable_new & ~write_new);
+      address = 8'(capture_mix(64'(address_old), 64'(address_new)));
+      value   = capture_mix(enable_old & ~write_old, enable_new & ~write_new);
+      if (bank == 0) begin
+        dut.u_hub.u_library.u_bank0.read_pending = value;
+      end else begin
+        dut.u_hub.u_library.u_bank1.read_pending = value;
+      end
+
+      // Undo what the macro did with the inputs of after the change
+      if (enable_new && write_new) begin
+        if (bank == 0) begin
+          dut.u_hub.u_library.u_bank0.u_sram.i_SRAM_1P_behavioral_bm_bist.memory[address_new] = snap_memory[0];
+        end else begin
+          dut.u_hub.u_library.u_bank1.u_sram.i_SRAM_1P_behavioral_bm_bist.memory[address_new] = snap_memory[1];
+        end
+      end else if (enable_new) begin
+        if (bank == 0) begin
+          dut.u_hub.u_library.u_bank0.u_sram.i_SRAM_1P_behavioral_bm_bist.dr_r = snap_read_data[0];
+        end else begin
+          dut.u_hub.u_library.u_bank1.u_sram.i_SRAM_1P_behavioral_bm_bist.dr_r = snap_read_data[1];
+        end
+      end
+
+      // Then do what the drawn inputs ask for
+      if (men && wen) begin
+        if (bank == 0) begin
+          dut.u_hub.u_library.u_bank0.u_sram.i_SRAM_1P_behavioral_bm_bist.memory[address] =
+            (dut.u_hub.u_library.u_bank0.u_sram.i_SRAM_1P_behavioral_bm_bist.memory[address] & ~mask) | (data & mask);
+        end else begin
+          dut.u_hub.u_library.u_bank1.u_sram.i_SRAM_1P_behavioral_bm_bist.memory[address] =
+            (dut.u_hub.u_library.u_bank1.u_sram.i_SRAM_1P_behavioral_bm_bist.memory[address] & ~mask) | (data & mask);
+        end
+        capture_words.push_back(bank * 512 + int'(address) * 2 + int'(snap_word[0]));
+        capture_say($sformatf("library bank %0d writes %08h at 64-bit word %0d (addresses %0d and %0d)", bank,
+                              snap_wdata, address, address_old, address_new));
+      end else if (men && ren) begin
+        if (bank == 0) begin
+          dut.u_hub.u_library.u_bank0.u_sram.i_SRAM_1P_behavioral_bm_bist.dr_r =
+            dut.u_hub.u_library.u_bank0.u_sram.i_SRAM_1P_behavioral_bm_bist.memory[address];
+        end else begin
+          dut.u_hub.u_library.u_bank1.u_sram.i_SRAM_1P_behavioral_bm_bist.dr_r =
+            dut.u_hub.u_library.u_bank1.u_sram.i_SRAM_1P_behavioral_bm_bist.memory[address];
+        end
+        capture_say($sformatf("library bank %0d reads 64-bit word %0d (addresses %0d and %0d)", bank, address,
+                              address_old, address_new));
+      end
+    end
+  endtask
+
+  initial begin
+    forever begin
+      @(video_capture);
+      #(0.001ns);
+      capture_snapshot_video();
+      @(posedge clk_video);
+      #(0.001ns);
+      if (rst_video_n && capture_on) begin
+        capture_events++;
+        if (verbose) begin
+          $display("[%0d] capture at clk_video, %0.3f ns after port_valid %0d reg_valid %0d lib_valid %0d grant %0d",
+                   video_cycle, $realtime - 0.001 - video_change_time, port_changed, regs_changed, lib_changed,
+                   grant_changed);
+        end
+        if (port_changed) begin
+          capture_links();
+        end
+        if (regs_changed) begin
+          capture_registers();
+        end
+        if (lib_changed || grant_changed) begin
+          capture_library();
+        end
+      end
+      port_changed  = 1'b0;
+      regs_changed  = 1'b0;
+      lib_changed   = 1'b0;
+      grant_changed = 1'b0;
+    end
+  end
+
+  // ---- Receivers of clk_ahb ----------------------------------------------------
+  function automatic logic slave_wait(input logic done);
+    return snap_access_start | (snap_wait & snap_video_ready & ~done);
+  endfunction
+
+  function automatic logic slave_ready(input logic done);
+    return ~(snap_address_capture | snap_error_first | snap_check | (snap_wait & ~done));
+  endfunction
+
+  initial begin
+    logic previous;
+    logic value;
+    forever begin
+      @(ahb_capture);
+      #(0.001ns);
+      capture_snapshot_ahb();
+      @(posedge clk_ahb);
+      #(0.001ns);
+      if (ahb_hresetn && capture_on) begin
+        capture_events++;
+        if (verbose) begin
+          $display("[%0d] capture at clk_ahb, %0.3f ns after access_done changed", video_cycle,
+                   $realtime - 0.001 - ahb_change_time);
+        end
+        previous = ~snap_access_done;
+        value    = capture_mix(slave_wait(previous), slave_wait(snap_access_done));
+        dut.u_hub.u_ahb_slave.wait_q = value;
+        capture_note("AHB slave wait_q", value, slave_wait(previous), slave_wait(snap_access_done),
+                     dut.u_hub.u_ahb_slave.wait_q);
+        value = capture_mix(slave_ready(previous), slave_ready(snap_access_done));
+        dut.u_hub.u_ahb_slave.hreadyout = value;
+        capture_note("AHB slave hreadyout", value, slave_ready(previous), slave_ready(snap_access_done),
+                     dut.u_hub.u_ahb_slave.hreadyout);
+        value = capture_mix(snap_wait & previous, snap_wait & snap_access_done);
+        dut.u_hub.u_ahb_slave.hrdata = value ? snap_access_rdata : snap_hrdata;
+        capture_note("AHB slave hrdata gate", value, snap_wait & previous, snap_wait & snap_access_done,
+                     dut.u_hub.u_ahb_slave.hrdata);
+      end
     end
   end
 
@@ -838,7 +1425,8 @@ module coua_sdi_tb;
         fail($sformatf("port %0d: the video path checks never ran", p));
       end
     end
-    if (timer_checks == 0 && test_name != "ahb" && test_name != "bridge" && test_name != "align") begin
+    if (timer_checks == 0 && test_name != "ahb" && test_name != "bridge" && test_name != "align"
+        && test_name != "sched_burst" && test_name != "reset_capture") begin
       fail("no header timer was checked");
     end
     $display("%0d header timers checked", timer_checks);
@@ -2255,25 +2843,690 @@ module coua_sdi_tb;
     tx_lossless = 1'b1;
   endtask
 
+  // ---- Scheduler strobes during a pass --------------------------------------------
+
+  // Strobes at the given spacing from two cycles on, and the first one's cycle
+  function automatic longint plan_strobes(input int spacing, input int count, input bit frame_first);
+    longint first;
+    first = video_cycle + 2;
+    for (int i = 0; i < count; i++) begin
+      house_plan_cycle.push_back(first + i * spacing);
+      house_plan_frame.push_back(frame_first && i == 0);
+    end
+    return first;
+  endfunction
+
+  task automatic read_sched_counters(output logic [31:0] sent, output logic [31:0] skipped);
+    ahb_read(HUB_SCHED_SENT, sent);
+    ahb_read(HUB_SCHED_SKIPPED, skipped);
+  endtask
+
+  task automatic clear_sched_counters();
+    ahb_write(HUB_SCHED_SENT, 32'd0);
+    ahb_write(HUB_SCHED_SKIPPED, 32'd0);
+  endtask
+
+  task automatic expect_link_packets(input int first, input int count, input string what);
+    for (int p = 0; p < PORTS; p++) begin
+      if (link_packets_to(p, first) != count) begin
+        fail($sformatf("%s: port %0d received %0d packets on its hub link, expected %0d", what, p,
+                       link_packets_to(p, first), count));
+      end
+    end
+  endtask
+
+  task automatic run_sched_burst();
+    format_t     format;
+    anc_packet   packet;
+    anc_packet   second;
+    logic [31:0] sent;
+    logic [31:0] skipped;
+    logic [31:0] sent_later;
+    logic [31:0] skipped_later;
+    longint      strobe_at;
+    int          first;
+    int          lead;
+    int          span;
+    int          match_cycles;
+    int          empty_cycles;
+    int          due;
+    format = make_format(256, 64, 8, 1, 0);
+    bring_up(format, format);
+    link_check = 1'b1;
+
+    // One 11-word packet to every port on every line. Insert enable stays
+    // clear in every port, so no insertion credit returns.
+    packet = library_packet(STREAM_Y, 8'h70, 8'h01, 30, 0);
+    write_schedule(0, 1'b1, 0, 4'hF, 0, packet);
+    ahb_write(HUB_CONTROL, 32'h2);
+    clear_sched_counters();
+
+    // Five strobes 64 cycles apart, the first with the frame strobe
+    first = link_packet_cycle.size();
+    void'(plan_strobes(64, 5, 1'b1));
+    repeat (3002) @(posedge clk_video);
+    read_sched_counters(sent, skipped);
+    $display("five strobes 64 cycles apart: SCHED_SENT %0d, SCHED_SKIPPED %0d", sent, skipped);
+    if (sent != 32'd20 || skipped != 32'd0) begin
+      fail($sformatf("five strobes 64 cycles apart: SCHED_SENT %0d and SCHED_SKIPPED %0d, expected 20 and 0", sent,
+                     skipped));
+    end
+    expect_link_packets(first, 5, "five strobes 64 cycles apart");
+
+    // Length of a pass, from the first insert words of passes that follow
+    // each other. A second strobe two cycles after the first waits for the
+    // whole first pass.
+    lead         = -1;
+    span         = -1;
+    match_cycles = -1;
+    empty_cycles = -1;
+    first        = link_packet_cycle.size();
+    strobe_at    = plan_strobes(0, 1, 1'b0);
+    repeat (600) @(posedge clk_video);
+    expect_link_packets(first, 1, "one strobe");
+    if (link_packet_cycle.size() == first + 4) begin
+      lead = int'(link_packet_cycle[first] - strobe_at);
+      span = int'(link_packet_cycle[first + 3] - link_packet_cycle[first]);
+    end
+
+    first = link_packet_cycle.size();
+    void'(plan_strobes(2, 2, 1'b0));
+    repeat (800) @(posedge clk_video);
+    expect_link_packets(first, 2, "two strobes two cycles apart");
+    if (link_packet_cycle.size() == first + 8) begin
+      match_cycles = int'(link_packet_cycle[first + 4] - link_packet_cycle[first]);
+    end
+
+    // The frame strobe's line 0 matches no entry, the next strobe's line 1 does
+    ahb_write(16'h0100, {1'b1, 1'b0, 10'd0, 4'hF, 4'd0, 12'd1});
+    schedule[0].every_line = 1'b0;
+    schedule[0].line       = 1;
+    first     = link_packet_cycle.size();
+    strobe_at = plan_strobes(2, 2, 1'b1);
+    repeat (800) @(posedge clk_video);
+    expect_link_packets(first, 1, "a strobe behind one that matches no entry");
+    if (link_packet_cycle.size() == first + 4 && lead >= 0) begin
+      empty_cycles = int'(link_packet_cycle[first] - strobe_at) - lead;
+    end
+    $display("pass cycles: %0d for one entry of 11 words to four ports and 15 entries off, %0d with no entry matching",
+             match_cycles, empty_cycles);
+    $display("pass cycles: %0d from house_line to the first insert word on the hub link, %0d from port 0's to port 3's",
+             lead, span);
+
+    // Sixteen strobes 64 cycles apart, more than the passes keep up with, and
+    // a second entry that is due on line 9 alone
+    write_schedule(0, 1'b1, 0, 4'hF, 0, packet);
+    second = library_packet(STREAM_C, 8'h71, 8'h02, 30, 0);
+    write_schedule(1, 1'b0, 9, 4'h5, 16, second);
+    clear_sched_counters();
+    first = link_packet_cycle.size();
+    void'(plan_strobes(64, 16, 1'b1));
+    repeat (16 * 64 + 3000) @(posedge clk_video);
+    read_sched_counters(sent, skipped);
+    due = 16 * 4 + 2;
+    $display("sixteen strobes 64 cycles apart: SCHED_SENT %0d, SCHED_SKIPPED %0d, %0d destinations due", sent, skipped,
+             due);
+    if (sent + skipped != due) begin
+      fail($sformatf("sixteen strobes 64 cycles apart: SCHED_SENT %0d and SCHED_SKIPPED %0d, %0d destinations were due",
+                     sent, skipped, due));
+    end
+    if (sent < 32'd20) begin
+      fail($sformatf("sixteen strobes 64 cycles apart: SCHED_SENT %0d, at least 20 expected", sent));
+    end
+    if (link_packet_cycle.size() - first != sent) begin
+      fail($sformatf("%0d packets on the hub links, SCHED_SENT %0d", link_packet_cycle.size() - first, sent));
+    end
+
+    // Clearing the scheduler enable empties the queue and counts nothing
+    clear_sched_counters();
+    void'(plan_strobes(64, 6, 1'b0));
+    repeat (5 * 64 + 10) @(posedge clk_video);
+    ahb_write(HUB_CONTROL, 32'h0);
+    repeat (1500) @(posedge clk_video);
+    read_sched_counters(sent, skipped);
+    repeat (1000) @(posedge clk_video);
+    read_sched_counters(sent_later, skipped_later);
+    if (sent_later != sent || skipped_later != skipped) begin
+      fail($sformatf("scheduler disabled: SCHED_SENT went from %0d to %0d and SCHED_SKIPPED from %0d to %0d", sent,
+                     sent_later, skipped, skipped_later));
+    end
+    ahb_write(HUB_CONTROL, 32'h2);
+    repeat (1000) @(posedge clk_video);
+    read_sched_counters(sent_later, skipped_later);
+    if (sent_later != sent || skipped_later != skipped) begin
+      fail($sformatf("enabled again, no strobe: SCHED_SENT went from %0d to %0d and SCHED_SKIPPED from %0d to %0d",
+                     sent, sent_later, skipped, skipped_later));
+    end
+    void'(plan_strobes(0, 1, 1'b0));
+    repeat (1000) @(posedge clk_video);
+    read_sched_counters(sent_later, skipped_later);
+    if (sent_later + skipped_later != sent + skipped + 32'd4) begin
+      fail($sformatf("one strobe after the queue emptied: SCHED_SENT plus SCHED_SKIPPED went from %0d to %0d, not 4 up",
+                     sent + skipped, sent_later + skipped_later));
+    end
+  endtask
+
+  // ---- Each reset into the other clock's half of the bridge ---------------------
+
+  typedef enum int {
+    TRANSFER_REG_WRITE,
+    TRANSFER_REG_CLEAR,
+    TRANSFER_REG_READ,
+    TRANSFER_LIB_WRITE,
+    TRANSFER_LIB_READ,
+    TRANSFER_WEST_WRITE,
+    TRANSFER_WEST_READ,
+    TRANSFER_EAST_WRITE,
+    TRANSFER_EAST_READ,
+    TRANSFER_FETCH
+  } transfer_t;
+
+  localparam int          TRANSFER_KINDS = 10;
+  localparam logic [15:0] SCRATCH_WORD   = 16'h017C;
+  localparam int          FETCH_START    = 520;
+  localparam int          ACCESS_TIMEOUT = 300;
+  localparam int          AHB_DRAWS      = 2;
+  localparam int          VIDEO_DRAWS    = 1;
+  localparam int          SWEEP_ERRORS   = 30;
+  localparam real         SETUP_LEAD_NS  = 0.05;
+
+  anc_packet   fetch_packet;
+  logic [31:0] scratch_image;
+  logic [31:0] port_filter_image[2];
+  int          sent_expected;
+  int          skipped_expected;
+  string       trial_name;
+  bit          trial_failed;
+  bit          bus_hung;
+  int          trial_count;
+  int          trials_failed;
+
+  function automatic string transfer_name(input transfer_t kind);
+    case (kind)
+      TRANSFER_REG_WRITE:  return "hub register write";
+      TRANSFER_REG_CLEAR:  return "SCHED_SKIPPED clear";
+      TRANSFER_REG_READ:   return "hub register read";
+      TRANSFER_LIB_WRITE:  return "library write";
+      TRANSFER_LIB_READ:   return "library read";
+      TRANSFER_WEST_WRITE: return "port 1 write on the west link";
+      TRANSFER_WEST_READ:  return "port 1 read on the west link";
+      TRANSFER_EAST_WRITE: return "port 2 write on the east link";
+      TRANSFER_EAST_READ:  return "port 2 read on the east link";
+      default:             return "library access beside a scheduler fetch";
+    endcase
+  endfunction
+
+  function automatic bit transfer_writes(input transfer_t kind, input int draw);
+    case (kind)
+      TRANSFER_REG_WRITE, TRANSFER_REG_CLEAR, TRANSFER_LIB_WRITE, TRANSFER_WEST_WRITE, TRANSFER_EAST_WRITE: return 1'b1;
+      TRANSFER_FETCH: return draw % 2 == 0;
+      default:        return 1'b0;
+    endcase
+  endfunction
+
+  function automatic string result_text(input result_t result);
+    case (result)
+      RESULT_OKAY:  return "OKAY";
+      RESULT_ERROR: return "ERROR";
+      default:      return "ABORTED";
+    endcase
+  endfunction
+
+  function automatic void trial_fail(input string message);
+    if (!trial_failed) begin
+      trials_failed++;
+    end
+    trial_failed = 1'b1;
+    fail($sformatf("%s: %s", trial_name, message));
+  endfunction
+
+  // A transfer that the bus does not end within the time-out fails the trial
+  task automatic timed_wait(input int id, input string what);
+    int waited;
+    waited = 0;
+    while (!u_ahb.result_kind.exists(id) && waited < ACCESS_TIMEOUT) begin
+      @(posedge clk_ahb);
+      waited++;
+    end
+    if (!u_ahb.result_kind.exists(id)) begin
+      bus_hung = 1'b1;
+      trial_fail($sformatf("%s: hreadyout still low after %0d clk_ahb cycles", what, ACCESS_TIMEOUT));
+    end
+  endtask
+
+  task automatic timed_access(input bit write, input logic [15:0] addr, input logic [31:0] data, output result_t result,
+                              output logic [31:0] value);
+    int    id;
+    string what;
+    result = RESULT_ABORTED;
+    value  = '0;
+    if (bus_hung) begin
+      return;
+    end
+    if (write) begin
+      what = "write";
+    end else begin
+      what = "read";
+    end
+    id = u_ahb.queue_op(write, addr, data);
+    timed_wait(id, $sformatf("%s of %04h", what, addr));
+    if (!bus_hung) begin
+      result = u_ahb.result_kind[id];
+      value  = u_ahb.result_data[id];
+    end
+  endtask
+
+  task automatic timed_write(input logic [15:0] addr, input logic [31:0] data, input string what);
+    result_t     result;
+    logic [31:0] value;
+    timed_access(1'b1, addr, data, result, value);
+    if (!bus_hung && result != RESULT_OKAY) begin
+      trial_fail($sformatf("%s: write of %04h ended %s", what, addr, result_text(result)));
+    end
+  endtask
+
+  task automatic timed_expect(input logic [15:0] addr, input logic [31:0] expected, input string what);
+    result_t     result;
+    logic [31:0] value;
+    timed_access(1'b0, addr, 32'd0, result, value);
+    if (!bus_hung && (result != RESULT_OKAY || value !== expected)) begin
+      trial_fail($sformatf("%s: %04h read %s %08h, expected OKAY %08h", what, addr, result_text(result), value,
+                           expected));
+    end
+  endtask
+
+  // A changed word is reported once, and the image then follows it
+  task automatic timed_library_expect(input int word, input string what);
+    result_t     result;
+    logic [31:0] value;
+    timed_access(1'b0, LIBRARY_BASE + 16'(word * 4), 32'd0, result, value);
+    if (!bus_hung && (result != RESULT_OKAY || value !== library_image[word])) begin
+      trial_fail($sformatf("%s: library word %0d read %s %08h, expected OKAY %08h", what, word, result_text(result),
+                           value, library_image[word]));
+      library_image[word] = value;
+    end
+  endtask
+
+  // Registers that a video reset clears, as the run keeps them
+  task automatic capture_defaults();
+    scratch_image        = '0;
+    port_filter_image[0] = '0;
+    port_filter_image[1] = '0;
+    sent_expected        = 0;
+    skipped_expected     = 0;
+  endtask
+
+  // Entry 0 sends the region-3 packet to port 3, which drops it and returns
+  // its credits. Entry 1 is longer than any port's credits and is skipped at
+  // both of its ports on every line.
+  task automatic capture_setup();
+    schedule[0].enable     = 1'b1;
+    schedule[0].every_line = 1'b1;
+    schedule[0].port_mask  = 4'h8;
+    schedule[0].line       = 0;
+    schedule[0].start      = FETCH_START;
+    schedule[0].length     = fetch_packet.insert_length();
+    schedule[0].packet     = fetch_packet;
+    timed_write(16'h0104, {6'd0, 10'(schedule[0].length), 6'd0, 10'(FETCH_START)}, "set-up");
+    timed_write(16'h0100, 32'hC008_0000, "set-up");
+    timed_write(16'h010C, {6'd0, 10'd300, 6'd0, 10'd600}, "set-up");
+    timed_write(16'h0108, 32'hC003_0000, "set-up");
+    timed_write(HUB_CONTROL, 32'h2, "set-up");
+  endtask
+
+  task automatic capture_ahb_pulse(input int offset);
+    repeat (offset + 1) @(posedge clk_video);
+    #((period_ns - SETUP_LEAD_NS) * 1ns);
+    ahb_hresetn = 1'b0;
+    #(8 * period_ns * 1ns);
+    @(negedge clk_ahb);
+    ahb_hresetn = 1'b1;
+  endtask
+
+  task automatic capture_video_pulse(input int offset);
+    repeat (offset + 1) @(posedge clk_ahb);
+    #((ahb_period_ns - SETUP_LEAD_NS) * 1ns);
+    disarm();
+    rst_video_n = 1'b0;
+    forget_video_state();
+    #(VIDEO_RESET_CYCLES * period_ns * 1ns);
+    rst_video_n = 1'b1;
+  endtask
+
+  // Both resets with the model off, then the registers again
+  task automatic capture_recover();
+    int unused;
+    capture_on = 1'b0;
+    both_resets(1'b0, '0, '0, unused);
+    arm();
+    while (u_ahb.pending.size() > 0 || u_ahb.data_active || u_ahb.address_active) begin
+      @(posedge clk_ahb);
+    end
+    bus_hung     = 1'b0;
+    trial_failed = 1'b0;
+    capture_defaults();
+    capture_setup();
+    if (trial_failed) begin
+      fail("the set-up after both resets failed");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    capture_on = 1'b1;
+  endtask
+
+  // Clock cycles from the acceptance of a transfer to its end
+  task automatic transfer_span(input bit write, input logic [15:0] addr, input logic [31:0] data, output int video_span,
+                               output int ahb_span);
+    int      id;
+    realtime start;
+    id = u_ahb.queue_op(write, addr, data);
+    while (!u_ahb.accepted_at.exists(id)) begin
+      @(posedge clk_ahb);
+    end
+    start = $realtime;
+    u_ahb.wait_op(id);
+    video_span = int'(($realtime - start) / period_ns) + 1;
+    ahb_span   = int'(($realtime - start) / ahb_period_ns) + 1;
+  endtask
+
+  task automatic capture_trial(input transfer_t kind, input bit ahb_side, input int offset, input int draw);
+    logic [15:0] addr;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    logic [31:0] fresh;
+    bit          write;
+    int          word;
+    int          id;
+    int          waited;
+    longint      strobe_at;
+    result_t     result;
+    result_t     readback;
+    int          errors_before;
+    string       side;
+    if (ahb_side) begin
+      side = "AHB";
+    end else begin
+      side = "video";
+    end
+
+    trial_name    = $sformatf("%s reset at cycle %0d of a %s (draw %0d)", side, offset, transfer_name(kind), draw);
+    link_context  = {trial_name, ": "};
+    errors_before = errors;
+    trial_failed  = 1'b0;
+    bus_hung      = 1'b0;
+    write         = transfer_writes(kind, draw);
+    trial_count++;
+    capture_words.delete();
+
+    // Target and values of the transfer
+    word = (kind == TRANSFER_FETCH) ? 700 + trial_count % 100 : 100 + trial_count % 100;
+    case (kind)
+      TRANSFER_REG_WRITE, TRANSFER_REG_READ: begin
+        addr      = SCRATCH_WORD;
+        old_value = scratch_image;
+        new_value = {6'd0, 10'($urandom), 6'd0, 10'($urandom)};
+      end
+      TRANSFER_REG_CLEAR: begin
+        addr      = HUB_SCHED_SKIPPED;
+        old_value = 32'(skipped_expected);
+        new_value = '0;
+      end
+      TRANSFER_WEST_WRITE, TRANSFER_WEST_READ: begin
+        addr      = port_address(1, PORT_FILTER + 6);
+        old_value = port_filter_image[0];
+        new_value = 32'($urandom) & 32'h00FF_FFFF;
+      end
+      TRANSFER_EAST_WRITE, TRANSFER_EAST_READ: begin
+        addr      = port_address(2, PORT_FILTER + 6);
+        old_value = port_filter_image[1];
+        new_value = 32'($urandom) & 32'h00FF_FFFF;
+      end
+      default: begin
+        addr      = LIBRARY_BASE + 16'(word * 4);
+        old_value = library_image[word];
+        new_value = ~old_value;
+      end
+    endcase
+    if (!write) begin
+      new_value = old_value;
+    end
+
+    // A read leaves other data in hrdata first, so that a stale response shows
+    if (!write) begin
+      timed_expect(HUB_ID, 32'h5D1C_0001, "hub ID before the transfer");
+    end
+
+    // The fetch kind starts a pass and meets it with the library access
+    if (kind == TRANSFER_FETCH && !bus_hung) begin
+      strobe_at = plan_strobes(0, 1, 1'b0);
+      sent_expected++;
+      skipped_expected += 2;
+      while (video_cycle < strobe_at + 12 + draw) begin
+        @(posedge clk_video);
+      end
+    end
+
+    // The transfer, and the reset at the chosen cycle after its acceptance
+    if (!bus_hung) begin
+      id     = u_ahb.queue_op(write, addr, new_value);
+      waited = 0;
+      while (!u_ahb.accepted_at.exists(id) && waited < ACCESS_TIMEOUT) begin
+        @(posedge clk_ahb);
+        waited++;
+      end
+      if (!u_ahb.accepted_at.exists(id)) begin
+        bus_hung = 1'b1;
+        trial_fail("the transfer was never accepted");
+      end else begin
+        if (ahb_side) begin
+          capture_ahb_pulse(offset);
+        end else begin
+          capture_video_pulse(offset);
+        end
+        timed_wait(id, "the transfer that met the reset");
+      end
+    end
+    if (!ahb_side) begin
+      arm();
+      capture_defaults();
+      capture_setup();
+    end
+
+    // Outcome allowed for the transfer that met the reset
+    if (!bus_hung) begin
+      result = u_ahb.result_kind[id];
+      value  = u_ahb.result_data[id];
+      if (ahb_side ? result == RESULT_ERROR : result == RESULT_ABORTED) begin
+        trial_fail($sformatf("the transfer ended %s", result_text(result)));
+      end
+      if (!write && result == RESULT_OKAY && value !== old_value) begin
+        trial_fail($sformatf("the read ended OKAY with %08h, expected %08h", value, old_value));
+      end
+      if (write) begin
+        timed_access(1'b0, addr, 32'd0, readback, value);
+        if (!bus_hung && readback != RESULT_OKAY) begin
+          trial_fail($sformatf("read of %04h after the transfer ended %s", addr, result_text(readback)));
+        end else if (!bus_hung) begin
+          if (!ahb_side && addr < LIBRARY_BASE || !ahb_side && addr >= 16'h4000) begin
+            if (value != 32'd0) begin
+              trial_fail($sformatf("register %04h reads %08h after the video reset, expected 0", addr, value));
+            end
+          end else if (result == RESULT_OKAY ? value != new_value : value != old_value && value != new_value) begin
+            trial_fail($sformatf("after a write that ended %s, %04h reads %08h (before %08h, written %08h)",
+                                 result_text(result), addr, value, old_value, new_value));
+          end
+          case (kind)
+            TRANSFER_REG_WRITE:  scratch_image        = value;
+            TRANSFER_REG_CLEAR:  skipped_expected     = int'(value);
+            TRANSFER_WEST_WRITE: port_filter_image[0] = value;
+            TRANSFER_EAST_WRITE: port_filter_image[1] = value;
+            default:             library_image[word]  = value;
+          endcase
+        end
+      end
+    end
+
+    // Later transfers of the same kind take effect
+    fresh = 32'($urandom) & 32'h00FF_FFFF;
+    case (kind)
+      TRANSFER_REG_WRITE, TRANSFER_REG_READ: begin
+        fresh = fresh & 32'h03FF_03FF;
+        timed_write(SCRATCH_WORD, fresh, "hub register write after the reset");
+        scratch_image = fresh;
+      end
+      TRANSFER_REG_CLEAR: begin
+        timed_write(HUB_SCHED_SKIPPED, 32'd0, "SCHED_SKIPPED clear after the reset");
+        skipped_expected = 0;
+      end
+      TRANSFER_WEST_WRITE, TRANSFER_WEST_READ: begin
+        timed_write(port_address(1, PORT_FILTER + 6), fresh, "port 1 write after the reset");
+        port_filter_image[0] = fresh;
+      end
+      TRANSFER_EAST_WRITE, TRANSFER_EAST_READ: begin
+        timed_write(port_address(2, PORT_FILTER + 6), fresh, "port 2 write after the reset");
+        port_filter_image[1] = fresh;
+      end
+      default: begin
+        fresh = $urandom;
+        timed_write(LIBRARY_BASE + 16'(word * 4), fresh, "library write after the reset");
+        library_image[word] = fresh;
+      end
+    endcase
+
+    // The scheduler goes on, and every target reads what it holds
+    strobe_at = plan_strobes(0, 1, 1'b0);
+    sent_expected++;
+    skipped_expected += 2;
+    timed_expect(SCRATCH_WORD, scratch_image, "hub register after the reset");
+    timed_expect(port_address(1, PORT_FILTER + 6), port_filter_image[0], "port 1 after the reset");
+    timed_expect(port_address(2, PORT_FILTER + 6), port_filter_image[1], "port 2 after the reset");
+    timed_library_expect(word, "after the reset");
+    timed_library_expect((trial_count * 37) % 1024, "a word that no transfer wrote");
+    foreach (capture_words[i]) begin
+      timed_library_expect(capture_words[i], "a word that a randomized capture may have written");
+    end
+    while (video_cycle < strobe_at + 130) begin
+      @(posedge clk_video);
+    end
+    timed_expect(HUB_SCHED_SENT, 32'(sent_expected), "SCHED_SENT after a strobe");
+    timed_expect(HUB_SCHED_SKIPPED, 32'(skipped_expected), "SCHED_SKIPPED after a strobe");
+
+    // A changed packet on a link, or a response outside a transfer, counts
+    // against the trial as well
+    if (errors != errors_before && !trial_failed) begin
+      $display("the errors above came in the %s", trial_name);
+      trials_failed++;
+      trial_failed = 1'b1;
+    end
+    link_context = "";
+    if (trial_failed) begin
+      capture_recover();
+    end
+  endtask
+
+  task automatic run_reset_capture();
+    format_t     format;
+    int          ids[$];
+    int          video_span[TRANSFER_KINDS];
+    int          ahb_span[TRANSFER_KINDS];
+    int          spans;
+    int          unused;
+    logic [31:0] value;
+    format = make_format(256, 64, 8, 1, 0);
+    bring_up(format, format);
+    link_check    = 1'b1;
+    trial_count   = 0;
+    trials_failed = 0;
+
+    // Every library word known, then the packet that the scheduler sends
+    for (int i = 0; i < 1024; i++) begin
+      library_image[i] = $urandom;
+      ids.push_back(u_ahb.queue_op(1'b1, LIBRARY_BASE + 16'(i * 4), library_image[i]));
+    end
+    u_ahb.wait_op(ids[$]);
+    fetch_packet = library_packet(STREAM_Y, 8'h72, 8'h03, 117, 3);
+    write_library_packet(FETCH_START, fetch_packet);
+    capture_defaults();
+    capture_setup();
+
+    // Lengths of the transfers, which the sweep covers cycle by cycle
+    transfer_span(1'b1, SCRATCH_WORD, 32'd0, video_span[TRANSFER_REG_WRITE], ahb_span[TRANSFER_REG_WRITE]);
+    transfer_span(1'b1, HUB_SCHED_SKIPPED, 32'd0, video_span[TRANSFER_REG_CLEAR], ahb_span[TRANSFER_REG_CLEAR]);
+    transfer_span(1'b0, SCRATCH_WORD, 32'd0, video_span[TRANSFER_REG_READ], ahb_span[TRANSFER_REG_READ]);
+    transfer_span(1'b1, LIBRARY_BASE + 16'(100 * 4), library_image[100], video_span[TRANSFER_LIB_WRITE],
+                  ahb_span[TRANSFER_LIB_WRITE]);
+    transfer_span(1'b0, LIBRARY_BASE + 16'(100 * 4), 32'd0, video_span[TRANSFER_LIB_READ], ahb_span[TRANSFER_LIB_READ]);
+    transfer_span(1'b1, port_address(1, PORT_FILTER + 6), 32'd0, video_span[TRANSFER_WEST_WRITE],
+                  ahb_span[TRANSFER_WEST_WRITE]);
+    transfer_span(1'b0, port_address(1, PORT_FILTER + 6), 32'd0, video_span[TRANSFER_WEST_READ],
+                  ahb_span[TRANSFER_WEST_READ]);
+    transfer_span(1'b1, port_address(2, PORT_FILTER + 6), 32'd0, video_span[TRANSFER_EAST_WRITE],
+                  ahb_span[TRANSFER_EAST_WRITE]);
+    transfer_span(1'b0, port_address(2, PORT_FILTER + 6), 32'd0, video_span[TRANSFER_EAST_READ],
+                  ahb_span[TRANSFER_EAST_READ]);
+    video_span[TRANSFER_FETCH] = video_span[TRANSFER_LIB_WRITE];
+    ahb_span[TRANSFER_FETCH]   = ahb_span[TRANSFER_LIB_WRITE];
+    for (int k = 0; k < TRANSFER_KINDS; k++) begin
+      $display("%s: %0d clk_video and %0d clk_ahb cycles from acceptance to the end", transfer_name(transfer_t'(k)),
+               video_span[k], ahb_span[k]);
+    end
+
+    // Each reset alone at every cycle of every transfer kind. The sweep
+    // stops short of the bench's error limit, so that its tally is printed.
+    capture_on = 1'b1;
+    for (int side = 1; side >= 0 && errors < SWEEP_ERRORS; side--) begin
+      for (int k = 0; k < TRANSFER_KINDS && errors < SWEEP_ERRORS; k++) begin
+        spans = side ? video_span[k] : ahb_span[k];
+        for (int offset = 0; offset <= spans && errors < SWEEP_ERRORS; offset++) begin
+          for (int draw = 0; draw < (side ? AHB_DRAWS : VIDEO_DRAWS) && errors < SWEEP_ERRORS; draw++) begin
+            capture_trial(transfer_t'(k), side, offset, draw);
+          end
+        end
+      end
+    end
+    capture_on = 1'b0;
+    if (errors >= SWEEP_ERRORS) begin
+      $display("capture sweep stopped at %0d errors", errors);
+    end
+    $display("capture sweep: %0d trials, %0d of them failed, %0d captures randomized with %0d flip-flops drawn",
+             trial_count, trials_failed, capture_events, capture_flops);
+
+    // No library word changed that no transfer wrote
+    ids.delete();
+    for (int i = 0; i < 1024; i++) begin
+      ids.push_back(u_ahb.queue_op(1'b0, LIBRARY_BASE + 16'(i * 4), 32'd0));
+    end
+    u_ahb.wait_op(ids[$]);
+    for (int i = 0; i < 1024; i++) begin
+      if (u_ahb.result_kind[ids[i]] != RESULT_OKAY || u_ahb.result_data[ids[i]] != library_image[i]) begin
+        fail($sformatf("library word %0d reads %s %08h at the end, expected %08h", i,
+                       result_text(u_ahb.result_kind[ids[i]]), u_ahb.result_data[ids[i]], library_image[i]));
+      end
+    end
+  endtask
+
   initial begin
     rst_video_n = 1'b1;
     ahb_hresetn = 1'b1;
     test_mode   = 1'b0;
     #(5ns);
     case (test_name)
-      "workload":    run_workload();
-      "resets":      run_resets();
-      "bridge":      run_bridge();
-      "ready":       run_ready();
-      "receive":     run_receive();
-      "align":       run_align();
-      "insert":      run_insert();
-      "format":      run_format();
-      "pair":        run_pair();
-      "hd1080p50":   run_hd1080p50();
-      "ahb":         run_ahb();
-      "switch_line": run_switch_line();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "workload":      run_workload();
+      "resets":        run_resets();
+      "bridge":        run_bridge();
+      "ready":         run_ready();
+      "receive":       run_receive();
+      "align":         run_align();
+      "insert":        run_insert();
+      "format":        run_format();
+      "pair":          run_pair();
+      "hd1080p50":     run_hd1080p50();
+      "ahb":           run_ahb();
+      "switch_line":   run_switch_line();
+      "sched_burst":   run_sched_burst();
+      "reset_capture": run_reset_capture();
+      default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish();
   end
