@@ -76,9 +76,7 @@
       "+test=pair",
       "+test=hd1080p50",
       "+test=ahb",
-      "+test=switch_line",
-      "+test=sched_burst",
-      "+test=reset_capture"
+      "+test=switch_line"
     ]
   },
   "spec": "doc/interface.rst",

@@ -222,6 +222,13 @@ are shortened for speed except in ``hd1080p50``.
    ahb            Wait states, back-to-back transfers, ERROR for Section 10, 11, 12
                   byte size and unmapped addresses, IDLE and
                   BUSY, writable bits, library banks
+   sched_burst    Hub bench (section 9). Line strobes during     D2, section 8
+                  scheduler passes, strobes that find the queue
+                  full, the enable cleared with strobes waiting,
+                  and the pass length
+   reset_capture  Hub bench (section 10). Each reset alone in    D3, section 13
+                  every cycle of ten kinds of transfer, with the
+                  capture model of the crossings
    ============== ============================================== ====================
 
 Each check has been seen to fail on a bad input, on an earlier RTL, on a
@@ -648,3 +655,276 @@ The following is not checked by the release 1.1 bench, or only weakly.
 * The keep-out logic under mutation, beyond the one mutant of the draw.
 * Line 570 only in lines numbered from 563 in a ten-line frame, never in a
   whole 1125-line frame.
+
+9 Scheduler strobes
+===================
+
+Release 1.1 holds line strobes that arrive during a scheduler pass in a
+queue of four, and counts the destinations of a strobe that finds the queue
+full in ``SCHED_SKIPPED`` (interface specification, section 8, and design
+review finding D2). Run ``sched_burst`` tests this. It stands in a bench of
+its own together with the reset crossing run of section 10, because both
+runs watch and set signals inside the hub, which the top-level bench may
+not do.
+
+9.1 Hub bench
+-------------
+
+The hub bench ``coua_sdi_hub_tb`` (``tb/coua_sdi_hub_tb.sv``) instantiates
+the top-level bench as ``bench`` with its parameter ``OWN_RUNS`` cleared.
+The top-level bench then builds the design, the sources, the monitors and
+the checks of sections 1 to 3, and starts no run of its own. The hub bench
+calls its tasks and places house strobes at chosen cycles through its
+strobe generator.
+
+The probes inside the hub are kept in ``tb/coua_sdi_hub_probes.svh``, which
+is compiled only with ``HUB_PROBES`` defined. They hold a monitor of the
+insert words on the hub's down links (``dn_hub_west`` and ``dn_hub_east``)
+and the capture model of section 10.2. The link monitor takes each insert
+packet in the order the hub sends it. Where a run sets ``link_check``, the
+first word of the packet must be the first library word of a schedule
+entry, every word must equal the library image at its place, and the
+packet must have the entry's length.
+
+The top's sign-off configuration lists the hub bench as an extra bench
+without ``HUB_PROBES``, since the mutant check builds every bench on a
+flattened netlist that keeps no internal names. There both runs keep every
+check that is made at the pins and through the registers, and they count
+for coverage and mutants but not for the bench check, the gate-level
+simulations or a release. ``BENCH=hub tb/run.sh`` builds the hub bench with
+its probes and runs both runs.
+
+9.2 Run sched_burst
+-------------------
+
+The run uses 256-word lines with quiet video. The insert enable of every
+port stays clear, so no insertion credit returns, and each port can take
+256 words in all. Entry 0 sends an 11-word Y packet (DID 70h, DC 30) to all
+four ports on every line. The phases are listed below. Checks marked as
+probes run only with ``HUB_PROBES``.
+
+.. table:: Phases of sched_burst
+
+   ==================== ================================================ ==========================================
+   Phase                Stimulus                                         Expected
+   ==================== ================================================ ==========================================
+   Five strobes         Five strobes 64 cycles apart, the first with the SCHED_SENT 20 and SCHED_SKIPPED 0. Five
+                        frame strobe                                     packets to each port on the links (probes)
+   Pass length          One strobe, then two strobes two cycles apart,   One packet to each port for each matching
+                        then entry 0 moved to line 1 and a frame strobe  pass. Passes of 109 cycles with entry 0
+                        with a strobe two cycles behind it               matching and 49 cycles with no entry
+                                                                         matching (probes)
+   Sixteen strobes      Sixteen strobes 64 cycles apart, with entry 1    SCHED_SENT plus SCHED_SKIPPED 66, and
+                        (11-word C packet) due on line 9 alone at ports  SCHED_SENT at least 20. As many packets
+                        0 and 2                                          on the links as SCHED_SENT (probes)
+   Enable cleared       Six strobes 64 cycles apart, the enable cleared  No count after the clear, none after the
+                        10 cycles after the sixth and set again about    enable is set, and four destinations
+                        2,500 cycles later, then one strobe              counted for the one strobe
+   Queue full           Both resets, then entry 1 on line 3 at ports 0   SCHED_SENT 22 and SCHED_SKIPPED 40, the
+                        and 2, entries 2 to 14 on line 6 (32             strobes of lines 5 and 6 being dropped.
+                        destinations), entry 15 disabled on line 5, and  Six packets to ports 0 and 2 and five to
+                        seven strobes two cycles apart from a frame      ports 1 and 3 (probes)
+                        strobe
+   Four strobes waiting Five strobes two cycles apart, and a write that  SCHED_SENT 4 and SCHED_SKIPPED 0, no
+                        clears the enable issued 14 cycles after the     change when the enable is set again, and
+                        first strobe, which lands while entry 0 of the   SCHED_SENT 8 after one more strobe
+                        first pass is sent
+   ==================== ================================================ ==========================================
+
+On the repaired RTL the run passes. It prints 15 cycles from
+``house_line`` to the first insert word and 45 cycles from port 0's first
+word to port 3's. For the sixteen strobes it reads SCHED_SENT 54 and
+SCHED_SKIPPED 12, since the strobes of lines 10, 13 and 15 find the queue
+full.
+
+On the RTL before the repair the run printed the lines below, with four
+packets instead of five to each port on the links, and ended with 6 errors
+and BENCH FAIL. The queue full phase, written with the repair, read
+SCHED_SENT 40 and SCHED_SKIPPED 0 there::
+
+   ERROR [3993] five strobes 64 cycles apart: SCHED_SENT 16 and SCHED_SKIPPED 0, expected 20 and 0
+   ERROR [10582] sixteen strobes 64 cycles apart: SCHED_SENT 40 and SCHED_SKIPPED 0, 66 destinations were due
+
+9.3 Not checked
+---------------
+
+The following is not checked by ``sched_burst``.
+
+* The delay from a strobe to the start of its pass, which the
+  specification does not give, and the cycle added to a pass when the
+  bridge takes the library first.
+* A strobe dropped while its table changes in the two cycles after it.
+* The end of a running pass after its current entry when later entries
+  match. In the phases that clear the enable, only entry 0 matches.
+* SCHED_SKIPPED at saturation with an amount larger than one.
+* The exact SCHED_SENT and SCHED_SKIPPED for the sixteen strobes, which
+  depend on the delay from a strobe to its pass. The run checks their sum
+  and a lower bound.
+* In the sign-off, the packets on the links and the pass lengths, which
+  need the probes.
+
+10 Reset crossings
+==================
+
+Release 1.1 takes each reset into the other clock's half of the bridge
+through two stages that sample it as data on both edges
+(``sdi_reset_cross``), and gives the acknowledge a third stage into
+``clk_ahb`` (interface specification, section 13, and design review finding
+D3). Run ``reset_capture`` of the hub bench tests this.
+
+10.1 Run reset_capture
+----------------------
+
+After the bring-up every library word is written with a random value. Entry
+0 sends a 40-word region 3 Y packet (DC 117) from word 520 to port 3 on
+every line, which port 3 drops, returning its credits. Entry 1 is due at
+ports 0 and 1 on every line with 300 words, more than any port's credits,
+so it is skipped twice on every line. The run measures the length of each
+kind of transfer from its acceptance to its end, and then asserts each
+reset alone in every cycle of it, 0.05 ns ahead of an edge of the other
+clock. ``ahb_hresetn`` is held low for 8 ``clk_video`` periods and released
+at the next falling edge of ``clk_ahb``, with two trials in each
+``clk_video`` cycle. ``rst_video_n`` is held low for 16 ``clk_video``
+periods, with one trial in each ``clk_ahb`` cycle. The transfers are listed
+below with the lengths measured on the repaired RTL.
+
+.. table:: Transfers of reset_capture
+
+   ============================================= ========= =======
+   Transfer                                      clk_video clk_ahb
+   ============================================= ========= =======
+   Hub register write (SCHED 15 B)               13        9
+   SCHED_SKIPPED clear                           13        9
+   Hub register read (SCHED 15 B)                14        10
+   Library write                                 13        9
+   Library read                                  14        10
+   Port 1 write and read on the west link        17        12
+   (filter entry 6)
+   Port 2 write and read on the east link        17        12
+   (filter entry 6)
+   Library write or read beside a scheduler      13        9
+   fetch, 12 or 13 cycles after a strobe
+   ============================================= ========= =======
+
+Each trial checks the rules below. A failed trial is followed by both
+resets and a new set-up, and the sweep stops at 30 errors so that its tally
+is printed.
+
+* Every later transfer ends within 300 ``clk_ahb`` cycles.
+* The transfer that meets an AHB reset ends OKAY or is lost with the bus,
+  never with ERROR, and the transfer that meets a video reset ends with
+  OKAY or ERROR. A read that ends OKAY returns the value held before it.
+* After a write that ended OKAY its target reads the new value, and after
+  any other end the old or the new one. After a video reset the hub and
+  port registers read 0.
+* A later write of the same kind takes effect, and the hub register, both
+  port registers and the library word of the trial read what they hold. A
+  library word that no transfer wrote, and every word that a randomized
+  capture may have written, read unchanged.
+* One strobe later SCHED_SENT and SCHED_SKIPPED read the counts due, one
+  packet and two skipped destinations for each strobe.
+* Errors of the top-level bench's own checks during the trial count
+  against it, and the link monitor (probes) checks every packet to port 3.
+
+At the end of the sweep all 1024 library words are read back.
+
+10.2 Capture model
+------------------
+
+In the zero-delay simulation a signal changes only at an edge of its own
+clock, unless a reset of the other clock clears its source at once. The
+model watches ``port_valid``, ``reg_valid``, ``lib_valid`` and the library
+grant into ``clk_video``, and ``access_done`` into ``clk_ahb``. When one of
+them changes between two edges of the clock that reads it, each flop
+behind it that its own reset does not clear takes, 1 ps after the next
+edge, either the input of before the change or the one after it, each bit
+on its own draw. These are the request flags of the links, the library read
+pipeline and the pins of both SRAM banks, the scheduler's fetch counters,
+hub register writes and counter clears, and the AHB slave's wait state,
+``hreadyout`` and read data gate. A word that the drawn SRAM pins write is
+recorded and read back in the trial.
+
+The model also draws the first stage of each synchronizer that a reset pin
+reaches between two of its edges. These are the first stages of both
+``sdi_reset_cross`` instances, and of the request and acknowledge toggle
+synchronizers when a reset pin has cleared the toggle. Such a stage keeps
+the new input or takes the old one, so each reset reaches its half of the
+bridge two or three cycles after the pin, and a cleared toggle arrives a
+cycle before or after the reset beside it.
+
+On the repaired RTL none of the watched signals changes between edges, and
+the run passes with the lines below::
+
+   capture sweep: 430 trials, 0 of them failed
+   capture sweep: 0 captures randomized with 0 flip-flops drawn
+   capture sweep: 994 first synchronizer stages drawn, 506 of them took the input before the change
+
+On the RTL before the repair, with the bridge outputs drawn but no
+synchronizer stage, 5 of 397 trials failed and 30 captures were randomized
+with 120 flip-flops drawn. The three AHB reset trials that failed printed
+the lines below. Two video reset trials, in cycle 4 of a hub register write
+and cycle 7 of a port 1 write, left the slave not ready or not OKAY with no
+transfer on the bus::
+
+   ERROR [29820] AHB reset at cycle 2 of a library write (draw 0): a word that a randomized capture may have written: library word 177 read OKAY 3f1d32b0, expected OKAY 0a7ca255
+   ERROR [41434] AHB reset at cycle 2 of a port 1 write on the west link (draw 1): read of 5418: hreadyout still low after 300 clk_ahb cycles
+   ERROR [64055] AHB reset at cycle 2 of a port 2 read on the east link (draw 0): write of 6418: hreadyout still low after 300 clk_ahb cycles
+
+The synchronizer draws were seen to matter on a scratch copy of the
+repaired RTL in which ``access_done`` is taken from the second acknowledge
+stage. The run failed there with the line below, and passed on the same
+copy with every draw keeping the new input::
+
+   ERROR [105640] video reset at cycle 0 of a library access beside a scheduler fetch (draw 0): after a write that ended OKAY, 1c54 reads 27a19bc7 (before 27a19bc7, written d85e6438)
+
+10.3 Not checked
+----------------
+
+The following is not checked by ``reset_capture``.
+
+* Both resets together, and a reset at any other distance from an edge of
+  the other clock than 0.05 ns.
+* Transfers to the far ports 0 and 3, whose responses take longest on the
+  links. The sweep uses ports 1 and 2 alone.
+* A metastable value other than the old or the new input, and the release
+  of ``rst_video_n`` into its own clock, which the model does not draw.
+* Toggles that change in normal operation. Only those that a reset pin
+  clears are drawn.
+* In the sign-off, the capture model, the synchronizer draws and the link
+  monitor, which need the probes. There the sweep checks only the outcomes
+  of the transfers on the RTL as it is.
+
+10.4 Sign-off with the hub bench
+--------------------------------
+
+The top's configuration was run as ``signoff run signoff/coua_sdi.toml
+--only lock,design,bench,mutants,coverage`` on the repaired RTL, with the
+hub bench as its extra bench. The results are given below. The lock check
+found no locked copies beside the checkout, so it compared nothing.
+
+.. table:: Top configuration with the hub bench
+
+   ============ ======= ========================================================
+   Check        Result  Figures
+   ============ ======= ========================================================
+   lock         N/A     No ``../shared/lock``
+   design       PASS    14 of 14, 12 runs, nothing reaches inside ``dut``
+   bench        PASS    16 of 16, all 12 runs BENCH PASS, ``port_gbps`` 2.97
+   coverage     PASS    Lines 99.544% (1529 of 1536), branches 98.925% (552 of
+                        558). The top-level bench alone reaches 99.2% and 98.4%
+   mutants      PASS    29 of 30 over all modules, 19 of 20 in control logic
+   ============ ======= ========================================================
+
+The two survivors are those of section 7, in ``sdi_anc_parse`` line 85 and
+``sdi_merge`` line 175. No mutant of this draw lies in the queue, the drop
+count or ``sdi_reset_cross``, so seeds 2 and 3 were drawn as well. Both pass
+the bars (26 and 27 of 30, 17 and 18 of 20). The hub bench alone catches
+three of their mutants. A bit of a drop count adder in ``sdi_scheduler``
+fails the sixteen strobes, ``SCHED_SENT`` without its reset fails the queue
+full phase, and the bank select of the scheduler's library reads fails
+``reset_capture``. A survivor of seed 2 lies in the new logic,
+the ``test_mode`` term of ``sdi_reset_cross`` stuck at 0, since no run
+judges a register access in test mode (section 6). Seed 3 leaves bit 9 of
+entry 13's length and the port wait of the bridge's issue, which needs a
+far-port response still on its link after an AHB reset.
+

@@ -155,6 +155,26 @@ sources.VSS = [
   ["TopMetal1",  5075.72, 5.15]
 ]
 
+# ---- Hub bench -------------------------------------------------------------
+# The scheduler and reset crossing runs stand in a bench of their own around
+# the top-level one. Its probes inside the hub (HUB_PROBES) stay out here,
+# since the mutant check builds every bench on a flattened netlist that keeps
+# no internal names. tb/run.sh runs the bench with them.
+[[extra_bench]]
+top      = "coua_sdi_hub_tb"
+files    = [
+  "model/sdi_model_pkg.sv",
+  "model/sdi_line_builder.sv",
+  "tb/sdi_scoreboard_pkg.sv",
+  "tb/sdi_ahb_master.sv",
+  "tb/sdi_source.sv",
+  "tb/sdi_tx_monitor.sv",
+  "tb/sdi_audio_monitor.sv",
+  "tb/coua_sdi_tb.sv",
+  "tb/coua_sdi_hub_tb.sv"
+]
+plusargs = ["+test=sched_burst", "+test=reset_capture"]
+
 # ---- Crossings -------------------------------------------------------------
 [[crossing]]
 scheme = "reset"
