@@ -53,6 +53,8 @@ The scripts are listed below with the time of one run on the build machine.
                                            fits its budgets
    ``scripts/views_vs_flat.tcl``           Slack through the partition pins, views     30 s a session
                                            against flat (a comparison, no verdict)
+   ``scripts/hub_bench.sh``                Every run of the hub bench with its probes  4 min with its
+                                           ends BENCH PASS                             build
    ======================================= =========================================== ==================
 
 2 Four-state reset simulation
@@ -836,3 +838,28 @@ the check failed on that log::
    OVERFLOW FAIL: 58 overflows on the last global route in grt_overflow_bad.log
 
 On the stage log of clean build 3 (run coua_sdi-13) it passes.
+
+17 Hub bench with probes
+========================
+
+17.1 Operation
+--------------
+
+``scripts/hub_bench.sh`` builds the hub bench with ``HUB_PROBES`` through
+``BENCH=hub tb/run.sh`` and judges the log of every run listed in
+``tb/hub_plusargs.txt``. A run passes when its last line is BENCH PASS and
+no line reads BENCH FAIL. A failed build, a missing log or an empty run list
+fails the script. CI runs it as step ``hub_probes``, since the probes reach
+inside the design and sign-off's bench may not (verification plan,
+section 9.1). ``--check-only`` judges the logs already in the output folder.
+
+17.2 Seen to fail
+-----------------
+
+On a copy of a passing output folder with the last line of the
+``reset_capture`` log set to BENCH FAIL, ``--check-only`` printed ``FAIL hub
+bench test=reset_capture: BENCH FAIL`` and exited 1, and with the
+``sched_burst`` log removed as well it printed ``FAIL hub bench
+test=sched_burst: no log``. The bench itself failed both runs on the RTL
+before the hub's repairs (verification plan, sections 9 and 10).
+

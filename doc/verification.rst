@@ -392,43 +392,16 @@ status, the transmit filter and the link node.
                                  ``aud_rd_valid``. The mutant is equivalent.
    ============================= ================================================
 
-8 Release 1.1 bench
-===================
+8 Keep-out bench
+================
 
 Release 1.1 adds the switching-line keep-out and the ``SWITCH`` port
-register (interface specification, sections 5.1 and 12). Its bench is the
-release 1.0 bench with the bench and model patches of ``eco/`` applied, and
-it runs on the tree that the RTL patch has changed. The release 1.0 files
-above stay as they are, so sections 1 to 7 describe the release 1.0 bench.
+register (interface specification, sections 5.1 and 12). Their bench
+checks are part of the bench above, and sections 8.1 to 8.4 describe them.
+Sections 9 and 10 describe the runs of the two hub repairs of the same
+release.
 
-8.1 Patched tree
-----------------
-
-``make eco-source`` copies ``rtl/``, ``tb/``, ``model/``, ``designs/`` and
-``tests/`` to ``build/eco/src`` and applies every patch of ``eco/`` there
-with ``patch -p1``, in order of file name. A hunk that needs fuzz fails the
-target, and ``build/eco/applied.txt`` is written only when every patch has
-applied. The design copies in ``build/eco/designs`` name the patched tree,
-and the configurations ``signoff/coua_sdi_eco.toml`` and
-``signoff/sdi_port_eco.toml`` read them. The patches are listed below.
-
-.. table:: Release 1.1 patches
-
-   ==================================== ============== ==========================================
-   Patch                                Files          Content
-   ==================================== ============== ==========================================
-   ``01-bench-switching-line.patch``    bench, designs Run ``switch_line`` with its first phase,
-                                                       the line and space of every inserted packet
-                                                       kept by the transmit monitor
-   ``02-model-switching-line.patch``    model, bench   Port ID word with revision 1, ``SWITCH``
-                                                       image, keep-out rule and its monitor check
-   ``03-rtl-switching-line.patch``      RTL            ``SWITCH`` register, revision, keep-out
-                                                       flag of the transmit timing
-   ``04-bench-keep-out.patch``          bench          Further ``switch_line`` phases, register
-                                                       checks, workload switching lines
-   ==================================== ============== ==========================================
-
-8.2 Keep-out checks
+8.1 Keep-out checks
 -------------------
 
 The transmit monitor decodes the number of each line from LN0 and LN1 of
@@ -447,7 +420,7 @@ the write completes. A line decided while the write is in flight, or within
 The bench top decodes the line numbers on ``xp_tx`` as well, and the phases
 use them to time their stimulus.
 
-8.3 Run switch_line
+8.2 Run switch_line
 -------------------
 
 ``switch_line`` runs the phases below on all four ports, and after each one
@@ -495,7 +468,7 @@ line.
                          4, so their line 8 holds the first strobe
    ===================== ================================================== ==================================
 
-8.4 Register checks
+8.3 Register checks
 -------------------
 
 The ahb run reads the port ID word of every port as 5D10_0810h + p, and that
@@ -512,7 +485,7 @@ The resets run writes 0464_8003h (line A 3 enabled, line B 1124 off) to port
 2 before the AHB reset alone and reads it back unchanged after it. After the
 video reset the same register reads 8239_8007h.
 
-8.5 Release 1.0 behaviour
+8.4 Release 1.0 behaviour
 -------------------------
 
 With both enables off, release 1.1 must give release 1.0's output. The
@@ -532,86 +505,19 @@ place its load. It therefore writes switching lines 1124 and 562 to every
 port, both enabled. The comparison then runs on every line and matches none,
 and the run still gives ``FIGURE port_gbps`` 2.97.
 
-8.6 Sign-off of the bench
--------------------------
-
-The top's ECO configuration was run as ``signoff run
-signoff/coua_sdi_eco.toml --only lock,design,bench,mutants,coverage`` on the
-patched tree. The inputs that its report lists match a fresh application of
-the four patches to the checkout. Its results are given below.
-
-.. table:: Release 1.1 top configuration, bench checks
-
-   ============ ======= ========================================================
-   Check        Result  Figures
-   ============ ======= ========================================================
-   lock         PASS    1 of 1
-   design       PASS    14 of 14, 12 runs
-   bench        PASS    16 of 16, all 12 runs BENCH PASS, ``port_gbps`` 2.97
-   coverage     PASS    Lines 99.662% (1473 of 1478), branches 99.074% (535
-                        of 540)
-   mutants      PASS    29 of 30 over all modules, 19 of 20 in control logic
-   ============ ======= ========================================================
-
-Every point that the coverage report names as not reached lies in release
-1.0 code (the ADF walk of ``sdi_anc_parse``, a branch of the bridge's video
-state machine, counter saturation and the spacing mismatch of the transmit
-timing), and one uncovered line is not named. Of the 50 drawn mutants, 47
-were caught by a failing run, 1 hung the ahb run (the bridge's video half
-never taking a new request), which counts as caught, and 2 survived. Both
-survivors lie in release 1.0 code that the patches do not touch, and they
-are argued below as in section 7.
-
-.. table:: Surviving mutants of the release 1.1 top draw
-
-   ============================= ================================================
-   Mutant                        Reason it survives
-   ============================= ================================================
-   ``sdi_anc_parse`` line 85,    ``in_packet`` of ``u_port1`` is then always
-   the DC term of ``in_packet``  high, so ``anc_cut`` also pulses for a TRS
-   stuck at 1                    outside a packet. The extractor acts on the cut
-                                 only while a span fills, from the cycle after
-                                 the DC lookup to two cycles after CS, and a TRS
-                                 outside a packet comes at least one cycle after
-                                 CS. The delayed cut finds the span closed, and
-                                 the next span opens only at a DC word that
-                                 follows three ADF words. The mutant is
-                                 equivalent.
-   ``sdi_merge`` line 175, the   The beat gate stays shut in reset, and
-   ``~reset_n`` term of the beat ``aud_last`` still clears through its
-   gate enable stuck at 0        asynchronous reset, which every reset of the
-                                 bench reaches as a falling edge. The open gate
-                                 matters only in a simulation that starts with
-                                 the internal reset already low, before any
-                                 output is judged.
-   ============================= ================================================
-
-Only one of the 50 mutants fell in the new keep-out logic (bit 1 of
-``line_low`` in ``u_port3`` inverted), and run format caught it. No other
-seed was drawn, so the mutant check says little about the keep-out logic.
-
-Both ECO sign-offs of trial 21 (``runs/release-1.1.rst``) drew mutants
-again from the RTL of commit a8c8633, which gives the revision and the
-``SWITCH`` word a response register of their own and sums each switching
-line one cycle after the write. The top's draw caught 96.7% over all
-modules and 95% in control logic, with the same two survivors as above.
-The partition's draw caught 100% and 95% in control logic; its survivor,
-``rd_valid`` of ``u_fifo_aud`` stuck at 1, is the equivalent mutant of
-section 7.
-
-8.7 Failing run on release 1.0
+8.5 Failing run on release 1.0
 ------------------------------
 
-The first bench patch alone, applied to a copy of release 1.0, makes run
-``switch_line`` fail on every port. The run printed, for port 0 and the
+The first bench patch of ``eco/`` alone, applied to a copy of release 1.0,
+makes run ``switch_line`` fail on every port. The run printed, for port 0 and the
 same for ports 1 to 3::
 
    ERROR [12082] port 0: audio packet C DID e7 SDID 01 DC 24 went out in line 8 HANC, expected line 9 HANC (line 8 follows switching line 7)
 
-and ended with ``4 errors`` and ``BENCH FAIL``. On the patched design the
+and ended with ``4 errors`` and ``BENCH FAIL``. On release 1.1 the
 packet goes out in line 9 and the run passes.
 
-All three bench patches on the release 1.0 RTL were also built and run
+The bench of release 1.1 on the release 1.0 RTL was also built and run
 (runs switch_line, ahb and resets). Each check below failed there.
 
 .. table:: Release 1.1 checks seen to fail on the release 1.0 RTL
@@ -634,10 +540,10 @@ The run stopped at its error limit in the frame strobe phase, after the
 monitor had failed the insertion into line 8 on ports 2 and 3, so the drop
 check of ports 0 and 1 was not reached there.
 
-8.8 Not checked in release 1.1
-------------------------------
+8.6 Keep-out not checked
+------------------------
 
-The following is not checked by the release 1.1 bench, or only weakly.
+The following is not checked by the keep-out's bench, or only weakly.
 
 * The keep-out under load. The workload run moves both switching lines past
   its frame, so no line of it is kept out.

@@ -32,6 +32,11 @@ step lock           signoff lock
 step bench_top      signoff run signoff/coua_sdi.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/so_coua_sdi_bench
 step bench_port     signoff run signoff/sdi_port.toml --only lock,design,bench,coverage -j 8 --out build/ci/so_sdi_port_bench
 
+# ---- Hub bench with its probes ----------------------------------------------
+# The link monitor, pass lengths and capture model reach inside the design,
+# so they run here and not in sign-off's bench.
+step hub_probes     bash scripts/hub_bench.sh
+
 # ---- Four-state reset simulation of the RTL --------------------------------
 step xstate_rtl     bash scripts/xstate_sim.sh rtl
 
