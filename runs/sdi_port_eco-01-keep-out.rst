@@ -184,17 +184,112 @@ release diodes not held): it inserted 53 buffers, the counter path stayed at
 -0.20 ns on the next extraction, and release diodes that it had moved onto
 new nets read -1.05 ns as path endpoints. It is not part of the stage.
 
-The sign-off of this layout is in ``runs/release-1.1.rst``.
+The sign-off of this layout is in section 5.
 
-5 Not done
-==========
+5 Sign-off of the best trial
+============================
 
-- Setup is not met, so the ECO is not signed off: sign-off reads
-  -0.084 ns on 2 endpoints and -0.0015 ns on one output.
-- No clean ``make signoff`` has run release 1.1. The trials ran in a
-  working build folder from release 1.0's final database of clean build
-  10, which is bit for bit that of clean build 9.
-- Next steps that the reports point to: a setup margin in the repair
-  rounds for the gap between their estimate and the extraction, freeing
-  only the nets of failing paths so that release nets with slack keep
-  their routes, and a third round.
+Both ECO configurations ran with ``--record`` on trial 21 in the working
+build folder (the rows of ``sdi_port_eco`` and ``coua_sdi_eco`` in
+``runs/signoff.csv``).
+
+.. table:: Partition ECO sign-off, trial 21 (``signoff/sdi_port_eco.toml``)
+
+   ============ ========= =============================================================
+   Check        Verdict   Figure or cause
+   ============ ========= =============================================================
+   slack        OPEN      setup -0.084 ns at the slow corner in function mode on 2 of
+                          7,557 endpoints (``u_regs.counter_q[94]`` from
+                          ``u_link_node.req_addr_q[8]``), output setup -0.0015 ns on
+                          ``lk_w_dn_o[44]``; hold +0.200 ns slow, +0.046 ns fast
+   goals        FAIL      setup -0.084 ns against +0.0312 ns; mean clock arrival at the
+                          slow corner 1.8651 ns against at most 1.8627 ns (fast
+                          0.7848 ns, within its goal); cells added 688 (at most
+                          1,255) and moved 0 passed
+   equiv        FAIL      every point proved (6 of 6 items); the failing item is the
+                          stale pending row of trial 17, since removed
+   frozen       FAIL      pins, pin order, outline, placement and clock tree passed;
+                          the failing item is the stale pending row of trial 17, since
+                          removed
+   24 others    PASS      lock, design, size, placement, structure, antenna, grid,
+                          crossings, parasitics, corners, electrical, macros, clocks,
+                          exceptions, constrained, sdc, routing, bench, coverage, rtl,
+                          lvs, gatesim, power (42.86 mW), mutants, ir, drc
+   ============ ========= =============================================================
+
+``doc/images/sdi_port_eco.png`` (``make eco-image`` at commit 49b1596) shows trial 21's
+partition with the patch's cells (named ``eco_*``) selected: most sit in a
+band between the register block and the transmit path, the repairs' own
+buffers are not selected.
+
+``[frozen]`` figures: 688 cells added, 91 removed, 0 resized, 0 moved,
+1,753 nets rerouted.
+
+.. table:: Partition before and after (sign-off figures; release 1.0 from the ``sdi_port`` rows of ``runs/signoff.csv``, clean build 9)
+
+   ========================== ============= =============
+   Figure                     Release 1.0   ECO trial 21
+   ========================== ============= =============
+   Setup, slow corner         +0.061 ns     -0.084 ns
+   Hold, fast corner          +0.046 ns     +0.046 ns
+   Cell area                  456,888 um2   466,538 um2
+   Wire length                1,946,500 um  2,060,580 um
+   Power                      41.89 mW      42.86 mW
+   ========================== ============= =============
+
+The top's sign-off (``signoff/coua_sdi_eco.toml``) on the merged GDS and
+the trial's partition views passed 30 checks, ``[frozen]`` (ports and
+netlist against release 1.0's final top netlist), ``equiv``, ``slack``
+(setup +0.218 ns, hold +0.064 ns, as in release 1.0), LVS, DRC and its
+goals among them, and failed only ``levels``, since the partition's own
+sign-off failed. The top's power reads 188.26 mW (release 1.0:
+184.37 mW).
+
+The own checks on the ECO's layouts ran in the same working folder (the
+targets of ``make checks-eco`` at that commit, run one by one):
+
+.. table:: Own checks on the layouts of trial 21
+
+   ============================== ======= ==================================================
+   Check                          Verdict Figure
+   ============================== ======= ==================================================
+   Scan shift, partition and top  PASS    4 chains of 921, 949, 901 and 913 flops; 20 chains
+                                          at the top, longest 1,270
+   Four-state simulation          PASS    400 cycles after reset, no unknown control output
+   Flat timing, four contexts     FAIL    function mode, slow corner: setup -0.209 ns inside
+                                          the partition (TNS -18.94 ns over the four
+                                          copies); hold +0.214 ns slow, +0.025 ns fast;
+                                          worst context hold +0.007 ns (``u_port0``
+                                          ``xb_out``); shift mode passes
+   Expansion bus stages           PASS    1 in the partition, 4 at the top
+   Utilization, channels          PASS    54.48%; channels on release 1.0's top database
+   TM2.bR                         PASS    both GDS
+   Pin diodes                     PASS    2,876 pin nets carry a diode
+   Global route overflow          PASS    none on a fresh global route of the partition
+   Clock slew                     PASS    no set_max_transition in the constraints
+   Input slew                     FAIL    the partition's own setup misses (-0.209 ns on the
+                                          flow's extraction) before any input slew is applied
+   ============================== ======= ==================================================
+
+6 Outcome
+=========
+
+The ECO was not signed off. Setup missed by 0.084 ns at sign-off on 2
+endpoints and by 0.0015 ns on one output, and the slow corner's mean clock
+arrival missed its goal by 2.4 ps. No clean ``make signoff`` built it.
+
+Release 1.1 then also took two repairs of the hub, which change the top's
+RTL, so both levels were laid out again by a new run from RTL that holds
+the keep-out (``runs/release-1.1.rst``). The ECO's patches (``eco/``), its
+stage scripts (``flow/eco/``, ``flow/eco.mk``) and its configurations
+(``signoff/sdi_port_eco.toml``, ``signoff/coua_sdi_eco.toml``) stay in the
+tree outside the build and CI. They run at commit 49b1596, whose
+``make eco-port`` and ``make signoff-top-eco`` make the trials above from
+release 1.0's databases.
+
+The findings E2, E3, E6 and E7 of the plan's check concern this ECO. E2:
+an added flop is a change of the clock tree, so the flops are listed
+against ``clock_tree`` in ``[frozen]``. E3: the top's ``[frozen]`` starts
+from release 1.0's final top netlist, since its database does not change.
+E6: ``make signoff`` was to run the ECO after release 1.0. E7: new flops go
+on free or new clock leaves, with goals on the mean clock arrival.
