@@ -43,11 +43,14 @@ proc repair_drivers {prefix drivers} {
   return $touched
 }
 
-# Drivers on the paths within slack_max of their requirement whose nets
+# Logic gates on the paths within slack_max of their requirement whose nets
 # carry more than cap_min pF. Single-size gates there drive long wires that
 # the setup repair neither sizes nor buffers. The margin is wide, since the
 # session reads freed nets from their global routes, which came out up to
-# 0.2 ns short of their extraction.
+# 0.2 ns short of their extraction. Buffers, inverters and delay cells are
+# left to the repair: at a margin of 0.3 ns they added 49 drivers, feed-
+# through buffers and a hold delay cell among them, and the incremental
+# route of the changes overflowed (GRT-0232).
 proc path_drivers {slack_max cap_min} {
   set drivers {}
   foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
@@ -55,6 +58,9 @@ proc path_drivers {slack_max cap_min} {
     foreach point [get_property $path points] {
       set pin [$point pin]
       if {![$pin is_driver] || [$pin is_top_level_port]} {
+        continue
+      }
+      if {[regexp {^sg13g2_(buf|inv|dly)} [get_property [$pin instance] ref_name]]} {
         continue
       }
       set cap [sta::format_capacitance [[$pin net] capacitance [sta::cmd_scene] max] 4]
