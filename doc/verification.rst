@@ -151,11 +151,13 @@ are shortened for speed except in ``hd1080p50``.
                   library write that meets it, and both resets
                   together, each followed by a write sampled in
                   the first cycle after it. A port write that
-                  meets a video reset. Test mode raised with a
-                  line strobe while ``rst_video_n`` is low, with
-                  the video checked there and the header timers
-                  counting lines from that strobe after the mode
-                  ends
+                  meets a video reset. Hub ID and STATUS read in
+                  test mode with ``rst_video_n`` low, then with
+                  ``ahb_hresetn`` low as well. Test mode raised
+                  with a line strobe while ``rst_video_n`` is
+                  low, with the video checked there and the
+                  header timers counting lines from that strobe
+                  after the mode ends
    bridge         AHB reset in each cycle of a library write and R3, model 5.3 to 5.6
                   of a port read, and video reset in each
                   ``clk_video`` cycle of a library write. Near
@@ -257,6 +259,8 @@ sign-off, as listed below.
                                     credits, which overran a hub buffer
    Line strobe in test mode         The hub's video reset released two cycles
                                     after ``test_mode`` rises
+   Hub reads in test mode           The ``test_mode`` term of
+                                    ``sdi_reset_cross`` left out
    Fit decided at the DC word       The C span fitted one cycle late when a Y
                                     packet went to the other FIFO
    ``aud_last`` after a reset       ``aud_last`` loaded in test mode, which
@@ -300,6 +304,15 @@ Where the specification leaves a choice, the bench takes the reading below.
   effect. The house timers come out of a video reset at zero and count
   line strobes from there, as after a frame strobe. Test mode that ends
   after ``rst_video_n`` has risen resets nothing.
+* The specification does not say what a register read returns in test
+  mode, where every clock gate is open. The bench reads only the constant
+  ID and STATUS hub registers there and expects the values of the register
+  map, with STATUS bit 0 set because no internal reset is active. The
+  other bits of STATUS are not judged. An open gate can load a register
+  from the bus in any cycle, so the bus keeps the address and direction of
+  the last transfer while idle in the mode. The first read waits eight
+  ``clk_ahb`` cycles after ``test_mode`` rises, since the specification
+  gives no delay for the mode to take effect.
 
 6 Not checked
 =============
@@ -315,10 +328,16 @@ The following is not checked by the bench.
   extracted packets.
 * Scan chains, and in test mode everything behind a clock gate. The gates
   are open there, so those registers take no defined value, and neither
-  register access nor the audio stream is judged in the mode. The resets
+  register contents nor the audio stream is judged in the mode. The resets
   run checks only that the video paths and the expansion bus run on with
-  ``rst_video_n`` low, and that a line strobe in the first cycle of the mode
-  reaches the port timers.
+  ``rst_video_n`` low, that a line strobe in the first cycle of the mode
+  reaches the port timers, and that reads of the hub ID and STATUS
+  registers end OKAY with their values, first with ``rst_video_n`` low and
+  then with ``ahb_hresetn`` low as well. These reads failed on a scratch
+  copy of the RTL in which ``sdi_reset_cross`` leaves out its
+  ``test_mode`` term. The reads with ``ahb_hresetn`` low failed alone, not
+  ending within 300 ``clk_ahb`` cycles, on a copy in which only the
+  crossing of ``ahb_hresetn`` into ``clk_video`` lost the term.
 * Counters past 2047 for ten of the fourteen port counter kinds. RX_DROP_AUD,
   RX_DROP_META and CHECKSUM pass it in the ready run and TX_DELETED in the
   pair run. CRC_Y, CRC_C, LINE, RX_CUT and OFFSET_MOVES count at most once
@@ -828,9 +847,14 @@ the bars (26 and 27 of 30, 17 and 18 of 20). The hub bench alone catches
 three of their mutants. A bit of a drop count adder in ``sdi_scheduler``
 fails the sixteen strobes, ``SCHED_SENT`` without its reset fails the queue
 full phase, and the bank select of the scheduler's library reads fails
-``reset_capture``. A survivor of seed 2 lies in the new logic,
-the ``test_mode`` term of ``sdi_reset_cross`` stuck at 0, since no run
-judges a register access in test mode (section 6). Seed 3 leaves bit 9 of
+``reset_capture``. A survivor of seed 2 lay in the new logic,
+the ``test_mode`` term of ``sdi_reset_cross`` stuck at 0, since no run then
+judged a register access in test mode. The resets run now reads the hub ID
+and STATUS registers in test mode with ``rst_video_n`` low, then with both
+resets low (section 6). The
+reads failed on a scratch copy of the RTL with that term left out, and the
+seed 2 draw, run again, has the resets run catch the mutant, for 27 of 30
+over all modules and 17 of 20 in control logic. Seed 3 leaves bit 9 of
 entry 13's length and the port wait of the bridge's issue, which needs a
 far-port response still on its link after an AHB reset.
 

@@ -185,9 +185,11 @@ module coua_sdi_tb #(
     .aud_ready (aud_ready)
   );
 
+  // Test mode holds the slave out of reset, so the bus runs on with
+  // ahb_hresetn low
   sdi_ahb_master u_ahb (
     .clk_ahb   (clk_ahb),
-    .hresetn   (ahb_hresetn),
+    .hresetn   (ahb_hresetn | test_mode),
     .judged    (ahb_judged),
     .hsel      (ahb_hsel),
     .haddr     (ahb_haddr),
@@ -416,6 +418,30 @@ module coua_sdi_tb #(
     ahb_read(addr, data);
     if (data !== expected) begin
       fail($sformatf("%s: register %04h reads %08h, expected %08h", what, addr, data, expected));
+    end
+  endtask
+
+  // A read that does not end within the bound fails here, since a reset held
+  // in the bridge would leave hreadyout low for good
+  localparam int READ_TIMEOUT = 300;
+
+  task automatic expect_bounded_read(input logic [15:0] addr, input logic [31:0] expected,
+                                     input logic [31:0] mask, input string what);
+    int waited;
+    int id;
+    id     = u_ahb.queue_op(1'b0, addr, 32'd0);
+    waited = 0;
+    while (!u_ahb.result_kind.exists(id) && waited < READ_TIMEOUT) begin
+      @(posedge clk_ahb);
+      waited++;
+    end
+    if (!u_ahb.result_kind.exists(id)) begin
+      fail($sformatf("%s: read of %04h not ended after %0d clk_ahb cycles", what, addr, READ_TIMEOUT));
+    end else if (u_ahb.result_kind[id] != RESULT_OKAY) begin
+      fail($sformatf("%s: read of %04h ended %s", what, addr, u_ahb.result_kind[id].name()));
+    end else if ((u_ahb.result_data[id] & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register %04h reads %08h, expected %08h under mask %08h", what, addr,
+                     u_ahb.result_data[id], expected, mask));
     end
   endtask
 
@@ -1092,6 +1118,43 @@ module coua_sdi_tb #(
     join
     arm();
     expect_read(port_address(2, PORT_CONTROL), 32'h0, "port CONTROL after a write in the video reset");
+    wait_lines(0, 2);
+
+    // Hub reads in test mode, first with rst_video_n low and then with
+    // ahb_hresetn low as well. Each reset is held for its minimum length
+    // first, so that without the mode both halves of the bridge would be in
+    // reset. Only constant registers are read, since the open gates load
+    // every register from the bus.
+    disarm();
+    @(posedge clk_video);
+    #(period_ns * 0.3 * 1ns);
+    rst_video_n = 1'b0;
+    forget_video_state();
+    repeat (VIDEO_RESET_CYCLES) @(posedge clk_video);
+    @(negedge clk_video);
+    u_ahb.hold_idle = 1'b1;
+    test_mode       = 1'b1;
+    repeat (8) @(posedge clk_ahb);
+    expect_bounded_read(HUB_ID, 32'h5D1C_0001, '1, "hub ID in test mode with rst_video_n low");
+    expect_bounded_read(HUB_STATUS, 32'h1, 32'h1, "hub STATUS in test mode with rst_video_n low");
+
+    @(negedge clk_ahb);
+    ahb_hresetn = 1'b0;
+    repeat (AHB_RESET_CYCLES) @(negedge clk_ahb);
+    expect_bounded_read(HUB_ID, 32'h5D1C_0001, '1, "hub ID in test mode with both resets low");
+    expect_bounded_read(HUB_STATUS, 32'h1, 32'h1, "hub STATUS in test mode with both resets low");
+
+    // Test mode ends while both resets are low, and both then run their
+    // minimum length. The open gates may have loaded any register from the
+    // bus, so the control registers must read zero again.
+    @(negedge clk_video);
+    test_mode       = 1'b0;
+    u_ahb.hold_idle = 1'b0;
+    both_resets(1'b0, '0, '0, id);
+    arm();
+    expect_read(HUB_CONTROL, 32'h0, "hub CONTROL after test mode and both resets");
+    expect_read(port_address(1, PORT_CONTROL), 32'h0, "port CONTROL after test mode and both resets");
+    expect_read(port_address(1, PORT_FILTER), 32'h0, "filter after test mode and both resets");
     wait_lines(0, 2);
 
     // Test mode holds every internal reset inactive, so with rst_video_n low

@@ -49,6 +49,7 @@ module sdi_ahb_master
   int          data_waits;
   longint      ahb_cycle;
   longint      accepted_at[int];
+  bit          hold_idle;
 
   initial begin
     hsel           = 1'b0;
@@ -66,6 +67,7 @@ module sdi_ahb_master
     done_count     = 0;
     data_waits     = 0;
     ahb_cycle      = 0;
+    hold_idle      = 1'b0;
   end
 
   // ==========================================================================
@@ -136,8 +138,14 @@ module sdi_ahb_master
       end else begin
         hsel   <= 1'b0;
         htrans <= TRANS_IDLE;
-        haddr  <= 16'($urandom);
-        hwrite <= 1'($urandom);
+
+        // Open clock gates in test mode load the bridge's request bundle in
+        // every cycle, so with hold_idle the bus keeps the last address and
+        // direction while idle.
+        if (!hold_idle) begin
+          haddr  <= 16'($urandom);
+          hwrite <= 1'($urandom);
+        end
       end
     end else begin
       data_waits++;
