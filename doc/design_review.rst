@@ -247,7 +247,7 @@ of the plan that the check showed, each fixed in the plan.
                  waiting, so with strobes every 64 cycles       (interface specification, section 8)
                  ``SCHED_SENT`` read 16 of 20 and
                  ``SCHED_SKIPPED`` 0
-   D3   serious  Each reset cleared the other clock's half of   Each reset enters the other clock through two  Bench ``reset_capture``
+   D3   serious  Each reset cleared the other clock's half of   Each reset enters the other clock through two  Bench ``reset_capture``, model ``bridge_two_ack_stages``
                  the bridge at once, so ``port_valid``,         stages that sample it as data on both edges,
                  ``lib_valid``, ``reg_valid`` and               and the acknowledge takes a third stage into
                  ``access_done`` could fall inside the setup    ``clk_ahb`` (interface specification, section

@@ -1392,47 +1392,48 @@ the figures of this section are those of that run.
 6 Release 1.1
 =============
 
-Release 1.1 changes the partition by a functional ECO of release 1.0's
-routed database (interface specification, section 5.1): the inserter keeps
-the line after each enabled switching line free of inserted packets, the
-``SWITCH`` register stands at port word 003h, and bits 7:4 of the port ID
-word read revision 1. Software reads the revision to learn whether the
-keep-out exists. The ECO is recorded in ``runs/sdi_port_eco-01-keep-out.rst``
-and the release in ``runs/release-1.1.rst``.
+Release 1.1 is a new layout of both levels from RTL that keeps inserted
+packets out of the line after each enabled switching line (interface
+specification, section 5.1) and repairs two defects of the hub: the
+scheduler's handling of line strobes that arrive during a pass (section 8)
+and the reset crossings into the bridge (section 13). The ``SWITCH``
+register stands at port word 003h, and bits 7:4 of the port ID word read
+revision 1, which software reads to learn whether the keep-out exists. The
+release is recorded in ``runs/release-1.1.rst``. It is not signed off: the
+partition contexts of flat timing and one pin diode miss on clean build 12.
 
-For the integrator the following stays as in release 1.0: the partition's
-pins, pin order, outline, power grid and budgets, the bus plan, the top's
-netlist, placement and routing, and the constraints of both levels.
-The following is new: the partition's GDS, LEF and Liberty views, its
-netlist and SPEFs, the top's merged GDS and its Liberty views, which read
-the new partition views. ``make handoff-1.1`` gathers them under
-``build/handoff-1.1``.
+The following stays as in release 1.0: the partition's pins, pin order,
+outline, power grid and budgets, the top's ports, pin order and outline,
+the bus plan and the minimum reset lengths. The following is new for the
+integrator:
 
-The ECO adds flops to the partition's scan chains, so the chip's scan
-patterns must be written for the new lengths below. The chain ends do not
-change.
+* every database, GDS, LEF, Liberty view, netlist and SPEF of both levels;
+* an AHB access takes one ``clk_ahb`` cycle more, since the acknowledge
+  passes a third stage into ``clk_ahb``;
+* ``SCHED_SKIPPED`` also counts the destinations of a strobe that finds the
+  scheduler's queue of four full;
+* each reset reaches the other clock's half of the bridge two or three
+  cycles of that clock after the pin, so the constraints bound
+  ``ahb_hresetn`` to the data pin of the first stage in ``clk_video``;
+* the scan chains, whose lengths and last registers are given below and on
+  which the chip's scan patterns depend.
 
-The scan shift simulation of the ECO's final partition netlist (trial 21
-of ``runs/sdi_port_eco-01-keep-out.rst``, ``make check-scan-final-port
-PORT_FINAL=build/eco/sdi_port/6_final``) passes every chain with the
-lengths below.
+The scan shift simulation of clean build 12's final netlists passes every
+chain with the lengths below. At the top, chains 4p to 4p+3 are those of
+port p, and the hub's chains 16 to 18 on ``clk_video`` hold 1,308, 1,308
+and 1,306 flops and chain 19 on ``clk_ahb`` 94.
 
 .. table:: Partition scan chains of release 1.1 against release 1.0
 
-   ========================== ========== ==========
-   Chain                      1.0 flops  1.1 flops
-   ========================== ========== ==========
-   ``scan_in[0]``, ``out[0]`` 901        921
-   ``scan_in[1]``, ``out[1]`` 901        949
-   ``scan_in[2]``, ``out[2]`` 901        901
-   ``scan_in[3]``, ``out[3]`` 899        913
-   ========================== ========== ==========
+   ========================== ========== ========== =====================================
+   Chain                      1.0 flops  1.1 flops  Last register in release 1.1
+   ========================== ========== ========== =====================================
+   ``scan_in[0]``, ``out[0]`` 901        921        ``u_tx_insert.u_queue.emit_pos[1]``
+   ``scan_in[1]``, ``out[1]`` 901        921        ``u_regs.filter_fields[185]``
+   ``scan_in[2]``, ``out[2]`` 901        921        ``u_fifo_meta.read_ptr[6]``
+   ``scan_in[3]``, ``out[3]`` 899        921        ``u_anc_parse.event_checksum[1]``
+   ========================== ========== ========== =====================================
 
-The 82 new flops stand in four groups inside the chains, each in front of a
-kept flop (``u_extract.pack_count[3]``, ``u_regs.filter_fields[115]``,
-``u_tx_insert.u_timing.sav_delay[2]`` and ``u_tx_insert.xp_word[11]``), so
-every chain keeps the last register of release 1.0 (section 5.3). At the
-top, chains 4p, 4p+1 and 4p+3 of port p lengthen by the same counts. Release 1.1 is
-not signed off: its partition misses setup by 0.209 ns on the flow's
-extraction of trial 21, as ``runs/release-1.1.rst`` records, so these
-figures describe the ECO's best layout and not a released one.
+The integration datasheet's other tables (sections 1 to 5) are those of
+release 1.0 and were not written again from clean build 12.
+

@@ -78,6 +78,13 @@ area, SRAMs excluded.
    sdi_port_eco-01 t21    ECO, extracted  -0.209   -4.97    +0.200 / +0.045 0        0     463,256   27,211
    sdi_port_eco-01 t21    whole sign-off  -0.084   -0.09    +0.200 / +0.046 0        0     466,538   not read
    coua_sdi_eco t21       whole sign-off  +0.218   0        +0.260 / +0.064 0        0     454,440   25,174
+   sdi_port-10 first      ECO, extracted  -0.115   -0.526   +0.226 / +0.054 0        0     460,745   27,071
+   sdi_port-10 chains     ECO, extracted  -0.011   -0.022   +0.183 / +0.035 0        0     460,673   27,032
+   sdi_port-10 chains     whole sign-off  +0.026   0        n/a / +0.044    0        0     464,070   n/a
+   sdi_port-10 sink       ECO, extracted  -0.170   -0.273   +0.166 / +0.043 0        0     not read  not read
+   sdi_port-18 final      ECO, extracted  +0.037   0        +0.166 / +0.043 0        0     460,736   27,034
+   sdi_port-18 sign-off   clean build 12  +0.072   0        +0.178 / +0.052 0        0     464,149   27,661
+   coua_sdi-21 sign-off   clean build 12  +0.148   0        +0.251 / +0.074 0        0     479,154   26,865
    ====================== =============== ======== ======== =============== ======== ===== ========= ======
 
 The top's area and cells count the hub and the top-level cells, the four
@@ -165,10 +172,23 @@ something.
    coua_sdi     coua_sdi-20   SIGNOFF PASS, 30 checks passed, recorded, clean
                               build 9; --release passes, 31 checks; every own
                               check passes, ``make signoff`` exits 0
+   sdi_port     sdi_port-10   SIGNOFF FAIL: clocks (169 ps of clock slew on one
+                              register), record; working folder
+   sdi_port     sdi_port-18   SIGNOFF PASS, 28 checks passed, recorded, clean
+                              build 12 (release 1.1), lock not applicable;
+                              --release passes, 30 checks
+   coua_sdi     coua_sdi-21   SIGNOFF PASS, 30 checks passed, recorded, clean
+                              build 12 (release 1.1); --release passes, 31
+                              checks; flat timing's partition contexts and
+                              the pin diode check fail, so ``make signoff``
+                              exits 1
    ============ ============= ================================================
 
 The clean builds are runs of ``make signoff`` from a clean checkout, one
-command each (``runs/make-signoff.rst``). Runs coua_sdi-16 and
+command each (``runs/make-signoff.rst``). Runs sdi_port-10 are the
+partition of release 1.1 laid out in a working folder
+(``runs/sdi_port-10-keep-out-layout.rst``), and runs sdi_port-18 and
+coua_sdi-21 are clean build 12, the layout of release 1.1. Runs coua_sdi-16 and
 coua_sdi-17 are ``make signoff`` run again in clean build 5's folder after
 commits to the last ECO stage, each of which rebuilt the top from that
 stage on. Clean build 6, at commit 0bb5bab, passed both sign-offs with

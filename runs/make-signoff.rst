@@ -724,3 +724,127 @@ committed ``HANDOFF_RUNS`` (14:44:54 to 14:50:51 UTC) and gave the same 22
 files, the same 12 verdict lines as on build 9, and every checksum of
 ``SHA256SUMS`` but those of the GDS and SPEF files, whose headers carry
 the time they were written.
+
+13 Clean build 11
+=================
+
+Build 11 was the first ``make signoff`` of release 1.1, the design laid out
+again from RTL that holds the switching-line keep-out and the hub's two
+repairs, at commit ef8ba46 from 12:24 UTC. Synthesis, placement, the clock
+tree and the route of the partition passed, and its last ECO session
+stopped on the incremental global route of its changes::
+
+   final_timing: nets rerouted 154
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The timing round's path pass, at a margin of 0.3 ns, had given 61 drivers
+a buffer or a larger size, among them feedthrough buffers and a hold delay
+cell (``runs/sdi_port-10-keep-out-layout.rst``). Commit b815649 limits the
+pass to logic gates and registers, and the build was stopped.
+
+14 Clean build 12
+=================
+
+Build 12 ran at commit b815649 from 12:43:37 to 14:03:43 UTC (80 minutes
+6 seconds), on the command of section 1. It is recorded as runs
+sdi_port-18 and coua_sdi-21, and both sign-offs wrote their figures to
+``runs/signoff.csv``. The stage logs closed at the times below.
+
+.. table:: Stages of clean build 12
+
+   ======== ================================================================
+   End      Stage
+   ======== ================================================================
+   12:43:47 synthesis of both levels
+   12:45:11 partition floorplan, placement (12:44:42), clock tree
+   12:53:06 partition global and detailed route
+   13:02:44 partition ECO stage (antenna, slew pass, timing round)
+   13:04:03 partition LEF, timing views and GDS; partition sign-off begins
+   13:08:24 top floorplan, placement (13:05:47), clock tree
+   13:18:26 top repair, diodes, global and detailed route
+   13:31:36 top ECO stage (extraction, slew pass, timing round)
+   13:38:17 top last ECO stage and GDS; top sign-off begins
+   14:03:43 own checks, flat timing and pin diodes; end, exit 1
+   ======== ================================================================
+
+Its verdict lines were::
+
+   SIGNOFF PASS sdi_port: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS coua_sdi: 30 passed; not applicable: frozen, rebuilt, faults, record
+   TM2 PASS (both GDS), UTIL PASS: 54.20%, CHANNELS PASS, CLOCK SLEW PASS
+   XB PASS: 1 register stage (partition), 4 register stages (top)
+   SCAN PASS: port, 4 chains, longest 921; top, 20 chains, 18752 flops, longest 1308
+   XSTATE PASS: 400 clk_video cycles after reset, no unknown control output
+   INPUT SLEW PASS: setup and hold met at both corners with an input slew of 0.80 ns
+   FAIL flat timing: 9 partition contexts miss in func at slow
+   FAIL flat timing: 2 partition contexts miss in func at fast
+   PASS flat timing shift slow
+   PASS flat timing shift fast
+   PIN DIODES FAIL: 1 of 2944 pin nets (2051 inputs, 893 outputs) carry no diode in build/coua_sdi/7_fix.odb
+   make signoff: exit 1
+
+The partition's lock check was not applicable, since the clean checkout
+had no locked copies beside it when that sign-off began. They were linked
+in before the top's sign-off, whose lock check passed. The limits files are
+the locked ones, which ``signoff lock`` in the project checkout compares
+(CI step ``lock``).
+
+Both levels pass their whole sign-off. The partition closes at +0.072 ns
+of setup and +0.052 ns of hold at the fast corner, and the top at
++0.148 ns and +0.074 ns. The partition's ECO stage read +0.037 ns on the
+flow's own extraction. The top's last ECO stage put 697 budget buffers at
+partition pins (1,042 in a working-folder trial with the partition views
+of an earlier ECO version) and 81 diodes at partition outputs, and its
+detailed route ended with 0 violations.
+
+Flat timing meets every path in both modes: function mode setup +0.076 ns
+at the slow corner, hold +0.166 ns slow and +0.043 ns fast. Eleven partition
+contexts miss their budgets:
+
+.. table:: Partition contexts that miss in clean build 12 (``make coua_sdi-flat``)
+
+   ============ ============= ========== ============================================
+   Corner       Instance      Group      Worst figure against the budget
+   ============ ============= ========== ============================================
+   slow         all four      io_rx_data setup outside 3.020 to 3.062 ns of 3.0 ns
+   slow         all four      xp_tx_data setup outside 4.016 to 4.059 ns of 4.0 ns
+   slow         ``u_port0``   xb_in      setup outside 4.194 ns of 4.0 ns
+   fast         ``u_port1``   lk_e_up_o  hold outside -0.083 ns (bit 38)
+   fast         ``u_port2``   lk_w_up_o  hold outside -0.059 ns (bit 13)
+   ============ ============= ========== ============================================
+
+The top's last stage judges the same bits through the partition views. It
+read 2.950 to 2.966 ns of setup outside on ``io_rx_data[3]`` and so put no
+budget buffer there, and its two rounds of budget buffers took
+``u_port1``'s ``lk_e_up_o[38]`` from -0.140 ns to -0.105 ns of hold
+outside. The views and flat timing therefore disagree at these pins, and
+the cause was not read in this session. The pin diode check found
+``u_port3/clk_video`` without a diode: the clock trim put more pads in front
+of that clock pin than the four buffers that the diode move follows
+upstream.
+
+Both misses stand in ``signoff/pending``. The table compares release 1.0
+(clean build 9) with release 1.1 (clean build 12).
+
+.. table:: Clean build 9 against clean build 12 (sign-off figures)
+
+   ============================ ============= =============
+   Figure                       Build 9       Build 12
+   ============================ ============= =============
+   Partition setup, slow        +0.061 ns     +0.072 ns
+   Partition hold, fast         +0.046 ns     +0.052 ns
+   Partition synthesized cells  19,863        20,282
+   Partition placed cells       27,208        27,661
+   Partition cell area          456,888 um2   464,149 um2
+   Partition utilization        53.35%        54.20%
+   Partition power              41.89 mW      42.72 mW
+   Top setup, slow              +0.218 ns     +0.148 ns
+   Top hold, fast               +0.064 ns     +0.074 ns
+   Hub synthesized cells        13,103        14,437
+   Top cell area                454,440 um2   479,154 um2
+   Top power                    184.37 mW     189.16 mW
+   Flat setup / hold            +0.074 /      +0.076 /
+                                +0.024 ns     +0.043 ns
+   Partition contexts           all fit       11 miss
+   Wall time                    80 min        80 min
+   ============================ ============= =============

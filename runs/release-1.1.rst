@@ -11,118 +11,138 @@ Coua-SDI release 1.1
 
 Release 1.1 keeps inserted packets out of the line after each enabled
 switching line (interface specification, section 5.1), adds the ``SWITCH``
-port register at word 003h and reads revision 1 in bits 7:4 of the port
-ID word. The defect that it fixes was shown first: bench run
-``switch_line``, added by ``eco/01-bench-switching-line.patch`` alone to a
-copy of release 1.0, printed::
+port register at word 003h and reads revision 1 in bits 7:4 of the port ID
+word. It also repairs two defects of the hub. A line strobe that arrived
+during a scheduler pass replaced the one that waited, so whole strobes'
+sends were lost uncounted (section 8), and each reset cleared the other
+clock's half of the bridge at once, so signals that registers of that
+clock sample could change between two of its edges (section 13).
 
-   ERROR [12082] port 0: audio packet C DID e7 SDID 01 DC 24 went out in line 8 HANC, expected line 9 HANC (line 8 follows switching line 7)
+Each defect was shown first by a bench run that fails on the RTL before
+its repair:
 
-and ended in BENCH FAIL, the same on ports 1 to 3. On the patched tree
-(``eco/01`` to ``eco/04``) every bench run passes, ``switch_line``
-included, and the release 1.1 bench runs in CI (steps ``bench_top_eco``
-and ``bench_port_eco``).
+.. table:: Defects and their failing runs
 
-2 Status
+   ============================== =================================================================
+   Run                            Failure before the repair
+   ============================== =================================================================
+   ``switch_line`` (main bench)   ``ERROR [12082] port 0: audio packet C DID e7 SDID 01 DC 24 went
+                                  out in line 8 HANC, expected line 9 HANC (line 8 follows switching
+                                  line 7)``, on release 1.0 with the first bench patch of ``eco/``
+   ``sched_burst`` (hub bench)    ``five strobes 64 cycles apart: SCHED_SENT 16 and SCHED_SKIPPED
+                                  0, expected 20 and 0``
+   ``reset_capture`` (hub bench)  5 of 397 trials failed, the first ``AHB reset at cycle 2 of a
+                                  library write (draw 0): ... library word 177 read OKAY 3f1d32b0,
+                                  expected OKAY 0a7ca255``, and two ``hreadyout still low after 300
+                                  clk_ahb cycles``
+   ============================== =================================================================
+
+All three pass on release 1.1 (verification plan, sections 8 to 10). The
+bridge's protocol model was run again on the new reset crossings and
+passes all 17 runs of ``make model`` (Coua-SDI Protocol Models, section
+6).
+
+2 Layout
 ========
 
-Release 1.1 is not released. Its partition ECO misses setup by 0.084 ns
-at sign-off, and no clean ``make signoff`` has built it. Release 1.0's
-RTL, bench, constraints and flow are unchanged, and ``make signoff-1.0``
-builds it as before.
+The keep-out was first made as a functional ECO of release 1.0's routed
+partition (``runs/sdi_port_eco-01-keep-out.rst``). The hub's repairs change
+the top's RTL as well, so both levels were laid out again by a new run
+from RTL that holds all three changes. The ECO's patches, stage scripts and
+configurations stay in the tree outside the build and CI, and run at
+commit 49b1596.
 
-The best layout is trial 21 of ``runs/sdi_port_eco-01-keep-out.rst``, made
-by the stage as committed at a8c8633 in a working build folder from
-release 1.0's final partition database. ``make signoff-top-eco`` then ran
-both ECO configurations with ``--record`` on it (the rows of
-``sdi_port_eco`` and ``coua_sdi_eco`` in ``runs/signoff.csv``).
+The new run is clean build 12 (``runs/make-signoff.rst``, section 14), one
+``make signoff`` from a clean checkout of commit b815649 with an empty
+build folder, from 12:43:37 to 14:03:43 UTC, recorded as runs sdi_port-18
+and coua_sdi-21. The partition's flow needed the changes of
+``runs/sdi_port-10-keep-out-layout.rst``. The top's last stage now lets the
+incremental global route of its budget buffers leave overflow for the
+detailed router, since 1,042 buffers overflowed the channels in a working
+folder (``GRT-0232``), and the detailed route of build 12 ended with 0
+violations.
 
-.. table:: Partition ECO sign-off, trial 21 (``signoff/sdi_port_eco.toml``)
+3 Verdicts
+==========
 
-   ============ ========= =============================================================
-   Check        Verdict   Figure or cause
-   ============ ========= =============================================================
-   slack        OPEN      setup -0.084 ns at the slow corner in function mode on 2 of
-                          7,557 endpoints (``u_regs.counter_q[94]`` from
-                          ``u_link_node.req_addr_q[8]``), output setup -0.0015 ns on
-                          ``lk_w_dn_o[44]``; hold +0.200 ns slow, +0.046 ns fast
-   goals        FAIL      setup -0.084 ns against +0.0312 ns; mean clock arrival at the
-                          slow corner 1.8651 ns against at most 1.8627 ns (fast
-                          0.7848 ns, within its goal); cells added 688 (at most
-                          1,255) and moved 0 passed
-   equiv        FAIL      every point proved (6 of 6 items); the failing item is the
-                          stale pending row of trial 17, since removed
-   frozen       FAIL      pins, pin order, outline, placement and clock tree passed;
-                          the failing item is the stale pending row of trial 17, since
-                          removed
-   24 others    PASS      lock, design, size, placement, structure, antenna, grid,
-                          crossings, parasitics, corners, electrical, macros, clocks,
-                          exceptions, constrained, sdc, routing, bench, coverage, rtl,
-                          lvs, gatesim, power (42.86 mW), mutants, ir, drc
-   ============ ========= =============================================================
+.. table:: Sign-off of clean build 12
 
-``doc/images/sdi_port_eco.png`` (``make eco-image``) shows trial 21's
-partition with the patch's cells (named ``eco_*``) selected: most sit in a
-band between the register block and the transmit path, the repairs' own
-buffers are not selected.
+   ========== ======================== ==========================================================================
+   Level      Run                      Verdict
+   ========== ======================== ==========================================================================
+   sdi_port   sdi_port-18, sign-off    SIGNOFF PASS sdi_port: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   coua_sdi   coua_sdi-21, sign-off    SIGNOFF PASS coua_sdi: 30 passed; not applicable: frozen, rebuilt, faults, record
+   ========== ======================== ==========================================================================
 
-``[frozen]`` figures: 688 cells added, 91 removed, 0 resized, 0 moved,
-1,753 nets rerouted.
+Every own check passed but two: flat timing, whose paths all meet but in
+which eleven partition contexts miss their budgets, and the pin diode
+check, which found one partition clock pin without a diode. ``make
+signoff`` therefore exited 1, and release 1.1 is not signed off. Both
+misses stand in ``signoff/pending``.
 
-.. table:: Partition before and after (sign-off figures; release 1.0 from the ``sdi_port`` rows of ``runs/signoff.csv``, clean build 9)
+``signoff run --release`` passed on both levels' databases of build 12
+(section 5).
 
-   ========================== ============= =============
-   Figure                     Release 1.0   ECO trial 21
-   ========================== ============= =============
-   Setup, slow corner         +0.061 ns     -0.084 ns
-   Hold, fast corner          +0.046 ns     +0.046 ns
-   Cell area                  456,888 um2   466,538 um2
-   Wire length                1,946,500 um  2,060,580 um
-   Power                      41.89 mW      42.86 mW
-   ========================== ============= =============
+4 Figures
+=========
 
-The top's sign-off (``signoff/coua_sdi_eco.toml``) on the merged GDS and
-the trial's partition views passed 30 checks, ``[frozen]`` (ports and
-netlist against release 1.0's final top netlist), ``equiv``, ``slack``
-(setup +0.218 ns, hold +0.064 ns, as in release 1.0), LVS, DRC and its
-goals among them, and failed only ``levels``, since the partition's own
-sign-off failed. The top's power reads 188.26 mW (release 1.0:
-184.37 mW).
+.. table:: Release 1.0 (clean build 9) against release 1.1 (clean build 12)
 
-The own checks on the ECO's layouts ran in the same working folder (the
-targets of ``make checks-eco``, run one by one):
+   ============================ ============= =============
+   Figure                       Release 1.0   Release 1.1
+   ============================ ============= =============
+   Partition setup, slow        +0.061 ns     +0.072 ns
+   Partition hold, fast         +0.046 ns     +0.052 ns
+   Partition synthesized cells  19,863        20,282
+   Partition placed cells       27,208        27,661
+   Partition utilization        53.35%        54.20%
+   Partition power              41.89 mW      42.72 mW
+   Partition IR drop            0.43%         0.43%
+   Top setup, slow              +0.218 ns     +0.148 ns
+   Top hold, fast               +0.064 ns     +0.074 ns
+   Hub synthesized cells        13,103        14,437
+   Top power                    184.37 mW     189.16 mW
+   Top IR drop                  0.63%         0.67%
+   Flat setup / hold            +0.074 /      +0.076 /
+                                +0.024 ns     +0.043 ns
+   Partition contexts           all fit       11 miss
+   Scan chains, partition       901, 901,     921 each
+                                901, 899
+   ============================ ============= =============
 
-.. table:: Own checks on the layouts of trial 21
-
-   ============================== ======= ==================================================
-   Check                          Verdict Figure
-   ============================== ======= ==================================================
-   Scan shift, partition and top  PASS    4 chains of 921, 949, 901 and 913 flops; 20 chains
-                                          at the top, longest 1,270
-   Four-state simulation          PASS    400 cycles after reset, no unknown control output
-   Flat timing, four contexts     FAIL    function mode, slow corner: setup -0.209 ns inside
-                                          the partition (TNS -18.94 ns over the four
-                                          copies); hold +0.214 ns slow, +0.025 ns fast;
-                                          worst context hold +0.007 ns (``u_port0``
-                                          ``xb_out``); shift mode passes
-   Expansion bus stages           PASS    1 in the partition, 4 at the top
-   Utilization, channels          PASS    54.48%; channels on release 1.0's top database
-   TM2.bR                         PASS    both GDS
-   Pin diodes                     PASS    2,876 pin nets carry a diode
-   Global route overflow          PASS    none on a fresh global route of the partition
-   Clock slew                     PASS    no set_max_transition in the constraints
-   Input slew                     FAIL    the partition's own setup misses (-0.209 ns on the
-                                          flow's extraction) before any input slew is applied
-   ============================== ======= ==================================================
-
-3 What remains
+5 Release runs
 ==============
 
-- Setup closure of the patch: -0.084 ns at sign-off on the counter clear
-  decode and -0.0015 ns on ``lk_w_dn_o[44]`` (``signoff/pending``,
-  ``runs/sdi_port_eco-01-keep-out.rst``, section 5), and the goal on the
-  slow corner's mean clock arrival.
-- One clean ``make signoff`` with release 1.1, its record in
-  ``runs/make-signoff.rst``, and ``signoff run --release`` on both ECO
-  configurations. Neither has run.
-- ``make handoff-1.1`` and its check, which have not run.
+The release runs (``signoff run signoff/NAME.toml --release``) ran from
+clean build 12's checkout with ``--out build/release/NAME``, the
+partition's on five cores and the top's on nine, from 14:05 UTC, after
+the locked copies had been linked in beside the checkout. Both passed:
+
+.. table:: Release runs on clean build 12
+
+   ========== ==========================================================================
+   Level      Verdict
+   ========== ==========================================================================
+   sdi_port   SIGNOFF PASS sdi_port: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   coua_sdi   SIGNOFF PASS coua_sdi: 31 passed; not applicable: frozen, rebuilt, faults
+   ========== ==========================================================================
+
+Their lock checks compared the limits files with the locked ones, and
+their record checks compared the figures with ``runs/signoff.csv``. The
+release runs judge the sign-off's own checks only. The project's own
+checks of section 3 still fail, so the release is not signed off.
+
+6 What remains
+==============
+
+- The eleven partition contexts of flat timing (``signoff/pending``,
+  ``flat_contexts``): the top's input paths to ``io_rx_data``,
+  ``xp_tx_data`` and ``u_port0``'s ``xb_in`` take up to 0.062, 0.059 and
+  0.194 ns over their budgets, and the link outputs of ``u_port1`` and
+  ``u_port2`` toward the hub hold 0.083 and 0.059 ns short, where the
+  partition views read these pins differently.
+- The diode of ``u_port3/clk_video`` (``pin_diodes``), behind a clock trim
+  chain longer than the diode move follows.
+- ``make handoff`` and its check were not run on build 12, so there is no
+  release 1.1 package, and the integration datasheet's tables were not
+  written again from build 12.

@@ -2,9 +2,9 @@
 .. sdi_port-10-keep-out-layout.rst  Partition laid out with the keep-out
 .. ==========================================================================
 
-=====================================================
+=========================================================
 sdi_port run 10: the partition laid out with the keep-out
-=====================================================
+=========================================================
 
 1 Run
 =====

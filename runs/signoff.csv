@@ -1,19 +1,19 @@
 name,figure,value
-coua_sdi,bench_cycles,23727
+coua_sdi,bench_cycles,24848
 coua_sdi,bench_port_gbps,2.97
-coua_sdi,cell_area_um2,454440
+coua_sdi,cell_area_um2,479154
 coua_sdi,core_area_um2,6.05028e+06
 coua_sdi,die_area_um2,6.09838e+06
 coua_sdi,excepted_endpoints,338
-coua_sdi,exceptions,26
-coua_sdi,hold_slack_ns,0.064325
+coua_sdi,exceptions,28
+coua_sdi,hold_slack_ns,0.074194
 coua_sdi,max_delays_ns,6.734
 coua_sdi,period_ns,6.734
-coua_sdi,power_mw,184.371
-coua_sdi,setup_slack_ns,0.217625
-coua_sdi,synth_cells,13103
-coua_sdi,timed_endpoints,21493
-coua_sdi,wire_length_um,1.54266e+06
+coua_sdi,power_mw,189.159
+coua_sdi,setup_slack_ns,0.147555
+coua_sdi,synth_cells,14437
+coua_sdi,timed_endpoints,21972
+coua_sdi,wire_length_um,1.57944e+06
 coua_sdi_eco,bench_cycles,23727
 coua_sdi_eco,bench_port_gbps,2.97
 coua_sdi_eco,cell_area_um2,454440
@@ -29,21 +29,21 @@ coua_sdi_eco,setup_slack_ns,0.217625
 coua_sdi_eco,synth_cells,13103
 coua_sdi_eco,timed_endpoints,21493
 coua_sdi_eco,wire_length_um,1.54266e+06
-sdi_port,bench_cycles,23727
+sdi_port,bench_cycles,24848
 sdi_port,bench_port_gbps,2.97
-sdi_port,cell_area_um2,456888
+sdi_port,cell_area_um2,464149
 sdi_port,core_area_um2,1.14521e+06
 sdi_port,die_area_um2,1.1615e+06
-sdi_port,excepted_endpoints,5286
+sdi_port,excepted_endpoints,5308
 sdi_port,exceptions,12
-sdi_port,hold_slack_ns,0.045584
+sdi_port,hold_slack_ns,0.05158
 sdi_port,max_delays_ns,47.734
 sdi_port,period_ns,6.734
-sdi_port,power_mw,41.8851
-sdi_port,setup_slack_ns,0.061208
-sdi_port,synth_cells,19863
-sdi_port,timed_endpoints,17484
-sdi_port,wire_length_um,1.9465e+06
+sdi_port,power_mw,42.7186
+sdi_port,setup_slack_ns,0.072167
+sdi_port,synth_cells,20282
+sdi_port,timed_endpoints,17823
+sdi_port,wire_length_um,1.99697e+06
 sdi_port_eco,bench_cycles,23727
 sdi_port_eco,bench_port_gbps,2.97
 sdi_port_eco,cell_area_um2,466538
