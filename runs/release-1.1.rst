@@ -83,6 +83,15 @@ misses stand in ``signoff/pending``.
 ``signoff run --release`` passed on both levels' databases of build 12
 (section 5).
 
+Commit 3a4d99d, after the build, adds a test-mode check to the ``resets``
+run of the bench, which catches a mutant that survived an extra draw of
+the hub logic (verification plan, section 10.4). It changes no file that
+the layout reads. On that commit ``signoff run signoff/coua_sdi.toml
+--only design,bench`` passed (bench 16 of 16), the extra draw ``--only
+mutants --seed 2`` passed (27 of 30 over all modules, 17 of 20 in control
+logic) and CI passed (12 of 12 steps), but the whole sign-off of build 12
+ran with the bench before it.
+
 4 Figures
 =========
 

@@ -184,10 +184,11 @@ The repository holds the folders below.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module to a file |
-| `tb/`, `model/` | top-level testbench and reference model; `model/murphi/` protocol models |
+| `tb/`, `model/` | top-level testbench, the hub bench and the reference model; `model/murphi/` protocol models |
 | `constraints/` | SDC per level and mode |
 | `flow/` | Tcl flow: shared procedures, the stages of each level, flat timing and the hand-off rules |
 | `scripts/` | the project's own checks |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; `signoff/pending` lists open items |
 | `doc/` | specification, interface specification, integration datasheet and pin orders, review findings, verification plan, own checks, protocol models |
-| `runs/` | run table, run records and the release record |
+| `runs/` | run table, run records and the release records |
+| `eco/`, `flow/eco/` | the partition ECO of the keep-out on release 1.0's databases, outside the build; it runs at commit 49b1596 |
