@@ -821,12 +821,11 @@ outside. In the two worst paths, read afterwards in flat timing at the
 slow corner, the top's input delay counts from the reference register
 ``u_hub.u_merge.g_port[3].u_buffer.g_slot[3].slot_word[21]``, whose clock
 arrives at 4.07 ns against the hub's mean of 3.840 ns, and the hub's link
-register ``u_hub.u_link_w.rsp_data[1]`` takes its clock at 4.09 ns. The
-contexts therefore count from a reference about 0.23 ns after the mean,
-while the paths themselves hold 2.02 ns of setup
+register ``u_hub.u_link_w.rsp_data[1]`` takes its clock at 4.09 ns, both
+with the 5% late derate, while the paths themselves hold 2.02 ns of setup
 (``io_rx0_data[3]`` to ``u_port0``) and 0.93 ns of hold (``u_port1``'s
-response bit 1 into the hub). Why the reference lies off the mean was not
-read. The pin diode check found
+response bit 1 into the hub). How much of the 0.23 ns the derate explains,
+and why the contexts moved from release 1.0, was not worked out. The pin diode check found
 ``u_port3/clk_video`` without a diode: the clock trim put more pads in front
 of that clock pin than the four buffers that the diode move follows
 upstream.
