@@ -502,13 +502,11 @@ bits 7:4 of the port ID register.
    Release Revision Change
    ======= ======== =========================================================
    1.0     0        First release, signed off
-   1.1     1        Switching-line keep-out and the ``SWITCH`` register
+   1.1     1        Switching-line keep-out and the ``SWITCH`` register,
+                    the scheduler's strobe queue and the reset crossings
+                    of the bridge
    ======= ======== =========================================================
 
-Release 1.1 is a functional ECO of the partition, made on the release 1.0
-databases. The RTL, testbench, reference model, design configurations,
-constraints and flow scripts of release 1.0 stay unchanged in the
-repository, so that make still rebuilds and signs off release 1.0. Every RTL,
-model and testbench change of release 1.1 is a unified patch in ``eco/``.
-The patches are applied with ``patch -p1`` to a copy of the tree, in order
-of file name, and the copy is what release 1.1 builds from.
+Release 1.1 is a new layout of both levels from RTL that holds its three
+changes. Release 1.0 is built by ``make signoff`` at its own commit
+(813a130).
