@@ -151,7 +151,11 @@ checks of section 3 still fail, so the release is not signed off.
   ``u_port2`` toward the hub hold 0.083 and 0.059 ns short, where the
   partition views read these pins differently.
 - The diode of ``u_port3/clk_video`` (``pin_diodes``), behind a clock trim
-  chain longer than the diode move follows.
+  chain longer than the diode move followed. The move now follows sixteen
+  buffers. The top's last stage run again with it on build 12's databases,
+  in a copy of the build folder and outside make, moved 85 diodes in place
+  of 84, routed with 0 violations and passed the pin diode check, but no
+  clean build has run it.
 - ``make handoff`` and its check were not run on build 12, so there is no
   release 1.1 package, and the integration datasheet's tables were not
   written again from build 12.

@@ -270,11 +270,12 @@ proc diodes_to_pins {} {
       if {[llength $diodes] > 0} continue
       lassign [$iterm getAvgXY] found x y
 
-      # The diode is looked for up to four buffers upstream, since the clock
-      # trim can put a chain of pads in front of a clock pin.
+      # The diode is looked for up to sixteen buffers upstream, since the
+      # clock trim can put a chain of pads in front of a clock pin (more
+      # than four before u_port3's in clean build 12).
       set best ""
       set upstream $net
-      for {set step 0} {$step < 4 && $best eq ""} {incr step} {
+      for {set step 0} {$step < 16 && $best eq ""} {incr step} {
         set driver [$upstream getFirstOutput]
         if {$driver eq "NULL"} break
         set input [[$driver getInst] findITerm A]

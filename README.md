@@ -38,7 +38,9 @@ the top `coua_sdi` with 30 (run coua_sdi-21), both recorded in
   and `u_port2` toward the hub hold 0.083 and 0.059 ns short at the fast
   corner;
 - the pin diode check finds `u_port3/clk_video` without its diode, behind
-  a clock trim chain longer than the diode move follows.
+  a clock trim chain longer than the diode move followed. The move now
+  follows sixteen buffers, and the top's last stage run again with it on
+  build 12's databases passes the check, but no clean build has run it.
 
 `make signoff` therefore exited 1. Both misses stand in `signoff/pending`
 with their figures, and `runs/release-1.1.rst` records the release.
