@@ -210,26 +210,31 @@ turn, one packet from each, so neither FIFO waits for the other to empty.
 The transmit path registers ``xp_tx{p}_data``, keeps a look-ahead window of
 three words per stream, and tracks TRS, line words and packets in each
 stream. A packet that the filter marks ``DEL`` gets DID 180h and a new
-checksum, and is counted in ``TX_DELETED``.
+checksum, and is counted in ``TX_DELETED``. Inserted packets are never
+marked deleted.
 
 Queued packets from the insertion FIFO go into free ancillary space. Free
 space in HANC starts at the first word after EAV+8 that does not start an
 ADF, and in VANC at the first such word after SAV, and ends at the next SAV
-(HANC) or EAV (VANC) that the previous line's TRS spacing predicts. The
-inserter inserts only after two lines with the same EAV-to-EAV and
-EAV-to-SAV spacing, and stops inserting on any change. A head packet is
-inserted into the first free space of its permitted region (header bits
-30:29) that holds all DC + 7 of its words, in the stream that its header
-names, on a line that is not kept out (section 5.1). The replace stage never
-overwrites a TRS. An inserted packet that a TRS arrives in early is cut
-there and counted in ``TX_CUT``. A head packet is dropped and counted in
-``TX_DROPPED`` when it is longer than the space that its region offers on an
-empty line, or when a second house frame strobe arrives while it waits at
-the head, so that it cannot block the packets behind it. When the strobe
+(HANC) or EAV (VANC) that the previous line's TRS spacing predicts.
+Insertion can start at the EAV that ends the second of two consecutive
+lines, each counted from EAV to EAV, with the same EAV-to-EAV and
+EAV-to-SAV spacing, and stops on any change. A head packet is inserted into
+the first free space of its permitted region (header bits 30:29) that holds
+all DC + 7 of its words, in the stream that its header names, on a line
+that is not kept out (section 5.1). A queued packet is offered only once all
+its words are in the insertion FIFO. The replace stage never overwrites a
+TRS. An inserted packet that a TRS arrives in early is cut there and counted
+in ``TX_CUT``. A head packet is dropped and counted in ``TX_DROPPED`` when
+it is longer than the space that its region offers on an empty line, or
+when a second house frame strobe arrives while it waits at the head, so that
+it cannot block the packets behind it. When the strobe
 that drops a head packet finds the next packet already queued behind it,
 that strobe counts as the next packet's first. Packets that never fit
 therefore leave at one a frame, and each has waited one whole frame at the
-head.
+head. The ceil(DC / 3) data words of a dropped packet are read out at one a
+cycle, so the packet behind it can be offered ceil(DC / 3) + 5 cycles after
+the drop at the earliest.
 
 Both line CRCs of every line are recomputed over the transmitted words. The
 scrambler and NRZI encoder follow, then the output register.
@@ -336,7 +341,9 @@ offset. Every latency below is identical in every port.
 
 The house timer of every port restarts from the strobe registers of cycle 4,
 so after ``house_line`` is high in cycle 0 each timer holds word count 0 in
-cycle 5 and n - 5 in cycle n. The house timer value in a packet header is
+cycle 5 and n - 5 in cycle n. In the port timers and in the scheduler
+(section 8) alike, the frame strobe sets the line count to 0 and each later
+line strobe adds one. The house timer value in a packet header is
 the one that the timer holds in the cycle in which the packet's first ADF
 word is on ``xp_rx{p}_data``. A packet whose ADF leaves every port in the
 same cycle therefore carries the same timer value from every port.
@@ -357,31 +364,43 @@ low within a packet while its next words are still on the link.
 ``aud_valid``, ``aud_data`` and ``aud_last`` never change while a beat
 waits for ``aud_ready``.
 
+The merger chooses the next port in the cycle after the previous packet's
+last word leaves its reassembly buffer (section 9), which can be long before
+its last beat is offered, and takes the first port in round-robin order
+after the port last served that has any word at the hub. With ``aud_ready``
+high and the next packet's words at the hub, its first beat is offered
+three cycles after the previous packet's last beat is accepted. It is
+offered two cycles after it, as within a packet, when that last beat holds
+one word that left the reassembly buffer in the cycle after the word before
+it.
+
 8 Packet library and schedule
 =============================
 
 The packet library holds 512 words of 64 bits in two single-port banks, and
-bit 8 of the 64-bit word address selects the bank. The AHB sees it as 1024 words of
-32 bits, and the scheduler reads it as insertion FIFO words, the lower half
-of a 64-bit word first. The schedule table has 16 entries (section 11). On
-every house line strobe the scheduler advances its line count (cleared by
-the frame strobe), and for each enabled entry whose line matches, or that is
+bit 8 of the 64-bit word address selects the bank. The AHB sees it as 1024
+words of 32 bits, and the scheduler reads it as insertion FIFO words, the
+lower half of a 64-bit word first. The schedule table has 16 entries
+(section 11). On every house line strobe the scheduler advances its line
+count (section 6), and for each enabled entry whose line matches, or that is
 marked for every line, sends the packet of ``LENGTH`` 32-bit words from
 ``START`` to each port in its mask, in port order. A destination port that
 lacks credits for the whole packet is skipped and counted in
 ``SCHED_SKIPPED``, and never waited for.
 
 A pass over the table takes 49 ``clk_video`` cycles, 4 more for each
-matching entry and ``LENGTH`` + 3 more for each destination sent, and one
-more for each cycle in which the bridge takes the library first (section
-14). A pass that sends one 11-word packet to four ports therefore takes 109
-cycles, longer than a line of 64 words. A strobe that arrives during a pass
-waits in a queue of four strobes with the line count that it was given, and
-the passes run in strobe order. A strobe that finds four strobes waiting is
-dropped, and every destination that it makes due, counted from the schedule
-table of the two cycles after it, is added to ``SCHED_SKIPPED`` at once.
-Clearing the scheduler enable empties the queue without counting, and ends
-a running pass after its current entry.
+matching entry and ``LENGTH`` + 3 more for each destination sent
+(``LENGTH`` + 4 from an odd ``START`` when ``LENGTH`` is 2 or more), and
+one more for each cycle in which the bridge takes the library first
+(section 14). A pass that sends one 11-word packet from an even ``START`` to
+four ports therefore takes 109 cycles, longer than a line of 64 words. A
+strobe that arrives during a pass waits in a queue of four strobes with the
+line count that it was given, and the passes run in strobe order. A strobe
+that finds four strobes waiting is dropped, and every destination that it
+makes due, counted from the schedule table of the two cycles after it, is
+added to ``SCHED_SKIPPED`` at once. Clearing the scheduler enable empties
+the queue without counting, and ends a running pass after its current
+entry.
 
 9 Hub link
 ==========
@@ -468,8 +487,8 @@ The address map is given below.
 11 Hub registers
 ================
 
-Hub registers are listed below by byte offset. Unlisted offsets below 1000h
-read zero and ignore writes.
+Hub registers are listed below by byte offset. Unlisted offsets below
+1000h, and bits that a register does not list, read zero and ignore writes.
 
 .. table:: Hub registers
 
@@ -481,7 +500,7 @@ read zero and ignore writes.
    008h         RO     STATUS: bit 0 video side out of reset
    00Ch         RC     SCHED_SKIPPED: destinations skipped for lack of credits
                        or dropped with their strobe (section 8)
-   010h         RC     SCHED_SENT: packets sent
+   010h         RC     SCHED_SENT: packets sent, one for each destination port
    014h         RO     HOUSE: bits 23:12 word count, bits 11:0 line count
    100h + 8n    RW     SCHED n A: bit 31 enable, bit 30 every line,
                        bits 19:16 port mask, bits 11:0 line
@@ -489,7 +508,10 @@ read zero and ignore writes.
                        bits 9:0 start 32-bit word address
    ============ ====== =========================================================
 
-RC counters saturate at FFFF_FFFFh and are cleared by any write.
+RC counters saturate at FFFF_FFFFh, are cleared by any write and are not
+changed by a read. With merge enable clear the hub finishes the packet that
+it is sending and starts no other, so later packets wait in the reassembly
+buffers and the port FIFOs.
 
 12 Port registers
 =================
@@ -508,26 +530,32 @@ does not list.
                        bits 1:0 port number
    001h         RW     CONTROL: bit 0 extract enable, bit 1 delete enable,
                        bit 2 insert enable
-   002h         RO     STATUS: bit 0 aligned, bits 5:1 offset, bit 6 transmit
-                       spacing locked, bit 7 insertion FIFO empty (no word
-                       left that the inserter has not read)
+   002h         RO     STATUS: bit 0 aligned, bits 5:1 offset (the bit of
+                       ``io_rx{p}_data``, counted from bit 0, at which an
+                       aligned word starts), bit 6 transmit spacing locked,
+                       bit 7 insertion FIFO empty (no word left that the
+                       inserter has not read)
    003h         RW     SWITCH: bits 10:0 switching line A, bit 15 enable A,
                        bits 26:16 switching line B, bit 31 enable B.
                        Reset 8239_8007h (lines 7 and 569, both enabled)
    010h         RC     CRC_Y: Y CRC errors
    011h         RC     CRC_C: C CRC errors
-   012h         RC     LINE: line number errors
-   013h         RC     CHECKSUM: receive checksum errors
+   012h         RC     LINE: line number errors, counted once in each stream
+                       whose line number is wrong
+   013h         RC     CHECKSUM: receive checksum errors of every parsed
+                       packet, filtered or not
    014h         RC     RX_AUD: packets written to the audio FIFO
    015h         RC     RX_META: packets written to the metadata FIFO
    016h         RC     RX_DROP_AUD: packets dropped, audio FIFO full
    017h         RC     RX_DROP_META: packets dropped, metadata FIFO full
    018h         RC     RX_CUT: received packets cut short by a TRS
-   019h         RC     OFFSET_MOVES: aligner offset changes
+   019h         RC     OFFSET_MOVES: moves of a locked aligner, not counting
+                       the first lock
    01Ah         RC     TX_DELETED: packets marked deleted
    01Bh         RC     TX_INSERTED: packets inserted
    01Ch         RC     TX_DROPPED: queued packets dropped
-   01Dh         RC     TX_CUT: inserted packets cut by an early TRS
+   01Dh         RC     TX_CUT: inserted packets cut by an early TRS, also
+                       counted in TX_INSERTED
    100h + i     RW     FILTER i: bits 7:0 DID, 15:8 SDID, 23:16 MASK,
                        bit 24 EXT_AUD, 25 EXT_META, 26 DEL, 28 match Y,
                        29 match C
@@ -537,6 +565,12 @@ In this build word 000h of port p reads 5D10_0810h + p, with eight filter
 entries and revision 1. Both switching lines are enabled at reset because
 the inserter cannot tell a one-field from a two-field format, and keeping
 line 570 free in a progressive format costs one line in 1125 of HANC room.
+
+The RC counters behave as those of the hub (section 11). Clearing extract
+enable acts at the next DC word, and a packet whose span is reserved is
+finished. Clearing insert enable stops new insertions, a packet being
+inserted is finished, and the drop rules still act on the head packet
+(section 5).
 
 13 Clocks and resets
 ====================
@@ -558,8 +592,15 @@ left the video half before ``rst_video_n`` fell can still end with OKAY,
 and the reset then clears what it wrote. It
 has no effect on registers, which the reset clears, but a library write may
 already have reached its SRAM, which keeps its contents. Every FIFO is
-empty after the reset. The video half of the bridge leaves reset only after
-the far ports have, so the first access after the reset reaches every port.
+empty after the reset.
+
+The video half of the bridge leaves reset with the hub, at the second
+``clk_video`` edge after ``rst_video_n`` rises, and the link sideband
+releases all four partitions at the fifth edge. The hub holds every port
+request for four cycles after it leaves reset, so a request enters a link at
+the seventh edge at the earliest and cannot reach a far port before the
+sideband has released it. The first access after the reset therefore
+reaches every port.
 
 An AHB reset alone clears the AHB slave and both halves of the bridge, and
 leaves the video paths running. ``ahb_hresetn`` may fall at any phase of

@@ -242,9 +242,12 @@ far-port write whenever the slave is idle.
 stand for ``sdi_reset_cross``. They sample their pin as data on assertion
 and release, so a half enters and leaves the other clock's reset at an edge
 of its own clock, two or three edges after the pin changes.
-``ahb_hresetn`` clears the slave and the AHB half directly. The video half
-stays in reset until the far ports leave reset, through a copy of the
-sideband delay in the hub (section 5.4).
+``ahb_hresetn`` clears the slave and the AHB half directly. In the hub RTL
+the video half leaves reset with the hub, and port requests wait in the hub
+until the sideband has released the partitions (section 5.4). The default
+model instead keeps the video half in reset until the sideband has released
+the far port (``BRIDGE_WAITS_FOR_PORTS``), and the run
+``bridge_hub_release`` releases it with the hub, as the RTL does.
 
 The acknowledge passes three ``clk_ahb`` stages before the edge detector,
 one more than ``rst_video_n`` takes to reset the AHB half (section 5.7).
@@ -336,7 +339,8 @@ delay, the collision of the bridge and the scheduler on a library bank and
 the STATUS register are not modelled. The hub RTL also holds a far-port
 request until the response of an earlier one has returned. The model leaves
 this out and relies on the reset length of section 5.5 alone, which is the
-stricter case.
+stricter case. The hub's hold of port requests after a video reset
+(section 5.4) is not modelled either.
 
 4 Decisions
 ===========
@@ -376,7 +380,9 @@ choices, and the RTL should follow them.
                                                      a register that it wrote is then cleared by the reset
    ERROR decision                                    Taken from a flag two ``clk_ahb`` stages behind the AHB
                                                      half's reset, restarting as in reset (section 5.6)
-   Video half release                                With the far ports, not with the hub (section 5.4)
+   Video half release                                With the hub, as in the run ``bridge_hub_release``. Port
+                                                     requests wait in the hub until the sideband has released
+                                                     the partitions (section 5.4)
    Response while the video half is in reset         Dropped
    Link request register                             Cleared by the video reset only, so a request already on
                                                      the link when ``ahb_hresetn`` falls still reaches its port
@@ -461,11 +467,12 @@ write may survive the ERROR.
 ---------------------------------------------
 
 The far ports leave reset three cycles after the hub, through the
-sideband. When the bridge's video half leaves reset with the hub, a
-far-port request can enter the link as soon as the slave's flag shows the
-video side ready. The model then holds with up to six sideband registers,
-so its margin is three registers, one of them the dispatch register, and
-it depends on the clock ratio and on every reset register in a partition.
+sideband. When the bridge's video half leaves reset with the hub and nothing
+holds its port requests, a far-port request can enter the link as soon as
+the slave's flag shows the video side ready. The model then holds with up
+to six sideband registers, so its margin is three registers, one of them
+the dispatch register, and it depends on the clock ratio and on every reset
+register in a partition.
 The run ``bridge_late_ports`` uses seven and finds these steps:
 
 #. ``rst_video_n`` rises. Two ``clk_video`` edges later the hub leaves
@@ -478,14 +485,22 @@ The run ``bridge_late_ports`` uses seven and finds these steps:
    register while the far port is still in reset.
 #. The near node drops the request, and the transfer never ends.
 
-The proposed fix keeps the video half, and with it STATUS bit 0, in reset
-until a copy of the sideband delay in the hub has passed, so that the far
-ports are out of reset first. The run ``bridge_extra_hop`` passes with the
-fix and seven registers. The bench case writes port 0 and port 3 registers
-in the first ``clk_ahb`` cycle in which a video-domain access is accepted
-after ``rst_video_n`` rises, sweeps the ``clk_ahb`` phase over one
-``clk_video`` period, and expects OKAY and the written value on read-back.
-The interface specification now states the release order.
+In the hub RTL the video half leaves reset with the hub, two ``clk_video``
+edges after ``rst_video_n`` rises, and the hub holds every port request for
+four cycles after its release (``ports_ready``), a copy of the sideband
+delay. A port request therefore enters the hub's link register at the
+seventh edge at the earliest, two edges after the sideband has released the
+partitions at the fifth, whatever the clock ratio. The models hold no port
+request. The default model keeps the video half itself in reset until the
+sideband has released the far port (``BRIDGE_WAITS_FOR_PORTS``), and the run
+``bridge_extra_hop`` passes that way with seven registers. The run
+``bridge_hub_release`` releases the video half with the hub, as the RTL
+does, and passes with the RTL's three registers. The bench case writes
+port 0 and port 3 registers in the first ``clk_ahb`` cycle in which a
+video-domain access is accepted after ``rst_video_n`` rises, sweeps the
+``clk_ahb`` phase over one ``clk_video`` period, and expects OKAY and the
+written value on read-back. Section 13 of the interface specification gives
+the release order.
 
 5.5 AHB reset against the far-port round trip
 ---------------------------------------------

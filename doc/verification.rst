@@ -66,7 +66,8 @@ not from the RTL.
    FIFO order                   spans in the order of their DC words, Y first
    Audio beats                  word 2k low, zero upper half on an odd end
    House timer                  word count n - 5 after a strobe in cycle 0,
-                                line count from the last frame strobe
+                                line count (interface specification,
+                                section 6)
    Insertion packet             header, UDW packing, length 1 + ceil(DC / 3)
    Scheduler                    entry order then port order on each strobe
    ============================ ==============================================
@@ -106,21 +107,22 @@ and line-number words pass unchanged, that CR0 and CR1 match a CRC over the
 transmitted words, that deleted packets carry DID 180h and a correct
 checksum, and that each inserted packet is the next queued packet of its
 stream, starts at the end of the packet chain of its space, lies in its
-region, follows two lines of equal spacing and ends before the TRS that the
-previous line predicts. A head packet queued for 400 cycles must take a
-locked free space of its stream and region that holds it, unless the other
-stream is inserting or ended an insertion within eight words, since the
-insertion FIFO has one head. The audio monitor checks that ``aud_valid``
-falls after every accepted beat and that a waiting beat holds. ``xp_rx``,
-``io_tx`` and ``aud_valid`` must be low from the tenth cycle of a video
-reset, unless ``test_mode`` is high. ``aud_last`` is a cleared register too,
+region, follows the spacing lock (interface specification, section 5) and
+ends before the TRS that the previous line predicts. A head packet queued
+for 400 cycles must take a locked free space of its stream and region that
+holds it, unless the other stream is inserting or ended an insertion within
+eight words, since the insertion FIFO has one head. The audio monitor
+checks that ``aud_valid`` falls after every accepted beat and that a waiting
+beat holds. ``xp_rx``, ``io_tx`` and ``aud_valid`` must be low from the
+tenth cycle of a video reset, unless ``test_mode`` is high. ``aud_last`` is a cleared register too,
 so it must stay low from then until the first beat after the reset. AHB
 ERROR responses must take two cycles, and with no transfer on the bus the
 slave must be ready with OKAY.
 
-At the end of each phase the counters are read and compared with the
-model: RX_AUD, RX_META, RX_DROP_AUD, RX_DROP_META, RX_CUT, CHECKSUM, CRC_Y,
-CRC_C, LINE, TX_INSERTED, TX_DELETED, TX_CUT, TX_DROPPED, SCHED_SENT and
+At the end of each phase the counters below, as the interface specification
+defines them (sections 11 and 12), are read and compared with the model:
+RX_AUD, RX_META, RX_DROP_AUD, RX_DROP_META, RX_CUT, CHECKSUM, CRC_Y, CRC_C,
+LINE, TX_INSERTED, TX_DELETED, TX_CUT, TX_DROPPED, SCHED_SENT and
 SCHED_SKIPPED. Packets missing from the audio stream are counted as drops
 and must equal RX_DROP_AUD and RX_DROP_META. Scheduled packets that were
 never inserted must equal TX_DROPPED plus SCHED_SKIPPED.
@@ -282,11 +284,7 @@ sign-off, as listed below.
 
 Where the specification leaves a choice, the bench takes the reading below.
 
-* The house timer line count is 0 after a frame strobe and counts each
-  line strobe after it. The scheduler's line count is read the same way.
 * The house timer word count holds at FFFh when no strobe restarts it.
-* LINE counts a wrong line number once in each stream, since each stream
-  carries its own LN words.
 * The order between a port's audio and metadata FIFOs on the audio stream
   is free. Within each FIFO the order is the order of the DC words.
 * A port's two FIFOs share its link while both hold complete spans, so
@@ -678,6 +676,8 @@ The following is not checked by ``sched_burst``.
 * The delay from a strobe to the start of its pass, which the
   specification does not give, and the cycle added to a pass when the
   bridge takes the library first.
+* The cycle that an odd ``START`` adds to each destination sent, since
+  every entry of the run starts at an even word.
 * A strobe dropped while its table changes in the two cycles after it.
 * The end of a running pass after its current entry when later entries
   match. In the phases that clear the enable, only entry 0 matches.
@@ -832,7 +832,7 @@ found no locked copies beside the checkout, so it compared nothing.
    ============ ======= ========================================================
    Check        Result  Figures
    ============ ======= ========================================================
-   lock         N/A     No ``../shared/lock``
+   lock         N/A     No locked copies beside the checkout
    design       PASS    14 of 14, 12 runs, nothing reaches inside ``dut``
    bench        PASS    16 of 16, all 12 runs BENCH PASS, ``port_gbps`` 2.97
    coverage     PASS    Lines 99.544% (1529 of 1536), branches 98.925% (552 of
