@@ -202,6 +202,25 @@ run that covers it.
                  each diode onto the net of the partition pin
                  beside it and the receiving pin's diode went
                  with the buffer
+   C18  serious  With the keep-out layout the partition view's  The last ECO stage counts each partition's     Partition contexts table (``make coua_sdi-flat``), trials of run coua_sdi-22 and clean build 13
+                 longest tree path stands 0.49 ns above the     registers from flat timing of both levels'
+                 mean register arrival (0.29 ns in release      final netlists (``flat_clock.tcl``), trims
+                 1.0), so the clock stage, which balances on    the four to within 8 ps of each other and to
+                 that path, left the partitions' registers      0.135 ns before the hub's mean, and takes
+                 0.19 to 0.22 ns before the hub's (clean build  finer steps by resizing one pad of a branch,
+                 12). ``io_rx_data`` and ``xp_tx_data`` of all  of the trunk or in front of the hub
+                 four partitions then took up to 3.062 and
+                 4.059 ns outside
+   C19  serious  Two rounds of ``sg13g2_buf_1`` budget buffers  A short bit gets one delay cell in each        Partition contexts table at the fast corner (``make coua_sdi-flat``), clean build 13
+                 took the link outputs' hold outside only from  round, the smallest of ``sg13g2_buf_1`` and
+                 -0.140 to -0.105 ns (clean build 12), and six  ``sg13g2_dlygate4sd1_1`` to ``sd3_1`` that
+                 rounds put 855 buffers in the channels, whose  covers its shortfall within its setup room,
+                 detailed route did not converge (trial)        for up to eight rounds. One round put 315
+   C20  minor    With the partitions later, the last stage's    The nets into ``u_port0``'s ``xb_in`` are kept Detailed route of the last ECO stage (0 violations), trials of run coua_sdi-22
+                 hold repair put 87 buffers on the nets into    from the stage's hold repair, and the
+                 ``u_port0``'s ``xb_in`` in the west margin,    expansion bus hold buffers ahead of the port
+                 whose routes left 57 shorts against the        buffers serve those pins
+                 partition's edge (trial)
    ==== ======== ============================================== ============================================== ===================================
 
 The clean builds are the runs of ``make signoff`` from a clean

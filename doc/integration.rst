@@ -680,19 +680,22 @@ register inside a partition.
 The top's last ECO stage holds the hold condition itself
 (``flow/coua_sdi/port_hold.tcl``). Each timing view session writes the
 partition's mean register latency from its clock pin
-(``build/sdi_port/abstract/sdi_port_CORNER.latency``, 0.662 ns early at the
-fast corner and 1.693 ns late at the slow corner in run sdi_port-17). The
-stage adds it to each instance's clock pin arrival, reads every boundary
-bit's time outside the way flat timing does, and puts an ``sg13g2_buf_1`` at
-the pin, in each of two rounds, where the hold outside is under 0.08 ns and
-the setup outside keeps 0.15 ns of room. The stage reads these figures
-through the partition's views, which read hold outside up to 0.074 ns
-better than flat timing (section 4.5), so the target keeps that margin. In
-run coua_sdi-20 that gave 461 buffers, on ``io_rx_data`` and ``xp_tx_data``
-of all four instances, on the link outputs of ``u_port1`` and ``u_port2``
-toward the hub, and on 13 bits of the ``xb_out`` and link outputs of
-``u_port0`` and ``u_port2``. A target of 0.03 ns, as in run coua_sdi-18,
-left ``u_port0``'s ``xb_out[33]`` at -0.0004 ns.
+(``build/sdi_port/abstract/sdi_port_CORNER.latency``). The stage adds it to
+each instance's clock pin arrival, corrected by the difference that flat
+timing of the stage's input reads for that instance (section 5.1), reads
+every boundary bit's time outside the way flat timing does, and puts a
+delay cell at the pin of every bit whose hold outside is under 0.08 ns. The
+cell is the smallest of ``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1``,
+``sd2_1`` and ``sd3_1`` that covers the shortfall among those that keep the
+bit's setup outside 0.25 ns under its budget, and the stage repeats this
+for up to eight rounds. The views read hold outside up to 0.074 ns better
+than flat timing (section 4.5), so the target keeps that margin, and they
+read setup outside on the I/O and crosspoint inputs up to 0.1 ns better,
+so those bits get no cell. Their setup and hold are placed by the clock
+trim instead. In run coua_sdi-23 one round put 315 cells, 144 of them
+``sg13g2_dlygate4sd3_1`` on the link outputs of ``u_port1`` and ``u_port2``
+toward the hub, and the rest ``sg13g2_buf_1`` on ``xb_out`` and link bits
+of all four instances.
 
 Routing the stage's changes reroutes every net whose cells moved or
 changed, and the router can lengthen other nets near them. In a trial on
@@ -866,7 +869,19 @@ the view's longest tree path (``port_skew`` of 0.30 ns in
 at 2.196 ns and the partitions' registers at 3.232 ns less that skew.
 
 The balance is trimmed again on extracted wires in both ECO stages, with
-pads in front of the partitions' clock pins. The trim lines of run
+pads in front of the partitions' clock pins and in front of the hub's tree,
+and with finer steps that resize one pad of a branch, of the trunk or in
+front of the hub. The last ECO stage does not count the partitions'
+registers from the view's tree path. Flat timing of both levels' final
+netlists on the flow's extraction (``flow/coua_sdi/flat_clock.tcl``, one
+session a corner) gives each instance's mean register arrival, and the
+stage corrects the views' figure (clock pin plus the mean latency written
+with the view) by the difference, which was 10 to 18 ps at the slow corner
+in run coua_sdi-22. It trims the four partitions to within 8 ps of each
+other and to 0.135 ns before the hub's mean at the slow corner. The I/O and
+crosspoint inputs into the partitions need that lateness. Their setup
+outside at the slow corner and their hold outside at the fast corner both
+fit only within about 25 ps of it (run coua_sdi-22). The trim lines of run
 coua_sdi-20 are given below.
 
 .. table:: Clock trim on extracted wires (run coua_sdi-20)

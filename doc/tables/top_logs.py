@@ -24,7 +24,7 @@ def clock_trim_figures(log):
     # Pins of the last trim, which come just before its summary
     last = text[:text.rfind("clock trim: " + summaries[-1][0] + " pads")]
     pins = {}
-    for instance, arrival in re.findall(r"^clock trim: (u_port\d) clock pin at ([0-9.]+) ns$", last, re.M):
+    for instance, arrival in re.findall(r"^clock trim: (u_port\d) clock pin at ([0-9.]+) ns(?:, .*)?$", last, re.M):
         pins[instance] = float(arrival)
     if sorted(pins) != INSTANCES:
         raise rst.Missing(f"{log} has no clock pin arrival of every partition")

@@ -99,11 +99,22 @@ $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb FORCE
 # SRAMs' shared write data, the clock trim on the final extraction, and hold
 # into the partitions that flat timing reads short. Its database is
 # the one that sign-off, the views and the own checks read.
+# Flat timing of both levels' final netlists gives each partition's mean
+# register arrival at the slow and the fast corner, which the last stage
+# counts with in place of the views' figure.
+TOP_FLAT_STA   := taskset -c $(TOP_CORES) sta -exit -no_splash
+TOP_FLAT_CLOCK := $(foreach corner,slow fast,$(TOP_DIR)/6_final_clock_$(corner).txt)
+$(TOP_DIR)/6_final_clock_%.txt: $(TOP_DIR)/6_final.odb $(PORT_DIR)/6_final.odb FORCE
+	$(call run_stage,$@,$(TOP_DIR)/6_final.v $(TOP_DIR)/6_final_$*.spef $(PORT_DIR)/6_final.v $(PORT_DIR)/6_final_$*.spef \
+	    flow/coua_sdi/flat_clock.tcl scripts/boundary.tcl constraints/coua_sdi.func.sdc,\
+	  FLAT_CORNER=$* BUILD_DIR=$(TOP_DIR) PORT_DIR=$(PORT_DIR) $(TOP_FLAT_STA) flow/coua_sdi/flat_clock.tcl \
+	    > $(TOP_DIR)/6_final_clock_$*.log 2>&1 || { tail -20 $(TOP_DIR)/6_final_clock_$*.log; exit 1; })
+
 TOP_FINAL_STAGE := 7_fix
 coua_sdi-fix: $(TOP_DIR)/7_fix.odb
-$(TOP_DIR)/7_fix.odb: $(TOP_DIR)/6_final.odb FORCE
+$(TOP_DIR)/7_fix.odb: $(TOP_DIR)/6_final.odb $(TOP_FLAT_CLOCK) FORCE
 	$(call run_stage,$@,$< $(TOP_PORT) $(TOP_SETUP) $(TOP_ECO_LIB) flow/coua_sdi/fix.tcl flow/coua_sdi/port_hold.tcl \
-	    $(TOP_VIEWS)/sdi_port_slow.latency $(TOP_VIEWS)/sdi_port_fast.latency,\
+	    $(TOP_VIEWS)/sdi_port_slow.latency $(TOP_VIEWS)/sdi_port_fast.latency $(TOP_FLAT_CLOCK),\
 	  $(call TOP_STAGE,flow/coua_sdi/fix.tcl,7_fix))
 
 TOP_PORT_GDS := $(BUILD)/sdi_port/6_final.gds

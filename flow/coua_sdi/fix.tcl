@@ -151,14 +151,67 @@ if {[info exists moved_leaves]} {
   }
 }
 
+# ---- Partition clock arrivals ----------------------------------------------
+# The views place a partition's registers at its clock pin plus the mean
+# latency of the partition alone. Flat timing of the final netlists of both
+# levels (flat_clock.tcl) reads them 7 to 33 ps earlier at the slow corner,
+# differently in each instance, since the top's clock driver also drives
+# the partition's own pin wire. The differences found on this stage's input
+# correct the views for the rest of the stage.
+proc flat_register_times {corner} {
+  set file $::build_dir/6_final_clock_$corner.txt
+  if {![file exists $file]} {
+    error "fix: no $file"
+  }
+  set handle [open $file r]
+  set times {}
+  foreach line [split [string trim [read $handle]] \n] {
+    if {![regexp {^(u_port\d) registers \d+ early ([0-9.]+) late ([0-9.]+)$} $line -> instance early late]} {
+      error "fix: unparsed line in $file: $line"
+    }
+    dict set times $instance [list $early $late]
+  }
+  close $handle
+  if {[dict size $times] != 4} {
+    error "fix: $file holds [dict size $times] partitions"
+  }
+  return $times
+}
+
+# The I/O and crosspoint inputs into the partitions meet their setup
+# budgets at the slow corner and keep their hold budgets at the fast one
+# only within about 25 ps of this lateness of the partitions' registers
+# against the hub's mean. Trials at -0.078, -0.130 and -0.162 ns gave
+# io_rx_data 2.909, 2.961 and 3.003 ns of its 3.0 ns and hold outside
+# -0.010, +0.008 and +0.034 ns.
+set port_lateness_target -0.135
+
+sta::worst_slack -max
+sta::worst_slack -min
+lassign [register_latency slow] slow_early slow_late
+lassign [register_latency fast] fast_early fast_late
+set flat_slow [flat_register_times slow]
+set flat_fast [flat_register_times fast]
+foreach index {0 1 2 3} {
+  set clock_pin [get_pins u_port$index/clk_video]
+  set late_error [expr {[lindex [dict get $flat_slow u_port$index] 1] - ([get_property $clock_pin arrival_max_rise] + $slow_late)}]
+  set early_error [expr {[lindex [dict get $flat_fast u_port$index] 0] - ([get_property $clock_pin arrival_min_rise] + $fast_early)}]
+  set ::port_latency_error($index) [list $early_error $late_error]
+  set ::port_register_offset($index) [expr {$slow_late + $late_error - $port_lateness_target}]
+  puts [format "fix: u_port%d registers in flat timing %+.3f ns late (slow), %+.3f ns early (fast) against the views" \
+    $index $late_error $early_error]
+}
+
 # ---- Clock trim ------------------------------------------------------------
-# Pads of the timing round are measured on their own extraction now.
-trim_clock
+# Pads of the timing round are measured on their own extraction now. The
+# partitions are trimmed to within 8 ps, since the windows above are narrow.
+puts [format "fix: partitions %.3f ns off the hub's mean plus skew before the trim" [port_lateness]]
+trim_clock 0.008
 puts "fix: [llength [branch_sinks]] clock sinks on branch nets"
 
 # ---- Hold on the expansion bus inputs --------------------------------------
 # The xb_in port nets were kept from hold repair until the clocks were
-# trimmed. Flat timing reads hold at u_port0's xb_in pins about 0.06 ns
+# trimmed. Flat timing reads hold at u_port0's xb_in pins about 0.05 ns
 # worse than the views, so a pin with under 0.09 ns of hold slack on the
 # views gets an sg13g2_buf_1 on its port net, ahead of the port buffer,
 # which alone can drive the partition's pin wire.
@@ -184,9 +237,25 @@ puts "fix: [llength $bus_short] xb_in pins of u_port0 delayed for hold"
 
 # ---- Setup and hold --------------------------------------------------------
 # Routing the timing round's changes takes setup back from the bridge's read
-# data, so both are repaired once more, without buffer removal.
+# data, so both are repaired once more, without buffer removal. The nets into
+# u_port0's xb_in pins are kept from hold repair. Their setup outside and
+# their hold are set by the clock trim, and a hold buffer there would cost
+# the setup that the budget has left, while the buffers crowd the west
+# margin beside the port buffers (87 of them left 57 shorts in a trial).
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+set bus_nets {}
+foreach pin [get_pins u_port0/xb_in*] {
+  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  if {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend bus_nets $net
+  }
+}
 repair_timing -hold -hold_margin 0.045
+foreach net $bus_nets {
+  $net setDoNotTouch 0
+}
+puts "fix: [llength $bus_nets] xb_in nets of u_port0 kept from hold repair"
 
 # ---- Slow edges on near-critical paths -------------------------------------
 # Routing this stage's changes can lengthen a long hub net by a fifth, and
@@ -303,16 +372,22 @@ proc diodes_at_outputs {} {
 
 # ---- Hold outside the partitions -------------------------------------------
 # Each partition's budgets count from the mean clock arrival at its own
-# registers, which lags the hub's by up to 0.06 ns at the fast corner, so
-# the I/O and link bits can reach a pin before the budget allows. Such a bit
-# gets an sg13g2_buf_1 at the pin in each of two rounds while its hold
-# outside stays under 0.08 ns and its setup outside keeps 0.15 ns of room.
-# The figures here come through the partition's views, which read hold
-# outside up to 0.074 ns better than flat timing (integration notes,
-# section 4.5), so the target keeps that margin.
+# registers, and the hub's link registers can take their clock after it at
+# the fast corner, so link bits can reach a pin before the budget allows.
+# Such a bit gets a delay cell at the pin in each round while its hold
+# outside stays under 0.08 ns, the smallest that covers the shortfall among
+# those that keep its setup outside 0.25 ns under its budget. Buffers
+# alone took six rounds and 855 cells on the link outputs, whose routes in
+# the channels then did not converge.
+# The views read hold outside up to 0.074 ns better than flat timing
+# (integration notes, section 4.5), so the target keeps that margin, and
+# they read setup outside on the I/O and crosspoint inputs up to 0.1 ns
+# better, so those bits, which the clock trim has placed, get no buffer.
 set budget_delayed 0
-foreach round {1 2} {
-  incr budget_delayed [delay_short_bits $round 0.08 0.15]
+for {set round 1} {$round <= 8} {incr round} {
+  set added [delay_short_bits $round 0.08 0.25]
+  incr budget_delayed $added
+  if {$added == 0} break
 }
 puts "fix: $upsized upsized, $delayed hold buffers, $budget_delayed budget buffers"
 diodes_to_pins

@@ -53,6 +53,8 @@ proc edge_worst {pin property larger} {
 # setup uncertainty (hold: the mean arrival plus the hold uncertainty less
 # the hold required time). The session holds both corners, so the minimum
 # arrivals are the fast corner's and the maximum ones the slow corner's.
+# The mean arrivals take the flat timing corrections in port_latency_error
+# where the stage has set them.
 # Returns {pin instance group direction hold setup budget} for each bit.
 proc boundary_times {} {
   # Arrivals are found on demand, so a whole search comes first.
@@ -66,6 +68,12 @@ proc boundary_times {} {
     set clock_pin [get_pins $name/clk_video]
     set mean_early [expr {[get_property $clock_pin arrival_min_rise] + $fast_early}]
     set mean_late  [expr {[get_property $clock_pin arrival_max_rise] + $slow_late}]
+    set index [string range $name end end]
+    if {[info exists ::port_latency_error($index)]} {
+      lassign $::port_latency_error($index) early_error late_error
+      set mean_early [expr {$mean_early + $early_error}]
+      set mean_late  [expr {$mean_late + $late_error}]
+    }
     foreach {group direction budget} $::port_budgets {
       foreach pin [get_pins -quiet $name/$group*] {
         if {[llength [get_nets -quiet -of_objects $pin]] == 0} continue
@@ -105,16 +113,32 @@ proc port_pin_location {pin_name} {
                [ord::dbu_to_microns [expr {$origin_y + ([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# Delay cells for the pins, with their delay into a short stub at the fast
+# and the slow corner (ns, kit Liberty)
+set port_delay_cells {
+  sg13g2_buf_1         0.036 0.074
+  sg13g2_dlygate4sd1_1 0.079 0.180
+  sg13g2_dlygate4sd2_1 0.116 0.257
+  sg13g2_dlygate4sd3_1 0.240 0.538
+}
+
 # One round of delay at the pins whose hold outside is under the target.
-# An sg13g2_buf_1 goes in front of an input pin, or after an output pin
-# ahead of all its loads, unless the bit's setup time outside would then
-# come within setup_room of its budget. Returns the number of buffers.
+# A delay cell goes in front of an input pin, or after an output pin ahead
+# of all its loads. It is the smallest cell that covers the bit's shortfall,
+# or the largest, among those whose slow delay keeps the bit's setup time
+# outside setup_room under its budget. Returns the number of cells.
 proc delay_short_bits {round target setup_room} {
   set added 0
   foreach entry [boundary_times] {
     lassign $entry pin_name instance group direction hold setup budget
     if {$hold >= $target} continue
-    if {$setup + $setup_room > $budget} {
+    set cell ""
+    foreach {candidate fast slow} $::port_delay_cells {
+      if {$setup + $slow + $setup_room > $budget} break
+      set cell $candidate
+      if {$fast >= $target - $hold} break
+    }
+    if {$cell eq ""} {
       puts [format "port_hold: %s hold %.3f ns, setup %.3f of %.1f ns, no room" $pin_name $hold $setup $budget]
       continue
     }
@@ -130,9 +154,9 @@ proc delay_short_bits {round target setup_room} {
       }
     }
     set name port_hold_${round}_$added
-    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $loads -location [port_pin_location $pin_name] \
+    insert_buffer -buffer_cell $cell -load_pins $loads -location [port_pin_location $pin_name] \
       -buffer_name $name -net_name ${name}_net
-    puts [format "port_hold: %s hold %.3f ns, setup %.3f ns, %s" $pin_name $hold $setup $name]
+    puts [format "port_hold: %s hold %.3f ns, setup %.3f ns, %s %s" $pin_name $hold $setup $name $cell]
     incr added
   }
   return $added

@@ -106,9 +106,9 @@ proc ungated_root {iterm} {
 }
 
 # ---- Clock trim on extracted wires -----------------------------------------
-# The four partition clock pins are brought within 15 ps of the slowest,
-# then the partitions' registers to the hub's mean plus the partition skew,
-# at the slow corner. Pads stand beside their loads, never at a branch start,
+# The four partitions' registers are brought within a tolerance (15 ps unless
+# given) of the slowest, then to the hub's mean plus the partition skew, at
+# the slow corner. Pads stand beside their loads, never at a branch start,
 # since a change on the trunk's shared net reroutes every branch. New wires
 # are stubs without parasitics until the next extraction.
 proc clock_arrival {pin} {
@@ -126,21 +126,33 @@ proc hub_register_mean {} {
   return [expr {$sum / $count}]
 }
 
+# A partition's registers less the skew: its clock pin plus the clock
+# stage's insertion delay and skew, or plus the offset that the last stage
+# sets for each partition in port_register_offset
+proc port_register_time {index} {
+  if {[info exists ::port_register_offset($index)]} {
+    set offset $::port_register_offset($index)
+  } else {
+    set block [ord::get_db_block]
+    set insertion [[odb::dbDoubleProperty_find $block partition_insertion] getValue]
+    set skew [[odb::dbDoubleProperty_find $block partition_skew] getValue]
+    set offset [expr {$insertion - $skew}]
+  }
+  return [expr {[clock_arrival u_port$index/clk_video] + $offset}]
+}
+
 proc port_pins_spread {} {
-  set times [lmap index {0 1 2 3} {clock_arrival u_port$index/clk_video}]
+  set times [lmap index {0 1 2 3} {port_register_time $index}]
   return [list [tcl::mathfunc::max {*}$times] [tcl::mathfunc::min {*}$times] [lsearch $times [tcl::mathfunc::min {*}$times]]]
 }
 
 # Registers of the partitions less the skew, against the hub's mean
 proc port_lateness {} {
-  set block [ord::get_db_block]
-  set insertion [[odb::dbDoubleProperty_find $block partition_insertion] getValue]
-  set skew [[odb::dbDoubleProperty_find $block partition_skew] getValue]
   set sum 0.0
   foreach index {0 1 2 3} {
-    set sum [expr {$sum + [clock_arrival u_port$index/clk_video]}]
+    set sum [expr {$sum + [port_register_time $index]}]
   }
-  return [expr {$sum / 4.0 + $insertion - $skew - [hub_register_mean]}]
+  return [expr {$sum / 4.0 - [hub_register_mean]}]
 }
 
 # A pad in front of the loads, sized for the error that error_of returns,
@@ -178,13 +190,71 @@ proc trim_pad {loads x y error_of} {
   return 0
 }
 
-# A branch against the slowest of the other three
-proc branch_error {index} {
-  set others [lmap other [lsearch -all -inline -not {0 1 2 3} $index] {clock_arrival u_port$other/clk_video}]
-  return [expr {[clock_arrival u_port$index/clk_video] - [tcl::mathfunc::max {*}$others]}]
+# The buffers that drive a partition clock pin alone, up to the shared trunk
+proc branch_buffers {iterm} {
+  set found {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set sinks 0
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal] && [[[$other getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        incr sinks
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$sinks != 1 || $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+    lappend found [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $found
 }
 
-proc trim_clock {} {
+# The pads between the clock port's net and the trunk's root, which clock
+# the four partitions alone
+proc trunk_pads {video_net} {
+  set found {}
+  set net [[[[ord::get_db_block] findInst clk_video_trunk_root] findITerm A] getNet]
+  while {$net ne $video_net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+    lappend found [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $found
+}
+
+# Up to count pads that clock the hub alone, from the clock port's net on
+proc hub_pads {video_net count} {
+  set found {}
+  set trunk_side [[ord::get_db_block] findInst clk_video_trunk_root]
+  while {[[$trunk_side findITerm A] getNet] ne $video_net} {
+    set trunk_side [[[[$trunk_side findITerm A] getNet] getFirstOutput] getInst]
+  }
+  set net $video_net
+  while {[llength $found] < $count} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || $inst eq $trunk_side || [[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
+      if {$next ne ""} {
+        return $found
+      }
+      set next $inst
+    }
+    if {$next eq "" || ![string match sg13g2_buf_* [[$next getMaster] getName]]} break
+    lappend found $next
+    set net [[$next findITerm X] getNet]
+  }
+  return $found
+}
+
+# A branch against the slowest of the other three
+proc branch_error {index} {
+  set others [lmap other [lsearch -all -inline -not {0 1 2 3} $index] {port_register_time $other}]
+  return [expr {[port_register_time $index] - [tcl::mathfunc::max {*}$others]}]
+}
+
+proc trim_clock {{tolerance 0.015}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set ::trim_count 0
@@ -193,38 +263,39 @@ proc trim_clock {} {
   # Branches
   for {set round 0} {$round < 16} {incr round} {
     lassign [port_pins_spread] slowest earliest index
-    if {$slowest - $earliest <= 0.015} break
+    if {$slowest - $earliest <= $tolerance} break
     set pin [[$block findInst u_port$index] findITerm clk_video]
     lassign [$pin getAvgXY] found x y
     if {[trim_pad [list $pin] [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 4.0}] [list branch_error $index]]} continue
 
-    # Finer steps from the branch's last buffer, down from sg13g2_buf_16
-    set stage 1
-    while {[$block findInst clk_video_trunk_${index}_[expr {$stage + 1}]] ne "NULL"} {
-      incr stage
-    }
-    set start [$block findInst clk_video_trunk_${index}_$stage]
+    # Finer steps: the one new size of a buffer of the branch, between the
+    # shared trunk and the pin, that brings the branch closest
     set before [expr {abs([branch_error $index])}]
-    set master [[$start getMaster] getName]
-    set best $master
+    set best ""
     set best_error $before
-    foreach cell {sg13g2_buf_8 sg13g2_buf_4} {
-      replace_cell [get_cells [$start getName]] $cell
-      set error [expr {abs([branch_error $index])}]
-      if {$error < $best_error - 0.005} {
-        set best $cell
-        set best_error $error
+    foreach buffer [branch_buffers $pin] {
+      set master [[$buffer getMaster] getName]
+      foreach cell {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} {
+        if {$cell eq $master} continue
+        replace_cell [get_cells [$buffer getName]] $cell
+        set error [expr {abs([branch_error $index])}]
+        if {$error < $best_error - 0.003} {
+          set best [list $buffer $cell]
+          set best_error $error
+        }
       }
+      replace_cell [get_cells [$buffer getName]] $master
     }
-    replace_cell [get_cells [$start getName]] $best
-    if {$best eq $master} break
+    if {$best eq ""} break
+    lassign $best buffer cell
+    replace_cell [get_cells [$buffer getName]] $cell
     incr resized
-    puts [format "clock trim: %s %s, error %.3f ns, was %.3f" [$start getName] $best $best_error $before]
+    puts [format "clock trim: %s %s, error %.3f ns, was %.3f" [$buffer getName] $cell $best_error $before]
   }
 
   # Partitions against the hub
   set video_net [[$block findBTerm clk_video] getNet]
-  for {set round 0} {$round < 8 && abs([port_lateness]) > 0.015} {incr round} {
+  for {set round 0} {$round < 8 && abs([port_lateness]) > $tolerance} {incr round} {
     set trunk_side [$block findInst clk_video_trunk_root]
     while {[[$trunk_side findITerm A] getNet] ne $video_net} {
       set trunk_side [[[[$trunk_side findITerm A] getNet] getFirstOutput] getInst]
@@ -247,9 +318,37 @@ proc trim_clock {} {
     if {![trim_pad $loads [expr {$x / $dbu}] [expr {$y / $dbu}] port_lateness]} break
   }
 
+  # Finer steps: the one new size of a pad between the clock pin and the
+  # trunk's root, or of one of the first pads in front of the hub's tree,
+  # that brings the partitions closest
+  for {set round 0} {$round < 4 && abs([port_lateness]) > $tolerance} {incr round} {
+    set before [expr {abs([port_lateness])}]
+    set best ""
+    set best_error $before
+    foreach buffer [concat [trunk_pads $video_net] [hub_pads $video_net 8]] {
+      set master [[$buffer getMaster] getName]
+      foreach cell {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
+        if {$cell eq $master} continue
+        replace_cell [get_cells [$buffer getName]] $cell
+        set error [expr {abs([port_lateness])}]
+        if {$error < $best_error - 0.003} {
+          set best [list $buffer $cell]
+          set best_error $error
+        }
+      }
+      replace_cell [get_cells [$buffer getName]] $master
+    }
+    if {$best eq ""} break
+    lassign $best buffer cell
+    replace_cell [get_cells [$buffer getName]] $cell
+    incr resized
+    puts [format "clock trim: %s %s, error %.3f ns, was %.3f" [$buffer getName] $cell $best_error $before]
+  }
+
   lassign [port_pins_spread] slowest earliest
   foreach index {0 1 2 3} {
-    puts [format "clock trim: u_port%d clock pin at %.3f ns" $index [clock_arrival u_port$index/clk_video]]
+    puts [format "clock trim: u_port%d clock pin at %.3f ns, registers less the skew at %.3f ns" $index \
+      [clock_arrival u_port$index/clk_video] [port_register_time $index]]
   }
   puts [format "clock trim: %d pads, %d buffers resized, pins within %.3f ns, partitions %.3f ns off the hub's mean plus skew" \
     $::trim_count $resized [expr {$slowest - $earliest}] [port_lateness]]
