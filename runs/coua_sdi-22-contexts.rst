@@ -77,9 +77,17 @@ trials below led to the rest of the changes.
    17    -0.130     target -0.12                     2.961    +0.008   3.994    +0.023   -0.021    0
    18    -0.162     target -0.14, bus hold buffers   3.003    +0.033   4.159    +0.023   +0.038    0
                     again (89)
+   19    -0.129     target -0.135, finer steps in    2.961    +0.011   4.116    +0.023   +0.018    0
+                    front of the hub
+   20    -0.123     target -0.125                    2.954    +0.009   4.110    +0.023   +0.016    0
    ===== ========== ================================ ======== ======== ======== ======== ========= ==========
 
-Hold is read at the fast corner and setup at the slow corner. The route
+Hold is read at the fast corner and setup at the slow corner, each as the
+worst over the four instances. The io_rx setup column is that of
+``io_rx_data`` (``xp_tx_data`` stays within 0.005 ns of it against its
+4.0 ns), the io_rx hold column the worst hold outside of ``io_rx_data``
+and ``xp_tx_data``, and the link column the worst hold outside of every
+link output. The route
 column gives the detailed router's violations at the end of the stage. In
 trial 14 the stage's hold repair put 87 buffers on the nets into
 ``u_port0``'s ``xb_in`` in the west margin, the detailed route ended with
@@ -92,7 +100,7 @@ The stage now:
 * trims the four partitions to within 8 ps of each other and then to the
   set lateness, and resizes one pad of a branch, of the trunk or in front
   of the hub where a new pad would overshoot;
-* sets the lateness to -0.135 ns, between trials 17 and 18;
+* sets the lateness to -0.135 ns (trial 19), between trials 17 and 18;
 * puts one delay cell on each short link or ``xb_out`` bit in a round, the
   smallest of ``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1``, ``sd2_1`` and
   ``sd3_1`` that covers the shortfall, for up to eight rounds;

@@ -85,6 +85,13 @@ area, SRAMs excluded.
    sdi_port-18 final      ECO, extracted  +0.037   0        +0.166 / +0.043 0        0     460,736   27,034
    sdi_port-18 sign-off   clean build 12  +0.072   0        +0.178 / +0.052 0        0     464,149   27,661
    coua_sdi-21 sign-off   clean build 12  +0.148   0        +0.251 / +0.074 0        0     479,154   26,865
+   coua_sdi-22 t16        last ECO stage  +0.12    0        n/a / +0.01     not read 0     not read  not read
+   coua_sdi-22 t17        last ECO stage  +0.12    0        n/a / +0.03     not read 0     not read  not read
+   coua_sdi-22 t18        last ECO stage  +0.12    0        n/a / +0.05     not read 0     not read  not read
+   coua_sdi-22 t19        last ECO stage  +0.12    0        n/a / +0.05     not read 0     not read  not read
+   coua_sdi-22 t20        last ECO stage  +0.12    0        n/a / +0.05     not read 0     not read  not read
+   sdi_port-19 sign-off   clean build 13  +0.072   0        +0.178 / +0.052 0        0     464,149   27,661
+   coua_sdi-23 sign-off   clean build 13  +0.148   0        +0.251 / +0.074 0        0     478,425   26,595
    ====================== =============== ======== ======== =============== ======== ===== ========= ======
 
 The top's area and cells count the hub and the top-level cells, the four
@@ -182,13 +189,24 @@ something.
                               checks; flat timing's partition contexts and
                               the pin diode check fail, so ``make signoff``
                               exits 1
+   sdi_port     sdi_port-19   SIGNOFF PASS, 29 checks passed, recorded, clean
+                              build 13 (release 1.1)
+   coua_sdi     coua_sdi-23   SIGNOFF PASS, 30 checks passed, recorded, clean
+                              build 13 (release 1.1); one partition context
+                              of flat timing (``u_port0`` ``xb_in``) misses,
+                              so ``make signoff`` exits 1
    ============ ============= ================================================
 
 The clean builds are runs of ``make signoff`` from a clean checkout, one
 command each (``runs/make-signoff.rst``). Runs sdi_port-10 are the
 partition of release 1.1 laid out in a working folder
-(``runs/sdi_port-10-keep-out-layout.rst``), and runs sdi_port-18 and
-coua_sdi-21 are clean build 12, the layout of release 1.1. Runs coua_sdi-16 and
+(``runs/sdi_port-10-keep-out-layout.rst``), runs sdi_port-18 and
+coua_sdi-21 are clean build 12, the first layout of release 1.1, and runs
+sdi_port-19 and coua_sdi-23 are clean build 13, its layout with the last
+ECO stage of run coua_sdi-22. The coua_sdi-22 rows are trials of that
+stage on clean build 12's databases, read with the flow's extraction at
+the end of the stage (hold through the views at the fast corner), and
+``runs/coua_sdi-22-contexts.rst`` gives their flat timing. Runs coua_sdi-16 and
 coua_sdi-17 are ``make signoff`` run again in clean build 5's folder after
 commits to the last ECO stage, each of which rebuilt the top from that
 stage on. Clean build 6, at commit 0bb5bab, passed both sign-offs with

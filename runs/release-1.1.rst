@@ -52,50 +52,52 @@ from RTL that holds all three changes. The ECO's patches, stage scripts and
 configurations stay in the tree outside the build and CI, and run at
 commit 49b1596.
 
-The new run is clean build 12 (``runs/make-signoff.rst``, section 14), one
-``make signoff`` from a clean checkout of commit b815649 with an empty
-build folder, from 12:43:37 to 14:03:43 UTC, recorded as runs sdi_port-18
-and coua_sdi-21. The partition's flow needed the changes of
-``runs/sdi_port-10-keep-out-layout.rst``. The top's last stage now lets the
-incremental global route of its budget buffers leave overflow for the
-detailed router, since 1,042 buffers overflowed the channels in a working
-folder (``GRT-0232``), and the detailed route of build 12 ended with 0
-violations.
+The first new run was clean build 12 (``runs/make-signoff.rst``, section
+14), one ``make signoff`` from a clean checkout of commit b815649, recorded
+as runs sdi_port-18 and coua_sdi-21. The partition's flow needed the
+changes of ``runs/sdi_port-10-keep-out-layout.rst``. Both levels passed
+their whole sign-off, but eleven partition contexts of flat timing and one
+pin diode missed. Run coua_sdi-22 (``runs/coua_sdi-22-contexts.rst``) found
+the cause of the contexts in the clock stage's balance on the view's
+longest tree path, which the keep-out layout moved, and the top's last ECO
+stage now counts the partitions' registers from flat timing, trims them to
+0.135 ns before the hub's mean and gives each hold-short link bit one delay
+cell. The diode move follows up to sixteen buffers.
+
+The layout of release 1.1 is clean build 13 (``runs/make-signoff.rst``,
+section 15), one ``make signoff`` from a clean checkout of commit 7f54dd5
+with an empty build folder, from 17:38:26 to 19:17:56 UTC, recorded as runs
+sdi_port-19 and coua_sdi-23. Its partition is build 12's, netlist for
+netlist, and its top's final database equals that of run coua_sdi-22's
+trial 19. The detailed route of the last ECO stage ended with 0 violations.
 
 3 Verdicts
 ==========
 
-.. table:: Sign-off of clean build 12
+.. table:: Sign-off of clean build 13
 
    ========== ======================== ==========================================================================
    Level      Run                      Verdict
    ========== ======================== ==========================================================================
-   sdi_port   sdi_port-18, sign-off    SIGNOFF PASS sdi_port: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
-   coua_sdi   coua_sdi-21, sign-off    SIGNOFF PASS coua_sdi: 30 passed; not applicable: frozen, rebuilt, faults, record
+   sdi_port   sdi_port-19, sign-off    SIGNOFF PASS sdi_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   coua_sdi   coua_sdi-23, sign-off    SIGNOFF PASS coua_sdi: 30 passed; not applicable: frozen, rebuilt, faults, record
    ========== ======================== ==========================================================================
 
-Every own check passed but two: flat timing, whose paths all meet but in
-which eleven partition contexts miss their budgets, and the pin diode
-check, which found one partition clock pin without a diode. ``make
-signoff`` therefore exited 1, and release 1.1 is not signed off. Both
-misses stand in ``signoff/pending``.
+Every own check passed but flat timing. Its paths all meet (setup
++0.120 ns, hold +0.018 ns) and every partition context fits but one, the
+top's inputs into ``u_port0``'s ``xb_in`` at 4.116 ns of their 4.0 ns.
+``make signoff`` therefore exited 1, and release 1.1 is not signed off. The
+miss stands in ``signoff/pending``.
 
-``signoff run --release`` passed on both levels' databases of build 12
-(section 5).
-
-Commit 3a4d99d, after the build, adds a test-mode check to the ``resets``
-run of the bench, which catches a mutant that survived an extra draw of
-the hub logic (verification plan, section 10.4). It changes no file that
-the layout reads. On that commit ``signoff run signoff/coua_sdi.toml
---only design,bench`` passed (bench 16 of 16), the extra draw ``--only
-mutants --seed 2`` passed (27 of 30 over all modules, 17 of 20 in control
-logic) and CI passed (12 of 12 steps), but the whole sign-off of build 12
-ran with the bench before it.
+Commit 3a4d99d, after build 12, adds a test-mode check to the ``resets``
+run of the bench, which catches a mutant that survived an extra draw of the
+hub logic (verification plan, section 10.4). Build 13 ran its whole
+sign-off with that bench.
 
 4 Figures
 =========
 
-.. table:: Release 1.0 (clean build 9) against release 1.1 (clean build 12)
+.. table:: Release 1.0 (clean build 9) against release 1.1 (clean build 13)
 
    ============================ ============= =============
    Figure                       Release 1.0   Release 1.1
@@ -110,11 +112,12 @@ ran with the bench before it.
    Top setup, slow              +0.218 ns     +0.148 ns
    Top hold, fast               +0.064 ns     +0.074 ns
    Hub synthesized cells        13,103        14,437
-   Top power                    184.37 mW     189.16 mW
+   Top placed cells             25,174        26,595
+   Top power                    184.37 mW     189.36 mW
    Top IR drop                  0.63%         0.67%
-   Flat setup / hold            +0.074 /      +0.076 /
-                                +0.024 ns     +0.043 ns
-   Partition contexts           all fit       11 miss
+   Flat setup / hold            +0.074 /      +0.120 /
+                                +0.024 ns     +0.018 ns
+   Partition contexts           all fit       1 misses
    Scan chains, partition       901, 901,     921 each
                                 901, 899
    ============================ ============= =============
@@ -144,18 +147,9 @@ checks of section 3 still fail, so the release is not signed off.
 6 What remains
 ==============
 
-- The eleven partition contexts of flat timing (``signoff/pending``,
-  ``flat_contexts``): the top's input paths to ``io_rx_data``,
-  ``xp_tx_data`` and ``u_port0``'s ``xb_in`` take up to 0.062, 0.059 and
-  0.194 ns over their budgets, and the link outputs of ``u_port1`` and
-  ``u_port2`` toward the hub hold 0.083 and 0.059 ns short, where the
-  partition views read these pins differently.
-- The diode of ``u_port3/clk_video`` (``pin_diodes``), behind a clock trim
-  chain longer than the diode move followed. The move now follows sixteen
-  buffers. The top's last stage run again with it on build 12's databases,
-  in a copy of the build folder and outside make, moved 85 diodes in place
-  of 84, routed with 0 violations and passed the pin diode check, but no
-  clean build has run it.
-- ``make handoff`` and its check were not run on build 12, so there is no
-  release 1.1 package, and the integration datasheet's tables were not
-  written again from build 12.
+- The partition context of ``u_port0``'s ``xb_in`` (``signoff/pending``,
+  ``flat_contexts``), at 4.116 ns outside against 4.0 ns. Its bits cannot
+  keep both their setup budget and flat hold from the top alone
+  (``runs/coua_sdi-22-contexts.rst``, section 4). The change that remains,
+  not tried, is a hold margin of the partition's own on ``xb_in``, which
+  needs a new layout of both levels.

@@ -13,7 +13,7 @@ hardened once and placed four times, and the top `coua_sdi` with the hub.
 
 ![Routed coua_sdi from its merged GDS](doc/images/coua_sdi_gds.png)
 
-The picture is the routed top of clean build 12 from its final GDS with
+The picture is the routed top of clean build 13 from its final GDS with
 the four routed partitions merged (`scripts/gds_image.py`, layers Activ, Metal3, Metal4 and
 TopMetal1, `make coua_sdi-image-gds`). West to east it shows `u_port0`,
 `u_port1`, the hub region with its two library SRAMs in the north,
@@ -23,27 +23,22 @@ south-west part.
 ## Status
 
 Release 1.0 is signed off. Release 1.1 (below) is laid out and passes the
-whole sign-off of both levels, but is not signed off, since two of the
-project's own checks fail on its layout. Clean build 12, one `make signoff`
-from a clean checkout with an empty build folder at commit b815649,
-rebuilt both levels from the committed files to GDS in 80 minutes. The
-partition `sdi_port` gave SIGNOFF PASS with 28 checks (run sdi_port-18) and
-the top `coua_sdi` with 30 (run coua_sdi-21), both recorded in
-`runs/signoff.csv`. Every own check passed but two:
-
-- flat timing meets every path, but eleven partition contexts miss their
-  budgets: the top's input paths to `io_rx_data` and `xp_tx_data` of all
-  four partitions and to `u_port0`'s `xb_in` take up to 0.062, 0.059 and
-  0.194 ns over them at the slow corner, and the link outputs of `u_port1`
-  and `u_port2` toward the hub hold 0.083 and 0.059 ns short at the fast
-  corner;
-- the pin diode check finds `u_port3/clk_video` without its diode, behind
-  a clock trim chain longer than the diode move followed. The move now
-  follows sixteen buffers, and the top's last stage run again with it on
-  build 12's databases passes the check, but no clean build has run it.
-
-`make signoff` therefore exited 1. Both misses stand in `signoff/pending`
-with their figures, and `runs/release-1.1.rst` records the release.
+whole sign-off of both levels, but is not signed off, since one partition
+context of flat timing misses its budget. Clean build 13, one `make
+signoff` from a clean checkout with an empty build folder at commit
+7f54dd5, rebuilt both levels from the committed files to GDS in 99
+minutes. The partition `sdi_port` gave SIGNOFF PASS with 29 checks (run
+sdi_port-19) and the top `coua_sdi` with 30 (run coua_sdi-23), both
+recorded in `runs/signoff.csv`. Every own check passed but flat timing,
+where every path meets (setup +0.120 ns, hold +0.018 ns) and every
+partition context fits but one: the top's inputs into `u_port0`'s `xb_in`
+take 4.116 ns of their 4.0-ns budget at the slow corner. Those bits
+cannot keep both their setup budget and flat hold from the top alone
+(`runs/coua_sdi-22-contexts.rst`, section 4), so the top keeps hold with
+an expansion bus hold buffer ahead of 97 of their port buffers and the
+budget stays short. The miss stands in `signoff/pending` with its figure,
+its cause and the partition change that remains, and `make signoff`
+therefore exited 1. `runs/release-1.1.rst` records the release.
 
 The own checks of `make signoff` are scan shift and four-state
 simulation, the expansion bus stage count, utilization and channels,
@@ -83,7 +78,12 @@ fails on the RTL before it:
 An AHB access now takes one `clk_ahb` cycle more. The partition's pins,
 pin order, outline, grid and budgets, and the top's ports and outline, are
 those of release 1.0. Both levels were laid out again by a new run, since
-the hub's repairs change the top's RTL. The keep-out was first made as a
+the hub's repairs change the top's RTL. The top's last ECO stage now counts
+each partition's registers from flat timing of both levels' final netlists
+and trims them to 0.135 ns before the hub's mean, since the keep-out
+layout moved the partition view's longest tree path, on which the clock
+stage balances, and left the partitions 0.19 ns early in clean build 12
+(`runs/coua_sdi-22-contexts.rst`). The keep-out was first made as a
 functional ECO of release 1.0's partition, which missed setup by 0.084 ns
 (`runs/sdi_port_eco-01-keep-out.rst`). Its patches (`eco/`), stage
 scripts (`flow/eco/`, `flow/eco.mk`) and configurations
@@ -100,38 +100,38 @@ rebuilt build 9's final databases bit for bit), builds release 1.0.
 
 ## Targets and results
 
-Figures come from clean build 12 at commit b815649 (runs sdi_port-18 and
-coua_sdi-21, record `runs/make-signoff.rst`, section 14), the layout of
+Figures come from clean build 13 at commit 7f54dd5 (runs sdi_port-19 and
+coua_sdi-23, record `runs/make-signoff.rst`, section 15), the layout of
 release 1.1, unless a row names another run. Sign-off figures are on
 extracted parasitics with 5% derates at every corner.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Video clock, slow corner | 6.734 ns (148.5 MHz), WNS >= 0 at sign-off | partition +0.072 ns, top +0.148 ns; flat across both levels +0.076 ns | build 12 |
-| Hold, both corners | >= 0 ns | partition +0.178 / +0.052 ns, top +0.251 / +0.074 ns (slow / fast); flat +0.166 / +0.043 ns | build 12 |
-| Uncertainty, derate | 200 ps setup, 50 ps hold, 5% OCV | in both levels' constraints; sign-off's sdc check passes | build 12 |
-| Port budgets of the top | io 2.7, xp and xb 3.7, aud and house 3.4, AHB 4.5 ns | met at the top's sign-off | build 12 |
-| Partition budgets in all four contexts | one set of budgets (3.0 and 4.0 ns outside, 0.0 ns hold, 1.0 ns feedthrough) | **missed**: every flat path meets, but 11 contexts miss, `io_rx_data` up to 3.062 of 3.0 ns, `xp_tx_data` up to 4.059 of 4.0 ns, `u_port0` `xb_in` 4.194 of 4.0 ns, and the hold outside of `u_port1` `lk_e_up_o` -0.083 ns and of `u_port2` `lk_w_up_o` -0.059 ns (release 1.0, build 9: all fit) | build 12, `make coua_sdi-flat` |
-| Input slew at partition pins | 0.80 ns, stated in the views | sign-off's electrical check passes at every partition pin; the partition meets setup and hold when timed at 0.80 ns | build 12 |
-| Clock slew at register pins | 150 ps at the typical corner (sign-off's bar) | sign-off's clocks check passes at both levels (its `clock_slew_ps` figure 59.1 ps in the partition, 49.9 ps at the top) | build 12 |
-| Sustained rate of every video path | >= 2.97 Gb/s | 2.97 Gb/s (`bench_port_gbps`) | build 12, bench |
-| Receive latency, pin to pin | <= 10 cycles, equal in all ports | 5 cycles, asserted in every run, also on the final netlists | build 12, bench and gatesim |
-| Transmit latency, pin to pin | <= 10 cycles, equal in all ports | 9 cycles, asserted in every run, also on the final netlists | build 12, bench and gatesim |
-| Expansion bus | exactly 4 stages | 4 on the final netlists (1 a partition) | build 12, `make check-xb-final-top` |
-| House strobes | same cycle in all ports, <= 4 cycles | cycle 4, checked through header timestamps | build 12, bench |
-| Partition utilization | 52% | 54.20% routed, antenna diodes included (the check allows 4 points) | build 12, `make check-utilization` |
-| Channels between partitions | <= 30 um | pass at their planned widths | build 12, `make check-channels` |
-| Die area | at most 1,162,000 um2 a partition and 6,100,000 um2 the top | 1,161,500 um2 (1010 x 1150 um) and 6,098,383 um2 | build 12, goals |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.43%, top 0.67%, each fed only at the south ends of its straps | build 12 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass on both GDS | build 12, `make check-tm2-top` |
-| Scan | 4 chains a partition, 3 + 1 in the hub, outputs known after reset | 20 chains shift every bit on the final netlists (921 flops a partition chain, hub 1,308, 1,308, 1,306 and 94); no output unknown after reset in the four-state simulation | build 12 |
-| Size | planned 20,282 cells a partition and 14,437 in the hub, 95,565 in all (estimates 17,000, 14,000 and 82,000) | 20,282 and 14,437 synthesized; 27,661 placed a partition and 26,865 in the top | build 12, specification section 10 |
+| Video clock, slow corner | 6.734 ns (148.5 MHz), WNS >= 0 at sign-off | partition +0.072 ns, top +0.148 ns; flat across both levels +0.120 ns | build 13 |
+| Hold, both corners | >= 0 ns | partition +0.178 / +0.052 ns, top +0.251 / +0.074 ns (slow / fast); flat +0.166 / +0.018 ns | build 13 |
+| Uncertainty, derate | 200 ps setup, 50 ps hold, 5% OCV | in both levels' constraints; sign-off's sdc check passes | build 13 |
+| Port budgets of the top | io 2.7, xp and xb 3.7, aud and house 3.4, AHB 4.5 ns | met at the top's sign-off | build 13 |
+| Partition budgets in all four contexts | one set of budgets (3.0 and 4.0 ns outside, 0.0 ns hold, 1.0 ns feedthrough) | **missed** by one: every flat path meets and every context fits (`io_rx_data` up to 2.961 of 3.0 ns, `xp_tx_data` up to 3.957 of 4.0 ns, hold outside +0.011 ns or more) but `u_port0` `xb_in` at 4.116 of 4.0 ns (release 1.0, build 9: all fit; build 12: 11 missed) | build 13, `make coua_sdi-flat` |
+| Input slew at partition pins | 0.80 ns, stated in the views | sign-off's electrical check passes at every partition pin; the partition meets setup and hold when timed at 0.80 ns | build 13 |
+| Clock slew at register pins | 150 ps at the typical corner (sign-off's bar) | sign-off's clocks check passes at both levels (its `clock_slew_ps` figure 59.1 ps in the partition, 49.9 ps at the top) | build 13 |
+| Sustained rate of every video path | >= 2.97 Gb/s | 2.97 Gb/s (`bench_port_gbps`) | build 13, bench |
+| Receive latency, pin to pin | <= 10 cycles, equal in all ports | 5 cycles, asserted in every run, also on the final netlists | build 13, bench and gatesim |
+| Transmit latency, pin to pin | <= 10 cycles, equal in all ports | 9 cycles, asserted in every run, also on the final netlists | build 13, bench and gatesim |
+| Expansion bus | exactly 4 stages | 4 on the final netlists (1 a partition) | build 13, `make check-xb-final-top` |
+| House strobes | same cycle in all ports, <= 4 cycles | cycle 4, checked through header timestamps | build 13, bench |
+| Partition utilization | 52% | 54.20% routed, antenna diodes included (the check allows 4 points) | build 13, `make check-utilization` |
+| Channels between partitions | <= 30 um | pass at their planned widths | build 13, `make check-channels` |
+| Die area | at most 1,162,000 um2 a partition and 6,100,000 um2 the top | 1,161,500 um2 (1010 x 1150 um) and 6,098,383 um2 | build 13, goals |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.43%, top 0.67%, each fed only at the south ends of its straps | build 13 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass on both GDS | build 13, `make check-tm2-top` |
+| Scan | 4 chains a partition, 3 + 1 in the hub, outputs known after reset | 20 chains shift every bit on the final netlists (921 flops a partition chain, hub 1,308, 1,308, 1,306 and 94); no output unknown after reset in the four-state simulation | build 13 |
+| Size | planned 20,282 cells a partition and 14,437 in the hub, 95,565 in all (estimates 17,000, 14,000 and 82,000) | 20,282 and 14,437 synthesized; 27,661 placed a partition and 26,595 in the top | build 13, specification section 10 |
 | SRAMs | 14 | 14 (3 in each partition, 2 in the hub) | synthesis |
 | Filter entries | 8 to 32, nearest the planned size | 8 | sdi_port-01 |
-| Bench, coverage, mutants | pass | pass at both levels: lines 99.5%, branches 98.9% at the top; mutants 30 of 30 in the partition, 29 of 30 at the top (control 19 of 20 at both) | build 12 |
-| DRC, LVS, antennas, routing | clean | clean at both levels; **1** of 2,944 partition pin nets carries no diode (`u_port3/clk_video`, `make coua_sdi-pin-diodes`) | build 12 |
-| Power, workload at 148.5 MHz | not specified | partition 42.7 mW, top 189.2 mW with the four partitions | build 12 |
-| Sign-off | SIGNOFF PASS at every level from one `make signoff` run, every own check passing | **not met**: SIGNOFF PASS at both levels (28 and 30 checks passed) from one `make signoff` run, recorded; flat timing's contexts and the pin diode check fail, so `make signoff` exits 1 | build 12 |
+| Bench, coverage, mutants | pass | pass at both levels: lines 99.5%, branches 98.9% at the top; mutants 30 of 30 in the partition, 29 of 30 at the top (control 19 of 20 at both) | build 13 |
+| DRC, LVS, antennas, routing | clean | clean at both levels; every one of the 3,035 partition pin nets carries its diode (`make coua_sdi-pin-diodes`) | build 13 |
+| Power, workload at 148.5 MHz | not specified | partition 42.7 mW, top 189.4 mW with the four partitions | build 13 |
+| Sign-off | SIGNOFF PASS at every level from one `make signoff` run, every own check passing | **not met**: SIGNOFF PASS at both levels (29 and 30 checks passed) from one `make signoff` run, recorded; flat timing's `u_port0` `xb_in` context misses, so `make signoff` exits 1 | build 13 |
 | Release bars | `signoff run --release` passes at every level | SIGNOFF PASS at both levels (30 and 31 checks passed, the lock and the record compared); the project's own checks stay failed, which the release runs do not judge | release runs on build 12 |
 
 ## Exit criteria
@@ -141,8 +141,8 @@ The three exit criteria of the requirements stand as follows.
 | Exit criterion | Status | Shown by |
 |---|---|---|
 | Subsystem GDS and netlist, partition abstracts, bus plan, pin orders and partition budgets handed off | release 1.0's package gathered, with LEF antenna areas, Liberty of three corners, SPEF and standalone SDC; bus plan, pin orders and budgets in `doc/integration.rst`, `doc/pins_sdi_port.rst` and `doc/pins_coua_sdi.rst`; release 1.1's package not gathered | `make handoff` on build 9 (12 of 12 check sessions pass), `runs/release-1.0.rst` |
-| Flat timing and all four partition contexts close on the same budgets | **not met in release 1.1**: every flat path meets (setup +0.076 ns, hold +0.043 ns), 11 contexts miss; release 1.0 met it (build 9) | `make coua_sdi-flat` on build 12, `runs/make-signoff.rst`, section 14 |
-| Latency assertions on the final netlist, and the expansion bus's four stages from pin to pin | gatesim on both final netlists passes every latency assertion; 4 register stages on every `xb` bit | sign-off gatesim and `make check-xb-final-top`, build 12 |
+| Flat timing and all four partition contexts close on the same budgets | **not met in release 1.1**: every flat path meets (setup +0.120 ns, hold +0.018 ns), one context misses (`u_port0` `xb_in`, 4.116 of 4.0 ns); release 1.0 met it (build 9) | `make coua_sdi-flat` on build 13, `runs/make-signoff.rst`, section 15 |
+| Latency assertions on the final netlist, and the expansion bus's four stages from pin to pin | gatesim on both final netlists passes every latency assertion; 4 register stages on every `xb` bit | sign-off gatesim and `make check-xb-final-top`, build 13 |
 
 ## Building
 
