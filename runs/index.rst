@@ -190,11 +190,13 @@ something.
                               the pin diode check fail, so ``make signoff``
                               exits 1
    sdi_port     sdi_port-19   SIGNOFF PASS, 29 checks passed, recorded, clean
-                              build 13 (release 1.1)
+                              build 13 (release 1.1); --release passes, 30
+                              checks
    coua_sdi     coua_sdi-23   SIGNOFF PASS, 30 checks passed, recorded, clean
-                              build 13 (release 1.1); one partition context
-                              of flat timing (``u_port0`` ``xb_in``) misses,
-                              so ``make signoff`` exits 1
+                              build 13 (release 1.1); --release passes, 31
+                              checks; one partition context of flat timing
+                              (``u_port0`` ``xb_in``) misses, so ``make
+                              signoff`` exits 1
    ============ ============= ================================================
 
 The clean builds are runs of ``make signoff`` from a clean checkout, one

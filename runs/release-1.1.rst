@@ -126,11 +126,11 @@ sign-off with that bench.
 ==============
 
 The release runs (``signoff run signoff/NAME.toml --release``) ran from
-clean build 12's checkout with ``--out build/release/NAME``, the
-partition's on five cores and the top's on nine, from 14:05 UTC, after
-the locked copies had been linked in beside the checkout. Both passed:
+clean build 13's checkout with ``--out build/release/NAME``, the
+partition's on five cores and the top's on seven, from 19:20 UTC, with the
+locked copies beside the checkout. Both passed:
 
-.. table:: Release runs on clean build 12
+.. table:: Release runs on clean build 13
 
    ========== ==========================================================================
    Level      Verdict
@@ -141,8 +141,9 @@ the locked copies had been linked in beside the checkout. Both passed:
 
 Their lock checks compared the limits files with the locked ones, and
 their record checks compared the figures with ``runs/signoff.csv``. The
-release runs judge the sign-off's own checks only. The project's own
-checks of section 3 still fail, so the release is not signed off.
+release runs judge the sign-off's own checks only. Flat timing's
+``u_port0`` ``xb_in`` context still misses, so the release is not signed
+off.
 
 6 What remains
 ==============

@@ -132,7 +132,7 @@ extracted parasitics with 5% derates at every corner.
 | DRC, LVS, antennas, routing | clean | clean at both levels; every one of the 3,035 partition pin nets carries its diode (`make coua_sdi-pin-diodes`) | build 13 |
 | Power, workload at 148.5 MHz | not specified | partition 42.7 mW, top 189.4 mW with the four partitions | build 13 |
 | Sign-off | SIGNOFF PASS at every level from one `make signoff` run, every own check passing | **not met**: SIGNOFF PASS at both levels (29 and 30 checks passed) from one `make signoff` run, recorded; flat timing's `u_port0` `xb_in` context misses, so `make signoff` exits 1 | build 13 |
-| Release bars | `signoff run --release` passes at every level | SIGNOFF PASS at both levels (30 and 31 checks passed, the lock and the record compared); the project's own checks stay failed, which the release runs do not judge | release runs on build 12 |
+| Release bars | `signoff run --release` passes at every level | SIGNOFF PASS at both levels (30 and 31 checks passed, the lock and the record compared); flat timing's `u_port0` `xb_in` context stays missed, which the release runs do not judge | release runs on build 13 |
 
 ## Exit criteria
 
