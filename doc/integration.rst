@@ -17,24 +17,26 @@ ring faces the south edge and the crosspoint the north edge. Ports,
 registers, formats and latencies are given in the interface specification.
 
 Every figure below names the run or the build file it was read from. The
-final design is that of clean build 9, one ``make signoff`` from a clean
-checkout of commit 813a130, which built the partition in run sdi_port-17
-and the top in run coua_sdi-20 (``runs/make-signoff.rst``). Its partition
-is bit for bit that of clean builds 6 to 8. Partition figures come from its final database
-``build/sdi_port/6_final.odb`` and its sign-off report, and top figures
-from the last ECO stage's database ``build/coua_sdi/7_fix.odb``, read
-through OpenDB. Both sign-offs pass, the partition's with 29 checks and the
-top's with 30. The tables of the floorplan, the bus plan, the clocks, the
-scan chains and the power grid are written from these databases and
-reports by ``make datasheet-tables``, and a comment below each names its
-generator and sources. The pin order files (section 3) and the hand-off
-package (section 5.7) name their own runs.
+design is that of release 1.1, built by clean build 13, one ``make
+signoff`` from a clean checkout of commit 7f54dd5, which built the
+partition in run sdi_port-19 and the top in run coua_sdi-23 (Clean builds
+by ``make signoff``, section 15). Its partition database is bit for bit
+that of clean build 12 (run sdi_port-18). Partition figures come from its
+final database ``build/sdi_port/6_final.odb`` and its sign-off report, and
+top figures from the last ECO stage's database ``build/coua_sdi/7_fix.odb``,
+read through OpenDB. Both sign-offs pass, the partition's with 29 checks
+and the top's with 30. Flat timing misses one partition context, so the
+release is not signed off (section 5.6). The tables of the floorplan, the
+bus plan, the clocks, the scan chains and the power grid are written from
+these databases and reports by ``make datasheet-tables``, and a comment
+below each names its generator and sources. The pin order files
+(section 3) and the hand-off package (section 5.7) name their own runs.
 
 The placement of the partitions and of the library SRAMs in the final
 database is given below. The outline is 5082.24 x 1199.94 um, and each
 partition is 1010 x 1150 um.
 
-.. table:: Placement in the top (run coua_sdi-20)
+.. table:: Placement in the top (run coua_sdi-23)
 
    ================================== ============ =========== ================ ==================
    Instance                           Cell         Orientation Origin (um)      Extent in x (um)
@@ -79,7 +81,7 @@ partition only through its pins.
 The crossing buses are listed below with their heights in the partition.
 A height in the top is 29.82 um more.
 
-.. table:: Crossing buses of the partition (run sdi_port-17, ``build/sdi_port/abstract/sdi_port.lef``)
+.. table:: Crossing buses of the partition (run sdi_port-19, ``build/sdi_port/abstract/sdi_port.lef``)
 
    ========================= ==== ====================== ============== ================= =====================
    Bus                       Bits West / east pins       Layer          Height (um)       Register stages
@@ -115,23 +117,24 @@ Metal5 every 1.68 um.
 
 Each crossing bit is buffered inside the partition, in the column east of
 the SRAM stack that joins the partition's bands, or at the edge. The cells
-on the pin nets of the final database of run sdi_port-17 are listed below.
+on the pin nets of the final database of run sdi_port-19 are listed below.
 
-.. table:: Cells on the crossing pin nets (run sdi_port-17, ``build/sdi_port/6_final.odb``)
+.. table:: Cells on the crossing pin nets (run sdi_port-19, ``build/sdi_port/6_final.odb``)
 
    ====================== ===== ======================== =============================================
    Cell on the pin net    Count Cell                     Place
    ====================== ===== ======================== =============================================
-   ``xb_in`` input buffer 160   ``sg13g2_buf_2`` (157),  Column east of the stack, at the pin's height
-                                ``sg13g2_buf_1`` (3)
-   ``xb_in`` hold delay   8     ``sg13g2_dlygate4sd3_1`` In front of the input buffer
+   ``xb_in`` input buffer 161   ``sg13g2_buf_2`` (160),  Column east of the stack, at the pin's height
+                                ``sg13g2_buf_1`` (1)
+   ``xb_in`` hold delay   7     ``sg13g2_dlygate4sd3_1`` In front of the input buffer
    Expansion station      168   ``sg13g2_sdfrbpq_1``     Near the east edge
    ``xb_out`` buffer      168   ``sg13g2_buf_8``         East edge
    Feedthrough buffer     100   ``sg13g2_buf_4``         Column at the west pin's height, one a bit
-   ``lk_*`` input buffer  315   ``sg13g2_buf_2`` (313),  At the pin
+   ``lk_*`` input buffer  318   ``sg13g2_buf_2`` (314),  At the pin
+                                ``sg13g2_buf_8`` (2),
                                 ``sg13g2_buf_4`` (1),
-                                ``sg13g2_buf_8`` (1)
-   ``lk_*`` hold delay    9     ``sg13g2_dlygate4sd3_1`` At the pin, six on ``lk_w_dn_i`` and three on
+                                ``sg13g2_buf_16`` (1)
+   ``lk_*`` hold delay    6     ``sg13g2_dlygate4sd3_1`` At the pin, five on ``lk_w_dn_i`` and one on
                                                          ``lk_w_up_i``
    ``lk_*`` output buffer 324   ``sg13g2_buf_2``         At the pin, behind the gate that drives the
                                                          unused side low
@@ -152,17 +155,17 @@ stack. The lengths were summed from the database's wires. The split by
 layer of run sdi_port-07 (87% of ``xb_in`` on Metal5, the east halves of
 the feedthroughs mostly on Metal3) was not measured again.
 
-.. table:: Routed length of the side pin nets (run sdi_port-17)
+.. table:: Routed length of the side pin nets (run sdi_port-19)
 
    ========== ==== =========== ================
    Pins       Nets Length (um) Longest net (um)
    ========== ==== =========== ================
-   ``xb_in``  168  120,745     1,218
-   ``ft_w_i`` 66   49,026      828
-   ``ft_w_o`` 34   25,020      783
-   ``ft_e_o`` 66   19,825      320
-   ``ft_e_i`` 34   10,151      309
-   ``xb_out`` 168  8,318       87
+   ``xb_in``  168  120,293     872
+   ``ft_w_i`` 66   48,564      814
+   ``ft_w_o`` 34   24,755      785
+   ``ft_e_o`` 66   19,805      320
+   ``ft_e_i`` 34   10,329      390
+   ``xb_out`` 168  8,067       127
    ========== ==== =========== ================
 
 .. Written by doc/tables/port_database.py from build/sdi_port/6_final.odb
@@ -179,48 +182,53 @@ final netlists of both levels by ``scripts/count_xb_stages.py``, which
 passes on all 168 bits. The station flops are scan flops on the partition's
 chains.
 
-In the final database of run coua_sdi-20 each bit passes the cells and
+In the final database of run coua_sdi-23 each bit passes the cells and
 wires below.
 
 #. A ``sg13g2_buf_4`` port buffer in the west margin drives ``u_port0``.
    The port nets are kept from hold repair until the last ECO stage,
    which puts an ``sg13g2_buf_1`` between the pin and the port buffer on
-   the bits whose hold slack on the views is under 0.09 ns (71 bits in
-   run coua_sdi-20). In clean build 3 hold repair had put a
+   the bits whose hold slack on the views is under 0.09 ns (97 bits in
+   run coua_sdi-23) and then keeps the nets into ``u_port0``'s ``xb_in``
+   from its own hold repair. In clean build 3 hold repair had put a
    ``sg13g2_dlygate4sd3_1`` there on 46 bits, 0.6 ns each at the slow
    corner.
 #. ``u_port0``'s ``sg13g2_buf_8`` drives a wire of about 24 um across the
-   channel to ``u_port1``, with no cell.
+   channel to ``u_port1``. On 77 bits the last ECO stage puts an
+   ``sg13g2_buf_1`` for hold at the output pin (section 4.4), and the
+   wire with that cell is 25 to 40 um long.
 #. ``u_port1``'s ``sg13g2_buf_8`` drives the wire across the hub region to
-   one repeater a bit at x 2793.6 to 3012.5 um, just west of ``u_port2``
-   (105 ``sg13g2_buf_2``, 57 ``sg13g2_buf_4`` and 6 ``sg13g2_buf_1``), which
-   drives the last 230 um at most into ``u_port2``.
+   one repeater a bit at x 2776.8 to 3008.6 um, just west of ``u_port2``
+   (113 ``sg13g2_buf_2``, 48 ``sg13g2_buf_4`` and 7 ``sg13g2_buf_1``), which
+   drives the last 252 um at most into ``u_port2``.
 #. ``u_port2``'s ``sg13g2_buf_8`` drives a wire of about 24 um across the
-   second channel to ``u_port3``.
+   second channel to ``u_port3``, 57 bits through an ``sg13g2_buf_1`` for
+   hold at the output pin.
 #. A ``sg13g2_buf_2`` port buffer in the east margin drives the east pin.
 
 Every partition input on the way has an antenna diode in front of its pin
 (section 2.6). The routed wires of the bus in the top are given below,
 summed over the nets that reach a partition pin.
 
-.. table:: Top wires of the expansion bus (run coua_sdi-20, ``build/coua_sdi/7_fix.odb``)
+.. table:: Top wires of the expansion bus (run coua_sdi-23, ``build/coua_sdi/7_fix.odb``)
 
    =================================== ==== =========== ================
    Stretch                             Nets Length (um) Longest net (um)
    =================================== ==== =========== ================
-   West port buffers to ``u_port0``    168  3,698       39
-   Channel, ``u_port0`` to ``u_port1`` 168  4,034       31
-   ``u_port1`` to the hub repeaters    168  157,055     964
-   Hub repeaters to ``u_port2``        168  6,056       230
-   Channel, ``u_port2`` to ``u_port3`` 168  4,034       31
+   West port buffers to ``u_port0``    168  3,700       39
+   Channel, ``u_port0`` to ``u_port1`` 168  4,416       40
+   ``u_port1`` to the hub repeaters    168  155,186     960
+   Hub repeaters to ``u_port2``        168  8,098       252
+   Channel, ``u_port2`` to ``u_port3`` 168  4,259       34
    ``u_port3`` to the east port buffer 168  3,899       35
    =================================== ==== =========== ================
 
 .. Written by doc/tables/top_database.py from build/coua_sdi/7_fix.odb
 
-All 168 nets from ``u_port1`` to the repeaters are over 500 um, and no
-other net of the bus is. The channel nets carry no repeater, because the
-partition's ``sg13g2_buf_8`` drives them and the pin beyond them. The
+All 168 nets from ``u_port1`` to the repeaters are over 500 um (728 to
+960 um), and no other net of the bus is. The channel nets carry no
+repeater, because the partition's ``sg13g2_buf_8`` drives them and the pin
+beyond them, and their only cells are the hold cells above. The
 partition is closed for an input slew of 0.80 ns at every data input, and
 its views carry that figure as the ``max_transition`` of each data input
 pin, so the top's timer reports a slower edge at a partition pin and the
@@ -234,16 +242,16 @@ Each partition carries an up bundle (72 bits, toward the hub) and a down
 bundle (90 bits, away from the hub) in both directions on both side edges,
 so all four placements have the same pins. The field positions are given
 in the interface specification. Every field is registered at every hop.
-Each input has a buffer or, on nine bits, a hold delay at its pin
+Each input has a buffer or, on six bits, a hold delay at its pin
 (section 2.2), and each output passes a gate selected by ``port_id`` that
 drives the unused side low before its ``sg13g2_buf_2`` at the pin. One set
 of link node registers serves both edges. In the partition's final
 database its 853 flip-flops are spread over the north band, from x 4 to
-980 um and from y 514 to 1134 um, so a link bit may cross the whole width
+974 um and from y 514 to 1138 um, so a link bit may cross the whole width
 of the partition between its pin and its register. This is why the side
 inputs and outputs use most of their 2.534 ns inside (section 4.3).
 
-The connections in the final database of run coua_sdi-20 are listed below
+The connections in the final database of run coua_sdi-23 are listed below
 with their routed length. The length of a connection sums every net between
 the partition pin and the register, tie or partition pin at its other end,
 through any buffers on the way. An eastward channel net joins ``lk_e_*_o``
@@ -251,7 +259,7 @@ of one partition to ``lk_w_*_i`` of the next, and a westward one
 ``lk_w_*_o`` to ``lk_e_*_i``. A tie is a tie cell of the top that holds an
 unused input low, and an open output has no net.
 
-.. table:: Hub link connections (run coua_sdi-20, ``build/coua_sdi/7_fix.odb``)
+.. table:: Hub link connections (run coua_sdi-23, ``build/coua_sdi/7_fix.odb``)
 
    ======================== ===== ================================= =========== ======= ======
    Nets                     Bits  Cells                             Length (um) Longest Over
@@ -259,36 +267,33 @@ unused input low, and an open output has no net.
    ======================== ===== ================================= =========== ======= ======
    ``u_port0`` west inputs  162   tie                               1,333       14      0
    ``u_port0`` west outputs 162   open
-   Channels, eastward       2x162 from the facing partition, 8      7,458       30      0
-                                  through a buffer (8
+   Channels, eastward       2x162 from the facing partition, 28     7,555       36      0
+                                  through a buffer (28
                                   ``sg13g2_buf_1``)
-   Channels, westward       2x162 none                              7,413       26      0
-   ``u_port1/lk_e_dn_i``    90    from the hub's link registers, 10 21,391      798     8
-                                  through a buffer (7
-                                  ``sg13g2_buf_2``, 2
+   Channels, westward       2x162 from the facing partition, 10     7,465       34      0
+                                  through a buffer (10
+                                  ``sg13g2_buf_1``)
+   ``u_port1/lk_e_dn_i``    90    from the hub's link registers, 14 24,482      1,499   7
+                                  through a buffer (9
+                                  ``sg13g2_buf_2``, 4
+                                  ``sg13g2_buf_8``, 1
+                                  ``sg13g2_buf_1``), bit 89 through
+                                  an inverter, bits 85 and 86 tied
+   ``u_port1/lk_e_up_o``    72    into the hub's link registers, 72 24,915      994     24
+                                  through a buffer (72
+                                  ``sg13g2_dlygate4sd3_1``)
+   ``u_port1/lk_e_up_i``    72    tie                               852         16      0
+   ``u_port1/lk_e_dn_o``    90    open
+   ``u_port2/lk_w_dn_i``    90    from the hub's link registers, 10 16,971      881     4
+                                  through a buffer (6
+                                  ``sg13g2_buf_2``, 3
                                   ``sg13g2_buf_8``, 1
                                   ``sg13g2_buf_4``), bit 89 through
                                   an inverter, bits 85 and 86 tied
-   ``u_port1/lk_e_up_o``    72    into the hub's link registers, 72 21,976      1,360   18
-                                  through two buffers in series (72
-                                  ``sg13g2_buf_1`` then
-                                  ``sg13g2_buf_1``)
-   ``u_port1/lk_e_up_i``    72    tie                               854         16      0
-   ``u_port1/lk_e_dn_o``    90    open
-   ``u_port2/lk_w_dn_i``    90    from the hub's link registers, 5  17,249      1,081   5
-                                  through a buffer (3
-                                  ``sg13g2_buf_2``, 1
-                                  ``sg13g2_buf_4``, 1
-                                  ``sg13g2_buf_8``), 2 through two
-                                  buffers in series (2
-                                  ``sg13g2_buf_1`` then
-                                  ``sg13g2_buf_1``), bit 89 through
-                                  an inverter, bits 85 and 86 tied
-   ``u_port2/lk_w_up_o``    72    into the hub's link registers, 72 26,373      1,107   13
-                                  through two buffers in series (72
-                                  ``sg13g2_buf_1`` then
-                                  ``sg13g2_buf_1``)
-   ``u_port2/lk_w_up_i``    72    tie                               678         17      0
+   ``u_port2/lk_w_up_o``    72    into the hub's link registers, 72 24,842      1,204   9
+                                  through a buffer (72
+                                  ``sg13g2_dlygate4sd3_1``)
+   ``u_port2/lk_w_up_i``    72    tie                               677         17      0
    ``u_port2/lk_w_dn_o``    90    open
    ``u_port3`` east inputs  162   tie                               1,780       15      0
    ``u_port3`` east outputs 162   open
@@ -299,11 +304,13 @@ unused input low, and an open output has no net.
 Bits 85 and 86 of the down bundle (``ecr_count``) are constant in this
 netlist. Bit 89 (``sb_reset``) carries the video reset to the partitions
 (section 5.2). A link connection between the hub and a near partition
-averages 192 to 366 um, against 23 um across a channel. Of these, 44 are
-over 500 um, the longest 1,360 um from ``u_port1``'s ``lk_e_up_o``, while no
-single net on them is longer than 768 um (on ``u_port1``'s ``lk_e_dn_i``).
-Eight link outputs of ``u_port0`` and ``u_port2`` cross their channel
-through a budget buffer (section 4.4).
+averages 189 to 346 um, against 23 um across a channel. Of these, 44 are
+over 500 um, the longest 1,499 um into ``u_port1``'s ``lk_e_dn_i``, while
+no single net on them is longer than 975 um (also on ``u_port1``'s
+``lk_e_dn_i``). The link outputs of ``u_port1`` and ``u_port2`` toward the
+hub each pass an ``sg13g2_dlygate4sd3_1``, and 38 link outputs cross their
+channel through an ``sg13g2_buf_1``, 28 eastward and 10 westward, all of
+them hold cells of the last ECO stage (section 4.4).
 The down bundles enter ``u_port1`` at y 921 to 1071 um in the top and
 ``u_port2`` at y 770 to 920 um, beside the lower library bank, and reach
 the hub's logic through the gaps beside the SRAMs (section 1).
@@ -320,12 +327,12 @@ pins to the hub, and the AHB responses back. In ``u_port2`` and
 ``u_port3`` they carry the audio stream from the hub to the east pins, and
 ``aud_ready`` back.
 
-The connections in the final database of run coua_sdi-20 are listed below.
+The connections in the final database of run coua_sdi-23 are listed below.
 A length is summed over the bits of the group, each bit from the partition
 pin through any buffers to the register, top pin or partition pin at its
 other end.
 
-.. table:: Feedthrough connections (run coua_sdi-20, ``build/coua_sdi/7_fix.odb``)
+.. table:: Feedthrough connections (run coua_sdi-23, ``build/coua_sdi/7_fix.odb``)
 
    =========== ============================================= ============================================
    Partition   West to east, 66 bits                         East to west, 34 bits
@@ -334,16 +341,16 @@ other end.
                through a ``sg13g2_buf_2`` each in the west   bits), then through a ``sg13g2_buf_2`` each
                margin (2,014 um), then by wire to            to ``ahb_hrdata``, ``ahb_hreadyout`` and
                ``u_port1`` (1,572 um)                        ``ahb_hresp`` (962 um)
-   ``u_port1`` Into the hub's AHB slave and strobe capture   From the hub (4,162 um), 23 bits through a
-               with no repeater, ``ahb_hsize[1]`` through an ``sg13g2_buf_2``, 11 from the hub's
-               inverter (2,913 um). The 11 bits of           registers by wire
+   ``u_port1`` Into the hub's AHB slave and strobe capture   From the hub (4,218 um), 28 bits through a
+               with no repeater, ``ahb_hsize[1]`` through an ``sg13g2_buf_2``, 6 from the hub's registers
+               inverter (2,832 um). The 11 bits of           by wire
                ``ahb_haddr[1:0]``, ``ahb_htrans[0]``,
                ``ahb_hburst``, ``ahb_hprot`` and
                ``ahb_hmastlock`` have no load
-   ``u_port2`` From the hub's audio stream registers, each   Bit 32 (``aud_ready``) into the hub (25 um),
-               bit through a buffer (39 ``sg13g2_buf_2``, 27 the other bits unused
-               ``sg13g2_buf_4``, 6,907 um), then by wire to
-               ``u_port3`` (1,572 um)
+   ``u_port2`` From the hub's audio stream registers, each   Bit 32 (``aud_ready``) into the hub (96 um),
+               bit through a buffer (55 ``sg13g2_buf_2``, 10 the other bits unused
+               ``sg13g2_buf_4``, 1 ``sg13g2_buf_8``, 6,433
+               um), then by wire to ``u_port3`` (1,572 um)
    ``u_port3`` Through a ``sg13g2_buf_2`` each in the east   Bit 32 from the ``aud_ready`` pin through a
                margin to ``aud_data``, ``aud_valid`` and     ``sg13g2_buf_2``, the other 33 bits tied low
                ``aud_last`` (2,017 um)
@@ -354,11 +361,8 @@ other end.
 The top's pins of these signals stand at the height of the feedthrough bit
 that they face. The AHB-Lite pins and the house strobes therefore lie on
 the west edge and the audio stream on the east edge, all on Metal5
-(section 3). Only one feedthrough net of the top is over 500 um. The
-hub's ``aud_last`` register also ends scan chain 18, so its net of 944 um
-runs both to the feedthrough buffer in front of ``u_port2``'s
-``ft_w_i[65]`` and to the ``scan_out[18]`` port buffer on the south edge.
-The next longest is 140 um, from ``u_port1``'s ``ft_e_o`` into the hub.
+(section 3). No feedthrough net of the top is over 500 um. The longest is
+153 um, on the way from the hub into ``u_port1``'s ``ft_e_i[14]``.
 
 2.6 Antenna diodes at the partitions
 ------------------------------------
@@ -383,9 +387,9 @@ a ratio needs them. Two rules place them.
 A repeater in front of a partition input therefore leaves the diode on the
 pin's side, and the repeater's input gets a diode of its own when a
 partition drives it. The pins that each rule served in the global route of
-run coua_sdi-20 are counted below (``build/coua_sdi/5_1_grt.log``).
+run coua_sdi-23 are counted below (``build/coua_sdi/5_1_grt.log``).
 
-.. table:: Partition diodes by rule (run coua_sdi-20)
+.. table:: Partition diodes by rule (run coua_sdi-23)
 
    ======================================== ====== ========
    Pins                                     Diodes Left out
@@ -412,40 +416,52 @@ below.
 .. table:: Antenna diodes in the top (``7_fix.odb``)
 
    ======================================================== ===========
-   Diodes                                                   coua_sdi-20
+   Diodes                                                   coua_sdi-23
    ======================================================== ===========
-   Placed by rule at the partitions (``partition_diode_*``) 2,880
-   Added by antenna repair (``ANTENNA_*``)                  128
-   All                                                      3,008
+   Placed by rule at the partitions (``partition_diode_*``) 3,039
+   Added by antenna repair (``ANTENNA_*``)                  118
+   All                                                      3,157
    ======================================================== ===========
 
 .. Written by doc/tables/top_database.py from build/coua_sdi/7_fix.odb
 
-Antenna repair on the global routes of run coua_sdi-20 took three
-iterations (42, 4 and 0 violations, 87 diodes). Repair on the detailed
-routes added 31 diodes in the ECO stage and 10 in the last ECO stage, which
-also moved 174 diodes back onto their partition pins after placing its
-budget buffers and put 13 beside partition outputs. The strict antenna deck (``make coua_sdi-antenna``) is not
-part of ``make signoff``. It ran on the top's final GDS of clean build 9
-after the build and found 0 markers (``runs/release-1.0.rst``). On the top
-of run coua_sdi-11 it had found
-8 markers, all on one gate inside ``u_port1`` at (2038.0, 964.5) um, with a
-cumulative ratio of 210.3 from Metal1 to Metal4.
+Antenna repair on the global routes of run coua_sdi-23 took three
+iterations (47, 3 and 0 violations, 72 diodes). Repair on the detailed
+routes added 32 diodes in the ECO stage and 14 in the last ECO stage, which
+also moved 176 diodes back onto their partition pins after placing its
+delay cells and put 172 beside partition outputs. The strict antenna deck
+(``make coua_sdi-antenna``) is not part of ``make signoff``. It ran on the
+top's final GDS of clean build 13 after the build, on one core from 19:31
+to 19:50 UTC, and passed::
+
+   PASS antenna: 22 markers, none above a ratio of 220, in build/coua_sdi/antenna/antenna.lyrdb
+
+Its count lets a marker stand up to a cumulative ratio of 220, against the
+deck's limit of 200. The 22 markers lie on the gates at two places of the
+hub, each marked once for every layer from Metal3 or Metal4 up. The worst,
+201.5, stands at (2068.0, 545) um just east of ``u_port1``, and the other,
+200.3, at (2810, 1056) um in the pin channel between the library banks.
+The top of clean build 9 had given 0 markers, and that of run coua_sdi-11
+8 markers, all on one gate inside ``u_port1`` at (2038.0, 964.5) um, with
+a cumulative ratio of 210.3 from Metal1 to Metal4.
 
 ``make coua_sdi-pin-diodes`` checks that every partition pin net that
 needs a diode carries one in the final database. It passes on the
-databases of clean build 9::
+databases of clean build 13::
 
-   PIN DIODES PASS: 2876 pin nets (2051 inputs, 825 outputs) carry a diode in build/coua_sdi/7_fix.odb
+   PIN DIODES PASS: 3035 pin nets (2051 inputs, 984 outputs) carry a diode in build/coua_sdi/7_fix.odb
 
-The last ECO stage puts its budget buffers at the driving pin ahead of the
+The last ECO stage puts its delay cells at the driving pin ahead of the
 channel and then moves each diode onto the net of the partition pin that
-it stands beside. The diode of the receiving partition's input therefore
-goes with the buffer's output net, and the driving pin's own net, which
-now drives the buffer's gate, would keep none. The stage then places an
+it stands beside, looking for it up to sixteen buffers upstream of the
+pin. The clock trim can put a chain of pads in front of a partition's clock
+pin, and clean build 12, whose move followed four buffers, failed the check
+on ``u_port3/clk_video``. The diode of the receiving partition's input
+goes with the cell's output net, and the driving pin's own net, which now
+drives the cell's input, would keep none. The stage then places an
 ``sg13g2_antennanp`` beside each partition output that drives a gate of
-the top without a diode on its net (13 in run coua_sdi-20). Clean build 8,
-which did not yet place them, failed the check on these 13 nets.
+the top without a diode on its net (172 in run coua_sdi-23). Clean build 8,
+which did not yet place them, failed the check on 13 such nets.
 
 3 Pin order
 ===========
@@ -460,7 +476,7 @@ grouped by bus, followed by the supply pins.
    File                      Source                                   Run
    ========================= ======================================== ===========
    ``doc/pins_sdi_port.rst`` ``build/sdi_port/abstract/sdi_port.lef`` sdi_port-07
-   ``doc/pins_coua_sdi.rst`` ``build/coua_sdi/6_final.odb``           coua_sdi-10
+   ``doc/pins_coua_sdi.rst`` ``build/coua_sdi/6_final.odb``           coua_sdi-23
    ========================= ======================================== ===========
 
 Both are written by ``scripts/pin_order.py`` under ``openroad -python``,
@@ -474,11 +490,15 @@ a LEF whose ``xb_in[0]`` had been moved 40 um inside the outline::
    PINS FAIL doc/pins_coua_sdi.rst differs from its source
    pin_order: xb_in[0] at (40.0, 5.78, 41.0, 5.98) is not on the outline
 
-Both tables pass ``--check`` against their sources, and against the
-partition's LEF and the top's ``6_final.odb`` of clean build 6, whose
-databases equal clean build 9's at these stages. The partition's pins
-are placed by its floorplan stage and are not moved later, and the LEF of
-every later stage holds the same pins. A top pin faces the partition pin
+The partition's table passes ``--check`` against the LEF of clean
+build 13. The top's table is written from the ``6_final.odb`` of clean
+build 13. Against release 1.0's table only one column changed:
+``rst_video_n`` and ``ahb_hresetn`` now reach several cells where release
+1.0 named the hub's logic, since release 1.1 samples each reset into the
+other clock as well (section 5.2). The pin positions, edges and layers are
+those of release 1.0. The partition's pins are placed by its floorplan
+stage and are not moved later, and the LEF of every later stage holds the
+same pins. A top pin faces the partition pin
 that it joins, on the same edge and layer, at the partition's position plus
 the partition's origin (section 1). The top's table must therefore be
 written again whenever the top's floorplan moves a partition. The 960-um
@@ -540,9 +560,9 @@ Every port delay counts from the mean clock arrival at the partition's
 registers. ``at_mean_arrival``, one of the sign-off command's SDC
 procedures, takes the register clock pin nearest the mean latency of all
 registers, with the SRAMs and clock gates left out. At the sign-off of run
-sdi_port-17 that mean lies 1.861 ns behind the clock pin at the slow
-corner, 1.163 ns at the typical and 0.783 ns at the fast corner. The 487
-port registers lie within 0.089 ns of it at the slow corner, where the
+sdi_port-19 that mean lies 1.926 ns behind the clock pin at the slow
+corner, 1.204 ns at the typical and 0.809 ns at the fast corner. The 487
+port registers lie within 0.299 ns of it at the slow corner, where the
 limit is 0.5 ns.
 
 A registered path between two partitions has the period less the setup
@@ -578,43 +598,45 @@ partition's mean clock arrival, after 0.05 ns of hold uncertainty.
 --------------------------------
 
 The worst slack of each port group at the partition's sign-off (run
-sdi_port-17) is given below. It is read from the sign-off timer's endpoint
+sdi_port-19) is given below. It is read from the sign-off timer's endpoint
 list in function mode (``build/signoff/sdi_port/timing/func``), with setup
 at the slow corner and maximum RC and hold at the fast corner and minimum
 RC. A positive slack meets the budget.
 
-.. table:: Port slack at sign-off (run sdi_port-17)
+.. table:: Port slack at sign-off (run sdi_port-19)
 
-   ======================== ================ =============== =====================================================
+   ======================== ================ =============== ======================================================
    Ports                    Setup, slow (ns) Hold, fast (ns) Worst setup path
-   ======================== ================ =============== =====================================================
-   ``io_rx_data``           +2.214           +0.247          to ``u_rx_descramble.line_bits[17]``
-   ``io_tx_data``           +2.607           +0.134          from ``u_tx_scramble.io_tx_data[19]``
-   ``xp_tx_data``           +1.205           +0.236          to ``u_tx_insert.xp_word[16]``
-   ``xp_rx_data``           +0.856           +0.325          from ``u_rx_align.xp_rx_data[8]``
-   ``xb_in``                +0.228           +0.078          ``xb_in[13]`` to its station flop
-   ``xb_out``               +1.675           +0.132          from ``u_xb_station.xb_out[106]``
-   ``lk_w_up_i``            +0.580           +0.079          to ``u_link_node.far_ext_valid_q``
-   ``lk_w_dn_i``            +0.357           +0.079          to ``u_link_node.ins_own_q``
-   ``lk_e_up_i``            +0.488           +0.085          to ``u_link_node.far_rsp_valid_q``
-   ``lk_e_dn_i``            +0.525           +0.090          to ``u_link_node.ecr_far_q``
-   ``lk_w_up_o``            +0.538           +0.240          from ``u_link_node.up_ext_data[26]``
-   ``lk_w_dn_o``            +0.372           +0.270          from ``u_link_node.req_data_q[3]``
-   ``lk_e_up_o``            +0.714           +0.203          from ``u_link_node.up_ext_data[15]``
-   ``lk_e_dn_o``            +0.534           +0.307          from ``u_link_node.ins_data_q[21]``
-   ``ft_w_i`` to ``ft_e_o`` +0.114           +0.059          ``ft_w_i[29]`` to ``ft_e_o[29]``
-   ``ft_e_i`` to ``ft_w_o`` +0.221           +0.046          ``ft_e_i[14]`` to ``ft_w_o[14]``
-   ``port_id``              +0.061                           ``port_id[1]`` to ``lk_w_up_o[41]``
-   ``scan_in``              +1.643           +0.126          to the scan input of ``u_fifo_aud.u_sram.rd_data[0]``
-   ``scan_out``             +1.348           +0.312          from ``u_link_node.next_udw[1]``
-   ======================== ================ =============== =====================================================
+   ======================== ================ =============== ======================================================
+   ``io_rx_data``           +2.247           +0.223          to ``u_rx_descramble.line_bits[18]``
+   ``io_tx_data``           +2.549           +0.148          from ``u_tx_scramble.io_tx_data[19]``
+   ``xp_tx_data``           +1.204           +0.247          to ``u_tx_insert.xp_word[13]``
+   ``xp_rx_data``           +0.743           +0.315          from ``u_rx_align.xp_rx_data[6]``
+   ``xb_in``                +0.395           +0.069          ``xb_in[96]`` to its station flop
+   ``xb_out``               +1.139           +0.157          from ``u_xb_station.xb_out[130]``
+   ``lk_w_up_i``            +0.370           +0.075          to ``u_link_node.far_icr_valid_q``
+   ``lk_w_dn_i``            +1.013           +0.081          to ``u_link_node.ins_data_q[5]``
+   ``lk_e_up_i``            +0.376           +0.078          to ``u_link_node.far_ext_valid_q``
+   ``lk_e_dn_i``            +0.418           +0.109          to ``u_link_node.req_own_q``
+   ``lk_w_up_o``            +0.453           +0.221          from ``u_link_node.up_rsp_data[30]``
+   ``lk_w_dn_o``            +0.457           +0.333          from ``u_link_node.req_data_q[21]``
+   ``lk_e_up_o``            +0.678           +0.257          from ``u_link_node.up_ext_port[0]``
+   ``lk_e_dn_o``            +0.467           +0.290          from ``u_link_node.ins_data_q[25]``
+   ``ft_w_i`` to ``ft_e_o`` +0.124           +0.059          ``ft_w_i[62]`` to ``ft_e_o[62]``
+   ``ft_e_i`` to ``ft_w_o`` +0.223           +0.054          ``ft_e_i[26]`` to ``ft_w_o[26]``
+   ``port_id``              +0.072                           ``port_id[1]`` to ``lk_e_dn_o[85]``
+   ``scan_in``              +1.741           +0.163          to the scan input of ``u_fifo_meta.u_sram.rd_data[0]``
+   ``scan_out``             +1.841           +0.354          from ``u_anc_parse.event_checksum[1]``
+   ======================== ================ =============== ======================================================
 
 .. Written by doc/tables/signoff_tables.py from build/signoff/sdi_port/timing/func/slow_1p08V_125C/sta.tsv, build/signoff/sdi_port/timing/func/fast_1p32V_m40C/sta.tsv
 
 Every port group meets its budget. The partition's worst setup path at
-sign-off is ``port_id[1]`` to ``lk_w_up_o[41]`` (+0.061 ns), which the top
-ties, and its worst hold path the westward feedthrough (+0.046 ns). Of the
-budgeted inputs ``xb_in`` keeps the least setup slack (+0.228 ns).
+sign-off is ``port_id[1]`` to ``lk_e_dn_o[85]`` (+0.072 ns), which the top
+ties. Its worst hold path through a port is the east-to-west feedthrough
+(+0.054 ns, ``ft_e_i[16]`` to ``ft_w_o[16]``), and the worst hold path of
+all, +0.052 ns, is a scan path inside the partition. Of the budgeted
+inputs ``lk_w_up_i`` keeps the least setup slack (+0.370 ns).
 
 4.4 What the top must keep
 --------------------------
@@ -643,11 +665,15 @@ each of them in its own timing and in flat timing.
                           arrival
    ====================== ==================================================================
 
-The top does not meet the clock condition. Its trunk clocks the partitions
-one skew after the hub by design (section 5.1), which the inputs from the
-top's west pins need for setup, and at the fast corner the partitions'
-registers lag the hub's by 0.03 to 0.06 ns more, which an input from a top
-pin or an output into the hub then has to make up. Flat timing (``make
+The top does not meet the clock condition. Its last ECO stage trims the
+partitions' registers to 0.135 ns before the hub's mean at the slow corner
+(section 5.1), since the I/O and crosspoint inputs into the partitions fit
+their setup budgets at the slow corner and their hold budgets at the fast
+corner only near that setting. In flat timing of clean build 13 the
+partitions' registers stand 0.108 to 0.130 ns before the hub's at the slow
+corner and 0.007 to 0.031 ns after them at the fast corner, each as the
+mean of early and late arrivals, and an input from a top pin or an output
+into the hub has to make up that difference. Flat timing (``make
 coua_sdi-flat``) reads each level's final netlist and corner SPEF from its
 own sign-off run, the partition's SPEF once for each instance, and judges
 every instance's pin groups against these budgets. Each figure counts from
@@ -663,7 +689,7 @@ A budget is a delay at the input of the ``sg13g2_buf_4`` that the
 partition's constraints name as each data input's driver, so the
 partition's own timing adds that driver's delay into the pin's wire, and
 the wire itself, on top of the budget. At ``u_port0``'s ``xb_in`` pins,
-whose wires cross the partition's SRAM stack, that comes to up to 0.295 ns
+whose wires cross the partition's SRAM stack, that comes to up to 0.300 ns
 at the slow corner. The partition is therefore timed alone on its sign-off
 netlist and SPEF under its own constraints
 (``scripts/partition_pin_figures.tcl``), and each context figure is the
@@ -688,14 +714,18 @@ delay cell at the pin of every bit whose hold outside is under 0.08 ns. The
 cell is the smallest of ``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1``,
 ``sd2_1`` and ``sd3_1`` that covers the shortfall among those that keep the
 bit's setup outside 0.25 ns under its budget, and the stage repeats this
-for up to eight rounds. The views read hold outside up to 0.074 ns better
-than flat timing (section 4.5), so the target keeps that margin, and they
-read setup outside on the I/O and crosspoint inputs up to 0.1 ns better,
-so those bits get no cell. Their setup and hold are placed by the clock
-trim instead. In run coua_sdi-23 one round put 315 cells, 144 of them
+for up to eight rounds. The views read hold through the partition pins up
+to 0.076 ns better than flat timing (section 4.5), so the target keeps that
+margin, and they read setup on the I/O and crosspoint inputs up to 0.13 ns
+better, so those bits get no cell. Their setup and hold are placed by the
+clock trim instead. In run coua_sdi-23 the first round put 316 cells and
+the second found no bit to delay. Of the cells, 144 are
 ``sg13g2_dlygate4sd3_1`` on the link outputs of ``u_port1`` and ``u_port2``
-toward the hub, and the rest ``sg13g2_buf_1`` on ``xb_out`` and link bits
-of all four instances.
+toward the hub and 172 are ``sg13g2_buf_1``, 134 of them on the ``xb_out``
+pins of ``u_port0`` and ``u_port2`` and 38 on link outputs of all four
+instances. The bits under the target that had no room for a cell are the
+I/O and crosspoint inputs of every instance, the I/O and crosspoint outputs
+of ``u_port0`` and 110 of ``u_port0``'s ``xb_in`` bits.
 
 Routing the stage's changes reroutes every net whose cells moved or
 changed, and the router can lengthen other nets near them. In a trial on
@@ -706,53 +736,67 @@ their single-strength drivers (``sg13g2_o21ai_1``, 1.04 ns) took
 Before routing, the stage therefore sizes up every gate of one strength
 with over 0.8 ns of slew at the slow corner on a path within 0.5 ns of
 setup, or puts an ``sg13g2_buf_4`` beside it where the library has no next
-size. In run coua_sdi-20 it sized up 11 gates and buffered 17.
+size. In run coua_sdi-23 it sized up 11 gates and buffered 20.
 
-The figures below are those of the final design (clean build 9, runs
-sdi_port-17 and coua_sdi-20), read with the kit's standard-cell library from
+The figures below are those of the final design (clean build 13, runs
+sdi_port-19 and coua_sdi-23), read with the kit's standard-cell library from
 ``build/flat/contexts_func_slow.rst`` and ``contexts_func_fast.rst``, which
 give every instance and pin group. The table is written by
 ``doc/contexts_table.py``.
 
-.. table:: Partition contexts in flat timing, function mode (clean build 9, runs sdi_port-17 and coua_sdi-20)
+.. table:: Partition contexts in flat timing, function mode (clean build 13, runs sdi_port-19 and coua_sdi-23)
 
    ==================================== ======== ======== ======== ======== ======
    Figure (ns)                          u_port0  u_port1  u_port2  u_port3  Budget
    ==================================== ======== ======== ======== ======== ======
-   Mean register arrival, late, slow    3.399    3.375    3.327    3.428
-   Mean register arrival, late, fast    1.447    1.469    1.453    1.463
-   ``xb_in`` outside                    3.953    1.009    1.301    0.952    4.0
-   ``xb_out`` outside                   2.367    3.019    2.251    3.877    4.0
-   ``lk_*`` inputs outside, worst       2.149    1.850    2.103    1.912    4.0
-   ``lk_*`` outputs outside, worst      1.893    1.649    1.803    2.226    4.0
-   ``io_rx_data`` outside               2.910    2.935    2.982    2.881    3.0
-   ``io_tx_data`` outside               2.850    2.826    2.779    2.879    3.0
-   ``xp_tx_data`` outside               3.909    3.933    3.980    3.880    4.0
-   ``xp_rx_data`` outside               3.866    3.841    3.794    3.895    4.0
-   ``ft_w_i`` to ``ft_e_o``, pin to pin 0.663    0.430    0.563    0.426    1.0
-   ``ft_e_i`` to ``ft_w_o``, pin to pin 0.555    0.528    0.356    0.383    1.0
-   Hold outside, worst, fast            +0.005   +0.030   +0.021   +0.038   0.0
-   Input slew, worst, slow              0.760    0.727    0.767    0.574    0.80
-   Setup slack through the pins, slow   +0.189   +1.022   +0.794   +0.794
-   Hold slack through the pins, fast    +0.036   +0.137   +0.138   +0.175
+   Mean register arrival, late, slow    3.842    3.844    3.866    3.847
+   Mean register arrival, late, fast    1.682    1.674    1.700    1.689
+   ``xb_in`` outside                    4.116    1.330    1.817    1.351    4.0
+   ``xb_out`` outside                   2.245    2.881    2.265    3.711    4.0
+   ``lk_*`` inputs outside, worst       2.093    2.348    2.077    2.090    4.0
+   ``lk_*`` outputs outside, worst      2.333    1.912    2.166    2.319    4.0
+   ``io_rx_data`` outside               2.961    2.958    2.937    2.956    3.0
+   ``io_tx_data`` outside               2.697    2.700    2.721    2.702    3.0
+   ``xp_tx_data`` outside               3.957    3.955    3.933    3.952    4.0
+   ``xp_rx_data`` outside               3.711    3.713    3.735    3.716    4.0
+   ``ft_w_i`` to ``ft_e_o``, pin to pin 0.660    0.432    0.556    0.425    1.0
+   ``ft_e_i`` to ``ft_w_o``, pin to pin 0.468    0.536    0.353    0.388    1.0
+   Hold outside, worst, fast            +0.025   +0.033   +0.011   +0.021   0.0
+   Input slew, worst, slow              0.738    0.707    0.670    0.645    0.80
+   Setup slack through the pins, slow   +0.161   +0.516   +0.967   +0.967
+   Hold slack through the pins, fast    +0.018   +0.138   +0.091   +0.123
    ==================================== ======== ======== ======== ======== ======
 
-Every context fits. The tightest hold context is ``u_port0``'s ``xb_out``
-at +0.005 ns (``xb_out[12]``), where clean build 7 had -0.0004 ns. Counted
-at the pin it would read +0.007 ns, but 0.002 ns of that is the
-partition's own wire from its output driver to the pin. ``u_port0`` uses
-3.953 ns of its 4.0 ns on ``xb_in`` (worst ``xb_in[140]``), where the flat
-arrival at the pin is 4.124 ns and the partition's own timing reads up to
-4.295 ns at the same pins. No input slew misses. The worst, 0.767 ns into
-``u_port2``, is within the 0.80 ns that the partition is closed for. The
-slew is read at the partition's first leaf pin on each boundary net, since
-the timer keeps none at a hierarchical pin.
+Every context fits but one. ``u_port0`` takes 4.116 ns of its 4.0 ns on
+``xb_in`` (worst ``xb_in[140]``), where the flat arrival at the pin reads
+up to 4.288 ns and the partition's own timing up to 4.300 ns at the same
+pins. The paths themselves meet, with +0.161 ns of setup through
+``u_port0``'s ``xb_in`` pins at the slow corner and +0.018 ns of hold at
+the fast corner, which is flat timing's worst hold, so the miss is one of
+the budget's share. The bus cannot keep both its setup budget and flat hold
+with the partition's ``xb_in`` buffers east of the SRAM stack, and the last
+ECO stage keeps flat hold (coua_sdi run 22: the partition contexts of
+release 1.1, section 4). The I/O and crosspoint inputs take up to 2.961 ns
+of their 3.0 ns (``u_port0`` ``io_rx_data``) and 3.957 ns of their 4.0 ns
+(``u_port0`` ``xp_tx_data``). The tightest hold context is ``u_port2``'s ``xp_tx_data``
+at +0.011 ns (``xp_tx_data[0]``). No input slew misses. The worst,
+0.738 ns into ``u_port0``'s ``ft_w_i``, is within the 0.80 ns that the
+partition is closed for. The slew is read at the partition's first leaf
+pin on each boundary net, since the timer keeps none at a hierarchical
+pin.
 
-Flat timing reads setup +0.074 ns at the slow corner and hold +0.024 ns at
+Flat timing reads setup +0.120 ns at the slow corner and hold +0.018 ns at
 the fast corner in function mode, and shift mode passes at the slow corner
-(setup +5.538 ns, hold +0.214 ns) and at the fast corner (setup +6.306 ns,
-hold +0.024 ns). ``make coua_sdi-flat`` passes on the final design. The
-script was seen to fail on a missing SPEF
+(setup +0.527 ns, hold +0.166 ns) and at the fast corner (setup +1.533 ns,
+hold +0.018 ns). The worst setup in shift mode is the bound of one video
+period from ``ahb_hresetn`` to the first stage of its copy in
+``clk_video`` (section 5.2). ``make coua_sdi-flat`` fails on the final
+design, on the one context above::
+
+   MISS u_port0 xb_in: setup (worst setup +4.1160 ns at xb_in[140], hold +0.2182 ns at xb_in[163], slew +0.4295 ns at xb_in[15])
+   FAIL flat timing: 1 partition contexts miss in func at slow
+
+The script was also seen to fail on a missing SPEF
 (``FAIL flat timing: ... does not exist``), as the target runs it on a slow
 partition view without ``max_transition``, and on a missing or unparsed
 file of the partition's own figures.
@@ -765,43 +809,44 @@ coua_sdi-views-vs-flat`` times the top that way, with the same netlist,
 SPEF and constraints, and compares the worst slack through each instance's
 pin groups with flat timing, both on the cell library that sign-off reads,
 so that the views give sign-off's own figures. On the final design (run
-coua_sdi-20) it gives setup +0.218 ns and hold +0.064 ns through the
+coua_sdi-23) it gives setup +0.148 ns and hold +0.074 ns through the
 views. The spread of the difference (views less flat) over the four
 instances is given below, with setup at the slow corner and hold at the
 fast corner, as written by ``doc/views_table.py``. A positive figure means
 that the views are optimistic.
 
-.. table:: Views less flat, worst slack through the partition pins, run coua_sdi-20 (ns)
+.. table:: Views less flat, worst slack through the partition pins, run coua_sdi-23 (ns)
 
    ======================== =============== ===============
    Group                    Setup, slow     Hold, fast
    ======================== =============== ===============
-   ``io_rx_data``           +0.081 / +0.125 +0.032 / +0.036
-   ``io_tx_data``           -0.072 / -0.024 +0.023 / +0.027
-   ``xp_tx_data``           +0.081 / +0.125 +0.033 / +0.037
-   ``xp_rx_data``           -0.075 / -0.026 +0.027 / +0.030
-   ``xb_in``                -0.091 / +0.142 +0.053 / +0.074
-   ``xb_out``               -0.091 / +0.142 +0.021 / +0.074
-   ``lk_*`` inputs          +0.015 / +0.224 +0.009 / +0.066
-   ``lk_*`` outputs         -0.079 / +0.124 +0.026 / +0.066
-   ``ft_w_i`` to ``ft_e_o`` -0.371 / -0.142 +0.039 / +0.041
-   ``ft_e_i`` to ``ft_w_o`` -0.057 / +0.030 -0.009 / +0.011
+   ``io_rx_data``           +0.115 / +0.130 +0.036 / +0.045
+   ``io_tx_data``           -0.074 / -0.057 +0.019 / +0.027
+   ``xp_tx_data``           +0.111 / +0.127 +0.035 / +0.044
+   ``xp_rx_data``           -0.078 / -0.061 +0.018 / +0.027
+   ``xb_in``                -0.006 / +0.117 +0.056 / +0.073
+   ``xb_out``               -0.046 / +0.117 +0.016 / +0.073
+   ``lk_*`` inputs          +0.036 / +0.261 +0.013 / +0.076
+   ``lk_*`` outputs         -0.077 / +0.087 +0.020 / +0.076
+   ``ft_w_i`` to ``ft_e_o`` -0.509 / -0.390 +0.040 / +0.041
+   ``ft_e_i`` to ``ft_w_o`` -0.217 / -0.078 +0.013 / +0.024
    ======================== =============== ===============
 
-The views read hold better than flat timing on almost every group, by up
-to 0.074 ns (``u_port0`` ``xb_out``), and setup better by up to 0.224 ns on
-the link inputs (``u_port2`` ``lk_w_dn_i``). The views' setup and hold
-checks are scalar, which is what OpenROAD's ``write_timing_model`` writes
-for a block, so they cannot follow the slew and load at each pin, and the
-westward feedthrough chain reads up to 0.371 ns worse through them because
-the lumped pin capacitance of the next partition's feedthrough input loads
-the driver. A sign-off through these views therefore needs 0.074 ns of hold
-margin at the fast corner and 0.224 ns of setup margin at the slow corner
-on every path through a partition pin before it stands for flat timing.
-The top's sign-off keeps +0.064 ns of hold, less than that margin, and flat
-timing of the same databases is what shows hold met (+0.024 ns). The
-comparison was run on clean build 9's checkout after the build (``make
-coua_sdi-views-vs-flat``).
+The views read hold better than flat timing on every group, by up to
+0.076 ns (``u_port0`` ``lk_e_dn_i`` and ``u_port1`` ``lk_w_dn_o``), and setup
+better by up to 0.261 ns on the link inputs (``u_port1`` ``lk_e_dn_i``).
+The views' setup and hold checks are scalar, which is what OpenROAD's
+``write_timing_model`` writes for a block, so they cannot follow the slew
+and load at each pin, and the west-to-east feedthrough chain reads up to
+0.509 ns worse through them because the lumped pin capacitance of the next
+partition's feedthrough input loads the driver. A sign-off through these
+views therefore needs 0.076 ns of hold margin at the fast corner and
+0.261 ns of setup margin at the slow corner on every path through a
+partition pin before it stands for flat timing. The top's sign-off keeps
++0.074 ns of hold, less than that margin, and flat timing of the same
+databases is what shows hold met (+0.018 ns). The comparison was run on
+clean build 13's checkout after the build (``make coua_sdi-views-vs-flat``,
+19:26 to 19:28 UTC).
 
 5 Integration notes
 ===================
@@ -834,19 +879,19 @@ never by clock groups.
 
 The clock tree latency that the partition's timing views give is listed
 below, with the mean register arrival at the partition's sign-off (run
-sdi_port-17). Both are counted from the partition's clock pin, and the
+sdi_port-19). Both are counted from the partition's clock pin, and the
 views have no source latency.
 
-.. table:: Partition clock figures (run sdi_port-17, ``build/sdi_port/abstract/sdi_port_<corner>.lib``)
+.. table:: Partition clock figures (run sdi_port-19, ``build/sdi_port/abstract/sdi_port_<corner>.lib``)
 
    ======= ========= ============== ============== =============
    Corner  Clock pin Min tree path, Max tree path, Mean register
            load (pF) rise / fall    rise / fall    arrival (ns)
                      (ns)           (ns)
    ======= ========= ============== ============== =============
-   slow    0.2020    0.413 / 0.414  1.963 / 2.010  1.861
-   typical 0.1896    0.261 / 0.264  1.256 / 1.301  1.163
-   fast    0.1782    0.175 / 0.178  0.867 / 0.893  0.783
+   slow    0.2243    0.410 / 0.411  2.212 / 2.239  1.926
+   typical 0.2096    0.260 / 0.264  1.410 / 1.443  1.204
+   fast    0.1958    0.176 / 0.179  0.961 / 0.983  0.809
    ======= ========= ============== ============== =============
 
 .. Written by doc/tables/signoff_tables.py from build/sdi_port/abstract/sdi_port_slow.lib, build/sdi_port/abstract/sdi_port_typ.lib, build/sdi_port/abstract/sdi_port_fast.lib, build/signoff/sdi_port/report.json
@@ -854,19 +899,19 @@ views have no source latency.
 The minimum path is the early branch to the partition's three SRAMs, whose
 clock to output needs the clock ahead of the registers. The registers are
 reached through the longer paths. At sign-off the partition's clock skew
-is 0.500 ns, its port registers lie within 0.089 ns of their mean, and the
-slew at its clock pins is at most 43.1 ps at the typical corner.
+is 0.725 ns, its port registers lie within 0.299 ns of their mean, and the
+slew at its clock pins is at most 59.1 ps at the typical corner.
 
 The top's video clock is a trunk in the south channel. A ``sg13g2_buf_16``
 root at x 2548 um feeds one branch for each partition, each in its own row
-of the channel. In run coua_sdi-20 the branch to ``u_port0`` has 5
+of the channel. In run coua_sdi-23 the branch to ``u_port0`` has 5
 ``sg13g2_buf_16`` over 1740 um, to ``u_port1`` 2 over 709 um, to
 ``u_port2`` 4 over 1261 um and to ``u_port3`` 6 over 2292 um. The hub's
 registers have their own tree, fed from the pin through delay pads beside
 it. The clock stage sets the partitions one skew after the hub, counted on
 the view's longest tree path (``port_skew`` of 0.30 ns in
 ``flow/coua_sdi/clock.tcl``). Before balancing, the hub's registers stood
-at 2.196 ns and the partitions' registers at 3.232 ns less that skew.
+at 2.076 ns and the partitions' registers at 3.476 ns less that skew.
 
 The balance is trimmed again on extracted wires in both ECO stages, with
 pads in front of the partitions' clock pins and in front of the hub's tree,
@@ -876,51 +921,55 @@ registers from the view's tree path. Flat timing of both levels' final
 netlists on the flow's extraction (``flow/coua_sdi/flat_clock.tcl``, one
 session a corner) gives each instance's mean register arrival, and the
 stage corrects the views' figure (clock pin plus the mean latency written
-with the view) by the difference, which was 10 to 18 ps at the slow corner
-in run coua_sdi-22. It trims the four partitions to within 8 ps of each
-other and to 0.135 ns before the hub's mean at the slow corner. The I/O and
-crosspoint inputs into the partitions need that lateness. Their setup
-outside at the slow corner and their hold outside at the fast corner both
-fit only within about 25 ps of it (run coua_sdi-22). The trim lines of run
-coua_sdi-20 are given below.
+with the view) by the difference. In run coua_sdi-23 flat timing placed
+the registers 10 to 18 ps earlier than the views at the slow corner and 3
+to 13 ps earlier at the fast corner. The stage trims the four partitions
+to within 8 ps of each other and to 0.135 ns before the hub's mean at the
+slow corner. The I/O and crosspoint inputs into the partitions need that
+lateness. Their setup outside at the slow corner and their hold outside at
+the fast corner both fit only within about 25 ps of it (run coua_sdi-22).
+The trim lines of run coua_sdi-23 are given below. The final timing round
+trims to the hub's mean plus the skew on the views and the last ECO stage
+to its own setting, so the last column counts against each stage's own
+target.
 
-.. table:: Clock trim on extracted wires (run coua_sdi-20)
+.. table:: Clock trim on extracted wires (run coua_sdi-23)
 
-   ================== ==================== =============== ========== ====================
-   Stage              Pads and resizes     Partition clock Pin spread Partitions off the
-                                           pins, slow (ns) (ns)       hub's mean plus skew
-                                                                      (ns)
-   ================== ==================== =============== ========== ====================
-   Final timing round 11 pads, 4 resized   1.536 to 1.551  0.014      +0.001
-   Last ECO stage     3 pads, none resized 1.618 to 1.672  0.054      -0.001
-   ================== ==================== =============== ========== ====================
+   ================== ================== =============== ========== =================
+   Stage              Pads and resizes   Partition clock Pin spread Partitions off
+                                         pins, slow (ns) (ns)       their target (ns)
+   ================== ================== =============== ========== =================
+   Final timing round 20 pads, 1 resized 1.814 to 1.901  0.087      -0.002
+   Last ECO stage     13 pads, 5 resized 2.115 to 2.120  0.006      +0.006
+   ================== ================== =============== ========== =================
 
 .. Written by doc/tables/top_logs.py from build/coua_sdi/6_final.log, build/coua_sdi/7_fix.log
 
-The arrivals of clean build 9 are given below. The partitions' clock pins
-are read from the last trim, and the means from flat timing and the top's
-sign-off.
+The arrivals of clean build 13 are given below. The partitions' clock pins
+are read from the last trim, and the means from flat timing. The top's
+budgets count from the hub's register nearest its mean of early and late
+arrivals, so the partitions are also given that way.
 
-.. table:: Clock arrival in the top (clean build 9)
+.. table:: Clock arrival in the top (clean build 13)
 
-   ================================= ============== ============== ==============================
-   Figure                            Slow (ns)      Fast (ns)      Source
-   ================================= ============== ============== ==============================
-   Partition clock pins              1.618 to 1.672                last clock trim, ``7_fix.log``
-   Partition registers, mean (late)  3.327 to 3.428 1.447 to 1.469 flat timing, each instance
-   Hub ``clk_video`` registers, mean 3.184          1.336          flat timing
-   Hub ``clk_ahb`` registers, mean   0.977          0.413          flat timing
-   ================================= ============== ============== ==============================
+   =================================================== ============== ============== ==============================
+   Figure                                              Slow (ns)      Fast (ns)      Source
+   =================================================== ============== ============== ==============================
+   Partition clock pins                                2.115 to 2.120                last clock trim, ``7_fix.log``
+   Partition registers, mean (late)                    3.842 to 3.866 1.674 to 1.700 flat timing, each instance
+   Partition registers, mean of early and late         3.625 to 3.647 1.574 to 1.598 flat timing, each instance
+   Hub ``clk_video`` registers, mean of early and late 3.755          1.567          flat timing
+   Hub ``clk_ahb`` registers, mean of early and late   0.994          0.418          flat timing
+   =================================================== ============== ============== ==============================
 
 .. Written by doc/tables/top_logs.py from build/coua_sdi/7_fix.log, build/flat/contexts_func_slow.txt, build/flat/contexts_func_fast.txt
 
-The partitions' registers therefore stand 0.14 to 0.24 ns after the hub's
-at the slow corner and 0.11 to 0.13 ns after at the fast corner, against
-the setting of 0.30 ns on the view's longest tree path, since the mean
-register arrival lies 0.10 to 0.15 ns ahead of that path. At the top's
-sign-off of run coua_sdi-20 the ``clk_video`` skew is 0.387 ns and its
-port registers lie within 0.189 ns of their mean. The worst clock pin slew
-is 117.9 ps at the typical corner, against a limit of 150 ps.
+The partitions' registers therefore stand 0.108 to 0.130 ns before the
+hub's at the slow corner, near the last stage's setting of 0.135 ns, and
+0.007 to 0.031 ns after them at the fast corner. At the top's sign-off of
+run coua_sdi-23 the ``clk_video`` skew is 0.417 ns and its port registers
+lie within 0.251 ns of their mean. The worst clock pin slew is 49.9 ps at
+the typical corner, against a limit of 150 ps.
 
 5.2 Resets
 ----------
@@ -949,8 +998,12 @@ specification sets.
 ``ahb_hresetn`` resets the AHB slave's registers directly and is timed in
 the AHB-Lite budget of 4.5 ns, for recovery and removal at those registers.
 ``rst_video_n`` has an input delay of zero and a bound of one video period
-to the first stages of its synchronizers. Test mode holds every internal
-reset inactive.
+to the first stages of its synchronizers. Each reset also reaches the
+other clock's half of the bridge through two stages that sample it as
+data, so that half enters and leaves reset at edges of its own clock, two
+or three cycles after the pin. The constraints bound ``ahb_hresetn`` by one
+video period to the data pin of the first stage in ``clk_video``. Test mode
+holds every internal reset inactive.
 
 5.3 Test mode and scan
 ----------------------
@@ -962,17 +1015,17 @@ high and both clocks run at 40 ns. The design has 20 chains, and no chain
 mixes clocks. The chains are listed below with the lengths of the final
 netlists of both levels, as the project checks give them.
 
-.. table:: Scan chains (runs sdi_port-17 and coua_sdi-20)
+.. table:: Scan chains (runs sdi_port-19 and coua_sdi-23)
 
    ======== ===================== ============== =========== ==================
    Chains   Pins                  Clock          Flops a     Top pins
                                                  chain
    ======== ===================== ============== =========== ==================
-   0 to 15  ``scan_in[4p+3:4p]``, ``clk_video``, 901, 901,   south, in front of
-            ``scan_out[4p+3:4p]`` port p         901 and 899 port p
-   16 to 18 ``scan_in[18:16]``,   ``clk_video``, 1270, 1270  south, in front of
-            ``scan_out[18:16]``   hub            and 1268    the hub
-   19       ``scan_in[19]``,      ``clk_ahb``,   93          south, in front of
+   0 to 15  ``scan_in[4p+3:4p]``, ``clk_video``, 921, 921,   south, in front of
+            ``scan_out[4p+3:4p]`` port p         921 and 921 port p
+   16 to 18 ``scan_in[18:16]``,   ``clk_video``, 1308, 1308  south, in front of
+            ``scan_out[18:16]``   hub            and 1306    the hub
+   19       ``scan_in[19]``,      ``clk_ahb``,   94          south, in front of
             ``scan_out[19]``      hub                        the hub
    ======== ===================== ============== =========== ==================
 
@@ -980,31 +1033,31 @@ netlists of both levels, as the project checks give them.
 
 Every chain of both levels ends on a register that reset clears, so each
 ``scan_out`` is known from reset in function mode. The last registers of
-the final netlists of clean build 9 are listed below.
+the final netlists of clean build 13 are listed below.
 
-.. table:: Chain ends (runs sdi_port-17 and coua_sdi-20)
+.. table:: Chain ends (runs sdi_port-19 and coua_sdi-23)
 
-   ================ ==============================================
+   ================ =====================================
    Pin              Last register
-   ================ ==============================================
-   ``scan_out[0]``  ``u_rx_check.event_line[1]``
-   ``scan_out[1]``  ``u_regs.counter_q[239]``
-   ``scan_out[2]``  ``u_link_node.next_udw[1]``
-   ``scan_out[3]``  ``u_anc_parse.anc_data_valid[0]``
-   ``scan_out[16]`` ``u_hub.u_merge.g_port[1].u_buffer.rd_ptr[2]``
-   ``scan_out[17]`` ``u_hub.u_regs.g_entry[3].length[6]``
-   ``scan_out[18]`` ``u_hub.u_merge.aud_last``
+   ================ =====================================
+   ``scan_out[0]``  ``u_tx_insert.u_queue.emit_pos[1]``
+   ``scan_out[1]``  ``u_regs.filter_fields[185]``
+   ``scan_out[2]``  ``u_fifo_meta.read_ptr[6]``
+   ``scan_out[3]``  ``u_anc_parse.event_checksum[1]``
+   ``scan_out[16]`` ``u_hub.u_regs.g_entry[15].line[10]``
+   ``scan_out[17]`` ``u_hub.u_scheduler.fetch_left[1]``
+   ``scan_out[18]`` ``u_hub.u_merge.aud_valid``
    ``scan_out[19]`` ``u_hub.u_ahb_slave.ready_wait_q[0]``
-   ================ ==============================================
+   ================ =====================================
 
 .. Written by doc/tables/scan_tables.py from build/sdi_port/6_final.odb, build/coua_sdi/7_fix.odb
 
 The partition's ``scan_out[0]`` to ``scan_out[3]`` are the top's chains
 4p to 4p+3 of port p. The scan shift simulation passes every chain of both
-final netlists, with the lengths of the table above (18,309 flops at the
+final netlists, with the lengths of the table above (18,752 flops at the
 top), and the four-state simulation of the final netlists finds no unknown
-control output in 400 cycles after reset. The top's scan pins have the I/O ring's budget of 2.7 ns, and
-the partition's have 3.0 ns.
+control output in 400 cycles after reset. The top's scan pins have the I/O
+ring's budget of 2.7 ns, and the partition's have 3.0 ns.
 
 5.4 Power
 ---------
@@ -1019,7 +1072,7 @@ feed the rows.
 The top carries its grid on TopMetal1 and TopMetal2. The parts of
 ``flow/coua_sdi/pdn.tcl`` in the final database are listed below.
 
-.. table:: Top grid (``build/coua_sdi/7_fix.odb``, run coua_sdi-20)
+.. table:: Top grid (``build/coua_sdi/7_fix.odb``, run coua_sdi-23)
 
    ==================== ========= ============================================================
    Part                 Layer     Shape
@@ -1056,22 +1109,22 @@ ends of its ten landing straps of each net (``signoff/sdi_port.toml``) and
 the top's at the 57 south ends of its TopMetal1 straps of each net. The
 drops of both sign-offs are given below.
 
-.. table:: Static drop at sign-off (clean build 9)
+.. table:: Static drop at sign-off (clean build 13)
 
    ==== ========================== ======================= =====
-   Rail Partition, run sdi_port-17 Top, run coua_sdi-20    Sum
+   Rail Partition, run sdi_port-19 Top, run coua_sdi-23    Sum
    ==== ========================== ======================= =====
-   VDD  0.41% (4.87 mV) of 2.0%    0.63% (7.61 mV) of 1.0% 1.04%
-   VSS  0.42% (5.10 mV) of 2.0%    0.61% (7.37 mV) of 1.0% 1.03%
+   VDD  0.42% (5.09 mV) of 2.0%    0.67% (8.00 mV) of 1.0% 1.09%
+   VSS  0.43% (5.18 mV) of 2.0%    0.61% (7.31 mV) of 1.0% 1.04%
    ==== ========================== ======================= =====
 
 .. Written by doc/tables/signoff_tables.py from build/signoff/sdi_port/ir/VDD.log, build/signoff/coua_sdi/ir/VDD.log, build/signoff/sdi_port/ir/VSS.log, build/signoff/coua_sdi/ir/VSS.log
 
-Both levels together use about 1.0% of the 3% on either rail. The worst
-points of the top lie in the hub's clock tree just below the lower library
-bank, near (2600, 877) um. The partition's sign-off puts its own power at
-41.9 mW in the workload run, and the top's sign-off puts the top's at
-184.4 mW.
+Both levels together use about 1.1% of the 3% on either rail. The worst
+points of the top lie just below the lower library bank, at (2556, 877) um
+for VDD and (2272, 873) um for VSS. The partition's sign-off puts its own
+power at 42.7 mW in the workload run, and the top's sign-off puts the
+top's at 189.4 mW.
 
 5.5 Corners and views
 ---------------------
@@ -1122,7 +1175,8 @@ corner's SPEF, each in a session with only its own corner loaded. The
 partition's views leave out the clock pin's driver and the top's views
 every input driver, since the timing model would count a driver's delay
 into every arc. The partition's ``clk_video`` takes the slew that the
-top's trunk delivers instead (0.11 ns slow, 0.07 ns typical, 0.05 ns fast),
+top's trunk delivers instead (0.11 ns slow, 0.07 ns typical, 0.05 ns fast,
+as measured in run coua_sdi-11 and not read again for clean build 13),
 since an ideal edge speeds up the partition's own tree and the views then
 read hold at its input registers better than flat timing. The top's views
 set the clocks' source latency to zero, so that the next level adds its
@@ -1153,51 +1207,61 @@ the constraints in place of the committed files (section 5.7).
 5.6 Known limits
 ----------------
 
-Both levels of clean build 9 are signed off, each with SIGNOFF PASS in
-both modes at every corner. The sign-off figures are given below.
+Both levels of clean build 13 pass sign-off, each with SIGNOFF PASS in
+both modes at every corner. The release is not signed off, because flat
+timing misses one partition context (section 4.4), so ``make signoff``
+exits 1. The sign-off figures are given below. The worst partition pin
+slew is read from flat timing's contexts, since the slew report of the
+top's sign-off names only its single worst pin, an address pin of the
+lower library bank.
 
-.. table:: Sign-off of clean build 9
+.. table:: Sign-off of clean build 13
 
-   ============================== ============= ==================
-   Figure                         sdi_port-17   coua_sdi-20
-   ============================== ============= ==================
-   Setup slack, slow              +0.061 ns     +0.218 ns
-   Hold slack, fast               +0.046 ns     +0.064 ns
-   ``clk_video`` skew, slow       0.500 ns      0.387 ns
-   Port registers from their mean 0.089 ns      0.189 ns
-   Clock pin slew, typical        43.1 ps       117.9 ps of 150
-   Worst partition pin slew, slow               0.760 ns of 0.80
-                                                (``u_port2``
-                                                ``lk_w_dn_i[40]``)
-   Static drop, VDD / VSS         0.41% / 0.42% 0.63% / 0.61%
-   ============================== ============= ==================
+   ============================== ============= ================
+   Figure                         sdi_port-19   coua_sdi-23
+   ============================== ============= ================
+   Setup slack, slow              +0.072 ns     +0.148 ns
+   Hold slack, fast               +0.052 ns     +0.074 ns
+   ``clk_video`` skew, slow       0.725 ns      0.417 ns
+   Port registers from their mean 0.299 ns      0.251 ns
+   Clock pin slew, typical        59.1 ps       49.9 ps of 150
+   Worst partition pin slew, slow               0.738 ns of 0.80
+                                                (``u_port0``
+                                                ``ft_w_i``)
+   Static drop, VDD / VSS         0.42% / 0.43% 0.67% / 0.61%
+   ============================== ============= ================
 
-.. Written by doc/tables/signoff_tables.py from build/signoff/sdi_port/report.json, build/signoff/coua_sdi/report.json, build/signoff/coua_sdi/timing/func/slow_1p08V_125C/max_slew.rpt, build/signoff/<level>/ir
+.. Written by doc/tables/signoff_tables.py from build/signoff/sdi_port/report.json, build/signoff/coua_sdi/report.json, build/flat/contexts_func_slow.rst, build/signoff/<level>/ir
 
 Flat timing of both levels' final netlists with their corner SPEFs reads
-setup +0.074 ns (slow) and hold +0.024 ns (fast) in function mode, and
-every partition context fits. The limits below remain, each with its
-figure and the section that gives it.
+setup +0.120 ns (slow) and hold +0.018 ns (fast) in function mode, and
+every partition context fits but one. The limits below remain, each with
+its figure and the section that gives it.
 
 .. table:: Open items
 
-   =============================== ======================================================== =============================
-   Item                            Figure                                                   Source
-   =============================== ======================================================== =============================
-   Views against flat timing       views optimistic by up to 0.224 ns of setup and 0.074 ns ``make
-                                   of hold (section 4.5), so the top's sign-off through     coua_sdi-views-vs-flat``
-                                   them stands for flat timing only with that margin
-   Cell library revision           the flow, the views and flat timing read the kit's       section 5.7.3
-                                   standard cells (0.1.4), sign-off the flow platform's
-                                   copy (0.1.3), which is faster by up to 0.088 ns of setup
-                                   at the top
-   Scalar view arcs                the partition's Liberty views hold single-valued setup   section 5.5
-                                   and hold arcs, as ``write_timing_model`` writes them
-   =============================== ======================================================== =============================
+   ========================= ======================================================== ========================
+   Item                      Figure                                                   Source
+   ========================= ======================================================== ========================
+   Partition context         ``u_port0``'s ``xb_in`` takes 4.116 ns of its 4.0 ns     section 4.4, ``make
+                             setup budget outside, while its paths meet (+0.161 ns    coua_sdi-flat``
+                             setup, +0.018 ns hold)
+   Views against flat timing views optimistic by up to 0.261 ns of setup and 0.076 ns ``make
+                             of hold (section 4.5), so the top's sign-off through     coua_sdi-views-vs-flat``
+                             them stands for flat timing only with that margin
+   Cell library revision     the flow, the views and flat timing read the kit's       section 5.7.3
+                             standard cells (0.1.4), sign-off the flow platform's
+                             copy (0.1.3), which is faster by up to 0.035 ns of setup
+                             in the partition and 0.035 ns of hold in flat timing
+   Scalar view arcs          the partition's Liberty views hold single-valued setup   section 5.5
+                             and hold arcs, as ``write_timing_model`` writes them
+   ========================= ======================================================== ========================
 
-Clean build 9 moved no partition, SRAM or pin against run coua_sdi-10,
-so section 3 and the pin order files hold for it. ``scripts/pin_order.py
---check`` passes on both files against clean build 6's sources.
+Clean build 13 moved no partition, SRAM or pin against run coua_sdi-10,
+so section 3 and the pin positions of both pin order files hold for it.
+``scripts/pin_order.py --check`` passes on the partition's file against
+clean build 13's LEF, and the top's file is written from clean build 13's
+database.
 
 5.7 Hand-off package
 --------------------
@@ -1212,10 +1276,20 @@ and it is marked as signed off only when the sign-off report in
 ``build/signoff/<level>`` names exactly that database. The bus
 plan, the budgets and the pin orders are not copied into the package. The
 manifest lists this datasheet and the two pin order files with their
-checksums instead. On clean build 9 the package held 22 files and its
-own check passed all 12 sessions, with the figures given in the release
-record (``runs/release-1.0.rst``). The files of the package are listed
-below.
+checksums instead. On clean build 13 the package held 22 files of release
+1.1, both databases were named as runs sdi_port-19 and coua_sdi-23 with
+sign-off PASS, and its own check passed all 12 sessions::
+
+   HANDOFF ANTENNA PASS build/handoff/coua_sdi/coua_sdi.lef: 869 pins, 421 with gate area, 448 with diffusion area, 869 with metal area, 0 with neither
+   HANDOFF ANTENNA PASS build/handoff/sdi_port/sdi_port.lef: 1277 pins, 641 with gate area, 867 with diffusion area, 1277 with metal area, 0 with neither
+   HANDOFF MANIFEST PASS 22 files, 2 databases, 12 of 12 check sessions passed
+
+The package was gathered in the build's own checkout, so its manifest
+gives the checksums of this datasheet and of the pin order files as they
+stood at commit 7f54dd5, before this datasheet was written again for
+release 1.1. It names the commit as ``7f54dd5-dirty``, because the
+sign-offs' records had written the run table in that checkout. The files
+of the package are listed below.
 
 .. table:: Package files (``build/handoff``)
 
@@ -1239,7 +1313,10 @@ below.
 The SPEFs are the flow's own extraction of each final database, with the
 corner capacitance of section 5.5. The top's LEF and Liberty views are
 those of ``make coua_sdi-views``, which ``make handoff`` calls first and
-which writes nothing while the final database is current.
+which writes nothing while the final database is current. ``make signoff``
+does not write them, so on clean build 13 ``make handoff`` wrote all six
+from the final database, each stage before them finding its inputs
+unchanged.
 ``HANDOFF_VIEWS=`` on the command line leaves it out, so that views already
 written are gathered without any stage rule being reached.
 
@@ -1253,20 +1330,23 @@ the Liberty views and SPEFs of all three corners loaded, and writes the
 timer's own copy with ``write_sdc``. Every budget in the copy is a number
 against a reference pin, the register clock pin nearest the mean arrival at
 the three corners together. Sign-off picks a reference for each corner
-alone, which moves the partition's budgets by up to 0.013 ns. The copy
+alone, three different registers of the partition in run sdi_port-19, so
+its budgets move by the difference of their clock arrivals. That
+difference was up to 0.013 ns in release 1.0 and was not read for clean
+build 13. The copy
 also sets the real clocks propagated, which sign-off does itself after
 reading the committed SDC. The script and the check fail when a copy holds
 a ``source``, ``read_sdc`` or ``include`` command. The reference pins are
 given below.
 
-.. table:: Reference pins of the standalone constraints (runs sdi_port-17 and coua_sdi-20)
+.. table:: Reference pins of the standalone constraints (runs sdi_port-19 and coua_sdi-23)
 
    ======== ============= ========================================================================
    Level    Clock         Reference pin
    ======== ============= ========================================================================
-   sdi_port ``clk_video`` ``u_rx_align.previous_1[12]$_DFF_P_/CLK``
-   coua_sdi ``clk_video`` ``u_hub.u_merge.g_port[3].u_buffer.g_slot[9].slot_word[27]$_DFF_P_/CLK``
-   coua_sdi ``clk_ahb``   ``u_hub.u_bridge.request_wdata[15]$_DFF_P_/CLK``
+   sdi_port ``clk_video`` ``u_tx_insert.u_stream_y.header_pos[2]$_DFFE_PP0P_/CLK``
+   coua_sdi ``clk_video`` ``u_hub.u_merge.g_port[3].u_buffer.g_slot[5].slot_word[12]$_DFF_P_/CLK``
+   coua_sdi ``clk_ahb``   ``u_hub.u_bridge.request_write$_DFF_P_/CLK``
    ======== ============= ========================================================================
 
 .. Written by doc/tables/handoff_tables.py from build/handoff/sdi_port/sdi_port.func.sdc, build/handoff/coua_sdi/coua_sdi.func.sdc
@@ -1292,22 +1372,23 @@ The script fails on a master without figures and on an output without a
 driver, and it reads the written abstract back through OpenDB and fails
 when a pin's areas differ from those it summed. The pins of both abstracts are counted below.
 
-.. table:: Antenna areas on the package's abstracts (runs sdi_port-17 and coua_sdi-20)
+.. table:: Antenna areas on the package's abstracts (runs sdi_port-19 and coua_sdi-23)
 
-   ======== =================================== =========================== =========================
+   ======== =================================== =========================== ========================
    Level    Inputs with gate area               Outputs with diffusion area Range (um2)
-   ======== =================================== =========================== =========================
-   sdi_port 641, of which 230 also with a diode 636                         gate 0.109 to 4.352,
-                                                                            diffusion 0.707 to 16.123
+   ======== =================================== =========================== ========================
+   sdi_port 641, of which 231 also with a diode 636                         gate 0.109 to 4.352,
+                                                                            diffusion 0.707 to 6.046
    coua_sdi 421                                 448                         gate 0.109 to 2.902,
                                                                             diffusion 0.707
-   ======== =================================== =========================== =========================
+   ======== =================================== =========================== ========================
 
 .. Written by doc/tables/handoff_tables.py from build/handoff/sdi_port/sdi_port.lef, build/handoff/coua_sdi/coua_sdi.lef
 
 The segments overlap at each bend, which is counted twice, so the metal
-areas are slightly high. On the partition of clean build 9 the largest is
-157.5 um2 on Metal5 (a mean of 41.6 um2 over 862 pins). ``ANTENNAPARTIALCUTAREA`` is not
+areas are slightly high. On the partition of clean build 13 the largest is
+148.2 um2 on Metal3 (``ft_w_i[29]``), and Metal5 carries up to 147.6 um2
+with a mean of 42.5 um2 over 863 pins. ``ANTENNAPARTIALCUTAREA`` is not
 written, because the script leaves the vias out, and neither is a side
 area. The wire inside each level is held to the antenna rules by that
 level's own sign-off.
@@ -1337,29 +1418,29 @@ corners. A session fails on any of the conditions below.
 
 Every session runs, and ``make handoff`` writes the manifest with each
 verdict and then fails if a session failed. The check's slacks are given
-below against those of the sign-off runs sdi_port-17 and coua_sdi-20, read
+below against those of the sign-off runs sdi_port-19 and coua_sdi-23, read
 from ``build/signoff/<level>/timing/<mode>/<corner>/sta.tsv``. The last
 column is the same check with ``CHECK_CELL_DIR`` set to the flow
 platform's copy of the standard cells' Liberty files, which is the copy
 that sign-off reads.
 
-.. table:: Check against sign-off, worst slack, runs sdi_port-17 and coua_sdi-20 (ns)
+.. table:: Check against sign-off, worst slack, runs sdi_port-19 and coua_sdi-23 (ns)
 
    ======== ===== =========== ======== ========== =================
    Level    Mode  Figure      Sign-off Check, kit Check, platform's
                                        library    library
    ======== ===== =========== ======== ========== =================
-   sdi_port func  setup, slow +0.061   +0.012     +0.061
-   sdi_port func  hold, fast  +0.046   +0.045     +0.046
-   sdi_port shift setup, slow +0.114   +0.110     +0.114
-   sdi_port shift hold, fast  +0.046   +0.045     +0.046
-   coua_sdi func  setup, slow +0.218   +0.190     +0.218
-   coua_sdi func  hold, fast  +0.064   +0.037     +0.064
-   coua_sdi shift setup, slow +5.541   +5.538     +5.541
-   coua_sdi shift hold, fast  +0.064   +0.037     +0.064
-   flat     func  setup, slow          +0.074     +0.203
-   flat     func  hold, fast           +0.025     +0.064
-   flat     shift hold, fast           +0.025     +0.064
+   sdi_port func  setup, slow +0.072   +0.037     +0.072
+   sdi_port func  hold, fast  +0.052   +0.043     +0.052
+   sdi_port shift setup, slow +0.124   +0.123     +0.124
+   sdi_port shift hold, fast  +0.052   +0.043     +0.052
+   coua_sdi func  setup, slow +0.148   +0.120     +0.148
+   coua_sdi func  hold, fast  +0.074   +0.045     +0.074
+   coua_sdi shift setup, slow +0.545   +0.527     +0.545
+   coua_sdi shift hold, fast  +0.074   +0.045     +0.074
+   flat     func  setup, slow          +0.120     +0.148
+   flat     func  hold, fast           +0.017     +0.052
+   flat     shift hold, fast           +0.017     +0.052
    ======== ===== =========== ======== ========== =================
 
 .. Written by doc/tables/handoff_tables.py from build/handoff/check/verdicts.txt, build/signoff/<level>/timing, build/handoff_platform/verdicts.txt
@@ -1369,17 +1450,20 @@ picosecond, so the package holds everything that sign-off timed. The
 difference in the kit column is the library. The flow, the flat timing
 and the check read the standard cells from the kit (revision 0.1.4), and
 sign-off reads the flow platform's copy (revision 0.1.3), whose tables are
-faster on the worst paths by up to 0.129 ns of setup in flat timing and
-0.039 ns of hold at the top. Both levels' Liberty views were written with
-the kit's revision. Flat hold passes with both libraries, by 0.025 ns with
-the kit's and 0.064 ns with the platform's, on the flow's own SPEF of the
-top in the package. The
-platform's column comes from ``make handoff-check`` with ``CHECK_CELL_DIR``
-set and ``HANDOFF_CHECK=build/handoff_platform``.
+faster on the worst paths by up to 0.035 ns of setup in the partition and
+0.035 ns of hold in flat timing. Both levels' Liberty views were written
+with the kit's revision. Flat hold passes with both libraries, by 0.017 ns
+with the kit's and 0.052 ns with the platform's, on the flow's own SPEF of
+the top in the package, where ``make coua_sdi-flat`` on sign-off's
+extraction gives +0.018 ns. The platform's column comes from ``make
+handoff-check`` with ``CHECK_CELL_DIR`` set and
+``HANDOFF_CHECK=build/handoff_platform``, run after the package (19:26 to
+19:30 UTC).
 
 The check was seen to fail on broken copies of the package, which
 ``make handoff-demo`` writes under ``build/handoff/demo``. On clean build
-9's package every copy failed as listed below, as on clean build 7's.
+13's package every copy failed as listed below, as on clean builds 7
+and 9.
 
 .. table:: Check on broken copies
 
@@ -1397,12 +1481,13 @@ The check was seen to fail on broken copies of the package, which
                  net
    Unreadable    Partition netlist cut at line 2000     ``netlist stopped: Error: 171 ... sdi_port.v line 2000,
                                                         syntax error``
-   Slack         Partition clock at 6.0 ns              ``negative slack, sdi_port func slow setup -0.660 ns``
+   Slack         Partition clock at 6.0 ns              ``negative slack, sdi_port func slow setup -0.648 ns``
    ============= ====================================== ==========================================================
 
-``make handoff`` is not part of ``make signoff``. On clean build 9 it ran
-after the build, in 5 minutes on one core (13:01:09 to 13:06:09 UTC), and
-the figures of this section are those of that run.
+``make handoff`` is not part of ``make signoff``. On clean build 13 it ran
+in the build's checkout after the build, in 7 minutes on two cores
+(19:19:05 to 19:25:46 UTC), with the run names of release 1.1 in
+``HANDOFF_RUNS``, and the figures of this section are those of that run.
 
 6 Release 1.1
 =============
@@ -1414,41 +1499,41 @@ scheduler's handling of line strobes that arrive during a pass (section 8)
 and the reset crossings into the bridge (section 13). The ``SWITCH``
 register stands at port word 003h, and bits 7:4 of the port ID word read
 revision 1, which software reads to learn whether the keep-out exists. The
-release is recorded in ``runs/release-1.1.rst``. It is not signed off: the
-partition contexts of flat timing and one pin diode miss on clean build 12.
+release is recorded in Coua-SDI release 1.1. Its layout is clean build 13,
+which sections 1 to 5 describe. It is not signed off, because flat timing
+misses the ``xb_in`` context of ``u_port0`` (section 4.4), while both
+levels pass sign-off and every pin net carries its diode.
 
 The following stays as in release 1.0: the partition's pins, pin order,
-outline, power grid and budgets, the top's ports, pin order and outline,
-the bus plan and the minimum reset lengths. The following is new for the
-integrator:
+outline, power grid and budgets, the top's ports, pin positions and
+outline, the bus plan, the package's files and the minimum reset lengths.
+The following is new for the integrator:
 
-* every database, GDS, LEF, Liberty view, netlist and SPEF of both levels;
+* every database, GDS, LEF, Liberty view, netlist, SPEF and standalone SDC
+  of both levels, with the checksums of the package's manifest;
 * an AHB access takes one ``clk_ahb`` cycle more, since the acknowledge
   passes a third stage into ``clk_ahb``;
 * ``SCHED_SKIPPED`` also counts the destinations of a strobe that finds the
   scheduler's queue of four full;
 * each reset reaches the other clock's half of the bridge two or three
-  cycles of that clock after the pin, so the constraints bound
-  ``ahb_hresetn`` to the data pin of the first stage in ``clk_video``;
-* the scan chains, whose lengths and last registers are given below and on
-  which the chip's scan patterns depend.
+  cycles of that clock after the pin (section 5.2), so ``rst_video_n`` and
+  ``ahb_hresetn`` each reach several cells of the top, as its pin order
+  file shows (section 3);
+* the partitions' registers are clocked 0.108 to 0.130 ns before the hub's
+  at the slow corner (section 5.1), where release 1.0 clocked them one
+  skew after the hub, and one partition context misses its budget
+  (section 4.4), where every context of release 1.0 fitted;
+* the scan chains, on which the chip's scan patterns depend. Their lengths
+  are compared below, and every chain but 19 ends on another register than
+  in release 1.0 (section 5.3).
 
-The scan shift simulation of clean build 12's final netlists passes every
-chain with the lengths below. At the top, chains 4p to 4p+3 are those of
-port p, and the hub's chains 16 to 18 on ``clk_video`` hold 1,308, 1,308
-and 1,306 flops and chain 19 on ``clk_ahb`` 94.
+.. table:: Scan chain lengths of release 1.1 against release 1.0
 
-.. table:: Partition scan chains of release 1.1 against release 1.0
-
-   ========================== ========== ========== =====================================
-   Chain                      1.0 flops  1.1 flops  Last register in release 1.1
-   ========================== ========== ========== =====================================
-   ``scan_in[0]``, ``out[0]`` 901        921        ``u_tx_insert.u_queue.emit_pos[1]``
-   ``scan_in[1]``, ``out[1]`` 901        921        ``u_regs.filter_fields[185]``
-   ``scan_in[2]``, ``out[2]`` 901        921        ``u_fifo_meta.read_ptr[6]``
-   ``scan_in[3]``, ``out[3]`` 899        921        ``u_anc_parse.event_checksum[1]``
-   ========================== ========== ========== =====================================
-
-The integration datasheet's other tables (sections 1 to 5) are those of
-release 1.0 and were not written again from clean build 12.
-
+   ============================ ======================= ======================
+   Chains                       Release 1.0 (flops)     Release 1.1 (flops)
+   ============================ ======================= ======================
+   0 to 15, partition chains    901, 901, 901 and 899   921 each
+   16 to 18, hub, ``clk_video`` 1,270, 1,270 and 1,268  1,308, 1,308 and 1,306
+   19, hub, ``clk_ahb``         93                      94
+   All                          18,309                  18,752
+   ============================ ======================= ======================

@@ -145,7 +145,28 @@ release runs judge the sign-off's own checks only. Flat timing's
 ``u_port0`` ``xb_in`` context still misses, so the release is not signed
 off.
 
-6 What remains
+6 Hand-off package
+==================
+
+``make handoff`` ran in clean build 13's checkout after the release runs,
+from 19:19 to 19:26 UTC, with ``HANDOFF_RUNS`` naming the final databases
+as runs sdi_port-19 and coua_sdi-23. It gathered 22 files under
+``build/handoff`` with their manifest, and its own check timed the package
+alone in OpenSTA::
+
+   HANDOFF ANTENNA PASS build/handoff/coua_sdi/coua_sdi.lef: 869 pins, 421 with gate area, 448 with diffusion area, 869 with metal area, 0 with neither
+   HANDOFF ANTENNA PASS build/handoff/sdi_port/sdi_port.lef: 1277 pins, 641 with gate area, 867 with diffusion area, 1277 with metal area, 0 with neither
+   HANDOFF MANIFEST PASS 22 files, 2 databases, 12 of 12 check sessions passed
+
+The check against the flow platform's cell library passed its 12 sessions
+too, and ``make handoff-demo`` saw the check fail on each of its seven
+broken copies. The manifest names the checkout's commit as 7f54dd5 with
+local changes, since the sign-off's ``--record`` had written
+``runs/signoff.csv`` there. The integration datasheet's tables were
+written again from the build (``make datasheet-tables``, 21 tables), and
+the top's pin order file from its final database.
+
+7 What remains
 ==============
 
 - The partition context of ``u_port0``'s ``xb_in`` (``signoff/pending``,

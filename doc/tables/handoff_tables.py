@@ -108,7 +108,7 @@ def check_slack(build, run, platform):
             rows.append([level, mode, f"{kind}, {corner}", signed, shown(kit, key), shown(other, key)])
     sources = [rst.shown(Path(build) / "handoff" / "check" / "verdicts.txt", build), "build/signoff/<level>/timing"]
     if platform:
-        sources.append(str(platform))
+        sources.append(rst.shown(platform, build))
     return rst.table(f"Check against sign-off, worst slack, {run} (ns)",
                      ["Level", "Mode", "Figure", "Sign-off", "Check, kit\nlibrary", "Check, platform's\nlibrary"],
                      rows, GENERATOR, sources)

@@ -218,22 +218,53 @@ def static_drop(build, run, port_run, top_run):
 # Sign-off of both levels
 # ----------------------------------------------------------------------------
 def partition_pin_slew(build):
-    folder = corner_folder(rst.need(Path(build) / "signoff" / "coua_sdi" / "timing" / "func", "top timing"), "slow")
-    path = rst.need(folder / "max_slew.rpt")
-    for line in path.read_text().splitlines():
-        fields = line.split()
-        if len(fields) >= 4 and "/" in fields[0] and re.match(r"[0-9.]+$", fields[1]):
-            instance, pin = fields[0].split("/", 1)
-            if not re.match(r"u_port\d$", instance):
-                raise rst.Missing(f"the worst slew in {path} is at {fields[0]}, not at a partition pin")
-            return float(fields[2]), float(fields[1]), instance, pin, path
-    raise rst.Missing(f"{path} names no pin")
+    """Worst input slew at a partition pin in flat timing, with its limit"""
+    path = rst.need(Path(build) / "flat" / "contexts_func_slow.rst", "flat timing contexts")
+    lines = path.read_text().splitlines()
+    rules = [index for index, line in enumerate(lines) if re.match(r"\s*=+( +=+)+\s*$", line)]
+    if len(rules) < 3:
+        raise rst.Missing(f"{path} holds no contexts table")
+    starts = [match.start() for match in re.finditer(r"=+", lines[rules[0]])] + [None]
+
+    def cells(line):
+        return [line[starts[index]:starts[index + 1]].strip() for index in range(len(starts) - 1)]
+
+    header = cells(lines[rules[0] + 1])
+    for name in ("Instance", "Group", "Slew (ns)", "Limit"):
+        if header.count(name) != 1:
+            raise rst.Missing(f"{path} has no single column {name}")
+    instance_column, group_column = header.index("Instance"), header.index("Group")
+    slew_column, limit_column = header.index("Slew (ns)"), header.index("Limit")
+
+    slews = []
+    instances = set()
+    for line in lines[rules[1] + 1:rules[2]]:
+        row = cells(line)
+        if not re.match(r"u_port\d$", row[instance_column]):
+            raise rst.Missing(f"{path} has a row without an instance: {line.strip()}")
+        instances.add(row[instance_column])
+        if row[slew_column] == "--":
+            continue
+        try:
+            slew, limit = float(row[slew_column]), float(row[limit_column])
+        except ValueError:
+            raise rst.Missing(f"{path} has an unreadable slew or limit: {line.strip()}")
+        slews.append((slew, limit, row[instance_column], row[group_column]))
+    if sorted(instances) != ["u_port0", "u_port1", "u_port2", "u_port3"]:
+        raise rst.Missing(f"{path} does not list all four partitions")
+    if not slews:
+        raise rst.Missing(f"{path} gives no slew at a partition pin")
+    slew, limit, instance, group = max(slews)
+    if slew <= 0 or limit <= 0:
+        raise rst.Missing(f"{path} gives a slew of {slew} ns against a limit of {limit} ns")
+    # A feedthrough's slew stands at its input pins
+    return slew, limit, instance, group.split("-")[0], path
 
 
 def signoff(build, run, port_run, top_run):
     port_path, port = report(build, "sdi_port")
     top_path, top = report(build, "coua_sdi")
-    slew, limit, instance, pin, slew_path = partition_pin_slew(build)
+    slew, limit, instance, group, slew_path = partition_pin_slew(build)
 
     def both(text):
         return [text(port, port_path), text(top, top_path)]
@@ -248,7 +279,7 @@ def signoff(build, run, port_run, top_run):
         ["Port registers from their mean"] + both(lambda f, p: f"{figure(f, 'port_skew_ns', p):.3f} ns"),
         ["Clock pin slew, typical", f"{figure(port, 'clock_slew_ps', port_path):.1f} ps",
          f"{figure(top, 'clock_slew_ps', top_path):.1f} ps of {CLOCK_SLEW_LIMIT_PS}"],
-        ["Worst partition pin slew, slow", "", f"{slew:.3f} ns of {limit:.2f}\n(``{instance}``\n``{pin}``)"],
+        ["Worst partition pin slew, slow", "", f"{slew:.3f} ns of {limit:.2f}\n(``{instance}``\n``{group}``)"],
         ["Static drop, VDD / VSS", drops("sdi_port"), drops("coua_sdi")],
     ]
     return rst.table(f"Sign-off of {run}", ["Figure", port_run, top_run], rows, GENERATOR,

@@ -43,15 +43,16 @@ def clock_trim(build, run):
                      f"{min(pins.values()):.3f} to {max(pins.values()):.3f}", f"{spread:.3f}", f"{offset:+.3f}"])
     return rst.table(f"Clock trim on extracted wires ({run})",
                      ["Stage", "Pads and resizes", "Partition clock\npins, slow (ns)", "Pin spread\n(ns)",
-                      "Partitions off the\nhub's mean plus skew\n(ns)"],
+                      "Partitions off\ntheir target (ns)"],
                      rows, GENERATOR, sources)
 
 
 def flat_means(build, corner):
     summary = rst.need(Path(build) / "flat" / f"contexts_func_{corner}.txt", "flat timing summary")
     text = summary.read_text()
-    partitions = {instance: float(late) for instance, late in
-                  re.findall(r"^(u_port\d)\s+\d+ registers, mean clock arrival ([0-9.]+) ns late", text, re.M)}
+    partitions = {instance: (float(late), float(early)) for instance, late, early in
+                  re.findall(r"^(u_port\d)\s+\d+ registers, mean clock arrival ([0-9.]+) ns late, ([0-9.]+) ns early",
+                             text, re.M)}
     hub = dict(re.findall(r"^budgets of the top: (clk_\w+)\s+mean ([0-9.]+) ns", text, re.M))
     if sorted(partitions) != INSTANCES or sorted(hub) != ["clk_ahb", "clk_video"]:
         raise rst.Missing(f"{summary} has no mean arrival of every instance and hub clock")
@@ -67,12 +68,24 @@ def clock_arrival(build, run):
     def spread(values):
         return f"{min(values.values()):.3f} to {max(values.values()):.3f}"
 
+    def late(ports):
+        return {instance: times[0] for instance, times in ports.items()}
+
+    # The top's budgets count from the hub's mean of early and late arrivals,
+    # so the partitions are given that way too.
+    def middle(ports):
+        return {instance: sum(times) / 2 for instance, times in ports.items()}
+
     rows = [
         ["Partition clock pins", spread(pins), "", "last clock trim, ``7_fix.log``"],
-        ["Partition registers, mean (late)", spread(slow_ports), spread(fast_ports), "flat timing, each instance"],
-        ["Hub ``clk_video`` registers, mean", f"{slow_hub['clk_video']:.3f}", f"{fast_hub['clk_video']:.3f}",
-         "flat timing"],
-        ["Hub ``clk_ahb`` registers, mean", f"{slow_hub['clk_ahb']:.3f}", f"{fast_hub['clk_ahb']:.3f}", "flat timing"],
+        ["Partition registers, mean (late)", spread(late(slow_ports)), spread(late(fast_ports)),
+         "flat timing, each instance"],
+        ["Partition registers, mean of early and late", spread(middle(slow_ports)), spread(middle(fast_ports)),
+         "flat timing, each instance"],
+        ["Hub ``clk_video`` registers, mean of early and late", f"{slow_hub['clk_video']:.3f}",
+         f"{fast_hub['clk_video']:.3f}", "flat timing"],
+        ["Hub ``clk_ahb`` registers, mean of early and late", f"{slow_hub['clk_ahb']:.3f}",
+         f"{fast_hub['clk_ahb']:.3f}", "flat timing"],
     ]
     return rst.table(f"Clock arrival in the top ({run})", ["Figure", "Slow (ns)", "Fast (ns)", "Source"],
                      rows, GENERATOR, [rst.shown(log, build), rst.shown(slow_summary, build),

@@ -140,7 +140,7 @@ The three exit criteria of the requirements stand as follows.
 
 | Exit criterion | Status | Shown by |
 |---|---|---|
-| Subsystem GDS and netlist, partition abstracts, bus plan, pin orders and partition budgets handed off | release 1.0's package gathered, with LEF antenna areas, Liberty of three corners, SPEF and standalone SDC; bus plan, pin orders and budgets in `doc/integration.rst`, `doc/pins_sdi_port.rst` and `doc/pins_coua_sdi.rst`; release 1.1's package not gathered | `make handoff` on build 9 (12 of 12 check sessions pass), `runs/release-1.0.rst` |
+| Subsystem GDS and netlist, partition abstracts, bus plan, pin orders and partition budgets handed off | release 1.1's package gathered from build 13 (22 files, both databases named by run), with LEF antenna areas, Liberty of three corners, SPEF and standalone SDC; bus plan, pin orders and budgets in `doc/integration.rst`, `doc/pins_sdi_port.rst` and `doc/pins_coua_sdi.rst`; release 1.0's package from build 9 | `make handoff` on build 13 (12 of 12 check sessions pass), `runs/release-1.1.rst` |
 | Flat timing and all four partition contexts close on the same budgets | **not met in release 1.1**: every flat path meets (setup +0.120 ns, hold +0.018 ns), one context misses (`u_port0` `xb_in`, 4.116 of 4.0 ns); release 1.0 met it (build 9) | `make coua_sdi-flat` on build 13, `runs/make-signoff.rst`, section 15 |
 | Latency assertions on the final netlist, and the expansion bus's four stages from pin to pin | gatesim on both final netlists passes every latency assertion; 4 register stages on every `xb` bit | sign-off gatesim and `make check-xb-final-top`, build 13 |
 
