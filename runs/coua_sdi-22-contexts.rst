@@ -122,3 +122,25 @@ in the same proportion. The stage therefore keeps flat hold and leaves the
 budget short. The partition's ``xb_in`` buffers stand east of its SRAM
 stack at the end of up to 0.27 pF of pin wire, and moving them to the pins
 is a change of the partition.
+
+5 Build and checks
+==================
+
+Clean build 13 ran the stage from a clean checkout at commit 7f54dd5
+(``runs/make-signoff.rst``, section 15). Its top databases from the ECO
+stage on equal trial 19's, and its flat timing on sign-off's extraction
+gave trial 19's figures: ``xb_in`` 4.116 ns, ``io_rx_data`` 2.961 ns, flat
+setup +0.120 ns and hold +0.018 ns.
+
+``flow/coua_sdi/flat_clock.tcl`` was seen to fail on a missing netlist::
+
+   FAIL flat clock: /tmp/nonexistent/6_final.v does not exist
+
+with exit status 1, which stops ``make``. The last stage's reader of its
+output (``flat_register_times`` in ``flow/coua_sdi/fix.tcl``) stops on a
+missing file, an unparsed line or a count of partitions other than four.
+Taken out of the stage into ``tclsh``, it failed on a bad line and on a
+missing file::
+
+   fix: unparsed line in /tmp/fr/6_final_clock_slow.txt: u_port0 registers 3684 early 1.0 late x
+   fix: no /tmp/fr/6_final_clock_fast.txt
