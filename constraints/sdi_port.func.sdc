@@ -70,6 +70,14 @@ set_input_delay  {*}$outside -min 0.0 $side_inputs
 set_output_delay {*}$outside -max 4.0 $side_outputs
 set_output_delay {*}$outside -min 0.0 $side_outputs
 
+# The expansion bus enters u_port0 from the top's west pins, whose input
+# delay counts from a hub register. Flat timing takes that register's early
+# clock against the station flop's late one with no common path, about
+# 0.1 ns of hold less than this partition reads, and the top has no setup
+# left for a delay cell. The partition therefore closes xb_in hold for data
+# that arrives 0.12 ns early.
+set_input_delay  {*}$outside -min -0.12 [get_ports {xb_in[*]}]
+
 # Feedthroughs: zero outside, so that the bound below counts pin to pin
 set_input_delay  0.0 -clock clk_ahb [get_ports {ft_w_i[*] ft_e_i[*]}]
 set_output_delay 0.0 -clock clk_ahb [get_ports {ft_e_o[*] ft_w_o[*]}]

@@ -61,6 +61,9 @@ set_input_delay  {*}$outside -min 0.0 $side_inputs
 set_output_delay {*}$outside -max 4.0 $side_outputs
 set_output_delay {*}$outside -min 0.0 $side_outputs
 
+# xb_in hold is closed 0.12 ns early, as in function mode.
+set_input_delay  {*}$outside -min -0.12 [get_ports {xb_in[*]}]
+
 # Feedthroughs: zero outside, so that the bound below counts pin to pin
 set_input_delay  0.0 -clock clk_ahb [get_ports {ft_w_i[*] ft_e_i[*]}]
 set_output_delay 0.0 -clock clk_ahb [get_ports {ft_e_o[*] ft_w_o[*]}]

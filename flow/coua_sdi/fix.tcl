@@ -183,8 +183,10 @@ proc flat_register_times {corner} {
 # only within about 25 ps of this lateness of the partitions' registers
 # against the hub's mean. Trials at -0.078, -0.130 and -0.162 ns gave
 # io_rx_data 2.909, 2.961 and 3.003 ns of its 3.0 ns and hold outside
-# -0.010, +0.008 and +0.034 ns.
-set port_lateness_target -0.135
+# -0.010, +0.008 and +0.034 ns. Without expansion bus hold buffers,
+# u_port0's xb_in took 3.942 and 3.994 ns of its 4.0 ns at the first two,
+# so the target lies between the two bounds.
+set port_lateness_target -0.125
 
 sta::worst_slack -max
 sta::worst_slack -min
