@@ -76,7 +76,7 @@ $(PORT_DIR)/4_clock.odb: $(PORT_DIR)/3_place.odb FORCE
 
 sdi_port-route: $(PORT_DIR)/5_route.odb
 $(PORT_DIR)/5_route.odb: $(PORT_DIR)/4_clock.odb FORCE
-	$(call run_stage,$@,$< $(PORT_LIB) flow/sdi_port/route.tcl,\
+	$(call run_stage,$@,$< $(PORT_LIB) flow/sdi_port/route.tcl flow/sdi_port/xb_hold.tcl,\
 	  $(call PORT_STAGE,flow/sdi_port/route.tcl,5_route))
 
 # The ECO stage repairs on its own extraction, each step in a session of its
@@ -86,7 +86,7 @@ $(PORT_DIR)/5_route.odb: $(PORT_DIR)/4_clock.odb FORCE
 # and the final extraction with its figures. The final database comes with its GDS,
 # which sign-off reads beside it.
 PORT_ECO := flow/sdi_port/antenna.tcl flow/sdi_port/eco_slew.tcl flow/sdi_port/eco.tcl \
-            flow/sdi_port/drivers.tcl flow/sdi_port/extract.tcl flow/sdi_port/input_slew.tcl flow/lib/eco.tcl flow/lib/parasitics.tcl
+            flow/sdi_port/drivers.tcl flow/sdi_port/xb_hold.tcl flow/sdi_port/extract.tcl flow/sdi_port/input_slew.tcl flow/lib/eco.tcl flow/lib/parasitics.tcl
 PORT_EXTRACT = STAGE=$(1) $(call PORT_STAGE,flow/sdi_port/extract.tcl,$(1)_extract)
 
 sdi_port-eco: $(PORT_DIR)/6_final.odb $(PORT_DIR)/6_final.gds

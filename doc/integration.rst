@@ -527,17 +527,18 @@ shift mode constraints give the same delays at a period of 40 ns.
 
 .. table:: Partition port delays
 
-   ============================== ===== ========== ========== ===================
-   Ports                          Edge  Input max  Output max Clock
-                                        / min (ns) / min (ns)
-   ============================== ===== ========== ========== ===================
-   ``io_rx_data``, ``io_tx_data`` south 3.0 / 0.0  3.0 / 0.0  ``clk_video``
-   ``scan_in``, ``scan_out``      south 3.0 / 0.0  3.0 / 0.0  ``clk_video``
-   ``xp_tx_data``, ``xp_rx_data`` north 4.0 / 0.0  4.0 / 0.0  ``clk_video``
-   ``xb_in``, ``xb_out``          sides 4.0 / 0.0  4.0 / 0.0  ``clk_video``
-   ``lk_*``                       sides 4.0 / 0.0  4.0 / 0.0  ``clk_video``
-   ``ft_*``                       sides 0.0        0.0        virtual ``clk_ahb``
-   ============================== ===== ========== ========== ===================
+   ============================== ===== =========== ========== ===================
+   Ports                          Edge  Input max   Output max Clock
+                                        / min (ns)  / min (ns)
+   ============================== ===== =========== ========== ===================
+   ``io_rx_data``, ``io_tx_data`` south 3.0 / 0.0   3.0 / 0.0  ``clk_video``
+   ``scan_in``, ``scan_out``      south 3.0 / 0.0   3.0 / 0.0  ``clk_video``
+   ``xp_tx_data``, ``xp_rx_data`` north 4.0 / 0.0   4.0 / 0.0  ``clk_video``
+   ``xb_in``                      west  4.0 / -0.12 --         ``clk_video``
+   ``xb_out``                     east  --          4.0 / 0.0  ``clk_video``
+   ``lk_*``                       sides 4.0 / 0.0   4.0 / 0.0  ``clk_video``
+   ``ft_*``                       sides 0.0         0.0        virtual ``clk_ahb``
+   ============================== ===== =========== ========== ===================
 
 The ``clk_video`` delays count from the clock's mean arrival at the
 registers (section 4.2). Each feedthrough bit is bounded by
@@ -590,9 +591,17 @@ within 6.734 ns, which leaves about 0.6 ns. An audio output needs 0.45 +
 0.1 + 1.0 + 1.0 + 3.4 + 0.2 = 6.15 ns. The AHB-Lite signals keep
 10.0 - 4.5 - 2.0 - 0.2 = 3.3 ns for the top's wiring and the hub's logic.
 
-The minimum delays are zero, so the partition's hold margin at a pin holds
-only while the top delivers no input earlier than the receiving
-partition's mean clock arrival, after 0.05 ns of hold uncertainty.
+The minimum delays are zero but at ``xb_in``, so the partition's hold
+margin at a pin holds only while the top delivers no input earlier than the
+receiving partition's mean clock arrival, after 0.05 ns of hold
+uncertainty. ``xb_in`` is closed for data that arrives 0.12 ns earlier.
+The top's ``xb_in`` pins take their input delay from a hub register, and
+flat timing takes that register's early clock against the station flop's
+late one with no common path, which costs about 0.1 ns of hold that the
+partition alone does not see. The top has no setup left on those bits for
+a delay cell, while inside the partition the bits that are short of hold
+keep over 1.2 ns of setup. The contexts are still judged against a minimum
+of zero.
 
 4.3 Measured against the budgets
 --------------------------------

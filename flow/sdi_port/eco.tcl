@@ -6,6 +6,7 @@ source flow/sdi_port/setup.tcl
 source flow/lib/parasitics.tcl
 source flow/lib/eco.tcl
 source flow/sdi_port/drivers.tcl
+source flow/sdi_port/xb_hold.tcl
 set clock_tree_built 1
 load_stage $build_dir/6_2_slew.odb $build_dir/6_2_slew.sdc
 set_propagated_clock [all_clocks]
@@ -29,6 +30,7 @@ repair_setup_routed -setup_margin 0.02 -repair_tns 100
 set drivers [path_drivers 0.3 0.05]
 puts "path pass: [llength $drivers] drivers"
 repair_drivers path $drivers
+delay_bus_inputs 0.03 0.3
 repair_timing -hold -hold_margin 0.03
 
 # A net that the slew pass rerouted after it had read its drivers can stand

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/sdi_port/setup.tcl
+source flow/sdi_port/xb_hold.tcl
 
 # The port budgets count from the tree's mean arrival, which the SDC only
 # takes once the tree is marked built.
@@ -38,6 +39,7 @@ estimate_parasitics -global_routing
 # routed afresh with none.
 repair_design
 repair_timing -setup -repair_tns 100
+delay_bus_inputs 0.03 0.3
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 check_placement
