@@ -206,7 +206,7 @@ run that covers it.
                  longest tree path stands 0.49 ns above the     registers from flat timing of both levels'
                  mean register arrival (0.29 ns in release      final netlists (``flat_clock.tcl``), trims
                  1.0), so the clock stage, which balances on    the four to within 8 ps of each other and to
-                 that path, left the partitions' registers      0.135 ns before the hub's mean, and takes
+                 that path, left the partitions' registers      0.125 ns before the hub's mean, and takes
                  0.19 to 0.22 ns before the hub's (clean build  finer steps by resizing one pad of a branch,
                  12). ``io_rx_data`` and ``xp_tx_data`` of all  of the trunk or in front of the hub
                  four partitions then took up to 3.062 and
@@ -221,6 +221,21 @@ run that covers it.
                  ``u_port0``'s ``xb_in`` in the west margin,    expansion bus hold buffers ahead of the port
                  whose routes left 57 shorts against the        buffers serve those pins
                  partition's edge (trial)
+   C21  serious  ``u_port0``'s ``xb_in`` cannot keep both its   The partition closes ``xb_in`` hold for data   Partition contexts table (``make coua_sdi-flat``), clean build 15
+                 setup budget and flat hold from the top alone. that arrives 0.12 ns early, inside, where the
+                 Flat timing takes the hub reference register's bits short of hold keep over 1.2 ns of setup,
+                 early clock against the station flop's late    and the top's last stage needs no bus hold
+                 one with no common path, about 0.1 ns of hold  buffer. Its lateness target moves to 0.125 ns
+                 that the partition alone does not see. Without before the hub's mean
+                 bus hold buffers 82 bits missed flat hold by
+                 up to 0.021 ns (run coua_sdi-22, trial 17),
+                 and with them the bits took 4.116 of 4.0 ns
+                 (clean build 13)
+   C22  serious  With the early ``xb_in`` budget the route      Each ``xb_in`` input buffer short of hold      Global route of the partition's route stage, clean build 15
+                 stage's hold repair put 44 buffers on the bus, becomes the smallest delay cell that covers
+                 which legalization moved up to 216 um, and the the shortfall, in the route stage and in the
+                 global route then overflowed on 1,243 edges    timing round (``flow/sdi_port/xb_hold.tcl``),
+                 over the SRAM stack (clean build 14, GRT-0116) which adds no cell and no net
    ==== ======== ============================================== ============================================== ===================================
 
 The clean builds are the runs of ``make signoff`` from a clean

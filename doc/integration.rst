@@ -17,16 +17,15 @@ ring faces the south edge and the crosspoint the north edge. Ports,
 registers, formats and latencies are given in the interface specification.
 
 Every figure below names the run or the build file it was read from. The
-design is that of release 1.1, built by clean build 13, one ``make
-signoff`` from a clean checkout of commit 7f54dd5, which built the
-partition in run sdi_port-19 and the top in run coua_sdi-23 (Clean builds
-by ``make signoff``, section 15). Its partition database is bit for bit
-that of clean build 12 (run sdi_port-18). Partition figures come from its
-final database ``build/sdi_port/6_final.odb`` and its sign-off report, and
-top figures from the last ECO stage's database ``build/coua_sdi/7_fix.odb``,
+design is that of release 1.1, built by clean build 15, one ``make
+signoff`` from a clean checkout of commit a3f8f9d, which built the
+partition in run sdi_port-21 and the top in run coua_sdi-24 (Clean builds
+by ``make signoff``, section 17). Partition figures come from its final
+database ``build/sdi_port/6_final.odb`` and its sign-off report, and top
+figures from the last ECO stage's database ``build/coua_sdi/7_fix.odb``,
 read through OpenDB. Both sign-offs pass, the partition's with 29 checks
-and the top's with 30. Flat timing misses one partition context, so the
-release is not signed off (section 5.6). The tables of the floorplan, the
+and the top's with 30, and flat timing meets every path and every
+partition context (section 5.6). The tables of the floorplan, the
 bus plan, the clocks, the scan chains and the power grid are written from
 these databases and reports by ``make datasheet-tables``, and a comment
 below each names its generator and sources. The pin order files
@@ -36,7 +35,7 @@ The placement of the partitions and of the library SRAMs in the final
 database is given below. The outline is 5082.24 x 1199.94 um, and each
 partition is 1010 x 1150 um.
 
-.. table:: Placement in the top (run coua_sdi-23)
+.. table:: Placement in the top (run coua_sdi-24)
 
    ================================== ============ =========== ================ ==================
    Instance                           Cell         Orientation Origin (um)      Extent in x (um)
@@ -81,7 +80,7 @@ partition only through its pins.
 The crossing buses are listed below with their heights in the partition.
 A height in the top is 29.82 um more.
 
-.. table:: Crossing buses of the partition (run sdi_port-19, ``build/sdi_port/abstract/sdi_port.lef``)
+.. table:: Crossing buses of the partition (run sdi_port-21, ``build/sdi_port/abstract/sdi_port.lef``)
 
    ========================= ==== ====================== ============== ================= =====================
    Bus                       Bits West / east pins       Layer          Height (um)       Register stages
@@ -117,30 +116,37 @@ Metal5 every 1.68 um.
 
 Each crossing bit is buffered inside the partition, in the column east of
 the SRAM stack that joins the partition's bands, or at the edge. The cells
-on the pin nets of the final database of run sdi_port-19 are listed below.
+on the pin nets of the final database of run sdi_port-21 are listed below.
 
-.. table:: Cells on the crossing pin nets (run sdi_port-19, ``build/sdi_port/6_final.odb``)
+.. table:: Cells on the crossing pin nets (run sdi_port-21, ``build/sdi_port/6_final.odb``)
 
-   ====================== ===== ======================== =============================================
-   Cell on the pin net    Count Cell                     Place
-   ====================== ===== ======================== =============================================
-   ``xb_in`` input buffer 161   ``sg13g2_buf_2`` (160),  Column east of the stack, at the pin's height
-                                ``sg13g2_buf_1`` (1)
-   ``xb_in`` hold delay   7     ``sg13g2_dlygate4sd3_1`` In front of the input buffer
-   Expansion station      168   ``sg13g2_sdfrbpq_1``     Near the east edge
-   ``xb_out`` buffer      168   ``sg13g2_buf_8``         East edge
-   Feedthrough buffer     100   ``sg13g2_buf_4``         Column at the west pin's height, one a bit
-   ``lk_*`` input buffer  318   ``sg13g2_buf_2`` (314),  At the pin
-                                ``sg13g2_buf_8`` (2),
-                                ``sg13g2_buf_4`` (1),
+   ====================== ===== =============================== =============================================
+   Cell on the pin net    Count Cell                            Place
+   ====================== ===== =============================== =============================================
+   ``xb_in`` input buffer 168   ``sg13g2_dlygate4sd3_1`` (164), Column east of the stack, at the pin's height
+                                ``sg13g2_dlygate4sd1_1`` (2),
+                                ``sg13g2_dlygate4sd2_1`` (2)
+   ``xb_in`` hold delay   0                                     In front of the input buffer
+   Expansion station      168   ``sg13g2_sdfrbpq_1``            Near the east edge
+   ``xb_out`` buffer      168   ``sg13g2_buf_8``                East edge
+   Feedthrough buffer     100   ``sg13g2_buf_4``                Column at the west pin's height, one a bit
+   ``lk_*`` input buffer  318   ``sg13g2_buf_2`` (315),         At the pin
+                                ``sg13g2_buf_4`` (2),
                                 ``sg13g2_buf_16`` (1)
-   ``lk_*`` hold delay    6     ``sg13g2_dlygate4sd3_1`` At the pin, five on ``lk_w_dn_i`` and one on
-                                                         ``lk_w_up_i``
-   ``lk_*`` output buffer 324   ``sg13g2_buf_2``         At the pin, behind the gate that drives the
-                                                         unused side low
-   ====================== ===== ======================== =============================================
+   ``lk_*`` hold delay    6     ``sg13g2_dlygate4sd3_1``        At the pin, five on ``lk_w_dn_i`` and one on
+                                                                ``lk_w_up_i``
+   ``lk_*`` output buffer 324   ``sg13g2_buf_2``                At the pin, behind the gate that drives the
+                                                                unused side low
+   ====================== ===== =============================== =============================================
 
 .. Written by doc/tables/port_database.py from build/sdi_port/6_final.odb
+
+Every ``xb_in`` input buffer is a delay cell, since the partition closes
+``xb_in`` hold for data 0.12 ns early (section 4.2). The route stage and
+the timing round on extracted wires turn each input buffer that is short
+of that hold into the smallest delay cell that covers it
+(``flow/sdi_port/xb_hold.tcl``), which adds no cell and no net where the
+bus's wires arrive east of the stack.
 
 The ``xb_out`` buffers are ``sg13g2_buf_8`` from clean build 3 on. They
 drive the channel wire and the next partition's pin with no cell of the top
@@ -155,17 +161,17 @@ stack. The lengths were summed from the database's wires. The split by
 layer of run sdi_port-07 (87% of ``xb_in`` on Metal5, the east halves of
 the feedthroughs mostly on Metal3) was not measured again.
 
-.. table:: Routed length of the side pin nets (run sdi_port-19)
+.. table:: Routed length of the side pin nets (run sdi_port-21)
 
    ========== ==== =========== ================
    Pins       Nets Length (um) Longest net (um)
    ========== ==== =========== ================
-   ``xb_in``  168  120,293     872
-   ``ft_w_i`` 66   48,564      814
-   ``ft_w_o`` 34   24,755      785
-   ``ft_e_o`` 66   19,805      320
-   ``ft_e_i`` 34   10,329      390
-   ``xb_out`` 168  8,067       127
+   ``xb_in``  168  124,527     894
+   ``ft_w_i`` 66   48,591      795
+   ``ft_w_o`` 34   24,829      785
+   ``ft_e_o`` 66   19,793      317
+   ``ft_e_i`` 34   10,213      317
+   ``xb_out`` 168  8,057       127
    ========== ==== =========== ================
 
 .. Written by doc/tables/port_database.py from build/sdi_port/6_final.odb
@@ -182,44 +188,39 @@ final netlists of both levels by ``scripts/count_xb_stages.py``, which
 passes on all 168 bits. The station flops are scan flops on the partition's
 chains.
 
-In the final database of run coua_sdi-23 each bit passes the cells and
+In the final database of run coua_sdi-24 each bit passes the cells and
 wires below.
 
-#. A ``sg13g2_buf_4`` port buffer in the west margin drives ``u_port0``.
-   The port nets are kept from hold repair until the last ECO stage,
-   which puts an ``sg13g2_buf_1`` between the pin and the port buffer on
-   the bits whose hold slack on the views is under 0.09 ns (97 bits in
-   run coua_sdi-23) and then keeps the nets into ``u_port0``'s ``xb_in``
-   from its own hold repair. In clean build 3 hold repair had put a
-   ``sg13g2_dlygate4sd3_1`` there on 46 bits, 0.6 ns each at the slow
-   corner.
+#. A port buffer in the west margin drives ``u_port0`` (160
+   ``sg13g2_buf_4`` and 8 ``sg13g2_buf_8``). The nets into ``u_port0``'s
+   ``xb_in`` are kept from hold repair, and the last ECO stage puts an
+   ``sg13g2_buf_1`` between the pin and the port buffer only on a bit whose
+   hold slack on the views is under 0.09 ns, which no bit has in run
+   coua_sdi-24.
 #. ``u_port0``'s ``sg13g2_buf_8`` drives a wire of about 24 um across the
-   channel to ``u_port1``. On 77 bits the last ECO stage puts an
-   ``sg13g2_buf_1`` for hold at the output pin (section 4.4), and the
-   wire with that cell is 25 to 40 um long.
+   channel to ``u_port1``, with no cell between them.
 #. ``u_port1``'s ``sg13g2_buf_8`` drives the wire across the hub region to
-   one repeater a bit at x 2776.8 to 3008.6 um, just west of ``u_port2``
-   (113 ``sg13g2_buf_2``, 48 ``sg13g2_buf_4`` and 7 ``sg13g2_buf_1``), which
-   drives the last 252 um at most into ``u_port2``.
+   one repeater a bit at x 2731.2 to 3009.1 um, just west of ``u_port2``
+   (106 ``sg13g2_buf_2``, 61 ``sg13g2_buf_4`` and 1 ``sg13g2_buf_1``), which
+   drives the last 303 um at most into ``u_port2``.
 #. ``u_port2``'s ``sg13g2_buf_8`` drives a wire of about 24 um across the
-   second channel to ``u_port3``, 57 bits through an ``sg13g2_buf_1`` for
-   hold at the output pin.
+   second channel to ``u_port3``, with no cell between them.
 #. A ``sg13g2_buf_2`` port buffer in the east margin drives the east pin.
 
 Every partition input on the way has an antenna diode in front of its pin
 (section 2.6). The routed wires of the bus in the top are given below,
 summed over the nets that reach a partition pin.
 
-.. table:: Top wires of the expansion bus (run coua_sdi-23, ``build/coua_sdi/7_fix.odb``)
+.. table:: Top wires of the expansion bus (run coua_sdi-24, ``build/coua_sdi/7_fix.odb``)
 
    =================================== ==== =========== ================
    Stretch                             Nets Length (um) Longest net (um)
    =================================== ==== =========== ================
-   West port buffers to ``u_port0``    168  3,700       39
-   Channel, ``u_port0`` to ``u_port1`` 168  4,416       40
-   ``u_port1`` to the hub repeaters    168  155,186     960
-   Hub repeaters to ``u_port2``        168  8,098       252
-   Channel, ``u_port2`` to ``u_port3`` 168  4,259       34
+   West port buffers to ``u_port0``    168  3,651       42
+   Channel, ``u_port0`` to ``u_port1`` 168  4,027       28
+   ``u_port1`` to the hub repeaters    168  154,737     958
+   Hub repeaters to ``u_port2``        168  8,580       303
+   Channel, ``u_port2`` to ``u_port3`` 168  4,011       27
    ``u_port3`` to the east port buffer 168  3,899       35
    =================================== ==== =========== ================
 
@@ -251,7 +252,7 @@ database its 853 flip-flops are spread over the north band, from x 4 to
 of the partition between its pin and its register. This is why the side
 inputs and outputs use most of their 2.534 ns inside (section 4.3).
 
-The connections in the final database of run coua_sdi-23 are listed below
+The connections in the final database of run coua_sdi-24 are listed below
 with their routed length. The length of a connection sums every net between
 the partition pin and the register, tie or partition pin at its other end,
 through any buffers on the way. An eastward channel net joins ``lk_e_*_o``
@@ -259,7 +260,7 @@ of one partition to ``lk_w_*_i`` of the next, and a westward one
 ``lk_w_*_o`` to ``lk_e_*_i``. A tie is a tie cell of the top that holds an
 unused input low, and an open output has no net.
 
-.. table:: Hub link connections (run coua_sdi-23, ``build/coua_sdi/7_fix.odb``)
+.. table:: Hub link connections (run coua_sdi-24, ``build/coua_sdi/7_fix.odb``)
 
    ======================== ===== ================================= =========== ======= ======
    Nets                     Bits  Cells                             Length (um) Longest Over
@@ -267,33 +268,33 @@ unused input low, and an open output has no net.
    ======================== ===== ================================= =========== ======= ======
    ``u_port0`` west inputs  162   tie                               1,333       14      0
    ``u_port0`` west outputs 162   open
-   Channels, eastward       2x162 from the facing partition, 28     7,555       36      0
-                                  through a buffer (28
+   Channels, eastward       2x162 from the facing partition, 2      7,430       29      0
+                                  through a buffer (2
                                   ``sg13g2_buf_1``)
-   Channels, westward       2x162 from the facing partition, 10     7,465       34      0
-                                  through a buffer (10
+   Channels, westward       2x162 from the facing partition, 16     7,513       34      0
+                                  through a buffer (16
                                   ``sg13g2_buf_1``)
-   ``u_port1/lk_e_dn_i``    90    from the hub's link registers, 14 24,482      1,499   7
-                                  through a buffer (9
-                                  ``sg13g2_buf_2``, 4
+   ``u_port1/lk_e_dn_i``    90    from the hub's link registers, 12 23,524      915     7
+                                  through a buffer (6
+                                  ``sg13g2_buf_2``, 5
                                   ``sg13g2_buf_8``, 1
                                   ``sg13g2_buf_1``), bit 89 through
                                   an inverter, bits 85 and 86 tied
-   ``u_port1/lk_e_up_o``    72    into the hub's link registers, 72 24,915      994     24
+   ``u_port1/lk_e_up_o``    72    into the hub's link registers, 72 24,726      1,083   22
                                   through a buffer (72
                                   ``sg13g2_dlygate4sd3_1``)
    ``u_port1/lk_e_up_i``    72    tie                               852         16      0
    ``u_port1/lk_e_dn_o``    90    open
-   ``u_port2/lk_w_dn_i``    90    from the hub's link registers, 10 16,971      881     4
+   ``u_port2/lk_w_dn_i``    90    from the hub's link registers, 11 17,675      870     5
                                   through a buffer (6
-                                  ``sg13g2_buf_2``, 3
+                                  ``sg13g2_buf_2``, 4
                                   ``sg13g2_buf_8``, 1
                                   ``sg13g2_buf_4``), bit 89 through
                                   an inverter, bits 85 and 86 tied
-   ``u_port2/lk_w_up_o``    72    into the hub's link registers, 72 24,842      1,204   9
+   ``u_port2/lk_w_up_o``    72    into the hub's link registers, 72 25,057      1,218   11
                                   through a buffer (72
                                   ``sg13g2_dlygate4sd3_1``)
-   ``u_port2/lk_w_up_i``    72    tie                               677         17      0
+   ``u_port2/lk_w_up_i``    72    tie                               678         17      0
    ``u_port2/lk_w_dn_o``    90    open
    ``u_port3`` east inputs  162   tie                               1,780       15      0
    ``u_port3`` east outputs 162   open
@@ -327,12 +328,12 @@ pins to the hub, and the AHB responses back. In ``u_port2`` and
 ``u_port3`` they carry the audio stream from the hub to the east pins, and
 ``aud_ready`` back.
 
-The connections in the final database of run coua_sdi-23 are listed below.
+The connections in the final database of run coua_sdi-24 are listed below.
 A length is summed over the bits of the group, each bit from the partition
 pin through any buffers to the register, top pin or partition pin at its
 other end.
 
-.. table:: Feedthrough connections (run coua_sdi-23, ``build/coua_sdi/7_fix.odb``)
+.. table:: Feedthrough connections (run coua_sdi-24, ``build/coua_sdi/7_fix.odb``)
 
    =========== ============================================= ============================================
    Partition   West to east, 66 bits                         East to west, 34 bits
@@ -341,16 +342,16 @@ other end.
                through a ``sg13g2_buf_2`` each in the west   bits), then through a ``sg13g2_buf_2`` each
                margin (2,014 um), then by wire to            to ``ahb_hrdata``, ``ahb_hreadyout`` and
                ``u_port1`` (1,572 um)                        ``ahb_hresp`` (962 um)
-   ``u_port1`` Into the hub's AHB slave and strobe capture   From the hub (4,218 um), 28 bits through a
-               with no repeater, ``ahb_hsize[1]`` through an ``sg13g2_buf_2``, 6 from the hub's registers
-               inverter (2,832 um). The 11 bits of           by wire
+   ``u_port1`` Into the hub's AHB slave and strobe capture   From the hub (4,204 um), 23 bits through a
+               with no repeater, ``ahb_hsize[1]`` through an ``sg13g2_buf_2``, 11 from the hub's
+               inverter (2,773 um). The 11 bits of           registers by wire
                ``ahb_haddr[1:0]``, ``ahb_htrans[0]``,
                ``ahb_hburst``, ``ahb_hprot`` and
                ``ahb_hmastlock`` have no load
-   ``u_port2`` From the hub's audio stream registers, each   Bit 32 (``aud_ready``) into the hub (96 um),
-               bit through a buffer (55 ``sg13g2_buf_2``, 10 the other bits unused
-               ``sg13g2_buf_4``, 1 ``sg13g2_buf_8``, 6,433
-               um), then by wire to ``u_port3`` (1,572 um)
+   ``u_port2`` From the hub's audio stream registers, each   Bit 32 (``aud_ready``) into the hub (106
+               bit through a buffer (48 ``sg13g2_buf_2``, 18 um), the other bits unused
+               ``sg13g2_buf_4``, 7,437 um), then by wire to
+               ``u_port3`` (1,572 um)
    ``u_port3`` Through a ``sg13g2_buf_2`` each in the east   Bit 32 from the ``aud_ready`` pin through a
                margin to ``aud_data``, ``aud_valid`` and     ``sg13g2_buf_2``, the other 33 bits tied low
                ``aud_last`` (2,017 um)
@@ -387,9 +388,9 @@ a ratio needs them. Two rules place them.
 A repeater in front of a partition input therefore leaves the diode on the
 pin's side, and the repeater's input gets a diode of its own when a
 partition drives it. The pins that each rule served in the global route of
-run coua_sdi-23 are counted below (``build/coua_sdi/5_1_grt.log``).
+run coua_sdi-24 are counted below (``build/coua_sdi/5_1_grt.log``).
 
-.. table:: Partition diodes by rule (run coua_sdi-23)
+.. table:: Partition diodes by rule (run coua_sdi-24)
 
    ======================================== ====== ========
    Pins                                     Diodes Left out
@@ -416,40 +417,39 @@ below.
 .. table:: Antenna diodes in the top (``7_fix.odb``)
 
    ======================================================== ===========
-   Diodes                                                   coua_sdi-23
+   Diodes                                                   coua_sdi-24
    ======================================================== ===========
-   Placed by rule at the partitions (``partition_diode_*``) 3,039
-   Added by antenna repair (``ANTENNA_*``)                  118
-   All                                                      3,157
+   Placed by rule at the partitions (``partition_diode_*``) 2,885
+   Added by antenna repair (``ANTENNA_*``)                  128
+   All                                                      3,013
    ======================================================== ===========
 
 .. Written by doc/tables/top_database.py from build/coua_sdi/7_fix.odb
 
-Antenna repair on the global routes of run coua_sdi-23 took three
-iterations (47, 3 and 0 violations, 72 diodes). Repair on the detailed
-routes added 32 diodes in the ECO stage and 14 in the last ECO stage, which
-also moved 176 diodes back onto their partition pins after placing its
-delay cells and put 172 beside partition outputs. The strict antenna deck
+Antenna repair on the global routes of run coua_sdi-24 took three
+iterations (48, 4 and 0 violations, 73 diodes). Repair on the detailed
+routes added 42 diodes in the ECO stage and 13 in the last ECO stage, which
+also moved 22 diodes back onto their partition pins after placing its
+delay cells and put 18 beside partition outputs. The strict antenna deck
 (``make coua_sdi-antenna``) is not part of ``make signoff``. It ran on the
-top's final GDS of clean build 13 after the build, on one core from 19:31
-to 19:50 UTC, and passed::
+top's final GDS of clean build 15 after the build, on one core from 22:25
+to 22:41 UTC, and passed::
 
-   PASS antenna: 22 markers, none above a ratio of 220, in build/coua_sdi/antenna/antenna.lyrdb
+   PASS antenna: 16 markers, none above a ratio of 220, in .../build/coua_sdi/antenna/antenna.lyrdb
 
 Its count lets a marker stand up to a cumulative ratio of 220, against the
-deck's limit of 200. The 22 markers lie on the gates at two places of the
-hub, each marked once for every layer from Metal3 or Metal4 up. The worst,
-201.5, stands at (2068.0, 545) um just east of ``u_port1``, and the other,
-200.3, at (2810, 1056) um in the pin channel between the library banks.
-The top of clean build 9 had given 0 markers, and that of run coua_sdi-11
-8 markers, all on one gate inside ``u_port1`` at (2038.0, 964.5) um, with
-a cumulative ratio of 210.3 from Metal1 to Metal4.
+deck's limit of 200. The 16 markers lie on two gates inside ``u_port1``,
+about 10 um from its east edge at (2051.0, 984) and (2052.0, 965) um, each
+marked once for every layer from Metal4 up, with a worst cumulative ratio
+of 214.2. The top of clean build 9 had given 0 markers, and that of run
+coua_sdi-11 8 markers, all on one gate inside ``u_port1`` at (2038.0,
+964.5) um, with a cumulative ratio of 210.3 from Metal1 to Metal4.
 
 ``make coua_sdi-pin-diodes`` checks that every partition pin net that
 needs a diode carries one in the final database. It passes on the
-databases of clean build 13::
+databases of clean build 15::
 
-   PIN DIODES PASS: 3035 pin nets (2051 inputs, 984 outputs) carry a diode in build/coua_sdi/7_fix.odb
+   PIN DIODES PASS: 2881 pin nets (2051 inputs, 830 outputs) carry a diode in build/coua_sdi/7_fix.odb
 
 The last ECO stage puts its delay cells at the driving pin ahead of the
 channel and then moves each diode onto the net of the partition pin that
@@ -460,7 +460,7 @@ on ``u_port3/clk_video``. The diode of the receiving partition's input
 goes with the cell's output net, and the driving pin's own net, which now
 drives the cell's input, would keep none. The stage then places an
 ``sg13g2_antennanp`` beside each partition output that drives a gate of
-the top without a diode on its net (172 in run coua_sdi-23). Clean build 8,
+the top without a diode on its net (18 in run coua_sdi-24). Clean build 8,
 which did not yet place them, failed the check on 13 such nets.
 
 3 Pin order
@@ -476,7 +476,7 @@ grouped by bus, followed by the supply pins.
    File                      Source                                   Run
    ========================= ======================================== ===========
    ``doc/pins_sdi_port.rst`` ``build/sdi_port/abstract/sdi_port.lef`` sdi_port-07
-   ``doc/pins_coua_sdi.rst`` ``build/coua_sdi/6_final.odb``           coua_sdi-23
+   ``doc/pins_coua_sdi.rst`` ``build/coua_sdi/6_final.odb``           coua_sdi-24
    ========================= ======================================== ===========
 
 Both are written by ``scripts/pin_order.py`` under ``openroad -python``,
@@ -491,8 +491,8 @@ a LEF whose ``xb_in[0]`` had been moved 40 um inside the outline::
    pin_order: xb_in[0] at (40.0, 5.78, 41.0, 5.98) is not on the outline
 
 The partition's table passes ``--check`` against the LEF of clean
-build 13. The top's table is written from the ``6_final.odb`` of clean
-build 13. Against release 1.0's table only one column changed:
+build 15. The top's table is written from the ``6_final.odb`` of clean
+build 15. Against release 1.0's table only one column changed:
 ``rst_video_n`` and ``ahb_hresetn`` now reach several cells where release
 1.0 named the hub's logic, since release 1.1 samples each reset into the
 other clock as well (section 5.2). The pin positions, edges and layers are
@@ -561,9 +561,9 @@ Every port delay counts from the mean clock arrival at the partition's
 registers. ``at_mean_arrival``, one of the sign-off command's SDC
 procedures, takes the register clock pin nearest the mean latency of all
 registers, with the SRAMs and clock gates left out. At the sign-off of run
-sdi_port-19 that mean lies 1.926 ns behind the clock pin at the slow
-corner, 1.204 ns at the typical and 0.809 ns at the fast corner. The 487
-port registers lie within 0.299 ns of it at the slow corner, where the
+sdi_port-21 that mean lies 1.927 ns behind the clock pin at the slow
+corner, 1.203 ns at the typical and 0.807 ns at the fast corner. The 487
+port registers lie within 0.404 ns of it at the slow corner, where the
 limit is 0.5 ns.
 
 A registered path between two partitions has the period less the setup
@@ -607,35 +607,35 @@ of zero.
 --------------------------------
 
 The worst slack of each port group at the partition's sign-off (run
-sdi_port-19) is given below. It is read from the sign-off timer's endpoint
+sdi_port-21) is given below. It is read from the sign-off timer's endpoint
 list in function mode (``build/signoff/sdi_port/timing/func``), with setup
 at the slow corner and maximum RC and hold at the fast corner and minimum
 RC. A positive slack meets the budget.
 
-.. table:: Port slack at sign-off (run sdi_port-19)
+.. table:: Port slack at sign-off (run sdi_port-21)
 
    ======================== ================ =============== ======================================================
    Ports                    Setup, slow (ns) Hold, fast (ns) Worst setup path
    ======================== ================ =============== ======================================================
-   ``io_rx_data``           +2.247           +0.223          to ``u_rx_descramble.line_bits[18]``
-   ``io_tx_data``           +2.549           +0.148          from ``u_tx_scramble.io_tx_data[19]``
-   ``xp_tx_data``           +1.204           +0.247          to ``u_tx_insert.xp_word[13]``
-   ``xp_rx_data``           +0.743           +0.315          from ``u_rx_align.xp_rx_data[6]``
-   ``xb_in``                +0.395           +0.069          ``xb_in[96]`` to its station flop
-   ``xb_out``               +1.139           +0.157          from ``u_xb_station.xb_out[130]``
-   ``lk_w_up_i``            +0.370           +0.075          to ``u_link_node.far_icr_valid_q``
-   ``lk_w_dn_i``            +1.013           +0.081          to ``u_link_node.ins_data_q[5]``
-   ``lk_e_up_i``            +0.376           +0.078          to ``u_link_node.far_ext_valid_q``
-   ``lk_e_dn_i``            +0.418           +0.109          to ``u_link_node.req_own_q``
-   ``lk_w_up_o``            +0.453           +0.221          from ``u_link_node.up_rsp_data[30]``
-   ``lk_w_dn_o``            +0.457           +0.333          from ``u_link_node.req_data_q[21]``
-   ``lk_e_up_o``            +0.678           +0.257          from ``u_link_node.up_ext_port[0]``
-   ``lk_e_dn_o``            +0.467           +0.290          from ``u_link_node.ins_data_q[25]``
-   ``ft_w_i`` to ``ft_e_o`` +0.124           +0.059          ``ft_w_i[62]`` to ``ft_e_o[62]``
-   ``ft_e_i`` to ``ft_w_o`` +0.223           +0.054          ``ft_e_i[26]`` to ``ft_w_o[26]``
-   ``port_id``              +0.072                           ``port_id[1]`` to ``lk_e_dn_o[85]``
-   ``scan_in``              +1.741           +0.163          to the scan input of ``u_fifo_meta.u_sram.rd_data[0]``
-   ``scan_out``             +1.841           +0.354          from ``u_anc_parse.event_checksum[1]``
+   ``io_rx_data``           +2.258           +0.223          to ``u_rx_descramble.line_bits[18]``
+   ``io_tx_data``           +2.582           +0.150          from ``u_tx_scramble.io_tx_data[19]``
+   ``xp_tx_data``           +1.188           +0.251          to ``u_tx_insert.xp_word[13]``
+   ``xp_rx_data``           +0.692           +0.306          from ``u_rx_align.xp_rx_data[16]``
+   ``xb_in``                +0.466           +0.094          ``xb_in[163]`` to its station flop
+   ``xb_out``               +1.214           +0.157          from ``u_xb_station.xb_out[130]``
+   ``lk_w_up_i``            +0.478           +0.083          to ``u_link_node.far_icr_valid_q``
+   ``lk_w_dn_i``            +0.949           +0.086          to ``u_link_node.req_data_q[9]``
+   ``lk_e_up_i``            +0.486           +0.079          to ``u_link_node.far_rsp_valid_q``
+   ``lk_e_dn_i``            +0.476           +0.103          to ``u_link_node.req_own_q``
+   ``lk_w_up_o``            +0.350           +0.220          from ``u_link_node.up_ext_port[0]``
+   ``lk_w_dn_o``            +0.503           +0.330          from ``u_link_node.req_data_q[11]``
+   ``lk_e_up_o``            +0.415           +0.251          from ``u_link_node.up_ext_port[0]``
+   ``lk_e_dn_o``            +0.555           +0.288          from ``u_link_node.ins_data_q[25]``
+   ``ft_w_i`` to ``ft_e_o`` +0.126           +0.057          ``ft_w_i[63]`` to ``ft_e_o[63]``
+   ``ft_e_i`` to ``ft_w_o`` +0.221           +0.051          ``ft_e_i[27]`` to ``ft_w_o[27]``
+   ``port_id``              +0.082                           ``port_id[1]`` to ``lk_e_dn_o[85]``
+   ``scan_in``              +1.985           +0.192          to the scan input of ``u_fifo_meta.u_sram.rd_data[0]``
+   ``scan_out``             +1.558           +0.322          from ``u_anc_parse.event_checksum[1]``
    ======================== ================ =============== ======================================================
 
 .. Written by doc/tables/signoff_tables.py from build/signoff/sdi_port/timing/func/slow_1p08V_125C/sta.tsv, build/signoff/sdi_port/timing/func/fast_1p32V_m40C/sta.tsv
@@ -675,12 +675,12 @@ each of them in its own timing and in flat timing.
    ====================== ==================================================================
 
 The top does not meet the clock condition. Its last ECO stage trims the
-partitions' registers to 0.135 ns before the hub's mean at the slow corner
+partitions' registers to 0.125 ns before the hub's mean at the slow corner
 (section 5.1), since the I/O and crosspoint inputs into the partitions fit
 their setup budgets at the slow corner and their hold budgets at the fast
-corner only near that setting. In flat timing of clean build 13 the
-partitions' registers stand 0.108 to 0.130 ns before the hub's at the slow
-corner and 0.007 to 0.031 ns after them at the fast corner, each as the
+corner only near that setting. In flat timing of clean build 15 the
+partitions' registers stand 0.069 to 0.151 ns before the hub's at the slow
+corner and 0.013 to 0.033 ns after them at the fast corner, each as the
 mean of early and late arrivals, and an input from a top pin or an output
 into the hub has to make up that difference. Flat timing (``make
 coua_sdi-flat``) reads each level's final netlist and corner SPEF from its
@@ -724,17 +724,18 @@ cell is the smallest of ``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1``,
 ``sd2_1`` and ``sd3_1`` that covers the shortfall among those that keep the
 bit's setup outside 0.25 ns under its budget, and the stage repeats this
 for up to eight rounds. The views read hold through the partition pins up
-to 0.076 ns better than flat timing (section 4.5), so the target keeps that
-margin, and they read setup on the I/O and crosspoint inputs up to 0.13 ns
+to 0.090 ns better than flat timing (section 4.5), a little more than the
+target covers, so flat timing decides hold there. They read setup on the I/O and crosspoint inputs up to 0.13 ns
 better, so those bits get no cell. Their setup and hold are placed by the
-clock trim instead. In run coua_sdi-23 the first round put 316 cells and
+clock trim instead. In run coua_sdi-24 the first round put 162 cells and
 the second found no bit to delay. Of the cells, 144 are
 ``sg13g2_dlygate4sd3_1`` on the link outputs of ``u_port1`` and ``u_port2``
-toward the hub and 172 are ``sg13g2_buf_1``, 134 of them on the ``xb_out``
-pins of ``u_port0`` and ``u_port2`` and 38 on link outputs of all four
-instances. The bits under the target that had no room for a cell are the
-I/O and crosspoint inputs of every instance, the I/O and crosspoint outputs
-of ``u_port0`` and 110 of ``u_port0``'s ``xb_in`` bits.
+toward the hub and 18 are ``sg13g2_buf_1`` on link outputs of ``u_port0``,
+``u_port1`` and ``u_port3``. The bits under the target that had no room
+for a cell are the I/O and crosspoint inputs of every instance, 167
+``xb_out`` bits and some I/O and crosspoint outputs of ``u_port3``, and
+every ``xb_in`` bit of ``u_port0``, whose hold the partition covers
+(section 4.2).
 
 Routing the stage's changes reroutes every net whose cells moved or
 changed, and the router can lengthen other nets near them. In a trial on
@@ -745,65 +746,61 @@ their single-strength drivers (``sg13g2_o21ai_1``, 1.04 ns) took
 Before routing, the stage therefore sizes up every gate of one strength
 with over 0.8 ns of slew at the slow corner on a path within 0.5 ns of
 setup, or puts an ``sg13g2_buf_4`` beside it where the library has no next
-size. In run coua_sdi-23 it sized up 11 gates and buffered 20.
+size. In run coua_sdi-24 it sized up 13 gates and buffered 20.
 
-The figures below are those of the final design (clean build 13, runs
-sdi_port-19 and coua_sdi-23), read with the kit's standard-cell library from
+The figures below are those of the final design (clean build 15, runs
+sdi_port-21 and coua_sdi-24), read with the kit's standard-cell library from
 ``build/flat/contexts_func_slow.rst`` and ``contexts_func_fast.rst``, which
 give every instance and pin group. The table is written by
 ``doc/contexts_table.py``.
 
-.. table:: Partition contexts in flat timing, function mode (clean build 13, runs sdi_port-19 and coua_sdi-23)
+.. table:: Partition contexts in flat timing, function mode (clean build 15, runs sdi_port-21 and coua_sdi-24)
 
    ==================================== ======== ======== ======== ======== ======
    Figure (ns)                          u_port0  u_port1  u_port2  u_port3  Budget
    ==================================== ======== ======== ======== ======== ======
-   Mean register arrival, late, slow    3.842    3.844    3.866    3.847
-   Mean register arrival, late, fast    1.682    1.674    1.700    1.689
-   ``xb_in`` outside                    4.116    1.330    1.817    1.351    4.0
-   ``xb_out`` outside                   2.245    2.881    2.265    3.711    4.0
-   ``lk_*`` inputs outside, worst       2.093    2.348    2.077    2.090    4.0
-   ``lk_*`` outputs outside, worst      2.333    1.912    2.166    2.319    4.0
-   ``io_rx_data`` outside               2.961    2.958    2.937    2.956    3.0
-   ``io_tx_data`` outside               2.697    2.700    2.721    2.702    3.0
-   ``xp_tx_data`` outside               3.957    3.955    3.933    3.952    4.0
-   ``xp_rx_data`` outside               3.711    3.713    3.735    3.716    4.0
-   ``ft_w_i`` to ``ft_e_o``, pin to pin 0.660    0.432    0.556    0.425    1.0
-   ``ft_e_i`` to ``ft_w_o``, pin to pin 0.468    0.536    0.353    0.388    1.0
-   Hold outside, worst, fast            +0.025   +0.033   +0.011   +0.021   0.0
-   Input slew, worst, slow              0.738    0.707    0.670    0.645    0.80
-   Setup slack through the pins, slow   +0.161   +0.516   +0.967   +0.967
-   Hold slack through the pins, fast    +0.018   +0.138   +0.091   +0.123
+   Mean register arrival, late, slow    3.697    3.734    3.681    3.647
+   Mean register arrival, late, fast    1.620    1.627    1.615    1.606
+   ``xb_in`` outside                    3.970    1.219    1.838    1.289    4.0
+   ``xb_out`` outside                   1.989    2.587    2.050    3.677    4.0
+   ``lk_*`` inputs outside, worst       2.075    2.087    2.159    2.017    4.0
+   ``lk_*`` outputs outside, worst      2.202    1.885    2.064    2.075    4.0
+   ``io_rx_data`` outside               2.936    2.900    2.952    2.987    3.0
+   ``io_tx_data`` outside               2.722    2.758    2.705    2.671    3.0
+   ``xp_tx_data`` outside               3.933    3.896    3.949    3.983    4.0
+   ``xp_rx_data`` outside               3.736    3.773    3.720    3.686    4.0
+   ``ft_w_i`` to ``ft_e_o``, pin to pin 0.653    0.426    0.552    0.418    1.0
+   ``ft_e_i`` to ``ft_w_o``, pin to pin 0.543    0.572    0.439    0.408    1.0
+   Hold outside, worst, fast            +0.018   +0.011   +0.023   +0.028   0.0
+   Input slew, worst, slow              0.740    0.736    0.653    0.522    0.80
+   Setup slack through the pins, slow   +0.432   +0.695   +0.710   +0.710
+   Hold slack through the pins, fast    +0.129   +0.122   +0.086   +0.143
    ==================================== ======== ======== ======== ======== ======
 
-Every context fits but one. ``u_port0`` takes 4.116 ns of its 4.0 ns on
-``xb_in`` (worst ``xb_in[140]``), where the flat arrival at the pin reads
-up to 4.288 ns and the partition's own timing up to 4.300 ns at the same
-pins. The paths themselves meet, with +0.161 ns of setup through
-``u_port0``'s ``xb_in`` pins at the slow corner and +0.018 ns of hold at
-the fast corner, which is flat timing's worst hold, so the miss is one of
-the budget's share. The bus cannot keep both its setup budget and flat hold
-with the partition's ``xb_in`` buffers east of the SRAM stack, and the last
-ECO stage keeps flat hold (coua_sdi run 22: the partition contexts of
-release 1.1, section 4). The I/O and crosspoint inputs take up to 2.961 ns
-of their 3.0 ns (``u_port0`` ``io_rx_data``) and 3.957 ns of their 4.0 ns
-(``u_port0`` ``xp_tx_data``). The tightest hold context is ``u_port2``'s ``xp_tx_data``
+Every context fits. ``u_port0`` takes 3.970 ns of its 4.0 ns on ``xb_in``
+(worst ``xb_in[92]``) with no expansion bus hold buffer, and keeps
++0.124 ns of hold outside there. The I/O and crosspoint inputs take up to
+2.987 ns of their 3.0 ns (``u_port3`` ``io_rx_data``) and 3.983 ns of
+their 4.0 ns (``u_port3`` ``xp_tx_data``), since ``u_port3``'s registers
+stand earliest. The tightest hold context is ``u_port1``'s ``xp_tx_data``
 at +0.011 ns (``xp_tx_data[0]``). No input slew misses. The worst,
-0.738 ns into ``u_port0``'s ``ft_w_i``, is within the 0.80 ns that the
+0.740 ns into ``u_port0``'s ``ft_w_i``, is within the 0.80 ns that the
 partition is closed for. The slew is read at the partition's first leaf
 pin on each boundary net, since the timer keeps none at a hierarchical
 pin.
 
-Flat timing reads setup +0.120 ns at the slow corner and hold +0.018 ns at
+Flat timing reads setup +0.089 ns at the slow corner and hold +0.046 ns at
 the fast corner in function mode, and shift mode passes at the slow corner
-(setup +0.527 ns, hold +0.166 ns) and at the fast corner (setup +1.533 ns,
-hold +0.018 ns). The worst setup in shift mode is the bound of one video
+(setup +0.465 ns, hold +0.209 ns) and at the fast corner (setup +1.517 ns,
+hold +0.046 ns). The worst setup in shift mode is the bound of one video
 period from ``ahb_hresetn`` to the first stage of its copy in
-``clk_video`` (section 5.2). ``make coua_sdi-flat`` fails on the final
-design, on the one context above::
+``clk_video`` (section 5.2). ``make coua_sdi-flat`` passes on the final
+design::
 
-   MISS u_port0 xb_in: setup (worst setup +4.1160 ns at xb_in[140], hold +0.2182 ns at xb_in[163], slew +0.4295 ns at xb_in[15])
-   FAIL flat timing: 1 partition contexts miss in func at slow
+   PASS flat timing func slow
+   PASS flat timing func fast
+   PASS flat timing shift slow
+   PASS flat timing shift fast
 
 The script was also seen to fail on a missing SPEF
 (``FAIL flat timing: ... does not exist``), as the target runs it on a slow
@@ -818,44 +815,44 @@ coua_sdi-views-vs-flat`` times the top that way, with the same netlist,
 SPEF and constraints, and compares the worst slack through each instance's
 pin groups with flat timing, both on the cell library that sign-off reads,
 so that the views give sign-off's own figures. On the final design (run
-coua_sdi-23) it gives setup +0.148 ns and hold +0.074 ns through the
+coua_sdi-24) it gives setup +0.145 ns and hold +0.070 ns through the
 views. The spread of the difference (views less flat) over the four
 instances is given below, with setup at the slow corner and hold at the
 fast corner, as written by ``doc/views_table.py``. A positive figure means
 that the views are optimistic.
 
-.. table:: Views less flat, worst slack through the partition pins, run coua_sdi-23 (ns)
+.. table:: Views less flat, worst slack through the partition pins, run coua_sdi-24 (ns)
 
    ======================== =============== ===============
    Group                    Setup, slow     Hold, fast
    ======================== =============== ===============
-   ``io_rx_data``           +0.115 / +0.130 +0.036 / +0.045
-   ``io_tx_data``           -0.074 / -0.057 +0.019 / +0.027
-   ``xp_tx_data``           +0.111 / +0.127 +0.035 / +0.044
-   ``xp_rx_data``           -0.078 / -0.061 +0.018 / +0.027
-   ``xb_in``                -0.006 / +0.117 +0.056 / +0.073
-   ``xb_out``               -0.046 / +0.117 +0.016 / +0.073
-   ``lk_*`` inputs          +0.036 / +0.261 +0.013 / +0.076
-   ``lk_*`` outputs         -0.077 / +0.087 +0.020 / +0.076
-   ``ft_w_i`` to ``ft_e_o`` -0.509 / -0.390 +0.040 / +0.041
-   ``ft_e_i`` to ``ft_w_o`` -0.217 / -0.078 +0.013 / +0.024
+   ``io_rx_data``           +0.122 / +0.129 +0.036 / +0.041
+   ``io_tx_data``           -0.085 / -0.078 +0.022 / +0.026
+   ``xp_tx_data``           +0.119 / +0.126 +0.035 / +0.040
+   ``xp_rx_data``           -0.079 / -0.071 +0.022 / +0.026
+   ``xb_in``                -0.124 / -0.005 +0.069 / +0.090
+   ``xb_out``               -0.124 / -0.005 +0.016 / +0.090
+   ``lk_*`` inputs          -0.064 / +0.331 +0.020 / +0.063
+   ``lk_*`` outputs         -0.076 / +0.068 +0.023 / +0.063
+   ``ft_w_i`` to ``ft_e_o`` -0.354 / -0.266 +0.033 / +0.036
+   ``ft_e_i`` to ``ft_w_o`` -0.005 / +0.024 -0.013 / +0.006
    ======================== =============== ===============
 
-The views read hold better than flat timing on every group, by up to
-0.076 ns (``u_port0`` ``lk_e_dn_i`` and ``u_port1`` ``lk_w_dn_o``), and setup
-better by up to 0.261 ns on the link inputs (``u_port1`` ``lk_e_dn_i``).
-The views' setup and hold checks are scalar, which is what OpenROAD's
-``write_timing_model`` writes for a block, so they cannot follow the slew
-and load at each pin, and the west-to-east feedthrough chain reads up to
-0.509 ns worse through them because the lumped pin capacitance of the next
-partition's feedthrough input loads the driver. A sign-off through these
-views therefore needs 0.076 ns of hold margin at the fast corner and
-0.261 ns of setup margin at the slow corner on every path through a
-partition pin before it stands for flat timing. The top's sign-off keeps
-+0.074 ns of hold, less than that margin, and flat timing of the same
-databases is what shows hold met (+0.018 ns). The comparison was run on
-clean build 13's checkout after the build (``make coua_sdi-views-vs-flat``,
-19:26 to 19:28 UTC).
+The views read hold better than flat timing on every group but the
+east-to-west feedthroughs, by up to 0.090 ns (``u_port0`` ``xb_out``), and
+setup better by up to 0.331 ns on the link inputs (``u_port1``
+``lk_e_dn_i``). The views' setup and hold checks are scalar, which is what
+OpenROAD's ``write_timing_model`` writes for a block, so they cannot
+follow the slew and load at each pin, and the west-to-east feedthrough
+chain reads up to 0.354 ns worse through them because the lumped pin
+capacitance of the next partition's feedthrough input loads the driver. A
+sign-off through these views therefore needs 0.090 ns of hold margin at
+the fast corner and 0.331 ns of setup margin at the slow corner on every
+path through a partition pin before it stands for flat timing. The top's
+sign-off keeps +0.070 ns of hold, less than that margin, and flat timing
+of the same databases is what shows hold met (+0.046 ns). The comparison
+was run on clean build 15's databases after the build (``make
+coua_sdi-views-vs-flat``, 22:28 to 22:30 UTC).
 
 5 Integration notes
 ===================
@@ -888,19 +885,19 @@ never by clock groups.
 
 The clock tree latency that the partition's timing views give is listed
 below, with the mean register arrival at the partition's sign-off (run
-sdi_port-19). Both are counted from the partition's clock pin, and the
+sdi_port-21). Both are counted from the partition's clock pin, and the
 views have no source latency.
 
-.. table:: Partition clock figures (run sdi_port-19, ``build/sdi_port/abstract/sdi_port_<corner>.lib``)
+.. table:: Partition clock figures (run sdi_port-21, ``build/sdi_port/abstract/sdi_port_<corner>.lib``)
 
    ======= ========= ============== ============== =============
    Corner  Clock pin Min tree path, Max tree path, Mean register
            load (pF) rise / fall    rise / fall    arrival (ns)
                      (ns)           (ns)
    ======= ========= ============== ============== =============
-   slow    0.2243    0.410 / 0.411  2.212 / 2.239  1.926
-   typical 0.2096    0.260 / 0.264  1.410 / 1.443  1.204
-   fast    0.1958    0.176 / 0.179  0.961 / 0.983  0.809
+   slow    0.2252    0.405 / 0.406  2.367 / 2.381  1.927
+   typical 0.2103    0.257 / 0.262  1.518 / 1.543  1.203
+   fast    0.1964    0.174 / 0.177  1.043 / 1.062  0.807
    ======= ========= ============== ============== =============
 
 .. Written by doc/tables/signoff_tables.py from build/sdi_port/abstract/sdi_port_slow.lib, build/sdi_port/abstract/sdi_port_typ.lib, build/sdi_port/abstract/sdi_port_fast.lib, build/signoff/sdi_port/report.json
@@ -908,19 +905,19 @@ views have no source latency.
 The minimum path is the early branch to the partition's three SRAMs, whose
 clock to output needs the clock ahead of the registers. The registers are
 reached through the longer paths. At sign-off the partition's clock skew
-is 0.725 ns, its port registers lie within 0.299 ns of their mean, and the
-slew at its clock pins is at most 59.1 ps at the typical corner.
+is 0.882 ns, its port registers lie within 0.404 ns of their mean, and the
+slew at its clock pins is at most 56.1 ps at the typical corner.
 
 The top's video clock is a trunk in the south channel. A ``sg13g2_buf_16``
 root at x 2548 um feeds one branch for each partition, each in its own row
-of the channel. In run coua_sdi-23 the branch to ``u_port0`` has 5
+of the channel. In run coua_sdi-24 the branch to ``u_port0`` has 5
 ``sg13g2_buf_16`` over 1740 um, to ``u_port1`` 2 over 709 um, to
 ``u_port2`` 4 over 1261 um and to ``u_port3`` 6 over 2292 um. The hub's
 registers have their own tree, fed from the pin through delay pads beside
 it. The clock stage sets the partitions one skew after the hub, counted on
 the view's longest tree path (``port_skew`` of 0.30 ns in
 ``flow/coua_sdi/clock.tcl``). Before balancing, the hub's registers stood
-at 2.076 ns and the partitions' registers at 3.476 ns less that skew.
+at 2.039 ns and the partitions' registers at 3.623 ns less that skew.
 
 The balance is trimmed again on extracted wires in both ECO stages, with
 pads in front of the partitions' clock pins and in front of the hub's tree,
@@ -930,55 +927,62 @@ registers from the view's tree path. Flat timing of both levels' final
 netlists on the flow's extraction (``flow/coua_sdi/flat_clock.tcl``, one
 session a corner) gives each instance's mean register arrival, and the
 stage corrects the views' figure (clock pin plus the mean latency written
-with the view) by the difference. In run coua_sdi-23 flat timing placed
-the registers 10 to 18 ps earlier than the views at the slow corner and 3
-to 13 ps earlier at the fast corner. The stage trims the four partitions
-to within 8 ps of each other and to 0.135 ns before the hub's mean at the
+with the view) by the difference. In run coua_sdi-24 flat timing placed
+the registers 18 to 25 ps earlier than the views at the slow corner and 3
+to 7 ps earlier at the fast corner. The stage trims the four partitions
+toward 8 ps of each other and to 0.125 ns before the hub's mean at the
 slow corner. The I/O and crosspoint inputs into the partitions need that
 lateness. Their setup outside at the slow corner and their hold outside at
 the fast corner both fit only within about 25 ps of it (run coua_sdi-22).
-The trim lines of run coua_sdi-23 are given below. The final timing round
+In run coua_sdi-24 the branch trim ran its 16 rounds without reaching
+8 ps. The smallest pad, about 0.09 ns, made the earliest partition 19 to
+31 ps later than the slowest of the others in each round, so the pads went
+round the four branches, and the finer steps, which follow only a round
+that finds no pad, never ran. The clock pins were left within 0.076 ns of
+each other. The trim lines of run coua_sdi-24 are given below. The final timing round
 trims to the hub's mean plus the skew on the views and the last ECO stage
 to its own setting, so the last column counts against each stage's own
 target.
 
-.. table:: Clock trim on extracted wires (run coua_sdi-23)
+.. table:: Clock trim on extracted wires (run coua_sdi-24)
 
-   ================== ================== =============== ========== =================
-   Stage              Pads and resizes   Partition clock Pin spread Partitions off
-                                         pins, slow (ns) (ns)       their target (ns)
-   ================== ================== =============== ========== =================
-   Final timing round 20 pads, 1 resized 1.814 to 1.901  0.087      -0.002
-   Last ECO stage     13 pads, 5 resized 2.115 to 2.120  0.006      +0.006
-   ================== ================== =============== ========== =================
+   ================== ===================== =============== ========== =================
+   Stage              Pads and resizes      Partition clock Pin spread Partitions off
+                                            pins, slow (ns) (ns)       their target (ns)
+   ================== ===================== =============== ========== =================
+   Final timing round 9 pads, 3 resized     1.469 to 1.473  0.004      -0.012
+   Last ECO stage     18 pads, none resized 1.900 to 1.984  0.076      +0.001
+   ================== ===================== =============== ========== =================
 
 .. Written by doc/tables/top_logs.py from build/coua_sdi/6_final.log, build/coua_sdi/7_fix.log
 
-The arrivals of clean build 13 are given below. The partitions' clock pins
+The arrivals of clean build 15 are given below. The partitions' clock pins
 are read from the last trim, and the means from flat timing. The top's
 budgets count from the hub's register nearest its mean of early and late
 arrivals, so the partitions are also given that way.
 
-.. table:: Clock arrival in the top (clean build 13)
+.. table:: Clock arrival in the top (clean build 15)
 
    =================================================== ============== ============== ==============================
    Figure                                              Slow (ns)      Fast (ns)      Source
    =================================================== ============== ============== ==============================
-   Partition clock pins                                2.115 to 2.120                last clock trim, ``7_fix.log``
-   Partition registers, mean (late)                    3.842 to 3.866 1.674 to 1.700 flat timing, each instance
-   Partition registers, mean of early and late         3.625 to 3.647 1.574 to 1.598 flat timing, each instance
-   Hub ``clk_video`` registers, mean of early and late 3.755          1.567          flat timing
-   Hub ``clk_ahb`` registers, mean of early and late   0.994          0.418          flat timing
+   Partition clock pins                                1.900 to 1.984                last clock trim, ``7_fix.log``
+   Partition registers, mean (late)                    3.647 to 3.734 1.606 to 1.627 flat timing, each instance
+   Partition registers, mean of early and late         3.442 to 3.524 1.510 to 1.530 flat timing, each instance
+   Hub ``clk_video`` registers, mean of early and late 3.593          1.497          flat timing
+   Hub ``clk_ahb`` registers, mean of early and late   0.983          0.414          flat timing
    =================================================== ============== ============== ==============================
 
 .. Written by doc/tables/top_logs.py from build/coua_sdi/7_fix.log, build/flat/contexts_func_slow.txt, build/flat/contexts_func_fast.txt
 
-The partitions' registers therefore stand 0.108 to 0.130 ns before the
-hub's at the slow corner, near the last stage's setting of 0.135 ns, and
-0.007 to 0.031 ns after them at the fast corner. At the top's sign-off of
-run coua_sdi-23 the ``clk_video`` skew is 0.417 ns and its port registers
-lie within 0.251 ns of their mean. The worst clock pin slew is 49.9 ps at
-the typical corner, against a limit of 150 ps.
+The partitions' registers therefore stand 0.069 to 0.151 ns before the
+hub's at the slow corner, around the last stage's setting of 0.125 ns, and
+0.013 to 0.033 ns after them at the fast corner. The spread of 0.08 ns
+among the four is the branch trim's, which ran its 16 rounds without
+reaching its 8-ps tolerance in this build (section 5.1). At the top's
+sign-off of run coua_sdi-24 the ``clk_video`` skew is 0.398 ns and its port
+registers lie within 0.150 ns of their mean. The worst clock pin slew is
+55.4 ps at the typical corner, against a limit of 150 ps.
 
 5.2 Resets
 ----------
@@ -1024,7 +1028,7 @@ high and both clocks run at 40 ns. The design has 20 chains, and no chain
 mixes clocks. The chains are listed below with the lengths of the final
 netlists of both levels, as the project checks give them.
 
-.. table:: Scan chains (runs sdi_port-19 and coua_sdi-23)
+.. table:: Scan chains (runs sdi_port-21 and coua_sdi-24)
 
    ======== ===================== ============== =========== ==================
    Chains   Pins                  Clock          Flops a     Top pins
@@ -1042,9 +1046,9 @@ netlists of both levels, as the project checks give them.
 
 Every chain of both levels ends on a register that reset clears, so each
 ``scan_out`` is known from reset in function mode. The last registers of
-the final netlists of clean build 13 are listed below.
+the final netlists of clean build 15 are listed below.
 
-.. table:: Chain ends (runs sdi_port-19 and coua_sdi-23)
+.. table:: Chain ends (runs sdi_port-21 and coua_sdi-24)
 
    ================ =====================================
    Pin              Last register
@@ -1053,9 +1057,9 @@ the final netlists of clean build 13 are listed below.
    ``scan_out[1]``  ``u_regs.filter_fields[185]``
    ``scan_out[2]``  ``u_fifo_meta.read_ptr[6]``
    ``scan_out[3]``  ``u_anc_parse.event_checksum[1]``
-   ``scan_out[16]`` ``u_hub.u_regs.g_entry[15].line[10]``
-   ``scan_out[17]`` ``u_hub.u_scheduler.fetch_left[1]``
-   ``scan_out[18]`` ``u_hub.u_merge.aud_valid``
+   ``scan_out[16]`` ``u_hub.u_regs.g_entry[15].line[11]``
+   ``scan_out[17]`` ``u_hub.u_library.sched_pending[1]``
+   ``scan_out[18]`` ``u_hub.u_merge.aud_last``
    ``scan_out[19]`` ``u_hub.u_ahb_slave.ready_wait_q[0]``
    ================ =====================================
 
@@ -1081,7 +1085,7 @@ feed the rows.
 The top carries its grid on TopMetal1 and TopMetal2. The parts of
 ``flow/coua_sdi/pdn.tcl`` in the final database are listed below.
 
-.. table:: Top grid (``build/coua_sdi/7_fix.odb``, run coua_sdi-23)
+.. table:: Top grid (``build/coua_sdi/7_fix.odb``, run coua_sdi-24)
 
    ==================== ========= ============================================================
    Part                 Layer     Shape
@@ -1118,13 +1122,13 @@ ends of its ten landing straps of each net (``signoff/sdi_port.toml``) and
 the top's at the 57 south ends of its TopMetal1 straps of each net. The
 drops of both sign-offs are given below.
 
-.. table:: Static drop at sign-off (clean build 13)
+.. table:: Static drop at sign-off (clean build 15)
 
    ==== ========================== ======================= =====
-   Rail Partition, run sdi_port-19 Top, run coua_sdi-23    Sum
+   Rail Partition, run sdi_port-21 Top, run coua_sdi-24    Sum
    ==== ========================== ======================= =====
-   VDD  0.42% (5.09 mV) of 2.0%    0.67% (8.00 mV) of 1.0% 1.09%
-   VSS  0.43% (5.18 mV) of 2.0%    0.61% (7.31 mV) of 1.0% 1.04%
+   VDD  0.42% (5.09 mV) of 2.0%    0.65% (7.75 mV) of 1.0% 1.07%
+   VSS  0.43% (5.19 mV) of 2.0%    0.61% (7.34 mV) of 1.0% 1.04%
    ==== ========================== ======================= =====
 
 .. Written by doc/tables/signoff_tables.py from build/signoff/sdi_port/ir/VDD.log, build/signoff/coua_sdi/ir/VDD.log, build/signoff/sdi_port/ir/VSS.log, build/signoff/coua_sdi/ir/VSS.log
@@ -1185,7 +1189,9 @@ partition's views leave out the clock pin's driver and the top's views
 every input driver, since the timing model would count a driver's delay
 into every arc. The partition's ``clk_video`` takes the slew that the
 top's trunk delivers instead (0.11 ns slow, 0.07 ns typical, 0.05 ns fast,
-as measured in run coua_sdi-11 and not read again for clean build 13),
+as measured in run coua_sdi-11; at the top's sign-off of clean build 15
+the four pins read 0.112 to 0.126 ns slow, 0.072 to 0.088 ns typical and
+0.048 to 0.067 ns fast),
 since an ideal edge speeds up the partition's own tree and the views then
 read hold at its input registers better than flat timing. The top's views
 set the clocks' source latency to zero, so that the next level adds its
@@ -1216,60 +1222,62 @@ the constraints in place of the committed files (section 5.7).
 5.6 Known limits
 ----------------
 
-Both levels of clean build 13 pass sign-off, each with SIGNOFF PASS in
-both modes at every corner. The release is not signed off, because flat
-timing misses one partition context (section 4.4), so ``make signoff``
-exits 1. The sign-off figures are given below. The worst partition pin
+Both levels of clean build 15 pass sign-off, each with SIGNOFF PASS in
+both modes at every corner, and every own check of ``make signoff``
+passes, so the release is signed off. The sign-off figures are given
+below. The worst partition pin
 slew is read from flat timing's contexts, since the slew report of the
 top's sign-off names only its single worst pin, an address pin of the
 lower library bank.
 
-.. table:: Sign-off of clean build 13
+.. table:: Sign-off of clean build 15
 
    ============================== ============= ================
-   Figure                         sdi_port-19   coua_sdi-23
+   Figure                         sdi_port-21   coua_sdi-24
    ============================== ============= ================
-   Setup slack, slow              +0.072 ns     +0.148 ns
-   Hold slack, fast               +0.052 ns     +0.074 ns
-   ``clk_video`` skew, slow       0.725 ns      0.417 ns
-   Port registers from their mean 0.299 ns      0.251 ns
-   Clock pin slew, typical        59.1 ps       49.9 ps of 150
-   Worst partition pin slew, slow               0.738 ns of 0.80
+   Setup slack, slow              +0.082 ns     +0.145 ns
+   Hold slack, fast               +0.051 ns     +0.070 ns
+   ``clk_video`` skew, slow       0.882 ns      0.398 ns
+   Port registers from their mean 0.404 ns      0.150 ns
+   Clock pin slew, typical        56.1 ps       55.4 ps of 150
+   Worst partition pin slew, slow               0.740 ns of 0.80
                                                 (``u_port0``
                                                 ``ft_w_i``)
-   Static drop, VDD / VSS         0.42% / 0.43% 0.67% / 0.61%
+   Static drop, VDD / VSS         0.42% / 0.43% 0.65% / 0.61%
    ============================== ============= ================
 
 .. Written by doc/tables/signoff_tables.py from build/signoff/sdi_port/report.json, build/signoff/coua_sdi/report.json, build/flat/contexts_func_slow.rst, build/signoff/<level>/ir
 
 Flat timing of both levels' final netlists with their corner SPEFs reads
-setup +0.120 ns (slow) and hold +0.018 ns (fast) in function mode, and
-every partition context fits but one. The limits below remain, each with
-its figure and the section that gives it.
+setup +0.089 ns (slow) and hold +0.046 ns (fast) in function mode, and
+every partition context fits. The limits below remain, each with its
+figure and the section that gives it.
 
 .. table:: Open items
 
    ========================= ======================================================== ========================
    Item                      Figure                                                   Source
    ========================= ======================================================== ========================
-   Partition context         ``u_port0``'s ``xb_in`` takes 4.116 ns of its 4.0 ns     section 4.4, ``make
-                             setup budget outside, while its paths meet (+0.161 ns    coua_sdi-flat``
-                             setup, +0.018 ns hold)
-   Views against flat timing views optimistic by up to 0.261 ns of setup and 0.076 ns ``make
+   Context margins           the tightest contexts keep 0.013 ns of setup             section 4.4, ``make
+                             (``u_port3`` ``io_rx_data``) and 0.011 ns of hold        coua_sdi-flat``
+                             (``u_port1`` ``xp_tx_data``), and the partitions'
+                             registers stand within 0.08 ns of each other, since the
+                             branch trim did not converge (section 5.1)
+   Views against flat timing views optimistic by up to 0.331 ns of setup and 0.090 ns ``make
                              of hold (section 4.5), so the top's sign-off through     coua_sdi-views-vs-flat``
                              them stands for flat timing only with that margin
    Cell library revision     the flow, the views and flat timing read the kit's       section 5.7.3
                              standard cells (0.1.4), sign-off the flow platform's
-                             copy (0.1.3), which is faster by up to 0.035 ns of setup
-                             in the partition and 0.035 ns of hold in flat timing
+                             copy (0.1.3), which is faster by up to 0.046 ns of setup
+                             in the partition and 0.024 ns of hold in flat timing
    Scalar view arcs          the partition's Liberty views hold single-valued setup   section 5.5
                              and hold arcs, as ``write_timing_model`` writes them
    ========================= ======================================================== ========================
 
-Clean build 13 moved no partition, SRAM or pin against run coua_sdi-10,
+Clean build 15 moved no partition, SRAM or pin against run coua_sdi-10,
 so section 3 and the pin positions of both pin order files hold for it.
 ``scripts/pin_order.py --check`` passes on the partition's file against
-clean build 13's LEF, and the top's file is written from clean build 13's
+clean build 15's LEF, and the top's file is written from clean build 15's
 database.
 
 5.7 Hand-off package
@@ -1285,8 +1293,8 @@ and it is marked as signed off only when the sign-off report in
 ``build/signoff/<level>`` names exactly that database. The bus
 plan, the budgets and the pin orders are not copied into the package. The
 manifest lists this datasheet and the two pin order files with their
-checksums instead. On clean build 13 the package held 22 files of release
-1.1, both databases were named as runs sdi_port-19 and coua_sdi-23 with
+checksums instead. On clean build 15 the package held 22 files of release
+1.1, both databases were named as runs sdi_port-21 and coua_sdi-24 with
 sign-off PASS, and its own check passed all 12 sessions::
 
    HANDOFF ANTENNA PASS build/handoff/coua_sdi/coua_sdi.lef: 869 pins, 421 with gate area, 448 with diffusion area, 869 with metal area, 0 with neither
@@ -1295,8 +1303,8 @@ sign-off PASS, and its own check passed all 12 sessions::
 
 The package was gathered in the build's own checkout, so its manifest
 gives the checksums of this datasheet and of the pin order files as they
-stood at commit 7f54dd5, before this datasheet was written again for
-release 1.1. It names the commit as ``7f54dd5-dirty``, because the
+stood at commit a3f8f9d, before this datasheet was written again for
+clean build 15. It names the commit as ``a3f8f9d-dirty``, because the
 sign-offs' records had written the run table in that checkout. The files
 of the package are listed below.
 
@@ -1323,7 +1331,7 @@ The SPEFs are the flow's own extraction of each final database, with the
 corner capacitance of section 5.5. The top's LEF and Liberty views are
 those of ``make coua_sdi-views``, which ``make handoff`` calls first and
 which writes nothing while the final database is current. ``make signoff``
-does not write them, so on clean build 13 ``make handoff`` wrote all six
+does not write them, so on clean build 15 ``make handoff`` wrote all six
 from the final database, each stage before them finding its inputs
 unchanged.
 ``HANDOFF_VIEWS=`` on the command line leaves it out, so that views already
@@ -1339,23 +1347,23 @@ the Liberty views and SPEFs of all three corners loaded, and writes the
 timer's own copy with ``write_sdc``. Every budget in the copy is a number
 against a reference pin, the register clock pin nearest the mean arrival at
 the three corners together. Sign-off picks a reference for each corner
-alone, three different registers of the partition in run sdi_port-19, so
+alone, three different registers of the partition in run sdi_port-21, so
 its budgets move by the difference of their clock arrivals. That
 difference was up to 0.013 ns in release 1.0 and was not read for clean
-build 13. The copy
+build 15. The copy
 also sets the real clocks propagated, which sign-off does itself after
 reading the committed SDC. The script and the check fail when a copy holds
 a ``source``, ``read_sdc`` or ``include`` command. The reference pins are
 given below.
 
-.. table:: Reference pins of the standalone constraints (runs sdi_port-19 and coua_sdi-23)
+.. table:: Reference pins of the standalone constraints (runs sdi_port-21 and coua_sdi-24)
 
    ======== ============= ========================================================================
    Level    Clock         Reference pin
    ======== ============= ========================================================================
-   sdi_port ``clk_video`` ``u_tx_insert.u_stream_y.header_pos[2]$_DFFE_PP0P_/CLK``
-   coua_sdi ``clk_video`` ``u_hub.u_merge.g_port[3].u_buffer.g_slot[5].slot_word[12]$_DFF_P_/CLK``
-   coua_sdi ``clk_ahb``   ``u_hub.u_bridge.request_write$_DFF_P_/CLK``
+   sdi_port ``clk_video`` ``u_fifo_aud.free_count[0]$_DFF_PP0_/CLK``
+   coua_sdi ``clk_video`` ``u_hub.u_merge.g_port[2].u_buffer.g_slot[9].slot_word[13]$_DFF_P_/CLK``
+   coua_sdi ``clk_ahb``   ``u_hub.u_bridge.request_wdata[16]$_DFF_P_/CLK``
    ======== ============= ========================================================================
 
 .. Written by doc/tables/handoff_tables.py from build/handoff/sdi_port/sdi_port.func.sdc, build/handoff/coua_sdi/coua_sdi.func.sdc
@@ -1381,7 +1389,7 @@ The script fails on a master without figures and on an output without a
 driver, and it reads the written abstract back through OpenDB and fails
 when a pin's areas differ from those it summed. The pins of both abstracts are counted below.
 
-.. table:: Antenna areas on the package's abstracts (runs sdi_port-19 and coua_sdi-23)
+.. table:: Antenna areas on the package's abstracts (runs sdi_port-21 and coua_sdi-24)
 
    ======== =================================== =========================== ========================
    Level    Inputs with gate area               Outputs with diffusion area Range (um2)
@@ -1395,9 +1403,9 @@ when a pin's areas differ from those it summed. The pins of both abstracts are c
 .. Written by doc/tables/handoff_tables.py from build/handoff/sdi_port/sdi_port.lef, build/handoff/coua_sdi/coua_sdi.lef
 
 The segments overlap at each bend, which is counted twice, so the metal
-areas are slightly high. On the partition of clean build 13 the largest is
-148.2 um2 on Metal3 (``ft_w_i[29]``), and Metal5 carries up to 147.6 um2
-with a mean of 42.5 um2 over 863 pins. ``ANTENNAPARTIALCUTAREA`` is not
+areas are slightly high. On the partition of clean build 15 the largest is
+158.7 um2 on Metal3 (``xb_in[162]``), and Metal5 carries up to 149.7 um2
+with a mean of 41.7 um2 over 862 pins. ``ANTENNAPARTIALCUTAREA`` is not
 written, because the script leaves the vias out, and neither is a side
 area. The wire inside each level is held to the antenna rules by that
 level's own sign-off.
@@ -1427,29 +1435,29 @@ corners. A session fails on any of the conditions below.
 
 Every session runs, and ``make handoff`` writes the manifest with each
 verdict and then fails if a session failed. The check's slacks are given
-below against those of the sign-off runs sdi_port-19 and coua_sdi-23, read
+below against those of the sign-off runs sdi_port-21 and coua_sdi-24, read
 from ``build/signoff/<level>/timing/<mode>/<corner>/sta.tsv``. The last
 column is the same check with ``CHECK_CELL_DIR`` set to the flow
 platform's copy of the standard cells' Liberty files, which is the copy
 that sign-off reads.
 
-.. table:: Check against sign-off, worst slack, runs sdi_port-19 and coua_sdi-23 (ns)
+.. table:: Check against sign-off, worst slack, runs sdi_port-21 and coua_sdi-24 (ns)
 
    ======== ===== =========== ======== ========== =================
    Level    Mode  Figure      Sign-off Check, kit Check, platform's
                                        library    library
    ======== ===== =========== ======== ========== =================
-   sdi_port func  setup, slow +0.072   +0.037     +0.072
-   sdi_port func  hold, fast  +0.052   +0.043     +0.052
-   sdi_port shift setup, slow +0.124   +0.123     +0.124
-   sdi_port shift hold, fast  +0.052   +0.043     +0.052
-   coua_sdi func  setup, slow +0.148   +0.120     +0.148
-   coua_sdi func  hold, fast  +0.074   +0.045     +0.074
-   coua_sdi shift setup, slow +0.545   +0.527     +0.545
-   coua_sdi shift hold, fast  +0.074   +0.045     +0.074
-   flat     func  setup, slow          +0.120     +0.148
-   flat     func  hold, fast           +0.017     +0.052
-   flat     shift hold, fast           +0.017     +0.052
+   sdi_port func  setup, slow +0.082   +0.036     +0.082
+   sdi_port func  hold, fast  +0.051   +0.051     +0.051
+   sdi_port shift setup, slow +0.126   +0.124     +0.126
+   sdi_port shift hold, fast  +0.051   +0.051     +0.051
+   coua_sdi func  setup, slow +0.145   +0.115     +0.145
+   coua_sdi func  hold, fast  +0.070   +0.046     +0.070
+   coua_sdi shift setup, slow +0.486   +0.465     +0.486
+   coua_sdi shift hold, fast  +0.070   +0.046     +0.070
+   flat     func  setup, slow          +0.089     +0.145
+   flat     func  hold, fast           +0.046     +0.070
+   flat     shift hold, fast           +0.046     +0.070
    ======== ===== =========== ======== ========== =================
 
 .. Written by doc/tables/handoff_tables.py from build/handoff/check/verdicts.txt, build/signoff/<level>/timing, build/handoff_platform/verdicts.txt
@@ -1459,20 +1467,20 @@ picosecond, so the package holds everything that sign-off timed. The
 difference in the kit column is the library. The flow, the flat timing
 and the check read the standard cells from the kit (revision 0.1.4), and
 sign-off reads the flow platform's copy (revision 0.1.3), whose tables are
-faster on the worst paths by up to 0.035 ns of setup in the partition and
-0.035 ns of hold in flat timing. Both levels' Liberty views were written
-with the kit's revision. Flat hold passes with both libraries, by 0.017 ns
-with the kit's and 0.052 ns with the platform's, on the flow's own SPEF of
+faster on the worst paths by up to 0.046 ns of setup in the partition and
+0.024 ns of hold in flat timing. Both levels' Liberty views were written
+with the kit's revision. Flat hold passes with both libraries, by 0.046 ns
+with the kit's and 0.070 ns with the platform's, on the flow's own SPEF of
 the top in the package, where ``make coua_sdi-flat`` on sign-off's
-extraction gives +0.018 ns. The platform's column comes from ``make
+extraction gives +0.046 ns. The platform's column comes from ``make
 handoff-check`` with ``CHECK_CELL_DIR`` set and
-``HANDOFF_CHECK=build/handoff_platform``, run after the package (19:26 to
-19:30 UTC).
+``HANDOFF_CHECK=build/handoff_platform``, run after the package (22:27 to
+22:30 UTC).
 
 The check was seen to fail on broken copies of the package, which
 ``make handoff-demo`` writes under ``build/handoff/demo``. On clean build
-13's package every copy failed as listed below, as on clean builds 7
-and 9.
+15's package every copy failed as listed below, as on clean builds 7, 9
+and 13.
 
 .. table:: Check on broken copies
 
@@ -1490,13 +1498,13 @@ and 9.
                  net
    Unreadable    Partition netlist cut at line 2000     ``netlist stopped: Error: 171 ... sdi_port.v line 2000,
                                                         syntax error``
-   Slack         Partition clock at 6.0 ns              ``negative slack, sdi_port func slow setup -0.648 ns``
+   Slack         Partition clock at 6.0 ns              ``negative slack, sdi_port func slow setup -0.698 ns``
    ============= ====================================== ==========================================================
 
-``make handoff`` is not part of ``make signoff``. On clean build 13 it ran
-in the build's checkout after the build, in 7 minutes on two cores
-(19:19:05 to 19:25:46 UTC), with the run names of release 1.1 in
-``HANDOFF_RUNS``, and the figures of this section are those of that run.
+``make handoff`` is not part of ``make signoff``. On clean build 15 it ran
+in the build's checkout after the build, in 6 minutes (22:21:33 to
+22:27:16 UTC), with the run names of release 1.1 in ``HANDOFF_RUNS``, and
+the figures of this section are those of that run.
 
 6 Release 1.1
 =============
@@ -1508,13 +1516,13 @@ scheduler's handling of line strobes that arrive during a pass (section 8)
 and the reset crossings into the bridge (section 13). The ``SWITCH``
 register stands at port word 003h, and bits 7:4 of the port ID word read
 revision 1, which software reads to learn whether the keep-out exists. The
-release is recorded in Coua-SDI release 1.1. Its layout is clean build 13,
-which sections 1 to 5 describe. It is not signed off, because flat timing
-misses the ``xb_in`` context of ``u_port0`` (section 4.4), while both
-levels pass sign-off and every pin net carries its diode.
+release is recorded in Coua-SDI release 1.1. Its layout is clean build 15,
+which sections 1 to 5 describe. Both levels pass sign-off, flat timing
+meets every path and every partition context, and every pin net carries
+its diode, so release 1.1 is signed off.
 
 The following stays as in release 1.0: the partition's pins, pin order,
-outline, power grid and budgets, the top's ports, pin positions and
+outline, power grid and budgets but one, the top's ports, pin positions and
 outline, the bus plan, the package's files and the minimum reset lengths.
 The following is new for the integrator:
 
@@ -1528,10 +1536,12 @@ The following is new for the integrator:
   cycles of that clock after the pin (section 5.2), so ``rst_video_n`` and
   ``ahb_hresetn`` each reach several cells of the top, as its pin order
   file shows (section 3);
-* the partitions' registers are clocked 0.108 to 0.130 ns before the hub's
+* the partition closes ``xb_in`` hold for data that arrives 0.12 ns early
+  (section 4.1), and each of its ``xb_in`` input buffers is a delay cell
+  (section 2.2);
+* the partitions' registers are clocked 0.069 to 0.151 ns before the hub's
   at the slow corner (section 5.1), where release 1.0 clocked them one
-  skew after the hub, and one partition context misses its budget
-  (section 4.4), where every context of release 1.0 fitted;
+  skew after the hub;
 * the scan chains, on which the chip's scan patterns depend. Their lengths
   are compared below, and every chain but 19 ends on another register than
   in release 1.0 (section 5.3).

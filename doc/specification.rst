@@ -243,8 +243,11 @@ serves all four contexts. Both sets are given below.
    ``ft_*``                    none         1.0 ns input to output
    =========================== ============ ===============================
 
-A registered side port then leaves at most 2.5 ns inside the partition
-after 4.0 ns outside and 0.2 ns of uncertainty. A strobe needs 3.4 ns
+The minimum delays outside are zero but at ``xb_in``, which the partition
+closes for data that arrives 0.12 ns early, since flat timing takes that
+bus's hold in ``u_port0`` from a hub register that shares no clock path
+with the station flops. A registered side port then leaves at most 2.5 ns
+inside the partition after 4.0 ns outside and 0.2 ns of uncertainty. A strobe needs 3.4 ns
 outside, 1.0 ns in each of two feedthroughs, the top's wiring, and the
 hub's setup and uncertainty, which leaves about 0.6 ns of 6.734 ns. An audio
 output needs 0.45 ns of clock-to-output, 0.1 ns of wiring, 1.0 ns in each of

@@ -123,6 +123,11 @@ budget short. The partition's ``xb_in`` buffers stand east of its SRAM
 stack at the end of up to 0.27 pF of pin wire, and moving them to the pins
 is a change of the partition.
 
+The change of the partition that closed this context came after this run.
+The partition closes ``xb_in`` hold for data 0.12 ns early, and in clean
+build 15 ``u_port0``'s ``xb_in`` took 3.970 ns of its 4.0 ns with no bus
+hold buffer (``runs/sdi_port-20-xb-hold.rst``).
+
 5 Build and checks
 ==================
 

@@ -92,6 +92,9 @@ area, SRAMs excluded.
    coua_sdi-22 t20        last ECO stage  +0.12    0        n/a / +0.05     not read 0     not read  not read
    sdi_port-19 sign-off   clean build 13  +0.072   0        +0.178 / +0.052 0        0     464,149   27,661
    coua_sdi-23 sign-off   clean build 13  +0.148   0        +0.251 / +0.074 0        0     478,425   26,595
+   sdi_port-20            global route    not read not read not read        1,343    n/a   not read  not read
+   sdi_port-21 sign-off   clean build 15  +0.082   0        +0.216 / +0.051 0        0     465,091   27,629
+   coua_sdi-24 sign-off   clean build 15  +0.145   0        +0.250 / +0.070 0        0     476,703   26,212
    ====================== =============== ======== ======== =============== ======== ===== ========= ======
 
 The top's area and cells count the hub and the top-level cells, the four
@@ -197,6 +200,13 @@ something.
                               checks; one partition context of flat timing
                               (``u_port0`` ``xb_in``) misses, so ``make
                               signoff`` exits 1
+   sdi_port     sdi_port-21   SIGNOFF PASS, 29 checks passed, recorded, clean
+                              build 15 (release 1.1); --release passes, 30
+                              checks
+   coua_sdi     coua_sdi-24   SIGNOFF PASS, 30 checks passed, recorded, clean
+                              build 15 (release 1.1); --release passes, 31
+                              checks; every own check passes, ``make
+                              signoff`` exits 0
    ============ ============= ================================================
 
 The clean builds are runs of ``make signoff`` from a clean checkout, one
@@ -205,7 +215,11 @@ partition of release 1.1 laid out in a working folder
 (``runs/sdi_port-10-keep-out-layout.rst``), runs sdi_port-18 and
 coua_sdi-21 are clean build 12, the first layout of release 1.1, and runs
 sdi_port-19 and coua_sdi-23 are clean build 13, its layout with the last
-ECO stage of run coua_sdi-22. The coua_sdi-22 rows are trials of that
+ECO stage of run coua_sdi-22. Run sdi_port-20 is clean build 14, which
+stopped in the partition's route stage, and runs sdi_port-21 and
+coua_sdi-24 are clean build 15, the layout of release 1.1 with the
+partition's expansion bus hold margin (``runs/sdi_port-20-xb-hold.rst``).
+The coua_sdi-22 rows are trials of that
 stage on clean build 12's databases, read with the flow's extraction at
 the end of the stage (hold through the views at the fast corner), and
 ``runs/coua_sdi-22-contexts.rst`` gives their flat timing. Runs coua_sdi-16 and

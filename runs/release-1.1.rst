@@ -60,64 +60,68 @@ their whole sign-off, but eleven partition contexts of flat timing and one
 pin diode missed. Run coua_sdi-22 (``runs/coua_sdi-22-contexts.rst``) found
 the cause of the contexts in the clock stage's balance on the view's
 longest tree path, which the keep-out layout moved, and the top's last ECO
-stage now counts the partitions' registers from flat timing, trims them to
-0.135 ns before the hub's mean and gives each hold-short link bit one delay
-cell. The diode move follows up to sixteen buffers.
+stage now counts the partitions' registers from flat timing, trims them
+before the hub's mean and gives each hold-short link bit one delay cell.
+The diode move follows up to sixteen buffers. Clean build 13 (section 15)
+then left one context, ``u_port0``'s ``xb_in`` at 4.116 ns of its 4.0 ns,
+because the top kept flat hold there with 97 bus hold buffers. The
+partition now closes ``xb_in`` hold for data 0.12 ns early and makes each
+``xb_in`` input buffer that is short of it a delay cell
+(``runs/sdi_port-20-xb-hold.rst``). Clean build 14 stopped in the
+partition's route stage before that last change.
 
-The layout of release 1.1 is clean build 13 (``runs/make-signoff.rst``,
-section 15), one ``make signoff`` from a clean checkout of commit 7f54dd5
-with an empty build folder, from 17:38:26 to 19:17:56 UTC, recorded as runs
-sdi_port-19 and coua_sdi-23. Its partition is build 12's, netlist for
-netlist, and its top's final database equals that of run coua_sdi-22's
-trial 19. The detailed route of the last ECO stage ended with 0 violations.
+The layout of release 1.1 is clean build 15 (``runs/make-signoff.rst``,
+section 17), one ``make signoff`` from a clean checkout of commit a3f8f9d
+with an empty build folder, from 20:58:51 to 22:19:11 UTC, recorded as runs
+sdi_port-21 and coua_sdi-24. The detailed routes of both levels' last
+stages ended with 0 violations.
 
 3 Verdicts
 ==========
 
-.. table:: Sign-off of clean build 13
+.. table:: Sign-off of clean build 15
 
    ========== ======================== ==========================================================================
    Level      Run                      Verdict
    ========== ======================== ==========================================================================
-   sdi_port   sdi_port-19, sign-off    SIGNOFF PASS sdi_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-   coua_sdi   coua_sdi-23, sign-off    SIGNOFF PASS coua_sdi: 30 passed; not applicable: frozen, rebuilt, faults, record
+   sdi_port   sdi_port-21, sign-off    SIGNOFF PASS sdi_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   coua_sdi   coua_sdi-24, sign-off    SIGNOFF PASS coua_sdi: 30 passed; not applicable: frozen, rebuilt, faults, record
    ========== ======================== ==========================================================================
 
-Every own check passed but flat timing. Its paths all meet (setup
-+0.120 ns, hold +0.018 ns) and every partition context fits but one, the
-top's inputs into ``u_port0``'s ``xb_in`` at 4.116 ns of their 4.0 ns.
-``make signoff`` therefore exited 1, and release 1.1 is not signed off. The
-miss stands in ``signoff/pending``.
+Every own check passed. Flat timing meets every path (setup +0.089 ns,
+hold +0.046 ns) and every partition context fits, ``u_port0``'s ``xb_in``
+at 3.970 ns of its 4.0 ns. ``make signoff`` exited 0, and release 1.1 is
+signed off. ``signoff/pending`` is empty.
 
 Commit 3a4d99d, after build 12, adds a test-mode check to the ``resets``
 run of the bench, which catches a mutant that survived an extra draw of the
-hub logic (verification plan, section 10.4). Build 13 ran its whole
-sign-off with that bench.
+hub logic (verification plan, section 10.4). Builds 13 and 15 ran their
+whole sign-off with that bench.
 
 4 Figures
 =========
 
-.. table:: Release 1.0 (clean build 9) against release 1.1 (clean build 13)
+.. table:: Release 1.0 (clean build 9) against release 1.1 (clean build 15)
 
    ============================ ============= =============
    Figure                       Release 1.0   Release 1.1
    ============================ ============= =============
-   Partition setup, slow        +0.061 ns     +0.072 ns
-   Partition hold, fast         +0.046 ns     +0.052 ns
+   Partition setup, slow        +0.061 ns     +0.082 ns
+   Partition hold, fast         +0.046 ns     +0.051 ns
    Partition synthesized cells  19,863        20,282
-   Partition placed cells       27,208        27,661
-   Partition utilization        53.35%        54.20%
-   Partition power              41.89 mW      42.72 mW
+   Partition placed cells       27,208        27,629
+   Partition utilization        53.35%        54.31%
+   Partition power              41.89 mW      42.85 mW
    Partition IR drop            0.43%         0.43%
-   Top setup, slow              +0.218 ns     +0.148 ns
-   Top hold, fast               +0.064 ns     +0.074 ns
+   Top setup, slow              +0.218 ns     +0.145 ns
+   Top hold, fast               +0.064 ns     +0.070 ns
    Hub synthesized cells        13,103        14,437
-   Top placed cells             25,174        26,595
-   Top power                    184.37 mW     189.36 mW
-   Top IR drop                  0.63%         0.67%
-   Flat setup / hold            +0.074 /      +0.120 /
-                                +0.024 ns     +0.018 ns
-   Partition contexts           all fit       1 misses
+   Top placed cells             25,174        26,212
+   Top power                    184.37 mW     189.64 mW
+   Top IR drop                  0.63%         0.65%
+   Flat setup / hold            +0.074 /      +0.089 /
+                                +0.024 ns     +0.046 ns
+   Partition contexts           all fit       all fit
    Scan chains, partition       901, 901,     921 each
                                 901, 899
    ============================ ============= =============
@@ -126,11 +130,11 @@ sign-off with that bench.
 ==============
 
 The release runs (``signoff run signoff/NAME.toml --release``) ran from
-clean build 13's checkout with ``--out build/release/NAME``, the
-partition's on five cores and the top's on seven, from 19:20 UTC, with the
+clean build 15's checkout with ``--out build/release/NAME``, the
+partition's on five cores and the top's on seven, from 22:20 UTC, with the
 locked copies beside the checkout. Both passed:
 
-.. table:: Release runs on clean build 13
+.. table:: Release runs on clean build 15
 
    ========== ==========================================================================
    Level      Verdict
@@ -141,18 +145,17 @@ locked copies beside the checkout. Both passed:
 
 Their lock checks compared the limits files with the locked ones, and
 their record checks compared the figures with ``runs/signoff.csv``. The
-release runs judge the sign-off's own checks only. Flat timing's
-``u_port0`` ``xb_in`` context still misses, so the release is not signed
-off.
+release runs judge the sign-off's own checks only, and ``make signoff``
+judged the project's own checks on the same databases.
 
 6 Hand-off package
 ==================
 
-``make handoff`` ran in clean build 13's checkout after the release runs,
-from 19:19 to 19:26 UTC, with ``HANDOFF_RUNS`` naming the final databases
-as runs sdi_port-19 and coua_sdi-23. It gathered 22 files under
-``build/handoff`` with their manifest, and its own check timed the package
-alone in OpenSTA::
+``make handoff`` ran in clean build 15's checkout after the build, beside
+the release runs, from 22:21 to 22:27 UTC, with ``HANDOFF_RUNS`` naming the
+final databases as runs sdi_port-21 and coua_sdi-24. It gathered 22 files
+under ``build/handoff`` with their manifest, and its own check timed the
+package alone in OpenSTA::
 
    HANDOFF ANTENNA PASS build/handoff/coua_sdi/coua_sdi.lef: 869 pins, 421 with gate area, 448 with diffusion area, 869 with metal area, 0 with neither
    HANDOFF ANTENNA PASS build/handoff/sdi_port/sdi_port.lef: 1277 pins, 641 with gate area, 867 with diffusion area, 1277 with metal area, 0 with neither
@@ -160,7 +163,7 @@ alone in OpenSTA::
 
 The check against the flow platform's cell library passed its 12 sessions
 too, and ``make handoff-demo`` saw the check fail on each of its seven
-broken copies. The manifest names the checkout's commit as 7f54dd5 with
+broken copies. The manifest names the checkout's commit as a3f8f9d with
 local changes, since the sign-off's ``--record`` had written
 ``runs/signoff.csv`` there. The integration datasheet's tables were
 written again from the build (``make datasheet-tables``, 21 tables), and
@@ -169,9 +172,26 @@ the top's pin order file from its final database.
 7 What remains
 ==============
 
-- The partition context of ``u_port0``'s ``xb_in`` (``signoff/pending``,
-  ``flat_contexts``), at 4.116 ns outside against 4.0 ns. Its bits cannot
-  keep both their setup budget and flat hold from the top alone
-  (``runs/coua_sdi-22-contexts.rst``, section 4). The change that remains,
-  not tried, is a hold margin of the partition's own on ``xb_in``, which
-  needs a new layout of both levels.
+Nothing of the sign-off or of the own checks is open. These weaknesses are
+listed:
+
+- The tightest contexts keep 0.013 ns of setup (``u_port3``
+  ``io_rx_data``) and 0.011 ns of hold (``u_port1`` ``xp_tx_data``). The
+  I/O and crosspoint inputs fit only within about 25 ps of the lateness
+  that the last stage trims to, and the trim reaches that window because
+  the runs repeat exactly, not with margin.
+- The last stage's branch trim did not converge in build 15 and left the
+  partitions' registers within 0.08 ns of each other in place of 8 ps
+  (``runs/sdi_port-20-xb-hold.rst``, section 5), which takes that much of
+  the windows above.
+- The views read hold through the partition pins up to 0.090 ns better
+  than flat timing, so the top's sign-off through them stands for flat
+  timing only with that margin.
+- The strict antenna deck, which is not part of ``make signoff``, shows 16
+  markers on two gates inside ``u_port1`` up to a cumulative ratio of
+  214.2, within the 220 that may stand against the deck's limit of 200
+  (integration datasheet, section 2.6).
+- The partitions' clock pins take the trunk's slew as measured in run
+  coua_sdi-11 (0.11 ns slow), where build 15's trunk gives 0.112 to
+  0.126 ns.
+- The mutant survivors of the verification plan stay as listed there.

@@ -68,6 +68,15 @@ def word(count):
 # ----------------------------------------------------------------------------
 # Cells on the crossing pin nets
 # ----------------------------------------------------------------------------
+def drives_station(inst):
+    """A delay cell that serves as the input buffer, driving its station flop"""
+    for output in inst.getITerms():
+        if output.isOutputSignal() and output.getNet() is not None:
+            if any(load.getInst().getName().startswith("u_xb_station.") for load in loads(output.getNet())):
+                return True
+    return False
+
+
 def pin_cells(build, run):
     block, path = open_block(build)
     inputs = {"xb": ["xb_in"], "lk": ["lk_w_up_i", "lk_w_dn_i", "lk_e_up_i", "lk_e_dn_i"],
@@ -80,7 +89,7 @@ def pin_cells(build, run):
             for net in pin_nets(block, group):
                 for iterm in loads(net):
                     cell = iterm.getInst().getMaster().getName()
-                    if cell.startswith("sg13g2_dly"):
+                    if cell.startswith("sg13g2_dly") and not drives_station(iterm.getInst()):
                         delays[key][cell] += 1
                         delay_pins[group] += 1
                     else:

@@ -13,7 +13,7 @@ hardened once and placed four times, and the top `coua_sdi` with the hub.
 
 ![Routed coua_sdi from its merged GDS](doc/images/coua_sdi_gds.png)
 
-The picture is the routed top of clean build 13 from its final GDS with
+The picture is the routed top of clean build 15 from its final GDS with
 the four routed partitions merged (`scripts/gds_image.py`, layers Activ, Metal3, Metal4 and
 TopMetal1, `make coua_sdi-image-gds`). West to east it shows `u_port0`,
 `u_port1`, the hub region with its two library SRAMs in the north,
@@ -22,23 +22,18 @@ south-west part.
 
 ## Status
 
-Release 1.0 is signed off. Release 1.1 (below) is laid out and passes the
-whole sign-off of both levels, but is not signed off, since one partition
-context of flat timing misses its budget. Clean build 13, one `make
-signoff` from a clean checkout with an empty build folder at commit
-7f54dd5, rebuilt both levels from the committed files to GDS in 99
-minutes. The partition `sdi_port` gave SIGNOFF PASS with 29 checks (run
-sdi_port-19) and the top `coua_sdi` with 30 (run coua_sdi-23), both
-recorded in `runs/signoff.csv`. Every own check passed but flat timing,
-where every path meets (setup +0.120 ns, hold +0.018 ns) and every
-partition context fits but one: the top's inputs into `u_port0`'s `xb_in`
-take 4.116 ns of their 4.0-ns budget at the slow corner. Those bits
-cannot keep both their setup budget and flat hold from the top alone
-(`runs/coua_sdi-22-contexts.rst`, section 4), so the top keeps hold with
-an expansion bus hold buffer ahead of 97 of their port buffers and the
-budget stays short. The miss stands in `signoff/pending` with its figure,
-its cause and the partition change that remains, and `make signoff`
-therefore exited 1. `runs/release-1.1.rst` records the release.
+Release 1.1 (below) is signed off. Clean build 15, one `make signoff`
+from a clean checkout with an empty build folder at commit a3f8f9d,
+rebuilt both levels from the committed files to GDS in 80 minutes and
+exited 0. The partition `sdi_port` gave SIGNOFF PASS with 29 checks (run
+sdi_port-21) and the top `coua_sdi` with 30 (run coua_sdi-24), both
+recorded in `runs/signoff.csv`, and `signoff run --release` passed at
+both levels. Every own check passed. Flat timing meets every path (setup
++0.089 ns, hold +0.046 ns) and all four partition contexts fit their
+budgets, the tightest with 0.013 ns of setup (`u_port3` `io_rx_data`) and
+0.011 ns of hold (`u_port1` `xp_tx_data`). `signoff/pending` is empty.
+`runs/release-1.1.rst` records the release. Release 1.0 was signed off
+before it.
 
 The own checks of `make signoff` are scan shift and four-state
 simulation, the expansion bus stage count, utilization and channels,
@@ -77,14 +72,25 @@ fails on the RTL before it:
 
 An AHB access now takes one `clk_ahb` cycle more. The partition's pins,
 pin order, outline, grid and budgets, and the top's ports and outline, are
-those of release 1.0. Both levels were laid out again by a new run, since
-the hub's repairs change the top's RTL. The top's last ECO stage now counts
-each partition's registers from flat timing of both levels' final netlists
-and trims them to 0.135 ns before the hub's mean, since the keep-out
-layout moved the partition view's longest tree path, on which the clock
-stage balances, and left the partitions 0.19 ns early in clean build 12
-(`runs/coua_sdi-22-contexts.rst`). The keep-out was first made as a
-functional ECO of release 1.0's partition, which missed setup by 0.084 ns
+those of release 1.0, except that the partition now closes `xb_in` hold
+for data that arrives 0.12 ns early. Both levels were laid out again by a
+new run, since the hub's repairs change the top's RTL. Three changes of
+the flow came with that layout:
+
+- The top's last ECO stage counts each partition's registers from flat
+  timing of both levels' final netlists and trims them to 0.125 ns before
+  the hub's mean, since the keep-out layout moved the partition view's
+  longest tree path, on which the clock stage balances
+  (`runs/coua_sdi-22-contexts.rst`).
+- The partition takes the hold margin of `u_port0`'s `xb_in`, which the
+  top could not give without spending that bus's setup budget, and makes
+  each `xb_in` input buffer that is short of it a delay cell
+  (`runs/sdi_port-20-xb-hold.rst`).
+- The top's diode move follows up to sixteen buffers in front of a
+  partition pin.
+
+The keep-out was first made as a functional ECO of release 1.0's
+partition, which missed setup by 0.084 ns
 (`runs/sdi_port_eco-01-keep-out.rst`). Its patches (`eco/`), stage
 scripts (`flow/eco/`, `flow/eco.mk`) and configurations
 (`signoff/*_eco.toml`) stay in the tree outside the build and CI, and run
@@ -100,39 +106,39 @@ rebuilt build 9's final databases bit for bit), builds release 1.0.
 
 ## Targets and results
 
-Figures come from clean build 13 at commit 7f54dd5 (runs sdi_port-19 and
-coua_sdi-23, record `runs/make-signoff.rst`, section 15), the layout of
+Figures come from clean build 15 at commit a3f8f9d (runs sdi_port-21 and
+coua_sdi-24, record `runs/make-signoff.rst`, section 17), the layout of
 release 1.1, unless a row names another run. Sign-off figures are on
 extracted parasitics with 5% derates at every corner.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Video clock, slow corner | 6.734 ns (148.5 MHz), WNS >= 0 at sign-off | partition +0.072 ns, top +0.148 ns; flat across both levels +0.120 ns | build 13 |
-| Hold, both corners | >= 0 ns | partition +0.178 / +0.052 ns, top +0.251 / +0.074 ns (slow / fast); flat +0.166 / +0.018 ns | build 13 |
-| Uncertainty, derate | 200 ps setup, 50 ps hold, 5% OCV | in both levels' constraints; sign-off's sdc check passes | build 13 |
-| Port budgets of the top | io 2.7, xp and xb 3.7, aud and house 3.4, AHB 4.5 ns | met at the top's sign-off | build 13 |
-| Partition budgets in all four contexts | one set of budgets (3.0 and 4.0 ns outside, 0.0 ns hold, 1.0 ns feedthrough) | **missed** by one: every flat path meets and every context fits (`io_rx_data` up to 2.961 of 3.0 ns, `xp_tx_data` up to 3.957 of 4.0 ns, hold outside +0.011 ns or more) but `u_port0` `xb_in` at 4.116 of 4.0 ns (release 1.0, build 9: all fit; build 12: 11 missed) | build 13, `make coua_sdi-flat` |
-| Input slew at partition pins | 0.80 ns, stated in the views | sign-off's electrical check passes at every partition pin; the partition meets setup and hold when timed at 0.80 ns | build 13 |
-| Clock slew at register pins | 150 ps at the typical corner (sign-off's bar) | sign-off's clocks check passes at both levels (its `clock_slew_ps` figure 59.1 ps in the partition, 49.9 ps at the top) | build 13 |
-| Sustained rate of every video path | >= 2.97 Gb/s | 2.97 Gb/s (`bench_port_gbps`) | build 13, bench |
-| Receive latency, pin to pin | <= 10 cycles, equal in all ports | 5 cycles, asserted in every run, also on the final netlists | build 13, bench and gatesim |
-| Transmit latency, pin to pin | <= 10 cycles, equal in all ports | 9 cycles, asserted in every run, also on the final netlists | build 13, bench and gatesim |
-| Expansion bus | exactly 4 stages | 4 on the final netlists (1 a partition) | build 13, `make check-xb-final-top` |
-| House strobes | same cycle in all ports, <= 4 cycles | cycle 4, checked through header timestamps | build 13, bench |
-| Partition utilization | 52% | 54.20% routed, antenna diodes included (the check allows 4 points) | build 13, `make check-utilization` |
-| Channels between partitions | <= 30 um | pass at their planned widths | build 13, `make check-channels` |
-| Die area | at most 1,162,000 um2 a partition and 6,100,000 um2 the top | 1,161,500 um2 (1010 x 1150 um) and 6,098,383 um2 | build 13, goals |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.43%, top 0.67%, each fed only at the south ends of its straps | build 13 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass on both GDS | build 13, `make check-tm2-top` |
-| Scan | 4 chains a partition, 3 + 1 in the hub, outputs known after reset | 20 chains shift every bit on the final netlists (921 flops a partition chain, hub 1,308, 1,308, 1,306 and 94); no output unknown after reset in the four-state simulation | build 13 |
-| Size | planned 20,282 cells a partition and 14,437 in the hub, 95,565 in all (estimates 17,000, 14,000 and 82,000) | 20,282 and 14,437 synthesized; 27,661 placed a partition and 26,595 in the top | build 13, specification section 10 |
+| Video clock, slow corner | 6.734 ns (148.5 MHz), WNS >= 0 at sign-off | partition +0.082 ns, top +0.145 ns; flat across both levels +0.089 ns | build 15 |
+| Hold, both corners | >= 0 ns | partition +0.216 / +0.051 ns, top +0.250 / +0.070 ns (slow / fast); flat +0.209 / +0.046 ns | build 15 |
+| Uncertainty, derate | 200 ps setup, 50 ps hold, 5% OCV | in both levels' constraints; sign-off's sdc check passes | build 15 |
+| Port budgets of the top | io 2.7, xp and xb 3.7, aud and house 3.4, AHB 4.5 ns | met at the top's sign-off | build 15 |
+| Partition budgets in all four contexts | one set of budgets (3.0 and 4.0 ns outside, 0.0 ns hold, 1.0 ns feedthrough; the partition itself closes `xb_in` for -0.12 ns of hold) | every context fits: `io_rx_data` up to 2.987 of 3.0 ns, `xp_tx_data` up to 3.983 of 4.0 ns, `u_port0` `xb_in` 3.970 of 4.0 ns, hold outside +0.011 ns or more | build 15, `make coua_sdi-flat` |
+| Input slew at partition pins | 0.80 ns, stated in the views | sign-off's electrical check passes at every partition pin; the partition meets setup and hold when timed at 0.80 ns; worst pin 0.740 ns in flat timing | build 15 |
+| Clock slew at register pins | 150 ps at the typical corner (sign-off's bar) | sign-off's clocks check passes at both levels (its `clock_slew_ps` figure 56.1 ps in the partition, 55.4 ps at the top) | build 15 |
+| Sustained rate of every video path | >= 2.97 Gb/s | 2.97 Gb/s (`bench_port_gbps`) | build 15, bench |
+| Receive latency, pin to pin | <= 10 cycles, equal in all ports | 5 cycles, asserted in every run, also on the final netlists | build 15, bench and gatesim |
+| Transmit latency, pin to pin | <= 10 cycles, equal in all ports | 9 cycles, asserted in every run, also on the final netlists | build 15, bench and gatesim |
+| Expansion bus | exactly 4 stages | 4 on the final netlists (1 a partition) | build 15, `make check-xb-final-top` |
+| House strobes | same cycle in all ports, <= 4 cycles | cycle 4, checked through header timestamps | build 15, bench |
+| Partition utilization | 52% | 54.31% routed, antenna diodes included (the check allows 4 points) | build 15, `make check-utilization` |
+| Channels between partitions | <= 30 um | pass at their planned widths | build 15, `make check-channels` |
+| Die area | at most 1,162,000 um2 a partition and 6,100,000 um2 the top | 1,161,500 um2 (1010 x 1150 um) and 6,098,383 um2 | build 15, goals |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.43%, top 0.65%, each fed only at the south ends of its straps | build 15 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass on both GDS | build 15, `make check-tm2-top` |
+| Scan | 4 chains a partition, 3 + 1 in the hub, outputs known after reset | 20 chains shift every bit on the final netlists (921 flops a partition chain, hub 1,308, 1,308, 1,306 and 94); no output unknown after reset in the four-state simulation | build 15 |
+| Size | planned 20,282 cells a partition and 14,437 in the hub, 95,565 in all (estimates 17,000, 14,000 and 82,000) | 20,282 and 14,437 synthesized; 27,629 placed a partition and 26,212 in the top | build 15, specification section 10 |
 | SRAMs | 14 | 14 (3 in each partition, 2 in the hub) | synthesis |
 | Filter entries | 8 to 32, nearest the planned size | 8 | sdi_port-01 |
-| Bench, coverage, mutants | pass | pass at both levels: lines 99.5%, branches 98.9% at the top; mutants 30 of 30 in the partition, 29 of 30 at the top (control 19 of 20 at both) | build 13 |
-| DRC, LVS, antennas, routing | clean | clean at both levels; every one of the 3,035 partition pin nets carries its diode (`make coua_sdi-pin-diodes`) | build 13 |
-| Power, workload at 148.5 MHz | not specified | partition 42.7 mW, top 189.4 mW with the four partitions | build 13 |
-| Sign-off | SIGNOFF PASS at every level from one `make signoff` run, every own check passing | **not met**: SIGNOFF PASS at both levels (29 and 30 checks passed) from one `make signoff` run, recorded; flat timing's `u_port0` `xb_in` context misses, so `make signoff` exits 1 | build 13 |
-| Release bars | `signoff run --release` passes at every level | SIGNOFF PASS at both levels (30 and 31 checks passed, the lock and the record compared); flat timing's `u_port0` `xb_in` context stays missed, which the release runs do not judge | release runs on build 13 |
+| Bench, coverage, mutants | pass | pass at both levels: lines 99.5%, branches 98.9% at the top; mutants 30 of 30 in the partition, 29 of 30 at the top (control 19 of 20 at both) | build 15 |
+| DRC, LVS, antennas, routing | clean | clean at both levels; every one of the 2,881 partition pin nets that needs a diode carries one (`make coua_sdi-pin-diodes`) | build 15 |
+| Power, workload at 148.5 MHz | not specified | partition 42.9 mW, top 189.6 mW with the four partitions | build 15 |
+| Sign-off | SIGNOFF PASS at every level from one `make signoff` run, every own check passing | met: SIGNOFF PASS at both levels (29 and 30 checks passed) from one `make signoff` run, recorded, and every own check passes, so `make signoff` exits 0 | build 15 |
+| Release bars | `signoff run --release` passes at every level | SIGNOFF PASS at both levels (30 and 31 checks passed, the lock and the record compared) | release runs on build 15 |
 
 ## Exit criteria
 
@@ -140,9 +146,9 @@ The three exit criteria of the requirements stand as follows.
 
 | Exit criterion | Status | Shown by |
 |---|---|---|
-| Subsystem GDS and netlist, partition abstracts, bus plan, pin orders and partition budgets handed off | release 1.1's package gathered from build 13 (22 files, both databases named by run), with LEF antenna areas, Liberty of three corners, SPEF and standalone SDC; bus plan, pin orders and budgets in `doc/integration.rst`, `doc/pins_sdi_port.rst` and `doc/pins_coua_sdi.rst`; release 1.0's package from build 9 | `make handoff` on build 13 (12 of 12 check sessions pass), `runs/release-1.1.rst` |
-| Flat timing and all four partition contexts close on the same budgets | **not met in release 1.1**: every flat path meets (setup +0.120 ns, hold +0.018 ns), one context misses (`u_port0` `xb_in`, 4.116 of 4.0 ns); release 1.0 met it (build 9) | `make coua_sdi-flat` on build 13, `runs/make-signoff.rst`, section 15 |
-| Latency assertions on the final netlist, and the expansion bus's four stages from pin to pin | gatesim on both final netlists passes every latency assertion; 4 register stages on every `xb` bit | sign-off gatesim and `make check-xb-final-top`, build 13 |
+| Subsystem GDS and netlist, partition abstracts, bus plan, pin orders and partition budgets handed off | release 1.1's package gathered from build 15 (22 files, both databases named by run), with LEF antenna areas, Liberty of three corners, SPEF and standalone SDC; bus plan, pin orders and budgets in `doc/integration.rst`, `doc/pins_sdi_port.rst` and `doc/pins_coua_sdi.rst`; release 1.0's package from build 9 | `make handoff` on build 15 (12 of 12 check sessions pass), `runs/release-1.1.rst` |
+| Flat timing and all four partition contexts close on the same budgets | met: every flat path meets (setup +0.089 ns, hold +0.046 ns) and every context of the four instances fits | `make coua_sdi-flat` on build 15, `runs/make-signoff.rst`, section 17 |
+| Latency assertions on the final netlist, and the expansion bus's four stages from pin to pin | gatesim on both final netlists passes every latency assertion; 4 register stages on every `xb` bit | sign-off gatesim and `make check-xb-final-top`, build 15 |
 
 ## Building
 
