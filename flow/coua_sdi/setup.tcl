@@ -248,10 +248,10 @@ proc hub_pads {video_net count} {
   return $found
 }
 
-# A branch against the slowest of the other three
-proc branch_error {index} {
-  set others [lmap other [lsearch -all -inline -not {0 1 2 3} $index] {port_register_time $other}]
-  return [expr {[port_register_time $index] - [tcl::mathfunc::max {*}$others]}]
+# The spread of the four partitions' registers
+proc branch_spread {} {
+  lassign [port_pins_spread] slowest earliest
+  return [expr {$slowest - $earliest}]
 }
 
 proc trim_clock {{tolerance 0.015}} {
@@ -261,24 +261,35 @@ proc trim_clock {{tolerance 0.015}} {
   set resized 0
 
   # Branches
+  # A pad or a new size counts by the spread of all four. Judged against the
+  # slowest of the other three alone, the smallest pad (about 0.09 ns) can
+  # make the earliest branch the latest one round after round, and the
+  # branches then never come within the tolerance.
   for {set round 0} {$round < 16} {incr round} {
     lassign [port_pins_spread] slowest earliest index
     if {$slowest - $earliest <= $tolerance} break
     set pin [[$block findInst u_port$index] findITerm clk_video]
     lassign [$pin getAvgXY] found x y
-    if {[trim_pad [list $pin] [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 4.0}] [list branch_error $index]]} continue
+    if {[trim_pad [list $pin] [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 4.0}] branch_spread]} continue
 
-    # Finer steps: the one new size of a buffer of the branch, between the
-    # shared trunk and the pin, that brings the branch closest
-    set before [expr {abs([branch_error $index])}]
+    # Finer steps: the one new size of a buffer of the earliest or the
+    # slowest branch, between the shared trunk and the pin, that brings the
+    # four closest
+    set times [lmap other {0 1 2 3} {port_register_time $other}]
+    set latest [lsearch $times [tcl::mathfunc::max {*}$times]]
+    set before [branch_spread]
     set best ""
     set best_error $before
-    foreach buffer [branch_buffers $pin] {
+    set buffers [branch_buffers $pin]
+    if {$latest != $index} {
+      lappend buffers {*}[branch_buffers [[$block findInst u_port$latest] findITerm clk_video]]
+    }
+    foreach buffer $buffers {
       set master [[$buffer getMaster] getName]
       foreach cell {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} {
         if {$cell eq $master} continue
         replace_cell [get_cells [$buffer getName]] $cell
-        set error [expr {abs([branch_error $index])}]
+        set error [branch_spread]
         if {$error < $best_error - 0.003} {
           set best [list $buffer $cell]
           set best_error $error
