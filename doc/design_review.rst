@@ -221,7 +221,7 @@ run that covers it.
                  ``u_port0``'s ``xb_in`` in the west margin,    expansion bus hold buffers ahead of the port
                  whose routes left 57 shorts against the        buffers serve those pins
                  partition's edge (trial)
-   C21  serious  ``u_port0``'s ``xb_in`` cannot keep both its   The partition closes ``xb_in`` hold for data   Partition contexts table (``make coua_sdi-flat``), clean build 15
+   C21  serious  ``u_port0``'s ``xb_in`` cannot keep both its   The partition closes ``xb_in`` hold for data   Partition contexts table (``make coua_sdi-flat``), clean builds 15 and 16
                  setup budget and flat hold from the top alone. that arrives 0.12 ns early, inside, where the
                  Flat timing takes the hub reference register's bits short of hold keep over 1.2 ns of setup,
                  early clock against the station flop's late    and the top's last stage needs no bus hold
@@ -231,11 +231,19 @@ run that covers it.
                  up to 0.021 ns (run coua_sdi-22, trial 17),
                  and with them the bits took 4.116 of 4.0 ns
                  (clean build 13)
-   C22  serious  With the early ``xb_in`` budget the route      Each ``xb_in`` input buffer short of hold      Global route of the partition's route stage, clean build 15
+   C22  serious  With the early ``xb_in`` budget the route      Each ``xb_in`` input buffer short of hold      Global route of the partition's route stage, clean builds 15 and 16
                  stage's hold repair put 44 buffers on the bus, becomes the smallest delay cell that covers
                  which legalization moved up to 216 um, and the the shortfall, in the route stage and in the
                  global route then overflowed on 1,243 edges    timing round (``flow/sdi_port/xb_hold.tcl``),
                  over the SRAM stack (clean build 14, GRT-0116) which adds no cell and no net
+   C23  minor    The last stage's branch trim judged each pad   Each branch pad or new size is judged by the   Clock trim table and partition contexts table (``make coua_sdi-flat``), clean build 16
+                 against the slowest of the other three         spread of all four, and the finer steps also
+                 partitions, and the smallest pad (about 0.09   resize the slowest branch
+                 ns) made the earliest partition the latest in
+                 every round. It ran its 16 rounds and left the
+                 clock pins 0.076 ns apart (clean build 15),
+                 which took that much of the I/O context
+                 windows
    ==== ======== ============================================== ============================================== ===================================
 
 The clean builds are the runs of ``make signoff`` from a clean

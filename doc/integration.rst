@@ -17,10 +17,11 @@ ring faces the south edge and the crosspoint the north edge. Ports,
 registers, formats and latencies are given in the interface specification.
 
 Every figure below names the run or the build file it was read from. The
-design is that of release 1.1, built by clean build 15, one ``make
-signoff`` from a clean checkout of commit a3f8f9d, which built the
-partition in run sdi_port-21 and the top in run coua_sdi-24 (Clean builds
-by ``make signoff``, section 17). Partition figures come from its final
+design is that of release 1.1, built by clean build 16, one ``make
+signoff`` from a clean checkout of commit 517b3ad, which built the
+partition in run sdi_port-22 and the top in run coua_sdi-25 (Clean builds
+by ``make signoff``, section 18). Its partition database is bit for bit
+that of clean build 15 (run sdi_port-21). Partition figures come from its final
 database ``build/sdi_port/6_final.odb`` and its sign-off report, and top
 figures from the last ECO stage's database ``build/coua_sdi/7_fix.odb``,
 read through OpenDB. Both sign-offs pass, the partition's with 29 checks
@@ -35,7 +36,7 @@ The placement of the partitions and of the library SRAMs in the final
 database is given below. The outline is 5082.24 x 1199.94 um, and each
 partition is 1010 x 1150 um.
 
-.. table:: Placement in the top (run coua_sdi-24)
+.. table:: Placement in the top (run coua_sdi-25)
 
    ================================== ============ =========== ================ ==================
    Instance                           Cell         Orientation Origin (um)      Extent in x (um)
@@ -80,7 +81,7 @@ partition only through its pins.
 The crossing buses are listed below with their heights in the partition.
 A height in the top is 29.82 um more.
 
-.. table:: Crossing buses of the partition (run sdi_port-21, ``build/sdi_port/abstract/sdi_port.lef``)
+.. table:: Crossing buses of the partition (run sdi_port-22, ``build/sdi_port/abstract/sdi_port.lef``)
 
    ========================= ==== ====================== ============== ================= =====================
    Bus                       Bits West / east pins       Layer          Height (um)       Register stages
@@ -116,9 +117,9 @@ Metal5 every 1.68 um.
 
 Each crossing bit is buffered inside the partition, in the column east of
 the SRAM stack that joins the partition's bands, or at the edge. The cells
-on the pin nets of the final database of run sdi_port-21 are listed below.
+on the pin nets of the final database of run sdi_port-22 are listed below.
 
-.. table:: Cells on the crossing pin nets (run sdi_port-21, ``build/sdi_port/6_final.odb``)
+.. table:: Cells on the crossing pin nets (run sdi_port-22, ``build/sdi_port/6_final.odb``)
 
    ====================== ===== =============================== =============================================
    Cell on the pin net    Count Cell                            Place
@@ -161,7 +162,7 @@ stack. The lengths were summed from the database's wires. The split by
 layer of run sdi_port-07 (87% of ``xb_in`` on Metal5, the east halves of
 the feedthroughs mostly on Metal3) was not measured again.
 
-.. table:: Routed length of the side pin nets (run sdi_port-21)
+.. table:: Routed length of the side pin nets (run sdi_port-22)
 
    ========== ==== =========== ================
    Pins       Nets Length (um) Longest net (um)
@@ -188,7 +189,7 @@ final netlists of both levels by ``scripts/count_xb_stages.py``, which
 passes on all 168 bits. The station flops are scan flops on the partition's
 chains.
 
-In the final database of run coua_sdi-24 each bit passes the cells and
+In the final database of run coua_sdi-25 each bit passes the cells and
 wires below.
 
 #. A port buffer in the west margin drives ``u_port0`` (160
@@ -196,7 +197,7 @@ wires below.
    ``xb_in`` are kept from hold repair, and the last ECO stage puts an
    ``sg13g2_buf_1`` between the pin and the port buffer only on a bit whose
    hold slack on the views is under 0.09 ns, which no bit has in run
-   coua_sdi-24.
+   coua_sdi-25.
 #. ``u_port0``'s ``sg13g2_buf_8`` drives a wire of about 24 um across the
    channel to ``u_port1``, with no cell between them.
 #. ``u_port1``'s ``sg13g2_buf_8`` drives the wire across the hub region to
@@ -211,7 +212,7 @@ Every partition input on the way has an antenna diode in front of its pin
 (section 2.6). The routed wires of the bus in the top are given below,
 summed over the nets that reach a partition pin.
 
-.. table:: Top wires of the expansion bus (run coua_sdi-24, ``build/coua_sdi/7_fix.odb``)
+.. table:: Top wires of the expansion bus (run coua_sdi-25, ``build/coua_sdi/7_fix.odb``)
 
    =================================== ==== =========== ================
    Stretch                             Nets Length (um) Longest net (um)
@@ -252,7 +253,7 @@ database its 853 flip-flops are spread over the north band, from x 4 to
 of the partition between its pin and its register. This is why the side
 inputs and outputs use most of their 2.534 ns inside (section 4.3).
 
-The connections in the final database of run coua_sdi-24 are listed below
+The connections in the final database of run coua_sdi-25 are listed below
 with their routed length. The length of a connection sums every net between
 the partition pin and the register, tie or partition pin at its other end,
 through any buffers on the way. An eastward channel net joins ``lk_e_*_o``
@@ -260,7 +261,7 @@ of one partition to ``lk_w_*_i`` of the next, and a westward one
 ``lk_w_*_o`` to ``lk_e_*_i``. A tie is a tie cell of the top that holds an
 unused input low, and an open output has no net.
 
-.. table:: Hub link connections (run coua_sdi-24, ``build/coua_sdi/7_fix.odb``)
+.. table:: Hub link connections (run coua_sdi-25, ``build/coua_sdi/7_fix.odb``)
 
    ======================== ===== ================================= =========== ======= ======
    Nets                     Bits  Cells                             Length (um) Longest Over
@@ -268,30 +269,28 @@ unused input low, and an open output has no net.
    ======================== ===== ================================= =========== ======= ======
    ``u_port0`` west inputs  162   tie                               1,333       14      0
    ``u_port0`` west outputs 162   open
-   Channels, eastward       2x162 from the facing partition, 2      7,430       29      0
-                                  through a buffer (2
+   Channels, eastward       2x162 from the facing partition, 3      7,436       30      0
+                                  through a buffer (3
                                   ``sg13g2_buf_1``)
-   Channels, westward       2x162 from the facing partition, 16     7,513       34      0
-                                  through a buffer (16
-                                  ``sg13g2_buf_1``)
-   ``u_port1/lk_e_dn_i``    90    from the hub's link registers, 12 23,524      915     7
+   Channels, westward       2x162 none                              7,413       26      0
+   ``u_port1/lk_e_dn_i``    90    from the hub's link registers, 12 23,519      915     7
                                   through a buffer (6
                                   ``sg13g2_buf_2``, 5
                                   ``sg13g2_buf_8``, 1
                                   ``sg13g2_buf_1``), bit 89 through
                                   an inverter, bits 85 and 86 tied
-   ``u_port1/lk_e_up_o``    72    into the hub's link registers, 72 24,726      1,083   22
+   ``u_port1/lk_e_up_o``    72    into the hub's link registers, 72 24,279      1,012   22
                                   through a buffer (72
                                   ``sg13g2_dlygate4sd3_1``)
    ``u_port1/lk_e_up_i``    72    tie                               852         16      0
    ``u_port1/lk_e_dn_o``    90    open
-   ``u_port2/lk_w_dn_i``    90    from the hub's link registers, 11 17,675      870     5
+   ``u_port2/lk_w_dn_i``    90    from the hub's link registers, 11 17,676      870     5
                                   through a buffer (6
                                   ``sg13g2_buf_2``, 4
                                   ``sg13g2_buf_8``, 1
                                   ``sg13g2_buf_4``), bit 89 through
                                   an inverter, bits 85 and 86 tied
-   ``u_port2/lk_w_up_o``    72    into the hub's link registers, 72 25,057      1,218   11
+   ``u_port2/lk_w_up_o``    72    into the hub's link registers, 72 25,032      1,220   10
                                   through a buffer (72
                                   ``sg13g2_dlygate4sd3_1``)
    ``u_port2/lk_w_up_i``    72    tie                               678         17      0
@@ -305,13 +304,12 @@ unused input low, and an open output has no net.
 Bits 85 and 86 of the down bundle (``ecr_count``) are constant in this
 netlist. Bit 89 (``sb_reset``) carries the video reset to the partitions
 (section 5.2). A link connection between the hub and a near partition
-averages 189 to 346 um, against 23 um across a channel. Of these, 44 are
-over 500 um, the longest 1,499 um into ``u_port1``'s ``lk_e_dn_i``, while
-no single net on them is longer than 975 um (also on ``u_port1``'s
-``lk_e_dn_i``). The link outputs of ``u_port1`` and ``u_port2`` toward the
-hub each pass an ``sg13g2_dlygate4sd3_1``, and 38 link outputs cross their
-channel through an ``sg13g2_buf_1``, 28 eastward and 10 westward, all of
-them hold cells of the last ECO stage (section 4.4).
+averages 196 to 348 um, against 23 um across a channel. Of these, 44 are
+over 500 um, the longest 1,220 um from ``u_port2``'s ``lk_w_up_o`` into
+the hub. The link outputs of ``u_port1`` and ``u_port2`` toward the hub
+each pass an ``sg13g2_dlygate4sd3_1``, and 3 eastward link outputs cross
+their channel through an ``sg13g2_buf_1``, all of them hold cells of the
+last ECO stage (section 4.4).
 The down bundles enter ``u_port1`` at y 921 to 1071 um in the top and
 ``u_port2`` at y 770 to 920 um, beside the lower library bank, and reach
 the hub's logic through the gaps beside the SRAMs (section 1).
@@ -328,12 +326,12 @@ pins to the hub, and the AHB responses back. In ``u_port2`` and
 ``u_port3`` they carry the audio stream from the hub to the east pins, and
 ``aud_ready`` back.
 
-The connections in the final database of run coua_sdi-24 are listed below.
+The connections in the final database of run coua_sdi-25 are listed below.
 A length is summed over the bits of the group, each bit from the partition
 pin through any buffers to the register, top pin or partition pin at its
 other end.
 
-.. table:: Feedthrough connections (run coua_sdi-24, ``build/coua_sdi/7_fix.odb``)
+.. table:: Feedthrough connections (run coua_sdi-25, ``build/coua_sdi/7_fix.odb``)
 
    =========== ============================================= ============================================
    Partition   West to east, 66 bits                         East to west, 34 bits
@@ -342,7 +340,7 @@ other end.
                through a ``sg13g2_buf_2`` each in the west   bits), then through a ``sg13g2_buf_2`` each
                margin (2,014 um), then by wire to            to ``ahb_hrdata``, ``ahb_hreadyout`` and
                ``u_port1`` (1,572 um)                        ``ahb_hresp`` (962 um)
-   ``u_port1`` Into the hub's AHB slave and strobe capture   From the hub (4,204 um), 23 bits through a
+   ``u_port1`` Into the hub's AHB slave and strobe capture   From the hub (4,206 um), 23 bits through a
                with no repeater, ``ahb_hsize[1]`` through an ``sg13g2_buf_2``, 11 from the hub's
                inverter (2,773 um). The 11 bits of           registers by wire
                ``ahb_haddr[1:0]``, ``ahb_htrans[0]``,
@@ -350,7 +348,7 @@ other end.
                ``ahb_hmastlock`` have no load
    ``u_port2`` From the hub's audio stream registers, each   Bit 32 (``aud_ready``) into the hub (106
                bit through a buffer (48 ``sg13g2_buf_2``, 18 um), the other bits unused
-               ``sg13g2_buf_4``, 7,437 um), then by wire to
+               ``sg13g2_buf_4``, 7,435 um), then by wire to
                ``u_port3`` (1,572 um)
    ``u_port3`` Through a ``sg13g2_buf_2`` each in the east   Bit 32 from the ``aud_ready`` pin through a
                margin to ``aud_data``, ``aud_valid`` and     ``sg13g2_buf_2``, the other 33 bits tied low
@@ -363,7 +361,7 @@ The top's pins of these signals stand at the height of the feedthrough bit
 that they face. The AHB-Lite pins and the house strobes therefore lie on
 the west edge and the audio stream on the east edge, all on Metal5
 (section 3). No feedthrough net of the top is over 500 um. The longest is
-153 um, on the way from the hub into ``u_port1``'s ``ft_e_i[14]``.
+360 um, on the way from the hub into ``u_port2``'s ``ft_w_i[64]``.
 
 2.6 Antenna diodes at the partitions
 ------------------------------------
@@ -388,9 +386,9 @@ a ratio needs them. Two rules place them.
 A repeater in front of a partition input therefore leaves the diode on the
 pin's side, and the repeater's input gets a diode of its own when a
 partition drives it. The pins that each rule served in the global route of
-run coua_sdi-24 are counted below (``build/coua_sdi/5_1_grt.log``).
+run coua_sdi-25 are counted below (``build/coua_sdi/5_1_grt.log``).
 
-.. table:: Partition diodes by rule (run coua_sdi-24)
+.. table:: Partition diodes by rule (run coua_sdi-25)
 
    ======================================== ====== ========
    Pins                                     Diodes Left out
@@ -417,23 +415,23 @@ below.
 .. table:: Antenna diodes in the top (``7_fix.odb``)
 
    ======================================================== ===========
-   Diodes                                                   coua_sdi-24
+   Diodes                                                   coua_sdi-25
    ======================================================== ===========
-   Placed by rule at the partitions (``partition_diode_*``) 2,885
-   Added by antenna repair (``ANTENNA_*``)                  128
-   All                                                      3,013
+   Placed by rule at the partitions (``partition_diode_*``) 2,870
+   Added by antenna repair (``ANTENNA_*``)                  129
+   All                                                      2,999
    ======================================================== ===========
 
 .. Written by doc/tables/top_database.py from build/coua_sdi/7_fix.odb
 
-Antenna repair on the global routes of run coua_sdi-24 took three
+Antenna repair on the global routes of run coua_sdi-25 took three
 iterations (48, 4 and 0 violations, 73 diodes). Repair on the detailed
-routes added 42 diodes in the ECO stage and 13 in the last ECO stage, which
-also moved 22 diodes back onto their partition pins after placing its
-delay cells and put 18 beside partition outputs. The strict antenna deck
+routes added 42 diodes in the ECO stage and 14 in the last ECO stage, which
+also moved 4 diodes back onto their partition pins after placing its
+delay cells and put 3 beside partition outputs. The strict antenna deck
 (``make coua_sdi-antenna``) is not part of ``make signoff``. It ran on the
-top's final GDS of clean build 15 after the build, on one core from 22:25
-to 22:41 UTC, and passed::
+top's final GDS of clean build 16 during the build's sign-off, on one
+core from 00:01 to 00:18 UTC, and passed::
 
    PASS antenna: 16 markers, none above a ratio of 220, in .../build/coua_sdi/antenna/antenna.lyrdb
 
@@ -447,9 +445,9 @@ coua_sdi-11 8 markers, all on one gate inside ``u_port1`` at (2038.0,
 
 ``make coua_sdi-pin-diodes`` checks that every partition pin net that
 needs a diode carries one in the final database. It passes on the
-databases of clean build 15::
+databases of clean build 16::
 
-   PIN DIODES PASS: 2881 pin nets (2051 inputs, 830 outputs) carry a diode in build/coua_sdi/7_fix.odb
+   PIN DIODES PASS: 2866 pin nets (2051 inputs, 815 outputs) carry a diode in build/coua_sdi/7_fix.odb
 
 The last ECO stage puts its delay cells at the driving pin ahead of the
 channel and then moves each diode onto the net of the partition pin that
@@ -460,7 +458,7 @@ on ``u_port3/clk_video``. The diode of the receiving partition's input
 goes with the cell's output net, and the driving pin's own net, which now
 drives the cell's input, would keep none. The stage then places an
 ``sg13g2_antennanp`` beside each partition output that drives a gate of
-the top without a diode on its net (18 in run coua_sdi-24). Clean build 8,
+the top without a diode on its net (3 in run coua_sdi-25). Clean build 8,
 which did not yet place them, failed the check on 13 such nets.
 
 3 Pin order
@@ -476,7 +474,7 @@ grouped by bus, followed by the supply pins.
    File                      Source                                   Run
    ========================= ======================================== ===========
    ``doc/pins_sdi_port.rst`` ``build/sdi_port/abstract/sdi_port.lef`` sdi_port-07
-   ``doc/pins_coua_sdi.rst`` ``build/coua_sdi/6_final.odb``           coua_sdi-24
+   ``doc/pins_coua_sdi.rst`` ``build/coua_sdi/6_final.odb``           coua_sdi-25
    ========================= ======================================== ===========
 
 Both are written by ``scripts/pin_order.py`` under ``openroad -python``,
@@ -491,8 +489,8 @@ a LEF whose ``xb_in[0]`` had been moved 40 um inside the outline::
    pin_order: xb_in[0] at (40.0, 5.78, 41.0, 5.98) is not on the outline
 
 The partition's table passes ``--check`` against the LEF of clean
-build 15. The top's table is written from the ``6_final.odb`` of clean
-build 15. Against release 1.0's table only one column changed:
+build 16. The top's table is written from the ``6_final.odb`` of clean
+build 16. Against release 1.0's table only one column changed:
 ``rst_video_n`` and ``ahb_hresetn`` now reach several cells where release
 1.0 named the hub's logic, since release 1.1 samples each reset into the
 other clock as well (section 5.2). The pin positions, edges and layers are
@@ -561,7 +559,7 @@ Every port delay counts from the mean clock arrival at the partition's
 registers. ``at_mean_arrival``, one of the sign-off command's SDC
 procedures, takes the register clock pin nearest the mean latency of all
 registers, with the SRAMs and clock gates left out. At the sign-off of run
-sdi_port-21 that mean lies 1.927 ns behind the clock pin at the slow
+sdi_port-22 that mean lies 1.927 ns behind the clock pin at the slow
 corner, 1.203 ns at the typical and 0.807 ns at the fast corner. The 487
 port registers lie within 0.404 ns of it at the slow corner, where the
 limit is 0.5 ns.
@@ -607,12 +605,12 @@ of zero.
 --------------------------------
 
 The worst slack of each port group at the partition's sign-off (run
-sdi_port-21) is given below. It is read from the sign-off timer's endpoint
+sdi_port-22) is given below. It is read from the sign-off timer's endpoint
 list in function mode (``build/signoff/sdi_port/timing/func``), with setup
 at the slow corner and maximum RC and hold at the fast corner and minimum
 RC. A positive slack meets the budget.
 
-.. table:: Port slack at sign-off (run sdi_port-21)
+.. table:: Port slack at sign-off (run sdi_port-22)
 
    ======================== ================ =============== ======================================================
    Ports                    Setup, slow (ns) Hold, fast (ns) Worst setup path
@@ -678,9 +676,9 @@ The top does not meet the clock condition. Its last ECO stage trims the
 partitions' registers to 0.125 ns before the hub's mean at the slow corner
 (section 5.1), since the I/O and crosspoint inputs into the partitions fit
 their setup budgets at the slow corner and their hold budgets at the fast
-corner only near that setting. In flat timing of clean build 15 the
-partitions' registers stand 0.069 to 0.151 ns before the hub's at the slow
-corner and 0.013 to 0.033 ns after them at the fast corner, each as the
+corner only near that setting. In flat timing of clean build 16 the
+partitions' registers stand 0.101 to 0.117 ns before the hub's at the slow
+corner and within 0.017 ns of them at the fast corner, each as the
 mean of early and late arrivals, and an input from a top pin or an output
 into the hub has to make up that difference. Flat timing (``make
 coua_sdi-flat``) reads each level's final netlist and corner SPEF from its
@@ -724,18 +722,17 @@ cell is the smallest of ``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1``,
 ``sd2_1`` and ``sd3_1`` that covers the shortfall among those that keep the
 bit's setup outside 0.25 ns under its budget, and the stage repeats this
 for up to eight rounds. The views read hold through the partition pins up
-to 0.090 ns better than flat timing (section 4.5), a little more than the
+to 0.095 ns better than flat timing (section 4.5), a little more than the
 target covers, so flat timing decides hold there. They read setup on the I/O and crosspoint inputs up to 0.13 ns
 better, so those bits get no cell. Their setup and hold are placed by the
-clock trim instead. In run coua_sdi-24 the first round put 162 cells and
+clock trim instead. In run coua_sdi-25 the first round put 147 cells and
 the second found no bit to delay. Of the cells, 144 are
 ``sg13g2_dlygate4sd3_1`` on the link outputs of ``u_port1`` and ``u_port2``
-toward the hub and 18 are ``sg13g2_buf_1`` on link outputs of ``u_port0``,
-``u_port1`` and ``u_port3``. The bits under the target that had no room
-for a cell are the I/O and crosspoint inputs of every instance, 167
-``xb_out`` bits and some I/O and crosspoint outputs of ``u_port3``, and
-every ``xb_in`` bit of ``u_port0``, whose hold the partition covers
-(section 4.2).
+toward the hub and 3 are ``sg13g2_buf_1`` on link outputs of ``u_port2``.
+The bits under the target that had no room for a cell are the I/O and
+crosspoint inputs of every instance, the I/O and crosspoint outputs of
+``u_port0``, ``u_port1`` and ``u_port2``, and 158 ``xb_in`` bits of
+``u_port0``, whose hold the partition covers (section 4.2).
 
 Routing the stage's changes reroutes every net whose cells moved or
 changed, and the router can lengthen other nets near them. In a trial on
@@ -746,50 +743,49 @@ their single-strength drivers (``sg13g2_o21ai_1``, 1.04 ns) took
 Before routing, the stage therefore sizes up every gate of one strength
 with over 0.8 ns of slew at the slow corner on a path within 0.5 ns of
 setup, or puts an ``sg13g2_buf_4`` beside it where the library has no next
-size. In run coua_sdi-24 it sized up 13 gates and buffered 20.
+size. In run coua_sdi-25 it sized up 13 gates and buffered 18.
 
-The figures below are those of the final design (clean build 15, runs
-sdi_port-21 and coua_sdi-24), read with the kit's standard-cell library from
+The figures below are those of the final design (clean build 16, runs
+sdi_port-22 and coua_sdi-25), read with the kit's standard-cell library from
 ``build/flat/contexts_func_slow.rst`` and ``contexts_func_fast.rst``, which
 give every instance and pin group. The table is written by
 ``doc/contexts_table.py``.
 
-.. table:: Partition contexts in flat timing, function mode (clean build 15, runs sdi_port-21 and coua_sdi-24)
+.. table:: Partition contexts in flat timing, function mode (clean build 16, runs sdi_port-22 and coua_sdi-25)
 
    ==================================== ======== ======== ======== ======== ======
    Figure (ns)                          u_port0  u_port1  u_port2  u_port3  Budget
    ==================================== ======== ======== ======== ======== ======
-   Mean register arrival, late, slow    3.697    3.734    3.681    3.647
-   Mean register arrival, late, fast    1.620    1.627    1.615    1.606
-   ``xb_in`` outside                    3.970    1.219    1.838    1.289    4.0
-   ``xb_out`` outside                   1.989    2.587    2.050    3.677    4.0
-   ``lk_*`` inputs outside, worst       2.075    2.087    2.159    2.017    4.0
-   ``lk_*`` outputs outside, worst      2.202    1.885    2.064    2.075    4.0
-   ``io_rx_data`` outside               2.936    2.900    2.952    2.987    3.0
-   ``io_tx_data`` outside               2.722    2.758    2.705    2.671    3.0
-   ``xp_tx_data`` outside               3.933    3.896    3.949    3.983    4.0
-   ``xp_rx_data`` outside               3.736    3.773    3.720    3.686    4.0
+   Mean register arrival, late, slow    3.425    3.434    3.425    3.422
+   Mean register arrival, late, fast    1.495    1.490    1.475    1.503
+   ``xb_in`` outside                    3.979    1.246    1.795    1.258    4.0
+   ``xb_out`` outside                   1.966    2.508    1.985    3.715    4.0
+   ``lk_*`` inputs outside, worst       2.048    2.114    2.190    1.986    4.0
+   ``lk_*`` outputs outside, worst      2.179    1.810    1.999    2.069    4.0
+   ``io_rx_data`` outside               2.945    2.935    2.944    2.948    3.0
+   ``io_tx_data`` outside               2.713    2.723    2.713    2.710    3.0
+   ``xp_tx_data`` outside               3.942    3.932    3.941    3.944    4.0
+   ``xp_rx_data`` outside               3.727    3.737    3.728    3.725    4.0
    ``ft_w_i`` to ``ft_e_o``, pin to pin 0.653    0.426    0.552    0.418    1.0
-   ``ft_e_i`` to ``ft_w_o``, pin to pin 0.543    0.572    0.439    0.408    1.0
-   Hold outside, worst, fast            +0.018   +0.011   +0.023   +0.028   0.0
-   Input slew, worst, slow              0.740    0.736    0.653    0.522    0.80
-   Setup slack through the pins, slow   +0.432   +0.695   +0.710   +0.710
-   Hold slack through the pins, fast    +0.129   +0.122   +0.086   +0.143
+   ``ft_e_i`` to ``ft_w_o``, pin to pin 0.543    0.569    0.439    0.408    1.0
+   Hold outside, worst, fast            +0.034   +0.034   +0.032   +0.027   0.0
+   Input slew, worst, slow              0.740    0.734    0.649    0.522    0.80
+   Setup slack through the pins, slow   +0.451   +0.724   +0.695   +0.695
+   Hold slack through the pins, fast    +0.158   +0.163   +0.129   +0.150
    ==================================== ======== ======== ======== ======== ======
 
-Every context fits. ``u_port0`` takes 3.970 ns of its 4.0 ns on ``xb_in``
+Every context fits. ``u_port0`` takes 3.979 ns of its 4.0 ns on ``xb_in``
 (worst ``xb_in[92]``) with no expansion bus hold buffer, and keeps
-+0.124 ns of hold outside there. The I/O and crosspoint inputs take up to
-2.987 ns of their 3.0 ns (``u_port3`` ``io_rx_data``) and 3.983 ns of
-their 4.0 ns (``u_port3`` ``xp_tx_data``), since ``u_port3``'s registers
-stand earliest. The tightest hold context is ``u_port1``'s ``xp_tx_data``
-at +0.011 ns (``xp_tx_data[0]``). No input slew misses. The worst,
-0.740 ns into ``u_port0``'s ``ft_w_i``, is within the 0.80 ns that the
-partition is closed for. The slew is read at the partition's first leaf
-pin on each boundary net, since the timer keeps none at a hierarchical
-pin.
++0.140 ns of hold outside there. The I/O and crosspoint inputs take up to
+2.948 ns of their 3.0 ns (``u_port3`` ``io_rx_data``) and 3.944 ns of
+their 4.0 ns (``u_port3`` ``xp_tx_data``). The tightest hold context is
+``u_port3``'s ``xp_tx_data`` at +0.027 ns (``xp_tx_data[0]``). No input
+slew misses. The worst, 0.740 ns into ``u_port0``'s ``ft_w_i``, is within
+the 0.80 ns that the partition is closed for. The slew is read at the
+partition's first leaf pin on each boundary net, since the timer keeps
+none at a hierarchical pin.
 
-Flat timing reads setup +0.089 ns at the slow corner and hold +0.046 ns at
+Flat timing reads setup +0.080 ns at the slow corner and hold +0.046 ns at
 the fast corner in function mode, and shift mode passes at the slow corner
 (setup +0.465 ns, hold +0.209 ns) and at the fast corner (setup +1.517 ns,
 hold +0.046 ns). The worst setup in shift mode is the bound of one video
@@ -815,44 +811,44 @@ coua_sdi-views-vs-flat`` times the top that way, with the same netlist,
 SPEF and constraints, and compares the worst slack through each instance's
 pin groups with flat timing, both on the cell library that sign-off reads,
 so that the views give sign-off's own figures. On the final design (run
-coua_sdi-24) it gives setup +0.145 ns and hold +0.070 ns through the
+coua_sdi-25) it gives setup +0.145 ns and hold +0.070 ns through the
 views. The spread of the difference (views less flat) over the four
 instances is given below, with setup at the slow corner and hold at the
 fast corner, as written by ``doc/views_table.py``. A positive figure means
 that the views are optimistic.
 
-.. table:: Views less flat, worst slack through the partition pins, run coua_sdi-24 (ns)
+.. table:: Views less flat, worst slack through the partition pins, run coua_sdi-25 (ns)
 
    ======================== =============== ===============
    Group                    Setup, slow     Hold, fast
    ======================== =============== ===============
-   ``io_rx_data``           +0.122 / +0.129 +0.036 / +0.041
-   ``io_tx_data``           -0.085 / -0.078 +0.022 / +0.026
-   ``xp_tx_data``           +0.119 / +0.126 +0.035 / +0.040
-   ``xp_rx_data``           -0.079 / -0.071 +0.022 / +0.026
-   ``xb_in``                -0.124 / -0.005 +0.069 / +0.090
-   ``xb_out``               -0.124 / -0.005 +0.016 / +0.090
-   ``lk_*`` inputs          -0.064 / +0.331 +0.020 / +0.063
-   ``lk_*`` outputs         -0.076 / +0.068 +0.023 / +0.063
-   ``ft_w_i`` to ``ft_e_o`` -0.354 / -0.266 +0.033 / +0.036
-   ``ft_e_i`` to ``ft_w_o`` -0.005 / +0.024 -0.013 / +0.006
+   ``io_rx_data``           +0.121 / +0.123 +0.030 / +0.040
+   ``io_tx_data``           -0.079 / -0.077 +0.022 / +0.031
+   ``xp_tx_data``           +0.118 / +0.120 +0.029 / +0.040
+   ``xp_rx_data``           -0.072 / -0.070 +0.022 / +0.032
+   ``xb_in``                -0.122 / -0.007 +0.074 / +0.095
+   ``xb_out``               -0.116 / -0.007 +0.016 / +0.095
+   ``lk_*`` inputs          -0.062 / +0.319 +0.010 / +0.068
+   ``lk_*`` outputs         -0.075 / +0.073 +0.029 / +0.068
+   ``ft_w_i`` to ``ft_e_o`` -0.353 / -0.266 +0.033 / +0.036
+   ``ft_e_i`` to ``ft_w_o`` -0.005 / +0.025 -0.013 / +0.006
    ======================== =============== ===============
 
 The views read hold better than flat timing on every group but the
-east-to-west feedthroughs, by up to 0.090 ns (``u_port0`` ``xb_out``), and
-setup better by up to 0.331 ns on the link inputs (``u_port1``
+east-to-west feedthroughs, by up to 0.095 ns (``u_port2`` ``xb_out``), and
+setup better by up to 0.319 ns on the link inputs (``u_port1``
 ``lk_e_dn_i``). The views' setup and hold checks are scalar, which is what
 OpenROAD's ``write_timing_model`` writes for a block, so they cannot
 follow the slew and load at each pin, and the west-to-east feedthrough
-chain reads up to 0.354 ns worse through them because the lumped pin
+chain reads up to 0.353 ns worse through them because the lumped pin
 capacitance of the next partition's feedthrough input loads the driver. A
-sign-off through these views therefore needs 0.090 ns of hold margin at
-the fast corner and 0.331 ns of setup margin at the slow corner on every
+sign-off through these views therefore needs 0.095 ns of hold margin at
+the fast corner and 0.319 ns of setup margin at the slow corner on every
 path through a partition pin before it stands for flat timing. The top's
 sign-off keeps +0.070 ns of hold, less than that margin, and flat timing
 of the same databases is what shows hold met (+0.046 ns). The comparison
-was run on clean build 15's databases after the build (``make
-coua_sdi-views-vs-flat``, 22:28 to 22:30 UTC).
+was run on clean build 16's databases after the build (``make
+coua_sdi-views-vs-flat``, 00:37 to 00:39 UTC).
 
 5 Integration notes
 ===================
@@ -885,10 +881,10 @@ never by clock groups.
 
 The clock tree latency that the partition's timing views give is listed
 below, with the mean register arrival at the partition's sign-off (run
-sdi_port-21). Both are counted from the partition's clock pin, and the
+sdi_port-22). Both are counted from the partition's clock pin, and the
 views have no source latency.
 
-.. table:: Partition clock figures (run sdi_port-21, ``build/sdi_port/abstract/sdi_port_<corner>.lib``)
+.. table:: Partition clock figures (run sdi_port-22, ``build/sdi_port/abstract/sdi_port_<corner>.lib``)
 
    ======= ========= ============== ============== =============
    Corner  Clock pin Min tree path, Max tree path, Mean register
@@ -910,7 +906,7 @@ slew at its clock pins is at most 56.1 ps at the typical corner.
 
 The top's video clock is a trunk in the south channel. A ``sg13g2_buf_16``
 root at x 2548 um feeds one branch for each partition, each in its own row
-of the channel. In run coua_sdi-24 the branch to ``u_port0`` has 5
+of the channel. In run coua_sdi-25 the branch to ``u_port0`` has 5
 ``sg13g2_buf_16`` over 1740 um, to ``u_port1`` 2 over 709 um, to
 ``u_port2`` 4 over 1261 um and to ``u_port3`` 6 over 2292 um. The hub's
 registers have their own tree, fed from the pin through delay pads beside
@@ -927,61 +923,58 @@ registers from the view's tree path. Flat timing of both levels' final
 netlists on the flow's extraction (``flow/coua_sdi/flat_clock.tcl``, one
 session a corner) gives each instance's mean register arrival, and the
 stage corrects the views' figure (clock pin plus the mean latency written
-with the view) by the difference. In run coua_sdi-24 flat timing placed
+with the view) by the difference. In run coua_sdi-25 flat timing placed
 the registers 18 to 25 ps earlier than the views at the slow corner and 3
 to 7 ps earlier at the fast corner. The stage trims the four partitions
-toward 8 ps of each other and to 0.125 ns before the hub's mean at the
+to within 8 ps of each other and to 0.125 ns before the hub's mean at the
 slow corner. The I/O and crosspoint inputs into the partitions need that
 lateness. Their setup outside at the slow corner and their hold outside at
 the fast corner both fit only within about 25 ps of it (run coua_sdi-22).
-In run coua_sdi-24 the branch trim ran its 16 rounds without reaching
-8 ps. The smallest pad, about 0.09 ns, made the earliest partition 19 to
-31 ps later than the slowest of the others in each round, so the pads went
-round the four branches, and the finer steps, which follow only a round
-that finds no pad, never ran. The clock pins were left within 0.076 ns of
-each other. The trim lines of run coua_sdi-24 are given below. The final timing round
+Each pad and each new size of a branch is judged by the spread of all
+four partitions, since the smallest pad, about 0.09 ns, can make the
+earliest partition the latest one round after round when it is judged
+against the slowest of the other three alone. The trim lines of run
+coua_sdi-25 are given below. The final timing round
 trims to the hub's mean plus the skew on the views and the last ECO stage
 to its own setting, so the last column counts against each stage's own
 target.
 
-.. table:: Clock trim on extracted wires (run coua_sdi-24)
+.. table:: Clock trim on extracted wires (run coua_sdi-25)
 
-   ================== ===================== =============== ========== =================
-   Stage              Pads and resizes      Partition clock Pin spread Partitions off
-                                            pins, slow (ns) (ns)       their target (ns)
-   ================== ===================== =============== ========== =================
-   Final timing round 9 pads, 3 resized     1.469 to 1.473  0.004      -0.012
-   Last ECO stage     18 pads, none resized 1.900 to 1.984  0.076      +0.001
-   ================== ===================== =============== ========== =================
+   ================== ================= =============== ========== =================
+   Stage              Pads and resizes  Partition clock Pin spread Partitions off
+                                        pins, slow (ns) (ns)       their target (ns)
+   ================== ================= =============== ========== =================
+   Final timing round 9 pads, 3 resized 1.450 to 1.455  0.005      -0.001
+   Last ECO stage     7 pads, 5 resized 1.687 to 1.698  0.005      -0.005
+   ================== ================= =============== ========== =================
 
 .. Written by doc/tables/top_logs.py from build/coua_sdi/6_final.log, build/coua_sdi/7_fix.log
 
-The arrivals of clean build 15 are given below. The partitions' clock pins
+The arrivals of clean build 16 are given below. The partitions' clock pins
 are read from the last trim, and the means from flat timing. The top's
 budgets count from the hub's register nearest its mean of early and late
 arrivals, so the partitions are also given that way.
 
-.. table:: Clock arrival in the top (clean build 15)
+.. table:: Clock arrival in the top (clean build 16)
 
    =================================================== ============== ============== ==============================
    Figure                                              Slow (ns)      Fast (ns)      Source
    =================================================== ============== ============== ==============================
-   Partition clock pins                                1.900 to 1.984                last clock trim, ``7_fix.log``
-   Partition registers, mean (late)                    3.647 to 3.734 1.606 to 1.627 flat timing, each instance
-   Partition registers, mean of early and late         3.442 to 3.524 1.510 to 1.530 flat timing, each instance
-   Hub ``clk_video`` registers, mean of early and late 3.593          1.497          flat timing
-   Hub ``clk_ahb`` registers, mean of early and late   0.983          0.414          flat timing
+   Partition clock pins                                1.687 to 1.698                last clock trim, ``7_fix.log``
+   Partition registers, mean (late)                    3.422 to 3.434 1.475 to 1.503 flat timing, each instance
+   Partition registers, mean of early and late         3.228 to 3.243 1.386 to 1.412 flat timing, each instance
+   Hub ``clk_video`` registers, mean of early and late 3.344          1.395          flat timing
+   Hub ``clk_ahb`` registers, mean of early and late   0.984          0.414          flat timing
    =================================================== ============== ============== ==============================
 
 .. Written by doc/tables/top_logs.py from build/coua_sdi/7_fix.log, build/flat/contexts_func_slow.txt, build/flat/contexts_func_fast.txt
 
-The partitions' registers therefore stand 0.069 to 0.151 ns before the
-hub's at the slow corner, around the last stage's setting of 0.125 ns, and
-0.013 to 0.033 ns after them at the fast corner. The spread of 0.08 ns
-among the four is the branch trim's, which ran its 16 rounds without
-reaching its 8-ps tolerance in this build (section 5.1). At the top's
-sign-off of run coua_sdi-24 the ``clk_video`` skew is 0.398 ns and its port
-registers lie within 0.150 ns of their mean. The worst clock pin slew is
+The partitions' registers therefore stand 0.101 to 0.117 ns before the
+hub's at the slow corner, near the last stage's setting of 0.125 ns, and
+within 0.017 ns of them at the fast corner. At the top's sign-off of run
+coua_sdi-25 the ``clk_video`` skew is 0.398 ns and its port registers lie
+within 0.152 ns of their mean. The worst clock pin slew is
 55.4 ps at the typical corner, against a limit of 150 ps.
 
 5.2 Resets
@@ -1028,7 +1021,7 @@ high and both clocks run at 40 ns. The design has 20 chains, and no chain
 mixes clocks. The chains are listed below with the lengths of the final
 netlists of both levels, as the project checks give them.
 
-.. table:: Scan chains (runs sdi_port-21 and coua_sdi-24)
+.. table:: Scan chains (runs sdi_port-22 and coua_sdi-25)
 
    ======== ===================== ============== =========== ==================
    Chains   Pins                  Clock          Flops a     Top pins
@@ -1046,9 +1039,9 @@ netlists of both levels, as the project checks give them.
 
 Every chain of both levels ends on a register that reset clears, so each
 ``scan_out`` is known from reset in function mode. The last registers of
-the final netlists of clean build 15 are listed below.
+the final netlists of clean build 16 are listed below.
 
-.. table:: Chain ends (runs sdi_port-21 and coua_sdi-24)
+.. table:: Chain ends (runs sdi_port-22 and coua_sdi-25)
 
    ================ =====================================
    Pin              Last register
@@ -1085,7 +1078,7 @@ feed the rows.
 The top carries its grid on TopMetal1 and TopMetal2. The parts of
 ``flow/coua_sdi/pdn.tcl`` in the final database are listed below.
 
-.. table:: Top grid (``build/coua_sdi/7_fix.odb``, run coua_sdi-24)
+.. table:: Top grid (``build/coua_sdi/7_fix.odb``, run coua_sdi-25)
 
    ==================== ========= ============================================================
    Part                 Layer     Shape
@@ -1122,10 +1115,10 @@ ends of its ten landing straps of each net (``signoff/sdi_port.toml``) and
 the top's at the 57 south ends of its TopMetal1 straps of each net. The
 drops of both sign-offs are given below.
 
-.. table:: Static drop at sign-off (clean build 15)
+.. table:: Static drop at sign-off (clean build 16)
 
    ==== ========================== ======================= =====
-   Rail Partition, run sdi_port-21 Top, run coua_sdi-24    Sum
+   Rail Partition, run sdi_port-22 Top, run coua_sdi-25    Sum
    ==== ========================== ======================= =====
    VDD  0.42% (5.09 mV) of 2.0%    0.65% (7.75 mV) of 1.0% 1.07%
    VSS  0.43% (5.19 mV) of 2.0%    0.61% (7.34 mV) of 1.0% 1.04%
@@ -1189,9 +1182,10 @@ partition's views leave out the clock pin's driver and the top's views
 every input driver, since the timing model would count a driver's delay
 into every arc. The partition's ``clk_video`` takes the slew that the
 top's trunk delivers instead (0.11 ns slow, 0.07 ns typical, 0.05 ns fast,
-as measured in run coua_sdi-11; at the top's sign-off of clean build 15
-the four pins read 0.112 to 0.126 ns slow, 0.072 to 0.088 ns typical and
-0.048 to 0.067 ns fast),
+as measured in run coua_sdi-11; at the top's sign-off of clean build 16
+three pins read 0.117 ns slow, 0.078 ns typical and 0.055 ns fast, and
+``u_port2``'s, behind a branch buffer that the trim made an
+``sg13g2_buf_4``, 0.193, 0.119 and 0.075 ns),
 since an ideal edge speeds up the partition's own tree and the views then
 read hold at its input registers better than flat timing. The top's views
 set the clocks' source latency to zero, so that the next level adds its
@@ -1222,7 +1216,7 @@ the constraints in place of the committed files (section 5.7).
 5.6 Known limits
 ----------------
 
-Both levels of clean build 15 pass sign-off, each with SIGNOFF PASS in
+Both levels of clean build 16 pass sign-off, each with SIGNOFF PASS in
 both modes at every corner, and every own check of ``make signoff``
 passes, so the release is signed off. The sign-off figures are given
 below. The worst partition pin
@@ -1230,15 +1224,15 @@ slew is read from flat timing's contexts, since the slew report of the
 top's sign-off names only its single worst pin, an address pin of the
 lower library bank.
 
-.. table:: Sign-off of clean build 15
+.. table:: Sign-off of clean build 16
 
    ============================== ============= ================
-   Figure                         sdi_port-21   coua_sdi-24
+   Figure                         sdi_port-22   coua_sdi-25
    ============================== ============= ================
    Setup slack, slow              +0.082 ns     +0.145 ns
    Hold slack, fast               +0.051 ns     +0.070 ns
    ``clk_video`` skew, slow       0.882 ns      0.398 ns
-   Port registers from their mean 0.404 ns      0.150 ns
+   Port registers from their mean 0.404 ns      0.152 ns
    Clock pin slew, typical        56.1 ps       55.4 ps of 150
    Worst partition pin slew, slow               0.740 ns of 0.80
                                                 (``u_port0``
@@ -1249,7 +1243,7 @@ lower library bank.
 .. Written by doc/tables/signoff_tables.py from build/signoff/sdi_port/report.json, build/signoff/coua_sdi/report.json, build/flat/contexts_func_slow.rst, build/signoff/<level>/ir
 
 Flat timing of both levels' final netlists with their corner SPEFs reads
-setup +0.089 ns (slow) and hold +0.046 ns (fast) in function mode, and
+setup +0.080 ns (slow) and hold +0.046 ns (fast) in function mode, and
 every partition context fits. The limits below remain, each with its
 figure and the section that gives it.
 
@@ -1258,12 +1252,12 @@ figure and the section that gives it.
    ========================= ======================================================== ========================
    Item                      Figure                                                   Source
    ========================= ======================================================== ========================
-   Context margins           the tightest contexts keep 0.013 ns of setup             section 4.4, ``make
-                             (``u_port3`` ``io_rx_data``) and 0.011 ns of hold        coua_sdi-flat``
-                             (``u_port1`` ``xp_tx_data``), and the partitions'
-                             registers stand within 0.08 ns of each other, since the
-                             branch trim did not converge (section 5.1)
-   Views against flat timing views optimistic by up to 0.331 ns of setup and 0.090 ns ``make
+   Context margins           the tightest contexts keep 0.021 ns of setup             section 4.4, ``make
+                             (``u_port0`` ``xb_in``) and 0.027 ns of hold             coua_sdi-flat``
+                             (``u_port3`` ``xp_tx_data``)
+   Partition clock slew      ``u_port2``'s clock pin takes 0.193 ns of slew at the    section 5.5
+                             slow corner, where the views assume 0.11 ns
+   Views against flat timing views optimistic by up to 0.319 ns of setup and 0.095 ns ``make
                              of hold (section 4.5), so the top's sign-off through     coua_sdi-views-vs-flat``
                              them stands for flat timing only with that margin
    Cell library revision     the flow, the views and flat timing read the kit's       section 5.7.3
@@ -1274,10 +1268,10 @@ figure and the section that gives it.
                              and hold arcs, as ``write_timing_model`` writes them
    ========================= ======================================================== ========================
 
-Clean build 15 moved no partition, SRAM or pin against run coua_sdi-10,
+Clean build 16 moved no partition, SRAM or pin against run coua_sdi-10,
 so section 3 and the pin positions of both pin order files hold for it.
 ``scripts/pin_order.py --check`` passes on the partition's file against
-clean build 15's LEF, and the top's file is written from clean build 15's
+clean build 16's LEF, and the top's file is written from clean build 16's
 database.
 
 5.7 Hand-off package
@@ -1293,8 +1287,8 @@ and it is marked as signed off only when the sign-off report in
 ``build/signoff/<level>`` names exactly that database. The bus
 plan, the budgets and the pin orders are not copied into the package. The
 manifest lists this datasheet and the two pin order files with their
-checksums instead. On clean build 15 the package held 22 files of release
-1.1, both databases were named as runs sdi_port-21 and coua_sdi-24 with
+checksums instead. On clean build 16 the package held 22 files of release
+1.1, both databases were named as runs sdi_port-22 and coua_sdi-25 with
 sign-off PASS, and its own check passed all 12 sessions::
 
    HANDOFF ANTENNA PASS build/handoff/coua_sdi/coua_sdi.lef: 869 pins, 421 with gate area, 448 with diffusion area, 869 with metal area, 0 with neither
@@ -1303,8 +1297,8 @@ sign-off PASS, and its own check passed all 12 sessions::
 
 The package was gathered in the build's own checkout, so its manifest
 gives the checksums of this datasheet and of the pin order files as they
-stood at commit a3f8f9d, before this datasheet was written again for
-clean build 15. It names the commit as ``a3f8f9d-dirty``, because the
+stood at commit 517b3ad, before this datasheet was written again for
+clean build 16. It names the commit as ``517b3ad-dirty``, because the
 sign-offs' records had written the run table in that checkout. The files
 of the package are listed below.
 
@@ -1331,7 +1325,7 @@ The SPEFs are the flow's own extraction of each final database, with the
 corner capacitance of section 5.5. The top's LEF and Liberty views are
 those of ``make coua_sdi-views``, which ``make handoff`` calls first and
 which writes nothing while the final database is current. ``make signoff``
-does not write them, so on clean build 15 ``make handoff`` wrote all six
+does not write them, so on clean build 16 ``make handoff`` wrote all six
 from the final database, each stage before them finding its inputs
 unchanged.
 ``HANDOFF_VIEWS=`` on the command line leaves it out, so that views already
@@ -1347,16 +1341,16 @@ the Liberty views and SPEFs of all three corners loaded, and writes the
 timer's own copy with ``write_sdc``. Every budget in the copy is a number
 against a reference pin, the register clock pin nearest the mean arrival at
 the three corners together. Sign-off picks a reference for each corner
-alone, three different registers of the partition in run sdi_port-21, so
+alone, three different registers of the partition in run sdi_port-22, so
 its budgets move by the difference of their clock arrivals. That
 difference was up to 0.013 ns in release 1.0 and was not read for clean
-build 15. The copy
+build 16. The copy
 also sets the real clocks propagated, which sign-off does itself after
 reading the committed SDC. The script and the check fail when a copy holds
 a ``source``, ``read_sdc`` or ``include`` command. The reference pins are
 given below.
 
-.. table:: Reference pins of the standalone constraints (runs sdi_port-21 and coua_sdi-24)
+.. table:: Reference pins of the standalone constraints (runs sdi_port-22 and coua_sdi-25)
 
    ======== ============= ========================================================================
    Level    Clock         Reference pin
@@ -1389,7 +1383,7 @@ The script fails on a master without figures and on an output without a
 driver, and it reads the written abstract back through OpenDB and fails
 when a pin's areas differ from those it summed. The pins of both abstracts are counted below.
 
-.. table:: Antenna areas on the package's abstracts (runs sdi_port-21 and coua_sdi-24)
+.. table:: Antenna areas on the package's abstracts (runs sdi_port-22 and coua_sdi-25)
 
    ======== =================================== =========================== ========================
    Level    Inputs with gate area               Outputs with diffusion area Range (um2)
@@ -1403,7 +1397,7 @@ when a pin's areas differ from those it summed. The pins of both abstracts are c
 .. Written by doc/tables/handoff_tables.py from build/handoff/sdi_port/sdi_port.lef, build/handoff/coua_sdi/coua_sdi.lef
 
 The segments overlap at each bend, which is counted twice, so the metal
-areas are slightly high. On the partition of clean build 15 the largest is
+areas are slightly high. On the partition of clean build 16 the largest is
 158.7 um2 on Metal3 (``xb_in[162]``), and Metal5 carries up to 149.7 um2
 with a mean of 41.7 um2 over 862 pins. ``ANTENNAPARTIALCUTAREA`` is not
 written, because the script leaves the vias out, and neither is a side
@@ -1435,13 +1429,13 @@ corners. A session fails on any of the conditions below.
 
 Every session runs, and ``make handoff`` writes the manifest with each
 verdict and then fails if a session failed. The check's slacks are given
-below against those of the sign-off runs sdi_port-21 and coua_sdi-24, read
+below against those of the sign-off runs sdi_port-22 and coua_sdi-25, read
 from ``build/signoff/<level>/timing/<mode>/<corner>/sta.tsv``. The last
 column is the same check with ``CHECK_CELL_DIR`` set to the flow
 platform's copy of the standard cells' Liberty files, which is the copy
 that sign-off reads.
 
-.. table:: Check against sign-off, worst slack, runs sdi_port-21 and coua_sdi-24 (ns)
+.. table:: Check against sign-off, worst slack, runs sdi_port-22 and coua_sdi-25 (ns)
 
    ======== ===== =========== ======== ========== =================
    Level    Mode  Figure      Sign-off Check, kit Check, platform's
@@ -1453,9 +1447,9 @@ that sign-off reads.
    sdi_port shift hold, fast  +0.051   +0.051     +0.051
    coua_sdi func  setup, slow +0.145   +0.115     +0.145
    coua_sdi func  hold, fast  +0.070   +0.046     +0.070
-   coua_sdi shift setup, slow +0.486   +0.465     +0.486
+   coua_sdi shift setup, slow +0.485   +0.465     +0.485
    coua_sdi shift hold, fast  +0.070   +0.046     +0.070
-   flat     func  setup, slow          +0.089     +0.145
+   flat     func  setup, slow          +0.080     +0.145
    flat     func  hold, fast           +0.046     +0.070
    flat     shift hold, fast           +0.046     +0.070
    ======== ===== =========== ======== ========== =================
@@ -1474,13 +1468,13 @@ with the kit's and 0.070 ns with the platform's, on the flow's own SPEF of
 the top in the package, where ``make coua_sdi-flat`` on sign-off's
 extraction gives +0.046 ns. The platform's column comes from ``make
 handoff-check`` with ``CHECK_CELL_DIR`` set and
-``HANDOFF_CHECK=build/handoff_platform``, run after the package (22:27 to
-22:30 UTC).
+``HANDOFF_CHECK=build/handoff_platform``, run after the package (00:44 to
+00:47 UTC).
 
 The check was seen to fail on broken copies of the package, which
 ``make handoff-demo`` writes under ``build/handoff/demo``. On clean build
-15's package every copy failed as listed below, as on clean builds 7, 9
-and 13.
+16's package every copy failed as listed below, as on clean builds 7, 9,
+13 and 15.
 
 .. table:: Check on broken copies
 
@@ -1501,9 +1495,9 @@ and 13.
    Slack         Partition clock at 6.0 ns              ``negative slack, sdi_port func slow setup -0.698 ns``
    ============= ====================================== ==========================================================
 
-``make handoff`` is not part of ``make signoff``. On clean build 15 it ran
-in the build's checkout after the build, in 6 minutes (22:21:33 to
-22:27:16 UTC), with the run names of release 1.1 in ``HANDOFF_RUNS``, and
+``make handoff`` is not part of ``make signoff``. On clean build 16 it ran
+in the build's checkout after the build, in 7 minutes (00:37:08 to
+00:43:54 UTC), with the run names of release 1.1 in ``HANDOFF_RUNS``, and
 the figures of this section are those of that run.
 
 6 Release 1.1
@@ -1516,7 +1510,7 @@ scheduler's handling of line strobes that arrive during a pass (section 8)
 and the reset crossings into the bridge (section 13). The ``SWITCH``
 register stands at port word 003h, and bits 7:4 of the port ID word read
 revision 1, which software reads to learn whether the keep-out exists. The
-release is recorded in Coua-SDI release 1.1. Its layout is clean build 15,
+release is recorded in Coua-SDI release 1.1. Its layout is clean build 16,
 which sections 1 to 5 describe. Both levels pass sign-off, flat timing
 meets every path and every partition context, and every pin net carries
 its diode, so release 1.1 is signed off.
@@ -1539,7 +1533,7 @@ The following is new for the integrator:
 * the partition closes ``xb_in`` hold for data that arrives 0.12 ns early
   (section 4.1), and each of its ``xb_in`` input buffers is a delay cell
   (section 2.2);
-* the partitions' registers are clocked 0.069 to 0.151 ns before the hub's
+* the partitions' registers are clocked 0.101 to 0.117 ns before the hub's
   at the slow corner (section 5.1), where release 1.0 clocked them one
   skew after the hub;
 * the scan chains, on which the chip's scan patterns depend. Their lengths

@@ -19,7 +19,7 @@ HANDOFF_VIEWS    ?= coua_sdi-views
 
 # Recorded runs (runs/index.rst), each with the start of its final
 # database's SHA-256. A database that matches none is a run not yet named.
-HANDOFF_RUNS     ?= sdi_port-21=8b15e2ff9e70 coua_sdi-24=2b5721ae3080
+HANDOFF_RUNS     ?= sdi_port-22=8b15e2ff9e70 coua_sdi-25=c092b31e2c15
 
 HANDOFF_PORT_DB  := $(PORT_DIR)/6_final.odb
 HANDOFF_TOP_DB   := $(TOP_DIR)/$(TOP_FINAL_STAGE).odb

@@ -95,6 +95,8 @@ area, SRAMs excluded.
    sdi_port-20            global route    not read not read not read        1,343    n/a   not read  not read
    sdi_port-21 sign-off   clean build 15  +0.082   0        +0.216 / +0.051 0        0     465,091   27,629
    coua_sdi-24 sign-off   clean build 15  +0.145   0        +0.250 / +0.070 0        0     476,703   26,212
+   sdi_port-22 sign-off   clean build 16  +0.082   0        +0.216 / +0.051 0        0     465,091   27,629
+   coua_sdi-25 sign-off   clean build 16  +0.145   0        +0.250 / +0.070 0        0     475,812   26,165
    ====================== =============== ======== ======== =============== ======== ===== ========= ======
 
 The top's area and cells count the hub and the top-level cells, the four
@@ -201,10 +203,15 @@ something.
                               (``u_port0`` ``xb_in``) misses, so ``make
                               signoff`` exits 1
    sdi_port     sdi_port-21   SIGNOFF PASS, 29 checks passed, recorded, clean
-                              build 15 (release 1.1); --release passes, 30
-                              checks
+                              build 15; --release passes, 30 checks
    coua_sdi     coua_sdi-24   SIGNOFF PASS, 30 checks passed, recorded, clean
-                              build 15 (release 1.1); --release passes, 31
+                              build 15; --release passes, 31 checks; every
+                              own check passes, ``make signoff`` exits 0
+   sdi_port     sdi_port-22   SIGNOFF PASS, 29 checks passed, recorded, clean
+                              build 16 (release 1.1); --release passes, 30
+                              checks
+   coua_sdi     coua_sdi-25   SIGNOFF PASS, 30 checks passed, recorded, clean
+                              build 16 (release 1.1); --release passes, 31
                               checks; every own check passes, ``make
                               signoff`` exits 0
    ============ ============= ================================================
@@ -217,8 +224,11 @@ coua_sdi-21 are clean build 12, the first layout of release 1.1, and runs
 sdi_port-19 and coua_sdi-23 are clean build 13, its layout with the last
 ECO stage of run coua_sdi-22. Run sdi_port-20 is clean build 14, which
 stopped in the partition's route stage, and runs sdi_port-21 and
-coua_sdi-24 are clean build 15, the layout of release 1.1 with the
-partition's expansion bus hold margin (``runs/sdi_port-20-xb-hold.rst``).
+coua_sdi-24 are clean build 15, the first layout with the partition's
+expansion bus hold margin (``runs/sdi_port-20-xb-hold.rst``). Runs
+sdi_port-22 and coua_sdi-25 are clean build 16, the layout of release 1.1,
+with the clock trim that judges the spread of all four partitions; its
+partition database is bit for bit build 15's.
 The coua_sdi-22 rows are trials of that
 stage on clean build 12's databases, read with the flow's extraction at
 the end of the stage (hold through the views at the fast corner), and

@@ -68,40 +68,42 @@ because the top kept flat hold there with 97 bus hold buffers. The
 partition now closes ``xb_in`` hold for data 0.12 ns early and makes each
 ``xb_in`` input buffer that is short of it a delay cell
 (``runs/sdi_port-20-xb-hold.rst``). Clean build 14 stopped in the
-partition's route stage before that last change.
+partition's route stage before that last change. Clean build 15 (section
+17) passed everything, and its last stage's branch trim, which had left
+the partitions 0.076 ns apart, now judges the spread of all four.
 
-The layout of release 1.1 is clean build 15 (``runs/make-signoff.rst``,
-section 17), one ``make signoff`` from a clean checkout of commit a3f8f9d
-with an empty build folder, from 20:58:51 to 22:19:11 UTC, recorded as runs
-sdi_port-21 and coua_sdi-24. The detailed routes of both levels' last
-stages ended with 0 violations.
+The layout of release 1.1 is clean build 16 (``runs/make-signoff.rst``,
+section 18), one ``make signoff`` from a clean checkout of commit 517b3ad
+with an empty build folder, from 23:01:31 to 00:35:31 UTC, recorded as runs
+sdi_port-22 and coua_sdi-25. Its partition is build 15's, bit for bit. The
+detailed routes of both levels' last stages ended with 0 violations.
 
 3 Verdicts
 ==========
 
-.. table:: Sign-off of clean build 15
+.. table:: Sign-off of clean build 16
 
    ========== ======================== ==========================================================================
    Level      Run                      Verdict
    ========== ======================== ==========================================================================
-   sdi_port   sdi_port-21, sign-off    SIGNOFF PASS sdi_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-   coua_sdi   coua_sdi-24, sign-off    SIGNOFF PASS coua_sdi: 30 passed; not applicable: frozen, rebuilt, faults, record
+   sdi_port   sdi_port-22, sign-off    SIGNOFF PASS sdi_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   coua_sdi   coua_sdi-25, sign-off    SIGNOFF PASS coua_sdi: 30 passed; not applicable: frozen, rebuilt, faults, record
    ========== ======================== ==========================================================================
 
-Every own check passed. Flat timing meets every path (setup +0.089 ns,
+Every own check passed. Flat timing meets every path (setup +0.080 ns,
 hold +0.046 ns) and every partition context fits, ``u_port0``'s ``xb_in``
-at 3.970 ns of its 4.0 ns. ``make signoff`` exited 0, and release 1.1 is
+at 3.979 ns of its 4.0 ns. ``make signoff`` exited 0, and release 1.1 is
 signed off. ``signoff/pending`` is empty.
 
 Commit 3a4d99d, after build 12, adds a test-mode check to the ``resets``
 run of the bench, which catches a mutant that survived an extra draw of the
-hub logic (verification plan, section 10.4). Builds 13 and 15 ran their
-whole sign-off with that bench.
+hub logic (verification plan, section 10.4). Builds 13, 15 and 16 ran
+their whole sign-off with that bench.
 
 4 Figures
 =========
 
-.. table:: Release 1.0 (clean build 9) against release 1.1 (clean build 15)
+.. table:: Release 1.0 (clean build 9) against release 1.1 (clean build 16)
 
    ============================ ============= =============
    Figure                       Release 1.0   Release 1.1
@@ -116,10 +118,10 @@ whole sign-off with that bench.
    Top setup, slow              +0.218 ns     +0.145 ns
    Top hold, fast               +0.064 ns     +0.070 ns
    Hub synthesized cells        13,103        14,437
-   Top placed cells             25,174        26,212
-   Top power                    184.37 mW     189.64 mW
+   Top placed cells             25,174        26,165
+   Top power                    184.37 mW     189.26 mW
    Top IR drop                  0.63%         0.65%
-   Flat setup / hold            +0.074 /      +0.089 /
+   Flat setup / hold            +0.074 /      +0.080 /
                                 +0.024 ns     +0.046 ns
    Partition contexts           all fit       all fit
    Scan chains, partition       901, 901,     921 each
@@ -130,11 +132,11 @@ whole sign-off with that bench.
 ==============
 
 The release runs (``signoff run signoff/NAME.toml --release``) ran from
-clean build 15's checkout with ``--out build/release/NAME``, the
-partition's on five cores and the top's on seven, from 22:20 UTC, with the
-locked copies beside the checkout. Both passed:
+clean build 16's checkout with ``--out build/release/NAME``, the
+partition's on five cores and the top's on six, from 00:37 to 00:53 UTC,
+with the locked copies beside the checkout. Both passed:
 
-.. table:: Release runs on clean build 15
+.. table:: Release runs on clean build 16
 
    ========== ==========================================================================
    Level      Verdict
@@ -146,14 +148,15 @@ locked copies beside the checkout. Both passed:
 Their lock checks compared the limits files with the locked ones, and
 their record checks compared the figures with ``runs/signoff.csv``. The
 release runs judge the sign-off's own checks only, and ``make signoff``
-judged the project's own checks on the same databases.
+judged the project's own checks on the same databases. The release runs
+of clean build 15 had passed as well (30 and 31 checks).
 
 6 Hand-off package
 ==================
 
-``make handoff`` ran in clean build 15's checkout after the build, beside
-the release runs, from 22:21 to 22:27 UTC, with ``HANDOFF_RUNS`` naming the
-final databases as runs sdi_port-21 and coua_sdi-24. It gathered 22 files
+``make handoff`` ran in clean build 16's checkout after the build, beside
+the release runs, from 00:37 to 00:44 UTC, with ``HANDOFF_RUNS`` naming the
+final databases as runs sdi_port-22 and coua_sdi-25. It gathered 22 files
 under ``build/handoff`` with their manifest, and its own check timed the
 package alone in OpenSTA::
 
@@ -163,7 +166,7 @@ package alone in OpenSTA::
 
 The check against the flow platform's cell library passed its 12 sessions
 too, and ``make handoff-demo`` saw the check fail on each of its seven
-broken copies. The manifest names the checkout's commit as a3f8f9d with
+broken copies. The manifest names the checkout's commit as 517b3ad with
 local changes, since the sign-off's ``--record`` had written
 ``runs/signoff.csv`` there. The integration datasheet's tables were
 written again from the build (``make datasheet-tables``, 21 tables), and
@@ -175,23 +178,20 @@ the top's pin order file from its final database.
 Nothing of the sign-off or of the own checks is open. These weaknesses are
 listed:
 
-- The tightest contexts keep 0.013 ns of setup (``u_port3``
-  ``io_rx_data``) and 0.011 ns of hold (``u_port1`` ``xp_tx_data``). The
-  I/O and crosspoint inputs fit only within about 25 ps of the lateness
-  that the last stage trims to, and the trim reaches that window because
-  the runs repeat exactly, not with margin.
-- The last stage's branch trim did not converge in build 15 and left the
-  partitions' registers within 0.08 ns of each other in place of 8 ps
-  (``runs/sdi_port-20-xb-hold.rst``, section 5), which takes that much of
-  the windows above.
-- The views read hold through the partition pins up to 0.090 ns better
+- The tightest contexts keep 0.021 ns of setup (``u_port0`` ``xb_in``) and
+  0.027 ns of hold (``u_port3`` ``xp_tx_data``). The I/O and crosspoint
+  inputs fit only within about 25 ps of the lateness that the last stage
+  trims to, and the trim reaches that window because the runs repeat
+  exactly, not with margin.
+- The views read hold through the partition pins up to 0.095 ns better
   than flat timing, so the top's sign-off through them stands for flat
   timing only with that margin.
+- The trim made a branch buffer in front of ``u_port2`` an
+  ``sg13g2_buf_4``, so that pin takes 0.193 ns of slew at the slow corner
+  (0.119 ns typical), where the partition's views assume the 0.11 ns that
+  run coua_sdi-11 measured. Flat timing reads the real edge and passes.
 - The strict antenna deck, which is not part of ``make signoff``, shows 16
   markers on two gates inside ``u_port1`` up to a cumulative ratio of
   214.2, within the 220 that may stand against the deck's limit of 200
   (integration datasheet, section 2.6).
-- The partitions' clock pins take the trunk's slew as measured in run
-  coua_sdi-11 (0.11 ns slow), where build 15's trunk gives 0.112 to
-  0.126 ns.
 - The mutant survivors of the verification plan stay as listed there.

@@ -84,7 +84,7 @@ and the global route finished without overflow.
 ================
 
 Clean build 15 ran ``make signoff`` from a clean checkout of commit a3f8f9d
-(``runs/make-signoff.rst``, section 16). The route stage swapped 165 input
+(``runs/make-signoff.rst``, section 17). The route stage swapped 165 input
 buffers, its hold repair found no violation and the largest move was
 15.8 um. The detailed route ended with 0 violations. The timing round
 swapped three more (``xb_in[164]`` to ``sd2_1``, ``xb_in[160]`` and
@@ -138,3 +138,25 @@ still fits.
 The margin of 0.12 ns was chosen from the worst flat hold miss of trial 17
 and the difference between the partition's own hold and flat timing's
 (about 0.1 ns), not from a sweep. The typical corner was not read.
+
+7 Clock trim after clean build 15
+=================================
+
+The branch trim now judges each pad and each new size by the spread of
+all four partitions. Clean build 16 (``runs/make-signoff.rst``, section 18)
+rebuilt build 15's partition bit for bit and trimmed the top's partitions
+to within 0.005 ns of each other, and its contexts keep more of their
+budgets:
+
+.. table:: Tightest contexts of clean builds 15 and 16 (``make coua_sdi-flat``)
+
+   ================================== =============== ===============
+   Figure                             Build 15        Build 16
+   ================================== =============== ===============
+   ``io_rx_data`` setup out, worst    2.987 ns        2.948 ns
+   ``xp_tx_data`` setup out, worst    3.983 ns        3.944 ns
+   ``u_port0`` ``xb_in`` setup out    3.970 ns        3.979 ns
+   Hold out, worst                    +0.011 ns       +0.027 ns
+   Flat setup, slow                   +0.089 ns       +0.080 ns
+   Flat hold, fast                    +0.046 ns       +0.046 ns
+   ================================== =============== ===============

@@ -1,19 +1,19 @@
 name,figure,value
 coua_sdi,bench_cycles,24848
 coua_sdi,bench_port_gbps,2.97
-coua_sdi,cell_area_um2,476703
+coua_sdi,cell_area_um2,475812
 coua_sdi,core_area_um2,6.05028e+06
 coua_sdi,die_area_um2,6.09838e+06
 coua_sdi,excepted_endpoints,338
 coua_sdi,exceptions,28
-coua_sdi,hold_slack_ns,0.070063
+coua_sdi,hold_slack_ns,0.070075
 coua_sdi,max_delays_ns,6.734
 coua_sdi,period_ns,6.734
-coua_sdi,power_mw,189.639
-coua_sdi,setup_slack_ns,0.144558
+coua_sdi,power_mw,189.26
+coua_sdi,setup_slack_ns,0.144555
 coua_sdi,synth_cells,14437
 coua_sdi,timed_endpoints,21972
-coua_sdi,wire_length_um,1.58085e+06
+coua_sdi,wire_length_um,1.58003e+06
 coua_sdi_eco,bench_cycles,23727
 coua_sdi_eco,bench_port_gbps,2.97
 coua_sdi_eco,cell_area_um2,454440

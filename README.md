@@ -13,7 +13,7 @@ hardened once and placed four times, and the top `coua_sdi` with the hub.
 
 ![Routed coua_sdi from its merged GDS](doc/images/coua_sdi_gds.png)
 
-The picture is the routed top of clean build 15 from its final GDS with
+The picture is the routed top of clean build 16 from its final GDS with
 the four routed partitions merged (`scripts/gds_image.py`, layers Activ, Metal3, Metal4 and
 TopMetal1, `make coua_sdi-image-gds`). West to east it shows `u_port0`,
 `u_port1`, the hub region with its two library SRAMs in the north,
@@ -22,16 +22,16 @@ south-west part.
 
 ## Status
 
-Release 1.1 (below) is signed off. Clean build 15, one `make signoff`
-from a clean checkout with an empty build folder at commit a3f8f9d,
-rebuilt both levels from the committed files to GDS in 80 minutes and
+Release 1.1 (below) is signed off. Clean build 16, one `make signoff`
+from a clean checkout with an empty build folder at commit 517b3ad,
+rebuilt both levels from the committed files to GDS in 94 minutes and
 exited 0. The partition `sdi_port` gave SIGNOFF PASS with 29 checks (run
-sdi_port-21) and the top `coua_sdi` with 30 (run coua_sdi-24), both
+sdi_port-22) and the top `coua_sdi` with 30 (run coua_sdi-25), both
 recorded in `runs/signoff.csv`, and `signoff run --release` passed at
 both levels. Every own check passed. Flat timing meets every path (setup
-+0.089 ns, hold +0.046 ns) and all four partition contexts fit their
-budgets, the tightest with 0.013 ns of setup (`u_port3` `io_rx_data`) and
-0.011 ns of hold (`u_port1` `xp_tx_data`). `signoff/pending` is empty.
++0.080 ns, hold +0.046 ns) and all four partition contexts fit their
+budgets, the tightest with 0.021 ns of setup (`u_port0` `xb_in`) and
+0.027 ns of hold (`u_port3` `xp_tx_data`). `signoff/pending` is empty.
 `runs/release-1.1.rst` records the release. Release 1.0 was signed off
 before it.
 
@@ -78,10 +78,11 @@ new run, since the hub's repairs change the top's RTL. Three changes of
 the flow came with that layout:
 
 - The top's last ECO stage counts each partition's registers from flat
-  timing of both levels' final netlists and trims them to 0.125 ns before
-  the hub's mean, since the keep-out layout moved the partition view's
-  longest tree path, on which the clock stage balances
-  (`runs/coua_sdi-22-contexts.rst`).
+  timing of both levels' final netlists and trims them to within 8 ps of
+  each other and to 0.125 ns before the hub's mean, since the keep-out
+  layout moved the partition view's longest tree path, on which the clock
+  stage balances (`runs/coua_sdi-22-contexts.rst`, and for the trim's
+  steps `runs/make-signoff.rst`, section 18).
 - The partition takes the hold margin of `u_port0`'s `xb_in`, which the
   top could not give without spending that bus's setup budget, and makes
   each `xb_in` input buffer that is short of it a delay cell
@@ -106,39 +107,39 @@ rebuilt build 9's final databases bit for bit), builds release 1.0.
 
 ## Targets and results
 
-Figures come from clean build 15 at commit a3f8f9d (runs sdi_port-21 and
-coua_sdi-24, record `runs/make-signoff.rst`, section 17), the layout of
+Figures come from clean build 16 at commit 517b3ad (runs sdi_port-22 and
+coua_sdi-25, record `runs/make-signoff.rst`, section 18), the layout of
 release 1.1, unless a row names another run. Sign-off figures are on
 extracted parasitics with 5% derates at every corner.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Video clock, slow corner | 6.734 ns (148.5 MHz), WNS >= 0 at sign-off | partition +0.082 ns, top +0.145 ns; flat across both levels +0.089 ns | build 15 |
-| Hold, both corners | >= 0 ns | partition +0.216 / +0.051 ns, top +0.250 / +0.070 ns (slow / fast); flat +0.209 / +0.046 ns | build 15 |
-| Uncertainty, derate | 200 ps setup, 50 ps hold, 5% OCV | in both levels' constraints; sign-off's sdc check passes | build 15 |
-| Port budgets of the top | io 2.7, xp and xb 3.7, aud and house 3.4, AHB 4.5 ns | met at the top's sign-off | build 15 |
-| Partition budgets in all four contexts | one set of budgets (3.0 and 4.0 ns outside, 0.0 ns hold, 1.0 ns feedthrough; the partition itself closes `xb_in` for -0.12 ns of hold) | every context fits: `io_rx_data` up to 2.987 of 3.0 ns, `xp_tx_data` up to 3.983 of 4.0 ns, `u_port0` `xb_in` 3.970 of 4.0 ns, hold outside +0.011 ns or more | build 15, `make coua_sdi-flat` |
-| Input slew at partition pins | 0.80 ns, stated in the views | sign-off's electrical check passes at every partition pin; the partition meets setup and hold when timed at 0.80 ns; worst pin 0.740 ns in flat timing | build 15 |
-| Clock slew at register pins | 150 ps at the typical corner (sign-off's bar) | sign-off's clocks check passes at both levels (its `clock_slew_ps` figure 56.1 ps in the partition, 55.4 ps at the top) | build 15 |
-| Sustained rate of every video path | >= 2.97 Gb/s | 2.97 Gb/s (`bench_port_gbps`) | build 15, bench |
-| Receive latency, pin to pin | <= 10 cycles, equal in all ports | 5 cycles, asserted in every run, also on the final netlists | build 15, bench and gatesim |
-| Transmit latency, pin to pin | <= 10 cycles, equal in all ports | 9 cycles, asserted in every run, also on the final netlists | build 15, bench and gatesim |
-| Expansion bus | exactly 4 stages | 4 on the final netlists (1 a partition) | build 15, `make check-xb-final-top` |
-| House strobes | same cycle in all ports, <= 4 cycles | cycle 4, checked through header timestamps | build 15, bench |
-| Partition utilization | 52% | 54.31% routed, antenna diodes included (the check allows 4 points) | build 15, `make check-utilization` |
-| Channels between partitions | <= 30 um | pass at their planned widths | build 15, `make check-channels` |
-| Die area | at most 1,162,000 um2 a partition and 6,100,000 um2 the top | 1,161,500 um2 (1010 x 1150 um) and 6,098,383 um2 | build 15, goals |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.43%, top 0.65%, each fed only at the south ends of its straps | build 15 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass on both GDS | build 15, `make check-tm2-top` |
-| Scan | 4 chains a partition, 3 + 1 in the hub, outputs known after reset | 20 chains shift every bit on the final netlists (921 flops a partition chain, hub 1,308, 1,308, 1,306 and 94); no output unknown after reset in the four-state simulation | build 15 |
-| Size | planned 20,282 cells a partition and 14,437 in the hub, 95,565 in all (estimates 17,000, 14,000 and 82,000) | 20,282 and 14,437 synthesized; 27,629 placed a partition and 26,212 in the top | build 15, specification section 10 |
+| Video clock, slow corner | 6.734 ns (148.5 MHz), WNS >= 0 at sign-off | partition +0.082 ns, top +0.145 ns; flat across both levels +0.080 ns | build 16 |
+| Hold, both corners | >= 0 ns | partition +0.216 / +0.051 ns, top +0.250 / +0.070 ns (slow / fast); flat +0.208 / +0.046 ns | build 16 |
+| Uncertainty, derate | 200 ps setup, 50 ps hold, 5% OCV | in both levels' constraints; sign-off's sdc check passes | build 16 |
+| Port budgets of the top | io 2.7, xp and xb 3.7, aud and house 3.4, AHB 4.5 ns | met at the top's sign-off | build 16 |
+| Partition budgets in all four contexts | one set of budgets (3.0 and 4.0 ns outside, 0.0 ns hold, 1.0 ns feedthrough; the partition itself closes `xb_in` for -0.12 ns of hold) | every context fits: `io_rx_data` up to 2.948 of 3.0 ns, `xp_tx_data` up to 3.944 of 4.0 ns, `u_port0` `xb_in` 3.979 of 4.0 ns, hold outside +0.027 ns or more | build 16, `make coua_sdi-flat` |
+| Input slew at partition pins | 0.80 ns, stated in the views | sign-off's electrical check passes at every partition pin; the partition meets setup and hold when timed at 0.80 ns; worst pin 0.740 ns in flat timing | build 16 |
+| Clock slew at register pins | 150 ps at the typical corner (sign-off's bar) | sign-off's clocks check passes at both levels (its `clock_slew_ps` figure 56.1 ps in the partition, 55.4 ps at the top) | build 16 |
+| Sustained rate of every video path | >= 2.97 Gb/s | 2.97 Gb/s (`bench_port_gbps`) | build 16, bench |
+| Receive latency, pin to pin | <= 10 cycles, equal in all ports | 5 cycles, asserted in every run, also on the final netlists | build 16, bench and gatesim |
+| Transmit latency, pin to pin | <= 10 cycles, equal in all ports | 9 cycles, asserted in every run, also on the final netlists | build 16, bench and gatesim |
+| Expansion bus | exactly 4 stages | 4 on the final netlists (1 a partition) | build 16, `make check-xb-final-top` |
+| House strobes | same cycle in all ports, <= 4 cycles | cycle 4, checked through header timestamps | build 16, bench |
+| Partition utilization | 52% | 54.31% routed, antenna diodes included (the check allows 4 points) | build 16, `make check-utilization` |
+| Channels between partitions | <= 30 um | pass at their planned widths | build 16, `make check-channels` |
+| Die area | at most 1,162,000 um2 a partition and 6,100,000 um2 the top | 1,161,500 um2 (1010 x 1150 um) and 6,098,383 um2 | build 16, goals |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.43%, top 0.65%, each fed only at the south ends of its straps | build 16 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass on both GDS | build 16, `make check-tm2-top` |
+| Scan | 4 chains a partition, 3 + 1 in the hub, outputs known after reset | 20 chains shift every bit on the final netlists (921 flops a partition chain, hub 1,308, 1,308, 1,306 and 94); no output unknown after reset in the four-state simulation | build 16 |
+| Size | planned 20,282 cells a partition and 14,437 in the hub, 95,565 in all (estimates 17,000, 14,000 and 82,000) | 20,282 and 14,437 synthesized; 27,629 placed a partition and 26,165 in the top | build 16, specification section 10 |
 | SRAMs | 14 | 14 (3 in each partition, 2 in the hub) | synthesis |
 | Filter entries | 8 to 32, nearest the planned size | 8 | sdi_port-01 |
-| Bench, coverage, mutants | pass | pass at both levels: lines 99.5%, branches 98.9% at the top; mutants 30 of 30 in the partition, 29 of 30 at the top (control 19 of 20 at both) | build 15 |
-| DRC, LVS, antennas, routing | clean | clean at both levels; every one of the 2,881 partition pin nets that needs a diode carries one (`make coua_sdi-pin-diodes`) | build 15 |
-| Power, workload at 148.5 MHz | not specified | partition 42.9 mW, top 189.6 mW with the four partitions | build 15 |
-| Sign-off | SIGNOFF PASS at every level from one `make signoff` run, every own check passing | met: SIGNOFF PASS at both levels (29 and 30 checks passed) from one `make signoff` run, recorded, and every own check passes, so `make signoff` exits 0 | build 15 |
-| Release bars | `signoff run --release` passes at every level | SIGNOFF PASS at both levels (30 and 31 checks passed, the lock and the record compared) | release runs on build 15 |
+| Bench, coverage, mutants | pass | pass at both levels: lines 99.5%, branches 98.9% at the top; mutants 30 of 30 in the partition, 29 of 30 at the top (control 19 of 20 at both) | build 16 |
+| DRC, LVS, antennas, routing | clean | clean at both levels; every one of the 2,866 partition pin nets that needs a diode carries one (`make coua_sdi-pin-diodes`) | build 16 |
+| Power, workload at 148.5 MHz | not specified | partition 42.9 mW, top 189.3 mW with the four partitions | build 16 |
+| Sign-off | SIGNOFF PASS at every level from one `make signoff` run, every own check passing | met: SIGNOFF PASS at both levels (29 and 30 checks passed) from one `make signoff` run, recorded, and every own check passes, so `make signoff` exits 0 | build 16 |
+| Release bars | `signoff run --release` passes at every level | SIGNOFF PASS at both levels (30 and 31 checks passed, the lock and the record compared) | release runs on build 16 |
 
 ## Exit criteria
 
@@ -146,9 +147,9 @@ The three exit criteria of the requirements stand as follows.
 
 | Exit criterion | Status | Shown by |
 |---|---|---|
-| Subsystem GDS and netlist, partition abstracts, bus plan, pin orders and partition budgets handed off | release 1.1's package gathered from build 15 (22 files, both databases named by run), with LEF antenna areas, Liberty of three corners, SPEF and standalone SDC; bus plan, pin orders and budgets in `doc/integration.rst`, `doc/pins_sdi_port.rst` and `doc/pins_coua_sdi.rst`; release 1.0's package from build 9 | `make handoff` on build 15 (12 of 12 check sessions pass), `runs/release-1.1.rst` |
-| Flat timing and all four partition contexts close on the same budgets | met: every flat path meets (setup +0.089 ns, hold +0.046 ns) and every context of the four instances fits | `make coua_sdi-flat` on build 15, `runs/make-signoff.rst`, section 17 |
-| Latency assertions on the final netlist, and the expansion bus's four stages from pin to pin | gatesim on both final netlists passes every latency assertion; 4 register stages on every `xb` bit | sign-off gatesim and `make check-xb-final-top`, build 15 |
+| Subsystem GDS and netlist, partition abstracts, bus plan, pin orders and partition budgets handed off | release 1.1's package gathered from build 16 (22 files, both databases named by run), with LEF antenna areas, Liberty of three corners, SPEF and standalone SDC; bus plan, pin orders and budgets in `doc/integration.rst`, `doc/pins_sdi_port.rst` and `doc/pins_coua_sdi.rst`; release 1.0's package from build 9 | `make handoff` on build 16 (12 of 12 check sessions pass), `runs/release-1.1.rst` |
+| Flat timing and all four partition contexts close on the same budgets | met: every flat path meets (setup +0.080 ns, hold +0.046 ns) and every context of the four instances fits | `make coua_sdi-flat` on build 16, `runs/make-signoff.rst`, section 18 |
+| Latency assertions on the final netlist, and the expansion bus's four stages from pin to pin | gatesim on both final netlists passes every latency assertion; 4 register stages on every `xb` bit | sign-off gatesim and `make check-xb-final-top`, build 16 |
 
 ## Building
 
