@@ -188,7 +188,7 @@ ci:
 # ----------------------------------------------------------------------------
 # The project's own checks (doc/checks.rst)
 # ----------------------------------------------------------------------------
-.PHONY: check-xstate check-xstate-placed check-scan check-xb checks-demo
+.PHONY: check-xstate check-xstate-placed check-scan check-xb check-port-link check-bench-ones checks-demo
 check-xstate:
 	bash scripts/xstate_sim.sh
 
@@ -198,6 +198,12 @@ check-xstate-placed:
 check-scan:
 	bash scripts/scan_shift_sim.sh
 
+check-port-link:
+	bash scripts/port_link_sim.sh rtl
+
+check-bench-ones:
+	bash scripts/bench_ones.sh rtl
+
 check-xb:
 	python3 scripts/count_xb_stages.py --port $(PORT_DIR)/3_place.v
 	python3 scripts/count_xb_stages.py --top $(TOP_DIR)/3_place.v --port $(PORT_DIR)/3_place.v
@@ -206,6 +212,8 @@ check-xb:
 checks-demo:
 	bash scripts/xstate_sim.sh broken
 	bash scripts/scan_shift_sim.sh broken
+	bash scripts/port_link_sim.sh broken
+	bash scripts/bench_ones.sh broken
 	python3 scripts/count_xb_stages.py --port $(PORT_DIR)/3_place.v --broken $(BUILD)/checks/xb/broken_sdi_port.v
 
 -include flow/checks.mk

@@ -14,13 +14,17 @@ both levels. The scripts in ``scripts/`` cover what it leaves to the
 project: the reset state of a four-state simulation, the scan chains in
 shift mode, the register stages of the expansion bus, the spacing of wide
 TopMetal2 lines, the partition's utilization, the widths of the top's
-channels and the constraints' clock slew limit. Each reads what the flow has
-built and prints one verdict line (``XSTATE``, ``SCAN``, ``XB``, ``TM2``,
-``UTIL``, ``CHANNELS`` or ``CLOCK SLEW``, then ``PASS`` or ``FAIL``) and
+channels and the constraints' clock slew limit. Two benches of the RTL
+stand beside them: the partition's link edges at its own ports, and the
+top-level bench from an all-ones start. Each reads what the flow has built
+or the RTL and prints one verdict line (``XSTATE``, ``SCAN``, ``XB``,
+``TM2``, ``UTIL``, ``CHANNELS``, ``CLOCK SLEW``, ``PORT LINK`` or ``BENCH
+ONES``, then ``PASS`` or ``FAIL``) and
 exits non-zero on a failure. A missing tool, a missing input and a netlist
 line that a script cannot read are failures too. The simulations and the
 bus count write under ``build/checks/`` when run from the ``Makefile`` and
 under ``build/checks2/`` from ``flow/checks.mk``, as do the layout checks.
+The bench from an all-ones start writes under ``build/verif/ones/``.
 
 The scripts are listed below with the time of one run on the build machine.
 
@@ -55,6 +59,11 @@ The scripts are listed below with the time of one run on the build machine.
                                            against flat (a comparison, no verdict)
    ``scripts/hub_bench.sh``                Every run of the hub bench with its probes  4 min with its
                                            ends BENCH PASS                             build
+   ``scripts/port_link_sim.sh``            Every unused link output of ``sdi_port`` is 25 s, 65 s with
+                                           low, and a near port forwards the hub's     the broken copies
+                                           down bundle
+   ``scripts/bench_ones.sh``               Every run of the top-level bench passes     3.5 min with the
+                                           from an all-ones start                      broken copy
    ======================================= =========================================== ==================
 
 2 Four-state reset simulation
@@ -423,6 +432,8 @@ it finds::
 
    scripts/xstate_sim.sh broken
    scripts/scan_shift_sim.sh broken
+   scripts/port_link_sim.sh broken
+   scripts/bench_ones.sh broken
    python3 scripts/count_xb_stages.py --port build/sdi_port/3_place.v --broken build/checks/xb/broken_sdi_port.v
    make checks-demo-tm2
    make checks-demo-utilization
@@ -443,6 +454,13 @@ below.
    ============================== ================================= ==================================================
    ``xstate_sim.sh``              Copy of ``rtl/`` without the      ``FAIL ahb_hreadyout is unknown in clk_ahb
                                   reset value of ``hreadyout``      cycle 6``
+   ``port_link_sim.sh``           Four copies of ``rtl/`` with one  ``FAIL cycle 1: unused output u_port0 lk_w_dn_o
+                                  line of the link node changed     is 3ffffffffffffffffffffff, not low`` and the
+                                  each (verification plan, section  three failures listed there
+                                  11.1)
+   ``bench_ones.sh``              Copy of ``rtl/`` whose link node  ``ERROR [6275] port 3 lost 2 packets ahead of
+                                  forwards bit 0 of the credit      Y DID e6 SDID 01 DC 24 line 6`` in the workload
+                                  count alone                       run
    ``scan_shift_sim.sh``          Placed partition with its first   ``FAIL chain 3: 510 flops, 661 of 1293 bits
                                   scan data pin tied low            wrong``, ``FAIL the chains hold 3213 flops,
                                                                     the netlist 3602 scan flops``
@@ -863,3 +881,54 @@ bench test=reset_capture: BENCH FAIL`` and exited 1, and with the
 test=sched_burst: no log``. The bench itself failed both runs on the RTL
 before the hub's repairs (verification plan, sections 9 and 10).
 
+18 Partition link bench
+=======================
+
+18.1 Operation
+--------------
+
+``scripts/port_link_sim.sh`` builds ``tests/cases/sdi_port_link_tb.sv``
+with the partition's RTL files of ``designs/sdi_port.json`` in Verilator
+and runs it (verification plan, section 11.1). Target ``rtl`` builds it
+with ``FILTER_ENTRIES`` 8 and 32 and runs each build from seeds 1 and 2. A
+run passes when it exits 0, its last line reads PORT LINK PASS and no line
+starts with FAIL. A failed build, a missing input, a run of over 300 s and
+a run without a verdict fail the script. Target ``broken`` builds four
+run-time copies of the RTL under ``build/checks/port_link/``, each with
+one line of ``rtl/sdi_link_node.sv`` changed, and passes only when each
+copy fails with the message that its fault must give. A copy whose line
+no longer reads as expected fails the script. CI runs both targets as step
+``port_link``.
+
+18.2 Seen to fail
+-----------------
+
+The four copies of target ``broken`` failed as the verification plan,
+section 11.1, lists, and the script printed ``PORT LINK DEMO PASS`` for
+each.
+
+19 Bench from an all-ones start
+===============================
+
+19.1 Operation
+--------------
+
+``scripts/bench_ones.sh`` builds the top-level bench through ``tb/run.sh``
+with ``BENCH_START=ones`` and ``BENCH_FAST_BUILD=1``, which start every run
+from ``+verilator+rand+reset+1`` and compile the model without
+optimization, and judges the log of every run of ``tb/plusargs.txt`` as
+``scripts/hub_bench.sh`` does (verification plan, section 11.2). Target
+``broken`` builds a run-time copy of ``rtl/``, ``tb/`` and ``model/`` whose
+link node forwards only bit 0 of the credit count, runs the workload run
+there, and passes only when that run fails. Both targets build side by
+side. A failed build, a missing log, an empty run list and a copy whose
+line no longer reads as expected fail the script. CI runs both targets as
+step ``bench_ones``, so that each CI run shows the all-ones start reaching
+the design.
+
+19.2 Seen to fail
+-----------------
+
+Target ``broken`` failed the workload run with ``ERROR [6275] port 3 lost 2
+packets ahead of Y DID e6 SDID 01 DC 24 line 6`` and printed ``BENCH ONES
+DEMO PASS``.

@@ -33,7 +33,8 @@ filter sweep uses every entry up to 16.
 
 Every run starts from the simulator's random state (``tb/run.sh`` passes
 ``+verilator+rand+reset+2``) and judges no output before the resets have
-acted. Both resets are applied at their minimum length: 16 ``clk_video``
+acted. ``scripts/bench_ones.sh`` runs them all again from all ones
+(section 11.2). Both resets are applied at their minimum length: 16 ``clk_video``
 cycles for ``rst_video_n``, and 6 ``clk_ahb`` cycles for ``ahb_hresetn``
 alone or as long as ``rst_video_n`` when both fall together.
 ``clk_video`` runs at ``+period_ns`` and ``clk_ahb`` at 10.0 ns in every
@@ -858,3 +859,159 @@ over all modules and 17 of 20 in control logic. Seed 3 leaves bit 9 of
 entry 13's length and the port wait of the bridge's issue, which needs a
 far-port response still on its link after an AHB reset.
 
+
+11 Link edges and undriven bits
+===============================
+
+Two benches outside the sign-off check what the top-level bench can't see
+of the link node. The partition link bench drives ``sdi_port`` at its own
+link ports, and the top-level bench runs a second time from an all-ones
+start. CI runs both, each with the broken copies that it must fail
+(project checks, sections 18 and 19).
+
+11.1 Partition link bench
+-------------------------
+
+``tests/cases/sdi_port_link_tb.sv`` holds four copies of ``sdi_port``, one
+for each value of the ``port_id`` strap. Each copy stands alone. The bench
+drives every link input, both edges and both directions, with a new random
+bundle in every cycle. The down bundle on a copy's hub-facing edge (east
+for ports 0 and 1, west for ports 2 and 3) has each valid bit high in
+about a third of the cycles, every port field random, an extract credit
+count of 1 to 3 (interface specification, section 9), rare line and frame
+strobes, and the reset sideband high for the first 20 cycles and again for
+8 cycles after cycle 1500. Every other link input is random in every bit,
+with the up valid bits high in about one cycle in twenty. The stream,
+crosspoint, expansion bus and feedthrough inputs are random as well.
+
+The checks below are made at every falling edge of a 3000-cycle run, from
+the simulator's random state.
+
+.. table:: Checks of the partition link bench
+
+   ============================= ==================================================
+   Check                         Rule
+   ============================= ==================================================
+   Unused link outputs           Every link output that the copy's number leaves
+                                 unused is low in every cycle, reset or not
+                                 (section 16): ``lk_w_up_o`` of ports 0 and 1,
+                                 ``lk_e_up_o`` of ports 2 and 3, both down outputs
+                                 of ports 0 and 3, ``lk_e_dn_o`` of port 1 and
+                                 ``lk_w_dn_o`` of port 2
+   Forwarded fields              The down output of a near port toward its far
+                                 neighbour (``lk_w_dn_o`` of port 1, ``lk_e_dn_o``
+                                 of port 2) carries every field but the valid bits
+                                 of the bundle that it took from the hub one edge
+                                 before, sideband bits included
+   Forwarded valid bits          From the fourth cycle without reset sideband on,
+                                 each valid bit of that output is the hub's valid
+                                 bit for any port but the copy's own
+   Valid bits in reset           From the third cycle of reset sideband on, the
+                                 valid bits of that output are low
+   ============================= ==================================================
+
+A run fails when a check judged nothing or no credit count of 2 or 3 went
+to a far port. ``scripts/port_link_sim.sh rtl`` runs the bench with
+``FILTER_ENTRIES`` 8, the size of this build, and 32, the largest that the
+specification allows, from seeds 1 and 2 each. On the RTL all four runs
+pass and print, for seed 1::
+
+   unused outputs judged 29990 times, forwarded fields 5996, valid bits 5928, valid bits in reset 50
+   far credit returns of 2 or 3: 534 at port 1, 500 at port 2
+   PORT LINK PASS
+
+``scripts/port_link_sim.sh broken`` builds four run-time copies of the RTL,
+each with one line of ``rtl/sdi_link_node.sv`` changed, and requires each to
+fail on the check that the fault breaks. The first two are the two faults
+of section 11.3.
+
+.. table:: Partition link bench on broken copies
+
+   ============================================== ===============================================
+   Fault                                          First failure printed (seed 1)
+   ============================================== ===============================================
+   Line 191, an unused ``lk_w_dn_o`` driven to    ``FAIL cycle 1: unused output u_port0 lk_w_dn_o
+   all ones (``'1`` in place of ``'0``)           is 3ffffffffffffffffffffff, not low``, and the
+                                                  same for ``u_port2`` and ``u_port3``
+   Line 185, only bit 0 of ``ecr_count``          ``FAIL cycle 2: u_port1 lk_w_dn_o fields ...
+   forwarded (``DN_ECR_COUNT+:1``)                (differing bits 04000000000000000000000)``,
+                                                  bit 86, and the same for ``u_port2 lk_e_dn_o``
+   Line 117, own insert words forwarded (the      ``FAIL cycle 26: u_port2 lk_e_dn_o valid bits
+   ``~dn_ins_own`` term left out)                 00000000000000000000001, expected
+                                                  00000000000000000000000``
+   Line 114, ``ecr_far_q`` keeping its value in   ``FAIL cycle 3: u_port1 lk_w_dn_o valid bits
+   reset                                          00400000000000000000000 in reset``
+   ============================================== ===============================================
+
+11.2 Top-level bench from an all-ones start
+-------------------------------------------
+
+``scripts/bench_ones.sh rtl`` builds the top-level bench through
+``tb/run.sh`` without compiler optimization and runs every line of
+``tb/plusargs.txt`` with ``+verilator+rand+reset+1``, so every variable of
+the design and of the bench holds ones before the first edge.
+``tb/run.sh`` itself starts each run from a random state with seed 1. A bit
+that nothing drives kept its start value in these Verilator runs: in the
+partition link bench on the copy with the count fault of section 11.3, bit
+86 of ``u_port1``'s forwarded bundle read 0 from seed 1 and 1 from seed 2.
+A run from all ones gives such a bit the value 1 in every copy. On the RTL
+all 12 runs pass.
+
+``scripts/bench_ones.sh broken`` runs the workload run from the same start
+on a run-time copy of the RTL that forwards only bit 0 of ``ecr_count``
+(section 11.3). The run failed with ``ERROR [6275] port 3 lost 2 packets
+ahead of Y DID e6 SDID 01 DC 24 line 6``, the same for port 0, and packets
+that match no expected packet on the audio stream. Built with
+optimization and started from all ones, the same copy failed 9 of the 12
+runs (all but bridge, align and ahb). From the random start of seed 1
+every run passed.
+
+11.3 The two faults of the link node
+------------------------------------
+
+The first two broken copies of section 11.1 carry the faults below, each
+one line of ``rtl/sdi_link_node.sv``.
+
+* Line 191, ``lk_w_dn_o`` of a port that forwards nothing west driven to
+  all ones. It shows only at the ports of ``sdi_port``, and the partition
+  link bench fails on it in its first cycle. No output of ``coua_sdi`` can
+  show it. The fault reaches ``lk_w_dn_o`` of ports 0, 2 and 3. That of
+  ports 0 and 2 is left open in ``rtl/coua_sdi.sv``, and that of port 3
+  drives ``lk_e_dn_i`` of port 2, whose link node takes its down bundle from
+  its west edge alone, since ``port_id[1]`` is set. Nothing else in the
+  partition reads ``lk_e_dn_i``.
+* Line 185, only bit 0 of the credit count forwarded to the far port. Bit
+  86 of the forwarded bundle then has no driver. The partition link bench
+  fails on it at the ports of ``sdi_port``, where the hub's count of 2 or 3
+  reaches the far port as 0 or 1. At the ports of ``coua_sdi`` the hub
+  returns one credit at a time (``ecr_count`` is tied to 1 in
+  ``rtl/sdi_hub.sv``), so bit 86 is 0 in the design without the fault, and
+  the fault shows only where the undriven bit takes the value 1. The far
+  ports 0 and 3 then gain three credits for each one returned, overrun
+  their 16-word reassembly buffers at the hub and lose packets. The
+  top-level bench from an all-ones start fails on it in this way. A bench
+  that starts from zeros, or from a random state in which the bit comes up
+  0, passes.
+
+11.4 Not checked
+----------------
+
+The following is not checked by the two benches.
+
+* The up direction of a near node at the partition's ports: the far
+  words that it takes from its far neighbour, its interleaving of them
+  with its own words, and the responses and insertion credits that it
+  passes on. The partition link bench drives random up bundles only so
+  that the unused up outputs carry traffic. The top-level bench covers the
+  up direction through the pins of ``coua_sdi``.
+* The partition's own use of its link traffic: the register requests,
+  insert words and credits addressed to the copy, the reset and strobes
+  that it takes from the sideband, and its stream, expansion bus and
+  feedthrough outputs. The partition link bench drives those inputs but
+  judges no output but the link outputs.
+* ``FILTER_ENTRIES`` other than 8 and 32 in the partition link bench.
+* Undriven bits elsewhere than in the link node's forwarded bundle, except
+  as far as a run from all ones shows them. A four-state simulation with
+  extraction traffic, which would give such a bit X from either start, is
+  not run: the four-state reset simulation (project checks, section 2)
+  carries no packets.

@@ -37,6 +37,16 @@ step bench_port     signoff run signoff/sdi_port.toml --only lock,design,bench,c
 # so they run here and not in sign-off's bench.
 step hub_probes     bash scripts/hub_bench.sh
 
+# ---- Link edges of the partition at its own ports ----------------------------
+# Four copies of sdi_port with every link input driven, and the broken
+# copies that the bench must fail.
+step port_link      bash scripts/port_link_sim.sh rtl broken
+
+# ---- Top-level bench from an all-ones start ----------------------------------
+# Every run on the RTL, and the workload run on a copy whose link node leaves
+# a credit count bit undriven, which must fail.
+step bench_ones     bash scripts/bench_ones.sh rtl broken
+
 # ---- Four-state reset simulation of the RTL --------------------------------
 step xstate_rtl     bash scripts/xstate_sim.sh rtl
 

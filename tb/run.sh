@@ -4,7 +4,8 @@
 # ============================================================================
 # Usage: tb/run.sh [plusargs filter], from the project's root. BENCH=hub
 # runs the hub bench of signoff/coua_sdi.toml, with its probes, in place of
-# the top-level one.
+# the top-level one. BENCH_START=ones starts every run from all ones in
+# place of a random state.
 
 set -e
 
@@ -22,6 +23,11 @@ if [ "${BENCH:-}" = hub ]; then
   out=${BENCH_OUT:-build/verif/hub}
 fi
 
+initial_state="+verilator+rand+reset+2 +verilator+seed+1"
+if [ "${BENCH_START:-}" = ones ]; then
+  initial_state="+verilator+rand+reset+1"
+fi
+
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p $out
 
@@ -34,7 +40,14 @@ models="$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
         $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
         $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
 
-verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+# BENCH_FAST_BUILD=1 compiles the model without optimization, which builds
+# in about a minute in place of ten and runs about four times slower.
+makeflags=
+if [ "${BENCH_FAST_BUILD:-}" = 1 ]; then
+  makeflags="-MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_GLOBAL=-O1"
+fi
+
+verilator --binary --timing -j 3 $makeflags --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -DFUNCTIONAL $defines --top-module $top -Mdir $out/obj -o $top \
   $models $rtl $bench > $out/build.log 2>&1 || { tail -40 $out/build.log; exit 1; }
 
@@ -42,8 +55,9 @@ status=0
 grep -e "${1:-.}" $runs | while read -r args; do
   name=$(echo "$args" | tr -d '+' | tr ' ' ',')
   start=$(date +%s.%N)
-  # Every run starts from a random state, as on the netlists
-  $out/obj/$top +verilator+rand+reset+2 +verilator+seed+1 $args +period_ns=6.734 > $out/$name.log 2>&1 || true
+  # Every run starts from a random state, as on the netlists, or from all
+  # ones with BENCH_START=ones
+  $out/obj/$top $initial_state $args +period_ns=6.734 > $out/$name.log 2>&1 || true
   end=$(date +%s.%N)
   verdict=$(grep -v '^- ' $out/$name.log | tail -1)
   printf '%-24s %-12s %6.1f s  %s\n' "$name" "$verdict" "$(echo "$end - $start" | bc)" \

@@ -40,7 +40,11 @@ simulation, the expansion bus stage count, utilization and channels,
 TM2.bR, the partition's closure at the stated input slew, flat timing with
 all four partition contexts judged against the partition's own figures,
 the pin diodes and the global route overflow guard. CI also runs the hub
-bench with its probes, which reach inside the design.
+bench with its probes, which reach inside the design, a bench of the
+partition's link edges at its own ports (four copies of `sdi_port`, one
+for each strap), and the top-level bench from an all-ones start, each
+with broken copies of the RTL that it must fail (`doc/verification.rst`,
+section 11).
 
 The RTL has been frozen since commit 821272f. Each later RTL change names
 in its commit the failing test that called for it.
@@ -160,7 +164,7 @@ The project needs these tools, all installed on the build machine:
 | `signoff` | the project's sign-off: every check of both levels |
 | Yosys (with `read_slang`) | synthesis |
 | OpenROAD and OpenSTA | floorplan, power grid, scan, placement, clock tree, routing, views, flat timing, the hand-off check |
-| Verilator | the testbench (through `signoff`) |
+| Verilator | the testbench (through `signoff` and `tb/run.sh`), the hub bench, the partition link bench |
 | Icarus Verilog | the four-state reset and scan shift simulations |
 | KLayout | GDS, layout pictures, the TM2.bR and strict antenna checks |
 | Rumur | the protocol models (`make model`, outside CI) |
@@ -168,7 +172,9 @@ The project needs these tools, all installed on the build machine:
 
 The test command is `make ci`, which `.ci/run` calls: the lock, bench and
 coverage checks of both levels, mutants, the hub bench with its probes
-(`scripts/hub_bench.sh`), the four-state reset simulation, the flow through
+(`scripts/hub_bench.sh`), the partition link bench
+(`scripts/port_link_sim.sh`), the top-level bench from an all-ones start
+(`scripts/bench_ones.sh`), the four-state reset simulation, the flow through
 placement of the partition with its floorplan, supply and bus stage checks,
 and the early sign-off of both levels.
 
@@ -197,6 +203,7 @@ The repository holds the folders below.
 | `constraints/` | SDC per level and mode |
 | `flow/` | Tcl flow: shared procedures, the stages of each level, flat timing and the hand-off rules |
 | `scripts/` | the project's own checks |
+| `tests/cases/` | harnesses of the own checks: four-state reset, scan shift and the partition link bench |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; `signoff/pending` lists open items |
 | `doc/` | specification, interface specification, integration datasheet and pin orders, review findings, verification plan, own checks, protocol models |
 | `runs/` | run table, run records and the release records |
