@@ -927,21 +927,21 @@ of section 11.3.
 
 .. table:: Partition link bench on broken copies
 
-   ============================================== ===============================================
-   Fault                                          First failure printed (seed 1)
-   ============================================== ===============================================
-   Line 191, an unused ``lk_w_dn_o`` driven to    ``FAIL cycle 1: unused output u_port0 lk_w_dn_o
-   all ones (``'1`` in place of ``'0``)           is 3ffffffffffffffffffffff, not low``, and the
-                                                  same for ``u_port2`` and ``u_port3``
-   Line 185, only bit 0 of ``ecr_count``          ``FAIL cycle 2: u_port1 lk_w_dn_o fields ...
-   forwarded (``DN_ECR_COUNT+:1``)                (differing bits 04000000000000000000000)``,
-                                                  bit 86, and the same for ``u_port2 lk_e_dn_o``
-   Line 117, own insert words forwarded (the      ``FAIL cycle 26: u_port2 lk_e_dn_o valid bits
-   ``~dn_ins_own`` term left out)                 00000000000000000000001, expected
-                                                  00000000000000000000000``
-   Line 114, ``ecr_far_q`` keeping its value in   ``FAIL cycle 3: u_port1 lk_w_dn_o valid bits
-   reset                                          00400000000000000000000 in reset``
-   ============================================== ===============================================
+   ===== =================================== ===============================================
+   Line  Fault                               First failure printed (seed 1)
+   ===== =================================== ===============================================
+   191   An unused ``lk_w_dn_o`` driven to   ``FAIL cycle 1: unused output u_port0 lk_w_dn_o
+         all ones (``'1`` in place of        is 3ffffffffffffffffffffff, not low``, and the
+         ``'0``)                             same for ``u_port2`` and ``u_port3``
+   185   Only bit 0 of ``ecr_count``         ``FAIL cycle 2: u_port1 lk_w_dn_o fields ...
+         forwarded (``DN_ECR_COUNT+:1``)     (differing bits 04000000000000000000000)``,
+                                             bit 86, and the same for ``u_port2 lk_e_dn_o``
+   117   Own insert words forwarded (the     ``FAIL cycle 26: u_port2 lk_e_dn_o valid bits
+         ``~dn_ins_own`` term left out)      00000000000000000000001, expected
+                                             00000000000000000000000``
+   114   ``ecr_far_q`` keeping its value in  ``FAIL cycle 3: u_port1 lk_w_dn_o valid bits
+         reset                               00400000000000000000000 in reset``
+   ===== =================================== ===============================================
 
 11.2 Top-level bench from an all-ones start
 -------------------------------------------
