@@ -59,10 +59,10 @@ The scripts are listed below with the time of one run on the build machine.
                                            against flat (a comparison, no verdict)
    ``scripts/hub_bench.sh``                Every run of the hub bench with its probes  4 min with its
                                            ends BENCH PASS                             build
-   ``scripts/port_link_sim.sh``            Every unused link output of ``sdi_port`` is 25 s, 65 s with
+   ``scripts/port_link_sim.sh``            Every unused link output of ``sdi_port`` is 25 s, 90 s with
                                            low, and a near port forwards the hub's     the broken copies
                                            down bundle
-   ``scripts/bench_ones.sh``               Every run of the top-level bench passes     3.5 min with the
+   ``scripts/bench_ones.sh``               Every run of the top-level bench passes     4.5 min with the
                                            from an all-ones start                      broken copy
    ======================================= =========================================== ==================
 

@@ -916,7 +916,7 @@ to a far port. ``scripts/port_link_sim.sh rtl`` runs the bench with
 specification allows, from seeds 1 and 2 each. On the RTL all four runs
 pass and print, for seed 1::
 
-   unused outputs judged 29990 times, forwarded fields 5996, valid bits 5928, valid bits in reset 50
+   unused outputs judged 30000 times, forwarded fields 5998, valid bits 5930, valid bits in reset 50
    far credit returns of 2 or 3: 534 at port 1, 500 at port 2
    PORT LINK PASS
 
